@@ -1,0 +1,34 @@
+# Alpena-ERC slice partition: the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 44000                  # ceiling: twice the slice's estimate of 22,000 cells
+
+[limits]
+ir_drop_pct = 1.0              # the slice's share of the 3% per-rail budget; the top has 2%
+
+[routing]
+top_layer = "M5"               # M6 and M7 above the slices carry the top's buses
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x64 = 4.0  # 4 mW for each active SRAM, an estimate
+
+# clocks, by mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
