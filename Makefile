@@ -1,0 +1,23 @@
+# Alpena-ERC build. Every result is rebuilt from committed files into build/.
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := build
+
+include tools/tools.mk
+-include tb/tb.mk
+-include model/model.mk
+-include flow/slice/flow.mk
+-include flow/top/flow.mk
+-include scripts/checks.mk
+
+.PHONY: all help
+all: signoff
+
+help:
+	@echo "make sim         run the testbench"
+	@echo "make model       run the protocol models (outside CI)"
+	@echo "make slice       lay out erc_slice to GDS"
+	@echo "make top         lay out erc_top to GDS"
+	@echo "make views       hand-off views of both levels"
+	@echo "make signoff     rebuild every level and sign it off"
