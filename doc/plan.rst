@@ -1,0 +1,833 @@
+Alpena-ERC plan
+===============
+
+Alpena-ERC replicates multicast descriptors into per-port copies and keeps
+the reference count of every buffer handle of one buffer quadrant. It takes
+one descriptor a cycle from the buffer manager at the west edge and sends up
+to four copies a cycle to the egress queue managers at the east edge. It
+takes their transmit-done decrements, up to four a cycle, and returns a
+handle to the free list at the west edge once its count is back at zero.
+The chip carries four instances, one for each quadrant.
+
+The design has two levels. The partition ``erc_slice`` is hardened once and
+placed four times, as ``u_slice0`` to ``u_slice3`` from west to east. A
+slice serves a group of 16 ports. It holds a group head table and a
+replication node table and walks the port list of each descriptor's group.
+The top ``erc_top`` holds the descriptor ingress, the count merge, four
+counter banks with their update caches, the transmit-done ports, the bus
+stations and the last ring node. The kit is ASAP7, and the core clock
+``clk`` runs at 1.0 GHz at the SS corner (0.63 V, 100 C).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Level
+     - Unit
+     - Function
+   * - Slice
+     - ``slice_ingress``
+     - Registers the broadcast at the slice's west pins and decides whether
+       the slice has copies of the descriptor
+   * - Slice
+     - ``slice_head_lookup``
+     - Reads the group head entry at a fixed latency, drives the count
+       report and writes the walk queue
+   * - Slice
+     - ``slice_walk_queue``
+     - Holds 16 pending walks and slot markers, and returns walk credits
+   * - Slice
+     - ``slice_walker``
+     - Follows the node list one node a cycle, with no gap between lists,
+       and forms the copies
+   * - Slice
+     - ``slice_copy_port``
+     - Copy link register and copy credit counter
+   * - Slice
+     - ``slice_table_access``
+     - Core side of a ring access. Requests a maintenance slot and makes
+       the table access in it
+   * - Slice
+     - ``slice_ring_node``
+     - Ring node on ``ring_clk``
+   * - Top
+     - ``erc_ingress``
+     - Descriptor port register, walk credits, increment credits,
+       maintenance slots and the broadcast register
+   * - Top
+     - ``erc_count_merge``
+     - Handle delay line and the sum of the four count reports into one
+       increment
+   * - Top
+     - ``erc_txd_port``
+     - Transmit-done port registers, skid buffers and ``txdN_ready``
+   * - Top
+     - ``erc_bank`` (four)
+     - Update cache, read-modify-write over four counter register files,
+       free queue and counter sweep
+   * - Top
+     - ``erc_free_port``
+     - Freed-handle port registers
+   * - Top
+     - ``erc_station``
+     - Pipeline station of a given width on a long bus
+   * - Top
+     - ``erc_ring_top``, ``erc_ring_top_core``
+     - Last ring node and its core side with the error, hold and occupancy
+       registers
+   * - Both
+     - ``erc_sram_256x64``, ``erc_rf_128x64``, ``erc_clock_gate``,
+       ``erc_sync``, ``erc_reset_sync``
+     - Wrappers of the memories, the clock gate cell and the synchronizers
+
+The slice takes no parameter, so one hardened view serves all four
+instances, and its index enters on the tied pins ``slice_id``. The top's
+one sizing parameter is ``CACHE_DEPTH``, the entries of each bank's cache
+(16 planned, 8 to 32 accepted).
+
+Data flow
+---------
+
+The west port register in ``erc_ingress`` takes a descriptor and the
+broadcast register sends it to every slice. Each slice reads its head entry
+for the group at a fixed latency, reports its copy count to the top, and
+queues a walk when it has copies to make. The walker follows the node list
+and sends one copy a cycle on the slice's copy link to the east edge. A
+unicast descriptor reads no table. Only the slice named by ``dport[5:4]``
+makes its one copy, which the walker forms without a read.
+
+The four count reports of a descriptor reach ``erc_count_merge`` at fixed
+offsets. The descriptor's handle arrives there from the broadcast register
+through a delay line of the same length, and the sum leaves as one increment
+for the bank of the handle. Transmit-done decrements enter at the east edge
+and pass the skid buffers of ``erc_txd_port`` to the banks. A bank merges
+the updates of a handle in its cache and applies them to the counter with
+one read-modify-write of a register file. When the count reaches zero, the
+handle is queued on the bank's free link and runs west along the strip to
+the free port registers.
+
+Tables are loaded over a register ring on ``ring_clk``. It enters at the
+north edge, passes the four slices and the top's node, and leaves at the
+north edge. A ring access to a table uses a maintenance slot in the
+descriptor stream.
+
+Pipeline
+--------
+
+Each table below gives the clock edge at which a stage's register loads,
+counted from the edge at which the first register of the path takes the
+transfer.
+
+.. list-table:: Descriptor to copy
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Stage
+     - Unit
+     - ``u_slice0``, ``u_slice1``
+     - ``u_slice2``, ``u_slice3``
+   * - West port register
+     - ``erc_ingress``
+     - 0
+     - 0
+   * - Broadcast register
+     - ``erc_ingress``
+     - 1
+     - 1
+   * - Descriptor station in channel 1 to 2
+     - ``erc_station``
+     -
+     - 2
+   * - Slice ingress register
+     - ``slice_ingress``
+     - 2
+     - 3
+   * - Head table read
+     - ``slice_head_lookup``
+     - 3
+     - 4
+   * - Head entry register
+     - ``slice_head_lookup``
+     - 4
+     - 5
+   * - Count report register and walk queue entry
+     - ``slice_head_lookup``
+     - 5
+     - 6
+   * - First node read
+     - ``slice_walker``
+     - 6
+     - 7
+   * - Copy register
+     - ``slice_copy_port``
+     - 7
+     - 8
+   * - Copy station in channel 2 to 3
+     - ``erc_station``
+     - 8
+     -
+   * - East port register
+     - ``erc_top``
+     - 9
+     - 9
+
+The table holds for a slice whose walk queue is empty and whose link has a
+credit. Each later node of a list is read one cycle after the one before,
+because the node word read in one cycle gives the next address in the next.
+Every path holds one top station, on its longer leg. It is on the copy bus
+for ``u_slice0`` and ``u_slice1`` and on the descriptor bus for ``u_slice2``
+and ``u_slice3``, so all four links have the same latency.
+
+.. list-table:: Increment
+   :header-rows: 1
+   :widths: 58 28 14
+
+   * - Stage
+     - Unit
+     - Edge
+   * - West port register
+     - ``erc_ingress``
+     - 0
+   * - Broadcast register
+     - ``erc_ingress``
+     - 1
+   * - Handle delay line, first of five registers
+     - ``erc_count_merge``
+     - 2
+   * - Count reports of ``u_slice0`` and ``u_slice1``
+     - ``slice_head_lookup``
+     - 5
+   * - Count reports of ``u_slice2`` and ``u_slice3``, sum of the first two
+     - ``slice_head_lookup``, ``erc_count_merge``
+     - 6
+   * - Increment register
+     - ``erc_count_merge``
+     - 7
+   * - Cache entry
+     - ``erc_bank``
+     - 8
+
+.. list-table:: Transmit-done to freed handle, bank idle
+   :header-rows: 1
+   :widths: 58 28 14
+
+   * - Stage
+     - Unit
+     - Edge
+   * - East port register
+     - ``erc_txd_port``
+     - 0
+   * - Skid register
+     - ``erc_txd_port``
+     - 1
+   * - Cache entry
+     - ``erc_bank``
+     - 2
+   * - Register file read address
+     - ``erc_bank``
+     - 3
+   * - Add, write and free queue
+     - ``erc_bank``
+     - 4
+   * - Bank output register
+     - ``erc_bank``
+     - 5
+   * - Freed-handle station
+     - ``erc_station``
+     - 6
+   * - West free port register
+     - ``erc_free_port``
+     - 7
+
+When the previous decrement of the same handle entered the cache one cycle
+earlier, the later one waits in a new entry until that write has completed,
+and the handle reaches the west free port register at edge 9 at most. With
+the bound at 10 cycles, no stage can be added to this path.
+
+The stations divide the two long buses where the wire alone would set the
+cycle, as superpipelining divides the longest stages of a pipeline
+("Techniques to Improve Performance Beyond Pipelining: Superpipelining,
+Superscalar, and VLIW", Gaudiot, Kang and Ro, section 0.2.1, Concepts and
+Benefits). Section 0.2.2 of the same text, Design Challenges, sets the
+limit of such division by register delay and clock skew. A bus therefore
+gets one station on its long leg and no more, and the clock tree bounds the
+skew at the slice ports.
+
+Ordering rule
+-------------
+
+The increment of a descriptor must reach its bank's cache before any
+decrement of its copies. The increment path has a fixed length and never
+stalls, because a descriptor is accepted only with an increment credit for
+the bank of its handle. The increment enters the cache at edge 8.
+
+The earliest copy leaves the east port register at edge 9. A queue manager
+that registers it at edge 10 and returns its transmit-done in the next cycle
+gives a transmit-done at the east port register at edge 11, which enters the
+cache at edge 13. The rule asks for one cycle between the two and the
+pipeline gives five, a margin of four cycles. A stall on the copy or
+decrement side only adds to it. An increment and decrements of one handle
+that reach a bank in the same cycle are combined into one change before the
+cache, and the entry records that it holds an increment.
+
+Maintenance slots
+-----------------
+
+The lookup reads a head table and the walker a node table in almost every
+cycle of the sustained workload, so a ring access gets its table cycle from
+a maintenance slot. The slice's ring node collects a request packet and
+raises a request to the core side. ``slice_table_access`` copies the
+request's operands into ``clk`` registers and pulses ``slot_req``.
+``erc_ingress`` grants pending requests one at a time, in round-robin order
+from the slice served last. It holds ``desc_ready`` low in the cycle after
+the grant, so the broadcast that carries ``in_slot`` and the granted slice in
+``in_slot_slice`` carries no descriptor.
+
+In the granted slice a head-table access is made at once, in the lookup
+stage that a descriptor would have used. A node-table access enters the walk
+queue as a marker, behind the walks queued before the slot, and the walker
+spends one cycle on the access when it reaches the marker. Every walk
+queued before the slot reads the old node word, and every later walk the
+new one. An access reads or writes one 64-bit word, two adjacent entries,
+because ``fakeram_256x64`` has no write mask.
+
+The slot flag enters a marker only in the slice named by ``in_slot_slice``,
+and only for that slice's pending node-table access. That access is made
+only at its own marker. The marker takes the one walk queue entry kept
+outside the ingress's credits and returns no credit when it leaves. A slice
+has at most one ring access outstanding, so the kept entry is free whenever
+a slot arrives.
+
+The walker keeps its node pointer and node word in registers while it
+serves a marker or waits for a copy credit. It uses SRAM output only in the
+cycle after a read, since the SRAM model drives unknown data after a cycle
+without one.
+
+Flow control
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Credit or signal
+     - Held by
+     - Rule
+   * - Walk credits
+     - ``erc_ingress``, 15 for each slice
+     - Every descriptor takes one credit of every slice. The slice returns
+       it on ``walk_credit`` when the walk leaves its queue, or after the
+       lookup for a descriptor without copies there
+   * - Copy credits
+     - ``slice_copy_port``, 16 for each link
+     - A copy is sent only with a credit. ``copyN_credit`` returns one
+   * - Increment credits
+     - ``erc_ingress``, for each bank
+     - A descriptor is accepted only with a credit for the bank of its
+       handle, which keeps one cache entry free until the increment arrives
+   * - ``hold``
+     - ``erc_bank``
+     - Raised while R or fewer cache entries are neither used nor held for
+       increments. It lowers every ``txdN_ready``
+
+The walk queue has 16 entries, the 15 that the credits cover and the one
+kept for a marker. A walk credit of ``u_slice2`` or ``u_slice3`` passes one
+station each way. With the walker keeping up, it is counted again in
+``erc_ingress`` and can admit a descriptor 11 cycles after the descriptor
+that took it, so 15 credits sustain one descriptor a cycle.
+
+The copy credits of ``u_slice0`` and ``u_slice1`` pass the copy station in
+channel 2 to 3 on their way west.
+
+The increment path cannot stall, so increments are paid for at the ingress.
+``erc_ingress`` starts every bank at zero increment credits after a core
+reset. A bank grants credits on ``inc_credit`` once its sweep has ended, up
+to its maximum, and grants one only while more than R entries are neither
+used nor held.
+
+Decrements are stopped by ``hold``. While any bank holds, ``erc_txd_port``
+keeps every ``txdN_ready`` low and its skid buffers, two entries for each
+link, take the transfers already under way. R counts no retirements. The
+free queue lets the register files issue only while its free places cover
+the zeros of every read-modify-write in flight and of all four that may
+issue in the same cycle. The bank chapter derives the credit maximum, R,
+the skid depth, the free queue depth and the smallest ``CACHE_DEPTH`` that
+keeps ``hold`` low in the sustained workload. ``CACHE_DEPTH`` is never set
+below that floor.
+
+Clocks
+------
+
+``clk`` (1.0 ns) and ``ring_clk`` (10 ns) enter at the north edge and are
+asynchronous to each other. In the ``shift`` mode both run at 10 ns.
+
+The top's ``clk`` tree drives the four slices' clock pins, the top's
+registers, and the read and write clock pins of the 16 register files, which
+hang on the same branch as the registers. Each slice has its own tree behind
+its clock pin. The top's tree delays its registers by the slices' insertion
+delay, so the registers on the two sides of every slice port lie within
+30 ps of their mean at every corner. ``ring_clk`` has its own small tree to
+the ring node in each slice's north band and to ``erc_ring_top``.
+
+Each ring node meets the core in a four-phase handshake. The table lists
+the crossings of one node, and each of the five nodes has the same set. The
+reset pins have one synchronizer each, at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Signal
+     - From
+     - To
+     - Crossing
+   * - Request
+     - ``ring_clk``
+     - ``clk``
+     - ``erc_sync``
+   * - Ring reset
+     - ``ring_clk``
+     - ``clk``
+     - ``erc_reset_sync``, which clears the core side's acknowledge and
+       read data
+   * - Request operands (write, space, word, data)
+     - ``ring_clk``
+     - ``clk``
+     - No synchronizer. Held while the request is high, and copied into
+       ``clk`` registers once when the synchronized request rises
+   * - Acknowledge
+     - ``clk``
+     - ``ring_clk``
+     - ``erc_sync``
+   * - Core reset
+     - ``clk``
+     - ``ring_clk``
+     - ``erc_reset_sync``, which lets the ring node answer an
+       unacknowledged access as aborted
+   * - Read data and abort flag
+     - ``clk``
+     - ``ring_clk``
+     - No synchronizer. Held while the acknowledge is high
+   * - ``rst_n`` pin
+     - none
+     - ``clk``
+     - ``erc_reset_sync`` at the top
+   * - ``ring_rst_n`` pin
+     - none
+     - ``ring_clk``
+     - ``erc_reset_sync`` at the top
+
+The core side's acknowledge and read data are cleared by the falling
+request or by the ring reset, and the core reset alone never clears them.
+An acknowledged access therefore completes, and only an unacknowledged one
+is aborted. The constraints chapter gives the timing of the unsynchronized
+paths.
+
+Resets
+------
+
+Each reset has one synchronizer at the top, near its pin on the north edge.
+Its output is a synchronous reset, and one register in each destination's
+path carries it to every top unit and to the slices' ``core_reset_n`` and
+``ring_reset_n`` pins. All these paths have the same depth, so the four
+slices and the top's units leave reset at the same edge. Every register
+except the synchronizers has a synchronous reset or none, and the contents
+of a register without one are used only under a valid bit that has one.
+
+After a core reset every bank writes zero to one word of each of its four
+register files per cycle, 128 cycles in all. ``desc_ready`` and every
+``txdN_ready`` stay low, and the banks grant no increment credit and the
+copy ports drop returned credits, until the sweep ends. The bound of 140
+cycles from ``rst_n`` rising to ``desc_ready`` rising is met as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles, at most
+   * - Synchronizer, with one edge for a late resolution
+     - 3
+   * - Reset register to the units
+     - 1
+   * - Counter sweep
+     - 128
+   * - Sweep done, first increment credit and its count in ``erc_ingress``
+     - 3
+   * - ``desc_ready`` register
+     - 1
+   * - Total
+     - 136
+
+Both resets have a minimum length of 40 ns, four ``ring_clk`` periods. A
+reset must be taken cleanly, at one edge at least, by every synchronizer
+that samples it, and the slowest of these run on ``ring_clk``. A low level
+of 40 ns spans four rising edges of ``ring_clk`` or more. Only an edge close
+to either end of the level can leave the first synchronizer stage to resolve
+either way, so three edges at least take the reset cleanly. This holds for
+``ring_rst_n`` at its synchronizer, and for the core reset at each ring
+node, whose synchronizer sees the level after the ``clk`` synchronizer and
+the reset register have delayed both of its ends alike by about 4 ns. The
+synchronized ring reset then lasts three ``ring_clk`` cycles at least, which
+is thirty ``clk`` cycles at the core side's synchronizer, where two edges
+suffice. One clean edge clears every pipeline, since the reset register only
+delays the level and every stage resets at once. Each side of a handshake
+thus sees the other side's reset at one clean edge of its own clock at
+least. Two ``ring_clk`` periods would already give one clean edge,
+and the other two periods are margin.
+
+``rst_n`` is asserted only together with the resets of the buffer manager
+and the queue managers, as the interface chapter states.
+
+Scan and test
+-------------
+
+Every register except the synchronizers is a scan flop with a synchronous
+reset, since ASAP7's scan flops have no asynchronous reset. A chain holds
+registers of one clock only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 15 35
+
+   * - Chains
+     - ``scan_in`` bits
+     - Clock
+     - Registers
+   * - 4k, 4k+1, 4k+2
+     - ``scan_in[4k+2:4k]``
+     - ``clk``
+     - ``u_sliceK`` core
+   * - 4k+3
+     - ``scan_in[4k+3]``
+     - ``ring_clk``
+     - ``u_sliceK`` ring node
+   * - 16, 17, 18
+     - ``scan_in[18:16]``
+     - ``clk``
+     - Top core
+   * - 19
+     - ``scan_in[19]``
+     - ``ring_clk``
+     - Top ring node
+
+Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind ``erc_clock_gate``, with
+the test enable tied to ``scan_en``, so every gated register shifts. The
+synchronizers are on no chain, and ``test_mode`` bypasses them, which puts
+the reset pins and the handshake paths under direct control during test.
+The chains are stitched by placement after the first global placement, and
+the scan ports have 40% of the 10 ns shift period on each side.
+
+Floorplan
+---------
+
+The die is about 400 um wide and 160 um tall. The four slices stand in a
+row from west to east, each about 87 um wide and 118 um tall, with 12 um
+channels between them. A strip about 42 um tall runs beneath them along the
+south edge, and margins about 8 um wide at the west and east ends hold the
+port registers. These figures are set from the first placed and
+hold-repaired run, keeping the 2.5:1 outline and the 12 um channels. The
+bank region's length or the strip's height then follows the chosen
+``CACHE_DEPTH``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Region
+     - Contents
+   * - West margin and west end of the strip
+     - Descriptor and free port registers, ``erc_ingress``
+   * - Strip under ``u_slice1`` and ``u_slice2``
+     - ``erc_count_merge``, the freed-handle station, the credit station
+   * - Strip under ``u_slice2`` and ``u_slice3``
+     - The four banks and their 16 register files
+   * - East margin
+     - Copy and transmit-done port registers, ``erc_txd_port``, and
+       ``erc_ring_top`` at its north end
+   * - Channel 1 to 2
+     - Descriptor station
+   * - Channel 2 to 3
+     - Copy station of ``u_slice0`` and ``u_slice1``
+   * - North band of each slice
+     - Ring node, table access path, ring, clock, reset and scan pins
+   * - North ends of the channels
+     - Reset synchronizers and reset registers, below the top's clock and
+       reset pins
+
+The banks sit at the east end, because the transmit-done links need a short
+loop from ``hold`` to ``txdN_ready``. The freed handles have no flow control
+and take the long way west through a station. Each bank's register files
+stand in pairs, the two files of a pair on either side of the bank's logic
+with their pins facing it.
+
+Inside a slice the two head-table SRAMs are stacked at the west side,
+mirrored so that their pins face east, and the two node-table SRAMs are
+stacked at the east side with their pins facing west. The lookup, walk
+queue and walker lie between the stacks, which keeps the node pointer loop
+(SRAM output to the next SRAM address in one cycle) short. The slice pins
+are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15 15
+
+   * - Edge
+     - Slice pins
+     - Slice bits
+     - Top bits
+   * - West
+     - ``in_desc_valid``, ``in_desc_data``, ``in_slot``, ``in_slot_slice``,
+       below the head-table stack
+     - 52
+     - 110
+   * - East
+     - ``copy_valid``, ``copy_data``, ``copy_credit``, below the node-table
+       stack
+     - 64
+     - 320
+   * - South
+     - ``count_valid``, ``count``, ``slot_req``, ``walk_credit``,
+       ``slice_id``
+     - 10
+     - 0
+   * - North
+     - Clocks, resets, ring, ``scan_en``, ``test_mode``, scan chains
+     - 48
+     - 80
+
+The top's west edge carries the descriptor and free links, the east edge the
+copy and transmit-done links, and the north edge the ring, clocks, resets
+and scan. The slices reach the north edge, so the top's north pins lie on
+M7 and reach the slices' north pins from above, since the slices use no
+layer above M5.
+
+Bus plan
+--------
+
+The slices route M1 to M5. The top's buses pass over the slices on M6, which
+runs east and west, drop to the slice pins on M7 in the channels, and place
+their repeaters and stations in the channels and the strip. Buses in the
+strip and the margins use the top's layers up to M7. M8 and M9 carry power.
+The measured columns are filled from the flat timing of the routed die and
+from the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 26 8 18 13 13
+
+   * - Bus
+     - Bits
+     - Route
+     - Layers
+     - Stations
+     - Flat slack
+     - Latency in the testbench
+   * - Descriptor broadcast
+     - 52
+     - Broadcast register over the slices, down to each slice's west pins
+       in the west margin or a channel
+     - M6, M7
+     - One in channel 1 to 2, for ``u_slice2`` and ``u_slice3``
+     - not yet measured
+     - not yet measured
+   * - Copy link of ``u_sliceK``, copy and credit
+     - 64
+     - East pins of ``u_sliceK`` over the slices east of it to the east
+       port registers
+     - M6, M7
+     - One in channel 2 to 3, both ways, for ``u_slice0`` and ``u_slice1``
+     - not yet measured
+     - not yet measured
+   * - Count reports
+     - 4 x 6
+     - South pins into the strip
+     - up to M7
+     - None. The reports of ``u_slice0`` and ``u_slice1`` are summed one
+       cycle early
+     - not yet measured
+     - not yet measured
+   * - Walk credits and slot requests
+     - 4 x 2
+     - South pins along the strip to ``erc_ingress``
+     - up to M7
+     - One for ``u_slice2`` and ``u_slice3``
+     - not yet measured
+     - not yet measured
+   * - Handle to the count merge
+     - 15
+     - Strip, ``erc_ingress`` to ``erc_count_merge``
+     - up to M7
+     - The five delay registers
+     - not yet measured
+     - not yet measured
+   * - Increments
+     - 25
+     - Strip, ``erc_count_merge`` to the banks
+     - up to M7
+     - None
+     - not yet measured
+     - not yet measured
+   * - Increment credits and sweep done
+     - 8
+     - Strip, banks to ``erc_ingress``
+     - up to M7
+     - None
+     - not yet measured
+     - not yet measured
+   * - Decrements
+     - 72
+     - East margin to the banks
+     - up to M7
+     - None
+     - not yet measured
+     - not yet measured
+   * - Hold
+     - 4
+     - Banks to ``erc_txd_port``
+     - up to M7
+     - None
+     - not yet measured
+     - not yet measured
+   * - Freed handles
+     - 60
+     - Strip, banks to the west free port registers
+     - up to M7
+     - One, under ``u_slice1`` and ``u_slice2``
+     - not yet measured
+     - not yet measured
+   * - Ring
+     - 17 each way
+     - North band, through each slice and across the channels
+     - up to M5 in the slices
+     - None, every node registers it
+     - not yet measured
+     - not yet measured
+
+Power
+-----
+
+Each slice has M1 and M2 rails and M5 straps, and its supply pins are its M5
+straps. The top has rails in its own rows, M5 straps there, and an M8 and M9
+mesh over the whole die. Via stacks from the mesh to the slices' M5 straps
+are placed between the M6 bus tracks. The register files' M4 supply pins
+are strapped on M5 under the mesh.
+
+The 3% static drop limit per rail is shared between the levels, whose drops
+add. A slice may drop 1% and the top 2%. The analysis assumes 4 mW for each
+active SRAM, an estimate, because the kit's memories are abstract models.
+The 16 register files then put about 64 mW into the bank region, near
+8 W/mm2, and the first drop analysis at both levels shows whether the split
+holds.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 16 46
+
+   * - Level
+     - Cells
+     - Macros
+     - Area estimate
+   * - Slice
+     - 22,000
+     - 4 x 702 um2
+     - 2,700 um2 of cells, 5,500 um2 in all, 10,200 um2 at 54%
+   * - Top
+     - 15,000 at ``CACHE_DEPTH`` 16
+     - 16 x 281 um2
+     - 1,900 um2 of cells, 6,400 um2 in all
+   * - Die
+     - 103,000
+     - 32
+     - About 64,000 um2
+
+The 103,000 cells are placed cells. Layout adds hold buffers at the macro
+inputs (the SRAMs need 50 ps of hold at every corner), scan hold repair and
+the clock tree, so the cells are counted at the first synthesis and again
+after the first placement with hold repair. ``CACHE_DEPTH`` is then set, at
+or above its floor and within 8 to 32, to the value whose placed total comes
+nearest 103,000 cells. A cache entry takes roughly 170 cells, and the 64
+entries of depth 16 are about 10,900 of the top's 15,000. Each step of depth
+changes the die by about 680 cells, which gives about 97,600 cells at depth
+8 and 113,900 at depth 32 before layout.
+
+Sizes and margins
+-----------------
+
+Slice outline
+   At about 0.12 um2 a cell, 22,000 cells take 2,700 um2, and the four
+   ``fakeram_256x64`` take 4 x 16.72 x 42.0 um, about 2,800 um2. At 54%
+   utilization the 5,500 um2 need 10,200 um2, which an outline of 87 x
+   118 um gives. The height holds the two stacked SRAMs (84 um) with 34 um
+   for the north band and the south pins. The width holds the two SRAM
+   columns (33.4 um) with 53 um for the logic between them.
+
+Die
+   The width is 8 + 4 x 87 + 3 x 12 + 8 = 400 um and the height 118 + 42 =
+   160 um, which gives the 2.5:1 outline and about 64,000 um2.
+
+Channels
+   The channels are 12 um wide, the most allowed. The larger station, in
+   channel 2 to 3, holds 128 registers, which with their repeaters take
+   about 5% of the channel's 1,400 um2. The rest carries the M7 drops to the slice pins
+   (52 bits at 0.064 um pitch take 3.4 um) and the via stacks of the power
+   mesh.
+
+Strip
+   A ``fakeregfile_128x64`` is 8.36 x 33.6 um, so the strip's 42 um holds
+   one row of register files with 8.4 um for routing. The bank region under
+   ``u_slice2`` and ``u_slice3`` (186 x 42 um, about 7,800 um2) holds the
+   16 files (4,500 um2) and leaves about 3,300 um2 for the banks' logic.
+   The cache entries take about 1,400 um2 of cells at depth 16 and about
+   2,700 um2 at depth 32, which would fill the region. The region is
+   therefore lengthened westward, or the strip made taller, at depths above
+   about 24.
+
+Tracks
+   Each slice is 118 um tall, about 1,840 M6 tracks. The most loaded is
+   ``u_slice3``, under the copy links of the three slices to its west (192
+   bits), about 10% of its tracks. This leaves room for via stacks between
+   the buses and for spacing where the flat timing shows coupling.
+
+Wire legs
+   With the stations placed as planned, a leg of a top bus is about 200 um
+   at most, the distance from ``u_slice0``'s east pins to channel 2 to 3.
+   The one longer leg is the increment credits from the banks to
+   ``erc_ingress``, up to about 380 um. It runs from a register to one
+   counter, and the flat timing of the first placed run decides whether it
+   needs a station, which would lengthen the credit loop by one cycle.
+
+Port budgets
+   The top's port budgets leave the path inside the top as follows, before
+   the 30 ps setup uncertainty. Each port register sits in a margin within
+   8 um of its pin. The constraints chapter gives the budgets of the slice
+   ports.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 46 27 27
+
+      * - Ports
+        - Outside
+        - Inside
+      * - ``desc_*`` in and out, ``free*`` out
+        - 400 ps
+        - 600 ps
+      * - ``copy*`` out, ``copyN_credit`` in
+        - 550 ps
+        - 450 ps
+      * - ``txd*`` in and out
+        - 500 ps
+        - 500 ps
+      * - ``ring_*``
+        - 4 ns (40%)
+        - 6 ns
+      * - ``scan_*`` in the ``shift`` mode
+        - 4 ns (40%)
+        - 6 ns
