@@ -1,0 +1,189 @@
+Design review
+=============
+
+Each row is a fault found in the plan by working a concrete case through
+it, with the fix now in the specification and the test or run that covers
+it. Rows D1 to D12 were found in the first plan, and rows R1 to R6 in the
+plan after those fixes. Testbench runs are named as the testbench selects
+them (``+test=NAME``). The models are ``model/update_protocol.m`` and
+``model/bank_pipeline.m``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A bank's four register files can give four zeros a cycle, and its
+       free link drains one. Unicast handles 0, 4, 8 and on, all in bank 0,
+       whose transmit-dones return four a cycle, grow the free queue by
+       three a cycle until a freed handle is lost.
+     - Serious
+     - A register file issues a read-modify-write only while the free queue
+       has room for every zero still in flight, so the cache fills and
+       raises ``hold`` instead. R2 completes the rule.
+     - ``free_burst``, ``hot_handle``, ``model/bank_pipeline.m``
+   * - D2
+     - ``fakeram_256x64`` has no write mask and holds two entries in each
+       word. A slot that writes the head entry of group 6 overwrites group 7
+       with stale bits.
+     - Serious
+     - The ring reads and writes one whole 64-bit word, two entries, in one
+       slot.
+     - ``ring_traffic``: head and node words rewritten in traffic while the
+       neighbouring entry's group is in use, then read back
+   * - D3
+     - In the sustained workload both SRAMs of a slice are read in every
+       cycle, so a ring access never gets a cycle and the ring stalls.
+     - Serious
+     - Every table access uses a maintenance slot. A head access is made in
+       the slot's lookup cycle, and a node access at a marker in the walk
+       queue, where the walker pauses one cycle.
+     - ``ring_traffic``: reads and writes of both tables in the sustained
+       workload, each within the testbench's bound
+   * - D4
+     - The increment path is about eight cycles long and cannot stop. A
+       ``hold`` threshold that covers it (R of 12 or more) leaves no usable
+       entry at depths 8 and 12 and starts the design in hold, and at
+       depth 16 it rises with four entries in use.
+     - Serious
+     - Increment credits for each bank keep one entry free for each
+       increment in flight, so R covers decrements only. The bank chapter
+       derives the floor of ``CACHE_DEPTH``.
+     - Bank chapter derivation, ``model/bank_pipeline.m``, ``workload``
+       (``hold`` never rises), ``reset_traffic`` (traffic resumes after
+       every reset)
+   * - D5
+     - A core reset clears the acknowledge and read data of a ring access
+       that the ring side may still take as a good read of zero. A ring
+       reset clears a write's operands while the core's synchronized
+       request still stands.
+     - Serious
+     - Each crossing synchronizes the other side's reset. The core copies
+       the operands into ``clk`` registers. Acknowledge and read data are
+       cleared only by the falling request or the ring reset.
+     - ``reset_sweep`` (each reset alone and both together, 40 ns, in each
+       cycle of a ring read and write), ``reset_traffic``, the sign-off
+       crossing check
+   * - D6
+     - The 103,000 cells and the 54% are placed figures. Hold buffers for
+       the SRAMs' 50 ps hold on about 1,100 macro input nets, scan hold
+       repair and the clock tree add thousands of cells after synthesis, so
+       a depth set at synthesis misses both.
+     - Serious
+     - ``CACHE_DEPTH`` and the slice outline are set from the first placed
+       and hold-repaired run.
+     - First placed run, with its synthesis count, placed count and chosen
+       depth recorded in runs/. Floorplan check of utilization
+   * - D7
+     - The bank region under ``u_slice2`` and ``u_slice3`` (about 186 x
+       42 um) holds 16 register files and leaves about 3,300 um2, which
+       the cache entries alone fill at depth 32.
+     - Serious above depth 24
+     - The bank region's length or the strip's height follows the chosen
+       depth.
+     - Floorplan script and the placed utilization of the bank region in
+       the first top run
+   * - D8
+     - A counter at 1 meets a merged change of -2. Applied one at a time,
+       the first decrement frees the handle and the second is an error,
+       while the first plan saturated and freed nothing.
+     - Minor
+     - A counter taken to zero or below writes zero, frees once and counts
+       the excess as underflow. The interface chapter gives the outcome.
+     - ``counter_errors`` (merged past zero), both models
+   * - D9
+     - A count report carries no handle, so ``erc_count_merge`` cannot
+       form the increment.
+     - Minor
+     - A 15-bit handle delay line from ``erc_ingress``, of the lookup
+       latency, meets the four counts in one cycle.
+     - ``workload`` and ``replication``, increments checked against the
+       reference model
+   * - D10
+     - The SRAM model drives unknown output when ``ce_in`` is low. A
+       walker that feeds SRAM output to the next address during a credit
+       stall turns its pointer unknown, and the array with it in gate
+       simulation.
+     - Minor
+     - The walker holds pointer and node word in registers and uses SRAM
+       output only in the cycle after a read.
+     - ``credit_stall`` on the synthesized and routed netlists
+   * - D11
+     - When the previous decrement of a handle is one cycle ahead, the last
+       one waits for that write, and the free path takes 9 cycles instead
+       of 7.
+     - Minor
+     - The budget is 9 of 10 cycles for that case, and no stage may be
+       added to the free path.
+     - ``latency``, idle bank and previous decrement one cycle ahead
+   * - D12
+     - The register files put about 64 mW into the bank region, near
+       8 W/mm2, so the top's share of the drop may be the harder one.
+     - Minor
+     - None to the 1% and 2% split. The top is fed over its M9 straps
+       across the die, and the register files' M4 pins are strapped on M5.
+     - First full sign-off run at both levels, drop figures in runs/
+   * - R1
+     - A bank in hold still granted increment credits. Each descriptor then
+       accepted held one more entry, and the entries left for the
+       decrements already past the skid buffers fell below R, so a
+       decrement found no entry.
+     - Serious
+     - R deducts no retirements, and a credit is granted only while more
+       than R entries are neither used nor held. The bank chapter derives
+       the ``CACHE_DEPTH`` floor again.
+     - ``free_burst`` with descriptors of the same bank during the burst,
+       ``model/bank_pipeline.m``
+   * - R2
+     - The free queue rule counted the zeros in flight but not the
+       read-modify-writes issuing in the same cycle. With one place left,
+       all four register files issue, and three freed handles are lost.
+     - Serious
+     - A register file issues only while the free places cover the zeros
+       in flight and all that the bank's four files issue in that cycle.
+     - ``free_burst``, ``model/bank_pipeline.m``
+   * - R3
+     - Every slot entered a marker. A node write that found an older
+       marker waiting in the walk queue was made there, ahead of walks
+       queued before its own slot, which then followed a list changed
+       under them.
+     - Serious
+     - A marker is entered only for the slot granted to a pending
+       node-table access, and that access is made only at its own marker.
+     - ``ring_traffic``: a node write behind walks queued on a stalled
+       copy link
+   * - R4
+     - The slot flag, sent to every slice, entered a marker in each walk
+       queue. In a slice with a stalled copy link the queue was full, and
+       the marker overflowed it. Waiting for a credit in every slice would
+       instead starve an access to another slice for as long as the stall.
+     - Serious
+     - The marker enters only the requesting slice's queue, in one entry
+       kept outside the ingress's credits, and returns no credit when it
+       leaves.
+     - ``ring_traffic``: accesses to ``u_slice2`` with the copy link of
+       ``u_slice0`` stalled, ``credit_stall``
+   * - R5
+     - After a core reset, a transmit-done from before it freed a handle
+       that the buffer manager had since reused, and a copy credit from
+       before it raised a link above the queue manager's 16 places.
+     - Serious
+     - ``rst_n`` is asserted only together with the resets of the buffer
+       manager and the queue managers, as the interface chapter states.
+     - ``reset_traffic``, whose neighbour models reset with ``rst_n`` and
+       return stray credits during the reset and the sweep
+   * - R6
+     - An extra decrement merged with the waiting increment of the
+       handle's next use, for example an increment of 3 and four decrements
+       on a stored zero. The result is below zero with a stored zero, which
+       freed nothing, so the buffer leaked.
+     - Serious
+     - Each cache entry records whether it holds an increment. A marked
+       entry that gives zero or below frees once and counts the excess.
+     - ``counter_errors`` (extra transmit-done after the last, faulty
+       queue manager), both models
