@@ -83,8 +83,8 @@ Units
        ``erc_sync``, ``erc_reset_sync``
      - Wrappers of the memories, the clock gate cell and the synchronizers
 
-The slice takes no parameter, so one hardened view serves all four
-instances, and its index enters on the tied pins ``slice_id``. The top's
+One hardened view serves all four instances, because the slice takes no
+parameter. Its index enters on the tied pins ``slice_id``. The top's
 one sizing parameter is ``CACHE_DEPTH``, the entries of each bank's cache
 (16 planned, 8 to 32 accepted).
 
@@ -92,7 +92,7 @@ Data flow
 ---------
 
 The west port register in ``erc_ingress`` takes a descriptor and the
-broadcast register sends it to every slice. Each slice reads its head entry
+broadcast register sends it to all four slices. Each slice reads its head entry
 for the group at a fixed latency, reports its copy count to the top, and
 queues a walk when it has copies to make. The walker follows the node list
 and sends one copy a cycle on the slice's copy link to the east edge. A
@@ -119,7 +119,8 @@ Pipeline
 
 Each table below gives the clock edge at which a stage's register loads,
 counted from the edge at which the first register of the path takes the
-transfer.
+transfer. A channel is named by the slices on its two sides
+(channel 1 to 2 lies between ``u_slice1`` and ``u_slice2``).
 
 .. list-table:: Descriptor to copy
    :header-rows: 1
@@ -179,7 +180,7 @@ credit. Each later node of a list is read one cycle after the one before,
 because the node word read in one cycle gives the next address in the next.
 Every path holds one top station, on its longer leg. It is on the copy bus
 for ``u_slice0`` and ``u_slice1`` and on the descriptor bus for ``u_slice2``
-and ``u_slice3``, so all four links have the same latency.
+and ``u_slice3``, which gives all four links the same latency.
 
 .. list-table:: Increment
    :header-rows: 1
@@ -209,6 +210,10 @@ and ``u_slice3``, so all four links have the same latency.
    * - Cache entry
      - ``erc_bank``
      - 8
+
+The increment joins the transmit-done path below at the cache entry. A
+descriptor whose four counts are all zero has its handle at the
+west free port register at edge 13 when the bank is idle.
 
 .. list-table:: Transmit-done to freed handle, bank idle
    :header-rows: 1
@@ -277,14 +282,14 @@ Maintenance slots
 -----------------
 
 The lookup reads a head table and the walker a node table in almost every
-cycle of the sustained workload, so a ring access gets its table cycle from
-a maintenance slot. The slice's ring node collects a request packet and
+cycle of the sustained workload. A ring access takes its table cycle from
+a maintenance slot instead. The slice's ring node collects a request packet and
 raises a request to the core side. ``slice_table_access`` copies the
 request's operands into ``clk`` registers and pulses ``slot_req``.
 ``erc_ingress`` grants pending requests one at a time, in round-robin order
 from the slice served last. It holds ``desc_ready`` low in the cycle after
-the grant, so the broadcast that carries ``in_slot`` and the granted slice in
-``in_slot_slice`` carries no descriptor.
+the grant. The broadcast that carries ``in_slot``, with the granted slice in
+``in_slot_slice``, then carries no descriptor.
 
 In the granted slice a head-table access is made at once, in the lookup
 stage that a descriptor would have used. A node-table access enters the walk
@@ -297,9 +302,9 @@ because ``fakeram_256x64`` has no write mask.
 The slot flag enters a marker only in the slice named by ``in_slot_slice``,
 and only for that slice's pending node-table access. That access is made
 only at its own marker. The marker takes the one walk queue entry kept
-outside the ingress's credits and returns no credit when it leaves. A slice
-has at most one ring access outstanding, so the kept entry is free whenever
-a slot arrives.
+outside the ingress's credits and returns no credit when it leaves. Since a
+slice has at most one ring access outstanding, the kept entry is free
+whenever a slot arrives.
 
 The walker keeps its node pointer and node word in registers while it
 serves a marker or waits for a copy credit. It uses SRAM output only in the
@@ -318,7 +323,7 @@ Flow control
      - Rule
    * - Walk credits
      - ``erc_ingress``, 15 for each slice
-     - Every descriptor takes one credit of every slice. The slice returns
+     - Each descriptor takes one credit of each slice. The slice returns
        it on ``walk_credit`` when the walk leaves its queue, or after the
        lookup for a descriptor without copies there
    * - Copy credits
@@ -331,28 +336,28 @@ Flow control
    * - ``hold``
      - ``erc_bank``
      - Raised while R or fewer cache entries are neither used nor held for
-       increments. It lowers every ``txdN_ready``
+       increments. It lowers all four ``txdN_ready``
 
 The walk queue has 16 entries, the 15 that the credits cover and the one
 kept for a marker. A walk credit of ``u_slice2`` or ``u_slice3`` passes one
 station each way. With the walker keeping up, it is counted again in
 ``erc_ingress`` and can admit a descriptor 11 cycles after the descriptor
-that took it, so 15 credits sustain one descriptor a cycle.
+that took it. Fifteen credits thus sustain one descriptor a cycle.
 
 The copy credits of ``u_slice0`` and ``u_slice1`` pass the copy station in
 channel 2 to 3 on their way west.
 
-The increment path cannot stall, so increments are paid for at the ingress.
-``erc_ingress`` starts every bank at zero increment credits after a core
-reset. A bank grants credits on ``inc_credit`` once its sweep has ended, up
-to its maximum, and grants one only while more than R entries are neither
-used nor held.
+Because the increment path cannot stall, cache entries for increments are
+reserved at the ingress. ``erc_ingress`` starts each bank at zero increment
+credits after a core reset. A bank grants credits on ``inc_credit`` once its
+sweep has ended, up to its maximum, and grants one only while more than R
+entries are neither used nor held.
 
 Decrements are stopped by ``hold``. While any bank holds, ``erc_txd_port``
-keeps every ``txdN_ready`` low and its skid buffers, two entries for each
+keeps all four ``txdN_ready`` low and its skid buffers, two entries for each
 link, take the transfers already under way. R counts no retirements. The
 free queue lets the register files issue only while its free places cover
-the zeros of every read-modify-write in flight and of all four that may
+the zeros of the read-modify-writes in flight and of all four that may
 issue in the same cycle. The bank chapter derives the credit maximum, R,
 the skid depth, the free queue depth and the smallest ``CACHE_DEPTH`` that
 keeps ``hold`` low in the sustained workload. ``CACHE_DEPTH`` is never set
@@ -366,15 +371,15 @@ asynchronous to each other. In the ``shift`` mode both run at 10 ns.
 
 The top's ``clk`` tree drives the four slices' clock pins, the top's
 registers, and the read and write clock pins of the 16 register files, which
-hang on the same branch as the registers. Each slice has its own tree behind
-its clock pin. The top's tree delays its registers by the slices' insertion
+hang on the same branch as the registers. Each slice has a tree behind its
+clock pin. The top's tree delays its registers by the slices' insertion
 delay, so the registers on the two sides of every slice port lie within
-30 ps of their mean at every corner. ``ring_clk`` has its own small tree to
+30 ps of their mean at every corner. ``ring_clk`` has a separate small tree to
 the ring node in each slice's north band and to ``erc_ring_top``.
 
 Each ring node meets the core in a four-phase handshake. The table lists
-the crossings of one node, and each of the five nodes has the same set. The
-reset pins have one synchronizer each, at the top.
+the crossings of one node, the same at all five, and those of the two reset
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -431,14 +436,21 @@ Resets
 
 Each reset has one synchronizer at the top, near its pin on the north edge.
 Its output is a synchronous reset, and one register in each destination's
-path carries it to every top unit and to the slices' ``core_reset_n`` and
-``ring_reset_n`` pins. All these paths have the same depth, so the four
+path carries it to each top unit and to the slices' ``core_reset_n`` and
+``ring_reset_n`` pins. All these paths have the same depth, and the four
 slices and the top's units leave reset at the same edge. Every register
 except the synchronizers has a synchronous reset or none, and the contents
 of a register without one are used only under a valid bit that has one.
 
-After a core reset every bank writes zero to one word of each of its four
-register files per cycle, 128 cycles in all. ``desc_ready`` and every
+A core reset acts on all units at the fourth edge of ``clk`` after
+``rst_n`` falls at the latest, three edges for the synchronizer with a late
+resolution and one for the reset register. The output port registers are
+low after the fifth edge. A ring reset acts in the same way on
+``ring_clk``, and ``ring_out_valid`` is low after the fifth edge of
+``ring_clk``.
+
+After a core reset each bank writes zero to one word of each of its four
+register files per cycle, 128 cycles in all. ``desc_ready`` and the four
 ``txdN_ready`` stay low, and the banks grant no increment credit and the
 copy ports drop returned credits, until the sweep ends. The bound of 140
 cycles from ``rst_n`` rising to ``desc_ready`` rising is met as follows.
@@ -463,21 +475,21 @@ cycles from ``rst_n`` rising to ``desc_ready`` rising is met as follows.
      - 136
 
 Both resets have a minimum length of 40 ns, four ``ring_clk`` periods. A
-reset must be taken cleanly, at one edge at least, by every synchronizer
-that samples it, and the slowest of these run on ``ring_clk``. A low level
-of 40 ns spans four rising edges of ``ring_clk`` or more. Only an edge close
-to either end of the level can leave the first synchronizer stage to resolve
+reset must be taken cleanly, at one edge at least, by each synchronizer that
+samples it, and the slowest of these run on ``ring_clk``. A low level of 40
+ns spans four rising edges of ``ring_clk`` or more. Only an edge close to
+either end of the level can leave the first synchronizer stage to resolve
 either way, so three edges at least take the reset cleanly. This holds for
 ``ring_rst_n`` at its synchronizer, and for the core reset at each ring
 node, whose synchronizer sees the level after the ``clk`` synchronizer and
-the reset register have delayed both of its ends alike by about 4 ns. The
+the reset register have delayed each of its ends by 3 to 4 ns. The
 synchronized ring reset then lasts three ``ring_clk`` cycles at least, which
 is thirty ``clk`` cycles at the core side's synchronizer, where two edges
-suffice. One clean edge clears every pipeline, since the reset register only
-delays the level and every stage resets at once. Each side of a handshake
-thus sees the other side's reset at one clean edge of its own clock at
-least. Two ``ring_clk`` periods would already give one clean edge,
-and the other two periods are margin.
+suffice. One clean edge clears a pipeline of any depth, since the reset
+register only delays the level and all stages reset together. Each side of a
+handshake thus sees the other side's reset at one clean edge of its clock at
+least. Two ``ring_clk`` periods would already give one clean edge, and the
+other two periods are margin.
 
 ``rst_n`` is asserted only together with the resets of the buffer manager
 and the queue managers, as the interface chapter states.
@@ -515,10 +527,11 @@ registers of one clock only.
      - Top ring node
 
 Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind ``erc_clock_gate``, with
-the test enable tied to ``scan_en``, so every gated register shifts. The
+the test enable tied to ``scan_en``, which lets each gated register shift. The
 synchronizers are on no chain, and ``test_mode`` bypasses them, which puts
 the reset pins and the handshake paths under direct control during test.
-The chains are stitched by placement after the first global placement, and
+The chains are stitched in placement order after the first global
+placement, and
 the scan ports have 40% of the 10 ns shift period on each side.
 
 Floorplan
@@ -601,8 +614,8 @@ are placed as follows.
 
 The top's west edge carries the descriptor and free links, the east edge the
 copy and transmit-done links, and the north edge the ring, clocks, resets
-and scan. The slices reach the north edge, so the top's north pins lie on
-M7 and reach the slices' north pins from above, since the slices use no
+and scan. Because the slices reach the north edge, the top's north pins lie
+on M7 and reach the slices' north pins from above, since the slices use no
 layer above M5.
 
 Bus plan
@@ -703,7 +716,7 @@ from the testbench.
      - 17 each way
      - North band, through each slice and across the channels
      - up to M5 in the slices
-     - None, every node registers it
+     - None. Each node registers it
      - not yet measured
      - not yet measured
 
@@ -711,7 +724,7 @@ Power
 -----
 
 Each slice has M1 and M2 rails and M5 straps, and its supply pins are its M5
-straps. The top has rails in its own rows, M5 straps there, and an M8 and M9
+straps. The top has rails in its rows, M5 straps there, and an M8 and M9
 mesh over the whole die. Via stacks from the mesh to the slices' M5 straps
 are placed between the M6 bus tracks. The register files' M4 supply pins
 are strapped on M5 under the mesh.
@@ -749,13 +762,13 @@ Size
 
 The 103,000 cells are placed cells. Layout adds hold buffers at the macro
 inputs (the SRAMs need 50 ps of hold at every corner), scan hold repair and
-the clock tree, so the cells are counted at the first synthesis and again
-after the first placement with hold repair. ``CACHE_DEPTH`` is then set, at
-or above its floor and within 8 to 32, to the value whose placed total comes
-nearest 103,000 cells. A cache entry takes roughly 170 cells, and the 64
-entries of depth 16 are about 10,900 of the top's 15,000. Each step of depth
-changes the die by about 680 cells, which gives about 97,600 cells at depth
-8 and 113,900 at depth 32 before layout.
+the clock tree. The cells are therefore counted at the first synthesis and
+again after the first placement with hold repair. ``CACHE_DEPTH`` is then
+set, at or above its floor and within 8 to 32, to the value whose placed
+total comes nearest 103,000 cells. A cache entry takes roughly 170 cells,
+and the 64 entries of depth 16 are about 10,900 of the top's 15,000. Each
+step of depth changes the die by about 680 cells, which gives about 97,600
+cells at depth 8 and 113,900 at depth 32 before layout.
 
 Sizes and margins
 -----------------
@@ -775,18 +788,18 @@ Die
 Channels
    The channels are 12 um wide, the most allowed. The larger station, in
    channel 2 to 3, holds 128 registers, which with their repeaters take
-   about 5% of the channel's 1,400 um2. The rest carries the M7 drops to the slice pins
-   (52 bits at 0.064 um pitch take 3.4 um) and the via stacks of the power
-   mesh.
+   about 5% of the channel's 1,400 um2. The rest carries the M7 drops to
+   the slice pins (52 bits at 0.064 um pitch take 3.4 um) and the via
+   stacks of the power mesh.
 
 Strip
-   A ``fakeregfile_128x64`` is 8.36 x 33.6 um, so the strip's 42 um holds
+   A ``fakeregfile_128x64`` is 8.36 x 33.6 um. The strip's 42 um holds
    one row of register files with 8.4 um for routing. The bank region under
    ``u_slice2`` and ``u_slice3`` (186 x 42 um, about 7,800 um2) holds the
    16 files (4,500 um2) and leaves about 3,300 um2 for the banks' logic.
    The cache entries take about 1,400 um2 of cells at depth 16 and about
    2,700 um2 at depth 32, which would fill the region. The region is
-   therefore lengthened westward, or the strip made taller, at depths above
+   lengthened westward, or the strip made taller, at depths above
    about 24.
 
 Tracks
