@@ -18,8 +18,8 @@ module fakeram_256x64 (
   assign write = ce_in === 1'b1 && we_in === 1'b1 && address_known;
   assign corrupt = ce_in !== 1'b0 && we_in !== 1'b0 && !write;
 
-  // rd_out holds a word only after a read; after a write or an idle cycle it
-  // is unknown, so that logic using it in the wrong cycle shows
+  // rd_out is unknown after a write or an idle cycle, so that logic using it
+  // in the wrong cycle shows in simulation
   always_ff @(posedge clk) begin
     if (read) begin
       rd_out <= memory[addr_in];

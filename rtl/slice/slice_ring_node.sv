@@ -52,6 +52,8 @@ module slice_ring_node (
   logic [15:0] response_flit;
 
   // the core's reset and acknowledge, on ring_clk
+  // a request that arrives while the core is in reset is answered as aborted
+  // here, without a handshake
   erc_reset_sync u_core_reset_sync (
     .clk         (ring_clk),
     .reset_in_n  (core_reset_n),
@@ -80,7 +82,7 @@ module slice_ring_node (
     in_data <= ring_in_data;
   end
 
-  // flit position; packets are five flits with idle cycles between them
+  // flit position within a packet
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       flit <= 3'd0;
@@ -91,8 +93,8 @@ module slice_ring_node (
     end
   end
 
-  assign header = in_valid & (flit == 3'd0);
   // a request that finds the node busy passes on unanswered
+  assign header = in_valid & (flit == 3'd0);
   assign mine = header & ~in_data[15] & (in_data[14:12] == {1'b0, slice_id}) & (state == Idle);
   assign take = mine | (in_valid & (state == Receive));
 
@@ -107,7 +109,7 @@ module slice_ring_node (
       request <= 1'b0;
       send_flit <= 3'd0;
     end else begin
-      case (state)
+      unique case (state)
         Idle: begin
           if (mine) begin
             state <= Receive;
@@ -139,9 +141,6 @@ module slice_ring_node (
           end else begin
             send_flit <= send_flit + 3'd1;
           end
-        end
-        default: begin
-          state <= Idle;
         end
       endcase
     end
@@ -188,7 +187,7 @@ module slice_ring_node (
   assign request_word = address;
   assign request_data = data;
 
-  // output register: forward what is not ours, or send the response
+  // output register, forwarding what is not ours or sending the response
   always_comb begin
     case (send_flit)
       3'd0: response_flit = {1'b1, 1'b0, slice_id, write, space, address};

@@ -103,8 +103,8 @@ module slice_table_access (
     end
   end
 
-  // acknowledge and read data; the core reset alone never clears them, so
-  // an acknowledged access completes and an open one is answered as aborted
+  // the core reset alone never clears the acknowledge and read data, so an
+  // acknowledged access completes and an open one is answered as aborted
   assign complete = done & ~orphan & core_reset_n;
   assign abort = ~core_reset_n & request_seen & ~acknowledge;
 

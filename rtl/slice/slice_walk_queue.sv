@@ -78,8 +78,9 @@ module slice_walk_queue (
   assign head_word = entries[read_pointer];
   assign {head_marker, head_unicast, head_count, head_first, head_handle, head_length, head_class, head_group} = head_word;
 
-  // credit return, one a cycle; a popped walk and a descriptor without
-  // copies can return a credit in the same cycle, so the second one waits
+  // credit return, one a cycle
+  // a popped walk and a descriptor without copies can free a credit in the
+  // same cycle, so returns that wait are counted
   assign credit_out = (pending_credits != 4'd0) | pop_walk | no_copy;
 
   always_ff @(posedge clk) begin

@@ -76,7 +76,7 @@ module slice_walker (
   assign node_read = issue & ~unicast;
   assign remaining_next = (idle ? (start ? head_count : 5'd0) : remaining) - {4'd0, issue};
 
-  // node pointer loop: the word read last cycle names the next node
+  // node pointer loop, from the word read last cycle to the next address
   assign word = read_select ? ram1_read_data : ram0_read_data;
   assign node = read_half ? word[63:32] : word[31:0];
   assign base = idle ? (head_marker ? {op_word, 1'b0} : head_first) : pointer;
