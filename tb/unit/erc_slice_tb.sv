@@ -224,7 +224,7 @@ module erc_slice_tb;
     slot_wanted = 1'b0;
   endtask
 
-  // clk side of the bench: checks first, then the next inputs
+  // clk side of the bench, checks first and then the next inputs
   initial begin
     forever begin
       @(negedge clk);
@@ -517,8 +517,8 @@ module erc_slice_tb;
     return make_desc(1'b1, group_list[random_below(group_list.size())], random_below(64));
   endfunction
 
-  // groups and their node lists; each list closes on its first node, so any
-  // count walks defined entries
+  // groups and their node lists
+  // each list closes on its first node, so any count walks defined entries
   task automatic load_tables();
     int counts [14] = '{3, 0, 1, 16, 2, 5, 1, 1, 1, 4, 7, 1, 0, 2};
     int groups [14] = '{6, 7, 8, 9, 40, 41, 300, 301, 512, 513, 700, 701, 1022, 1023};
@@ -566,7 +566,7 @@ module erc_slice_tb;
     end
   endtask
 
-  // ring traffic during descriptors: rewrites of nodes and heads in use, and reads
+  // ring writes and reads of heads and nodes in use, during descriptors
   task automatic ring_during_traffic(input int accesses);
     for (int a = 0; a < accesses; a++) begin
       int choice;
@@ -651,7 +651,7 @@ module erc_slice_tb;
     read_word(2'd0, 3);
     read_word(2'd1, used_node_word());
 
-    // single descriptors on an idle slice: multicast, count 0, unicast here and elsewhere
+    // single descriptors on an idle slice
     traffic_on = 1'b1;
     desc_queue.push_back(make_desc(1'b1, 6, 0));
     drain("first multicast");
@@ -669,7 +669,7 @@ module erc_slice_tb;
       fail($sformatf("only %0d first copies timed", timed_copies));
     end
 
-    // sustained: one node per descriptor and one descriptor a cycle
+    // sustained workload, one node per descriptor and one descriptor a cycle
     credit_delay_max = 0;
     sustained = 400;
     copy_cycles.delete();
@@ -764,6 +764,13 @@ module erc_slice_tb;
     slot_hold = 1'b0;
     read_word(2'd0, 3);
 
+    // a request that arrives while the core is held in reset
+    reset_cycles = 400;
+    wait_cycles(20);
+    ring_access(1'b0, 2'd1, 9'(used_node_word()), 64'd0, {1'b0, slice_id}, 1'b1, read_data);
+    wait (reset_cycles == 0);
+    read_word(2'd0, 3);
+
     // a node write waiting at its marker is aborted too
     long_group(9);
     credit_stall = 1'b1;
@@ -787,7 +794,7 @@ module erc_slice_tb;
     traffic_on = 1'b1;
     read_word(2'd1, sustained);
 
-    // a ring reset after the core took a write: no answer, the write completes
+    // a ring reset after the core took a write, which completes without an answer
     begin
       int word;
       word = used_node_word();
