@@ -1,0 +1,9 @@
+# simulator runs of the scan shift and four-state checks, included by scripts/checks.mk
+
+CHECK_SIM_THREADS ?= 2
+
+# $(call check_sim,TOP,ARGUMENT_FILES,OPTIONS): each argument file lists sources and plusargs
+check_sim = $(SIM) sim --top $(1) $(addprefix -f ,$(2)) --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) $(3)
+
+# the kit's cell models without their timing, so netlists start unknown
+CHECK_SIM_ZERO_DELAY := -nospecify
