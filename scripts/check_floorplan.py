@@ -73,21 +73,23 @@ def parse_args():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--chains-out")
     parser.add_argument("--slice-chains")
+    parser.add_argument("--plusargs-out")
     parser.add_argument("--head-pattern", default="head")
     parser.add_argument("--node-pattern", default="node")
     return parser.parse_args(sys.argv[1:])
 
 
 class Report:
-    def __init__(self, level, pending_file):
+    def __init__(self, script, level, pending_file):
+        self.script = script
         self.level = level
         self.pending = read_pending(pending_file)
         self.failed = 0
         self.opened = 0
         self.passed = 0
 
-    def item(self, name, ok, text):
-        key = "check_floorplan.%s.%s" % (self.level, name)
+    def item(self, name, ok, text, level=None):
+        key = "%s.%s.%s" % (self.script, level or self.level, name)
         if ok:
             verdict = "PASS"
             self.passed += 1
@@ -660,10 +662,16 @@ def write_chains(args, chains):
                 chain["length"] = inside.get("length")
                 chain["clock"] = inside.get("clock")
                 chain["inversions"] = (chain["inversions"] + inside.get("inversions", 0)) % 2
+    chains = sorted(chains, key=lambda c: c["chain"])
     os.makedirs(os.path.dirname(os.path.abspath(args.chains_out)), exist_ok=True)
     with open(args.chains_out, "w") as handle:
-        json.dump({"level": args.level, "def": args.def_file,
-                   "chains": sorted(chains, key=lambda c: c["chain"])}, handle, indent=1)
+        json.dump({"level": args.level, "def": args.def_file, "chains": chains}, handle, indent=1)
+    if args.plusargs_out:
+        with open(args.plusargs_out, "w") as handle:
+            for chain in chains:
+                if chain.get("length") is not None:
+                    handle.write("+chain%d_length=%d\n+chain%d_invert=%d\n"
+                                 % (chain["chain"], chain["length"], chain["chain"], chain["inversions"]))
 
 
 def load(args, settings):
@@ -682,7 +690,7 @@ def load(args, settings):
 
 def main():
     args = parse_args()
-    report = Report(args.level, args.pending)
+    report = Report("check_floorplan", args.level, args.pending)
     names = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"]
     settings = flow_settings(args.config, names) if os.path.isfile(args.config) else {}
     try:
