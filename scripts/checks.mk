@@ -1,14 +1,37 @@
-# project checks beside sign-off, and the CI target
+# project checks beside sign-off, the CI target and make signoff
+
+include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
+CHECK_CORES ?= 2
+STEP_TIMEOUT ?= 3600
 OPENROAD_PYTHON := openroad -python -no_splash -exit
+SETTINGS := python3 scripts/signoff_settings.py
+SLICE_SIGNOFF_CONFIG := signoff/erc_slice.toml
+TOP_SIGNOFF_CONFIG := signoff/erc_top.toml
 
+# layouts, as the flows leave them
 SLICE_CONFIG ?= flow/slice/config.mk
 TOP_CONFIG ?= flow/top/config.mk
 SLICE_PLACED_DEF ?= $(BUILD)/slice/placed.def
 TOP_PLACED_DEF ?= $(BUILD)/top/placed.def
+SLICE_FINAL_DEF ?= $(BUILD)/slice/final.def
+TOP_FINAL_DEF ?= $(BUILD)/top/final.def
+TOP_SYNTH_NETLIST ?= $(BUILD)/top/synth.v
+SLICE_CI_TARGET ?= slice-ci
+SLICE_EQUIV_TARGET ?= slice-ci-equiv
+TOP_SYNTH_TARGET ?= top-synth
 
-.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest
+# what sign-off writes for each level
+SLICE_SIGNOFF := $(BUILD)/signoff/erc_slice
+TOP_SIGNOFF := $(BUILD)/signoff/erc_top
+SLICE_NETLIST := $(SLICE_SIGNOFF)/layout/final.v
+TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
+
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest check-targets \
+  flat-timing scan-chains scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist ci signoff \
+  ci-signoff-slice ci-signoff-top ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top \
+  signoff-slice signoff-top
 
 # floorplan and scan targets of the placed layouts
 FLOORPLAN := $(OPENROAD_PYTHON) scripts/check_floorplan.py
@@ -48,3 +71,145 @@ check-floorplan-selftest:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# targets that sign-off doesn't measure, on the final layouts
+check-targets:
+	$(OPENROAD_PYTHON) scripts/check_targets.py --slice-def $(SLICE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
+	  --slice-config $(SLICE_CONFIG) --top-config $(TOP_CONFIG) \
+	  --bench-log '$(TOP_SIGNOFF)/bench/run.*.log' \
+	  --slice-report $(SLICE_SIGNOFF)/report.json --top-report $(TOP_SIGNOFF)/report.json
+
+# flat timing of both levels at each mode's slow and fast corner
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_libs = $(foreach vt,L R SL,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz))
+FLAT_TIMING_RUN ?= sta -no_splash -threads $(CHECK_CORES) -exit
+
+flat-timing:
+	@mkdir -p $(CHECKS)/flat_timing
+	@failed=0; \
+	for mode in $$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) modes); do \
+	  for role in slow fast; do \
+	    corner=$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) corner $$role); \
+	    log=$(CHECKS)/flat_timing/$$mode.$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_ROLE=$$role FLAT_CORNER=$$corner \
+	    FLAT_SDC="$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) sdc $$mode)" \
+	    FLAT_VARS="$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) vars $$mode)" \
+	    FLAT_LIBS="$(call kit_libs,$${corner}) $$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) macro_libs $$role erc_slice)" \
+	    FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+	    FLAT_SLICE_SPEF=$(SLICE_SIGNOFF)/parasitics/$$corner.spef FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
+	    FLAT_REPORT=$(CHECKS)/flat_timing/$$mode.$$corner.txt \
+	    $(FLAT_TIMING_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL flat_timing.$$mode.$$corner: no result (see $$log)"; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# the kit's cell models in every flavour, as run-time copies
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_R.v $(CHECKS)/cells/asap7_SL.v
+
+$(CHECKS)/cells/asap7_%.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# netlists of both levels, with the macros' models
+$(CHECKS)/netlist.f: $(CELL_MODELS) $(SLICE_NETLIST) $(TOP_NETLIST)
+	@mkdir -p $(@D)
+	printf '%s\n' $(TOP_NETLIST) $(SLICE_NETLIST) $(CELL_MODELS) \
+	  $$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) macro_models erc_slice) > $@
+
+# scan chains of the final layouts, shifted through the netlists
+scan-chains:
+	@mkdir -p $(CHECKS)/scan
+	-$(FLOORPLAN) --level erc_slice --def $(SLICE_FINAL_DEF) --config $(SLICE_CONFIG) \
+	  --chains-out $(CHECKS)/scan/erc_slice_chains.json > $(CHECKS)/scan/erc_slice_chains.log 2>&1
+	-$(FLOORPLAN) --level erc_top --def $(TOP_FINAL_DEF) --config $(TOP_CONFIG) \
+	  --slice-chains $(CHECKS)/scan/erc_slice_chains.json --chains-out $(CHECKS)/scan/erc_top_chains.json \
+	  --plusargs-out $(CHECKS)/scan/chains.plusargs > $(CHECKS)/scan/erc_top_chains.log 2>&1
+	grep scan_chains $(CHECKS)/scan/erc_slice_chains.log $(CHECKS)/scan/erc_top_chains.log
+
+scan-sim: scan-chains $(CHECKS)/netlist.f
+	printf '%s\n' tb/scan_shift_tb.sv > $(CHECKS)/scan/bench.f
+	$(call check_sim,scan_shift_tb,$(CHECKS)/scan/bench.f $(CHECKS)/netlist.f $(CHECKS)/scan/chains.plusargs,$(CHECK_SIM_ZERO_DELAY)) \
+	  > $(CHECKS)/scan/sim.log 2>&1 || { tail -n 30 $(CHECKS)/scan/sim.log; exit 1; }
+	grep -E '^chain|SCAN' $(CHECKS)/scan/sim.log
+	grep -q '^SCAN PASS' $(CHECKS)/scan/sim.log
+
+# four-state run from reset, on the RTL and on the netlists
+xprop-sim: xprop-sim-rtl xprop-sim-netlist
+
+xprop-sim-rtl: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/xprop
+	printf '%s\n' tb/xprop_tb.sv $$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) rtl_files) $(CELL_MODELS) \
+	  $$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) macro_models erc_slice) > $(CHECKS)/xprop/rtl.f
+	$(call check_sim,xprop_tb,$(CHECKS)/xprop/rtl.f,$(CHECK_SIM_ZERO_DELAY)) \
+	  > $(CHECKS)/xprop/rtl.log 2>&1 || { tail -n 30 $(CHECKS)/xprop/rtl.log; exit 1; }
+	grep -q '^XPROP PASS' $(CHECKS)/xprop/rtl.log
+	grep '^XPROP' $(CHECKS)/xprop/rtl.log
+
+xprop-sim-netlist: $(CHECKS)/netlist.f
+	@mkdir -p $(CHECKS)/xprop
+	printf '%s\n' tb/xprop_tb.sv > $(CHECKS)/xprop/bench.f
+	$(call check_sim,xprop_tb,$(CHECKS)/xprop/bench.f $(CHECKS)/netlist.f,$(CHECK_SIM_ZERO_DELAY)) \
+	  > $(CHECKS)/xprop/netlist.log 2>&1 || { tail -n 30 $(CHECKS)/xprop/netlist.log; exit 1; }
+	grep -q '^XPROP PASS' $(CHECKS)/xprop/netlist.log
+	grep '^XPROP' $(CHECKS)/xprop/netlist.log
+
+# Steps run in order and each is counted, so one failure still lets the
+# later steps show their own state. A step prints its verdict lines, and
+# the end of its log when it fails.
+define run_steps
+@mkdir -p $(2); \
+passed=0; failed=0; \
+for step in $(1); do \
+  start=$$(date +%s); \
+  if timeout -k 60 $(STEP_TIMEOUT) $(MAKE) --no-print-directory $$step < /dev/null > $(2)/$$step.log 2>&1; then \
+    passed=$$((passed + 1)); echo "PASS $$step, $$(( $$(date +%s) - start )) s"; \
+  else \
+    failed=$$((failed + 1)); echo "FAIL $$step, $$(( $$(date +%s) - start )) s, log $(2)/$$step.log"; \
+  fi; \
+  grep -E '^(SIGNOFF [A-Z]+|(PASS|FAIL|OPEN) )' $(2)/$$step.log | sed 's/^/  /'; \
+  grep -qE '^(PASS|FAIL|OPEN) |^SIGNOFF' $(2)/$$step.log || tail -n 20 $(2)/$$step.log | sed 's/^/  /'; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+# continuous integration
+CI_STEPS := ci-signoff-slice ci-signoff-top ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top check-floorplan-slice
+
+ci:
+	$(call run_steps,$(CI_STEPS),$(BUILD)/ci/logs)
+
+ci-signoff-slice:
+	signoff run $(SLICE_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/slice -j $(CHECK_CORES)
+
+ci-signoff-top:
+	signoff run $(TOP_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/top -j $(CHECK_CORES)
+
+ci-slice-flow:
+	$(MAKE) --no-print-directory $(SLICE_CI_TARGET)
+
+ci-slice-equiv:
+	$(MAKE) --no-print-directory $(SLICE_EQUIV_TARGET)
+
+ci-early-slice:
+	signoff run $(SLICE_SIGNOFF_CONFIG) --early $(SLICE_PLACED_DEF) --out $(BUILD)/ci/early_slice -j $(CHECK_CORES)
+
+ci-early-top:
+	$(MAKE) --no-print-directory $(TOP_SYNTH_TARGET)
+	signoff run $(TOP_SIGNOFF_CONFIG) --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top -j $(CHECK_CORES)
+
+# every level from its sources to GDS, signed off, then the project's own checks
+SIGNOFF_STEPS := slice top signoff-slice signoff-top flat-timing scan-sim xprop-sim check-targets
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS),$(CHECKS)/signoff)
+
+signoff-slice:
+	signoff run $(SLICE_SIGNOFF_CONFIG) --out $(SLICE_SIGNOFF) -j $(CHECK_CORES)
+
+signoff-top:
+	signoff run $(TOP_SIGNOFF_CONFIG) --out $(TOP_SIGNOFF) -j $(CHECK_CORES)
