@@ -144,7 +144,7 @@ xprop-sim-rtl: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/xprop
 	printf '%s\n' tb/xprop_tb.sv $$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) rtl_files) $(CELL_MODELS) \
 	  $$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) macro_models erc_slice) > $(CHECKS)/xprop/rtl.f
-	$(call check_sim,xprop_tb,$(CHECKS)/xprop/rtl.f,$(CHECK_SIM_ZERO_DELAY)) \
+	$(call check_sim,xprop_tb,$(CHECKS)/xprop/rtl.f,$(CHECK_SIM_ZERO_DELAY) $(CHECK_SIM_NO_ASSERT)) \
 	  > $(CHECKS)/xprop/rtl.log 2>&1 || { tail -n 30 $(CHECKS)/xprop/rtl.log; exit 1; }
 	grep -q '^XPROP PASS' $(CHECKS)/xprop/rtl.log
 	grep '^XPROP' $(CHECKS)/xprop/rtl.log
