@@ -50,7 +50,6 @@ module slice_head_lookup (
   logic        stage1_multicast;
   logic        stage1_unicast;
   logic        stage1_marker;
-  logic        stage1_half;
   logic        stage1_select;
   logic [13:0] stage1_handle;
   logic [9:0]  stage1_group;
@@ -102,7 +101,6 @@ module slice_head_lookup (
   end
 
   always_ff @(posedge clk) begin
-    stage1_half <= desc_group[0];
     stage1_select <= ram_select;
     stage1_handle <= desc_handle;
     stage1_group <= desc_group;
@@ -112,7 +110,7 @@ module slice_head_lookup (
   end
 
   assign word = stage1_select ? ram1_read_data : ram0_read_data;
-  assign entry = stage1_half ? word[63:32] : word[31:0];
+  assign entry = stage1_group[0] ? word[63:32] : word[31:0];
   assign ring_word = word;
 
   // stage 2, head entry

@@ -50,8 +50,6 @@ module slice_walker (
   logic [4:0]  remaining;
   logic        follow;
   logic [9:0]  pointer;
-  logic        read_select;
-  logic        read_half;
   logic        issued;
   logic        issued_last;
 
@@ -77,8 +75,8 @@ module slice_walker (
   assign remaining_next = (idle ? (start ? head_count : 5'd0) : remaining) - {4'd0, issue};
 
   // node pointer loop, from the word read last cycle to the next address
-  assign word = read_select ? ram1_read_data : ram0_read_data;
-  assign node = read_half ? word[63:32] : word[31:0];
+  assign word = pointer[9] ? ram1_read_data : ram0_read_data;
+  assign node = pointer[0] ? word[63:32] : word[31:0];
   assign base = idle ? (head_marker ? {op_word, 1'b0} : head_first) : pointer;
   assign node_index = follow ? node[29:20] : base;
 
@@ -105,11 +103,9 @@ module slice_walker (
     end
   end
 
-  // the pointer is held here while the walk waits for a credit
+  // the last index read, held while the walk waits for a credit
   always_ff @(posedge clk) begin
     pointer <= node_index;
-    read_select <= node_index[9];
-    read_half <= node_index[0];
   end
 
   // descriptor fields of the walk
