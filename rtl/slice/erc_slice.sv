@@ -81,9 +81,9 @@ module erc_slice (
   logic [63:0] acknowledge_data;
   logic        head_access;
   logic        node_marker;
-  logic        op_write;
-  logic [8:0]  op_word;
-  logic [63:0] op_data;
+  logic        access_write;
+  logic [8:0]  access_word;
+  logic [63:0] access_data;
   logic        head_ring_read;
   logic [63:0] head_ring_word;
   logic        node_ring_write;
@@ -141,9 +141,9 @@ module erc_slice (
     .desc_class        (desc_class),
     .head_access       (head_access),
     .node_marker       (node_marker),
-    .op_write          (op_write),
-    .op_word           (op_word),
-    .op_data           (op_data),
+    .access_write      (access_write),
+    .access_word       (access_word),
+    .access_data       (access_data),
     .ram0_enable       (head_ram0_enable),
     .ram1_enable       (head_ram1_enable),
     .ram_write         (head_ram_write),
@@ -214,9 +214,9 @@ module erc_slice (
     .issue          (issue),
     .copy_load      (copy_load),
     .copy_word      (copy_word),
-    .op_write       (op_write),
-    .op_word        (op_word),
-    .op_data        (op_data),
+    .access_write   (access_write),
+    .access_word    (access_word),
+    .access_data    (access_data),
     .ring_write     (node_ring_write),
     .ring_read      (node_ring_read),
     .ring_word      (node_ring_word),
@@ -260,9 +260,9 @@ module erc_slice (
     .slot_here         (slot_here),
     .head_access       (head_access),
     .node_marker       (node_marker),
-    .op_write          (op_write),
-    .op_word           (op_word),
-    .op_data           (op_data),
+    .access_write      (access_write),
+    .access_word       (access_word),
+    .access_data       (access_data),
     .head_read         (head_ring_read),
     .head_word         (head_ring_word),
     .node_write        (node_ring_write),

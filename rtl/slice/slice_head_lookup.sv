@@ -13,9 +13,9 @@ module slice_head_lookup (
 
   input  logic        head_access,
   input  logic        node_marker,
-  input  logic        op_write,
-  input  logic [8:0]  op_word,
-  input  logic [63:0] op_data,
+  input  logic        access_write,
+  input  logic [8:0]  access_word,
+  input  logic [63:0] access_data,
 
   output logic        ram0_enable,
   output logic        ram1_enable,
@@ -76,12 +76,12 @@ module slice_head_lookup (
 
   // head table access, a descriptor or a ring slot
   assign head_read = desc_multicast;
-  assign ram_select = head_access ? op_word[8] : desc_group[9];
+  assign ram_select = head_access ? access_word[8] : desc_group[9];
   assign ram0_enable = (head_read | head_access) & ~ram_select;
   assign ram1_enable = (head_read | head_access) & ram_select;
-  assign ram_write = head_access & op_write & core_reset_n;
-  assign ram_address = head_access ? op_word[7:0] : desc_group[8:1];
-  assign ram_write_data = op_data;
+  assign ram_write = head_access & access_write & core_reset_n;
+  assign ram_address = head_access ? access_word[7:0] : desc_group[8:1];
+  assign ram_write_data = access_data;
 
   // stage 1, table read
   always_ff @(posedge clk) begin
@@ -96,7 +96,7 @@ module slice_head_lookup (
       stage1_multicast <= head_read;
       stage1_unicast <= desc_unicast_here;
       stage1_marker <= node_marker;
-      ring_read <= head_access & ~op_write;
+      ring_read <= head_access & ~access_write;
     end
   end
 

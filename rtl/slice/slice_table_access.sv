@@ -18,9 +18,9 @@ module slice_table_access (
   input  logic        slot_here,
   output logic        head_access,
   output logic        node_marker,
-  output logic        op_write,
-  output logic [8:0]  op_word,
-  output logic [63:0] op_data,
+  output logic        access_write,
+  output logic [8:0]  access_word,
+  output logic [63:0] access_data,
 
   input  logic        head_read,
   input  logic [63:0] head_word,
@@ -35,8 +35,8 @@ module slice_table_access (
   logic busy;
   logic slot_wait;
   logic orphan;
-  logic op_node;
-  logic op_clock;
+  logic access_node;
+  logic access_clock;
   logic done;
   logic complete;
   logic abort;
@@ -63,24 +63,24 @@ module slice_table_access (
   // a new request is copied once, and only the copy is used
   assign start = request_seen & ~busy & ~acknowledge & core_reset_n;
 
-  erc_clock_gate u_op_gate (
+  erc_clock_gate u_access_gate (
     .clk         (clk),
     .enable      (start),
     .test_enable (scan_en),
-    .gated_clk   (op_clock)
+    .gated_clk   (access_clock)
   );
 
-  always_ff @(posedge op_clock) begin
-    op_write <= request_write;
-    op_node <= request_node;
-    op_word <= request_word;
-    op_data <= request_data;
+  always_ff @(posedge access_clock) begin
+    access_write <= request_write;
+    access_node <= request_node;
+    access_word <= request_word;
+    access_data <= request_data;
   end
 
   // slot request and use
-  assign head_access = slot_here & slot_wait & ~op_node;
-  assign node_marker = slot_here & slot_wait & op_node;
-  assign done = (head_access & op_write) | head_read | node_write | node_read;
+  assign head_access = slot_here & slot_wait & ~access_node;
+  assign node_marker = slot_here & slot_wait & access_node;
+  assign done = (head_access & access_write) | head_read | node_write | node_read;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

@@ -20,9 +20,9 @@ module slice_walker (
   output logic        copy_load,
   output logic [61:0] copy_word,
 
-  input  logic        op_write,
-  input  logic [8:0]  op_word,
-  input  logic [63:0] op_data,
+  input  logic        access_write,
+  input  logic [8:0]  access_word,
+  input  logic [63:0] access_data,
   output logic        ring_write,
   output logic        ring_read,
   output logic [63:0] ring_word,
@@ -77,14 +77,14 @@ module slice_walker (
   // node pointer loop, from the word read last cycle to the next address
   assign word = pointer[9] ? ram1_read_data : ram0_read_data;
   assign node = pointer[0] ? word[63:32] : word[31:0];
-  assign base = idle ? (head_marker ? {op_word, 1'b0} : head_first) : pointer;
+  assign base = idle ? (head_marker ? {access_word, 1'b0} : head_first) : pointer;
   assign node_index = follow ? node[29:20] : base;
 
   assign ram0_enable = (node_read | marker_access) & ~node_index[9];
   assign ram1_enable = (node_read | marker_access) & node_index[9];
-  assign ram_write = marker_access & op_write & core_reset_n;
+  assign ram_write = marker_access & access_write & core_reset_n;
   assign ram_address = node_index[8:1];
-  assign ram_write_data = op_data;
+  assign ram_write_data = access_data;
 
   // walk state
   always_ff @(posedge clk) begin
@@ -99,7 +99,7 @@ module slice_walker (
       follow <= node_read & (remaining_next != 5'd0);
       issued <= issue;
       issued_last <= issue & (remaining_next == 5'd0);
-      ring_read <= marker_access & ~op_write;
+      ring_read <= marker_access & ~access_write;
     end
   end
 
@@ -136,7 +136,7 @@ module slice_walker (
   assign copy_word[61] = issued_last;
 
   // ring access at a marker
-  assign ring_write = marker_access & op_write;
+  assign ring_write = marker_access & access_write;
   assign ring_word = word;
 
 endmodule
