@@ -322,7 +322,8 @@ Requests that meet
      - A descriptor accepted before the slot reads the old entry, one after
        it the new
    * - A ring access during a core reset
-     - Completes if it was acknowledged, else is answered as aborted
+     - Completes if it was acknowledged, else is answered as aborted. An
+       aborted access carries zero data and has not changed the table
 
 Ring
 ----
@@ -361,7 +362,8 @@ carries zero data. A node takes each request addressed to it off the ring,
 performs it, and then sends a response with the request's header fields,
 ``response`` set, and the word read (for a read) or the word written (for a
 write). Every other packet is passed on unchanged. A request for a node that
-does not exist leaves ``ring_out`` unchanged. The host sends a request only
+does not exist leaves ``ring_out`` unchanged, and so does a request for a
+node that is still serving an earlier one. The host sends a request only
 when no earlier request is outstanding.
 
 A table access reads or writes one whole 64-bit word, that is two adjacent
