@@ -1,0 +1,90 @@
+# clocks, both at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+# Shift mode: every scan flop takes its scan input and every clock gate is
+# held open by its test enable.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the synchronizers are bypassed, as during the whole test.
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM has a typical view only, so its own delays get twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Port budgets count from the mean clock arrival at the registers. The
+# functional ports keep their functional budgets, which the top's
+# registers meet at any period.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# clk: descriptor broadcast, west edge
+set west_inputs [get_ports {in_desc_valid in_desc_data[*] in_slot in_slot_slice[*]}]
+set_input_delay {*}$core -max 600 $west_inputs
+set_input_delay {*}$core -min 0 $west_inputs
+
+# clk: copy link, east edge
+set_output_delay {*}$core -max 600 [get_ports {copy_valid copy_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {copy_valid copy_data[*]}]
+set_input_delay {*}$core -max 600 [get_ports copy_credit]
+set_input_delay {*}$core -min 0 [get_ports copy_credit]
+
+# clk: count report, slot request and walk credit, south edge
+set south_outputs [get_ports {count_valid count[*] slot_req walk_credit}]
+set_output_delay {*}$core -max 600 $south_outputs
+set_output_delay {*}$core -min 0 $south_outputs
+
+# clk: core reset and slice index
+set_input_delay {*}$core -max 300 [get_ports core_reset_n]
+set_input_delay {*}$core -min 0 [get_ports core_reset_n]
+set_input_delay {*}$core -max 400 [get_ports {slice_id[*]}]
+set_input_delay {*}$core -min 0 [get_ports {slice_id[*]}]
+
+# clk: scan chains 0 to 2 and the test controls, 40% of the shift period
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_en test_mode}]
+set_input_delay {*}$core -max 4000 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 4000 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+
+# ring_clk: ring, north edge
+set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# ring_clk: ring reset and scan chain 3
+set_input_delay {*}$ring -max 300 [get_ports ring_reset_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_reset_n]
+set_input_delay {*}$ring -max 4000 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
+
+# crossings between clk and ring_clk
+# The clocks stay asynchronous during test, and no chain mixes them. Each
+# crossing, the bypassed synchronizers included, is bounded by one core
+# period of the functional mode.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# the same bound from clk into ring_clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
