@@ -428,8 +428,11 @@ pins.
 The core side's acknowledge and read data are cleared by the falling
 request or by the ring reset, and the core reset alone never clears them.
 An acknowledged access therefore completes, and only an unacknowledged one
-is aborted. The constraints chapter gives the timing of the unsynchronized
-paths.
+is aborted. The constraints bound each path between the two clocks, and
+each path from a reset pin to its synchronizer, to 1 ns without clock
+latency, and check no hold on them. A synchronizer input then has most of a
+cycle to settle, and held operands and read data are stable for two cycles
+of the receiving clock or more before they are used.
 
 Resets
 ------
@@ -817,30 +820,54 @@ Wire legs
    needs a station, which would lengthen the credit loop by one cycle.
 
 Port budgets
-   The top's port budgets leave the path inside the top as follows, before
-   the 30 ps setup uncertainty. Each port register sits in a margin within
-   8 um of its pin. The constraints chapter gives the budgets of the slice
-   ports.
+   The port budgets leave the paths inside each level as follows, before
+   the 30 ps setup uncertainty and counted from the mean clock arrival at
+   the registers. Each top port register sits in a margin within 8 um of
+   its pin. At a slice port the top's register and the wire over the slice
+   get 600 ps and the slice keeps 400 ps between its pin and its port
+   register.
 
    .. list-table::
       :header-rows: 1
-      :widths: 46 27 27
+      :widths: 12 46 21 21
 
-      * - Ports
+      * - Level
+        - Ports
         - Outside
         - Inside
-      * - ``desc_*`` in and out, ``free*`` out
+      * - Top
+        - ``desc_*`` in and out, ``free*`` out
         - 400 ps
         - 600 ps
-      * - ``copy*`` out, ``copyN_credit`` in
+      * - Top
+        - ``copy*`` out, ``copyN_credit`` in
         - 550 ps
         - 450 ps
-      * - ``txd*`` in and out
+      * - Top
+        - ``txd*`` in and out
         - 500 ps
         - 500 ps
-      * - ``ring_*``
+      * - Top
+        - ``ring_*``, and ``scan_*`` in the ``shift`` mode
         - 4 ns (40%)
         - 6 ns
-      * - ``scan_*`` in the ``shift`` mode
-        - 4 ns (40%)
+      * - Slice
+        - West, east and south data ports
+        - 600 ps
+        - 400 ps
+      * - Slice
+        - ``core_reset_n``
+        - 300 ps
+        - 700 ps
+      * - Slice
+        - ``slice_id``, ``scan_en``, ``test_mode``, chains on ``clk``
+        - 400 ps
+        - 600 ps
+      * - Slice
+        - Ring and the chain on ``ring_clk``
+        - 4 ns
         - 6 ns
+      * - Slice
+        - ``ring_reset_n``
+        - 300 ps
+        - 9.7 ns
