@@ -1,0 +1,57 @@
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+# design
+export DESIGN_NAME = erc_top
+export DESIGN_NICKNAME = erc_top
+export PLATFORM = asap7
+export CACHE_DEPTH ?= 16
+
+# synthesis: the netlist comes from the project's own synthesis step
+export TOP_SYNTH_NETLIST ?= $(TOP_ROOT)/build/top/synth.v
+export TOP_SDC ?= $(TOP_ROOT)/constraints/erc_top_func.sdc
+export SYNTH_NETLIST_FILES = $(TOP_SYNTH_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+
+# the slice, hardened once, as a macro with its abstract and timing views
+export SLICE_VIEWS ?= $(TOP_ROOT)/build/slice/views
+export SLICE_LEF ?= $(SLICE_VIEWS)/erc_slice.lef
+export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/erc_slice_slow.lib
+export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/erc_slice_fast.lib
+
+# libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+REGFILE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_LIB_FAST)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(REGFILE_LIB) $(SLICE_LIB_SLOW)
+
+# The platform sets this list after the design's settings, so it is
+# overridden. DFFHQx4 and DFFLQx4 have no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# floorplan: the outline follows the slice's abstract and the cache depth
+OUTLINE = $(if $(wildcard $(SLICE_LEF)),$(shell SLICE_LEF=$(SLICE_LEF) CACHE_DEPTH=$(CACHE_DEPTH) tclsh $(TOP_FLOW)/outline.tcl $(1)))
+export DIE_AREA = $(call OUTLINE,die)
+export CORE_AREA = $(call OUTLINE,core)
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# routing layers: the top to M7, M8 and M9 for power
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M7
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,62 @@
+TOP_BUILD := $(BUILD)/top
+TOP_SYNTH_NETLIST ?= $(TOP_BUILD)/synth.v
+TOP_SDC ?= constraints/erc_top_func.sdc
+TOP_WORK := $(ROOT)/$(TOP_BUILD)/flow
+TOP_RESULTS := $(TOP_WORK)/results/asap7/erc_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports
+
+# The stock flow takes the netlist and constraints as if it had made them.
+# Marking them old keeps it from making them again, and a new netlist
+# removes the synthesized database, so every later stage runs again.
+TOP_FLOW_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(THREADS) TOP_SYNTH_NETLIST=$(abspath $(TOP_SYNTH_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# a stage's database, its DEF, timing and region figures, and a picture
+define top_stage_views
+cp $(TOP_RESULTS)/$(1).odb $(TOP_BUILD)/$(2).odb
+mkdir -p $(TOP_REPORTS)
+STAGE_ODB=$(TOP_BUILD)/$(2).odb STAGE_DEF=$(TOP_BUILD)/$(2).def STAGE_REPORT=$(TOP_REPORTS)/$(2) \
+  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/top/stage_report.tcl > $(TOP_REPORTS)/$(2).log 2>&1 \
+  || { tail -n 20 $(TOP_REPORTS)/$(2).log; exit 1; }
+grep -E '^(worst|total|cells|region|utilization)' $(TOP_REPORTS)/$(2).log
+STAGE_DEF=$(TOP_BUILD)/$(2).def STAGE_IMAGE=$(ROOT)/$(TOP_REPORTS)/$(2).png QT_QPA_PLATFORM=offscreen \
+  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/top/picture.tcl OPENROAD_EXE=$(shell command -v openroad) \
+  > $(TOP_REPORTS)/$(2)_picture.log 2>&1 || { tail -n 20 $(TOP_REPORTS)/$(2)_picture.log; exit 1; }
+! grep -q GUI-0078 $(TOP_REPORTS)/$(2)_picture.log
+endef
+
+.PHONY: top-synth top-floorplan top-place
+
+top-synth: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.v: tools/synth.tcl $(TOP_SDC) $(wildcard rtl/*/*.sv)
+	@mkdir -p $(TOP_BUILD)/synth
+	$(SYNTH) tools/synth.tcl erc_top $(TOP_BUILD)/synth $(THREADS) > $(TOP_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/synth/synth.log; exit 1; }
+	cp $(TOP_BUILD)/synth/erc_top.v $@
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+	rm -f $(TOP_RESULTS)/1_synth.odb
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+	rm -f $(TOP_RESULTS)/1_synth.odb
+
+# the flow's own dependencies leave out hooks, so a changed script or
+# setting starts the layout again from the floorplan
+$(TOP_RESULTS)/scripts.stamp: $(wildcard flow/top/*.tcl) flow/top/config.mk
+	@mkdir -p $(@D)
+	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/scripts.stamp
+	$(TOP_FLOW_MAKE) floorplan
+	$(call top_stage_views,2_floorplan,floorplan)
+
+top-place: top-floorplan
+	$(TOP_FLOW_MAKE) place
+	$(call top_stage_views,3_place,placed)

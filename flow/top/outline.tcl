@@ -1,0 +1,93 @@
+# Run by tclsh from config.mk for the die and core areas, and sourced by the
+# floorplan, pin and grid scripts, so every stage reads one set of sizes (um).
+
+set site_width 0.054
+set row_height 0.270
+
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+# slice outline
+set lef [open $::env(SLICE_LEF)]
+set in_slice 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*MACRO\s+erc_slice\s*$} $line]} {
+    set in_slice 1
+  } elseif {$in_slice && [regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> slice_width slice_height]} {
+    break
+  }
+}
+close $lef
+if {![info exists slice_width]} {
+  error "no SIZE of erc_slice in $::env(SLICE_LEF)"
+}
+
+# plan figures
+set channel 12.0
+set end_margin 8.0
+set core_inset [expr {20 * $site_width}]
+set aspect 2.5
+set rf_width 8.36
+set rf_height 33.6
+set rf_halo 1.08
+set rf_pin_gap 4.32
+
+# die from the row of slices, height from the aspect ratio
+set core_width [snap [expr {2 * $end_margin + 4 * $slice_width + 3 * $channel}] $site_width]
+set die_width [expr {$core_width + 2 * $core_inset}]
+set die_height [snap [expr {$die_width / $aspect}] $row_height]
+set core_height [expr {$die_height - 2 * $core_inset}]
+
+# The strip must hold a register file with its halo and a few rows above it,
+# so a short slice's die grows taller than 2.5:1 rather than losing the strip.
+set strip_least [expr {$rf_height + $rf_halo + 10 * $row_height}]
+if {$core_height - $slice_height < $strip_least} {
+  set core_height [snap [expr {$slice_height + $strip_least}] $row_height]
+  set die_height [expr {$core_height + 2 * $core_inset}]
+}
+
+set core_x0 $core_inset
+set core_y0 $core_inset
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+
+# slices flush with the core's north edge, west to east
+set slice_y [snap_down [expr {$core_y1 - $slice_height}] $row_height]
+set strip_top $slice_y
+set strip_height [expr {$strip_top - $core_y0}]
+for {set k 0} {$k < 4} {incr k} {
+  set slice_x($k) [snap [expr {$core_x0 + $end_margin + $k * ($slice_width + $channel)}] $site_width]
+}
+set west_edge $slice_x(0)
+set east_edge [expr {$slice_x(3) + $slice_width}]
+
+# Each bank holds four register files and its logic. The logic's area grows
+# with the cache depth (about 21 um2 an entry over 60 um2 of read-modify-write
+# and free queue), and is placed at half density to leave room for hold
+# buffers at the register file inputs.
+set cache_depth [expr {[info exists ::env(CACHE_DEPTH)] ? $::env(CACHE_DEPTH) : 16}]
+set bank_logic_area [expr {60.0 + 21.0 * $cache_depth}]
+set bank_density 0.5
+set rf_footprint [expr {($rf_width + 2 * $rf_halo) * ($rf_height + $rf_halo)}]
+set bank_width [expr {($bank_logic_area / $bank_density + 4 * $rf_footprint) / $strip_height}]
+set bank_width [expr {max($bank_width, 4 * $rf_width + 2 * $rf_pin_gap + 8.0)}]
+set bank_width [snap $bank_width $site_width]
+set bank_region_x1 $east_edge
+set bank_region_x0 [expr {$bank_region_x1 - 4 * $bank_width}]
+
+if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
+  switch -- [lindex $argv 0] {
+    die {puts [format "0 0 %.3f %.3f" $die_width $die_height]}
+    core {puts [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]}
+    default {
+      puts [format "die %.3f x %.3f um (%.2f:1), slice %.3f x %.3f, strip %.3f, bank %.3f, bank region %.3f to %.3f" \
+        $die_width $die_height [expr {$die_width / $die_height}] $slice_width $slice_height \
+        $strip_height $bank_width $bank_region_x0 $bank_region_x1]
+    }
+  }
+}
