@@ -61,14 +61,20 @@ write_netlist $out/$level.v
 # SLVT share, held to a quarter of the cells
 set total 0
 set fast 0
+set flops 0
 foreach cell [get_cells *] {
+  set ref [get_property $cell ref_name]
   incr total
-  if {[string match *_SL [get_property $cell ref_name]]} {
+  if {[string match *_SL $ref]} {
     incr fast
+  }
+  if {[string match DFF* $ref]} {
+    incr flops
   }
 }
 set share [expr {$total ? 100.0 * $fast / $total : 0.0}]
-puts [format "cells %d, SLVT %d (%.1f%%)" $total $fast $share]
+puts [format "synthesis: %s, %d cells, %d registers, %d SLVT (%.1f%%), worst slack %.0f ps" \
+  $level $total $flops $fast $share [worst_slack -max]]
 if {$share > 25.0} {
   error [format "SLVT cells are %.1f%% of the netlist, above 25%%" $share]
 }
