@@ -12,7 +12,8 @@ TOP_FLOW_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=
   NUM_CORES=$(THREADS) TOP_SYNTH_NETLIST=$(abspath $(TOP_SYNTH_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-# a stage's database, its DEF, timing and region figures, and a picture
+# A stage's database, its DEF, timing and region figures, and pictures. The
+# pictures run under the stock flow for its LEF list, which adds -no_splash.
 define top_stage_views
 cp $(TOP_RESULTS)/$(1).odb $(TOP_BUILD)/$(2).odb
 mkdir -p $(TOP_REPORTS)
@@ -20,10 +21,10 @@ STAGE_ODB=$(TOP_BUILD)/$(2).odb STAGE_DEF=$(TOP_BUILD)/$(2).def STAGE_REPORT=$(T
   $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/top/stage_report.tcl > $(TOP_REPORTS)/$(2).log 2>&1 \
   || { tail -n 20 $(TOP_REPORTS)/$(2).log; exit 1; }
 grep -E '^(worst|total|cells|region|utilization)' $(TOP_REPORTS)/$(2).log
-STAGE_DEF=$(TOP_BUILD)/$(2).def STAGE_IMAGE=$(ROOT)/$(TOP_REPORTS)/$(2).png QT_QPA_PLATFORM=offscreen \
-  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/top/picture.tcl OPENROAD_EXE=$(shell command -v openroad) \
-  > $(TOP_REPORTS)/$(2)_picture.log 2>&1 || { tail -n 20 $(TOP_REPORTS)/$(2)_picture.log; exit 1; }
-! grep -q GUI-0078 $(TOP_REPORTS)/$(2)_picture.log
+PICTURE_DEF=$(TOP_BUILD)/$(2).def PICTURE_OUT=$(ROOT)/$(TOP_REPORTS)/$(2) \
+  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/top/picture.tcl OPENROAD_CMD='$(filter-out -no_splash,$(PICTURE))' \
+  > $(TOP_REPORTS)/$(2)_picture.log 2>&1 \
+  || { tail -n 20 $(TOP_REPORTS)/$(2)_picture.log; exit 1; }
 endef
 
 .PHONY: top-synth top-floorplan top-place

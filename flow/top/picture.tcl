@@ -1,21 +1,13 @@
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
+# layout and estimated congestion of a top DEF, as PNG files
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-read_def $::env(STAGE_DEF)
+read_def $::env(PICTURE_DEF)
 
-# cells and macros without the supply straps, then the wire demand estimate
-set image $::env(STAGE_IMAGE)
-set views [list \
-  {gui::set_display_controls "Nets/Power" visible false} \
-  {gui::set_display_controls "Nets/Ground" visible false} \
-  {gui::set_display_controls "Tracks/*" visible false} \
-  {gui::set_display_controls "Misc/Instances/*" visible false} \
-  {gui::set_display_controls "Misc/Scale bar" visible true} \
-  {gui::fit} \
-  "save_image -width 1600 $image" \
-  {gui::set_display_controls "Nets/*" visible false} \
-  {gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true} \
-  "save_image -width 1600 [file rootname $image]_rudy.png"]
-gui::show [join $views "; "] false
+# the supply straps and rails would hide the cells
+set plain [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+save_image -width 1600 {*}$plain $::env(PICTURE_OUT)_layout.png
+
+# RUDY: wire demand estimated from the placed pins, before any routing
+save_image -width 1600 {*}$plain -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+  $::env(PICTURE_OUT)_congestion.png
