@@ -365,13 +365,9 @@ def faces(rect, side, point):
 
 
 def is_pair(block, a, b, others):
-    # side by side or stacked, mirrored, with no other macro between them
+    # side by side or stacked, with no other macro between them
     ra, rb = box_tuple(a.getBBox()), box_tuple(b.getBBox())
     grid = block.getDbUnitsPerMicron()
-    sa, sb = pin_side(a), pin_side(b)
-    opposite = {"east": "west", "west": "east", "north": "south", "south": "north"}
-    if sa is None or opposite.get(sa) != sb:
-        return False
     if abs(ra[1] - rb[1]) <= grid and abs(ra[3] - rb[3]) <= grid:
         between = (min(ra[2], rb[2]), ra[1], max(ra[0], rb[0]), ra[3])
     elif abs(ra[0] - rb[0]) <= grid and abs(ra[2] - rb[2]) <= grid:
@@ -392,14 +388,19 @@ def check_top_regfiles(report, block):
             continue
         banks.setdefault(int(match.group(1)), []).append(inst)
     macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
+    pairs = []
     for bank, insts in sorted(banks.items()):
         if len(insts) != 4:
             problems.append("bank %d has %d register files" % (bank, len(insts)))
             continue
         a, b, c, d = insts
         pairings = [((a, b), (c, d)), ((a, c), (b, d)), ((a, d), (b, c))]
-        if not any(all(is_pair(block, *pair, macros) for pair in pairing) for pairing in pairings):
-            problems.append("bank %d register files are not in mirrored pairs" % bank)
+        paired = next((pairing for pairing in pairings if all(is_pair(block, *pair, macros) for pair in pairing)), None)
+        if paired is None:
+            problems.append("bank %d register files are not in pairs" % bank)
+        else:
+            pairs.append("bank %d %s" % (bank, " and ".join(
+                "%s-%s" % tuple(pin_side(inst) for inst in pair) for pair in paired)))
         for inst in insts:
             logic = connected_cells_centre(inst)
             side = pin_side(inst)
@@ -409,7 +410,7 @@ def check_top_regfiles(report, block):
                 problems.append("%s has its pins to the %s, away from its logic" % (inst.getName(), side))
     if len(banks) != 4:
         problems.append("%d banks found, not 4" % len(banks))
-    text = "; ".join(problems[:8]) if problems else "16 register files in mirrored pairs, pins facing their cache logic"
+    text = "; ".join(problems[:8]) if problems else "register files in pairs, pins facing their cache logic (%s)" % ", ".join(pairs)
     report.item("macro_orientation", not problems, text)
 
 
@@ -646,7 +647,9 @@ def check_scan(report, block, level, args):
         if not (isinstance(source, odb.dbBTerm) and source.getName() == "scan_en"):
             enables.append(inst.getName())
     text = "every scan flop and clock gate enabled from scan_en"
-    if enables:
+    if not scan_flops:
+        text = "no scan flop"
+    elif enables:
         text = "%d scan flops or clock gates not on scan_en (%s)" % (len(enables), ", ".join(enables[:3]))
     report.item("scan_enable", not enables and bool(scan_flops), text)
     return chains

@@ -13,7 +13,7 @@ TOP_SIGNOFF_CONFIG := signoff/erc_top.toml
 # layouts, as the flows leave them
 SLICE_CONFIG ?= flow/slice/config.mk
 TOP_CONFIG ?= flow/top/config.mk
-SLICE_PLACED_DEF ?= $(BUILD)/slice/3_place.def
+SLICE_PLACED_DEF ?= $(BUILD)/slice/placed.def
 TOP_PLACED_DEF ?= $(BUILD)/top/placed.def
 SLICE_FINAL_DEF ?= $(BUILD)/slice/final.def
 TOP_FINAL_DEF ?= $(BUILD)/top/final.def
