@@ -19,6 +19,36 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew ca
   -format full_clock_expanded > $report.setup.txt
 report_checks -path_delay min -corner fast -group_path_count 10 > $report.hold.txt
 
+# worst slack between each pair of units, ports counted as the top
+proc unit_of {pin} {
+  set name [string map {\\ ""} [get_full_name $pin]]
+  if {[regexp {^([^./]+)[./]} $name -> unit]} {
+    regsub {\[[0-9]+\]$} $unit {} unit
+    if {[string match u_* $unit] || [string match g_* $unit]} {
+      return $unit
+    }
+  }
+  return top
+}
+set worst [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  if {$slack >= 0} {
+    continue
+  }
+  set pair "[unit_of [get_property $path startpoint]] to [unit_of [get_property $path endpoint]]"
+  if {![dict exists $worst $pair]} {
+    dict set worst $pair [list $slack 0]
+  }
+  lassign [dict get $worst $pair] least count
+  dict set worst $pair [list [expr {min($least, $slack)}] [incr count]]
+}
+set pairs [lsort -real -index 1 [lmap pair [dict keys $worst] { list $pair [lindex [dict get $worst $pair] 0] }]]
+foreach entry $pairs {
+  lassign $entry pair slack
+  puts [format "failing %-40s worst %8.1f ps, %d endpoints" $pair $slack [lindex [dict get $worst $pair] 1]]
+}
+
 # cells, and the fill of each fenced region
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
