@@ -51,7 +51,9 @@ set_output_delay {*}$core -min 0 $south_outputs
 # clk: core reset and slice index
 set_input_delay {*}$core -max 300 [get_ports core_reset_n]
 set_input_delay {*}$core -min 0 [get_ports core_reset_n]
-set_input_delay {*}$core -max 400 [get_ports {slice_id[*]}]
+# The slice index is tied at the top, and its paths into the ring node are
+# held to the crossing bound, so it takes a small budget.
+set_input_delay {*}$core -max 200 [get_ports {slice_id[*]}]
 set_input_delay {*}$core -min 0 [get_ports {slice_id[*]}]
 
 # clk: scan chains 0 to 2 and the test controls
