@@ -18,6 +18,10 @@ set north_band 6.0
 set south_band 16.0
 set core_space 1.08
 
+# Stacked SRAMs that abut put their M4 supply bars too close across the
+# seam, so each stack keeps a gap of twenty M4 pitches.
+set stack_gap 0.96
+
 if {![llength [$block getRows]]} {
   # outline: SRAMs and cells, the cells grown as layout grows them, at the target utilization
   set cell_area 0.0
@@ -34,7 +38,7 @@ if {![llength [$block getRows]]} {
   set core_area [expr {($sram_area + $cell_area * $::env(SLICE_CELL_GROWTH)) * 100.0 / $::env(SLICE_UTILIZATION)}]
 
   # rows are 0.27 um tall and sites 0.054 um wide
-  set height [expr {0.27 * ceil(($north_band + 2 * $sram_height + $south_band) / 0.27)}]
+  set height [expr {0.27 * ceil(($north_band + 2 * $sram_height + $stack_gap + $south_band) / 0.27)}]
   set width [expr {0.054 * ceil($core_area / $height / 0.054)}]
   puts [format "slice outline: cells %.0f um2 grown by %.2f, SRAMs %.0f um2, core %.3f x %.3f um" \
     $cell_area $::env(SLICE_CELL_GROWTH) $sram_area $width $height]
@@ -47,11 +51,11 @@ if {![llength [$block getRows]]} {
 # SRAMs: the head table stacked at the west edge with its pins facing east,
 # the node table at the east edge with its pins facing west, both stacks
 # hanging from the north band. Their pins are on M4, so each bottom edge
-# lies on the 0.048 um M4 pitch, and stacked ones abut.
+# lies on the 0.048 um M4 pitch.
 set core [$block getCoreArea]
 set west [expr {[$core xMin] / $dbu}]
 set east [expr {[$core xMax] / $dbu - $sram_width}]
-set bottom [expr {0.048 * floor(([$core yMax] / $dbu - $north_band - 2 * $sram_height) / 0.048)}]
+set bottom [expr {0.048 * floor(([$core yMax] / $dbu - $north_band - 2 * $sram_height - $stack_gap) / 0.048)}]
 
 set heads [lmap inst $srams { expr {[string match *head* [$inst getName]] ? $inst : [continue]} }]
 set nodes [lmap inst $srams { expr {[string match *node* [$inst getName]] ? $inst : [continue]} }]
@@ -62,7 +66,7 @@ if {[llength $heads] != 2 || [llength $nodes] != 2} {
 foreach head $heads node $nodes {
   place_macro -macro_name [$head getName] -location [list $west $bottom] -orientation MY -exact
   place_macro -macro_name [$node getName] -location [list $east $bottom] -orientation R0 -exact
-  set bottom [expr {$bottom + $sram_height}]
+  set bottom [expr {$bottom + $sram_height + $stack_gap}]
 }
 foreach inst $srams {
   $inst setPlacementStatus FIRM

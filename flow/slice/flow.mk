@@ -12,7 +12,7 @@ SLICE_FLOW_INPUTS := $(SLICE_SYNTH_NETLIST) constraints/erc_slice_func.sdc flow/
 SLICE_FLOW_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(SLICE_WORK) \
   NUM_CORES=$(THREADS) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-ci slice-ci-equiv slice-pictures
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds slice-views slice-ci slice-ci-equiv slice-pictures
 
 slice-synth: $(SLICE_SYNTH_NETLIST)
 
@@ -40,6 +40,27 @@ slice-cts: $(SLICE_RESULTS)/1_2_yosys.v
 	$(SLICE_FLOW_MAKE) cts
 	$(SLICE_FLOW_MAKE) 4_cts.odb.def
 	cp $(SLICE_RESULTS)/4_cts.odb.def $(SLICE_BUILD)/4_cts.def
+
+slice-route: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_FLOW_MAKE) route
+	$(SLICE_FLOW_MAKE) 5_route.odb.def
+	cp $(SLICE_RESULTS)/5_route.odb.def $(SLICE_BUILD)/5_route.def
+
+slice-gds: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_FLOW_MAKE) finish
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/final.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final.v
+
+# LEF and a timing view for each corner, for the top
+slice-views: slice-gds
+	mkdir -p $(SLICE_BUILD)/views
+	grep -v set_driving_cell constraints/erc_slice_func.sdc > $(SLICE_BUILD)/views/erc_slice.sdc
+	for corner in slow fast; do \
+	  SLICE_VIEWS=$(SLICE_BUILD)/views SLICE_VIEW_SDC=$(SLICE_BUILD)/views/erc_slice.sdc \
+	    $(SLICE_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    || exit 1; \
+	done
 
 # continuous integration: a fresh run through global placement, then the
 # placed design's checks
