@@ -428,11 +428,9 @@ pins.
 The core side's acknowledge and read data are cleared by the falling
 request or by the ring reset, and the core reset alone never clears them.
 An acknowledged access therefore completes, and only an unacknowledged one
-is aborted. The constraints bound each path between the two clocks, and
-each path from a reset pin to its synchronizer, to 1 ns without clock
-latency, and check no hold on them. A synchronizer input then has most of a
-cycle to settle, and held operands and read data are stable for two cycles
-of the receiving clock or more before they are used.
+is aborted. Held operands and read data are stable for two cycles of the
+receiving clock or more before they are used, and the constraints chapter
+gives the bound that it places on every crossing.
 
 Resets
 ------
@@ -820,54 +818,11 @@ Wire legs
    needs a station, which would lengthen the credit loop by one cycle.
 
 Port budgets
-   The port budgets leave the paths inside each level as follows, before
-   the 30 ps setup uncertainty and counted from the mean clock arrival at
-   the registers. Each top port register sits in a margin within 8 um of
-   its pin. At a slice port the top's register and the wire over the slice
-   get 600 ps and the slice keeps 400 ps between its pin and its port
-   register.
-
-   .. list-table::
-      :header-rows: 1
-      :widths: 12 46 21 21
-
-      * - Level
-        - Ports
-        - Outside
-        - Inside
-      * - Top
-        - ``desc_*`` in and out, ``free*`` out
-        - 400 ps
-        - 600 ps
-      * - Top
-        - ``copy*`` out, ``copyN_credit`` in
-        - 550 ps
-        - 450 ps
-      * - Top
-        - ``txd*`` in and out
-        - 500 ps
-        - 500 ps
-      * - Top
-        - ``ring_*``, and ``scan_*`` in the ``shift`` mode
-        - 4 ns (40%)
-        - 6 ns
-      * - Slice
-        - West, east and south data ports
-        - 600 ps
-        - 400 ps
-      * - Slice
-        - ``core_reset_n``
-        - 300 ps
-        - 700 ps
-      * - Slice
-        - ``slice_id``, ``scan_en``, ``test_mode``, chains on ``clk``
-        - 400 ps
-        - 600 ps
-      * - Slice
-        - Ring and the chain on ``ring_clk``
-        - 4 ns
-        - 6 ns
-      * - Slice
-        - ``ring_reset_n``
-        - 300 ps
-        - 9.7 ns
+   The top's outside budgets of 400, 550 and 500 ps leave 600 ps inside for
+   the west ports, 450 ps for the copy ports and 500 ps for the
+   transmit-done ports, before the 30 ps setup uncertainty. Each top port
+   register sits in a margin within 8 um of its pin, so its inside path is
+   a short wire and one buffer. At a slice data port the top's register and
+   its leg of up to about 200 um get 600 ps and the slice keeps 400 ps. The
+   constraints chapter gives every budget of both levels and the legs that
+   set them.
