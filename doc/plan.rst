@@ -574,9 +574,11 @@ bank region's length or the strip's height then follows the chosen
 
 The banks sit at the east end, because the transmit-done links need a short
 loop from ``hold`` to ``txdN_ready``. The freed handles have no flow control
-and take the long way west through a station. Each bank's register files
-stand in pairs, the two files of a pair on either side of the bank's logic
-with their pins facing it.
+and take the long way west through a station. Each bank's four register
+files stand in two pairs, one at the west side of the bank's logic,
+mirrored so that their pins face east, and one at its east side with their
+pins facing west. A gap behind the inner file of a pair leaves room for the
+outer file's pins.
 
 Inside a slice the two head-table SRAMs are stacked at the west side,
 mirrored so that their pins face east, and the two node-table SRAMs are
@@ -770,6 +772,12 @@ total comes nearest 103,000 cells. A cache entry takes roughly 170 cells,
 and the 64 entries of depth 16 are about 10,900 of the top's 15,000. Each
 step of depth changes the die by about 680 cells, which gives about 97,600
 cells at depth 8 and 113,900 at depth 32 before layout.
+
+The first placed slice came out at about a fifth of its estimated cells, as
+its run record shows. The slice outline, the die and the choice of
+``CACHE_DEPTH`` therefore follow the placed sizes, and the figures of this
+chapter that rest on the estimates hold only until the first placed top
+run.
 
 Sizes and margins
 -----------------
