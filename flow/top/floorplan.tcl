@@ -35,6 +35,8 @@ proc instances_under {patterns} {
   return $found
 }
 
+source [file join [file dirname [info script]] scan.tcl]
+
 # slices, west to east
 set slices [instances_of erc_slice]
 if {[llength $slices] != 4} {
@@ -112,26 +114,30 @@ unit_fence west [list \
   [list $core_x0 $core_y0 [expr {$slice_x(0) + $slice_width / 2}] $band_y0] \
   [list $core_x0 $band_y0 $west_edge $strip_top] \
   [list $core_x0 $strip_top $west_edge $core_y1]] \
-  {u_ingress[./] u_free_port[./]}
+  {u_ingress[./] u_free_port[./] ingress_reset_n free_reset_n}
 
 # strip from u_slice1 to the banks
 unit_fence merge [list [list $slice_x(1) $core_y0 $bank_region_x0 $band_y0]] \
-  {u_count_merge[./] u_free_station[./] u_credit_station[./]}
+  {u_count_merge[./] u_free_station[./] u_credit_station[./] merge_reset_n}
 
 for {set bank 0} {$bank < 4} {incr bank} {
   set x0 [expr {$bank_region_x0 + $bank * $bank_width}]
   unit_fence bank$bank [list [list $x0 $core_y0 [expr {$x0 + $bank_width}] $band_y0]] \
-    [list "u_bank${bank}\[./\]"]
+    [list "u_bank${bank}\[./\]" "bank_reset_n\\\[$bank\\\]"]
 }
 
 # east margin, with the top's ring node at its north end
 unit_fence east [list [list $east_edge $core_y0 $core_x1 $ring_y0]] \
-  {u_txd_port[./] copy_port_ {g_copy_port\[[0-9]\][./]}}
-unit_fence ring [list [list $east_edge $ring_y0 $core_x1 $core_y1]] {u_ring_top[./]}
+  {u_txd_port[./] copy_port_ {g_copy_port\[[0-9]\][./]} txd_reset_n copy_reset_n credits_open}
+unit_fence ring [list [list $east_edge $ring_y0 $core_x1 $core_y1]] \
+  {u_ring_top[./] status_reset_n status_ring_reset_n}
 
-# channels: stations beside the slice pins they serve, resets under the pins
+# Channels: stations beside the slice pins they serve, and the reset
+# synchronizers under the reset pins. Each unit's reset register stands in
+# its unit's region, so only the slices' and the stations' reset registers
+# stay here with the synchronizers.
 unit_fence resets [list [list $channel_12_x0 $reset_y0 $channel_12_x1 $core_y1]] \
-  {u_core_reset_sync[./] u_ring_reset_sync[./] {[a-z_]*reset_n}}
+  {u_core_reset_sync[./] u_ring_reset_sync[./] slice_core_reset_n slice_ring_reset_n station_reset_n}
 unit_fence descriptor_station [list [list $channel_12_x0 $strip_top $channel_12_x1 $station_y1]] \
   {u_broadcast_station[./]}
 unit_fence copy_station [list [list $channel_23_x0 $strip_top $channel_23_x1 $station_y1]] \

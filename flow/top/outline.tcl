@@ -37,8 +37,13 @@ set rf_height 33.6
 set rf_halo 1.08
 set rf_pin_gap 4.32
 
+# Slices stand on a grid common to the sites and the M5 tracks (0.432 um),
+# so the channels come out a little under 12 um.
+set slice_grid 0.432
+set slice_pitch [snap_down [expr {$slice_width + $channel}] $slice_grid]
+
 # die from the row of slices, height from the aspect ratio
-set core_width [snap [expr {2 * $end_margin + 4 * $slice_width + 3 * $channel}] $site_width]
+set core_width [snap [expr {2 * $end_margin + 3 * $slice_pitch + $slice_width}] $site_width]
 set die_width [expr {$core_width + 2 * $core_inset}]
 set die_height [snap [expr {$die_width / $aspect}] $row_height]
 set core_height [expr {$die_height - 2 * $core_inset}]
@@ -60,8 +65,9 @@ set core_y1 [expr {$core_y0 + $core_height}]
 set slice_y [snap_down [expr {$core_y1 - $slice_height}] $row_height]
 set strip_top $slice_y
 set strip_height [expr {$strip_top - $core_y0}]
-for {set k 0} {$k < 4} {incr k} {
-  set slice_x($k) [snap [expr {$core_x0 + $end_margin + $k * ($slice_width + $channel)}] $site_width]
+set slice_x(0) [snap [expr {$core_x0 + $end_margin}] $slice_grid]
+for {set k 1} {$k < 4} {incr k} {
+  set slice_x($k) [expr {$slice_x(0) + $k * $slice_pitch}]
 }
 set west_edge $slice_x(0)
 set east_edge [expr {$slice_x(3) + $slice_width}]
