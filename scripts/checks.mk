@@ -170,8 +170,8 @@ for step in $(1); do \
   else \
     failed=$$((failed + 1)); echo "FAIL $$step, $$(( $$(date +%s) - start )) s, log $(2)/$$step.log"; \
   fi; \
-  grep -E '^(SIGNOFF [A-Z]+|(PASS|FAIL|OPEN) )' $(2)/$$step.log | sed 's/^/  /'; \
-  grep -qE '^(PASS|FAIL|OPEN) |^SIGNOFF' $(2)/$$step.log || tail -n 20 $(2)/$$step.log | sed 's/^/  /'; \
+  grep -E '^(SIGNOFF [A-Z]+|(PASS|FAIL|OPEN|ERROR) )|^ +(error|fail) ' $(2)/$$step.log | sed 's/^/  /'; \
+  grep -qE '^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF' $(2)/$$step.log || tail -n 20 $(2)/$$step.log | sed 's/^/  /'; \
 done; \
 echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
