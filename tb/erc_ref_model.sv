@@ -1,5 +1,8 @@
 package erc_ref_model;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   typedef struct packed {
     logic        mcast;
     logic [2:0]  traffic_class;
