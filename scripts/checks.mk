@@ -107,7 +107,7 @@ flat-timing:
 	test $$failed -eq 0
 
 # the kit's cell models in every flavour, as run-time copies
-KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+KIT_CELL_MODELS := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_*.v empty.v))
 CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_R.v $(CHECKS)/cells/asap7_SL.v
 
 $(CHECKS)/cells/asap7_%.v: $(KIT_CELL_MODELS)
