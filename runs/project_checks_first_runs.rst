@@ -1,0 +1,106 @@
+First runs of the project's own checks
+======================================
+
+The project's checks beside sign-off were first run on the layouts and
+netlists that existed before either level was routed. No level had been
+through ``signoff run`` yet, so the flat timing and the target check could not
+yet read extracted parasitics, the final netlists, the bench's figures or the
+static drop.
+
+Floorplan check on the placed slice
+-----------------------------------
+
+``make check-floorplan-slice`` on the slice placed by its CI run (global
+placement, chains stitched) passed every item::
+
+  PASS check_floorplan.erc_slice.routing_layers: MIN_ROUTING_LAYER M2, MAX_ROUTING_LAYER M5 (wanted M5)
+  PASS check_floorplan.erc_slice.utilization: 53.8% (cells 793 um2 and macros 2809 um2 over a core of 6693 um2; 54 +/- 2)
+  PASS check_floorplan.erc_slice.keepouts: 4 memories with a keep-out of 1.0 um or more on every side inside the core
+  PASS check_floorplan.erc_slice.macro_orientation: head tables west, pins east; node tables east, pins west
+  PASS check_floorplan.erc_slice.pin_sides: 174 pins on their stated sides
+  PASS check_floorplan.erc_slice.scan_chains: 1518 scan flops; chains 0: 466 on clk, 1: 466 on clk, 2: 466 on clk, 3: 120 on ring_clk
+  PASS check_floorplan.erc_slice.scan_enable: every scan flop and clock gate enabled from scan_en
+
+The utilization tolerance is 2 points. The core is sized for 54% from the
+cell area, which moves by a few percent with each synthesis and repair, so a
+tighter bound would fail runs whose outline is right. The same slice after
+its clock tree read 55.2%.
+
+Floorplan check on the placed top
+---------------------------------
+
+The top was placed from a stand-in netlist of the banks and the slice's
+stand-in abstract, before its scan flops were swapped and stitched. Four items
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Finding
+     - Cause and what followed
+   * - ``channels``
+     - 11.99, 12.04 and 11.99 um
+     - The slices stood on different site grids. The top flow now places them
+       on a common grid, and the next placement read 11.99 um three times.
+   * - ``macro_orientation``
+     - Register files "not in mirrored pairs"
+     - The first rule took a pair to face itself. Each bank places two pairs
+       side by side that face the cache logic from either side, which also
+       meets the plan, so a pair became any two neighbouring files of one
+       bank, each with its pins toward the cells it drives. All 16 pass.
+   * - ``scan_chains``, ``scan_enable``
+     - Chains 16 to 19 tied low, 2,985 plain flops
+     - Scan not yet inserted at the top.
+
+Scan shift on the placed slice
+------------------------------
+
+Before the top's netlist existed, the bench was run on the placed slice's
+netlist (written from its DEF) four times over, behind a stand-in top with
+one flop on each of chains 16 to 19. The lengths and inversions came from the
+floorplan check's trace of the same DEF. All 20 chains passed, 64 or more bits
+each. With chain 5 given one flop too few, the bench failed::
+
+  chain 5: cycle 466, scan_out 1, expected 0
+  chain 5: 465 flops, 65 bits checked, 32 wrong
+  ERROR: tb/scan_shift_tb.sv:131: SCAN FAIL: 1 of 20 chains
+
+Four-state run on the RTL
+-------------------------
+
+With the banks' stand-in RTL, every control output was known in all 400 core
+and 40 ring cycles after both resets of 40 ns. A first run kept the design's
+assertions, and those in ``erc_count_merge`` (lines 66 and 68),
+``erc_ingress`` (186) and ``erc_txd_port`` (104) failed in the first cycles:
+``disable iff (!reset_n)`` does not disable an assertion while ``reset_n`` is
+still unknown. The four-state run now leaves assertions to the testbench. On a
+stand-in netlist whose outputs were undriven the bench failed as it should::
+
+  XPROP FAIL: 440 unknown control outputs in 400 core and 40 ring cycles
+
+Flat timing
+-----------
+
+The script was run on the synthesized top and slice netlists, with no
+parasitics, in the functional mode. It found every bus group. The transmit-done
+group was reported as "no path found" because the stand-in banks left the
+``txd`` inputs unread, and hold failed at the fast corner because no clock
+tree had been built (-76.1 ps at ``copy_port_data[0]``), which shows that the
+check fails on negative slack. Neither figure is a result for the design.
+
+Target check
+------------
+
+On the placed slice (after its clock tree) and the placed top, the target
+check read::
+
+  PASS check_targets.erc_slice.slvt_share: 1.0% (45 SLVT of 4688 cells; at most 25%)
+  PASS check_targets.erc_top.slvt_share: 16.7% (3771 SLVT of 22603 cells; at most 25%)
+  PASS check_targets.all.slvt_share: 9.6% (3951 SLVT of 41355 cells, four slices and the top; at most 25%)
+  FAIL check_targets.all.placed_cells: 41355 (four slices of 4688 and the top's 22603; 103000 +/- 5%)
+  PASS check_targets.all.macros: 32 (four slices of 4 and the top's 16; 32 wanted)
+
+It failed on the latency figures and the static drop, which no run had yet
+produced, and on the placed cell count: each slice holds about a fifth of the
+22,000 cells that the plan estimated.
