@@ -53,6 +53,13 @@ failed:
      - Chains 16 to 19 tied low, 2,985 plain flops
      - Scan not yet inserted at the top.
 
+The next placement of the top, with its flops swapped and chains 16 to 19
+stitched, passed every item::
+
+  PASS check_floorplan.erc_top.channels: channels 11.99, 11.99, 11.99 um wide (at most 12)
+  PASS check_floorplan.erc_top.outline: 401.9 by 160.7 um, 2.50 to 1 (2.5 +/- 0.1)
+  PASS check_floorplan.erc_top.scan_chains: 3482 scan flops; chains 16: 1125 on clk, 17: 1125 on clk, 18: 1124 on clk, 19: 108 on ring_clk, 0: through u_slice0, ...
+
 Scan shift on the placed slice
 ------------------------------
 
@@ -87,7 +94,11 @@ parasitics, in the functional mode. It found every bus group. The transmit-done
 group was reported as "no path found" because the stand-in banks left the
 ``txd`` inputs unread, and hold failed at the fast corner because no clock
 tree had been built (-76.1 ps at ``copy_port_data[0]``), which shows that the
-check fails on negative slack. Neither figure is a result for the design.
+check fails on negative slack. A second run took the placed top's netlist, the
+slice's netlist after its clock tree and the top's functional constraints. It
+took 50 seconds, found every group, and failed setup in all of them (down to
+-1371 ps, at a copy port's clock gate), as the top had no clock tree yet.
+None of these figures is a result for the design.
 
 Target check
 ------------

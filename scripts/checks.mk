@@ -88,8 +88,10 @@ FLAT_TIMING_RUN ?= sta -no_splash -threads $(CHECK_CORES) -exit
 
 flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
-	@failed=0; \
-	for mode in $$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) modes); do \
+	@modes="$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) modes)"; \
+	failed=0; \
+	[ -n "$$modes" ] || { echo "FAIL flat_timing: no mode in $(TOP_SIGNOFF_CONFIG)"; failed=1; }; \
+	for mode in $$modes; do \
 	  for role in slow fast; do \
 	    corner=$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) corner $$role); \
 	    log=$(CHECKS)/flat_timing/$$mode.$$corner.log; \

@@ -33,10 +33,23 @@ def corner(config, role):
     return DEFAULT_CORNERS[role]
 
 
+def design(config):
+    with open(config["design"]) as handle:
+        return json.load(handle)
+
+
+# with no modes listed, sign-off times one from the design's flow constraints
+def mode_list(config):
+    if config.get("mode"):
+        return config["mode"]
+    sdc = (design(config).get("flow") or {}).get("sdc") or []
+    return [{"name": "default", "sdc": sdc}] if sdc else []
+
+
 def main():
     config_file, what = sys.argv[1], sys.argv[2]
     config = read(config_file)
-    modes = config.get("mode", [])
+    modes = mode_list(config)
     if what == "modes":
         print(" ".join(mode["name"] for mode in modes))
     elif what == "sdc":
@@ -69,9 +82,8 @@ def main():
             models += macro.get("model") or [kit_model]
         print(" ".join(models))
     elif what == "rtl_files":
-        with open(config["design"]) as handle:
-            design = json.load(handle)
-        print(" ".join(["+incdir+" + folder for folder in design.get("inc") or []] + design["files"]))
+        sources = design(config)
+        print(" ".join(["+incdir+" + folder for folder in sources.get("inc") or []] + sources["files"]))
     else:
         sys.exit("unknown request %s" % what)
 
