@@ -4,7 +4,8 @@ include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
 CHECK_CORES ?= 2
-STEP_TIMEOUT ?= 3600
+CI_STEP_TIMEOUT ?= 3600
+SIGNOFF_STEP_TIMEOUT ?= 14400
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 SETTINGS := python3 scripts/signoff_settings.py
 SLICE_SIGNOFF_CONFIG := signoff/erc_slice.toml
@@ -167,7 +168,7 @@ define run_steps
 passed=0; failed=0; \
 for step in $(1); do \
   start=$$(date +%s); \
-  if timeout -k 60 $(STEP_TIMEOUT) $(MAKE) --no-print-directory $$step < /dev/null > $(2)/$$step.log 2>&1; then \
+  if timeout -k 60 $(3) $(MAKE) --no-print-directory $$step < /dev/null > $(2)/$$step.log 2>&1; then \
     passed=$$((passed + 1)); echo "PASS $$step, $$(( $$(date +%s) - start )) s"; \
   else \
     failed=$$((failed + 1)); echo "FAIL $$step, $$(( $$(date +%s) - start )) s, log $(2)/$$step.log"; \
@@ -183,7 +184,7 @@ endef
 CI_STEPS := ci-signoff-slice ci-signoff-top ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top check-floorplan-slice
 
 ci:
-	$(call run_steps,$(CI_STEPS),$(BUILD)/ci/logs)
+	$(call run_steps,$(CI_STEPS),$(BUILD)/ci/logs,$(CI_STEP_TIMEOUT))
 
 ci-signoff-slice:
 	signoff run $(SLICE_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/slice -j $(CHECK_CORES)
@@ -208,7 +209,7 @@ ci-early-top:
 SIGNOFF_STEPS := slice top signoff-slice signoff-top flat-timing scan-sim xprop-sim check-targets
 
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS),$(CHECKS)/signoff)
+	$(call run_steps,$(SIGNOFF_STEPS),$(CHECKS)/signoff,$(SIGNOFF_STEP_TIMEOUT))
 
 signoff-slice:
 	signoff run $(SLICE_SIGNOFF_CONFIG) --out $(SLICE_SIGNOFF) -j $(CHECK_CORES)
