@@ -48,49 +48,72 @@ if {![llength $scan_flops]} {
   return
 }
 
-# stitch: the clock that reaches each flop through clock gates and repeaters
-proc clock_root {net} {
+# stitch: the clock port that reaches each flop, and the clock gate it sits
+# behind, if any, through clock gates and repeaters
+proc clock_source {net} {
+  set gate ""
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gate]
     }
     set source [driver_of $net]
     if {$source eq ""} {
-      return ""
+      break
     }
     set inst [$source getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
-      return ""
+      break
     }
   }
-  return ""
+  return [list "" $gate]
 }
 
 set domains [dict create clk {} ring_clk {}]
+set gates [dict create]
 foreach inst $scan_flops {
-  set clock [clock_root [[$inst findITerm CLK] getNet]]
+  lassign [clock_source [[$inst findITerm CLK] getNet]] clock gate
   if {![dict exists $domains $clock]} {
     error "scan flop [$inst getName] is clocked by '$clock', neither clk nor ring_clk"
   }
   dict lappend domains $clock $inst
+  dict set gates $inst $gate
 }
 
 # Order of a chain: south along the west half of its flops, then north along
-# the east half, so it starts and ends near its pins on the north edge.
-proc chain_order {flops} {
-  set sorted [lsort -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-  }}} $flops]
-  set half [expr {[llength $sorted] / 2}]
-  set down [lrange $sorted 0 [expr {$half - 1}]]
-  set up [lrange $sorted $half end]
-  set by_y {apply {{a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }}}
-  concat [lsort -decreasing -command $by_y $down] [lsort -increasing -command $by_y $up]
+# the east half, so it starts and ends near its pins on the north edge. The
+# flops behind one clock gate stay together, in that order, since a link
+# between branches of the tree needs hold buffers where one within a branch
+# seldom does.
+proc chain_order {flops gates} {
+  set xs [lsort -integer [lmap inst $flops { lindex [$inst getLocation] 0 }]]
+  set ys [lsort -integer [lmap inst $flops { lindex [$inst getLocation] 1 }]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set low [lindex $ys 0]
+  set high [lindex $ys end]
+  set keyed {}
+  set sums [dict create]
+  set counts [dict create]
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set key [expr {$x < $middle ? $high - $y : $high - $low + $y - $low}]
+    set gate [dict get $gates $inst]
+    dict incr sums $gate $key
+    dict incr counts $gate
+    lappend keyed [list $inst $gate $key]
+  }
+  set ranked [lmap item $keyed {
+    lassign $item inst gate key
+    list $inst [expr {double([dict get $sums $gate]) / [dict get $counts $gate]}] $gate $key
+  }]
+  lmap item [lsort -real -index 1 [lsort -index 2 [lsort -integer -index 3 $ranked]]] { lindex $item 0 }
 }
 
 # chains 0 to 2 share the clk flops as west, middle and east thirds; chain 3
@@ -107,7 +130,7 @@ set chains [list \
 
 set index 0
 foreach flops $chains {
-  set order [chain_order $flops]
+  set order [chain_order $flops $gates]
 
   # scan input: the port's net, past a port buffer if there is one
   set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -131,8 +154,9 @@ foreach flops $chains {
 
   # scan output: the tie cell that held the port low gives way to the last
   # flop, through the port's output buffers if there are any
-  set load [$block findBTerm "scan_out\[$index\]"]
-  set tied [$load getNet]
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set load $port
+  set tied [$port getNet]
   set source [driver_of $tied]
   while {$source ne "" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
     set load [[$source getInst] findITerm A]
@@ -143,14 +167,27 @@ foreach flops $chains {
     error "scan_out\[$index\] is not held low by a tie cell"
   }
   $load disconnect
-  $load connect $net
   if {[llength [$tied getITerms]] == 1 && ![llength [$tied getBTerms]]} {
     odb::dbInst_destroy [$source getInst]
     odb::dbNet_destroy $tied
   }
+  if {$load eq $port} {
+    # a port buffer, as every other output has, placed inside the core
+    # under the pin; the port's net keeps the port's name
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "scan_output$index"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block [$port getName]]
+    [$buffer findITerm Y] connect $net
+    set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$core yMax] - [$block getDbUnitsPerMicron]}]
+    $buffer setPlacementStatus PLACED
+  }
+  $load connect $net
 
   set last [lindex $order end]
   puts [format "scan: chain %d, %d flops, %s to %s" $index [llength $order] \
     [[lindex $order 0] getName] [$last getName]]
   incr index
 }
+global_connect
