@@ -67,7 +67,7 @@
       "+test=counter_errors +seed=7",
       "+test=ring_traffic +seed=8",
       "+test=credit_stall +seed=9",
-      "+test=reset_traffic +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_traffic +seed=10 +verilator+rand+reset+2 +verilator+seed+21",
       "+test=reset_sweep +seed=11 +sweep_kinds=1",
       "+test=reset_sweep +seed=12 +sweep_kinds=6"
     ]

@@ -238,7 +238,9 @@ package erc_ref_model;
 
     function void decrement(int handle, longint cycle);
       decrements++;
-      previous_decrement[handle] = last_decrement[handle];
+      if (last_decrement[handle] != cycle) begin
+        previous_decrement[handle] = last_decrement[handle];
+      end
       last_decrement[handle] = cycle;
       apply(handle, -1, 1'b0, cycle);
     endfunction

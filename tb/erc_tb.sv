@@ -5,11 +5,16 @@ module erc_tb;
 
   import erc_ref_model::*;
 
-  // bounds of the bench where the specification gives none
+  // figures of the specification
   localparam int CREDITS = 16;
+  localparam int READY_AFTER_RESET = 140;
+
+  // edges after a reset pin falls until the outputs must be low
   localparam int RESET_ACT_CYCLES = 4;
   localparam int RING_RESET_ACT_CYCLES = 4;
-  localparam int READY_AFTER_RESET = 140;
+
+  // The specification frees a handle with no copy at once, and the plan gives
+  // edge 13 on an idle bank, so a light load is allowed some slack here.
   localparam int ZERO_COPY_FREE_BOUND = 40;
 
   typedef struct {
@@ -120,6 +125,11 @@ module erc_tb;
     end
   endfunction
 
+  function automatic void model_fail(string prefix);
+    fail({prefix, model.problem});
+    model.problem = "";
+  endfunction
+
   function automatic int random_range(int low, int high);
     if (high <= low) begin
       return low;
@@ -139,7 +149,6 @@ module erc_tb;
   bit     awaiting_txd_ready;
   longint desc_ready_low_since;
   longint last_slot_cycle;
-  int     resets_seen;
 
   // buffer manager
   int          pool [16][$];
@@ -203,8 +212,7 @@ module erc_tb;
   bit          background_on;
   bit          background_busy;
   bit          first_access_done;
-  bit          uncertain [int];
-  logic [63:0] uncertain_value [int];
+  logic [63:0] uncertain [int][$];
   int          core_reset_count;
   int          ring_reset_count;
   int          passed_seen;
@@ -308,7 +316,7 @@ module erc_tb;
     end
     accepted_at = model.check_copy(link, copy);
     if (accepted_at < 0) begin
-      fail(model.problem);
+      model_fail("");
     end else if (link_first[link]) begin
       latency = int'(cycle - 1 - accepted_at);
       if (collect_latency) begin
@@ -371,7 +379,6 @@ module erc_tb;
   endtask
 
   task automatic core_edge();
-    bit   transferred;
     bit   reset_acted;
     logic [3:0] credit_next;
     longint rise_cycles;
@@ -382,7 +389,6 @@ module erc_tb;
       reset_rise_cycle = cycle;
       awaiting_desc_ready = 1'b1;
       awaiting_txd_ready = 1'b1;
-      resets_seen++;
     end
     reset_acted = (cycle - reset_fall_cycle > RESET_ACT_CYCLES);
 
@@ -436,13 +442,10 @@ module erc_tb;
     end
 
     // descriptor transfer
-    transferred = 1'b0;
     if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
-      transferred = 1'b1;
       model.accept(bm_desc, cycle);
       if (model.problem != "") begin
-        fail({"bench table: ", model.problem});
-        model.problem = "";
+        model_fail("bench table: ");
       end
       accepted_total++;
       if (measure) begin
@@ -530,7 +533,7 @@ module erc_tb;
     int latency;
     frees_total++;
     if (!model.check_free(link, handle)) begin
-      fail(model.problem);
+      model_fail("");
       return;
     end
     if (model.last_decrement[handle] >= 0 && model.last_decrement[handle] == model.zero_cycle[handle]) begin
@@ -644,7 +647,6 @@ module erc_tb;
 
   int     ring_access_max;
   int     ring_accesses;
-  bit     ring_reset_seen;
 
   function automatic logic [15:0] ring_header(bit response, int node, bit write, int space, int address);
     return {response, 3'(node), write, 2'(space), 9'(address)};
@@ -663,9 +665,11 @@ module erc_tb;
     status = RING_LOST;
     read_data = '0;
     latency = 0;
-    while (!ring_rst_n || ring_in_reset || ring_cycle - ring_reset_rise < host_resume) begin
+
+    // flits change at the falling edge, away from the node's sampling edge
+    do begin
       @(negedge ring_clk);
-    end
+    end while (!ring_rst_n || ring_in_reset || ring_cycle - ring_reset_rise < host_resume);
     flits[0] = ring_header(1'b0, node, write, space, address);
     flits[1] = write ? data[15:0] : 16'h0;
     flits[2] = write ? data[31:16] : 16'h0;
@@ -673,10 +677,11 @@ module erc_tb;
     flits[4] = write ? data[63:48] : 16'h0;
     rx_packets.delete();
     reset_hit = 1'b0;
-    // flits change at the falling edge, away from the node's sampling edge
     start = ring_cycle + 1;
     for (int i = 0; i < 5; i++) begin
-      @(negedge ring_clk);
+      if (i > 0) begin
+        @(negedge ring_clk);
+      end
       if (!ring_rst_n) begin
         reset_hit = 1'b1;
         break;
@@ -697,7 +702,6 @@ module erc_tb;
       end
     end
     if (reset_hit) begin
-      ring_reset_seen = 1'b1;
       return;
     end
     if (rx_packets.size() == 0) begin
@@ -1656,20 +1660,19 @@ module erc_tb;
       lost_seen++;
     end
     @(negedge clk);
+    // a write lost to a ring reset may still have been made, so it stays a candidate until a read
     if (write) begin
       if (status == RING_OK) begin
         model.write_word(slice, space, word, data);
         uncertain.delete(key);
       end else if (status == RING_LOST) begin
-        uncertain[key] = 1'b1;
-        uncertain_value[key] = data;
+        uncertain[key].push_back(data);
       end
     end else if (status == RING_OK) begin
-      if (!model.word_known(slice, space, word)) begin
+      if (!model.word_known(slice, space, word) || read_data === model.read_word(slice, space, word)) begin
         model.write_word(slice, space, word, read_data);
-      end else if (read_data === model.read_word(slice, space, word)) begin
         uncertain.delete(key);
-      end else if (uncertain.exists(key) && read_data === uncertain_value[key]) begin
+      end else if (uncertain.exists(key) && (read_data inside {uncertain[key]})) begin
         model.write_word(slice, space, word, read_data);
         uncertain.delete(key);
       end else begin
@@ -1981,7 +1984,6 @@ module erc_tb;
     core_reset_rise_ns = 0.0;
     desc_ready_low_since = -1;
     last_slot_cycle = -1;
-    resets_seen = 0;
     ring_reset_fall = 0;
     ring_reset_rise = 0;
     ring_quiet = 1'b1;
@@ -1989,7 +1991,6 @@ module erc_tb;
     rx_gap_needed = 1'b0;
     ring_access_max = 0;
     ring_accesses = 0;
-    ring_reset_seen = 1'b0;
     bm_pending = 1'b0;
     bm_desc = '0;
     bm_random = 1'b0;
