@@ -34,8 +34,8 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
      - Serious
      - The ring reads and writes one whole 64-bit word, two entries, in one
        slot.
-     - ``ring_traffic``: head and node words rewritten in traffic while the
-       neighbouring entry's group is in use, then read back
+     - ``ring_traffic`` (head and node words rewritten in traffic while the
+       neighbouring entry's group is in use, then read back)
    * - D3
      - In the sustained workload both SRAMs of a slice are read in every
        cycle, so a ring access never gets a cycle and the ring stalls.
@@ -43,8 +43,8 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
      - Every table access uses a maintenance slot. A head access is made in
        the slot's lookup cycle, and a node access at a marker in the walk
        queue, where the walker pauses one cycle.
-     - ``ring_traffic``: reads and writes of both tables in the sustained
-       workload, each within the testbench's bound
+     - ``ring_traffic`` (reads and writes of both tables in the sustained
+       workload, each within the testbench's bound)
    * - D4
      - The increment path is about eight cycles long and cannot stop. A
        ``hold`` threshold that covers it (R of 12 or more) leaves no usable
@@ -155,8 +155,8 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
      - Serious
      - A marker is entered only for the slot granted to a pending
        node-table access, and that access is made only at its own marker.
-     - ``ring_traffic``: a node write behind walks queued on a stalled
-       copy link
+     - ``ring_traffic`` (a node write behind walks queued on a stalled
+       copy link)
    * - R4
      - The slot flag, sent to every slice, entered a marker in each walk
        queue. In a slice with a stalled copy link the queue was full, and
@@ -166,8 +166,8 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
      - The marker enters only the requesting slice's queue, in one entry
        kept outside the ingress's credits, and returns no credit when it
        leaves.
-     - ``ring_traffic``: accesses to ``u_slice2`` with the copy link of
-       ``u_slice0`` stalled, ``credit_stall``
+     - ``ring_traffic`` (accesses to ``u_slice2`` with the copy link of
+       ``u_slice0`` stalled), ``credit_stall``
    * - R5
      - After a core reset, a transmit-done from before it freed a handle
        that the buffer manager had since reused, and a copy credit from

@@ -475,22 +475,22 @@ cycles from ``rst_n`` rising to ``desc_ready`` rising is met as follows.
    * - Total
      - 136
 
-Both resets have a minimum length of 40 ns, four ``ring_clk`` periods. A
-reset must be taken cleanly, at one edge at least, by each synchronizer that
-samples it, and the slowest of these run on ``ring_clk``. A low level of 40
-ns spans four rising edges of ``ring_clk`` or more. Only an edge close to
-either end of the level can leave the first synchronizer stage to resolve
-either way, so three edges at least take the reset cleanly. This holds for
-``ring_rst_n`` at its synchronizer, and for the core reset at each ring
-node, whose synchronizer sees the level after the ``clk`` synchronizer and
-the reset register have delayed each of its ends by 3 to 4 ns. The
-synchronized ring reset then lasts three ``ring_clk`` cycles at least, which
-is thirty ``clk`` cycles at the core side's synchronizer, where two edges
-suffice. One clean edge clears a pipeline of any depth, since the reset
-register only delays the level and all stages reset together. Each side of a
-handshake thus sees the other side's reset at one clean edge of its clock at
-least. Two ``ring_clk`` periods would already give one clean edge, and the
-other two periods are margin.
+The interface chapter gives both resets a minimum length of 40 ns, four
+``ring_clk`` periods. A reset must be taken cleanly, at one edge at least,
+by each synchronizer that samples it, and the slowest of these run on
+``ring_clk``. A low level of 40 ns spans four rising edges of ``ring_clk``
+or more. Only an edge close to either end of the level can leave the first
+synchronizer stage to resolve either way, so three edges at least take the
+reset cleanly. This holds for ``ring_rst_n`` at its synchronizer, and for
+the core reset at each ring node, whose synchronizer sees the level after
+the ``clk`` synchronizer and the reset register have delayed each of its
+ends by 3 to 4 ns. The synchronized ring reset then lasts three ``ring_clk``
+cycles at least, which is thirty ``clk`` cycles at the core side's
+synchronizer, where two edges suffice. One clean edge clears a pipeline of
+any depth, since the reset register only delays the level and all stages
+reset together. Each side of a handshake thus sees the other side's reset at
+one clean edge of its clock at least. Two ``ring_clk`` periods would already
+give one clean edge, and the other two periods are margin.
 
 ``rst_n`` is asserted only together with the resets of the buffer manager
 and the queue managers, as the interface chapter states.
