@@ -148,6 +148,7 @@ module erc_tb;
   bit     awaiting_desc_ready;
   bit     awaiting_txd_ready;
   longint desc_ready_low_since;
+  longint desc_ready_low_cycles;
   longint last_slot_cycle;
 
   // buffer manager
@@ -430,6 +431,7 @@ module erc_tb;
     // maintenance slots show as single cycles of desc_ready low
     if (!awaiting_desc_ready) begin
       if (desc_ready !== 1'b1) begin
+        desc_ready_low_cycles++;
         if (desc_ready_low_since < 0) begin
           desc_ready_low_since = cycle;
         end
@@ -980,7 +982,6 @@ module erc_tb;
     #(period_ns * 0.3);
   endtask
 
-  // runs
   // sustained workload
   task automatic run_workload();
     int     warmup;
@@ -1358,12 +1359,13 @@ module erc_tb;
   endtask
 
   // ring accesses among traffic
-  task automatic random_ring_accesses(int count);
+  task automatic random_ring_accesses(int count, output int table_accesses);
     int slice;
     int space;
     int word;
     int value;
     logic [63:0] data;
+    table_accesses = 0;
     for (int i = 0; i < count; i++) begin
       slice = random_range(0, 3);
       space = random_range(0, 1);
@@ -1371,16 +1373,19 @@ module erc_tb;
         0: begin
           word = random_range(0, 1);
           table_check(slice, space, word);
+          table_accesses += 1;
         end
         1: begin
           word = 400 + random_range(0, 7);
           data = {$urandom, $urandom};
           table_write(slice, space, word, data);
           table_check(slice, space, word);
+          table_accesses += 2;
         end
         2: begin
           word = random_range(0, 1);
           table_write(slice, space, word, model.read_word(slice, space, word));
+          table_accesses += 1;
         end
         default: begin
           register_read(random_range(0, 15), value);
@@ -1395,6 +1400,8 @@ module erc_tb;
     longint      slot_before;
     int          waited;
     bit          write_done;
+    longint      low_before;
+    int          table_accesses;
     logic [63:0] read_data;
     int          status;
     int          latency;
@@ -1402,12 +1409,18 @@ module erc_tb;
     load_mixed();
     set_delays(0, 0, 1, 3);
 
-    // reads and writes of both tables in the sustained workload
+    // reads and writes of both tables in the sustained workload, one slot each
     bm_groups = '{0, 1, 2, 3};
     traffic(100, 0, -1);
     wait_cycles(200);
-    random_ring_accesses(24);
+    low_before = desc_ready_low_cycles;
+    random_ring_accesses(24, table_accesses);
+    wait_cycles(20);
     $display("ring accesses in the workload: longest %0d ring cycles, bound %0d", ring_access_max, ring_bound);
+    if (desc_ready_low_cycles - low_before != table_accesses) begin
+      fail($sformatf("%0d table accesses in the sustained workload held desc_ready low for %0d cycles",
+                     table_accesses, desc_ready_low_cycles - low_before));
+    end
 
     // a new head entry for group 2, group 3 sharing its word
     for (int s = 0; s < 4; s++) begin
@@ -1983,6 +1996,7 @@ module erc_tb;
     reset_rise_cycle = 0;
     core_reset_rise_ns = 0.0;
     desc_ready_low_since = -1;
+    desc_ready_low_cycles = 0;
     last_slot_cycle = -1;
     ring_reset_fall = 0;
     ring_reset_rise = 0;
