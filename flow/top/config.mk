@@ -11,6 +11,7 @@ export CACHE_DEPTH ?= 16
 export TOP_SYNTH_NETLIST ?= $(TOP_ROOT)/build/top/synth.v
 export TOP_SDC ?= $(TOP_ROOT)/constraints/erc_top_func.sdc
 export SYNTH_NETLIST_FILES = $(TOP_SYNTH_NETLIST)
+export TOP_FLOW_SDC = $(TOP_FLOW)/flow.sdc
 export SDC_FILE = $(TOP_SDC)
 
 # the slice, hardened once, as a macro with its abstract and timing views
@@ -57,3 +58,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree: the register files join it afterwards, and the constraints are
+# read again once it is built
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

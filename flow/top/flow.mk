@@ -17,7 +17,7 @@ TOP_FLOW_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=
 define top_stage_views
 cp $(TOP_RESULTS)/$(1).odb $(TOP_BUILD)/$(2).odb
 mkdir -p $(TOP_REPORTS)
-STAGE_ODB=$(TOP_BUILD)/$(2).odb STAGE_DEF=$(TOP_BUILD)/$(2).def STAGE_REPORT=$(TOP_REPORTS)/$(2) \
+STAGE_ODB=$(TOP_BUILD)/$(2).odb STAGE_DEF=$(TOP_BUILD)/$(2).def STAGE_REPORT=$(TOP_REPORTS)/$(2) STAGE_TREE=$(3) \
   $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/top/stage_report.tcl > $(TOP_REPORTS)/$(2).log 2>&1 \
   || { tail -n 20 $(TOP_REPORTS)/$(2).log; exit 1; }
 grep -E '^(worst|tns|cells|region|failing)' $(TOP_REPORTS)/$(2).log
@@ -27,7 +27,7 @@ PICTURE_DEF=$(TOP_BUILD)/$(2).def PICTURE_OUT=$(ROOT)/$(TOP_REPORTS)/$(2) \
   || { tail -n 20 $(TOP_REPORTS)/$(2)_picture.log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts
 
 top-synth: $(TOP_BUILD)/synth.v
 
@@ -42,9 +42,9 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_NETLIST)
 	cp $< $@
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) flow/top/flow.sdc
 	@mkdir -p $(@D)
-	cp $< $@
+	cat $^ > $@
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
 # the flow's own dependencies leave out hooks, so a changed script or
@@ -56,8 +56,12 @@ $(TOP_RESULTS)/scripts.stamp: $(wildcard flow/top/*.tcl) flow/top/config.mk
 
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/scripts.stamp
 	$(TOP_FLOW_MAKE) floorplan
-	$(call top_stage_views,2_floorplan,floorplan)
+	$(call top_stage_views,2_floorplan,floorplan,0)
 
 top-place: top-floorplan
 	$(TOP_FLOW_MAKE) place
-	$(call top_stage_views,3_place,placed)
+	$(call top_stage_views,3_place,placed,0)
+
+top-cts: top-place
+	$(TOP_FLOW_MAKE) cts
+	$(call top_stage_views,4_cts,cts,1)

@@ -4,7 +4,8 @@
 # joins it, and a placed cell between fences joins the nearest of them if it
 # stands within a few microns. Other cells, and those that touch a slice
 # pin, stay free and are placed in the channels or the open band under the
-# slices. Nets of high fanout (clocks, resets, scan enable) are not followed.
+# slices. Nets of high fanout (clock roots, resets, scan enable) are not
+# followed, so clock buffers join the fence of the registers they drive.
 
 proc fence_of_macro {inst} {
   set box [$inst getBBox]
@@ -56,7 +57,7 @@ proc adopt_free_cells {{max_fanout 40} {reach 5.0}} {
       set touches_slice 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $max_fanout} {
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] > $max_fanout} {
           continue
         }
         foreach other [$net getITerms] {

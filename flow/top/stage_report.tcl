@@ -7,8 +7,12 @@ foreach corner $::env(CORNERS) {
 }
 
 read_db $::env(STAGE_ODB)
+set ::clock_tree_built $::env(STAGE_TREE)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(STAGE_TREE)} {
+  set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
 # timing at the slow corner
@@ -18,6 +22,11 @@ report_tns
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
   -format full_clock_expanded > $report.setup.txt
 report_checks -path_delay min -corner fast -group_path_count 10 > $report.hold.txt
+report_worst_slack -min
+if {$::env(STAGE_TREE)} {
+  report_clock_skew -setup -corner slow > $report.skew.txt
+  report_clock_latency -corner slow >> $report.skew.txt
+}
 
 # worst slack between each pair of units, ports counted as the top
 proc unit_of {pin} {
