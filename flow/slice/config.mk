@@ -54,5 +54,5 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # clock tree: the constraints are sourced again once the tree is built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 0
