@@ -101,8 +101,9 @@ distance from the pin is set by the floorplan and the bus plan: four slices
 the copy station in channel 2 to 3, and the count merge and credit station
 in the strip under ``u_slice1`` and ``u_slice2``. The slice is one
 partition placed four times, so each budget covers its longest leg over the
-four copies. Inside the slice every port has a buffer at its pin and a port
-register next to it.
+four copies. The slice as first placed is 65 um wide, not 87, which only
+shortens these legs. Inside the slice every port has a buffer at its pin and
+a port register next to it.
 
 .. list-table::
    :header-rows: 1

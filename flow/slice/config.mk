@@ -27,6 +27,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 
 # floorplan
 export SLICE_UTILIZATION = 54
+# placed cell area over the synthesized, as the first placed run measured it
 export SLICE_CELL_GROWTH = 1.30
 export PRE_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
