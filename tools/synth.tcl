@@ -73,7 +73,7 @@ foreach cell [get_cells *] {
   }
 }
 set share [expr {$total ? 100.0 * $fast / $total : 0.0}]
-puts [format "synthesis: %s, %d cells, %d registers, %d SLVT (%.1f%%), worst slack %.0f ps" \
+puts [format "synthesis: %s, %d cells, %d registers, %d SLVT (%.1f%%), worst slack %.0f ps before buffering" \
   $level $total $flops $fast $share [worst_slack -max]]
 if {$share > 25.0} {
   error [format "SLVT cells are %.1f%% of the netlist, above 25%%" $share]
