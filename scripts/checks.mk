@@ -161,8 +161,8 @@ xprop-sim-netlist: $(CHECKS)/netlist.f
 	grep '^XPROP' $(CHECKS)/xprop/netlist.log
 
 # Steps run in order and each is counted, so one failure still lets the
-# later steps show their own state. A step prints its verdict lines, and
-# the end of its log when it fails.
+# later steps show their own state. A step prints its verdict lines, or the
+# end of its log when it fails without any.
 define run_steps
 @mkdir -p $(2); \
 passed=0; failed=0; \
@@ -170,11 +170,12 @@ for step in $(1); do \
   start=$$(date +%s); \
   if timeout -k 60 $(3) $(MAKE) --no-print-directory $$step < /dev/null > $(2)/$$step.log 2>&1; then \
     passed=$$((passed + 1)); echo "PASS $$step, $$(( $$(date +%s) - start )) s"; \
+    grep -E '^(SIGNOFF [A-Z]+|(PASS|FAIL|OPEN|ERROR) )|^ +(error|fail) ' $(2)/$$step.log | sed 's/^/  /'; \
   else \
     failed=$$((failed + 1)); echo "FAIL $$step, $$(( $$(date +%s) - start )) s, log $(2)/$$step.log"; \
+    grep -E '^(SIGNOFF [A-Z]+|(PASS|FAIL|OPEN|ERROR) )|^ +(error|fail) ' $(2)/$$step.log | sed 's/^/  /' \
+      || tail -n 20 $(2)/$$step.log | sed 's/^/  /'; \
   fi; \
-  grep -E '^(SIGNOFF [A-Z]+|(PASS|FAIL|OPEN|ERROR) )|^ +(error|fail) ' $(2)/$$step.log | sed 's/^/  /'; \
-  grep -qE '^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF' $(2)/$$step.log || tail -n 20 $(2)/$$step.log | sed 's/^/  /'; \
 done; \
 echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
