@@ -230,7 +230,8 @@ package erc_ref_model;
       want = expected[link].pop_front();
       cycle = expected_cycle[link].pop_front();
       if (got !== want) begin
-        problem = $sformatf("link %0d: copy (%s), expected (%s)", link, copy_text(got), copy_text(want));
+        problem = $sformatf("link %0d: copy (%s), expected (%s) of the descriptor accepted at edge %0d", link,
+                            copy_text(got), copy_text(want), cycle);
         return -1;
       end
       return cycle;

@@ -149,6 +149,13 @@ module erc_tb;
   bit     awaiting_txd_ready;
   longint desc_ready_low_since;
   longint desc_ready_low_cycles;
+
+  // a table write that the model takes in the slot's cycle
+  bit          slot_write_pending;
+  int          slot_write_slice;
+  int          slot_write_space;
+  int          slot_write_word;
+  logic [63:0] slot_write_data;
   longint last_slot_cycle;
 
   // buffer manager
@@ -432,6 +439,10 @@ module erc_tb;
     if (!awaiting_desc_ready) begin
       if (desc_ready !== 1'b1) begin
         desc_ready_low_cycles++;
+        if (slot_write_pending) begin
+          model.write_word(slot_write_slice, slot_write_space, slot_write_word, slot_write_data);
+          slot_write_pending = 1'b0;
+        end
         if (desc_ready_low_since < 0) begin
           desc_ready_low_since = cycle;
         end
@@ -748,6 +759,36 @@ module erc_tb;
     end
     @(negedge clk);
     model.write_word(slice, space, word, data);
+  endtask
+
+  // a write among sustained traffic, where the slot is the one cycle of desc_ready low
+  task automatic slot_write(int slice, int space, int word, logic [63:0] data);
+    logic [63:0] read_data;
+    int status;
+    int latency;
+    longint low_before;
+    @(negedge clk);
+    slot_write_slice = slice;
+    slot_write_space = space;
+    slot_write_word = word;
+    slot_write_data = data;
+    slot_write_pending = 1'b1;
+    low_before = desc_ready_low_cycles;
+    ring_access(slice, 1'b1, space, word, data, ring_bound, read_data, status, latency);
+    if (status != RING_OK) begin
+      fail($sformatf("ring: table write to slice %0d space %0d word %0d ended with status %0d",
+                     slice, space, word, status));
+    end
+    @(negedge clk);
+    if (desc_ready_low_cycles - low_before != 1) begin
+      fail($sformatf("desc_ready low for %0d cycles around one table write in the sustained workload",
+                     desc_ready_low_cycles - low_before));
+    end
+    if (slot_write_pending) begin
+      fail($sformatf("table write to slice %0d space %0d word %0d took no cycle of desc_ready", slice, space, word));
+      slot_write_pending = 1'b0;
+      model.write_word(slice, space, word, data);
+    end
   endtask
 
   task automatic table_check(int slice, int space, int word);
@@ -1145,6 +1186,12 @@ module erc_tb;
     traffic(70, 25, 500);
     drain("mixed lists", 20000);
     check_error_counts("replication");
+
+    // unused bits are stored and read back
+    for (int s = 0; s < 4; s++) begin
+      table_check(s, 0, 2);
+      table_check(s, 1, 5);
+    end
   endtask
 
   // queue managers that answer in the next cycle
@@ -1428,7 +1475,7 @@ module erc_tb;
                          node_entry(random_range(0, 15), random_range(0, 65535), 30));
       @(negedge clk);
       bm_excluded_group = 2;
-      entry = head_entry(2, 30);
+      entry = head_entry(1, 30);
       word = {model.head[s][3], entry};
       table_write(s, 0, 1, word);
       @(negedge clk);
@@ -1448,6 +1495,16 @@ module erc_tb;
       bm_excluded_group = -1;
       table_check(s, 1, 0);
       wait_cycles(100);
+    end
+    // writes of entries in use: descriptors before the slot see the old, after it the new
+    for (int s = 0; s < 4; s++) begin
+      slot_write(s, 0, 0, {head_entry(1, 0), head_entry(1, 1)});
+      wait_cycles(60);
+      slot_write(s, 1, 1, {node_entry(random_range(0, 15), random_range(0, 65535), 3),
+                           node_entry(random_range(0, 15), random_range(0, 65535), 2)});
+      wait_cycles(60);
+      slot_write(s, 0, 0, {head_entry(1, 1), head_entry(1, 0)});
+      wait_cycles(60);
     end
     stop_traffic();
     drain("ring accesses in the workload", 3000);
@@ -1997,6 +2054,11 @@ module erc_tb;
     core_reset_rise_ns = 0.0;
     desc_ready_low_since = -1;
     desc_ready_low_cycles = 0;
+    slot_write_pending = 1'b0;
+    slot_write_slice = 0;
+    slot_write_space = 0;
+    slot_write_word = 0;
+    slot_write_data = '0;
     last_slot_cycle = -1;
     ring_reset_fall = 0;
     ring_reset_rise = 0;
