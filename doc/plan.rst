@@ -355,7 +355,9 @@ entries are neither used nor held.
 
 Decrements are stopped by ``hold``. While any bank holds, ``erc_txd_port``
 keeps all four ``txdN_ready`` low and its skid buffers, two entries for each
-link, take the transfers already under way. R counts no retirements. The
+link, take the transfers already under way. The hold threshold R is the
+number of entries kept for the decrements that are already on their way
+while ``hold`` travels, and it counts no retirements. The
 free queue lets the register files issue only while its free places cover
 the zeros of the read-modify-writes in flight and of all four that may
 issue in the same cycle. The bank chapter derives the credit maximum, R,
