@@ -1,0 +1,71 @@
+module erc_count_merge (
+  input  logic             clk,
+  input  logic             reset_n,
+
+  input  logic             desc_valid,
+  input  logic [13:0]      desc_handle,
+
+  input  logic [3:0]       count_valid,
+  input  logic [3:0][4:0]  count,
+
+  output logic [3:0]       inc_valid,
+  output logic [13:0]      inc_handle,
+  output logic [6:0]       inc_count
+);
+
+  // slices 0 and 1 report beside stage 3 of the handle line, slices 2 and 3 beside stage 4
+  localparam int HANDLE_STAGES = 5;
+
+  logic        line_valid  [HANDLE_STAGES];
+  logic [13:0] line_handle [HANDLE_STAGES];
+  logic [5:0]  near_sum;
+
+  // handle delay line
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int s = 0; s < HANDLE_STAGES; s++) begin
+        line_valid[s] <= 1'b0;
+      end
+    end else begin
+      line_valid[0] <= desc_valid;
+      for (int s = 1; s < HANDLE_STAGES; s++) begin
+        line_valid[s] <= line_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_handle[0] <= desc_handle;
+    for (int s = 1; s < HANDLE_STAGES; s++) begin
+      line_handle[s] <= line_handle[s-1];
+    end
+  end
+
+  // slices 0 and 1 one cycle ahead
+  always_ff @(posedge clk) begin
+    near_sum <= {1'b0, count[0]} + {1'b0, count[1]};
+  end
+
+  // increment register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      inc_valid <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        inc_valid[b] <= line_valid[HANDLE_STAGES-1] & (line_handle[HANDLE_STAGES-1][1:0] == 2'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inc_handle <= line_handle[HANDLE_STAGES-1];
+    inc_count <= {1'b0, near_sum} + {2'b0, count[2]} + {2'b0, count[3]};
+  end
+
+  // every descriptor gets a report from every slice
+  report_near : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    count_valid[0] == line_valid[HANDLE_STAGES-2] && count_valid[1] == line_valid[HANDLE_STAGES-2]);
+  report_far : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    count_valid[2] == line_valid[HANDLE_STAGES-1] && count_valid[3] == line_valid[HANDLE_STAGES-1]);
+
+endmodule
