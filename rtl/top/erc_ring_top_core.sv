@@ -1,0 +1,159 @@
+module erc_ring_top_core (
+  input  logic            clk,
+  input  logic            reset_n,
+  input  logic            ring_reset_n,
+  input  logic            test_mode,
+
+  input  logic            request,
+  input  logic [8:0]      request_address,
+  input  logic            request_write,
+  output logic            acknowledge,
+  output logic [15:0]     read_data,
+
+  input  logic [3:0][7:0] underflow_add,
+  input  logic [3:0][7:0] overflow_add,
+  input  logic [3:0]      hold,
+  input  logic [3:0][5:0] occupancy
+);
+
+  logic ring_running;
+  logic request_sync;
+  logic request_seen;
+  logic request_rise;
+  logic performing;
+
+  logic [8:0] address;
+  logic       write;
+  logic       register_hit;
+  logic [3:0] register_index;
+  logic [15:0] register_value;
+
+  logic [3:0][7:0] underflow_step;
+  logic [3:0][7:0] overflow_step;
+  logic [3:0]      hold_step;
+  logic [3:0][5:0] occupancy_seen;
+
+  logic [15:0] underflow_count [4];
+  logic [15:0] overflow_count [4];
+  logic [15:0] hold_count [4];
+  logic [11:0] clear;
+
+  // ring reset and request, synchronized
+  erc_reset_sync u_ring_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (ring_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (ring_running)
+  );
+
+  erc_sync u_request_sync (
+    .clk       (clk),
+    .reset_n   (ring_running),
+    .test_mode (test_mode),
+    .d         (request),
+    .q         (request_sync)
+  );
+
+  // this side runs on the ring's reset, because a core reset must not clear the acknowledge
+  always_ff @(posedge clk) begin
+    if (!ring_running) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request_sync;
+    end
+  end
+
+  assign request_rise = request_sync & ~request_seen;
+
+  // operand copy
+  always_ff @(posedge clk) begin
+    if (request_rise) begin
+      address <= request_address;
+      write <= request_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      performing <= 1'b0;
+    end else begin
+      performing <= request_rise;
+    end
+  end
+
+  // register select
+  assign register_hit = address[8:4] == '0;
+  assign register_index = address[3:0];
+
+  always_comb begin
+    register_value = '0;
+    if (register_hit) begin
+      case (register_index[3:2])
+        2'd0: register_value = underflow_count[register_index[1:0]];
+        2'd1: register_value = overflow_count[register_index[1:0]];
+        2'd2: register_value = hold_count[register_index[1:0]];
+        default: register_value = 16'(occupancy_seen[register_index[1:0]]);
+      endcase
+    end
+  end
+
+  for (genvar r = 0; r < 12; r++) begin : g_clear
+    assign clear[r] = performing & write & register_hit & (register_index == 4'(r));
+  end
+
+  // acknowledge and read data, cleared by the falling request
+  always_ff @(posedge clk) begin
+    if (!ring_running) begin
+      acknowledge <= 1'b0;
+      read_data <= '0;
+    end else if (!request_sync) begin
+      acknowledge <= 1'b0;
+      read_data <= '0;
+    end else if (performing) begin
+      acknowledge <= 1'b1;
+      read_data <= register_value;
+    end
+  end
+
+  // bank status
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      underflow_step <= '0;
+      overflow_step <= '0;
+      hold_step <= '0;
+    end else begin
+      underflow_step <= underflow_add;
+      overflow_step <= overflow_add;
+      hold_step <= hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    occupancy_seen <= occupancy;
+  end
+
+  // saturating counters
+  // a clear restarts the count from the events of its own cycle, so none is lost.
+  for (genvar b = 0; b < 4; b++) begin : g_count
+    logic [16:0] underflow_sum;
+    logic [16:0] overflow_sum;
+    logic [16:0] hold_sum;
+
+    assign underflow_sum = (clear[b] ? 17'd0 : {1'b0, underflow_count[b]}) + 17'(underflow_step[b]);
+    assign overflow_sum = (clear[4 + b] ? 17'd0 : {1'b0, overflow_count[b]}) + 17'(overflow_step[b]);
+    assign hold_sum = (clear[8 + b] ? 17'd0 : {1'b0, hold_count[b]}) + 17'(hold_step[b]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        underflow_count[b] <= '0;
+        overflow_count[b] <= '0;
+        hold_count[b] <= '0;
+      end else begin
+        underflow_count[b] <= underflow_sum[16] ? 16'hffff : underflow_sum[15:0];
+        overflow_count[b] <= overflow_sum[16] ? 16'hffff : overflow_sum[15:0];
+        hold_count[b] <= hold_sum[16] ? 16'hffff : hold_sum[15:0];
+      end
+    end
+  end
+
+endmodule
