@@ -1,0 +1,522 @@
+module erc_top_smoke_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic        clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+
+  logic        desc_valid = 1'b0;
+  logic [47:0] desc_data = '0;
+  logic        desc_ready;
+
+  logic [3:0]        free_valid;
+  logic [3:0][13:0]  free_handle;
+  logic [3:0]        copy_valid;
+  logic [3:0][61:0]  copy_data;
+  logic [3:0]        copy_credit = '0;
+  logic [3:0]        txd_valid = '0;
+  logic [3:0][13:0]  txd_handle = '0;
+  logic [3:0]        txd_ready;
+
+  logic        ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic [19:0] scan_out;
+
+  int cycle = 0;
+  int errors = 0;
+  bit judging = 1'b0;
+
+  erc_top dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .desc_valid     (desc_valid),
+    .desc_data      (desc_data),
+    .desc_ready     (desc_ready),
+    .free0_valid    (free_valid[0]),
+    .free0_handle   (free_handle[0]),
+    .free1_valid    (free_valid[1]),
+    .free1_handle   (free_handle[1]),
+    .free2_valid    (free_valid[2]),
+    .free2_handle   (free_handle[2]),
+    .free3_valid    (free_valid[3]),
+    .free3_handle   (free_handle[3]),
+    .copy0_valid    (copy_valid[0]),
+    .copy0_data     (copy_data[0]),
+    .copy0_credit   (copy_credit[0]),
+    .copy1_valid    (copy_valid[1]),
+    .copy1_data     (copy_data[1]),
+    .copy1_credit   (copy_credit[1]),
+    .copy2_valid    (copy_valid[2]),
+    .copy2_data     (copy_data[2]),
+    .copy2_credit   (copy_credit[2]),
+    .copy3_valid    (copy_valid[3]),
+    .copy3_data     (copy_data[3]),
+    .copy3_credit   (copy_credit[3]),
+    .txd0_valid     (txd_valid[0]),
+    .txd0_handle    (txd_handle[0]),
+    .txd0_ready     (txd_ready[0]),
+    .txd1_valid     (txd_valid[1]),
+    .txd1_handle    (txd_handle[1]),
+    .txd1_ready     (txd_ready[1]),
+    .txd2_valid     (txd_valid[2]),
+    .txd2_handle    (txd_handle[2]),
+    .txd2_ready     (txd_ready[2]),
+    .txd3_valid     (txd_valid[3]),
+    .txd3_handle    (txd_handle[3]),
+    .txd3_ready     (txd_ready[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (20'b0),
+    .scan_out       (scan_out)
+  );
+
+  // clocks
+  always #0.5 clk = ~clk;
+  always #5 ring_clk = ~ring_clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // table contents the bench writes, one 64-bit word per address
+  logic [63:0] head_word [4][int];
+  logic [63:0] node_word [4][int];
+
+  function automatic logic [31:0] entry(input logic [63:0] word, input int index);
+    return index[0] ? word[63:32] : word[31:0];
+  endfunction
+
+  // ring host
+  logic [15:0] answer [5];
+  int answer_flits = 0;
+  bit answer_seen = 1'b0;
+
+  always @(negedge ring_clk) begin
+    if (judging && ring_out_valid) begin
+      answer[answer_flits] = ring_out_data;
+      answer_flits++;
+      if (answer_flits == 5) begin
+        answer_seen = 1'b1;
+        answer_flits = 0;
+      end
+    end else begin
+      answer_flits = 0;
+    end
+  end
+
+  task automatic ring_access(input int node, input bit write, input int space, input int address,
+                             input logic [63:0] data, output logic [15:0] header, output logic [63:0] word);
+    logic [15:0] flits [5];
+    int waited;
+    flits[0] = {1'b0, 3'(node), write, 2'(space), 9'(address)};
+    for (int f = 1; f < 5; f++) begin
+      flits[f] = write ? data[16*(f-1) +: 16] : 16'h0;
+    end
+    answer_seen = 1'b0;
+    for (int f = 0; f < 5; f++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = flits[f];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    waited = 0;
+    while (!answer_seen && waited < 400) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (!answer_seen) begin
+      $error("ring access to node %0d address %0d got no answer", node, address);
+      errors++;
+    end
+    header = answer[0];
+    word = {answer[4], answer[3], answer[2], answer[1]};
+    if (header != (flits[0] | 16'h8000)) begin
+      $error("ring answer header %h for request %h", header, flits[0]);
+      errors++;
+    end
+  endtask
+
+  task automatic table_write(input int slice, input int space, input int address, input logic [63:0] data);
+    logic [15:0] header;
+    logic [63:0] word;
+    ring_access(slice, 1'b1, space, address, data, header, word);
+    if (word != data) begin
+      $error("slice %0d space %0d word %0d write answered %h", slice, space, address, word);
+      errors++;
+    end
+    if (space == 0) begin
+      head_word[slice][address] = data;
+    end else begin
+      node_word[slice][address] = data;
+    end
+  endtask
+
+  task automatic register_read(input int address, input logic [15:0] expected);
+    logic [15:0] header;
+    logic [63:0] word;
+    ring_access(4, 1'b0, 2, address, 64'h0, header, word);
+    if (word != {48'h0, expected}) begin
+      $error("register %0d read %h, expected %h", address, word, expected);
+      errors++;
+    end
+  endtask
+
+  // descriptors and the copies they must make
+  typedef struct packed {
+    logic        last;
+    logic [9:0]  group;
+    logic [15:0] tag;
+    logic [2:0]  class_;
+    logic [13:0] length;
+    logic [13:0] handle;
+    logic [3:0]  port;
+  } copy_t;
+
+  copy_t     expected_copy [4][$];
+  logic [47:0] desc_queue [$];
+  int        copies_left [int];
+  int        accepted_at [int];
+  int        copy_latency_max = 0;
+  int        copy_latency_min = 1000;
+  int        copies_seen = 0;
+  bit        first_copy_seen [int];
+  bit        measure = 1'b0;
+
+  function automatic logic [47:0] descriptor(input bit mcast, input int handle, input int group, input int dport);
+    return {mcast, 3'(handle % 8), 14'(64 + handle), 6'(dport), 10'(group), 14'(handle)};
+  endfunction
+
+  function automatic void expect_copies(input logic [47:0] d);
+    int handle;
+    int total;
+    handle = d[13:0];
+    total = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (d[47]) begin
+        logic [31:0] head;
+        int node;
+        head = entry(head_word[k][d[23:14] >> 1], d[23:14]);
+        node = head[14:5];
+        for (int n = 0; n < head[4:0]; n++) begin
+          logic [31:0] item;
+          copy_t c;
+          item = entry(node_word[k][node >> 1], node);
+          c.port = item[3:0];
+          c.tag = item[19:4];
+          c.last = n == head[4:0] - 1;
+          c.group = d[23:14];
+          c.class_ = d[46:44];
+          c.length = d[43:30];
+          c.handle = d[13:0];
+          expected_copy[k].push_back(c);
+          node = item[29:20];
+          total++;
+        end
+      end else if (d[29:28] == 2'(k)) begin
+        copy_t c;
+        c.port = d[27:24];
+        c.tag = '0;
+        c.last = 1'b1;
+        c.group = d[23:14];
+        c.class_ = d[46:44];
+        c.length = d[43:30];
+        c.handle = d[13:0];
+        expected_copy[k].push_back(c);
+        total++;
+      end
+    end
+    copies_left[handle] = total;
+  endfunction
+
+  // buffer manager; ready is stable from one falling edge to the next
+  always @(negedge clk) begin
+    desc_valid = desc_queue.size() > 0;
+    desc_data = desc_valid ? desc_queue[0] : '0;
+    if (desc_valid && desc_ready) begin
+      accepted_at[int'(desc_data[13:0])] = cycle + 1;
+      void'(desc_queue.pop_front());
+    end
+  end
+
+  // queue managers: a credit and a transmit-done in the cycle after each copy
+  int txd_queue [4][$];
+  int credits_owed [4] = '{0, 0, 0, 0};
+  bit credit_paused [4] = '{0, 0, 0, 0};
+  int last_txd_at [int];
+  int txds_left [int];
+  int free_latency_max = 0;
+  int frees_seen = 0;
+  bit freed [int];
+
+  always @(negedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      copy_credit[k] = credits_owed[k] > 0 && !credit_paused[k];
+      if (copy_credit[k]) begin
+        credits_owed[k]--;
+      end
+      txd_valid[k] = txd_queue[k].size() > 0;
+      txd_handle[k] = txd_valid[k] ? 14'(txd_queue[k][0]) : '0;
+      if (txd_valid[k] && txd_ready[k]) begin
+        int h;
+        h = txd_queue[k].pop_front();
+        txds_left[h] = txds_left[h] - 1;
+        if (txds_left[h] == 0) begin
+          last_txd_at[h] = cycle + 1;
+        end
+      end
+      if (judging && copy_valid[k]) begin
+        copy_t c;
+        copy_t e;
+        int h;
+        c = copy_data[k];
+        h = c.handle;
+        copies_seen++;
+        if (expected_copy[k].size() == 0) begin
+          $error("link %0d: unexpected copy %h", k, c);
+          errors++;
+        end else begin
+          e = expected_copy[k].pop_front();
+          if (c != e) begin
+            $error("link %0d: copy %h, expected %h", k, c, e);
+            errors++;
+          end
+        end
+        if (measure && !first_copy_seen.exists(4 * h + k)) begin
+          int latency;
+          first_copy_seen[4 * h + k] = 1'b1;
+          latency = cycle - accepted_at[h];
+          if (latency > copy_latency_max) copy_latency_max = latency;
+          if (latency < copy_latency_min) copy_latency_min = latency;
+        end
+        copies_left[h] = copies_left[h] - 1;
+        credits_owed[k]++;
+        txd_queue[k].push_back(h);
+        if (!txds_left.exists(h)) begin
+          txds_left[h] = 0;
+        end
+        txds_left[h] = txds_left[h] + 1;
+      end
+    end
+  end
+
+  // free list
+  always @(negedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (judging && free_valid[b]) begin
+        int h;
+        h = free_handle[b];
+        frees_seen++;
+        if (h % 4 != b) begin
+          $error("handle %0d freed on link %0d", h, b);
+          errors++;
+        end
+        if (freed.exists(h)) begin
+          $error("handle %0d freed twice", h);
+          errors++;
+        end
+        if (copies_left.exists(h) && copies_left[h] != 0) begin
+          $error("handle %0d freed with %0d copies not yet seen", h, copies_left[h]);
+          errors++;
+        end
+        if (txds_left.exists(h) && txds_left[h] != 0) begin
+          $error("handle %0d freed with %0d transmit-dones outstanding", h, txds_left[h]);
+          errors++;
+        end
+        freed[h] = 1'b1;
+        if (measure && last_txd_at.exists(h) && cycle - last_txd_at[h] > free_latency_max) begin
+          free_latency_max = cycle - last_txd_at[h];
+        end
+      end
+    end
+  end
+
+  task automatic wait_quiet(input int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      @(negedge clk);
+      waited++;
+      if (desc_queue.size() == 0 && expected_copy[0].size() == 0 && expected_copy[1].size() == 0
+          && expected_copy[2].size() == 0 && expected_copy[3].size() == 0 && txd_queue[0].size() == 0
+          && txd_queue[1].size() == 0 && txd_queue[2].size() == 0 && txd_queue[3].size() == 0) begin
+        repeat (20) @(negedge clk);
+        return;
+      end
+    end
+    $error("traffic did not drain in %0d cycles", limit);
+    errors++;
+  endtask
+
+  // watchdog
+  initial begin
+    #400us;
+    $error("watchdog");
+    $finish;
+  end
+
+  initial begin
+    int ready_at;
+    int burst_start;
+    bit slot_write_done;
+    int handle;
+    logic [15:0] header;
+    logic [63:0] word;
+
+    // both resets, then wait for the sweep; outputs mean nothing until the resets have acted
+    repeat (10) @(negedge clk);
+    judging = 1'b1;
+    repeat (40) @(negedge clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    ready_at = cycle;
+    while (!desc_ready && cycle < ready_at + 200) begin
+      @(negedge clk);
+    end
+    $display("desc_ready rose %0d cycles after rst_n", cycle - ready_at);
+    if (!desc_ready || cycle - ready_at > 140) begin
+      $error("desc_ready late");
+      errors++;
+    end
+
+    // head entries of groups 6 and 7 share word 3; group 6 differs per slice
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] group6;
+      logic [31:0] group7;
+      group6 = {17'h0, 10'(10 + 10 * k), 5'(k == 2 ? 0 : (k == 3 ? 2 : k + 1))};
+      group7 = {17'h0, 10'(40), 5'd1};
+      table_write(k, 0, 3, {group7, group6});
+      for (int w = 5; w <= 25; w += 5) begin
+        logic [31:0] even;
+        logic [31:0] odd;
+        even = {2'b0, 10'(2 * w + 1), 16'(16'h1000 * k + 2 * w), 4'(2 * w + k)};
+        odd = {2'b0, 10'(2 * w + 2), 16'(16'h1000 * k + 2 * w + 1), 4'(2 * w + 1 + k)};
+        table_write(k, 1, w, {odd, even});
+      end
+    end
+    ring_access(1, 1'b0, 1, 10, 64'h0, header, word);
+    if (word != node_word[1][10]) begin
+      $error("node word read back %h, expected %h", word, node_word[1][10]);
+      errors++;
+    end
+
+    // one descriptor alone for the latencies
+    measure = 1'b1;
+    desc_queue.push_back(descriptor(1'b1, 257, 6, 0));
+    expect_copies(desc_queue[$]);
+    wait_quiet(200);
+    desc_queue.push_back(descriptor(1'b0, 514, 7, 6'h25));
+    expect_copies(desc_queue[$]);
+    wait_quiet(200);
+    measure = 1'b0;
+    $display("desc_to_copy_cycles min %0d max %0d", copy_latency_min, copy_latency_max);
+    $display("txd_to_free_cycles max %0d", free_latency_max);
+    if (copy_latency_min != 9 || copy_latency_max != 9) begin
+      $error("descriptor to copy latency not 9");
+      errors++;
+    end
+    if (free_latency_max != 7) begin
+      $error("transmit-done to free latency %0d, not 7", free_latency_max);
+      errors++;
+    end
+
+    // back-to-back descriptors
+    for (int n = 0; n < 60; n++) begin
+      handle = 1000 + n;
+      desc_queue.push_back(descriptor(n % 5 != 4, handle, 6 + n % 2, 6'(n)));
+      expect_copies(desc_queue[$]);
+    end
+    wait_quiet(3000);
+    for (int n = 0; n < 60; n++) begin
+      if (!freed.exists(1000 + n)) begin
+        $error("handle %0d never freed", 1000 + n);
+        errors++;
+      end
+    end
+
+    // one descriptor a cycle, one copy on every link, and a table write that takes one slot
+    for (int n = 0; n < 200; n++) begin
+      desc_queue.push_back(descriptor(1'b1, 2000 + n, 7, 0));
+      expect_copies(desc_queue[$]);
+    end
+    burst_start = cycle;
+    slot_write_done = 1'b0;
+    fork
+      begin
+        table_write(2, 1, 25, node_word[2][25]);
+        slot_write_done = 1'b1;
+      end
+    join_none
+    while (desc_queue.size() > 0 && cycle < burst_start + 1000) begin
+      @(negedge clk);
+    end
+    $display("200 descriptors accepted in %0d cycles", cycle - burst_start);
+    if (cycle - burst_start > 201) begin
+      $error("sustained rate below one descriptor a cycle");
+      errors++;
+    end
+    wait_quiet(1000);
+    while (!slot_write_done) begin
+      @(negedge clk);
+    end
+
+    // every handle in bank 0, paced by its increment credits
+    for (int n = 0; n < 40; n++) begin
+      desc_queue.push_back(descriptor(1'b1, 4 * (800 + n), 7, 0));
+      expect_copies(desc_queue[$]);
+    end
+    burst_start = cycle;
+    while (desc_queue.size() > 0 && cycle < burst_start + 1000) begin
+      @(negedge clk);
+    end
+    $display("40 descriptors to one bank accepted in %0d cycles", cycle - burst_start);
+    wait_quiet(1000);
+
+    // link 3 stops returning credits, so slice 3's walk queue fills and holds the descriptors back
+    credit_paused[3] = 1'b1;
+    for (int n = 0; n < 60; n++) begin
+      desc_queue.push_back(descriptor(1'b1, 5000 + n, 7, 0));
+      expect_copies(desc_queue[$]);
+    end
+    repeat (150) @(negedge clk);
+    $display("%0d descriptors accepted with link 3 stopped", 60 - desc_queue.size());
+    if (60 - desc_queue.size() < 31 || 60 - desc_queue.size() > 32) begin
+      $error("16 copy credits and 15 walk credits should take 31 or 32 descriptors");
+      errors++;
+    end
+    credit_paused[3] = 1'b0;
+    wait_quiet(1000);
+
+    // nothing arrived before its increment, and one transmit-done too many counts as an underflow
+    for (int b = 0; b < 4; b++) begin
+      register_read(b, 16'd0);
+    end
+    txd_queue[3].push_back(257);
+    txds_left[257] = 1;
+    wait_quiet(100);
+    register_read(1, 16'd1);
+    ring_access(4, 1'b1, 2, 1, 64'h0, header, word);
+    register_read(1, 16'd0);
+
+    $display("copies %0d, frees %0d", copies_seen, frees_seen);
+    if (errors == 0) begin
+      $display("SMOKE PASS");
+    end else begin
+      $display("SMOKE FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
