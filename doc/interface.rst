@@ -106,7 +106,8 @@ Top ports
      - 20, 20
      - north
      - Scan chains. Chains 4k to 4k+3 run through ``u_sliceK``, chains 16 to
-       19 through the top's own registers
+       19 through the top's own registers, 16 to 18 on ``clk`` and 19 on
+       ``ring_clk``
 
 Descriptor format
 -----------------
@@ -272,7 +273,7 @@ read-modify-write with stored value ``old`` and merged change ``d`` is:
      - underflow raised by ``-d``
 
 A descriptor whose four counts are all zero therefore frees its handle at
-once. A handle is freed only after the transmit-done of its last copy has
+once, 13 cycles after it was accepted when the bank is idle. A handle is freed only after the transmit-done of its last copy has
 transferred. With a correct queue manager the freed handles, and the
 underflow count, do not depend on how updates were merged. The overflow
 count does, because it saturates.
@@ -366,6 +367,10 @@ does not exist leaves ``ring_out`` unchanged, and so does a request for a
 node that is still serving an earlier one. The host sends a request only
 when no earlier request is outstanding.
 
+With the core out of reset, the response to a table or register access
+begins at ``ring_out`` within 60 ``ring_clk`` cycles of the last flit of
+its request at ``ring_in``.
+
 A table access reads or writes one whole 64-bit word, that is two adjacent
 entries, in one maintenance slot. A slice has no registers. Space 2 and 3 of
 a slice answer with zero data and write nothing.
@@ -401,14 +406,14 @@ low for at least 40 ns (four ``ring_clk`` periods).
 A core reset (``rst_n``) clears every register on ``clk`` in both levels and
 then clears every counter by a sweep of 128 cycles. ``desc_ready`` and every
 ``txdN_ready`` stay low, and ``copyN_valid`` and ``freeN_valid`` low, from
-the first edge at which the synchronized reset acts until the sweep ends.
+the fifth ``clk`` edge after ``rst_n`` falls until the sweep ends.
 ``desc_ready`` rises at most 140 cycles after ``rst_n`` rises. The tables
 keep their contents. The ring keeps running, and a ring access that the core
 had not acknowledged is answered as aborted.
 
 A ring reset (``ring_rst_n``) clears every register on ``ring_clk``.
-``ring_out_valid`` is low while it lasts and after it until a packet
-arrives. The core keeps running and no descriptor, copy or count is
+``ring_out_valid`` is low from the fifth ``ring_clk`` edge after
+``ring_rst_n`` falls, and after the reset until a packet arrives. The core keeps running and no descriptor, copy or count is
 affected. A table write that the core had already taken is completed, and
 no response is sent for it.
 
