@@ -97,8 +97,15 @@ module erc_ring_top_core (
     end
   end
 
-  for (genvar r = 0; r < 12; r++) begin : g_clear
-    assign clear[r] = performing & write & register_hit & (register_index == 4'(r));
+  // a write clears its counter one cycle after the acknowledge, from a registered decode
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      clear <= '0;
+    end else begin
+      for (int r = 0; r < 12; r++) begin
+        clear[r] <= performing & write & register_hit & (register_index == 4'(r));
+      end
+    end
   end
 
   // acknowledge and read data, cleared by the falling request
@@ -132,26 +139,32 @@ module erc_ring_top_core (
     occupancy_seen <= occupancy;
   end
 
-  // saturating counters
+  // saturating counters, the high byte chosen by the carry of the low one
+  function automatic logic [15:0] count_up(input logic [15:0] count, input logic [7:0] step);
+    logic [8:0] low;
+    logic [7:0] high;
+    low = {1'b0, count[7:0]} + {1'b0, step};
+    high = count[15:8] + 8'd1;
+    if (!low[8]) begin
+      return {count[15:8], low[7:0]};
+    end else if (&count[15:8]) begin
+      return 16'hffff;
+    end else begin
+      return {high, low[7:0]};
+    end
+  endfunction
+
   // a clear restarts the count from the events of its own cycle, so none is lost.
   for (genvar b = 0; b < 4; b++) begin : g_count
-    logic [16:0] underflow_sum;
-    logic [16:0] overflow_sum;
-    logic [16:0] hold_sum;
-
-    assign underflow_sum = (clear[b] ? 17'd0 : {1'b0, underflow_count[b]}) + 17'(underflow_step[b]);
-    assign overflow_sum = (clear[4 + b] ? 17'd0 : {1'b0, overflow_count[b]}) + 17'(overflow_step[b]);
-    assign hold_sum = (clear[8 + b] ? 17'd0 : {1'b0, hold_count[b]}) + 17'(hold_step[b]);
-
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         underflow_count[b] <= '0;
         overflow_count[b] <= '0;
         hold_count[b] <= '0;
       end else begin
-        underflow_count[b] <= underflow_sum[16] ? 16'hffff : underflow_sum[15:0];
-        overflow_count[b] <= overflow_sum[16] ? 16'hffff : overflow_sum[15:0];
-        hold_count[b] <= hold_sum[16] ? 16'hffff : hold_sum[15:0];
+        underflow_count[b] <= clear[b] ? 16'(underflow_step[b]) : count_up(underflow_count[b], underflow_step[b]);
+        overflow_count[b] <= clear[4 + b] ? 16'(overflow_step[b]) : count_up(overflow_count[b], overflow_step[b]);
+        hold_count[b] <= clear[8 + b] ? 16'(hold_step[b]) : count_up(hold_count[b], 8'(hold_step[b]));
       end
     end
   end
