@@ -32,7 +32,9 @@ module erc_ring_top (
 
   logic [2:0]  flit_index;
   logic [2:0]  answer_index;
+  logic        request_here;
   logic        header_here;
+  logic        in_request;
   logic        last_flit;
 
   logic        head_write;
@@ -64,8 +66,20 @@ module erc_ring_top (
     end
   end
 
-  assign header_here = ring_in_valid & (flit_index == 3'd0) & ~ring_in_data[15] & (ring_in_data[14:12] == NODE);
+  assign request_here = ring_in_valid & (flit_index == 3'd0) & ~ring_in_data[15];
+  assign header_here = request_here & (ring_in_data[14:12] == NODE);
   assign last_flit = ring_in_valid & (flit_index == 3'd4);
+
+  // this is the last node, so a request that it does not serve leaves the ring here
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      in_request <= 1'b0;
+    end else if (request_here) begin
+      in_request <= 1'b1;
+    end else if (!ring_in_valid || last_flit) begin
+      in_request <= 1'b0;
+    end
+  end
 
   // core reset and acknowledge, synchronized
   erc_reset_sync u_core_reset_sync (
@@ -194,7 +208,7 @@ module erc_ring_top (
     end else if (state == RING_ANSWER) begin
       ring_out_valid <= 1'b1;
     end else begin
-      ring_out_valid <= ring_in_valid & ~(state == RING_TAKE) & ~(state == RING_PASS && header_here);
+      ring_out_valid <= ring_in_valid & ~request_here & ~in_request;
     end
   end
 
