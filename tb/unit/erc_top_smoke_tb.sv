@@ -101,9 +101,19 @@ module erc_top_smoke_tb;
   logic [15:0] answer [5];
   int answer_flits = 0;
   bit answer_seen = 1'b0;
+  int ring_cycle = 0;
+  int answer_start = 0;
+  int ring_wait_max = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+  end
 
   always @(negedge ring_clk) begin
     if (judging && ring_out_valid) begin
+      if (answer_flits == 0) begin
+        answer_start = ring_cycle;
+      end
       answer[answer_flits] = ring_out_data;
       answer_flits++;
       if (answer_flits == 5) begin
@@ -119,6 +129,7 @@ module erc_top_smoke_tb;
                              input logic [63:0] data, output logic [15:0] header, output logic [63:0] word);
     logic [15:0] flits [5];
     int waited;
+    int last_flit_at;
     flits[0] = {1'b0, 3'(node), write, 2'(space), 9'(address)};
     for (int f = 1; f < 5; f++) begin
       flits[f] = write ? data[16*(f-1) +: 16] : 16'h0;
@@ -132,6 +143,7 @@ module erc_top_smoke_tb;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_data = '0;
+    last_flit_at = ring_cycle;
     waited = 0;
     while (!answer_seen && waited < 400) begin
       @(negedge ring_clk);
@@ -140,6 +152,8 @@ module erc_top_smoke_tb;
     if (!answer_seen) begin
       $error("ring access to node %0d address %0d got no answer", node, address);
       errors++;
+    end else if (answer_start - last_flit_at > ring_wait_max) begin
+      ring_wait_max = answer_start - last_flit_at;
     end
     header = answer[0];
     word = {answer[4], answer[3], answer[2], answer[1]};
@@ -260,6 +274,7 @@ module erc_top_smoke_tb;
   int free_latency_max = 0;
   int frees_seen = 0;
   bit freed [int];
+  int freed_at [int];
 
   always @(negedge clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -336,6 +351,7 @@ module erc_top_smoke_tb;
           errors++;
         end
         freed[h] = 1'b1;
+        freed_at[h] = cycle;
         if (measure && last_txd_at.exists(h) && cycle - last_txd_at[h] > free_latency_max) begin
           free_latency_max = cycle - last_txd_at[h];
         end
@@ -398,6 +414,7 @@ module erc_top_smoke_tb;
       group6 = {17'h0, 10'(10 + 10 * k), 5'(k == 2 ? 0 : (k == 3 ? 2 : k + 1))};
       group7 = {17'h0, 10'(40), 5'd1};
       table_write(k, 0, 3, {group7, group6});
+      table_write(k, 0, 4, 64'h0);
       for (int w = 5; w <= 25; w += 5) begin
         logic [31:0] even;
         logic [31:0] odd;
@@ -421,6 +438,14 @@ module erc_top_smoke_tb;
     expect_copies(desc_queue[$]);
     wait_quiet(200);
     measure = 1'b0;
+    desc_queue.push_back(descriptor(1'b1, 771, 8, 0));
+    expect_copies(desc_queue[$]);
+    wait_quiet(200);
+    $display("zero-copy descriptor to free %0d cycles", freed_at[771] - accepted_at[771]);
+    if (freed_at[771] - accepted_at[771] != 13) begin
+      $error("a descriptor without copies was not freed 13 cycles after acceptance");
+      errors++;
+    end
     $display("desc_to_copy_cycles min %0d max %0d", copy_latency_min, copy_latency_max);
     $display("txd_to_free_cycles max %0d", free_latency_max);
     if (copy_latency_min != 9 || copy_latency_max != 9) begin
@@ -499,6 +524,22 @@ module erc_top_smoke_tb;
     credit_paused[3] = 1'b0;
     wait_quiet(1000);
 
+    // a request for a node that does not exist leaves the ring without an answer
+    answer_seen = 1'b0;
+    for (int f = 0; f < 5; f++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = (f == 0) ? {1'b0, 3'd5, 1'b0, 2'd2, 9'd0} : 16'h0;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    repeat (100) @(negedge ring_clk);
+    if (answer_seen || answer_flits != 0) begin
+      $error("a request for node 5 came out of the ring");
+      errors++;
+    end
+
     // nothing arrived before its increment, and one transmit-done too many counts as an underflow
     for (int b = 0; b < 4; b++) begin
       register_read(b, 16'd0);
@@ -510,6 +551,66 @@ module erc_top_smoke_tb;
     ring_access(4, 1'b1, 2, 1, 64'h0, header, word);
     register_read(1, 16'd0);
 
+    // a core reset before the core takes a register read aborts it
+    answer_seen = 1'b0;
+    for (int f = 0; f < 5; f++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = (f == 0) ? {1'b0, 3'd4, 1'b0, 2'd2, 9'd8} : 16'h0;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    rst_n = 1'b0;
+    if (!desc_ready || txd_ready != 4'hf) begin
+      $error("ready low before the core reset");
+      errors++;
+    end
+    repeat (5) @(negedge clk);
+    if (desc_ready || txd_ready != 4'h0) begin
+      $error("ready still high at the fifth edge of the core reset");
+      errors++;
+    end
+    repeat (100) @(negedge ring_clk);
+    if (!answer_seen || answer[0] != {1'b1, 3'd4, 1'b0, 2'd3, 9'd8}) begin
+      $error("register read during a core reset not answered as aborted: %h", answer[0]);
+      errors++;
+    end
+    rst_n = 1'b1;
+    ready_at = cycle;
+    while (!desc_ready && cycle < ready_at + 200) begin
+      @(negedge clk);
+    end
+    if (!desc_ready || cycle - ready_at > 140) begin
+      $error("desc_ready late after the second core reset");
+      errors++;
+    end
+    register_read(1, 16'd0);
+
+    // a ring reset leaves the core running
+    desc_queue.push_back(descriptor(1'b1, 6000, 7, 0));
+    expect_copies(desc_queue[$]);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (5) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (5) @(negedge ring_clk);
+    wait_quiet(200);
+    if (!freed.exists(6000)) begin
+      $error("descriptor across the ring reset never freed");
+      errors++;
+    end
+    ring_access(1, 1'b0, 1, 10, 64'h0, header, word);
+    if (word != node_word[1][10]) begin
+      $error("node word read back after the ring reset %h, expected %h", word, node_word[1][10]);
+      errors++;
+    end
+
+    $display("ring answers began at most %0d ring cycles after the request", ring_wait_max);
+    if (ring_wait_max > 60) begin
+      $error("ring answer later than 60 ring cycles");
+      errors++;
+    end
     $display("copies %0d, frees %0d", copies_seen, frees_seen);
     if (errors == 0) begin
       $display("SMOKE PASS");
