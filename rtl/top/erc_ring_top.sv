@@ -178,8 +178,8 @@ module erc_ring_top (
         end
       end
       RING_REQUEST: begin
-        answer_data_load = request & acknowledge_seen & ~head_write;
-        answer_data_next = {48'b0, read_data};
+        answer_data_load = abort | (request & acknowledge_seen & ~head_write);
+        answer_data_next = abort ? '0 : {48'b0, read_data};
       end
       RING_ANSWER: begin
         answer_data_load = answer_index != 3'd0;

@@ -551,12 +551,12 @@ module erc_top_smoke_tb;
     ring_access(4, 1'b1, 2, 1, 64'h0, header, word);
     register_read(1, 16'd0);
 
-    // a core reset before the core takes a register read aborts it
+    // a core reset before the core takes a register write aborts it, with zero data
     answer_seen = 1'b0;
     for (int f = 0; f < 5; f++) begin
       @(negedge ring_clk);
       ring_in_valid = 1'b1;
-      ring_in_data = (f == 0) ? {1'b0, 3'd4, 1'b0, 2'd2, 9'd8} : 16'h0;
+      ring_in_data = (f == 0) ? {1'b0, 3'd4, 1'b1, 2'd2, 9'd8} : 16'h5a5a;
     end
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
@@ -572,8 +572,8 @@ module erc_top_smoke_tb;
       errors++;
     end
     repeat (100) @(negedge ring_clk);
-    if (!answer_seen || answer[0] != {1'b1, 3'd4, 1'b0, 2'd3, 9'd8}) begin
-      $error("register read during a core reset not answered as aborted: %h", answer[0]);
+    if (!answer_seen || answer[0] != {1'b1, 3'd4, 1'b1, 2'd3, 9'd8} || {answer[4], answer[3], answer[2], answer[1]} != 64'h0) begin
+      $error("register write during a core reset not answered as aborted: %h", answer[0]);
       errors++;
     end
     rst_n = 1'b1;
