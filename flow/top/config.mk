@@ -66,3 +66,11 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# routing: new cells from repair join their fences before each legalization
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/regions.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
+
+# GDS: the slice's layout is merged in, the register files have none
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/erc_slice.gds
+export GDS_ALLOW_EMPTY = fake.*

@@ -43,6 +43,5 @@ read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
-source [file join [file dirname [info script]] regions.tcl]
 detailed_placement
 check_placement -verbose

@@ -69,12 +69,10 @@ foreach inst [$block getInsts] {
 # the platform's average of the lower layers.
 set_wire_rc -clock -layer M5
 
-# The stock step legalizes the tree right after building it, before any
-# later hook runs, so the build itself gives each new clock buffer to the
-# fence of the registers it drives.
+# The stock step builds the tree from the clock pins alone, so the taps and
+# gated nets are named to it here, with a bound on skew.
 source [file join [file dirname [info script]] regions.tcl]
 rename clock_tree_synthesis build_clock_tree
 proc clock_tree_synthesis {args} {
   build_clock_tree {*}$args -clk_nets $::clock_nets -max_skew 30
-  adopt_free_cells
 }

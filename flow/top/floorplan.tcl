@@ -70,8 +70,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
     [list [expr {$x1 - $rf_width}] R0]]
   foreach inst $files place $places {
     lassign $place x orientation
-    place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $rf_y] \
-      -orientation $orientation
+    set x [expr {[snap_down [expr {$x - $rf_phase}] $slice_grid] + $rf_phase}]
+    place_macro -macro_name [$inst getName] -location [list $x $rf_y] -orientation $orientation
   }
 }
 

@@ -27,7 +27,7 @@ PICTURE_DEF=$(TOP_BUILD)/$(2).def PICTURE_OUT=$(ROOT)/$(TOP_REPORTS)/$(2) \
   || { tail -n 20 $(TOP_REPORTS)/$(2)_picture.log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top
 
 top-synth: $(TOP_BUILD)/synth.v
 
@@ -65,3 +65,14 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_FLOW_MAKE) cts
 	$(call top_stage_views,4_cts,cts,1)
+
+top-route: top-cts
+	$(TOP_FLOW_MAKE) route
+	$(call top_stage_views,5_route,routed,1)
+
+top-gds: top-route
+	$(TOP_FLOW_MAKE) finish
+	$(call top_stage_views,6_final,final,1)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+top: top-gds

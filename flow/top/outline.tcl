@@ -82,8 +82,14 @@ set bank_density 0.5
 set rf_footprint [expr {($rf_width + 2 * $rf_halo) * ($rf_height + $rf_halo)}]
 set bank_width [expr {($bank_logic_area / $bank_density + 4 * $rf_footprint) / $strip_height}]
 set bank_width [expr {max($bank_width, 4 * $rf_width + 2 * $rf_pin_gap + 8.0)}]
-set bank_width [snap $bank_width $site_width]
-set bank_region_x1 $east_edge
+# The register files' M4 pins lie at their edge, 48 nm from the ends of
+# their M4 supply bars. Of the eight places on the 0.432 um grid of sites and
+# tracks, some make the router reach the pins against the bar ends (spacing
+# faults on M4 at both orientations); 0.216 um past a grid line was clean
+# at both, so every file and bank stands there.
+set rf_phase 0.216
+set bank_width [snap $bank_width $slice_grid]
+set bank_region_x1 [expr {[snap_down [expr {$east_edge - $rf_phase}] $slice_grid] + $rf_phase}]
 set bank_region_x0 [expr {$bank_region_x1 - 4 * $bank_width}]
 
 if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {

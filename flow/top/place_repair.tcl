@@ -1,8 +1,6 @@
 # Setup repair at placement, so the placed design shows the paths that the
-# clock tree step starts from. New cells join their fences before they are
-# legalized.
+# clock tree step starts from.
 estimate_parasitics -placement
 repair_timing_helper -setup
-source [file join [file dirname [info script]] regions.tcl]
 detailed_placement
 estimate_parasitics -placement

@@ -104,4 +104,15 @@ proc adopt_free_cells {{max_fanout 40} {reach 5.0}} {
   puts "free cells adopted by fences: $adopted"
 }
 
+# Every legalization in a step that sources this file gives new cells to
+# their fences first, since the stock steps legalize right after building
+# the tree and after each repair, with no hook in between.
+if {[info commands legalize_placement] eq ""} {
+  rename detailed_placement legalize_placement
+  proc detailed_placement {args} {
+    adopt_free_cells
+    legalize_placement {*}$args
+  }
+}
+
 adopt_free_cells

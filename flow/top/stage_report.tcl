@@ -62,19 +62,19 @@ foreach entry $pairs {
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set cells 0
-set taps 0
+set physical 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
-  if {[string match TAPCELL* [$master getName]]} {
-    incr taps
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    incr physical
   } else {
     incr cells
   }
 }
-puts "cells $cells placed, besides $taps taps"
+puts "cells $cells placed, besides $physical taps, fillers and decaps"
 
 foreach region [$block getRegions] {
   set region_area 0.0
