@@ -13,8 +13,8 @@ module erc_tb;
   localparam int RESET_ACT_CYCLES = 4;
   localparam int RING_RESET_ACT_CYCLES = 4;
 
-  // The specification frees a handle with no copy at once, and the plan gives
-  // edge 13 on an idle bank, so a light load is allowed some slack here.
+  // A handle with no copy is freed 13 cycles after acceptance on an idle bank.
+  // Other runs allow queueing behind other updates up to this bound of the bench.
   localparam int ZERO_COPY_FREE_BOUND = 40;
 
   typedef struct {
@@ -209,6 +209,8 @@ module erc_tb;
   int     free_latency_b2b_max;
   int     free_latency_b2b_min;
   int     free_latency_samples;
+  int     zero_latency_min;
+  int     zero_latency_max;
   longint accepted_total;
   longint copies_total;
   longint txd_total;
@@ -223,7 +225,6 @@ module erc_tb;
   logic [63:0] uncertain [int][$];
   int          core_reset_count;
   int          ring_reset_count;
-  int          passed_seen;
   int          aborted_seen;
   int          lost_seen;
 
@@ -572,6 +573,11 @@ module erc_tb;
       end
     end else if (model.zero_cycle[handle] == zero_accept_cycle[handle]) begin
       latency = int'(cycle - 1 - model.zero_cycle[handle]);
+      if (collect_latency) begin
+        $display("latency: descriptor with no copy to free, handle %0d: %0d cycles", handle, latency);
+        zero_latency_max = (latency > zero_latency_max) ? latency : zero_latency_max;
+        zero_latency_min = (latency < zero_latency_min) ? latency : zero_latency_min;
+      end
       if (latency > ZERO_COPY_FREE_BOUND) begin
         fail($sformatf("handle %0d of a descriptor with no copy freed %0d cycles after acceptance, bound %0d",
                        handle, latency, ZERO_COPY_FREE_BOUND));
@@ -588,6 +594,8 @@ module erc_tb;
   logic [15:0] rx_flits [5];
   int          rx_count;
   logic [79:0] rx_packets [$];
+  longint      rx_starts [$];
+  longint      rx_first_edge;
   bit          ring_started;
   bit          ring_in_reset;
   bit          ring_reset_acting;
@@ -632,10 +640,14 @@ module erc_tb;
           fail("ring_out packets with no idle cycle between them");
         end
         rx_gap_needed = 1'b0;
+        if (rx_count == 0) begin
+          rx_first_edge = ring_cycle;
+        end
         rx_flits[rx_count] = ring_out_data;
         rx_count++;
         if (rx_count == 5) begin
           rx_packets.push_back({rx_flits[4], rx_flits[3], rx_flits[2], rx_flits[1], rx_flits[0]});
+          rx_starts.push_back(rx_first_edge);
           rx_count = 0;
           rx_gap_needed = 1'b1;
         end
@@ -656,7 +668,6 @@ module erc_tb;
   localparam int RING_OK = 0;
   localparam int RING_ABORTED = 1;
   localparam int RING_LOST = 2;
-  localparam int RING_PASSED = 3;
 
   int     ring_access_max;
   int     ring_accesses;
@@ -665,32 +676,14 @@ module erc_tb;
     return {response, 3'(node), write, 2'(space), 9'(address)};
   endfunction
 
-  // one request and its response; the host keeps one request outstanding
-  task automatic ring_access(input int node, input bit write, input int space, input int address,
-                             input logic [63:0] data, input int bound, output logic [63:0] read_data,
-                             output int status, output int latency);
-    logic [15:0] flits [5];
-    logic [79:0] packet;
-    logic [15:0] header;
-    longint      start;
-    bit          reset_hit;
-
-    status = RING_LOST;
-    read_data = '0;
-    latency = 0;
-
-    // flits change at the falling edge, away from the node's sampling edge
+  // five flits of a request, changed at the falling edge away from the nodes' sampling edge
+  task automatic send_request(input logic [15:0] flits [5], output longint last_edge, output bit reset_hit);
+    reset_hit = 1'b0;
     do begin
       @(negedge ring_clk);
     end while (!ring_rst_n || ring_in_reset || ring_cycle - ring_reset_rise < host_resume);
-    flits[0] = ring_header(1'b0, node, write, space, address);
-    flits[1] = write ? data[15:0] : 16'h0;
-    flits[2] = write ? data[31:16] : 16'h0;
-    flits[3] = write ? data[47:32] : 16'h0;
-    flits[4] = write ? data[63:48] : 16'h0;
     rx_packets.delete();
-    reset_hit = 1'b0;
-    start = ring_cycle + 1;
+    rx_starts.delete();
     for (int i = 0; i < 5; i++) begin
       if (i > 0) begin
         @(negedge ring_clk);
@@ -702,13 +695,35 @@ module erc_tb;
       host_valid_q = 1'b1;
       ring_in_data = flits[i];
     end
+    last_edge = ring_cycle + 1;
     @(negedge ring_clk);
     host_valid_q = 1'b0;
     ring_in_data = 16'h0;
     if (!ring_rst_n) begin
       reset_hit = 1'b1;
     end
-    while (!reset_hit && rx_packets.size() == 0 && ring_cycle - start < bound) begin
+  endtask
+
+  // one request and its response; the host keeps one request outstanding
+  task automatic ring_access(input int node, input bit write, input int space, input int address,
+                             input logic [63:0] data, input int bound, output logic [63:0] read_data,
+                             output int status, output int latency);
+    logic [15:0] flits [5];
+    logic [79:0] packet;
+    logic [15:0] header;
+    longint      last_edge;
+    bit          reset_hit;
+
+    status = RING_LOST;
+    read_data = '0;
+    latency = 0;
+    flits[0] = ring_header(1'b0, node, write, space, address);
+    flits[1] = write ? data[15:0] : 16'h0;
+    flits[2] = write ? data[31:16] : 16'h0;
+    flits[3] = write ? data[47:32] : 16'h0;
+    flits[4] = write ? data[63:48] : 16'h0;
+    send_request(flits, last_edge, reset_hit);
+    while (!reset_hit && rx_packets.size() == 0 && ring_cycle - last_edge < bound + 6) begin
       @(negedge ring_clk);
       if (!ring_rst_n) begin
         reset_hit = 1'b1;
@@ -719,20 +734,22 @@ module erc_tb;
     end
     if (rx_packets.size() == 0) begin
       fail($sformatf("ring: no response within %0d ring cycles to node %0d space %0d address %0d %s, sent %0d ring cycles after ring_rst_n rose",
-                     bound, node, space, address, write ? "write" : "read", start - ring_reset_rise));
+                     bound, node, space, address, write ? "write" : "read", last_edge - 4 - ring_reset_rise));
       return;
     end
     packet = rx_packets.pop_front();
-    latency = int'(ring_cycle - start);
+    latency = int'(rx_starts.pop_front() - last_edge);
     ring_accesses++;
     if (latency > ring_access_max) begin
       ring_access_max = latency;
     end
+    if (latency > bound) begin
+      fail($sformatf("ring: response to node %0d space %0d address %0d began %0d ring cycles after the request, bound %0d",
+                     node, space, address, latency, bound));
+    end
     header = packet[15:0];
     read_data = packet[79:16];
-    if (packet === {flits[4], flits[3], flits[2], flits[1], flits[0]}) begin
-      status = RING_PASSED;
-    end else if (header == ring_header(1'b1, node, write, 3, address)) begin
+    if (header == ring_header(1'b1, node, write, 3, address)) begin
       status = RING_ABORTED;
       if (read_data !== '0) begin
         fail($sformatf("ring: aborted access carries data %h", read_data));
@@ -1105,6 +1122,7 @@ module erc_tb;
   task automatic run_latency();
     int handle;
     load_spread();
+    load_zero();
     load_mixed();
     set_delays(0, 0, 0, 0);
     hold_txd(1'b1);
@@ -1140,7 +1158,16 @@ module erc_tb;
       hold_txd(1'b1);
     end
     hold_txd(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      send(make_descriptor(take_handle(i, -1), 1'b1, 4 + (i % 2), 0));
+      drain("latency", 400);
+    end
     collect_latency = 1'b0;
+    $display("descriptor with no copy to free: %0d to %0d cycles", zero_latency_min, zero_latency_max);
+    if (zero_latency_min != 13 || zero_latency_max != 13) begin
+      fail($sformatf("descriptor with no copy to free on an idle bank %0d to %0d cycles, specified 13",
+                     zero_latency_min, zero_latency_max));
+    end
     $display("descriptor to first copy: multicast %0d to %0d cycles, all %0d at most",
              copy_latency_mcast_min, copy_latency_mcast_max, copy_latency_max);
     $display("transmit-done to free: idle %0d to %0d, previous one cycle ahead %0d to %0d, all %0d at most (%0d samples)",
@@ -1255,6 +1282,7 @@ module erc_tb;
 
   task automatic run_hot_handle();
     int handle;
+    int value;
     load_spread();
     load_long();
     set_delays(0, 1, 0, 0);
@@ -1282,6 +1310,10 @@ module erc_tb;
     traffic(100, 0, 160);
     wait_copies(20000);
     rotate_and_release(40);
+    register_read(12, value);
+    if (value < 1 || value > 32) begin
+      fail($sformatf("bank 0 reports %0d cache entries in use while its cache is full", value));
+    end
     drain("one counter SRAM", 20000);
     check_hold_counts(0, "one counter SRAM");
     bm_bank = -1;
@@ -1525,7 +1557,7 @@ module erc_tb;
     write_done = 1'b0;
     fork
       begin
-        ring_access(1, 1'b1, 1, 4, word, 4 * ring_bound + 200, read_data, status, latency);
+        ring_access(1, 1'b1, 1, 4, word, ring_bound, read_data, status, latency);
         if (status != RING_OK) begin
           fail("node write behind queued walks did not complete");
         end
@@ -1586,38 +1618,27 @@ module erc_tb;
     if (status != RING_OK || read_data !== '0) begin
       fail($sformatf("space 2 write to slice 1: status %0d data %h, expected zero data", status, read_data));
     end
-    check_passed_on();
+    check_missing_nodes();
   endtask
 
-  task automatic check_passed_on();
+  // a request that no node serves leaves nothing at ring_out, and the ring goes on
+  task automatic check_missing_nodes();
     logic [15:0] flits [5];
-    logic [79:0] packet;
-    int waited;
-    flits[0] = ring_header(1'b0, 6, 1'b0, 1, 17);
-    for (int i = 1; i < 5; i++) begin
-      flits[i] = 16'($urandom);
-    end
-    rx_packets.delete();
-    for (int i = 0; i < 5; i++) begin
-      @(negedge ring_clk);
-      host_valid_q = 1'b1;
-      ring_in_data = flits[i];
-    end
-    @(negedge ring_clk);
-    host_valid_q = 1'b0;
-    ring_in_data = 16'h0;
-    waited = 0;
-    while (rx_packets.size() == 0 && waited < ring_bound) begin
-      @(negedge ring_clk);
-      waited++;
-    end
-    if (rx_packets.size() == 0) begin
-      fail("a request for node 6 did not leave ring_out");
-    end else begin
-      packet = rx_packets.pop_front();
-      if (packet !== {flits[4], flits[3], flits[2], flits[1], flits[0]}) begin
-        fail($sformatf("a request for node 6 left ring_out as %h", packet));
+    longint      last_edge;
+    bit          reset_hit;
+    for (int node = 5; node < 8; node++) begin
+      flits[0] = ring_header(1'b0, node, node[0], node - 5, 17 + node);
+      for (int i = 1; i < 5; i++) begin
+        flits[i] = 16'($urandom);
       end
+      send_request(flits, last_edge, reset_hit);
+      while (ring_cycle - last_edge < ring_bound + 6) begin
+        @(negedge ring_clk);
+      end
+      if (rx_packets.size() != 0) begin
+        fail($sformatf("a request for node %0d left ring_out as %h", node, rx_packets[0]));
+      end
+      table_check(node - 5, 1, 0);
     end
   endtask
 
@@ -1699,27 +1720,12 @@ module erc_tb;
     int latency;
     int key;
     int resets_before;
-    int ring_resets_before;
     bit reset_near;
     key = scratch_key(slice, space, word);
     data = {$urandom, $urandom};
     resets_before = core_reset_count;
     reset_near = !rst_n || in_core_reset || ($realtime - core_reset_rise_ns < 100.0);
-    ring_resets_before = ring_reset_count;
-    status = RING_PASSED;
-    for (int attempt = 0; attempt < 8 && status == RING_PASSED; attempt++) begin
-      ring_access(slice, write, space, word, data, bound, read_data, status, latency);
-      if (status == RING_PASSED) begin
-        passed_seen++;
-        if (ring_reset_count == ring_resets_before && attempt == 0) begin
-          fail($sformatf("ring: request to slice %0d passed on with no ring reset before it", slice));
-        end
-        repeat (4) @(negedge ring_clk);
-      end
-    end
-    if (status == RING_PASSED) begin
-      fail($sformatf("ring: request to slice %0d passed on eight times", slice));
-    end
+    ring_access(slice, write, space, word, data, bound, read_data, status, latency);
     if (status == RING_ABORTED) begin
       aborted_seen++;
       if (core_reset_count == resets_before && !reset_near) begin
@@ -1936,8 +1942,7 @@ module erc_tb;
     verify_scratch();
     verify_tables();
     check_error_counts("resets in traffic");
-    $display("accesses aborted %0d, lost to ring resets %0d, passed on by a busy node %0d", aborted_seen, lost_seen,
-             passed_seen);
+    $display("accesses aborted %0d, lost to ring resets %0d", aborted_seen, lost_seen);
     first_cycle_ring_access();
   endtask
 
@@ -1998,8 +2003,7 @@ module erc_tb;
     stop_traffic();
     drain("reset sweep", 4000);
     verify_scratch();
-    $display("accesses aborted %0d, lost to ring resets %0d, passed on by a busy node %0d", aborted_seen, lost_seen,
-             passed_seen);
+    $display("accesses aborted %0d, lost to ring resets %0d", aborted_seen, lost_seen);
   endtask
 
   task automatic finish_run();
@@ -2037,7 +2041,6 @@ module erc_tb;
     background_busy = 1'b0;
     core_reset_count = 0;
     ring_reset_count = 0;
-    passed_seen = 0;
     aborted_seen = 0;
     lost_seen = 0;
     ring_cycle = 0;
@@ -2064,6 +2067,7 @@ module erc_tb;
     ring_reset_rise = 0;
     ring_quiet = 1'b1;
     rx_count = 0;
+    rx_first_edge = 0;
     rx_gap_needed = 1'b0;
     ring_access_max = 0;
     ring_accesses = 0;
@@ -2096,6 +2100,8 @@ module erc_tb;
     free_latency_b2b_max = 0;
     free_latency_b2b_min = 1000;
     free_latency_samples = 0;
+    zero_latency_min = 1000;
+    zero_latency_max = 0;
     accepted_total = 0;
     copies_total = 0;
     txd_total = 0;
