@@ -362,9 +362,10 @@ Flits 1 to 4 carry data bits 15:0, 31:16, 47:32 and 63:48. A read request
 carries zero data. A node takes each request addressed to it off the ring,
 performs it, and then sends a response with the request's header fields,
 ``response`` set, and the word read (for a read) or the word written (for a
-write). Every other packet is passed on unchanged. A request for a node that
-does not exist leaves ``ring_out`` unchanged, and so does a request for a
-node that is still serving an earlier one. The host sends a request only
+write). Every other packet is passed on unchanged. The top's node, the last on
+the ring, takes off every request that it does not serve, so a request for
+a node that does not exist, or for a node that is still serving an earlier
+one, produces nothing at ``ring_out``. The host sends a request only
 when no earlier request is outstanding.
 
 With the core out of reset, the response to a table or register access
@@ -373,7 +374,8 @@ its request at ``ring_in``.
 
 A table access reads or writes one whole 64-bit word, that is two adjacent
 entries, in one maintenance slot. A slice has no registers. Space 2 and 3 of
-a slice answer with zero data and write nothing.
+a slice, and space 0, 1 and 3 of the top, answer with zero data and write
+nothing.
 
 .. list-table:: Top registers (node 4, space 2)
    :header-rows: 1
@@ -395,7 +397,9 @@ a slice answer with zero data and write nothing.
      - Entries in use in the cache of bank 0 to 3
      - read
 
-Registers read as zero above bit 15 and at unlisted addresses.
+Registers read as zero above bit 15 and at unlisted addresses. A write
+clears the counter, and events of the cycle in which the clear acts are
+counted after it, so none is lost.
 
 Resets
 ------
