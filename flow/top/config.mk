@@ -19,6 +19,7 @@ export SLICE_VIEWS ?= $(TOP_ROOT)/build/slice/views
 export SLICE_LEF ?= $(SLICE_VIEWS)/erc_slice.lef
 export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/erc_slice_slow.lib
 export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/erc_slice_fast.lib
+export SLICE_GDS ?= $(TOP_ROOT)/build/slice/final.gds
 
 # libraries and corners
 export ASAP7_USE_VT = LVT SLVT
@@ -72,5 +73,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/regions.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 
 # GDS: the slice's layout is merged in, the register files have none
-export ADDITIONAL_GDS = $(SLICE_VIEWS)/erc_slice.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*

@@ -76,9 +76,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 
 # Regions of the plan. Each unit's cells are fenced into its region. A band
-# of rows under the slices, the strip under the east half of u_slice0,
-# channel 0 to 1 and most of the other channels stay open for repeaters of
-# the buses that pass between regions.
+# of rows under the slices and most of the channels stay open for repeaters
+# of the buses that pass between regions.
 proc unit_fence {name boxes patterns} {
   set block [ord::get_db_block]
   set members [instances_under $patterns]
@@ -111,13 +110,13 @@ set ring_y0 [expr {$core_y1 - 60.0}]
 
 # west margin and the strip under the west half of u_slice0
 unit_fence west [list \
-  [list $core_x0 $core_y0 [expr {$slice_x(0) + $slice_width / 2}] $band_y0] \
+  [list $core_x0 $core_y0 $west_strip_x1 $band_y0] \
   [list $core_x0 $band_y0 $west_edge $strip_top] \
   [list $core_x0 $strip_top $west_edge $core_y1]] \
   {u_ingress[./] u_free_port[./] ingress_reset_n free_reset_n}
 
-# strip from u_slice1 to the banks
-unit_fence merge [list [list $slice_x(1) $core_y0 $bank_region_x0 $band_y0]] \
+# strip from the west region to the banks
+unit_fence merge [list [list $west_strip_x1 $core_y0 $bank_region_x0 $band_y0]] \
   {u_count_merge[./] u_free_station[./] u_credit_station[./] merge_reset_n}
 
 for {set bank 0} {$bank < 4} {incr bank} {
@@ -127,7 +126,9 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 
 # east margin, with the top's ring node at its north end
-unit_fence east [list [list $east_edge $core_y0 $core_x1 $ring_y0]] \
+unit_fence east [list \
+  [list $bank_region_x1 $core_y0 $core_x1 $band_y0] \
+  [list $east_edge $band_y0 $core_x1 $ring_y0]] \
   {u_txd_port[./] copy_port_ {g_copy_port\[[0-9]\][./]} txd_reset_n copy_reset_n credits_open}
 unit_fence ring [list [list $east_edge $ring_y0 $core_x1 $core_y1]] \
   {u_ring_top[./] status_reset_n status_ring_reset_n}
