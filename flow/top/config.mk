@@ -5,7 +5,6 @@ TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
 export DESIGN_NAME = erc_top
 export DESIGN_NICKNAME = erc_top
 export PLATFORM = asap7
-export CACHE_DEPTH ?= 16
 
 # synthesis: the netlist comes from the project's own synthesis step
 export TOP_SYNTH_NETLIST ?= $(TOP_ROOT)/build/top/synth.v
@@ -35,10 +34,8 @@ export ADDITIONAL_LIBS = $(REGFILE_LIB) $(SLICE_LIB_SLOW)
 # overridden. DFFHQx4 and DFFLQx4 have no scan twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
-# floorplan: the outline follows the slice's abstract and the cache depth
-OUTLINE = $(if $(wildcard $(SLICE_LEF)),$(shell SLICE_LEF=$(SLICE_LEF) CACHE_DEPTH=$(CACHE_DEPTH) tclsh $(TOP_FLOW)/outline.tcl $(1)))
-export DIE_AREA = $(call OUTLINE,die)
-export CORE_AREA = $(call OUTLINE,core)
+# floorplan: the outline follows the slice's abstract and the banks' area
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
