@@ -49,9 +49,9 @@ set row_width [expr {3 * $slice_pitch + $slice_width}]
 set rf_phase 0.216
 
 if {![llength [$block getRows]]} {
-  # The largest bank's cells, placed at 40%, leave room for repair and for
-  # hold buffers at the register file inputs: at 50% a placed bank filled
-  # 69% of its region and left routing faults between the files.
+  # The largest bank's cells, placed at 40% at most, leave room for repair
+  # and for hold buffers at the register file inputs: at 50% a placed bank
+  # filled 69% of its region and left routing faults between the files.
   set bank_density 0.4
   set bank_logic_area 0.0
   for {set bank 0} {$bank < 4} {incr bank} {
@@ -86,6 +86,10 @@ if {![llength [$block getRows]]} {
     }
     incr strip_rows 4
   }
+
+  # banks spread over whatever strip the count merge leaves
+  set bank_room [expr {($core_width - $least_margin - $west_strip - $least_merge) / 4}]
+  set bank_width [expr {max($bank_width, [snap_down $bank_room $slice_grid])}]
   set ::env(CORE_AREA) [list $core_inset $core_inset [expr {$core_inset + $core_width}] \
     [expr {$core_inset + $core_height}]]
   set ::env(DIE_AREA) [list 0 0 [expr {$core_width + 2 * $core_inset}] \

@@ -4,8 +4,10 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# the supply straps and rails would hide the cells
-set plain [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+# the supply straps and rails would hide the cells, and cells this small
+# are drawn only in the detailed view
+set plain [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Misc/Detailed view} true}]
 save_image -width 1600 {*}$plain $::env(PICTURE_OUT)_layout.png
 
 # RUDY: wire demand estimated from the placed pins, before any routing
