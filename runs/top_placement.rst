@@ -1,0 +1,151 @@
+Top: first floorplans, placement and routing trials
+===================================================
+
+The top was laid out with the slice's views from the slice flow (abstract
+64.584 by 109.35 um, slow and fast timing views) and the functional
+constraints. The first runs used a placeholder bank of about 3,400 cells,
+since the bank RTL was not written yet. The last run used the bank RTL as
+it stood in the working tree, synthesized with module boundaries kept for
+the cell names (``make top-place`` with that netlist). Timing is at the slow
+corner with placement parasitics. The layout stages run in 1 to 2 minutes
+each on four threads.
+
+Outline
+-------
+
+The outline is derived in the flow from the slice's abstract and the banks'
+synthesized area. The slices are smaller than the plan's 87 by 118 um, so
+the 2.5:1 outline leaves end margins of about 42 um. The banks fill the
+strip from the east margin westward, and their width follows their cell
+area at a density of 40%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Netlist
+     - Die
+     - Strip
+     - Bank width
+   * - Placeholder bank, 476 um2 of cells a bank
+     - 380.1 x 152.0 um
+     - 40.5 um
+     - 65.2 um
+   * - Bank RTL, 1,061 um2 of cells a bank
+     - 417.8 x 167.1 um
+     - 55.6 um
+     - 74.7 um
+
+With the bank RTL, 296 um of strip for the four banks does not fit in the
+40.5 um strip, so the strip is grown until 15 um remain for the count merge.
+
+Placement with the bank RTL
+---------------------------
+
+Synthesis gives 37,279 cells and 4,771 registers, of which each bank has
+8,251 cells. After placement and setup repair there are 53,448 cells besides
+9,788 taps. The banks fill 50 to 52% of their regions, the east margin 13%,
+the ring node's region 9% and the west region 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Worst paths between units
+     - Worst slack
+     - Cause
+   * - ``u_txd_port`` to each bank's cache
+     - -142 ps (-66 in a run before the banks were widened)
+     - About 380 ps of wire and fanout from the decrement registers in the
+       east margin across the bank region, then 630 ps of the cache's
+       match, merge and allocation in the same cycle
+   * - ``u_count_merge`` to the banks' caches
+     - -96 ps
+     - About 385 ps from the west end of the strip to the far banks, then
+       600 ps of cache logic
+   * - Inside each bank, ``entry_valid`` to ``delta_q``
+     - -90 to -123 ps
+     - The cache's own logic
+
+Placement varies by 50 to 80 ps between runs with small changes of the
+outline. The two paths into the caches cannot meet 1.0 ns with the
+decrement and increment registers at the ends of the strip.
+
+Fences and free cells
+---------------------
+
+Every unit is fenced into its region. The placer keeps every cell of no
+fence outside all fences, so glue from synthesis and buffers from repair
+were first packed into the one open channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Placeholder bank, placement
+     - Worst slack
+   * - Fences only: repair buffers of every unit in channel 0 to 1
+     - -1,206 ps
+   * - Cells whose neighbours lie in one fence join it
+     - -631 ps
+   * - An open band of eight rows under the slices, cells between fences
+       join the nearest within 5 um
+     - -119 ps (the placeholder's own increment path)
+
+The same rule now runs before every legalization of the flow, since the
+stock steps legalize right after the tree and after each repair.
+
+Routing
+-------
+
+With the placeholder bank, the first routes left 1,519 to 2,501 faults,
+most of them M4 spacing and end-of-line faults at the register files' pin
+edges, where the M4 supply bars end 48 nm from the pins. A run that put the
+16 files on the eight places of the 0.432 um grid showed which places route
+clean at each orientation; 0.216 um past a grid line was clean at both, and
+the faults at the files fell to a few.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Placeholder bank
+     - Global overflow
+     - Route faults
+     - Hotspot
+   * - Files on the site grid
+     - 1,131
+     - 1,519
+     - file pin edges
+   * - Files at the clean place of the grid
+     - 962
+     - 155
+     - bank logic between the files
+   * - M5 straps at 4.32 um, M8 pairs clear of the band
+     - 855
+     - 388
+     - top of the files, x 180 to 260 um
+   * - Banks placed at 40% rather than 50%
+     - 351
+     - 244
+     - top of the files
+
+The router's last call stops when it judges that the faults left do not
+move, so no route has closed yet, and no GDS was written.
+
+Clock tree
+----------
+
+Each fence has a tap buffer at the middle of its registers, and the tree
+under each tap stays in its region (skew 1 to 2 ps under a tap). The register
+files' clock pins join their banks' register trees after the build. With the
+placeholder bank, hold closed to -4 ps at the fast corner, but the latency
+at the registers ranged from 218 to 426 ps between regions, since the trunk
+does not balance the taps' own trees and the gated branches. The port
+registers' 30 ps window is not met yet.
+
+Not run
+-------
+
+Early sign-off, drop analysis, equivalence and the floorplan check on the
+last run were not run. No layout of the top has reached GDS.
