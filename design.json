@@ -3,6 +3,7 @@
   "files": [
     "rtl/lib/erc_clock_gate.sv",
     "rtl/lib/erc_reset_sync.sv",
+    "rtl/lib/erc_rf_128x64.sv",
     "rtl/lib/erc_sram_256x64.sv",
     "rtl/lib/erc_sync.sv",
     "rtl/slice/erc_slice.sv",
@@ -13,6 +14,11 @@
     "rtl/slice/slice_table_access.sv",
     "rtl/slice/slice_walk_queue.sv",
     "rtl/slice/slice_walker.sv",
+    "rtl/top/erc_bank.sv",
+    "rtl/top/erc_bank_cache.sv",
+    "rtl/top/erc_bank_flow.sv",
+    "rtl/top/erc_bank_free_queue.sv",
+    "rtl/top/erc_bank_rmw.sv",
     "rtl/top/erc_count_merge.sv",
     "rtl/top/erc_free_port.sv",
     "rtl/top/erc_ingress.sv",

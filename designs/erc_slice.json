@@ -42,6 +42,12 @@
   "bench": {
     "top": "erc_tb",
     "files": [
+      "rtl/lib/erc_rf_128x64.sv",
+      "rtl/top/erc_bank.sv",
+      "rtl/top/erc_bank_cache.sv",
+      "rtl/top/erc_bank_flow.sv",
+      "rtl/top/erc_bank_free_queue.sv",
+      "rtl/top/erc_bank_rmw.sv",
       "rtl/top/erc_count_merge.sv",
       "rtl/top/erc_free_port.sv",
       "rtl/top/erc_ingress.sv",

@@ -1074,6 +1074,26 @@ module erc_tb;
       fail($sformatf("sustained rate: %0d descriptors, %0d copies, %0d transmit-dones in %0d cycles",
                      window_desc, window_copies, window_txd, window));
     end
+    // the same traffic with the four queue managers answering 2, 3, 4 and 5 cycles after their
+    // copies, so that the decrements of one handle arrive one at a time
+    for (int k = 0; k < 4; k++) begin
+      txd_delay_min[k] = 2 + k;
+      txd_delay_max[k] = 2 + k;
+    end
+    wait_cycles(warmup);
+    window_desc = 0;
+    window_copies = 0;
+    window_txd = 0;
+    measure = 1'b1;
+    wait_cycles(window);
+    measure = 1'b0;
+    $display("queue managers 2 to 5 cycles apart: %0d descriptors, %0d copies, %0d transmit-dones per 1000 cycles",
+             (window_desc * 1000) / window, (window_copies * 1000) / window, (window_txd * 1000) / window);
+    if (window_desc < window || window_copies < 4 * window || window_txd < 4 * window) begin
+      fail($sformatf("sustained rate with queue managers 2 to 5 cycles apart: %0d descriptors, %0d copies, %0d transmit-dones in %0d cycles",
+                     window_desc, window_copies, window_txd, window));
+    end
+
     stop_traffic();
     drain("workload", 3000);
     forbid_hold = 1'b0;
@@ -1619,6 +1639,18 @@ module erc_tb;
       fail($sformatf("space 2 write to slice 1: status %0d data %h, expected zero data", status, read_data));
     end
     check_missing_nodes();
+
+    // the top's table spaces hold nothing
+    for (int space = 0; space < 2; space++) begin
+      ring_access(4, 1'b1, space, 5, 64'h0123_4567_89ab_cdef, ring_bound, read_data, status, latency);
+      if (status != RING_OK || read_data !== '0) begin
+        fail($sformatf("space %0d write to the top: status %0d data %h, expected zero data", space, status, read_data));
+      end
+      ring_access(4, 1'b0, space, 5, '0, ring_bound, read_data, status, latency);
+      if (status != RING_OK || read_data !== '0) begin
+        fail($sformatf("space %0d read of the top: status %0d data %h, expected zero data", space, status, read_data));
+      end
+    end
   endtask
 
   // a request that no node serves leaves nothing at ring_out, and the ring goes on
