@@ -54,7 +54,8 @@ sim: $(TB_BUILD)/verilator/erc_tb
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the simulator, from an argument file of sources and plusargs
+# the simulator, from an argument file of sources and plusargs; a run passes on exit status 0
+# and BENCH PASS, as a failed assertion of the design shows only in the status
 $(TB_BUILD)/simulator/sources.f: $(TB_SOURCES) $(TB_DESIGN)
 	@mkdir -p $(TB_BUILD)/simulator
 	@printf '%s\n' $(TB_SOURCES) > $@
@@ -72,10 +73,11 @@ sim-poppy: $(TB_BUILD)/simulator/sources.f
 	  log=$(TB_BUILD)/logs/simulator-$$name.log; \
 	  printf '%s\n' $$args +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/simulator/run$$index.f; \
 	  $(call check_sim,erc_tb,$(TB_BUILD)/simulator/sources.f $(TB_BUILD)/simulator/run$$index.f,) > $$log 2>&1; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "PASS $$name"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$name  $$log"; \
+	    failed=$$((failed + 1)); echo "FAIL $$name  exit $$status  $$log"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
