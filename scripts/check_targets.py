@@ -91,19 +91,26 @@ def check_cells(report, counts):
 def check_latency(report, patterns):
     logs = sorted({path for pattern in patterns for path in glob.glob(pattern)})
     figures = {}
+    failed = 0
     for path in logs:
         with open(path, errors="replace") as handle:
-            for line in handle:
-                match = re.match(r"\s*FIGURE\s+(\w+)\s+([-+0-9.eE]+)\s*$", line)
-                if match:
-                    figures.setdefault(match.group(1), []).append((float(match.group(2)), os.path.basename(path)))
+            lines = handle.read().splitlines()
+        # a figure counts only from a run that passed
+        if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
+            failed += 1
+            continue
+        for line in lines:
+            match = re.match(r"\s*FIGURE\s+(\w+)\s+([-+0-9.eE]+)\s*$", line)
+            if match:
+                figures.setdefault(match.group(1), []).append((float(match.group(2)), os.path.basename(path)))
     for name, bound in (("desc_to_copy_cycles", DESC_TO_COPY_MAX), ("txd_to_free_cycles", TXD_TO_FREE_MAX)):
         values = figures.get(name)
         if not values:
-            report.item(name, False, "no FIGURE %s line in %d bench logs" % (name, len(logs)), "erc_top")
+            report.item(name, False, "no FIGURE %s line in %d passing bench runs (%d failed)"
+                        % (name, len(logs) - failed, failed), "erc_top")
             continue
         worst, source = max(values)
-        report.item(name, worst <= bound, "%g at most, over %d runs (worst in %s; at most %d)"
+        report.item(name, worst <= bound, "worst %g cycles over %d figures of passing runs (%s; at most %d)"
                     % (worst, len(values), source, bound), "erc_top")
 
 
