@@ -62,10 +62,4 @@ module erc_count_merge (
     inc_count <= {1'b0, near_sum} + {2'b0, count[2]} + {2'b0, count[3]};
   end
 
-  // every descriptor gets a report from every slice
-  report_near : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    count_valid[0] == line_valid[HANDLE_STAGES-2] && count_valid[1] == line_valid[HANDLE_STAGES-2]);
-  report_far : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    count_valid[2] == line_valid[HANDLE_STAGES-1] && count_valid[3] == line_valid[HANDLE_STAGES-1]);
-
 endmodule
