@@ -1,13 +1,20 @@
 set block [ord::get_db_block]
 
-# Each register file clock pin joins the leaf net of its bank's register
-# tree whose driver stands nearest to it.
+# Each register file's two clock pins (25 fF each) get a buffer of their
+# own, on the leaf net of the bank's register tree whose driver stands
+# nearest. Hung on the leaf net itself, they slowed its registers by up to
+# 300 ps.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set files [dict create]
 foreach entry $::register_file_clocks {
   lassign $entry name term
+  dict lappend files $name $term
+}
+dict for {name terms} $files {
   set inst [$block findInst $name]
   regexp {^u_bank([0-9])} [string map {\\ ""} $name] -> bank
   set group [$block findGroup bank$bank]
-  lassign [[$inst findITerm $term] getAvgXY] found x y
+  lassign [[$inst findITerm [lindex $terms 0]] getAvgXY] found x y
   set best ""
   set best_distance inf
   foreach member [$group getInsts] {
@@ -28,11 +35,23 @@ foreach entry $::register_file_clocks {
     }
   }
   if {$best eq ""} {
-    error "no register tree net in [$group getName] for $name/$term"
+    error "no register tree net in [$group getName] for $name"
   }
-  [$inst findITerm $term] connect $best
+  set buffer_name "clock_[string map {. _ \\ "" [ _ ] ""} $name]"
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $group addInst $buffer
+  set file_clock [odb::dbNet_create $block $buffer_name]
+  $file_clock setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $file_clock
+  foreach term $terms {
+    [$inst findITerm $term] connect $file_clock
+  }
 }
-puts "clock tree: [llength $::register_file_clocks] register file clock pins on their banks' register trees"
+global_connect
+puts "clock tree: [dict size $files] register files on their banks' register trees"
 
 # Port budgets count from the registers' mean clock arrival, which exists
 # only now that the tree is built, so the constraints are read again before

@@ -59,9 +59,10 @@ foreach group [$block getGroups] {
 global_connect
 
 # gated clocks get trees of their own
+set ::gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend ::clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    lappend ::gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 
@@ -70,9 +71,12 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 
 # The stock step builds the tree from the clock pins alone, so the taps and
-# gated nets are named to it here, with a bound on skew.
+# gated nets are named to it here, with a bound on skew. The gated trees are
+# built first, so the taps' trees are balanced against the delay behind
+# each clock gate.
 source [file join [file dirname [info script]] regions.tcl]
 rename clock_tree_synthesis build_clock_tree
 proc clock_tree_synthesis {args} {
+  build_clock_tree {*}$args -clk_nets $::gated_nets -max_skew 30
   build_clock_tree {*}$args -clk_nets $::clock_nets -max_skew 30
 }

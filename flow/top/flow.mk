@@ -20,7 +20,7 @@ mkdir -p $(TOP_REPORTS)
 STAGE_ODB=$(TOP_BUILD)/$(2).odb STAGE_DEF=$(TOP_BUILD)/$(2).def STAGE_REPORT=$(TOP_REPORTS)/$(2) STAGE_TREE=$(3) \
   $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/top/stage_report.tcl > $(TOP_REPORTS)/$(2).log 2>&1 \
   || { tail -n 20 $(TOP_REPORTS)/$(2).log; exit 1; }
-grep -E '^(worst|tns|cells|region|failing)' $(TOP_REPORTS)/$(2).log
+grep -E '^(worst|tns|cells|region|failing|clock )' $(TOP_REPORTS)/$(2).log
 PICTURE_DEF=$(TOP_BUILD)/$(2).def PICTURE_OUT=$(ROOT)/$(TOP_REPORTS)/$(2) \
   $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/top/picture.tcl OPENROAD_CMD='$(filter-out -no_splash,$(PICTURE))' \
   > $(TOP_REPORTS)/$(2)_picture.log 2>&1 \

@@ -26,6 +26,25 @@ report_worst_slack -min
 if {$::env(STAGE_TREE)} {
   report_clock_skew -setup -corner slow > $report.skew.txt
   report_clock_latency -corner slow >> $report.skew.txt
+
+  # clock arrival at the registers of each fence
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set group [$inst getGroup]
+    set pin [get_pins -quiet "[string map {\\ ""} [$inst getName]]/CLK"]
+    if {$group eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      dict lappend arrivals [$group getName] $arrival
+    }
+  }
+  dict for {name values} $arrivals {
+    set values [lsort -real $values]
+    puts [format "clock %-20s %5d registers, arrival %6.1f to %6.1f ps" $name [llength $values] \
+      [lindex $values 0] [lindex $values end]]
+  }
 }
 
 # worst slack between each pair of units, ports counted as the top
