@@ -68,14 +68,14 @@
       "+test=latency +seed=2",
       "+test=replication +seed=3",
       "+test=fast_answer +seed=4",
+      "+test=staggered_answers +seed=13",
       "+test=hot_handle +seed=5",
       "+test=free_burst +seed=6",
       "+test=counter_errors +seed=7",
       "+test=ring_traffic +seed=8",
       "+test=credit_stall +seed=9",
       "+test=reset_traffic +seed=10 +verilator+rand+reset+2 +verilator+seed+21",
-      "+test=reset_sweep +seed=11 +sweep_kinds=1",
-      "+test=reset_sweep +seed=12 +sweep_kinds=6"
+      "+test=reset_sweep +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

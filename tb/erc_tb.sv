@@ -1074,26 +1074,6 @@ module erc_tb;
       fail($sformatf("sustained rate: %0d descriptors, %0d copies, %0d transmit-dones in %0d cycles",
                      window_desc, window_copies, window_txd, window));
     end
-    // the same traffic with the four queue managers answering 2, 3, 4 and 5 cycles after their
-    // copies, so that the decrements of one handle arrive one at a time
-    for (int k = 0; k < 4; k++) begin
-      txd_delay_min[k] = 2 + k;
-      txd_delay_max[k] = 2 + k;
-    end
-    wait_cycles(warmup);
-    window_desc = 0;
-    window_copies = 0;
-    window_txd = 0;
-    measure = 1'b1;
-    wait_cycles(window);
-    measure = 1'b0;
-    $display("queue managers 2 to 5 cycles apart: %0d descriptors, %0d copies, %0d transmit-dones per 1000 cycles",
-             (window_desc * 1000) / window, (window_copies * 1000) / window, (window_txd * 1000) / window);
-    if (window_desc < window || window_copies < 4 * window || window_txd < 4 * window) begin
-      fail($sformatf("sustained rate with queue managers 2 to 5 cycles apart: %0d descriptors, %0d copies, %0d transmit-dones in %0d cycles",
-                     window_desc, window_copies, window_txd, window));
-    end
-
     stop_traffic();
     drain("workload", 3000);
     forbid_hold = 1'b0;
@@ -1104,6 +1084,42 @@ module erc_tb;
       end
     end
     check_error_counts("workload");
+  endtask
+
+  // the sustained workload with the four queue managers answering 2, 3, 4 and 5 cycles after their
+  // copies, so that the decrements of one handle arrive one at a time
+  task automatic run_staggered_answers();
+    int warmup;
+    int window;
+    warmup = 400;
+    window = 3000;
+    load_spread();
+    bm_groups = '{0, 1, 2, 3};
+    set_delays(0, 0, 2, 2);
+    for (int k = 0; k < 4; k++) begin
+      txd_delay_min[k] = 2 + k;
+      txd_delay_max[k] = 2 + k;
+    end
+    @(negedge clk);
+    forbid_hold = 1'b1;
+    traffic(100, 0, -1);
+    wait_cycles(warmup);
+    window_desc = 0;
+    window_copies = 0;
+    window_txd = 0;
+    measure = 1'b1;
+    wait_cycles(window);
+    measure = 1'b0;
+    $display("queue managers 2 to 5 cycles apart: %0d descriptors, %0d copies, %0d transmit-dones per 1000 cycles",
+             (window_desc * 1000) / window, (window_copies * 1000) / window, (window_txd * 1000) / window);
+    if (window_desc < window || window_copies < 4 * window || window_txd < 4 * window) begin
+      fail($sformatf("sustained rate: %0d descriptors, %0d copies, %0d transmit-dones in %0d cycles",
+                     window_desc, window_copies, window_txd, window));
+    end
+    stop_traffic();
+    drain("staggered answers", 4000);
+    forbid_hold = 1'b0;
+    check_error_counts("staggered answers");
   endtask
 
   // latencies of an idle design
@@ -2222,6 +2238,7 @@ module erc_tb;
       "latency":        run_latency();
       "replication":    run_replication();
       "fast_answer":    run_fast_answer();
+      "staggered_answers": run_staggered_answers();
       "hot_handle":     run_hot_handle();
       "free_burst":     run_free_burst();
       "counter_errors": run_counter_errors();
