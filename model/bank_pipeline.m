@@ -1,0 +1,664 @@
+-- one counter bank, cycle by cycle, at a reduced size: two decrement lanes
+-- instead of four, two register files instead of four, three handles (two
+-- sharing a file), counters saturating at 3
+
+const
+  LANES: 2;
+  SRAMS: 2;
+  HANDLES: 3;
+  DEPTH: 5;
+  CREDITS: 2;
+  R_OPEN: 4;          -- two groups of LANES decrements
+  R_HELD: 2;          -- one group, while hold is already high
+  QUEUE_DEPTH: 2;     -- cut from 2 * SRAMS so that three handles fill it
+  COUNT_MAX: 3;
+  DELTA_MAX: 8;       -- 2 * COUNT_MAX + 2, as 512 is to 255
+  COPIES_MAX: 2;
+  SURPLUS: 1;         -- surplus decrements in one run
+
+type
+  handle_t: 0..HANDLES-1;
+  sram_t: 0..SRAMS-1;
+  lane_t: 0..LANES-1;
+  input_t: 0..LANES;  -- lane LANES carries the increment
+  slot_t: 0..DEPTH-1;
+  used_t: 0..DEPTH;
+  queue_slot_t: 0..QUEUE_DEPTH-1;
+  queue_count_t: 0..QUEUE_DEPTH;
+  delta_t: -DELTA_MAX..DELTA_MAX;
+  count_t: 0..COUNT_MAX;
+  copies_t: 0..COPIES_MAX;
+  credit_t: 0..CREDITS;
+  lane_choice_t: 0..2*HANDLES;
+  take_t: 0..HANDLES*(COPIES_MAX+1);
+
+  entry_t: record
+    handle: handle_t;
+    delta: delta_t;
+    has_inc: boolean;
+    has_copy: boolean;      -- holds a decrement of a copy
+    surplus: 0..SURPLUS;    -- surplus decrements merged here
+  end;
+
+  rmw_t: record
+    valid: boolean;
+    entry: entry_t;
+    old: count_t;           -- word read at issue
+  end;
+
+  dec_t: record
+    valid: boolean;
+    handle: handle_t;
+    surplus: boolean;
+  end;
+
+  inc_t: record
+    valid: boolean;
+    handle: handle_t;
+    count: copies_t;
+  end;
+
+  life_t: enum { FREE, LIVE };
+
+var
+  -- bank
+  entries: array [slot_t] of entry_t;     -- oldest first
+  used: used_t;
+  rmw: array [sram_t] of rmw_t;
+  queue: array [queue_slot_t] of handle_t;
+  queue_count: queue_count_t;
+  counter: array [handle_t] of count_t;
+  held: credit_t;
+  hold: boolean;
+  credit_pulse: boolean;
+  first_sram: sram_t;
+
+  -- environment: ingress credits, increment register, skid registers
+  ingress_credits: credit_t;
+  inc: inc_t;
+  dec: array [lane_t] of dec_t;
+  draining: boolean;
+  surplus_left: 0..SURPLUS;
+
+  -- reference: each handle's life as the buffer manager and queue manager see it
+  life: array [handle_t] of life_t;
+  owed: array [handle_t] of copies_t;      -- decrements of copies not yet sent
+
+function sram_of(h: handle_t): sram_t;
+begin
+  if h < 2 then return 0; end;
+  return 1;
+end;
+
+function saturate(x: -64..64): delta_t;
+begin
+  if x > DELTA_MAX then return DELTA_MAX; end;
+  if x < -DELTA_MAX then return -DELTA_MAX; end;
+  return x;
+end;
+
+function in_queue(h: handle_t): boolean;
+begin
+  for q: queue_slot_t do
+    if q < queue_count then
+      if queue[q] = h then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- copy decrements of h in the skid registers or waiting in the cache
+function copies_waiting(h: handle_t): boolean;
+begin
+  for l: lane_t do
+    if dec[l].valid then
+      if dec[l].handle = h & !dec[l].surplus then return true; end;
+    end;
+  end;
+  for k: slot_t do
+    if k < used then
+      if entries[k].handle = h & entries[k].has_copy then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function copies_pending(h: handle_t): boolean;
+begin
+  if copies_waiting(h) then return true; end;
+  for s: sram_t do
+    if rmw[s].valid then
+      if rmw[s].entry.handle = h & rmw[s].entry.has_copy then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function surplus_pending(h: handle_t): boolean;
+begin
+  for l: lane_t do
+    if dec[l].valid then
+      if dec[l].handle = h & dec[l].surplus then return true; end;
+    end;
+  end;
+  for k: slot_t do
+    if k < used then
+      if entries[k].handle = h & entries[k].surplus > 0 then return true; end;
+    end;
+  end;
+  for s: sram_t do
+    if rmw[s].valid then
+      if rmw[s].entry.handle = h & rmw[s].entry.surplus > 0 then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function inc_pending(h: handle_t): boolean;
+begin
+  if inc.valid then
+    if inc.handle = h then return true; end;
+  end;
+  for k: slot_t do
+    if k < used then
+      if entries[k].handle = h & entries[k].has_inc then return true; end;
+    end;
+  end;
+  for s: sram_t do
+    if rmw[s].valid then
+      if rmw[s].entry.handle = h & rmw[s].entry.has_inc then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function inc_entered(h: handle_t): boolean;
+begin
+  if inc.valid then
+    if inc.handle = h then return false; end;
+  end;
+  return life[h] = LIVE;
+end;
+
+-- counter of a handle with nothing pending: the copies still owed
+function expected_counter(h: handle_t): count_t;
+begin
+  if life[h] = LIVE & !in_queue(h) then return owed[h]; end;
+  return 0;
+end;
+
+-- environment choices: a lane carries nothing (0), a decrement of a copy
+-- (1..HANDLES) or a surplus decrement (HANDLES+1..2*HANDLES)
+function lane_handle(choice: lane_choice_t): handle_t;
+begin
+  if choice > HANDLES then return choice - HANDLES - 1; end;
+  return choice - 1;
+end;
+
+function legal_choice(c0: lane_choice_t; c1: lane_choice_t; take: take_t): boolean;
+var
+  h: handle_t;
+  copy_wanted: array [handle_t] of 0..LANES;
+  surplus_wanted: array [handle_t] of 0..LANES;
+  surplus_total: 0..LANES;
+  c: lane_choice_t;
+begin
+  -- decrements only after a cycle in which the bank did not hold
+  if hold & (c0 != 0 | c1 != 0) then return false; end;
+
+  for x: handle_t do
+    copy_wanted[x] := 0;
+    surplus_wanted[x] := 0;
+  end;
+  surplus_total := 0;
+  for l: lane_t do
+    if l = 0 then c := c0; else c := c1; end;
+    if c != 0 then
+      h := lane_handle(c);
+      if c > HANDLES then
+        surplus_wanted[h] := surplus_wanted[h] + 1;
+        surplus_total := surplus_total + 1;
+      else
+        copy_wanted[h] := copy_wanted[h] + 1;
+      end;
+    end;
+  end;
+  if surplus_total > surplus_left then return false; end;
+
+  for x: handle_t do
+    -- a copy's decrement follows its increment into the cache
+    if copy_wanted[x] > 0 & (!inc_entered(x) | copy_wanted[x] > owed[x]) then
+      return false;
+    end;
+    -- a surplus decrement comes with or after the last copy's, or to a free handle
+    if surplus_wanted[x] > 0 & life[x] = LIVE & (!inc_entered(x) | owed[x] != copy_wanted[x]) then
+      return false;
+    end;
+  end;
+
+  if take != 0 then
+    h := (take - 1) / (COPIES_MAX + 1);
+    if draining | ingress_credits = 0 | life[h] != FREE | surplus_pending(h) then
+      return false;
+    end;
+    if copy_wanted[h] != 0 | surplus_wanted[h] != 0 then return false; end;
+  end;
+  return true;
+end;
+
+-- nothing queued, in flight, owed or live
+function drained(): boolean;
+begin
+  if used != 0 | queue_count != 0 | inc.valid | credit_pulse then return false; end;
+  for s: sram_t do
+    if rmw[s].valid then return false; end;
+  end;
+  for l: lane_t do
+    if dec[l].valid then return false; end;
+  end;
+  for h: handle_t do
+    if life[h] = LIVE then return false; end;
+  end;
+  return true;
+end;
+
+procedure clock(c0: lane_choice_t; c1: lane_choice_t; take: take_t);
+var
+  next_entries: array [slot_t] of entry_t;
+  next_used: used_t;
+  next_rmw: array [sram_t] of rmw_t;
+  next_queue: array [queue_slot_t] of handle_t;
+  next_queue_count: queue_count_t;
+  next_counter: array [handle_t] of count_t;
+  lane_valid: array [input_t] of boolean;
+  lane_of: array [input_t] of handle_t;
+  merging: array [slot_t] of boolean;
+  issue: array [slot_t] of boolean;
+  candidate: array [sram_t] of 0..DEPTH;       -- DEPTH for none
+  granted: 0..SRAMS;
+  room: -QUEUE_DEPTH..QUEUE_DEPTH;
+  busy: 0..SRAMS;
+  s: sram_t;
+  h: handle_t;
+  e: entry_t;
+  sum: -16..16;
+  result: count_t;
+  frees: boolean;
+  leader: boolean;
+  hit: 0..DEPTH;
+  group: entry_t;
+  unique: 0..LANES;
+  free_entries: -16..16;
+  limit: 0..R_OPEN;
+  grant: boolean;
+  inc_in: 0..1;
+  allocations: 0..LANES+1;
+  c: lane_choice_t;
+begin
+  -- inputs of this cycle
+  for l: lane_t do
+    lane_valid[l] := dec[l].valid;
+    if dec[l].valid then lane_of[l] := dec[l].handle; else lane_of[l] := 0; end;
+  end;
+  lane_valid[LANES] := inc.valid;
+  if inc.valid then lane_of[LANES] := inc.handle; else lane_of[LANES] := 0; end;
+
+  for x: handle_t do
+    next_counter[x] := counter[x];
+  end;
+
+  -- the free link takes the head of the queue
+  next_queue_count := 0;
+  for q: queue_slot_t do
+    undefine next_queue[q];
+  end;
+  if queue_count > 0 then
+    h := queue[0];
+    assert life[h] = LIVE "free link carries a handle that is not live";
+    life[h] := FREE;
+    for q: queue_slot_t do
+      if q + 1 < queue_count then
+        next_queue[q] := queue[q + 1];
+      end;
+    end;
+    next_queue_count := queue_count - 1;
+  end;
+
+  -- write stage: the RMWs read at the last edge complete
+  for s2: sram_t do
+    if rmw[s2].valid then
+      e := rmw[s2].entry;
+      h := e.handle;
+      assert counter[h] = rmw[s2].old "counter changed between read and write";
+      sum := rmw[s2].old + e.delta;
+      frees := false;
+      if sum > COUNT_MAX then
+        result := COUNT_MAX;
+        error "overflow without a surplus increment";
+      elsif sum >= 1 then
+        result := sum;
+        assert e.surplus = 0 "surplus decrement not counted";
+      else
+        result := 0;
+        frees := rmw[s2].old > 0 | e.has_inc;
+        assert -sum = e.surplus "underflow differs from the surplus decrements";
+      end;
+      next_counter[h] := result;
+      if frees then
+        assert (life[h] = LIVE | queue_count > 0 & queue[0] = h) & !in_queue(h) "freed twice";
+        assert owed[h] = 0 & !copies_waiting(h) "freed before its last decrement";
+        assert next_queue_count < QUEUE_DEPTH "free queue overflow";
+        next_queue[next_queue_count] := h;
+        next_queue_count := next_queue_count + 1;
+      end;
+    end;
+  end;
+
+  -- an entry that takes a merge in this cycle does not issue
+  for k: slot_t do
+    merging[k] := false;
+    issue[k] := false;
+    if k < used then
+      for l: input_t do
+        if lane_valid[l] then
+          if lane_of[l] = entries[k].handle then merging[k] := true; end;
+        end;
+      end;
+    end;
+  end;
+
+  -- oldest eligible entry of each register file
+  for s2: sram_t do
+    candidate[s2] := DEPTH;
+    for k: slot_t do
+      if k < used & candidate[s2] = DEPTH then
+        if !merging[k] & sram_of(entries[k].handle) = s2 then candidate[s2] := k; end;
+      end;
+    end;
+  end;
+
+  -- free queue rule: room for every RMW in flight and every one issuing now
+  busy := 0;
+  for s2: sram_t do
+    if rmw[s2].valid then busy := busy + 1; end;
+  end;
+  room := QUEUE_DEPTH - queue_count - busy;
+  granted := 0;
+  for j: sram_t do
+    s := (first_sram + j) % SRAMS;
+    if candidate[s] != DEPTH & granted < room then
+      issue[candidate[s]] := true;
+      granted := granted + 1;
+    end;
+  end;
+
+  -- read stage
+  for s2: sram_t do
+    next_rmw[s2].valid := false;
+    undefine next_rmw[s2].entry;
+    undefine next_rmw[s2].old;
+  end;
+  for k: slot_t do
+    if issue[k] then
+      e := entries[k];
+      s := sram_of(e.handle);
+      for s3: sram_t do
+        if rmw[s3].valid then
+          assert rmw[s3].entry.handle != e.handle "read meets the write of its own handle";
+        end;
+      end;
+      next_rmw[s].valid := true;
+      next_rmw[s].entry := e;
+      next_rmw[s].old := counter[e.handle];
+    end;
+  end;
+
+  -- cache: keep the waiting entries, merge, allocate
+  next_used := 0;
+  for k: slot_t do
+    undefine next_entries[k];
+  end;
+  for k: slot_t do
+    if k < used then
+      if !issue[k] then
+        next_entries[next_used] := entries[k];
+        next_used := next_used + 1;
+      end;
+    end;
+  end;
+  allocations := 0;
+  for l: input_t do
+    if lane_valid[l] then
+      leader := true;
+      for m: input_t do
+        if m < l & lane_valid[m] then
+          if lane_of[m] = lane_of[l] then leader := false; end;
+        end;
+      end;
+      if leader then
+        -- the inputs of one handle combine first
+        group.handle := lane_of[l];
+        group.delta := 0;
+        group.has_inc := false;
+        group.has_copy := false;
+        group.surplus := 0;
+        for m: input_t do
+          if lane_valid[m] then
+            if lane_of[m] = lane_of[l] then
+              if m = LANES then
+                group.delta := saturate(group.delta + inc.count);
+                group.has_inc := true;
+              elsif dec[m].surplus then
+                group.delta := saturate(group.delta - 1);
+                group.surplus := group.surplus + 1;
+              else
+                group.delta := saturate(group.delta - 1);
+                group.has_copy := true;
+              end;
+            end;
+          end;
+        end;
+        hit := DEPTH;
+        for k: slot_t do
+          if k < next_used then
+            if next_entries[k].handle = group.handle then
+              assert hit = DEPTH "two waiting entries of one handle";
+              hit := k;
+            end;
+          end;
+        end;
+        if hit != DEPTH then
+          next_entries[hit].delta := saturate(next_entries[hit].delta + group.delta);
+          next_entries[hit].has_inc := next_entries[hit].has_inc | group.has_inc;
+          next_entries[hit].has_copy := next_entries[hit].has_copy | group.has_copy;
+          next_entries[hit].surplus := next_entries[hit].surplus + group.surplus;
+        else
+          allocations := allocations + 1;
+          assert used + allocations <= DEPTH "no free cache entry";
+          next_entries[next_used] := group;
+          next_used := next_used + 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- hold and increment credits
+  unique := 0;
+  for l: lane_t do
+    if dec[l].valid then
+      leader := true;
+      for m: lane_t do
+        if m < l & dec[m].valid then
+          if dec[m].handle = dec[l].handle then leader := false; end;
+        end;
+      end;
+      if leader then unique := unique + 1; end;
+    end;
+  end;
+  free_entries := DEPTH - used - held - unique;
+  if hold then limit := R_HELD; else limit := R_OPEN; end;
+  if inc.valid then inc_in := 1; else inc_in := 0; end;
+  grant := free_entries > limit & held - inc_in < CREDITS;
+  hold := free_entries <= limit;
+  held := held - inc_in;
+  if grant then held := held + 1; end;
+
+  -- ingress: a credit pulse counts at the next edge
+  if credit_pulse then ingress_credits := ingress_credits + 1; end;
+  credit_pulse := grant;
+
+  -- increment register
+  if take != 0 then
+    h := (take - 1) / (COPIES_MAX + 1);
+    inc.valid := true;
+    inc.handle := h;
+    inc.count := (take - 1) % (COPIES_MAX + 1);
+    ingress_credits := ingress_credits - 1;
+    life[h] := LIVE;
+    owed[h] := inc.count;
+  else
+    inc.valid := false;
+    undefine inc.handle;
+    undefine inc.count;
+  end;
+
+  -- skid registers: the next group of decrements
+  for l: lane_t do
+    if l = 0 then c := c0; else c := c1; end;
+    if c != 0 then
+      h := lane_handle(c);
+      dec[l].valid := true;
+      dec[l].handle := h;
+      dec[l].surplus := c > HANDLES;
+      if c > HANDLES then
+        surplus_left := surplus_left - 1;
+      else
+        owed[h] := owed[h] - 1;
+      end;
+    else
+      dec[l].valid := false;
+      undefine dec[l].handle;
+      undefine dec[l].surplus;
+    end;
+  end;
+
+  entries := next_entries;
+  used := next_used;
+  rmw := next_rmw;
+  queue := next_queue;
+  queue_count := next_queue_count;
+  counter := next_counter;
+  first_sram := (first_sram + 1) % SRAMS;
+end;
+
+startstate
+begin
+  for k: slot_t do undefine entries[k]; end;
+  used := 0;
+  for s: sram_t do
+    rmw[s].valid := false;
+    undefine rmw[s].entry;
+    undefine rmw[s].old;
+  end;
+  for q: queue_slot_t do undefine queue[q]; end;
+  queue_count := 0;
+  held := 0;
+  hold := false;
+  credit_pulse := false;
+  first_sram := 0;
+  ingress_credits := 0;
+  inc.valid := false;
+  undefine inc.handle;
+  undefine inc.count;
+  for l: lane_t do
+    dec[l].valid := false;
+    undefine dec[l].handle;
+    undefine dec[l].surplus;
+  end;
+  draining := false;
+  surplus_left := SURPLUS;
+  for h: handle_t do
+    counter[h] := 0;
+    life[h] := FREE;
+    owed[h] := 0;
+  end;
+end;
+
+ruleset c0: lane_choice_t; c1: 0..HANDLES; take: take_t do
+  rule "clock"
+    legal_choice(c0, c1, take)
+  ==>
+  begin
+    clock(c0, c1, take);
+  end;
+end;
+
+-- the buffer manager stops sending descriptors for good
+rule "drain"
+  !draining
+==>
+begin
+  draining := true;
+end;
+
+function unique_decrements(): 0..LANES;
+var
+  n: 0..LANES;
+  leader: boolean;
+begin
+  n := 0;
+  for l: lane_t do
+    if dec[l].valid then
+      leader := true;
+      for m: lane_t do
+        if m < l & dec[m].valid then
+          if dec[m].handle = dec[l].handle then leader := false; end;
+        end;
+      end;
+      if leader then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function rmws_in_flight(): 0..SRAMS;
+var n: 0..SRAMS;
+begin
+  n := 0;
+  for s: sram_t do
+    if rmw[s].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- entries the bank has promised: waiting entries, credits outstanding, the
+-- decrements in the skid registers and the group that may follow them
+invariant "commitments fit the cache"
+  used + held + unique_decrements() + (hold ? 0 : LANES) <= DEPTH;
+
+-- places the free queue has promised: queued handles and RMWs in flight
+invariant "commitments fit the free queue"
+  queue_count + rmws_in_flight() <= QUEUE_DEPTH;
+
+invariant "credits add up"
+  held = ingress_credits + (credit_pulse ? 1 : 0) + (inc.valid ? 1 : 0);
+
+invariant "one waiting entry per handle, none while its RMW is in flight"
+  forall k: slot_t do
+    k < used ->
+      (forall m: slot_t do (m < used & m != k) -> entries[m].handle != entries[k].handle end)
+      & (forall s: sram_t do rmw[s].valid -> rmw[s].entry.handle != entries[k].handle end)
+  end;
+
+invariant "each counter equals its sum"
+  forall h: handle_t do
+    (!copies_pending(h) & !surplus_pending(h) & !inc_pending(h)) -> counter[h] = expected_counter(h)
+  end;
+
+invariant "a free handle has no copies owed"
+  forall h: handle_t do
+    life[h] = FREE -> (owed[h] = 0 & !copies_pending(h) & !inc_pending(h))
+  end;
+
+liveness "the bank drains once the buffer manager stops"
+  drained();
