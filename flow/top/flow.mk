@@ -37,15 +37,19 @@ $(TOP_BUILD)/synth.v: tools/synth.tcl $(TOP_SDC) $(wildcard rtl/*/*.sv)
 	  || { tail -n 20 $(TOP_BUILD)/synth/synth.log; exit 1; }
 	cp $(TOP_BUILD)/synth/erc_top.v $@
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_NETLIST)
+# Copied whenever the content differs, so that naming another netlist on
+# the command line also starts the layout again.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_NETLIST) top-always
 	@mkdir -p $(@D)
-	cp $< $@
-	rm -f $(TOP_RESULTS)/1_synth.odb
+	@cmp -s $< $@ || { cp $< $@ && rm -f $(TOP_RESULTS)/1_synth.odb; }
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) flow/top/flow.sdc
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) flow/top/flow.sdc top-always
 	@mkdir -p $(@D)
-	cat $^ > $@
-	rm -f $(TOP_RESULTS)/1_synth.odb
+	@cat $(TOP_SDC) flow/top/flow.sdc | cmp -s - $@ || \
+	  { cat $(TOP_SDC) flow/top/flow.sdc > $@ && rm -f $(TOP_RESULTS)/1_synth.odb; }
+
+.PHONY: top-always
+top-always:
 
 # the flow's own dependencies leave out hooks, so a changed script or
 # setting starts the layout again from the floorplan

@@ -53,14 +53,23 @@ if {![llength [$block getRows]]} {
   # and for hold buffers at the register file inputs: at 50% a placed bank
   # filled 69% of its region and left routing faults between the files.
   set bank_density 0.4
+  # A netlist whose gates carry no module path shows only the banks'
+  # registers here, and would make the banks far too narrow.
   set bank_logic_area 0.0
   for {set bank 0} {$bank < 4} {incr bank} {
     set area 0.0
+    set gates 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {![$master isBlock] && [regexp "^u_bank${bank}\[./\]" [string map {\\ ""} [$inst getName]]]} {
         set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+        if {![$master isSequential]} {
+          incr gates
+        }
       }
+    }
+    if {!$gates} {
+      error "the gates of u_bank$bank carry no module path in their names, so its area is unknown"
     }
     set bank_logic_area [expr {max($bank_logic_area, $area)}]
   }
