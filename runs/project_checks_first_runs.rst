@@ -115,3 +115,41 @@ check read::
 It failed on the latency figures and the static drop, which no run had yet
 produced, and on the placed cell count: each slice holds about a fifth of the
 22,000 cells that the plan estimated.
+
+Runs on the routed slice and the routed top
+-------------------------------------------
+
+Before either level had been through ``signoff run``, the checks were run on
+the slice's final layout and on a top routed against the slice's stand-in
+abstract, with netlists written from their DEFs. The flat timing read
+parasitics extracted here by OpenROAD with the kit's rules, not sign-off's, so
+its figures are estimates and none is a result for the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-sim``
+     - All 20 chains shift with their traced lengths: 466, 466, 466 and 120
+       flops in each slice, 1125, 1125, 1124 and 108 at the top
+   * - ``make xprop-sim-rtl``, with the banks' own RTL
+     - Control outputs known in 400 core and 40 ring cycles after reset
+   * - ``make xprop-sim-netlist``
+     - Control outputs known in 400 core and 40 ring cycles after reset
+   * - Flat timing, functional mode, setup at SS
+     - Negative in the credits (-41.0 ps), transmit-done (-45.1 ps) and all
+       paths (-279.3 ps, in ``u_bank1``); the other groups positive
+   * - Flat timing, functional mode, hold at FF
+     - Negative in the descriptor (-48.5 ps, into ``u_slice1``), copy
+       (-0.5 ps) and free (-40.2 ps) groups
+   * - Target check
+     - SLVT 2.3% in the slice, 24.4% at the top and 16.4% overall; 46,015
+       placed cells against about 103,000; latency figures absent, because
+       the bench's latency run failed and a failed run's figures are not
+       counted; no static drop yet
+
+The latency run had printed ``desc_to_copy_cycles 9`` and
+``txd_to_free_cycles 7`` before it failed on its own check of the
+back-to-back case. The target check now takes figures only from runs that
+end in ``BENCH PASS``.

@@ -119,5 +119,9 @@ dict for {group selections} $groups {
   puts $report $line
 }
 report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).paths
+
+# Nets across a slice's edge read as partly annotated, since each level's
+# parasitics end at the slice's pin; the list shows any net left bare.
+report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORT).parasitics
 close $report
 exit [expr {$failed > 0}]
