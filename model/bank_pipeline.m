@@ -262,6 +262,98 @@ begin
   return true;
 end;
 
+-- an entry that takes a merge in this cycle does not issue
+function entry_merging(k: slot_t): boolean;
+begin
+  for l: lane_t do
+    if dec[l].valid then
+      if dec[l].handle = entries[k].handle then return true; end;
+    end;
+  end;
+  if inc.valid then
+    if inc.handle = entries[k].handle then return true; end;
+  end;
+  return false;
+end;
+
+-- oldest eligible entry of a register file, DEPTH for none
+function candidate_of(s: sram_t): 0..DEPTH;
+begin
+  for k: slot_t do
+    if k < used then
+      if !entry_merging(k) & sram_of(entries[k].handle) = s then return k; end;
+    end;
+  end;
+  return DEPTH;
+end;
+
+function rmws_in_flight(): 0..SRAMS;
+var n: 0..SRAMS;
+begin
+  n := 0;
+  for s: sram_t do
+    if rmw[s].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- free queue rule: room for every RMW in flight and every one issuing now,
+-- the files taking turns
+function issues(s: sram_t): boolean;
+var
+  room: -QUEUE_DEPTH..QUEUE_DEPTH;
+  ahead: 0..SRAMS;
+  t: sram_t;
+begin
+  if candidate_of(s) = DEPTH then return false; end;
+  room := QUEUE_DEPTH - queue_count - rmws_in_flight();
+  ahead := 0;
+  for j: sram_t do
+    t := (first_sram + j) % SRAMS;
+    if t = s then return ahead < room; end;
+    if candidate_of(t) != DEPTH then ahead := ahead + 1; end;
+  end;
+  return false;
+end;
+
+function issuing(): 0..SRAMS;
+var n: 0..SRAMS;
+begin
+  n := 0;
+  for s: sram_t do
+    if issues(s) then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- decrement lanes that lead their handle's group and find no waiting entry
+function allocating(): 0..LANES;
+var
+  n: 0..LANES;
+  leader: boolean;
+  found: boolean;
+begin
+  n := 0;
+  for l: lane_t do
+    if dec[l].valid then
+      leader := true;
+      for m: lane_t do
+        if m < l & dec[m].valid then
+          if dec[m].handle = dec[l].handle then leader := false; end;
+        end;
+      end;
+      found := false;
+      for k: slot_t do
+        if k < used then
+          if entries[k].handle = dec[l].handle then found := true; end;
+        end;
+      end;
+      if leader & !found then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
 procedure clock(c0: lane_choice_t; c1: lane_choice_t; take: take_t);
 var
   next_entries: array [slot_t] of entry_t;
@@ -272,12 +364,7 @@ var
   next_counter: array [handle_t] of count_t;
   lane_valid: array [input_t] of boolean;
   lane_of: array [input_t] of handle_t;
-  merging: array [slot_t] of boolean;
   issue: array [slot_t] of boolean;
-  candidate: array [sram_t] of 0..DEPTH;       -- DEPTH for none
-  granted: 0..SRAMS;
-  room: -QUEUE_DEPTH..QUEUE_DEPTH;
-  busy: 0..SRAMS;
   s: sram_t;
   h: handle_t;
   e: entry_t;
@@ -287,7 +374,6 @@ var
   leader: boolean;
   hit: 0..DEPTH;
   group: entry_t;
-  unique: 0..LANES;
   free_entries: -16..16;
   limit: 0..R_OPEN;
   grant: boolean;
@@ -354,42 +440,12 @@ begin
     end;
   end;
 
-  -- an entry that takes a merge in this cycle does not issue
+  -- issue: the oldest eligible entry of each file, under the free queue rule
   for k: slot_t do
-    merging[k] := false;
     issue[k] := false;
-    if k < used then
-      for l: input_t do
-        if lane_valid[l] then
-          if lane_of[l] = entries[k].handle then merging[k] := true; end;
-        end;
-      end;
-    end;
   end;
-
-  -- oldest eligible entry of each register file
   for s2: sram_t do
-    candidate[s2] := DEPTH;
-    for k: slot_t do
-      if k < used & candidate[s2] = DEPTH then
-        if !merging[k] & sram_of(entries[k].handle) = s2 then candidate[s2] := k; end;
-      end;
-    end;
-  end;
-
-  -- free queue rule: room for every RMW in flight and every one issuing now
-  busy := 0;
-  for s2: sram_t do
-    if rmw[s2].valid then busy := busy + 1; end;
-  end;
-  room := QUEUE_DEPTH - queue_count - busy;
-  granted := 0;
-  for j: sram_t do
-    s := (first_sram + j) % SRAMS;
-    if candidate[s] != DEPTH & granted < room then
-      issue[candidate[s]] := true;
-      granted := granted + 1;
-    end;
+    if issues(s2) then issue[candidate_of(s2)] := true; end;
   end;
 
   -- read stage
@@ -482,20 +538,9 @@ begin
     end;
   end;
 
-  -- hold and increment credits
-  unique := 0;
-  for l: lane_t do
-    if dec[l].valid then
-      leader := true;
-      for m: lane_t do
-        if m < l & dec[m].valid then
-          if dec[m].handle = dec[l].handle then leader := false; end;
-        end;
-      end;
-      if leader then unique := unique + 1; end;
-    end;
-  end;
-  free_entries := DEPTH - used - held - unique;
+  -- hold and increment credits: entries in use less those issuing now,
+  -- credits outstanding, and the decrement lanes that take an entry
+  free_entries := DEPTH - (used - issuing()) - held - allocating();
   if hold then limit := R_HELD; else limit := R_OPEN; end;
   if inc.valid then inc_in := 1; else inc_in := 0; end;
   grant := free_entries > limit & held - inc_in < CREDITS;
@@ -601,40 +646,16 @@ begin
   draining := true;
 end;
 
-function unique_decrements(): 0..LANES;
-var
-  n: 0..LANES;
-  leader: boolean;
-begin
-  n := 0;
-  for l: lane_t do
-    if dec[l].valid then
-      leader := true;
-      for m: lane_t do
-        if m < l & dec[m].valid then
-          if dec[m].handle = dec[l].handle then leader := false; end;
-        end;
-      end;
-      if leader then n := n + 1; end;
-    end;
-  end;
-  return n;
-end;
-
-function rmws_in_flight(): 0..SRAMS;
-var n: 0..SRAMS;
-begin
-  n := 0;
-  for s: sram_t do
-    if rmw[s].valid then n := n + 1; end;
-  end;
-  return n;
-end;
-
--- entries the bank has promised: waiting entries, credits outstanding, the
--- decrements in the skid registers and the group that may follow them
+-- entries the bank has promised for later cycles: waiting entries less
+-- those issuing now, credits outstanding, the decrement lanes that take an
+-- entry and the group that may follow them
 invariant "commitments fit the cache"
-  used + held + unique_decrements() + (hold ? 0 : LANES) <= DEPTH;
+  used - issuing() + held + allocating() + (hold ? 0 : LANES) <= DEPTH;
+
+-- the entries free at the start of the cycle cover the decrements taking one
+-- now and every credit outstanding
+invariant "this cycle's entries fit the cache"
+  used + held + allocating() <= DEPTH;
 
 -- places the free queue has promised: queued handles and RMWs in flight
 invariant "commitments fit the free queue"
