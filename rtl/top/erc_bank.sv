@@ -1,0 +1,206 @@
+module erc_bank #(
+  parameter int CACHE_DEPTH = 16
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
+
+  input  logic             inc_valid,
+  input  logic [13:0]      inc_handle,
+  input  logic [6:0]       inc_count,
+  output logic             inc_credit,
+
+  input  logic [3:0]       dec_valid,
+  input  logic [3:0][13:0] dec_handle,
+  output logic             hold,
+
+  output logic             free_valid,
+  output logic [13:0]      free_handle,
+
+  output logic             sweep_done,
+  output logic [7:0]       underflow_add,
+  output logic [7:0]       overflow_add,
+  output logic [5:0]       occupancy
+);
+
+  localparam int QUEUE_DEPTH = 8;
+
+  logic                   sweep_active;
+  logic [6:0]             sweep_address;
+  logic [1:0]             bank_number;
+
+  logic [3:0]             read_request;
+  logic [3:0][6:0]        read_word;
+  logic [3:0]             issue;
+  logic [3:0][11:0]       issue_key;
+  logic [3:0][9:0]        issue_delta;
+  logic [3:0]             issue_has_inc;
+  logic [CACHE_DEPTH-1:0] entry_valid;
+  logic [2:0]             allocating;
+  logic [2:0]             issuing;
+  logic [3:0][11:0]       dec_key;
+
+  logic [3:0]             in_flight;
+  logic [2:0]             flight_count;
+  logic [3:0]             queue_count;
+  logic [3:0]             queue_room;
+  logic [3:0]             free_push;
+  logic [3:0][11:0]       free_key;
+  logic [11:0]            queue_key;
+
+  logic [3:0]              result_valid;
+  logic [3:0][10:0]        result_sum;
+  logic [3:0][7:0]         underflow;
+  logic [3:0][7:0]         overflow;
+  logic [9:0]              underflow_total;
+  logic [9:0]              overflow_total;
+
+  // counter sweep after reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sweep_active <= 1'b1;
+      sweep_address <= '0;
+      sweep_done <= 1'b0;
+    end else if (sweep_active) begin
+      sweep_address <= sweep_address + 7'd1;
+      if (sweep_address == 7'd127) begin
+        sweep_active <= 1'b0;
+        sweep_done <= 1'b1;
+      end
+    end
+  end
+
+  // every update carries the bank's own number in handle[1:0], so the freed
+  // handles take it from there
+  always_ff @(posedge clk) begin
+    if (inc_valid) begin
+      bank_number <= inc_handle[1:0];
+    end else if (dec_valid[0]) begin
+      bank_number <= dec_handle[0][1:0];
+    end else if (dec_valid[1]) begin
+      bank_number <= dec_handle[1][1:0];
+    end else if (dec_valid[2]) begin
+      bank_number <= dec_handle[2][1:0];
+    end else if (dec_valid[3]) begin
+      bank_number <= dec_handle[3][1:0];
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_dec_key
+    assign dec_key[i] = dec_handle[i][13:2];
+  end
+
+  erc_bank_cache #(
+    .CACHE_DEPTH (CACHE_DEPTH)
+  ) u_cache (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .inc_valid         (inc_valid),
+    .inc_key           (inc_handle[13:2]),
+    .inc_count         (inc_count),
+    .dec_valid         (dec_valid),
+    .dec_key           (dec_key),
+    .queue_room        (queue_room),
+    .read_request      (read_request),
+    .read_word         (read_word),
+    .issue             (issue),
+    .issue_key         (issue_key),
+    .issue_delta       (issue_delta),
+    .issue_has_inc     (issue_has_inc),
+    .entry_valid       (entry_valid),
+    .allocating        (allocating),
+    .issuing           (issuing)
+  );
+
+  erc_bank_flow #(
+    .CACHE_DEPTH (CACHE_DEPTH)
+  ) u_flow (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .entry_valid       (entry_valid),
+    .allocating        (allocating),
+    .issuing           (issuing),
+    .inc_valid         (inc_valid),
+    .sweep_done        (sweep_done),
+    .hold              (hold),
+    .inc_credit        (inc_credit),
+    .occupancy         (occupancy)
+  );
+
+  for (genvar s = 0; s < 4; s++) begin : g_sram
+    erc_bank_rmw u_rmw (
+      .clk           (clk),
+      .reset_n       (reset_n),
+      .read_request  (read_request[s]),
+      .read_word     (read_word[s]),
+      .issue         (issue[s]),
+      .issue_key     (issue_key[s]),
+      .issue_delta   (issue_delta[s]),
+      .issue_has_inc (issue_has_inc[s]),
+      .sweep_active  (sweep_active),
+      .sweep_address (sweep_address),
+      .in_flight     (in_flight[s]),
+      .free_push     (free_push[s]),
+      .free_key      (free_key[s]),
+      .result_valid  (result_valid[s]),
+      .result_sum    (result_sum[s])
+    );
+  end
+
+  // places left for RMWs issued now, after the queued handles and every RMW
+  // in flight
+  always_comb begin
+    flight_count = '0;
+    for (int s = 0; s < 4; s++) begin
+      flight_count = flight_count + 3'(in_flight[s]);
+    end
+  end
+
+  assign queue_room = 4'(QUEUE_DEPTH) - queue_count - 4'(flight_count);
+
+  erc_bank_free_queue #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_free_queue (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .push       (free_push),
+    .push_key   (free_key),
+    .count      (queue_count),
+    .free_valid (free_valid),
+    .free_key   (queue_key)
+  );
+
+  assign free_handle = {queue_key, bank_number};
+
+  // error amounts, each saturated at 255
+  for (genvar s = 0; s < 4; s++) begin : g_excess
+    logic signed [11:0] below;
+    logic signed [11:0] beyond;
+
+    assign below = -12'($signed(result_sum[s]));
+    assign beyond = 12'($signed(result_sum[s])) - 12'sd255;
+    assign underflow[s] = !result_valid[s] || below <= 12'sd0 ? 8'd0 : below > 12'sd255 ? 8'hff : below[7:0];
+    assign overflow[s] = !result_valid[s] || beyond <= 12'sd0 ? 8'd0 : beyond > 12'sd255 ? 8'hff : beyond[7:0];
+  end
+
+  always_comb begin
+    underflow_total = '0;
+    overflow_total = '0;
+    for (int s = 0; s < 4; s++) begin
+      underflow_total = underflow_total + 10'(underflow[s]);
+      overflow_total = overflow_total + 10'(overflow[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      underflow_add <= '0;
+      overflow_add <= '0;
+    end else begin
+      underflow_add <= underflow_total > 10'd255 ? 8'hff : underflow_total[7:0];
+      overflow_add <= overflow_total > 10'd255 ? 8'hff : overflow_total[7:0];
+    end
+  end
+
+endmodule

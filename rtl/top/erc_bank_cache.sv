@@ -1,0 +1,315 @@
+module erc_bank_cache #(
+  parameter int CACHE_DEPTH = 16
+) (
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic                   scan_en,
+
+  input  logic                   inc_valid,
+  input  logic [11:0]            inc_key,
+  input  logic [6:0]             inc_count,
+  input  logic [3:0]             dec_valid,
+  input  logic [3:0][11:0]       dec_key,
+
+  input  logic [3:0]             queue_room,
+
+  output logic [3:0]             read_request,
+  output logic [3:0][6:0]        read_word,
+  output logic [3:0]             issue,
+  output logic [3:0][11:0]       issue_key,
+  output logic [3:0][9:0]        issue_delta,
+  output logic [3:0]             issue_has_inc,
+
+  output logic [CACHE_DEPTH-1:0] entry_valid,
+  output logic [2:0]             allocating,
+  output logic [2:0]             issuing
+);
+
+  // inputs 0 to 3 are the decrement lanes, input 4 the increment
+  localparam int INPUTS = 5;
+  localparam int INC = 4;
+  localparam logic signed [10:0] DELTA_TOP = 11'sd511;
+  localparam logic signed [10:0] DELTA_BOTTOM = -11'sd512;
+
+  logic [INPUTS-1:0]                  input_valid;
+  logic [INPUTS-1:0][11:0]            input_key;
+  logic [INPUTS-1:0][INPUTS-1:0]      same_key;
+  logic [INPUTS-1:0]                  leader;
+  logic [INPUTS-1:0][2:0]             group_decrements;
+  logic [INPUTS-1:0]                  group_has_inc;
+  logic [INPUTS-1:0][9:0]             group_delta;
+  logic [INPUTS-1:0][CACHE_DEPTH-1:0] hit;
+  logic [INPUTS-1:0]                  allocate;
+  logic [INPUTS-1:0][2:0]             allocate_rank;
+
+  logic [CACHE_DEPTH-1:0][11:0]       entry_key;
+  logic [CACHE_DEPTH-1:0][9:0]        entry_delta;
+  logic [CACHE_DEPTH-1:0]             entry_has_inc;
+  logic [CACHE_DEPTH-1:0][2:0]        free_rank;
+  logic [CACHE_DEPTH-1:0][INPUTS-1:0] take;
+  logic [CACHE_DEPTH-1:0]             allocated;
+  logic [CACHE_DEPTH-1:0]             merging;
+  logic [CACHE_DEPTH-1:0]             eligible;
+  logic [CACHE_DEPTH-1:0]             selected;
+  logic [CACHE_DEPTH-1:0]             issued;
+  logic [CACHE_DEPTH-1:0]             age [CACHE_DEPTH];
+  logic [CACHE_DEPTH-1:0]             older [CACHE_DEPTH];
+  logic [3:0][CACHE_DEPTH-1:0]        in_sram;
+  logic [3:0]                         candidate;
+  logic [1:0]                         first_sram;
+
+  // a key is handle[13:2]: key[1:0] the file, key[8:2] the word, key[11:9] the lane
+  assign input_valid = {inc_valid, dec_valid};
+  assign input_key = {inc_key, dec_key};
+
+  // combine the inputs of one handle
+  for (genvar i = 0; i < INPUTS; i++) begin : g_combine
+    for (genvar j = 0; j < INPUTS; j++) begin : g_pair
+      assign same_key[i][j] = input_valid[j] & (input_key[i] == input_key[j]);
+    end
+
+    always_comb begin
+      leader[i] = input_valid[i];
+      for (int j = 0; j < i; j++) begin
+        if (same_key[i][j]) begin
+          leader[i] = 1'b0;
+        end
+      end
+    end
+
+    always_comb begin
+      group_decrements[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        group_decrements[i] = group_decrements[i] + 3'(same_key[i][j]);
+      end
+    end
+
+    assign group_has_inc[i] = same_key[i][INC];
+    assign group_delta[i] = (group_has_inc[i] ? {3'b000, inc_count} : 10'd0) - {7'd0, group_decrements[i]};
+  end
+
+  // key match against every waiting entry
+  for (genvar i = 0; i < INPUTS; i++) begin : g_match
+    for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_entry
+      assign hit[i][e] = input_valid[i] & entry_valid[e] & (input_key[i] == entry_key[e]);
+    end
+
+    assign allocate[i] = leader[i] & ~|hit[i];
+  end
+
+  // decrement lanes that take an entry, for the flow control
+  always_comb begin
+    allocating = '0;
+    for (int i = 0; i < 4; i++) begin
+      allocating = allocating + 3'(allocate[i]);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < INPUTS; i++) begin
+      allocate_rank[i] = '0;
+      for (int j = 0; j < i; j++) begin
+        allocate_rank[i] = allocate_rank[i] + 3'(allocate[j]);
+      end
+    end
+  end
+
+  // rank of each free entry among the free ones, from the registered valid bits
+  always_comb begin
+    for (int e = 0; e < CACHE_DEPTH; e++) begin
+      free_rank[e] = '0;
+      for (int f = 0; f < e; f++) begin
+        if (!entry_valid[f] && free_rank[e] != 3'd5) begin
+          free_rank[e] = free_rank[e] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // entries
+  for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_entry
+    logic [7:0]         merge_add;
+    logic signed [10:0] merge_sum;
+    logic [9:0]         merged_delta;
+    logic [11:0]        new_key;
+    logic [9:0]         new_delta;
+    logic               new_has_inc;
+    logic               entry_clk;
+    logic [11:0]        key_q;
+    logic [9:0]         delta_q;
+    logic               has_inc_q;
+
+    for (genvar i = 0; i < INPUTS; i++) begin : g_take
+      assign take[e][i] = ~entry_valid[e] & allocate[i] & (free_rank[e] == allocate_rank[i]);
+    end
+
+    assign allocated[e] = |take[e];
+
+    always_comb begin
+      merging[e] = 1'b0;
+      for (int i = 0; i < INPUTS; i++) begin
+        merging[e] = merging[e] | hit[i][e];
+      end
+    end
+
+    always_comb begin
+      new_key = '0;
+      new_delta = '0;
+      new_has_inc = 1'b0;
+      for (int i = 0; i < INPUTS; i++) begin
+        if (take[e][i]) begin
+          new_key = new_key | input_key[i];
+          new_delta = new_delta | group_delta[i];
+          new_has_inc = new_has_inc | group_has_inc[i];
+        end
+      end
+    end
+
+    // merge: the increment's count less one for each decrement lane
+    always_comb begin
+      merge_add = hit[INC][e] ? {1'b0, inc_count} : 8'd0;
+      for (int i = 0; i < 4; i++) begin
+        merge_add = merge_add - 8'(hit[i][e]);
+      end
+    end
+
+    // saturation keeps the change within 10 bits, beyond which no outcome differs
+    assign merge_sum = $signed({entry_delta[e][9], entry_delta[e]}) + $signed({{3{merge_add[7]}}, merge_add});
+    assign merged_delta = merge_sum > DELTA_TOP ? DELTA_TOP[9:0] : merge_sum < DELTA_BOTTOM ? DELTA_BOTTOM[9:0] : merge_sum[9:0];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        entry_valid[e] <= 1'b0;
+      end else begin
+        entry_valid[e] <= allocated[e] | (entry_valid[e] & ~issued[e]);
+      end
+    end
+
+    erc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (allocated[e] | merging[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (allocated[e]) begin
+        key_q <= new_key;
+        delta_q <= new_delta;
+        has_inc_q <= new_has_inc;
+      end else begin
+        delta_q <= merged_delta;
+        has_inc_q <= has_inc_q | hit[INC][e];
+      end
+    end
+
+    assign entry_key[e] = key_q;
+    assign entry_delta[e] = delta_q;
+    assign entry_has_inc[e] = has_inc_q;
+  end
+
+  // age: older[a][b] is set when entry a was allocated before entry b; entries
+  // allocated together count as allocated in index order
+  for (genvar a = 0; a < CACHE_DEPTH; a++) begin : g_age_row
+    for (genvar b = a + 1; b < CACHE_DEPTH; b++) begin : g_age_column
+      always_ff @(posedge clk) begin
+        if (allocated[b]) begin
+          age[a][b] <= 1'b1;
+        end else if (allocated[a]) begin
+          age[a][b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < CACHE_DEPTH; a++) begin
+      for (int b = 0; b < CACHE_DEPTH; b++) begin
+        if (a < b) begin
+          older[a][b] = age[a][b];
+        end else if (a > b) begin
+          older[a][b] = ~age[b][a];
+        end else begin
+          older[a][b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // an entry that takes a merge in this cycle waits for the next
+  assign eligible = entry_valid & ~merging;
+
+  for (genvar s = 0; s < 4; s++) begin : g_sram_map
+    for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_entry
+      assign in_sram[s][e] = entry_key[e][1:0] == 2'(s);
+    end
+
+    assign candidate[s] = |(eligible & in_sram[s]);
+  end
+
+  // oldest eligible entry of each register file
+  for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_select
+    logic [CACHE_DEPTH-1:0] blocker;
+
+    for (genvar b = 0; b < CACHE_DEPTH; b++) begin : g_blocker
+      assign blocker[b] = eligible[b] & (entry_key[b][1:0] == entry_key[e][1:0]) & older[b][e];
+    end
+
+    assign selected[e] = eligible[e] & ~|blocker;
+  end
+
+  // free queue rule: the register files issue, in a rotating order, only as
+  // many RMWs as the queue has places left after those in flight
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_sram <= '0;
+    end else begin
+      first_sram <= first_sram + 2'd1;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_grant
+    logic [2:0] ahead;
+
+    always_comb begin
+      ahead = '0;
+      for (int t = 0; t < 4; t++) begin
+        if (2'(t - int'(first_sram)) < 2'(s - int'(first_sram))) begin
+          ahead = ahead + 3'(candidate[t]);
+        end
+      end
+    end
+
+    assign issue[s] = candidate[s] & ({1'b0, ahead} < queue_room);
+    assign read_request[s] = candidate[s];
+  end
+
+  always_comb begin
+    issuing = '0;
+    for (int s = 0; s < 4; s++) begin
+      issuing = issuing + 3'(issue[s]);
+    end
+  end
+
+  for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_issued
+    assign issued[e] = selected[e] & issue[entry_key[e][1:0]];
+  end
+
+  // selected entry of each file
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      issue_key[s] = '0;
+      issue_delta[s] = '0;
+      issue_has_inc[s] = 1'b0;
+      for (int e = 0; e < CACHE_DEPTH; e++) begin
+        if (selected[e] && in_sram[s][e]) begin
+          issue_key[s] = issue_key[s] | entry_key[e];
+          issue_delta[s] = issue_delta[s] | entry_delta[e];
+          issue_has_inc[s] = issue_has_inc[s] | entry_has_inc[e];
+        end
+      end
+      read_word[s] = issue_key[s][8:2];
+    end
+  end
+
+endmodule

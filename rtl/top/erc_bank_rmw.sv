@@ -1,0 +1,105 @@
+module erc_bank_rmw (
+  input  logic               clk,
+  input  logic               reset_n,
+
+  input  logic               read_request,
+  input  logic [6:0]         read_word,
+  input  logic               issue,
+  input  logic [11:0]        issue_key,
+  input  logic [9:0]         issue_delta,
+  input  logic               issue_has_inc,
+
+  input  logic               sweep_active,
+  input  logic [6:0]         sweep_address,
+
+  output logic               in_flight,
+  output logic               free_push,
+  output logic [11:0]        free_key,
+  output logic               result_valid,
+  output logic signed [10:0] result_sum
+);
+
+  logic               pending_valid;
+  logic [11:0]        pending_key;
+  logic [9:0]         pending_delta;
+  logic               pending_has_inc;
+
+  logic [63:0]        read_data;
+  logic [7:0]         old_count;
+  logic signed [10:0] sum;
+  logic               positive;
+  logic               above;
+  logic [7:0]         new_count;
+  logic               write_enable;
+  logic [6:0]         write_address;
+  logic [63:0]        write_data;
+  logic [63:0]        write_mask;
+
+  // read stage: the file takes the address at the issuing edge
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_key <= issue_key;
+    pending_delta <= issue_delta;
+    pending_has_inc <= issue_has_inc;
+  end
+
+  assign in_flight = pending_valid;
+
+  // add and outcome
+  assign old_count = read_data[8*pending_key[11:9] +: 8];
+  assign sum = $signed({3'b000, old_count}) + $signed({pending_delta[9], pending_delta});
+  assign positive = sum > 11'sd0;
+  assign above = sum > 11'sd255;
+  assign new_count = above ? 8'hff : positive ? sum[7:0] : 8'h00;
+
+  // a zero frees the handle once: only a live counter or an entry holding an
+  // increment can free, so a surplus decrement of a free handle frees nothing
+  assign free_push = pending_valid & ~positive & ((old_count != 8'd0) | pending_has_inc);
+  assign free_key = pending_key;
+
+  // write stage, or the counter sweep after reset
+  assign write_enable = pending_valid | sweep_active;
+  assign write_address = sweep_active ? sweep_address : pending_key[8:2];
+  assign write_data = sweep_active ? 64'd0 : {8{new_count}};
+
+  always_comb begin
+    write_mask = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (sweep_active || pending_key[11:9] == 3'(lane)) begin
+        write_mask[8*lane +: 8] = 8'hff;
+      end
+    end
+  end
+
+  erc_rf_128x64 u_counters (
+    .clk           (clk),
+    .read_enable   (read_request),
+    .read_address  (read_word),
+    .read_data     (read_data),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .write_mask    (write_mask)
+  );
+
+  // result for the error counts
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= pending_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_sum <= sum;
+  end
+
+endmodule

@@ -1,0 +1,583 @@
+`timescale 1ns / 1ps
+
+module erc_bank_tb;
+
+  parameter int CACHE_DEPTH = 16;
+  localparam int INC_DELAY = 7;
+  localparam int WATCHDOG = 200000;
+
+  logic             clk = 1'b0;
+  logic             reset_n = 1'b0;
+  logic             inc_valid = 1'b0;
+  logic [13:0]      inc_handle = '0;
+  logic [6:0]       inc_count = '0;
+  logic             inc_credit;
+  logic [3:0]       dec_valid = '0;
+  logic [3:0][13:0] dec_handle = '0;
+  logic             hold;
+  logic             free_valid;
+  logic [13:0]      free_handle;
+  logic             sweep_done;
+  logic [7:0]       underflow_add;
+  logic [7:0]       overflow_add;
+  logic [5:0]       occupancy;
+
+  erc_bank #(
+    .CACHE_DEPTH (CACHE_DEPTH)
+  ) dut (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .scan_en       (1'b0),
+    .inc_valid     (inc_valid),
+    .inc_handle    (inc_handle),
+    .inc_count     (inc_count),
+    .inc_credit    (inc_credit),
+    .dec_valid     (dec_valid),
+    .dec_handle    (dec_handle),
+    .hold          (hold),
+    .free_valid    (free_valid),
+    .free_handle   (free_handle),
+    .sweep_done    (sweep_done),
+    .underflow_add (underflow_add),
+    .overflow_add  (overflow_add),
+    .occupancy     (occupancy)
+  );
+
+  always #0.5 clk = ~clk;
+
+  // reference: every handle's life as the buffer and queue managers see it
+  bit          live [16384];
+  int          owed [16384];       // decrements of copies not yet on the lanes
+  longint      inc_edge [16384];   // edge at which the increment reached the lanes
+  longint      last_dec_edge [16384];
+  longint      prev_dec_edge [16384];
+  int          surplus_owed [16384];
+  int          frees_seen;
+  int          live_count;
+  int          frees_total;
+  int          decrements_total;
+  int          hold_cycles;
+  int          occupancy_peak;
+  int          errors;
+  longint      edge_count;
+  longint      underflow_total;
+  longint      overflow_total;
+  longint      underflow_expected;
+  longint      overflow_expected;
+  int          credits;
+  bit          hold_seen;
+  int          latency_last;
+
+  // increments in flight from the ingress, and decrement groups to send
+  typedef struct {
+    longint      due;
+    logic [13:0] handle;
+    int          count;
+  } pending_inc_t;
+
+  typedef struct {
+    int          lanes;
+    logic [13:0] handle [4];
+    bit          surplus [4];
+  } dec_group_t;
+
+  pending_inc_t inc_pipe [$];
+  dec_group_t   dec_plan [$];
+  logic [13:0]  pool [$];
+
+  function automatic void fail(string message);
+    $error("%0d: %s", edge_count, message);
+    errors++;
+  endfunction
+
+  // the skid register: a group only after a cycle in which hold was low
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+    if (!reset_n) begin
+      dec_valid <= '0;
+      inc_valid <= 1'b0;
+    end else begin
+      dec_valid <= '0;
+      if (!hold && dec_plan.size() != 0) begin
+        dec_group_t group;
+        group = dec_plan.pop_front();
+        for (int l = 0; l < group.lanes; l++) begin
+          dec_valid[l] <= 1'b1;
+          decrements_total++;
+          dec_handle[l] <= group.handle[l];
+          if (!group.surplus[l]) begin
+            if (!live[group.handle[l]] || inc_edge[group.handle[l]] >= edge_count + 1) begin
+              fail($sformatf("bench sends a decrement of %0d before its increment", group.handle[l]));
+            end
+            prev_dec_edge[group.handle[l]] = last_dec_edge[group.handle[l]];
+            last_dec_edge[group.handle[l]] = edge_count + 1;
+          end
+        end
+      end
+
+      inc_valid <= 1'b0;
+      if (inc_pipe.size() != 0 && inc_pipe[0].due <= edge_count + 1) begin
+        pending_inc_t inc;
+        inc = inc_pipe.pop_front();
+        inc_valid <= 1'b1;
+        inc_handle <= inc.handle;
+        inc_count <= 7'(inc.count);
+        inc_edge[inc.handle] = edge_count + 1;
+      end
+    end
+  end
+
+  // the bank's own bounds: a free entry for every new handle, a place in the
+  // free queue for every zero, and a credit behind every increment
+  always @(posedge clk) begin
+    if (reset_n) begin
+      if ($countones(dut.u_cache.allocate) > $countones(~dut.u_cache.entry_valid)) begin
+        fail("no free cache entry");
+      end
+      if (int'(dut.u_free_queue.count) + $countones(dut.free_push) - (dut.u_free_queue.count != 0 ? 1 : 0) > 8) begin
+        fail("free queue overflow");
+      end
+      if (inc_valid && dut.u_flow.held == '0) begin
+        fail("increment without a credit");
+      end
+    end
+  end
+
+  // credits, frees and error counts
+  always @(posedge clk) begin
+    if (reset_n) begin
+      if (inc_credit) begin
+        credits++;
+      end
+      if (credits > CACHE_DEPTH) begin
+        fail("more credits than entries");
+      end
+      if (hold) begin
+        hold_seen = 1'b1;
+        hold_cycles++;
+      end
+      if (int'(occupancy) > occupancy_peak) begin
+        occupancy_peak = int'(occupancy);
+      end
+      underflow_total += underflow_add;
+      overflow_total += overflow_add;
+      if (free_valid) begin
+        logic [13:0] h;
+        h = free_handle;
+        frees_seen++;
+        frees_total++;
+        if (h[1:0] != 2'd0) begin
+          fail($sformatf("freed handle %0d is not of bank 0", h));
+        end else if (!live[h]) begin
+          fail($sformatf("handle %0d freed twice or never allocated", h));
+        end else if (owed[h] != 0 || still_planned(h)) begin
+          fail($sformatf("handle %0d freed with %0d decrements still owed", h, owed[h]));
+        end else begin
+          live[h] = 1'b0;
+          live_count--;
+          latency_last = int'(edge_count - last_dec_edge[h]) + 3;
+        end
+      end
+    end
+  end
+
+  function automatic bit still_planned(logic [13:0] h);
+    foreach (dec_plan[g]) begin
+      for (int l = 0; l < dec_plan[g].lanes; l++) begin
+        if (dec_plan[g].handle[l] == h && !dec_plan[g].surplus[l]) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a descriptor from the ingress, with a credit of this bank
+  task automatic take_descriptor(logic [13:0] h, int count);
+    while (credits == 0) begin
+      @(negedge clk);
+    end
+    credits--;
+    if (live[h]) begin
+      fail($sformatf("bench reuses live handle %0d", h));
+    end
+    live[h] = 1'b1;
+    live_count++;
+    owed[h] = count;
+    inc_edge[h] = 64'h7fff_ffff_ffff;
+    inc_pipe.push_back('{due: edge_count + INC_DELAY, handle: h, count: count});
+  endtask
+
+  task automatic plan_group(logic [13:0] handles [4], int lanes, bit surplus [4]);
+    dec_group_t group;
+    group.lanes = lanes;
+    for (int l = 0; l < 4; l++) begin
+      group.handle[l] = handles[l];
+      group.surplus[l] = surplus[l];
+      if (l < lanes && !surplus[l]) begin
+        owed[handles[l]]--;
+      end
+    end
+    dec_plan.push_back(group);
+  endtask
+
+  task automatic plan_one(logic [13:0] h, bit surplus);
+    logic [13:0] handles [4];
+    bit          flags [4];
+    handles = '{h, h, h, h};
+    flags = '{surplus, 1'b0, 1'b0, 1'b0};
+    plan_group(handles, 1, flags);
+  endtask
+
+  function automatic bit increment_in(logic [13:0] h);
+    foreach (inc_pipe[k]) begin
+      if (inc_pipe[k].handle == h) begin
+        return 1'b1;
+      end
+    end
+    return inc_edge[h] > edge_count;
+  endfunction
+
+  task automatic wait_edges(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic drain(string phase);
+    longint start;
+    start = edge_count;
+    while (dec_plan.size() != 0 || inc_pipe.size() != 0 || occupancy != 0 || live_count != 0) begin
+      @(negedge clk);
+      if (edge_count - start > 20000) begin
+        fail($sformatf("%s: bank does not drain", phase));
+        break;
+      end
+    end
+    wait_edges(12);
+    if (underflow_total != underflow_expected) begin
+      fail($sformatf("%s: underflow count %0d, expected %0d", phase, underflow_total, underflow_expected));
+    end
+    if (overflow_total != overflow_expected) begin
+      fail($sformatf("%s: overflow count %0d, expected %0d", phase, overflow_total, overflow_expected));
+    end
+  endtask
+
+  function automatic logic [13:0] handle_of(int lane, int word, int sram);
+    return {3'(lane), 7'(word), 2'(sram), 2'b00};
+  endfunction
+
+  // random increments and decrements against the reference
+  task automatic random_traffic(int cycles);
+    for (int t = 0; t < cycles; t++) begin
+      if ($urandom_range(1) == 1 && credits != 0) begin
+        logic [13:0] h;
+        h = pool[$urandom_range(pool.size() - 1)];
+        if (!live[h]) begin
+          take_descriptor(h, $urandom_range(4));
+        end
+      end
+      if ($urandom_range(3) != 0) begin
+        logic [13:0] handles [4];
+        bit          flags [4];
+        int          lanes;
+        lanes = 0;
+        flags = '{1'b0, 1'b0, 1'b0, 1'b0};
+        for (int l = 0; l < 4; l++) begin
+          logic [13:0] h;
+          h = pool[$urandom_range(pool.size() - 1)];
+          // a lane may repeat the last lane's handle
+          if (l > 0 && $urandom_range(2) == 0) begin
+            h = handles[l - 1];
+          end
+          if (live[h] && owed[h] > 0 && !increment_in(h)) begin
+            handles[lanes] = h;
+            owed[h]--;
+            lanes++;
+          end
+        end
+        for (int l = 0; l < lanes; l++) begin
+          owed[handles[l]]++;
+        end
+        if (lanes != 0) begin
+          plan_group(handles, lanes, flags);
+        end
+      end
+      @(negedge clk);
+      while (dec_plan.size() > 2) begin
+        @(negedge clk);
+      end
+    end
+    // finish every life
+    foreach (pool[k]) begin
+      while (live[pool[k]] && owed[pool[k]] > 0) begin
+        while (increment_in(pool[k])) begin
+          @(negedge clk);
+        end
+        plan_one(pool[k], 1'b0);
+      end
+    end
+    drain("random");
+  endtask
+
+  // latency of the last decrement, bank idle and after a decrement one cycle ahead
+  task automatic latency_runs();
+    logic [13:0] h;
+    h = handle_of(2, 17, 1);
+    take_descriptor(h, 1);
+    wait_edges(INC_DELAY + 3);
+    plan_one(h, 1'b0);
+    drain("latency idle");
+    $display("FIGURE bank_txd_to_free_cycles %0d", latency_last);
+    if (latency_last != 7) begin
+      fail($sformatf("idle latency %0d, expected 7", latency_last));
+    end
+
+    take_descriptor(h, 2);
+    wait_edges(INC_DELAY + 3);
+    plan_one(h, 1'b0);
+    plan_one(h, 1'b0);
+    drain("latency back to back");
+    $display("FIGURE bank_back_to_back_txd_to_free_cycles %0d", latency_last);
+    // below the floor of the depth, hold lets decrements through every other cycle
+    if (last_dec_edge[h] - prev_dec_edge[h] != 1 && CACHE_DEPTH >= 16) begin
+      fail("back-to-back decrements were not one cycle apart");
+    end
+    if (latency_last > 9) begin
+      fail($sformatf("back-to-back latency %0d, bound 9", latency_last));
+    end
+  endtask
+
+  // one handle decremented in every cycle, on one lane and on all four
+  task automatic back_to_back();
+    logic [13:0] h;
+    h = handle_of(0, 5, 2);
+    take_descriptor(h, 40);
+    wait_edges(INC_DELAY + 3);
+    repeat (20) begin
+      plan_one(h, 1'b0);
+    end
+    repeat (5) begin
+      logic [13:0] handles [4];
+      bit          flags [4];
+      handles = '{h, h, h, h};
+      flags = '{1'b0, 1'b0, 1'b0, 1'b0};
+      plan_group(handles, 4, flags);
+    end
+    drain("back to back");
+  endtask
+
+  // decrements past zero, merged and alone, and a count of zero
+  task automatic past_zero();
+    logic [13:0] a;
+    logic [13:0] b;
+    logic [13:0] c;
+    logic [13:0] handles [4];
+    bit          flags [4];
+    a = handle_of(1, 9, 0);
+    b = handle_of(4, 9, 0);
+    c = handle_of(4, 9, 3);
+
+    // a counter at 1 meets a merged change of -2
+    take_descriptor(a, 1);
+    wait_edges(INC_DELAY + 3);
+    handles = '{a, a, a, a};
+    flags = '{1'b0, 1'b1, 1'b0, 1'b0};
+    plan_group(handles, 2, flags);
+    underflow_expected += 1;
+    drain("merged past zero");
+
+    // a surplus decrement of a zero counter frees nothing
+    plan_one(a, 1'b1);
+    underflow_expected += 1;
+    drain("decrement of zero");
+
+    // a counter at 2 taken to -1 over back-to-back cycles
+    take_descriptor(b, 2);
+    wait_edges(INC_DELAY + 3);
+    plan_one(b, 1'b0);
+    plan_one(b, 1'b0);
+    plan_one(b, 1'b1);
+    underflow_expected += 1;
+    drain("back to back past zero");
+
+    // a descriptor with no copies frees its handle at once
+    take_descriptor(c, 0);
+    drain("no copies");
+  endtask
+
+  // counts above 255 saturate and are counted
+  task automatic overflow();
+    logic [13:0] h;
+    h = handle_of(6, 100, 1);
+    // the same handle three times, as a faulty buffer manager would send it
+    for (int k = 0; k < 3; k++) begin
+      take_descriptor(h, 124);
+      live[h] = k == 2;
+      live_count -= k == 2 ? 0 : 1;
+    end
+    owed[h] = 255;
+    overflow_expected += 3 * 124 - 255;
+    wait_edges(INC_DELAY + 3);
+    for (int k = 0; k < 255; k += 4) begin
+      logic [13:0] handles [4];
+      bit          flags [4];
+      int          lanes;
+      lanes = 255 - k < 4 ? 255 - k : 4;
+      handles = '{h, h, h, h};
+      flags = '{1'b0, 1'b0, 1'b0, 1'b0};
+      plan_group(handles, lanes, flags);
+    end
+    drain("overflow");
+  endtask
+
+  // last decrements four a cycle to 128 handles, with increments alongside
+  task automatic burst();
+    logic [13:0] last [$];
+    for (int k = 0; k < 128; k++) begin
+      logic [13:0] h;
+      h = handle_of(k % 8, k / 8 + 40, k % 4);
+      pool.push_back(h);
+      take_descriptor(h, 1);
+      last.push_back(h);
+    end
+    wait_edges(INC_DELAY + 3);
+    hold_seen = 1'b0;
+    frees_seen = 0;
+    while (last.size() != 0) begin
+      logic [13:0] handles [4];
+      bit          flags [4];
+      for (int l = 0; l < 4; l++) begin
+        handles[l] = last.pop_front();
+      end
+      flags = '{1'b0, 1'b0, 1'b0, 1'b0};
+      plan_group(handles, 4, flags);
+    end
+    // new descriptors keep coming during the burst
+    for (int k = 0; k < 16; k++) begin
+      logic [13:0] h;
+      h = handle_of(7, k + 2, 3 - k % 4);
+      pool.push_back(h);
+      take_descriptor(h, 0);
+      @(negedge clk);
+    end
+    drain("burst");
+    if (!hold_seen) begin
+      fail("the burst never raised hold");
+    end
+    if (frees_seen != 144) begin
+      fail($sformatf("burst freed %0d handles, expected 144", frees_seen));
+    end
+  endtask
+
+  // this bank's share of the sustained workload: one descriptor with four
+  // copies every four cycles, whose four transmit-dones return together
+  task automatic sustained();
+    logic [13:0] ring [$];
+    hold_seen = 1'b0;
+    occupancy_peak = 0;
+    for (int k = 0; k < 400; k++) begin
+      if (k % 4 == 0) begin
+        logic [13:0] h;
+        h = handle_of(k / 64 % 8, k / 4 % 16 + 64, k / 16 % 4);
+        if (live[h]) begin
+          fail("sustained: handle still live when reused");
+        end
+        pool.push_back(h);
+        if (credits == 0 && CACHE_DEPTH >= 16) begin
+          fail("sustained: no increment credit");
+        end
+        take_descriptor(h, 4);
+        ring.push_back(h);
+      end
+      if (k % 4 == 2 && ring.size() > 3) begin
+        logic [13:0] handles [4];
+        bit          flags [4];
+        logic [13:0] h;
+        h = ring.pop_front();
+        handles = '{h, h, h, h};
+        flags = '{1'b0, 1'b0, 1'b0, 1'b0};
+        plan_group(handles, 4, flags);
+      end
+      @(negedge clk);
+    end
+    while (ring.size() != 0) begin
+      logic [13:0] handles [4];
+      bit          flags [4];
+      logic [13:0] h;
+      h = ring.pop_front();
+      while (increment_in(h)) begin
+        @(negedge clk);
+      end
+      handles = '{h, h, h, h};
+      flags = '{1'b0, 1'b0, 1'b0, 1'b0};
+      plan_group(handles, 4, flags);
+    end
+    drain("sustained");
+    $display("FIGURE bank_sustained_occupancy_peak %0d", occupancy_peak);
+    if (hold_seen && CACHE_DEPTH >= 16) begin
+      fail("sustained: hold rose");
+    end
+  endtask
+
+  initial begin
+    int unsigned seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    edge_count = 0;
+    credits = 0;
+    errors = 0;
+    live_count = 0;
+    frees_total = 0;
+    decrements_total = 0;
+    hold_cycles = 0;
+
+    // reset, then the sweep
+    repeat (4) @(negedge clk);
+    reset_n <= 1'b1;
+    @(negedge clk);
+    for (int t = 0; t < 140 && !sweep_done; t++) begin
+      if (credits != 0) begin
+        fail("credit granted during the sweep");
+      end
+      @(negedge clk);
+    end
+    if (!sweep_done) begin
+      fail("sweep did not end");
+    end
+    wait_edges(CACHE_DEPTH);
+
+    latency_runs();
+    past_zero();
+    back_to_back();
+    for (int lane = 0; lane < 8; lane += 3) begin
+      for (int word = 0; word < 128; word += 63) begin
+        for (int sram = 0; sram < 4; sram++) begin
+          pool.push_back(handle_of(lane, word, sram));
+        end
+      end
+    end
+    random_traffic(3000);
+    overflow();
+    burst();
+    sustained();
+
+    $display("FIGURE bank_decrements %0d", decrements_total);
+    $display("FIGURE bank_frees %0d", frees_total);
+    $display("FIGURE bank_hold_cycles %0d", hold_cycles);
+    $display("FIGURE bank_cycles %0d", edge_count);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(WATCHDOG * 1.0);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
