@@ -32,7 +32,7 @@ module erc_bank #(
   logic [3:0]             read_request;
   logic [3:0][6:0]        read_word;
   logic [3:0]             issue;
-  logic [3:0][11:0]       issue_key;
+  logic [3:0][9:0]        issue_key;
   logic [3:0][9:0]        issue_delta;
   logic [3:0]             issue_has_inc;
   logic [CACHE_DEPTH-1:0] entry_valid;
@@ -129,7 +129,9 @@ module erc_bank #(
   );
 
   for (genvar s = 0; s < 4; s++) begin : g_sram
-    erc_bank_rmw u_rmw (
+    erc_bank_rmw #(
+      .FILE (s)
+    ) u_rmw (
       .clk           (clk),
       .reset_n       (reset_n),
       .read_request  (read_request[s]),

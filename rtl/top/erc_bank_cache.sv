@@ -16,7 +16,7 @@ module erc_bank_cache #(
   output logic [3:0]             read_request,
   output logic [3:0][6:0]        read_word,
   output logic [3:0]             issue,
-  output logic [3:0][11:0]       issue_key,
+  output logic [3:0][9:0]        issue_key,
   output logic [3:0][9:0]        issue_delta,
   output logic [3:0]             issue_has_inc,
 
@@ -42,7 +42,9 @@ module erc_bank_cache #(
   logic [INPUTS-1:0]                  allocate;
   logic [INPUTS-1:0][2:0]             allocate_rank;
 
-  logic [CACHE_DEPTH-1:0][11:0]       entry_key;
+  logic [INPUTS-1:0][3:0]            input_sram;
+  logic [CACHE_DEPTH-1:0][9:0]        entry_key;
+  logic [CACHE_DEPTH-1:0][3:0]        entry_sram;
   logic [CACHE_DEPTH-1:0][9:0]        entry_delta;
   logic [CACHE_DEPTH-1:0]             entry_has_inc;
   logic [CACHE_DEPTH-1:0][2:0]        free_rank;
@@ -58,9 +60,15 @@ module erc_bank_cache #(
   logic [3:0]                         candidate;
   logic [1:0]                         first_sram;
 
-  // a key is handle[13:2]: key[1:0] the file, key[8:2] the word, key[11:9] the lane
+  // a key is handle[13:2]: key[1:0] the file, key[8:2] the word, key[11:9] the
+  // lane. An entry keeps its file one-hot, which keeps compares off the
+  // select paths.
   assign input_valid = {inc_valid, dec_valid};
   assign input_key = {inc_key, dec_key};
+
+  for (genvar i = 0; i < INPUTS; i++) begin : g_input_sram
+    assign input_sram[i] = 4'b0001 << input_key[i][1:0];
+  end
 
   // combine the inputs of one handle
   for (genvar i = 0; i < INPUTS; i++) begin : g_combine
@@ -91,7 +99,7 @@ module erc_bank_cache #(
   // key match against every waiting entry
   for (genvar i = 0; i < INPUTS; i++) begin : g_match
     for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_entry
-      assign hit[i][e] = input_valid[i] & entry_valid[e] & (input_key[i] == entry_key[e]);
+      assign hit[i][e] = input_valid[i] & entry_valid[e] & |(input_sram[i] & entry_sram[e]) & (input_key[i][11:2] == entry_key[e]);
     end
 
     assign allocate[i] = leader[i] & ~|hit[i];
@@ -131,11 +139,13 @@ module erc_bank_cache #(
     logic [7:0]         merge_add;
     logic signed [10:0] merge_sum;
     logic [9:0]         merged_delta;
-    logic [11:0]        new_key;
+    logic [9:0]         new_key;
+    logic [3:0]         new_sram;
     logic [9:0]         new_delta;
     logic               new_has_inc;
     logic               entry_clk;
-    logic [11:0]        key_q;
+    logic [9:0]         key_q;
+    logic [3:0]         sram_q;
     logic [9:0]         delta_q;
     logic               has_inc_q;
 
@@ -154,11 +164,13 @@ module erc_bank_cache #(
 
     always_comb begin
       new_key = '0;
+      new_sram = '0;
       new_delta = '0;
       new_has_inc = 1'b0;
       for (int i = 0; i < INPUTS; i++) begin
         if (take[e][i]) begin
-          new_key = new_key | input_key[i];
+          new_key = new_key | input_key[i][11:2];
+          new_sram = new_sram | input_sram[i];
           new_delta = new_delta | group_delta[i];
           new_has_inc = new_has_inc | group_has_inc[i];
         end
@@ -185,9 +197,12 @@ module erc_bank_cache #(
       end
     end
 
+    // the gate opens for a merge, or for a free entry that an input of this
+    // cycle may take; both come from registers and the key compare, so the
+    // allocation select ends at the data inputs instead of the gate
     erc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (allocated[e] | merging[e]),
+      .enable      (merging[e] | (~entry_valid[e] & (free_rank[e] != 3'd5) & |input_valid)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -195,6 +210,7 @@ module erc_bank_cache #(
     always_ff @(posedge entry_clk) begin
       if (allocated[e]) begin
         key_q <= new_key;
+        sram_q <= new_sram;
         delta_q <= new_delta;
         has_inc_q <= new_has_inc;
       end else begin
@@ -204,6 +220,7 @@ module erc_bank_cache #(
     end
 
     assign entry_key[e] = key_q;
+    assign entry_sram[e] = sram_q;
     assign entry_delta[e] = delta_q;
     assign entry_has_inc[e] = has_inc_q;
   end
@@ -241,7 +258,7 @@ module erc_bank_cache #(
 
   for (genvar s = 0; s < 4; s++) begin : g_sram_map
     for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_entry
-      assign in_sram[s][e] = entry_key[e][1:0] == 2'(s);
+      assign in_sram[s][e] = entry_sram[e][s];
     end
 
     assign candidate[s] = |(eligible & in_sram[s]);
@@ -252,7 +269,7 @@ module erc_bank_cache #(
     logic [CACHE_DEPTH-1:0] blocker;
 
     for (genvar b = 0; b < CACHE_DEPTH; b++) begin : g_blocker
-      assign blocker[b] = eligible[b] & (entry_key[b][1:0] == entry_key[e][1:0]) & older[b][e];
+      assign blocker[b] = eligible[b] & |(entry_sram[b] & entry_sram[e]) & older[b][e];
     end
 
     assign selected[e] = eligible[e] & ~|blocker;
@@ -292,7 +309,7 @@ module erc_bank_cache #(
   end
 
   for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_issued
-    assign issued[e] = selected[e] & issue[entry_key[e][1:0]];
+    assign issued[e] = selected[e] & |(entry_sram[e] & issue);
   end
 
   // selected entry of each file
@@ -308,7 +325,7 @@ module erc_bank_cache #(
           issue_has_inc[s] = issue_has_inc[s] | entry_has_inc[e];
         end
       end
-      read_word[s] = issue_key[s][8:2];
+      read_word[s] = issue_key[s][6:0];
     end
   end
 

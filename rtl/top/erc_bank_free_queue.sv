@@ -18,6 +18,7 @@ module erc_bank_free_queue #(
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [3:0][2:0]       push_rank;
+  logic [3:0]            place [DEPTH];
   logic [2:0]            pushes;
   logic                  pop;
 
@@ -30,10 +31,20 @@ module erc_bank_free_queue #(
     end
   end
 
+  // place[k][j]: slot k is j places after the write index. It comes from the
+  // index register alone, so only a small select follows the late push flags.
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        place[k][j] = INDEX_BITS'(write_index + INDEX_BITS'(j)) == INDEX_BITS'(k);
+      end
+    end
+  end
+
   for (genvar k = 0; k < DEPTH; k++) begin : g_slot
     always_ff @(posedge clk) begin
       for (int s = 0; s < 4; s++) begin
-        if (push[s] && INDEX_BITS'(write_index + INDEX_BITS'(push_rank[s])) == INDEX_BITS'(k)) begin
+        if (push[s] && place[k][push_rank[s][1:0]]) begin
           slot[k] <= push_key[s];
         end
       end

@@ -1,11 +1,13 @@
-module erc_bank_rmw (
+module erc_bank_rmw #(
+  parameter int FILE = 0
+) (
   input  logic               clk,
   input  logic               reset_n,
 
   input  logic               read_request,
   input  logic [6:0]         read_word,
   input  logic               issue,
-  input  logic [11:0]        issue_key,
+  input  logic [9:0]         issue_key,
   input  logic [9:0]         issue_delta,
   input  logic               issue_has_inc,
 
@@ -20,7 +22,7 @@ module erc_bank_rmw (
 );
 
   logic               pending_valid;
-  logic [11:0]        pending_key;
+  logic [9:0]         pending_key;
   logic [9:0]         pending_delta;
   logic               pending_has_inc;
 
@@ -53,7 +55,7 @@ module erc_bank_rmw (
   assign in_flight = pending_valid;
 
   // add and outcome
-  assign old_count = read_data[8*pending_key[11:9] +: 8];
+  assign old_count = read_data[8*pending_key[9:7] +: 8];
   assign sum = $signed({3'b000, old_count}) + $signed({pending_delta[9], pending_delta});
   assign positive = sum > 11'sd0;
   assign above = sum > 11'sd255;
@@ -62,17 +64,17 @@ module erc_bank_rmw (
   // a zero frees the handle once: only a live counter or an entry holding an
   // increment can free, so a surplus decrement of a free handle frees nothing
   assign free_push = pending_valid & ~positive & ((old_count != 8'd0) | pending_has_inc);
-  assign free_key = pending_key;
+  assign free_key = {pending_key, 2'(FILE)};
 
   // write stage, or the counter sweep after reset
   assign write_enable = pending_valid | sweep_active;
-  assign write_address = sweep_active ? sweep_address : pending_key[8:2];
+  assign write_address = sweep_active ? sweep_address : pending_key[6:0];
   assign write_data = sweep_active ? 64'd0 : {8{new_count}};
 
   always_comb begin
     write_mask = '0;
     for (int lane = 0; lane < 8; lane++) begin
-      if (sweep_active || pending_key[11:9] == 3'(lane)) begin
+      if (sweep_active || pending_key[9:7] == 3'(lane)) begin
         write_mask[8*lane +: 8] = 8'hff;
       end
     end
