@@ -170,11 +170,14 @@ and the queue never overflows.
 Hold and increment credits
 --------------------------
 
-The bank counts the entries that its earlier decisions may still need, that
-is, the entries in use, the credits outstanding and the number of distinct
-handles on the decrement lanes. It calls the rest of ``CACHE_DEPTH`` the
-free entries. A credit counts as outstanding from its pulse on
-``inc_credit`` until its increment arrives. The bank raises ``hold`` at the
+The bank counts the entries that its earlier decisions may still need: the
+entries in use less those whose RMW issues at this edge, the credits
+outstanding, and the decrement groups on the lanes that find no waiting
+entry of their handle. It calls the rest of ``CACHE_DEPTH`` the free
+entries. The entries issuing at this edge are counted out because their
+release is certain. No later release is counted, since the free queue rule or
+a merge can stop every RMW of a cycle. A credit counts as outstanding from
+its pulse on ``inc_credit`` until its increment arrives. The bank raises ``hold`` at the
 next edge when R or fewer entries are free. R is 8 while ``hold`` is low and
 4 while it is high. The bank grants a credit only while more than R entries
 are free, only after the sweep, and only while fewer than its credit maximum
@@ -205,7 +208,7 @@ Derived sizes
      - One group of four decrements
    * - Increment credits per bank
      - 5
-     - ``CACHE_DEPTH`` - 11, at least 1
+     - 5 from depth 16, ``CACHE_DEPTH`` - 11 below it, at least 1
    * - Skid buffer of ``erc_txd_port``
      - 2 per link
      - Transfers under way when the skid register stops
@@ -226,9 +229,9 @@ A decision made in one cycle acts on the skid register at the edge after
 the next. By then two more groups can reach the cache: the group that the
 skid register loaded at the edge that ended the deciding cycle, and the
 group that it loads at the next edge, when ``hold`` is still low. The group
-already on the lanes is counted among the entries in use. R is therefore
-two groups of four, and it counts no retirement, because the free queue rule
-or a merge can stop every RMW for a cycle. While ``hold`` is already high
+already on the lanes is counted among the entries needed. R is therefore
+two groups of four, and it counts no retirement beyond the RMWs issuing at
+the deciding edge. While ``hold`` is already high
 the skid register has stopped, so only the group that a falling ``hold``
 lets through can follow, and R is 4. The lower figure is what lets a depth
 of 8 work at all. A credit needs one entry more than R, so a bank that
@@ -245,10 +248,10 @@ edge. In the sustained workload a bank takes every fourth descriptor, so it
 has at most three increments under way in 11 cycles. ``erc_ingress`` keeps
 two credits of every bank back for the descriptor in its port register and
 the one that may transfer at the next edge. Five credits keep one
-descriptor a cycle flowing, and four would allow about 91%. The bank grants
-every entry that R, one more entry and the working set of two leave over,
-so a deeper cache gives more credits: ``CACHE_DEPTH`` - 11, and at least
-one.
+descriptor a cycle flowing, and four would allow about 91%. A deeper cache
+keeps five and leaves its further entries to the decrements. Below depth 16
+the bank grants what R, one more entry and a working set of two leave over,
+``CACHE_DEPTH`` - 11, and at least one.
 
 With handles in random order of banks instead of in turn, the credit
 round trip asks for about nine credits per bank to keep one descriptor a
@@ -276,12 +279,15 @@ Smallest depth
 In the sustained workload the four copies of a descriptor leave the four
 slices in one cycle and the queue managers answer at one fixed delay, so a
 bank sees one group of four decrements of one handle and one increment
-every four cycles. Each entry issues at the edge after it was taken, so at
-most two entries are in use or on the lanes at a time. The bank stays out of
-``hold`` while used, outstanding and arriving entries together leave more
-than R free. With five credits this asks for 8 + 1 + 5 + 2 = 16 entries.
-The unit testbench measures an entry peak of two in that workload, with
-``hold`` low throughout. A depth below 16 works but lets fewer credits out
+every four cycles. Each entry issues at the edge after it was taken, so the
+working set, the entries that wait beyond their first cycle and the lanes
+that take a new entry, is two at most. The bank stays out of ``hold`` while
+the entries it needs leave more than R free. With five credits this asks for
+8 + 1 + 5 + 2 = 16 entries. The unit testbench measures an entry peak of two
+in that workload, with ``hold`` low throughout. When the queue managers
+answer at staggered delays, the four decrements of a cycle belong to
+consecutive handles and so to different banks, and ``hold`` stays low at
+depth 16 as well. A depth below 16 works but lets fewer credits out
 and holds the links more often. At depth 8 an idle bank holds in every
 other cycle.
 
@@ -297,32 +303,45 @@ the following.
 
    * - Path
      - Logic in one cycle
-   * - Cache to read address
-     - Key compare of five inputs against every entry, merge stall,
-       oldest-entry select over ``CACHE_DEPTH`` entries, one-hot word
-       select, then the file's 50 ps setup
-   * - Cache issue
-     - The same, then the free queue rule and the clearing of the issued
-       entries
-   * - Cache allocation
-     - Key compare, group leader, allocation rank against the free-entry
-       rank, entry write enable through the clock gate
+   * - Read data to free queue
+     - 218 ps clock-to-output, byte select, 11-bit add, outcome, place of
+       the push among the four files, slot enable of the free queue
    * - Read data to write
-     - 218 ps clock-to-output with 10% derate, byte select, 11-bit add,
-       outcome, replicated write data and the file's 50 ps setup, and the
-       free queue's slot enables
-   * - Hold and credit
-     - Count of valid entries, sum with credits and lanes, compare
+     - The same add and outcome, replicated write data, and the file's
+       50 ps setup
+   * - Decrement to merged change
+     - Key compare of five inputs against every entry, the merge's sum of
+       the increment and the decrement lanes, 10-bit add with saturation
+   * - Cache to read address
+     - Key compare, merge stall, oldest-entry select, one-hot word select,
+       and the file's 50 ps setup
+   * - Cache issue and hold
+     - The same select, the free queue rule, the clearing of the issued
+       entries, and the count of issues into ``hold`` and the credit
 
-The oldest-entry select is a single AND over the other entries' age bits,
-with no priority chain. The free-entry ranks and the file of each entry come
-from registers, so they are ready when the key compare ends. The file's read
-enable follows the candidate of each file rather than the free queue rule,
-which keeps the rule off the path to the file's pins. A read that the rule
-then stops is discarded.
+Each entry keeps its file one-hot, so the oldest-entry select is a single
+AND over the other entries' age bits with no compare and no priority chain.
+The free-entry ranks, the files of the entries and the places of the free
+queue relative to its write index come from registers, and they are ready
+when the late signals arrive. The file's read enable follows the candidate
+of each file rather than the free queue rule, which keeps the rule off the
+path to the file's pins. A read that the rule then stops is discarded.
 
-Each entry's key, change and flag sit behind their own clock gate, enabled
-when the entry is taken or merged.
+Each entry's key, file, change and flag sit behind their own clock gate. The
+gate opens for a merge, or for a free entry that one of the cycle's inputs
+may take, so that the allocation select ends at the data inputs and not at
+the gate's enable.
+
+Synthesis of the bank alone at depth 16, with the SS libraries and its
+estimate of the layout, meets 1.0 GHz with 8,529 cells, 829 of them
+registers. The latest paths are the read data to the free queue and the
+decrement to the merged change, and both meet. The estimate takes the
+register file's clock-to-output at 218 ps without a derate. With the
+derate of 10% the path to the free queue is about 20 ps short, which is
+an estimate on an abstract register file model. The remedy, should the
+layout confirm it, is a staging register for each file's freed handle,
+which moves the queue's select logic to the next cycle without adding a
+cycle to the free path, at the price of four more places in the queue.
 
 Model checking
 --------------
@@ -344,12 +363,12 @@ pipeline. ``make model`` runs them.
      - 225 s
      - Two handles in one file, two slices, one credit, queue of two
    * - Bank pipeline, depth 5
-     - 144,410
-     - 50 s
+     - 193,566
+     - 74 s
      - Two lanes, two files, three handles, two credits, queue of two
    * - Bank pipeline, depth 7
-     - 387,798
-     - 172 s
+     - 347,872
+     - 218 s
      - As above, with ``hold`` low at rest
 
 Times are for three threads. The update protocol model carries each
@@ -370,7 +389,9 @@ Both models check that no handle is freed early or twice, that every
 counter equals the sum of its updates once nothing is pending, and that from
 every state all handles can come back once the buffer manager stops
 sending. The pipeline model also checks that the entries promised by
-``hold`` and the credits never exceed the cache, that the places promised
+``hold`` and the credits never exceed the cache, that the entries free at
+the start of a cycle cover the credits outstanding and the lanes that take
+an entry, that the places promised
 by the free queue rule never exceed the queue, that a handle has one waiting
 entry at most and none while its RMW is in flight, that a read never meets
 the write of its own counter, and that each underflow equals the surplus
@@ -381,9 +402,11 @@ The models leave out the counter sweep, the skid buffer and
 ``hold`` contract, and the protocol model stops the transmit-done path while
 a bank holds), counts above 255, the byte mask, the physical entry indices,
 and every size above the ones in the table. Their queue holds two keys, so
-that three handles can fill it. The credit rule's limit of more than R free
-entries is not reached at these sizes, and it is covered by the argument
-under R.
+that three handles can fill it. Two rules are not put to the test at these
+sizes: the credit rule's limit of more than R free entries, and the count
+of the RMWs that issue rather than of the files that have a candidate.
+Granting without the limit, or counting candidates, passes the models, and
+both rules rest on the argument under R.
 
 The writer of the models had to decide the following, and the bank does the
 same.
@@ -393,7 +416,9 @@ same.
 * Entries taken in one cycle are ordered by index.
 * Every RMW counts against the free queue, whatever its change.
 * Files that the free queue rule stops take turns.
-* The number of decrements on the lanes counts distinct handles.
+* The decrements on the lanes count once for each group that finds no
+  waiting entry, and the entries issuing at the deciding edge count as
+  released.
 * R falls to 4 while ``hold`` is high.
 
 Counterexamples
@@ -434,19 +459,23 @@ failure is a case of the unit testbench.
      - A surplus decrement of a free handle frees it twice
      - Decrement of a zero counter
    * - Decrements on the lanes counted once per cycle
-     - Promised entries exceed the cache in 7 cycles
+     - Promised entries exceed the cache in 9 cycles
      - Random traffic with handles repeated across lanes
-   * - A copy that leaves before its increment has entered
-     - A decrement reaches the cache before its increment
+   * - Copies five cycles earlier, so that a decrement can meet its
+       increment
+     - A decrement reaches the cache in the cycle of its increment
      - Transmit-done assertion of the top's testbench
 
 Unit testbench
 --------------
 
-The unit testbench drives the bank's ports alone. It runs the latency
-cases, a decrement past zero merged and alone, a count of zero, counts
-above 255, back-to-back decrements of one handle on one lane and on four,
-random increments and decrements over 36 handles that share words and
-files, a burst of 128 last decrements four a cycle with increments alongside,
-and the bank's share of the sustained workload. It checks every freed handle
-against its reference count, the error amounts, and that the bank drains.
+The unit testbench drives the bank's ports alone, as ``erc_txd_port`` and
+``erc_ingress`` would. It runs the latency cases, a decrement past zero
+merged and alone, a count of zero, counts above 255, back-to-back decrements
+of one handle on one lane and on four, random increments and decrements over
+36 handles that share words and files, a burst of 128 last decrements four
+a cycle with increments alongside, and the bank's share of the sustained
+workload. It checks every freed handle against its reference count, the
+error amounts, the free entries, the free queue's places and the credits,
+and that the bank drains. It passes at depths 8, 12, 16 and 32, and in the
+four-state simulator.
