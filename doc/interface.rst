@@ -307,8 +307,8 @@ Requests that meet
      - Combined into one change before the cache. The increment is never
        later than any decrement of its own copies
    * - A decrement for a handle whose entry waits in the cache
-     - Merged into that entry. Back-to-back decrements of one handle are
-       taken every cycle
+     - Merged into that entry, whose read-modify-write then waits one cycle.
+       Back-to-back decrements of one handle are taken every cycle
    * - An update for a handle whose read-modify-write is in flight
      - Takes a new entry, which waits until the write has completed
    * - Two updates of different counters in one SRAM word
@@ -443,7 +443,7 @@ slice's walk queue is empty and the link has a credit, against a bound of
 The transmit-done-to-free latency is counted from the edge at which the east
 port register takes the last transmit-done of a handle to the edge at which
 the west free port register takes the handle. It is 7 cycles with the bank
-idle, and 9 when the previous decrement of the same handle transferred one
+idle, also when the previous decrement of the same handle transferred one
 cycle earlier, against a bound of 10.
 
 Slice ports
