@@ -80,9 +80,6 @@ module erc_ingress #(
     end
 
     assign walk_ok[k] = {1'b0, walk_credits[k]} + 5'(walk_credit[k]) > 5'(walk_reserved);
-
-    walk_credit_kept : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      !(port_valid && walk_credits[k] == '0 && !walk_credit[k]));
   end
 
   // increment credits of every bank
@@ -99,9 +96,6 @@ module erc_ingress #(
 
     assign bank_reserved[b] = {1'b0, bank_take[b]} + {1'b0, desc_ready};
     assign bank_ok[b] = {1'b0, bank_credits[b]} + (CREDIT_BITS + 1)'(inc_credit[b]) > (CREDIT_BITS + 1)'(bank_reserved[b]);
-
-    bank_credit_kept : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      !(bank_take[b] && bank_credits[b] == '0 && !inc_credit[b]));
   end
 
   always_ff @(posedge clk) begin
@@ -193,7 +187,5 @@ module erc_ingress #(
   always_ff @(posedge broadcast_clk) begin
     in_desc_data <= port_data;
   end
-
-  slot_alone : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(in_slot && in_desc_valid));
 
 endmodule

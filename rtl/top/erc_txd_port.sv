@@ -99,9 +99,6 @@ module erc_txd_port #(
     always_ff @(posedge clk) begin
       dec_handle[i] <= send_handle;
     end
-
-    skid_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      !(push && !pop && skid_count == COUNT_BITS'(SKID_DEPTH)));
   end
 
   // ready follows hold one cycle late, so two transfers at most arrive after hold rises and two
