@@ -417,7 +417,9 @@ had not acknowledged is answered as aborted.
 
 A ring reset (``ring_rst_n``) clears every register on ``ring_clk``.
 ``ring_out_valid`` is low from the fifth ``ring_clk`` edge after
-``ring_rst_n`` falls, and after the reset until a packet arrives. The core keeps running and no descriptor, copy or count is
+``ring_rst_n`` falls, and after the reset until a packet arrives. After
+``ring_rst_n`` rises, the ring takes a packet whose first flit arrives at
+the fifth ``ring_clk`` edge or later, and loses one that begins earlier. The core keeps running and no descriptor, copy or count is
 affected. A table write that the core had already taken is completed, and
 no response is sent for it.
 
