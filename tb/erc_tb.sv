@@ -13,6 +13,9 @@ module erc_tb;
   localparam int RESET_ACT_CYCLES = 4;
   localparam int RING_RESET_ACT_CYCLES = 4;
 
+  // the first ring_clk edge after ring_rst_n rises that takes a packet's first flit
+  localparam int RING_RESUME_EDGES = 5;
+
   // A handle with no copy is freed 13 cycles after acceptance on an idle bank.
   // Other runs allow queueing behind other updates up to this bound of the bench.
   localparam int ZERO_COPY_FREE_BOUND = 40;
@@ -1890,21 +1893,50 @@ module erc_tb;
     checked_access(random_range(0, 3), random_range(0, 1), 300 + random_range(0, 3), 1'b0, ring_bound);
   endtask
 
-  // a request whose first flit meets the fifth ring_clk edge after the ring reset, the first that takes one
+  // a request whose first flit meets the fifth ring_clk edge after ring_rst_n rises, the first
+  // edge at which the ring takes a packet
   task automatic first_cycle_ring_access();
     logic [63:0] read_data;
     int status;
     int latency;
+    logic [15:0] flits [5];
+    longint      last_edge;
+    bit          reset_hit;
+
+    // one edge earlier the packet may be lost, but only whole: an answer must be the right one
     off_edge();
     ring_reset_pulse(40.0);
-    host_resume = 4;
+    host_resume = RING_RESUME_EDGES - 3;
+    flits[0] = ring_header(1'b0, 2, 1'b0, 0, 3);
+    for (int i = 1; i < 5; i++) begin
+      flits[i] = 16'h0;
+    end
+    send_request(flits, last_edge, reset_hit);
+    host_resume = ring_resume_cycles;
+    while (ring_cycle - last_edge < ring_bound + 6) begin
+      @(negedge ring_clk);
+    end
+    if (rx_packets.size() != 0 && (rx_packets[0][15:0] !== ring_header(1'b1, 2, 1'b0, 0, 3) ||
+        (model.word_known(2, 0, 3) && rx_packets[0][79:16] !== model.read_word(2, 0, 3)))) begin
+      fail($sformatf("ring: a request whose first flit met edge %0d after ring_rst_n rose was answered with %h",
+                     RING_RESUME_EDGES - 1, rx_packets[0]));
+    end
+    $display("a request whose first flit met edge %0d after ring_rst_n rose was %s", RING_RESUME_EDGES - 1,
+             (rx_packets.size() != 0) ? "answered" : "lost");
+    table_check(2, 0, 0);
+    table_check(1, 1, 0);
+
+    off_edge();
+    ring_reset_pulse(40.0);
+    host_resume = RING_RESUME_EDGES - 2;
     ring_access(1, 1'b0, 1, 0, '0, ring_bound, read_data, status, latency);
     host_resume = ring_resume_cycles;
     if (status != RING_OK) begin
-      fail($sformatf("ring: a read sent in the first ring cycle open after ring_rst_n rose ended with status %0d", status));
+      fail($sformatf("ring: a read whose first flit met edge %0d after ring_rst_n rose ended with status %0d",
+                     RING_RESUME_EDGES, status));
     end else if (read_data !== model.read_word(1, 1, 0)) begin
-      fail($sformatf("ring: a read sent in the first ring cycle open after ring_rst_n rose returned %h, expected %h",
-                     read_data, model.read_word(1, 1, 0)));
+      fail($sformatf("ring: a read whose first flit met edge %0d after ring_rst_n rose returned %h, expected %h",
+                     RING_RESUME_EDGES, read_data, model.read_word(1, 1, 0)));
     end
   endtask
 
@@ -2178,7 +2210,7 @@ module erc_tb;
     period_ns = 1.0;
     ring_period_ns = 10.038;
     ring_bound = 60;
-    ring_resume_cycles = 4;
+    ring_resume_cycles = RING_RESUME_EDGES - 2;
     watchdog_us = 400;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
