@@ -9,8 +9,8 @@ module erc_count_merge (
   input  logic [3:0][4:0]  count,
 
   output logic [3:0]       inc_valid,
-  output logic [13:0]      inc_handle,
-  output logic [6:0]       inc_count
+  output logic [3:0][13:0] inc_handle,
+  output logic [3:0][6:0]  inc_count
 );
 
   // slices 0 and 1 report beside stage 3 of the handle line, slices 2 and 3 beside stage 4
@@ -46,20 +46,28 @@ module erc_count_merge (
     near_sum <= {1'b0, count[0]} + {1'b0, count[1]};
   end
 
-  // increment register
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      inc_valid <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        inc_valid[b] <= line_valid[HANDLE_STAGES-1] & (line_handle[HANDLE_STAGES-1][1:0] == 2'(b));
+  // increment register, one copy beside each bank
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [13:0] copy_handle;
+    logic [6:0]  copy_count;
+    logic        copy_valid;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        copy_valid <= 1'b0;
+      end else begin
+        copy_valid <= line_valid[HANDLE_STAGES-1] & (line_handle[HANDLE_STAGES-1][1:0] == 2'(b));
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    inc_handle <= line_handle[HANDLE_STAGES-1];
-    inc_count <= {1'b0, near_sum} + {2'b0, count[2]} + {2'b0, count[3]};
+    always_ff @(posedge clk) begin
+      copy_handle <= line_handle[HANDLE_STAGES-1];
+      copy_count <= {1'b0, near_sum} + {2'b0, count[2]} + {2'b0, count[3]};
+    end
+
+    assign inc_valid[b] = copy_valid;
+    assign inc_handle[b] = copy_handle;
+    assign inc_count[b] = copy_count;
   end
 
 endmodule

@@ -107,15 +107,15 @@ module erc_top #(
   logic              credits_open;
 
   logic [3:0]        inc_valid;
-  logic [13:0]       inc_handle;
-  logic [6:0]        inc_count;
+  logic [3:0][13:0]  inc_handle;
+  logic [3:0][6:0]   inc_count;
   logic [3:0]        inc_credit;
 
   logic [3:0]        txd_valid;
   logic [3:0][13:0]  txd_handle;
   logic [3:0]        txd_ready;
   logic [3:0][3:0]   dec_valid;
-  logic [3:0][13:0]  dec_handle;
+  logic [3:0][3:0][13:0] dec_handle;
 
   logic [3:0]        hold;
   logic [3:0]        sweep_done;
@@ -450,11 +450,11 @@ module erc_top #(
     .reset_n       (bank_reset_n[0]),
     .scan_en       (scan_en),
     .inc_valid     (inc_valid[0]),
-    .inc_handle    (inc_handle),
-    .inc_count     (inc_count),
+    .inc_handle    (inc_handle[0]),
+    .inc_count     (inc_count[0]),
     .inc_credit    (inc_credit[0]),
     .dec_valid     (dec_valid[0]),
-    .dec_handle    (dec_handle),
+    .dec_handle    (dec_handle[0]),
     .hold          (hold[0]),
     .free_valid    (bank_free_valid[0]),
     .free_handle   (bank_free_handle[0]),
@@ -471,11 +471,11 @@ module erc_top #(
     .reset_n       (bank_reset_n[1]),
     .scan_en       (scan_en),
     .inc_valid     (inc_valid[1]),
-    .inc_handle    (inc_handle),
-    .inc_count     (inc_count),
+    .inc_handle    (inc_handle[1]),
+    .inc_count     (inc_count[1]),
     .inc_credit    (inc_credit[1]),
     .dec_valid     (dec_valid[1]),
-    .dec_handle    (dec_handle),
+    .dec_handle    (dec_handle[1]),
     .hold          (hold[1]),
     .free_valid    (bank_free_valid[1]),
     .free_handle   (bank_free_handle[1]),
@@ -492,11 +492,11 @@ module erc_top #(
     .reset_n       (bank_reset_n[2]),
     .scan_en       (scan_en),
     .inc_valid     (inc_valid[2]),
-    .inc_handle    (inc_handle),
-    .inc_count     (inc_count),
+    .inc_handle    (inc_handle[2]),
+    .inc_count     (inc_count[2]),
     .inc_credit    (inc_credit[2]),
     .dec_valid     (dec_valid[2]),
-    .dec_handle    (dec_handle),
+    .dec_handle    (dec_handle[2]),
     .hold          (hold[2]),
     .free_valid    (bank_free_valid[2]),
     .free_handle   (bank_free_handle[2]),
@@ -513,11 +513,11 @@ module erc_top #(
     .reset_n       (bank_reset_n[3]),
     .scan_en       (scan_en),
     .inc_valid     (inc_valid[3]),
-    .inc_handle    (inc_handle),
-    .inc_count     (inc_count),
+    .inc_handle    (inc_handle[3]),
+    .inc_count     (inc_count[3]),
     .inc_credit    (inc_credit[3]),
     .dec_valid     (dec_valid[3]),
-    .dec_handle    (dec_handle),
+    .dec_handle    (dec_handle[3]),
     .hold          (hold[3]),
     .free_valid    (bank_free_valid[3]),
     .free_handle   (bank_free_handle[3]),

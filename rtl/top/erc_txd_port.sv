@@ -11,8 +11,8 @@ module erc_txd_port #(
   input  logic [3:0]       hold,
   input  logic [3:0]       sweep_done,
 
-  output logic [3:0][3:0]  dec_valid,
-  output logic [3:0][13:0] dec_handle
+  output logic [3:0][3:0]       dec_valid,
+  output logic [3:0][3:0][13:0] dec_handle
 );
 
   localparam int INDEX_BITS = $clog2(SKID_DEPTH);
@@ -36,7 +36,6 @@ module erc_txd_port #(
     logic                  pop;
     logic                  send;
     logic [13:0]           send_handle;
-    logic [3:0]            bank_valid;
 
     // east port register
     always_ff @(posedge clk) begin
@@ -81,23 +80,25 @@ module erc_txd_port #(
       end
     end
 
-    // skid register, steered to the bank of the handle
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        bank_valid <= '0;
-      end else begin
-        for (int b = 0; b < 4; b++) begin
-          bank_valid[b] <= send & (send_handle[1:0] == 2'(b));
+    // skid register, one copy beside each bank, which takes only its own handles
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      logic        copy_valid;
+      logic [13:0] copy_handle;
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          copy_valid <= 1'b0;
+        end else begin
+          copy_valid <= send & (send_handle[1:0] == 2'(b));
         end
       end
-    end
 
-    for (genvar b = 0; b < 4; b++) begin : g_bank
-      assign dec_valid[b][i] = bank_valid[b];
-    end
+      always_ff @(posedge clk) begin
+        copy_handle <= send_handle;
+      end
 
-    always_ff @(posedge clk) begin
-      dec_handle[i] <= send_handle;
+      assign dec_valid[b][i] = copy_valid;
+      assign dec_handle[b][i] = copy_handle;
     end
   end
 
