@@ -352,8 +352,9 @@ idle cycle.
      - 1 for a write
    * - ``space``
      - 10:9
-     - 0 head table, 1 node table, 2 registers. In a response, 3 marks an
-       access aborted by a core reset
+     - 0 head table, 1 node table, 2 registers. 3 is reserved, and in a
+       response marks an access aborted by a core reset. A request for
+       space 3 is therefore always answered as aborted
    * - ``address``
      - 8:0
      - Table word, or register number
@@ -368,9 +369,11 @@ a node that does not exist, or for a node that is still serving an earlier
 one, produces nothing at ``ring_out``. The host sends a request only
 when no earlier request is outstanding.
 
-With the core out of reset, the response to a table or register access
-begins at ``ring_out`` within 60 ``ring_clk`` cycles of the last flit of
-its request at ``ring_in``.
+With the core out of reset, and the addressed slice's copy link holding
+credits, the response to a table or register access begins at ``ring_out``
+within 60 ``ring_clk`` cycles of the last flit of its request at
+``ring_in``. A node-table access waits for its marker, which waits for the
+walks queued ahead of it, so a stalled copy link delays it without bound.
 
 A table access reads or writes one whole 64-bit word, that is two adjacent
 entries, in one maintenance slot. A slice has no registers. Space 2 and 3 of
@@ -419,7 +422,8 @@ A ring reset (``ring_rst_n``) clears every register on ``ring_clk``.
 ``ring_out_valid`` is low from the fifth ``ring_clk`` edge after
 ``ring_rst_n`` falls, and after the reset until a packet arrives. After
 ``ring_rst_n`` rises, the ring takes a packet whose first flit arrives at
-the fifth ``ring_clk`` edge or later, and loses one that begins earlier. The core keeps running and no descriptor, copy or count is
+the fifth ``ring_clk`` edge or later. One that begins earlier may be lost,
+but only whole. The core keeps running and no descriptor, copy or count is
 affected. A table write that the core had already taken is completed, and
 no response is sent for it.
 
