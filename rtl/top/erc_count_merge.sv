@@ -13,12 +13,17 @@ module erc_count_merge (
   output logic [3:0][6:0]  inc_count
 );
 
-  // slices 0 and 1 report beside stage 3 of the handle line, slices 2 and 3 beside stage 4
-  localparam int HANDLE_STAGES = 5;
+  // Slices 0 and 1 report beside stage 3 of the handle line, slices 2 and 3
+  // beside stage 4. Every report is registered where it enters the strip,
+  // because the increment registers stand beside the banks, a strip's length
+  // away from the far slices' pins.
+  localparam int HANDLE_STAGES = 6;
 
-  logic        line_valid  [HANDLE_STAGES];
-  logic [13:0] line_handle [HANDLE_STAGES];
-  logic [5:0]  near_sum;
+  logic            line_valid  [HANDLE_STAGES];
+  logic [13:0]     line_handle [HANDLE_STAGES];
+  logic [3:0][4:0] count_q;
+  logic [5:0]      near_sum;
+  logic [5:0]      far_sum;
 
   // handle delay line
   always_ff @(posedge clk) begin
@@ -41,10 +46,13 @@ module erc_count_merge (
     end
   end
 
-  // slices 0 and 1 one cycle ahead
+  // report registers, then slices 0 and 1 one cycle more
   always_ff @(posedge clk) begin
-    near_sum <= {1'b0, count[0]} + {1'b0, count[1]};
+    count_q <= count;
+    near_sum <= {1'b0, count_q[0]} + {1'b0, count_q[1]};
   end
+
+  assign far_sum = {1'b0, count_q[2]} + {1'b0, count_q[3]};
 
   // increment register, one copy beside each bank
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -62,7 +70,7 @@ module erc_count_merge (
 
     always_ff @(posedge clk) begin
       copy_handle <= line_handle[HANDLE_STAGES-1];
-      copy_count <= {1'b0, near_sum} + {2'b0, count[2]} + {2'b0, count[3]};
+      copy_count <= {1'b0, near_sum} + {1'b0, far_sum};
     end
 
     assign inc_valid[b] = copy_valid;
