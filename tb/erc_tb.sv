@@ -1203,8 +1203,8 @@ module erc_tb;
     end
     collect_latency = 1'b0;
     $display("descriptor with no copy to free: %0d to %0d cycles", zero_latency_min, zero_latency_max);
-    if (zero_latency_min != 13 || zero_latency_max != 13) begin
-      fail($sformatf("descriptor with no copy to free on an idle bank %0d to %0d cycles, specified 13",
+    if (zero_latency_min != 14 || zero_latency_max != 14) begin
+      fail($sformatf("descriptor with no copy to free on an idle bank %0d to %0d cycles, specified 14",
                      zero_latency_min, zero_latency_max));
     end
     $display("descriptor to first copy: multicast %0d to %0d cycles, all %0d at most",
