@@ -240,12 +240,12 @@ grants never leaves fewer than R free entries behind.
 Increment credits
 ~~~~~~~~~~~~~~~~~
 
-A credit goes round in 11 cycles. It is counted in ``erc_ingress`` at the
+A credit goes round in 12 cycles. It is counted in ``erc_ingress`` at the
 edge after its pulse and raises ``desc_ready`` one edge later. The
 descriptor that spends it transfers at the next edge, its increment enters
-the cache 8 edges after that, and the bank grants the next credit at that
+the cache 9 edges after that, and the bank grants the next credit at that
 edge. In the sustained workload a bank takes every fourth descriptor, so it
-has at most three increments under way in 11 cycles. ``erc_ingress`` keeps
+has at most three increments under way in 12 cycles. ``erc_ingress`` keeps
 two credits of every bank back for the descriptor in its port register and
 the one that may transfer at the next edge. Five credits keep one
 descriptor a cycle flowing, and four would allow about 91%. A deeper cache

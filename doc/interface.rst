@@ -273,7 +273,7 @@ read-modify-write with stored value ``old`` and merged change ``d`` is:
      - underflow raised by ``-d``
 
 A descriptor whose four counts are all zero therefore frees its handle at
-once, 13 cycles after it was accepted when the bank is idle. A handle is freed only after the transmit-done of its last copy has
+once, 14 cycles after it was accepted when the bank is idle. A handle is freed only after the transmit-done of its last copy has
 transferred. With a correct queue manager the freed handles, and the
 underflow count, do not depend on how updates were merged. The overflow
 count does, because it saturates.

@@ -195,25 +195,29 @@ and ``u_slice3``, which gives all four links the same latency.
    * - Broadcast register
      - ``erc_ingress``
      - 1
-   * - Handle delay line, first of five registers
+   * - Handle delay line, first of six registers
      - ``erc_count_merge``
      - 2
    * - Count reports of ``u_slice0`` and ``u_slice1``
      - ``slice_head_lookup``
      - 5
-   * - Count reports of ``u_slice2`` and ``u_slice3``, sum of the first two
+   * - Count reports of ``u_slice2`` and ``u_slice3``, report registers of
+       the first two
      - ``slice_head_lookup``, ``erc_count_merge``
      - 6
-   * - Increment register
+   * - Report registers of the last two, sum of the first two
      - ``erc_count_merge``
      - 7
+   * - Increment register, one copy beside each bank
+     - ``erc_count_merge``
+     - 8
    * - Cache entry
      - ``erc_bank``
-     - 8
+     - 9
 
 The increment joins the transmit-done path below at the cache entry. A
 descriptor whose four counts are all zero has its handle at the
-west free port register at edge 13 when the bank is idle.
+west free port register at edge 14 when the bank is idle.
 
 .. list-table:: Transmit-done to freed handle, bank idle
    :header-rows: 1
@@ -267,13 +271,13 @@ Ordering rule
 The increment of a descriptor must reach its bank's cache before any
 decrement of its copies. The increment path has a fixed length and never
 stalls, because a descriptor is accepted only with an increment credit for
-the bank of its handle. The increment enters the cache at edge 8.
+the bank of its handle. The increment enters the cache at edge 9.
 
 The earliest copy leaves the east port register at edge 9. A queue manager
 that registers it at edge 10 and returns its transmit-done in the next cycle
 gives a transmit-done at the east port register at edge 11, which enters the
 cache at edge 13. The rule asks for one cycle between the two and the
-pipeline gives five, a margin of four cycles. A stall on the copy or
+pipeline gives four, a margin of three cycles. A stall on the copy or
 decrement side only adds to it. An increment and decrements of one handle
 that reach a bank in the same cycle are combined into one change before the
 cache, and the entry records that it holds an increment.
