@@ -40,6 +40,9 @@ set sources [concat [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/slice/*.sv]]]
 if {$level eq "erc_top"} {
   set sources [concat $sources [lsort [glob rtl/top/*.sv]]]
   read_rtl -blackbox erc_slice
+  # the banks keep their module, so the layout finds every cell of a bank
+  # by its instance path and fences it into the bank's region
+  set_keep_hierarchy -in_place erc_bank
 }
 read_rtl -top $level {*}$sources
 
