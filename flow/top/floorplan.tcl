@@ -24,6 +24,9 @@ proc instances_under {patterns} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
     set name [string map {\\ ""} [$inst getName]]
     foreach pattern $patterns {
       if {[regexp "^${pattern}" $name]} {
@@ -115,15 +118,17 @@ unit_fence west [list \
   [list $core_x0 $strip_top $west_edge $core_y1]] \
   {u_ingress[./] u_free_port[./] ingress_reset_n free_reset_n}
 
-# strip from the west region to the banks
-unit_fence merge [list [list $west_strip_x1 $core_y0 $bank_region_x0 $band_y0]] \
-  {u_count_merge[./] u_free_station[./] u_credit_station[./] merge_reset_n}
-
+# each bank with its own copies of the increment and decrement registers
 for {set bank 0} {$bank < 4} {incr bank} {
   set x0 [expr {$bank_region_x0 + $bank * $bank_width}]
   unit_fence bank$bank [list [list $x0 $core_y0 [expr {$x0 + $bank_width}] $band_y0]] \
-    [list "u_bank${bank}\[./\]" "bank_reset_n\\\[$bank\\\]"]
+    [list "u_bank${bank}\[./\]" "bank_reset_n\\\[$bank\\\]" \
+      "u_count_merge\\.g_bank\\\[$bank\\\]\\." "u_txd_port\\.g_link\\\[\[0-9\]\\\]\\.g_bank\\\[$bank\\\]\\."]
 }
+
+# strip from the west region to the banks
+unit_fence merge [list [list $west_strip_x1 $core_y0 $bank_region_x0 $band_y0]] \
+  {u_count_merge[./] u_free_station[./] u_credit_station[./] merge_reset_n}
 
 # east margin, with the top's ring node at its north end
 unit_fence east [list \
