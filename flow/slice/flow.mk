@@ -56,7 +56,7 @@ slice-gds: $(SLICE_RESULTS)/1_2_yosys.v
 slice-views: slice-gds
 	mkdir -p $(SLICE_BUILD)/views
 	grep -v set_driving_cell constraints/erc_slice_func.sdc > $(SLICE_BUILD)/views/erc_slice.sdc
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  SLICE_VIEWS=$(SLICE_BUILD)/views SLICE_VIEW_SDC=$(SLICE_BUILD)/views/erc_slice.sdc \
 	    $(SLICE_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
 	    || exit 1; \
