@@ -1361,22 +1361,69 @@ module erc_tb;
   endtask
 
   // last decrements of one bank, four a cycle, with descriptors of that bank alongside
-  task automatic run_free_burst();
-    load_spread();
+  task automatic free_burst(int bank);
+    string what;
+    what = $sformatf("free burst of bank %0d", bank);
     set_delays(0, 1, 0, 0);
     clear_hold_counts();
     hold_txd(1'b1);
-    bm_bank = 0;
+    bm_bank = bank;
     bm_sram = -1;
+    bm_groups.delete();
     traffic(100, 100, 400);
     wait_copies(20000);
     rotate_and_release(1);
     bm_groups = '{0, 1, 2, 3};
     set_delays(0, 1, 0, 4);
     traffic(60, 50, 300);
-    drain("free burst", 20000);
-    check_hold_counts(0, "free burst");
+    drain(what, 20000);
+    check_hold_counts(bank, what);
+  endtask
+
+  // One counter SRAM of one bank: its file issues one RMW a cycle while four decrements arrive, so
+  // the cache fills up. A handle returns on the next link a few places later and merges into its
+  // waiting entry, descriptors of that SRAM spend the bank's credits, and surplus decrements of idle
+  // counters of that SRAM wait among them.
+  task automatic fill_cache(int bank, int sram, int spacing);
+    string what;
+    int handle;
+    pending_txd_t entry;
+    what = $sformatf("cache of bank %0d filled from counter SRAM %0d, spacing %0d", bank, sram, spacing);
+    set_delays(0, 1, 0, 0);
+    clear_hold_counts();
+    hold_txd(1'b1);
+    bm_bank = bank;
+    bm_sram = sram;
+    bm_groups = '{0, 1, 2, 3};
+    traffic(100, 0, 64);
+    wait_copies(20000);
+    rotate_and_release(spacing);
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 6 + 3 * k; p < txd_queue[k].size(); p += 13) begin
+        handle = take_handle(bank, sram);
+        quarantine[handle] = 1'b1;
+        entry.handle = handle;
+        entry.due = cycle;
+        txd_queue[k].insert(p, entry);
+      end
+    end
+    bm_groups = '{0, 1, 2, 3, 4, 5};
+    traffic(100, 0, 48);
+    drain(what, 20000);
+    check_hold_counts(bank, what);
+  endtask
+
+  task automatic run_free_burst();
+    load_spread();
+    load_zero();
+    for (int b = 0; b < 4; b++) begin
+      free_burst(b);
+      fill_cache(b, 3 - b, 8);
+      fill_cache(b, b, 5);
+    end
     bm_bank = -1;
+    bm_sram = -1;
     check_error_counts("free burst");
   endtask
 
