@@ -1,0 +1,315 @@
+Integration notes
+=================
+
+``erc_top`` is handed to chip integration as a hard block of 417.8 x
+167.1 um in ASAP7. It contains four instances of the hardened partition
+``erc_slice`` (``u_slice0`` to ``u_slice3``, west to east), 16
+``fakeregfile_128x64`` register files in the strip along its south edge, and
+the top's own logic. The block uses M1 to M7 for signals and M8 and M9 for
+its supply mesh. Its pins lie on the west, east and north edges. The south
+edge has no pin.
+
+Hand-off views
+--------------
+
+Every view is built into ``build/`` from the checkout. The layout targets
+rebuild their level from its RTL, and the sign-off targets write the
+sign-off netlist and the extracted parasitics of a routed level at the
+``SS``, ``TT`` and ``FF`` corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - View
+     - ``erc_slice``
+     - ``erc_top``
+   * - GDS
+     - ``build/slice/final.gds`` (``make slice-gds``)
+     - ``build/top/final.gds`` (``make top``), with the slice's layout
+       merged in. The register files have no GDS of their own
+   * - DEF
+     - ``build/slice/final.def`` (``make slice-gds``)
+     - ``build/top/final.def`` (``make top``)
+   * - LEF
+     - ``build/slice/views/erc_slice.lef`` (``make slice-views``)
+     - No make target
+   * - Liberty
+     - ``build/slice/views/erc_slice_slow.lib``, ``erc_slice_typical.lib``
+       and ``erc_slice_fast.lib`` (``make slice-views``)
+     - No make target
+   * - Netlist
+     - ``build/slice/final.v`` (``make slice-gds``), and the sign-off
+       netlist ``build/signoff/erc_slice/layout/final.v``
+       (``make signoff-slice``)
+     - ``build/signoff/erc_top/layout/final.v`` (``make signoff-top``)
+   * - SPEF
+     - ``build/signoff/erc_slice/parasitics/SS.spef``, ``TT.spef`` and
+       ``FF.spef`` (``make signoff-slice``)
+     - ``build/signoff/erc_top/parasitics/SS.spef``, ``TT.spef`` and
+       ``FF.spef`` (``make signoff-top``)
+   * - SDC
+     - ``constraints/erc_slice_func.sdc`` and
+       ``constraints/erc_slice_shift.sdc``, and
+       ``build/slice/views/erc_slice.sdc`` (``make slice-views``), the
+       functional file without its driving cell, from which the Liberty
+       views are written
+     - ``constraints/erc_top_func.sdc`` and ``constraints/erc_top_shift.sdc``
+
+``make help`` lists ``make views`` for the views of both levels, but the
+Makefile has no such rule. The top has no abstract (LEF) and no timing model
+(Liberty) yet, so the chip must for now place the top from its DEF and time
+it flat from its netlist and SPEF. A flat analysis reads both levels'
+sign-off netlists and SPEFs, each slice's SPEF under its instance, as
+``make flat-timing`` does.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 10 20
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Position
+   * - West
+     - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - M4
+     - 50
+     - y = 7.8 to 50.8 um
+   * - West
+     - ``freeN_valid``, ``freeN_handle``
+     - M4
+     - 60
+     - y = 0.8 to 16.6 um
+   * - East
+     - ``copyN_valid``, ``copyN_data``, ``copyN_credit``
+     - M4
+     - 256
+     - y = 1.8 to 73.5 um
+   * - East
+     - ``txdN_valid``, ``txdN_handle``, ``txdN_ready``
+     - M4
+     - 64
+     - y = 44.8 to 74.5 um
+   * - North
+     - ``ring_in_valid``, ``ring_in_data``
+     - M7
+     - 17
+     - x = 63.4 to 82.7 um
+   * - North
+     - ``ring_out_valid``, ``ring_out_data``
+     - M7
+     - 17
+     - x = 357.3 to 359.4 um
+   * - North
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
+       ``test_mode``
+     - M7
+     - 6
+     - x = 199.6 to 221.5 um
+   * - North
+     - ``scan_in``, ``scan_out``
+     - M7
+     - 40
+     - x = 87.2 to 333.5 um
+
+The north pins lie on M7 above the slices, which route no higher than M5.
+The ports, their formats and their protocols are given in the interface
+chapter.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, on an M8 and M9 mesh over the
+whole die. Both layers have straps 1.6 um wide at a pitch of 10.8 um, M8
+running east and west and M9 north and south. The chip connects to the M9
+straps. Below the mesh the top has M1 and M2 rails in its own rows and M5
+straps at a pitch of 4.32 um. The slices' supply pins are their own M5
+straps, at the same pitch, which the mesh reaches through via stacks from M5
+to M8 placed between the M6 bus tracks. The register files' M4 supply pins
+are strapped on M5 under the mesh.
+
+The static drop limit of 3% per rail is shared between the levels. A slice
+may drop 1% and the top 2%, with 4 mW for each active SRAM, an estimate
+since the memories are abstract models. The signed-off slice drops 0.22%.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - The top's registers and register files, and the four slices' clock
+       pins
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - The ring node in each slice's north band and ``u_ring_top``
+
+The two clocks are asynchronous to each other. Every crossing is inside the
+block, so the chip need not relate them. The top's tree delays its own
+registers by the slices' insertion delay, so that the registers on both
+sides of each slice port lie within 30 ps of their mean.
+
+.. list-table:: Clock latency from the pin to the registers
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level and clock
+     - SS
+     - TT
+     - FF
+   * - ``erc_slice``, ``clk``
+     - 220 ps
+     - 163 ps
+     - 131 ps
+   * - ``erc_slice``, ``ring_clk``
+     - 112 ps
+     - 83 ps
+     - 67 ps
+
+The port budgets of the top count from the mean clock arrival at its
+registers, so the chip's budget for a path into or out of the block counts
+from that arrival, not from the ``clk`` pin.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins.
+Each is held low for at least 40 ns, four ``ring_clk`` periods, alone or
+together. Each enters one synchronizer at the top, and its synchronized
+output reaches every unit and slice after the same number of registers.
+
+``rst_n`` must be asserted only together with the resets of the buffer
+manager and the queue managers, so that no handle, copy, credit or
+transmit-done from before the reset survives it. After ``rst_n`` rises the
+block clears its counters by a sweep of 128 cycles, and ``desc_ready``
+rises at most 140 cycles after ``rst_n`` rises. Until then ``desc_ready``
+and every ``txdN_ready`` stay low, and ``copyN_credit`` pulses are ignored.
+Each copy link starts again with 16 credits.
+
+``ring_rst_n`` clears the ring alone and leaves the core running. The ring
+takes a packet whose first flit arrives at the fifth ``ring_clk`` edge after
+``ring_rst_n`` rises, or later.
+
+Ring host
+---------
+
+The ring host drives ``ring_in`` and reads ``ring_out`` on ``ring_clk``. It
+sends a request of five flits only when no earlier request is outstanding,
+that is after the response of the previous one has left ``ring_out``. A
+request to node 5, 6 or 7 is taken off the ring without a response, so the
+host addresses nodes 0 to 4 only. With the core out of reset and the
+addressed slice's copy link holding credits, a response begins at
+``ring_out`` within 60 ``ring_clk`` cycles of the last flit of its request.
+A node-table access waits behind the walks queued ahead of it, so a copy
+link left without credits delays it without bound.
+
+After a ring reset the host waits until the fifth ``ring_clk`` edge after
+``ring_rst_n`` rises before it sends the first flit. A packet begun earlier
+may be lost whole. A core reset answers an access that the core had not
+acknowledged as aborted (space 3 in the response). An aborted access has not
+changed the table, so the host can send it again.
+
+Scan
+----
+
+Every register except the synchronizers is a scan flop on one of 20 chains.
+A chain holds registers of one clock only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Clock
+     - Registers
+   * - 4k, 4k+1, 4k+2 (k = 0 to 3)
+     - ``clk``
+     - Core of ``u_sliceK``
+   * - 4k+3
+     - ``ring_clk``
+     - Ring node of ``u_sliceK``
+   * - 16, 17, 18
+     - ``clk``
+     - The top's core
+   * - 19
+     - ``ring_clk``
+     - ``u_ring_top``
+
+``scan_en`` high selects the scan inputs and holds every clock gate open.
+``test_mode`` high bypasses the synchronizers, which puts both resets and
+every crossing under direct control. Both are held low in functional
+operation. Shifting runs both clocks at 10 ns, with 40% of the period
+budgeted outside the block on each scan port.
+
+Budgets of the neighbours
+-------------------------
+
+The block is timed with the budgets below outside its pins, counted from
+the mean clock arrival at its registers. The minimum delay of every port is
+0. Every input is driven by ``BUFx4_ASAP7_75t_L``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Ports
+     - Neighbour
+     - ``func``
+     - ``shift``
+     - Output load
+   * - ``desc_valid``, ``desc_data`` in, ``desc_ready`` out,
+       ``freeN_valid``, ``freeN_handle`` out
+     - Buffer manager
+     - 400 ps
+     - 4000 ps
+     - 5 fF
+   * - ``copyN_valid``, ``copyN_data`` out, ``copyN_credit`` in
+     - Queue manager N
+     - 550 ps
+     - 4000 ps
+     - 15 fF
+   * - ``txdN_valid``, ``txdN_handle`` in, ``txdN_ready`` out
+     - Queue manager N
+     - 500 ps
+     - 4000 ps
+     - 15 fF
+   * - ``ring_in_valid``, ``ring_in_data`` in, ``ring_out_valid``,
+       ``ring_out_data`` out
+     - Ring host
+     - 4000 ps
+     - 4000 ps
+     - 10 fF
+   * - ``scan_in``, ``scan_out`` on ``clk``, ``scan_en``, ``test_mode``
+     - Test controller
+     - 400 ps
+     - 4000 ps
+     - 10 fF
+   * - ``scan_in``, ``scan_out`` bits 3, 7, 11, 15 and 19, on ``ring_clk``
+     - Test controller
+     - 4000 ps
+     - 4000 ps
+     - 10 fF
+
+``rst_n`` and ``ring_rst_n`` have no budget. Each is bounded from its pin to
+its synchronizer by 1 ns.
+
+Sign-off state
+--------------
+
+The slice ``erc_slice`` gives SIGNOFF PASS on its routed layout. The
+sign-off run of ``erc_top`` on the routed top was under way when this
+chapter was written. The repository has no list of pending misses.
