@@ -121,6 +121,7 @@ module erc_bank #(
     .entry_valid       (entry_valid),
     .allocating        (allocating),
     .issuing           (issuing),
+    .dec_valid         (dec_valid),
     .inc_valid         (inc_valid),
     .sweep_done        (sweep_done),
     .hold              (hold),

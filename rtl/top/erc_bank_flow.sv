@@ -7,6 +7,7 @@ module erc_bank_flow #(
   input  logic [CACHE_DEPTH-1:0] entry_valid,
   input  logic [2:0]             allocating,
   input  logic [2:0]             issuing,
+  input  logic [3:0]             dec_valid,
   input  logic                   inc_valid,
   input  logic                   sweep_done,
 
@@ -29,6 +30,8 @@ module erc_bank_flow #(
   logic [HELD_BITS-1:0] held;
   logic [HELD_BITS-1:0] held_after;
   logic [6:0]           committed;
+  logic [6:0]           committed_bound;
+  logic [2:0]           lanes;
   logic                 hold_next;
   logic                 grant;
 
@@ -45,9 +48,15 @@ module erc_bank_flow #(
   assign committed = 7'(used) - 7'(issuing) + 7'(held) + 7'(allocating);
   assign hold_next = hold ? committed >= 7'(CACHE_DEPTH - R_HELD) : committed >= 7'(CACHE_DEPTH - R_OPEN);
 
-  // a credit only while more than R entries are neither used nor held
+  // A credit only while more than R entries are neither used nor held. The
+  // grant counts every decrement lane as a new entry and no issue as a
+  // retirement, a bound above the committed count that needs no cache match,
+  // because the exact count missed the cycle by 60 ps on its way to the
+  // credit registers.
+  assign lanes = 3'(dec_valid[0]) + 3'(dec_valid[1]) + 3'(dec_valid[2]) + 3'(dec_valid[3]);
+  assign committed_bound = 7'(used) + 7'(held) + 7'(lanes);
   assign held_after = held - HELD_BITS'(inc_valid);
-  assign grant = sweep_done & ~hold_next & (held_after < HELD_BITS'(CREDITS));
+  assign grant = sweep_done & ~hold & (committed_bound < 7'(CACHE_DEPTH - R_OPEN)) & (held_after < HELD_BITS'(CREDITS));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
