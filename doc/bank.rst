@@ -179,9 +179,15 @@ release is certain. No later release is counted, since the free queue rule or
 a merge can stop every RMW of a cycle. A credit counts as outstanding from
 its pulse on ``inc_credit`` until its increment arrives. The bank raises ``hold`` at the
 next edge when R or fewer entries are free. R is 8 while ``hold`` is low and
-4 while it is high. The bank grants a credit only while more than R entries
-are free, only after the sweep, and only while fewer than its credit maximum
-are outstanding. An arriving increment returns its credit in the same cycle,
+4 while it is high. The bank grants a credit only while ``hold`` is low
+and more than R entries are free, only after the sweep, and only while fewer
+than its credit maximum are outstanding. For the grant the free entries are
+counted from a bound that needs no cache match: every valid decrement lane
+counts as a new entry and no issue as a release. The bound is never below
+the count that ``hold`` uses, so the grant can only come later than the
+exact count would allow, and the models' rule holds. In the sustained
+workload the bound blocks the grant in one cycle of four, which leaves three
+for the one credit that a bank spends in four cycles. An arriving increment returns its credit in the same cycle,
 so a new credit can be granted at the edge at which the increment enters
 the cache.
 
