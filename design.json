@@ -81,6 +81,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/erc_ref_model.sv",
   "macros": [
+    "erc_slice",
     "fakeram_256x64",
     "fakeregfile_128x64"
   ],
