@@ -63,6 +63,10 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Routed wires came out slower than the estimates: the first route left four
+# pins up to 0.39 ns against the 0.32 ns limit, so repair aims 25% below it.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # routing: new cells from repair join their fences before each legalization

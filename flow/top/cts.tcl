@@ -42,7 +42,7 @@ dict for {name terms} $files {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $group addInst $buffer
-  set file_clock [odb::dbNet_create $block $buffer_name]
+  set file_clock [odb::dbNet_create $block ${buffer_name}_out]
   $file_clock setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $file_clock

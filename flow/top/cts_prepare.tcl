@@ -45,7 +45,9 @@ foreach group [$block getGroups] {
   $tap setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
   $tap setPlacementStatus PLACED
   $group addInst $tap
-  set tap_net [odb::dbNet_create $block $name]
+  # the net takes a name apart from its buffer's, as netlist readers keep
+  # cell and net names in one space
+  set tap_net [odb::dbNet_create $block ${name}_out]
   $tap_net setSigType CLOCK
   [$tap findITerm A] connect $clock_net
   [$tap findITerm Y] connect $tap_net
@@ -53,7 +55,7 @@ foreach group [$block getGroups] {
     $iterm disconnect
     $iterm connect $tap_net
   }
-  lappend ::clock_nets $name
+  lappend ::clock_nets ${name}_out
   puts "clock tree: tap $name for [llength $sinks] sinks"
 }
 global_connect
