@@ -1,0 +1,93 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner for
+setup and at the fast corner for hold. Before routing, it comes from the
+layout flow's own report with estimated parasitics, and after it from
+sign-off where a sign-off run was made. Cells exclude taps and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 10 10 10 8 12 10
+
+   * - Level
+     - Run (record)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+   * - slice
+     - first placement (``slice_placement.rst``)
+     - clock tree
+     - +184 ps
+     - 0
+     - +24 ps
+     - 0.099 (placement)
+     - not routed
+     - 4,688
+   * - slice
+     - hold margin 14 ps, SRAM gap (``slice_route.rst``)
+     - GDS, sign-off
+     - +169 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 4,182, 7,062 um2 die
+   * - slice
+     - sign-off with bench fixes (``signoff_excerpts/erc_slice.txt``)
+     - SIGNOFF PASS
+     - +169 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 4,182, 7,062 um2 die
+   * - top
+     - placeholder bank (``top_placement.rst``)
+     - routing trials
+     - -119 ps
+     - not kept
+     - -4 ps
+     - 351
+     - 244
+     - not kept
+   * - top
+     - bank RTL (``top_placement.rst``)
+     - placement
+     - -142 ps
+     - -82.7 ns
+     - -2.6 ps
+     - not routed
+     - not routed
+     - 53,448
+   * - top
+     - per-bank registers, bank kept (``top_closure.rst``)
+     - placement
+     - -69.6 ps
+     - -0.81 ns
+     - -5.2 ps
+     - not routed
+     - not routed
+     - 54,141
+   * - top
+     - count reports registered (``top_closure.rst``)
+     - GDS
+     - +9.5 ps
+     - 0
+     - -21.7 ps
+     - 33 (global), cleared
+     - 0
+     - 63,745, 69,822 um2 die
+   * - top
+     - first sign-off of that GDS (``top_signoff.rst``)
+     - sign-off, FAIL
+     - -63 ps
+     - -1.09 ns
+     - met
+     - 0
+     - not read
+     - 63,745
