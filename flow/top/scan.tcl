@@ -119,6 +119,18 @@ set chains [dict create \
 dict for {index flops} $chains {
   set order [chain_order $flops]
 
+  # The last flop drives scan_out, which makes it a port register. The reset
+  # registers under the north pins sit on an early branch of the tree, so
+  # a chain that would end there starts there instead.
+  while {[llength $order] > 1} {
+    set last [lindex $order end]
+    set group [$last getGroup]
+    if {$group eq "NULL" || [$group getName] ne "resets"} {
+      break
+    }
+    set order [linsert [lrange $order 0 end-1] 0 $last]
+  }
+
   # scan input: the port's net, past a port buffer if there is one
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set net [$bterm getNet]
