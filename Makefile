@@ -9,6 +9,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/slice/flow.mk
 -include flow/top/flow.mk
+-include flow/views.mk
 -include scripts/checks.mk
 
 .PHONY: all help

@@ -12,7 +12,7 @@ SLICE_FLOW_INPUTS := $(SLICE_SYNTH_NETLIST) constraints/erc_slice_func.sdc flow/
 SLICE_FLOW_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(SLICE_WORK) \
   NUM_CORES=$(THREADS) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds slice-views slice-ci slice-ci-equiv slice-pictures
+.PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds slice-views slice-ci slice-ci-equiv slice-pictures
 
 slice-synth: $(SLICE_SYNTH_NETLIST)
 
@@ -53,6 +53,9 @@ slice-gds: $(SLICE_RESULTS)/1_2_yosys.v
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final.v
 
 # LEF and a timing view for each corner, for the top
+# the slice to GDS with its views, which the top's layout reads
+slice: slice-views
+
 slice-views: slice-gds
 	mkdir -p $(SLICE_BUILD)/views
 	grep -v set_driving_cell constraints/erc_slice_func.sdc > $(SLICE_BUILD)/views/erc_slice.sdc
