@@ -1,7 +1,17 @@
-foreach lef $::env(BUS_LEFS) {
-  read_lef $lef
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_def $::env(BUS_DEF)
+read_lef $lef_dir/fakeregfile_128x64.lef
+read_lef build/slice/views/erc_slice.lef
+
+# the layout that sign-off read, unless another is named
+set def build/signoff/erc_top/layout/final.def
+if {[info exists ::env(BUS_DEF)]} {
+  set def $::env(BUS_DEF)
+}
+read_def $def
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -246,7 +256,8 @@ proc add_wire {net} {
 }
 
 set layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
-set report [open $::env(BUS_REPORT) w]
+file mkdir build/bus_plan
+set report [open build/bus_plan/bus_routes.txt w]
 set header [format "%-20s %5s %8s" bus nets total_um]
 foreach layer $layers {
   append header [format " %7s" $layer]
