@@ -12,56 +12,47 @@ edge has no pin.
 Hand-off views
 --------------
 
-Every view is built into ``build/`` from the checkout. The layout targets
-rebuild their level from its RTL, and the sign-off targets write the
-sign-off netlist and the extracted parasitics of a routed level at the
-``SS``, ``TT`` and ``FF`` corners.
+``make views`` builds both levels from the checkout and writes their views
+under ``build/views/``. ``make views-slice`` and ``make views-top`` build
+one level each, the top after its slice.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 14 43 43
 
    * - View
-     - ``erc_slice``
-     - ``erc_top``
+     - ``build/views/erc_slice/``
+     - ``build/views/erc_top/``
    * - GDS
-     - ``build/slice/final.gds`` (``make slice-gds``)
-     - ``build/top/final.gds`` (``make top``), with the slice's layout
-       merged in. The register files have no GDS of their own
-   * - DEF
-     - ``build/slice/final.def`` (``make slice-gds``)
-     - ``build/top/final.def`` (``make top``)
+     - ``erc_slice.gds``
+     - ``erc_top.gds``, with the slice's layout merged in. The register
+       files have no layout of their own
    * - LEF
-     - ``build/slice/views/erc_slice.lef`` (``make slice-views``)
-     - No make target
+     - ``erc_slice.lef``
+     - ``erc_top.lef``
    * - Liberty
-     - ``build/slice/views/erc_slice_slow.lib``, ``erc_slice_typical.lib``
-       and ``erc_slice_fast.lib`` (``make slice-views``)
-     - No make target
+     - ``erc_slice_slow.lib``, ``erc_slice_typical.lib``,
+       ``erc_slice_fast.lib``
+     - ``erc_top_slow.lib``, ``erc_top_typical.lib``, ``erc_top_fast.lib``
    * - Netlist
-     - ``build/slice/final.v`` (``make slice-gds``), and the sign-off
-       netlist ``build/signoff/erc_slice/layout/final.v``
-       (``make signoff-slice``)
-     - ``build/signoff/erc_top/layout/final.v`` (``make signoff-top``)
+     - ``erc_slice.v``
+     - ``erc_top.v``
    * - SPEF
-     - ``build/signoff/erc_slice/parasitics/SS.spef``, ``TT.spef`` and
-       ``FF.spef`` (``make signoff-slice``)
-     - ``build/signoff/erc_top/parasitics/SS.spef``, ``TT.spef`` and
-       ``FF.spef`` (``make signoff-top``)
+     - ``erc_slice.spef``
+     - ``erc_top.spef``
    * - SDC
-     - ``constraints/erc_slice_func.sdc`` and
-       ``constraints/erc_slice_shift.sdc``, and
-       ``build/slice/views/erc_slice.sdc`` (``make slice-views``), the
-       functional file without its driving cell, from which the Liberty
-       views are written
-     - ``constraints/erc_top_func.sdc`` and ``constraints/erc_top_shift.sdc``
+     - ``erc_slice.sdc``
+     - ``erc_top.sdc``
 
-``make help`` lists ``make views`` for the views of both levels, but the
-Makefile has no such rule. The top has no abstract (LEF) and no timing model
-(Liberty) yet, so the chip must for now place the top from its DEF and time
-it flat from its netlist and SPEF. A flat analysis reads both levels'
-sign-off netlists and SPEFs, each slice's SPEF under its instance, as
-``make flat-timing`` does.
+The SDC of each level is its functional constraint file without the
+driving cell of its inputs, which the Liberty views are written from. The
+full constraints of both modes are ``constraints/erc_slice_func.sdc``,
+``constraints/erc_slice_shift.sdc``, ``constraints/erc_top_func.sdc`` and
+``constraints/erc_top_shift.sdc``. The SPEF of a view is the layout flow's
+own extraction. Sign-off extracts each level again at the ``SS``, ``TT``
+and ``FF`` corners into ``build/signoff/LEVEL/parasitics/``, beside its
+netlist in ``build/signoff/LEVEL/layout/final.v``, and the flat timing of
+the bus plan reads those.
 
 Pins
 ----
