@@ -8,6 +8,7 @@ module erc_tb;
   // figures of the specification
   localparam int CREDITS = 16;
   localparam int READY_AFTER_RESET = 140;
+  localparam int SWEEP_CYCLES = 128;
 
   // edges after a reset pin falls until the outputs must be low
   localparam int RESET_ACT_CYCLES = 4;
@@ -412,6 +413,10 @@ module erc_tb;
         if (rise_cycles > READY_AFTER_RESET) begin
           fail($sformatf("desc_ready rose %0d cycles after rst_n, bound %0d", rise_cycles, READY_AFTER_RESET));
         end
+        if (rise_cycles <= SWEEP_CYCLES) begin
+          fail($sformatf("desc_ready rose %0d cycles after rst_n, before a sweep of %0d cycles could end", rise_cycles,
+                         SWEEP_CYCLES));
+        end
         desc_ready_low_since = -1;
       end else if (cycle - reset_rise_cycle > READY_AFTER_RESET + 1) begin
         fail("desc_ready did not rise after the core reset");
@@ -419,6 +424,10 @@ module erc_tb;
       end
     end
     if (awaiting_txd_ready) begin
+      if (txd_ready !== 4'b0000 && cycle - reset_rise_cycle <= SWEEP_CYCLES) begin
+        fail($sformatf("txd_ready %b %0d cycles after rst_n, before a sweep of %0d cycles could end", txd_ready,
+                       cycle - reset_rise_cycle, SWEEP_CYCLES));
+      end
       if (txd_ready === 4'b1111) begin
         awaiting_txd_ready = 1'b0;
         rise_cycles = cycle - reset_rise_cycle;
@@ -1421,6 +1430,8 @@ module erc_tb;
       free_burst(b);
       fill_cache(b, 3 - b, 8);
       fill_cache(b, b, 5);
+      fill_cache(b, (b + 1) % 4, 3);
+      fill_cache(b, (b + 2) % 4, 11);
     end
     bm_bank = -1;
     bm_sram = -1;
