@@ -91,13 +91,15 @@ dict set buses slot_requests_walk_credits [list \
   [list -from [cells_matching {^u_credit_station\.}]]]
 dict set buses handle_to_merge [list \
   [list -to [cells_matching {^u_count_merge\.line_(handle|valid)\[0\]}]]]
-dict set buses increments [list \
-  [list -to [cells_matching {^u_count_merge\.g_bank\[[0-3]\]\.copy_}]] \
+dict set buses increments_to_copies [list \
+  [list -to [cells_matching {^u_count_merge\.g_bank\[[0-3]\]\.copy_}]]]
+dict set buses increments_into_banks [list \
   [list -from [cells_matching {^u_count_merge\.g_bank\[[0-3]\]\.copy_}]]]
 dict set buses increment_credits [list \
   [list -from [cells_matching {^u_bank[0-3]/(u_flow\.inc_credit|sweep_done)}]]]
-dict set buses transmit_done [list \
-  [list -to [cells_matching {^u_txd_port\.g_link\[[0-3]\]\.g_bank\[[0-3]\]\.copy_}]] \
+dict set buses transmit_done_to_copies [list \
+  [list -to [cells_matching {^u_txd_port\.g_link\[[0-3]\]\.g_bank\[[0-3]\]\.copy_}]]]
+dict set buses transmit_done_into_banks [list \
   [list -from [cells_matching {^u_txd_port\.g_link\[[0-3]\]\.g_bank\[[0-3]\]\.copy_}]]]
 dict set buses hold [list \
   [list -from [cells_matching {^u_bank[0-3]/u_flow\.hold}]]]
