@@ -8,10 +8,10 @@ slice does so on M6 (east and west) and drops to the slice's pins on M7 in a
 channel. M8 and M9 carry the supply mesh and no signal. Stations and
 repeaters stand in the channels and in the strip below the slices.
 
-This chapter describes the routed top that the current sign-off run reads
-(``build/signoff/erc_top/layout/final.def``, the top's layout as of commit
-``3d7ad04``). Its floorplan is smaller than the estimate of the plan, because
-the placed slice came out at 64.6 x 109.4 um.
+This chapter describes the routed top that the sign-off run of 24 December
+2026 reads (``build/signoff/erc_top/layout/final.def``). Its floorplan is
+smaller than the estimate of the plan, because the placed slice came out at
+64.6 x 109.4 um.
 
 .. list-table:: Floorplan as routed
    :header-rows: 1
@@ -205,14 +205,9 @@ The wire of each bus was measured on the routed top with
 
 .. code-block:: sh
 
-   P=$FLOW_HOME/platforms/asap7/lef
-   BUS_LEFS="$P/asap7_tech_1x_201209.lef $P/asap7sc7p5t_28_R_1x_220121a.lef \
-     $P/asap7sc7p5t_28_L_1x_220121a.lef $P/asap7sc7p5t_28_SL_1x_220121a.lef \
-     $P/fakeregfile_128x64.lef build/slice/views/erc_slice.lef" \
-   BUS_DEF=build/signoff/erc_top/layout/final.def \
-   BUS_REPORT=build/bus_plan/bus_routes.txt \
    openroad -no_splash -exit scripts/bus_routes.tcl
 
+which reads the layout that sign-off read, or the DEF named by ``BUS_DEF``.
 ``scripts/bus_routes.tcl`` follows each bus from its driving registers or
 slice pins through the repeaters and hold buffers to the next other cell,
 and from its sink registers back through them, and sums the routed wire of
@@ -456,6 +451,98 @@ repeater and hold-buffer chains on the way.
 Flat slack
 ----------
 
-Flat timing has not yet been run on this layout. It is run with
-``make flat-timing`` once the sign-off run of ``erc_top`` has given its
-verdict, and its figures are entered here.
+The flat slack of each bus was measured on 24 December 2026 at commit
+``5a108eb``, over the sign-off netlists and parasitics of both levels
+(``build/signoff/erc_slice`` and ``build/signoff/erc_top``), in the
+functional mode, with
+
+.. code-block:: sh
+
+   BUS_ROLE=slow sta -no_splash -threads 2 -exit scripts/bus_slack.tcl
+   BUS_ROLE=fast sta -no_splash -threads 2 -exit scripts/bus_slack.tcl
+
+``scripts/bus_slack.tcl`` reads both netlists flat, each slice's SPEF under
+its instance, and the top's functional constraints, and reports for each
+bus the worst path that starts at its registers, ends at them, or passes
+its slice pins. Setup is taken at ``SS`` and hold at ``FF``. The memories
+are timed by their typical views with the derates of the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 13 13 44
+
+   * - Bus
+     - Setup, SS
+     - Hold, FF
+     - Worst setup path ends at
+   * - Descriptor broadcast
+     - 544.8 ps
+     - 9.5 ps
+     - ``u_broadcast_station``
+   * - Copy links
+     - 304.7 ps
+     - 12.4 ps
+     - ``g_copy[1].g_near.u_copy_station``
+   * - Copy credits
+     - 432.9 ps
+     - 21.2 ps
+     - Port register of ``u_slice2``
+   * - Count reports
+     - 230.2 ps
+     - 104.7 ps
+     - ``u_count_merge.count_q``
+   * - Slot requests and walk credits
+     - 246.4 ps
+     - 16.0 ps
+     - ``u_ingress.walk_credits``
+   * - Descriptor handle to the count merge
+     - 636.6 ps
+     - 13.3 ps
+     - ``u_count_merge.line_valid[0]``
+   * - Increments, to the register copies
+     - 207.0 ps
+     - 8.2 ps
+     - ``u_count_merge.g_bank[2].copy_count``
+   * - Increments, from the register copies into the banks
+     - -49.8 ps
+     - 3.1 ps
+     - ``u_bank1/u_flow.inc_credit``
+   * - Increment credits and sweep done
+     - 58.4 ps
+     - 13.7 ps
+     - ``u_ingress.desc_ready``
+   * - Transmit-done, to the skid register copies
+     - 29.5 ps
+     - 5.7 ps
+     - ``u_txd_port.g_link[1].g_bank[0].copy_valid``
+   * - Transmit-done, from the skid register copies into the banks
+     - -63.0 ps
+     - 0.8 ps
+     - ``u_bank0/u_flow.held``
+   * - Hold
+     - 64.5 ps
+     - 11.6 ps
+     - ``u_txd_port.g_link[0].g_bank[1].copy_valid``
+   * - Freed handles
+     - 99.0 ps
+     - 10.3 ps
+     - ``u_free_port.port_handle``
+   * - Ring (``ring_clk``)
+     - 5722.8 ps
+     - 23.9 ps
+     - Ring node of ``u_slice0``
+
+Every bus meets hold. Two fail setup, both on the step from the register
+copies beside a bank into that bank's flow control, where the hold
+threshold and the increment credit are decided from the entries that the
+incoming updates will take (``u_bankB.u_flow``). The wire of these buses
+ends at the copies, which meet setup with 207 ps and 29.5 ps. The same
+worst path, -63.0 ps from ``u_txd_port.g_link[2].g_bank[0].copy_handle`` to
+``u_bank0/u_flow.held[2]``, heads the top's own sign-off timing at ``SS``.
+Many hold paths end at a scan input (``SI``), where the chain passes from a
+bus register to its neighbour.
+
+The top's SPEF names 2,447 connections on the clock nets of the top's
+clock taps that the sign-off netlist does not hold, so those nets are partly
+unannotated in the flat run. The top's own sign-off timing lists the same
+nets as unannotated.
