@@ -201,13 +201,13 @@ and west free port register).
 Wire by layer
 -------------
 
-The wire of each bus was measured on the routed top with
+The wire of each bus was measured on the routed top with the command below,
+which reads the layout that sign-off read, or the DEF named by ``BUS_DEF``.
 
 .. code-block:: sh
 
    openroad -no_splash -exit scripts/bus_routes.tcl
 
-which reads the layout that sign-off read, or the DEF named by ``BUS_DEF``.
 ``scripts/bus_routes.tcl`` follows each bus from its driving registers or
 slice pins through the repeaters and hold buffers to the next other cell,
 and from its sink registers back through them, and sums the routed wire of
@@ -543,6 +543,6 @@ Many hold paths end at a scan input (``SI``), where the chain passes from a
 bus register to its neighbour.
 
 The top's SPEF names 2,447 connections on the clock nets of the top's
-clock taps that the sign-off netlist does not hold, so those nets are partly
-unannotated in the flat run. The top's own sign-off timing lists the same
-nets as unannotated.
+clock taps and register files that the sign-off netlist does not hold, so
+those nets are partly unannotated in the flat run. The top's own sign-off
+timing lists the same nets as unannotated.
