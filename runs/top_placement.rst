@@ -131,7 +131,9 @@ the faults at the files fell to a few.
      - top of the files
 
 The router's last call stops when it judges that the faults left do not
-move, so no route has closed yet, and no GDS was written.
+move, so none of the placeholder's routes closed. With the bank RTL, whose
+banks are wider and placed at 55 to 59% after the tree, global routing left
+an overflow of 70 tracks and detailed routing closed with no fault.
 
 Clock tree
 ----------
@@ -144,8 +146,50 @@ at the registers ranged from 218 to 426 ps between regions, since the trunk
 does not balance the taps' own trees and the gated branches. The port
 registers' 30 ps window is not met yet.
 
+Through GDS with the bank RTL
+-----------------------------
+
+``make top-gds`` with the bank RTL's netlist routed without faults and
+merged the slice's GDS into the top's (108 MB). Timing below is from the
+stage report on the final database with extracted parasitics, at the slow
+corner for setup and the fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Stage
+     - Setup
+     - Hold
+     - Cells (besides taps, fillers, decaps)
+   * - Placement, setup repaired
+     - -142 ps
+     - not repaired
+     - 53,448
+   * - Clock tree, repaired
+     - -117 ps
+     - -24 ps
+     - 61,351
+   * - Final, extracted
+     - -100 ps
+     - -20 ps
+     - 62,226
+
+The worst setup paths are still the decrements from ``u_txd_port`` and the
+increments from ``u_count_merge`` into the caches (-100 and -69 ps), then
+the caches' own paths (-43 to -65 ps). The worst hold paths are the scan
+inputs of the slices (-22 ps) and cache keys into the register files
+(-21 ps). The flow's own drop analysis, fed at every M9 strap and with the
+flow's default activity, read 4.8 mV on average and 65 mV at worst on VDD
+(87 mV on VSS). It is not the sign-off figure, which uses the real sources
+and 4 mW for each register file, and the worst spot was not located.
+
+Clock arrival at the registers ranged from 153 to 447 ps. Within a bank it
+spans about 100 ps, because the gated branches still end later than the
+free ones, and between regions about 140 ps.
+
 Not run
 -------
 
-Early sign-off, drop analysis, equivalence and the floorplan check on the
-last run were not run. No layout of the top has reached GDS.
+Early sign-off, sign-off, equivalence and the floorplan check on the last
+run were not run. The bank RTL of these runs was not committed.

@@ -13,7 +13,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(STAGE_TREE)} {
   set_wire_rc -clock -layer M5
 }
-estimate_parasitics -placement
+# extracted parasitics once the design is routed
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # timing at the slow corner
 set report $::env(STAGE_REPORT)
