@@ -35,3 +35,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched in layout; the RTL leaves scan_in[19:16] unread and ties scan_out[19:16] low"
+
+# crossings of the top's own logic
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_top.request", "u_ring_top.u_core.acknowledge"]
+reason = "the top ring node's request and its acknowledge, each through erc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+reason = "the ring reset pin, synchronized on ring_clk by erc_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "the core reset pin, synchronized on clk by erc_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["status_reset_n", "status_ring_reset_n"]
+reason = "each side of the top ring node synchronizes the other side's reset"
+
+[[crossing]]
+scheme = "other"
+from = ["slice_ring_reset_n", "slice_core_reset_n"]
+to = ["u_slice*.ring_reset_n", "u_slice*.core_reset_n"]
+reason = "each slice synchronizes the other clock's reset inside, where the slice's own crossing check covers it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_top.head_write", "u_ring_top.head_address"]
+to = ["u_ring_top.u_core.write", "u_ring_top.u_core.address"]
+reason = "request operands, held while the request stands and copied once when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_top.u_core.read_data"]
+to = ["u_ring_top.answer_data"]
+reason = "read data, held while the acknowledge stands and taken when the synchronized acknowledge rises"
