@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 
 # Each register file's two clock pins (25 fF each) get a buffer of their
 # own, on the leaf net of the bank's register tree whose driver stands
-# nearest. Hung on the leaf net itself, they slowed its registers by up to
+# nearest. Only buffers of the bank's tap tree count: a leaf behind a clock
+# gate would stop the file's clock with the gate. Hung on the leaf net itself, they slowed its registers by up to
 # 300 ps.
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set files [dict create]
@@ -24,6 +25,10 @@ dict for {name terms} $files {
     }
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
+        continue
+      }
+      # only the bank's free-running tree, never a branch behind a clock gate
+      if {![string match "*clock_tap_bank${bank}*" [[$driver getInst] getName]]} {
         continue
       }
       lassign [[$driver getInst] getLocation] driver_x driver_y
