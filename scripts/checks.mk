@@ -188,10 +188,10 @@ ci:
 	$(call run_steps,$(CI_STEPS),$(BUILD)/ci/logs,$(CI_STEP_TIMEOUT))
 
 ci-signoff-slice:
-	signoff run $(SLICE_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/slice -j $(CHECK_CORES)
+	signoff run $(SLICE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/slice -j $(CHECK_CORES)
 
 ci-signoff-top:
-	signoff run $(TOP_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/top -j $(CHECK_CORES)
+	signoff run $(TOP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top -j $(CHECK_CORES)
 
 ci-slice-flow:
 	$(MAKE) --no-print-directory $(SLICE_CI_TARGET)
