@@ -4,9 +4,9 @@ Top: first floorplans, placement and routing trials
 The top was laid out with the slice's views from the slice flow (abstract
 64.584 by 109.35 um, slow and fast timing views) and the functional
 constraints. The first runs used a placeholder bank of about 3,400 cells,
-since the bank RTL was not written yet. The last run used the bank RTL as
-it stood in the working tree, synthesized with module boundaries kept for
-the cell names (``make top-place`` with that netlist). Timing is at the slow
+since the bank RTL was not written yet. Later runs used the bank RTL as it
+stood in the working tree, synthesized with module boundaries kept for the
+cell names, and the last ones the committed RTL (``make top-gds``). Timing is at the slow
 corner with placement parasitics. The layout stages run in 1 to 2 minutes
 each on four threads.
 
@@ -188,8 +188,47 @@ Clock arrival at the registers ranged from 153 to 447 ps. Within a bank it
 spans about 100 ps, because the gated branches still end later than the
 free ones, and between regions about 140 ps.
 
+With the committed RTL
+----------------------
+
+The committed bank RTL adds, for each bank, its own copies of the increment
+and decrement registers, which the floorplan places in that bank's region.
+The leg from each port register to its copies then has a cycle of its own,
+and the paths into the caches shrank to a short wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Stage
+     - Setup
+     - Hold
+     - Cells (besides taps, fillers, decaps)
+   * - Placement, setup repaired
+     - -20 ps
+     - not repaired
+     - 52,990
+   * - Clock tree, repaired
+     - -89 ps
+     - -6 ps
+     - 59,357
+   * - Final, extracted, no route fault
+     - -85 ps
+     - +1 ps
+     - 63,749
+
+After placement the worst path is ``u_ingress.port_valid`` to
+``u_ingress.bank_credits``, inside the ingress (-20 ps), then the copies of
+``u_count_merge`` into bank 1's cache (-12 ps). After the tree the worst
+paths lie inside the banks and from the decrement copies into the caches
+(-80 to -85 ps), where the clock reaches a bank's registers between 188 and
+365 ps. The tree, not the RTL, costs those 65 ps. Making the clock gates
+leaves of the tree (``set_cts_config -leaf_gates``) spread the arrivals
+further (300 to 528 ps in a bank) and gave -107 ps, so it was dropped.
+
 Not run
 -------
 
-Early sign-off, sign-off, equivalence and the floorplan check on the last
-run were not run. The bank RTL of these runs was not committed.
+Early sign-off, sign-off and equivalence were not run from these layouts
+by the flow's own targets. The floorplan check passed on the placed and
+final DEFs of the run with the bank RTL of the working tree.
