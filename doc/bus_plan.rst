@@ -9,7 +9,7 @@ channel. M8 and M9 carry the supply mesh and no signal. Stations and
 repeaters stand in the channels and in the strip below the slices.
 
 This chapter describes the routed top that the sign-off run of 24 December
-2026 reads (``build/signoff/erc_top/layout/final.def``). Its floorplan is
+2026, started at 01:43 UTC, reads (``build/signoff/erc_top/layout/final.def``). Its floorplan is
 smaller than the estimate of the plan, because the placed slice came out at
 64.6 x 109.4 um.
 
@@ -233,205 +233,205 @@ the script. Lengths are in um.
      - M6 / M7 over slices
    * - Descriptor, broadcast register to ``u_slice0``, ``u_slice1`` and
        the station
-     - 205
-     - 160
-     - 514
-     - 481
-     - 940
-     - 5,558
-     - 1,554
-     - 9,208
-     - 5,021 / 1,254
+     - 289
+     - 292
+     - 725
+     - 1,003
+     - 728
+     - 4,838
+     - 1,170
+     - 8,755
+     - 4,126 / 966
    * - Descriptor, station to ``u_slice2`` and ``u_slice3``
-     - 617
-     - 710
-     - 2,056
-     - 798
-     - 1,604
-     - 4,228
-     - 615
-     - 10,012
-     - 3,840 / 293
+     - 584
+     - 548
+     - 2,116
+     - 777
+     - 1,282
+     - 3,716
+     - 581
+     - 9,022
+     - 3,359 / 245
    * - Copy link of ``u_slice0``
-     - 910
-     - 541
-     - 1,769
-     - 1,050
-     - 2,255
-     - 15,860
-     - 2,022
-     - 23,497
-     - 14,080 / 733
+     - 1,034
+     - 997
+     - 2,299
+     - 1,650
+     - 3,296
+     - 14,701
+     - 1,792
+     - 24,734
+     - 13,072 / 956
    * - Copy link of ``u_slice1``
-     - 767
-     - 494
-     - 1,844
-     - 1,056
-     - 2,367
-     - 10,516
-     - 2,098
-     - 18,375
-     - 9,518 / 1,269
+     - 807
+     - 678
+     - 2,028
+     - 1,452
+     - 2,855
+     - 9,330
+     - 1,652
+     - 17,995
+     - 8,406 / 1,079
    * - Copy link of ``u_slice2``
-     - 231
-     - 251
-     - 417
-     - 792
-     - 1,658
-     - 5,148
-     - 860
-     - 9,126
-     - 4,601 / 236
+     - 273
+     - 340
+     - 656
+     - 798
+     - 1,560
+     - 4,626
+     - 1,396
+     - 9,376
+     - 4,032 / 268
    * - Copy link of ``u_slice3``
-     - 73
-     - 67
-     - 212
-     - 565
-     - 371
-     - 676
-     - 343
-     - 2,234
-     - 445 / 191
+     - 72
+     - 18
+     - 238
+     - 571
+     - 739
+     - 228
+     - 184
+     - 1,977
+     - 20 / 60
    * - Copy credits
-     - 50
-     - 93
-     - 112
-     - 105
-     - 64
-     - 341
-     - 66
-     - 782
-     - 297 / 31
+     - 43
+     - 76
+     - 108
+     - 51
+     - 137
+     - 303
+     - 100
+     - 775
+     - 258 / 38
    * - Count reports
-     - 102
-     - 640
-     - 152
-     - 913
-     - 71
-     - 588
-     - 44
-     - 2,408
-     - 142 / 23
+     - 120
+     - 717
+     - 192
+     - 751
+     - 118
+     - 742
+     - 154
+     - 2,675
+     - 230 / 77
    * - Slot requests
      - 29
-     - 316
-     - 25
-     - 156
-     - 7
-     - 12
-     - 0
-     - 515
-     - 0 / 0
+     - 37
+     - 46
+     - 111
+     - 108
+     - 296
+     - 62
+     - 661
+     - 230 / 49
    * - Walk credits
-     - 48
-     - 290
-     - 54
-     - 263
-     - 52
-     - 131
-     - 31
-     - 820
-     - 35 / 19
-   * - Descriptor handle to the count merge
-     - 42
+     - 57
+     - 151
+     - 62
+     - 164
      - 33
-     - 137
-     - 150
-     - 194
-     - 777
-     - 252
-     - 1,542
-     - 645 / 162
-   * - Increments, count merge to the register copies
-     - 833
-     - 1,901
-     - 1,485
-     - 4,276
-     - 1,339
-     - 6,291
-     - 1,393
-     - 16,685
-     - 2,047 / 536
-   * - Increments, register copies into the banks
-     - 695
-     - 1,527
-     - 3,428
-     - 3,365
-     - 2,012
-     - 1,492
-     - 519
-     - 12,344
-     - 0 / 0
-   * - Increment credits and sweep done
-     - 92
-     - 109
-     - 138
+     - 408
+     - 278
+     - 1,095
+     - 228 / 140
+   * - Descriptor handle to the count merge
+     - 53
+     - 63
      - 139
-     - 119
-     - 1,000
-     - 270
-     - 1,775
-     - 465 / 95
+     - 299
+     - 105
+     - 628
+     - 212
+     - 1,447
+     - 532 / 123
+   * - Increments, count merge to the register copies
+     - 988
+     - 2,723
+     - 2,068
+     - 4,264
+     - 1,438
+     - 4,220
+     - 1,217
+     - 15,931
+     - 1,533 / 658
+   * - Increments, register copies into the banks
+     - 641
+     - 1,708
+     - 3,203
+     - 3,497
+     - 1,411
+     - 1,248
+     - 304
+     - 11,370
+     - 5 / 1
+   * - Increment credits and sweep done
+     - 121
+     - 236
+     - 170
+     - 328
+     - 102
+     - 1,083
+     - 271
+     - 2,190
+     - 519 / 135
    * - Transmit-done, east port registers to the skid register copies
-     - 2,279
-     - 6,209
-     - 4,495
-     - 9,536
-     - 3,112
-     - 22,590
-     - 3,996
-     - 49,938
-     - 11,176 / 1,800
+     - 2,317
+     - 5,384
+     - 4,896
+     - 8,973
+     - 3,597
+     - 22,122
+     - 4,512
+     - 49,486
+     - 10,334 / 2,075
    * - Transmit-done, skid register copies into the banks
-     - 1,847
-     - 4,486
-     - 8,767
-     - 8,596
-     - 4,758
-     - 4,492
-     - 2,688
-     - 33,787
+     - 1,749
+     - 4,636
+     - 7,426
+     - 8,482
+     - 3,078
+     - 3,343
+     - 910
+     - 27,875
      - 0 / 0
    * - Hold
-     - 22
-     - 66
-     - 40
-     - 178
-     - 13
-     - 121
-     - 0
-     - 418
-     - 0 / 0
+     - 25
+     - 94
+     - 52
+     - 228
+     - 16
+     - 79
+     - 31
+     - 501
+     - 30 / 26
    * - Freed handles, banks to the station
-     - 689
-     - 930
-     - 1,104
-     - 1,863
-     - 1,601
-     - 6,623
-     - 1,879
-     - 13,999
-     - 4,059 / 1,078
+     - 738
+     - 1,805
+     - 1,393
+     - 2,175
+     - 1,875
+     - 5,782
+     - 1,259
+     - 14,289
+     - 934 / 351
    * - Freed handles, station to the west free port registers
-     - 425
-     - 283
-     - 562
-     - 825
-     - 665
-     - 706
-     - 714
-     - 3,756
-     - 469 / 525
+     - 358
+     - 301
+     - 501
+     - 858
+     - 517
+     - 1,223
+     - 1,082
+     - 4,482
+     - 842 / 785
    * - Ring
-     - 203
-     - 443
-     - 325
-     - 1,084
-     - 268
-     - 4,347
-     - 255
-     - 6,723
-     - 3,324 / 228
+     - 273
+     - 414
+     - 413
+     - 1,552
+     - 312
+     - 3,851
+     - 273
+     - 6,814
+     - 3,051 / 216
 
 No bus uses M1, M8 or M9. The buses that cross the slices (descriptor,
 copy links, ring) carry most of their wire on M6, and nearly all of it over
@@ -452,7 +452,8 @@ Flat slack
 ----------
 
 The flat slack of each bus was measured on 24 December 2026 at commit
-``5a108eb``, over the sign-off netlists and parasitics of both levels
+``5a108eb`` of the script, on the layout that the sign-off run started at
+01:43 UTC reads, over the sign-off netlists and parasitics of both levels
 (``build/signoff/erc_slice`` and ``build/signoff/erc_top``), in the
 functional mode, with
 
@@ -476,73 +477,75 @@ are timed by their typical views with the derates of the constraints.
      - Hold, FF
      - Worst setup path ends at
    * - Descriptor broadcast
-     - 544.8 ps
-     - 9.5 ps
-     - ``u_broadcast_station``
+     - 382.6 ps
+     - 10.1 ps
+     - ``scan_out[16]``, through the top's chain
    * - Copy links
-     - 304.7 ps
-     - 12.4 ps
+     - 222.6 ps
+     - 9.9 ps
      - ``g_copy[1].g_near.u_copy_station``
    * - Copy credits
-     - 432.9 ps
-     - 21.2 ps
-     - Port register of ``u_slice2``
+     - 502.3 ps
+     - 11.4 ps
+     - Port register of ``u_slice0``
    * - Count reports
-     - 230.2 ps
-     - 104.7 ps
+     - 238.5 ps
+     - 70.4 ps
      - ``u_count_merge.count_q``
    * - Slot requests and walk credits
-     - 246.4 ps
-     - 16.0 ps
+     - 207.5 ps
+     - 16.1 ps
      - ``u_ingress.walk_credits``
    * - Descriptor handle to the count merge
-     - 636.6 ps
-     - 13.3 ps
+     - 587.6 ps
+     - 13.0 ps
      - ``u_count_merge.line_valid[0]``
    * - Increments, to the register copies
-     - 207.0 ps
-     - 8.2 ps
-     - ``u_count_merge.g_bank[2].copy_count``
+     - 149.8 ps
+     - 1.5 ps
+     - ``u_count_merge.g_bank[3].copy_count``
    * - Increments, from the register copies into the banks
-     - -49.8 ps
-     - 3.1 ps
-     - ``u_bank1/u_flow.inc_credit``
-   * - Increment credits and sweep done
-     - 58.4 ps
-     - 13.7 ps
-     - ``u_ingress.desc_ready``
-   * - Transmit-done, to the skid register copies
-     - 29.5 ps
-     - 5.7 ps
-     - ``u_txd_port.g_link[1].g_bank[0].copy_valid``
-   * - Transmit-done, from the skid register copies into the banks
-     - -63.0 ps
+     - -61.4 ps
      - 0.8 ps
-     - ``u_bank0/u_flow.held``
+     - ``u_bank3/u_flow.hold``
+   * - Increment credits and sweep done
+     - -77.3 ps
+     - 11.3 ps
+     - ``u_txd_port.txd_ready[0]``, from ``u_bank3/sweep_done``
+   * - Transmit-done, to the skid register copies
+     - -22.9 ps
+     - 4.1 ps
+     - ``u_txd_port.g_link[0].g_bank[2].copy_handle``
+   * - Transmit-done, from the skid register copies into the banks
+     - -67.3 ps
+     - 0.1 ps
+     - ``u_bank3/u_flow.hold``
    * - Hold
-     - 64.5 ps
-     - 11.6 ps
-     - ``u_txd_port.g_link[0].g_bank[1].copy_valid``
+     - 70.4 ps
+     - 16.1 ps
+     - ``u_txd_port.g_link[1].g_bank[3].copy_valid``
    * - Freed handles
-     - 99.0 ps
+     - 68.0 ps
      - 10.3 ps
-     - ``u_free_port.port_handle``
+     - ``u_free_station``
    * - Ring (``ring_clk``)
-     - 5722.8 ps
-     - 23.9 ps
+     - 5711.9 ps
+     - 41.8 ps
      - Ring node of ``u_slice0``
 
-Every bus meets hold. Two fail setup, both on the step from the register
-copies beside a bank into that bank's flow control, where the hold
-threshold and the increment credit are decided from the entries that the
-incoming updates will take (``u_bankB.u_flow``). The wire of these buses
-ends at the copies, which meet setup with 207 ps and 29.5 ps. The same
-worst path, -63.0 ps from ``u_txd_port.g_link[2].g_bank[0].copy_handle`` to
-``u_bank0/u_flow.held[2]``, heads the top's own sign-off timing at ``SS``.
-Many hold paths end at a scan input (``SI``), where the chain passes from a
-bus register to its neighbour.
+Every bus meets hold. Four rows fail setup, all at the banks' flow control
+and the transmit-done port in the east part of the strip. The two largest
+misses end at ``u_bankB.u_flow.hold``, which decides the hold threshold from
+the entries that the updates arriving from the register copies will take.
+``u_bank3/sweep_done`` misses the ready registers of ``u_txd_port`` by
+77.3 ps, and the leg from the transmit-done skid buffers to the skid
+register copies of the farther banks misses by 22.9 ps. The increments meet
+setup up to their register copies. The top's own sign-off timing at ``SS``
+is headed by the same paths (-77.3 ps from ``u_bank3/sweep_done`` to
+``u_txd_port.txd_ready[0]``, -71.7 ps into ``u_bank0/u_flow.hold``). Many
+hold paths end at a scan input (``SI``), where the chain passes from a bus
+register to its neighbour.
 
-The top's SPEF names 2,447 connections on the clock nets of the top's
-clock taps and register files that the sign-off netlist does not hold, so
-those nets are partly unannotated in the flat run. The top's own sign-off
-timing lists the same nets as unannotated.
+The layout that the earlier sign-off run read (started at 01:23 UTC) gave
+-63.0 ps into ``u_bank0/u_flow.held`` and -49.8 ps into
+``u_bank1/u_flow.inc_credit``, with every other bus meeting setup.
