@@ -70,22 +70,22 @@ Pins
      - ``desc_valid``, ``desc_data``, ``desc_ready``
      - M4
      - 50
-     - y = 7.8 to 50.8 um
+     - y = 16.1 to 52.6 um
    * - West
      - ``freeN_valid``, ``freeN_handle``
      - M4
      - 60
-     - y = 0.8 to 16.6 um
+     - y = 0.9 to 12.6 um
    * - East
      - ``copyN_valid``, ``copyN_data``, ``copyN_credit``
      - M4
      - 256
-     - y = 1.8 to 73.5 um
+     - y = 1.8 to 72.0 um
    * - East
      - ``txdN_valid``, ``txdN_handle``, ``txdN_ready``
      - M4
      - 64
-     - y = 44.8 to 74.5 um
+     - y = 44.4 to 73.6 um
    * - North
      - ``ring_in_valid``, ``ring_in_data``
      - M7
@@ -95,13 +95,13 @@ Pins
      - ``ring_out_valid``, ``ring_out_data``
      - M7
      - 17
-     - x = 357.3 to 359.4 um
+     - x = 357.1 to 360.0 um
    * - North
      - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
        ``test_mode``
      - M7
      - 6
-     - x = 199.6 to 221.5 um
+     - x = 199.6 to 206.6 um
    * - North
      - ``scan_in``, ``scan_out``
      - M7
