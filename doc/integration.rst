@@ -154,6 +154,12 @@ block, so the chip need not relate them. The top's tree delays its own
 registers by the slices' insertion delay, so that the registers on both
 sides of each slice port lie within 30 ps of their mean.
 
+The table gives the mean clock arrival at each level's registers, counted
+from the level's clock pin, in the functional mode. The top's figures are
+the arrival at the register nearest the mean, from the timing of the
+sign-off run started at 01:43 UTC on 24 December 2026. The slice's are
+from its signed-off run.
+
 .. list-table:: Clock latency from the pin to the registers
    :header-rows: 1
    :widths: 40 20 20 20
@@ -162,6 +168,14 @@ sides of each slice port lie within 30 ps of their mean.
      - SS
      - TT
      - FF
+   * - ``erc_top``, ``clk``
+     - 301 ps
+     - 230 ps
+     - 191 ps
+   * - ``erc_top``, ``ring_clk``
+     - 192 ps
+     - 148 ps
+     - 124 ps
    * - ``erc_slice``, ``clk``
      - 220 ps
      - 163 ps
@@ -171,9 +185,11 @@ sides of each slice port lie within 30 ps of their mean.
      - 83 ps
      - 67 ps
 
-The port budgets of the top count from the mean clock arrival at its
-registers, so the chip's budget for a path into or out of the block counts
-from that arrival, not from the ``clk`` pin.
+The port budgets of the top count from this mean arrival, so the chip's
+budget for a path into or out of the block counts from that arrival, not
+from the ``clk`` pin. The chip's clock tree must therefore be balanced
+between the neighbours' registers and the block's registers, which lie
+301 ps (SS) to 191 ps (FF) behind the ``clk`` pin.
 
 Resets
 ------
@@ -301,6 +317,20 @@ its synchronizer by 1 ns.
 Sign-off state
 --------------
 
-The slice ``erc_slice`` gives SIGNOFF PASS on its routed layout. The
-sign-off run of ``erc_top`` on the routed top was under way when this
-chapter was written. The repository has no list of pending misses.
+``erc_slice`` is signed off. ``erc_top`` is not. Its sign-off run on the
+layout routed at 01:39 UTC was under way when this chapter was written, and
+its own timing at ``SS`` already shows a worst setup slack of -77.3 ps in
+the functional mode, from ``u_bank3/sweep_done`` to the ready registers of
+``u_txd_port``, with further misses into the banks' flow control. The bus
+plan chapter lists these paths. The shift mode meets setup, and both modes
+meet hold at every corner, by 0.1 ps at the least (``FF``).
+
+``signoff/pending`` holds one open row, ``erc_top:mutants``. The
+testbench caught 23 of 30 drawn mutants against 26 needed. The survivors
+sit in cache entries 13 to 15 of the banks, which the hold rule keeps from
+filling in a correct design, in single data bits of one entry's delta and
+increment mark, and in the free port's own reset.
+
+The views of ``make views`` were not built for this chapter, because the
+target rebuilds both layouts. The top's static drop was not yet reported,
+and the flat bus timing was run in the functional mode only.
