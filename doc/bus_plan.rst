@@ -9,9 +9,9 @@ channel. M8 and M9 carry the supply mesh and no signal. Stations and
 repeaters stand in the channels and in the strip below the slices.
 
 This chapter describes the routed top that the sign-off run of 24 December
-2026, started at 01:43 UTC, reads (``build/signoff/erc_top/layout/final.def``). Its floorplan is
-smaller than the estimate of the plan, because the placed slice came out at
-64.6 x 109.4 um.
+2026, started at 01:43 UTC, reads (``build/signoff/erc_top/layout/final.def``).
+Its floorplan is smaller than the estimate of the plan, because the placed
+slice came out at 64.6 x 109.4 um.
 
 .. list-table:: Floorplan as routed
    :header-rows: 1
