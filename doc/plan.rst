@@ -840,3 +840,11 @@ Port budgets
    its leg of up to about 200 um get 600 ps and the slice keeps 400 ps. The
    constraints chapter gives every budget of both levels and the legs that
    set them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d883237, the last change that a report called
+for (the bank's credit grant, from the first sign-off of the top). From
+there on the RTL changes only for a reason that a report, a review or a
+failing test gives, and each such change is recorded in ``runs/``.

@@ -22,6 +22,13 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# Feed points as the package's bumps would give them: every fifth M9 strap
+# of each supply, about 54 um apart, at three heights, rather than every
+# strap, which would hide the drop.
+[power]
+sources.VDD = [["M9", 9.18, 30.0], ["M9", 9.18, 84.0], ["M9", 9.18, 138.0], ["M9", 63.18, 30.0], ["M9", 63.18, 84.0], ["M9", 63.18, 138.0], ["M9", 117.18, 30.0], ["M9", 117.18, 84.0], ["M9", 117.18, 138.0], ["M9", 171.18, 30.0], ["M9", 171.18, 84.0], ["M9", 171.18, 138.0], ["M9", 225.18, 30.0], ["M9", 225.18, 84.0], ["M9", 225.18, 138.0], ["M9", 279.18, 30.0], ["M9", 279.18, 84.0], ["M9", 279.18, 138.0], ["M9", 333.18, 30.0], ["M9", 333.18, 84.0], ["M9", 333.18, 138.0], ["M9", 387.18, 30.0], ["M9", 387.18, 84.0], ["M9", 387.18, 138.0]]
+sources.VSS = [["M9", 3.78, 30.0], ["M9", 3.78, 84.0], ["M9", 3.78, 138.0], ["M9", 57.78, 30.0], ["M9", 57.78, 84.0], ["M9", 57.78, 138.0], ["M9", 111.78, 30.0], ["M9", 111.78, 84.0], ["M9", 111.78, 138.0], ["M9", 165.78, 30.0], ["M9", 165.78, 84.0], ["M9", 165.78, 138.0], ["M9", 219.78, 30.0], ["M9", 219.78, 84.0], ["M9", 219.78, 138.0], ["M9", 273.78, 30.0], ["M9", 273.78, 84.0], ["M9", 273.78, 138.0], ["M9", 327.78, 30.0], ["M9", 327.78, 84.0], ["M9", 327.78, 138.0], ["M9", 381.78, 30.0], ["M9", 381.78, 84.0], ["M9", 381.78, 138.0]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/erc_top_func.sdc"]

@@ -130,11 +130,15 @@ for {set bank 0} {$bank < 4} {incr bank} {
 unit_fence merge [list [list $west_strip_x1 $core_y0 $bank_region_x0 $band_y0]] \
   {u_count_merge[./] u_free_station[./] u_credit_station[./] merge_reset_n}
 
-# east margin, with the top's ring node at its north end
+# East margin, with the top's ring node at its north end. Of the
+# transmit-done port only the port registers and ready stand here: the skid
+# buffers answer every bank's hold within the cycle and feed the copies
+# beside the banks, so they are left free to settle over the middle of the
+# strip rather than a strip's length from bank 0.
 unit_fence east [list \
   [list $bank_region_x1 $core_y0 $core_x1 $band_y0] \
   [list $east_edge $band_y0 $core_x1 $ring_y0]] \
-  {u_txd_port[./] copy_port_ {g_copy_port\[[0-9]\][./]} txd_reset_n copy_reset_n credits_open}
+  {{u_txd_port\.g_link\[[0-9]\]\.port_} {u_txd_port\.txd_ready} copy_port_ {g_copy_port\[[0-9]\][./]} txd_reset_n copy_reset_n credits_open}
 unit_fence ring [list [list $east_edge $ring_y0 $core_x1 $core_y1]] \
   {u_ring_top[./] status_reset_n status_ring_reset_n}
 
