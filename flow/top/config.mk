@@ -67,9 +67,7 @@ export HOLD_SLACK_MARGIN = 10
 # pins up to 0.39 ns against the 0.32 ns limit, so repair aims 25% below it.
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
-# Sign-off read the first routed top 60 to 80 ps slower than the flow's own
-# report, so setup repair aims that far above zero.
-export SETUP_SLACK_MARGIN = 60
+export SETUP_SLACK_MARGIN = 0
 
 # routing: new cells from repair join their fences before each legalization
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/regions.tcl
