@@ -549,3 +549,41 @@ register to its neighbour.
 The layout that the earlier sign-off run read (started at 01:23 UTC) gave
 -63.0 ps into ``u_bank0/u_flow.held`` and -49.8 ps into
 ``u_bank1/u_flow.inc_credit``, with every other bus meeting setup.
+
+Flat timing by group
+~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` was run on 24 December 2026 at commit ``7f10644``,
+after the sign-off run of ``erc_top`` had given its verdict (FAIL). Its
+groups join several buses each. The functional mode gave the figures below.
+Both runs of the shift mode failed with no result, because
+``build/signoff/erc_top/layout/final.v`` could not be read by then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Setup, SS
+     - Hold, FF
+   * - ``descriptor``
+     - 188.6 ps
+     - 9.5 ps
+   * - ``copy_links``
+     - 152.4 ps
+     - 8.7 ps
+   * - ``count_reports``
+     - 238.5 ps
+     - 70.4 ps
+   * - ``credits``
+     - 207.5 ps
+     - 11.4 ps
+   * - ``free_path``
+     - 249.1 ps
+     - 10.3 ps
+   * - ``transmit_done``
+     - 45.4 ps
+     - 10.7 ps
+   * - ``all_paths``
+     - -77.3 ps, at ``u_txd_port.txd_ready[0]``
+     - 0.1 ps
