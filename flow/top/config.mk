@@ -18,6 +18,7 @@ export SLICE_VIEWS ?= $(TOP_ROOT)/build/slice/views
 export SLICE_LEF ?= $(SLICE_VIEWS)/erc_slice.lef
 export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/erc_slice_slow.lib
 export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/erc_slice_fast.lib
+export SLICE_LIB_TYPICAL ?= $(SLICE_VIEWS)/erc_slice_typical.lib
 export SLICE_GDS ?= $(TOP_ROOT)/build/slice/final.gds
 
 # libraries and corners
@@ -27,6 +28,8 @@ export CORNERS = slow fast
 REGFILE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_LIB_FAST)
+# typical, for the hand-off view alone
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_LIB_TYPICAL)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(REGFILE_LIB) $(SLICE_LIB_SLOW)
 
