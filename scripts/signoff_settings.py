@@ -69,6 +69,12 @@ def main():
                 continue
             views = macro.get("lib", {})
             lib = views.get(name) or views.get(role)
+            if not lib and not views:
+                # a kit memory named alone: its one typical view from the platform
+                kit_lib = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                       "platforms", "asap7", "lib", "NLDM", macro["name"] + ".lib")
+                if os.path.exists(kit_lib):
+                    lib = kit_lib
             if lib:
                 libs.append(lib)
         print(" ".join(libs))
