@@ -317,20 +317,17 @@ its synchronizer by 1 ns.
 Sign-off state
 --------------
 
-``erc_slice`` is signed off. ``erc_top`` is not. Its sign-off run on the
-layout routed at 01:39 UTC was under way when this chapter was written, and
-its own timing at ``SS`` already shows a worst setup slack of -77.3 ps in
-the functional mode, from ``u_bank3/sweep_done`` to the ready registers of
-``u_txd_port``, with further misses into the banks' flow control. The bus
-plan chapter lists these paths. The shift mode meets setup, and both modes
-meet hold at every corner, by 0.1 ps at the least (``FF``).
-
-``signoff/pending`` holds one open row, ``erc_top:mutants``. The
-testbench caught 23 of 30 drawn mutants against 26 needed. The survivors
-sit in cache entries 13 to 15 of the banks, which the hold rule keeps from
-filling in a correct design, in single data bits of one entry's delta and
-increment mark, and in the free port's own reset.
+``erc_slice`` is signed off (SIGNOFF PASS). ``erc_top`` is routed with no
+router violation and is not signed off. Its last sign-off run, on the
+layout routed at 02:29 UTC, passes equivalence, the RTL match, crossings,
+structure, gate simulation, LVS, routing and the grid, and misses the
+items that ``signoff/pending`` lists with their figures: setup at ``SS`` by
+121 ps in the transmit-done hold loop, two slew pins, the skew of the
+slice reset registers at the ports, the static drop of the bank strip
+(14.8% on VDD against 2%), and the mutant score. The flat bus timing of the
+bus plan chapter comes from the run before it, whose worst setup was
+-77.3 ps on the same loop.
 
 The views of ``make views`` were not built for this chapter, because the
-target rebuilds both layouts. The top's static drop was not yet reported,
-and the flat bus timing was run in the functional mode only.
+target rebuilds both layouts. The flat bus timing was run in the functional
+mode only.

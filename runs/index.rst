@@ -91,3 +91,21 @@ sign-off where a sign-off run was made. Cells exclude taps and fill.
      - 0
      - not read
      - 63,745
+   * - top
+     - setup margin 60 ps (``top_second_pass.rst``)
+     - GDS
+     - -313 ps
+     - -12.2 ns
+     - +1.3 ps
+     - 0
+     - 0
+     - 60,911
+   * - top
+     - margin 0, clock and scan fixes, sign-off (``top_second_pass.rst``)
+     - sign-off, FAIL
+     - -121 ps
+     - -2.32 ns
+     - -0.04 ps
+     - 0
+     - 0
+     - 63,700, 69,822 um2 die

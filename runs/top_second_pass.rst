@@ -54,3 +54,39 @@ the hold of all four banks and must reach every bank in one cycle. A
 register for each bank's copy of ``hold`` beside the skid buffers, with R
 derived again for the extra cycle, or the skid buffers placed over the
 middle of the bank strip by a fence of their own, are the next steps.
+
+Last run and its sign-off
+-------------------------
+
+With the margin back at 0, the route read -118.9 ps on the flow's own
+extraction (4.5 ns in all). ``signoff run signoff/erc_top.toml --record``
+on that layout gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - equiv, rtl, crossings, structure, gatesim, parasitics, lvs, routing,
+       grid, power, placement, macros, coverage, bench, sdc, constrained,
+       exceptions, corners
+     - PASS, where the first sign-off had failed equiv, rtl, crossings,
+       structure, gatesim and parasitics
+   * - slack
+     - ``setup/func/SS: -0.12139 ns``, 153 of 12,932 endpoints, from
+       ``u_txd_port.g_link[0].skid_count[0]`` to the copy of the decrement
+       beside bank 1; hold -0.04 ps on one endpoint
+   * - electrical
+     - Slew 0.391 and 0.339 ns against 0.32 ns on two repair buffers
+   * - clocks
+     - Port skew 136 ps against 50 ps, ``slice_core_reset_n[0]`` at
+       0.165 ns against a mean of 0.301 ns
+   * - ir
+     - ``drop/VDD: 14.827 %``, 104 mV at a register file of bank 1;
+       ``drop/VSS: 16.728 %``, with the 24 feed points of the
+       configuration
+
+The drop is the first figure with bump-like feed points: the register
+files' 64 mW in the bank strip need a denser mesh there than the plan's
+(review finding D12), which has not been built.
