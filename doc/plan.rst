@@ -544,14 +544,14 @@ the scan ports have 40% of the 10 ns shift period on each side.
 Floorplan
 ---------
 
-The die is about 400 um wide and 160 um tall. The four slices stand in a
-row from west to east, each about 87 um wide and 118 um tall, with 12 um
-channels between them. A strip about 42 um tall runs beneath them along the
-south edge, and margins about 8 um wide at the west and east ends hold the
-port registers. These figures are set from the first placed and
-hold-repaired run, keeping the 2.5:1 outline and the 12 um channels. The
-bank region's length or the strip's height then follows the chosen
-``CACHE_DEPTH``.
+The die is 417.8 um wide and 167.1 um tall, 2.50:1 and 69,822 um2. The
+four slices stand in a row from west to east, each 64.6 um wide and
+109.4 um tall, with channels of 11.9 um between them. A strip 55.6 um tall
+runs beneath them along the south edge, and margins about 61 um wide at the
+west and east ends hold the port registers, ``erc_ingress`` and the ring
+node. The figures follow from the placed sizes, as the derivation under
+Sizes and margins gives. The planned figures, 400 by 160 um with 87 by
+118 um slices, rested on the estimates.
 
 .. list-table::
    :header-rows: 1
@@ -787,6 +787,22 @@ run.
 
 Sizes and margins
 -----------------
+
+Placed outline
+   The placed slice holds 815 um2 of cells (4,182 cells after hold repair)
+   and 2,809 um2 of SRAMs. At 54% they need 6,690 um2 of core. The two
+   stacked SRAMs with the gap that clears their M4 seam take 84.96 um, and
+   the north band and the south pin band bring the core to 107.2 um, so the
+   core is 62.4 um wide and the slice 64.6 by 109.4 um with its ring. The
+   strip holds a register file (33.6 um) and the banks' logic over it at
+   40% density, 55.6 um in all, so the die is 109.4 + 55.6 + 2.2 =
+   167.1 um tall. At 2.5:1 it is 417.8 um wide, and the four slices with
+   three channels of 11.9 um take 294 um of it, which leaves about 61 um at
+   each end. The banks at depth 16 need 299 um of strip (74.7 um a bank),
+   so the bank region runs west from the east margin under ``u_slice1`` to
+   ``u_slice3``, and the count merge takes 15 um west of it.
+
+The rest of this section gives the estimates that the plan was made from.
 
 Slice outline
    At about 0.12 um2 a cell, 22,000 cells take 2,700 um2, and the four
