@@ -799,8 +799,8 @@ Placed outline
    167.1 um tall. At 2.5:1 it is 417.8 um wide, and the four slices with
    three channels of 11.9 um take 294 um of it, which leaves about 61 um at
    each end. The banks at depth 16 need 299 um of strip (74.7 um a bank),
-   so the bank region runs west from the east margin under ``u_slice1`` to
-   ``u_slice3``, and the count merge takes 15 um west of it.
+   so the bank region runs west from 8 um inside the east edge to under the
+   east part of ``u_slice0``, and the count merge takes 15 um west of it.
 
 The rest of this section gives the estimates that the plan was made from.
 
