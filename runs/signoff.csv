@@ -20,3 +20,24 @@ erc_slice,setup_slack_ns,0.168608
 erc_slice,synth_cells,3286
 erc_slice,timed_endpoints,6912
 erc_slice,wire_length_um,43839.1
+erc_top,bench_copies_per_kcycle,4000
+erc_top,bench_cycles,11532
+erc_top,bench_decrements_per_kcycle,4000
+erc_top,bench_desc_per_kcycle,1000
+erc_top,bench_desc_to_copy_cycles,9
+erc_top,bench_steady_from_ns,4607
+erc_top,bench_steady_to_ns,7607
+erc_top,bench_txd_to_free_cycles,7
+erc_top,cell_area_um2,8082.66
+erc_top,core_area_um2,68567.8
+erc_top,die_area_um2,69826.6
+erc_top,excepted_endpoints,262
+erc_top,exceptions,16
+erc_top,hold_slack_ns,-3.9e-05
+erc_top,max_delays_ns,1
+erc_top,period_ns,1
+erc_top,power_mw,276.492
+erc_top,setup_slack_ns,-0.121393
+erc_top,synth_cells,37985
+erc_top,timed_endpoints,26568
+erc_top,wire_length_um,635109
