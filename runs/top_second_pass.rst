@@ -94,4 +94,4 @@ files' 64 mW in the bank strip need a denser mesh there than the plan's
 The same run also failed ``drc`` on rule M4.W.3 with 672 markers around
 (217, 84) um, at the west edge of ``u_slice2``, and ``levels``, because the
 slice's passing run predated the last RTL change of the top's units, which
-the slice's bench runs. The slice was signed off again afterwards.
+the slice's bench runs. The slice was signed off again afterwards (SIGNOFF PASS), and ``--only levels`` on the top then passed.
