@@ -127,7 +127,11 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
      - Minor
      - None to the 1% and 2% split. The top is fed over its M9 straps
        across the die, and the register files' M4 pins are strapped on M5.
-     - First full sign-off run at both levels, drop figures in runs/
+     - First full sign-off run at both levels. The slice drops 0.22%. The
+       top, fed at 24 points 54 um apart, drops 14.8% on VDD and 16.7% on
+       VSS at a register file of bank 1, so the finding holds and the
+       mesh over the bank strip must be made denser (open in
+       ``signoff/pending``)
    * - R1
      - A bank in hold still granted increment credits. Each descriptor then
        accepted held one more entry, and the entries left for the
