@@ -781,9 +781,35 @@ cells at depth 8 and 113,900 at depth 32 before layout.
 
 The first placed slice came out at about a fifth of its estimated cells, as
 its run record shows. The slice outline, the die and the choice of
-``CACHE_DEPTH`` therefore follow the placed sizes, and the figures of this
-chapter that rest on the estimates hold only until the first placed top
-run.
+``CACHE_DEPTH`` therefore follow the placed sizes.
+
+.. list-table:: Placed sizes (runs/index.rst)
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Level
+     - Synthesis
+     - Placed, after hold repair and routing
+     - Estimate
+   * - Slice, each of four
+     - 3,286
+     - 4,182
+     - 22,000
+   * - Top, at depth 16
+     - 37,985
+     - 63,749
+     - 15,000
+   * - Die
+     - 51,129
+     - 80,477
+     - 103,000
+
+``CACHE_DEPTH`` is 16, its floor (the bank chapter). A deeper cache would
+bring the die nearer 103,000 placed cells, but each bank is about 8,250
+synthesized cells at depth 16, so the top already holds more than its
+planned 15,000 cells and depth 20 would come near the size limit of 1.5
+times the planned 30,000. The die stays at about 80,500 placed cells, short
+of the 103,000 that the estimates gave, and no logic is added to reach it.
 
 Sizes and margins
 -----------------
