@@ -27,10 +27,10 @@ with one fault planted, and once on the clean design.
    * - None
      - Passes, exit 0: ``placed slice: constraints, SRAMs and supplies pass``
    * - One AND2 of the placed netlist changed to an OR2
-     - eqcheck exit 1, NOT-EQUIVALENT, with ``copy_data[10]`` among the
+     - The equivalence check exits 1, not equivalent, with ``copy_data[10]`` among the
        suspects
    * - None
-     - eqcheck exit 0, EQUIVALENT in mode replace with ``scan_en`` held at
+     - The equivalence check exits 0, equivalent in its replace mode with ``scan_en`` held at
        0, the four SRAMs compared at their pins
 
 The SLVT limit of the synthesis script was seen to fail too: with the

@@ -19,7 +19,7 @@ TB_PLUSARGS_OF := $(call tb_json,print(d["bench"]["plusargs"][int(sys.argv[1])])
 RUN ?= 0
 PLUSARGS ?= $(shell $(TB_PLUSARGS_OF) $(RUN))
 
-.PHONY: sim sim-build sim-run sim-poppy sim-poppy-run
+.PHONY: sim sim-build sim-run sim-four-state sim-four-state-run
 
 # Verilator, as sign-off builds it
 $(TB_BUILD)/verilator/erc_tb: $(TB_SOURCES) $(TB_DESIGN)
@@ -60,11 +60,11 @@ $(TB_BUILD)/simulator/sources.f: $(TB_SOURCES) $(TB_DESIGN)
 	@mkdir -p $(TB_BUILD)/simulator
 	@printf '%s\n' $(TB_SOURCES) > $@
 
-sim-poppy-run: $(TB_BUILD)/simulator/sources.f
+sim-four-state-run: $(TB_BUILD)/simulator/sources.f
 	@printf '%s\n' $(PLUSARGS) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/simulator/run.f
 	$(call check_sim,erc_tb,$(TB_BUILD)/simulator/sources.f $(TB_BUILD)/simulator/run.f,)
 
-sim-poppy: $(TB_BUILD)/simulator/sources.f
+sim-four-state: $(TB_BUILD)/simulator/sources.f
 	@mkdir -p $(TB_BUILD)/logs
 	@passed=0; failed=0; \
 	for index in $(TB_RUNS); do \
