@@ -2,10 +2,10 @@
 
 kind = "block"
 kit = "asap7"
-cells = 44000                  # ceiling: twice the slice's estimate of 22,000 cells
+cells = 7000                   # ceiling: twice the 3,286 cells synthesized, against the first estimate of 22,000
 
 [limits]
-ir_drop_pct = 1.0              # the slice's share of the 3% per-rail budget; the top has 2%
+ir_drop_pct = 0.5              # the slice's share of the 3% per-rail budget; the top has 2.5%
 
 [routing]
 top_layer = "M5"               # M6 and M7 above the slices carry the top's buses

@@ -2,10 +2,10 @@
 
 kind = "block"
 kit = "asap7"
-cells = 30000                  # ceiling: twice the top's own estimate of 15,000 cells, slices excluded
+cells = 50000                  # planned size of the top's own logic, slices excluded: 37,985 synthesized at CACHE_DEPTH 16, more with a deeper cache
 
 [limits]
-ir_drop_pct = 2.0              # the top's share of the 3% per-rail budget; each slice has 1%
+ir_drop_pct = 2.5              # the top's share of the 3% per-rail budget; each slice has 0.5%
 
 [routing]
 top_layer = "M7"
@@ -127,3 +127,8 @@ max = 11
 [[goal]]
 figure = "bench_max_txd_to_free_cycles"
 max = 10
+
+# outline: four slices at 54% utilization in a row with 12 um channels over the bank strip, 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 70000
