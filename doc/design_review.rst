@@ -125,7 +125,8 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
      - The register files put about 64 mW into the bank region, near
        8 W/mm2, so the top's share of the drop may be the harder one.
      - Minor
-     - None to the 1% and 2% split. The top is fed over its M9 straps
+     - The split is now 0.5% for each slice and 2.5% for the top, from the
+       slice's measured 0.22%. The top is fed over its M9 straps
        across the die, and the register files' M4 pins are strapped on M5.
      - First full sign-off run at both levels. The slice drops 0.22%. The
        top, fed at 24 points 54 um apart, drops 14.8% on VDD and 16.7% on

@@ -125,7 +125,7 @@ to M8 placed between the M6 bus tracks. The register files' M4 supply pins
 are strapped on M5 under the mesh.
 
 The static drop limit of 3% per rail is shared between the levels. A slice
-may drop 1% and the top 2%, with 4 mW for each active SRAM, an estimate
+may drop 0.5% and the top 2.5%, with 4 mW for each active SRAM, an estimate
 since the memories are abstract models. The signed-off slice drops 0.22%.
 
 Clocks

@@ -739,11 +739,11 @@ are placed between the M6 bus tracks. The register files' M4 supply pins
 are strapped on M5 under the mesh.
 
 The 3% static drop limit per rail is shared between the levels, whose drops
-add. A slice may drop 1% and the top 2%. The analysis assumes 4 mW for each
+add. A slice may drop 0.5% and the top 2.5%. The analysis assumes 4 mW for each
 active SRAM, an estimate, because the kit's memories are abstract models.
 The 16 register files then put about 64 mW into the bank region, near
-8 W/mm2, and the first drop analysis at both levels shows whether the split
-holds.
+8 W/mm2. The split follows the measured figures: the slice drops 0.22%, so
+its share of 0.5% leaves it margin, and the top takes the rest of the 3%.
 
 Size
 ----
@@ -804,12 +804,13 @@ its run record shows. The slice outline, the die and the choice of
      - 80,477
      - 103,000
 
-``CACHE_DEPTH`` is 16, its floor (the bank chapter). A deeper cache would
-bring the die nearer 103,000 placed cells, but each bank is about 8,250
-synthesized cells at depth 16, so the top already holds more than its
-planned 15,000 cells and depth 20 would come near the size limit of 1.5
-times the planned 30,000. The die stays at about 80,500 placed cells, short
-of the 103,000 that the estimates gave, and no logic is added to reach it.
+``CACHE_DEPTH`` is 16, its floor (the bank chapter). Each bank is about
+8,250 synthesized cells at depth 16, so the top holds more than the
+requirements' estimate of 15,000 cells. The planned synthesized size in the
+limits is 50,000 cells for the top's own logic and 7,000 for the slice,
+from these measured figures and room for a deeper cache. The die stays at
+about 80,500 placed cells at depth 16, short of the 103,000 that the
+estimates gave, and no logic is added to reach it.
 
 Sizes and margins
 -----------------
