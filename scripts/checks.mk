@@ -30,7 +30,7 @@ SLICE_NETLIST := $(SLICE_SIGNOFF)/layout/final.v
 TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest check-targets \
-  flat-timing scan-chains scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist ci signoff \
+  flat-timing scan-chains scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist ci ci-lane signoff \
   ci-signoff-slice ci-signoff-top ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top \
   signoff-slice signoff-top
 
@@ -182,16 +182,35 @@ test $$failed -eq 0
 endef
 
 # continuous integration
-CI_STEPS := ci-signoff-slice ci-signoff-top ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top check-floorplan-slice
+# Three lanes run side by side, each at a pinned core count: the top's bench
+# and mutants, the slice's bench and mutants, and the two layout flows with
+# their checks. The lanes share no files, and each keeps its steps in order.
+CI_TOP_CORES ?= 6
+CI_LANE_TOP := ci-signoff-top
+CI_LANE_SLICE := ci-signoff-slice
+CI_LANE_FLOW := ci-slice-flow ci-slice-equiv ci-early-slice check-floorplan-slice ci-early-top
 
 ci:
-	$(call run_steps,$(CI_STEPS),$(BUILD)/ci/logs,$(CI_STEP_TIMEOUT))
+	@mkdir -p $(BUILD)/ci/lanes
+	@$(MAKE) --no-print-directory ci-lane LANE_STEPS="$(CI_LANE_TOP)" > $(BUILD)/ci/lanes/top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory ci-lane LANE_STEPS="$(CI_LANE_SLICE)" > $(BUILD)/ci/lanes/slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory ci-lane LANE_STEPS="$(CI_LANE_FLOW)" > $(BUILD)/ci/lanes/flow.log 2>&1 & flow=$$!; \
+	failed=0; \
+	wait $$top || failed=1; wait $$slice || failed=1; wait $$flow || failed=1; \
+	cat $(BUILD)/ci/lanes/top.log $(BUILD)/ci/lanes/slice.log $(BUILD)/ci/lanes/flow.log | grep -v '^make\[[0-9]*\]: \*\*\*'; \
+	passed=$$(cat $(BUILD)/ci/lanes/*.log | grep -c '^PASS ci\|^PASS check'); \
+	failures=$$(cat $(BUILD)/ci/lanes/*.log | grep -c '^FAIL ci\|^FAIL check'); \
+	echo "$$passed passed, $$failures failed"; \
+	test $$failed -eq 0 -a $$failures -eq 0
+
+ci-lane:
+	$(call run_steps,$(LANE_STEPS),$(BUILD)/ci/logs,$(CI_STEP_TIMEOUT))
 
 ci-signoff-slice:
 	signoff run $(SLICE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/slice -j $(CHECK_CORES)
 
 ci-signoff-top:
-	signoff run $(TOP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top -j $(CHECK_CORES)
+	signoff run $(TOP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top -j $(CI_TOP_CORES)
 
 ci-slice-flow:
 	$(MAKE) --no-print-directory $(SLICE_CI_TARGET)
