@@ -1,29 +1,48 @@
-# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
-# parasitics and constraints
+# hand-off views of both levels, written from their final databases
 
 VIEWS := $(BUILD)/views
+VIEW_WORK := $(VIEWS)/work
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEWS_CHECK := python3 scripts/check_views.py
 
 .PHONY: views views-slice views-top
 
 views: views-slice views-top
 
-views-slice: slice-views
-	mkdir -p $(VIEWS)/erc_slice
-	cp $(SLICE_RESULTS)/6_final.gds $(VIEWS)/erc_slice/erc_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(VIEWS)/erc_slice/erc_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(VIEWS)/erc_slice/erc_slice.spef
-	cp $(SLICE_BUILD)/views/erc_slice.lef $(SLICE_BUILD)/views/erc_slice.sdc $(VIEWS)/erc_slice/
-	for corner in $(VIEW_CORNERS); do cp $(SLICE_BUILD)/views/erc_slice_$$corner.lib $(VIEWS)/erc_slice/ || exit 1; done
+# A level is laid out only where its final database is missing. Otherwise
+# the views are those of the database at hand.
+$(SLICE_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory slice
 
-views-top: top-gds
-	mkdir -p $(VIEWS)/erc_top
-	grep -v set_driving_cell constraints/erc_top_func.sdc > $(VIEWS)/erc_top/erc_top.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  TOP_VIEWS=$(ROOT)/$(VIEWS)/erc_top TOP_VIEW_SDC=$(ROOT)/$(VIEWS)/erc_top/erc_top.sdc \
-	    $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    || exit 1; \
-	done
-	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/erc_top/erc_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/erc_top/erc_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/erc_top/erc_top.spef
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory top
+
+# One level's views: $(1) the level, $(2) its flow's make command, $(3) its
+# results folder, $(4) the prefix of its view script's variables, $(5) its
+# flow folder. Each corner and each mode gets a session of its own.
+define level_views
+rm -rf $(VIEWS)/$(1) $(VIEW_WORK)/$(1)
+mkdir -p $(VIEWS)/$(1) $(VIEW_WORK)/$(1)
+grep -v set_driving_cell constraints/$(1)_func.sdc > $(VIEW_WORK)/$(1)/timing_view.sdc
+for corner in $(VIEW_CORNERS); do \
+  $(4)_VIEWS=$(ROOT)/$(VIEWS)/$(1) $(4)_VIEW_SDC=$(ROOT)/$(VIEW_WORK)/$(1)/timing_view.sdc \
+    $(2) run RUN_SCRIPT=$(ROOT)/flow/$(5)/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+    > $(VIEW_WORK)/$(1)/$$corner.log 2>&1 || { tail -n 20 $(VIEW_WORK)/$(1)/$$corner.log; exit 1; }; \
+done
+for mode in $(VIEW_MODES); do \
+  VIEW_SPEF=$(ROOT)/$(VIEWS)/$(1)/$(1)_slow.spef VIEW_MODE_SDC=$(ROOT)/constraints/$(1)_$$mode.sdc \
+  VIEW_SDC_OUT=$(ROOT)/$(VIEWS)/$(1)/$(1)_$$mode.sdc \
+    $(2) run RUN_SCRIPT=$(ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode CORNERS=slow \
+    > $(VIEW_WORK)/$(1)/$$mode.log 2>&1 || { tail -n 20 $(VIEW_WORK)/$(1)/$$mode.log; exit 1; }; \
+done
+for kind in odb def gds v; do cp $(3)/6_final.$$kind $(VIEWS)/$(1)/$(1).$$kind || exit 1; done
+grep -h '^arrival' $(addprefix $(VIEW_WORK)/$(1)/,$(addsuffix .log,$(VIEW_CORNERS)))
+$(VIEWS_CHECK) $(VIEWS)/$(1) $(1) > $(VIEW_WORK)/$(1)/check.log; status=$$?; cat $(VIEW_WORK)/$(1)/check.log; exit $$status
+endef
+
+views-slice: $(SLICE_RESULTS)/6_final.odb
+	$(call level_views,erc_slice,$(SLICE_FLOW_MAKE),$(SLICE_RESULTS),SLICE,slice)
+
+views-top: $(TOP_RESULTS)/6_final.odb
+	$(call level_views,erc_top,$(TOP_FLOW_MAKE),$(TOP_RESULTS),TOP,top)
