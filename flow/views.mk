@@ -6,7 +6,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEWS_CHECK := python3 scripts/check_views.py
 
-.PHONY: views views-slice views-top
+.PHONY: views views-slice views-top views-pin-table
 
 views: views-slice views-top
 
@@ -46,3 +46,8 @@ views-slice: $(SLICE_RESULTS)/6_final.odb
 
 views-top: $(TOP_RESULTS)/6_final.odb
 	$(call level_views,erc_top,$(TOP_FLOW_MAKE),$(TOP_RESULTS),TOP,top)
+
+# pin positions of the integration notes, from the LEF views
+views-pin-table:
+	python3 scripts/pin_table.py erc_top=$(VIEWS)/erc_top/erc_top.lef erc_slice=$(VIEWS)/erc_slice/erc_slice.lef \
+	  > doc/integration_pins.inc
