@@ -12,105 +12,86 @@ edge has no pin.
 Hand-off views
 --------------
 
-``make views`` builds both levels from the checkout and writes their views
-under ``build/views/``. ``make views-slice`` and ``make views-top`` build
-one level each, the top after its slice.
+``make views`` writes the views of both levels from their final layouts
+into ``build/views/erc_slice/`` and ``build/views/erc_top/``. ``make
+views-slice`` and ``make views-top`` write one level each. The views are
+those of the final database at hand. A level is laid out first only where
+its final database is missing, and ``make slice`` and ``make top`` lay it
+out again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 14 34 52
 
    * - View
-     - ``build/views/erc_slice/``
-     - ``build/views/erc_top/``
-   * - GDS
-     - ``erc_slice.gds``
-     - ``erc_top.gds``, with the slice's layout merged in. The register
-       files have no layout of their own
-   * - LEF
-     - ``erc_slice.lef``
-     - ``erc_top.lef``
-   * - Liberty
-     - ``erc_slice_slow.lib``, ``erc_slice_typical.lib``,
-       ``erc_slice_fast.lib``
-     - ``erc_top_slow.lib``, ``erc_top_typical.lib``, ``erc_top_fast.lib``
+     - File (``LEVEL`` is ``erc_slice`` or ``erc_top``)
+     - Content
+   * - Layout
+     - ``LEVEL.gds``
+     - The top's GDS has the slice's layout merged in. The register files
+       and the slice's ``fakeram_256x64`` memories have no layout of their
+       own
+   * - Abstract
+     - ``LEVEL.lef``
+     - Outline, signal pins, the supply pins ``VDD`` and ``VSS``, and
+       obstructions on every layer that the level uses
+   * - Timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Extracted timing model at SS, TT and FF, in the functional mode
    * - Netlist
-     - ``erc_slice.v``
-     - ``erc_top.v``
-   * - SPEF
-     - ``erc_slice.spef``
-     - ``erc_top.spef``
-   * - SDC
-     - ``erc_slice.sdc``
-     - ``erc_top.sdc``
+     - ``LEVEL.v``
+     - The final netlist. The top's instantiates ``erc_slice`` without
+       defining it, so a flat netlist needs both files
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Extracted at each corner. The top's leave out the slices' insides
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Each mode's constraints as the final layout resolves them
+   * - Database
+     - ``LEVEL.odb``, ``LEVEL.def``
+     - The layout flow's own database, and the same layout in DEF for other
+       tools
 
-The SDC of each level is its functional constraint file without the
-driving cell of its inputs, which the Liberty views are written from. The
-full constraints of both modes are ``constraints/erc_slice_func.sdc``,
-``constraints/erc_slice_shift.sdc``, ``constraints/erc_top_func.sdc`` and
-``constraints/erc_top_shift.sdc``. The SPEF of a view is the layout flow's
-own extraction. Sign-off extracts each level again at the ``SS``, ``TT``
-and ``FF`` corners into ``build/signoff/LEVEL/parasitics/``, beside its
-netlist in ``build/signoff/LEVEL/layout/final.v``, and the flat timing of
-the bus plan reads those.
+Each timing model is written in a session of its own in which only its
+corner is loaded. With several corners loaded, a model takes parts of the
+slow corner's timing (the minimum period, for one). The models are written
+from the functional constraints without the driving cell of the inputs,
+because a model counts that cell into every arc. They rest on the layout
+flow's own extraction. The slice's models are the same files that the top's
+layout reads.
+
+Each SPEF is extracted afresh in its corner's session. ASAP7's extraction
+rules hold one corner, so the three files of a level carry the same
+parasitics, and differ from each other only in the rounding of a few
+coupling capacitors.
+
+The constraint files are ``constraints/LEVEL_MODE.sdc`` read on the final
+layout at SS and written out again in plain SDC. The port budgets there
+count from the mean clock arrival at the registers, which the written file
+gives as the register clock pin nearest that mean (``-reference_pin``), so
+it needs no other file.
+
+``make views`` fails unless every file is present and not empty, and the
+views agree with each other. ``scripts/check_views.py`` compares the design
+name and the signal pins with their directions in LEF, DEF, Liberty, SPEF
+and netlist, the GDS top cell and its extent with the LEF, and the ports
+that each mode's constraints name. It requires ``scan_en`` to be held at 0
+in ``func`` and at 1 in ``shift``, and every output's clock-to-output and
+every clock's minimum period to fall from the slow to the typical to the
+fast model.
 
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 50 10 10 20
+Every signal pin has one rectangle on the block's edge. The north pins of
+the top lie on M7 above the slices, which route no higher than M5. The
+ports, their formats and their protocols are given in the interface
+chapter. The slice's pin positions count from its own origin. Each instance stands
+in R0 with its origin at y = 56.736 um and x = 61.776, 138.240, 214.704 and
+291.168 um for ``u_slice0`` to ``u_slice3``.
 
-   * - Edge
-     - Ports
-     - Layer
-     - Pins
-     - Position
-   * - West
-     - ``desc_valid``, ``desc_data``, ``desc_ready``
-     - M4
-     - 50
-     - y = 16.1 to 52.6 um
-   * - West
-     - ``freeN_valid``, ``freeN_handle``
-     - M4
-     - 60
-     - y = 0.9 to 12.6 um
-   * - East
-     - ``copyN_valid``, ``copyN_data``, ``copyN_credit``
-     - M4
-     - 256
-     - y = 1.8 to 72.0 um
-   * - East
-     - ``txdN_valid``, ``txdN_handle``, ``txdN_ready``
-     - M4
-     - 64
-     - y = 44.4 to 73.6 um
-   * - North
-     - ``ring_in_valid``, ``ring_in_data``
-     - M7
-     - 17
-     - x = 63.4 to 82.7 um
-   * - North
-     - ``ring_out_valid``, ``ring_out_data``
-     - M7
-     - 17
-     - x = 357.1 to 360.0 um
-   * - North
-     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
-       ``test_mode``
-     - M7
-     - 6
-     - x = 199.6 to 206.6 um
-   * - North
-     - ``scan_in``, ``scan_out``
-     - M7
-     - 40
-     - x = 87.2 to 333.5 um
-
-The north pins lie on M7 above the slices, which route no higher than M5.
-The ports, their formats and their protocols are given in the interface
-chapter.
+.. include:: integration_pins.inc
 
 Supply
 ------
@@ -155,48 +136,66 @@ registers by the slices' insertion delay, so that the registers on both
 sides of each slice port lie within 30 ps of their mean.
 
 The table gives the mean clock arrival at each level's registers, counted
-from the level's clock pin, in the functional mode. The top's figures are
-the arrival at the register nearest the mean, from the timing of the
-sign-off run started at 01:43 UTC on 24 December 2026. The slice's are
-from its signed-off run.
+from the level's clock pin, in the functional mode (the shift mode has the
+same tree). Sign-off's figures come from the last sign-off run of each
+level, whose GDS is the one that the views hold. The views' figures come
+from the run of the run record Hand-off views, on the layout flow's
+extraction, which puts the arrival about 5% earlier than sign-off's own.
 
-.. list-table:: Clock latency from the pin to the registers
+.. list-table:: Mean clock arrival at the registers
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 12 12 12 12 12 12
 
    * - Level and clock
-     - SS
-     - TT
-     - FF
+     - SS, sign-off
+     - TT, sign-off
+     - FF, sign-off
+     - SS, views
+     - TT, views
+     - FF, views
    * - ``erc_top``, ``clk``
      - 301 ps
      - 230 ps
      - 191 ps
+     - 285 ps
+     - 220 ps
+     - 184 ps
    * - ``erc_top``, ``ring_clk``
-     - 192 ps
-     - 148 ps
-     - 124 ps
+     - 191 ps
+     - 146 ps
+     - 122 ps
+     - 185 ps
+     - 142 ps
+     - 119 ps
    * - ``erc_slice``, ``clk``
      - 220 ps
      - 163 ps
      - 131 ps
+     - 207 ps
+     - 154 ps
+     - 124 ps
    * - ``erc_slice``, ``ring_clk``
      - 112 ps
      - 83 ps
      - 67 ps
+     - 104 ps
+     - 78 ps
+     - 63 ps
 
 The port budgets of the top count from this mean arrival, so the chip's
 budget for a path into or out of the block counts from that arrival, not
 from the ``clk`` pin. The chip's clock tree must therefore be balanced
 between the neighbours' registers and the block's registers, which lie
-301 ps (SS) to 191 ps (FF) behind the ``clk`` pin.
+301 ps (SS) to 191 ps (FF) behind the ``clk`` pin. The timing models carry
+the arrival in their arcs, since they are written with the tree
+propagated.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins.
-Each is held low for at least 40 ns, four ``ring_clk`` periods, alone or
-together. Each enters one synchronizer at the top, and its synchronized
+Each must be held low for at least 40 ns, four ``ring_clk`` periods, alone
+or together. Each enters one synchronizer at the top, and its synchronized
 output reaches every unit and slice after the same number of registers.
 
 ``rst_n`` must be asserted only together with the resets of the buffer
@@ -233,34 +232,43 @@ changed the table, so the host can send it again.
 Scan
 ----
 
-Every register except the synchronizers is a scan flop on one of 20 chains.
-A chain holds registers of one clock only.
+Every register except the synchronizers is a scan flop on one of 20 chains,
+11,193 in all. A chain holds registers of one clock only. Chain N runs from
+``scan_in[N]`` to ``scan_out[N]``, and every chain is stitched without
+inversion. The lengths were traced in the final layouts by the floorplan
+check, in the run of the run record Hand-off views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 22 14 44 20
 
-   * - ``scan_in``, ``scan_out`` bits
+   * - Chains
      - Clock
      - Registers
+     - Length
    * - 4k, 4k+1, 4k+2 (k = 0 to 3)
      - ``clk``
      - Core of ``u_sliceK``
+     - 466 each
    * - 4k+3
      - ``ring_clk``
      - Ring node of ``u_sliceK``
+     - 120
    * - 16, 17, 18
      - ``clk``
      - The top's core
+     - 1,671, 1,671, 1,670
    * - 19
      - ``ring_clk``
      - ``u_ring_top``
+     - 109
 
 ``scan_en`` high selects the scan inputs and holds every clock gate open.
 ``test_mode`` high bypasses the synchronizers, which puts both resets and
 every crossing under direct control. Both are held low in functional
 operation. Shifting runs both clocks at 10 ns, with 40% of the period
-budgeted outside the block on each scan port.
+budgeted outside the block on each scan port. A full load of the longest
+chain takes 1,671 shift cycles, 16.7 us.
 
 Budgets of the neighbours
 -------------------------
@@ -314,20 +322,31 @@ the mean clock arrival at its registers. The minimum delay of every port is
 ``rst_n`` and ``ring_rst_n`` have no budget. Each is bounded from its pin to
 its synchronizer by 1 ns.
 
+Estimates
+---------
+
+The register files and the slices' ``fakeram_256x64`` memories have a
+typical model only, which every corner reads with its delays derated by 10%
+either way. Every arc of the timing models that passes through a memory,
+the minimum period that such a path sets, and the static drop above are
+therefore estimates, as are the figures of the sign-off runs that rest on
+them.
+
 Sign-off state
 --------------
 
 ``erc_slice`` is signed off (SIGNOFF PASS). ``erc_top`` is routed with no
-router violation and is not signed off. Its last sign-off run, on the
-layout routed at 02:29 UTC, passes equivalence, the RTL match, crossings,
-structure, gate simulation, LVS, routing and the grid, and misses the
-items that ``signoff/pending`` lists with their figures: setup at ``SS`` by
-121 ps in the transmit-done hold loop, two slew pins, the skew of the
-slice reset registers at the ports, the static drop of the bank strip
-(14.8% on VDD against 2%), and the mutant score. The flat bus timing of the
-bus plan chapter comes from the run before it, whose worst setup was
--77.3 ps on the same loop.
-
-The views of ``make views`` were not built for this chapter, because the
-target rebuilds both layouts. The flat bus timing was run in the functional
+router violation and is not signed off. Its last sign-off run passes
+equivalence, the RTL match, crossings, structure, gate simulation, LVS,
+routing and the grid, and misses the items that ``signoff/pending`` lists
+with their figures: setup at ``SS`` by 121 ps in the transmit-done hold
+loop, two slew pins, the skew of the slice reset registers at the ports,
+the static drop of the bank strip (14.8% on VDD against 2.5%), M4 width
+markers at the west edge of ``u_slice2``, and the mutant score. The flat
+bus timing of the bus plan chapter comes from the run before it, whose
+worst setup was -77.3 ps on the same loop, and was run in the functional
 mode only.
+
+The views hold the layouts of those sign-off runs, with the same GDS. The
+top's slow model gives ``clk`` a minimum period of 1,119 ps, above its
+1,000 ps period, which reflects that setup miss.
