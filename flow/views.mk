@@ -6,7 +6,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEWS_CHECK := python3 scripts/check_views.py
 
-.PHONY: views views-slice views-top views-pin-table
+.PHONY: views views-slice views-top views-pin-table views-selftest
 
 views: views-slice views-top
 
@@ -51,3 +51,7 @@ views-top: $(TOP_RESULTS)/6_final.odb
 views-pin-table:
 	python3 scripts/pin_table.py erc_top=$(VIEWS)/erc_top/erc_top.lef erc_slice=$(VIEWS)/erc_slice/erc_slice.lef \
 	  > doc/integration_pins.inc
+
+# the views check on damaged copies of the slice's views
+views-selftest:
+	python3 scripts/check_views_selftest.py $(VIEWS)/erc_slice erc_slice
