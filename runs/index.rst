@@ -109,3 +109,12 @@ sign-off where a sign-off run was made. Cells exclude taps and fill.
      - 0
      - 0
      - 63,700, 69,822 um2 die
+   * - both
+     - hand-off views of the signed-off layouts (``views.rst``)
+     - views, check passed
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
