@@ -79,7 +79,9 @@ and netlist, the GDS top cell and its extent with the LEF, and the ports
 that each mode's constraints name. It requires ``scan_en`` to be held at 0
 in ``func`` and at 1 in ``shift``, and every output's clock-to-output and
 every clock's minimum period to fall from the slow to the typical to the
-fast model.
+fast model. ``make views-selftest`` runs the check on damaged copies of the
+slice's views, and ``make views-pin-table`` writes the pin tables below
+from the LEF views.
 
 Pins
 ----
