@@ -112,8 +112,10 @@ The slowest outputs of the top are ``scan_out`` bits of chains on ``clk``
 (bit 18 at 737 ps at SS), then ``txdN_ready`` (599 ps) and
 ``freeN_handle`` (590 ps). Its minimum period of 1,119 ps at SS reflects the setup miss that
 the top's sign-off run lists. Timed on the layout flow's extraction with
-the views' constraints, the worst setup endpoints are in the transmit-done
-port and bank 3's hold flag, at -102 ps.
+the views' constraints, the worst setup path runs from a read index of the
+transmit-done port (``u_txd_port.g_link[0].read_index``) to a handle copy
+beside bank 1, at -119.0 ps. It passes no register file, so the figure is
+not an estimate.
 
 Corners in one session
 ----------------------
