@@ -89,9 +89,9 @@ Pins
 Every signal pin has one rectangle on the block's edge. The north pins of
 the top lie on M7 above the slices, which route no higher than M5. The
 ports, their formats and their protocols are given in the interface
-chapter. The slice's pin positions count from its own origin. Each instance stands
-in R0 with its origin at y = 56.736 um and x = 61.776, 138.240, 214.704 and
-291.168 um for ``u_slice0`` to ``u_slice3``.
+chapter. The slice's pin positions count from its own origin. Each
+instance stands in R0 with its origin at y = 56.736 um and x = 61.776,
+138.240, 214.704 and 291.168 um for ``u_slice0`` to ``u_slice3``.
 
 .. include:: integration_pins.inc
 
@@ -142,7 +142,7 @@ from the level's clock pin, in the functional mode (the shift mode has the
 same tree). Sign-off's figures come from the last sign-off run of each
 level, whose GDS is the one that the views hold. The views' figures come
 from the run of the run record Hand-off views, on the layout flow's
-extraction, which puts the arrival about 5% earlier than sign-off's own.
+extraction, which puts the arrival 3 to 7% earlier than sign-off's own.
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1

@@ -180,5 +180,5 @@ are written in the functional mode only. Every corner reads the typical
 models of the register files and SRAMs, so arcs through them are
 estimates. The SPEF files rest on the kit's one set of extraction rules,
 which sign-off reads with via resistance added. Its arrival figures are
-about 5% later than the views' (``clk`` at the top 301 against 285 ps at
+3 to 7% later than the views' (``clk`` at the top 301 against 285 ps at
 SS).
