@@ -117,6 +117,13 @@ transmit-done port (``u_txd_port.g_link[0].read_index``) to a handle copy
 beside bank 1, at -119.0 ps. It passes no register file, so the figure is
 not an estimate.
 
+The floorplan check was run on the final DEFs of the views (``make
+check-floorplan`` with ``SLICE_PLACED_DEF`` and ``TOP_PLACED_DEF`` set to
+them), and passed every item at both levels. It traced the slice's chains
+at 466, 466, 466 and 120 flops, and the top's own at 1,671, 1,671, 1,670
+and 109, with the sixteen others passing through the slices. The
+integration notes take the chain lengths from this run.
+
 Corners in one session
 ----------------------
 
