@@ -125,20 +125,23 @@ loads to the edge at which its last register loads.
        the counters of ``u_ingress`` directly
      - 1
    * - Transmit-done
-     - 4 x 15 at the port, 16 x 15 into the banks
-     - From the east port registers in the east margin west along the strip
-       to the skid register copies beside the banks, partly over the south
+     - 4 x 18 (14 handle, one valid bit per bank) from the east margin, 16 x
+       15 into the lane registers
+     - From the skid output registers in the east margin west along the
+       strip to the lane registers beside the banks, partly over the south
        part of the slices on M6
-     - East port registers and skid buffers ``u_txd_port.g_link[I]``. Skid
-       register copies ``u_txd_port.g_link[I].g_bank[B].copy_valid`` and
-       ``copy_handle``, one set beside each bank
-     - 1, east port register to skid register, and 1 more to the cache entry
+     - East port registers, skid buffers and skid output registers
+       ``u_txd_port.g_link[I]`` in the east margin. Lane registers of
+       ``u_bankB``, one per link, beside each bank
+     - 1, east port register to skid output register, 1 to the lane
+       register, and 2 more to the cache entry
    * - Hold
      - 4
      - Strip, from each bank to ``u_txd_port`` in the east margin
-     - None. ``u_bankB.u_flow.hold`` drives the ready register of
-       ``u_txd_port``
-     - 1
+     - None. ``u_bankB.u_flow.hold`` ends at its copy register beside the
+       skid buffers of ``u_txd_port``, which feeds the send decision and
+       the ready register
+     - 1 to the copy register, and 1 more to ``txdN_ready``
    * - Freed handles
      - 60 (4 x 14 handle, 4 valid)
      - Strip, from the free queues of the banks west to the station under
@@ -184,19 +187,22 @@ of ``erc_top`` prints these figures.
        cycle ahead (``FIGURE txd_to_free_cycles``)
      - 7
      - 10
-     - 7
+     - 9
    * - Descriptor with no copy to freed handle
      - 14
      - none
-     - 14
+     - 15
 
 The descriptor-to-copy figure holds for every link, since every link has
 one station. Of the 9 cycles, ``u_ingress`` takes 1 from the west port
 register to the broadcast register, the descriptor and copy buses take 3 on
 every link, and the slice takes 5 from its ingress register to its copy
-register. Of the 7 transmit-done cycles, the transmit-done bus takes 2 (skid
-register and cache entry), the bank 3 and the freed-handle bus 2 (station
-and west free port register).
+register. The measured figures are those of the RTL before the match stage
+and the hold copies of the bank chapter, and the RTL stages column gives
+the pipeline of that chapter. Of its 9 transmit-done cycles, the
+transmit-done bus takes 2 (skid output register and lane register), the
+bank 5 (match register, cache entry, read, write and output register) and
+the freed-handle bus 2 (station and west free port register).
 
 Wire by layer
 -------------

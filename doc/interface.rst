@@ -273,7 +273,7 @@ read-modify-write with stored value ``old`` and merged change ``d`` is:
      - underflow raised by ``-d``
 
 A descriptor whose four counts are all zero therefore frees its handle at
-once, 14 cycles after it was accepted when the bank is idle. A handle is freed only after the transmit-done of its last copy has
+once, 15 cycles after it was accepted when the bank is idle. A handle is freed only after the transmit-done of its last copy has
 transferred. With a correct queue manager the freed handles, and the
 underflow count, do not depend on how updates were merged. The overflow
 count does, because it saturates.
@@ -292,8 +292,11 @@ free links are never stopped.
 
 All four ``txdN_ready`` are equal in every cycle. They are low during a core
 reset and its counter sweep, and while any bank holds the transmit-done
-links. Every transfer made while ``txdN_ready`` is high is kept, however
-many follow one another, so no transmit-done is ever lost.
+links. ``txdN_ready`` is a register that follows a registered copy of each
+bank's hold, so it falls at the second edge after a bank raises hold and
+rises at the second edge after the last holding bank lowers it. Every
+transfer made while ``txdN_ready`` is high is kept, however many follow one
+another, so no transmit-done is ever lost.
 
 Requests that meet
 ------------------
@@ -448,9 +451,9 @@ slice's walk queue is empty and the link has a credit, against a bound of
 
 The transmit-done-to-free latency is counted from the edge at which the east
 port register takes the last transmit-done of a handle to the edge at which
-the west free port register takes the handle. It is 7 cycles with the bank
+the west free port register takes the handle. It is 9 cycles with the bank
 idle, also when the previous decrement of the same handle transferred one
-cycle earlier, against a bound of 10.
+or two cycles earlier, against a bound of 10.
 
 Slice ports
 -----------

@@ -211,13 +211,16 @@ and ``u_slice3``, which gives all four links the same latency.
    * - Increment register, one copy beside each bank
      - ``erc_count_merge``
      - 8
-   * - Cache entry
+   * - Match register
      - ``erc_bank``
      - 9
+   * - Cache entry
+     - ``erc_bank``
+     - 10
 
-The increment joins the transmit-done path below at the cache entry. A
+The increment joins the transmit-done path below at the match register. A
 descriptor whose four counts are all zero has its handle at the
-west free port register at edge 14 when the bank is idle.
+west free port register at edge 15 when the bank is idle.
 
 .. list-table:: Transmit-done to freed handle, bank idle
    :header-rows: 1
@@ -229,32 +232,40 @@ west free port register at edge 14 when the bank is idle.
    * - East port register
      - ``erc_txd_port``
      - 0
-   * - Skid register
+   * - Skid output register, east margin
      - ``erc_txd_port``
      - 1
-   * - Cache entry
+   * - Lane register beside the bank
      - ``erc_bank``
      - 2
-   * - Register file read address
+   * - Match register
      - ``erc_bank``
      - 3
-   * - Add, write and free queue
+   * - Cache entry
      - ``erc_bank``
      - 4
-   * - Bank output register
+   * - Register file read address
      - ``erc_bank``
      - 5
+   * - Add, write and free queue
+     - ``erc_bank``
+     - 6
+   * - Bank output register
+     - ``erc_bank``
+     - 7
    * - Freed-handle station
      - ``erc_station``
-     - 6
+     - 8
    * - West free port register
      - ``erc_free_port``
-     - 7
+     - 9
 
-When the previous decrement of the same handle entered the cache one cycle
-earlier, the later one waits in a new entry until that write has completed,
-and the handle reaches the west free port register at edge 9 at most. With
-the bound at 10 cycles, no stage can be added to this path.
+When the previous decrement of the same handle is one cycle ahead, the later
+one merges into the entry of the earlier one, which then issues at edge 5.
+When it is two cycles ahead, the later one takes a new entry at edge 4. In
+both cases the handle reaches the west free port register at edge 9, as in
+the idle case. With the bound at 10 cycles, one stage at most can be added
+to this path.
 
 The stations divide the two long buses where the wire alone would set the
 cycle, as superpipelining divides the longest stages of a pipeline
@@ -271,13 +282,14 @@ Ordering rule
 The increment of a descriptor must reach its bank's cache before any
 decrement of its copies. The increment path has a fixed length and never
 stalls, because a descriptor is accepted only with an increment credit for
-the bank of its handle. The increment enters the cache at edge 9.
+the bank of its handle. The increment loads the match register at edge 9
+and enters the cache at edge 10.
 
 The earliest copy leaves the east port register at edge 9. A queue manager
 that registers it at edge 10 and returns its transmit-done in the next cycle
 gives a transmit-done at the east port register at edge 11, which enters the
-cache at edge 13. The rule asks for one cycle between the two and the
-pipeline gives four, a margin of three cycles. A stall on the copy or
+cache at edge 15. The rule asks for one cycle between the two and the
+pipeline gives five, a margin of four cycles. A stall on the copy or
 decrement side only adds to it. An increment and decrements of one handle
 that reach a bank in the same cycle are combined into one change before the
 cache, and the entry records that it holds an increment.
@@ -339,8 +351,10 @@ Flow control
        handle, which keeps one cache entry free until the increment arrives
    * - ``hold``
      - ``erc_bank``
-     - Raised while R or fewer cache entries are neither used nor held for
-       increments. It lowers all four ``txdN_ready``
+     - Raised while R or fewer cache entries are free by the bank's bound,
+       which counts entries in use, updates on their way through the bank
+       and credits outstanding. A register beside the skid buffers takes
+       it, and that register lowers all four ``txdN_ready``
 
 The walk queue has 16 entries, the 15 that the credits cover and the one
 kept for a marker. A walk credit of ``u_slice2`` or ``u_slice3`` passes one
@@ -359,7 +373,11 @@ entries are neither used nor held.
 
 Decrements are stopped by ``hold``. While any bank holds, ``erc_txd_port``
 keeps all four ``txdN_ready`` low and its skid buffers, two entries for each
-link, take the transfers already under way. The hold threshold R is the
+link, take the transfers already under way. ``hold`` crosses the strip
+from a register in the bank to a register beside the skid buffers, and the
+decrements cross it from the skid output registers to the lane registers
+beside the banks, so no single-cycle path runs between the east margin and
+a bank's state. The hold threshold R is the
 number of entries kept for the decrements that are already on their way
 while ``hold`` travels, and it counts no retirements. The
 free queue lets the register files issue only while its free places cover
@@ -804,7 +822,9 @@ its run record shows. The slice outline, the die and the choice of
      - 80,477
      - 103,000
 
-``CACHE_DEPTH`` is 16, its floor (the bank chapter). Each bank is about
+The runs above are at ``CACHE_DEPTH`` 16. The pipeline that the bank
+chapter now specifies has a floor of 27, so the depth is set again, at or
+above that floor, from the placed cell count. Each bank is about
 8,250 synthesized cells at depth 16, so the top holds more than the
 requirements' estimate of 15,000 cells. The planned synthesized size in the
 limits is 50,000 cells for the top's own logic and 7,000 for the slice,
