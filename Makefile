@@ -18,6 +18,7 @@ all: signoff
 help:
 	@echo "make sim         run the testbench"
 	@echo "make model       run the protocol models (outside CI)"
+	@echo "make model-alternatives  check that the rejected pipeline variants fail"
 	@echo "make slice       lay out erc_slice to GDS"
 	@echo "make top         lay out erc_top to GDS"
 	@echo "make views       hand-off views of both levels"

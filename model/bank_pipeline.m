@@ -1,26 +1,29 @@
 -- one counter bank, cycle by cycle, at a reduced size: two decrement lanes
 -- instead of four, two register files instead of four, three handles (two
--- sharing a file), counters saturating at 3
+-- sharing a file), one copy per descriptor, one credit, counters saturating
+-- at 3
 
 const
   LANES: 2;
   SRAMS: 2;
   HANDLES: 3;
-  DEPTH: 5;
-  CREDITS: 2;
-  R_OPEN: 4;          -- two groups of LANES decrements
-  R_HELD: 2;          -- one group, while hold is already high
+  DEPTH: 9;
+  CREDITS: 1;
+  R_OPEN: 8;          -- four groups of LANES decrements
+  R_HELD: 6;          -- three groups, while hold is already high
   QUEUE_DEPTH: 2;     -- cut from 2 * SRAMS so that three handles fill it
   COUNT_MAX: 3;
   DELTA_MAX: 8;       -- 2 * COUNT_MAX + 2, as 512 is to 255
-  COPIES_MAX: 2;
+  COPIES_MAX: 1;      -- two copies or two credits take the run past five minutes
   SURPLUS: 1;         -- surplus decrements in one run
+  FORWARD: true;      -- lanes match the groups allocating in the same cycle
+  ISSUED_MASK: true;  -- hits on entries that issued at the edge between are dropped
 
 type
   handle_t: 0..HANDLES-1;
   sram_t: 0..SRAMS-1;
   lane_t: 0..LANES-1;
-  input_t: 0..LANES;  -- lane LANES carries the increment
+  input_t: 0..LANES;  -- input LANES carries the increment
   slot_t: 0..DEPTH-1;
   used_t: 0..DEPTH;
   queue_slot_t: 0..QUEUE_DEPTH-1;
@@ -58,13 +61,25 @@ type
     count: copies_t;
   end;
 
+  -- one input of the match register
+  match_t: record
+    valid: boolean;
+    handle: handle_t;
+    surplus: boolean;       -- decrement lanes
+    count: copies_t;        -- increment
+    hit: boolean;           -- against the entries
+    forward: boolean;       -- against the groups of the match register
+  end;
+
   life_t: enum { FREE, LIVE };
 
 var
   -- bank
+  match: array [input_t] of match_t;
+  lane: array [lane_t] of dec_t;          -- lane registers beside the bank
   entries: array [slot_t] of entry_t;     -- oldest first
   used: used_t;
-  rmw: array [sram_t] of rmw_t;
+  rmw: array [sram_t] of rmw_t;           -- entries that issued at the last edge
   queue: array [queue_slot_t] of handle_t;
   queue_count: queue_count_t;
   counter: array [handle_t] of count_t;
@@ -73,10 +88,11 @@ var
   credit_pulse: boolean;
   first_sram: sram_t;
 
-  -- environment: ingress credits, increment register, skid registers
+  -- environment: ingress credits, increment register, east margin
   ingress_credits: credit_t;
   inc: inc_t;
-  dec: array [lane_t] of dec_t;
+  skid: array [lane_t] of dec_t;          -- skid output registers
+  hold_copy: boolean;                     -- registered hold beside the skid buffers
   draining: boolean;
   surplus_left: 0..SURPLUS;
 
@@ -107,14 +123,30 @@ begin
   return false;
 end;
 
--- copy decrements of h in the skid registers or waiting in the cache
-function copies_waiting(h: handle_t): boolean;
+function dec_on(d: dec_t; h: handle_t; surplus: boolean): boolean;
+begin
+  if d.valid then
+    if d.handle = h & d.surplus = surplus then return true; end;
+  end;
+  return false;
+end;
+
+-- decrements of h on the way: skid output, lane and match registers
+function decs_on_way(h: handle_t; surplus: boolean): boolean;
 begin
   for l: lane_t do
-    if dec[l].valid then
-      if dec[l].handle = h & !dec[l].surplus then return true; end;
+    if dec_on(skid[l], h, surplus) | dec_on(lane[l], h, surplus) then return true; end;
+    if match[l].valid then
+      if match[l].handle = h & match[l].surplus = surplus then return true; end;
     end;
   end;
+  return false;
+end;
+
+-- copy decrements of h on the way or waiting in the cache
+function copies_waiting(h: handle_t): boolean;
+begin
+  if decs_on_way(h, false) then return true; end;
   for k: slot_t do
     if k < used then
       if entries[k].handle = h & entries[k].has_copy then return true; end;
@@ -136,11 +168,7 @@ end;
 
 function surplus_pending(h: handle_t): boolean;
 begin
-  for l: lane_t do
-    if dec[l].valid then
-      if dec[l].handle = h & dec[l].surplus then return true; end;
-    end;
-  end;
+  if decs_on_way(h, true) then return true; end;
   for k: slot_t do
     if k < used then
       if entries[k].handle = h & entries[k].surplus > 0 then return true; end;
@@ -158,6 +186,9 @@ function inc_pending(h: handle_t): boolean;
 begin
   if inc.valid then
     if inc.handle = h then return true; end;
+  end;
+  if match[LANES].valid then
+    if match[LANES].handle = h then return true; end;
   end;
   for k: slot_t do
     if k < used then
@@ -203,8 +234,8 @@ var
   surplus_total: 0..LANES;
   c: lane_choice_t;
 begin
-  -- decrements only after a cycle in which the bank did not hold
-  if hold & (c0 != 0 | c1 != 0) then return false; end;
+  -- the send decision reads the registered copy of hold
+  if hold_copy & (c0 != 0 | c1 != 0) then return false; end;
 
   for x: handle_t do
     copy_wanted[x] := 0;
@@ -226,7 +257,7 @@ begin
   if surplus_total > surplus_left then return false; end;
 
   for x: handle_t do
-    -- a copy's decrement follows its increment into the cache
+    -- a copy's decrement follows its increment into the bank
     if copy_wanted[x] > 0 & (!inc_entered(x) | copy_wanted[x] > owed[x]) then
       return false;
     end;
@@ -253,8 +284,11 @@ begin
   for s: sram_t do
     if rmw[s].valid then return false; end;
   end;
+  for i: input_t do
+    if match[i].valid then return false; end;
+  end;
   for l: lane_t do
-    if dec[l].valid then return false; end;
+    if skid[l].valid | lane[l].valid then return false; end;
   end;
   for h: handle_t do
     if life[h] = LIVE then return false; end;
@@ -262,16 +296,35 @@ begin
   return true;
 end;
 
+function issued_last(h: handle_t): boolean;
+begin
+  for s: sram_t do
+    if rmw[s].valid then
+      if rmw[s].entry.handle = h then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- the match register's input i merges into a waiting entry
+function merges(i: input_t): boolean;
+begin
+  if !match[i].valid then return false; end;
+  if match[i].forward then return true; end;
+  if match[i].hit then
+    if ISSUED_MASK then return !issued_last(match[i].handle); end;
+    return true;
+  end;
+  return false;
+end;
+
 -- an entry that takes a merge in this cycle does not issue
 function entry_merging(k: slot_t): boolean;
 begin
-  for l: lane_t do
-    if dec[l].valid then
-      if dec[l].handle = entries[k].handle then return true; end;
+  for i: input_t do
+    if merges(i) then
+      if match[i].handle = entries[k].handle then return true; end;
     end;
-  end;
-  if inc.valid then
-    if inc.handle = entries[k].handle then return true; end;
   end;
   return false;
 end;
@@ -316,40 +369,27 @@ begin
   return false;
 end;
 
-function issuing(): 0..SRAMS;
-var n: 0..SRAMS;
+-- the bound of hold and the grant: entries in use, every valid input of the
+-- lane and match registers as a new entry, and the credits outstanding
+function committed(): 0..DEPTH+3*LANES+1+CREDITS;
+var n: 0..DEPTH+3*LANES+1+CREDITS;
 begin
-  n := 0;
-  for s: sram_t do
-    if issues(s) then n := n + 1; end;
+  n := used + held;
+  for i: input_t do
+    if match[i].valid then n := n + 1; end;
+  end;
+  for l: lane_t do
+    if lane[l].valid then n := n + 1; end;
   end;
   return n;
 end;
 
--- decrement lanes that lead their handle's group and find no waiting entry
-function allocating(): 0..LANES;
-var
-  n: 0..LANES;
-  leader: boolean;
-  found: boolean;
+function skid_count(): 0..LANES;
+var n: 0..LANES;
 begin
   n := 0;
   for l: lane_t do
-    if dec[l].valid then
-      leader := true;
-      for m: lane_t do
-        if m < l & dec[m].valid then
-          if dec[m].handle = dec[l].handle then leader := false; end;
-        end;
-      end;
-      found := false;
-      for k: slot_t do
-        if k < used then
-          if entries[k].handle = dec[l].handle then found := true; end;
-        end;
-      end;
-      if leader & !found then n := n + 1; end;
-    end;
+    if skid[l].valid then n := n + 1; end;
   end;
   return n;
 end;
@@ -359,11 +399,10 @@ var
   next_entries: array [slot_t] of entry_t;
   next_used: used_t;
   next_rmw: array [sram_t] of rmw_t;
+  next_match: array [input_t] of match_t;
   next_queue: array [queue_slot_t] of handle_t;
   next_queue_count: queue_count_t;
   next_counter: array [handle_t] of count_t;
-  lane_valid: array [input_t] of boolean;
-  lane_of: array [input_t] of handle_t;
   issue: array [slot_t] of boolean;
   s: sram_t;
   h: handle_t;
@@ -372,23 +411,15 @@ var
   result: count_t;
   frees: boolean;
   leader: boolean;
-  hit: 0..DEPTH;
+  lost: boolean;
+  target: 0..DEPTH;
   group: entry_t;
   free_entries: -16..16;
   limit: 0..R_OPEN;
   grant: boolean;
   inc_in: 0..1;
-  allocations: 0..LANES+1;
   c: lane_choice_t;
 begin
-  -- inputs of this cycle
-  for l: lane_t do
-    lane_valid[l] := dec[l].valid;
-    if dec[l].valid then lane_of[l] := dec[l].handle; else lane_of[l] := 0; end;
-  end;
-  lane_valid[LANES] := inc.valid;
-  if inc.valid then lane_of[LANES] := inc.handle; else lane_of[LANES] := 0; end;
-
   for x: handle_t do
     next_counter[x] := counter[x];
   end;
@@ -469,7 +500,8 @@ begin
     end;
   end;
 
-  -- cache: keep the waiting entries, merge, allocate
+  -- cache stage: keep the waiting entries, then merge or allocate from the
+  -- registered hits of the match register
   next_used := 0;
   for k: slot_t do
     undefine next_entries[k];
@@ -482,29 +514,27 @@ begin
       end;
     end;
   end;
-  allocations := 0;
-  for l: input_t do
-    if lane_valid[l] then
+  for i: input_t do
+    if match[i].valid then
       leader := true;
       for m: input_t do
-        if m < l & lane_valid[m] then
-          if lane_of[m] = lane_of[l] then leader := false; end;
+        if m < i & match[m].valid then
+          if match[m].handle = match[i].handle then leader := false; end;
         end;
       end;
       if leader then
-        -- the inputs of one handle combine first
-        group.handle := lane_of[l];
+        group.handle := match[i].handle;
         group.delta := 0;
         group.has_inc := false;
         group.has_copy := false;
         group.surplus := 0;
         for m: input_t do
-          if lane_valid[m] then
-            if lane_of[m] = lane_of[l] then
+          if match[m].valid then
+            if match[m].handle = match[i].handle then
               if m = LANES then
-                group.delta := saturate(group.delta + inc.count);
+                group.delta := saturate(group.delta + match[m].count);
                 group.has_inc := true;
-              elsif dec[m].surplus then
+              elsif match[m].surplus then
                 group.delta := saturate(group.delta - 1);
                 group.surplus := group.surplus + 1;
               else
@@ -514,23 +544,23 @@ begin
             end;
           end;
         end;
-        hit := DEPTH;
+        target := DEPTH;
         for k: slot_t do
           if k < next_used then
-            if next_entries[k].handle = group.handle then
-              assert hit = DEPTH "two waiting entries of one handle";
-              hit := k;
-            end;
+            if next_entries[k].handle = group.handle then target := k; end;
           end;
         end;
-        if hit != DEPTH then
-          next_entries[hit].delta := saturate(next_entries[hit].delta + group.delta);
-          next_entries[hit].has_inc := next_entries[hit].has_inc | group.has_inc;
-          next_entries[hit].has_copy := next_entries[hit].has_copy | group.has_copy;
-          next_entries[hit].surplus := next_entries[hit].surplus + group.surplus;
+        -- a hit on an entry that has just left writes a free entry: the update is lost
+        lost := merges(i) & target = DEPTH;
+        if lost then
+          assert !ISSUED_MASK "hit on an entry that is not waiting";
+        elsif merges(i) then
+          next_entries[target].delta := saturate(next_entries[target].delta + group.delta);
+          next_entries[target].has_inc := next_entries[target].has_inc | group.has_inc;
+          next_entries[target].has_copy := next_entries[target].has_copy | group.has_copy;
+          next_entries[target].surplus := next_entries[target].surplus + group.surplus;
         else
-          allocations := allocations + 1;
-          assert used + allocations <= DEPTH "no free cache entry";
+          assert next_used < DEPTH "no free cache entry";
           next_entries[next_used] := group;
           next_used := next_used + 1;
         end;
@@ -538,12 +568,52 @@ begin
     end;
   end;
 
-  -- hold and increment credits: entries in use less those issuing now,
-  -- credits outstanding, and the decrement lanes that take an entry
-  free_entries := DEPTH - (used - issuing()) - held - allocating();
+  -- match stage: the lane registers and the increment register against the
+  -- entries and against the groups of the match register
+  for i: input_t do
+    if i = LANES then
+      next_match[i].valid := inc.valid;
+      if inc.valid then
+        next_match[i].handle := inc.handle;
+        next_match[i].count := inc.count;
+      end;
+      undefine next_match[i].surplus;
+    else
+      next_match[i].valid := lane[i].valid;
+      if lane[i].valid then
+        next_match[i].handle := lane[i].handle;
+        next_match[i].surplus := lane[i].surplus;
+      end;
+      undefine next_match[i].count;
+    end;
+    if next_match[i].valid then
+      h := next_match[i].handle;
+      next_match[i].hit := false;
+      for k: slot_t do
+        if k < used then
+          if entries[k].handle = h then next_match[i].hit := true; end;
+        end;
+      end;
+      next_match[i].forward := false;
+      if FORWARD then
+        for m: input_t do
+          if match[m].valid then
+            if match[m].handle = h then next_match[i].forward := true; end;
+          end;
+        end;
+      end;
+    else
+      undefine next_match[i];
+      next_match[i].valid := false;
+    end;
+  end;
+
+  -- hold and increment credits from the bound
+  free_entries := DEPTH - committed();
   if hold then limit := R_HELD; else limit := R_OPEN; end;
   if inc.valid then inc_in := 1; else inc_in := 0; end;
-  grant := free_entries > limit & held - inc_in < CREDITS;
+  grant := !hold & free_entries > R_OPEN & held - inc_in < CREDITS;
+  hold_copy := hold;
   hold := free_entries <= limit;
   held := held - inc_in;
   if grant then held := held + 1; end;
@@ -567,29 +637,31 @@ begin
     undefine inc.count;
   end;
 
-  -- skid registers: the next group of decrements
+  -- lane registers take the skid outputs, which take the next group
+  lane := skid;
   for l: lane_t do
     if l = 0 then c := c0; else c := c1; end;
     if c != 0 then
       h := lane_handle(c);
-      dec[l].valid := true;
-      dec[l].handle := h;
-      dec[l].surplus := c > HANDLES;
+      skid[l].valid := true;
+      skid[l].handle := h;
+      skid[l].surplus := c > HANDLES;
       if c > HANDLES then
         surplus_left := surplus_left - 1;
       else
         owed[h] := owed[h] - 1;
       end;
     else
-      dec[l].valid := false;
-      undefine dec[l].handle;
-      undefine dec[l].surplus;
+      skid[l].valid := false;
+      undefine skid[l].handle;
+      undefine skid[l].surplus;
     end;
   end;
 
   entries := next_entries;
   used := next_used;
   rmw := next_rmw;
+  match := next_match;
   queue := next_queue;
   queue_count := next_queue_count;
   counter := next_counter;
@@ -598,6 +670,10 @@ end;
 
 startstate
 begin
+  for i: input_t do
+    undefine match[i];
+    match[i].valid := false;
+  end;
   for k: slot_t do undefine entries[k]; end;
   used := 0;
   for s: sram_t do
@@ -609,6 +685,7 @@ begin
   queue_count := 0;
   held := 0;
   hold := false;
+  hold_copy := false;
   credit_pulse := false;
   first_sram := 0;
   ingress_credits := 0;
@@ -616,9 +693,12 @@ begin
   undefine inc.handle;
   undefine inc.count;
   for l: lane_t do
-    dec[l].valid := false;
-    undefine dec[l].handle;
-    undefine dec[l].surplus;
+    skid[l].valid := false;
+    undefine skid[l].handle;
+    undefine skid[l].surplus;
+    lane[l].valid := false;
+    undefine lane[l].handle;
+    undefine lane[l].surplus;
   end;
   draining := false;
   surplus_left := SURPLUS;
@@ -646,16 +726,10 @@ begin
   draining := true;
 end;
 
--- entries the bank has promised for later cycles: waiting entries less
--- those issuing now, credits outstanding, the decrement lanes that take an
--- entry and the group that may follow them
+-- entries the bank has promised: the bound, the skid outputs on their way to
+-- the lane registers, and a group for each low hold still on its way east
 invariant "commitments fit the cache"
-  used - issuing() + held + allocating() + (hold ? 0 : LANES) <= DEPTH;
-
--- the entries free at the start of the cycle cover the decrements taking one
--- now and every credit outstanding
-invariant "this cycle's entries fit the cache"
-  used + held + allocating() <= DEPTH;
+  committed() + skid_count() + (hold_copy ? 0 : LANES) + (hold ? 0 : LANES) <= DEPTH;
 
 -- places the free queue has promised: queued handles and RMWs in flight
 invariant "commitments fit the free queue"
