@@ -588,7 +588,8 @@ the first three and passes only when each stops on its own invariant.
    * - R one group smaller (three groups while ``hold`` is low, two while
        it is high)
      - With three handles live, full groups on two consecutive cycles leave
-       the promised entries above the cache in 17 cycles
+       the promised entries above the cache, in 11 cycles in the shortest
+       trace found
      - Burst of decrements, four a cycle on new handles, with increments
        alongside, at the floor depth
    * - No forward from the groups of the match register

@@ -40,7 +40,10 @@ minutes, and the bank chapter lists what this leaves out.
      - No error found
 
 Each alternative below must fail, and ``make model-alternatives`` passes
-only when its verifier stops on the invariant named.
+only when its verifier stops on the invariant named. The verifier runs
+three threads, so the trace that it reports first can differ from run to
+run. Three runs of the first alternative stopped after 11, 12 and 17
+cycles on the same invariant.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +53,7 @@ only when its verifier stops on the invariant named.
      - Cycles
      - Invariant that failed
    * - R one group smaller (6 and 4 at two lanes)
-     - 17
+     - 11 to 17
      - ``commitments fit the cache``
    * - No forward from the match register's groups
      - 13
