@@ -6,9 +6,10 @@ the handles with ``handle[1:0]`` equal to its number. A bank takes up to four
 decrements and one increment a cycle, merges the updates of each handle in
 its pending-update cache, and applies them to the counter with one
 read-modify-write (RMW) of a register file. A handle whose counter reaches
-zero leaves on the bank's free link. The bank holds the transmit-done links
-when its cache runs short, and it pays out the increment credits that
-``erc_ingress`` spends on descriptors.
+zero leaves on the bank's free link. The bank pays out two kinds of credit,
+each worth one cache entry: increment credits, which ``erc_ingress`` spends
+on descriptors, and decrement credits, which the transmit-done port spends
+on decrements of this bank's handles.
 
 This chapter uses the terms of the interface chapter. The outcome of an RMW
 is the table in its section Reference counts, and the bank applies it
@@ -49,11 +50,12 @@ Ports
        ``erc_txd_port`` in the east margin, one per link. ``dec_valid``
        is the register's own valid bit for this bank, so the wire across
        the strip carries no logic. The bank's lane registers take them
-   * - ``hold``
+   * - ``dec_credit``
      - out
-     - 1
-     - Registered. It ends at a register of ``erc_txd_port`` beside the
-       skid buffers, and no other logic reads it in the same cycle
+     - 3
+     - Registered, 0 to 4 decrement credits granted at the last edge. It
+       ends at a landing register of ``erc_txd_port`` beside the skid
+       buffers, and no other logic reads it
    * - ``free_valid``, ``free_handle``
      - out
      - 1, 14
@@ -72,8 +74,10 @@ Ports
      - Cache entries in use, one cycle late
 
 The bank has one parameter, ``CACHE_DEPTH``, the number of cache entries. It
-works at every depth from 18 to 32 and keeps the sustained rate from its
-floor of 27 (section Derived sizes). Elaboration fails below 18.
+works at every depth from 8 to 32 and keeps the sustained rate with handles
+in turn from its floor of 14 (section Derived sizes). The credit maxima
+``CREDITS`` and ``DEC_CREDITS`` follow from the depth. Elaboration fails
+outside 8 to 32.
 
 Counters
 --------
@@ -205,36 +209,92 @@ result of every RMW that is in flight or issuing. In each cycle the register
 files issue at most as many RMWs as the queue has places left after its
 queued handles and the RMWs in flight. When this limit stops some of them,
 the files issue in a rotating order, which moves on by one file every cycle.
-A burst of last decrements therefore fills the cache and raises ``hold``,
-and the queue never overflows.
+A burst of last decrements therefore fills the cache and slows the credit
+grants, and the queue never overflows.
 
-Hold and increment credits
---------------------------
+Credits
+-------
 
-The bank bounds the entries that its earlier decisions may still need
-without any cache match: the entries in use, every valid input of the lane
-registers and of the match register counted as a new entry, and the credits
-outstanding. It calls the rest of ``CACHE_DEPTH`` the free entries. No
-release is counted, not even the RMWs issuing at the same edge, so neither
-the compare nor the issue select reaches ``hold`` or the grant. A credit
-counts as outstanding from its pulse on ``inc_credit`` until its increment
-loads the match register, from which edge the match register counts it.
+Every update that reaches the cache was covered by a credit before it left
+its port, so the cache never runs out of entries. The bank keeps a count of
+the entries that it has committed, and every term of the count is a
+register, so neither the compare nor the issue select reaches a grant.
 
-The bank raises ``hold`` at the next edge when R or fewer entries are free.
-R is 16 while ``hold`` is low and 12 while it is high. The bank grants a
-credit only while ``hold`` is low and more than R entries are free, only
-after the sweep, and only while fewer than its credit maximum are
-outstanding. An increment on ``inc_valid`` returns its credit in the same
-cycle, so a new credit can be granted at the edge at which the increment
-loads the match register.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-``erc_txd_port`` keeps a register of each bank's ``hold`` beside the skid
-buffers. It loads its skid output registers with a new group of decrements
-only at an edge that follows a cycle in which all four of these registers
-were low, and it otherwise clears the valid bits. ``txdN_ready`` is a
-register that follows the same four registers, so it falls at the second
-edge after a bank's ``hold`` rises. The bank accepts every decrement that
-it is sent.
+   * - Term
+     - Rises
+     - Falls
+   * - Entries in use
+     - An entry is taken
+     - An entry issues
+   * - Increment credits held
+     - A pulse on ``inc_credit``
+     - The increment loads the match register
+   * - Decrement credits owed
+     - A grant on ``dec_credit``, by its amount
+     - A decrement leaves its lane register for the match register
+   * - Valid inputs of the match register, each as a new entry
+     - An input loads
+     - The cache stage takes it
+
+The decrement credits owed include the decrements in the lane registers.
+The credits in flight, granted and not yet at a lane register, are the
+credits owed less the valid lane inputs. A decrement thus returns its
+credit to the credit maximum when it reaches its lane register, and its
+entry stays in the count until the cache stage has taken it. A decrement
+that merges simply never becomes an entry, and no release is counted, not
+even an RMW issuing at the same edge.
+
+After the sweep the bank grants in every cycle, from the registered count:
+
+* one increment credit, if the credits held, less an increment on
+  ``inc_valid`` in this cycle, are fewer than ``CREDITS`` and the count
+  leaves at least one entry free;
+* the largest number of decrement credits, up to four, that keeps the
+  credits in flight within ``DEC_CREDITS`` and the count, with the
+  increment credit of the same cycle, within ``CACHE_DEPTH``.
+
+The increment grant goes first because it never takes more than one entry
+a cycle, and each kind has its own maximum, so neither starves the other.
+An increment on ``inc_valid`` returns its credit in the same cycle, so a new
+credit can be granted at the edge at which the increment loads the match
+register.
+
+The bank never commits more than its depth. From one edge to the next, a
+decrement moves from the credits owed to the match register, an increment
+from the credits held to the match register, a group of the match register
+takes one entry or none, and an entry issues. None of these raises the
+count. Only a grant raises it, and the grants of a cycle fit within
+``CACHE_DEPTH`` less the count of that cycle. The count therefore never
+exceeds the depth, and the entries in use, one of its terms, never do.
+
+``erc_txd_port`` places, beside the skid buffers in the east margin, a
+landing register for each bank's ``dec_credit`` and a 4-bit credit counter
+for each bank. The head of a link is the oldest transfer in its skid
+buffer, or the one in its port register when the skid buffer is empty. A
+head for bank b is sent if the heads of the lower-numbered links that are
+for bank b number fewer than the counter of b plus its landing register.
+Links send in order within a bank, so a lower link's head that is not sent
+means that the credits have run out, and the rule needs no chain through
+the sends of the lower links. The counter then loads itself plus the
+landing register less the heads sent for its bank. Each link's skid output
+register loads the handle and a one-hot valid for the bank of the handle.
+A link therefore stalls only while the bank of its own head is short of
+credits, and the other links go on. At rest every bank has ``DEC_CREDITS``
+credits waiting in its counter.
+
+``txdN_ready`` is a register of each link. It loads high when the
+transfers held in the link's port register and skid buffer, together with
+the transfer accepted in this cycle, number two or fewer, so it follows the
+link's own occupancy and not the send decision. It is low during a core
+reset and until the end of the sweep has reached a register beside the skid
+buffers. ``erc_txd_port`` also drives ``dec_stall``, a register with one bit
+for each bank that is high in a cycle after one in which a head for that
+bank was not sent. The top counts these cycles in its registers 8 to 11 of
+the interface chapter.
 
 Derived sizes
 -------------
@@ -246,67 +306,53 @@ Derived sizes
    * - Quantity
      - Value
      - Rule
-   * - R, while ``hold`` is low
-     - 16
-     - Four groups of four decrements
-   * - R, while ``hold`` is high
-     - 12
-     - Three groups of four decrements
-   * - Credit round trip
+   * - Decrement credit loop
+     - 4 cycles
+     - Grant, landing register, send, lane register, and the next grant
+   * - Decrement credits per bank, handles in turn
+     - 4
+     - One group of four in each loop of four cycles
+   * - Increment credit loop
      - 12 cycles
      - Pulse to the grant made as the increment loads the match register
    * - Increment credits per bank, handles in turn
      - 5
      - Three increments under way in 12 cycles, and two kept back by
        ``erc_ingress``
-   * - Increment credits per bank, handles in random bank order
-     - 11
-     - Rate loss below 1 in 10,000 descriptors
-   * - Working set, handles in turn
-     - 5
-     - One group of four on the lane or match register, and the increment
-   * - Working set, handles in random bank order
-     - 11
-     - Exceeded in fewer than 1 in 25,000 cycles
+   * - Floor of ``CACHE_DEPTH``
+     - 14
+     - ``CREDITS`` + ``DEC_CREDITS`` + a group of four in the match
+       register + one increment, handles in turn
+   * - Depth for handles in random bank order
+     - 27
+     - Losses below 1 in 1,000 with 11 increment and 12 decrement credits,
+       an estimate from the count below
    * - Skid buffer of ``erc_txd_port``
      - 2 per link
-     - Transfers under way when the skid output register stops
+     - Two transfers after the head stops, with the ready register's latency
+   * - Decrement credit counter
+     - 4 bits per bank
+     - Up to 12 credits
    * - Free queue
      - 8 keys
      - Four RMWs in flight and four issuing
-   * - Floor of ``CACHE_DEPTH``
-     - 27
-     - R + 1 + credits + working set, handles in turn
-   * - Depth for handles in random bank order
-     - 39
-     - The same rule with the random-order figures, beyond the depth of 32
    * - Transmit-done to freed handle, idle or back-to-back
      - 9 cycles
      - Pipeline above, against the bound of 10
 
-R
-~~~
+Decrement credit loop
+~~~~~~~~~~~~~~~~~~~~~
 
-A decision made in one cycle reaches the skid output registers three edges
-later. The bank's ``hold`` loads at the edge that ends the deciding cycle,
-its copy beside the skid buffers at the next edge, and the send decision
-that reads the copy acts on the skid output register at the edge after.
-The bound counts the lane and match registers, so every group still in the
-east margin or on the strip is missing from it: the group in the skid
-output registers during the deciding cycle, the two groups that the
-earlier, low values of ``hold`` let through, and, when the decision keeps
-``hold`` low, the group that this decision lets through. R is therefore
-four groups of four, and the grant's one entry more than R keeps the
-credit that it pays out.
-
-While ``hold`` is high the group let through by the deciding cycle's own
-``hold`` is stopped. Up to two groups that earlier low values let through
-may still be on their way, since ``hold`` may have risen at the last edge,
-and lowering ``hold`` lets one more follow. R is therefore 12 while
-``hold`` is high. The two figures differ so that a bank with its credits
-all outstanding and an empty cache always lowers ``hold``. The bank has no
-record of how long ``hold`` has been high, so the figure does not fall to
-one group after three edges of ``hold``.
+A credit granted at edge k loads ``dec_credit`` at that edge and the landing
+register at edge k+1. The send decision reads the landing register in the
+next cycle, the decrement loads the skid output register at edge k+2 and its
+lane register at edge k+3. The bank sees the lane input in the following
+cycle and grants the credit again at edge k+4. In the sustained workload
+with handles in turn a bank receives one group of four decrements every four
+cycles, so four credits keep it at full rate, with no cycle to spare.
+Returning the credit at the match register instead would lengthen the loop
+to five cycles and need eight credits, which adds four entries to the floor
+for nothing.
 
 Increment credits
 ~~~~~~~~~~~~~~~~~
@@ -315,51 +361,118 @@ A credit goes round in 12 cycles. It is counted in ``erc_ingress`` at the
 edge after its pulse and raises ``desc_ready`` one edge later. The
 descriptor that spends it transfers at the next edge, its increment loads
 the match register 9 edges after that, and the bank grants the next credit
-at that edge. The match stage adds no cycle to the round trip, because the
-bound counts the increment from the match register on. In the sustained
-workload a bank takes every fourth descriptor, so it has at most three
-increments under way in 12 cycles. ``erc_ingress`` keeps two credits of
-every bank back for the descriptor in its port register and the one that
-may transfer at the next edge. Five credits keep one descriptor a cycle
-flowing. Below the floor the bank grants ``CACHE_DEPTH`` - 22 credits, and
-at least one.
+at that edge. In the sustained workload a bank takes every fourth
+descriptor, so it has at most three increments under way in 12 cycles.
+``erc_ingress`` keeps two credits of every bank back for the descriptor in
+its port register and the one that may transfer at the next edge. Five
+credits keep one descriptor a cycle flowing.
 
-With handles in random bank order, a bank sees a descriptor in a cycle with
-probability one in four, and more than three of them in 12 cycles often. A
-count of the descriptors lost at the ingress over a random bank sequence of
-200,000 cycles, with the round trip of 12 cycles and two credits kept back,
-gives the following (``model/bank_rates.py``, which prints this table and
-the working-set count below).
+Smallest depth
+~~~~~~~~~~~~~~
+
+In the sustained workload with handles in turn, the four copies of a
+descriptor leave the four slices in one cycle and the queue managers answer
+at one fixed delay, so a bank sees one group of four decrements of one
+handle and one increment every four cycles. At rest the count holds the
+five increment credits and the four decrement credits. In the cycle in
+which a group sits in the lane registers the bank grants its four credits
+again, so in the next cycle the count holds the nine credits, the group as
+four inputs of the match register and the increment in the match register
+or the entry array, 14 in all. The group then takes one entry, which issues
+at the next edge. A depth of 14 therefore sustains the rate, and at 13 the
+count of the rates below, with five increment credits, loses one decrement
+in 16. When the queue managers answer at staggered delays, the four
+decrements of a cycle belong to consecutive handles and so to different
+banks, which needs fewer entries.
+
+Credits by depth
+~~~~~~~~~~~~~~~~
+
+With handles in random bank order a bank receives each of the four
+decrements of a cycle with probability one in four, and a descriptor in a
+cycle with the same probability, so both kinds of credit need more than the
+in-turn figures. The maxima below are the split of each depth that gives the
+least loss in random bank order among those that keep the in-turn workload
+at full rate. Their sum never exceeds the depth, so an idle bank holds both
+maxima at once and a decrement of an idle bank never waits. The rates come
+from a cycle count of the four banks, the credit loops, the send decision,
+the skid buffers and the count, with the oldest entry of each file issuing
+in every cycle (``model/bank_rates.py``, 200,000 cycles for each point,
+with every link offered a transmit-done in every cycle and one descriptor
+waiting at the ingress). They are estimates until the top's testbench
+measures them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 14 16 27 27
 
-   * - Credits per bank
-     - Descriptors accepted per 1,000 cycles
-   * - 5
-     - 561
-   * - 8
-     - 966
-   * - 9
-     - 993
-   * - 10
-     - 999.1
-   * - 11
-     - 999.93
+   * - ``CACHE_DEPTH``
+     - ``CREDITS``
+     - ``DEC_CREDITS``
+     - Descriptors per 1,000 cycles, random order
+     - Decrements per 1,000 cycles, random order
+   * - 8 to 13
+     - 4
+     - 4
+     - 333 at 8, 368 at 13
+     - 1,644 at 8, 2,800 at 13
+   * - 14 to 15
+     - 5
+     - 4
+     - 560
+     - 2,798
+   * - 16 to 19
+     - 7
+     - 6
+     - 884 at 16, 889 at 18
+     - 3,243 at 16, 3,616 at 18
+   * - 20 to 23
+     - 9
+     - 10
+     - 991 at 20, 992 at 22
+     - 3,728 at 20, 3,940 at 22
+   * - 24 to 26
+     - 10
+     - 10
+     - 998.9 at 24 and 26
+     - 3,976 at 24, 3,997 at 26
+   * - 27 to 32
+     - 11
+     - 12
+     - 999.8 to 999.9
+     - 3,997.7 at 27, 3,999.1 at 28, 3,999.99 at 32
 
-Eleven credits keep the loss below one descriptor in 10,000 cycles, which
-is 1,000 descriptors in 1,000 cycles in any practical run.
+The in-turn workload runs at 1,000 descriptors and 4,000 decrements per
+1,000 cycles from depth 14 with every split of the table. Below 14 it loses
+rate: at 13 the four increment credits of the table admit two descriptors
+in three, and five would lose one decrement in 16. Random bank order keeps
+both losses below 1 in 1,000 from depth 27. At 26 the descriptors lose 1.2
+in 1,000.
 
 Skid buffer
 ~~~~~~~~~~~
 
-``txdN_ready`` and the send decision read the same registered copies of
-``hold``. When a copy rises, the transfer held in the east port register
-and the one taken at the next edge, while ``txdN_ready`` is still high,
-find the skid output register stopped. Each link's skid buffer therefore
-holds two transfers. The copies delay ready and the send decision alike, so
-they add no transfer to the two.
+``txdN_ready`` is a register, so a link may accept one transfer after the
+edge at which ready falls, and it counts the transfer accepted in the
+current cycle but not the send decision. In steady flow one transfer waits
+in the port register and one is accepted, so ready stays high. When the
+head stops, the transfer accepted at the next edge raises the count to two
+and ready stays high for one more transfer, after which the port register
+and two skid entries are full and ready is low. The skid buffer therefore
+holds two transfers, and no transfer made while ``txdN_ready`` is high is
+lost.
+
+Liveness
+~~~~~~~~
+
+No credit waits on the other kind. Entries always drain, because the free
+link has no flow control and the free queue drains one key a cycle, and the
+RMWs depend on no credit. An increment credit returns when its increment
+reaches the match register, which waits on nothing. A decrement credit
+returns when its decrement reaches the lane register, and a waiting head
+needs only the credits of its own bank, which the bank grants as its count
+falls. Since ``CREDITS`` + ``DEC_CREDITS`` never exceeds the depth, a bank
+whose entries have drained grants both maxima, whatever traffic waits.
 
 Free queue depth
 ~~~~~~~~~~~~~~~~
@@ -368,48 +481,35 @@ With four RMWs in flight, four more may issue only if the queue has eight
 places left. A queue of eight keys lets an idle bank issue in all four files
 in every cycle, and it drains one key a cycle when every RMW frees.
 
-Smallest depth
-~~~~~~~~~~~~~~
+Latency
+-------
 
-In the sustained workload with handles in turn, the four copies of a
-descriptor leave the four slices in one cycle and the queue managers answer
-at one fixed delay, so a bank sees one group of four decrements of one
-handle and one increment every four cycles. The bound counts the group as
-four in the lane register and four in the match register, one cycle each,
-then as one entry for one cycle, since the entry issues at the edge after it
-is taken. The increment counts for one cycle in the match register and one
-in the entry array. The working set is therefore five, and the bank stays
-out of ``hold`` with all five credits outstanding while 16 + 1 + 5 + 5 = 27
-entries are available. When the queue managers answer at staggered delays,
-the four decrements of a cycle belong to consecutive handles and so to
-different banks, and the working set is four.
+Edges are counted from the east port register as in the pipeline above. An
+idle bank holds its decrement credits in its counter in the east margin, so
+its decrements never wait.
 
-Between 18 and 26 the bank works with fewer credits and raises ``hold`` in
-the sustained workload. Below 18 a bank with one credit outstanding and an
-empty cache has no more than R free entries, so it never lowers ``hold``.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
 
-Random bank order
-~~~~~~~~~~~~~~~~~
-
-With handles in random bank order a bank receives each of the four
-decrements of a cycle with probability one in four, on any lane, and the
-four files of its entries at random. A count of the bound's working set over
-400,000 cycles of such traffic, with the oldest entry of each file issuing
-in every cycle, exceeds 10 in 1 cycle of 4,200 and 11 in 1 cycle of 26,000.
-A rise of ``hold`` stops all four transmit-done links, so the working set
-for the full rate is 11, the figure exceeded in fewer than one cycle of
-25,000. With 11 credits the
-bank needs 16 + 1 + 11 + 11 = 39 entries, beyond the depth of 32. At 32
-entries the 15 left after R and the grant's entry give, for example, eight
-credits (966 descriptors in 1,000 cycles) and a working set of seven, which
-``hold`` exceeds in about one cycle of 50.
-
-The rate in random bank order therefore needs either a depth of 39 or a
-shorter hold loop. Each edge taken out of the loop between the bound and
-the skid output register lowers R by one group. Counting the match
-register's new entries from its registered hits instead of its valid
-inputs lowers the working set by up to four when lanes repeat a handle, but
-not in random order, where they seldom do.
+   * - Case
+     - Freed handle at the west free port register
+     - Bound
+   * - Last decrement, bank idle
+     - Edge 9
+     - 10
+   * - Previous decrement of the handle one cycle ahead
+     - Edge 9
+     - 10
+   * - Previous decrement of the handle two cycles ahead
+     - Edge 9
+     - 10
+   * - Descriptor with no copies, from the west port register
+     - Edge 15
+     - none
+   * - Decrement that waits for a credit
+     - Edge 9 plus the wait
+     - none
 
 Timing
 ------
@@ -417,9 +517,9 @@ Timing
 The bank is pipelined for 1.0 GHz at the SS corner. No path from the east
 margin reaches a bank's state in one cycle, and no path from a bank's state
 reaches the east margin in one cycle: the decrement crossing starts at the
-skid output register and ends at a lane register, and the hold crossing
-starts at ``hold`` and ends at its copy beside the skid buffers. The deepest
-paths are the following.
+skid output register and ends at a lane register, and the credit crossing
+starts at ``dec_credit`` and ends at its landing register beside the skid
+buffers. The deepest paths are the following.
 
 .. list-table::
    :header-rows: 1
@@ -429,11 +529,15 @@ paths are the following.
      - Logic in one cycle
    * - Skid output register to lane register
      - Wire across the strip only, 300 um at the most
-   * - ``hold`` to its copy
+   * - ``dec_credit`` to landing register
      - Wire across the strip only
-   * - Hold copies to skid output register
-     - OR of four copies, skid count, bypass select and bank select, all in
-       the east margin
+   * - Credit counter and landing register to skid output register
+     - 4-bit add, bank select of the head, count of the lower links' heads
+       for the same bank and its compare, skid pop and bypass select, all
+       in the east margin
+   * - Credit counter update
+     - The same send bits, their count for each bank, and a 4-bit add and
+       subtract
    * - Lane register to match register
      - Key compare of five inputs against every entry and against the five
        groups of the match register, and the grouping compare among the
@@ -447,9 +551,11 @@ paths are the following.
    * - Cache issue
      - The same select, the free queue rule, the clearing of the issued
        entries and the issued register
-   * - Bound to ``hold`` and ``inc_credit``
-     - Count of the valid entries, lane inputs and match inputs, the credits
-       outstanding, and two compares
+   * - Count to ``inc_credit`` and ``dec_credit``
+     - Count of the valid entries and match inputs, added to the credits
+       held and owed, the room left, and the decrement grant as the least
+       of four, the credits in flight below ``DEC_CREDITS`` and the room
+       after the increment grant
    * - Read data to free queue
      - 218 ps clock-to-output, byte select, 11-bit add, outcome, place of
        the push among the four files, slot enable of the free queue
@@ -495,17 +601,17 @@ pipeline. ``make model`` runs them.
      - Size
    * - Update protocol
      - 291,120
-     - 199 s
+     - 203 s
      - Two handles in one file, two slices, one credit, queue of two
-   * - Bank pipeline, depth 9
-     - 123,472
-     - 49 s
-     - Two lanes, two files, three handles, one credit, one copy per
-       descriptor, queue of two
-   * - Bank pipeline, depth 10
-     - 195,652
-     - 81 s
-     - As above, with ``hold`` low at rest
+   * - Bank pipeline, depth 3
+     - 90,674
+     - 28 s
+     - Two lanes, two files, three handles, one increment credit, two
+       decrement credits, one copy per descriptor, queue of two
+   * - Bank pipeline, depth 5
+     - 117,130
+     - 48 s
+     - As above, with room for a group beyond the credits
 
 Times are for three threads, liveness included. The update protocol model
 carries each descriptor through its count reports, the count merge, the
@@ -521,40 +627,44 @@ cache at edge 9, so the gap between an increment and the first decrement of
 its copies is one edge shorter in the model than in the bank, and the
 model's ordering is the harder case.
 
-The pipeline model computes every edge as the bank does, with the skid
-output registers and their registered hold, the lane registers, the match
-register with its hits and forwards, the cache as an age-ordered list, the
-pending register of each file, which also serves as the issued mask, the
-free queue and its rule, ``hold`` and the credits from the bound. Its
-environment loads the skid output registers only after a cycle in which the
-registered hold was low, spends credits, and may add one surplus decrement.
-At two lanes a group is two decrements, so R is 8 while ``hold`` is low and
-6 while it is high.
+The pipeline model computes every edge as the bank does, with the landing
+register and the credit counter of the east margin, the skid output
+registers, the lane registers, the match register with its hits and
+forwards, the cache as an age-ordered list, the pending register of each
+file, which also serves as the issued mask, the free queue and its rule,
+and both grants from the count. Its environment sends no more decrements
+in a cycle than the counter and the landing register cover, spends
+increment credits, and may add one surplus decrement. At two lanes a group
+is two decrements, so the model's ``DEC_CREDITS`` of two is one group, as
+four is in the bank. At depth 3 the count can hold the credits of both
+kinds and nothing more, so every grant meets the depth.
 
 Both models check that no handle is freed early or twice, that every
 counter equals the sum of its updates once nothing is pending, and that from
 every state all handles can come back once the buffer manager stops
-sending. The pipeline model also checks that the bound, the groups in the
-skid output registers and one group for each low value of ``hold`` and of
-its copy never exceed the cache, that the places promised by the free queue
-rule never exceed the queue, that a handle has one waiting entry at most
-and none while its RMW is in flight, that a read never meets the write of
-its own counter, that every hit and forward finds its entry, and that each
-underflow equals the surplus decrements.
+sending. The pipeline model also checks that the count never exceeds the
+depth, that the decrement credits owed equal those in ``dec_credit``, the
+landing register, the counter, the skid output registers and the lane
+registers, that the places promised by the free queue rule never exceed
+the queue, that a handle has one waiting entry at most and none while its
+RMW is in flight, that a read never meets the write of its own counter,
+that every hit and forward finds its entry, and that each underflow equals
+the surplus decrements.
 
-The models leave out the counter sweep, the skid buffer and ``txdN_ready``
-(the pipeline model drives the skid output registers under the ``hold``
-contract, and the protocol model stops the transmit-done path while a bank
-holds), counts above 255, the byte mask, the physical entry indices and the
-one-hot record of the entry that each group reached, and every size above
-the ones in the table. Their queue holds two keys, so that three handles
-can fill it. The pipeline model gives each descriptor one copy and the bank
-one credit, because two of either took it past five minutes, so two
-decrements of one handle meet only as a copy and its surplus decrement.
-Three rules are not put to the test at these sizes: the credit rule's limit
-of more than R free entries, the count of the RMWs that issue rather than of
-the files that have a candidate, and the sustained-rate figures, which rest
-on the derivations above.
+The models leave out the counter sweep, the skid buffer, the send decision
+among links and ``txdN_ready`` (the pipeline model's environment spends the
+credits directly, and the protocol model stops the transmit-done path while
+the bank has no credit), counts above 255, the byte mask, the physical
+entry indices and the one-hot record of the entry that each group reached,
+and every size above the ones in the table. Their queue holds two keys, so
+that three handles can fill it. The pipeline model gives each descriptor
+one copy and the bank one increment credit, because two copies or two
+increment credits took it past five minutes in the form before the
+decrement credits, so two decrements of one handle meet only as a copy and
+its surplus decrement. Three rules are not put to the test at these sizes:
+the count of the RMWs that issue rather than of the files that have a
+candidate, the send decision's order among four links, and the
+sustained-rate figures, which rest on the derivations and counts above.
 
 The writer of the models had to decide the following, and the bank does the
 same.
@@ -564,19 +674,20 @@ same.
 * Entries taken in one cycle are ordered by index.
 * Every RMW counts against the free queue, whatever its change.
 * Files that the free queue rule stops take turns.
-* Every valid input of the lane and match registers counts as a new entry,
-  and no release is counted.
+* Every valid input of the match register counts as a new entry, a
+  decrement counts as a credit owed until it leaves the lane register, and
+  no release is counted.
+* The increment grant takes its entry before the decrement grant.
 * A forward is taken from every group of the match register, whether that
   group merges or allocates, and it wins over a hit on an entry.
 * A hit on an entry that issued at the edge between takes a new entry.
-* R is three groups while ``hold`` is high, whatever its history.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
 Each alternative below was checked in the models and failed, and each
 failure is a case of the unit testbench. ``make model-alternatives`` runs
-the first three and passes only when each stops on its own invariant.
+the first five and passes only when each stops on its own invariant.
 
 .. list-table::
    :header-rows: 1
@@ -585,26 +696,40 @@ the first three and passes only when each stops on its own invariant.
    * - Alternative
      - Failure
      - Testbench case
-   * - R one group smaller (three groups while ``hold`` is low, two while
-       it is high)
-     - With three handles live, full groups on two consecutive cycles leave
-       the promised entries above the cache, in 11 cycles in the shortest
-       trace found
-     - Burst of decrements, four a cycle on new handles, with increments
-       alongside, at the floor depth
+   * - Grants without the decrement credits owed, counting only the lane
+       registers
+     - The credits waiting in the east margin are missing from the count,
+       so the bank grants an increment credit for which no entry is left,
+       and the count exceeds the depth in 4 cycles
+     - Idle bank with every decrement credit waiting at the port, then
+       descriptors at the full credit rate and decrements of every credit,
+       at depth ``CREDITS`` + ``DEC_CREDITS``
+   * - Credit returned when the decrement leaves the east margin, at the
+       skid output register, instead of at the lane register
+     - A decrement in the skid output register is missing from the count,
+       so an increment credit is granted into its entry, and the count
+       exceeds the depth in 4 to 5 cycles
+     - A decrement sent in the cycle in which an increment returns its
+       credit, at depth ``CREDITS`` + ``DEC_CREDITS``
+   * - Decrement grant without the room taken by the increment grant of
+       the same cycle
+     - The count exceeds the depth by one in 7 cycles
+     - An increment returning its credit in the cycle in which four
+       decrements reach the lane registers, at depth ``CREDITS`` +
+       ``DEC_CREDITS``
    * - No forward from the groups of the match register
      - Decrements of one handle on consecutive cycles take two entries,
-       and the second waits while the first one's RMW is in flight, in 13
-       cycles
+       and the second waits while the first one's RMW is in flight, in
+       9 cycles
      - Back-to-back decrements of one handle, one cycle apart, on different
        lanes, bank idle
    * - No mask of the entries issued at the edge between
      - A decrement hits an entry that waited a cycle behind an older entry
        of its file and issued at the next edge, merges into the freed entry
-       and is lost, so a counter differs from its sum in 8 cycles
+       and is lost, so a counter differs from its sum in 9 cycles
      - Decrement of a handle whose entry waits one cycle behind another of
        its file
-   * - R less one retirement a cycle
+   * - Count less one retirement a cycle
      - Promised entries exceed the cache in 7 cycles
      - Burst of last decrements with increments alongside
    * - Free queue rule without the RMWs issuing in the same cycle
@@ -629,25 +754,30 @@ the first three and passes only when each stops on its own invariant.
      - A decrement reaches the cache in the cycle of its increment
      - Transmit-done assertion of the top's testbench
 
-The first three rows were run on the pipeline of this chapter. The others
-were run on the models' form before the match stage, and the rules they
-test are unchanged.
+The first five rows were run on the pipeline of this chapter. The others
+were run on the models' earlier forms, the fourth from the end with the
+hold threshold in place of the count, and the rules they test are
+unchanged. Returning the credit at the match register instead of the lane
+register was run too and passes, because it only counts a decrement twice
+for one cycle. It is rejected for the longer loop (section Decrement credit
+loop).
 
 Unit testbench
 --------------
 
 The unit testbench drives the bank's ports alone, as ``erc_txd_port`` and
-``erc_ingress`` would, with the skid output registers and the hold copies
-modelled at the bank's ports. It runs the latency cases, a decrement past
-zero merged and alone, a count of zero, counts above 255, back-to-back
-decrements of one handle on one lane and on four, one and two cycles apart,
-a decrement whose entry waits behind another of its file, random increments
-and decrements over 36 handles that share words and files, a burst of 128
-last decrements four a cycle with increments alongside, the bank's share of
-the sustained workload with handles in turn, and the same workload in
-random bank order, which records ``hold`` and the credits without a pass
-limit on the rate. It checks every freed handle against its reference
-count, the error amounts, the bound, the free queue's places and the
-credits, and that the bank drains. It runs at depths 18, 27 and 32, and in
-the four-state simulator. It has not yet run on a bank with the pipeline of
-this chapter.
+``erc_ingress`` would, with the skid output registers and the credit
+counters modelled at the bank's ports. It runs the latency cases, the cases
+of the counterexamples above, a decrement past zero merged and alone, a
+count of zero, counts above 255, back-to-back decrements of one handle on
+one lane and on four, one and two cycles apart, a decrement whose entry
+waits behind another of its file, random increments and decrements over 36
+handles that share words and files, a burst of 128 last decrements four a
+cycle with increments alongside, the bank's share of the sustained workload
+with handles in turn, and the same workload in random bank order, which
+records the credit waits against the rates of section Credits by depth. It
+checks every freed handle against its reference count, the error amounts,
+the count against the depth in every cycle, the free queue's places and
+both kinds of credit, and that the bank drains with all its credits
+granted. It runs at depths 8, 14, 16 and 27, and in the four-state
+simulator. It has not yet run on a bank with the pipeline of this chapter.

@@ -135,13 +135,21 @@ loads to the edge at which its last register loads.
        ``u_bankB``, one per link, beside each bank
      - 1, east port register to skid output register, 1 to the lane
        register, and 2 more to the cache entry
-   * - Hold
+   * - Decrement credits
+     - 4 x 3
+     - Strip, from each bank east to ``u_txd_port`` in the east margin
+     - None. ``u_bankB.u_flow.dec_credit`` ends at its landing register
+       beside the skid buffers of ``u_txd_port``, which feeds the send
+       decision and the bank's credit counter. The landing register of
+       ``u_bankB.sweep_done`` for the ready registers stands beside it
+     - 1 to the landing register, 1 more to the skid output register, and
+       4 for a credit to go round
+   * - Decrement stalls
      - 4
-     - Strip, from each bank to ``u_txd_port`` in the east margin
-     - None. ``u_bankB.u_flow.hold`` ends at its copy register beside the
-       skid buffers of ``u_txd_port``, which feeds the send decision and
-       the ready register
-     - 1 to the copy register, and 1 more to ``txdN_ready``
+     - East margin, from ``u_txd_port`` north to ``u_ring_top``
+     - None. ``u_txd_port.dec_stall`` ends at the step register of
+       ``u_ring_top``'s core side
+     - 1, status only
    * - Freed handles
      - 60 (4 x 14 handle, 4 valid)
      - Strip, from the free queues of the banks west to the station under
@@ -198,7 +206,7 @@ one station. Of the 9 cycles, ``u_ingress`` takes 1 from the west port
 register to the broadcast register, the descriptor and copy buses take 3 on
 every link, and the slice takes 5 from its ingress register to its copy
 register. The measured figures are those of the RTL before the match stage
-and the hold copies of the bank chapter, and the RTL stages column gives
+and the decrement credits of the bank chapter, and the RTL stages column gives
 the pipeline of that chapter. Of its 9 transmit-done cycles, the
 transmit-done bus takes 2 (skid output register and lane register), the
 bank 5 (match register, cache entry, read, write and output register) and

@@ -290,13 +290,20 @@ Flow control
 given to a maintenance slot, and while any slice or bank lacks a credit. The
 free links are never stopped.
 
-All four ``txdN_ready`` are equal in every cycle. They are low during a core
-reset and its counter sweep, and while any bank holds the transmit-done
-links. ``txdN_ready`` is a register that follows a registered copy of each
-bank's hold, so it falls at the second edge after a bank raises hold and
-rises at the second edge after the last holding bank lowers it. Every
+Each ``txdN_ready`` follows its own link only. It is low during a core reset
+and its counter sweep. Afterwards it is a register that is high in a cycle
+when, in the cycle before, the transfers waiting in the link's port
+register and skid buffer, together with the one made in that cycle,
+numbered two or fewer. A link's transfers wait while the counter bank of the
+oldest one has no decrement credit left, and the other links go on, so a
+link stops only for the bank of its own oldest transfer. When that transfer
+stops, ``txdN_ready`` stays high for two more transfers and falls at the
+second edge. It rises at the edge after the one at which that transfer
+moves on. Every
 transfer made while ``txdN_ready`` is high is kept, however many follow one
-another, so no transmit-done is ever lost.
+another, so no transmit-done is ever lost. Transmit-done transfers of one
+link reach the counter banks in the order of the link, and those of
+different links in an order that is free.
 
 Requests that meet
 ------------------
@@ -396,8 +403,8 @@ nothing.
      - Overflow count of bank 0 to 3, 16 bits, saturating
      - read, a write clears
    * - 8 to 11
-     - Cycles in which bank 0 to 3 held the transmit-done links, 16 bits,
-       saturating
+     - Cycles in which a transmit-done for bank 0 to 3 waited for a
+       decrement credit, 16 bits, saturating
      - read, a write clears
    * - 12 to 15
      - Entries in use in the cache of bank 0 to 3

@@ -63,11 +63,12 @@ Units
        increment
    * - Top
      - ``erc_txd_port``
-     - Transmit-done port registers, skid buffers and ``txdN_ready``
+     - Transmit-done port registers, skid buffers, ``txdN_ready``, the
+       decrement credit counters and the send decision
    * - Top
      - ``erc_bank`` (four)
      - Update cache, read-modify-write over four counter register files,
-       free queue and counter sweep
+       free queue, counter sweep and both credit grants
    * - Top
      - ``erc_free_port``
      - Freed-handle port registers
@@ -76,8 +77,8 @@ Units
      - Pipeline station of a given width on a long bus
    * - Top
      - ``erc_ring_top``, ``erc_ring_top_core``
-     - Last ring node and its core side with the error, hold and occupancy
-       registers
+     - Last ring node and its core side with the error, stall and
+       occupancy registers
    * - Both
      - ``erc_sram_256x64``, ``erc_rf_128x64``, ``erc_clock_gate``,
        ``erc_sync``, ``erc_reset_sync``
@@ -349,12 +350,14 @@ Flow control
      - ``erc_ingress``, for each bank
      - A descriptor is accepted only with a credit for the bank of its
        handle, which keeps one cache entry free until the increment arrives
-   * - ``hold``
-     - ``erc_bank``
-     - Raised while R or fewer cache entries are free by the bank's bound,
-       which counts entries in use, updates on their way through the bank
-       and credits outstanding. A register beside the skid buffers takes
-       it, and that register lowers all four ``txdN_ready``
+   * - Decrement credits
+     - ``erc_txd_port``, a counter for each bank
+     - A decrement is sent from the east margin only with a credit of its
+       bank. ``dec_credit`` grants up to four a cycle, and a link waits only
+       while its own head's bank has none
+   * - ``txdN_ready``
+     - ``erc_txd_port``, for each link
+     - Follows the link's own port register and skid buffer
 
 The walk queue has 16 entries, the 15 that the credits cover and the one
 kept for a marker. A walk credit of ``u_slice2`` or ``u_slice3`` passes one
@@ -368,24 +371,32 @@ channel 2 to 3 on their way west.
 Because the increment path cannot stall, cache entries for increments are
 reserved at the ingress. ``erc_ingress`` starts each bank at zero increment
 credits after a core reset. A bank grants credits on ``inc_credit`` once its
-sweep has ended, up to its maximum, and grants one only while more than R
-entries are neither used nor held.
+sweep has ended, up to its maximum.
 
-Decrements are stopped by ``hold``. While any bank holds, ``erc_txd_port``
-keeps all four ``txdN_ready`` low and its skid buffers, two entries for each
-link, take the transfers already under way. ``hold`` crosses the strip
-from a register in the bank to a register beside the skid buffers, and the
+Decrements are covered by credits in the same way. Each bank grants
+decrement credits on ``dec_credit``, up to four a cycle, and
+``erc_txd_port`` counts them for each bank beside its skid buffers. A link
+sends its oldest transfer only when the credits of that transfer's bank
+cover it, so a link waits only for its own head's bank and the other links
+go on. ``txdN_ready`` of each link follows that link's own port register
+and skid buffer, two entries deep, and no transfer is lost. A bank grants a
+credit of either kind only while its registered count of committed entries
+(entries in use, increment credits held, decrement credits granted and not
+yet past its lane registers, and the inputs of its match register) stays
+within ``CACHE_DEPTH``, so a bank never commits more entries than it has
+and stops nothing but its own decrements. ``dec_credit`` crosses the strip
+from the bank to a landing register beside the skid buffers, and the
 decrements cross it from the skid output registers to the lane registers
 beside the banks, so no single-cycle path runs between the east margin and
-a bank's state. The hold threshold R is the
-number of entries kept for the decrements that are already on their way
-while ``hold`` travels, and it counts no retirements. The
-free queue lets the register files issue only while its free places cover
-the zeros of the read-modify-writes in flight and of all four that may
-issue in the same cycle. The bank chapter derives the credit maximum, R,
-the skid depth, the free queue depth and the smallest ``CACHE_DEPTH`` that
-keeps ``hold`` low in the sustained workload. ``CACHE_DEPTH`` is never set
-below that floor.
+a bank's state. The free queue lets the register files issue only while its
+free places cover the zeros of the read-modify-writes in flight and of all
+four that may issue in the same cycle.
+
+The bank chapter derives both credit maxima for each depth, the skid depth,
+the free queue depth and the floor of ``CACHE_DEPTH``. The sustained
+workload with handles in turn runs at full rate from a depth of 14, and
+with handles in random bank order from 27, an estimate until the testbench
+measures it. ``CACHE_DEPTH`` is never set below 14.
 
 Clocks
 ------
@@ -596,13 +607,13 @@ Sizes and margins gives. The planned figures, 400 by 160 um with 87 by
      - Reset synchronizers and reset registers, below the top's clock and
        reset pins
 
-The banks sit at the east end, because the transmit-done links need a short
-loop from ``hold`` to ``txdN_ready``. The freed handles have no flow control
-and take the long way west through a station. Each bank's four register
-files stand in two pairs, one at the west side of the bank's logic,
-mirrored so that their pins face east, and one at its east side with their
-pins facing west. A gap behind the inner file of a pair leaves room for the
-outer file's pins.
+The banks sit at the east end, because the decrement credits go round a
+short loop from each bank to the send decision beside the skid buffers. The
+freed handles have no flow control and take the long way west through a
+station. Each bank's four register files stand in two pairs, one at the west
+side of the bank's logic, mirrored so that their pins face east, and one at
+its east side with their pins facing west. A gap behind the inner file of a
+pair leaves room for the outer file's pins.
 
 Inside a slice the two head-table SRAMs are stacked at the west side,
 mirrored so that their pins face east, and the two node-table SRAMs are
@@ -725,9 +736,16 @@ from the testbench.
      - None
      - not yet measured
      - not yet measured
-   * - Hold
-     - 4
+   * - Decrement credits
+     - 12
      - Banks to ``erc_txd_port``
+     - up to M7
+     - None
+     - not yet measured
+     - not yet measured
+   * - Decrement stalls
+     - 4
+     - ``erc_txd_port`` to the top's ring node
      - up to M7
      - None
      - not yet measured
@@ -822,15 +840,16 @@ its run record shows. The slice outline, the die and the choice of
      - 80,477
      - 103,000
 
-The runs above are at ``CACHE_DEPTH`` 16. The pipeline that the bank
-chapter now specifies has a floor of 27, so the depth is set again, at or
-above that floor, from the placed cell count. Each bank is about
-8,250 synthesized cells at depth 16, so the top holds more than the
+The runs above are at ``CACHE_DEPTH`` 16. The pipeline that the bank chapter
+now specifies keeps the in-turn rate from a depth of 14, so 16 stays within
+the rule. The random-order rate needs 27, about 11 entries more in each
+bank, and the depth is set again from the placed cell count. Each bank is
+about 8,250 synthesized cells at depth 16, so the top holds more than the
 requirements' estimate of 15,000 cells. The planned synthesized size in the
-limits is 50,000 cells for the top's own logic and 7,000 for the slice,
-from these measured figures and room for a deeper cache. The die stays at
-about 80,500 placed cells at depth 16, short of the 103,000 that the
-estimates gave, and no logic is added to reach it.
+limits is 50,000 cells for the top's own logic and 7,000 for the slice, from
+these measured figures and room for a deeper cache. The die stays at about
+80,500 placed cells at depth 16, short of the 103,000 that the estimates
+gave, and no logic is added to reach it.
 
 Sizes and margins
 -----------------
