@@ -1,16 +1,15 @@
 -- one counter bank, cycle by cycle, at a reduced size: two decrement lanes
 -- instead of four, two register files instead of four, three handles (two
--- sharing a file), one copy per descriptor, one credit, counters saturating
--- at 3
+-- sharing a file), one copy per descriptor, one increment credit, counters
+-- saturating at 3
 
 const
   LANES: 2;
   SRAMS: 2;
   HANDLES: 3;
-  DEPTH: 9;
+  DEPTH: 3;          -- credits of both kinds and nothing more
   CREDITS: 1;
-  R_OPEN: 8;          -- four groups of LANES decrements
-  R_HELD: 6;          -- three groups, while hold is already high
+  DEC_CREDITS: 2;     -- one group of LANES decrements
   QUEUE_DEPTH: 2;     -- cut from 2 * SRAMS so that three handles fill it
   COUNT_MAX: 3;
   DELTA_MAX: 8;       -- 2 * COUNT_MAX + 2, as 512 is to 255
@@ -18,6 +17,10 @@ const
   SURPLUS: 1;         -- surplus decrements in one run
   FORWARD: true;      -- lanes match the groups allocating in the same cycle
   ISSUED_MASK: true;  -- hits on entries that issued at the edge between are dropped
+  COUNT_OUTSTANDING: true;  -- the bound counts decrement credits not yet at the lane registers
+  COUNT_SKID: true;   -- the count keeps a credit until the lane register, not the skid output register
+  RETURN_AT_LANE: true;  -- the credit cap frees a credit at the lane register, not the match register
+  INC_FIRST: true;    -- the decrement grant leaves room for the increment grant of the same cycle
 
 type
   handle_t: 0..HANDLES-1;
@@ -32,6 +35,8 @@ type
   count_t: 0..COUNT_MAX;
   copies_t: 0..COPIES_MAX;
   credit_t: 0..CREDITS;
+  dec_credit_t: 0..DEC_CREDITS;
+  grant_t: 0..LANES;
   lane_choice_t: 0..2*HANDLES;
   take_t: 0..HANDLES*(COPIES_MAX+1);
 
@@ -84,7 +89,8 @@ var
   queue_count: queue_count_t;
   counter: array [handle_t] of count_t;
   held: credit_t;
-  hold: boolean;
+  dec_owed: dec_credit_t;                 -- granted, not yet past the lane registers
+  dec_credit: grant_t;                    -- bank output register
   credit_pulse: boolean;
   first_sram: sram_t;
 
@@ -92,7 +98,8 @@ var
   ingress_credits: credit_t;
   inc: inc_t;
   skid: array [lane_t] of dec_t;          -- skid output registers
-  hold_copy: boolean;                     -- registered hold beside the skid buffers
+  landing: grant_t;                       -- landing register beside the skid buffers
+  port_credits: dec_credit_t;             -- credit counter of the east margin
   draining: boolean;
   surplus_left: 0..SURPLUS;
 
@@ -234,8 +241,8 @@ var
   surplus_total: 0..LANES;
   c: lane_choice_t;
 begin
-  -- the send decision reads the registered copy of hold
-  if hold_copy & (c0 != 0 | c1 != 0) then return false; end;
+  -- the send decision spends the counter and the landing register
+  if (c0 != 0 ? 1 : 0) + (c1 != 0 ? 1 : 0) > port_credits + landing then return false; end;
 
   for x: handle_t do
     copy_wanted[x] := 0;
@@ -369,21 +376,6 @@ begin
   return false;
 end;
 
--- the bound of hold and the grant: entries in use, every valid input of the
--- lane and match registers as a new entry, and the credits outstanding
-function committed(): 0..DEPTH+3*LANES+1+CREDITS;
-var n: 0..DEPTH+3*LANES+1+CREDITS;
-begin
-  n := used + held;
-  for i: input_t do
-    if match[i].valid then n := n + 1; end;
-  end;
-  for l: lane_t do
-    if lane[l].valid then n := n + 1; end;
-  end;
-  return n;
-end;
-
 function skid_count(): 0..LANES;
 var n: 0..LANES;
 begin
@@ -392,6 +384,37 @@ begin
     if skid[l].valid then n := n + 1; end;
   end;
   return n;
+end;
+
+function lane_count(): 0..LANES;
+var n: 0..LANES;
+begin
+  n := 0;
+  for l: lane_t do
+    if lane[l].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- the grant's count: entries in use, increment credits held, decrement
+-- credits granted and not yet past the lane registers, and every valid
+-- input of the match register as a new entry
+function committed(): 0..DEPTH+2*LANES+1+CREDITS+DEC_CREDITS;
+var n: 0..DEPTH+2*LANES+1+CREDITS+DEC_CREDITS;
+begin
+  n := used + held + dec_owed;
+  for i: input_t do
+    if match[i].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- the bank's own count, which the alternatives shorten
+function counted(): -DEC_CREDITS..DEPTH+2*LANES+1+CREDITS+DEC_CREDITS;
+begin
+  if !COUNT_OUTSTANDING then return committed() - dec_owed + lane_count(); end;
+  if !COUNT_SKID then return committed() - skid_count(); end;
+  return committed();
 end;
 
 procedure clock(c0: lane_choice_t; c1: lane_choice_t; take: take_t);
@@ -414,9 +437,11 @@ var
   lost: boolean;
   target: 0..DEPTH;
   group: entry_t;
-  free_entries: -16..16;
-  limit: 0..R_OPEN;
+  room: -16..16;
   grant: boolean;
+  dec_grant: 0..LANES;
+  dec_in_flight: -LANES..DEC_CREDITS;
+  sent: 0..LANES;
   inc_in: 0..1;
   c: lane_choice_t;
 begin
@@ -608,15 +633,26 @@ begin
     end;
   end;
 
-  -- hold and increment credits from the bound
-  free_entries := DEPTH - committed();
-  if hold then limit := R_HELD; else limit := R_OPEN; end;
+  -- increment and decrement credits from the registered count
+  room := DEPTH - counted();
   if inc.valid then inc_in := 1; else inc_in := 0; end;
-  grant := !hold & free_entries > R_OPEN & held - inc_in < CREDITS;
-  hold_copy := hold;
-  hold := free_entries <= limit;
+  grant := held - inc_in < CREDITS & room >= 1;
+  if grant & INC_FIRST then room := room - 1; end;
+  dec_in_flight := dec_owed;
+  if RETURN_AT_LANE then dec_in_flight := dec_owed - lane_count(); end;
+  dec_grant := 0;
+  for g: grant_t do
+    if g <= room & dec_in_flight + g <= DEC_CREDITS then dec_grant := g; end;
+  end;
   held := held - inc_in;
   if grant then held := held + 1; end;
+  dec_owed := dec_owed + dec_grant - lane_count();
+
+  -- east margin: the counter takes the landing register, less the sends
+  sent := (c0 != 0 ? 1 : 0) + (c1 != 0 ? 1 : 0);
+  port_credits := port_credits + landing - sent;
+  landing := dec_credit;
+  dec_credit := dec_grant;
 
   -- ingress: a credit pulse counts at the next edge
   if credit_pulse then ingress_credits := ingress_credits + 1; end;
@@ -684,8 +720,10 @@ begin
   for q: queue_slot_t do undefine queue[q]; end;
   queue_count := 0;
   held := 0;
-  hold := false;
-  hold_copy := false;
+  dec_owed := 0;
+  dec_credit := 0;
+  landing := 0;
+  port_credits := 0;
   credit_pulse := false;
   first_sram := 0;
   ingress_credits := 0;
@@ -726,10 +764,11 @@ begin
   draining := true;
 end;
 
--- entries the bank has promised: the bound, the skid outputs on their way to
--- the lane registers, and a group for each low hold still on its way east
 invariant "commitments fit the cache"
-  committed() + skid_count() + (hold_copy ? 0 : LANES) + (hold ? 0 : LANES) <= DEPTH;
+  committed() <= DEPTH;
+
+invariant "decrement credits add up"
+  dec_owed = dec_credit + landing + port_credits + skid_count() + lane_count();
 
 -- places the free queue has promised: queued handles and RMWs in flight
 invariant "commitments fit the free queue"

@@ -5,34 +5,30 @@ MODEL_THREADS ?= 3
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection off
 
 .PHONY: model model-alternatives
-model: $(MODEL_DIR)/update_protocol.pass $(MODEL_DIR)/bank_pipeline_depth9.pass $(MODEL_DIR)/bank_pipeline_depth10.pass
+model: $(MODEL_DIR)/update_protocol.pass $(MODEL_DIR)/bank_pipeline_depth3.pass $(MODEL_DIR)/bank_pipeline_depth5.pass
 
 $(MODEL_DIR)/update_protocol.m: model/update_protocol.m
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the pipeline model runs at two depths: 9 holds at rest with its credit out, 10 leaves hold low
+# the pipeline model runs at two depths: 3 is exactly the credits of both kinds, 5 leaves room for a group
 $(MODEL_DIR)/bank_pipeline_depth%.m: model/bank_pipeline.m
 	@mkdir -p $(@D)
-	sed 's/^  DEPTH: 9;/  DEPTH: $*;/' $< > $@
-	grep -q '^  DEPTH: $*;' $@
+	sed 's/^  DEPTH: 3; /  DEPTH: $*; /' $< > $@
+	grep -q '^  DEPTH: $*; ' $@
 
 # alternatives that must fail, each on its own invariant
-$(MODEL_DIR)/alternative_r_small.m: model/bank_pipeline.m
-	@mkdir -p $(@D)
-	sed -e 's/^  R_OPEN: 8; /  R_OPEN: 6; /' -e 's/^  R_HELD: 6; /  R_HELD: 4; /' $< > $@
-	grep -q '^  R_OPEN: 6;' $@
-	grep -q '^  R_HELD: 4;' $@
+ALTERNATIVES := no_outstanding return_at_skid no_increment_room no_forward no_issued_mask
+no_outstanding_SWITCH := COUNT_OUTSTANDING
+return_at_skid_SWITCH := COUNT_SKID
+no_increment_room_SWITCH := INC_FIRST
+no_forward_SWITCH := FORWARD
+no_issued_mask_SWITCH := ISSUED_MASK
 
-$(MODEL_DIR)/alternative_no_forward.m: model/bank_pipeline.m
+$(MODEL_DIR)/alternative_%.m: model/bank_pipeline.m
 	@mkdir -p $(@D)
-	sed 's/^  FORWARD: true; /  FORWARD: false;/' $< > $@
-	grep -q '^  FORWARD: false;' $@
-
-$(MODEL_DIR)/alternative_no_issued_mask.m: model/bank_pipeline.m
-	@mkdir -p $(@D)
-	sed 's/^  ISSUED_MASK: true; /  ISSUED_MASK: false;/' $< > $@
-	grep -q '^  ISSUED_MASK: false;' $@
+	sed 's/^  $($*_SWITCH): true; /  $($*_SWITCH): false;/' $< > $@
+	grep -q '^  $($*_SWITCH): false;' $@
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
@@ -47,9 +43,11 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
 	grep -A2 'State Space Explored' $(MODEL_DIR)/$*.log | tail -1 | tee $@
 
 # an alternative passes only when its verifier stops on the expected invariant
-model-alternatives: $(MODEL_DIR)/alternative_r_small.fail $(MODEL_DIR)/alternative_no_forward.fail $(MODEL_DIR)/alternative_no_issued_mask.fail
+model-alternatives: $(foreach alternative,$(ALTERNATIVES),$(MODEL_DIR)/alternative_$(alternative).fail)
 
-$(MODEL_DIR)/alternative_r_small.fail: EXPECTED := commitments fit the cache
+$(MODEL_DIR)/alternative_no_outstanding.fail: EXPECTED := commitments fit the cache
+$(MODEL_DIR)/alternative_return_at_skid.fail: EXPECTED := commitments fit the cache
+$(MODEL_DIR)/alternative_no_increment_room.fail: EXPECTED := commitments fit the cache
 $(MODEL_DIR)/alternative_no_forward.fail: EXPECTED := one waiting entry per handle
 $(MODEL_DIR)/alternative_no_issued_mask.fail: EXPECTED := each counter equals its sum
 

@@ -211,7 +211,7 @@ begin
 
   -- decrements from the skid registers, checked before this cycle's
   -- increment: one arriving with its increment breaks the ordering rule.
-  -- While the bank holds, the transmit-done path stands still
+  -- While the bank has no decrement credit, the transmit-done path stands still
   if !stall then
     for k: slice_t do
       if skid[k].valid then
