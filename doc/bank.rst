@@ -287,10 +287,10 @@ credits, and the other links go on. At rest every bank has ``DEC_CREDITS``
 credits waiting in its counter.
 
 ``txdN_ready`` is a register of each link. It loads high when the
-transfers held in the link's port register and skid buffer, together with
-the transfer accepted in this cycle, number two or fewer, so it follows the
-link's own occupancy and not the send decision. It is low during a core
-reset and until the end of the sweep has reached a register beside the skid
+transfers that the link's port register and skid buffer will hold after the
+edge, counting the transfer accepted and the head sent in this cycle,
+number two or fewer, so it follows the link's own occupancy alone. It is
+low during a core reset and until the end of the sweep has reached a register beside the skid
 buffers. ``erc_txd_port`` also drives ``dec_stall``, a register with one bit
 for each bank that is high in a cycle after one in which a head for that
 bank was not sent. The top counts these cycles in its registers 8 to 11 of
@@ -453,14 +453,21 @@ Skid buffer
 ~~~~~~~~~~~
 
 ``txdN_ready`` is a register, so a link may accept one transfer after the
-edge at which ready falls, and it counts the transfer accepted in the
-current cycle but not the send decision. In steady flow one transfer waits
-in the port register and one is accepted, so ready stays high. When the
-head stops, the transfer accepted at the next edge raises the count to two
-and ready stays high for one more transfer, after which the port register
-and two skid entries are full and ready is low. The skid buffer therefore
-holds two transfers, and no transfer made while ``txdN_ready`` is high is
-lost.
+edge at which ready falls. In steady flow one transfer waits in the port
+register and leaves as the next one is accepted, so ready stays high. When
+the head stops, the transfer accepted at the next edge raises the count to
+two and ready stays high for one more transfer, after which the port
+register and two skid entries are full and ready is low. The skid buffer
+therefore holds two transfers, and no transfer made while ``txdN_ready`` is
+high is lost. Ready rises again at the edge at which the head leaves.
+
+The ready register counts the head sent in the current cycle, which puts
+the send decision on its path. A ready that left the send out would need
+the same two skid entries, but it would fall whenever two transfers wait.
+Handles in turn leave the decrement credits no cycle to spare, so a backlog
+left by one short wait never drains, and such a ready then admits three
+transfers in four (3,000 decrements per 1,000 cycles at depth 14 in the
+count of section Credits by depth).
 
 Liveness
 ~~~~~~~~
@@ -538,6 +545,8 @@ buffers. The deepest paths are the following.
    * - Credit counter update
      - The same send bits, their count for each bank, and a 4-bit add and
        subtract
+   * - Send decision to ``txdN_ready``
+     - The link's send bit, the occupancy after the edge and a compare
    * - Lane register to match register
      - Key compare of five inputs against every entry and against the five
        groups of the match register, and the grouping compare among the

@@ -292,18 +292,16 @@ free links are never stopped.
 
 Each ``txdN_ready`` follows its own link only. It is low during a core reset
 and its counter sweep. Afterwards it is a register that is high in a cycle
-when, in the cycle before, the transfers waiting in the link's port
-register and skid buffer, together with the one made in that cycle,
-numbered two or fewer. A link's transfers wait while the counter bank of the
-oldest one has no decrement credit left, and the other links go on, so a
-link stops only for the bank of its own oldest transfer. When that transfer
-stops, ``txdN_ready`` stays high for two more transfers and falls at the
-second edge. It rises at the edge after the one at which that transfer
-moves on. Every
-transfer made while ``txdN_ready`` is high is kept, however many follow one
-another, so no transmit-done is ever lost. Transmit-done transfers of one
-link reach the counter banks in the order of the link, and those of
-different links in an order that is free.
+when at most two transfers of the link are held in its port register and
+skid buffer. A link's transfers wait while the counter bank of the oldest
+one has no decrement credit left, and the other links go on, so a link stops
+only for the bank of its own oldest transfer. When that transfer stops,
+``txdN_ready`` stays high for two more transfers and falls at the second
+edge. It rises at the edge at which that transfer moves on. Every transfer
+made while ``txdN_ready`` is high is kept, however many follow one another,
+so no transmit-done is ever lost. Transmit-done transfers of one link reach
+the counter banks in the order of the link, and those of different links in
+an order that is free.
 
 Requests that meet
 ------------------

@@ -89,9 +89,9 @@ def run(depth, credits, dec_credits, in_turn, cycles=100000, seed=1):
                     sends[bank].append(file)
                     links[link].pop(0)
 
-        # transfers at the port, registered ready from the last occupancy
+        # transfers at the port, and ready from what stays after the sends
+        occupancy = [len(queue) for queue in links]
         for link in range(LINKS):
-            occupancy = len(links[link])
             if ready[link]:
                 if in_turn:
                     bank = cycle % BANKS
@@ -101,7 +101,8 @@ def run(depth, credits, dec_credits, in_turn, cycles=100000, seed=1):
                     file = random.randrange(FILES)
                 links[link].append((bank, file))
                 decrements += 1
-            ready[link] = occupancy + int(ready[link]) <= LINK_CAPACITY - 1
+            ready[link] = occupancy[link] + int(ready[link]) <= LINK_CAPACITY - 1
+            assert len(links[link]) <= LINK_CAPACITY
 
         # descriptors in bank order, each waiting for a credit of its bank
         usable = [edge for edge in ingress[want_bank] if edge <= cycle]

@@ -116,6 +116,15 @@ each point.
      - 1,000 / 4,000
      - 999.9 / 3,999.99
 
+A first form of the count took ``txdN_ready`` from the occupancy before
+the send decision, to keep the decision off the ready register's path. In
+turn at depth 14 it gave 3,000 decrements per 1,000 cycles instead of
+4,000. The credit loop leaves no cycle to spare with handles in turn, so
+the backlog left by the first credit wait after reset never drained, and
+with two transfers waiting that ready fell one cycle in four. The ready
+register now counts the head sent in the same cycle, and the figures above
+are from that form.
+
 Against the registered ``hold``, the floor falls from 27 to 14 and the depth
 for random bank order from 39 to 27, within the accepted 8 to 32.
 
