@@ -378,8 +378,9 @@ five increment credits and the four decrement credits. In the cycle in
 which a group sits in the lane registers the bank grants its four credits
 again, so in the next cycle the count holds the nine credits, the group as
 four inputs of the match register and the increment in the match register
-or the entry array, 14 in all. The group then takes one entry, which issues
-at the next edge. A depth of 14 therefore sustains the rate, and at 13 the
+or the entry array, 14 at the most, depending on the phase of the
+increments against the groups. The group then takes one entry, which
+issues at the next edge. A depth of 14 therefore sustains the rate, and at 13 the
 count of the rates below, with five increment credits, loses one decrement
 in 16. When the queue managers answer at staggered delays, the four
 decrements of a cycle belong to consecutive handles and so to different
