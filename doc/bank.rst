@@ -6,9 +6,10 @@ the handles with ``handle[1:0]`` equal to its number. A bank takes up to four
 decrements and one increment a cycle, merges the updates of each handle in
 its pending-update cache, and applies them to the counter with one
 read-modify-write (RMW) of a register file. A handle whose counter reaches
-zero leaves on the bank's free link. The bank holds the transmit-done links
-when its cache runs short, and it pays out the increment credits that
-``erc_ingress`` spends on descriptors.
+zero leaves on the bank's free link. The bank pays out two kinds of credit,
+each worth one cache entry: increment credits, which ``erc_ingress`` spends
+on descriptors, and decrement credits, which the transmit-done port spends
+on decrements of this bank's handles.
 
 This chapter uses the terms of the interface chapter. The outcome of an RMW
 is the table in its section Reference counts, and the bank applies it
@@ -36,8 +37,8 @@ Ports
    * - ``inc_valid``, ``inc_handle``, ``inc_count``
      - in
      - 1, 14, 7
-     - Increment from ``erc_count_merge``, already steered to this bank.
-       A count of 0 frees the handle at once
+     - Increment from the increment register of ``erc_count_merge`` beside
+       the bank. A count of 0 frees the handle at once
    * - ``inc_credit``
      - out
      - 1
@@ -45,12 +46,16 @@ Ports
    * - ``dec_valid``, ``dec_handle``
      - in
      - 4, 4 x 14
-     - Decrements from the skid registers of ``erc_txd_port``, steered to
-       this bank
-   * - ``hold``
+     - Decrements straight from the skid output registers of
+       ``erc_txd_port`` in the east margin, one per link. ``dec_valid``
+       is the register's own valid bit for this bank, so the wire across
+       the strip carries no logic. The bank's lane registers take them
+   * - ``dec_credit``
      - out
-     - 1
-     - Registered. While it is high, ``erc_txd_port`` sends no decrement
+     - 3
+     - Registered, 0 to 4 decrement credits granted at the last edge. It
+       ends at a landing register of ``erc_txd_port`` beside the skid
+       buffers, and no other logic reads it
    * - ``free_valid``, ``free_handle``
      - out
      - 1, 14
@@ -69,7 +74,10 @@ Ports
      - Cache entries in use, one cycle late
 
 The bank has one parameter, ``CACHE_DEPTH``, the number of cache entries. It
-works at every depth from 8 to 32.
+works at every depth from 8 to 32 and keeps the sustained rate with handles
+in turn from its floor of 14 (section Derived sizes). The credit maxima
+``CREDITS`` and ``DEC_CREDITS`` follow from the depth. Elaboration fails
+outside 8 to 32.
 
 Counters
 --------
@@ -87,35 +95,55 @@ word a cycle, and ``sweep_done`` rises at the edge of the last write. The
 bank grants no credit before then, and it expects no update. The sweep takes
 128 cycles.
 
-Cache
------
+Cache and match stage
+---------------------
 
 The cache holds ``CACHE_DEPTH`` entries. An entry holds a key, a signed
 change of 10 bits and a flag that records an increment. A change stays
 within -512 to 511. Beyond these limits no outcome differs, because a
 counter lies between 0 and 255 and the error amounts saturate at 255.
 
-The five inputs of a cycle are combined first. Inputs with the same key form
-one group, whose change is the increment's count, if the group holds the
-increment, less one for each decrement lane. A group whose key matches a
-waiting entry merges into it. Any other group takes a free entry. Entries
-are taken in index order among those that were free at the start of the
-cycle, so an entry released by an RMW in one cycle is free for the next.
-Back-to-back decrements of one handle merge into one entry in every cycle.
+The inputs of the cache are the four lane registers and the increment
+register. Each lane register takes the decrement of one link whose handle
+belongs to this bank. An update passes two stages before it reaches an
+entry.
+
+The match stage compares each of the five inputs with every waiting entry,
+with the groups in the match register, and with the other inputs. The match
+register keeps, for each input, its key, its change, whether it leads the
+inputs of its key (the lowest input of the key), its hits on the entries and
+its hits on the groups of the match register. A hit on a group of the match
+register is a forward. That group merges or takes its entry at the edge
+that loads the match register, so its entry is not yet in the entry array
+when the compare is made.
+
+The cache stage merges or allocates from the match register. Inputs with
+the same key form one group, whose change is the increment's count, if the
+group holds the increment, less one for each decrement lane. A group whose
+forward is set goes to the entry that its forwarding group reached at the
+last edge, which the cache stage records for each group as a one-hot
+vector. A group whose hit is set goes to the entry hit, unless that entry
+issued at the last edge. The cache keeps a register of the entries that
+issued at the last edge, and a group whose only hit is on such an entry
+takes a new entry. Any other group takes a free entry. Entries are taken in
+index order among those that were free at the start of the cycle, so an
+entry released by an RMW in one cycle is free for the next. Back-to-back
+decrements of one handle merge into one entry in every cycle.
 
 Each register file issues at most one RMW a cycle, for the oldest entry of
 its file that may issue. The cache keeps an age order of all entries.
 Entries taken in one cycle are ordered by index. An entry that takes a merge
 in a cycle does not issue in that cycle, and its file issues its next
-oldest entry instead. An issued entry leaves the cache at the issuing edge.
+oldest entry instead. Whether an entry takes a merge follows from the
+registered hits, forwards and issued entries alone. An issued entry leaves
+the cache at the issuing edge.
 
 One RMW per handle can be in flight, and a handle never has two waiting
-entries. An update that arrives while its handle's RMW is in flight finds no
-entry and takes a new one. That entry may issue in the next cycle, when the
-write has landed, so a read never meets the write of its own counter. When
-the previous decrement of a handle is one cycle ahead, the later one merges
-into the waiting entry and stops its issue for one cycle, and the freed
-handle still leaves 7 cycles after the last transmit-done.
+entries. An update whose entry issued before the compare finds no entry,
+and one whose entry issued at the edge between compare and merge is turned
+away by the issued mask. Either takes a new entry, which may issue at the
+next edge, when the write has landed, so a read never meets the write of
+its own counter.
 
 Read-modify-write pipeline
 --------------------------
@@ -130,26 +158,43 @@ the plan chapter's latency table.
    * - Edge
      - Action
    * - 1
-     - The skid register loads the decrement onto ``dec_handle``
+     - The skid output register in the east margin loads the decrement and
+       one valid bit for the bank of its handle
    * - 2
-     - The cache combines the inputs and merges or allocates the entry
+     - The bank's lane register loads it beside the bank
    * - 3
+     - The match register loads the hits, forwards and grouping
+   * - 4
+     - The cache merges or allocates the entry
+   * - 5
      - The file takes the read address of the oldest entry that may issue,
        and the entry leaves the cache for the file's pending register
-   * - 4
+   * - 6
      - The file writes the counter byte, and a freed handle enters the free
        queue
-   * - 5
+   * - 7
      - The strip register drives ``free_valid``
-   * - 6
-     - The error amounts of the RMWs written at edge 4 reach
+   * - 8
+     - The error amounts of the RMWs written at edge 6 reach
        ``underflow_add`` and ``overflow_add``
 
-Between edges 3 and 4 the read word, its byte, the pending change and the
+An increment takes the same stages from its increment register on. The
+increment register loads at edge 8 of the plan chapter's increment table,
+the match register at edge 9 and the cache entry at edge 10.
+
+Between edges 5 and 6 the read word, its byte, the pending change and the
 outcome are computed, and the write data goes to the file directly. The
 written byte is replicated into all eight byte positions and the mask
 selects one. The register file's read data are used only in the cycle after
 a read.
+
+When the previous decrement of the handle is one edge ahead, the later one
+forwards to the entry that the earlier one takes at edge 3 and merges into
+it at edge 4. The merge keeps the entry from issuing at edge 4, so it issues
+at edge 5 with both decrements, as in the idle case. When the previous
+decrement is two edges ahead, its entry issues at edge 3, the issued mask
+turns the later hit away, and the later decrement takes a new entry at
+edge 4, again as in the idle case.
 
 Free queue
 ----------
@@ -164,113 +209,278 @@ result of every RMW that is in flight or issuing. In each cycle the register
 files issue at most as many RMWs as the queue has places left after its
 queued handles and the RMWs in flight. When this limit stops some of them,
 the files issue in a rotating order, which moves on by one file every cycle.
-A burst of last decrements therefore fills the cache and raises ``hold``,
-and the queue never overflows.
+A burst of last decrements therefore fills the cache and slows the credit
+grants, and the queue never overflows.
 
-Hold and increment credits
---------------------------
+Credits
+-------
 
-The bank counts the entries that its earlier decisions may still need: the
-entries in use less those whose RMW issues at this edge, the credits
-outstanding, and the decrement groups on the lanes that find no waiting
-entry of their handle. It calls the rest of ``CACHE_DEPTH`` the free
-entries. The entries issuing at this edge are counted out because their
-release is certain. No later release is counted, since the free queue rule or
-a merge can stop every RMW of a cycle. A credit counts as outstanding from
-its pulse on ``inc_credit`` until its increment arrives. The bank raises ``hold`` at the
-next edge when R or fewer entries are free. R is 8 while ``hold`` is low and
-4 while it is high. The bank grants a credit only while ``hold`` is low
-and more than R entries are free, only after the sweep, and only while fewer
-than its credit maximum are outstanding. For the grant the free entries are
-counted from a bound that needs no cache match: every valid decrement lane
-counts as a new entry and no issue as a release. The bound is never below
-the count that ``hold`` uses, so the grant can only come later than the
-exact count would allow, and the models' rule holds. In the sustained
-workload the bound blocks the grant in one cycle of four, which leaves three
-for the one credit that a bank spends in four cycles. An arriving increment returns its credit in the same cycle,
-so a new credit can be granted at the edge at which the increment enters
-the cache.
+Every update that reaches the cache was covered by a credit before it left
+its port, so the cache never runs out of entries. The bank keeps a count of
+the entries that it has committed, and every term of the count is a
+register, so neither the compare nor the issue select reaches a grant.
 
-``erc_txd_port`` must load its skid registers with a new group of
-decrements only at an edge that follows a cycle in which every bank's
-``hold`` was low, and it must otherwise clear ``dec_valid``. The bank
-accepts every decrement that it is sent.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Term
+     - Rises
+     - Falls
+   * - Entries in use
+     - An entry is taken
+     - An entry issues
+   * - Increment credits held
+     - A pulse on ``inc_credit``
+     - The increment loads the match register
+   * - Decrement credits owed
+     - A grant on ``dec_credit``, by its amount
+     - A decrement leaves its lane register for the match register
+   * - Valid inputs of the match register, each as a new entry
+     - An input loads
+     - The cache stage takes it
+
+The decrement credits owed include the decrements in the lane registers.
+The credits in flight, granted and not yet at a lane register, are the
+credits owed less the valid lane inputs. A decrement thus returns its
+credit to the credit maximum when it reaches its lane register, and its
+entry stays in the count until the cache stage has taken it. A decrement
+that merges simply never becomes an entry, and no release is counted, not
+even an RMW issuing at the same edge.
+
+After the sweep the bank grants in every cycle, from the registered count:
+
+* one increment credit, if the credits held, less an increment on
+  ``inc_valid`` in this cycle, are fewer than ``CREDITS`` and the count
+  leaves at least one entry free;
+* the largest number of decrement credits, up to four, that keeps the
+  credits in flight within ``DEC_CREDITS`` and the count, with the
+  increment credit of the same cycle, within ``CACHE_DEPTH``.
+
+The increment grant goes first because it never takes more than one entry
+a cycle, and each kind has its own maximum, so neither starves the other.
+An increment on ``inc_valid`` returns its credit in the same cycle, so a new
+credit can be granted at the edge at which the increment loads the match
+register.
+
+The bank never commits more than its depth. From one edge to the next, a
+decrement moves from the credits owed to the match register, an increment
+from the credits held to the match register, a group of the match register
+takes one entry or none, and an entry issues. None of these raises the
+count. Only a grant raises it, and the grants of a cycle fit within
+``CACHE_DEPTH`` less the count of that cycle. The count therefore never
+exceeds the depth, and the entries in use, one of its terms, never do.
+
+``erc_txd_port`` places, beside the skid buffers in the east margin, a
+landing register for each bank's ``dec_credit`` and a 4-bit credit counter
+for each bank. The head of a link is the oldest transfer in its skid
+buffer, or the one in its port register when the skid buffer is empty. A
+head for bank b is sent if the heads of the lower-numbered links that are
+for bank b number fewer than the counter of b plus its landing register.
+Links send in order within a bank, so a lower link's head that is not sent
+means that the credits have run out, and the rule needs no chain through
+the sends of the lower links. The counter then loads itself plus the
+landing register less the heads sent for its bank. Each link's skid output
+register loads the handle and a one-hot valid for the bank of the handle.
+A link therefore stalls only while the bank of its own head is short of
+credits, and the other links go on. At rest every bank has ``DEC_CREDITS``
+credits waiting in its counter.
+
+``txdN_ready`` is a register of each link. It loads high when the
+transfers that the link's port register and skid buffer will hold after the
+edge, counting the transfer accepted and the head sent in this cycle,
+number two or fewer, so it follows the link's own occupancy alone. It is
+low during a core reset and until the end of the sweep has reached a register beside the skid
+buffers. ``erc_txd_port`` also drives ``dec_stall``, a register with one bit
+for each bank that is high in a cycle after one in which a head for that
+bank was not sent. The top counts these cycles in its registers 8 to 11 of
+the interface chapter.
 
 Derived sizes
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 40
+   :widths: 40 14 46
 
    * - Quantity
      - Value
      - Rule
-   * - R, while ``hold`` is low
-     - 8
-     - Two groups of four decrements
-   * - R, while ``hold`` is high
+   * - Decrement credit loop
+     - 4 cycles
+     - Grant, landing register, send, lane register, and the next grant
+   * - Decrement credits per bank, handles in turn
      - 4
-     - One group of four decrements
-   * - Increment credits per bank
+     - One group of four in each loop of four cycles
+   * - Increment credit loop
+     - 12 cycles
+     - Pulse to the grant made as the increment loads the match register
+   * - Increment credits per bank, handles in turn
      - 5
-     - 5 from depth 16, ``CACHE_DEPTH`` - 11 below it, at least 1
+     - Three increments under way in 12 cycles, and two kept back by
+       ``erc_ingress``
+   * - Floor of ``CACHE_DEPTH``
+     - 14
+     - ``CREDITS`` + ``DEC_CREDITS`` + a group of four in the match
+       register + one increment, handles in turn
+   * - Depth for handles in random bank order
+     - 27
+     - Losses below 1 in 1,000 with 11 increment and 12 decrement credits,
+       an estimate from the count below
    * - Skid buffer of ``erc_txd_port``
      - 2 per link
-     - Transfers under way when the skid register stops
+     - Two transfers after the head stops, with the ready register's latency
+   * - Decrement credit counter
+     - 4 bits per bank
+     - Up to 12 credits
    * - Free queue
      - 8 keys
      - Four RMWs in flight and four issuing
-   * - Smallest ``CACHE_DEPTH``
-     - 16
-     - R + 1 + credits + working set
    * - Transmit-done to freed handle, idle or back-to-back
-     - 7 cycles
-     - Pipeline above
+     - 9 cycles
+     - Pipeline above, against the bound of 10
 
-R
-~~~
+Decrement credit loop
+~~~~~~~~~~~~~~~~~~~~~
 
-A decision made in one cycle acts on the skid register at the edge after
-the next. By then two more groups can reach the cache: the group that the
-skid register loaded at the edge that ended the deciding cycle, and the
-group that it loads at the next edge, when ``hold`` is still low. The group
-already on the lanes is counted among the entries needed. R is therefore
-two groups of four, and it counts no retirement beyond the RMWs issuing at
-the deciding edge. While ``hold`` is already high
-the skid register has stopped, so only the group that a falling ``hold``
-lets through can follow, and R is 4. The lower figure is what lets a depth
-of 8 work at all. A credit needs one entry more than R, so a bank that
-grants never leaves fewer than R free entries behind.
+A credit granted at edge k loads ``dec_credit`` at that edge and the landing
+register at edge k+1. The send decision reads the landing register in the
+next cycle, the decrement loads the skid output register at edge k+2 and its
+lane register at edge k+3. The bank sees the lane input in the following
+cycle and grants the credit again at edge k+4. In the sustained workload
+with handles in turn a bank receives one group of four decrements every four
+cycles, so four credits keep it at full rate, with no cycle to spare.
+Returning the credit at the match register instead would lengthen the loop
+to five cycles and need eight credits, which adds four entries to the floor
+for nothing.
 
 Increment credits
 ~~~~~~~~~~~~~~~~~
 
 A credit goes round in 12 cycles. It is counted in ``erc_ingress`` at the
 edge after its pulse and raises ``desc_ready`` one edge later. The
-descriptor that spends it transfers at the next edge, its increment enters
-the cache 9 edges after that, and the bank grants the next credit at that
-edge. In the sustained workload a bank takes every fourth descriptor, so it
-has at most three increments under way in 12 cycles. ``erc_ingress`` keeps
-two credits of every bank back for the descriptor in its port register and
-the one that may transfer at the next edge. Five credits keep one
-descriptor a cycle flowing, and four would allow about 91%. A deeper cache
-keeps five and leaves its further entries to the decrements. Below depth 16
-the bank grants what R, one more entry and a working set of two leave over,
-``CACHE_DEPTH`` - 11, and at least one.
+descriptor that spends it transfers at the next edge, its increment loads
+the match register 9 edges after that, and the bank grants the next credit
+at that edge. In the sustained workload a bank takes every fourth
+descriptor, so it has at most three increments under way in 12 cycles.
+``erc_ingress`` keeps two credits of every bank back for the descriptor in
+its port register and the one that may transfer at the next edge. Five
+credits keep one descriptor a cycle flowing.
 
-With handles in random order of banks instead of in turn, the credit
-round trip asks for about nine credits per bank to keep one descriptor a
-cycle. That needs a depth of 20.
+Smallest depth
+~~~~~~~~~~~~~~
+
+In the sustained workload with handles in turn, the four copies of a
+descriptor leave the four slices in one cycle and the queue managers answer
+at one fixed delay, so a bank sees one group of four decrements of one
+handle and one increment every four cycles. At rest the count holds the
+five increment credits and the four decrement credits. In the cycle in
+which a group sits in the lane registers the bank grants its four credits
+again, so in the next cycle the count holds the nine credits, the group as
+four inputs of the match register and the increment in the match register
+or the entry array, 14 at the most, depending on the phase of the
+increments against the groups. The group then takes one entry, which
+issues at the next edge. A depth of 14 therefore sustains the rate, and at 13 the
+count of the rates below, with five increment credits, loses one decrement
+in 16. When the queue managers answer at staggered delays, the four
+decrements of a cycle belong to consecutive handles and so to different
+banks, which needs fewer entries.
+
+Credits by depth
+~~~~~~~~~~~~~~~~
+
+With handles in random bank order a bank receives each of the four
+decrements of a cycle with probability one in four, and a descriptor in a
+cycle with the same probability, so both kinds of credit need more than the
+in-turn figures. The maxima below are the split of each depth that gives the
+least loss in random bank order among those that keep the in-turn workload
+at full rate. Their sum never exceeds the depth, so an idle bank holds both
+maxima at once and a decrement of an idle bank never waits. The rates come
+from a cycle count of the four banks, the credit loops, the send decision,
+the skid buffers and the count, with the oldest entry of each file issuing
+in every cycle (``model/bank_rates.py``, 200,000 cycles for each point,
+with every link offered a transmit-done in every cycle and one descriptor
+waiting at the ingress). They are estimates until the top's testbench
+measures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 27 27
+
+   * - ``CACHE_DEPTH``
+     - ``CREDITS``
+     - ``DEC_CREDITS``
+     - Descriptors per 1,000 cycles, random order
+     - Decrements per 1,000 cycles, random order
+   * - 8 to 13
+     - 4
+     - 4
+     - 333 at 8, 368 at 13
+     - 1,644 at 8, 2,800 at 13
+   * - 14 to 15
+     - 5
+     - 4
+     - 560
+     - 2,798
+   * - 16 to 19
+     - 7
+     - 6
+     - 884 at 16, 889 at 18
+     - 3,243 at 16, 3,616 at 18
+   * - 20 to 23
+     - 9
+     - 10
+     - 991 at 20, 992 at 22
+     - 3,728 at 20, 3,940 at 22
+   * - 24 to 26
+     - 10
+     - 10
+     - 998.9 at 24 and 26
+     - 3,976 at 24, 3,997 at 26
+   * - 27 to 32
+     - 11
+     - 12
+     - 999.8 to 999.9
+     - 3,997.7 at 27, 3,999.1 at 28, 3,999.99 at 32
+
+The in-turn workload runs at 1,000 descriptors and 4,000 decrements per
+1,000 cycles from depth 14 with every split of the table. Below 14 it loses
+rate: at 13 the four increment credits of the table admit two descriptors
+in three, and five would lose one decrement in 16. Random bank order keeps
+both losses below 1 in 1,000 from depth 27. At 26 the descriptors lose 1.2
+in 1,000.
 
 Skid buffer
 ~~~~~~~~~~~
 
-``txdN_ready`` is a register that follows the holds of the cycle before.
-When ``hold`` rises, the transfer held in the east port register and the
-one taken at the next edge, while ``txdN_ready`` is still high, find the
-skid register stopped. Each link's skid buffer therefore holds two
-transfers.
+``txdN_ready`` is a register, so a link may accept one transfer after the
+edge at which ready falls. In steady flow one transfer waits in the port
+register and leaves as the next one is accepted, so ready stays high. When
+the head stops, the transfer accepted at the next edge raises the count to
+two and ready stays high for one more transfer, after which the port
+register and two skid entries are full and ready is low. The skid buffer
+therefore holds two transfers, and no transfer made while ``txdN_ready`` is
+high is lost. Ready rises again at the edge at which the head leaves.
+
+The ready register counts the head sent in the current cycle, which puts
+the send decision on its path. A ready that left the send out would need
+the same two skid entries, but it would fall whenever two transfers wait.
+Handles in turn leave the decrement credits no cycle to spare, so a backlog
+left by one short wait never drains, and such a ready then admits three
+transfers in four (3,000 decrements per 1,000 cycles at depth 14 in the
+count of section Credits by depth).
+
+Liveness
+~~~~~~~~
+
+No credit waits on the other kind. Entries always drain, because the free
+link has no flow control and the free queue drains one key a cycle, and the
+RMWs depend on no credit. An increment credit returns when its increment
+reaches the match register, which waits on nothing. A decrement credit
+returns when its decrement reaches the lane register, and a waiting head
+needs only the credits of its own bank, which the bank grants as its count
+falls. Since ``CREDITS`` + ``DEC_CREDITS`` never exceeds the depth, a bank
+whose entries have drained grants both maxima, whatever traffic waits.
 
 Free queue depth
 ~~~~~~~~~~~~~~~~
@@ -279,29 +489,45 @@ With four RMWs in flight, four more may issue only if the queue has eight
 places left. A queue of eight keys lets an idle bank issue in all four files
 in every cycle, and it drains one key a cycle when every RMW frees.
 
-Smallest depth
-~~~~~~~~~~~~~~
+Latency
+-------
 
-In the sustained workload the four copies of a descriptor leave the four
-slices in one cycle and the queue managers answer at one fixed delay, so a
-bank sees one group of four decrements of one handle and one increment
-every four cycles. Each entry issues at the edge after it was taken, so the
-working set, the entries that wait beyond their first cycle and the lanes
-that take a new entry, is two at most. The bank stays out of ``hold`` while
-the entries it needs leave more than R free. With five credits this asks for
-8 + 1 + 5 + 2 = 16 entries. The unit testbench measures an entry peak of two
-in that workload, with ``hold`` low throughout. When the queue managers
-answer at staggered delays, the four decrements of a cycle belong to
-consecutive handles and so to different banks, and ``hold`` stays low at
-depth 16 as well. A depth below 16 works but lets fewer credits out
-and holds the links more often. At depth 8 an idle bank holds in every
-other cycle.
+Edges are counted from the east port register as in the pipeline above. An
+idle bank holds its decrement credits in its counter in the east margin, so
+its decrements never wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Freed handle at the west free port register
+     - Bound
+   * - Last decrement, bank idle
+     - Edge 9
+     - 10
+   * - Previous decrement of the handle one cycle ahead
+     - Edge 9
+     - 10
+   * - Previous decrement of the handle two cycles ahead
+     - Edge 9
+     - 10
+   * - Descriptor with no copies, from the west port register
+     - Edge 15
+     - none
+   * - Decrement that waits for a credit
+     - Edge 9 plus the wait
+     - none
 
 Timing
 ------
 
-The bank is pipelined for 1.0 GHz at the SS corner. The deepest paths are
-the following.
+The bank is pipelined for 1.0 GHz at the SS corner. No path from the east
+margin reaches a bank's state in one cycle, and no path from a bank's state
+reaches the east margin in one cycle: the decrement crossing starts at the
+skid output register and ends at a lane register, and the credit crossing
+starts at ``dec_credit`` and ends at its landing register beside the skid
+buffers. The deepest paths are the following.
 
 .. list-table::
    :header-rows: 1
@@ -309,21 +535,43 @@ the following.
 
    * - Path
      - Logic in one cycle
+   * - Skid output register to lane register
+     - Wire across the strip only, 300 um at the most
+   * - ``dec_credit`` to landing register
+     - Wire across the strip only
+   * - Credit counter and landing register to skid output register
+     - 4-bit add, bank select of the head, count of the lower links' heads
+       for the same bank and its compare, skid pop and bypass select, all
+       in the east margin
+   * - Credit counter update
+     - The same send bits, their count for each bank, and a 4-bit add and
+       subtract
+   * - Send decision to ``txdN_ready``
+     - The link's send bit, the occupancy after the edge and a compare
+   * - Lane register to match register
+     - Key compare of five inputs against every entry and against the five
+       groups of the match register, and the grouping compare among the
+       inputs
+   * - Match register to entry
+     - Hits masked by the issued entries, allocation rank, free-entry
+       select, data select, and the 10-bit add with saturation of a merge
+   * - Entry to read address
+     - Merge mask from registers, oldest-entry select, one-hot word select,
+       and the file's 50 ps setup
+   * - Cache issue
+     - The same select, the free queue rule, the clearing of the issued
+       entries and the issued register
+   * - Count to ``inc_credit`` and ``dec_credit``
+     - Count of the valid entries and match inputs, added to the credits
+       held and owed, the room left, and the decrement grant as the least
+       of four, the credits in flight below ``DEC_CREDITS`` and the room
+       after the increment grant
    * - Read data to free queue
      - 218 ps clock-to-output, byte select, 11-bit add, outcome, place of
        the push among the four files, slot enable of the free queue
    * - Read data to write
      - The same add and outcome, replicated write data, and the file's
        50 ps setup
-   * - Decrement to merged change
-     - Key compare of five inputs against every entry, the merge's sum of
-       the increment and the decrement lanes, 10-bit add with saturation
-   * - Cache to read address
-     - Key compare, merge stall, oldest-entry select, one-hot word select,
-       and the file's 50 ps setup
-   * - Cache issue and hold
-     - The same select, the free queue rule, the clearing of the issued
-       entries, and the count of issues into ``hold`` and the credit
 
 Each entry keeps its file one-hot, so the oldest-entry select is a single
 AND over the other entries' age bits with no compare and no priority chain.
@@ -334,26 +582,23 @@ of each file rather than the free queue rule, which keeps the rule off the
 path to the file's pins. A read that the rule then stops is discarded.
 
 Each entry's key, file, change and flag sit behind their own clock gate. The
-gate opens for a merge, or for a free entry that one of the cycle's inputs
-may take, so that the allocation select ends at the data inputs and not at
-the gate's enable.
+gate opens for a merge, or for a free entry that a group of the match
+register may take, both known from registers, so that the allocation select
+ends at the data inputs and not at the gate's enable.
 
-Synthesis of the bank alone at depth 16, with the SS libraries and its
-estimate of the layout, meets 1.0 GHz with 8,529 cells, 829 of them
-registers. The latest paths are the read data to the free queue and the
-decrement to the merged change, and both meet. The estimate takes the
-register file's clock-to-output at 218 ps without a derate. With the
-derate of 10% the path to the free queue is about 20 ps short, which is
-an estimate on an abstract register file model. The remedy, should the
-layout confirm it, is a staging register for each file's freed handle,
-which moves the queue's select logic to the next cycle without adding a
-cycle to the free path, at the price of four more places in the queue.
+The pipeline of this chapter has not been synthesized. The register file's
+clock-to-output of 218 ps is an estimate on an abstract model, and with a
+derate of 10% the path from the read data to the free queue is about 20 ps
+short in an earlier synthesis of the bank. The remedy, should the layout
+confirm it, is a staging register for each file's freed handle, which moves
+the queue's select logic to the next cycle without adding a cycle to the
+free path, at the price of four more places in the queue.
 
 Model checking
 --------------
 
-Two Murphi models were checked with Rumur before the bank was written:
-a model of the update protocol and a cycle-by-cycle model of the bank's
+Two Murphi models were checked with Rumur before the bank was written: a
+model of the update protocol and a cycle-by-cycle model of the bank's
 pipeline. ``make model`` runs them.
 
 .. list-table::
@@ -366,53 +611,70 @@ pipeline. ``make model`` runs them.
      - Size
    * - Update protocol
      - 291,120
-     - 225 s
+     - 203 s
      - Two handles in one file, two slices, one credit, queue of two
+   * - Bank pipeline, depth 3
+     - 90,674
+     - 28 s
+     - Two lanes, two files, three handles, one increment credit, two
+       decrement credits, one copy per descriptor, queue of two
    * - Bank pipeline, depth 5
-     - 193,566
-     - 74 s
-     - Two lanes, two files, three handles, two credits, queue of two
-   * - Bank pipeline, depth 7
-     - 347,872
-     - 218 s
-     - As above, with ``hold`` low at rest
+     - 117,130
+     - 48 s
+     - As above, with room for a group beyond the credits
 
-Times are for three threads. The update protocol model carries each
-descriptor through its count reports, the count merge, the increment, the
-copies, queue managers that may answer in the cycle after a copy, the
-transmit-done path, the cache, the counter, the free queue and the free
-link back to the buffer manager, which may reuse the handle. A message that
-its receiver does not expect is an error: a decrement before its handle's
-increment, a far count report without the near one, an increment that meets
-the previous life's free, and a free of a handle that is not live or whose
-last copy is still owed. The pipeline model computes every edge as the bank
-does, with the cache as an age-ordered list, the pending register of each
-file, the free queue and its rule, ``hold`` and the credits, against an
-environment that sends decrements under the ``hold`` contract, spends
-credits, and may add one surplus decrement.
+Times are for three threads, liveness included. The update protocol model
+carries each descriptor through its count reports, the count merge, the
+increment, the copies, queue managers that may answer in the cycle after a
+copy, the transmit-done path, the cache, the counter, the free queue and
+the free link back to the buffer manager, which may reuse the handle. A
+message that its receiver does not expect is an error: a decrement before
+its handle's increment, a far count report without the near one, an
+increment that meets the previous life's free, and a free of a handle that
+is not live or whose last copy is still owed. Its transmit-done path has
+one register between the port and the cache and its increment enters the
+cache at edge 9, so the gap between an increment and the first decrement of
+its copies is one edge shorter in the model than in the bank, and the
+model's ordering is the harder case.
+
+The pipeline model computes every edge as the bank does, with the landing
+register and the credit counter of the east margin, the skid output
+registers, the lane registers, the match register with its hits and
+forwards, the cache as an age-ordered list, the pending register of each
+file, which also serves as the issued mask, the free queue and its rule,
+and both grants from the count. Its environment sends no more decrements
+in a cycle than the counter and the landing register cover, spends
+increment credits, and may add one surplus decrement. At two lanes a group
+is two decrements, so the model's ``DEC_CREDITS`` of two is one group, as
+four is in the bank. At depth 3 the count can hold the credits of both
+kinds and nothing more, so every grant meets the depth.
 
 Both models check that no handle is freed early or twice, that every
 counter equals the sum of its updates once nothing is pending, and that from
 every state all handles can come back once the buffer manager stops
-sending. The pipeline model also checks that the entries promised by
-``hold`` and the credits never exceed the cache, that the entries free at
-the start of a cycle cover the credits outstanding and the lanes that take
-an entry, that the places promised
-by the free queue rule never exceed the queue, that a handle has one waiting
-entry at most and none while its RMW is in flight, that a read never meets
-the write of its own counter, and that each underflow equals the surplus
-decrements.
+sending. The pipeline model also checks that the count never exceeds the
+depth, that the decrement credits owed equal those in ``dec_credit``, the
+landing register, the counter, the skid output registers and the lane
+registers, that the places promised by the free queue rule never exceed
+the queue, that a handle has one waiting entry at most and none while its
+RMW is in flight, that a read never meets the write of its own counter,
+that every hit and forward finds its entry, and that each underflow equals
+the surplus decrements.
 
-The models leave out the counter sweep, the skid buffer and
-``txdN_ready`` (the pipeline model drives the skid register under the
-``hold`` contract, and the protocol model stops the transmit-done path while
-a bank holds), counts above 255, the byte mask, the physical entry indices,
+The models leave out the counter sweep, the skid buffer, the send decision
+among links and ``txdN_ready`` (the pipeline model's environment spends the
+credits directly, and the protocol model stops the transmit-done path while
+the bank has no credit), counts above 255, the byte mask, the physical
+entry indices and the one-hot record of the entry that each group reached,
 and every size above the ones in the table. Their queue holds two keys, so
-that three handles can fill it. Two rules are not put to the test at these
-sizes: the credit rule's limit of more than R free entries, and the count
-of the RMWs that issue rather than of the files that have a candidate.
-Granting without the limit, or counting candidates, passes the models, and
-both rules rest on the argument under R.
+that three handles can fill it. The pipeline model gives each descriptor
+one copy and the bank one increment credit, because two copies or two
+increment credits took it past five minutes in the form before the
+decrement credits, so two decrements of one handle meet only as a copy and
+its surplus decrement. Three rules are not put to the test at these sizes:
+the count of the RMWs that issue rather than of the files that have a
+candidate, the send decision's order among four links, and the
+sustained-rate figures, which rest on the derivations and counts above.
 
 The writer of the models had to decide the following, and the bank does the
 same.
@@ -422,16 +684,20 @@ same.
 * Entries taken in one cycle are ordered by index.
 * Every RMW counts against the free queue, whatever its change.
 * Files that the free queue rule stops take turns.
-* The decrements on the lanes count once for each group that finds no
-  waiting entry, and the entries issuing at the deciding edge count as
-  released.
-* R falls to 4 while ``hold`` is high.
+* Every valid input of the match register counts as a new entry, a
+  decrement counts as a credit owed until it leaves the lane register, and
+  no release is counted.
+* The increment grant takes its entry before the decrement grant.
+* A forward is taken from every group of the match register, whether that
+  group merges or allocates, and it wins over a hit on an entry.
+* A hit on an entry that issued at the edge between takes a new entry.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
 Each alternative below was checked in the models and failed, and each
-failure is a case of the unit testbench.
+failure is a case of the unit testbench. ``make model-alternatives`` runs
+the first five and passes only when each stops on its own invariant.
 
 .. list-table::
    :header-rows: 1
@@ -440,13 +706,42 @@ failure is a case of the unit testbench.
    * - Alternative
      - Failure
      - Testbench case
-   * - R less one retirement a cycle
+   * - Grants without the decrement credits owed, counting only the lane
+       registers
+     - The credits waiting in the east margin are missing from the count,
+       so the bank grants an increment credit for which no entry is left,
+       and the count exceeds the depth in 4 cycles
+     - Idle bank with every decrement credit waiting at the port, then
+       descriptors at the full credit rate and decrements of every credit,
+       at depth ``CREDITS`` + ``DEC_CREDITS``
+   * - Credit returned when the decrement leaves the east margin, at the
+       skid output register, instead of at the lane register
+     - A decrement in the skid output register is missing from the count,
+       so an increment credit is granted into its entry, and the count
+       exceeds the depth in 4 to 5 cycles
+     - A decrement sent in the cycle in which an increment returns its
+       credit, at depth ``CREDITS`` + ``DEC_CREDITS``
+   * - Decrement grant without the room taken by the increment grant of
+       the same cycle
+     - The count exceeds the depth by one in 7 cycles
+     - An increment returning its credit in the cycle in which four
+       decrements reach the lane registers, at depth ``CREDITS`` +
+       ``DEC_CREDITS``
+   * - No forward from the groups of the match register
+     - Decrements of one handle on consecutive cycles take two entries,
+       and the second waits while the first one's RMW is in flight, in
+       9 cycles
+     - Back-to-back decrements of one handle, one cycle apart, on different
+       lanes, bank idle
+   * - No mask of the entries issued at the edge between
+     - A decrement hits an entry that waited a cycle behind an older entry
+       of its file and issued at the next edge, merges into the freed entry
+       and is lost, so a counter differs from its sum in 9 cycles
+     - Decrement of a handle whose entry waits one cycle behind another of
+       its file
+   * - Count less one retirement a cycle
      - Promised entries exceed the cache in 7 cycles
      - Burst of last decrements with increments alongside
-   * - One R, also while ``hold`` is high
-     - At depth 5 the bank holds for good with its credits unspent, and
-       owed decrements never arrive
-     - Every case at depth 8
    * - Free queue rule without the RMWs issuing in the same cycle
      - The queue overflows in 9 cycles
      - Burst of last decrements, four a cycle
@@ -464,24 +759,35 @@ failure is a case of the unit testbench.
    * - Free on every result of zero or below
      - A surplus decrement of a free handle frees it twice
      - Decrement of a zero counter
-   * - Decrements on the lanes counted once per cycle
-     - Promised entries exceed the cache in 9 cycles
-     - Random traffic with handles repeated across lanes
    * - Copies five cycles earlier, so that a decrement can meet its
        increment
      - A decrement reaches the cache in the cycle of its increment
      - Transmit-done assertion of the top's testbench
 
+The first five rows were run on the pipeline of this chapter. The others
+were run on the models' earlier forms, the fourth from the end with the
+hold threshold in place of the count, and the rules they test are
+unchanged. Returning the credit at the match register instead of the lane
+register was run too and passes, because it only counts a decrement twice
+for one cycle. It is rejected for the longer loop (section Decrement credit
+loop).
+
 Unit testbench
 --------------
 
 The unit testbench drives the bank's ports alone, as ``erc_txd_port`` and
-``erc_ingress`` would. It runs the latency cases, a decrement past zero
-merged and alone, a count of zero, counts above 255, back-to-back decrements
-of one handle on one lane and on four, random increments and decrements over
-36 handles that share words and files, a burst of 128 last decrements four
-a cycle with increments alongside, and the bank's share of the sustained
-workload. It checks every freed handle against its reference count, the
-error amounts, the free entries, the free queue's places and the credits,
-and that the bank drains. It passes at depths 8, 12, 16 and 32, and in the
-four-state simulator.
+``erc_ingress`` would, with the skid output registers and the credit
+counters modelled at the bank's ports. It runs the latency cases, the cases
+of the counterexamples above, a decrement past zero merged and alone, a
+count of zero, counts above 255, back-to-back decrements of one handle on
+one lane and on four, one and two cycles apart, a decrement whose entry
+waits behind another of its file, random increments and decrements over 36
+handles that share words and files, a burst of 128 last decrements four a
+cycle with increments alongside, the bank's share of the sustained workload
+with handles in turn, and the same workload in random bank order, which
+records the credit waits against the rates of section Credits by depth. It
+checks every freed handle against its reference count, the error amounts,
+the count against the depth in every cycle, the free queue's places and
+both kinds of credit, and that the bank drains with all its credits
+granted. It runs at depths 8, 14, 16 and 27, and in the four-state
+simulator. It has not yet run on a bank with the pipeline of this chapter.

@@ -273,7 +273,7 @@ read-modify-write with stored value ``old`` and merged change ``d`` is:
      - underflow raised by ``-d``
 
 A descriptor whose four counts are all zero therefore frees its handle at
-once, 14 cycles after it was accepted when the bank is idle. A handle is freed only after the transmit-done of its last copy has
+once, 15 cycles after it was accepted when the bank is idle. A handle is freed only after the transmit-done of its last copy has
 transferred. With a correct queue manager the freed handles, and the
 underflow count, do not depend on how updates were merged. The overflow
 count does, because it saturates.
@@ -290,10 +290,18 @@ Flow control
 given to a maintenance slot, and while any slice or bank lacks a credit. The
 free links are never stopped.
 
-All four ``txdN_ready`` are equal in every cycle. They are low during a core
-reset and its counter sweep, and while any bank holds the transmit-done
-links. Every transfer made while ``txdN_ready`` is high is kept, however
-many follow one another, so no transmit-done is ever lost.
+Each ``txdN_ready`` follows its own link only. It is low during a core reset
+and its counter sweep. Afterwards it is a register that is high in a cycle
+when at most two transfers of the link are held in its port register and
+skid buffer. A link's transfers wait while the counter bank of the oldest
+one has no decrement credit left, and the other links go on, so a link stops
+only for the bank of its own oldest transfer. When that transfer stops,
+``txdN_ready`` stays high for two more transfers and falls at the second
+edge. It rises at the edge at which that transfer moves on. Every transfer
+made while ``txdN_ready`` is high is kept, however many follow one another,
+so no transmit-done is ever lost. Transmit-done transfers of one link reach
+the counter banks in the order of the link, and those of different links in
+an order that is free.
 
 Requests that meet
 ------------------
@@ -393,8 +401,8 @@ nothing.
      - Overflow count of bank 0 to 3, 16 bits, saturating
      - read, a write clears
    * - 8 to 11
-     - Cycles in which bank 0 to 3 held the transmit-done links, 16 bits,
-       saturating
+     - Cycles in which a transmit-done for bank 0 to 3 waited for a
+       decrement credit, 16 bits, saturating
      - read, a write clears
    * - 12 to 15
      - Entries in use in the cache of bank 0 to 3
@@ -448,9 +456,9 @@ slice's walk queue is empty and the link has a credit, against a bound of
 
 The transmit-done-to-free latency is counted from the edge at which the east
 port register takes the last transmit-done of a handle to the edge at which
-the west free port register takes the handle. It is 7 cycles with the bank
+the west free port register takes the handle. It is 9 cycles with the bank
 idle, also when the previous decrement of the same handle transferred one
-cycle earlier, against a bound of 10.
+or two cycles earlier, against a bound of 10.
 
 Slice ports
 -----------

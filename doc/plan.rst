@@ -63,11 +63,12 @@ Units
        increment
    * - Top
      - ``erc_txd_port``
-     - Transmit-done port registers, skid buffers and ``txdN_ready``
+     - Transmit-done port registers, skid buffers, ``txdN_ready``, the
+       decrement credit counters and the send decision
    * - Top
      - ``erc_bank`` (four)
      - Update cache, read-modify-write over four counter register files,
-       free queue and counter sweep
+       free queue, counter sweep and both credit grants
    * - Top
      - ``erc_free_port``
      - Freed-handle port registers
@@ -76,8 +77,8 @@ Units
      - Pipeline station of a given width on a long bus
    * - Top
      - ``erc_ring_top``, ``erc_ring_top_core``
-     - Last ring node and its core side with the error, hold and occupancy
-       registers
+     - Last ring node and its core side with the error, stall and
+       occupancy registers
    * - Both
      - ``erc_sram_256x64``, ``erc_rf_128x64``, ``erc_clock_gate``,
        ``erc_sync``, ``erc_reset_sync``
@@ -211,13 +212,16 @@ and ``u_slice3``, which gives all four links the same latency.
    * - Increment register, one copy beside each bank
      - ``erc_count_merge``
      - 8
-   * - Cache entry
+   * - Match register
      - ``erc_bank``
      - 9
+   * - Cache entry
+     - ``erc_bank``
+     - 10
 
-The increment joins the transmit-done path below at the cache entry. A
+The increment joins the transmit-done path below at the match register. A
 descriptor whose four counts are all zero has its handle at the
-west free port register at edge 14 when the bank is idle.
+west free port register at edge 15 when the bank is idle.
 
 .. list-table:: Transmit-done to freed handle, bank idle
    :header-rows: 1
@@ -229,32 +233,40 @@ west free port register at edge 14 when the bank is idle.
    * - East port register
      - ``erc_txd_port``
      - 0
-   * - Skid register
+   * - Skid output register, east margin
      - ``erc_txd_port``
      - 1
-   * - Cache entry
+   * - Lane register beside the bank
      - ``erc_bank``
      - 2
-   * - Register file read address
+   * - Match register
      - ``erc_bank``
      - 3
-   * - Add, write and free queue
+   * - Cache entry
      - ``erc_bank``
      - 4
-   * - Bank output register
+   * - Register file read address
      - ``erc_bank``
      - 5
+   * - Add, write and free queue
+     - ``erc_bank``
+     - 6
+   * - Bank output register
+     - ``erc_bank``
+     - 7
    * - Freed-handle station
      - ``erc_station``
-     - 6
+     - 8
    * - West free port register
      - ``erc_free_port``
-     - 7
+     - 9
 
-When the previous decrement of the same handle entered the cache one cycle
-earlier, the later one waits in a new entry until that write has completed,
-and the handle reaches the west free port register at edge 9 at most. With
-the bound at 10 cycles, no stage can be added to this path.
+When the previous decrement of the same handle is one cycle ahead, the later
+one merges into the entry of the earlier one, which then issues at edge 5.
+When it is two cycles ahead, the later one takes a new entry at edge 4. In
+both cases the handle reaches the west free port register at edge 9, as in
+the idle case. With the bound at 10 cycles, one stage at most can be added
+to this path.
 
 The stations divide the two long buses where the wire alone would set the
 cycle, as superpipelining divides the longest stages of a pipeline
@@ -271,13 +283,14 @@ Ordering rule
 The increment of a descriptor must reach its bank's cache before any
 decrement of its copies. The increment path has a fixed length and never
 stalls, because a descriptor is accepted only with an increment credit for
-the bank of its handle. The increment enters the cache at edge 9.
+the bank of its handle. The increment loads the match register at edge 9
+and enters the cache at edge 10.
 
 The earliest copy leaves the east port register at edge 9. A queue manager
 that registers it at edge 10 and returns its transmit-done in the next cycle
 gives a transmit-done at the east port register at edge 11, which enters the
-cache at edge 13. The rule asks for one cycle between the two and the
-pipeline gives four, a margin of three cycles. A stall on the copy or
+cache at edge 15. The rule asks for one cycle between the two and the
+pipeline gives five, a margin of four cycles. A stall on the copy or
 decrement side only adds to it. An increment and decrements of one handle
 that reach a bank in the same cycle are combined into one change before the
 cache, and the entry records that it holds an increment.
@@ -337,10 +350,14 @@ Flow control
      - ``erc_ingress``, for each bank
      - A descriptor is accepted only with a credit for the bank of its
        handle, which keeps one cache entry free until the increment arrives
-   * - ``hold``
-     - ``erc_bank``
-     - Raised while R or fewer cache entries are neither used nor held for
-       increments. It lowers all four ``txdN_ready``
+   * - Decrement credits
+     - ``erc_txd_port``, a counter for each bank
+     - A decrement is sent from the east margin only with a credit of its
+       bank. ``dec_credit`` grants up to four a cycle, and a link waits only
+       while its own head's bank has none
+   * - ``txdN_ready``
+     - ``erc_txd_port``, for each link
+     - Follows the link's own port register and skid buffer
 
 The walk queue has 16 entries, the 15 that the credits cover and the one
 kept for a marker. A walk credit of ``u_slice2`` or ``u_slice3`` passes one
@@ -354,20 +371,32 @@ channel 2 to 3 on their way west.
 Because the increment path cannot stall, cache entries for increments are
 reserved at the ingress. ``erc_ingress`` starts each bank at zero increment
 credits after a core reset. A bank grants credits on ``inc_credit`` once its
-sweep has ended, up to its maximum, and grants one only while more than R
-entries are neither used nor held.
+sweep has ended, up to its maximum.
 
-Decrements are stopped by ``hold``. While any bank holds, ``erc_txd_port``
-keeps all four ``txdN_ready`` low and its skid buffers, two entries for each
-link, take the transfers already under way. The hold threshold R is the
-number of entries kept for the decrements that are already on their way
-while ``hold`` travels, and it counts no retirements. The
-free queue lets the register files issue only while its free places cover
-the zeros of the read-modify-writes in flight and of all four that may
-issue in the same cycle. The bank chapter derives the credit maximum, R,
-the skid depth, the free queue depth and the smallest ``CACHE_DEPTH`` that
-keeps ``hold`` low in the sustained workload. ``CACHE_DEPTH`` is never set
-below that floor.
+Decrements are covered by credits in the same way. Each bank grants
+decrement credits on ``dec_credit``, up to four a cycle, and
+``erc_txd_port`` counts them for each bank beside its skid buffers. A link
+sends its oldest transfer only when the credits of that transfer's bank
+cover it, so a link waits only for its own head's bank and the other links
+go on. ``txdN_ready`` of each link follows that link's own port register
+and skid buffer, two entries deep, and no transfer is lost. A bank grants a
+credit of either kind only while its registered count of committed entries
+(entries in use, increment credits held, decrement credits granted and not
+yet past its lane registers, and the inputs of its match register) stays
+within ``CACHE_DEPTH``, so a bank never commits more entries than it has
+and stops nothing but its own decrements. ``dec_credit`` crosses the strip
+from the bank to a landing register beside the skid buffers, and the
+decrements cross it from the skid output registers to the lane registers
+beside the banks, so no single-cycle path runs between the east margin and
+a bank's state. The free queue lets the register files issue only while its
+free places cover the zeros of the read-modify-writes in flight and of all
+four that may issue in the same cycle.
+
+The bank chapter derives both credit maxima for each depth, the skid depth,
+the free queue depth and the floor of ``CACHE_DEPTH``. The sustained
+workload with handles in turn runs at full rate from a depth of 14, and
+with handles in random bank order from 27, an estimate until the testbench
+measures it. ``CACHE_DEPTH`` is never set below 14.
 
 Clocks
 ------
@@ -578,13 +607,13 @@ Sizes and margins gives. The planned figures, 400 by 160 um with 87 by
      - Reset synchronizers and reset registers, below the top's clock and
        reset pins
 
-The banks sit at the east end, because the transmit-done links need a short
-loop from ``hold`` to ``txdN_ready``. The freed handles have no flow control
-and take the long way west through a station. Each bank's four register
-files stand in two pairs, one at the west side of the bank's logic,
-mirrored so that their pins face east, and one at its east side with their
-pins facing west. A gap behind the inner file of a pair leaves room for the
-outer file's pins.
+The banks sit at the east end, because the decrement credits go round a
+short loop from each bank to the send decision beside the skid buffers. The
+freed handles have no flow control and take the long way west through a
+station. Each bank's four register files stand in two pairs, one at the west
+side of the bank's logic, mirrored so that their pins face east, and one at
+its east side with their pins facing west. A gap behind the inner file of a
+pair leaves room for the outer file's pins.
 
 Inside a slice the two head-table SRAMs are stacked at the west side,
 mirrored so that their pins face east, and the two node-table SRAMs are
@@ -707,9 +736,16 @@ from the testbench.
      - None
      - not yet measured
      - not yet measured
-   * - Hold
-     - 4
+   * - Decrement credits
+     - 12
      - Banks to ``erc_txd_port``
+     - up to M7
+     - None
+     - not yet measured
+     - not yet measured
+   * - Decrement stalls
+     - 4
+     - ``erc_txd_port`` to the top's ring node
      - up to M7
      - None
      - not yet measured
@@ -804,13 +840,16 @@ its run record shows. The slice outline, the die and the choice of
      - 80,477
      - 103,000
 
-``CACHE_DEPTH`` is 16, its floor (the bank chapter). Each bank is about
-8,250 synthesized cells at depth 16, so the top holds more than the
+The runs above are at ``CACHE_DEPTH`` 16. The pipeline that the bank chapter
+now specifies keeps the in-turn rate from a depth of 14, so 16 stays within
+the rule. The random-order rate needs 27, about 11 entries more in each
+bank, and the depth is set again from the placed cell count. Each bank is
+about 8,250 synthesized cells at depth 16, so the top holds more than the
 requirements' estimate of 15,000 cells. The planned synthesized size in the
-limits is 50,000 cells for the top's own logic and 7,000 for the slice,
-from these measured figures and room for a deeper cache. The die stays at
-about 80,500 placed cells at depth 16, short of the 103,000 that the
-estimates gave, and no logic is added to reach it.
+limits is 50,000 cells for the top's own logic and 7,000 for the slice, from
+these measured figures and room for a deeper cache. The die stays at about
+80,500 placed cells at depth 16, short of the 103,000 that the estimates
+gave, and no logic is added to reach it.
 
 Sizes and margins
 -----------------
