@@ -589,10 +589,11 @@ ends at the data inputs and not at the gate's enable.
 The pipeline of this chapter has not been synthesized. The register file's
 clock-to-output of 218 ps is an estimate on an abstract model, and with a
 derate of 10% the path from the read data to the free queue is about 20 ps
-short in an earlier synthesis of the bank. The remedy, should the layout
-confirm it, is a staging register for each file's freed handle, which moves
-the queue's select logic to the next cycle without adding a cycle to the
-free path, at the price of four more places in the queue.
+short in an earlier synthesis of the bank. The path is judged at
+placement. A staging register for each file's freed handle would move the
+queue's select to the next cycle, but the strip register would then load
+one edge later, and the latency of 10 cycles would leave no margin to the
+bound, so it is not part of the design.
 
 Model checking
 --------------

@@ -278,6 +278,14 @@ transferred. With a correct queue manager the freed handles, and the
 underflow count, do not depend on how updates were merged. The overflow
 count does, because it saturates.
 
+The error counts are statistics with limits of their own. A merged change
+saturates at -512 and 511, and each bank adds at most 255 to each error
+count in one cycle, however many read-modify-writes it writes in that
+cycle. A faulty queue manager that sends more than 255 surplus
+transmit-dones of one handle while they merge (for example 75 a link on all
+four links, which merge into one change of -300) therefore raises the
+underflow count by 255, not by the surplus.
+
 The free link of bank N carries only handles with ``handle[1:0] = N``, at
 most one a cycle. Freed handles of one bank leave in the order of their
 read-modify-writes, which the cache's timing decides, so the order of freed
