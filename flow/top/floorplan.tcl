@@ -118,27 +118,25 @@ unit_fence west [list \
   [list $core_x0 $strip_top $west_edge $core_y1]] \
   {u_ingress[./] u_free_port[./] ingress_reset_n free_reset_n}
 
-# each bank with its own copies of the increment and decrement registers
+# each bank with its lane registers and its copy of the increment register
 for {set bank 0} {$bank < 4} {incr bank} {
   set x0 [expr {$bank_region_x0 + $bank * $bank_width}]
   unit_fence bank$bank [list [list $x0 $core_y0 [expr {$x0 + $bank_width}] $band_y0]] \
-    [list "u_bank${bank}\[./\]" "bank_reset_n\\\[$bank\\\]" \
-      "u_count_merge\\.g_bank\\\[$bank\\\]\\." "u_txd_port\\.g_link\\\[\[0-9\]\\\]\\.g_bank\\\[$bank\\\]\\."]
+    [list "u_bank${bank}\[./\]" "bank_reset_n\\\[$bank\\\]" "u_count_merge\\.g_bank\\\[$bank\\\]\\."]
 }
 
 # strip from the west region to the banks
 unit_fence merge [list [list $west_strip_x1 $core_y0 $bank_region_x0 $band_y0]] \
   {u_count_merge[./] u_free_station[./] u_credit_station[./] merge_reset_n}
 
-# East margin, with the top's ring node at its north end. Of the
-# transmit-done port only the port registers and ready stand here: the skid
-# buffers answer every bank's hold within the cycle and feed the copies
-# beside the banks, so they are left free to settle over the middle of the
-# strip rather than a strip's length from bank 0.
+# East margin, with the top's ring node at its north end. The whole
+# transmit-done port stands here: its send decision reads only the credit
+# counters beside it, and the crossings to the banks start at its skid
+# output registers and end at the banks' lane registers.
 unit_fence east [list \
   [list $bank_region_x1 $core_y0 $core_x1 $band_y0] \
   [list $east_edge $band_y0 $core_x1 $ring_y0]] \
-  {{u_txd_port\.g_link\[[0-9]\]\.port_} {u_txd_port\.txd_ready} copy_port_ {g_copy_port\[[0-9]\][./]} txd_reset_n copy_reset_n credits_open}
+  {{u_txd_port[./]} copy_port_ {g_copy_port\[[0-9]\][./]} txd_reset_n copy_reset_n credits_open}
 unit_fence ring [list [list $east_edge $ring_y0 $core_x1 $core_y1]] \
   {u_ring_top[./] status_reset_n status_ring_reset_n}
 
