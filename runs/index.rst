@@ -109,3 +109,12 @@ sign-off where a sign-off run was made. Cells exclude taps and fill.
      - 0
      - 0
      - 63,700, 69,822 um2 die
+   * - top
+     - taps of early port registers delayed, port buffers kept (``top_drc_skew_ports.rst``)
+     - GDS, sign-off of timing and DRC only
+     - -106 ps
+     - -1.11 ns
+     - 0.0 ps
+     - 0
+     - 0
+     - 63,379
