@@ -76,6 +76,12 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/regions.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 
+# ECO round on the routed layout, which reads the layout's own extraction.
+# Its slew came within 2% of sign-off's at the pins over the limit, so
+# design repair there aims 5% below the limit.
+export ECO_SLEW_MARGIN = 5
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
 # GDS: the slice's layout is merged in, the register files have none
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*

@@ -14,8 +14,9 @@ TOP_FLOW_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=
 
 # A stage's database, its DEF, timing and region figures, and pictures. The
 # pictures run under the stock flow for its LEF list, which adds -no_splash.
+# A fourth argument names another results folder.
 define top_stage_views
-cp $(TOP_RESULTS)/$(1).odb $(TOP_BUILD)/$(2).odb
+cp $(or $(4),$(TOP_RESULTS))/$(1).odb $(TOP_BUILD)/$(2).odb
 mkdir -p $(TOP_REPORTS)
 STAGE_ODB=$(TOP_BUILD)/$(2).odb STAGE_DEF=$(TOP_BUILD)/$(2).def STAGE_REPORT=$(TOP_REPORTS)/$(2) STAGE_TREE=$(3) \
   $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/top/stage_report.tcl > $(TOP_REPORTS)/$(2).log 2>&1 \
@@ -27,7 +28,7 @@ PICTURE_DEF=$(TOP_BUILD)/$(2).def PICTURE_OUT=$(ROOT)/$(TOP_REPORTS)/$(2) \
   || { tail -n 20 $(TOP_REPORTS)/$(2)_picture.log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-eco top
 
 top-synth: $(TOP_BUILD)/synth.v
 
@@ -76,7 +77,31 @@ top-route: top-cts
 
 top-gds: top-route
 	$(TOP_FLOW_MAKE) finish
-	$(call top_stage_views,6_final,final,1)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	$(call top_stage_views,6_final,finished,1)
 
-top: top-gds
+# ECO round on the finished layout, as a variant of the stock flow whose
+# fill stage is the repaired database. Its final report and GDS merge are
+# the stock ones, and its database, DEF and GDS are what sign-off reads.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/erc_top/eco
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/top/eco.tcl \
+    flow/top/config.mk $(TOP_SDC) flow/top/flow.sdc
+	@mkdir -p $(@D) $(TOP_REPORTS)
+	ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_OUTPUT=$(@D)/eco.odb \
+	  ECO_REPORT=$(ROOT)/$(TOP_REPORTS)/eco $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/flow/top/eco.tcl \
+	  > $(TOP_REPORTS)/eco.log 2>&1 || { tail -n 20 $(TOP_REPORTS)/eco.log; exit 1; }
+	grep -E '^(eco|worst|tns)' $(TOP_REPORTS)/eco.log
+	cp $(TOP_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
+	mv $(@D)/eco.odb $@
+
+$(TOP_BUILD)/final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb flow/top/final.tcl
+	rm -f $(TOP_ECO_RESULTS)/6_final.*
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	$(call top_stage_views,6_final,final,1,$(TOP_ECO_RESULTS))
+	cp $(TOP_ECO_RESULTS)/6_final.gds $@
+
+# a make of its own, which sees the finished layout that top-gds left
+top-eco: top-gds
+	$(MAKE) $(TOP_BUILD)/final.gds
+
+top: top-eco

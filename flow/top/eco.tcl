@@ -1,0 +1,202 @@
+# libraries of both corners
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+read_sdc $::env(TOP_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# the finished layout's own extraction, at each corner
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# Setup is read in the functional mode alone, since the flow's free test
+# controls open paths that no mode has. Hold is read with both modes open.
+proc report_eco {label} {
+  puts "eco $label"
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  report_worst_slack -max
+  report_tns
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_eco before
+
+# pins of every net as they stand, to find the nets that the repair touches
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]"
+  }
+  lsort $pins
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# Design repair takes only the nets whose slew or load comes within the
+# margin of its limit. Let loose on the whole routed top, it buffered 611
+# nets, 386 of them into or over the slices, and the new cells then cost
+# 800 ps of setup.
+set margins [dict create slew $::env(ECO_SLEW_MARGIN) capacitance $::env(CAP_MARGIN)]
+report_check_types -max_slew -max_capacitance -max_count 5000 > $::env(ECO_REPORT).limits.txt
+set limits [open $::env(ECO_REPORT).limits.txt]
+set kind ""
+set nets {}
+while {[gets $limits line] >= 0} {
+  if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+    continue
+  }
+  if {$kind ne "" && [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit value]} {
+    if {$value > $limit * (1 - [dict get $margins $kind] / 100.0)} {
+      set pin_net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {$pin_net eq ""} {
+        set pin_net [get_nets -quiet -of_objects [get_ports -quiet $pin]]
+      }
+      if {$pin_net eq ""} {
+        error "no net found for $pin, which is within the margin of its $kind limit"
+      }
+      lappend nets {*}$pin_net
+    }
+  }
+}
+close $limits
+set nets [lsort -unique [lmap net $nets { get_full_name $net }]]
+puts "eco: [llength $nets] nets within the margins of their slew or load limits"
+set_dont_touch [get_nets *]
+if {[llength $nets]} {
+  unset_dont_touch [get_nets $nets]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+unset_dont_touch [get_nets *]
+
+# Every switching input meets a buffer first. The flow's repairs left
+# copy0_credit to copy2_credit and scan_in[16] wired straight into logic.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "eco: $port_buffers input ports given a buffer"
+
+# hold, with the flow's margins
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+report_eco repaired
+
+# Only new and resized cells may move: every other cell is locked through
+# the legalization and set back to placed after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# A new cell joins the fence that it stands in, and stays free elsewhere.
+# Given the fence of its neighbours, as the flow does, the buffers of a wire
+# along the band under the slices went to the fence at its far end, 180 um
+# from where repair put them.
+set moving [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict set moving [$inst getName] [list $x $y]
+  if {[dict exists $masters [$inst getName]]} {
+    continue
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        break
+      }
+    }
+    if {[$inst getGroup] ne "NULL"} {
+      break
+    }
+  }
+}
+detailed_placement
+
+# how far the legalizer took the new and resized cells
+set dbu [$block getDbUnitsPerMicron]
+set farthest 0.0
+set far 0
+dict for {name location} $moving {
+  lassign $location x y
+  lassign [[$block findInst $name] getLocation] new_x new_y
+  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > 10.0} {
+    incr far
+  }
+}
+puts [format "eco: %d cells legalized, %d moved over 10 um, farthest %.1f um" [dict size $moving] $far $farthest]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed or moved are routed anew
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] locked, $rerouted nets routed anew"
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(ECO_REPORT).drc.rpt -verbose 1
+if {[file size $::env(ECO_REPORT).drc.rpt] > 0} {
+  error "the router left violations, listed in $::env(ECO_REPORT).drc.rpt"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_OUTPUT)
