@@ -63,12 +63,14 @@ set margins [dict create slew $::env(ECO_SLEW_MARGIN) capacitance $::env(CAP_MAR
 report_check_types -max_slew -max_capacitance -max_count 5000 > $::env(ECO_REPORT).limits.txt
 set limits [open $::env(ECO_REPORT).limits.txt]
 set kind ""
+set rows [dict create slew 0 capacitance 0]
 set nets {}
 while {[gets $limits line] >= 0} {
   if {[regexp {^max (slew|capacitance)} $line -> kind]} {
     continue
   }
   if {$kind ne "" && [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit value]} {
+    dict incr rows $kind
     if {$value > $limit * (1 - [dict get $margins $kind] / 100.0)} {
       set pin_net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
       if {$pin_net eq ""} {
@@ -82,6 +84,11 @@ while {[gets $limits line] >= 0} {
   }
 }
 close $limits
+dict for {kind count} $rows {
+  if {$count == 0} {
+    error "no pin read from the $kind limits in $::env(ECO_REPORT).limits.txt"
+  }
+}
 set nets [lsort -unique [lmap net $nets { get_full_name $net }]]
 puts "eco: [llength $nets] nets within the margins of their slew or load limits"
 set_dont_touch [get_nets *]
