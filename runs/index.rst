@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Slack is at the slow corner for
 setup and at the fast corner for hold. Before routing, it comes from the
 layout flow's own report with estimated parasitics, and after it from
-sign-off where a sign-off run was made. Cells exclude taps and fill.
+sign-off where a sign-off run was made. Cells exclude taps and fill. The
+flow-to-sign-off gap is the flow's own slack less sign-off's on the same
+layout, so a positive gap means that the flow read better.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +103,9 @@ sign-off where a sign-off run was made. Cells exclude taps and fill.
      - 0
      - 60,911
    * - top
-     - margin 0, clock and scan fixes, sign-off (``top_second_pass.rst``)
+     - margin 0, clock and scan fixes, sign-off (``top_second_pass.rst``);
+       flow-to-sign-off gap +2.5 ps setup, +1.1 ps hold
+       (``flow_signoff_gap.rst``)
      - sign-off, FAIL
      - -121 ps
      - -2.32 ns

@@ -65,12 +65,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# On the routed top, the flow's extraction read hold at most 2.6 ps above
+# sign-off at every register end within 10 ps of failing, so repair keeps
+# 5 ps.
+export HOLD_SLACK_MARGIN = 5
 # Routed wires came out slower than the estimates: the first route left four
 # pins up to 0.39 ns against the 0.32 ns limit, so repair aims 25% below it.
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# The flow's extraction read the worst setup ends of the routed top up to
+# 2.5 ps above sign-off, though 11 ps below it on most ends near failing.
+export SETUP_SLACK_MARGIN = 3
 
 # routing: new cells from repair join their fences before each legalization
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/regions.tcl
