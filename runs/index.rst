@@ -113,3 +113,13 @@ layout, so a positive gap means that the flow read better.
      - 0
      - 0
      - 63,700, 69,822 um2 die
+   * - top
+     - ECO round on that layout (``top_eco.rst``); flow-to-sign-off gap
+       +2.6 ps setup, +0.6 ps hold
+     - ECO, slack and electrical checks
+     - -121.6 ps
+     - -2.33 ns
+     - +1.74 ps
+     - none reported
+     - 0
+     - 63,703, 69,822 um2 die
