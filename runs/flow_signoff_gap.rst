@@ -147,6 +147,9 @@ Two differences remain that no setting aligns:
   sign-off, so the hold margin below does not cover them.
 - Setup at the fast corner reads 17 ps worse in the flow's timer (+234.8
   against +252.0 ps). No limit binds there.
+- Sign-off also times the typical corner, with the slice's typical view,
+  which the flow never loads. It read hold +3.5 ps there on the last run,
+  above the fast corner's.
 
 The flow's stock final report is not comparable: it reads the constraints
 with the flow's own addition, which leaves ``scan_en`` and ``test_mode``
