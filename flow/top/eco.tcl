@@ -118,6 +118,13 @@ puts "eco: $port_buffers input ports given a buffer"
 
 # hold, with the flow's margins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# Setup is repaired in the functional mode alone: with the test controls
+# free, the worst path would start at test_mode, which no mode has.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 report_eco repaired
 
 # Only new and resized cells may move: every other cell is locked through
