@@ -42,12 +42,18 @@ A positive gap means that the flow read better than sign-off.
      - +2.5 ps
      - +1.09 ps
      - -0.04 ps
-   * - ECO round on that layout (``top_eco.rst``)
+   * - ECO round on that layout, design and hold repair (``top_eco.rst``)
      - -119.0 ps
      - -121.6 ps
      - +2.6 ps
      - +2.30 ps
      - +1.74 ps
+   * - ECO round with setup repair added (``top_eco.rst``)
+     - -96.7 ps
+     - -95.0 ps
+     - -1.7 ps
+     - +2.37 ps
+     - +1.73 ps
 
 The databases of the first two runs were not kept, so their gaps are
 recorded and not taken apart. The first sign-off of the first run found 27
@@ -169,8 +175,9 @@ flow's worst setup ends read better than sign-off's. A larger margin is not
 useful: most ends near failing already read 11 ps worse in the flow, and
 the 60 ps margin of ``top_second_pass.rst`` made the top worse.
 
-The ECO round read the routed top with these margins: the flow then read
-hold +2.30 ps and sign-off +1.74 ps.
+The ECO round repaired the routed top with these margins. The flow then
+read hold +2.37 ps and sign-off +1.73 ps, and setup -96.7 ps against
+sign-off's -95.0 ps.
 
 Not run
 -------

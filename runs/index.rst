@@ -114,12 +114,12 @@ layout, so a positive gap means that the flow read better.
      - 0
      - 63,700, 69,822 um2 die
    * - top
-     - ECO round on that layout (``top_eco.rst``); flow-to-sign-off gap
-       +2.6 ps setup, +0.6 ps hold
+     - ECO round on that layout, setup repair included (``top_eco.rst``);
+       flow-to-sign-off gap -1.7 ps setup, +0.6 ps hold
      - ECO, slack and electrical checks
-     - -121.6 ps
-     - -2.33 ns
-     - +1.74 ps
+     - -95.0 ps
+     - -2.23 ns
+     - +1.73 ps
      - none reported
      - 0
      - 63,703, 69,822 um2 die

@@ -7,7 +7,7 @@ by a scripted round on the finished database (``flow/top/eco.tcl``), which
 ``make top`` runs after the stock flow's final stage. It was tested on a
 copy of that routed top, with ``make build/top/final.gds`` in a build folder
 of its own, and checked with ``signoff run signoff/erc_top.toml --only
-slack,electrical``.
+slack,electrical`` and ``--only clocks``.
 
 The round reads the finished database with the flow's extraction at each
 corner, repairs, legalizes with every unchanged cell locked, destroys the
@@ -23,36 +23,50 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Before (last sign-off)
-     - After the ECO round
+     - Design and hold repair
+     - Setup repair added
    * - Slew at SS, worst pin
      - 0.391 and 0.339 ns on two pins (limit 0.32)
      - 0.296 ns, none over
+     - 0.296 ns, none over
    * - Hold, worst (FF)
      - -0.04 ps on one endpoint
-     - +1.74 ps (SS +10.0, TT +5.4)
+     - +1.74 ps
+     - +1.73 ps (SS +10.1, TT +5.4)
    * - Setup at SS
      - -121.4 ps, 153 endpoints, -2.32 ns
      - -121.6 ps, 153 endpoints, -2.33 ns
+     - -95.0 ps, 153 endpoints, -2.23 ns
    * - Ports into logic without a buffer
      - 4
+     - 0
      - 0
    * - Cells placed
      - 63,654
      - 63,703 (+49)
+     - 63,703 (+49)
+   * - Nets routed anew
+     -
+     - 553
+     - 612
    * - Router violations
      - 0
      - 0
+     - 0
+   * - Flow's own setup and hold
+     - -118.9 ps, +1.09 ps
+     - -119.0 ps, +2.30 ps
+     - -96.7 ps, +2.37 ps
 
-Sign-off's electrical and slack checks pass apart from the setup miss
-that stands in the pending list, so the pending rows for slew and hold are
-removed. The flow's own report of the result read setup -118.99 ps
-(-4.48 ns) and hold +2.30 ps.
+The round as committed includes setup repair. Sign-off's electrical check
+passes, and its slack check fails only on the setup miss that stands in
+the pending list, so the pending rows for slew and hold are removed.
 
-The round made these changes:
+Design and hold repair made these changes:
 
 .. code-block:: text
 
@@ -71,6 +85,21 @@ margin, and took 238 resized cells for 12 endpoints. The port buffers mend
 a miss of the electrical check (``port_buffers``: ``copy0_credit`` to
 ``copy2_credit`` and ``scan_in[16]`` wired straight into logic) that the
 last sign-off had reported but that the pending list did not name.
+
+Setup repair, in the functional mode alone, resized 21 cells (7 of them to
+another threshold voltage) and then repaired hold again on two endpoints.
+It gained 27 ps at the worst endpoint, but the same 153 endpoints still
+miss: the miss is the architectural one of ``top_second_pass.rst``.
+``signoff run signoff/erc_top.toml --only clocks`` on this layout passed 13
+of 16 items, as before, and failed only on the port skew of the pending
+list (136 ps at SS).
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 392 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 21 instances: 12 up, 0 up match, 2 down, 7 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-9489] The clock tree has skew on purpose, so hold is repaired again.
 
 Runs that failed
 ----------------
@@ -125,8 +154,8 @@ the limit report stopped on a file with a heading and no rows.
 Not run
 -------
 
-DRC, LVS, antennas, IR drop and the other sign-off checks were not run on
-the layout of the ECO round, nor was flat timing. No setup repair is part
-of the round: the setup miss is architectural (``top_second_pass.rst``).
-The hand-off views are still written from the stock flow's final stage and
-not from the ECO round's.
+DRC, LVS, antennas, IR drop and the sign-off checks other than slack,
+electrical and clocks were not run on the layout of the ECO round, nor was
+flat timing. The hand-off views are
+still written from the stock flow's final stage and not from the ECO
+round's.
