@@ -101,8 +101,8 @@ list (136 ps at SS).
    [WARNING RSZ-0062] Unable to repair all setup violations.
    [INFO RSZ-9489] The clock tree has skew on purpose, so hold is repaired again.
 
-Runs that failed
-----------------
+Earlier runs
+------------
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,8 @@ Runs that failed
      - 45
      - -200.7 ps
      - 15, up to 183 um
-   * - A new cell joins only the fence that it stands in
+   * - A new cell joins only the fence that it stands in (the round
+       above before the port buffers and setup repair)
      - 45
      - -119.0 ps
      - none
@@ -147,15 +148,15 @@ The margins now come from the measured gap (``flow_signoff_gap.rst``).
 Checks of the round's own guards
 --------------------------------
 
-The test of the router's report stopped the round, as intended, on a copy
-of a route report with violations and on a missing report. The reading of
-the limit report stopped on a file with a heading and no rows.
+The round's test of the router's report, run alone, stopped with an error
+on a copy of a route report with violations and on a missing report. Its
+reading of the limit report, run alone, stopped on a file with a heading
+and no rows.
 
 Not run
 -------
 
 DRC, LVS, antennas, IR drop and the sign-off checks other than slack,
 electrical and clocks were not run on the layout of the ECO round, nor was
-flat timing. The hand-off views are
-still written from the stock flow's final stage and not from the ECO
-round's.
+flat timing. The hand-off views are still written from the stock flow's
+final stage and not from the ECO round's.
