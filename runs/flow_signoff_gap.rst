@@ -143,7 +143,7 @@ difference on this layout:
 - The register files' typical-only model. Both read the same view at every
   corner, so every path through a register file is an estimate in both.
 
-Two differences remain that no setting aligns:
+These differences remain, and no setting aligns them:
 
 - Hold on paths from input ports reads about 25 ps better in the flow's
   timer than at sign-off, even on sign-off's SPEF (the transmit-done
