@@ -87,6 +87,10 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 # design repair there aims 5% below the limit.
 export ECO_SLEW_MARGIN = 5
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# An SLVT cell goes back to LVT only where the path through it keeps 40 ps
+# of setup slack, enough for the LVT cell's extra delay on a path of several
+# swapped cells and the extraction of the rerouted nets.
+export ECO_VT_MARGIN = 40
 
 # GDS: the slice's layout is merged in, the register files have none
 export ADDITIONAL_GDS = $(SLICE_GDS)

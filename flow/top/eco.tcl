@@ -123,6 +123,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 # free, the worst path would start at test_mode, which no mode has.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# SLVT cells back to LVT where setup allows, for the SLVT share of the
+# specification; the twins share footprints, so nothing moves
+source [file join [file dirname [info script]] vt_recover.tcl]
+recover_vt $::env(ECO_VT_MARGIN)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 report_eco repaired
