@@ -15,7 +15,7 @@ views: views-slice views-top
 $(SLICE_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory slice
 
-$(TOP_RESULTS)/6_final.odb:
+$(TOP_ECO_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory top
 
 # One level's views: $(1) the level, $(2) its flow's make command, $(3) its
@@ -44,8 +44,9 @@ endef
 views-slice: $(SLICE_RESULTS)/6_final.odb
 	$(call level_views,erc_slice,$(SLICE_FLOW_MAKE),$(SLICE_RESULTS),SLICE,slice)
 
-views-top: $(TOP_RESULTS)/6_final.odb
-	$(call level_views,erc_top,$(TOP_FLOW_MAKE),$(TOP_RESULTS),TOP,top)
+# the top's final database is the ECO round's
+views-top: $(TOP_ECO_RESULTS)/6_final.odb
+	$(call level_views,erc_top,$(TOP_FLOW_MAKE) FLOW_VARIANT=eco,$(TOP_ECO_RESULTS),TOP,top)
 
 # pin positions of the integration notes, from the LEF views
 views-pin-table:
