@@ -9,7 +9,7 @@ const
   HANDLES: 3;
   DEPTH: 3;          -- credits of both kinds and nothing more
   CREDITS: 1;
-  DEC_CREDITS: 2;     -- one group of LANES decrements
+  DEC_CREDITS: 2;
   QUEUE_DEPTH: 2;     -- cut from 2 * SRAMS so that three handles fill it
   COUNT_MAX: 3;
   DELTA_MAX: 8;       -- 2 * COUNT_MAX + 2, as 512 is to 255
@@ -21,6 +21,7 @@ const
   COUNT_SKID: true;   -- the count keeps a credit until the lane register, not the skid output register
   RETURN_AT_LANE: true;  -- the credit cap frees a credit at the lane register, not the match register
   INC_FIRST: true;    -- the decrement grant leaves room for the increment grant of the same cycle
+  GROUP_RETURN: true; -- the bank returns one credit per distinct handle of its lane registers, as the port spends them
 
 type
   handle_t: 0..HANDLES-1;
@@ -233,6 +234,15 @@ begin
   return choice - 1;
 end;
 
+-- equal handles sent in one cycle form one group and cost one credit
+function groups_sent(c0: lane_choice_t; c1: lane_choice_t): 0..LANES;
+begin
+  if c0 = 0 & c1 = 0 then return 0; end;
+  if c0 = 0 | c1 = 0 then return 1; end;
+  if lane_handle(c0) = lane_handle(c1) then return 1; end;
+  return 2;
+end;
+
 function legal_choice(c0: lane_choice_t; c1: lane_choice_t; take: take_t): boolean;
 var
   h: handle_t;
@@ -241,8 +251,8 @@ var
   surplus_total: 0..LANES;
   c: lane_choice_t;
 begin
-  -- the send decision spends the counter and the landing register
-  if (c0 != 0 ? 1 : 0) + (c1 != 0 ? 1 : 0) > port_credits + landing then return false; end;
+  -- the send decision spends one credit per handle from the counter and the landing register
+  if groups_sent(c0, c1) > port_credits + landing then return false; end;
 
   for x: handle_t do
     copy_wanted[x] := 0;
@@ -396,15 +406,67 @@ begin
   return n;
 end;
 
+-- distinct handles among the valid skid output or lane registers
+function skid_groups(): 0..LANES;
+var n: 0..LANES;
+begin
+  n := 0;
+  for l: lane_t do
+    if skid[l].valid then
+      n := n + 1;
+      for m: lane_t do
+        if m < l & skid[m].valid then
+          if skid[m].handle = skid[l].handle then n := n - 1; end;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function lane_groups(): 0..LANES;
+var n: 0..LANES;
+begin
+  n := 0;
+  for l: lane_t do
+    if lane[l].valid then
+      n := n + 1;
+      for m: lane_t do
+        if m < l & lane[m].valid then
+          if lane[m].handle = lane[l].handle then n := n - 1; end;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- credits that the bank takes back from its lane registers
+function lane_return(): 0..LANES;
+begin
+  if GROUP_RETURN then return lane_groups(); end;
+  return lane_count();
+end;
+
 -- the grant's count: entries in use, increment credits held, decrement
--- credits granted and not yet past the lane registers, and every valid
--- input of the match register as a new entry
+-- credits granted and not yet past the lane registers, and every group of
+-- the match register as a new entry
 function committed(): 0..DEPTH+2*LANES+1+CREDITS+DEC_CREDITS;
-var n: 0..DEPTH+2*LANES+1+CREDITS+DEC_CREDITS;
+var
+  n: 0..DEPTH+2*LANES+1+CREDITS+DEC_CREDITS;
+  leader: boolean;
 begin
   n := used + held + dec_owed;
   for i: input_t do
-    if match[i].valid then n := n + 1; end;
+    if match[i].valid then
+      leader := true;
+      for m: input_t do
+        if m < i & match[m].valid then
+          if match[m].handle = match[i].handle then leader := false; end;
+        end;
+      end;
+      if leader then n := n + 1; end;
+    end;
   end;
   return n;
 end;
@@ -412,8 +474,8 @@ end;
 -- the bank's own count, which the alternatives shorten
 function counted(): -DEC_CREDITS..DEPTH+2*LANES+1+CREDITS+DEC_CREDITS;
 begin
-  if !COUNT_OUTSTANDING then return committed() - dec_owed + lane_count(); end;
-  if !COUNT_SKID then return committed() - skid_count(); end;
+  if !COUNT_OUTSTANDING then return committed() - dec_owed + lane_groups(); end;
+  if !COUNT_SKID then return committed() - skid_groups(); end;
   return committed();
 end;
 
@@ -639,17 +701,17 @@ begin
   grant := held - inc_in < CREDITS & room >= 1;
   if grant & INC_FIRST then room := room - 1; end;
   dec_in_flight := dec_owed;
-  if RETURN_AT_LANE then dec_in_flight := dec_owed - lane_count(); end;
+  if RETURN_AT_LANE then dec_in_flight := dec_owed - lane_return(); end;
   dec_grant := 0;
   for g: grant_t do
     if g <= room & dec_in_flight + g <= DEC_CREDITS then dec_grant := g; end;
   end;
   held := held - inc_in;
   if grant then held := held + 1; end;
-  dec_owed := dec_owed + dec_grant - lane_count();
+  dec_owed := dec_owed + dec_grant - lane_return();
 
   -- east margin: the counter takes the landing register, less the sends
-  sent := (c0 != 0 ? 1 : 0) + (c1 != 0 ? 1 : 0);
+  sent := groups_sent(c0, c1);
   port_credits := port_credits + landing - sent;
   landing := dec_credit;
   dec_credit := dec_grant;
@@ -768,7 +830,7 @@ invariant "commitments fit the cache"
   committed() <= DEPTH;
 
 invariant "decrement credits add up"
-  dec_owed = dec_credit + landing + port_credits + skid_count() + lane_count();
+  dec_owed = dec_credit + landing + port_credits + skid_groups() + lane_groups();
 
 -- places the free queue has promised: queued handles and RMWs in flight
 invariant "commitments fit the free queue"

@@ -8,6 +8,25 @@ FILES = 4
 LINK_CAPACITY = 3  # port register and two skid entries
 INC_TO_MATCH = 9  # descriptor transfer to the increment's match register
 KEPT_BACK = 2
+DELAYS = {"equal": (0, 0, 0, 0), "staggered": (0, 16, 32, 48)}
+
+
+class Handles:
+    """Handle of descriptor d as (bank, key), the file being key % FILES."""
+
+    def __init__(self, order, seed):
+        self.order = order
+        self.random = random.Random(seed)
+        self.drawn = {}
+
+    def __call__(self, d):
+        if self.order == "turn":
+            return d % BANKS, d // BANKS
+        if self.order == "one_bank":
+            return 0, d
+        if d not in self.drawn:
+            self.drawn[d] = (self.random.randrange(BANKS), self.random.randrange(4096))
+        return self.drawn[d]
 
 
 class Bank:
@@ -16,173 +35,217 @@ class Bank:
         self.credits = credits
         self.dec_credits = dec_credits
         self.held = 0
-        self.dec_owed = 0  # granted, not yet past the lane register
+        self.dec_owed = 0  # granted, not yet past the lane registers, one per group
         self.dec_credit = 0  # bank output register
-        self.lanes = 0
-        self.match = 0
-        self.lane_files = []
-        self.match_files = []
-        self.entries = []
+        self.lane_keys = []
+        self.match_keys = []  # one per group
+        self.entries = []  # keys, oldest first
         self.peak = 0
 
     def committed(self):
-        return len(self.entries) + self.held + self.dec_owed + self.match
+        return len(self.entries) + self.held + self.dec_owed + len(self.match_keys)
 
-    def step(self, arriving, arriving_files, increment_in):
+    def step(self, arriving_keys, increment_key):
         committed = self.committed()
         self.peak = max(self.peak, committed)
         assert committed <= self.depth
 
         # grants from registers, the increment first
+        lane_groups = len(set(self.lane_keys))
+        increment_in = int(increment_key is not None)
         room = self.depth - committed
         grant_inc = int(self.held - increment_in < self.credits and room >= 1)
-        in_flight = self.dec_owed - self.lanes
+        in_flight = self.dec_owed - lane_groups
         grant_dec = max(0, min(4, self.dec_credits - in_flight, room - grant_inc))
 
-        # oldest entry of each file issues
+        # oldest entry of each file issues, then the match groups merge or allocate
         issued = set()
         waiting = []
-        for file in self.entries:
-            if file in issued:
-                waiting.append(file)
+        for key in self.entries:
+            if key % FILES in issued:
+                waiting.append(key)
             else:
-                issued.add(file)
-        self.entries = waiting + self.match_files
+                issued.add(key % FILES)
+        for key in self.match_keys:
+            if key not in waiting:
+                waiting.append(key)
+        self.entries = waiting
 
         self.held += grant_inc - increment_in
-        self.dec_owed += grant_dec - self.lanes
-        self.match = self.lanes + increment_in
-        self.match_files = self.lane_files
-        if increment_in:
-            self.match_files.append(random.randrange(FILES))
-        self.lanes = arriving
-        self.lane_files = arriving_files[:]
+        self.dec_owed += grant_dec - lane_groups
+        groups = list(dict.fromkeys(self.lane_keys))
+        if increment_key is not None and increment_key not in groups:
+            groups.append(increment_key)
+        self.match_keys = groups
+        self.lane_keys = arriving_keys[:]
         released = self.dec_credit
         self.dec_credit = grant_dec
         return grant_inc, released
 
 
-def run(depth, credits, dec_credits, in_turn, cycles=100000, seed=1):
-    random.seed(seed)
+def run(depth, credits, dec_credits, order, delays, cycles=100000, seed=1, rotation="refused"):
+    handles = Handles(order, seed)
+    descriptor_order = Handles(order, seed + 1)
     banks = [Bank(depth, credits, dec_credits) for _ in range(BANKS)]
     links = [[] for _ in range(LINKS)]
+    transfers = [0] * LINKS
     ready = [True] * LINKS
     landing = [0] * BANKS
     counter = [0] * BANKS
-    skid_out = [[] for _ in range(BANKS)]  # (files) per bank
+    first_link = [0] * BANKS
+    skid_out = [[] for _ in range(BANKS)]  # keys per bank
     ingress = [[] for _ in range(BANKS)]  # edges at which credits become usable
-    increments = []  # edges at which increments load the match register
-    want_bank = 0
+    increments = []  # (edge, bank, key) at which increments load the match register
+    next_descriptor = 0
+    last_transfer = [0] * LINKS
+    longest_wait = 0
     descriptors = 0
     decrements = 0
 
     for cycle in range(cycles):
-        # send decision of the east margin, lower links first
-        available = [counter[b] + landing[b] for b in range(BANKS)]
-        sent = [0] * BANKS
+        # send decision of the east margin: equal heads of a bank form one
+        # group and spend one credit, groups counted from the bank's first link
         sends = [[] for _ in range(BANKS)]
-        for link in range(LINKS):
-            if links[link]:
-                bank, file = links[link][0]
-                if sent[bank] < available[bank]:
-                    sent[bank] += 1
-                    sends[bank].append(file)
+        sent_groups = [0] * BANKS
+        for bank in range(BANKS):
+            available = counter[bank] + landing[bank]
+            rank = {}
+            refused = None
+            for step in range(LINKS):
+                link = (first_link[bank] + step) % LINKS
+                if not links[link] or links[link][0][0] != bank:
+                    continue
+                key = links[link][0][1]
+                if key not in rank:
+                    rank[key] = len(rank)
+                if rank[key] < available:
+                    sends[bank].append(key)
                     links[link].pop(0)
+                elif refused is None:
+                    refused = link
+            sent_groups[bank] = min(len(rank), available)
+
+            # the first link refused leads at the next edge; moving on by
+            # one link per refusal can keep step with the grants and starve a link
+            if refused is not None:
+                if rotation == "refused":
+                    first_link[bank] = refused
+                else:
+                    first_link[bank] = (first_link[bank] + 1) % LINKS
 
         # transfers at the port, and ready from what stays after the sends
         occupancy = [len(queue) for queue in links]
         for link in range(LINKS):
             if ready[link]:
-                if in_turn:
-                    bank = cycle % BANKS
-                    file = (cycle // BANKS) % FILES
-                else:
-                    bank = random.randrange(BANKS)
-                    file = random.randrange(FILES)
-                links[link].append((bank, file))
+                links[link].append(handles(transfers[link] - delays[link]))
+                transfers[link] += 1
+                longest_wait = max(longest_wait, cycle - last_transfer[link])
+                last_transfer[link] = cycle
                 decrements += 1
             ready[link] = occupancy[link] + int(ready[link]) <= LINK_CAPACITY - 1
             assert len(links[link]) <= LINK_CAPACITY
 
-        # descriptors in bank order, each waiting for a credit of its bank
+        # descriptors in their own order, each waiting for a credit of its bank
+        want_bank, want_key = descriptor_order(next_descriptor)
         usable = [edge for edge in ingress[want_bank] if edge <= cycle]
         if len(usable) > KEPT_BACK:
             ingress[want_bank].remove(min(usable))
-            increments.append((cycle + INC_TO_MATCH, want_bank))
+            increments.append((cycle + INC_TO_MATCH, want_bank, want_key))
             descriptors += 1
-            want_bank = (want_bank + 1) % BANKS if in_turn else random.randrange(BANKS)
+            next_descriptor += 1
 
         for b in range(BANKS):
-            increment_in = sum(1 for edge, bank in increments if edge == cycle and bank == b)
-            if in_turn:
-                arriving_files = [0] if skid_out[b] else []
-            else:
-                arriving_files = skid_out[b]
-            grant_inc, released = banks[b].step(len(skid_out[b]), arriving_files, increment_in)
+            increment_key = None
+            for edge, bank, key in increments:
+                if edge == cycle and bank == b:
+                    increment_key = key
+            grant_inc, released = banks[b].step(skid_out[b], increment_key)
             if grant_inc:
                 ingress[b].append(cycle + 3)
-            counter[b] += landing[b] - sent[b]
+            counter[b] += landing[b] - sent_groups[b]
+            assert 0 <= counter[b] <= 12
             landing[b] = released
             skid_out[b] = sends[b]
-        increments = [(edge, bank) for edge, bank in increments if edge > cycle]
+        increments = [item for item in increments if item[0] > cycle]
 
+    for link in range(LINKS):
+        longest_wait = max(longest_wait, cycles - last_transfer[link])
     peak = max(bank.peak for bank in banks)
-    return 1000 * descriptors / cycles, 1000 * decrements / cycles, peak
-
-
-def best_split(job):
-    depth, in_turn = job
-    best = None
-    for credits in (5, 7, 9, 10, 11):
-        for dec_credits in (4, 6, 8, 10, 12):
-            if credits + dec_credits > depth:
-                continue
-            descriptors, decrements, peak = run(depth, credits, dec_credits, in_turn, cycles=50000)
-            score = min(descriptors / 1000, decrements / 4000)
-            if best is None or score > best[0] + 1e-4:
-                best = (score, credits, dec_credits, descriptors, decrements, peak)
-    return depth, in_turn, best
+    least_link = min(transfers)
+    return 1000 * descriptors / cycles, 1000 * decrements / cycles, peak, 1000 * least_link / cycles, longest_wait
 
 
 def split(depth):
     if depth >= 27:
-        return 11, 12
+        return 12, 9
+    if depth >= 26:
+        return 11, 9
     if depth >= 24:
-        return 10, 10
+        return 10, 8
     if depth >= 20:
-        return 9, 10
+        return 9, 8
     if depth >= 16:
-        return 7, 6
-    if depth >= 14:
-        return 5, 4
+        return 8, 7
+    if depth >= 13:
+        return depth - 8, 4
     return 4, 4
 
 
-def rates_at(job):
-    depth, in_turn = job
-    credits, dec_credits = split(depth)
-    return depth, in_turn, credits, dec_credits, run(depth, credits, dec_credits, in_turn, cycles=200000)
+def best_split(depth):
+    best = None
+    for credits in range(3, 13):
+        for dec_credits in range(4, 13):
+            if credits + dec_credits > depth:
+                continue
+            scores = {}
+            for order in ("turn", "random"):
+                for delay_name, delays in DELAYS.items():
+                    descriptors, decrements, peak, least, wait = run(depth, credits, dec_credits, order, delays, cycles=10000)
+                    scores[order, delay_name] = min(descriptors / 1000, decrements / 4000)
+            in_turn = min(scores["turn", delay_name] for delay_name in DELAYS)
+            random_order = min(scores["random", delay_name] for delay_name in DELAYS)
+            score = (in_turn >= 0.999, random_order, in_turn)
+            if best is None or score > best[0]:
+                best = (score, credits, dec_credits)
+    return depth, best
 
+
+def rates_at(job):
+    depth, order, delay_name, cycles = job
+    credits, dec_credits = split(depth)
+    return (depth, order, delay_name, credits, dec_credits,
+            run(depth, credits, dec_credits, order, DELAYS[delay_name], cycles=cycles))
+
+
+ORDERS = ("turn", "random", "one_bank")
 
 if __name__ == "__main__":
     from multiprocessing import Pool
 
-    if sys.argv[1:] == ["search"]:
-        jobs = [(depth, in_turn) for in_turn in (True, False) for depth in range(14, 33, 2)]
+    if sys.argv[1:2] == ["search"]:
+        depths = [int(text) for text in sys.argv[2:]] or list(range(8, 33, 2))
         with Pool(4) as pool:
-            results = pool.map(best_split, jobs)
-        print("order   depth  credits  dec_credits  descriptors  decrements  peak committed")
-        for depth, in_turn, best in results:
-            score, credits, dec_credits, descriptors, decrements, peak = best
-            order = "turn" if in_turn else "random"
-            print(f"{order:7s} {depth:5d} {credits:8d} {dec_credits:12d} {descriptors:12.2f} {decrements:11.2f} {peak:5d}")
+            results = pool.map(best_split, depths)
+        print("depth  credits  dec_credits  in turn full  random order (least of both delays)")
+        for depth, ((full, random_order, in_turn), credits, dec_credits) in results:
+            print(f"{depth:5d} {credits:8d} {dec_credits:12d} {str(full):>13s} {random_order:10.4f}")
         sys.exit(0)
 
-    depths = (8, 13, 14, 16, 18, 20, 22, 24, 26, 27, 28, 32)
-    jobs = [(depth, in_turn) for in_turn in (True, False) for depth in depths]
+    if sys.argv[1:2] == ["rotation"]:
+        print("first link  depth  credits  dec_credits  decrements  slowest link  longest wait, one bank, staggered delays")
+        for rotation in ("by_one", "refused"):
+            # the last point is the split that an earlier form gave depth 14
+            points = [(depth, *split(depth)) for depth in (12, 13, 14, 16, 27)] + [(14, 5, 4)]
+            for depth, credits, dec_credits in points:
+                descriptors, decrements, peak, least, wait = run(depth, credits, dec_credits, "one_bank", DELAYS["staggered"], rotation=rotation)
+                print(f"{rotation:10s} {depth:6d} {credits:8d} {dec_credits:12d} {decrements:11.2f} {least:12.2f} {wait:10d}")
+        sys.exit(0)
+
+    cycles = int(sys.argv[1]) if sys.argv[1:] else 100000
+    depths = (8, 12, 13, 14, 16, 18, 20, 22, 24, 26, 27, 28, 32)
+    jobs = [(depth, order, delay, cycles) for order in ORDERS for delay in DELAYS for depth in depths]
     with Pool(4) as pool:
         results = pool.map(rates_at, jobs)
-    print("order   depth  credits  dec_credits  descriptors  decrements  peak committed")
-    for depth, in_turn, credits, dec_credits, (descriptors, decrements, peak) in results:
-        order = "turn" if in_turn else "random"
-        print(f"{order:7s} {depth:5d} {credits:8d} {dec_credits:12d} {descriptors:12.2f} {decrements:11.2f} {peak:5d}")
+    print("order     delays     depth  credits  dec_credits  descriptors  decrements  peak committed  slowest link  longest wait")
+    for depth, order, delay_name, credits, dec_credits, (descriptors, decrements, peak, least, wait) in results:
+        print(f"{order:9s} {delay_name:9s} {depth:6d} {credits:8d} {dec_credits:12d} {descriptors:12.2f} {decrements:11.2f} {peak:5d} {least:10.1f} {wait:8d}")

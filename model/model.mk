@@ -18,12 +18,13 @@ $(MODEL_DIR)/bank_pipeline_depth%.m: model/bank_pipeline.m
 	grep -q '^  DEPTH: $*; ' $@
 
 # alternatives that must fail, each on its own invariant
-ALTERNATIVES := no_outstanding return_at_skid no_increment_room no_forward no_issued_mask
+ALTERNATIVES := no_outstanding return_at_skid no_increment_room no_forward no_issued_mask return_per_lane
 no_outstanding_SWITCH := COUNT_OUTSTANDING
 return_at_skid_SWITCH := COUNT_SKID
 no_increment_room_SWITCH := INC_FIRST
 no_forward_SWITCH := FORWARD
 no_issued_mask_SWITCH := ISSUED_MASK
+return_per_lane_SWITCH := GROUP_RETURN
 
 $(MODEL_DIR)/alternative_%.m: model/bank_pipeline.m
 	@mkdir -p $(@D)
@@ -50,6 +51,7 @@ $(MODEL_DIR)/alternative_return_at_skid.fail: EXPECTED := commitments fit the ca
 $(MODEL_DIR)/alternative_no_increment_room.fail: EXPECTED := commitments fit the cache
 $(MODEL_DIR)/alternative_no_forward.fail: EXPECTED := one waiting entry per handle
 $(MODEL_DIR)/alternative_no_issued_mask.fail: EXPECTED := each counter equals its sum
+$(MODEL_DIR)/alternative_return_per_lane.fail: EXPECTED := decrement credits add up
 
 $(MODEL_DIR)/%.fail: $(MODEL_DIR)/%.verifier
 	! $< > $(MODEL_DIR)/$*.log 2>&1
