@@ -9,7 +9,8 @@ read-modify-write (RMW) of a register file. A handle whose counter reaches
 zero leaves on the bank's free link. The bank pays out two kinds of credit,
 each worth one cache entry: increment credits, which ``erc_ingress`` spends
 on descriptors, and decrement credits, which the transmit-done port spends
-on decrements of this bank's handles.
+on decrements of this bank's handles, one credit for all the decrements of
+one handle that it sends in one cycle.
 
 This chapter uses the terms of the interface chapter. The outcome of an RMW
 is the table in its section Reference counts, and the bank applies it
@@ -75,7 +76,7 @@ Ports
 
 The bank has one parameter, ``CACHE_DEPTH``, the number of cache entries. It
 works at every depth from 8 to 32 and keeps the sustained rate with handles
-in turn from its floor of 14 (section Derived sizes). The credit maxima
+in turn from its floor of 13 (section Derived sizes). The credit maxima
 ``CREDITS`` and ``DEC_CREDITS`` follow from the depth. Elaboration fails
 outside 8 to 32.
 
@@ -235,18 +236,31 @@ register, so neither the compare nor the issue select reaches a grant.
      - The increment loads the match register
    * - Decrement credits owed
      - A grant on ``dec_credit``, by its amount
-     - A decrement leaves its lane register for the match register
-   * - Valid inputs of the match register, each as a new entry
-     - An input loads
+     - A group leaves the lane registers for the match register
+   * - Groups of the match register, each as a new entry
+     - A group loads
      - The cache stage takes it
 
-The decrement credits owed include the decrements in the lane registers.
-The credits in flight, granted and not yet at a lane register, are the
-credits owed less the valid lane inputs. A decrement thus returns its
-credit to the credit maximum when it reaches its lane register, and its
-entry stays in the count until the cache stage has taken it. A decrement
-that merges simply never becomes an entry, and no release is counted, not
-even an RMW issuing at the same edge.
+A group is the set of valid inputs that carry one key, and the match
+register already marks the lowest input of each key as its leader. The
+count takes the leaders, so a group of four equal decrements, or equal
+decrements with the increment of their handle, counts as one entry. In the
+lane registers the bank counts the distinct keys among its valid lanes,
+from a compare of the lane registers' keys with one another, and these are
+the credits that the lanes hold. The port spends one credit for each
+distinct handle that it sends to the bank in a cycle, and all the lanes of
+one cycle come from one send decision, so the distinct keys equal the
+credits spent exactly.
+
+The decrement credits owed include the groups in the lane registers. The
+credits in flight, granted and not yet at a lane register, are the credits
+owed less the distinct keys of the valid lanes. A group thus returns its
+credit to the credit maximum when it reaches the lane registers, and its
+entry stays in the count until the cache stage has taken it. A group that
+merges simply never becomes an entry, and no release is counted, not even
+an RMW issuing at the same edge. Returning a credit for each lane instead
+would give back more credits than the port spent whenever two lanes carry
+one handle.
 
 After the sweep the bank grants in every cycle, from the registered count:
 
@@ -264,9 +278,10 @@ credit can be granted at the edge at which the increment loads the match
 register.
 
 The bank never commits more than its depth. From one edge to the next, a
-decrement moves from the credits owed to the match register, an increment
-from the credits held to the match register, a group of the match register
-takes one entry or none, and an entry issues. None of these raises the
+group of the lane registers moves from the credits owed to the match
+register, where it forms one group or joins the increment's, an increment
+moves from the credits held to the match register, a group of the match
+register takes one entry or none, and an entry issues. None of these raises the
 count. Only a grant raises it, and the grants of a cycle fit within
 ``CACHE_DEPTH`` less the count of that cycle. The count therefore never
 exceeds the depth, and the entries in use, one of its terms, never do.
@@ -274,17 +289,33 @@ exceeds the depth, and the entries in use, one of its terms, never do.
 ``erc_txd_port`` places, beside the skid buffers in the east margin, a
 landing register for each bank's ``dec_credit`` and a 4-bit credit counter
 for each bank. The head of a link is the oldest transfer in its skid
-buffer, or the one in its port register when the skid buffer is empty. A
-head for bank b is sent if the heads of the lower-numbered links that are
-for bank b number fewer than the counter of b plus its landing register.
-Links send in order within a bank, so a lower link's head that is not sent
-means that the credits have run out, and the rule needs no chain through
-the sends of the lower links. The counter then loads itself plus the
-landing register less the heads sent for its bank. Each link's skid output
-register loads the handle and a one-hot valid for the bank of the handle.
-A link therefore stalls only while the bank of its own head is short of
-credits, and the other links go on. At rest every bank has ``DEC_CREDITS``
-credits waiting in its counter.
+buffer, or the one in its port register when the skid buffer is empty.
+Heads for one bank that carry the same handle form a group, which is sent
+whole for one credit. Each bank has a registered first link, and a group's
+rank is the number of other groups for that bank whose first head comes
+earlier in the order that starts at the first link. A group is sent if its
+rank is below the counter of its bank plus the landing register. Groups
+are sent in rank order within a bank, so the rule needs no chain through
+the sends of other links. The counter then loads itself plus the landing
+register less the groups sent for its bank. Each link's skid output
+register loads the handle and a one-hot valid for the bank of the handle,
+so the lane registers of a bank hold one handle on several lanes when a
+group was sent. A link therefore stalls only while the bank of its own head
+is short of credits, and the other links go on. At rest every bank has
+``DEC_CREDITS`` credits waiting in its counter.
+
+In a cycle in which a group for bank b is refused, the first link of b
+loads the link of the first group refused, in the order of that cycle.
+That link is served with the next credit of the bank, and it stays first
+until it has been, so every link that offers a transmit-done is served
+within four groups sent to its bank. A first link that moves on by one link
+after each refusal is not enough, because refusals and grants can fall
+into a period of four cycles that brings the same link first whenever
+credits arrive. With four links offering distinct handles of one file of
+one bank, depth 14 and 5 increment and 4 decrement credits, the count of
+section Credits by depth (its rotation run) then left one link waiting for
+99,925 of 100,000 cycles. The rule above gave the longest wait of any link
+as 8 cycles or fewer in the same case at every depth counted.
 
 ``txdN_ready`` is a register of each link. It loads high when the
 transfers that the link's port register and skid buffer will hold after the
@@ -309,9 +340,11 @@ Derived sizes
    * - Decrement credit loop
      - 4 cycles
      - Grant, landing register, send, lane register, and the next grant
-   * - Decrement credits per bank, handles in turn
+   * - Decrement credits per bank, least
      - 4
-     - One group of four in each loop of four cycles
+     - One group a cycle for a loop of four cycles: the decrements of one
+       handle in consecutive cycles with the bank idle, and handles in
+       turn at queue-manager delays of 0, 16, 32 and 48 cycles
    * - Increment credit loop
      - 12 cycles
      - Pulse to the grant made as the increment loads the match register
@@ -320,25 +353,26 @@ Derived sizes
      - Three increments under way in 12 cycles, and two kept back by
        ``erc_ingress``
    * - Floor of ``CACHE_DEPTH``
-     - 14
-     - ``CREDITS`` + ``DEC_CREDITS`` + a group of four in the match
-       register + one increment, handles in turn
+     - 13
+     - ``CREDITS`` + ``DEC_CREDITS`` + four entries of one file, handles
+       in turn at staggered delays
    * - Depth for handles in random bank order
-     - 27
-     - Losses below 1 in 1,000 with 11 increment and 12 decrement credits,
+     - 26
+     - Losses below 1 in 1,000 with 11 increment and 9 decrement credits,
        an estimate from the count below
    * - Skid buffer of ``erc_txd_port``
      - 2 per link
      - Two transfers after the head stops, with the ready register's latency
    * - Decrement credit counter
      - 4 bits per bank
-     - Up to 12 credits
+     - Up to 9 credits
    * - Free queue
      - 8 keys
      - Four RMWs in flight and four issuing
    * - Transmit-done to freed handle, idle or back-to-back
      - 9 cycles
-     - Pipeline above, against the bound of 10
+     - Pipeline above, against the bound of 10, with no transfer for
+       another bank waiting ahead on the link
 
 Decrement credit loop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -347,12 +381,26 @@ A credit granted at edge k loads ``dec_credit`` at that edge and the landing
 register at edge k+1. The send decision reads the landing register in the
 next cycle, the decrement loads the skid output register at edge k+2 and its
 lane register at edge k+3. The bank sees the lane input in the following
-cycle and grants the credit again at edge k+4. In the sustained workload
-with handles in turn a bank receives one group of four decrements every four
-cycles, so four credits keep it at full rate, with no cycle to spare.
-Returning the credit at the match register instead would lengthen the loop
-to five cycles and need eight credits, which adds four entries to the floor
-for nothing.
+cycle and grants the credit again at edge k+4. A bank that is sent one
+group in every cycle therefore needs four credits, with no cycle to spare.
+With handles in turn and equal queue-manager delays a bank receives one
+group of four equal decrements every four cycles, which costs one credit.
+At delays of 0, 16, 32 and 48 cycles the four links carry four handles of
+one bank and one file in the same cycle (descriptors d, d - 16, d - 32 and
+d - 48 share ``handle[3:0]``), which are four groups every four cycles, so
+four credits are needed again. Returning the credit at the match register
+instead would lengthen the loop to five cycles and need five credits.
+
+Because a handle costs one credit a cycle whatever the number of links that
+carry it, an idle bank has at most one group under way for each cycle of
+the loop, and its ``DEC_CREDITS`` of four or more cover the last decrement
+of a handle at every depth from the floor. The latency bound therefore
+holds with the bank idle, as the requirements state it, provided the
+link's transfers ahead of the last decrement are for this bank or none. A
+transfer for a busy bank at the head of the link waits for that bank's
+credits, and the last decrement behind it waits too, because the link
+sends in order. Separate heads for each bank would need 12 places for
+each link, and the design does not have them.
 
 Increment credits
 ~~~~~~~~~~~~~~~~~
@@ -371,84 +419,117 @@ Smallest depth
 ~~~~~~~~~~~~~~
 
 In the sustained workload with handles in turn, the four copies of a
-descriptor leave the four slices in one cycle and the queue managers answer
-at one fixed delay, so a bank sees one group of four decrements of one
-handle and one increment every four cycles. At rest the count holds the
-five increment credits and the four decrement credits. In the cycle in
-which a group sits in the lane registers the bank grants its four credits
-again, so in the next cycle the count holds the nine credits, the group as
-four inputs of the match register and the increment in the match register
-or the entry array, 14 at the most, depending on the phase of the
-increments against the groups. The group then takes one entry, which
-issues at the next edge. A depth of 14 therefore sustains the rate, and at 13 the
-count of the rates below, with five increment credits, loses one decrement
-in 16. When the queue managers answer at staggered delays, the four
-decrements of a cycle belong to consecutive handles and so to different
-banks, which needs fewer entries.
+descriptor leave the four slices in one cycle. With equal queue-manager
+delays a bank sees one group of four decrements of one handle and one
+increment every four cycles. The count holds the five increment credits
+and the four decrement credits, the group as one group of the match
+register and the increment in the match register or the entry array, and
+the group's entry until it issues, 11 at the most in the count below.
+With the delays of 0, 16, 32 and 48 cycles the four handles of a cycle
+belong to one file, take four entries and issue at four consecutive edges,
+while the next four, four cycles later, belong to the next file. The
+count then reaches 13, the nine credits and four entries, and the rate
+holds. The floor is therefore 13. At 12 the four increment credits of the
+split below admit two descriptors in three.
 
 Credits by depth
 ~~~~~~~~~~~~~~~~
 
-With handles in random bank order a bank receives each of the four
-decrements of a cycle with probability one in four, and a descriptor in a
-cycle with the same probability, so both kinds of credit need more than the
-in-turn figures. The maxima below are the split of each depth that gives the
-least loss in random bank order among those that keep the in-turn workload
-at full rate. Their sum never exceeds the depth, so an idle bank holds both
-maxima at once and a decrement of an idle bank never waits. The rates come
-from a cycle count of the four banks, the credit loops, the send decision,
-the skid buffers and the count, with the oldest entry of each file issuing
-in every cycle (``model/bank_rates.py``, 200,000 cycles for each point,
-with every link offered a transmit-done in every cycle and one descriptor
-waiting at the ingress). They are estimates until the top's testbench
-measures them.
+The rates depend on how handles spread over the banks and on the delays of
+the queue managers. Three handle distributions are counted: handles in
+turn, handles in random bank order, and the handles of one bank only. Each
+is counted with equal delays, where the four transmit-dones of one cycle
+are copies of one descriptor, and with delays of 0, 16, 32 and 48 cycles,
+where they are copies of four descriptors. With random bank order a bank
+receives a descriptor in a cycle with probability one in four, so both
+kinds of credit need more than the in-turn figures. The maxima below are
+the split of each depth that gives the least loss in random bank order,
+both delays taken, among those that keep the in-turn workload at full rate
+at both delays. ``CREDITS`` is never below 3, which ``erc_ingress`` needs
+(two kept back and one to spend), and ``DEC_CREDITS`` never below 4, which
+the latency bound needs. Their sum never exceeds the depth, so an idle bank
+holds both maxima at once.
+
+The rates come from a cycle count of the four banks, the credit loops, the
+send decision with its groups and first links, the skid buffers, the count
+and the merges, with the oldest entry of each file issuing in every cycle
+(``model/bank_rates.py``, 100,000 cycles for each point, with every link
+offered a transmit-done in every cycle and one descriptor waiting at the
+ingress). They are estimates until the top's testbench measures them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 16 27 27
+   :widths: 14 11 13 21 21 20
 
    * - ``CACHE_DEPTH``
      - ``CREDITS``
      - ``DEC_CREDITS``
      - Descriptors per 1,000 cycles, random order
-     - Decrements per 1,000 cycles, random order
-   * - 8 to 13
+     - Decrements per 1,000 cycles, random order, staggered delays
+     - Descriptors per 1,000 cycles, one bank
+   * - 8 to 12
      - 4
      - 4
-     - 333 at 8, 368 at 13
-     - 1,644 at 8, 2,800 at 13
-   * - 14 to 15
-     - 5
+     - 323 at 8, 367 at 12
+     - 3,493 at 8, 3,916 at 12
+     - 162 at 8, 167 at 12
+   * - 13 to 15
+     - depth less 8
      - 4
-     - 560
-     - 2,798
+     - 561 at 13, 744 at 14
+     - 3,648 at 13, 3,903 at 14
+     - 250 at 13, 333 at 14
    * - 16 to 19
+     - 8
      - 7
-     - 6
-     - 884 at 16, 889 at 18
-     - 3,243 at 16, 3,616 at 18
+     - 951 at 16, 966 at 18
+     - 3,948 at 16, 3,941 at 18
+     - 500
    * - 20 to 23
      - 9
+     - 8
+     - 992.6
+     - 3,849 at 20, 3,979 at 22
+     - 583
+   * - 24 to 25
      - 10
-     - 991 at 20, 992 at 22
-     - 3,728 at 20, 3,940 at 22
-   * - 24 to 26
-     - 10
-     - 10
-     - 998.9 at 24 and 26
-     - 3,976 at 24, 3,997 at 26
-   * - 27 to 32
+     - 8
+     - 998.8
+     - 3,992
+     - 667
+   * - 26
      - 11
+     - 9
+     - 999.85
+     - 3,998
+     - 750
+   * - 27 to 32
      - 12
-     - 999.8 to 999.9
-     - 3,997.7 at 27, 3,999.1 at 28, 3,999.99 at 32
+     - 9
+     - 999.95
+     - 3,998 at 27, 3,999.7 at 28, 3,999.9 at 32
+     - 833
 
-The in-turn workload runs at 1,000 descriptors and 4,000 decrements per
-1,000 cycles from depth 14 with every split of the table. Below 14 it loses
-rate: at 13 the four increment credits of the table admit two descriptors
-in three, and five would lose one decrement in 16. Random bank order keeps
-both losses below 1 in 1,000 from depth 27. At 26 the descriptors lose 1.2
-in 1,000.
+Handles in turn run at 1,000 descriptors and 4,000 decrements per 1,000
+cycles from depth 13 at both delays, and at 667 descriptors at depth 12
+with the four increment credits of the split. In random bank order with
+equal delays the four decrements of a cycle form one group and cost one
+credit, so the decrements keep their full rate from depth 12 and only the
+descriptors lose. Random bank order keeps both losses below 1 in 1,000
+from depth 26. At 24 the descriptors lose 1.2 in 1,000.
+
+With the handles of one bank only, the bank takes at most one descriptor
+for each of its increment credits beyond the two kept back in a loop of 12
+cycles, (``CREDITS`` - 2) / 12 descriptors a cycle, 833 per 1,000 cycles at
+depth 27. With equal delays its decrements run at 3,333 to 3,667 per
+1,000 cycles below depth 18 and at full rate from 18. With staggered
+delays the four links offer four handles of one file in every cycle, and
+the file takes one RMW a cycle, so the bank can take no more than about
+1,000 decrements per 1,000 cycles. The count gives 877 to 926 at depths 12
+to 16, and every link makes progress (219 to 231 transfers per 1,000
+cycles on the slowest). Higher counts from depth 18 (1,111 at 18 to 2,000
+at 32) come from links that drift apart until two carry the same handle,
+and are no rate to rely on.
 
 Skid buffer
 ~~~~~~~~~~~
@@ -465,10 +546,11 @@ high is lost. Ready rises again at the edge at which the head leaves.
 The ready register counts the head sent in the current cycle, which puts
 the send decision on its path. A ready that left the send out would need
 the same two skid entries, but it would fall whenever two transfers wait.
-Handles in turn leave the decrement credits no cycle to spare, so a backlog
-left by one short wait never drains, and such a ready then admits three
-transfers in four (3,000 decrements per 1,000 cycles at depth 14 in the
-count of section Credits by depth).
+Where the decrement credits have no cycle to spare, as with one credit
+for each decrement and handles in turn, a backlog left by one short wait
+never drains, and such a ready then admits three transfers in four (3,000
+decrements per 1,000 cycles at depth 14 in an earlier form of the count of
+section Credits by depth, before credits were spent per group).
 
 Liveness
 ~~~~~~~~
@@ -477,9 +559,11 @@ No credit waits on the other kind. Entries always drain, because the free
 link has no flow control and the free queue drains one key a cycle, and the
 RMWs depend on no credit. An increment credit returns when its increment
 reaches the match register, which waits on nothing. A decrement credit
-returns when its decrement reaches the lane register, and a waiting head
+returns when its group reaches the lane registers, and a waiting head
 needs only the credits of its own bank, which the bank grants as its count
-falls. Since ``CREDITS`` + ``DEC_CREDITS`` never exceeds the depth, a bank
+falls. The first link of the bank reaches a waiting head within four groups
+sent to that bank (section Credits), so no link starves while others offer
+the same bank. Since ``CREDITS`` + ``DEC_CREDITS`` never exceeds the depth, a bank
 whose entries have drained grants both maxima, whatever traffic waits.
 
 Free queue depth
@@ -493,8 +577,10 @@ Latency
 -------
 
 Edges are counted from the east port register as in the pipeline above. An
-idle bank holds its decrement credits in its counter in the east margin, so
-its decrements never wait.
+idle bank holds its decrement credits in its counter in the east margin,
+and a handle spends one of them a cycle at most, so its decrements never
+wait. The cases below assume that the link holds no transfer for another
+bank ahead of the last decrement (section Decrement credit loop).
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +601,8 @@ its decrements never wait.
    * - Descriptor with no copies, from the west port register
      - Edge 15
      - none
-   * - Decrement that waits for a credit
+   * - Decrement that waits for a credit, or behind a transfer for a busy
+       bank on its link
      - Edge 9 plus the wait
      - none
 
@@ -540,12 +627,14 @@ buffers. The deepest paths are the following.
    * - ``dec_credit`` to landing register
      - Wire across the strip only
    * - Credit counter and landing register to skid output register
-     - 4-bit add, bank select of the head, count of the lower links' heads
-       for the same bank and its compare, skid pop and bypass select, all
-       in the east margin
+     - 4-bit add, bank select of the head, 14-bit compares of the heads'
+       handles in pairs, rank of the head's group from the first link, its
+       compare, skid pop and bypass select, all in the east margin
    * - Credit counter update
-     - The same send bits, their count for each bank, and a 4-bit add and
-       subtract
+     - The same send bits, the groups sent for each bank, and a 4-bit add
+       and subtract
+   * - First link of each bank
+     - The refusals in the order from the first link and a 2-bit select
    * - Send decision to ``txdN_ready``
      - The link's send bit, the occupancy after the edge and a compare
    * - Lane register to match register
@@ -562,10 +651,11 @@ buffers. The deepest paths are the following.
      - The same select, the free queue rule, the clearing of the issued
        entries and the issued register
    * - Count to ``inc_credit`` and ``dec_credit``
-     - Count of the valid entries and match inputs, added to the credits
-       held and owed, the room left, and the decrement grant as the least
-       of four, the credits in flight below ``DEC_CREDITS`` and the room
-       after the increment grant
+     - Count of the valid entries and the leaders of the match register,
+       added to the credits held and owed, the distinct keys of the lane
+       registers, the room left, and the decrement grant as the least of
+       four, the credits in flight below ``DEC_CREDITS`` and the room after
+       the increment grant
    * - Read data to free queue
      - 218 ps clock-to-output, byte select, 11-bit add, outcome, place of
        the push among the four files, slot enable of the free queue
@@ -612,16 +702,16 @@ pipeline. ``make model`` runs them.
      - Size
    * - Update protocol
      - 291,120
-     - 203 s
+     - 200 s
      - Two handles in one file, two slices, one credit, queue of two
    * - Bank pipeline, depth 3
-     - 90,674
-     - 28 s
+     - 108,750
+     - 41 s
      - Two lanes, two files, three handles, one increment credit, two
        decrement credits, one copy per descriptor, queue of two
    * - Bank pipeline, depth 5
-     - 117,130
-     - 48 s
+     - 131,442
+     - 82 s
      - As above, with room for a group beyond the credits
 
 Times are for three threads, liveness included. The update protocol model
@@ -643,28 +733,29 @@ register and the credit counter of the east margin, the skid output
 registers, the lane registers, the match register with its hits and
 forwards, the cache as an age-ordered list, the pending register of each
 file, which also serves as the issued mask, the free queue and its rule,
-and both grants from the count. Its environment sends no more decrements
-in a cycle than the counter and the landing register cover, spends
-increment credits, and may add one surplus decrement. At two lanes a group
-is two decrements, so the model's ``DEC_CREDITS`` of two is one group, as
-four is in the bank. At depth 3 the count can hold the credits of both
-kinds and nothing more, so every grant meets the depth.
+and both grants from the count. Its environment sends no more groups in a
+cycle than the counter and the landing register cover, spending one credit
+for the two lanes when they carry one handle, spends increment credits, and
+may add one surplus decrement. The bank takes back one credit for each
+distinct handle of its lane registers and counts the leaders of the match
+register. At depth 3 the count can hold the credits of both kinds and
+nothing more, so every grant meets the depth.
 
 Both models check that no handle is freed early or twice, that every
 counter equals the sum of its updates once nothing is pending, and that from
 every state all handles can come back once the buffer manager stops
 sending. The pipeline model also checks that the count never exceeds the
 depth, that the decrement credits owed equal those in ``dec_credit``, the
-landing register, the counter, the skid output registers and the lane
-registers, that the places promised by the free queue rule never exceed
+landing register, the counter, and the distinct handles of the skid output
+registers and of the lane registers, that the places promised by the free queue rule never exceed
 the queue, that a handle has one waiting entry at most and none while its
 RMW is in flight, that a read never meets the write of its own counter,
 that every hit and forward finds its entry, and that each underflow equals
 the surplus decrements.
 
 The models leave out the counter sweep, the skid buffer, the send decision
-among links and ``txdN_ready`` (the pipeline model's environment spends the
-credits directly, and the protocol model stops the transmit-done path while
+among links with its first link, and ``txdN_ready`` (the pipeline model's
+environment spends the credits directly, and the protocol model stops the transmit-done path while
 the bank has no credit), counts above 255, the byte mask, the physical
 entry indices and the one-hot record of the entry that each group reached,
 and every size above the ones in the table. Their queue holds two keys, so
@@ -685,9 +776,9 @@ same.
 * Entries taken in one cycle are ordered by index.
 * Every RMW counts against the free queue, whatever its change.
 * Files that the free queue rule stops take turns.
-* Every valid input of the match register counts as a new entry, a
-  decrement counts as a credit owed until it leaves the lane register, and
-  no release is counted.
+* Every group of the match register counts as a new entry, the decrements
+  of one handle in the lane registers count as one credit owed until they
+  leave them, and no release is counted.
 * The increment grant takes its entry before the decrement grant.
 * A forward is taken from every group of the match register, whether that
   group merges or allocates, and it wins over a hit on an entry.
@@ -698,7 +789,7 @@ Counterexamples
 
 Each alternative below was checked in the models and failed, and each
 failure is a case of the unit testbench. ``make model-alternatives`` runs
-the first five and passes only when each stops on its own invariant.
+the first six and passes only when each stops on its own invariant.
 
 .. list-table::
    :header-rows: 1
@@ -731,15 +822,22 @@ the first five and passes only when each stops on its own invariant.
    * - No forward from the groups of the match register
      - Decrements of one handle on consecutive cycles take two entries,
        and the second waits while the first one's RMW is in flight, in
-       9 cycles
+       9 to 10 cycles
      - Back-to-back decrements of one handle, one cycle apart, on different
        lanes, bank idle
    * - No mask of the entries issued at the edge between
      - A decrement hits an entry that waited a cycle behind an older entry
        of its file and issued at the next edge, merges into the freed entry
-       and is lost, so a counter differs from its sum in 9 cycles
+       and is lost, so a counter differs from its sum in 9 to 10 cycles
      - Decrement of a handle whose entry waits one cycle behind another of
        its file
+   * - Credits spent for each group at the port but returned for each
+       lane at the bank
+     - Two lanes of one handle give back two credits for the one spent,
+       and the credits owed no longer add up, in 7 cycles
+     - Decrements of one handle on two or more links in one cycle,
+       followed by decrements on every credit, at depth ``CREDITS`` +
+       ``DEC_CREDITS``
    * - Count less one retirement a cycle
      - Promised entries exceed the cache in 7 cycles
      - Burst of last decrements with increments alongside
@@ -765,13 +863,13 @@ the first five and passes only when each stops on its own invariant.
      - A decrement reaches the cache in the cycle of its increment
      - Transmit-done assertion of the top's testbench
 
-The first five rows were run on the pipeline of this chapter. The others
+The first six rows were run on the pipeline of this chapter. The others
 were run on the models' earlier forms, the fourth from the end with the
 hold threshold in place of the count, and the rules they test are
 unchanged. Returning the credit at the match register instead of the lane
-register was run too and passes, because it only counts a decrement twice
-for one cycle. It is rejected for the longer loop (section Decrement credit
-loop).
+register was run on the form before the groups and passed, because it only
+counts a decrement twice for one cycle. It is rejected for the longer loop
+(section Decrement credit loop).
 
 Unit testbench
 --------------
@@ -781,14 +879,22 @@ The unit testbench drives the bank's ports alone, as ``erc_txd_port`` and
 counters modelled at the bank's ports. It runs the latency cases, the cases
 of the counterexamples above, a decrement past zero merged and alone, a
 count of zero, counts above 255, back-to-back decrements of one handle on
-one lane and on four, one and two cycles apart, a decrement whose entry
+one lane and on four, one and two cycles apart, more decrements of one
+handle within one credit loop than ``DEC_CREDITS`` (five copies, two from
+one slice, at depth 14, and eight copies, two from each slice, at depth
+16), with the latency checked against the bound, a decrement whose entry
 waits behind another of its file, random increments and decrements over 36
 handles that share words and files, a burst of 128 last decrements four a
 cycle with increments alongside, the bank's share of the sustained workload
-with handles in turn, and the same workload in random bank order, which
-records the credit waits against the rates of section Credits by depth. It
+with handles in turn at equal delays and at delays of 0, 16, 32 and 48
+cycles, the same workload in random bank order, which records the credit
+waits against the rates of section Credits by depth, and four links
+offering distinct handles of one file of this bank in every cycle, in
+which every link must make progress. It
 checks every freed handle against its reference count, the error amounts,
 the count against the depth in every cycle, the free queue's places and
 both kinds of credit, and that the bank drains with all its credits
-granted. It runs at depths 8, 14, 16 and 27, and in the four-state
-simulator. It has not yet run on a bank with the pipeline of this chapter.
+granted. It runs at depths 8, 13, 16 and 27, and in the four-state
+simulator. It has not yet run on a bank with the pipeline of this chapter,
+nor on the groups and first links of the transmit-done port, which the
+top's testbench carries.

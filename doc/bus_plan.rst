@@ -129,7 +129,8 @@ loads to the edge at which its last register loads.
        15 into the lane registers
      - From the skid output registers in the east margin west along the
        strip to the lane registers beside the banks, partly over the south
-       part of the slices on M6
+       part of the slices on M6. Each link still carries its own handle
+       when the links of one handle are sent together
      - East port registers, skid buffers and skid output registers
        ``u_txd_port.g_link[I]`` in the east margin. Lane registers of
        ``u_bankB``, one per link, beside each bank
@@ -140,8 +141,11 @@ loads to the edge at which its last register loads.
      - Strip, from each bank east to ``u_txd_port`` in the east margin
      - None. ``u_bankB.u_flow.dec_credit`` ends at its landing register
        beside the skid buffers of ``u_txd_port``, which feeds the send
-       decision and the bank's credit counter. The landing register of
-       ``u_bankB.sweep_done`` for the ready registers stands beside it
+       decision and the bank's credit counter. A credit covers the
+       decrements of one handle sent in one cycle, and the bank takes it
+       back from the distinct handles of its lane registers. The landing
+       register of ``u_bankB.sweep_done`` for the ready registers stands
+       beside it
      - 1 to the landing register, 1 more to the skid output register, and
        4 for a credit to go round
    * - Decrement stalls

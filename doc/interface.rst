@@ -303,13 +303,19 @@ and its counter sweep. Afterwards it is a register that is high in a cycle
 when at most two transfers of the link are held in its port register and
 skid buffer. A link's transfers wait while the counter bank of the oldest
 one has no decrement credit left, and the other links go on, so a link stops
-only for the bank of its own oldest transfer. When that transfer stops,
+only for the bank of its own oldest transfer. Transfers behind it wait as
+well, whatever their bank, so a transmit-done for an idle bank can wait
+behind one for a busy bank, and the latency bound of the last decrement
+then holds only from the cycle in which it becomes the oldest. When that
+transfer stops,
 ``txdN_ready`` stays high for two more transfers and falls at the second
 edge. It rises at the edge at which that transfer moves on. Every transfer
 made while ``txdN_ready`` is high is kept, however many follow one another,
 so no transmit-done is ever lost. Transmit-done transfers of one link reach
-the counter banks in the order of the link, and those of different links in
-an order that is free.
+the counter banks in the order of the link. Those of different links reach
+them in an order that is free, except that the oldest transfers of the
+links that carry one handle in the same cycle move on together. Among links
+waiting for one bank, every link is served within four groups of one handle sent to that bank.
 
 Requests that meet
 ------------------

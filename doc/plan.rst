@@ -87,7 +87,7 @@ Units
 One hardened view serves all four instances, because the slice takes no
 parameter. Its index enters on the tied pins ``slice_id``. The top's
 one sizing parameter is ``CACHE_DEPTH``, the entries of each bank's cache
-(16 planned, 8 to 32 accepted).
+(27 or more planned, 8 to 32 accepted, set from the placed cell count).
 
 Data flow
 ---------
@@ -265,8 +265,11 @@ When the previous decrement of the same handle is one cycle ahead, the later
 one merges into the entry of the earlier one, which then issues at edge 5.
 When it is two cycles ahead, the later one takes a new entry at edge 4. In
 both cases the handle reaches the west free port register at edge 9, as in
-the idle case. With the bound at 10 cycles, one stage at most can be added
-to this path.
+the idle case. The bound holds with the bank idle, which leaves it at
+least ``DEC_CREDITS`` credits and spends one a cycle on the decrements of
+one handle, and with no transfer for another bank ahead of the last
+decrement on its link. With the bound at 10 cycles, one stage at most can
+be added to this path.
 
 The stations divide the two long buses where the wire alone would set the
 cycle, as superpipelining divides the longest stages of a pipeline
@@ -352,9 +355,9 @@ Flow control
        handle, which keeps one cache entry free until the increment arrives
    * - Decrement credits
      - ``erc_txd_port``, a counter for each bank
-     - A decrement is sent from the east margin only with a credit of its
-       bank. ``dec_credit`` grants up to four a cycle, and a link waits only
-       while its own head's bank has none
+     - The decrements of one handle sent from the east margin in one cycle
+       take one credit of its bank. ``dec_credit`` grants up to four a
+       cycle, and a link waits only while its own head's bank has none
    * - ``txdN_ready``
      - ``erc_txd_port``, for each link
      - Follows the link's own port register and skid buffer
@@ -375,14 +378,16 @@ sweep has ended, up to its maximum.
 
 Decrements are covered by credits in the same way. Each bank grants
 decrement credits on ``dec_credit``, up to four a cycle, and
-``erc_txd_port`` counts them for each bank beside its skid buffers. A link
-sends its oldest transfer only when the credits of that transfer's bank
-cover it, so a link waits only for its own head's bank and the other links
-go on. ``txdN_ready`` of each link follows that link's own port register
+``erc_txd_port`` counts them for each bank beside its skid buffers. The
+oldest transfers of the links that carry one handle are sent together for
+one credit, and a registered first link of each bank, which moves to the
+first link refused, keeps the links of one bank in turn. A link sends its
+oldest transfer only when the credits of that transfer's bank cover it, so
+a link waits only for its own head's bank and the other links go on. ``txdN_ready`` of each link follows that link's own port register
 and skid buffer, two entries deep, and no transfer is lost. A bank grants a
 credit of either kind only while its registered count of committed entries
 (entries in use, increment credits held, decrement credits granted and not
-yet past its lane registers, and the inputs of its match register) stays
+yet past its lane registers, and the groups of its match register) stays
 within ``CACHE_DEPTH``, so a bank never commits more entries than it has
 and stops nothing but its own decrements. ``dec_credit`` crosses the strip
 from the bank to a landing register beside the skid buffers, and the
@@ -394,9 +399,12 @@ four that may issue in the same cycle.
 
 The bank chapter derives both credit maxima for each depth, the skid depth,
 the free queue depth and the floor of ``CACHE_DEPTH``. The sustained
-workload with handles in turn runs at full rate from a depth of 14, and
-with handles in random bank order from 27, an estimate until the testbench
-measures it. ``CACHE_DEPTH`` is never set below 14.
+workload with handles in turn runs at full rate from a depth of 13, also
+with queue-manager delays that put four handles of one file into one bank,
+and with handles in random bank order from 26, an estimate until the
+testbench measures it. With the handles of one bank only, the rate is
+limited to (``CREDITS`` - 2) / 12 descriptors a cycle. ``CACHE_DEPTH`` is
+never set below 13, and is planned at 27 or more.
 
 Clocks
 ------
@@ -841,9 +849,10 @@ its run record shows. The slice outline, the die and the choice of
      - 103,000
 
 The runs above are at ``CACHE_DEPTH`` 16. The pipeline that the bank chapter
-now specifies keeps the in-turn rate from a depth of 14, so 16 stays within
-the rule. The random-order rate needs 27, about 11 entries more in each
-bank, and the depth is set again from the placed cell count. Each bank is
+now specifies keeps the in-turn rate from a depth of 13. The random-order
+rate needs 26 in the bank chapter's count, and the depth is planned at 27
+or more, about 11 entries more in each bank than the runs above, pending
+the placed cell count of that depth. Each bank is
 about 8,250 synthesized cells at depth 16, so the top holds more than the
 requirements' estimate of 15,000 cells. The planned synthesized size in the
 limits is 50,000 cells for the top's own logic and 7,000 for the slice, from
