@@ -4,7 +4,10 @@ Design review
 Each row is a fault found in the plan by working a concrete case through
 it, with the fix now in the specification and the test or run that covers
 it. Rows D1 to D12 were found in the first plan, and rows R1 to R6 in the
-plan after those fixes. Testbench runs are named as the testbench selects
+plan after those fixes. Rows B1 to B10 were found when the counter bank was
+changed: B1 to B5 in the bank with its match stage, and B6 to B10 in the
+bank with decrement credits. A case marked as to be run is one that the
+testbench must carry and does not yet. Testbench runs are named as the testbench selects
 them (``+test=NAME``). The models are ``model/update_protocol.m`` and
 ``model/bank_pipeline.m``.
 
@@ -192,3 +195,114 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        entry that gives zero or below frees once and counts the excess.
      - ``counter_errors`` (extra transmit-done after the last, faulty
        queue manager), both models
+   * - B1
+     - At a depth of 18 the bank's increment credit maximum was 1, fewer
+       than the two that ``erc_ingress`` keeps back, so after the sweep
+       ``desc_ready`` never rose and the bank waited with its one credit
+       granted. Every depth below 25 deadlocked in this way.
+     - Serious
+     - Every depth pays out at least the credits kept back plus one:
+       ``CREDITS`` is 4 or more at every depth from 8 to 32, and 5 or more
+       from the floor.
+     - ``model/bank_rates.py`` (descriptors flow at every depth counted);
+       ``reset_sweep`` at the floor depth, checking that ``desc_ready``
+       rises after the sweep, to be run
+   * - B2
+     - With queue-manager delays of 0, 16, 32 and 48 cycles and handles in
+       turn, the four lane registers of a bank load four handles of one
+       file. Their four entries issue one an edge, and at depth 27 the
+       bank stalled every fourth cycle.
+     - Minor
+     - The floor derivation counts four entries of one file, and the rates
+       are counted at these delays. The floor is 13 with the credits of
+       B6.
+     - ``model/bank_rates.py`` (full in-turn rate from 13 at both delays);
+       unit bench case with delays 0, 16, 32 and 48 at the floor, checking
+       that no credit waits, to be run
+   * - B3
+     - The credit maxima at depths 28 to 32 were not defined by one rule.
+       At depth 32 in random bank order 5 credits gave 561 descriptors per
+       1,000 cycles and 10 gave 999.
+     - Minor
+     - The bank chapter gives one split of ``CREDITS`` and ``DEC_CREDITS``
+       for every depth from 8 to 32.
+     - ``model/bank_rates.py``, 100,000 cycles at 13 depths
+   * - B4
+     - 75 transmit-dones of a free handle on all four links merged into one
+       entry with a change of -300, but ``underflow_add`` saturated at 255,
+       and four RMWs of one cycle could add more than 255 while the
+       interface chapter said the count rises by the excess.
+     - Minor
+     - The interface chapter states that a change saturates at -512 and
+       511 and that each bank adds at most 255 a cycle to each error count.
+       The RTL is unchanged.
+     - ``counter_errors``, whose checks follow the interface table
+   * - B5
+     - A staging register for each file's freed handle, offered as a
+       remedy for the path from read data to the free queue, moved the
+       strip register one edge later and made the latency 10, with no
+       margin to the bound.
+     - Minor
+     - The remedy is removed. The path is judged at placement.
+     - Placement of the top, to be run
+   * - B6
+     - At depth 14 an idle bank got five decrements of one handle, two
+       from one slice. The first four took all four decrement credits, the
+       fifth waited for the credits to come round, and the handle was
+       freed 12 cycles after its last decrement against the bound of 10.
+       At depth 16 eight copies, two from each slice, did the same.
+     - Serious
+     - The links whose oldest transfers carry one handle send together for
+       one credit of its bank, and the bank takes back one credit for each
+       distinct handle of its lane registers and counts the groups of its
+       match register. An idle bank then spends one credit a cycle at most,
+       and ``DEC_CREDITS`` is 4 or more.
+     - ``model/bank_pipeline.m`` at depths 3 and 5, and its alternative
+       that returns a credit for each lane, which fails; unit bench cases
+       with five copies at depth 14 and eight copies at 16, checking the
+       latency, to be run
+   * - B7
+     - At depth 16 a busy bank 1 held back the transfers of a link for its
+       credits, and the last decrement of a handle of the idle bank 0
+       behind them was freed after 12 cycles.
+     - Serious
+     - None in the design: separate heads for each bank would need 12
+       places on every link. The bound is stated for the bank idle and no
+       transfer for another bank waiting ahead on the link, which is a
+       limitation of the design.
+     - The latency cases of ``latency``, which meet that condition; the
+       failing case itself, with its latency recorded, to be run
+   * - B8
+     - Four links offered distinct handles of one file of bank 0 in every
+       cycle. The bank granted about one credit a cycle, link 0 always took
+       it, and links 1 to 3 sent nothing in 2,200 cycles.
+     - Serious
+     - Each bank has a registered first link, which loads the first link
+       refused in a cycle with a refusal, and groups are ranked from it.
+       A first link moving on by one after each refusal was counted too,
+       and left one link waiting for 99,925 of 100,000 cycles.
+     - ``model/bank_rates.py`` rotation run (longest wait 8 cycles or
+       fewer); top bench case with the same offer, checking that every
+       link makes progress, to be run
+   * - B9
+     - At depth 16 in random bank order the bank took 884 descriptors and
+       3,243 decrements per 1,000 cycles, and only depths of 27 to 32 met
+       the rate. With the handles of one bank only, the rate was capped
+       at (``CREDITS`` - 2) / 12 descriptors a cycle.
+     - Minor
+     - ``CACHE_DEPTH`` is planned at 27 or more, pending the placed cell
+       count. The bank chapter gives the rate by depth and by handle
+       distribution.
+     - ``model/bank_rates.py``; ``workload`` in random bank order at
+       depth 27, measuring the rate, to be run
+   * - B10
+     - The chapter said that staggered queue-manager delays put the
+       decrements of a cycle into different banks. Delays of 0, 16, 32 and
+       48 put four handles of one file into one bank, and at depth 14 the
+       links 2 and 3 settled one and two cycles late with no skid margin.
+     - Minor
+     - The paragraph is corrected, and these delays enter the floor
+       derivation and the rate count.
+     - ``model/bank_rates.py``; ``staggered_answers`` with delays of 0, 16,
+       32 and 48 in the top bench and the same case in the unit bench, to
+       be run
