@@ -177,6 +177,7 @@ module erc_tb;
   int          bm_excluded_group;
   int          bm_bank;
   int          bm_sram;
+  bit          bm_random_bank;
   int          bm_next_pool;
 
   // queue managers
@@ -525,7 +526,7 @@ module erc_tb;
         bm_pending = 1'b1;
       end else if (bm_random && (bm_limit < 0 || bm_generated < bm_limit) && random_range(0, 99) < bm_rate) begin
         int handle;
-        handle = take_handle(bm_bank, bm_sram);
+        handle = take_handle(bm_random_bank ? random_range(0, 3) : bm_bank, bm_sram);
         if (handle >= 0) begin
           bm_desc = random_descriptor(handle);
           bm_pending = 1'b1;
@@ -1077,9 +1078,9 @@ module erc_tb;
     wait_cycles(window);
     measure = 1'b0;
     window_end_ns = $realtime;
-    $display("FIGURE desc_per_kcycle %0d", (window_desc * 1000) / window);
-    $display("FIGURE copies_per_kcycle %0d", (window_copies * 1000) / window);
-    $display("FIGURE decrements_per_kcycle %0d", (window_txd * 1000) / window);
+    $display("FIGURE in_turn_desc_per_kcycle %0d", (window_desc * 1000) / window);
+    $display("FIGURE in_turn_copies_per_kcycle %0d", (window_copies * 1000) / window);
+    $display("FIGURE in_turn_decrements_per_kcycle %0d", (window_txd * 1000) / window);
     $display("FIGURE steady_from_ns %0d", longint'(window_start_ns));
     $display("FIGURE steady_to_ns %0d", longint'(window_end_ns));
     if (window_desc < window || window_copies < 4 * window || window_txd < 4 * window) begin
@@ -1096,6 +1097,38 @@ module erc_tb;
       end
     end
     check_error_counts("workload");
+  endtask
+
+  // The sustained workload with handles in seeded random bank order, as the buffer manager reissues
+  // them. Its rate is the sign-off figure; a rate below one descriptor a cycle is left to the goals, so
+  // that the run itself judges only the outcomes.
+  task automatic run_random_banks();
+    int warmup;
+    int window;
+    longint hold_before;
+    warmup = 400;
+    window = 3000;
+    load_spread();
+    bm_groups = '{0, 1, 2, 3};
+    set_delays(0, 0, 2, 2);
+    bm_random_bank = 1'b1;
+    traffic(100, 0, -1);
+    wait_cycles(warmup);
+    window_desc = 0;
+    window_copies = 0;
+    window_txd = 0;
+    hold_before = hold_cycles;
+    measure = 1'b1;
+    wait_cycles(window);
+    measure = 1'b0;
+    $display("FIGURE desc_per_kcycle %0d", (window_desc * 1000) / window);
+    $display("FIGURE copies_per_kcycle %0d", (window_copies * 1000) / window);
+    $display("FIGURE decrements_per_kcycle %0d", (window_txd * 1000) / window);
+    $display("FIGURE random_banks_txd_held_per_kcycle %0d", ((hold_cycles - hold_before) * 1000) / window);
+    stop_traffic();
+    bm_random_bank = 1'b0;
+    drain("random bank order", 4000);
+    check_error_counts("random bank order");
   endtask
 
   // the sustained workload with the four queue managers answering 2, 3, 4 and 5 cycles after their
@@ -1423,15 +1456,123 @@ module erc_tb;
     check_hold_counts(bank, what);
   endtask
 
+  // a handle drawn at random from one pool, so that every key bit takes both values
+  function automatic int take_random_handle(int bank, int sram);
+    int index;
+    int position;
+    int handle;
+    index = bank + 4 * sram;
+    if (pool[index].size() == 0) begin
+      return -1;
+    end
+    position = random_range(0, pool[index].size() - 1);
+    handle = pool[index][position];
+    pool[index].delete(position);
+    return handle;
+  endfunction
+
+  // The cache of one bank filled to its highest entries. Eight last transmit-dones in four files fill
+  // the free queue, and after a gap a burst of distinct last transmit-dones, four a cycle, meets the
+  // queue rule as hold rises. Descriptors that spend the bank's credits during the burst put
+  // increments of several counts among the entries, handles with two copies merge into a change of
+  // -2, and surplus transmit-dones merge into entries without an increment. Every freed handle and
+  // error count is checked at the ports.
+  task automatic fill_top(int bank, int gap, int increments_at, bit pairs);
+    string what;
+    int    lead [$];
+    int    burst [$];
+    int    paired [$];
+    int    handle;
+    int    start;
+    int    slot;
+    int    count_groups [5] = '{8, 9, 0, 6, 10};
+    pending_txd_t entry;
+    what = $sformatf("top entries of bank %0d, gap %0d, increments from cycle %0d%s", bank, gap, increments_at,
+                     pairs ? ", pairs" : "");
+    set_delays(0, 1, 300, 400);
+    hold_txd(1'b1);
+    for (int i = 0; i < 8; i++) begin
+      lead.push_back(take_random_handle(bank, i % 4));
+    end
+    for (int i = 0; i < 64; i++) begin
+      burst.push_back(take_random_handle(bank, random_range(0, 3)));
+    end
+    for (int i = 0; i < (pairs ? 6 : 0); i++) begin
+      paired.push_back(take_random_handle(bank, random_range(0, 3)));
+    end
+    foreach (lead[i]) begin
+      send(make_descriptor(lead[i], 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    foreach (burst[i]) begin
+      send(make_descriptor(burst[i], 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    foreach (paired[i]) begin
+      send(make_descriptor(paired[i], 1'b1, 10, 0));
+    end
+    wait_copies(20000);
+    wait_cycles(20);
+
+    // the transmit-dones, scheduled afresh
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      txd_queue[k].delete();
+    end
+    start = int'(cycle) + 12;
+    foreach (lead[i]) begin
+      txd_insert(i % 4, lead[i], start + i / 4);
+    end
+    slot = 0;
+    foreach (burst[i]) begin
+      if (pairs && i % 8 == 3 && paired.size() > 0) begin
+        handle = paired.pop_front();
+        txd_insert(slot % 4, handle, start + 2 + gap + slot / 4);
+        txd_insert((slot + 1) % 4, handle, start + 2 + gap + slot / 4);
+        slot += 2;
+      end
+      txd_insert(slot % 4, burst[i], start + 2 + gap + slot / 4);
+      slot++;
+    end
+
+    // surplus transmit-dones of idle counters, two of a handle in consecutive cycles, so that the
+    // second merges into an entry that holds no increment
+    for (int p = 0; p < (pairs ? 3 : 0); p++) begin
+      handle = take_random_handle(bank, random_range(0, 3));
+      quarantine[handle] = 1'b1;
+      txd_insert(p % 4, handle, start + 5 + gap + 4 * p);
+      txd_insert((p + 1) % 4, handle, start + 6 + gap + 4 * p);
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      qm_txd_hold[k] = 1'b0;
+    end
+
+    // Five descriptors of the bank spend its credits, and their increments reach the cache while the
+    // burst keeps the bank from granting new ones, so no credit is held at the top of the fill.
+    while (cycle < start + increments_at) begin
+      @(negedge clk);
+    end
+    for (int i = 0; i < 5; i++) begin
+      handle = take_random_handle(bank, random_range(0, 3));
+      bm_script.push_back(make_descriptor(handle, 1'b1, count_groups[i], 0));
+    end
+    drain(what, 20000);
+  endtask
+
   task automatic run_free_burst();
     load_spread();
     load_zero();
+    load_mixed();
+    load_long();
+    load_pair();
     for (int b = 0; b < 4; b++) begin
       free_burst(b);
       fill_cache(b, 3 - b, 8);
       fill_cache(b, b, 5);
       fill_cache(b, (b + 1) % 4, 3);
       fill_cache(b, (b + 2) % 4, 11);
+      for (int trial = 0; trial < 8; trial++) begin
+        fill_top(b, trial % 4, 3 * (trial / 4), trial[0]);
+      end
     end
     bm_bank = -1;
     bm_sram = -1;
@@ -1998,6 +2139,38 @@ module erc_tb;
     end
   endtask
 
+  // A core reset of the shortest length while freed handles stream to the west ports, started in four
+  // consecutive cycles of the stream. The ports must go quiet within the reset's window and show no
+  // freed handle from before the reset when it ends.
+  task automatic free_port_reset();
+    int handles [$];
+    int frees_before;
+    for (int phase = 0; phase < 4; phase++) begin
+      hold_txd(1'b1);
+      handles.delete();
+      for (int i = 0; i < 24; i++) begin
+        handles.push_back(take_handle(i % 4, -1));
+        send(make_descriptor(handles[i], 1'b0, random_range(0, 1023), random_range(0, 63)));
+      end
+      wait_copies(2000);
+      @(negedge clk);
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < txd_queue[k].size(); i++) begin
+          txd_queue[k][i].due = cycle;
+        end
+        qm_txd_hold[k] = 1'b0;
+      end
+      frees_before = int'(frees_total);
+      while (int'(frees_total) - frees_before < 4 + phase) begin
+        @(negedge clk);
+      end
+      $display("core reset of 40 ns with freed handles on their way, phase %0d", phase);
+      off_edge();
+      core_reset_pulse(40.0);
+      after_core_reset();
+    end
+  endtask
+
   task automatic run_reset_traffic();
     load_spread();
     load_mixed();
@@ -2082,6 +2255,8 @@ module erc_tb;
     check_error_counts("resets in traffic");
     $display("accesses aborted %0d, lost to ring resets %0d", aborted_seen, lost_seen);
     first_cycle_ring_access();
+    free_port_reset();
+    drain("after the free port resets", 4000);
   endtask
 
   // a reset started in each cycle of a ring access
@@ -2144,7 +2319,12 @@ module erc_tb;
     $display("accesses aborted %0d, lost to ring resets %0d", aborted_seen, lost_seen);
   endtask
 
+  // the monitors that tb/tb.mk binds in report before the verdict
+  event run_ending;
+
   task automatic finish_run();
+    -> run_ending;
+    #(0.001);
     $display("descriptors %0d, copies %0d, transmit-dones %0d, frees %0d, ring accesses %0d (longest %0d ring cycles), txd_ready low %0d cycles",
              accepted_total, copies_total, txd_total, frees_total, ring_accesses, ring_access_max, hold_cycles);
     $display("FIGURE cycles %0d", cycle);
@@ -2219,6 +2399,7 @@ module erc_tb;
     bm_excluded_group = -1;
     bm_bank = -1;
     bm_sram = -1;
+    bm_random_bank = 1'b0;
     bm_next_pool = 0;
     fault_pct = 0;
     extra_txds = 0;
@@ -2325,10 +2506,13 @@ module erc_tb;
 
     case (test_name)
       "workload":       run_workload();
+      "random_banks":   run_random_banks();
       "latency":        run_latency();
       "replication":    run_replication();
-      "fast_answer":    run_fast_answer();
-      "staggered_answers": run_staggered_answers();
+      "answer_timing": begin
+        run_fast_answer();
+        run_staggered_answers();
+      end
       "hot_handle":     run_hot_handle();
       "free_burst":     run_free_burst();
       "counter_errors": run_counter_errors();
