@@ -10,7 +10,9 @@ TB_PERIOD_NS := 1.0
 tb_json = python3 -c 'import json, sys; d = json.load(open("$(TB_DESIGN)")); $(1)'
 TB_RTL := $(shell $(call tb_json,print(" ".join(d["files"]))))
 TB_BENCH := $(shell $(call tb_json,print(" ".join(d["bench"]["files"]))))
-TB_SOURCES := $(TB_MODELS) $(TB_RTL) $(TB_BENCH)
+# read-only monitors of the buses and caches, which sign-off's bench may not contain
+TB_MONITORS := tb/erc_bus_monitor.sv
+TB_SOURCES := $(TB_MODELS) $(TB_RTL) $(TB_BENCH) $(TB_MONITORS)
 TB_RUN_COUNT := $(shell $(call tb_json,print(len(d["bench"]["plusargs"]))))
 TB_RUNS := $(shell seq 0 $$(($(TB_RUN_COUNT) - 1)))
 
