@@ -163,8 +163,8 @@ and ``u_slice3``, so every link has the same latency.
 Latency in the testbench
 ------------------------
 
-The testbench's latency run (``+test=latency``, seed 2) in the sign-off run
-of ``erc_top`` prints these figures.
+The testbench's latency run (``+test=latency``, seed 2) prints these
+figures, in sign-off and in ``make sim``.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +197,146 @@ every link, and the slice takes 5 from its ingress register to its copy
 register. Of the 7 transmit-done cycles, the transmit-done bus takes 2 (skid
 register and cache entry), the bank 3 and the freed-handle bus 2 (station
 and west free port register).
+
+Bus monitors
+~~~~~~~~~~~~
+
+``tb/erc_bus_monitor.sv`` watches the first and last register of every bus
+in the table of section Buses, in every run of ``make sim`` and of the
+four-state simulation. For each transfer it matches the value that the
+first register loaded with the one that the last register loads, counts
+the edges between them, prints ``FIGURE latency_<bus>`` at the end of the
+run, and fails the run when a transfer takes other than the cycles below.
+A transfer that the monitor cannot match (a value lost or changed on the
+way) also fails the run. The expected counts stand in one block of
+parameters at the head of the monitor, taken from the table of section
+Buses. Each bus is watched from the first cycle after its reset has reached
+every destination register, so the registers that a reset clears start no
+transfer.
+
+The monitors read registers inside ``erc_top`` by hierarchical name.
+Sign-off's bench may not reach inside the design, because it also runs on the
+netlists, so the monitor file is bound into the testbench only by
+``tb/tb.mk`` and is not among the bench files of ``design.json``. The
+latency figures below are therefore the project's own and not sign-off
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 8 10
+
+   * - Bus (figure)
+     - First register
+     - Last register
+     - Cycles
+     - Measured
+   * - Descriptor broadcast (``descriptor_sliceK``)
+     - ``u_ingress.in_desc_valid``, ``in_desc_data``
+     - Ingress register of ``u_sliceK``
+     - 1, 2 for slices 2 and 3
+     - 1, 1, 2, 2
+   * - Copy link (``copy_linkK``)
+     - Copy register of ``u_sliceK``
+     - ``copy_port_valid``, ``copy_port_data``
+     - 2, 1 for slices 2 and 3
+     - 2, 2, 1, 1
+   * - Copy credits (``copy_creditK``)
+     - ``copy_port_credit``
+     - Credit register of ``u_sliceK``
+     - 2, 1 for slices 2 and 3
+     - 2, 2, 1, 1
+   * - Count reports (``count_report_sliceK``)
+     - Count register of ``u_sliceK``
+     - ``u_count_merge.g_bank[B].copy_valid``
+     - 3, 2 for slices 2 and 3
+     - 3, 3, 2, 2
+   * - Slot requests (``slot_request_sliceK``)
+     - ``slot_req`` register of ``u_sliceK``
+     - ``u_ingress.slot_pending``
+     - 1, 2 for slices 2 and 3
+     - 1, 1, 2, 2
+   * - Walk credits (``walk_credit_sliceK``)
+     - ``walk_credit`` register of ``u_sliceK``
+     - ``u_ingress.walk_credits``
+     - 1, 2 for slices 2 and 3
+     - 1, 1, 2, 2
+   * - Descriptor handle to the count merge (``handle_line``)
+     - ``u_ingress.in_desc_valid``, handle bits
+     - ``u_count_merge.g_bank[B].copy_valid``, ``copy_handle``
+     - 7
+     - 7
+   * - Increments (``increment_bankB``)
+     - ``u_count_merge.g_bank[B].copy_valid``
+     - The cache entry of ``u_bankB`` that holds the handle with its
+       increment mark
+     - 1
+     - 1
+   * - Increment credits (``inc_credit_bankB``)
+     - ``u_bankB.u_flow.inc_credit``
+     - ``u_ingress.bank_credits``
+     - 1
+     - 1
+   * - Sweep done (``sweep_done``)
+     - ``sweep_done`` of the last bank to finish
+     - ``u_ingress.sweep_over``
+     - 1
+     - 1
+   * - Transmit-done (``txd_skid_linkI``)
+     - East port register of ``u_txd_port.g_link[I]``
+     - Skid register copy beside the handle's bank
+     - 1, more while a bank holds
+     - 1
+   * - Transmit-done into the cache (``txd_cache_bankB``)
+     - Skid register copy beside ``u_bankB``
+     - The cache entry that holds the handle
+     - 1
+     - 1
+   * - Hold (``hold_to_ready_low``, ``hold_to_ready_high``)
+     - ``u_bankB.u_flow.hold``, and the sweep done of all banks
+     - ``u_txd_port.txd_ready``
+     - 1
+     - 1
+   * - Freed handles (``free_bankB``)
+     - ``u_bankB.u_free_queue`` output register
+     - ``u_free_port.port_valid``, ``port_handle``
+     - 2
+     - 2
+   * - Ring, between nodes (``ring_sliceK_to_sliceK+1``)
+     - Ring output register of ``u_sliceK``
+     - Ring input register of the next slice
+     - 1 ``ring_clk``
+     - 1
+   * - Ring, through a node (``ring_through_sliceK``, ``ring_through_top``)
+     - Ring output register of the previous slice
+     - Ring output register of the node, for flits it passes on
+     - 2 ``ring_clk``, 1 through ``u_ring_top``
+     - 2, 2, 2, 1
+   * - Core reset distribution (``reset_core``)
+     - ``u_core_reset_sync.stage1``
+     - One register per destination (``slice_core_reset_n``,
+       ``bank_reset_n``, ``ingress_reset_n``, ``merge_reset_n``,
+       ``txd_reset_n``, ``free_reset_n``, ``copy_reset_n``,
+       ``station_reset_n``, ``status_reset_n``)
+     - 2
+     - 2
+   * - Ring reset distribution (``reset_ring``)
+     - ``u_ring_reset_sync.stage1``
+     - ``slice_ring_reset_n``, ``status_ring_reset_n``
+     - 2 ``ring_clk``
+     - 2
+
+The measured column is from every run of ``make sim`` at the commit that
+added the monitors, where each figure was the same in all twelve runs
+(``hold_to_ready_low`` in the six runs that raise ``hold``). A transmit-done
+that waits in the skid buffer takes longer, so that bus is judged by its
+shortest transfer, and none may be shorter. The increment and transmit-done
+rows into the cache check that an entry holds the handle one cycle after
+the register, which is the bank's first pipeline stage.
+
+The scan chains are out of the bench's reach. The testbench holds
+``scan_en`` and ``test_mode`` low and the top's own chains are stitched in
+the layout, so the shift path is covered by the scan shift simulation of
+the netlists and not by these monitors.
 
 Wire by layer
 -------------
