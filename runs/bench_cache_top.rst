@@ -1,0 +1,207 @@
+Random bank order, cache top entries and the free port reset
+============================================================
+
+This record covers three additions to the testbench and the mutant run of
+the top that followed them. Figures come from ``make sim`` at commit
+``a5a6481`` unless a run names another source.
+
+Random bank order
+-----------------
+
+The buffer manager reissues freed handles in any order, so the sustained
+rate is now measured with ``handle[1:0]`` drawn at random for every
+descriptor (``+test=random_banks``, seed 14), with the queue managers
+answering as in the in-turn workload. This run gives the three rate goals
+of sign-off. The in-turn run (``+test=workload``) stays and prints its
+rates as ``in_turn_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Descriptors
+     - Copies
+     - Transmit-dones
+   * - In turn (``workload``, seed 1)
+     - 1000
+     - 4000
+     - 4000
+   * - Random bank order (``random_banks``, seed 14)
+     - 765
+     - 3057
+     - 3058
+
+Figures are per 1000 cycles over a window of 3000 cycles. In the random
+run ``txd_ready`` was never low, so the loss is in ``desc_ready``: a bank
+that takes several descriptors in a row runs out of increment credits.
+The counter banks chapter (section Increment credits) puts the need at
+about nine credits per bank, and depth 16 grants five. The run checks
+every copy, freed handle and error count, and leaves the rate to the goals,
+so that the mutant runs still have a passing bench. The three goals stand
+in ``signoff/pending``.
+
+Cache filled to its top entries
+-------------------------------
+
+``fill_top`` in the ``free_burst`` run fills the cache of each bank eight
+times. Eight last transmit-dones in four files fill the free queue, and
+after a gap of 0 to 3 cycles 64 distinct last transmit-dones follow, four a
+cycle. Five descriptors of the bank spend its increment credits during the
+burst, with 64, 124, 4, 6 and 2 copies, so that increments of those counts
+take entries while the burst keeps the bank from granting new credits.
+Odd trials add handles with two copies, whose transmit-dones arrive
+together (a change of -2), and surplus transmit-done pairs on idle counters
+in consecutive cycles, which merge into an entry without an increment.
+Keys are drawn at random from the bank's free handles. Pass and fail come
+from the ports: every freed handle, the drain and the error counts.
+
+The occupancy probe of ``tb/erc_bus_monitor.sv`` reported the highest entry
+taken in each bank. The three depths other than 16 were run from copies of
+``erc_top.sv`` under ``build/`` with another default, since the bench may
+not override the parameter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Depth
+     - Runs before ``fill_top``
+     - With ``fill_top``
+     - Outcome
+   * - 8
+     - not run
+     - no entry
+     - Every run fails: the top accepts no descriptor
+   * - 12
+     - not run
+     - entry 9 in every bank
+     - ``free_burst`` passes
+   * - 16
+     - entry 12 in bank 3 (mutant survivor 26)
+     - entry 13 in every bank, 13 entries in use
+     - every run passes
+   * - 32
+     - not run
+     - entry 29 in every bank
+     - ``free_burst`` fails on the bench's own bound of 40 cycles for a
+       descriptor with no copy (41 measured)
+
+At depth 16 entry 13 held 22 or 23 of its 23 key, file, change and
+increment bits at both values in every bank.
+
+The highest entry reached is ``CACHE_DEPTH`` - 3 at every depth. The bank's
+rules bound it as follows. Let U be the entries in use at the start of a
+cycle, A the decrement lanes that take an entry in it, H the credits
+outstanding and I the RMWs that issue at its closing edge. Hold rises after
+a cycle in which U - I + H + A reaches ``CACHE_DEPTH`` - 8, so the last cycle
+with ``hold`` staying low has at most ``CACHE_DEPTH`` - 9, and two more
+groups of four follow it. Hold falls after a cycle with at most
+``CACHE_DEPTH`` - 5, and one group follows. Either way U + A + H stays at or
+below ``CACHE_DEPTH`` - 1 - I. Entries are taken in index order among those
+free at the start of the cycle, so the highest entry a cycle can take is
+U + A - 1.
+
+* Entry ``CACHE_DEPTH`` - 1 would need U + A = ``CACHE_DEPTH``, which the
+  bound forbids. No legal sequence takes it: the hold rule leaves one entry
+  unused whatever the traffic. This is a finding for the specification,
+  which says the cache holds ``CACHE_DEPTH`` entries. A mutant in that
+  entry can only survive.
+* Entry ``CACHE_DEPTH`` - 2 needs H = 0, U - I + A exactly at the threshold,
+  four new keys in each following group and I = 0 at the edge before the
+  last group. I = 0 with entries waiting needs the free queue rule to stop
+  every RMW, that is, queued handles and RMWs in flight filling all eight
+  places, and that never lasts two cycles, because the queue drains one
+  handle a cycle. The trials did not reach it, and no sequence was found
+  that does.
+
+At depth 8 the bank grants a credit only while fewer than
+``CACHE_DEPTH`` - 8 = 0 entries are committed, so it never grants one, and
+``desc_ready`` never rises after the reset. The counter banks chapter says
+the bank works at every depth from 8 to 32. The RTL must either keep
+``CACHE_DEPTH`` at 9 or more, or let R fall below 8 at small depths.
+
+Free port reset
+---------------
+
+The ``reset_traffic`` run now applies four more core resets of 40 ns, the
+specification's minimum, while freed handles stream to the west ports,
+started in four consecutive cycles of the stream. The bench checks that
+every output is low from the fifth ``clk`` edge after ``rst_n`` falls, and
+that no freed handle appears in the first cycle after the reset or during
+the sweep.
+
+The survivor "``free_reset_n`` stuck at 1" takes the reset away from the
+free port register. That register then follows the free station, whose
+flags are cleared at the same edge, so the port shows a stale handle for
+one cycle, at the fourth edge after ``rst_n`` falls, and is low from the
+fifth. The specification allows exactly that. A copy of the RTL with the
+mutant and a copy of the bench that checks from the fourth edge show it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``reset_traffic``, seed 10
+     - Outputs low from edge 5 (committed)
+     - Outputs low from edge 4
+   * - RTL as committed
+     - pass
+     - pass
+   * - RTL with ``free_reset_n`` stuck at 1
+     - pass
+     - fail, ``free_valid 1000`` and 5 more during the reset
+
+Every output of the RTL is low from the fourth edge (two synchronizer
+stages, the distribution register and the reset of the port register).
+Stating the fourth edge in the specification's section Resets would let
+the bench catch this mutant. The bench keeps the fifth, as specified.
+
+Mutants
+-------
+
+``signoff run signoff/erc_top.toml --only bench,mutants`` at commit
+``fe259e7`` (the monitor file is not part of sign-off's bench) passed the
+bench and caught 27 of the 30 mutants drawn over all modules, against 26
+needed, and 18 of the 20 in control logic. The run failed only because the
+pending row of the mutants had nothing left to cover, and that row is
+removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Run
+     - All modules
+     - Control logic
+   * - Last sign-off of the top
+     - 24 of 30
+     - 18 of 20
+   * - This run
+     - 27 of 30
+     - 18 of 20
+
+The survivors in entries 6 and 13 and the allocation select of the last
+entries (new change bit 3 of entry 6, ``take`` stuck at 1, entry 13's valid
+bit in ``take``) are now caught. Three survive in the draw over all modules:
+
+* ``free_reset_n`` stuck at 1, which the specification's reset window
+  allows, as above.
+* Bit 3 of the entry count in ``u_bank0.u_flow`` stuck at 0. The count
+  then reads 8 less from 8 entries on, ``hold`` rises later, and the cache
+  must run out of entries before an update is lost. No run took bank 0
+  that far under the mutant.
+* The increment mark of entry 4 of bank 3 stuck at 1 on a merge. It frees
+  a handle only when surplus transmit-dones of an idle counter merge in
+  entry 4 of bank 3, which the surplus pairs of ``fill_top`` did not hit.
+
+In control logic, ``issued`` stuck at 0 for one entry of bank 0, which
+the draw does not name, and the increment mark of entry 15 of bank 2 at
+allocation survive. Entry 15 is never taken at depth 16.
+
+Not checked
+-----------
+
+Entry ``CACHE_DEPTH`` - 2 was not reached at any depth. Depths 8, 12 and 32
+were run for ``free_burst``, ``workload``, ``hot_handle`` and (at 12)
+``latency`` only, from copies outside the repository.
