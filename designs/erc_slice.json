@@ -66,10 +66,10 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=random_banks +seed=14",
       "+test=latency +seed=2",
       "+test=replication +seed=3",
-      "+test=fast_answer +seed=4",
-      "+test=staggered_answers +seed=13",
+      "+test=answer_timing +seed=4",
       "+test=hot_handle +seed=5",
       "+test=free_burst +seed=6",
       "+test=counter_errors +seed=7",
