@@ -78,7 +78,7 @@ not override the parameter.
      - entry 9 in every bank
      - ``free_burst`` passes
    * - 16
-     - entry 12 in bank 3 (mutant survivor 26)
+     - entry 13 never taken in bank 3 (mutant survivor 26)
      - entry 13 in every bank, 13 entries in use
      - every run passes
    * - 32
@@ -204,4 +204,9 @@ Not checked
 
 Entry ``CACHE_DEPTH`` - 2 was not reached at any depth. Depths 8, 12 and 32
 were run for ``free_burst``, ``workload``, ``hot_handle`` and (at 12)
-``latency`` only, from copies outside the repository.
+``latency`` only, from copies outside the repository. At depth 32 the
+bench's own bound of 40 cycles for freeing a descriptor with no copy is too
+tight for ``fill_top``, because such a descriptor can wait behind a full
+cache. A bound of 14 cycles plus one per entry of the deepest cache (46)
+would hold, and the bench keeps 40 until the mutant run is repeated with
+the change.
