@@ -17,9 +17,9 @@ module erc_tb;
   // the first ring_clk edge after ring_rst_n rises that takes a packet's first flit
   localparam int RING_RESUME_EDGES = 5;
 
-  // A handle with no copy is freed 13 cycles after acceptance on an idle bank.
-  // Other runs allow queueing behind other updates up to this bound of the bench.
-  localparam int ZERO_COPY_FREE_BOUND = 40;
+  // A handle with no copy is freed 14 cycles after acceptance on an idle bank. Elsewhere it may wait
+  // behind every entry of a full cache, one cycle each, and 32 entries is the deepest cache.
+  localparam int ZERO_COPY_FREE_BOUND = 14 + 32;
 
   typedef struct {
     int     handle;
@@ -1535,11 +1535,11 @@ module erc_tb;
 
     // surplus transmit-dones of idle counters, two of a handle in consecutive cycles, so that the
     // second merges into an entry that holds no increment
-    for (int p = 0; p < (pairs ? 3 : 0); p++) begin
+    for (int p = 0; p < (pairs ? 6 : 0); p++) begin
       handle = take_random_handle(bank, random_range(0, 3));
       quarantine[handle] = 1'b1;
-      txd_insert(p % 4, handle, start + 5 + gap + 4 * p);
-      txd_insert((p + 1) % 4, handle, start + 6 + gap + 4 * p);
+      txd_insert(p % 4, handle, start + 3 + gap + 3 * p);
+      txd_insert((p + 1) % 4, handle, start + 4 + gap + 3 * p);
     end
 
     for (int k = 0; k < 4; k++) begin
