@@ -69,7 +69,7 @@ module erc_bus_monitor;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // register to register cycles of doc/bus_plan.rst, section Buses; the ring counts ring_clk cycles
+  // register to register cycles of the bus plan, section Buses; the ring counts ring_clk cycles
   localparam int DESCRIPTOR_NEAR = 1;
   localparam int DESCRIPTOR_FAR = 2;
   localparam int COPY_NEAR = 2;
@@ -589,7 +589,7 @@ module erc_bus_monitor;
       check(sweep_done.finish(cycle));
     end
 
-    // transmit-done: port register to the skid register copies, when nothing waits in the skid buffer
+    // transmit-done: port register to the skid register copies
     for (int i = 0; i < 4; i++) begin
       if (s_txd_port_valid[i]) begin
         txd_port[i].start(cycle, {50'h0, s_txd_port_handle[i]});
