@@ -69,4 +69,5 @@ Not covered
 The monitors are not part of sign-off's bench, which may not reach inside
 the design, so their figures are not sign-off figures and the mutant runs
 do not see them. The scan chains are out of the bench's reach. The
-monitors were run only at ``CACHE_DEPTH`` 16.
+monitors ran in all runs at ``CACHE_DEPTH`` 16, and in the few runs made at
+depths 12 and 32 from copies of the RTL under ``build/``.

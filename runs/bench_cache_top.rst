@@ -84,8 +84,9 @@ not override the parameter.
    * - 32
      - not run
      - entry 29 in every bank
-     - ``free_burst`` fails on the bench's own bound of 40 cycles for a
-       descriptor with no copy (41 measured)
+     - ``free_burst`` failed on the bench's own bound of 40 cycles for a
+       descriptor with no copy (41 measured), and passes with the bound of
+       46 at commit ``f012d93``
 
 At depth 16 entry 13 held 22 or 23 of its 23 key, file, change and
 increment bits at both values in every bank.
@@ -180,6 +181,9 @@ removed.
    * - This run
      - 27 of 30
      - 18 of 20
+   * - Repeated at commit ``f012d93``
+     - 28 of 30
+     - 18 of 20
 
 The survivors in entries 6 and 13 and the allocation select of the last
 entries (new change bit 3 of entry 6, ``take`` stuck at 1, entry 13's valid
@@ -193,7 +197,9 @@ bit in ``take``) are now caught. Three survive in the draw over all modules:
   that far under the mutant.
 * The increment mark of entry 4 of bank 3 stuck at 1 on a merge. It frees
   a handle only when surplus transmit-dones of an idle counter merge in
-  entry 4 of bank 3, which the surplus pairs of ``fill_top`` did not hit.
+  entry 4 of bank 3, which three surplus pairs a trial did not hit. With six
+  pairs a trial and the zero-copy bound of 46 (commit ``f012d93``) the run
+  was repeated, and ``free_burst`` caught it, for 28 of 30.
 
 In control logic, ``issued`` stuck at 0 for one entry of bank 0, which
 the draw does not name, and the increment mark of entry 15 of bank 2 at
@@ -205,8 +211,7 @@ Not checked
 Entry ``CACHE_DEPTH`` - 2 was not reached at any depth. Depths 8, 12 and 32
 were run for ``free_burst``, ``workload``, ``hot_handle`` and (at 12)
 ``latency`` only, from copies outside the repository. At depth 32 the
-bench's own bound of 40 cycles for freeing a descriptor with no copy is too
-tight for ``fill_top``, because such a descriptor can wait behind a full
-cache. A bound of 14 cycles plus one per entry of the deepest cache (46)
-would hold, and the bench keeps 40 until the mutant run is repeated with
-the change.
+bench's own bound of 40 cycles for freeing a descriptor with no copy was
+too tight for ``fill_top``, because such a descriptor can wait behind a
+full cache. The bound is now 14 cycles plus one per entry of the deepest
+cache (46).
