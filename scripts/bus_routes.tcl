@@ -212,7 +212,7 @@ proc overlap {low high box_low box_high} {
 
 # wire length of a net by layer, all of it and over the slices
 proc add_wire {net} {
-  global length over slice_boxes
+  global length over slice_boxes segments bus dbu
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return
@@ -242,6 +242,8 @@ proc add_wire {net} {
       set yl [expr {min($y0, $y1)}]
       set yh [expr {max($y0, $y1)}]
       dict incr length $layer [expr {$xh - $xl + $yh - $yl}]
+      puts $segments [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $bus $layer \
+        [expr {double($xl) / $dbu}] [expr {double($yl) / $dbu}] [expr {double($xh) / $dbu}] [expr {double($yh) / $dbu}]]
       foreach box $slice_boxes {
         lassign $box bxl byl bxh byh
         if {$yl == $yh && $yl >= $byl && $yl <= $byh} {
@@ -255,16 +257,63 @@ proc add_wire {net} {
   }
 }
 
-set layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
-file mkdir build/bus_plan
-set report [open build/bus_plan/bus_routes.txt w]
-set header [format "%-20s %5s %8s" bus nets total_um]
-foreach layer $layers {
-  append header [format " %7s" $layer]
+# registers and slice pins at the ends of a bus's nets, by group: indices
+# and the synthesized register suffix are dropped
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
 }
-append header "   over slices by layer"
-puts $header
-puts $report $header
+
+proc station_group {iterm} {
+  set inst [$iterm getInst]
+  set name [plain [$inst getName]]
+  if {[[$inst getMaster] getName] eq "erc_slice"} {
+    return "$name pins"
+  }
+  regsub {\$.*$} $name "" name
+  regsub {(\[\d+\])+$} $name "" name
+  regsub -all {\[\d+\]} $name {[*]} name
+  return $name
+}
+
+# a register counts where the bus drives its data input or its output drives
+# the bus, not where the scan chain passes
+proc add_stations {net} {
+  global stations
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {([is_register $inst] && ($pin eq "D" || [$iterm getIoType] eq "OUTPUT"))
+        || [[$inst getMaster] getName] eq "erc_slice"} {
+      dict set stations [station_group $iterm] [$inst getName] 1
+    }
+  }
+}
+
+set layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set out build/bus_plan
+if {[info exists ::env(BUS_OUT)]} {
+  set out $::env(BUS_OUT)
+}
+file mkdir $out
+set report [open $out/bus_routes.tsv w]
+set net_list [open $out/bus_nets.tsv w]
+set segments [open $out/bus_segments.tsv w]
+
+# outlines of the die, the slices and the register files, for the picture
+set outlines [open $out/outlines.tsv w]
+proc outline {kind box} {
+  global outlines dbu
+  puts $outlines [format "%s\t%.3f\t%.3f\t%.3f\t%.3f" $kind [expr {double([$box xMin]) / $dbu}] \
+    [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+outline die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    outline [[$inst getMaster] getName] [$inst getBBox]
+  }
+}
+close $outlines
+puts $report [join [concat bus nets total $layers over_M6 over_M7 stations] \t]
 
 set empty 0
 foreach {bus rules} $buses {
@@ -289,8 +338,11 @@ foreach {bus rules} $buses {
   }
   set length [dict create]
   set over [dict create]
+  set stations [dict create]
   dict for {name net} $found {
     add_wire $net
+    add_stations $net
+    puts $net_list "$bus\t$name"
   }
   set total 0
   foreach layer $layers {
@@ -301,21 +353,24 @@ foreach {bus rules} $buses {
   if {[dict size $found] == 0} {
     incr empty
   }
-  set line [format "%-20s %5d %8.1f" $bus [dict size $found] [expr {double($total) / $dbu}]]
+  set row [list $bus [dict size $found] [format %.1f [expr {double($total) / $dbu}]]]
   foreach layer $layers {
-    set um [expr {[dict exists $length $layer] ? double([dict get $length $layer]) / $dbu : 0.0}]
-    append line [format " %7.1f" $um]
+    lappend row [format %.1f [expr {[dict exists $length $layer] ? double([dict get $length $layer]) / $dbu : 0.0}]]
   }
-  append line "  "
-  foreach layer $layers {
-    if {[dict exists $over $layer] && [dict get $over $layer] > 0} {
-      append line [format " %s %.1f" $layer [expr {double([dict get $over $layer]) / $dbu}]]
-    }
+  foreach layer {M6 M7} {
+    lappend row [format %.1f [expr {[dict exists $over $layer] ? double([dict get $over $layer]) / $dbu : 0.0}]]
   }
-  puts $line
-  puts $report $line
+  set groups {}
+  dict for {group members} $stations {
+    lappend groups "$group ([dict size $members])"
+  }
+  lappend row [join [lsort $groups] {; }]
+  puts [join $row "  "]
+  puts $report [join $row \t]
 }
 close $report
+close $net_list
+close $segments
 
 # a bus that matched no net means a pattern lost its instances
 if {$empty > 0} {
