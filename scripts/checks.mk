@@ -30,7 +30,7 @@ SLICE_NETLIST := $(SLICE_SIGNOFF)/layout/final.v
 TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest check-targets \
-  flat-timing scan-chains scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist ci signoff \
+  bus-routes flat-timing slice-budgets bus-plan scan-chains scan-sim-run checks-selftest scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist ci signoff \
   ci-signoff-slice ci-signoff-top ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top \
   signoff-slice signoff-top
 
@@ -80,34 +80,64 @@ check-targets:
 	  --bench-log '$(TOP_SIGNOFF)/bench/run.*.log' \
 	  --slice-report $(SLICE_SIGNOFF)/report.json --top-report $(TOP_SIGNOFF)/report.json
 
-# flat timing of both levels at each mode's slow and fast corner
+# top-level buses on the routed top: wire by layer, stations and a picture
+BUS_PLAN := $(BUILD)/bus_plan
+BUS_NETS := $(BUS_PLAN)/bus_nets.tsv
+
+bus-routes:
+	@mkdir -p $(BUS_PLAN)
+	BUS_DEF=$(TOP_SIGNOFF)/layout/final.def BUS_OUT=$(BUS_PLAN) \
+	  openroad -no_splash -exit scripts/bus_routes.tcl > $(BUS_PLAN)/bus_routes.log 2>&1 \
+	  || { tail -n 20 $(BUS_PLAN)/bus_routes.log; exit 1; }
+	grep -E '^(PASS|FAIL) ' $(BUS_PLAN)/bus_routes.log
+	python3 scripts/bus_picture.py --segments $(BUS_PLAN)/bus_segments.tsv --outlines $(BUS_PLAN)/outlines.tsv \
+	  --out runs/erc_top_buses.png
+
+# Flat timing of both levels in every mode, setup at the slow corner and
+# hold at the fast one: the whole design, each bus of the bus plan and each
+# slice port against its budget.
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 kit_libs = $(foreach vt,L R SL,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_, \
   AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
   SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz))
 FLAT_TIMING_RUN ?= sta -no_splash -threads $(CHECK_CORES) -exit
+FLAT_TIMING := $(CHECKS)/flat_timing
+FLAT_MODES := func shift
 
 flat-timing:
-	@mkdir -p $(CHECKS)/flat_timing
+	@mkdir -p $(FLAT_TIMING)
+	@rm -f $(FLAT_TIMING)/*.txt $(FLAT_TIMING)/*.tsv
 	@modes="$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) modes)"; \
 	failed=0; \
-	[ -n "$$modes" ] || { echo "FAIL flat_timing: no mode in $(TOP_SIGNOFF_CONFIG)"; failed=1; }; \
+	for wanted in $(FLAT_MODES); do \
+	  echo " $$modes " | grep -q " $$wanted " || { echo "FAIL flat_timing.$$wanted: no such mode in $(TOP_SIGNOFF_CONFIG)"; failed=1; }; \
+	done; \
 	for mode in $$modes; do \
 	  for role in slow fast; do \
 	    corner=$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) corner $$role); \
-	    log=$(CHECKS)/flat_timing/$$mode.$$corner.log; \
+	    log=$(FLAT_TIMING)/$$mode.$$corner.log; \
 	    FLAT_MODE=$$mode FLAT_ROLE=$$role FLAT_CORNER=$$corner \
 	    FLAT_SDC="$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) sdc $$mode)" \
+	    FLAT_SLICE_SDC="$$($(SETTINGS) $(SLICE_SIGNOFF_CONFIG) sdc $$mode)" \
 	    FLAT_VARS="$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) vars $$mode)" \
 	    FLAT_LIBS="$(call kit_libs,$${corner}) $$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) macro_libs $$role erc_slice)" \
 	    FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
 	    FLAT_SLICE_SPEF=$(SLICE_SIGNOFF)/parasitics/$$corner.spef FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
-	    FLAT_REPORT=$(CHECKS)/flat_timing/$$mode.$$corner.txt \
+	    FLAT_BUS_NETS=$(BUS_NETS) FLAT_REPORT=$(FLAT_TIMING)/$$mode.$$corner.txt \
 	    $(FLAT_TIMING_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	    grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL flat_timing.$$mode.$$corner: no result (see $$log)"; failed=1; }; \
+	    grep -E '^(PASS|FAIL) ' $$log | grep -v '\.budget\.' || { echo "FAIL flat_timing.$$mode.$$corner: no result (see $$log)"; failed=1; }; \
+	    grep -c '^FAIL .*\.budget\.' $$log | sed "s/^/budget misses in $$mode at $$corner: /"; \
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# slice budgets against flat timing, and the bus plan's table, as committed
+# documents; each fails on a missing or failed input
+slice-budgets:
+	python3 scripts/slice_budgets.py --flat $(FLAT_TIMING) --out doc/slice_budgets.inc
+
+bus-plan:
+	python3 scripts/bus_table.py --routes $(BUS_PLAN)/bus_routes.tsv --flat $(FLAT_TIMING) --out doc/bus_table.inc
 
 # the kit's cell models in every flavour, as run-time copies
 KIT_CELL_MODELS := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_*.v empty.v))
@@ -133,7 +163,10 @@ scan-chains:
 	  --plusargs-out $(CHECKS)/scan/chains.plusargs > $(CHECKS)/scan/erc_top_chains.log 2>&1
 	grep scan_chains $(CHECKS)/scan/erc_slice_chains.log $(CHECKS)/scan/erc_top_chains.log
 
-scan-sim: scan-chains $(CHECKS)/netlist.f
+scan-sim: scan-chains
+	$(MAKE) --no-print-directory scan-sim-run
+
+scan-sim-run: $(CHECKS)/netlist.f
 	printf '%s\n' tb/scan_shift_tb.sv > $(CHECKS)/scan/bench.f
 	$(call check_sim,scan_shift_tb,$(CHECKS)/scan/bench.f $(CHECKS)/netlist.f $(CHECKS)/scan/chains.plusargs,$(CHECK_SIM_ZERO_DELAY)) \
 	  > $(CHECKS)/scan/sim.log 2>&1 || { tail -n 30 $(CHECKS)/scan/sim.log; exit 1; }
@@ -159,6 +192,29 @@ xprop-sim-netlist: $(CHECKS)/netlist.f
 	  > $(CHECKS)/xprop/netlist.log 2>&1 || { tail -n 30 $(CHECKS)/xprop/netlist.log; exit 1; }
 	grep -q '^XPROP PASS' $(CHECKS)/xprop/netlist.log
 	grep '^XPROP' $(CHECKS)/xprop/netlist.log
+
+# Bad inputs for the checks beside sign-off: each case's run.sh must fail
+# and print every line of its expect file.
+CHECK_CASES := $(wildcard tests/cases/checks_*)
+
+checks-selftest:
+	@mkdir -p $(CHECKS)/selftest
+	@failed=0; \
+	for case in $(CHECK_CASES); do \
+	  name=$$(basename $$case); \
+	  out=$(abspath $(CHECKS))/selftest/$$name; \
+	  rm -rf $$out; mkdir -p $$out; \
+	  if OUT=$$out CASE=$$case bash $$case/run.sh > $$out.log 2>&1; then \
+	    echo "FAIL $$name: the check passed a bad input (see $$out.log)"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  lost=$$(while read -r line; do grep -qF -- "$$line" $$out.log || echo "$$line"; done < $$case/expect); \
+	  if [ -z "$$lost" ]; then \
+	    echo "PASS $$name: fails as expected"; \
+	  else \
+	    echo "FAIL $$name: no '$$lost' in $$out.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # Steps run in order and each is counted, so one failure still lets the
 # later steps show their own state. A step prints its verdict lines, or the
@@ -207,7 +263,7 @@ ci-early-top:
 	signoff run $(TOP_SIGNOFF_CONFIG) --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top -j $(CHECK_CORES)
 
 # every level from its sources to GDS, signed off, then the project's own checks
-SIGNOFF_STEPS := slice top signoff-slice signoff-top flat-timing scan-sim xprop-sim check-targets
+SIGNOFF_STEPS := slice top signoff-slice signoff-top bus-routes flat-timing slice-budgets bus-plan scan-sim xprop-sim check-targets
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(CHECKS)/signoff,$(SIGNOFF_STEP_TIMEOUT))
