@@ -15,7 +15,7 @@ CELLS_TOLERANCE_PCT = 5.0
 MACROS = 32
 DESC_TO_COPY_MAX = 11
 TXD_TO_FREE_MAX = 10
-IR_DROP_MAX_PCT = {"erc_slice": 1.0, "erc_top": 2.0, "all": 3.0}
+IR_DROP_MAX_PCT = 3.0
 
 
 def parse_args():
@@ -114,34 +114,49 @@ def check_latency(report, patterns):
                     % (worst, len(values), source, bound), "erc_top")
 
 
+# Each rail's drop is read from the ir check of each level's sign-off report.
+# The levels' drops add, so their sum per rail is held to the specification's
+# limit, while sign-off holds each level to its own share.
 def read_ir(path):
     if not os.path.isfile(path):
         return None, "no report %s" % path
     with open(path) as handle:
-        figures = json.load(handle).get("figures", {})
-    value = figures.get("ir_drop_pct")
-    if isinstance(value, dict):
-        value = max(value.values()) if value else None
-    if not isinstance(value, (int, float)):
-        return None, "no ir_drop_pct in %s" % path
-    return float(value), None
+        report = json.load(handle)
+    section = report.get("checks", {}).get("ir")
+    if not isinstance(section, dict) or not section.get("items"):
+        return None, "no ir check in %s" % path
+    drops = {}
+    for item in section["items"]:
+        match = re.match(r"drop/(\w+)$", item.get("name", ""))
+        value = re.match(r"\s*([0-9.]+)\s*%", item.get("text", ""))
+        if match and value:
+            drops[match.group(1)] = float(value.group(1))
+    if not drops:
+        return None, "no rail's drop in the ir check of %s" % path
+    return drops, None
 
 
 def check_ir(report, paths):
     drops = {}
     for level, path in paths.items():
-        value, error = read_ir(path)
+        values, error = read_ir(path)
         if error:
-            report.item("ir_drop", False, error, level)
+            # named apart from the drop, so that no pending row covers it
+            report.item("ir_report", False, error, level)
             continue
-        drops[level] = value
-        report.item("ir_drop", value <= IR_DROP_MAX_PCT[level], "%.2f%% (at most %.0f%%)" % (value, IR_DROP_MAX_PCT[level]), level)
-    if len(drops) == 2:
-        total = sum(drops.values())
-        report.item("ir_drop", total <= IR_DROP_MAX_PCT["all"],
-                    "%.2f%% through both levels (at most %.0f%%)" % (total, IR_DROP_MAX_PCT["all"]), "all")
-    else:
-        report.item("ir_drop", False, "the drop of both levels is not known", "all")
+        drops[level] = values
+    if len(drops) != len(paths):
+        return
+    rails = sorted(set().union(*(values.keys() for values in drops.values())))
+    for rail in rails:
+        missing = [level for level in paths if rail not in drops[level]]
+        if missing:
+            report.item("ir_report_%s" % rail, False, "no drop of %s in the report of %s" % (rail, ", ".join(missing)), "all")
+            continue
+        total = sum(drops[level][rail] for level in paths)
+        parts = ", ".join("%s %.2f%%" % (level, drops[level][rail]) for level in paths)
+        report.item("ir_drop_%s" % rail, total <= IR_DROP_MAX_PCT,
+                    "%.2f%% through both levels (%s; at most %.0f%%)" % (total, parts, IR_DROP_MAX_PCT), "all")
 
 
 def main():
