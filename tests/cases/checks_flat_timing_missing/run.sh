@@ -1,0 +1,1 @@
+make --no-print-directory flat-timing TOP_SIGNOFF=$CASE FLAT_TIMING=$OUT
