@@ -17,9 +17,9 @@ set dbu [$block getDefUnits]
 
 # Each bus is a list of rules. "from" follows a driver's net through the
 # repeaters to the first other cells and keeps the nets that reach a load
-# matching the rule's load pattern. "to" follows a sink's net back through the
-# repeaters. Names are matched with their escapes removed, as inst/pin or
-# port/NAME.
+# matching the rule's load pattern. "to" follows a sink register's data
+# input back through the repeaters. Names are matched with their escapes
+# removed, as inst/pin or port/NAME.
 set buses {
   descriptor_near {
     {from {^u_ingress\.(in_desc_data|in_desc_valid|in_slot|in_slot_slice)} {^(u_slice[01]/|u_broadcast_station\.)}}
@@ -330,7 +330,7 @@ foreach {bus rules} $buses {
     } else {
       foreach pin $inputs {
         lassign $pin name net
-        if {[regexp $pattern $name]} {
+        if {[regexp $pattern $name] && [string match */D $name]} {
           follow_back $net
         }
       }
