@@ -68,7 +68,7 @@ set_propagated_clock [all_clocks]
 # held at 1, which leaves the registers behind it without a clock in the
 # shift mode. The test controls are therefore held at the pins that their
 # buffer trees reach, and a clock gate's test enable held at 1 is left
-# unknown, so that the gate passes the clock, with its arcs disabled.
+# unknown, so that the gate passes the clock.
 proc tree_loads {net} {
   set loads {}
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -104,8 +104,9 @@ set released 0
 foreach entry $held {
   lassign $entry pin value
   if {$value eq "1" && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    # held in the mode, so no arc into the test enable is timed
-    set_disable_timing $pin
+    # The mode holds it at 1 throughout, as the case analysis would, so no
+    # path ends there.
+    set_false_path -to $pin
     incr released
   } elseif {$value in {0 1}} {
     set_case_analysis $value $pin
