@@ -83,6 +83,7 @@ proc tree_loads {net} {
       continue
     }
     set cell [get_cells -of_objects $pin]
+    dict set ::held_tree [get_full_name $pin] 1
     if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
       foreach out [get_pins -of_objects $cell -filter "direction == output"] {
         set loads [concat $loads [tree_loads [get_nets -of_objects $out]]]
@@ -94,6 +95,7 @@ proc tree_loads {net} {
   return $loads
 }
 set held {}
+set held_tree [dict create]
 foreach port [get_ports -quiet {scan_en test_mode}] {
   foreach pin [tree_loads [get_nets [get_name $port]]] {
     lappend held [list $pin [sta::pin_sim_logic_value $pin]]
@@ -283,11 +285,15 @@ proc mean {values} {
 }
 
 # A port without a timed path is accepted only where it is constant in the
-# mode, or where the top leaves an output unread.
+# mode, on the test controls' trees that the mode holds, or where the top
+# leaves an output unread.
 proc untimed_reason {pin port} {
   set value [sta::pin_sim_logic_value $pin]
   if {$value eq "0" || $value eq "1"} {
     return constant
+  }
+  if {[dict exists $::held_tree [get_full_name $pin]]} {
+    return "held by the mode"
   }
   if {[get_property $pin direction] eq "output"} {
     set outside [get_nets -quiet -of_objects $port]
