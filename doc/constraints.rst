@@ -42,6 +42,11 @@ The SRAMs (``fakeram_256x64`` and ``fakeregfile_128x64``) have a typical
 view only, so their cell delays are derated by 10%. Once the clock tree is
 built (``::clock_tree_built`` set to 1) the clocks are propagated.
 
+The files set no maximum transition (``set_max_transition``), on clock
+paths or elsewhere. There is therefore no clock-path slew limit of the
+project's own and no check of it, and the slew limits are those of the
+Liberty files, which sign-off checks.
+
 Every input is driven by ``BUFx4_ASAP7_75t_L``, clocks included. Outputs
 carry the loads of the top's limits: 5 fF on ``desc_ready`` and ``free*``,
 15 fF on the copy and transmit-done outputs and 10 fF on the rest. The
@@ -198,6 +203,38 @@ each mode.
 In the shift mode the functional slice ports keep their functional
 budgets. They are met by the top's registers at any period, and only the
 scan ports, the test controls and the ring change with the mode.
+
+Budgets against flat timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tables below compare every slice port's budget with the time that the
+top leaves outside the slice in the flat timing of the final layouts of
+both levels, with the extracted parasitics of each level and each slice
+under its own instance. The flat timing script reads the budgets from the
+slice's constraint file of each mode as written, so the tables hold exactly
+the budgets that the slice is closed against. For an input the flat figure
+is the arrival at the port buffer next to the pin. For an output it is the
+period less the setup uncertainty and the required time at the port buffer
+(for the minimum, the required time less the hold uncertainty, negated).
+Both are counted from the mean clock arrival at the registers of that
+slice on the port's clock. The maximum is taken at SS and must not exceed
+the ``-max`` budget. The minimum is taken at FF and must not fall below the
+``-min`` budget. Each row is the worst over the port's bits and the four
+slices, and a negative margin fails ``make slice-budgets``.
+
+.. include:: slice_budgets.inc
+
+Every minimum budget is met. Three functional outputs take more than their
+600 ps outside on the final top: ``copy_valid`` (629.6 ps), ``count``
+(638.8 ps) and ``walk_credit`` (647.8 ps), in both modes. The scan and ring
+ports that the top wires straight from or to its own pins, with no register
+of its own between, miss by 79 to 192 ps in both modes, because their
+outside time is the top's own port budget, which is as large as the
+slice's, plus the top's wire. The whole paths still meet setup flat, since
+the slice uses less than its share inside. These misses stand in
+``signoff/pending``. ``count_valid`` is unread at the top, ``slice_id`` is
+tied there and the test controls are held by each mode, so none of them is
+timed.
 
 Crossings and asynchronous inputs
 ---------------------------------
