@@ -109,3 +109,12 @@ sign-off where a sign-off run was made. Cells exclude taps and fill.
      - 0
      - 0
      - 63,700, 69,822 um2 die
+   * - both
+     - flat timing and project checks on that run (``project_checks_flat.rst``)
+     - flat, both modes
+     - -121.4 ps
+     - not read
+     - -0.04 ps
+     - 0
+     - 0
+     - 80,382 (four slices and the top)
