@@ -141,3 +141,11 @@ layout, so a positive gap means that the flow read better.
      - none reported
      - 0
      - 63,703, 69,822 um2 die
+     - flat timing and project checks on that run (``project_checks_flat.rst``)
+     - flat, both modes
+     - -121.4 ps
+     - not read
+     - -0.04 ps
+     - 0
+     - 0
+     - 80,382 (four slices and the top)
