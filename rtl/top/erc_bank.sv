@@ -1,5 +1,5 @@
 module erc_bank #(
-  parameter int CACHE_DEPTH = 16
+  parameter int CACHE_DEPTH = 27
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -25,6 +25,12 @@ module erc_bank #(
 
   localparam int QUEUE_DEPTH = 8;
 
+  // below 20 the bank cannot pay out the three credits that the ingress
+  // needs before it takes a descriptor
+  if (CACHE_DEPTH < 20 || CACHE_DEPTH > 32) begin : g_depth_check
+    $error("erc_bank: CACHE_DEPTH %0d is outside 20 to 32", CACHE_DEPTH);
+  end
+
   logic                   sweep_active;
   logic [6:0]             sweep_address;
   logic [1:0]             bank_number;
@@ -36,9 +42,10 @@ module erc_bank #(
   logic [3:0][9:0]        issue_delta;
   logic [3:0]             issue_has_inc;
   logic [CACHE_DEPTH-1:0] entry_valid;
-  logic [2:0]             allocating;
-  logic [2:0]             issuing;
-  logic [3:0][11:0]       dec_key;
+  logic [4:0]             match_valid;
+  logic [3:0]             lane_valid;
+  logic [3:0][13:0]       lane_handle;
+  logic [3:0][11:0]       lane_key;
 
   logic [3:0]             in_flight;
   logic [2:0]             flight_count;
@@ -70,24 +77,37 @@ module erc_bank #(
     end
   end
 
+  // lane registers beside the bank, one per transmit-done link
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= dec_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_handle <= dec_handle;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_lane_key
+    assign lane_key[i] = lane_handle[i][13:2];
+  end
+
   // every update carries the bank's own number in handle[1:0], so the freed
   // handles take it from there
   always_ff @(posedge clk) begin
     if (inc_valid) begin
       bank_number <= inc_handle[1:0];
-    end else if (dec_valid[0]) begin
-      bank_number <= dec_handle[0][1:0];
-    end else if (dec_valid[1]) begin
-      bank_number <= dec_handle[1][1:0];
-    end else if (dec_valid[2]) begin
-      bank_number <= dec_handle[2][1:0];
-    end else if (dec_valid[3]) begin
-      bank_number <= dec_handle[3][1:0];
+    end else if (lane_valid[0]) begin
+      bank_number <= lane_handle[0][1:0];
+    end else if (lane_valid[1]) begin
+      bank_number <= lane_handle[1][1:0];
+    end else if (lane_valid[2]) begin
+      bank_number <= lane_handle[2][1:0];
+    end else if (lane_valid[3]) begin
+      bank_number <= lane_handle[3][1:0];
     end
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_dec_key
-    assign dec_key[i] = dec_handle[i][13:2];
   end
 
   erc_bank_cache #(
@@ -99,8 +119,8 @@ module erc_bank #(
     .inc_valid         (inc_valid),
     .inc_key           (inc_handle[13:2]),
     .inc_count         (inc_count),
-    .dec_valid         (dec_valid),
-    .dec_key           (dec_key),
+    .lane_valid        (lane_valid),
+    .lane_key          (lane_key),
     .queue_room        (queue_room),
     .read_request      (read_request),
     .read_word         (read_word),
@@ -109,8 +129,7 @@ module erc_bank #(
     .issue_delta       (issue_delta),
     .issue_has_inc     (issue_has_inc),
     .entry_valid       (entry_valid),
-    .allocating        (allocating),
-    .issuing           (issuing)
+    .match_valid       (match_valid)
   );
 
   erc_bank_flow #(
@@ -119,9 +138,8 @@ module erc_bank #(
     .clk               (clk),
     .reset_n           (reset_n),
     .entry_valid       (entry_valid),
-    .allocating        (allocating),
-    .issuing           (issuing),
-    .dec_valid         (dec_valid),
+    .lane_valid        (lane_valid),
+    .match_valid       (match_valid),
     .inc_valid         (inc_valid),
     .sweep_done        (sweep_done),
     .hold              (hold),

@@ -1,5 +1,5 @@
 module erc_bank_cache #(
-  parameter int CACHE_DEPTH = 16
+  parameter int CACHE_DEPTH = 27
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
@@ -8,8 +8,8 @@ module erc_bank_cache #(
   input  logic                   inc_valid,
   input  logic [11:0]            inc_key,
   input  logic [6:0]             inc_count,
-  input  logic [3:0]             dec_valid,
-  input  logic [3:0][11:0]       dec_key,
+  input  logic [3:0]             lane_valid,
+  input  logic [3:0][11:0]       lane_key,
 
   input  logic [3:0]             queue_room,
 
@@ -21,11 +21,10 @@ module erc_bank_cache #(
   output logic [3:0]             issue_has_inc,
 
   output logic [CACHE_DEPTH-1:0] entry_valid,
-  output logic [2:0]             allocating,
-  output logic [2:0]             issuing
+  output logic [4:0]             match_valid
 );
 
-  // inputs 0 to 3 are the decrement lanes, input 4 the increment
+  // inputs 0 to 3 are the lane registers, input 4 the increment
   localparam int INPUTS = 5;
   localparam int INC = 4;
   localparam logic signed [10:0] DELTA_TOP = 11'sd511;
@@ -33,22 +32,35 @@ module erc_bank_cache #(
 
   logic [INPUTS-1:0]                  input_valid;
   logic [INPUTS-1:0][11:0]            input_key;
+  logic [INPUTS-1:0][3:0]             input_sram;
   logic [INPUTS-1:0][INPUTS-1:0]      same_key;
   logic [INPUTS-1:0]                  leader;
   logic [INPUTS-1:0][2:0]             group_decrements;
   logic [INPUTS-1:0]                  group_has_inc;
-  logic [INPUTS-1:0][9:0]             group_delta;
+  logic [INPUTS-1:0][7:0]             group_delta;
   logic [INPUTS-1:0][CACHE_DEPTH-1:0] hit;
+  logic [INPUTS-1:0][INPUTS-1:0]      forward;
+
+  logic [INPUTS-1:0]                  match_leader;
+  logic [INPUTS-1:0][11:0]            match_key;
+  logic [INPUTS-1:0][7:0]             match_delta;
+  logic [INPUTS-1:0]                  match_has_inc;
+  logic [INPUTS-1:0][CACHE_DEPTH-1:0] match_hit;
+  logic [INPUTS-1:0][INPUTS-1:0]      match_forward;
+  logic [INPUTS-1:0][CACHE_DEPTH-1:0] landed_q;
+  logic [CACHE_DEPTH-1:0]             issued_q;
+
+  logic [INPUTS-1:0][CACHE_DEPTH-1:0] target;
   logic [INPUTS-1:0]                  allocate;
   logic [INPUTS-1:0][2:0]             allocate_rank;
 
-  logic [INPUTS-1:0][3:0]            input_sram;
   logic [CACHE_DEPTH-1:0][9:0]        entry_key;
   logic [CACHE_DEPTH-1:0][3:0]        entry_sram;
   logic [CACHE_DEPTH-1:0][9:0]        entry_delta;
   logic [CACHE_DEPTH-1:0]             entry_has_inc;
   logic [CACHE_DEPTH-1:0][2:0]        free_rank;
   logic [CACHE_DEPTH-1:0][INPUTS-1:0] take;
+  logic [CACHE_DEPTH-1:0][INPUTS-1:0] merge_from;
   logic [CACHE_DEPTH-1:0]             allocated;
   logic [CACHE_DEPTH-1:0]             merging;
   logic [CACHE_DEPTH-1:0]             eligible;
@@ -63,14 +75,14 @@ module erc_bank_cache #(
   // a key is handle[13:2]: key[1:0] the file, key[8:2] the word, key[11:9] the
   // lane. An entry keeps its file one-hot, which keeps compares off the
   // select paths.
-  assign input_valid = {inc_valid, dec_valid};
-  assign input_key = {inc_key, dec_key};
+  assign input_valid = {inc_valid, lane_valid};
+  assign input_key = {inc_key, lane_key};
 
   for (genvar i = 0; i < INPUTS; i++) begin : g_input_sram
     assign input_sram[i] = 4'b0001 << input_key[i][1:0];
   end
 
-  // combine the inputs of one handle
+  // match stage: grouping of the inputs of one handle
   for (genvar i = 0; i < INPUTS; i++) begin : g_combine
     for (genvar j = 0; j < INPUTS; j++) begin : g_pair
       assign same_key[i][j] = input_valid[j] & (input_key[i] == input_key[j]);
@@ -93,24 +105,57 @@ module erc_bank_cache #(
     end
 
     assign group_has_inc[i] = same_key[i][INC];
-    assign group_delta[i] = (group_has_inc[i] ? {3'b000, inc_count} : 10'd0) - {7'd0, group_decrements[i]};
+    assign group_delta[i] = (group_has_inc[i] ? {1'b0, inc_count} : 8'd0) - {5'd0, group_decrements[i]};
   end
 
-  // key match against every waiting entry
+  // match stage: compare against the waiting entries and against the groups
+  // of the match register, which reach their entries at the coming edge
   for (genvar i = 0; i < INPUTS; i++) begin : g_match
     for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_entry
-      assign hit[i][e] = input_valid[i] & entry_valid[e] & |(input_sram[i] & entry_sram[e]) & (input_key[i][11:2] == entry_key[e]);
+      assign hit[i][e] = leader[i] & entry_valid[e] & |(input_sram[i] & entry_sram[e]) & (input_key[i][11:2] == entry_key[e]);
     end
 
-    assign allocate[i] = leader[i] & ~|hit[i];
+    for (genvar j = 0; j < INPUTS; j++) begin : g_group
+      assign forward[i][j] = leader[i] & match_leader[j] & (input_key[i] == match_key[j]);
+    end
   end
 
-  // decrement lanes that take an entry, for the flow control
-  always_comb begin
-    allocating = '0;
-    for (int i = 0; i < 4; i++) begin
-      allocating = allocating + 3'(allocate[i]);
+  // match register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      match_valid <= '0;
+      match_leader <= '0;
+    end else begin
+      match_valid <= input_valid;
+      match_leader <= leader;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    match_key <= input_key;
+    match_delta <= group_delta;
+    match_has_inc <= group_has_inc;
+    match_hit <= hit;
+    match_forward <= forward;
+  end
+
+  // cache stage: a forward names the entry that its group reached at the
+  // last edge and wins over a hit; a hit on an entry that issued at the last
+  // edge is dropped, so the group takes a new entry
+  for (genvar i = 0; i < INPUTS; i++) begin : g_target
+    logic [CACHE_DEPTH-1:0] forwarded;
+
+    always_comb begin
+      forwarded = '0;
+      for (int j = 0; j < INPUTS; j++) begin
+        if (match_forward[i][j]) begin
+          forwarded = forwarded | landed_q[j];
+        end
+      end
+    end
+
+    assign target[i] = |match_forward[i] ? forwarded : match_hit[i] & ~issued_q;
+    assign allocate[i] = match_leader[i] & ~|target[i];
   end
 
   always_comb begin
@@ -137,6 +182,7 @@ module erc_bank_cache #(
   // entries
   for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_entry
     logic [7:0]         merge_add;
+    logic               merge_inc;
     logic signed [10:0] merge_sum;
     logic [9:0]         merged_delta;
     logic [9:0]         new_key;
@@ -151,16 +197,11 @@ module erc_bank_cache #(
 
     for (genvar i = 0; i < INPUTS; i++) begin : g_take
       assign take[e][i] = ~entry_valid[e] & allocate[i] & (free_rank[e] == allocate_rank[i]);
+      assign merge_from[e][i] = target[i][e];
     end
 
     assign allocated[e] = |take[e];
-
-    always_comb begin
-      merging[e] = 1'b0;
-      for (int i = 0; i < INPUTS; i++) begin
-        merging[e] = merging[e] | hit[i][e];
-      end
-    end
+    assign merging[e] = |merge_from[e];
 
     always_comb begin
       new_key = '0;
@@ -169,19 +210,23 @@ module erc_bank_cache #(
       new_has_inc = 1'b0;
       for (int i = 0; i < INPUTS; i++) begin
         if (take[e][i]) begin
-          new_key = new_key | input_key[i][11:2];
-          new_sram = new_sram | input_sram[i];
-          new_delta = new_delta | group_delta[i];
-          new_has_inc = new_has_inc | group_has_inc[i];
+          new_key = new_key | match_key[i][11:2];
+          new_sram = new_sram | (4'b0001 << match_key[i][1:0]);
+          new_delta = new_delta | {{2{match_delta[i][7]}}, match_delta[i]};
+          new_has_inc = new_has_inc | match_has_inc[i];
         end
       end
     end
 
-    // merge: the increment's count less one for each decrement lane
+    // at most one group merges into an entry
     always_comb begin
-      merge_add = hit[INC][e] ? {1'b0, inc_count} : 8'd0;
-      for (int i = 0; i < 4; i++) begin
-        merge_add = merge_add - 8'(hit[i][e]);
+      merge_add = '0;
+      merge_inc = 1'b0;
+      for (int i = 0; i < INPUTS; i++) begin
+        if (merge_from[e][i]) begin
+          merge_add = merge_add | match_delta[i];
+          merge_inc = merge_inc | match_has_inc[i];
+        end
       end
     end
 
@@ -197,12 +242,12 @@ module erc_bank_cache #(
       end
     end
 
-    // the gate opens for a merge, or for a free entry that an input of this
-    // cycle may take; both come from registers and the key compare, so the
-    // allocation select ends at the data inputs instead of the gate
+    // the gate opens for a merge, or for a free entry that a group of the
+    // match register may take; both come from registers, so the allocation
+    // select ends at the data inputs instead of the gate
     erc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (merging[e] | (~entry_valid[e] & (free_rank[e] != 3'd5) & |input_valid)),
+      .enable      (merging[e] | (~entry_valid[e] & (free_rank[e] != 3'd5) & |match_valid)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -215,7 +260,7 @@ module erc_bank_cache #(
         has_inc_q <= new_has_inc;
       end else begin
         delta_q <= merged_delta;
-        has_inc_q <= has_inc_q | hit[INC][e];
+        has_inc_q <= has_inc_q | merge_inc;
       end
     end
 
@@ -223,6 +268,15 @@ module erc_bank_cache #(
     assign entry_sram[e] = sram_q;
     assign entry_delta[e] = delta_q;
     assign entry_has_inc[e] = has_inc_q;
+  end
+
+  // entry that each group merged into or took, for the forwards of the next cycle
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < INPUTS; i++) begin
+      for (int e = 0; e < CACHE_DEPTH; e++) begin
+        landed_q[i][e] <= take[e][i] | (match_leader[i] & target[i][e]);
+      end
+    end
   end
 
   // age: older[a][b] is set when entry a was allocated before entry b; entries
@@ -301,15 +355,17 @@ module erc_bank_cache #(
     assign read_request[s] = candidate[s];
   end
 
-  always_comb begin
-    issuing = '0;
-    for (int s = 0; s < 4; s++) begin
-      issuing = issuing + 3'(issue[s]);
-    end
-  end
-
   for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_issued
     assign issued[e] = selected[e] & |(entry_sram[e] & issue);
+  end
+
+  // entries issued at the last edge, which turn away the hits compared before it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issued_q <= '0;
+    end else begin
+      issued_q <= issued;
+    end
   end
 
   // selected entry of each file

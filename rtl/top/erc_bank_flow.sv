@@ -1,13 +1,12 @@
 module erc_bank_flow #(
-  parameter int CACHE_DEPTH = 16
+  parameter int CACHE_DEPTH = 27
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
 
   input  logic [CACHE_DEPTH-1:0] entry_valid,
-  input  logic [2:0]             allocating,
-  input  logic [2:0]             issuing,
-  input  logic [3:0]             dec_valid,
+  input  logic [3:0]             lane_valid,
+  input  logic [4:0]             match_valid,
   input  logic                   inc_valid,
   input  logic                   sweep_done,
 
@@ -16,22 +15,24 @@ module erc_bank_flow #(
   output logic [5:0]             occupancy
 );
 
-  // R: two groups of four decrements can still arrive after a decision while
-  // hold is low, one group while it is already high
-  localparam int R_OPEN = 8;
-  localparam int R_HELD = 4;
+  // R: groups of four decrements that can still reach the lane registers
+  // after a decision, four while hold is low and three while it is high
+  localparam int R_OPEN = 16;
+  localparam int R_HELD = 12;
 
-  // five cover the credit round trip; a shallower cache gives what is left
-  // after R, one more and a working set of two
-  localparam int CREDITS = CACHE_DEPTH > 15 ? 5 : CACHE_DEPTH > 12 ? CACHE_DEPTH - 11 : 1;
+  // Five cover the round trip from the floor of 27 up. A shallower cache gives
+  // what is left after R, one more and a working set of five, but never
+  // fewer than three, because the ingress keeps two credits of every bank
+  // back and needs a third before it takes a descriptor.
+  localparam int CREDITS = CACHE_DEPTH >= 27 ? 5 : CACHE_DEPTH - 22 > 3 ? CACHE_DEPTH - 22 : 3;
   localparam int HELD_BITS = $clog2(CREDITS + 1);
 
   logic [5:0]           used;
+  logic [2:0]           lanes;
+  logic [2:0]           match_inputs;
   logic [HELD_BITS-1:0] held;
   logic [HELD_BITS-1:0] held_after;
   logic [6:0]           committed;
-  logic [6:0]           committed_bound;
-  logic [2:0]           lanes;
   logic                 hold_next;
   logic                 grant;
 
@@ -42,21 +43,30 @@ module erc_bank_flow #(
     end
   end
 
-  // entries in use after this edge's issues, held for credits, or taken by
-  // the decrements now on the lanes; entries leaving at this edge are counted
-  // out because they are certain, and no later retirement is
-  assign committed = 7'(used) - 7'(issuing) + 7'(held) + 7'(allocating);
+  always_comb begin
+    lanes = '0;
+    for (int i = 0; i < 4; i++) begin
+      lanes = lanes + 3'(lane_valid[i]);
+    end
+  end
+
+  always_comb begin
+    match_inputs = '0;
+    for (int i = 0; i < 5; i++) begin
+      match_inputs = match_inputs + 3'(match_valid[i]);
+    end
+  end
+
+  // bound on the entries that earlier decisions may still need: every entry
+  // in use, every valid input of the lane and match registers as a new
+  // entry, and every credit outstanding; no issue counts as a release
+  assign committed = 7'(used) + 7'(lanes) + 7'(match_inputs) + 7'(held);
   assign hold_next = hold ? committed >= 7'(CACHE_DEPTH - R_HELD) : committed >= 7'(CACHE_DEPTH - R_OPEN);
 
-  // A credit only while more than R entries are neither used nor held. The
-  // grant counts every decrement lane as a new entry and no issue as a
-  // retirement, a bound above the committed count that needs no cache match,
-  // because the exact count missed the cycle by 60 ps on its way to the
-  // credit registers.
-  assign lanes = 3'(dec_valid[0]) + 3'(dec_valid[1]) + 3'(dec_valid[2]) + 3'(dec_valid[3]);
-  assign committed_bound = 7'(used) + 7'(held) + 7'(lanes);
+  // a credit returns when its increment loads the match register, from which
+  // edge the match register counts it
   assign held_after = held - HELD_BITS'(inc_valid);
-  assign grant = sweep_done & ~hold & (committed_bound < 7'(CACHE_DEPTH - R_OPEN)) & (held_after < HELD_BITS'(CREDITS));
+  assign grant = sweep_done & ~hold & (committed < 7'(CACHE_DEPTH - R_OPEN)) & (held_after < HELD_BITS'(CREDITS));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -1,5 +1,5 @@
 module erc_top #(
-  parameter int CACHE_DEPTH = 16
+  parameter int CACHE_DEPTH = 27
 ) (
   input  logic        clk,
   input  logic        ring_clk,
@@ -115,7 +115,7 @@ module erc_top #(
   logic [3:0][13:0]  txd_handle;
   logic [3:0]        txd_ready;
   logic [3:0][3:0]   dec_valid;
-  logic [3:0][3:0][13:0] dec_handle;
+  logic [3:0][13:0]  dec_handle;
 
   logic [3:0]        hold;
   logic [3:0]        sweep_done;
@@ -454,7 +454,7 @@ module erc_top #(
     .inc_count     (inc_count[0]),
     .inc_credit    (inc_credit[0]),
     .dec_valid     (dec_valid[0]),
-    .dec_handle    (dec_handle[0]),
+    .dec_handle    (dec_handle),
     .hold          (hold[0]),
     .free_valid    (bank_free_valid[0]),
     .free_handle   (bank_free_handle[0]),
@@ -475,7 +475,7 @@ module erc_top #(
     .inc_count     (inc_count[1]),
     .inc_credit    (inc_credit[1]),
     .dec_valid     (dec_valid[1]),
-    .dec_handle    (dec_handle[1]),
+    .dec_handle    (dec_handle),
     .hold          (hold[1]),
     .free_valid    (bank_free_valid[1]),
     .free_handle   (bank_free_handle[1]),
@@ -496,7 +496,7 @@ module erc_top #(
     .inc_count     (inc_count[2]),
     .inc_credit    (inc_credit[2]),
     .dec_valid     (dec_valid[2]),
-    .dec_handle    (dec_handle[2]),
+    .dec_handle    (dec_handle),
     .hold          (hold[2]),
     .free_valid    (bank_free_valid[2]),
     .free_handle   (bank_free_handle[2]),
@@ -517,7 +517,7 @@ module erc_top #(
     .inc_count     (inc_count[3]),
     .inc_credit    (inc_credit[3]),
     .dec_valid     (dec_valid[3]),
-    .dec_handle    (dec_handle[3]),
+    .dec_handle    (dec_handle),
     .hold          (hold[3]),
     .free_valid    (bank_free_valid[3]),
     .free_handle   (bank_free_handle[3]),

@@ -11,17 +11,28 @@ module erc_txd_port #(
   input  logic [3:0]       hold,
   input  logic [3:0]       sweep_done,
 
-  output logic [3:0][3:0]       dec_valid,
-  output logic [3:0][3:0][13:0] dec_handle
+  output logic [3:0][3:0]  dec_valid,
+  output logic [3:0][13:0] dec_handle
 );
 
   localparam int INDEX_BITS = $clog2(SKID_DEPTH);
   localparam int COUNT_BITS = $clog2(SKID_DEPTH + 1);
 
-  logic holding;
-  logic ready_next;
+  logic [3:0] hold_copy;
+  logic       holding;
+  logic       ready_next;
 
-  assign holding = |hold;
+  // copies of the banks' hold beside the skid buffers, so that no path from a
+  // bank reaches the send decision within a cycle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_copy <= '0;
+    end else begin
+      hold_copy <= hold;
+    end
+  end
+
+  assign holding = |hold_copy;
 
   for (genvar i = 0; i < 4; i++) begin : g_link
     logic                  port_valid;
@@ -36,6 +47,8 @@ module erc_txd_port #(
     logic                  pop;
     logic                  send;
     logic [13:0]           send_handle;
+    logic [3:0]            out_valid;
+    logic [13:0]           out_handle;
 
     // east port register
     always_ff @(posedge clk) begin
@@ -80,30 +93,30 @@ module erc_txd_port #(
       end
     end
 
-    // skid register, one copy beside each bank, which takes only its own handles
-    for (genvar b = 0; b < 4; b++) begin : g_bank
-      logic        copy_valid;
-      logic [13:0] copy_handle;
-
-      always_ff @(posedge clk) begin
-        if (!reset_n) begin
-          copy_valid <= 1'b0;
-        end else begin
-          copy_valid <= send & (send_handle[1:0] == 2'(b));
-        end
+    // skid output register: one handle for every bank and a valid bit for
+    // the bank of the handle, so the wires to the banks carry no logic
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        out_valid <= '0;
+      end else begin
+        out_valid <= {4{send}} & (4'b0001 << send_handle[1:0]);
       end
-
-      always_ff @(posedge clk) begin
-        copy_handle <= send_handle;
-      end
-
-      assign dec_valid[b][i] = copy_valid;
-      assign dec_handle[b][i] = copy_handle;
     end
+
+    always_ff @(posedge clk) begin
+      out_handle <= send_handle;
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank_valid
+      assign dec_valid[b][i] = out_valid[b];
+    end
+
+    assign dec_handle[i] = out_handle;
   end
 
-  // ready follows hold one cycle late, so two transfers at most arrive after hold rises and two
-  // entries are enough whatever the pattern of hold.
+  // ready and the send decision read the same hold copies, so two transfers
+  // at most arrive after a copy rises and two entries are enough whatever the
+  // pattern of hold
   assign ready_next = (&sweep_done) & ~holding;
 
   always_ff @(posedge clk) begin
