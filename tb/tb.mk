@@ -82,3 +82,42 @@ sim-four-state: $(TB_BUILD)/simulator/sources.f
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# unit testbench of the counter bank, one build per cache depth
+BANK_TB_DEPTHS := 20 27 32
+BANK_TB_RTL := rtl/lib/erc_clock_gate.sv rtl/lib/erc_rf_128x64.sv rtl/top/erc_bank.sv rtl/top/erc_bank_cache.sv \
+  rtl/top/erc_bank_flow.sv rtl/top/erc_bank_free_queue.sv rtl/top/erc_bank_rmw.sv
+BANK_TB_SOURCES := rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeregfile_128x64.sv $(BANK_TB_RTL) tb/unit/erc_bank_tb.sv
+BANK_TB_SEED ?= 1
+
+.PHONY: sim-bank lint-bank
+
+$(TB_BUILD)/bank/depth%/erc_bank_tb: $(BANK_TB_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module erc_bank_tb \
+	  -GCACHE_DEPTH=$* -Mdir $(@D) -o erc_bank_tb $(BANK_TB_SOURCES) > $(@D)/build.log 2>&1 || \
+	  { grep -E '%Error' $(@D)/build.log; exit 1; }
+
+# every depth, each judged by its last line
+sim-bank: $(foreach depth,$(BANK_TB_DEPTHS),$(TB_BUILD)/bank/depth$(depth)/erc_bank_tb)
+	@passed=0; failed=0; \
+	for depth in $(BANK_TB_DEPTHS); do \
+	  log=$(TB_BUILD)/bank/depth$$depth/run.log; \
+	  $(TB_BUILD)/bank/depth$$depth/erc_bank_tb +seed=$(BANK_TB_SEED) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "PASS bank depth $$depth"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL bank depth $$depth  $$log"; \
+	  fi; \
+	  grep '^FIGURE' $$log | sed 's/^/     /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# the bank's RTL with every warning, at each depth
+lint-bank:
+	@for depth in $(BANK_TB_DEPTHS); do \
+	  $(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME --top-module erc_bank -GCACHE_DEPTH=$$depth \
+	    rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeregfile_128x64.sv $(BANK_TB_RTL) || exit 1; \
+	  echo "lint clean at depth $$depth"; \
+	done

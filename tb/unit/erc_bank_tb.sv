@@ -2,7 +2,7 @@
 
 module erc_bank_tb;
 
-  parameter int CACHE_DEPTH = 16;
+  parameter int CACHE_DEPTH = 27;
   localparam int INC_DELAY = 7;
   localparam int WATCHDOG = 200000;
 
@@ -15,6 +15,7 @@ module erc_bank_tb;
   logic [3:0]       dec_valid = '0;
   logic [3:0][13:0] dec_handle = '0;
   logic             hold;
+  logic             hold_copy = 1'b0;
   logic             free_valid;
   logic [13:0]      free_handle;
   logic             sweep_done;
@@ -76,7 +77,7 @@ module erc_bank_tb;
   } pending_inc_t;
 
   typedef struct {
-    int          lanes;
+    bit          valid [4];
     logic [13:0] handle [4];
     bit          surplus [4];
   } dec_group_t;
@@ -90,18 +91,24 @@ module erc_bank_tb;
     errors++;
   endfunction
 
-  // the skid register: a group only after a cycle in which hold was low
+  // the hold copy and the skid output registers of the port: a group only
+  // after a cycle in which the copy was low
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
     if (!reset_n) begin
+      hold_copy <= 1'b0;
       dec_valid <= '0;
       inc_valid <= 1'b0;
     end else begin
+      hold_copy <= hold;
       dec_valid <= '0;
-      if (!hold && dec_plan.size() != 0) begin
+      if (!hold_copy && dec_plan.size() != 0) begin
         dec_group_t group;
         group = dec_plan.pop_front();
-        for (int l = 0; l < group.lanes; l++) begin
+        for (int l = 0; l < 4; l++) begin
+          if (!group.valid[l]) begin
+            continue;
+          end
           dec_valid[l] <= 1'b1;
           decrements_total++;
           dec_handle[l] <= group.handle[l];
@@ -140,8 +147,60 @@ module erc_bank_tb;
       if (inc_valid && dut.u_flow.held == '0) begin
         fail("increment without a credit");
       end
+      if (promised() > CACHE_DEPTH) begin
+        fail($sformatf("bound and groups on the way promise %0d entries", promised()));
+      end
+      check_entries();
     end
   end
+
+  // the bound, the group in the skid output registers, and one group for each
+  // low value of hold and of its copy
+  function automatic int promised();
+    return int'(dut.u_flow.committed) + $countones(dec_valid) + (hold ? 0 : 4) + (hold_copy ? 0 : 4);
+  endfunction
+
+  // one waiting entry per handle at most, and none while its RMW is in flight
+  function automatic void check_entries();
+    for (int a = 0; a < CACHE_DEPTH; a++) begin
+      if (!dut.u_cache.entry_valid[a]) begin
+        continue;
+      end
+      for (int b = a + 1; b < CACHE_DEPTH; b++) begin
+        if (dut.u_cache.entry_valid[b] && dut.u_cache.entry_key[a] == dut.u_cache.entry_key[b] && dut.u_cache.entry_sram[a] == dut.u_cache.entry_sram[b]) begin
+          fail($sformatf("entries %0d and %0d wait for one handle", a, b));
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (!in_flight_of(s)) begin
+        continue;
+      end
+      for (int e = 0; e < CACHE_DEPTH; e++) begin
+        if (dut.u_cache.entry_valid[e] && dut.u_cache.entry_sram[e][s] && dut.u_cache.entry_key[e] == pending_key_of(s)) begin
+          fail($sformatf("entry %0d waits while its RMW is in flight in file %0d", e, s));
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit in_flight_of(int s);
+    case (s)
+      0: return dut.g_sram[0].u_rmw.pending_valid;
+      1: return dut.g_sram[1].u_rmw.pending_valid;
+      2: return dut.g_sram[2].u_rmw.pending_valid;
+      default: return dut.g_sram[3].u_rmw.pending_valid;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] pending_key_of(int s);
+    case (s)
+      0: return dut.g_sram[0].u_rmw.pending_key;
+      1: return dut.g_sram[1].u_rmw.pending_key;
+      2: return dut.g_sram[2].u_rmw.pending_key;
+      default: return dut.g_sram[3].u_rmw.pending_key;
+    endcase
+  endfunction
 
   // credits, frees and error counts
   always @(posedge clk) begin
@@ -183,8 +242,8 @@ module erc_bank_tb;
 
   function automatic bit still_planned(logic [13:0] h);
     foreach (dec_plan[g]) begin
-      for (int l = 0; l < dec_plan[g].lanes; l++) begin
-        if (dec_plan[g].handle[l] == h && !dec_plan[g].surplus[l]) begin
+      for (int l = 0; l < 4; l++) begin
+        if (dec_plan[g].valid[l] && dec_plan[g].handle[l] == h && !dec_plan[g].surplus[l]) begin
           return 1'b1;
         end
       end
@@ -210,8 +269,8 @@ module erc_bank_tb;
 
   task automatic plan_group(logic [13:0] handles [4], int lanes, bit surplus [4]);
     dec_group_t group;
-    group.lanes = lanes;
     for (int l = 0; l < 4; l++) begin
+      group.valid[l] = l < lanes;
       group.handle[l] = handles[l];
       group.surplus[l] = surplus[l];
       if (l < lanes && !surplus[l]) begin
@@ -227,6 +286,20 @@ module erc_bank_tb;
     handles = '{h, h, h, h};
     flags = '{surplus, 1'b0, 1'b0, 1'b0};
     plan_group(handles, 1, flags);
+  endtask
+
+  // one decrement on a chosen lane, or an empty cycle with no lane
+  task automatic plan_on_lane(logic [13:0] h, int lane);
+    dec_group_t group;
+    for (int l = 0; l < 4; l++) begin
+      group.valid[l] = l == lane;
+      group.handle[l] = h;
+      group.surplus[l] = 1'b0;
+    end
+    if (lane >= 0) begin
+      owed[h]--;
+    end
+    dec_plan.push_back(group);
   endtask
 
   function automatic bit increment_in(logic [13:0] h);
@@ -318,7 +391,8 @@ module erc_bank_tb;
     drain("random");
   endtask
 
-  // latency of the last decrement, bank idle and after a decrement one cycle ahead
+  // latency of the last decrement, bank idle and after a decrement one and
+  // two cycles ahead
   task automatic latency_runs();
     logic [13:0] h;
     h = handle_of(2, 17, 1);
@@ -327,22 +401,77 @@ module erc_bank_tb;
     plan_one(h, 1'b0);
     drain("latency idle");
     $display("FIGURE bank_txd_to_free_cycles %0d", latency_last);
-    if (latency_last != 7) begin
-      fail($sformatf("idle latency %0d, expected 7", latency_last));
+    if (latency_last != 9) begin
+      fail($sformatf("idle latency %0d, expected 9", latency_last));
     end
 
-    take_descriptor(h, 2);
-    wait_edges(INC_DELAY + 3);
-    plan_one(h, 1'b0);
-    plan_one(h, 1'b0);
-    drain("latency back to back");
-    $display("FIGURE bank_back_to_back_txd_to_free_cycles %0d", latency_last);
-    // below the floor of the depth, hold lets decrements through every other cycle
-    if (last_dec_edge[h] - prev_dec_edge[h] != 1 && CACHE_DEPTH >= 16) begin
-      fail("back-to-back decrements were not one cycle apart");
+    for (int gap = 1; gap <= 2; gap++) begin
+      take_descriptor(h, 2);
+      wait_edges(INC_DELAY + 3);
+      plan_on_lane(h, 0);
+      for (int k = 1; k < gap; k++) begin
+        plan_on_lane(h, -1);
+      end
+      plan_on_lane(h, 1);
+      drain("latency back to back");
+      $display("FIGURE bank_txd_to_free_cycles_after_%0d %0d", gap, latency_last);
+      // below the floor of the depth, hold may stop the link between them
+      if (last_dec_edge[h] - prev_dec_edge[h] != gap && CACHE_DEPTH >= 27) begin
+        fail($sformatf("decrements were not %0d cycles apart", gap));
+      end
+      if (latency_last != 9 && CACHE_DEPTH >= 27) begin
+        fail($sformatf("latency %0d with the previous decrement %0d cycles ahead, expected 9", latency_last, gap));
+      end
+      if (latency_last > 10) begin
+        fail($sformatf("latency %0d with the previous decrement %0d cycles ahead, bound 10", latency_last, gap));
+      end
     end
-    if (latency_last > 9) begin
-      fail($sformatf("back-to-back latency %0d, bound 9", latency_last));
+  endtask
+
+  // decrements of one handle spaced one to four cycles apart, each on
+  // another lane, with the bank idle
+  task automatic spaced_decrements();
+    logic [13:0] h;
+    h = handle_of(3, 33, 2);
+    for (int gap = 1; gap <= 4; gap++) begin
+      take_descriptor(h, 4);
+      wait_edges(INC_DELAY + 3);
+      for (int d = 0; d < 4; d++) begin
+        plan_on_lane(h, (d + gap) % 4);
+        for (int k = 1; k < gap && d < 3; k++) begin
+          plan_on_lane(h, -1);
+        end
+      end
+      drain($sformatf("decrements %0d cycles apart", gap));
+    end
+  endtask
+
+  // An entry waits a cycle behind an older entry of its file and issues at
+  // the edge between the compare and the merge of a later decrement of its
+  // handle; the gaps around the failing one are run as well.
+  task automatic issue_between();
+    logic [13:0] older_handle;
+    logic [13:0] h;
+    older_handle = handle_of(5, 70, 0);
+    h = handle_of(1, 71, 0);
+    for (int gap = 1; gap <= 5; gap++) begin
+      dec_group_t group;
+      take_descriptor(older_handle, 1);
+      take_descriptor(h, 2);
+      wait_edges(INC_DELAY + 3);
+      for (int l = 0; l < 4; l++) begin
+        group.valid[l] = l < 2;
+        group.surplus[l] = 1'b0;
+        group.handle[l] = l == 0 ? older_handle : h;
+      end
+      owed[older_handle]--;
+      owed[h]--;
+      dec_plan.push_back(group);
+      for (int k = 1; k < gap; k++) begin
+        plan_on_lane(h, -1);
+      end
+      plan_on_lane(h, 2);
+      drain($sformatf("decrement %0d cycles behind an entry that waits", gap));
     end
   endtask
 
@@ -430,11 +559,11 @@ module erc_bank_tb;
   endtask
 
   // last decrements four a cycle to 128 handles, with increments alongside
-  task automatic burst();
+  task automatic burst(bit one_file);
     logic [13:0] last [$];
     for (int k = 0; k < 128; k++) begin
       logic [13:0] h;
-      h = handle_of(k % 8, k / 8 + 40, k % 4);
+      h = handle_of(k % 8, k / 8 + 40, one_file ? 2 : k % 4);
       pool.push_back(h);
       take_descriptor(h, 1);
       last.push_back(h);
@@ -472,6 +601,7 @@ module erc_bank_tb;
   // copies every four cycles, whose four transmit-dones return together
   task automatic sustained();
     logic [13:0] ring [$];
+    bit          held_in_workload;
     hold_seen = 1'b0;
     occupancy_peak = 0;
     for (int k = 0; k < 400; k++) begin
@@ -482,7 +612,7 @@ module erc_bank_tb;
           fail("sustained: handle still live when reused");
         end
         pool.push_back(h);
-        if (credits == 0 && CACHE_DEPTH >= 16) begin
+        if (credits == 0 && CACHE_DEPTH >= 27) begin
           fail("sustained: no increment credit");
         end
         take_descriptor(h, 4);
@@ -499,6 +629,14 @@ module erc_bank_tb;
       end
       @(negedge clk);
     end
+
+    // the workload ends with its last group on the lanes; the handles left
+    // in the ring then follow back to back, which may raise hold
+    while (dec_plan.size() != 0) begin
+      @(negedge clk);
+    end
+    wait_edges(4);
+    held_in_workload = hold_seen;
     while (ring.size() != 0) begin
       logic [13:0] handles [4];
       bit          flags [4];
@@ -513,7 +651,7 @@ module erc_bank_tb;
     end
     drain("sustained");
     $display("FIGURE bank_sustained_occupancy_peak %0d", occupancy_peak);
-    if (hold_seen && CACHE_DEPTH >= 16) begin
+    if (held_in_workload && CACHE_DEPTH >= 27) begin
       fail("sustained: hold rose");
     end
   endtask
@@ -550,6 +688,8 @@ module erc_bank_tb;
     latency_runs();
     past_zero();
     back_to_back();
+    spaced_decrements();
+    issue_between();
     for (int lane = 0; lane < 8; lane += 3) begin
       for (int word = 0; word < 128; word += 63) begin
         for (int sram = 0; sram < 4; sram++) begin
@@ -559,7 +699,9 @@ module erc_bank_tb;
     end
     random_traffic(3000);
     overflow();
-    burst();
+    burst(1'b0);
+    // in one file the entries issue one a cycle, so the cache fills fastest
+    burst(1'b1);
     sustained();
 
     $display("FIGURE bank_decrements %0d", decrements_total);
