@@ -118,3 +118,12 @@ sign-off where a sign-off run was made. Cells exclude taps and fill.
      - unchanged
      - unchanged
      - unchanged
+   * - top
+     - bank match stage, depth 27 (``bank_match_stage.rst``)
+     - synthesis
+     - -19 ps, estimate
+     - not measured
+     - not measured
+     - not placed
+     - not routed
+     - 65,271 synthesized
