@@ -11,3 +11,6 @@ CHECK_SIM_ZERO_DELAY := -nospecify
 # The design's assertions judge their inputs while a reset is still unknown,
 # so the four-state run leaves them to the testbench and judges the outputs.
 CHECK_SIM_NO_ASSERT := --no-assert
+
+# $(call check_sim_parameter,NAME,VALUE): a parameter of the top module
+check_sim_parameter = -G $(1)=$(2)
