@@ -121,3 +121,26 @@ lint-bank:
 	    rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeregfile_128x64.sv $(BANK_TB_RTL) || exit 1; \
 	  echo "lint clean at depth $$depth"; \
 	done
+
+# the bank's unit testbench in the simulator, four-state, at every depth
+$(TB_BUILD)/bank/simulator/sources.f: $(BANK_TB_SOURCES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BANK_TB_SOURCES) > $@
+
+.PHONY: sim-bank-four-state
+
+sim-bank-four-state: $(TB_BUILD)/bank/simulator/sources.f
+	@passed=0; failed=0; \
+	printf '%s\n' +seed=$(BANK_TB_SEED) > $(TB_BUILD)/bank/simulator/run.f; \
+	for depth in $(BANK_TB_DEPTHS); do \
+	  log=$(TB_BUILD)/bank/simulator/depth$$depth.log; \
+	  $(call check_sim,erc_bank_tb,$(TB_BUILD)/bank/simulator/sources.f $(TB_BUILD)/bank/simulator/run.f,$(call check_sim_parameter,CACHE_DEPTH,$$depth)) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "PASS bank depth $$depth"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL bank depth $$depth  exit $$status  $$log"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
