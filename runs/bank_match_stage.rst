@@ -50,6 +50,9 @@ every lint warning enabled at the same depths, and reports none.
      - 170
      - 5,100
 
+``make sim-bank-four-state`` runs the same bench in the four-state
+simulator at the same depths, and all three pass.
+
 ``hold`` never rose in the sustained workload at 27 or 32. It does rise
 when the handles left in the workload's ring follow back to back at its
 end, four new keys a cycle, so the bench judges ``hold`` only up to the
@@ -144,9 +147,17 @@ a lane register's handle bit, with a fan-out of 37, through the grouping
 compare and the 8-bit change of the group to the match register (58 ps
 short by the ideal-clock timing).
 
+A second synthesis at 27 kept the decrement count and the increment's count
+in the match register instead of the group's change, and formed the change
+in the cache stage. It gave 66,438 cells and an estimated miss of 23 ps,
+with the latest path from the entry valid bits to an entry's file, so the
+change is still formed in the match stage. The fan-out of the lane
+registers' key bits is left to buffering.
+
 Not run
 -------
 
-The bank's unit testbench was not run in the four-state simulator, and the
-workload in random bank order was not added to it. Equivalence, the
-layout, sign-off and the models were not run on this RTL.
+The workload in random bank order was not added to the bank's unit
+testbench. Equivalence, the layout, sign-off and the models were not run
+on this RTL, and the top-level testbench was not run in the four-state
+simulator.
