@@ -71,10 +71,10 @@ set buses {
   }
   txd_to_copies {
     {from {^u_txd_port\.g_link\[[0-3]\]\.(port_valid|port_handle|skid_entry)} {.}}
-    {to {^u_txd_port\.g_link\[[0-3]\]\.g_bank\[[0-3]\]\.copy_}}
+    {to {^u_txd_port\.g_link\[[0-3]\]\.out_}}
   }
   txd_to_banks {
-    {from {^u_txd_port\.g_link\[[0-3]\]\.g_bank\[[0-3]\]\.copy_} {.}}
+    {from {^u_txd_port\.g_link\[[0-3]\]\.out_} {.}}
   }
   hold {
     {from {^u_bank[0-3]/u_flow\.hold} {.}}

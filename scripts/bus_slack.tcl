@@ -98,9 +98,9 @@ dict set buses increments_into_banks [list \
 dict set buses increment_credits [list \
   [list -from [cells_matching {^u_bank[0-3]/(u_flow\.inc_credit|sweep_done)}]]]
 dict set buses transmit_done_to_copies [list \
-  [list -to [cells_matching {^u_txd_port\.g_link\[[0-3]\]\.g_bank\[[0-3]\]\.copy_}]]]
+  [list -to [cells_matching {^u_txd_port\.g_link\[[0-3]\]\.out_}]]]
 dict set buses transmit_done_into_banks [list \
-  [list -from [cells_matching {^u_txd_port\.g_link\[[0-3]\]\.g_bank\[[0-3]\]\.copy_}]]]
+  [list -from [cells_matching {^u_txd_port\.g_link\[[0-3]\]\.out_}]]]
 dict set buses hold [list \
   [list -from [cells_matching {^u_bank[0-3]/u_flow\.hold}]]]
 dict set buses freed_handles [list \
