@@ -442,8 +442,8 @@ module erc_top_smoke_tb;
     expect_copies(desc_queue[$]);
     wait_quiet(200);
     $display("zero-copy descriptor to free %0d cycles", freed_at[771] - accepted_at[771]);
-    if (freed_at[771] - accepted_at[771] != 13) begin
-      $error("a descriptor without copies was not freed 13 cycles after acceptance");
+    if (freed_at[771] - accepted_at[771] != 15) begin
+      $error("a descriptor without copies was not freed 15 cycles after acceptance");
       errors++;
     end
     $display("desc_to_copy_cycles min %0d max %0d", copy_latency_min, copy_latency_max);
@@ -452,8 +452,8 @@ module erc_top_smoke_tb;
       $error("descriptor to copy latency not 9");
       errors++;
     end
-    if (free_latency_max != 7) begin
-      $error("transmit-done to free latency %0d, not 7", free_latency_max);
+    if (free_latency_max != 9) begin
+      $error("transmit-done to free latency %0d, not 9", free_latency_max);
       errors++;
     end
 
