@@ -99,6 +99,12 @@ of 10 cycles holds. The workload run still gives 1,000 descriptors, 4,000
 copies and 4,000 decrements per 1,000 cycles, and descriptor to first copy
 stays at 9 cycles.
 
+The top's smoke bench, which has no make target, was built and run in
+Verilator. Before this change it stopped at its zero-copy latency, which
+it expected as 13 cycles from acceptance against 14 measured. With its
+figures set to the new pipeline (15 cycles, and 9 from the last
+transmit-done to the free) it passes every case.
+
 Synthesis
 ---------
 
