@@ -1,28 +1,145 @@
 module erc_txd_port #(
   parameter int SKID_DEPTH = 2
 ) (
-  input  logic             clk,
-  input  logic             reset_n,
+  input  logic                 clk,
+  input  logic                 reset_n,
 
-  input  logic [3:0]       txd_valid,
-  input  logic [3:0][13:0] txd_handle,
-  output logic [3:0]       txd_ready,
+  input  logic [3:0]           txd_valid,
+  input  logic [3:0][13:0]     txd_handle,
+  output logic [3:0]           txd_ready,
 
-  input  logic [3:0]       hold,
-  input  logic [3:0]       sweep_done,
+  input  logic [3:0][2:0]      dec_credit,
+  input  logic [3:0]           sweep_done,
 
-  output logic [3:0][3:0]       dec_valid,
-  output logic [3:0][3:0][13:0] dec_handle
+  output logic [3:0][3:0]      dec_valid,
+  output logic [3:0][13:0]     dec_handle,
+  output logic [3:0]           dec_stall
 );
 
   localparam int INDEX_BITS = $clog2(SKID_DEPTH);
-  localparam int COUNT_BITS = $clog2(SKID_DEPTH + 1);
+  localparam int COUNT_BITS = $clog2(SKID_DEPTH + 3);
 
-  logic holding;
-  logic ready_next;
+  logic [3:0][2:0]  credit_landed;
+  logic [3:0]       sweep_landed;
+  logic [3:0][3:0]  credit_count;
+  logic [3:0][1:0]  first_link;
+  logic [3:0][4:0]  credits;
 
-  assign holding = |hold;
+  logic [3:0]       head_valid;
+  logic [3:0][13:0] head_handle;
+  logic [3:0][1:0]  head_bank;
+  logic [3:0]       send;
+  logic [3:0]       leader;
+  logic [3:0][3:0]  ahead_of;
+  logic [3:0][3:0]  equal;
+  logic [3:0]       refused;
+  logic [3:0][2:0]  groups_sent;
 
+  // landing registers
+  // These carry no reset, so the strip bus ends at a bare flop. The core reset lasts far
+  // longer than the two cycles that flush the banks' reset values through them.
+  always_ff @(posedge clk) begin
+    credit_landed <= dec_credit;
+    sweep_landed <= sweep_done;
+  end
+
+  // credits on hand per bank
+  for (genvar b = 0; b < 4; b++) begin : g_credits
+    assign credits[b] = 5'(credit_count[b]) + 5'(credit_landed[b]);
+  end
+
+  // equal heads
+  for (genvar i = 0; i < 4; i++) begin : g_equal
+    for (genvar j = 0; j < 4; j++) begin : g_pair
+      if (i == j) begin : g_self
+        assign equal[i][j] = 1'b0;
+      end else begin : g_other
+        assign equal[i][j] = head_valid[j] & (head_handle[j] == head_handle[i]);
+      end
+    end
+  end
+
+  // rotated order: ahead_of[i][j] when link j comes ahead of link i for the bank of link i
+  for (genvar i = 0; i < 4; i++) begin : g_order
+    for (genvar j = 0; j < 4; j++) begin : g_pair
+      logic [1:0] place_i;
+      logic [1:0] place_j;
+
+      assign place_i = 2'(i) - first_link[head_bank[i]];
+      assign place_j = 2'(j) - first_link[head_bank[i]];
+      assign ahead_of[i][j] = place_j < place_i;
+    end
+  end
+
+  // group leaders, the first member in the rotated order
+  for (genvar i = 0; i < 4; i++) begin : g_leader
+    assign leader[i] = head_valid[i] & ~|(equal[i] & ahead_of[i]);
+  end
+
+  // send rule: groups of the same bank ranked ahead of this link's group
+  for (genvar i = 0; i < 4; i++) begin : g_send
+    logic [3:0] ahead;
+    logic [2:0] rank;
+
+    for (genvar j = 0; j < 4; j++) begin : g_other
+      if (i == j) begin : g_self
+        assign ahead[j] = 1'b0;
+      end else begin : g_link
+        logic [3:0] member_after;
+
+        // j must come ahead of every member of the group of i
+        for (genvar m = 0; m < 4; m++) begin : g_member
+          if (m == i || m == j) begin : g_skip
+            assign member_after[m] = 1'b1;
+          end else begin : g_check
+            assign member_after[m] = ~equal[i][m] | ahead_of[m][j];
+          end
+        end
+
+        assign ahead[j] = leader[j]
+                        & (head_bank[j] == head_bank[i])
+                        & ~equal[i][j]
+                        & ahead_of[i][j]
+                        & (&member_after);
+      end
+    end
+
+    assign rank = 3'(ahead[0]) + 3'(ahead[1]) + 3'(ahead[2]) + 3'(ahead[3]);
+    assign send[i] = head_valid[i] & (5'(rank) < credits[head_bank[i]]);
+  end
+
+  // groups sent and refused per bank
+  always_comb begin
+    groups_sent = '0;
+    refused = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (send[i] && leader[i]) begin
+        groups_sent[head_bank[i]] = groups_sent[head_bank[i]] + 3'd1;
+      end
+      if (head_valid[i] && !send[i]) begin
+        refused[head_bank[i]] = 1'b1;
+      end
+    end
+  end
+
+  // credit counters, rotation and stall
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_count <= '0;
+      first_link <= '0;
+      dec_stall <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        credit_count[b] <= 4'(credits[b] - 5'(groups_sent[b]));
+        if (refused[b]) begin
+          first_link[b] <= first_link[b] + 2'd1;
+        end
+      end
+      dec_stall <= refused;
+    end
+  end
+
+  // links
   for (genvar i = 0; i < 4; i++) begin : g_link
     logic                  port_valid;
     logic [13:0]           port_handle;
@@ -30,19 +147,22 @@ module erc_txd_port #(
     logic [INDEX_BITS-1:0] read_index;
     logic [INDEX_BITS-1:0] write_index;
     logic [COUNT_BITS-1:0] skid_count;
-    logic [COUNT_BITS-1:0] skid_count_next;
     logic                  skid_empty;
+    logic                  accepted;
     logic                  push;
     logic                  pop;
-    logic                  send;
-    logic [13:0]           send_handle;
+    logic [COUNT_BITS-1:0] held_next;
+    logic [3:0]            out_valid;
+    logic [13:0]           out_handle;
+
+    assign accepted = txd_valid[i] & txd_ready[i];
 
     // east port register
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         port_valid <= 1'b0;
       end else begin
-        port_valid <= txd_valid[i] & txd_ready[i];
+        port_valid <= accepted;
       end
     end
 
@@ -50,13 +170,15 @@ module erc_txd_port #(
       port_handle <= txd_handle[i];
     end
 
-    // skid buffer, passed by when empty
+    // head, the skid buffer's oldest or the port register when it is empty
     assign skid_empty = skid_count == '0;
-    assign pop = ~holding & ~skid_empty;
-    assign push = port_valid & (holding | ~skid_empty);
-    assign send = pop | (port_valid & ~holding);
-    assign send_handle = skid_empty ? port_handle : skid_entry[read_index];
-    assign skid_count_next = skid_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    assign head_valid[i] = port_valid | ~skid_empty;
+    assign head_handle[i] = skid_empty ? port_handle : skid_entry[read_index];
+    assign head_bank[i] = head_handle[i][1:0];
+
+    // skid buffer
+    assign pop = send[i] & ~skid_empty;
+    assign push = port_valid & ~(send[i] & skid_empty);
 
     always_ff @(posedge clk) begin
       if (push) begin
@@ -70,7 +192,7 @@ module erc_txd_port #(
         write_index <= '0;
         skid_count <= '0;
       end else begin
-        skid_count <= skid_count_next;
+        skid_count <= skid_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
         if (pop) begin
           read_index <= (read_index == INDEX_BITS'(SKID_DEPTH - 1)) ? '0 : read_index + 1'b1;
         end
@@ -80,38 +202,37 @@ module erc_txd_port #(
       end
     end
 
-    // skid register, one copy beside each bank, which takes only its own handles
-    for (genvar b = 0; b < 4; b++) begin : g_bank
-      logic        copy_valid;
-      logic [13:0] copy_handle;
+    // ready counts the transfer accepted and the head sent in this cycle
+    assign held_next = skid_count + COUNT_BITS'(port_valid) + COUNT_BITS'(accepted) - COUNT_BITS'(send[i]);
 
-      always_ff @(posedge clk) begin
-        if (!reset_n) begin
-          copy_valid <= 1'b0;
-        end else begin
-          copy_valid <= send & (send_handle[1:0] == 2'(b));
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        txd_ready[i] <= 1'b0;
+      end else begin
+        txd_ready[i] <= (&sweep_landed) & (held_next <= COUNT_BITS'(SKID_DEPTH));
+      end
+    end
+
+    // skid output register, a one-hot valid for the bank of the handle
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        out_valid <= '0;
+      end else begin
+        for (int b = 0; b < 4; b++) begin
+          out_valid[b] <= send[i] & (head_bank[i] == 2'(b));
         end
       end
-
-      always_ff @(posedge clk) begin
-        copy_handle <= send_handle;
-      end
-
-      assign dec_valid[b][i] = copy_valid;
-      assign dec_handle[b][i] = copy_handle;
     end
-  end
 
-  // ready follows hold one cycle late, so two transfers at most arrive after hold rises and two
-  // entries are enough whatever the pattern of hold.
-  assign ready_next = (&sweep_done) & ~holding;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      txd_ready <= '0;
-    end else begin
-      txd_ready <= {4{ready_next}};
+    always_ff @(posedge clk) begin
+      out_handle <= head_handle[i];
     end
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign dec_valid[b][i] = out_valid[b];
+    end
+
+    assign dec_handle[i] = out_handle;
   end
 
 endmodule
