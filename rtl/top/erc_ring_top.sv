@@ -13,7 +13,7 @@ module erc_ring_top (
 
   input  logic [3:0][7:0] underflow_add,
   input  logic [3:0][7:0] overflow_add,
-  input  logic [3:0]      hold,
+  input  logic [3:0]      stall,
   input  logic [3:0][5:0] occupancy
 );
 
@@ -233,7 +233,7 @@ module erc_ring_top (
     .read_data       (read_data),
     .underflow_add   (underflow_add),
     .overflow_add    (overflow_add),
-    .hold            (hold),
+    .stall           (stall),
     .occupancy       (occupancy)
   );
 

@@ -12,7 +12,7 @@ module erc_ring_top_core (
 
   input  logic [3:0][7:0] underflow_add,
   input  logic [3:0][7:0] overflow_add,
-  input  logic [3:0]      hold,
+  input  logic [3:0]      stall,
   input  logic [3:0][5:0] occupancy
 );
 
@@ -30,12 +30,12 @@ module erc_ring_top_core (
 
   logic [3:0][7:0] underflow_step;
   logic [3:0][7:0] overflow_step;
-  logic [3:0]      hold_step;
+  logic [3:0]      stall_step;
   logic [3:0][5:0] occupancy_seen;
 
   logic [15:0] underflow_count [4];
   logic [15:0] overflow_count [4];
-  logic [15:0] hold_count [4];
+  logic [15:0] stall_count [4];
   logic [11:0] clear;
 
   // ring reset and request, synchronized
@@ -91,7 +91,7 @@ module erc_ring_top_core (
       case (register_index[3:2])
         2'd0: register_value = underflow_count[register_index[1:0]];
         2'd1: register_value = overflow_count[register_index[1:0]];
-        2'd2: register_value = hold_count[register_index[1:0]];
+        2'd2: register_value = stall_count[register_index[1:0]];
         default: register_value = 16'(occupancy_seen[register_index[1:0]]);
       endcase
     end
@@ -127,11 +127,11 @@ module erc_ring_top_core (
     if (!reset_n) begin
       underflow_step <= '0;
       overflow_step <= '0;
-      hold_step <= '0;
+      stall_step <= '0;
     end else begin
       underflow_step <= underflow_add;
       overflow_step <= overflow_add;
-      hold_step <= hold;
+      stall_step <= stall;
     end
   end
 
@@ -160,11 +160,11 @@ module erc_ring_top_core (
       if (!reset_n) begin
         underflow_count[b] <= '0;
         overflow_count[b] <= '0;
-        hold_count[b] <= '0;
+        stall_count[b] <= '0;
       end else begin
         underflow_count[b] <= clear[b] ? 16'(underflow_step[b]) : count_up(underflow_count[b], underflow_step[b]);
         overflow_count[b] <= clear[4 + b] ? 16'(overflow_step[b]) : count_up(overflow_count[b], overflow_step[b]);
-        hold_count[b] <= clear[8 + b] ? 16'(hold_step[b]) : count_up(hold_count[b], 8'(hold_step[b]));
+        stall_count[b] <= clear[8 + b] ? 16'(stall_step[b]) : count_up(stall_count[b], 8'(stall_step[b]));
       end
     end
   end
