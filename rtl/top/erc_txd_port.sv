@@ -148,6 +148,8 @@ module erc_txd_port #(
     logic [INDEX_BITS-1:0] write_index;
     logic [COUNT_BITS-1:0] skid_count;
     logic                  skid_empty;
+    logic                  skid_full;
+    logic                  port_leaves;
     logic                  accepted;
     logic                  push;
     logic                  pop;
@@ -157,28 +159,32 @@ module erc_txd_port #(
 
     assign accepted = txd_valid[i] & txd_ready[i];
 
-    // east port register
+    // east port register, which keeps its transfer while the skid buffer is full
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         port_valid <= 1'b0;
       end else begin
-        port_valid <= accepted;
+        port_valid <= accepted | (port_valid & ~port_leaves);
       end
     end
 
     always_ff @(posedge clk) begin
-      port_handle <= txd_handle[i];
+      if (accepted) begin
+        port_handle <= txd_handle[i];
+      end
     end
 
     // head, the skid buffer's oldest or the port register when it is empty
     assign skid_empty = skid_count == '0;
+    assign skid_full = skid_count == COUNT_BITS'(SKID_DEPTH);
     assign head_valid[i] = port_valid | ~skid_empty;
     assign head_handle[i] = skid_empty ? port_handle : skid_entry[read_index];
     assign head_bank[i] = head_handle[i][1:0];
 
     // skid buffer
     assign pop = send[i] & ~skid_empty;
-    assign push = port_valid & ~(send[i] & skid_empty);
+    assign push = port_valid & ~(send[i] & skid_empty) & (~skid_full | pop);
+    assign port_leaves = push | (send[i] & skid_empty);
 
     always_ff @(posedge clk) begin
       if (push) begin
