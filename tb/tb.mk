@@ -82,3 +82,34 @@ sim-four-state: $(TB_BUILD)/simulator/sources.f
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# unit testbench of the transmit-done port, every case at the smallest and largest decrement credits
+TXD_UNIT_BUILD := $(TB_BUILD)/unit/erc_txd_port
+TXD_UNIT_SOURCES := rtl/top/erc_txd_port.sv tb/unit/erc_txd_port_tb.sv
+TXD_UNIT_CASES := withheld in_turn merge bound fair random reset
+TXD_UNIT_CREDITS := 4 12
+
+.PHONY: sim-txd-port
+
+$(TXD_UNIT_BUILD)/erc_txd_port_tb: $(TXD_UNIT_SOURCES)
+	@mkdir -p $(TXD_UNIT_BUILD)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module erc_txd_port_tb \
+	  -Mdir $(TXD_UNIT_BUILD) -o erc_txd_port_tb $(TXD_UNIT_SOURCES) > $(TXD_UNIT_BUILD)/build.log 2>&1 || \
+	  { grep -E '%Error' $(TXD_UNIT_BUILD)/build.log; exit 1; }
+
+sim-txd-port: $(TXD_UNIT_BUILD)/erc_txd_port_tb
+	@passed=0; failed=0; \
+	for credits in $(TXD_UNIT_CREDITS); do \
+	  for name in $(TXD_UNIT_CASES); do \
+	    log=$(TXD_UNIT_BUILD)/$$name-$$credits.log; \
+	    $(TXD_UNIT_BUILD)/erc_txd_port_tb +test=$$name +dec_credits=$$credits > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      passed=$$((passed + 1)); printf 'PASS %-12s dec_credits %-3s\n' "$$name" "$$credits"; \
+	    else \
+	      failed=$$((failed + 1)); printf 'FAIL %-12s dec_credits %-3s %s\n' "$$name" "$$credits" "$$log"; \
+	    fi; \
+	    grep '^FIGURE' $$log | sed 's/^/     /'; \
+	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
