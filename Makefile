@@ -17,6 +17,7 @@ all: signoff
 
 help:
 	@echo "make sim         run the testbench"
+	@echo "make sim-txd-port  run the transmit-done port's unit testbench"
 	@echo "make model       run the protocol models (outside CI)"
 	@echo "make model-alternatives  check that the rejected pipeline variants fail"
 	@echo "make slice       lay out erc_slice to GDS"
