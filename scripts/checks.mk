@@ -188,7 +188,7 @@ endef
 CI_TOP_CORES ?= 6
 CI_LANE_TOP := ci-signoff-top
 CI_LANE_SLICE := ci-signoff-slice
-CI_LANE_FLOW := ci-slice-flow ci-slice-equiv ci-early-slice check-floorplan-slice ci-early-top
+CI_LANE_FLOW := sim-txd-port ci-slice-flow ci-slice-equiv ci-early-slice check-floorplan-slice ci-early-top
 
 ci:
 	@mkdir -p $(BUILD)/ci/lanes
