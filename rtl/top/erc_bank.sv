@@ -12,7 +12,7 @@ module erc_bank #(
 
   input  logic [3:0]       dec_valid,
   input  logic [3:0][13:0] dec_handle,
-  output logic             hold,
+  output logic [2:0]       dec_credit,
 
   output logic             free_valid,
   output logic [13:0]      free_handle,
@@ -25,10 +25,8 @@ module erc_bank #(
 
   localparam int QUEUE_DEPTH = 8;
 
-  // below 20 the bank cannot pay out the three credits that the ingress
-  // needs before it takes a descriptor
-  if (CACHE_DEPTH < 20 || CACHE_DEPTH > 32) begin : g_depth_check
-    $error("erc_bank: CACHE_DEPTH %0d is outside 20 to 32", CACHE_DEPTH);
+  if (CACHE_DEPTH < 8 || CACHE_DEPTH > 32) begin : g_depth_check
+    $error("erc_bank: CACHE_DEPTH %0d is outside 8 to 32", CACHE_DEPTH);
   end
 
   logic                   sweep_active;
@@ -42,7 +40,8 @@ module erc_bank #(
   logic [3:0][9:0]        issue_delta;
   logic [3:0]             issue_has_inc;
   logic [CACHE_DEPTH-1:0] entry_valid;
-  logic [4:0]             match_valid;
+  logic [3:0]             lane_leader;
+  logic [4:0]             match_leader;
   logic [3:0]             lane_valid;
   logic [3:0][13:0]       lane_handle;
   logic [3:0][11:0]       lane_key;
@@ -129,7 +128,8 @@ module erc_bank #(
     .issue_delta       (issue_delta),
     .issue_has_inc     (issue_has_inc),
     .entry_valid       (entry_valid),
-    .match_valid       (match_valid)
+    .lane_leader       (lane_leader),
+    .match_leader      (match_leader)
   );
 
   erc_bank_flow #(
@@ -138,12 +138,12 @@ module erc_bank #(
     .clk               (clk),
     .reset_n           (reset_n),
     .entry_valid       (entry_valid),
-    .lane_valid        (lane_valid),
-    .match_valid       (match_valid),
+    .lane_leader       (lane_leader),
+    .match_leader      (match_leader),
     .inc_valid         (inc_valid),
     .sweep_done        (sweep_done),
-    .hold              (hold),
     .inc_credit        (inc_credit),
+    .dec_credit        (dec_credit),
     .occupancy         (occupancy)
   );
 

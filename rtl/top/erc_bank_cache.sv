@@ -21,7 +21,8 @@ module erc_bank_cache #(
   output logic [3:0]             issue_has_inc,
 
   output logic [CACHE_DEPTH-1:0] entry_valid,
-  output logic [4:0]             match_valid
+  output logic [3:0]             lane_leader,
+  output logic [4:0]             match_leader
 );
 
   // inputs 0 to 3 are the lane registers, input 4 the increment
@@ -41,7 +42,7 @@ module erc_bank_cache #(
   logic [INPUTS-1:0][CACHE_DEPTH-1:0] hit;
   logic [INPUTS-1:0][INPUTS-1:0]      forward;
 
-  logic [INPUTS-1:0]                  match_leader;
+  logic [INPUTS-1:0]                  match_valid;
   logic [INPUTS-1:0][11:0]            match_key;
   logic [INPUTS-1:0][7:0]             match_delta;
   logic [INPUTS-1:0]                  match_has_inc;
@@ -107,6 +108,8 @@ module erc_bank_cache #(
     assign group_has_inc[i] = same_key[i][INC];
     assign group_delta[i] = (group_has_inc[i] ? {1'b0, inc_count} : 8'd0) - {5'd0, group_decrements[i]};
   end
+
+  assign lane_leader = leader[3:0];
 
   // match stage: compare against the waiting entries and against the groups
   // of the match register, which reach their entries at the coming edge

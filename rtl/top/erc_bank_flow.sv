@@ -5,36 +5,40 @@ module erc_bank_flow #(
   input  logic                   reset_n,
 
   input  logic [CACHE_DEPTH-1:0] entry_valid,
-  input  logic [3:0]             lane_valid,
-  input  logic [4:0]             match_valid,
+  input  logic [3:0]             lane_leader,
+  input  logic [4:0]             match_leader,
   input  logic                   inc_valid,
   input  logic                   sweep_done,
 
-  output logic                   hold,
   output logic                   inc_credit,
+  output logic [2:0]             dec_credit,
   output logic [5:0]             occupancy
 );
 
-  // R: groups of four decrements that can still reach the lane registers
-  // after a decision, four while hold is low and three while it is high
-  localparam int R_OPEN = 16;
-  localparam int R_HELD = 12;
-
-  // Five cover the round trip from the floor of 27 up. A shallower cache gives
-  // what is left after R, one more and a working set of five, but never
-  // fewer than three, because the ingress keeps two credits of every bank
-  // back and needs a third before it takes a descriptor.
-  localparam int CREDITS = CACHE_DEPTH >= 27 ? 5 : CACHE_DEPTH - 22 > 3 ? CACHE_DEPTH - 22 : 3;
+  // credit maxima by depth, never above the depth together and never fewer
+  // than three increment credits, because the ingress keeps two of every
+  // bank back and needs a third before it takes a descriptor
+  localparam int CREDITS = CACHE_DEPTH >= 27 ? 11 : CACHE_DEPTH >= 24 ? 10 : CACHE_DEPTH >= 20 ? 9 :
+                           CACHE_DEPTH >= 16 ? 7 : CACHE_DEPTH >= 14 ? 5 : 4;
+  localparam int DEC_CREDITS = CACHE_DEPTH >= 27 ? 12 : CACHE_DEPTH >= 20 ? 10 : CACHE_DEPTH >= 16 ? 6 : 4;
   localparam int HELD_BITS = $clog2(CREDITS + 1);
+  localparam int OWED_BITS = $clog2(DEC_CREDITS + 1);
+
+  if (CREDITS < 3 || CREDITS + DEC_CREDITS > CACHE_DEPTH) begin : g_credit_check
+    $error("erc_bank_flow: %0d and %0d credits do not fit CACHE_DEPTH %0d", CREDITS, DEC_CREDITS, CACHE_DEPTH);
+  end
 
   logic [5:0]           used;
-  logic [2:0]           lanes;
-  logic [2:0]           match_inputs;
+  logic [2:0]           lane_groups;
+  logic [2:0]           match_groups;
   logic [HELD_BITS-1:0] held;
   logic [HELD_BITS-1:0] held_after;
+  logic [OWED_BITS-1:0] owed;
+  logic [OWED_BITS-1:0] in_flight;
   logic [6:0]           committed;
-  logic                 hold_next;
-  logic                 grant;
+  logic [6:0]           room;
+  logic                 inc_grant;
+  logic [2:0]           dec_grant;
 
   always_comb begin
     used = '0;
@@ -43,41 +47,57 @@ module erc_bank_flow #(
     end
   end
 
+  // groups, one per handle, in the lane and match registers
   always_comb begin
-    lanes = '0;
+    lane_groups = '0;
     for (int i = 0; i < 4; i++) begin
-      lanes = lanes + 3'(lane_valid[i]);
+      lane_groups = lane_groups + 3'(lane_leader[i]);
     end
   end
 
   always_comb begin
-    match_inputs = '0;
+    match_groups = '0;
     for (int i = 0; i < 5; i++) begin
-      match_inputs = match_inputs + 3'(match_valid[i]);
+      match_groups = match_groups + 3'(match_leader[i]);
     end
   end
 
-  // bound on the entries that earlier decisions may still need: every entry
-  // in use, every valid input of the lane and match registers as a new
-  // entry, and every credit outstanding; no issue counts as a release
-  assign committed = 7'(used) + 7'(lanes) + 7'(match_inputs) + 7'(held);
-  assign hold_next = hold ? committed >= 7'(CACHE_DEPTH - R_HELD) : committed >= 7'(CACHE_DEPTH - R_OPEN);
+  // entries that earlier grants may still need, all from registers: a group
+  // counts once while its decrement credit is owed and once as a new entry
+  // in the match register, and no issue counts as a release
+  assign committed = 7'(used) + 7'(held) + 7'(owed) + 7'(match_groups);
+  assign room = 7'(CACHE_DEPTH) - committed;
 
-  // a credit returns when its increment loads the match register, from which
-  // edge the match register counts it
+  // a group returns its decrement credit when it reaches the lane registers,
+  // and an increment its credit when it loads the match register
+  assign in_flight = owed - OWED_BITS'(lane_groups);
   assign held_after = held - HELD_BITS'(inc_valid);
-  assign grant = sweep_done & ~hold & (committed < 7'(CACHE_DEPTH - R_OPEN)) & (held_after < HELD_BITS'(CREDITS));
+
+  // increment first, then as many decrement groups as the room and the
+  // credit maximum allow
+  assign inc_grant = sweep_done & (held_after < HELD_BITS'(CREDITS)) & (room != '0);
+
+  always_comb begin
+    dec_grant = '0;
+    for (int g = 1; g <= 4; g++) begin
+      if (sweep_done && 32'(in_flight) + g <= DEC_CREDITS && 32'(inc_grant) + g <= 32'(room)) begin
+        dec_grant = 3'(g);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      hold <= 1'b0;
       inc_credit <= 1'b0;
+      dec_credit <= '0;
       held <= '0;
+      owed <= '0;
       occupancy <= '0;
     end else begin
-      hold <= hold_next;
-      inc_credit <= grant;
-      held <= held_after + HELD_BITS'(grant);
+      inc_credit <= inc_grant;
+      dec_credit <= dec_grant;
+      held <= held_after + HELD_BITS'(inc_grant);
+      owed <= in_flight + OWED_BITS'(dec_grant);
       occupancy <= used;
     end
   end
