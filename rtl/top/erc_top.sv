@@ -117,7 +117,8 @@ module erc_top #(
   logic [3:0][3:0]   dec_valid;
   logic [3:0][13:0]  dec_handle;
 
-  logic [3:0]        hold;
+  logic [3:0][2:0]   dec_credit;
+  logic [3:0]        dec_stall;
   logic [3:0]        sweep_done;
   logic [3:0]        bank_free_valid;
   logic [3:0][13:0]  bank_free_handle;
@@ -436,10 +437,11 @@ module erc_top #(
     .txd_valid  (txd_valid),
     .txd_handle (txd_handle),
     .txd_ready  (txd_ready),
-    .hold       (hold),
+    .dec_credit (dec_credit),
     .sweep_done (sweep_done),
     .dec_valid  (dec_valid),
-    .dec_handle (dec_handle)
+    .dec_handle (dec_handle),
+    .dec_stall  (dec_stall)
   );
 
   // counter banks
@@ -455,7 +457,7 @@ module erc_top #(
     .inc_credit    (inc_credit[0]),
     .dec_valid     (dec_valid[0]),
     .dec_handle    (dec_handle),
-    .hold          (hold[0]),
+    .dec_credit    (dec_credit[0]),
     .free_valid    (bank_free_valid[0]),
     .free_handle   (bank_free_handle[0]),
     .sweep_done    (sweep_done[0]),
@@ -476,7 +478,7 @@ module erc_top #(
     .inc_credit    (inc_credit[1]),
     .dec_valid     (dec_valid[1]),
     .dec_handle    (dec_handle),
-    .hold          (hold[1]),
+    .dec_credit    (dec_credit[1]),
     .free_valid    (bank_free_valid[1]),
     .free_handle   (bank_free_handle[1]),
     .sweep_done    (sweep_done[1]),
@@ -497,7 +499,7 @@ module erc_top #(
     .inc_credit    (inc_credit[2]),
     .dec_valid     (dec_valid[2]),
     .dec_handle    (dec_handle),
-    .hold          (hold[2]),
+    .dec_credit    (dec_credit[2]),
     .free_valid    (bank_free_valid[2]),
     .free_handle   (bank_free_handle[2]),
     .sweep_done    (sweep_done[2]),
@@ -518,7 +520,7 @@ module erc_top #(
     .inc_credit    (inc_credit[3]),
     .dec_valid     (dec_valid[3]),
     .dec_handle    (dec_handle),
-    .hold          (hold[3]),
+    .dec_credit    (dec_credit[3]),
     .free_valid    (bank_free_valid[3]),
     .free_handle   (bank_free_handle[3]),
     .sweep_done    (sweep_done[3]),
@@ -564,7 +566,7 @@ module erc_top #(
     .ring_out_data  (ring_out_data),
     .underflow_add  (underflow_add),
     .overflow_add   (overflow_add),
-    .hold           (hold),
+    .stall          (dec_stall),
     .occupancy      (occupancy)
   );
 
