@@ -14,8 +14,7 @@ module erc_bank_tb;
   logic             inc_credit;
   logic [3:0]       dec_valid = '0;
   logic [3:0][13:0] dec_handle = '0;
-  logic             hold;
-  logic             hold_copy = 1'b0;
+  logic [2:0]       dec_credit;
   logic             free_valid;
   logic [13:0]      free_handle;
   logic             sweep_done;
@@ -35,7 +34,7 @@ module erc_bank_tb;
     .inc_credit    (inc_credit),
     .dec_valid     (dec_valid),
     .dec_handle    (dec_handle),
-    .hold          (hold),
+    .dec_credit    (dec_credit),
     .free_valid    (free_valid),
     .free_handle   (free_handle),
     .sweep_done    (sweep_done),
@@ -45,6 +44,22 @@ module erc_bank_tb;
   );
 
   always #0.5 clk = ~clk;
+
+  // credit maxima by depth, as the bank chapter gives them
+  function automatic int credits_of(int depth);
+    return depth >= 27 ? 11 : depth >= 24 ? 10 : depth >= 20 ? 9 : depth >= 16 ? 7 : depth >= 14 ? 5 : 4;
+  endfunction
+
+  function automatic int dec_credits_of(int depth);
+    return depth >= 27 ? 12 : depth >= 20 ? 10 : depth >= 16 ? 6 : 4;
+  endfunction
+
+  localparam int CREDITS = credits_of(CACHE_DEPTH);
+  localparam int DEC_CREDITS = dec_credits_of(CACHE_DEPTH);
+
+  // from the floor up, an idle bank never makes a decrement wait and handles
+  // in turn keep the full rate
+  localparam bit AT_FLOOR = CACHE_DEPTH >= 14;
 
   // reference: every handle's life as the buffer and queue managers see it
   bit          live [16384];
@@ -57,7 +72,7 @@ module erc_bank_tb;
   int          live_count;
   int          frees_total;
   int          decrements_total;
-  int          hold_cycles;
+  int          credit_waits;
   int          occupancy_peak;
   int          errors;
   longint      edge_count;
@@ -66,8 +81,9 @@ module erc_bank_tb;
   longint      underflow_expected;
   longint      overflow_expected;
   int          credits;
-  bit          hold_seen;
+  bit          wait_seen;
   int          latency_last;
+  int          backlog_peak;
 
   // increments in flight from the ingress, and decrement groups to send
   typedef struct {
@@ -82,43 +98,106 @@ module erc_bank_tb;
     bit          surplus [4];
   } dec_group_t;
 
+  typedef struct {
+    logic [13:0] handle;
+    bit          surplus;
+  } transfer_t;
+
   pending_inc_t inc_pipe [$];
   dec_group_t   dec_plan [$];
+  transfer_t    link_queue [4][$];
   logic [13:0]  pool [$];
+
+  // the port's landing register and credit counter for this bank
+  logic [2:0]   credit_landed = '0;
+  int           port_credits;
+  int           first_link;
 
   function automatic void fail(string message);
     $error("%0d: %s", edge_count, message);
     errors++;
   endfunction
 
-  // the hold copy and the skid output registers of the port: a group only
-  // after a cycle in which the copy was low
+  // The port: each planned cycle joins the links' queues, and the heads send
+  // in groups of equal handles, one credit a group, from a first link that
+  // moves on after every refusal. The skid output registers are dec_valid
+  // and dec_handle.
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
     if (!reset_n) begin
-      hold_copy <= 1'b0;
+      credit_landed <= '0;
+      port_credits <= 0;
+      first_link = 0;
       dec_valid <= '0;
       inc_valid <= 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        link_queue[l].delete();
+      end
     end else begin
-      hold_copy <= hold;
-      dec_valid <= '0;
-      if (!hold_copy && dec_plan.size() != 0) begin
+      logic [13:0] sent [$];
+      logic [13:0] refused [$];
+      int          available;
+      bit          refusal;
+
+      if (dec_plan.size() != 0) begin
         dec_group_t group;
         group = dec_plan.pop_front();
         for (int l = 0; l < 4; l++) begin
-          if (!group.valid[l]) begin
-            continue;
+          if (group.valid[l]) begin
+            link_queue[l].push_back('{handle: group.handle[l], surplus: group.surplus[l]});
           end
-          dec_valid[l] <= 1'b1;
-          decrements_total++;
-          dec_handle[l] <= group.handle[l];
-          if (!group.surplus[l]) begin
-            if (!live[group.handle[l]] || inc_edge[group.handle[l]] >= edge_count + 1) begin
-              fail($sformatf("bench sends a decrement of %0d before its increment", group.handle[l]));
-            end
-            prev_dec_edge[group.handle[l]] = last_dec_edge[group.handle[l]];
-            last_dec_edge[group.handle[l]] = edge_count + 1;
+        end
+      end
+
+      sent.delete();
+      refused.delete();
+      available = port_credits + int'(credit_landed);
+      refusal = 1'b0;
+      dec_valid <= '0;
+      for (int k = 0; k < 4; k++) begin
+        int          l;
+        logic [13:0] h;
+        bit          go;
+        l = (first_link + k) % 4;
+        if (link_queue[l].size() == 0) begin
+          continue;
+        end
+        h = link_queue[l][0].handle;
+        go = 1'b0;
+        if (h inside {sent}) begin
+          go = 1'b1;
+        end else if (!(h inside {refused}) && sent.size() < available) begin
+          sent.push_back(h);
+          go = 1'b1;
+        end else if (!(h inside {refused})) begin
+          refused.push_back(h);
+        end
+        if (!go) begin
+          refusal = 1'b1;
+          continue;
+        end
+        dec_valid[l] <= 1'b1;
+        dec_handle[l] <= h;
+        decrements_total++;
+        if (!link_queue[l][0].surplus) begin
+          if (!live[h] || inc_edge[h] >= edge_count + 1) begin
+            fail($sformatf("bench sends a decrement of %0d before its increment", h));
           end
+          prev_dec_edge[h] = last_dec_edge[h];
+          last_dec_edge[h] = edge_count + 1;
+        end
+        void'(link_queue[l].pop_front());
+      end
+      port_credits <= available - sent.size();
+      credit_landed <= dec_credit;
+      if (refusal) begin
+        first_link = (first_link + 1) % 4;
+        credit_waits++;
+        wait_seen = 1'b1;
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (link_queue[l].size() > backlog_peak) begin
+          backlog_peak = link_queue[l].size();
         end
       end
 
@@ -135,7 +214,8 @@ module erc_bank_tb;
   end
 
   // the bank's own bounds: a free entry for every new handle, a place in the
-  // free queue for every zero, and a credit behind every increment
+  // free queue for every zero, a credit behind every increment and every
+  // group, and a count that never passes the depth
   always @(posedge clk) begin
     if (reset_n) begin
       if ($countones(dut.u_cache.allocate) > $countones(~dut.u_cache.entry_valid)) begin
@@ -147,17 +227,51 @@ module erc_bank_tb;
       if (inc_valid && dut.u_flow.held == '0) begin
         fail("increment without a credit");
       end
-      if (promised() > CACHE_DEPTH) begin
-        fail($sformatf("bound and groups on the way promise %0d entries", promised()));
+      if (committed() > CACHE_DEPTH) begin
+        fail($sformatf("%0d entries committed", committed()));
+      end
+      if (committed() != int'(dut.u_flow.committed)) begin
+        fail($sformatf("bank counts %0d entries committed, bench %0d", dut.u_flow.committed, committed()));
+      end
+      if (int'(dut.u_flow.owed) != int'(dec_credit) + int'(credit_landed) + port_credits + skid_groups() + lane_groups()) begin
+        fail($sformatf("%0d decrement credits owed, %0d in dec_credit, %0d landed, %0d at the port, %0d groups sent, %0d in the lanes",
+                       dut.u_flow.owed, dec_credit, credit_landed, port_credits, skid_groups(), lane_groups()));
+      end
+      if (int'(dut.u_flow.owed) - lane_groups() > DEC_CREDITS) begin
+        fail($sformatf("%0d decrement credits in flight", int'(dut.u_flow.owed) - lane_groups()));
       end
       check_entries();
     end
   end
 
-  // the bound, the group in the skid output registers, and one group for each
-  // low value of hold and of its copy
-  function automatic int promised();
-    return int'(dut.u_flow.committed) + $countones(dec_valid) + (hold ? 0 : 4) + (hold_copy ? 0 : 4);
+  // the count from the bank's registers: entries, increment credits held,
+  // decrement credits owed and the groups of the match register
+  function automatic int committed();
+    return $countones(dut.u_cache.entry_valid) + int'(dut.u_flow.held) + int'(dut.u_flow.owed) + $countones(dut.u_cache.match_leader);
+  endfunction
+
+  function automatic int distinct(logic [3:0] valid, logic [3:0][13:0] handle);
+    int count;
+    count = 0;
+    for (int i = 0; i < 4; i++) begin
+      bit first;
+      first = valid[i];
+      for (int j = 0; j < i; j++) begin
+        if (valid[j] && handle[j] == handle[i]) begin
+          first = 1'b0;
+        end
+      end
+      count += first;
+    end
+    return count;
+  endfunction
+
+  function automatic int skid_groups();
+    return distinct(dec_valid, dec_handle);
+  endfunction
+
+  function automatic int lane_groups();
+    return distinct(dut.lane_valid, dut.lane_handle);
   endfunction
 
   // one waiting entry per handle at most, and none while its RMW is in flight
@@ -208,12 +322,11 @@ module erc_bank_tb;
       if (inc_credit) begin
         credits++;
       end
-      if (credits > CACHE_DEPTH) begin
-        fail("more credits than entries");
+      if (credits > CREDITS) begin
+        fail("more increment credits than the maximum");
       end
-      if (hold) begin
-        hold_seen = 1'b1;
-        hold_cycles++;
+      if (port_credits > DEC_CREDITS) begin
+        fail("more decrement credits at the port than the maximum");
       end
       if (int'(occupancy) > occupancy_peak) begin
         occupancy_peak = int'(occupancy);
@@ -241,6 +354,13 @@ module erc_bank_tb;
   end
 
   function automatic bit still_planned(logic [13:0] h);
+    for (int l = 0; l < 4; l++) begin
+      foreach (link_queue[l][k]) begin
+        if (link_queue[l][k].handle == h && !link_queue[l][k].surplus) begin
+          return 1'b1;
+        end
+      end
+    end
     foreach (dec_plan[g]) begin
       for (int l = 0; l < 4; l++) begin
         if (dec_plan[g].valid[l] && dec_plan[g].handle[l] == h && !dec_plan[g].surplus[l]) begin
@@ -315,10 +435,20 @@ module erc_bank_tb;
     repeat (n) @(negedge clk);
   endtask
 
+  function automatic bit links_busy();
+    for (int l = 0; l < 4; l++) begin
+      if (link_queue[l].size() != 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // every decrement sent and every handle freed, then every credit granted
   task automatic drain(string phase);
     longint start;
     start = edge_count;
-    while (dec_plan.size() != 0 || inc_pipe.size() != 0 || occupancy != 0 || live_count != 0) begin
+    while (dec_plan.size() != 0 || links_busy() || inc_pipe.size() != 0 || occupancy != 0 || live_count != 0) begin
       @(negedge clk);
       if (edge_count - start > 20000) begin
         fail($sformatf("%s: bank does not drain", phase));
@@ -326,6 +456,10 @@ module erc_bank_tb;
       end
     end
     wait_edges(12);
+    if (credits != CREDITS || port_credits != DEC_CREDITS) begin
+      fail($sformatf("%s: drained bank leaves %0d increment and %0d decrement credits granted, expected %0d and %0d",
+                     phase, credits, port_credits, CREDITS, DEC_CREDITS));
+    end
     if (underflow_total != underflow_expected) begin
       fail($sformatf("%s: underflow count %0d, expected %0d", phase, underflow_total, underflow_expected));
     end
@@ -375,7 +509,7 @@ module erc_bank_tb;
         end
       end
       @(negedge clk);
-      while (dec_plan.size() > 2) begin
+      while (dec_plan.size() > 2 || links_busy()) begin
         @(negedge clk);
       end
     end
@@ -415,11 +549,10 @@ module erc_bank_tb;
       plan_on_lane(h, 1);
       drain("latency back to back");
       $display("FIGURE bank_txd_to_free_cycles_after_%0d %0d", gap, latency_last);
-      // below the floor of the depth, hold may stop the link between them
-      if (last_dec_edge[h] - prev_dec_edge[h] != gap && CACHE_DEPTH >= 27) begin
+      if (last_dec_edge[h] - prev_dec_edge[h] != gap) begin
         fail($sformatf("decrements were not %0d cycles apart", gap));
       end
-      if (latency_last != 9 && CACHE_DEPTH >= 27) begin
+      if (latency_last != 9) begin
         fail($sformatf("latency %0d with the previous decrement %0d cycles ahead, expected 9", latency_last, gap));
       end
       if (latency_last > 10) begin
@@ -569,7 +702,7 @@ module erc_bank_tb;
       last.push_back(h);
     end
     wait_edges(INC_DELAY + 3);
-    hold_seen = 1'b0;
+    wait_seen = 1'b0;
     frees_seen = 0;
     while (last.size() != 0) begin
       logic [13:0] handles [4];
@@ -589,8 +722,8 @@ module erc_bank_tb;
       @(negedge clk);
     end
     drain("burst");
-    if (!hold_seen) begin
-      fail("the burst never raised hold");
+    if (!wait_seen) begin
+      fail("no decrement of the burst waited for a credit");
     end
     if (frees_seen != 144) begin
       fail($sformatf("burst freed %0d handles, expected 144", frees_seen));
@@ -601,8 +734,8 @@ module erc_bank_tb;
   // copies every four cycles, whose four transmit-dones return together
   task automatic sustained();
     logic [13:0] ring [$];
-    bit          held_in_workload;
-    hold_seen = 1'b0;
+    int          waits_in_workload;
+    int          waits_before;
     occupancy_peak = 0;
     for (int k = 0; k < 400; k++) begin
       if (k % 4 == 0) begin
@@ -612,7 +745,10 @@ module erc_bank_tb;
           fail("sustained: handle still live when reused");
         end
         pool.push_back(h);
-        if (credits == 0 && CACHE_DEPTH >= 27) begin
+        if (k == 64) begin
+          waits_before = credit_waits;
+        end
+        if (credits == 0 && AT_FLOOR) begin
           fail("sustained: no increment credit");
         end
         take_descriptor(h, 4);
@@ -631,12 +767,11 @@ module erc_bank_tb;
     end
 
     // the workload ends with its last group on the lanes; the handles left
-    // in the ring then follow back to back, which may raise hold
-    while (dec_plan.size() != 0) begin
+    // in the ring then follow back to back, which may wait for credits
+    while (dec_plan.size() != 0 || links_busy()) begin
       @(negedge clk);
     end
-    wait_edges(4);
-    held_in_workload = hold_seen;
+    waits_in_workload = credit_waits - waits_before;
     while (ring.size() != 0) begin
       logic [13:0] handles [4];
       bit          flags [4];
@@ -651,8 +786,100 @@ module erc_bank_tb;
     end
     drain("sustained");
     $display("FIGURE bank_sustained_occupancy_peak %0d", occupancy_peak);
-    if (held_in_workload && CACHE_DEPTH >= 27) begin
-      fail("sustained: hold rose");
+    $display("FIGURE bank_sustained_credit_waits %0d", waits_in_workload);
+    if (waits_in_workload != 0 && AT_FLOOR) begin
+      fail($sformatf("sustained: %0d credit waits after warm-up", waits_in_workload));
+    end
+  endtask
+
+  // one handle with more decrements in one credit loop than DEC_CREDITS,
+  // four a cycle, then five and eight copies as one and two rounds
+  task automatic one_handle_many();
+    int copies [4];
+    logic [13:0] h;
+    copies = '{5, 8, 16, 4 * DEC_CREDITS + 4};
+    h = handle_of(2, 90, 3);
+    foreach (copies[n]) begin
+      int waits_before;
+      take_descriptor(h, copies[n]);
+      wait_edges(INC_DELAY + 3);
+      waits_before = credit_waits;
+      for (int left = copies[n]; left > 0; left -= 4) begin
+        logic [13:0] handles [4];
+        bit          flags [4];
+        handles = '{h, h, h, h};
+        flags = '{1'b0, 1'b0, 1'b0, 1'b0};
+        plan_group(handles, left < 4 ? left : 4, flags);
+      end
+      drain($sformatf("one handle, %0d copies", copies[n]));
+      $display("FIGURE bank_one_handle_%0d_copies_latency %0d", copies[n], latency_last);
+      if (credit_waits != waits_before && AT_FLOOR) begin
+        fail($sformatf("one handle, %0d copies: %0d credit waits with the bank idle", copies[n], credit_waits - waits_before));
+      end
+      if (latency_last != 9 && AT_FLOOR) begin
+        fail($sformatf("one handle, %0d copies: latency %0d, expected 9", copies[n], latency_last));
+      end
+    end
+  endtask
+
+  // Handles in turn with the queue managers answering at delays of 0, 16, 32
+  // and 48 cycles: in every fourth cycle the lanes hold four handles of one
+  // file, from four descriptors.
+  task automatic staggered();
+    int          count;
+    int          start;
+    logic [13:0] handles [$];
+    int          waits_before;
+    int          sent_before;
+    longint      window_start;
+    count = 200;
+    start = 12;
+    backlog_peak = 0;
+    for (int t = 0; t < 4 * count + start + 48; t++) begin
+      dec_group_t group;
+      if (t % 4 == 0 && t / 4 < count) begin
+        logic [13:0] h;
+        int          d;
+        d = t / 4;
+        h = handle_of(d / 4 % 8, d / 32 + 20, d % 4);
+        if (credits == 0 && AT_FLOOR) begin
+          fail("staggered: no increment credit");
+        end
+        take_descriptor(h, 4);
+        handles.push_back(h);
+      end
+      if (t == 100) begin
+        waits_before = credit_waits;
+        sent_before = decrements_total;
+        window_start = edge_count;
+      end
+      for (int c = 0; c < 4; c++) begin
+        int s;
+        s = t - start - 16 * c;
+        group.valid[c] = s >= 0 && s % 4 == 0 && s / 4 < count;
+        group.surplus[c] = 1'b0;
+        group.handle[c] = group.valid[c] ? handles[s / 4] : '0;
+        if (group.valid[c]) begin
+          owed[group.handle[c]]--;
+        end
+      end
+      dec_plan.push_back(group);
+      // credit waits are allowed here, the rate is not lost
+      if (t == 4 * count) begin
+        int rate;
+        rate = (decrements_total - sent_before) * 1000 / int'(edge_count - window_start);
+        $display("FIGURE bank_staggered_decrements_per_1000_cycles %0d", rate);
+        $display("FIGURE bank_staggered_credit_waits %0d", credit_waits - waits_before);
+        if (rate < 1000 && AT_FLOOR) begin
+          fail($sformatf("staggered: %0d decrements per 1000 cycles", rate));
+        end
+      end
+      @(negedge clk);
+    end
+    drain("staggered");
+    $display("FIGURE bank_staggered_backlog_peak %0d", backlog_peak);
+    if (backlog_peak > 3 && AT_FLOOR) begin
+      fail($sformatf("staggered: %0d transfers wait on one link, beyond the port's three places", backlog_peak));
     end
   endtask
 
@@ -668,7 +895,8 @@ module erc_bank_tb;
     live_count = 0;
     frees_total = 0;
     decrements_total = 0;
-    hold_cycles = 0;
+    credit_waits = 0;
+    port_credits = 0;
 
     // reset, then the sweep
     repeat (4) @(negedge clk);
@@ -690,6 +918,7 @@ module erc_bank_tb;
     back_to_back();
     spaced_decrements();
     issue_between();
+    one_handle_many();
     for (int lane = 0; lane < 8; lane += 3) begin
       for (int word = 0; word < 128; word += 63) begin
         for (int sram = 0; sram < 4; sram++) begin
@@ -703,10 +932,11 @@ module erc_bank_tb;
     // in one file the entries issue one a cycle, so the cache fills fastest
     burst(1'b1);
     sustained();
+    staggered();
 
     $display("FIGURE bank_decrements %0d", decrements_total);
     $display("FIGURE bank_frees %0d", frees_total);
-    $display("FIGURE bank_hold_cycles %0d", hold_cycles);
+    $display("FIGURE bank_credit_waits %0d", credit_waits);
     $display("FIGURE bank_cycles %0d", edge_count);
     if (errors == 0) begin
       $display("BENCH PASS");
