@@ -15,16 +15,17 @@ module erc_bank_flow #(
   output logic [5:0]             occupancy
 );
 
-  // credit maxima by depth, never above the depth together and never fewer
-  // than three increment credits, because the ingress keeps two of every
-  // bank back and needs a third before it takes a descriptor
-  localparam int CREDITS = CACHE_DEPTH >= 27 ? 11 : CACHE_DEPTH >= 24 ? 10 : CACHE_DEPTH >= 20 ? 9 :
-                           CACHE_DEPTH >= 16 ? 7 : CACHE_DEPTH >= 14 ? 5 : 4;
-  localparam int DEC_CREDITS = CACHE_DEPTH >= 27 ? 12 : CACHE_DEPTH >= 20 ? 10 : CACHE_DEPTH >= 16 ? 6 : 4;
+  // Credit maxima by depth. Never fewer than three increment credits, because
+  // the ingress keeps two of every bank back and needs a third before it
+  // takes a descriptor, and never fewer than four decrement credits, which
+  // the latency bound needs.
+  localparam int CREDITS = CACHE_DEPTH >= 27 ? 12 : CACHE_DEPTH >= 26 ? 11 : CACHE_DEPTH >= 24 ? 10 :
+                           CACHE_DEPTH >= 20 ? 9 : CACHE_DEPTH >= 16 ? 8 : CACHE_DEPTH >= 13 ? CACHE_DEPTH - 8 : 4;
+  localparam int DEC_CREDITS = CACHE_DEPTH >= 26 ? 9 : CACHE_DEPTH >= 20 ? 8 : CACHE_DEPTH >= 16 ? 7 : 4;
   localparam int HELD_BITS = $clog2(CREDITS + 1);
   localparam int OWED_BITS = $clog2(DEC_CREDITS + 1);
 
-  if (CREDITS < 3 || CREDITS + DEC_CREDITS > CACHE_DEPTH) begin : g_credit_check
+  if (CREDITS < 3 || DEC_CREDITS < 4 || CREDITS + DEC_CREDITS > CACHE_DEPTH) begin : g_credit_check
     $error("erc_bank_flow: %0d and %0d credits do not fit CACHE_DEPTH %0d", CREDITS, DEC_CREDITS, CACHE_DEPTH);
   end
 

@@ -47,11 +47,11 @@ module erc_bank_tb;
 
   // credit maxima by depth, as the bank chapter gives them
   function automatic int credits_of(int depth);
-    return depth >= 27 ? 11 : depth >= 24 ? 10 : depth >= 20 ? 9 : depth >= 16 ? 7 : depth >= 14 ? 5 : 4;
+    return depth >= 27 ? 12 : depth >= 26 ? 11 : depth >= 24 ? 10 : depth >= 20 ? 9 : depth >= 16 ? 8 : depth >= 13 ? depth - 8 : 4;
   endfunction
 
   function automatic int dec_credits_of(int depth);
-    return depth >= 27 ? 12 : depth >= 20 ? 10 : depth >= 16 ? 6 : 4;
+    return depth >= 26 ? 9 : depth >= 20 ? 8 : depth >= 16 ? 7 : 4;
   endfunction
 
   localparam int CREDITS = credits_of(CACHE_DEPTH);
@@ -59,7 +59,7 @@ module erc_bank_tb;
 
   // from the floor up, an idle bank never makes a decrement wait and handles
   // in turn keep the full rate
-  localparam bit AT_FLOOR = CACHE_DEPTH >= 14;
+  localparam bit AT_FLOOR = CACHE_DEPTH >= 13;
 
   // reference: every handle's life as the buffer and queue managers see it
   bit          live [16384];
@@ -112,6 +112,9 @@ module erc_bank_tb;
   logic [2:0]   credit_landed = '0;
   int           port_credits;
   int           first_link;
+  int           link_sent [4];
+  int           head_wait [4];
+  int           head_wait_peak;
 
   function automatic void fail(string message);
     $error("%0d: %s", edge_count, message);
@@ -119,9 +122,9 @@ module erc_bank_tb;
   endfunction
 
   // The port: each planned cycle joins the links' queues, and the heads send
-  // in groups of equal handles, one credit a group, from a first link that
-  // moves on after every refusal. The skid output registers are dec_valid
-  // and dec_handle.
+  // in groups of equal handles, one credit a group, in the order from the
+  // first link, which loads the link of the first group refused. The skid
+  // output registers are dec_valid and dec_handle.
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
     if (!reset_n) begin
@@ -137,7 +140,7 @@ module erc_bank_tb;
       logic [13:0] sent [$];
       logic [13:0] refused [$];
       int          available;
-      bit          refusal;
+      int          first_refused;
 
       if (dec_plan.size() != 0) begin
         dec_group_t group;
@@ -152,7 +155,7 @@ module erc_bank_tb;
       sent.delete();
       refused.delete();
       available = port_credits + int'(credit_landed);
-      refusal = 1'b0;
+      first_refused = -1;
       dec_valid <= '0;
       for (int k = 0; k < 4; k++) begin
         int          l;
@@ -173,9 +176,17 @@ module erc_bank_tb;
           refused.push_back(h);
         end
         if (!go) begin
-          refusal = 1'b1;
+          if (first_refused < 0) begin
+            first_refused = l;
+          end
+          head_wait[l]++;
+          if (head_wait[l] > head_wait_peak) begin
+            head_wait_peak = head_wait[l];
+          end
           continue;
         end
+        head_wait[l] = 0;
+        link_sent[l]++;
         dec_valid[l] <= 1'b1;
         dec_handle[l] <= h;
         decrements_total++;
@@ -190,8 +201,8 @@ module erc_bank_tb;
       end
       port_credits <= available - sent.size();
       credit_landed <= dec_credit;
-      if (refusal) begin
-        first_link = (first_link + 1) % 4;
+      if (first_refused >= 0) begin
+        first_link = first_refused;
         credit_waits++;
         wait_seen = 1'b1;
       end
@@ -822,6 +833,47 @@ module erc_bank_tb;
     end
   endtask
 
+  // Four links offer distinct handles of one file in every cycle, as surplus
+  // decrements of zero counters, while they hold fewer than three transfers.
+  // The file takes one RMW a cycle, so most offers wait for credits, and
+  // every link must still make progress.
+  task automatic four_links_one_file();
+    int sent_before [4];
+    int fewest;
+    int total;
+    head_wait_peak = 0;
+    for (int l = 0; l < 4; l++) begin
+      sent_before[l] = link_sent[l];
+      head_wait[l] = 0;
+    end
+    for (int t = 0; t < 400; t++) begin
+      dec_group_t group;
+      for (int l = 0; l < 4; l++) begin
+        group.valid[l] = link_queue[l].size() < 2;
+        group.handle[l] = handle_of(l, t % 128, 1);
+        group.surplus[l] = 1'b1;
+        underflow_expected += group.valid[l];
+      end
+      dec_plan.push_back(group);
+      @(negedge clk);
+    end
+    total = 0;
+    fewest = 1 << 30;
+    for (int l = 0; l < 4; l++) begin
+      int sent;
+      sent = link_sent[l] - sent_before[l];
+      total += sent;
+      fewest = sent < fewest ? sent : fewest;
+    end
+    drain("four links, one file");
+    $display("FIGURE bank_one_file_decrements_per_1000_cycles %0d", total * 1000 / 400);
+    $display("FIGURE bank_one_file_slowest_link_per_1000_cycles %0d", fewest * 1000 / 400);
+    $display("FIGURE bank_one_file_longest_head_wait %0d", head_wait_peak);
+    if (fewest * 8 < total) begin
+      fail($sformatf("four links, one file: slowest link sent %0d of %0d", fewest, total));
+    end
+  endtask
+
   // Handles in turn with the queue managers answering at delays of 0, 16, 32
   // and 48 cycles: in every fourth cycle the lanes hold four handles of one
   // file, from four descriptors.
@@ -933,6 +985,7 @@ module erc_bank_tb;
     burst(1'b1);
     sustained();
     staggered();
+    four_links_one_file();
 
     $display("FIGURE bank_decrements %0d", decrements_total);
     $display("FIGURE bank_frees %0d", frees_total);
