@@ -127,3 +127,12 @@ sign-off where a sign-off run was made. Cells exclude taps and fill.
      - not placed
      - not routed
      - 65,271 synthesized
+   * - top
+     - bank decrement credits, depth 27 (``bank_decrement_credits_rtl.rst``)
+     - synthesis
+     - 0 ps, estimate
+     - not measured
+     - not measured
+     - not placed
+     - not routed
+     - 67,640 synthesized
