@@ -76,8 +76,8 @@ set buses {
   txd_to_banks {
     {from {^u_txd_port\.g_link\[[0-3]\]\.out_} {.}}
   }
-  hold {
-    {from {^u_bank[0-3]/u_flow\.hold} {.}}
+  decrement_credits {
+    {from {^u_bank[0-3]/u_flow\.dec_credit} {.}}
   }
   free_to_station {
     {from {^u_bank[0-3]/(u_free_queue\.(free_valid|free_key)|bank_number)} {^u_free_station\.}}
