@@ -101,8 +101,8 @@ dict set buses transmit_done_to_copies [list \
   [list -to [cells_matching {^u_txd_port\.g_link\[[0-3]\]\.out_}]]]
 dict set buses transmit_done_into_banks [list \
   [list -from [cells_matching {^u_txd_port\.g_link\[[0-3]\]\.out_}]]]
-dict set buses hold [list \
-  [list -from [cells_matching {^u_bank[0-3]/u_flow\.hold}]]]
+dict set buses decrement_credits [list \
+  [list -from [cells_matching {^u_bank[0-3]/u_flow\.dec_credit}]]]
 dict set buses freed_handles [list \
   [list -from [cells_matching {^u_bank[0-3]/u_free_queue\.free_}]] \
   [list -from [cells_matching {^u_free_station\.}]] \
