@@ -39,7 +39,8 @@ four more than four times ``DEC_CREDITS``, four a cycle, with the bank idle,
 which must never wait and must free 9 cycles after the last decrement;
 handles in turn with queue-manager delays of 0, 16, 32 and 48 cycles; and
 four links that offer distinct handles of one file in every cycle, on which
-every link must make progress. Below the floor of 13 the rate and waiting
+every link must make progress; and the bank's share of handles in random
+bank order, at equal and at staggered delays. Below the floor of 13 the rate and waiting
 checks are not applied and their figures are only recorded.
 
 .. list-table::
@@ -132,6 +133,63 @@ error so that every check that fires is seen.
      - Credits-owed identity, count above the depth, one handle waiting
        with the bank idle, staggered rate and its backlog
 
+In random bank order the ingress offers a descriptor in every cycle, which
+is this bank's with a chance of one in four and then waits for an
+increment credit. The other three banks are not modelled, so a wait here
+stops only this bank's share and the figures below are not the four-bank
+rates of the chapter. Over 4,000 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Depth
+     - Descriptors per 1,000 cycles, equal, staggered
+     - Cycles waiting for an increment credit, equal, staggered
+     - Decrements per 1,000 cycles, staggered
+     - Cycles with a credit wait, equal
+     - Cycles with a credit wait, staggered
+   * - 8
+     - 243, 228
+     - 311, 202
+     - 502
+     - 17
+     - 4,029
+   * - 13
+     - 260, 239
+     - 32, 30
+     - 942
+     - 0
+     - 3,847
+   * - 16
+     - 258, 241
+     - 1, 0
+     - 966
+     - 0
+     - 2,968
+   * - 20
+     - 258, 241
+     - 0, 0
+     - 967
+     - 0
+     - 359
+   * - 27
+     - 258, 241
+     - 0, 0
+     - 967
+     - 0
+     - 4
+   * - 32
+     - 258, 241
+     - 0, 0
+     - 967
+     - 0
+     - 3
+
+The decrement figure counts the transfers sent up to the end of the
+schedule, so a backlog left at that point shows as a lower figure (8 and
+13). Waits in random order are recorded, not judged.
+
 The check that the sustained workload with equal delays never waits was
 not seen to fail: with a group costing one credit, that workload spends one
 credit in four cycles, and none of the changes above made it wait.
@@ -215,8 +273,7 @@ ideal-clock timing).
 Not run
 -------
 
-The workload in random bank order is still missing from the bank's unit
-testbench. Equivalence, the layout, sign-off and the models were not run on
+Equivalence, the layout, sign-off and the models were not run on
 this RTL. The transmit-done port moves its first link on by one link after a
 refusal, while the bank chapter now asks that it load the link of the first
 group refused. The bank's bench models the chapter's rule, so the port's own

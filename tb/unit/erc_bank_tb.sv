@@ -833,6 +833,74 @@ module erc_bank_tb;
     end
   endtask
 
+  // This bank's share of handles in random bank order: in every cycle the
+  // ingress offers a descriptor with four copies, which is this bank's with
+  // a chance of one in four and waits for an increment credit, and whose
+  // copies return at equal delays or at 0, 16, 32 and 48 cycles. Only the
+  // rates and waits are recorded, against the estimates of the chapter.
+  task automatic random_order(bit staggered_delays);
+    int          cycles;
+    int          start;
+    int          accepted;
+    int          ingress_waits;
+    int          sent_before;
+    int          waits_before;
+    int          d;
+    bit          offered;
+    dec_group_t  schedule [];
+    string       name;
+    cycles = 4000;
+    start = 12;
+    accepted = 0;
+    ingress_waits = 0;
+    offered = 1'b0;
+    d = 0;
+    schedule = new[cycles + start + 64];
+    foreach (schedule[t]) begin
+      for (int c = 0; c < 4; c++) begin
+        schedule[t].valid[c] = 1'b0;
+        schedule[t].surplus[c] = 1'b0;
+        schedule[t].handle[c] = '0;
+      end
+    end
+    sent_before = decrements_total;
+    waits_before = credit_waits;
+    for (int t = 0; t < cycles; t++) begin
+      if (!offered) begin
+        offered = $urandom_range(3) == 0;
+      end
+      if (offered && credits == 0) begin
+        ingress_waits++;
+      end else if (offered) begin
+        logic [13:0] h;
+        h = handle_of(d % 8, d / 8 % 128, $urandom_range(3));
+        d++;
+        take_descriptor(h, 4);
+        accepted++;
+        offered = 1'b0;
+        for (int c = 0; c < 4; c++) begin
+          int due;
+          due = t + start + (staggered_delays ? 16 * c : 0);
+          schedule[due].valid[c] = 1'b1;
+          schedule[due].handle[c] = h;
+          owed[h]--;
+        end
+      end
+      dec_plan.push_back(schedule[t]);
+      @(negedge clk);
+    end
+    for (int t = cycles; t < schedule.size(); t++) begin
+      dec_plan.push_back(schedule[t]);
+      @(negedge clk);
+    end
+    name = staggered_delays ? "staggered" : "equal";
+    $display("FIGURE bank_random_%s_descriptors_per_1000_cycles %0d", name, accepted * 1000 / cycles);
+    $display("FIGURE bank_random_%s_ingress_waits %0d", name, ingress_waits);
+    $display("FIGURE bank_random_%s_decrements_per_1000_cycles %0d", name, (decrements_total - sent_before) * 1000 / cycles);
+    $display("FIGURE bank_random_%s_credit_waits %0d", name, credit_waits - waits_before);
+    drain($sformatf("random bank order, %s delays", name));
+  endtask
+
   // Four links offer distinct handles of one file in every cycle, as surplus
   // decrements of zero counters, while they hold fewer than three transfers.
   // The file takes one RMW a cycle, so most offers wait for credits, and
@@ -986,6 +1054,8 @@ module erc_bank_tb;
     sustained();
     staggered();
     four_links_one_file();
+    random_order(1'b0);
+    random_order(1'b1);
 
     $display("FIGURE bank_decrements %0d", decrements_total);
     $display("FIGURE bank_frees %0d", frees_total);
