@@ -149,3 +149,20 @@ layout, so a positive gap means that the flow read better.
      - 0
      - 0
      - 80,382 (four slices and the top)
+     - bank match stage, depth 27 (``bank_match_stage.rst``)
+     - synthesis
+     - -19 ps, estimate
+     - not measured
+     - not measured
+     - not placed
+     - not routed
+     - 65,271 synthesized
+   * - top
+     - bank decrement credits, depth 27 (``bank_decrement_credits_rtl.rst``)
+     - synthesis
+     - 0 ps, estimate
+     - not measured
+     - not measured
+     - not placed
+     - not routed
+     - 67,640 synthesized

@@ -84,3 +84,96 @@ sim-four-state: $(TB_BUILD)/simulator/sources.f
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# unit testbench of the counter bank, one build per cache depth
+BANK_TB_DEPTHS := 8 13 16 20 27 32
+BANK_TB_RTL := rtl/lib/erc_clock_gate.sv rtl/lib/erc_rf_128x64.sv rtl/top/erc_bank.sv rtl/top/erc_bank_cache.sv \
+  rtl/top/erc_bank_flow.sv rtl/top/erc_bank_free_queue.sv rtl/top/erc_bank_rmw.sv
+BANK_TB_SOURCES := rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeregfile_128x64.sv $(BANK_TB_RTL) tb/unit/erc_bank_tb.sv
+BANK_TB_SEED ?= 1
+
+.PHONY: sim-bank lint-bank
+
+$(TB_BUILD)/bank/depth%/erc_bank_tb: $(BANK_TB_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module erc_bank_tb \
+	  -GCACHE_DEPTH=$* -Mdir $(@D) -o erc_bank_tb $(BANK_TB_SOURCES) > $(@D)/build.log 2>&1 || \
+	  { grep -E '%Error' $(@D)/build.log; exit 1; }
+
+# every depth, each judged by its last line
+sim-bank: $(foreach depth,$(BANK_TB_DEPTHS),$(TB_BUILD)/bank/depth$(depth)/erc_bank_tb)
+	@passed=0; failed=0; \
+	for depth in $(BANK_TB_DEPTHS); do \
+	  log=$(TB_BUILD)/bank/depth$$depth/run.log; \
+	  $(TB_BUILD)/bank/depth$$depth/erc_bank_tb +seed=$(BANK_TB_SEED) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "PASS bank depth $$depth"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL bank depth $$depth  $$log"; \
+	  fi; \
+	  grep '^FIGURE' $$log | sed 's/^/     /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# the bank's RTL with every warning, at each depth
+lint-bank:
+	@for depth in $(BANK_TB_DEPTHS); do \
+	  $(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME --top-module erc_bank -GCACHE_DEPTH=$$depth \
+	    rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeregfile_128x64.sv $(BANK_TB_RTL) || exit 1; \
+	  echo "lint clean at depth $$depth"; \
+	done
+
+# the bank's unit testbench in the simulator, four-state, at every depth
+$(TB_BUILD)/bank/simulator/sources.f: $(BANK_TB_SOURCES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BANK_TB_SOURCES) > $@
+
+.PHONY: sim-bank-four-state
+
+sim-bank-four-state: $(TB_BUILD)/bank/simulator/sources.f
+	@passed=0; failed=0; \
+	printf '%s\n' +seed=$(BANK_TB_SEED) > $(TB_BUILD)/bank/simulator/run.f; \
+	for depth in $(BANK_TB_DEPTHS); do \
+	  log=$(TB_BUILD)/bank/simulator/depth$$depth.log; \
+	  $(call check_sim,erc_bank_tb,$(TB_BUILD)/bank/simulator/sources.f $(TB_BUILD)/bank/simulator/run.f,$(call check_sim_parameter,CACHE_DEPTH,$$depth)) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "PASS bank depth $$depth"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL bank depth $$depth  exit $$status  $$log"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# unit testbench of the transmit-done port, every case at the smallest and largest decrement credits
+TXD_UNIT_BUILD := $(TB_BUILD)/unit/erc_txd_port
+TXD_UNIT_SOURCES := rtl/top/erc_txd_port.sv tb/unit/erc_txd_port_tb.sv
+TXD_UNIT_CASES := withheld in_turn merge bound fair random reset
+TXD_UNIT_CREDITS := 4 12
+
+.PHONY: sim-txd-port
+
+$(TXD_UNIT_BUILD)/erc_txd_port_tb: $(TXD_UNIT_SOURCES)
+	@mkdir -p $(TXD_UNIT_BUILD)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module erc_txd_port_tb \
+	  -Mdir $(TXD_UNIT_BUILD) -o erc_txd_port_tb $(TXD_UNIT_SOURCES) > $(TXD_UNIT_BUILD)/build.log 2>&1 || \
+	  { grep -E '%Error' $(TXD_UNIT_BUILD)/build.log; exit 1; }
+
+sim-txd-port: $(TXD_UNIT_BUILD)/erc_txd_port_tb
+	@passed=0; failed=0; \
+	for credits in $(TXD_UNIT_CREDITS); do \
+	  for name in $(TXD_UNIT_CASES); do \
+	    log=$(TXD_UNIT_BUILD)/$$name-$$credits.log; \
+	    $(TXD_UNIT_BUILD)/erc_txd_port_tb +test=$$name +dec_credits=$$credits > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      passed=$$((passed + 1)); printf 'PASS %-12s dec_credits %-3s\n' "$$name" "$$credits"; \
+	    else \
+	      failed=$$((failed + 1)); printf 'FAIL %-12s dec_credits %-3s %s\n' "$$name" "$$credits" "$$log"; \
+	    fi; \
+	    grep '^FIGURE' $$log | sed 's/^/     /'; \
+	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,39 +1,45 @@
 module erc_bank_flow #(
-  parameter int CACHE_DEPTH = 16
+  parameter int CACHE_DEPTH = 27
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
 
   input  logic [CACHE_DEPTH-1:0] entry_valid,
-  input  logic [2:0]             allocating,
-  input  logic [2:0]             issuing,
-  input  logic [3:0]             dec_valid,
+  input  logic [3:0]             lane_leader,
+  input  logic [4:0]             match_leader,
   input  logic                   inc_valid,
   input  logic                   sweep_done,
 
-  output logic                   hold,
   output logic                   inc_credit,
+  output logic [2:0]             dec_credit,
   output logic [5:0]             occupancy
 );
 
-  // R: two groups of four decrements can still arrive after a decision while
-  // hold is low, one group while it is already high
-  localparam int R_OPEN = 8;
-  localparam int R_HELD = 4;
-
-  // five cover the credit round trip; a shallower cache gives what is left
-  // after R, one more and a working set of two
-  localparam int CREDITS = CACHE_DEPTH > 15 ? 5 : CACHE_DEPTH > 12 ? CACHE_DEPTH - 11 : 1;
+  // Credit maxima by depth. Never fewer than three increment credits, because
+  // the ingress keeps two of every bank back and needs a third before it
+  // takes a descriptor, and never fewer than four decrement credits, which
+  // the latency bound needs.
+  localparam int CREDITS = CACHE_DEPTH >= 27 ? 12 : CACHE_DEPTH >= 26 ? 11 : CACHE_DEPTH >= 24 ? 10 :
+                           CACHE_DEPTH >= 20 ? 9 : CACHE_DEPTH >= 16 ? 8 : CACHE_DEPTH >= 13 ? CACHE_DEPTH - 8 : 4;
+  localparam int DEC_CREDITS = CACHE_DEPTH >= 26 ? 9 : CACHE_DEPTH >= 20 ? 8 : CACHE_DEPTH >= 16 ? 7 : 4;
   localparam int HELD_BITS = $clog2(CREDITS + 1);
+  localparam int OWED_BITS = $clog2(DEC_CREDITS + 1);
+
+  if (CREDITS < 3 || DEC_CREDITS < 4 || CREDITS + DEC_CREDITS > CACHE_DEPTH) begin : g_credit_check
+    $error("erc_bank_flow: %0d and %0d credits do not fit CACHE_DEPTH %0d", CREDITS, DEC_CREDITS, CACHE_DEPTH);
+  end
 
   logic [5:0]           used;
+  logic [2:0]           lane_groups;
+  logic [2:0]           match_groups;
   logic [HELD_BITS-1:0] held;
   logic [HELD_BITS-1:0] held_after;
+  logic [OWED_BITS-1:0] owed;
+  logic [OWED_BITS-1:0] in_flight;
   logic [6:0]           committed;
-  logic [6:0]           committed_bound;
-  logic [2:0]           lanes;
-  logic                 hold_next;
-  logic                 grant;
+  logic [6:0]           room;
+  logic                 inc_grant;
+  logic [2:0]           dec_grant;
 
   always_comb begin
     used = '0;
@@ -42,32 +48,57 @@ module erc_bank_flow #(
     end
   end
 
-  // entries in use after this edge's issues, held for credits, or taken by
-  // the decrements now on the lanes; entries leaving at this edge are counted
-  // out because they are certain, and no later retirement is
-  assign committed = 7'(used) - 7'(issuing) + 7'(held) + 7'(allocating);
-  assign hold_next = hold ? committed >= 7'(CACHE_DEPTH - R_HELD) : committed >= 7'(CACHE_DEPTH - R_OPEN);
+  // groups, one per handle, in the lane and match registers
+  always_comb begin
+    lane_groups = '0;
+    for (int i = 0; i < 4; i++) begin
+      lane_groups = lane_groups + 3'(lane_leader[i]);
+    end
+  end
 
-  // A credit only while more than R entries are neither used nor held. The
-  // grant counts every decrement lane as a new entry and no issue as a
-  // retirement, a bound above the committed count that needs no cache match,
-  // because the exact count missed the cycle by 60 ps on its way to the
-  // credit registers.
-  assign lanes = 3'(dec_valid[0]) + 3'(dec_valid[1]) + 3'(dec_valid[2]) + 3'(dec_valid[3]);
-  assign committed_bound = 7'(used) + 7'(held) + 7'(lanes);
+  always_comb begin
+    match_groups = '0;
+    for (int i = 0; i < 5; i++) begin
+      match_groups = match_groups + 3'(match_leader[i]);
+    end
+  end
+
+  // entries that earlier grants may still need, all from registers: a group
+  // counts once while its decrement credit is owed and once as a new entry
+  // in the match register, and no issue counts as a release
+  assign committed = 7'(used) + 7'(held) + 7'(owed) + 7'(match_groups);
+  assign room = 7'(CACHE_DEPTH) - committed;
+
+  // a group returns its decrement credit when it reaches the lane registers,
+  // and an increment its credit when it loads the match register
+  assign in_flight = owed - OWED_BITS'(lane_groups);
   assign held_after = held - HELD_BITS'(inc_valid);
-  assign grant = sweep_done & ~hold & (committed_bound < 7'(CACHE_DEPTH - R_OPEN)) & (held_after < HELD_BITS'(CREDITS));
+
+  // increment first, then as many decrement groups as the room and the
+  // credit maximum allow
+  assign inc_grant = sweep_done & (held_after < HELD_BITS'(CREDITS)) & (room != '0);
+
+  always_comb begin
+    dec_grant = '0;
+    for (int g = 1; g <= 4; g++) begin
+      if (sweep_done && 32'(in_flight) + g <= DEC_CREDITS && 32'(inc_grant) + g <= 32'(room)) begin
+        dec_grant = 3'(g);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      hold <= 1'b0;
       inc_credit <= 1'b0;
+      dec_credit <= '0;
       held <= '0;
+      owed <= '0;
       occupancy <= '0;
     end else begin
-      hold <= hold_next;
-      inc_credit <= grant;
-      held <= held_after + HELD_BITS'(grant);
+      inc_credit <= inc_grant;
+      dec_credit <= dec_grant;
+      held <= held_after + HELD_BITS'(inc_grant);
+      owed <= in_flight + OWED_BITS'(dec_grant);
       occupancy <= used;
     end
   end

@@ -2,7 +2,7 @@
 
 module erc_bank_tb;
 
-  parameter int CACHE_DEPTH = 16;
+  parameter int CACHE_DEPTH = 27;
   localparam int INC_DELAY = 7;
   localparam int WATCHDOG = 200000;
 
@@ -14,7 +14,7 @@ module erc_bank_tb;
   logic             inc_credit;
   logic [3:0]       dec_valid = '0;
   logic [3:0][13:0] dec_handle = '0;
-  logic             hold;
+  logic [2:0]       dec_credit;
   logic             free_valid;
   logic [13:0]      free_handle;
   logic             sweep_done;
@@ -34,7 +34,7 @@ module erc_bank_tb;
     .inc_credit    (inc_credit),
     .dec_valid     (dec_valid),
     .dec_handle    (dec_handle),
-    .hold          (hold),
+    .dec_credit    (dec_credit),
     .free_valid    (free_valid),
     .free_handle   (free_handle),
     .sweep_done    (sweep_done),
@@ -44,6 +44,22 @@ module erc_bank_tb;
   );
 
   always #0.5 clk = ~clk;
+
+  // credit maxima by depth, as the bank chapter gives them
+  function automatic int credits_of(int depth);
+    return depth >= 27 ? 12 : depth >= 26 ? 11 : depth >= 24 ? 10 : depth >= 20 ? 9 : depth >= 16 ? 8 : depth >= 13 ? depth - 8 : 4;
+  endfunction
+
+  function automatic int dec_credits_of(int depth);
+    return depth >= 26 ? 9 : depth >= 20 ? 8 : depth >= 16 ? 7 : 4;
+  endfunction
+
+  localparam int CREDITS = credits_of(CACHE_DEPTH);
+  localparam int DEC_CREDITS = dec_credits_of(CACHE_DEPTH);
+
+  // from the floor up, an idle bank never makes a decrement wait and handles
+  // in turn keep the full rate
+  localparam bit AT_FLOOR = CACHE_DEPTH >= 13;
 
   // reference: every handle's life as the buffer and queue managers see it
   bit          live [16384];
@@ -56,7 +72,7 @@ module erc_bank_tb;
   int          live_count;
   int          frees_total;
   int          decrements_total;
-  int          hold_cycles;
+  int          credit_waits;
   int          occupancy_peak;
   int          errors;
   longint      edge_count;
@@ -65,8 +81,9 @@ module erc_bank_tb;
   longint      underflow_expected;
   longint      overflow_expected;
   int          credits;
-  bit          hold_seen;
+  bit          wait_seen;
   int          latency_last;
+  int          backlog_peak;
 
   // increments in flight from the ingress, and decrement groups to send
   typedef struct {
@@ -76,42 +93,122 @@ module erc_bank_tb;
   } pending_inc_t;
 
   typedef struct {
-    int          lanes;
+    bit          valid [4];
     logic [13:0] handle [4];
     bit          surplus [4];
   } dec_group_t;
 
+  typedef struct {
+    logic [13:0] handle;
+    bit          surplus;
+  } transfer_t;
+
   pending_inc_t inc_pipe [$];
   dec_group_t   dec_plan [$];
+  transfer_t    link_queue [4][$];
   logic [13:0]  pool [$];
+
+  // the port's landing register and credit counter for this bank
+  logic [2:0]   credit_landed = '0;
+  int           port_credits;
+  int           first_link;
+  int           link_sent [4];
+  int           head_wait [4];
+  int           head_wait_peak;
 
   function automatic void fail(string message);
     $error("%0d: %s", edge_count, message);
     errors++;
   endfunction
 
-  // the skid register: a group only after a cycle in which hold was low
+  // The port: each planned cycle joins the links' queues, and the heads send
+  // in groups of equal handles, one credit a group, in the order from the
+  // first link, which loads the link of the first group refused. The skid
+  // output registers are dec_valid and dec_handle.
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
     if (!reset_n) begin
+      credit_landed <= '0;
+      port_credits <= 0;
+      first_link = 0;
       dec_valid <= '0;
       inc_valid <= 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        link_queue[l].delete();
+      end
     end else begin
-      dec_valid <= '0;
-      if (!hold && dec_plan.size() != 0) begin
+      logic [13:0] sent [$];
+      logic [13:0] refused [$];
+      int          available;
+      int          first_refused;
+
+      if (dec_plan.size() != 0) begin
         dec_group_t group;
         group = dec_plan.pop_front();
-        for (int l = 0; l < group.lanes; l++) begin
-          dec_valid[l] <= 1'b1;
-          decrements_total++;
-          dec_handle[l] <= group.handle[l];
-          if (!group.surplus[l]) begin
-            if (!live[group.handle[l]] || inc_edge[group.handle[l]] >= edge_count + 1) begin
-              fail($sformatf("bench sends a decrement of %0d before its increment", group.handle[l]));
-            end
-            prev_dec_edge[group.handle[l]] = last_dec_edge[group.handle[l]];
-            last_dec_edge[group.handle[l]] = edge_count + 1;
+        for (int l = 0; l < 4; l++) begin
+          if (group.valid[l]) begin
+            link_queue[l].push_back('{handle: group.handle[l], surplus: group.surplus[l]});
           end
+        end
+      end
+
+      sent.delete();
+      refused.delete();
+      available = port_credits + int'(credit_landed);
+      first_refused = -1;
+      dec_valid <= '0;
+      for (int k = 0; k < 4; k++) begin
+        int          l;
+        logic [13:0] h;
+        bit          go;
+        l = (first_link + k) % 4;
+        if (link_queue[l].size() == 0) begin
+          continue;
+        end
+        h = link_queue[l][0].handle;
+        go = 1'b0;
+        if (h inside {sent}) begin
+          go = 1'b1;
+        end else if (!(h inside {refused}) && sent.size() < available) begin
+          sent.push_back(h);
+          go = 1'b1;
+        end else if (!(h inside {refused})) begin
+          refused.push_back(h);
+        end
+        if (!go) begin
+          if (first_refused < 0) begin
+            first_refused = l;
+          end
+          head_wait[l]++;
+          if (head_wait[l] > head_wait_peak) begin
+            head_wait_peak = head_wait[l];
+          end
+          continue;
+        end
+        head_wait[l] = 0;
+        link_sent[l]++;
+        dec_valid[l] <= 1'b1;
+        dec_handle[l] <= h;
+        decrements_total++;
+        if (!link_queue[l][0].surplus) begin
+          if (!live[h] || inc_edge[h] >= edge_count + 1) begin
+            fail($sformatf("bench sends a decrement of %0d before its increment", h));
+          end
+          prev_dec_edge[h] = last_dec_edge[h];
+          last_dec_edge[h] = edge_count + 1;
+        end
+        void'(link_queue[l].pop_front());
+      end
+      port_credits <= available - sent.size();
+      credit_landed <= dec_credit;
+      if (first_refused >= 0) begin
+        first_link = first_refused;
+        credit_waits++;
+        wait_seen = 1'b1;
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (link_queue[l].size() > backlog_peak) begin
+          backlog_peak = link_queue[l].size();
         end
       end
 
@@ -128,7 +225,8 @@ module erc_bank_tb;
   end
 
   // the bank's own bounds: a free entry for every new handle, a place in the
-  // free queue for every zero, and a credit behind every increment
+  // free queue for every zero, a credit behind every increment and every
+  // group, and a count that never passes the depth
   always @(posedge clk) begin
     if (reset_n) begin
       if ($countones(dut.u_cache.allocate) > $countones(~dut.u_cache.entry_valid)) begin
@@ -140,8 +238,94 @@ module erc_bank_tb;
       if (inc_valid && dut.u_flow.held == '0) begin
         fail("increment without a credit");
       end
+      if (committed() > CACHE_DEPTH) begin
+        fail($sformatf("%0d entries committed", committed()));
+      end
+      if (committed() != int'(dut.u_flow.committed)) begin
+        fail($sformatf("bank counts %0d entries committed, bench %0d", dut.u_flow.committed, committed()));
+      end
+      if (int'(dut.u_flow.owed) != int'(dec_credit) + int'(credit_landed) + port_credits + skid_groups() + lane_groups()) begin
+        fail($sformatf("%0d decrement credits owed, %0d in dec_credit, %0d landed, %0d at the port, %0d groups sent, %0d in the lanes",
+                       dut.u_flow.owed, dec_credit, credit_landed, port_credits, skid_groups(), lane_groups()));
+      end
+      if (int'(dut.u_flow.owed) - lane_groups() > DEC_CREDITS) begin
+        fail($sformatf("%0d decrement credits in flight", int'(dut.u_flow.owed) - lane_groups()));
+      end
+      check_entries();
     end
   end
+
+  // the count from the bank's registers: entries, increment credits held,
+  // decrement credits owed and the groups of the match register
+  function automatic int committed();
+    return $countones(dut.u_cache.entry_valid) + int'(dut.u_flow.held) + int'(dut.u_flow.owed) + $countones(dut.u_cache.match_leader);
+  endfunction
+
+  function automatic int distinct(logic [3:0] valid, logic [3:0][13:0] handle);
+    int count;
+    count = 0;
+    for (int i = 0; i < 4; i++) begin
+      bit first;
+      first = valid[i];
+      for (int j = 0; j < i; j++) begin
+        if (valid[j] && handle[j] == handle[i]) begin
+          first = 1'b0;
+        end
+      end
+      count += first;
+    end
+    return count;
+  endfunction
+
+  function automatic int skid_groups();
+    return distinct(dec_valid, dec_handle);
+  endfunction
+
+  function automatic int lane_groups();
+    return distinct(dut.lane_valid, dut.lane_handle);
+  endfunction
+
+  // one waiting entry per handle at most, and none while its RMW is in flight
+  function automatic void check_entries();
+    for (int a = 0; a < CACHE_DEPTH; a++) begin
+      if (!dut.u_cache.entry_valid[a]) begin
+        continue;
+      end
+      for (int b = a + 1; b < CACHE_DEPTH; b++) begin
+        if (dut.u_cache.entry_valid[b] && dut.u_cache.entry_key[a] == dut.u_cache.entry_key[b] && dut.u_cache.entry_sram[a] == dut.u_cache.entry_sram[b]) begin
+          fail($sformatf("entries %0d and %0d wait for one handle", a, b));
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (!in_flight_of(s)) begin
+        continue;
+      end
+      for (int e = 0; e < CACHE_DEPTH; e++) begin
+        if (dut.u_cache.entry_valid[e] && dut.u_cache.entry_sram[e][s] && dut.u_cache.entry_key[e] == pending_key_of(s)) begin
+          fail($sformatf("entry %0d waits while its RMW is in flight in file %0d", e, s));
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit in_flight_of(int s);
+    case (s)
+      0: return dut.g_sram[0].u_rmw.pending_valid;
+      1: return dut.g_sram[1].u_rmw.pending_valid;
+      2: return dut.g_sram[2].u_rmw.pending_valid;
+      default: return dut.g_sram[3].u_rmw.pending_valid;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] pending_key_of(int s);
+    case (s)
+      0: return dut.g_sram[0].u_rmw.pending_key;
+      1: return dut.g_sram[1].u_rmw.pending_key;
+      2: return dut.g_sram[2].u_rmw.pending_key;
+      default: return dut.g_sram[3].u_rmw.pending_key;
+    endcase
+  endfunction
 
   // credits, frees and error counts
   always @(posedge clk) begin
@@ -149,12 +333,11 @@ module erc_bank_tb;
       if (inc_credit) begin
         credits++;
       end
-      if (credits > CACHE_DEPTH) begin
-        fail("more credits than entries");
+      if (credits > CREDITS) begin
+        fail("more increment credits than the maximum");
       end
-      if (hold) begin
-        hold_seen = 1'b1;
-        hold_cycles++;
+      if (port_credits > DEC_CREDITS) begin
+        fail("more decrement credits at the port than the maximum");
       end
       if (int'(occupancy) > occupancy_peak) begin
         occupancy_peak = int'(occupancy);
@@ -182,9 +365,16 @@ module erc_bank_tb;
   end
 
   function automatic bit still_planned(logic [13:0] h);
+    for (int l = 0; l < 4; l++) begin
+      foreach (link_queue[l][k]) begin
+        if (link_queue[l][k].handle == h && !link_queue[l][k].surplus) begin
+          return 1'b1;
+        end
+      end
+    end
     foreach (dec_plan[g]) begin
-      for (int l = 0; l < dec_plan[g].lanes; l++) begin
-        if (dec_plan[g].handle[l] == h && !dec_plan[g].surplus[l]) begin
+      for (int l = 0; l < 4; l++) begin
+        if (dec_plan[g].valid[l] && dec_plan[g].handle[l] == h && !dec_plan[g].surplus[l]) begin
           return 1'b1;
         end
       end
@@ -210,8 +400,8 @@ module erc_bank_tb;
 
   task automatic plan_group(logic [13:0] handles [4], int lanes, bit surplus [4]);
     dec_group_t group;
-    group.lanes = lanes;
     for (int l = 0; l < 4; l++) begin
+      group.valid[l] = l < lanes;
       group.handle[l] = handles[l];
       group.surplus[l] = surplus[l];
       if (l < lanes && !surplus[l]) begin
@@ -229,6 +419,20 @@ module erc_bank_tb;
     plan_group(handles, 1, flags);
   endtask
 
+  // one decrement on a chosen lane, or an empty cycle with no lane
+  task automatic plan_on_lane(logic [13:0] h, int lane);
+    dec_group_t group;
+    for (int l = 0; l < 4; l++) begin
+      group.valid[l] = l == lane;
+      group.handle[l] = h;
+      group.surplus[l] = 1'b0;
+    end
+    if (lane >= 0) begin
+      owed[h]--;
+    end
+    dec_plan.push_back(group);
+  endtask
+
   function automatic bit increment_in(logic [13:0] h);
     foreach (inc_pipe[k]) begin
       if (inc_pipe[k].handle == h) begin
@@ -242,10 +446,20 @@ module erc_bank_tb;
     repeat (n) @(negedge clk);
   endtask
 
+  function automatic bit links_busy();
+    for (int l = 0; l < 4; l++) begin
+      if (link_queue[l].size() != 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // every decrement sent and every handle freed, then every credit granted
   task automatic drain(string phase);
     longint start;
     start = edge_count;
-    while (dec_plan.size() != 0 || inc_pipe.size() != 0 || occupancy != 0 || live_count != 0) begin
+    while (dec_plan.size() != 0 || links_busy() || inc_pipe.size() != 0 || occupancy != 0 || live_count != 0) begin
       @(negedge clk);
       if (edge_count - start > 20000) begin
         fail($sformatf("%s: bank does not drain", phase));
@@ -253,6 +467,10 @@ module erc_bank_tb;
       end
     end
     wait_edges(12);
+    if (credits != CREDITS || port_credits != DEC_CREDITS) begin
+      fail($sformatf("%s: drained bank leaves %0d increment and %0d decrement credits granted, expected %0d and %0d",
+                     phase, credits, port_credits, CREDITS, DEC_CREDITS));
+    end
     if (underflow_total != underflow_expected) begin
       fail($sformatf("%s: underflow count %0d, expected %0d", phase, underflow_total, underflow_expected));
     end
@@ -302,7 +520,7 @@ module erc_bank_tb;
         end
       end
       @(negedge clk);
-      while (dec_plan.size() > 2) begin
+      while (dec_plan.size() > 2 || links_busy()) begin
         @(negedge clk);
       end
     end
@@ -318,7 +536,8 @@ module erc_bank_tb;
     drain("random");
   endtask
 
-  // latency of the last decrement, bank idle and after a decrement one cycle ahead
+  // latency of the last decrement, bank idle and after a decrement one and
+  // two cycles ahead
   task automatic latency_runs();
     logic [13:0] h;
     h = handle_of(2, 17, 1);
@@ -327,22 +546,76 @@ module erc_bank_tb;
     plan_one(h, 1'b0);
     drain("latency idle");
     $display("FIGURE bank_txd_to_free_cycles %0d", latency_last);
-    if (latency_last != 7) begin
-      fail($sformatf("idle latency %0d, expected 7", latency_last));
+    if (latency_last != 9) begin
+      fail($sformatf("idle latency %0d, expected 9", latency_last));
     end
 
-    take_descriptor(h, 2);
-    wait_edges(INC_DELAY + 3);
-    plan_one(h, 1'b0);
-    plan_one(h, 1'b0);
-    drain("latency back to back");
-    $display("FIGURE bank_back_to_back_txd_to_free_cycles %0d", latency_last);
-    // below the floor of the depth, hold lets decrements through every other cycle
-    if (last_dec_edge[h] - prev_dec_edge[h] != 1 && CACHE_DEPTH >= 16) begin
-      fail("back-to-back decrements were not one cycle apart");
+    for (int gap = 1; gap <= 2; gap++) begin
+      take_descriptor(h, 2);
+      wait_edges(INC_DELAY + 3);
+      plan_on_lane(h, 0);
+      for (int k = 1; k < gap; k++) begin
+        plan_on_lane(h, -1);
+      end
+      plan_on_lane(h, 1);
+      drain("latency back to back");
+      $display("FIGURE bank_txd_to_free_cycles_after_%0d %0d", gap, latency_last);
+      if (last_dec_edge[h] - prev_dec_edge[h] != gap) begin
+        fail($sformatf("decrements were not %0d cycles apart", gap));
+      end
+      if (latency_last != 9) begin
+        fail($sformatf("latency %0d with the previous decrement %0d cycles ahead, expected 9", latency_last, gap));
+      end
+      if (latency_last > 10) begin
+        fail($sformatf("latency %0d with the previous decrement %0d cycles ahead, bound 10", latency_last, gap));
+      end
     end
-    if (latency_last > 9) begin
-      fail($sformatf("back-to-back latency %0d, bound 9", latency_last));
+  endtask
+
+  // decrements of one handle spaced one to four cycles apart, each on
+  // another lane, with the bank idle
+  task automatic spaced_decrements();
+    logic [13:0] h;
+    h = handle_of(3, 33, 2);
+    for (int gap = 1; gap <= 4; gap++) begin
+      take_descriptor(h, 4);
+      wait_edges(INC_DELAY + 3);
+      for (int d = 0; d < 4; d++) begin
+        plan_on_lane(h, (d + gap) % 4);
+        for (int k = 1; k < gap && d < 3; k++) begin
+          plan_on_lane(h, -1);
+        end
+      end
+      drain($sformatf("decrements %0d cycles apart", gap));
+    end
+  endtask
+
+  // An entry waits a cycle behind an older entry of its file and issues at
+  // the edge between the compare and the merge of a later decrement of its
+  // handle; the gaps around the failing one are run as well.
+  task automatic issue_between();
+    logic [13:0] older_handle;
+    logic [13:0] h;
+    older_handle = handle_of(5, 70, 0);
+    h = handle_of(1, 71, 0);
+    for (int gap = 1; gap <= 5; gap++) begin
+      dec_group_t group;
+      take_descriptor(older_handle, 1);
+      take_descriptor(h, 2);
+      wait_edges(INC_DELAY + 3);
+      for (int l = 0; l < 4; l++) begin
+        group.valid[l] = l < 2;
+        group.surplus[l] = 1'b0;
+        group.handle[l] = l == 0 ? older_handle : h;
+      end
+      owed[older_handle]--;
+      owed[h]--;
+      dec_plan.push_back(group);
+      for (int k = 1; k < gap; k++) begin
+        plan_on_lane(h, -1);
+      end
+      plan_on_lane(h, 2);
+      drain($sformatf("decrement %0d cycles behind an entry that waits", gap));
     end
   endtask
 
@@ -430,17 +703,17 @@ module erc_bank_tb;
   endtask
 
   // last decrements four a cycle to 128 handles, with increments alongside
-  task automatic burst();
+  task automatic burst(bit one_file);
     logic [13:0] last [$];
     for (int k = 0; k < 128; k++) begin
       logic [13:0] h;
-      h = handle_of(k % 8, k / 8 + 40, k % 4);
+      h = handle_of(k % 8, k / 8 + 40, one_file ? 2 : k % 4);
       pool.push_back(h);
       take_descriptor(h, 1);
       last.push_back(h);
     end
     wait_edges(INC_DELAY + 3);
-    hold_seen = 1'b0;
+    wait_seen = 1'b0;
     frees_seen = 0;
     while (last.size() != 0) begin
       logic [13:0] handles [4];
@@ -460,8 +733,8 @@ module erc_bank_tb;
       @(negedge clk);
     end
     drain("burst");
-    if (!hold_seen) begin
-      fail("the burst never raised hold");
+    if (!wait_seen) begin
+      fail("no decrement of the burst waited for a credit");
     end
     if (frees_seen != 144) begin
       fail($sformatf("burst freed %0d handles, expected 144", frees_seen));
@@ -472,7 +745,8 @@ module erc_bank_tb;
   // copies every four cycles, whose four transmit-dones return together
   task automatic sustained();
     logic [13:0] ring [$];
-    hold_seen = 1'b0;
+    int          waits_in_workload;
+    int          waits_before;
     occupancy_peak = 0;
     for (int k = 0; k < 400; k++) begin
       if (k % 4 == 0) begin
@@ -482,7 +756,10 @@ module erc_bank_tb;
           fail("sustained: handle still live when reused");
         end
         pool.push_back(h);
-        if (credits == 0 && CACHE_DEPTH >= 16) begin
+        if (k == 64) begin
+          waits_before = credit_waits;
+        end
+        if (credits == 0 && AT_FLOOR) begin
           fail("sustained: no increment credit");
         end
         take_descriptor(h, 4);
@@ -499,6 +776,13 @@ module erc_bank_tb;
       end
       @(negedge clk);
     end
+
+    // the workload ends with its last group on the lanes; the handles left
+    // in the ring then follow back to back, which may wait for credits
+    while (dec_plan.size() != 0 || links_busy()) begin
+      @(negedge clk);
+    end
+    waits_in_workload = credit_waits - waits_before;
     while (ring.size() != 0) begin
       logic [13:0] handles [4];
       bit          flags [4];
@@ -513,8 +797,209 @@ module erc_bank_tb;
     end
     drain("sustained");
     $display("FIGURE bank_sustained_occupancy_peak %0d", occupancy_peak);
-    if (hold_seen && CACHE_DEPTH >= 16) begin
-      fail("sustained: hold rose");
+    $display("FIGURE bank_sustained_credit_waits %0d", waits_in_workload);
+    if (waits_in_workload != 0 && AT_FLOOR) begin
+      fail($sformatf("sustained: %0d credit waits after warm-up", waits_in_workload));
+    end
+  endtask
+
+  // one handle with more decrements in one credit loop than DEC_CREDITS,
+  // four a cycle, then five and eight copies as one and two rounds
+  task automatic one_handle_many();
+    int copies [4];
+    logic [13:0] h;
+    copies = '{5, 8, 16, 4 * DEC_CREDITS + 4};
+    h = handle_of(2, 90, 3);
+    foreach (copies[n]) begin
+      int waits_before;
+      take_descriptor(h, copies[n]);
+      wait_edges(INC_DELAY + 3);
+      waits_before = credit_waits;
+      for (int left = copies[n]; left > 0; left -= 4) begin
+        logic [13:0] handles [4];
+        bit          flags [4];
+        handles = '{h, h, h, h};
+        flags = '{1'b0, 1'b0, 1'b0, 1'b0};
+        plan_group(handles, left < 4 ? left : 4, flags);
+      end
+      drain($sformatf("one handle, %0d copies", copies[n]));
+      $display("FIGURE bank_one_handle_%0d_copies_latency %0d", copies[n], latency_last);
+      if (credit_waits != waits_before && AT_FLOOR) begin
+        fail($sformatf("one handle, %0d copies: %0d credit waits with the bank idle", copies[n], credit_waits - waits_before));
+      end
+      if (latency_last != 9 && AT_FLOOR) begin
+        fail($sformatf("one handle, %0d copies: latency %0d, expected 9", copies[n], latency_last));
+      end
+    end
+  endtask
+
+  // This bank's share of handles in random bank order: in every cycle the
+  // ingress offers a descriptor with four copies, which is this bank's with
+  // a chance of one in four and waits for an increment credit, and whose
+  // copies return at equal delays or at 0, 16, 32 and 48 cycles. Only the
+  // rates and waits are recorded, against the estimates of the chapter.
+  task automatic random_order(bit staggered_delays);
+    int          cycles;
+    int          start;
+    int          accepted;
+    int          ingress_waits;
+    int          sent_before;
+    int          waits_before;
+    int          d;
+    bit          offered;
+    dec_group_t  schedule [];
+    string       name;
+    cycles = 4000;
+    start = 12;
+    accepted = 0;
+    ingress_waits = 0;
+    offered = 1'b0;
+    d = 0;
+    schedule = new[cycles + start + 64];
+    foreach (schedule[t]) begin
+      for (int c = 0; c < 4; c++) begin
+        schedule[t].valid[c] = 1'b0;
+        schedule[t].surplus[c] = 1'b0;
+        schedule[t].handle[c] = '0;
+      end
+    end
+    sent_before = decrements_total;
+    waits_before = credit_waits;
+    for (int t = 0; t < cycles; t++) begin
+      if (!offered) begin
+        offered = $urandom_range(3) == 0;
+      end
+      if (offered && credits == 0) begin
+        ingress_waits++;
+      end else if (offered) begin
+        logic [13:0] h;
+        h = handle_of(d % 8, d / 8 % 128, $urandom_range(3));
+        d++;
+        take_descriptor(h, 4);
+        accepted++;
+        offered = 1'b0;
+        for (int c = 0; c < 4; c++) begin
+          int due;
+          due = t + start + (staggered_delays ? 16 * c : 0);
+          schedule[due].valid[c] = 1'b1;
+          schedule[due].handle[c] = h;
+          owed[h]--;
+        end
+      end
+      dec_plan.push_back(schedule[t]);
+      @(negedge clk);
+    end
+    for (int t = cycles; t < schedule.size(); t++) begin
+      dec_plan.push_back(schedule[t]);
+      @(negedge clk);
+    end
+    name = staggered_delays ? "staggered" : "equal";
+    $display("FIGURE bank_random_%s_descriptors_per_1000_cycles %0d", name, accepted * 1000 / cycles);
+    $display("FIGURE bank_random_%s_ingress_waits %0d", name, ingress_waits);
+    $display("FIGURE bank_random_%s_decrements_per_1000_cycles %0d", name, (decrements_total - sent_before) * 1000 / cycles);
+    $display("FIGURE bank_random_%s_credit_waits %0d", name, credit_waits - waits_before);
+    drain($sformatf("random bank order, %s delays", name));
+  endtask
+
+  // Four links offer distinct handles of one file in every cycle, as surplus
+  // decrements of zero counters, while they hold fewer than three transfers.
+  // The file takes one RMW a cycle, so most offers wait for credits, and
+  // every link must still make progress.
+  task automatic four_links_one_file();
+    int sent_before [4];
+    int fewest;
+    int total;
+    head_wait_peak = 0;
+    for (int l = 0; l < 4; l++) begin
+      sent_before[l] = link_sent[l];
+      head_wait[l] = 0;
+    end
+    for (int t = 0; t < 400; t++) begin
+      dec_group_t group;
+      for (int l = 0; l < 4; l++) begin
+        group.valid[l] = link_queue[l].size() < 2;
+        group.handle[l] = handle_of(l, t % 128, 1);
+        group.surplus[l] = 1'b1;
+        underflow_expected += group.valid[l];
+      end
+      dec_plan.push_back(group);
+      @(negedge clk);
+    end
+    total = 0;
+    fewest = 1 << 30;
+    for (int l = 0; l < 4; l++) begin
+      int sent;
+      sent = link_sent[l] - sent_before[l];
+      total += sent;
+      fewest = sent < fewest ? sent : fewest;
+    end
+    drain("four links, one file");
+    $display("FIGURE bank_one_file_decrements_per_1000_cycles %0d", total * 1000 / 400);
+    $display("FIGURE bank_one_file_slowest_link_per_1000_cycles %0d", fewest * 1000 / 400);
+    $display("FIGURE bank_one_file_longest_head_wait %0d", head_wait_peak);
+    if (fewest * 8 < total) begin
+      fail($sformatf("four links, one file: slowest link sent %0d of %0d", fewest, total));
+    end
+  endtask
+
+  // Handles in turn with the queue managers answering at delays of 0, 16, 32
+  // and 48 cycles: in every fourth cycle the lanes hold four handles of one
+  // file, from four descriptors.
+  task automatic staggered();
+    int          count;
+    int          start;
+    logic [13:0] handles [$];
+    int          waits_before;
+    int          sent_before;
+    longint      window_start;
+    count = 200;
+    start = 12;
+    backlog_peak = 0;
+    for (int t = 0; t < 4 * count + start + 48; t++) begin
+      dec_group_t group;
+      if (t % 4 == 0 && t / 4 < count) begin
+        logic [13:0] h;
+        int          d;
+        d = t / 4;
+        h = handle_of(d / 4 % 8, d / 32 + 20, d % 4);
+        if (credits == 0 && AT_FLOOR) begin
+          fail("staggered: no increment credit");
+        end
+        take_descriptor(h, 4);
+        handles.push_back(h);
+      end
+      if (t == 100) begin
+        waits_before = credit_waits;
+        sent_before = decrements_total;
+        window_start = edge_count;
+      end
+      for (int c = 0; c < 4; c++) begin
+        int s;
+        s = t - start - 16 * c;
+        group.valid[c] = s >= 0 && s % 4 == 0 && s / 4 < count;
+        group.surplus[c] = 1'b0;
+        group.handle[c] = group.valid[c] ? handles[s / 4] : '0;
+        if (group.valid[c]) begin
+          owed[group.handle[c]]--;
+        end
+      end
+      dec_plan.push_back(group);
+      // credit waits are allowed here, the rate is not lost
+      if (t == 4 * count) begin
+        int rate;
+        rate = (decrements_total - sent_before) * 1000 / int'(edge_count - window_start);
+        $display("FIGURE bank_staggered_decrements_per_1000_cycles %0d", rate);
+        $display("FIGURE bank_staggered_credit_waits %0d", credit_waits - waits_before);
+        if (rate < 1000 && AT_FLOOR) begin
+          fail($sformatf("staggered: %0d decrements per 1000 cycles", rate));
+        end
+      end
+      @(negedge clk);
+    end
+    drain("staggered");
+    $display("FIGURE bank_staggered_backlog_peak %0d", backlog_peak);
+    if (backlog_peak > 3 && AT_FLOOR) begin
+      fail($sformatf("staggered: %0d transfers wait on one link, beyond the port's three places", backlog_peak));
     end
   endtask
 
@@ -530,7 +1015,8 @@ module erc_bank_tb;
     live_count = 0;
     frees_total = 0;
     decrements_total = 0;
-    hold_cycles = 0;
+    credit_waits = 0;
+    port_credits = 0;
 
     // reset, then the sweep
     repeat (4) @(negedge clk);
@@ -550,6 +1036,9 @@ module erc_bank_tb;
     latency_runs();
     past_zero();
     back_to_back();
+    spaced_decrements();
+    issue_between();
+    one_handle_many();
     for (int lane = 0; lane < 8; lane += 3) begin
       for (int word = 0; word < 128; word += 63) begin
         for (int sram = 0; sram < 4; sram++) begin
@@ -559,12 +1048,18 @@ module erc_bank_tb;
     end
     random_traffic(3000);
     overflow();
-    burst();
+    burst(1'b0);
+    // in one file the entries issue one a cycle, so the cache fills fastest
+    burst(1'b1);
     sustained();
+    staggered();
+    four_links_one_file();
+    random_order(1'b0);
+    random_order(1'b1);
 
     $display("FIGURE bank_decrements %0d", decrements_total);
     $display("FIGURE bank_frees %0d", frees_total);
-    $display("FIGURE bank_hold_cycles %0d", hold_cycles);
+    $display("FIGURE bank_credit_waits %0d", credit_waits);
     $display("FIGURE bank_cycles %0d", edge_count);
     if (errors == 0) begin
       $display("BENCH PASS");
