@@ -23,6 +23,7 @@ module erc_txd_port #(
   logic [3:0]       sweep_landed;
   logic [3:0][3:0]  credit_count;
   logic [3:0][1:0]  first_link;
+  logic [3:0]       first_refused;
   logic [3:0][4:0]  credits;
 
   logic [3:0]       head_valid;
@@ -106,6 +107,7 @@ module erc_txd_port #(
 
     assign rank = 3'(ahead[0]) + 3'(ahead[1]) + 3'(ahead[2]) + 3'(ahead[3]);
     assign send[i] = head_valid[i] & (5'(rank) < credits[head_bank[i]]);
+    assign first_refused[i] = leader[i] & ~send[i] & (5'(rank) == credits[head_bank[i]]);
   end
 
   // groups sent and refused per bank
@@ -131,8 +133,10 @@ module erc_txd_port #(
     end else begin
       for (int b = 0; b < 4; b++) begin
         credit_count[b] <= 4'(credits[b] - 5'(groups_sent[b]));
-        if (refused[b]) begin
-          first_link[b] <= first_link[b] + 2'd1;
+        for (int i = 0; i < 4; i++) begin
+          if (first_refused[i] && head_bank[i] == 2'(b)) begin
+            first_link[b] <= 2'(i);
+          end
         end
       end
       dec_stall <= refused;
