@@ -22,12 +22,12 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# Feed points as the package's bumps would give them: every fifth M9 strap
-# of each supply, about 54 um apart, at three heights, rather than every
-# strap, which would hide the drop.
+# Feed points as the package's bumps would give them, 54 um apart on every
+# ninth M9 strap of each supply at three heights, rather than every strap,
+# which would hide the drop.
 [power]
-sources.VDD = [["M9", 9.18, 30.0], ["M9", 9.18, 84.0], ["M9", 9.18, 138.0], ["M9", 63.18, 30.0], ["M9", 63.18, 84.0], ["M9", 63.18, 138.0], ["M9", 117.18, 30.0], ["M9", 117.18, 84.0], ["M9", 117.18, 138.0], ["M9", 171.18, 30.0], ["M9", 171.18, 84.0], ["M9", 171.18, 138.0], ["M9", 225.18, 30.0], ["M9", 225.18, 84.0], ["M9", 225.18, 138.0], ["M9", 279.18, 30.0], ["M9", 279.18, 84.0], ["M9", 279.18, 138.0], ["M9", 333.18, 30.0], ["M9", 333.18, 84.0], ["M9", 333.18, 138.0], ["M9", 387.18, 30.0], ["M9", 387.18, 84.0], ["M9", 387.18, 138.0]]
-sources.VSS = [["M9", 3.78, 30.0], ["M9", 3.78, 84.0], ["M9", 3.78, 138.0], ["M9", 57.78, 30.0], ["M9", 57.78, 84.0], ["M9", 57.78, 138.0], ["M9", 111.78, 30.0], ["M9", 111.78, 84.0], ["M9", 111.78, 138.0], ["M9", 165.78, 30.0], ["M9", 165.78, 84.0], ["M9", 165.78, 138.0], ["M9", 219.78, 30.0], ["M9", 219.78, 84.0], ["M9", 219.78, 138.0], ["M9", 273.78, 30.0], ["M9", 273.78, 84.0], ["M9", 273.78, 138.0], ["M9", 327.78, 30.0], ["M9", 327.78, 84.0], ["M9", 327.78, 138.0], ["M9", 381.78, 30.0], ["M9", 381.78, 84.0], ["M9", 381.78, 138.0]]
+sources.VDD = [["M9", 6.78, 30.08], ["M9", 6.78, 84.08], ["M9", 6.78, 138.08], ["M9", 60.78, 30.08], ["M9", 60.78, 84.08], ["M9", 60.78, 138.08], ["M9", 114.78, 30.08], ["M9", 114.78, 84.08], ["M9", 114.78, 138.08], ["M9", 168.78, 30.08], ["M9", 168.78, 84.08], ["M9", 168.78, 138.08], ["M9", 222.78, 30.08], ["M9", 222.78, 84.08], ["M9", 222.78, 138.08], ["M9", 276.78, 30.08], ["M9", 276.78, 84.08], ["M9", 276.78, 138.08], ["M9", 330.78, 30.08], ["M9", 330.78, 84.08], ["M9", 330.78, 138.08], ["M9", 384.78, 30.08], ["M9", 384.78, 84.08], ["M9", 384.78, 138.08]]
+sources.VSS = [["M9", 3.78, 33.08], ["M9", 3.78, 87.08], ["M9", 3.78, 141.08], ["M9", 57.78, 33.08], ["M9", 57.78, 87.08], ["M9", 57.78, 141.08], ["M9", 111.78, 33.08], ["M9", 111.78, 87.08], ["M9", 111.78, 141.08], ["M9", 165.78, 33.08], ["M9", 165.78, 87.08], ["M9", 165.78, 141.08], ["M9", 219.78, 33.08], ["M9", 219.78, 87.08], ["M9", 219.78, 141.08], ["M9", 273.78, 33.08], ["M9", 273.78, 87.08], ["M9", 273.78, 141.08], ["M9", 327.78, 33.08], ["M9", 327.78, 87.08], ["M9", 327.78, 141.08], ["M9", 381.78, 33.08], ["M9", 381.78, 87.08], ["M9", 381.78, 141.08]]
 
 [[mode]]
 name = "func"
