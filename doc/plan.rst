@@ -733,17 +733,154 @@ Power
 -----
 
 Each slice has M1 and M2 rails and M5 straps, and its supply pins are its M5
-straps. The top has rails in its rows, M5 straps there, and an M8 and M9
-mesh over the whole die. Via stacks from the mesh to the slices' M5 straps
-are placed between the M6 bus tracks. The register files' M4 supply pins
-are strapped on M5 under the mesh.
+straps. The top has rails in its rows and M5 straps there, and a mesh of M8
+and M9 over the whole die, which carry nothing else. Via stacks join the
+mesh to the top's M5 straps, to the slices' M5 straps and to M5 straps laid
+over each register file, which meet the files' M4 supply bars. The chip
+feeds the mesh from its bumps on M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - Layer
+     - Width
+     - Pitch, each net
+     - Joins
+   * - M1, M2
+     - 0.018 um
+     - rows
+     - The top's cells. M2 to M5 by stacks under each M5 strap
+   * - M5, top rows
+     - 0.12 um
+     - 4.32 um
+     - M8 by stacks of two rows of cuts
+   * - M5, slices
+     - 0.216 um
+     - 4.32 um
+     - The slices' own straps and supply pins. M8 by stacks of four rows
+   * - M5, register files
+     - 0.216 um
+     - 2.16 um
+     - Four straps of each net over every file, to each M4 supply bar below
+       and by stacks of four rows to every M8 strap above
+   * - M8, east to west
+     - 2.0 um
+     - 6.0 um
+     - M9 at every crossing, by a full array
+   * - M9, north to south
+     - 2.0 um
+     - 6.0 um
+     - The bumps
+
+M8 and M9 are as dense as the kit allows, since 2.0 um is the widest strap
+of either layer and straps that wide need 1.0 um between them. The stacks
+hold two or four rows of cuts so that each takes only a few M6 tracks from
+the buses that pass over the slices and the strip.
 
 The 3% static drop limit per rail is shared between the levels, whose drops
-add. A slice may drop 0.5% and the top 2.5%. The analysis assumes 4 mW for each
-active SRAM, an estimate, because the kit's memories are abstract models.
-The 16 register files then put about 64 mW into the bank region, near
-8 W/mm2. The split follows the measured figures: the slice drops 0.22%, so
-its share of 0.5% leaves it margin, and the top takes the rest of the 3%.
+add. A slice may drop 0.5% and the top 2.5%. The split follows the measured
+figures: the slice drops 0.22%, so its share of 0.5% leaves it margin, and
+the top takes the rest of the 3%.
+
+Drop budget
+~~~~~~~~~~~
+
+The drop is analysed at the typical corner (0.70 V), where 2.5% is 17.5 mV,
+with the power of the sustained workload. Each active SRAM is given 4 mW,
+an estimate, because the kit's memories are abstract models. The analysis
+adds it to the 5.4 mW that the register file's Liberty model gives at the
+workload, so each file counts 9.5 mW. The table gives the figures of the
+sign-off run (``runs/top_power_grid.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Power
+     - Current, each rail
+     - Share of 395 mA
+   * - Register file, each of 16
+     - 9.5 mW
+     - 13.6 mA
+     - 3.4%
+   * - Slice, each of four (its own run)
+     - 28.2 mW
+     - 40.3 mA
+     - 10.2%
+   * - The top's cells
+     - 11.6 mW
+     - 16.6 mA
+     - 4.2%
+   * - Die
+     - 276.5 mW
+     - 395 mA
+     - 100%
+
+The 16 files put 218 mA into the 300 um of the bank region, about 40 mA on
+each 54 um of it. The bumps are 54 um apart on a row through the strip and
+two rows over the slices, 24 of each net, so a bump in the strip's row
+carries about 40 mA.
+
+Resistances are the kit's: 0.463 ohm per square on M5, 0.38 on M6 and 0.401
+on M7, M8 and M9, and 11.8 ohm for a V4 or V5 cut, 8.2 for V6 and V7 and 6.3
+for V8. The path from the worst file to its bump takes the following shares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 16 14
+
+   * - Part
+     - Build and working
+     - Resistance
+     - Drop
+   * - M4 bars to M5
+     - 176 vias of two cuts on each net, 11.8 / 352
+     - 0.034 ohm
+     - 0.5 mV
+   * - M5 straps
+     - Four of 0.216 um, 2.14 ohm/um, each carrying 3.4 mA over 33 um and
+       tapped every 6 um, i r L\ :sup:`2` / 8
+     - 
+     - 1.0 mV
+   * - Stacks, M5 to M8
+     - 20 a file, each 12 cuts on V5, V6 and V7: 0.98 + 0.68 + 0.68 ohm
+     - 0.12 ohm
+     - 1.6 mV
+   * - M8 and M9
+     - Each layer a sheet of 0.401 x 6.0 / 2.0 = 1.2 ohm per square in its
+       own direction. 40 mA spread from the bump's crossing (r0 = 1 um) over
+       a share of R = 27 um: I R / 2 pi (ln(R / r0) - 1/2)
+     - 0.54 ohm
+     - 21 mV, half on each layer
+   * - Total
+     -
+     -
+     - 24 mV, 3.5%
+
+The stacks and straps over the files take 3 mV. The remaining 14.5 mV is
+less than the mesh needs, so the 2.5% cannot be met at this feed whatever
+the die's grid: M8 and M9 are already at their densest, and the drop
+falls with the bumps' current and spacing, not with the straps below
+them. The same working for the first grid (1.6 um straps at 10.8 um, two
+M5 straps of 0.12 um and six stacks of two cuts a level over each file)
+gives 48 mV in the mesh, 11 mV in the straps and 32 mV in the stacks, 13%
+in all, against the 14.8% that sign-off measured on it.
+
+The share of the mesh fits the budget when each bump in the strip carries
+about 27 mA or less. Bumps 27 um apart along the strip's row carry 20 mA
+over a share of 13.5 um each, which drops 8 mV in the mesh, so the files
+would drop about 11 mV, 1.6%. The package would have to give these bumps.
+
+The routed top with this grid drops 3.12% on ``VDD`` and 3.05% on ``VSS``
+at the files of bank 1 with its 24 feed points, within 10% of the working
+above (``runs/top_power_grid.rst``). The slices come next at 3.09% on
+``VDD``, because the analysis draws each slice's current at the middle of
+its M5 supply straps, 3 um from the nearest stacks. A trial with 48 points
+about 27 um apart brought the files to 1.93%, and left the slices at 2.61%
+on ``VDD``. The drop therefore stays open until the chip's bump plan is
+known.
 
 Size
 ----
