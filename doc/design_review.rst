@@ -126,13 +126,16 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        8 W/mm2, so the top's share of the drop may be the harder one.
      - Minor
      - The split is now 0.5% for each slice and 2.5% for the top, from the
-       slice's measured 0.22%. The top is fed over its M9 straps
-       across the die, and the register files' M4 pins are strapped on M5.
-     - First full sign-off run at both levels. The slice drops 0.22%. The
-       top, fed at 24 points 54 um apart, drops 14.8% on VDD and 16.7% on
-       VSS at a register file of bank 1, so the finding holds and the
-       mesh over the bank strip must be made denser (open in
-       ``signoff/pending``)
+       slice's measured 0.22%. The top's M8 and M9 straps are 2.0 um at
+       6.0 um, the densest the kit allows, and each register file has four
+       M5 straps of each net and 20 four-row stacks to M8. The plan's
+       budget shows that the mesh alone needs more than 2.5% at 24 feed
+       points, whatever the grid below it.
+     - ``runs/top_power_grid.rst``. At 24 points 54 um apart the top drops
+       3.12% on VDD and 3.05% on VSS, down from 14.8% and 16.7%, still at
+       the files of bank 1, so the finding holds (open in
+       ``signoff/pending``). A trial with 48 points brought the files
+       within the limit
    * - R1
      - A bank in hold still granted increment credits. Each descriptor then
        accepted held one more entry, and the entries left for the

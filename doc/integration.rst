@@ -116,17 +116,52 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS``, on an M8 and M9 mesh over the
-whole die. Both layers have straps 1.6 um wide at a pitch of 10.8 um, M8
-running east and west and M9 north and south. The chip connects to the M9
-straps. Below the mesh the top has M1 and M2 rails in its own rows and M5
-straps at a pitch of 4.32 um. The slices' supply pins are their own M5
-straps, at the same pitch, which the mesh reaches through via stacks from M5
-to M8 placed between the M6 bus tracks. The register files' M4 supply pins
-are strapped on M5 under the mesh.
+whole die. Both layers have straps 2.0 um wide at a pitch of 6.0 um for each
+net, M8 running east and west and M9 north and south, and the M9 straps are
+the block's supply pins. The first VSS strap is centred 3.78 um from the
+west edge of the die and the first VDD strap 3.0 um east of it. Below the
+mesh the top has M1 and M2 rails in its own rows and M5 straps at a pitch of
+4.32 um. The slices' supply pins are their own M5 straps, at the same pitch,
+which the mesh reaches through via stacks from M5 to M8. The register files'
+M4 supply bars are strapped on M5 under the mesh.
+
+The chip must feed the mesh from bumps over the block, not from its edge.
+The block is signed off with the feed of such a bump array, 24 points of
+each net on M9, 54 um apart in three rows, each at a crossing of its own
+net's M8 and M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Net
+     - x of the points (um)
+     - y of the points (um)
+     - Points
+   * - ``VDD``
+     - 6.78 + 54 k, k = 0 to 7
+     - 30.08, 84.08, 138.08
+     - 24
+   * - ``VSS``
+     - 3.78 + 54 k, k = 0 to 7
+     - 33.08, 87.08, 141.08
+     - 24
+
+Feeding every M9 strap instead, as a flat supply at the block's pins, would
+leave out most of the drop in the mesh, which is where the block's drop
+lies. The bumps of the chip's array must therefore be at least as dense as
+these points, and a chip whose bumps are sparser must analyse the drop
+again with its own.
 
 The static drop limit of 3% per rail is shared between the levels. A slice
 may drop 0.5% and the top 2.5%, with 4 mW for each active SRAM, an estimate
 since the memories are abstract models. The signed-off slice drops 0.22%.
+With these points the routed top drops 3.12% on ``VDD`` and 3.05% on
+``VSS`` (``runs/top_power_grid.rst``), over its 2.5%, because each bump
+over the register files carries about 40 mA into a mesh that is already as
+dense as the kit allows. Bumps about 27 um apart over the bank strip bring
+the register files within the limit. The drop figures are estimates, since
+the register files are abstract models.
 
 Clocks
 ------
