@@ -109,3 +109,23 @@ sign-off where a sign-off run was made. Cells exclude taps and fill.
      - 0
      - 0
      - 63,700, 69,822 um2 die
+   * - top
+     - mesh of 2.0 um at 6.0 um, two-row stacks to the slices
+       (``top_power_grid.rst``)
+     - GDS, sign-off of ir, grid, power and routing
+     - -94 ps (flow)
+     - -6.46 ns (flow)
+     - +0.8 ps (flow)
+     - 126 (global), cleared
+     - 0
+     - 63,079, 69,822 um2 die
+   * - top
+     - mesh of 2.0 um at 6.0 um, stacks over the files and to the slices
+       (``top_power_grid.rst``)
+     - GDS, sign-off of ir, grid, power and routing
+     - -153 ps (flow)
+     - -4.38 ns (flow)
+     - +1.9 ps (flow)
+     - 150 (global), cleared
+     - 0
+     - 64,242, 69,822 um2 die
