@@ -117,8 +117,8 @@ Supply
 
 The block has one supply, ``VDD`` and ``VSS``, on an M8 and M9 mesh over the
 whole die. Both layers have straps 2.0 um wide at a pitch of 6.0 um for each
-net, M8 running east and west and M9 north and south, and the M9 straps are
-the block's supply pins. The first VSS strap is centred 3.78 um from the
+net, M8 running east and west and M9 north and south, and the block's
+supply pins lie on the M9 straps. The first VSS strap is centred 3.78 um from the
 west edge of the die and the first VDD strap 3.0 um east of it. Below the
 mesh the top has M1 and M2 rails in its own rows and M5 straps at a pitch of
 4.32 um. The slices' supply pins are their own M5 straps, at the same pitch,

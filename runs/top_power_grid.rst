@@ -75,7 +75,10 @@ router's checker with the supply wires included) on both layouts, and the
 router left no violation. Global routing found the mesh's stacks on M6: its
 overflow rose from 56 to 150, 97 of it on M6, with the tightest spot at
 (228, 51) um in the band under the west edge of ``u_slice2`` at 110% of what
-detailed routing can fill, which detailed routing still cleared. The flow's
+detailed routing can fill, which detailed routing still cleared. The
+routed congestion pictures differ from the last sign-off's mainly over the
+register files, whose straps and stacks now take more of M5 to M7, while
+the band under the slices is as loaded as before. The flow's
 routed setup moved between -94 and -153 ps from layout to layout, in the
 transmit-done hold loop that ``signoff/pending`` already lists. These are
 the flow's figures on its own extraction, and sign-off's ``slack`` was not
