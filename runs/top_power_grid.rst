@@ -140,7 +140,16 @@ point where the analysis draws each strap's current, 3 um from the nearest
 within 1.5 um of the slices' middle would be the next step once a bump
 plan of that density is given, and was not tried.
 
-Not run on these layouts: ``drc``, so the wider M8 and M9 straps and the
-four-row stacks are checked only by the router's rules and not yet by the
-kit's deck, ``slack`` and the rest of sign-off. The power figure is an
-estimate, because the register files are abstract models.
+Not run on these layouts: ``slack`` and the rest of sign-off. ``drc`` on
+the second layout was started with ``-j 2`` and stopped at the time box
+after 54 of its 143 windows, so it is not judged. Its finished windows held
+the classes of the last sign-off's markers, and also classes that it did
+not have. Of these, M4.S.2 (28 markers, at x = 130 and 280 um, y = 29 to
+33 um) lies at the east edges of two register files, where a new M5 strap
+stands 0.2 um inside the file and its vias to the ends of the M4 supply
+bars reach past them towards the file's pins. That is likely the grid's
+own fault, and keeping the file straps 0.5 um or more inside the file's edge
+is the fix to try. The others (M4.W.5, M5.W.5, GCUT.AUX.1, M2.A.1,
+V1.M2.EN.2) lie at signal wires and cells of the strip's logic, not yet
+traced. The power figure is an estimate, because the register files are
+abstract models.
