@@ -40,6 +40,7 @@ module erc_bank #(
   logic [3:0][9:0]        issue_delta;
   logic [3:0]             issue_has_inc;
   logic [CACHE_DEPTH-1:0] entry_valid;
+  logic [2:0]             allocations;
   logic [3:0]             lane_leader;
   logic [4:0]             match_leader;
   logic [3:0]             lane_valid;
@@ -128,6 +129,7 @@ module erc_bank #(
     .issue_delta       (issue_delta),
     .issue_has_inc     (issue_has_inc),
     .entry_valid       (entry_valid),
+    .allocations       (allocations),
     .lane_leader       (lane_leader),
     .match_leader      (match_leader)
   );
@@ -138,6 +140,8 @@ module erc_bank #(
     .clk               (clk),
     .reset_n           (reset_n),
     .entry_valid       (entry_valid),
+    .allocations       (allocations),
+    .issue             (issue),
     .lane_leader       (lane_leader),
     .match_leader      (match_leader),
     .inc_valid         (inc_valid),

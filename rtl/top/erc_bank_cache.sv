@@ -21,6 +21,7 @@ module erc_bank_cache #(
   output logic [3:0]             issue_has_inc,
 
   output logic [CACHE_DEPTH-1:0] entry_valid,
+  output logic [2:0]             allocations,
   output logic [3:0]             lane_leader,
   output logic [4:0]             match_leader
 );
@@ -50,6 +51,8 @@ module erc_bank_cache #(
   logic [INPUTS-1:0][INPUTS-1:0]      match_forward;
   logic [INPUTS-1:0][CACHE_DEPTH-1:0] landed_q;
   logic [CACHE_DEPTH-1:0]             issued_q;
+  logic [CACHE_DEPTH-1:0]             hit_any_q;
+  logic [INPUTS-1:0]                  forwarded_to_q;
 
   logic [INPUTS-1:0][CACHE_DEPTH-1:0] target;
   logic [INPUTS-1:0]                  allocate;
@@ -59,11 +62,20 @@ module erc_bank_cache #(
   logic [CACHE_DEPTH-1:0][3:0]        entry_sram;
   logic [CACHE_DEPTH-1:0][9:0]        entry_delta;
   logic [CACHE_DEPTH-1:0]             entry_has_inc;
-  logic [CACHE_DEPTH-1:0][2:0]        free_rank;
+  logic [CACHE_DEPTH-1:0]             available;
+  logic [CACHE_DEPTH-1:0][3:0]        free_below;
+  logic [CACHE_DEPTH-1:0][9:0]        free_below_q;
+  logic [CACHE_DEPTH-1:0][4:0]        free_rank;
+  logic [CACHE_DEPTH-1:0][4:0]        free_rank_q;
+  logic [CACHE_DEPTH-1:0][4:0]        rank_is;
+  logic [CACHE_DEPTH-1:0][3:0]        issued_below;
+  logic [CACHE_DEPTH-1:0][3:0]        issued_below_q;
+  logic [4:0]                         allocations_q;
   logic [CACHE_DEPTH-1:0][INPUTS-1:0] take;
   logic [CACHE_DEPTH-1:0][INPUTS-1:0] merge_from;
   logic [CACHE_DEPTH-1:0]             allocated;
   logic [CACHE_DEPTH-1:0]             merging;
+  logic [CACHE_DEPTH-1:0]             merge_hint;
   logic [CACHE_DEPTH-1:0]             eligible;
   logic [CACHE_DEPTH-1:0]             selected;
   logic [CACHE_DEPTH-1:0]             issued;
@@ -142,6 +154,16 @@ module erc_bank_cache #(
     match_forward <= forward;
   end
 
+  // summaries for the issue select
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < CACHE_DEPTH; e++) begin
+      hit_any_q[e] <= hit[0][e] | hit[1][e] | hit[2][e] | hit[3][e] | hit[4][e];
+    end
+    for (int j = 0; j < INPUTS; j++) begin
+      forwarded_to_q[j] <= forward[0][j] | forward[1][j] | forward[2][j] | forward[3][j] | forward[4][j];
+    end
+  end
+
   // cache stage: a forward names the entry that its group reached at the
   // last edge and wins over a hit; a hit on an entry that issued at the last
   // edge is dropped, so the group takes a new entry
@@ -158,7 +180,10 @@ module erc_bank_cache #(
     end
 
     assign target[i] = |match_forward[i] ? forwarded : match_hit[i] & ~issued_q;
-    assign allocate[i] = match_leader[i] & ~|target[i];
+
+    // a forward always lands, because its group was a leader with an entry
+    // of its own, so the allocate term skips the forwarded vector
+    assign allocate[i] = match_leader[i] & ~|match_forward[i] & ~|(match_hit[i] & ~issued_q);
   end
 
   always_comb begin
@@ -170,15 +195,102 @@ module erc_bank_cache #(
     end
   end
 
-  // rank of each free entry among the free ones, from the registered valid bits
+  always_comb begin
+    allocations = '0;
+    for (int i = 0; i < INPUTS; i++) begin
+      allocations = allocations + 3'(allocate[i]);
+    end
+  end
+
+  // The rank of a free entry among the free entries comes from registers.
+  // The entries free in this cycle are those free in the last cycle less
+  // the ones taken at the last edge, which had the lowest ranks, plus the
+  // ones that issued at the last edge. Counts are thermometer codes (bit k
+  // set when the count exceeds k), in which a minimum is an AND and a sum
+  // or difference a small AND-OR.
+  assign available = ~entry_valid;
+
   always_comb begin
     for (int e = 0; e < CACHE_DEPTH; e++) begin
-      free_rank[e] = '0;
+      free_below[e] = '0;
       for (int f = 0; f < e; f++) begin
-        if (!entry_valid[f] && free_rank[e] != 3'd5) begin
-          free_rank[e] = free_rank[e] + 3'd1;
+        if (!entry_valid[f] && free_below[e] != 4'd10) begin
+          free_below[e] = free_below[e] + 4'd1;
         end
       end
+    end
+  end
+
+  for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_rank
+    logic [4:0] taken_below;
+    logic [5:0] taken_is;
+    logic [4:0] kept_below;
+    logic [3:0] released_below;
+
+    assign taken_below = allocations_q & free_rank_q[e];
+    assign taken_is = {taken_below, 1'b1} & ~{1'b0, taken_below};
+
+    always_comb begin
+      kept_below = '0;
+      for (int k = 0; k < 5; k++) begin
+        for (int j = 0; j < 6; j++) begin
+          kept_below[k] = kept_below[k] | (taken_is[j] & free_below_q[e][k + j]);
+        end
+      end
+    end
+
+    // at most one entry of each file issued at the last edge
+    always_comb begin
+      released_below[0] = |issued_below_q[e];
+      released_below[1] = 1'b0;
+      released_below[2] = 1'b0;
+      for (int a = 0; a < 4; a++) begin
+        for (int b = a + 1; b < 4; b++) begin
+          released_below[1] = released_below[1] | (issued_below_q[e][a] & issued_below_q[e][b]);
+          for (int c = b + 1; c < 4; c++) begin
+            released_below[2] = released_below[2] | (issued_below_q[e][a] & issued_below_q[e][b] & issued_below_q[e][c]);
+          end
+        end
+      end
+      released_below[3] = &issued_below_q[e];
+    end
+
+    // sum above m: either part above m, or the kept above j - 1 and the
+    // released above m - j
+    always_comb begin
+      for (int m = 0; m < 5; m++) begin
+        free_rank[e][m] = kept_below[m];
+        if (m < 4) begin
+          free_rank[e][m] = free_rank[e][m] | released_below[m];
+        end
+        for (int j = 1; j <= m; j++) begin
+          if (m - j < 4) begin
+            free_rank[e][m] = free_rank[e][m] | (kept_below[j - 1] & released_below[m - j]);
+          end
+        end
+      end
+    end
+
+    assign rank_is[e] = {free_rank[e][3:0], 1'b1} & ~free_rank[e];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      allocations_q <= '0;
+      for (int e = 0; e < CACHE_DEPTH; e++) begin
+        free_below_q[e] <= 10'((1 << (e < 10 ? e : 10)) - 1);
+        free_rank_q[e] <= 5'((1 << (e < 5 ? e : 5)) - 1);
+      end
+    end else begin
+      for (int k = 0; k < 5; k++) begin
+        allocations_q[k] <= allocations > 3'(k);
+      end
+      for (int e = 0; e < CACHE_DEPTH; e++) begin
+        for (int k = 0; k < 10; k++) begin
+          free_below_q[e][k] <= free_below[e] > 4'(k);
+        end
+      end
+      free_rank_q <= free_rank;
     end
   end
 
@@ -199,7 +311,7 @@ module erc_bank_cache #(
     logic               has_inc_q;
 
     for (genvar i = 0; i < INPUTS; i++) begin : g_take
-      assign take[e][i] = ~entry_valid[e] & allocate[i] & (free_rank[e] == allocate_rank[i]);
+      assign take[e][i] = available[e] & allocate[i] & rank_is[e][allocate_rank[i]];
       assign merge_from[e][i] = target[i][e];
     end
 
@@ -250,7 +362,7 @@ module erc_bank_cache #(
     // select ends at the data inputs instead of the gate
     erc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (merging[e] | (~entry_valid[e] & (free_rank[e] != 3'd5) & |match_valid)),
+      .enable      (merging[e] | (available[e] & ~free_rank[e][4] & |match_valid)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -310,8 +422,20 @@ module erc_bank_cache #(
     end
   end
 
-  // an entry that takes a merge in this cycle waits for the next
-  assign eligible = entry_valid & ~merging;
+  // An entry that takes a merge in this cycle waits for the next. The hint
+  // comes from registered summaries of the hits and forwards, and it equals
+  // the merge set on every waiting entry.
+  for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_hint
+    logic [INPUTS-1:0] landing_here;
+
+    for (genvar j = 0; j < INPUTS; j++) begin : g_group
+      assign landing_here[j] = forwarded_to_q[j] & landed_q[j][e];
+    end
+
+    assign merge_hint[e] = hit_any_q[e] | |landing_here;
+  end
+
+  assign eligible = entry_valid & ~merge_hint;
 
   for (genvar s = 0; s < 4; s++) begin : g_sram_map
     for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_entry
@@ -362,12 +486,25 @@ module erc_bank_cache #(
     assign issued[e] = selected[e] & |(entry_sram[e] & issue);
   end
 
+  // files whose issuing entry lies below each entry, for the next ranks
+  for (genvar s = 0; s < 4; s++) begin : g_issued_below
+    for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_entry
+      localparam logic [CACHE_DEPTH-1:0] BELOW = CACHE_DEPTH'((64'd1 << e) - 64'd1);
+
+      assign issued_below[e][s] = |(selected & in_sram[s] & BELOW);
+    end
+  end
+
   // entries issued at the last edge, which turn away the hits compared before it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       issued_q <= '0;
+      issued_below_q <= '0;
     end else begin
       issued_q <= issued;
+      for (int e = 0; e < CACHE_DEPTH; e++) begin
+        issued_below_q[e] <= issued_below[e] & issue;
+      end
     end
   end
 

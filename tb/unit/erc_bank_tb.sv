@@ -252,8 +252,33 @@ module erc_bank_tb;
         fail($sformatf("%0d decrement credits in flight", int'(dut.u_flow.owed) - lane_groups()));
       end
       check_entries();
+      check_allocation();
     end
   end
+
+  // the allocating groups take the free entries in index order, and the
+  // issue select sees exactly the entries that take no merge
+  function automatic void check_allocation();
+    logic [CACHE_DEPTH-1:0][4:0] expected;
+    int                          group;
+    expected = '0;
+    group = 0;
+    for (int e = 0; e < CACHE_DEPTH; e++) begin
+      while (group < 5 && !dut.u_cache.allocate[group]) begin
+        group++;
+      end
+      if (group < 5 && !dut.u_cache.entry_valid[e]) begin
+        expected[e][group] = 1'b1;
+        group++;
+      end
+    end
+    if (dut.u_cache.take != expected) begin
+      fail($sformatf("entries taken %h, expected %h", dut.u_cache.take, expected));
+    end
+    if (dut.u_cache.eligible != (dut.u_cache.entry_valid & ~dut.u_cache.merging)) begin
+      fail("merge hint differs from the merges on a waiting entry");
+    end
+  endfunction
 
   // the count from the bank's registers: entries, increment credits held,
   // decrement credits owed and the groups of the match register
