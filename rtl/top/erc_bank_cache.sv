@@ -63,13 +63,14 @@ module erc_bank_cache #(
   logic [CACHE_DEPTH-1:0][9:0]        entry_delta;
   logic [CACHE_DEPTH-1:0]             entry_has_inc;
   logic [CACHE_DEPTH-1:0]             available;
-  logic [CACHE_DEPTH-1:0][3:0]        free_below;
-  logic [CACHE_DEPTH-1:0][9:0]        free_below_q;
+  logic [CACHE_DEPTH-1:0][4:0]        free_below;
+  logic [CACHE_DEPTH-1:0][4:0]        free_below_q;
   logic [CACHE_DEPTH-1:0][4:0]        free_rank;
   logic [CACHE_DEPTH-1:0][4:0]        free_rank_q;
   logic [CACHE_DEPTH-1:0][4:0]        rank_is;
   logic [CACHE_DEPTH-1:0][3:0]        issued_below;
   logic [CACHE_DEPTH-1:0][3:0]        issued_below_q;
+  logic [3:0]                         issue_q;
   logic [4:0]                         allocations_q;
   logic [CACHE_DEPTH-1:0][INPUTS-1:0] take;
   logic [CACHE_DEPTH-1:0][INPUTS-1:0] merge_from;
@@ -202,30 +203,30 @@ module erc_bank_cache #(
     end
   end
 
-  // The rank of a free entry among the free entries comes from registers.
-  // The entries free in this cycle are those free in the last cycle less
-  // the ones taken at the last edge, which had the lowest ranks, plus the
-  // ones that issued at the last edge. Counts are thermometer codes (bit k
-  // set when the count exceeds k), in which a minimum is an AND and a sum
-  // or difference a small AND-OR.
+  // The rank of a free entry is the count of free entries below it, kept
+  // in a register per entry instead of a count over the valid bits. The
+  // entries free in this cycle are those free in the last cycle less the
+  // ones taken at the last edge, which had the lowest ranks, plus the ones
+  // that issued at the last edge. For the allocation select the small
+  // counts are also held as thermometer codes (bit k set when the count
+  // exceeds k), in which a minimum is an AND and a sum or difference a
+  // small AND-OR.
   assign available = ~entry_valid;
-
-  always_comb begin
-    for (int e = 0; e < CACHE_DEPTH; e++) begin
-      free_below[e] = '0;
-      for (int f = 0; f < e; f++) begin
-        if (!entry_valid[f] && free_below[e] != 4'd10) begin
-          free_below[e] = free_below[e] + 4'd1;
-        end
-      end
-    end
-  end
 
   for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_rank
     logic [4:0] taken_below;
     logic [5:0] taken_is;
     logic [4:0] kept_below;
+    logic [3:0] released_file;
     logic [3:0] released_below;
+    logic [2:0] taken_count;
+    logic [2:0] released_count;
+
+    logic [9:0] free_above;
+
+    for (genvar k = 0; k < 10; k++) begin : g_above
+      assign free_above[k] = free_below_q[e] > 5'(k);
+    end
 
     assign taken_below = allocations_q & free_rank_q[e];
     assign taken_is = {taken_below, 1'b1} & ~{1'b0, taken_below};
@@ -234,25 +235,27 @@ module erc_bank_cache #(
       kept_below = '0;
       for (int k = 0; k < 5; k++) begin
         for (int j = 0; j < 6; j++) begin
-          kept_below[k] = kept_below[k] | (taken_is[j] & free_below_q[e][k + j]);
+          kept_below[k] = kept_below[k] | (taken_is[j] & free_above[k + j]);
         end
       end
     end
 
     // at most one entry of each file issued at the last edge
+    assign released_file = issued_below_q[e] & issue_q;
+
     always_comb begin
-      released_below[0] = |issued_below_q[e];
+      released_below[0] = |released_file;
       released_below[1] = 1'b0;
       released_below[2] = 1'b0;
       for (int a = 0; a < 4; a++) begin
         for (int b = a + 1; b < 4; b++) begin
-          released_below[1] = released_below[1] | (issued_below_q[e][a] & issued_below_q[e][b]);
+          released_below[1] = released_below[1] | (released_file[a] & released_file[b]);
           for (int c = b + 1; c < 4; c++) begin
-            released_below[2] = released_below[2] | (issued_below_q[e][a] & issued_below_q[e][b] & issued_below_q[e][c]);
+            released_below[2] = released_below[2] | (released_file[a] & released_file[b] & released_file[c]);
           end
         end
       end
-      released_below[3] = &issued_below_q[e];
+      released_below[3] = &released_file;
     end
 
     // sum above m: either part above m, or the kept above j - 1 and the
@@ -272,24 +275,25 @@ module erc_bank_cache #(
     end
 
     assign rank_is[e] = {free_rank[e][3:0], 1'b1} & ~free_rank[e];
+
+    // the same count in binary, for the next cycle
+    assign taken_count = 3'($countones(taken_below));
+    assign released_count = 3'($countones(released_file));
+    assign free_below[e] = free_below_q[e] - 5'(taken_count) + 5'(released_count);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       allocations_q <= '0;
       for (int e = 0; e < CACHE_DEPTH; e++) begin
-        free_below_q[e] <= 10'((1 << (e < 10 ? e : 10)) - 1);
+        free_below_q[e] <= 5'(e);
         free_rank_q[e] <= 5'((1 << (e < 5 ? e : 5)) - 1);
       end
     end else begin
       for (int k = 0; k < 5; k++) begin
         allocations_q[k] <= allocations > 3'(k);
       end
-      for (int e = 0; e < CACHE_DEPTH; e++) begin
-        for (int k = 0; k < 10; k++) begin
-          free_below_q[e][k] <= free_below[e] > 4'(k);
-        end
-      end
+      free_below_q <= free_below;
       free_rank_q <= free_rank;
     end
   end
@@ -486,7 +490,7 @@ module erc_bank_cache #(
     assign issued[e] = selected[e] & |(entry_sram[e] & issue);
   end
 
-  // files whose issuing entry lies below each entry, for the next ranks
+  // files whose selected entry lies below each entry, for the next ranks
   for (genvar s = 0; s < 4; s++) begin : g_issued_below
     for (genvar e = 0; e < CACHE_DEPTH; e++) begin : g_entry
       localparam logic [CACHE_DEPTH-1:0] BELOW = CACHE_DEPTH'((64'd1 << e) - 64'd1);
@@ -500,11 +504,11 @@ module erc_bank_cache #(
     if (!reset_n) begin
       issued_q <= '0;
       issued_below_q <= '0;
+      issue_q <= '0;
     end else begin
       issued_q <= issued;
-      for (int e = 0; e < CACHE_DEPTH; e++) begin
-        issued_below_q[e] <= issued_below[e] & issue;
-      end
+      issued_below_q <= issued_below;
+      issue_q <= issue;
     end
   end
 

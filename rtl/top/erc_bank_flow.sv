@@ -34,6 +34,8 @@ module erc_bank_flow #(
   logic [5:0]           used;
   logic [5:0]           used_next;
   logic [5:0]           used_q;
+  logic [3:0]           issue_q;
+  logic [2:0]           released;
   logic [2:0]           lane_groups;
   logic [2:0]           match_groups;
   logic [HELD_BITS-1:0] held;
@@ -67,28 +69,33 @@ module erc_bank_flow #(
     end
   end
 
-  // entries in use after the edge, so that the popcount stays off the grant
-  // path: one entry for each group that allocates, less one for each file
-  // that issues
-  always_comb begin
-    used_next = used + 6'(allocations);
-    for (int s = 0; s < 4; s++) begin
-      used_next = used_next - 6'(issue[s]);
-    end
-  end
+  // Entries in use are counted from registers, so that the popcount stays
+  // off the grant path: the valid entries of the last cycle and the groups
+  // that allocated at the last edge, less one for each file that issued at
+  // that edge.
+  assign used_next = used + 6'(allocations);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       used_q <= '0;
+      issue_q <= '0;
     end else begin
       used_q <= used_next;
+      issue_q <= issue;
+    end
+  end
+
+  always_comb begin
+    released = '0;
+    for (int s = 0; s < 4; s++) begin
+      released = released + 3'(issue_q[s]);
     end
   end
 
   // entries that earlier grants may still need, all from registers: a group
   // counts once while its decrement credit is owed and once as a new entry
   // in the match register, and no issue counts as a release
-  assign committed = 7'(used_q) + 7'(held) + 7'(owed) + 7'(match_groups);
+  assign committed = 7'(used_q) - 7'(released) + 7'(held) + 7'(owed) + 7'(match_groups);
   assign room = 7'(CACHE_DEPTH) - committed;
 
   // a group returns its decrement credit when it reaches the lane registers,
