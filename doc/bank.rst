@@ -642,16 +642,23 @@ buffers. The deepest paths are the following.
        groups of the match register, and the grouping compare among the
        inputs
    * - Match register to entry
-     - Hits masked by the issued entries, allocation rank, free-entry
-       select, data select, and the 10-bit add with saturation of a merge
+     - Hits masked by the issued entries, allocation rank, its match with
+       the registered free-entry rank, data select, and the 10-bit add with
+       saturation of a merge
+   * - Free-entry rank
+     - Two small thermometer-code operations on registers, then the rank
+       register
    * - Entry to read address
-     - Merge mask from registers, oldest-entry select, one-hot word select,
-       and the file's 50 ps setup
+     - Merge hint from registered summaries, oldest-entry select, one-hot
+       word select, and the file's 50 ps setup
    * - Cache issue
      - The same select, the free queue rule, the clearing of the issued
        entries and the issued register
+   * - Entries in use
+     - Count of the valid entries, plus the groups that allocate, less the
+       files that issue
    * - Count to ``inc_credit`` and ``dec_credit``
-     - Count of the valid entries and the leaders of the match register,
+     - Registered entries in use and the leaders of the match register,
        added to the credits held and owed, the distinct keys of the lane
        registers, the room left, and the decrement grant as the least of
        four, the credits in flight below ``DEC_CREDITS`` and the room after
@@ -684,6 +691,59 @@ placement. A staging register for each file's freed handle would move the
 queue's select to the next cycle, but the strip register would then load
 one edge later, and the latency of 10 cycles would leave no margin to the
 bound, so it is not part of the design.
+
+Registered ranks and counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three results that would otherwise count across all entries in the cycle
+that uses them are kept in registers: the free-entry ranks, the entries in
+use and the merge set seen by the issue select. The rules of the sections
+above are unchanged, and the bank takes and issues the same entries and
+grants the same credits in every cycle.
+
+The rank of a free entry is the number of free entries below it. For each
+entry the bank keeps its rank of the last cycle, in binary and, saturated
+at 5, as a thermometer code, in which bit k is set when the count exceeds
+k. It also keeps the files whose entry issued below it at the last edge
+and the number of groups that allocated at the last edge. Those groups
+took the free entries of the lowest ranks, so the number taken below an
+entry is the smaller of its last rank and the allocations. The rank in this
+cycle is the last rank, less those taken, plus those issued. In thermometer
+code the minimum is a bitwise AND, and the sum or difference of two small
+counts is an AND-OR of two levels, so the rank for the allocation select is
+ready a few gates after the edge. The binary rank is updated by the same
+rule for the next cycle and is never recounted from the valid bits, so the
+unit testbench compares the entries taken with those of a count over the
+valid bits in every cycle. A rank of 5 or more takes no entry in this
+cycle.
+
+A conservative free set, the entries free at the start of the last cycle
+and not taken since, was tried first. Its ranks need no issued term, but an
+entry released by an RMW then stays out of use for one more cycle and must
+stay in the count for as long. In the unit testbench at depths 13 and 16
+the staggered workload fell to 871 decrements per 1,000 cycles (run record
+Bank cache stage timing), so the exact rank was kept.
+
+The entries in use are a register loaded with the count of the valid
+entries, plus the groups that allocate at the edge, less the files that
+issue. Every term of the credit count is then a register or the leaders of
+the match register.
+
+An entry that takes a merge is not eligible to issue. The merge set of the
+cache stage passes through each group's choice between its forward and its
+hit and through the issued mask, so the issue select uses a hint instead.
+An entry is hinted when a group of the match register hit it, or when a
+group of the match register forwards to the group that landed on it at the
+last edge. Both summaries load with the match register. The hint differs
+from the merge set only on entries that issued at the last edge, which are
+not waiting, so the eligible entries are the same. The unit testbench
+checks in every cycle that the eligible entries equal the waiting entries
+that take no merge.
+
+Placed on the top at depth 27, the bank's worst paths are still about 30 ps
+short: the merge into an entry's change, the oldest-entry select to the
+read address, and the decrement grant (run record Bank cache stage
+timing).
 
 Model checking
 --------------
