@@ -186,3 +186,13 @@ layout, so a positive gap means that the flow read better.
      - 150 (global), cleared
      - 0
      - 64,242, 69,822 um2 die
+   * - top
+     - bank ranks and counts from registers, depth 27
+       (``bank_cache_timing.rst``)
+     - placement
+     - -39.5 ps (banks -34.4 ps)
+     - -0.83 ns
+     - +1.4 ps
+     - not read
+     - not routed
+     - 106,075 placed, 76,406 synthesized
