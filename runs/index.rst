@@ -141,6 +141,7 @@ layout, so a positive gap means that the flow read better.
      - none reported
      - 0
      - 63,703, 69,822 um2 die
+   * - both
      - flat timing and project checks on that run (``project_checks_flat.rst``)
      - flat, both modes
      - -121.4 ps
@@ -149,6 +150,7 @@ layout, so a positive gap means that the flow read better.
      - 0
      - 0
      - 80,382 (four slices and the top)
+   * - top
      - bank match stage, depth 27 (``bank_match_stage.rst``)
      - synthesis
      - -19 ps, estimate
