@@ -18,7 +18,12 @@ set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
 # The chip's supply bumps land on M9 at 54 um steps, nine straps apart: VSS
 # from 3.78 um and VDD from 6.78 um on the die.
 set m9_offset 2.7
-set m8_offset [expr {$mesh_spacing + $mesh_width / 2}]
+
+# The analysis draws each slice's current at the middle of its M5 supply
+# straps, 111.41 um up the die. M8 is shifted 1.2 um south of the even
+# pattern so that a VSS and a VDD strap, and their stacks, lie about 1.5 um
+# either side of that height.
+set m8_offset [expr {$mesh_spacing + $mesh_width / 2 - 1.2}]
 
 # the top's own rows, and the mesh
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -34,22 +39,23 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # The stacks from M5 to M8 cross M6 and M7, whose vias pdngen packs closer
 # than the kit allows; the cut pitches below keep them legal. Two rows of
-# cuts keep each stack off all but a few M6 bus tracks.
+# cuts keep each stack off all but a few M6 bus tracks. A single row is
+# refused on the 0.12 um straps (no via is made at all).
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: their M5 supply pins reach the mesh through via stacks. Each slice
-# draws about 40 mA through its straps, so the stacks get four rows, which
-# still leaves most M6 tracks over the slice to the buses.
+# slices
 define_pdn_grid -macro -name slices -cells erc_slice -voltage_domains CORE -halo 0
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
-# Register files: their M4 supply bars are strapped on M5, four straps of
-# each net over every file, and each strap meets every M8 strap above it
-# with a stack of four rows. The files block M1 to M4 only, and the strip's
-# buses pass over them on M6 between the stacks.
+# Register files: their M4 supply bars are strapped on M5, three straps of
+# each net in the middle of every file, and each strap meets every M8 strap
+# above it with a stack of two rows. The outer straps stay well inside the
+# file, because vias near its edge reach past the ends of the M4 bars and
+# break M4 spacing to the file's pins.
 define_pdn_grid -macro -name register_files -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo $rf_halo
-add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 1.404 \
+  -number_of_straps 3
 add_pdn_connect -grid register_files -layers {M4 M5}
-add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
+add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
