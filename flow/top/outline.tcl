@@ -27,6 +27,7 @@ set slice_height [expr {[$slice_master getHeight] / $dbu}]
 set channel 12.0
 set least_margin 8.0
 set least_merge 15.0
+set west_ports 16.0
 set core_inset [expr {20 * $site_width}]
 set aspect 2.5
 set rf_width 8.36
@@ -49,10 +50,11 @@ set row_width [expr {3 * $slice_pitch + $slice_width}]
 set rf_phase 0.216
 
 if {![llength [$block getRows]]} {
-  # The largest bank's cells, placed at 40% at most, leave room for repair
-  # and for hold buffers at the register file inputs: at 50% a placed bank
-  # filled 69% of its region and left routing faults between the files.
-  set bank_density 0.4
+  # A bank's synthesized cells fill 42% of its region. Repair and hold
+  # buffers then bring a placed bank to about 55%. Sparser regions spread the
+  # cache's logic (30% lost 150 ps at placement) and denser ones fail to
+  # legalize or to route between the register files.
+  set bank_density 0.42
   # A netlist whose gates carry no module path shows only the banks'
   # registers here, and would make the banks far too narrow.
   set bank_logic_area 0.0
@@ -79,7 +81,7 @@ if {![llength [$block getRows]]} {
   # from the slices and the strip, the width from the aspect ratio, and the
   # end margins take what the row of slices leaves, at least 8 um each. The
   # banks fill the strip from the east margin westward and leave 15 um of it
-  # to the count merge east of the west region, so large banks make the
+  # to the count merge and 16 um to the west ports, so large banks make the
   # strip taller.
   set strip_rows 22
   while 1 {
@@ -89,15 +91,17 @@ if {![llength [$block getRows]]} {
     set core_width [expr {max($core_width, ceil(($row_width + 2 * $least_margin) / $site_width) * $site_width)}]
     set bank_width [expr {($bank_logic_area / $bank_density + 4 * $rf_footprint) / $strip_height}]
     set bank_width [snap [expr {max($bank_width, 4 * $rf_width + 2 * $rf_pin_gap + 8.0)}] $slice_grid]
-    set west_strip [expr {($core_width - $row_width) / 2 + $slice_width / 2}]
-    if {$core_width - $least_margin - 4 * $bank_width - $west_strip >= $least_merge} {
+    if {$core_width - $least_margin - 4 * $bank_width - $west_ports >= $least_merge} {
       break
     }
     incr strip_rows 4
   }
 
-  # banks spread over whatever strip the count merge leaves
-  set bank_room [expr {($core_width - $least_margin - $west_strip - $least_merge) / 4}]
+  # The banks then take the strip's whole width but the count merge and a
+  # column for the west ports. The ports' few hundred cells need little of
+  # the strip, since the west margin beside the slices is theirs as well,
+  # and the banks' own paths are the worst of the top at placement.
+  set bank_room [expr {($core_width - $least_margin - $west_ports - $least_merge) / 4}]
   set bank_width [expr {max($bank_width, [snap_down $bank_room $slice_grid])}]
   set ::env(CORE_AREA) [list $core_inset $core_inset [expr {$core_inset + $core_width}] \
     [expr {$core_inset + $core_height}]]
@@ -131,4 +135,4 @@ set east_edge [expr {$slice_x(3) + $slice_width}]
 # banks from the east margin westward, the count merge west of them
 set bank_region_x1 [expr {[snap_down [expr {$core_x1 - $least_margin - $rf_phase}] $slice_grid] + $rf_phase}]
 set bank_region_x0 [expr {$bank_region_x1 - 4 * $bank_width}]
-set west_strip_x1 [expr {$slice_x(0) + $slice_width / 2}]
+set west_strip_x1 [expr {$core_x0 + $west_ports}]
