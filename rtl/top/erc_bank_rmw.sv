@@ -29,6 +29,7 @@ module erc_bank_rmw #(
   logic [63:0]        read_data;
   logic [7:0]         old_count;
   logic signed [10:0] sum;
+  logic signed [10:0] floor_count;
   logic               positive;
   logic               above;
   logic [7:0]         new_count;
@@ -57,7 +58,12 @@ module erc_bank_rmw #(
   // add and outcome
   assign old_count = read_data[8*pending_key[9:7] +: 8];
   assign sum = $signed({3'b000, old_count}) + $signed({pending_delta[9], pending_delta});
-  assign positive = sum > 11'sd0;
+
+  // The free decision compares the read byte with the negated change, which
+  // is ready from the pending register while the file reads, instead of
+  // waiting for the sum: the free queue's count follows it in the same cycle.
+  assign floor_count = -$signed({pending_delta[9], pending_delta});
+  assign positive = (floor_count < 11'sd0) | ((floor_count < 11'sd256) & (old_count > floor_count[7:0]));
   assign above = sum > 11'sd255;
   assign new_count = above ? 8'hff : positive ? sum[7:0] : 8'h00;
 
