@@ -32,12 +32,19 @@ proc report_eco {label} {
 }
 report_eco before
 
+# A cell's footprint, which the Vt twins share: a cell that only changed
+# its Vt keeps its place and its wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] "" name
+  return $name
+}
+
 # pins of every net as they stand, to find the nets that the repair touches
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [footprint $inst] [$inst getOrient] [$inst getLocation]"
   }
   lsort $pins
 }
@@ -51,7 +58,7 @@ foreach net [$block getNets] {
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [footprint $inst]
 }
 global_route -start_incremental
 
@@ -138,7 +145,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      && [dict get $masters $name] eq [footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -64,7 +64,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
   if {[llength $files] != 4} {
     error "expected four register files in u_bank$bank, found [llength $files]"
   }
-  set x0 [expr {$bank_region_x0 + $bank * $bank_width}]
+  set x0 $bank_x0($bank)
   set x1 [expr {$x0 + $bank_width}]
   set places [list \
     [list $x0 MY] \
@@ -120,14 +120,15 @@ unit_fence west [list \
 
 # each bank with its lane registers and its copy of the increment register
 for {set bank 0} {$bank < 4} {incr bank} {
-  set x0 [expr {$bank_region_x0 + $bank * $bank_width}]
+  set x0 $bank_x0($bank)
   unit_fence bank$bank [list [list $x0 $core_y0 [expr {$x0 + $bank_width}] $band_y0]] \
     [list "u_bank${bank}\[./\]" "bank_reset_n\\\[$bank\\\]" "u_count_merge\\.g_bank\\\[$bank\\\]\\."]
 }
 
-# strip from the west region to the banks
-unit_fence merge [list [list $west_strip_x1 $core_y0 $bank_region_x0 $band_y0]] \
-  {u_count_merge[./] u_free_station[./] u_credit_station[./] merge_reset_n}
+# Mid-strip, between banks 1 and 2. The count report registers stay free,
+# so that each is placed near the pins of its own slice.
+unit_fence merge [list [list $merge_x0 $core_y0 $merge_x1 $band_y0]] \
+  {{u_count_merge[./](?!count_q)} u_free_station[./] u_credit_station[./] merge_reset_n}
 
 # East margin, with the top's ring node at its north end. The whole
 # transmit-done port stands here: its send decision reads only the credit

@@ -132,7 +132,17 @@ for {set k 1} {$k < 4} {incr k} {
 set west_edge $slice_x(0)
 set east_edge [expr {$slice_x(3) + $slice_width}]
 
-# banks from the east margin westward, the count merge west of them
+# Banks from the east margin westward, two on each side of the count merge.
+# The merge and the stations of the freed handles and the increment credits
+# stand mid-strip, so that no bank lies more than half the strip from them:
+# with the merge at the west end, the increment sum took 350 um of wire to
+# bank 3 and missed by 229 ps after routing.
 set bank_region_x1 [expr {[snap_down [expr {$core_x1 - $least_margin - $rf_phase}] $slice_grid] + $rf_phase}]
 set bank_region_x0 [expr {$bank_region_x1 - 4 * $bank_width}]
-set west_strip_x1 [expr {$core_x0 + $west_ports}]
+set merge_width [snap_down [expr {$bank_region_x0 - $core_x0 - $west_ports}] $slice_grid]
+for {set bank 0} {$bank < 4} {incr bank} {
+  set bank_x0($bank) [expr {$bank_region_x0 + $bank * $bank_width - ($bank < 2 ? $merge_width : 0.0)}]
+}
+set merge_x0 [expr {$bank_x0(1) + $bank_width}]
+set merge_x1 $bank_x0(2)
+set west_strip_x1 $bank_x0(0)
