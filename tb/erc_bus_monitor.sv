@@ -83,12 +83,14 @@ module erc_bus_monitor;
   localparam int WALK_NEAR = 1;
   localparam int WALK_FAR = 2;
   localparam int HANDLE_LINE = 7;
-  localparam int INCREMENT = 1;
+  localparam int INCREMENT = 2;
   localparam int INC_CREDIT = 1;
   localparam int SWEEP_DONE = 1;
   localparam int TXD_PORT = 1;
-  localparam int TXD_CACHE = 1;
-  localparam int HOLD = 1;
+  localparam int TXD_LANE = 1;
+  localparam int LANE_CACHE = 2;
+  localparam int DEC_CREDIT = 1;
+  localparam int DEC_STALL = 1;
   localparam int FREE = 2;
   localparam int RING_HOP = 1;
   localparam int RING_NODE = 2;
@@ -107,9 +109,10 @@ module erc_bus_monitor;
   bus_latency inc_credit [4];
   bus_latency sweep_done;
   bus_latency txd_port [4];
-  bus_latency txd_cache [4];
-  bus_latency hold_rise;
-  bus_latency hold_fall;
+  bus_latency txd_lane [4];
+  bus_latency lane_cache [4];
+  bus_latency dec_credit [4];
+  bus_latency dec_stall [4];
   bus_latency free_link [4];
   bus_latency ring_hop [3];
   bus_latency ring_node [4];
@@ -133,7 +136,10 @@ module erc_bus_monitor;
       increment[k] = new($sformatf("increment_bank%0d", k), INCREMENT);
       inc_credit[k] = new($sformatf("inc_credit_bank%0d", k), INC_CREDIT);
       txd_port[k] = new($sformatf("txd_skid_link%0d", k), TXD_PORT, 1'b1);
-      txd_cache[k] = new($sformatf("txd_cache_bank%0d", k), TXD_CACHE);
+      txd_lane[k] = new($sformatf("txd_lane_bank%0d", k), TXD_LANE);
+      lane_cache[k] = new($sformatf("lane_cache_bank%0d", k), LANE_CACHE);
+      dec_credit[k] = new($sformatf("dec_credit_bank%0d", k), DEC_CREDIT);
+      dec_stall[k] = new($sformatf("dec_stall_bank%0d", k), DEC_STALL);
       free_link[k] = new($sformatf("free_bank%0d", k), FREE);
     end
     for (int k = 0; k < 3; k++) begin
@@ -143,8 +149,6 @@ module erc_bus_monitor;
     ring_node[3] = new("ring_through_top", RING_TOP);
     handle_line = new("handle_line", HANDLE_LINE);
     sweep_done = new("sweep_done", SWEEP_DONE);
-    hold_rise = new("hold_to_ready_low", HOLD);
-    hold_fall = new("hold_to_ready_high", HOLD);
     reset_core = new("reset_core", RESET_CORE);
     reset_ring = new("reset_ring", RESET_RING);
     for (int k = 0; k < 4; k++) begin
@@ -177,10 +181,17 @@ module erc_bus_monitor;
       every.push_back(txd_port[k]);
     end
     for (int k = 0; k < 4; k++) begin
-      every.push_back(txd_cache[k]);
+      every.push_back(txd_lane[k]);
     end
-    every.push_back(hold_rise);
-    every.push_back(hold_fall);
+    for (int k = 0; k < 4; k++) begin
+      every.push_back(lane_cache[k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      every.push_back(dec_credit[k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      every.push_back(dec_stall[k]);
+    end
     for (int k = 0; k < 4; k++) begin
       every.push_back(free_link[k]);
     end
@@ -225,11 +236,16 @@ module erc_bus_monitor;
   logic [3:0]  s_sweep_done;
   logic        s_sweep_over;
   logic [3:0]  s_txd_port_valid;
+  logic [3:0]  s_txd_accepted;
   logic [13:0] s_txd_port_handle [4];
   logic [3:0]  s_txd_copy_valid [4];
   logic [13:0] s_txd_copy_handle [4][4];
-  logic [3:0]  s_hold;
-  logic [3:0]  s_txd_ready;
+  logic [3:0]  s_lane_valid [4];
+  logic [13:0] s_lane_handle [4][4];
+  logic [2:0]  s_dec_credit [4];
+  logic [2:0]  s_credit_landed [4];
+  logic [3:0]  s_dec_stall;
+  logic [3:0]  s_stall_step;
   logic [3:0]  s_queue_valid;
   logic [13:0] s_queue_handle [4];
   logic [3:0]  s_free_valid;
@@ -392,6 +408,8 @@ module erc_bus_monitor;
     s_sweep_over = erc_tb.dut.u_ingress.sweep_over;
     s_txd_port_valid = {erc_tb.dut.u_txd_port.g_link[3].port_valid, erc_tb.dut.u_txd_port.g_link[2].port_valid,
                         erc_tb.dut.u_txd_port.g_link[1].port_valid, erc_tb.dut.u_txd_port.g_link[0].port_valid};
+    s_txd_accepted = {erc_tb.dut.u_txd_port.g_link[3].accepted, erc_tb.dut.u_txd_port.g_link[2].accepted,
+                      erc_tb.dut.u_txd_port.g_link[1].accepted, erc_tb.dut.u_txd_port.g_link[0].accepted};
     s_txd_port_handle[0] = erc_tb.dut.u_txd_port.g_link[0].port_handle;
     s_txd_port_handle[1] = erc_tb.dut.u_txd_port.g_link[1].port_handle;
     s_txd_port_handle[2] = erc_tb.dut.u_txd_port.g_link[2].port_handle;
@@ -399,11 +417,23 @@ module erc_bus_monitor;
     for (int b = 0; b < 4; b++) begin
       s_txd_copy_valid[b] = erc_tb.dut.dec_valid[b];
       for (int i = 0; i < 4; i++) begin
-        s_txd_copy_handle[b][i] = erc_tb.dut.dec_handle[b][i];
+        s_txd_copy_handle[b][i] = erc_tb.dut.dec_handle[i];
       end
+      s_dec_credit[b] = erc_tb.dut.dec_credit[b];
+      s_credit_landed[b] = erc_tb.dut.u_txd_port.credit_landed[b];
     end
-    s_hold = erc_tb.dut.hold;
-    s_txd_ready = erc_tb.dut.txd_ready;
+    s_lane_valid[0] = erc_tb.dut.u_bank0.lane_valid;
+    s_lane_valid[1] = erc_tb.dut.u_bank1.lane_valid;
+    s_lane_valid[2] = erc_tb.dut.u_bank2.lane_valid;
+    s_lane_valid[3] = erc_tb.dut.u_bank3.lane_valid;
+    for (int i = 0; i < 4; i++) begin
+      s_lane_handle[0][i] = erc_tb.dut.u_bank0.lane_handle[i];
+      s_lane_handle[1][i] = erc_tb.dut.u_bank1.lane_handle[i];
+      s_lane_handle[2][i] = erc_tb.dut.u_bank2.lane_handle[i];
+      s_lane_handle[3][i] = erc_tb.dut.u_bank3.lane_handle[i];
+    end
+    s_dec_stall = erc_tb.dut.dec_stall;
+    s_stall_step = erc_tb.dut.u_ring_top.u_core.stall_step;
     s_queue_valid = erc_tb.dut.bank_free_valid;
     s_free_valid = erc_tb.dut.u_free_port.port_valid;
     for (int b = 0; b < 4; b++) begin
@@ -421,8 +451,6 @@ module erc_bus_monitor;
   int          p_bank_credits [4];
   logic [3:0]  p_sweep_done;
   logic        p_sweep_over;
-  logic [3:0]  p_hold;
-  logic [3:0]  p_txd_ready;
   logic [3:0]  p_slot_pending;
   logic        p_reset_stage1;
   logic [16:0] p_reset_targets;
@@ -430,6 +458,15 @@ module erc_bus_monitor;
   logic [13:0] p_txd_copy_handle [4][4];
   logic [3:0]  p_increment_valid;
   logic [13:0] p_increment_handle [4];
+  logic [3:0]  p_txd_accepted;
+  logic [2:0]  p_dec_credit [4];
+  logic [3:0]  p_dec_stall;
+  logic [3:0]  pp_increment_valid;
+  logic [13:0] pp_increment_handle [4];
+  logic [3:0]  p_lane_valid [4];
+  logic [13:0] p_lane_handle [4][4];
+  logic [3:0]  pp_lane_valid [4];
+  logic [13:0] pp_lane_handle [4][4];
   bit          primed;
 
   // an edge of the whole reset distribution, from the synchronizer's first stage to every target
@@ -479,8 +516,15 @@ module erc_bus_monitor;
     p_bank_credits = s_bank_credits;
     p_sweep_done = s_sweep_done;
     p_sweep_over = s_sweep_over;
-    p_hold = s_hold;
-    p_txd_ready = s_txd_ready;
+    pp_increment_valid = p_increment_valid;
+    pp_increment_handle = p_increment_handle;
+    pp_lane_valid = p_lane_valid;
+    pp_lane_handle = p_lane_handle;
+    p_lane_valid = s_lane_valid;
+    p_dec_credit = s_dec_credit;
+    p_txd_accepted = s_txd_accepted;
+    p_dec_stall = s_dec_stall;
+    p_lane_handle = s_lane_handle;
     p_slot_pending = s_slot_pending;
     p_reset_stage1 = s_reset_stage1;
     p_reset_targets = s_reset_targets;
@@ -556,15 +600,15 @@ module erc_bus_monitor;
       end
     end
 
-    // increments into the cache
+    // increments into the cache, through the match register
     for (int b = 0; b < 4; b++) begin
-      if (p_increment_valid[b]) begin
-        increment[b].start(cycle - 1, {50'h0, p_increment_handle[b]});
-        if (cache_holds(b, p_increment_handle[b], 1'b1)) begin
-          check(increment[b].finish(cycle, {50'h0, p_increment_handle[b]}));
+      if (pp_increment_valid[b]) begin
+        increment[b].start(cycle - 2, {50'h0, pp_increment_handle[b]});
+        if (cache_holds(b, pp_increment_handle[b], 1'b1)) begin
+          check(increment[b].finish(cycle, {50'h0, pp_increment_handle[b]}));
         end else begin
-          check($sformatf("increment_bank%0d: no cache entry holds the increment of handle %0d one cycle after its register",
-                          b, p_increment_handle[b]));
+          check($sformatf("increment_bank%0d: no cache entry holds the increment of handle %0d two cycles after its register",
+                          b, pp_increment_handle[b]));
           increment[b].clear();
         end
       end
@@ -589,9 +633,10 @@ module erc_bus_monitor;
       check(sweep_done.finish(cycle));
     end
 
-    // transmit-done: port register to the skid register copies
+    // transmit-done: port register to the skid output register, counted from the edge that loads a
+    // new transfer, since the port register keeps its transfer while the skid buffer is full
     for (int i = 0; i < 4; i++) begin
-      if (s_txd_port_valid[i]) begin
+      if (s_txd_port_valid[i] && p_txd_accepted[i]) begin
         txd_port[i].start(cycle, {50'h0, s_txd_port_handle[i]});
       end
       for (int b = 0; b < 4; b++) begin
@@ -600,33 +645,47 @@ module erc_bus_monitor;
         end
       end
     end
+    // decrements: skid output register to lane register, and lane register to the cache entry
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < 4; i++) begin
         if (p_txd_copy_valid[b][i]) begin
-          txd_cache[b].start(cycle - 1, {50'h0, p_txd_copy_handle[b][i]});
-          if (cache_holds(b, p_txd_copy_handle[b][i], 1'b0)) begin
-            check(txd_cache[b].finish(cycle, {50'h0, p_txd_copy_handle[b][i]}));
+          txd_lane[b].start(cycle - 1, {50'h0, p_txd_copy_handle[b][i]});
+          if (s_lane_valid[b][i]) begin
+            check(txd_lane[b].finish(cycle, {50'h0, s_lane_handle[b][i]}));
           end else begin
-            check($sformatf("txd_cache_bank%0d: no cache entry holds handle %0d one cycle after the skid register",
-                            b, p_txd_copy_handle[b][i]));
-            txd_cache[b].clear();
+            check($sformatf("txd_lane_bank%0d: lane %0d empty one cycle after the skid register held handle %0d",
+                            b, i, p_txd_copy_handle[b][i]));
+            txd_lane[b].clear();
+          end
+        end
+        if (pp_lane_valid[b][i]) begin
+          lane_cache[b].start(cycle - 2, {50'h0, pp_lane_handle[b][i]});
+          if (cache_holds(b, pp_lane_handle[b][i], 1'b0)) begin
+            check(lane_cache[b].finish(cycle, {50'h0, pp_lane_handle[b][i]}));
+          end else begin
+            check($sformatf("lane_cache_bank%0d: no cache entry holds handle %0d two cycles after lane %0d",
+                            b, pp_lane_handle[b][i], i));
+            lane_cache[b].clear();
           end
         end
       end
     end
 
-    // hold to the ready register
-    if (|s_hold && !(|p_hold)) begin
-      hold_rise.start(cycle);
-    end
-    if (!s_txd_ready[0] && p_txd_ready[0]) begin
-      check(hold_rise.finish(cycle));
-    end
-    if (&s_sweep_done && !(|s_hold) && !(&p_sweep_done && !(|p_hold))) begin
-      hold_fall.start(cycle);
-    end
-    if (s_txd_ready[0] && !p_txd_ready[0]) begin
-      check(hold_fall.finish(cycle));
+    // decrement credits to the landing register, and stalls to the status step register
+    for (int b = 0; b < 4; b++) begin
+      if (p_dec_credit[b] != 0) begin
+        dec_credit[b].start(cycle - 1, {61'h0, p_dec_credit[b]});
+        check(dec_credit[b].finish(cycle, {61'h0, s_credit_landed[b]}));
+      end
+      if (p_dec_stall[b]) begin
+        dec_stall[b].start(cycle - 1);
+        if (s_stall_step[b]) begin
+          check(dec_stall[b].finish(cycle));
+        end else begin
+          check($sformatf("dec_stall_bank%0d: the status step register missed a stall", b));
+          dec_stall[b].clear();
+        end
+      end
     end
 
     // freed handles, bank output register to west free port register

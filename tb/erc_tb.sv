@@ -17,9 +17,9 @@ module erc_tb;
   // the first ring_clk edge after ring_rst_n rises that takes a packet's first flit
   localparam int RING_RESUME_EDGES = 5;
 
-  // A handle with no copy is freed 14 cycles after acceptance on an idle bank. Elsewhere it may wait
+  // A handle with no copy is freed 15 cycles after acceptance on an idle bank. Elsewhere it may wait
   // behind every entry of a full cache, one cycle each, and 32 entries is the deepest cache.
-  localparam int ZERO_COPY_FREE_BOUND = 14 + 32;
+  localparam int ZERO_COPY_FREE_BOUND = 15 + 32;
 
   typedef struct {
     int     handle;
@@ -445,10 +445,6 @@ module erc_tb;
         fail($sformatf("copy_valid %b free_valid %b before the sweep ended", copy_valid, free_valid));
       end
     end
-    if (reset_acted && txd_ready !== {4{txd_ready[0]}}) begin
-      fail($sformatf("txd_ready %b differ", txd_ready));
-    end
-
     // maintenance slots show as single cycles of desc_ready low
     if (!awaiting_desc_ready) begin
       if (desc_ready !== 1'b1) begin
@@ -502,7 +498,7 @@ module erc_tb;
         end
       end
     end
-    if (!awaiting_txd_ready && reset_acted && txd_ready[0] !== 1'b1) begin
+    if (!awaiting_txd_ready && reset_acted && txd_ready !== 4'b1111) begin
       hold_cycles++;
       if (forbid_hold) begin
         fail("txd_ready fell during the sustained workload");
@@ -1245,8 +1241,8 @@ module erc_tb;
     end
     collect_latency = 1'b0;
     $display("descriptor with no copy to free: %0d to %0d cycles", zero_latency_min, zero_latency_max);
-    if (zero_latency_min != 14 || zero_latency_max != 14) begin
-      fail($sformatf("descriptor with no copy to free on an idle bank %0d to %0d cycles, specified 14",
+    if (zero_latency_min != 15 || zero_latency_max != 15) begin
+      fail($sformatf("descriptor with no copy to free on an idle bank %0d to %0d cycles, specified 15",
                      zero_latency_min, zero_latency_max));
     end
     $display("descriptor to first copy: multicast %0d to %0d cycles, all %0d at most",
@@ -1266,12 +1262,12 @@ module erc_tb;
     if (free_latency_max > 10) begin
       fail($sformatf("transmit-done to free latency %0d, bound 10", free_latency_max));
     end
-    if (free_latency_idle_min != 7 || free_latency_idle_max != 7) begin
-      fail($sformatf("transmit-done to free latency of an idle bank %0d to %0d, specified 7",
+    if (free_latency_idle_min != 9 || free_latency_idle_max != 9) begin
+      fail($sformatf("transmit-done to free latency of an idle bank %0d to %0d, specified 9",
                      free_latency_idle_min, free_latency_idle_max));
     end
-    if (free_latency_b2b_min != 7 || free_latency_b2b_max != 7) begin
-      fail($sformatf("transmit-done to free latency after a decrement one cycle ahead %0d to %0d, specified 7",
+    if (free_latency_b2b_min != 9 || free_latency_b2b_max != 9) begin
+      fail($sformatf("transmit-done to free latency after a decrement one cycle ahead %0d to %0d, specified 9",
                      free_latency_b2b_min, free_latency_b2b_max));
     end
   endtask
@@ -1317,33 +1313,39 @@ module erc_tb;
     check_error_counts("next-cycle answers");
   endtask
 
-  // hold counters, cleared before a phase and compared with txd_ready after it
+  // Stall counters, cleared before a phase with traffic for one bank. A link whose ready fell holds a
+  // head that waits for a credit, so the bank's count is at least one; the other banks count none.
   longint hold_mark;
+  longint phase_start;
 
-  task automatic clear_hold_counts();
+  task automatic clear_stall_counts();
     for (int a = 8; a < 12; a++) begin
       register_write(a);
     end
     @(negedge clk);
     hold_mark = hold_cycles;
+    phase_start = cycle;
   endtask
 
-  task automatic check_hold_counts(int bank, string what);
+  task automatic check_stall_counts(int bank, string what);
     int value;
     if (hold_cycles == hold_mark) begin
-      fail($sformatf("%s: txd_ready never fell, so the run did not reach the hold", what));
+      fail($sformatf("%s: txd_ready never fell, so no transmit-done waited for a credit", what));
     end
     for (int b = 0; b < 4; b++) begin
       register_read(8 + b, value);
-      if (b == bank && value != ((hold_cycles - hold_mark > 65535) ? 65535 : hold_cycles - hold_mark)) begin
-        fail($sformatf("%s: hold count of bank %0d reads %0d, txd_ready was low %0d cycles", what, b, value,
-                       hold_cycles - hold_mark));
+      if (b == bank && (value == 0 || value > cycle - phase_start)) begin
+        fail($sformatf("%s: stall count of bank %0d reads %0d in a phase of %0d cycles, with txd_ready low %0d cycles",
+                       what, b, value, cycle - phase_start, hold_cycles - hold_mark));
       end
       if (b != bank && value != 0) begin
-        fail($sformatf("%s: hold count of bank %0d reads %0d, expected 0", what, b, value));
+        fail($sformatf("%s: stall count of bank %0d reads %0d, expected 0", what, b, value));
+      end
+      if (b == bank) begin
+        $display("%s: stall count of bank %0d %0d, some txd_ready low %0d cycles", what, b, value,
+                 hold_cycles - hold_mark);
       end
     end
-    $display("%s: txd_ready low %0d cycles", what, hold_cycles - hold_mark);
   endtask
 
   task automatic rotate_and_release(int spacing);
@@ -1383,7 +1385,7 @@ module erc_tb;
     drain("one handle, 124 copies", 2000);
 
     // decrements spread over the counters of one SRAM
-    clear_hold_counts();
+    clear_stall_counts();
     hold_txd(1'b1);
     bm_groups = '{0, 1, 2, 3};
     bm_bank = 0;
@@ -1396,7 +1398,7 @@ module erc_tb;
       fail($sformatf("bank 0 reports %0d cache entries in use while its cache is full", value));
     end
     drain("one counter SRAM", 20000);
-    check_hold_counts(0, "one counter SRAM");
+    check_stall_counts(0, "one counter SRAM");
     bm_bank = -1;
     bm_sram = -1;
     check_error_counts("hot handle");
@@ -1407,7 +1409,7 @@ module erc_tb;
     string what;
     what = $sformatf("free burst of bank %0d", bank);
     set_delays(0, 1, 0, 0);
-    clear_hold_counts();
+    clear_stall_counts();
     hold_txd(1'b1);
     bm_bank = bank;
     bm_sram = -1;
@@ -1419,7 +1421,7 @@ module erc_tb;
     set_delays(0, 1, 0, 4);
     traffic(60, 50, 300);
     drain(what, 20000);
-    check_hold_counts(bank, what);
+    check_stall_counts(bank, what);
   endtask
 
   // One counter SRAM of one bank: its file issues one RMW a cycle while four decrements arrive, so
@@ -1432,7 +1434,7 @@ module erc_tb;
     pending_txd_t entry;
     what = $sformatf("cache of bank %0d filled from counter SRAM %0d, spacing %0d", bank, sram, spacing);
     set_delays(0, 1, 0, 0);
-    clear_hold_counts();
+    clear_stall_counts();
     hold_txd(1'b1);
     bm_bank = bank;
     bm_sram = sram;
@@ -1453,7 +1455,7 @@ module erc_tb;
     bm_groups = '{0, 1, 2, 3, 4, 5};
     traffic(100, 0, 48);
     drain(what, 20000);
-    check_hold_counts(bank, what);
+    check_stall_counts(bank, what);
   endtask
 
   // a handle drawn at random from one pool, so that every key bit takes both values
