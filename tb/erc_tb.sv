@@ -204,6 +204,11 @@ module erc_tb;
   longint window_txd;
   bit     forbid_hold;
   longint hold_cycles;
+  longint link_transfers [4];
+  int     link_wait [4];
+  int     link_wait_max [4];
+  int     watch_handle;
+  int     watch_latency;
   bit     collect_latency;
   int     copy_latency_max;
   int     copy_latency_mcast_max;
@@ -489,7 +494,14 @@ module erc_tb;
 
     // transmit-done transfers
     for (int k = 0; k < 4; k++) begin
+      if (txd_valid[k] === 1'b1 && txd_ready[k] !== 1'b1) begin
+        link_wait[k]++;
+        link_wait_max[k] = (link_wait[k] > link_wait_max[k]) ? link_wait[k] : link_wait_max[k];
+      end else begin
+        link_wait[k] = 0;
+      end
       if (txd_valid[k] === 1'b1 && txd_ready[k] === 1'b1) begin
+        link_transfers[k]++;
         model.decrement(txd_current[k], cycle);
         txd_busy[k] = 1'b0;
         txd_total++;
@@ -561,6 +573,9 @@ module erc_tb;
     end
     if (model.last_decrement[handle] >= 0 && model.last_decrement[handle] == model.zero_cycle[handle]) begin
       latency = int'(cycle - 1 - model.zero_cycle[handle]);
+      if (handle == watch_handle) begin
+        watch_latency = latency;
+      end
       if (collect_latency) begin
         free_latency_samples++;
         if (latency > free_latency_max) begin
@@ -936,6 +951,15 @@ module erc_tb;
     end
   endtask
 
+  // group 12: two copies in slice 0 and one in each other slice; group 13: two copies in every slice
+  task automatic load_doubles();
+    for (int s = 0; s < 4; s++) begin
+      write_nodes(s, 28, node_entry(random_range(0, 15), random_range(0, 65535), 29),
+                         node_entry(random_range(0, 15), random_range(0, 65535), 28));
+      write_heads(s, 12, head_entry((s == 0) ? 2 : 1, 28), head_entry(2, 28));
+    end
+  endtask
+
   // group 10: slices 0 and 1 only; group 11: slice 2 only
   task automatic load_pair();
     for (int s = 0; s < 4; s++) begin
@@ -1127,19 +1151,25 @@ module erc_tb;
     check_error_counts("random bank order");
   endtask
 
-  // the sustained workload with the four queue managers answering 2, 3, 4 and 5 cycles after their
-  // copies, so that the decrements of one handle arrive one at a time
-  task automatic run_staggered_answers();
+  // The sustained workload with queue manager k answering first + k * step cycles after its copies.
+  // At 2, 3, 4 and 5 the decrements of one handle arrive one at a time. At 0, 16, 32 and 48 the four
+  // links carry four handles of one file of one bank in a cycle, which need four decrement credits
+  // a loop, so no transmit-done may wait for a credit.
+  task automatic run_staggered_answers(int first, int step);
     int warmup;
     int window;
+    int value;
     warmup = 400;
     window = 3000;
     load_spread();
     bm_groups = '{0, 1, 2, 3};
     set_delays(0, 0, 2, 2);
     for (int k = 0; k < 4; k++) begin
-      txd_delay_min[k] = 2 + k;
-      txd_delay_max[k] = 2 + k;
+      txd_delay_min[k] = first + k * step;
+      txd_delay_max[k] = first + k * step;
+    end
+    for (int a = 8; a < 12; a++) begin
+      register_write(a);
     end
     @(negedge clk);
     forbid_hold = 1'b1;
@@ -1151,8 +1181,8 @@ module erc_tb;
     measure = 1'b1;
     wait_cycles(window);
     measure = 1'b0;
-    $display("queue managers 2 to 5 cycles apart: %0d descriptors, %0d copies, %0d transmit-dones per 1000 cycles",
-             (window_desc * 1000) / window, (window_copies * 1000) / window, (window_txd * 1000) / window);
+    $display("queue managers at %0d + %0d k cycles: %0d descriptors, %0d copies, %0d transmit-dones per 1000 cycles",
+             first, step, (window_desc * 1000) / window, (window_copies * 1000) / window, (window_txd * 1000) / window);
     if (window_desc < window || window_copies < 4 * window || window_txd < 4 * window) begin
       fail($sformatf("sustained rate: %0d descriptors, %0d copies, %0d transmit-dones in %0d cycles",
                      window_desc, window_copies, window_txd, window));
@@ -1160,6 +1190,13 @@ module erc_tb;
     stop_traffic();
     drain("staggered answers", 4000);
     forbid_hold = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      register_read(8 + b, value);
+      if (step >= 16 && value != 0) begin
+        fail($sformatf("queue managers %0d cycles apart: bank %0d counts %0d cycles of a transmit-done waiting for a credit",
+                       step, b, value));
+      end
+    end
     check_error_counts("staggered answers");
   endtask
 
@@ -1201,6 +1238,7 @@ module erc_tb;
     load_spread();
     load_zero();
     load_mixed();
+    load_doubles();
     set_delays(0, 0, 0, 0);
     hold_txd(1'b1);
     collect_latency = 1'b1;
@@ -1232,6 +1270,18 @@ module erc_tb;
       wait_cycles(6);
       release_scheduled(1);
       drain("latency", 400);
+      hold_txd(1'b1);
+    end
+
+    // five copies, two from slice 0, and eight copies, two from each slice, of one handle
+    for (int i = 0; i < 8; i++) begin
+      handle = take_handle(i % 4, -1);
+      latency_mcast = 1'b1;
+      send(make_descriptor(handle, 1'b1, 12 + (i / 4), 0));
+      wait_copies(200);
+      wait_cycles(6);
+      release_scheduled(2);
+      drain("latency, doubled copies", 400);
       hold_txd(1'b1);
     end
     hold_txd(1'b0);
@@ -1313,8 +1363,9 @@ module erc_tb;
     check_error_counts("next-cycle answers");
   endtask
 
-  // Stall counters, cleared before a phase with traffic for one bank. A link whose ready fell holds a
-  // head that waits for a credit, so the bank's count is at least one; the other banks count none.
+  // Stall counters, cleared before a phase with traffic for one bank. In every cycle in which a link's
+  // ready is low its head waits for a credit, so the bank counts at least those cycles and the other
+  // banks none.
   longint hold_mark;
   longint phase_start;
 
@@ -1334,7 +1385,8 @@ module erc_tb;
     end
     for (int b = 0; b < 4; b++) begin
       register_read(8 + b, value);
-      if (b == bank && (value == 0 || value > cycle - phase_start)) begin
+      if (b == bank && (value < ((hold_cycles - hold_mark > 65535) ? 65535 : hold_cycles - hold_mark) ||
+                        value > cycle - phase_start)) begin
         fail($sformatf("%s: stall count of bank %0d reads %0d in a phase of %0d cycles, with txd_ready low %0d cycles",
                        what, b, value, cycle - phase_start, hold_cycles - hold_mark));
       end
@@ -1344,6 +1396,23 @@ module erc_tb;
       if (b == bank) begin
         $display("%s: stall count of bank %0d %0d, some txd_ready low %0d cycles", what, b, value,
                  hold_cycles - hold_mark);
+      end
+    end
+  endtask
+
+  // Every link that offered transmit-dones made progress. The bound is the longest wait that the
+  // bank chapter's count gives for four links offering distinct handles of one file.
+  localparam int LINK_WAIT_BOUND = 8;
+
+  task automatic check_progress(string what, string figure);
+    for (int k = 0; k < 4; k++) begin
+      $display("FIGURE %s_link%0d_longest_wait %0d", figure, k, link_wait_max[k]);
+      if (link_wait_max[k] > LINK_WAIT_BOUND) begin
+        fail($sformatf("%s: link %0d waited %0d cycles with a transmit-done offered, bound %0d", what, k,
+                       link_wait_max[k], LINK_WAIT_BOUND));
+      end
+      if (link_transfers[k] == 0) begin
+        fail($sformatf("%s: link %0d transferred nothing", what, k));
       end
     end
   endtask
@@ -1392,6 +1461,10 @@ module erc_tb;
     bm_sram = 0;
     traffic(100, 0, 160);
     wait_copies(20000);
+    for (int k = 0; k < 4; k++) begin
+      link_transfers[k] = 0;
+      link_wait_max[k] = 0;
+    end
     rotate_and_release(40);
     register_read(12, value);
     if (value < 1 || value > 32) begin
@@ -1399,6 +1472,38 @@ module erc_tb;
     end
     drain("one counter SRAM", 20000);
     check_stall_counts(0, "one counter SRAM");
+    check_progress("four links, distinct handles of one counter SRAM", "one_file");
+
+    // A transmit-done for idle bank 0 behind transfers for busy bank 1 on link 0. The link sends in
+    // order, so the last decrement waits for bank 1's credits, and the bound does not apply.
+    hold_txd(1'b1);
+    handle = take_handle(0, -1);
+    send(make_descriptor(handle, 1'b0, random_range(0, 1023), random_range(0, 15)));
+    wait_copies(200);
+    bm_bank = 1;
+    bm_sram = 0;
+    traffic(100, 0, 80);
+    wait_copies(20000);
+    @(negedge clk);
+    for (int i = 0; i < txd_queue[0].size(); i++) begin
+      if (txd_queue[0][i].handle == handle) begin
+        pending_txd_t entry;
+        entry = txd_queue[0][i];
+        txd_queue[0].delete(i);
+        txd_queue[0].insert(24, entry);
+        break;
+      end
+    end
+    watch_handle = handle;
+    watch_latency = -1;
+    rotate_and_release(40);
+    drain("idle bank behind a busy one", 20000);
+    $display("FIGURE head_of_line_txd_to_free_cycles %0d", watch_latency);
+    if (watch_latency <= 9) begin
+      fail($sformatf("last transmit-done of bank 0 behind 24 transfers for busy bank 1 freed after %0d cycles, so it did not wait",
+                     watch_latency));
+    end
+    watch_handle = -1;
     bm_bank = -1;
     bm_sram = -1;
     check_error_counts("hot handle");
@@ -1640,6 +1745,30 @@ module erc_tb;
     end
     drain("counters at zero", 2000);
     check_error_counts("single errors");
+
+    // 75 surplus transmit-dones of one free handle on every link, which merge into one change of
+    // -300; a bank adds at most 255 to its underflow count in a cycle
+    for (int a = 0; a < 4; a++) begin
+      register_write(a);
+    end
+    handle = take_handle(1, -1);
+    quarantine[handle] = 1'b1;
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < 75; n++) begin
+        txd_insert(k, handle, cycle + 2);
+      end
+    end
+    drain("surplus on four links", 2000);
+    register_read(1, value);
+    $display("FIGURE surplus_300_underflow_added %0d", value);
+    if (value != 255) begin
+      fail($sformatf("300 merged surplus transmit-dones raised the underflow count of bank 1 by %0d, specified 255", value));
+    end
+    for (int a = 0; a < 4; a++) begin
+      register_write(a);
+    end
+    check_error_counts("after the surplus");
 
     // one handle in three descriptors of 124 copies
     hold_txd(1'b1);
@@ -2411,6 +2540,7 @@ module erc_tb;
     window_txd = 0;
     forbid_hold = 1'b0;
     hold_cycles = 0;
+    watch_handle = -1;
     collect_latency = 1'b0;
     copy_latency_max = 0;
     copy_latency_mcast_max = 0;
@@ -2513,7 +2643,8 @@ module erc_tb;
       "replication":    run_replication();
       "answer_timing": begin
         run_fast_answer();
-        run_staggered_answers();
+        run_staggered_answers(2, 1);
+        run_staggered_answers(0, 16);
       end
       "hot_handle":     run_hot_handle();
       "free_burst":     run_free_burst();
