@@ -435,7 +435,7 @@ low for at least 40 ns (four ``ring_clk`` periods).
 A core reset (``rst_n``) clears every register on ``clk`` in both levels and
 then clears every counter by a sweep of 128 cycles. ``desc_ready`` and every
 ``txdN_ready`` stay low, and ``copyN_valid`` and ``freeN_valid`` low, from
-the fifth ``clk`` edge after ``rst_n`` falls until the sweep ends.
+the fourth ``clk`` edge after ``rst_n`` falls until the sweep ends.
 ``desc_ready`` rises at most 140 cycles after ``rst_n`` rises. The tables
 keep their contents. The ring keeps running, and a ring access that the core
 had not acknowledged is answered as aborted.

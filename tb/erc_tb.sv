@@ -11,7 +11,7 @@ module erc_tb;
   localparam int SWEEP_CYCLES = 128;
 
   // edges after a reset pin falls until the outputs must be low
-  localparam int RESET_ACT_CYCLES = 4;
+  localparam int RESET_ACT_CYCLES = 3;
   localparam int RING_RESET_ACT_CYCLES = 4;
 
   // the first ring_clk edge after ring_rst_n rises that takes a packet's first flit
