@@ -117,7 +117,7 @@ loads to the edge at which its last register loads.
        four banks
      - ``u_count_merge.g_bank[B].copy_valid``, ``copy_handle`` and
        ``copy_count``, one copy beside each bank
-     - 1, increment register to cache entry
+     - 2, increment register to cache entry through the match register
    * - Increment credits and sweep done
      - 4 x 2
      - Strip, from each bank west to ``u_ingress``
@@ -197,11 +197,11 @@ figures, in sign-off and in ``make sim``.
    * - Last transmit-done at the east port register to freed handle at the
        west free port register, bank idle and with the previous decrement one
        cycle ahead (``FIGURE txd_to_free_cycles``)
-     - 7
+     - 9
      - 10
      - 9
    * - Descriptor with no copy to freed handle
-     - 14
+     - 15
      - none
      - 15
 
@@ -209,12 +209,20 @@ The descriptor-to-copy figure holds for every link, since every link has
 one station. Of the 9 cycles, ``u_ingress`` takes 1 from the west port
 register to the broadcast register, the descriptor and copy buses take 3 on
 every link, and the slice takes 5 from its ingress register to its copy
-register. The measured figures are those of the RTL before the match stage
-and the decrement credits of the bank chapter, and the RTL stages column gives
-the pipeline of that chapter. Of its 9 transmit-done cycles, the
-transmit-done bus takes 2 (skid output register and lane register), the
-bank 5 (match register, cache entry, read, write and output register) and
-the freed-handle bus 2 (station and west free port register).
+register. Of the 9 transmit-done cycles, the transmit-done bus takes 2
+(skid output register and lane register), the bank 5 (match register, cache
+entry, read, write and output register) and the freed-handle bus 2 (station
+and west free port register).
+
+The transmit-done figure also covers a handle with five copies, two of them
+from one slice, and one with eight copies, two from each slice, whose
+decrements arrive in two consecutive cycles. The latency run measures 9
+cycles for both at the default depth and in copies of the top built at
+depths 13, 14 and 16 (``runs/bench_review_cases.rst``). A last decrement
+that waits on its link behind transfers for a bank short of credits is
+outside the bound, as the counter banks chapter states. The ``hot_handle``
+run places one behind 24 transfers for a busy bank and measures 12 cycles
+(``FIGURE head_of_line_txd_to_free_cycles``).
 
 Bus monitors
 ~~~~~~~~~~~~
@@ -287,8 +295,8 @@ figures.
      - ``u_count_merge.g_bank[B].copy_valid``
      - The cache entry of ``u_bankB`` that holds the handle with its
        increment mark
-     - 1
-     - 1
+     - 2
+     - 2
    * - Increment credits (``inc_credit_bankB``)
      - ``u_bankB.u_flow.inc_credit``
      - ``u_ingress.bank_credits``
@@ -300,18 +308,29 @@ figures.
      - 1
      - 1
    * - Transmit-done (``txd_skid_linkI``)
-     - East port register of ``u_txd_port.g_link[I]``
-     - Skid register copy beside the handle's bank
-     - 1, more while a bank holds
+     - East port register of ``u_txd_port.g_link[I]``, at the edge that
+       loads a new transfer
+     - Skid output register, with the valid bit of the handle's bank
+     - 1, more while the link's head waits for a credit
      - 1
-   * - Transmit-done into the cache (``txd_cache_bankB``)
-     - Skid register copy beside ``u_bankB``
+   * - Decrements to the lane registers (``txd_lane_bankB``)
+     - Skid output register with the valid bit of ``u_bankB``
+     - Lane register of ``u_bankB`` for the same link
+     - 1
+     - 1
+   * - Decrements into the cache (``lane_cache_bankB``)
+     - Lane register of ``u_bankB``
      - The cache entry that holds the handle
+     - 2
+     - 2
+   * - Decrement credits (``dec_credit_bankB``)
+     - ``u_bankB.u_flow.dec_credit``, when not zero
+     - Landing register of ``u_txd_port`` for bank B, same amount
      - 1
      - 1
-   * - Hold (``hold_to_ready_low``, ``hold_to_ready_high``)
-     - ``u_bankB.u_flow.hold``, and the sweep done of all banks
-     - ``u_txd_port.txd_ready``
+   * - Decrement stalls (``dec_stall_bankB``)
+     - ``u_txd_port.dec_stall``
+     - Step register of ``u_ring_top.u_core`` (``stall_step``)
      - 1
      - 1
    * - Freed handles (``free_bankB``)
@@ -343,13 +362,14 @@ figures.
      - 2 ``ring_clk``
      - 2
 
-The measured column is from every run of ``make sim`` at the commit that
-added the monitors, where each figure was the same in all twelve runs
-(``hold_to_ready_low`` in the six runs that raise ``hold``). A transmit-done
-that waits in the skid buffer takes longer, so that bus is judged by its
-shortest transfer, and none may be shorter. The increment and transmit-done
-rows into the cache check that an entry holds the handle one cycle after
-the register, which is the bank's first pipeline stage.
+The measured column is from every run of ``make sim`` and of the four-state
+simulation after the bank's match stage and decrement credits
+(``runs/bench_review_cases.rst``), where each figure was the same in all
+twelve runs that moved the bus. A transmit-done whose head waits for a
+credit takes longer, so that bus is judged by its shortest transfer, and
+none may be shorter. The rows into the cache check that an entry holds the
+handle two cycles after the increment or lane register, which is the
+match stage and the cache stage.
 
 The scan chains are out of the bench's reach. The testbench holds
 ``scan_en`` and ``test_mode`` low and the top's own chains are stitched in

@@ -122,13 +122,42 @@ At depth 8 the bank grants a credit only while fewer than
 the bank works at every depth from 8 to 32. The RTL must either keep
 ``CACHE_DEPTH`` at 9 or more, or let R fall below 8 at small depths.
 
+Top entries with decrement credits
+----------------------------------
+
+With the match stage and decrement credits, ``fill_top`` at depth 27 takes
+entry 13 as its highest in every bank, with 13 entries in use at the peak
+(``free_burst``, seed 6). Neither fourteen descriptors in place of five,
+which spend every increment credit, nor increments sent from 0 to 21
+cycles after the burst starts raised it. A probe of bank 0's count in a
+copy of the bench showed the increment credits held at 12, the bank's
+``CREDITS``, in every cycle with 12 or more entries in use:
+
+.. code-block:: text
+
+   used 13 held 12 owed 0 match 1 room 1   (201 cycles)
+   used 13 held 12 owed 1 match 0 room 1   (4 cycles)
+
+The bank grants its increment credit ahead of the decrement credits
+whenever one entry of room is left, and a credit counts as held from its
+grant until its increment loads the match register. Every RMW frees an
+entry, so at an RMW a cycle the room goes back to increment credits, and
+the held count drops below ``CREDITS`` only while no RMW issues. The free
+queue rule never stops every RMW for two cycles in a row. The entries in
+use therefore stay at or below ``CACHE_DEPTH`` - ``CREDITS``, 15 of 27
+here, less the decrement credits in flight and the groups of the match
+register, and entries 14 to 26 are not reached by any sequence found. Exact decrement credits do not
+change this, and a mutant in those entries can only survive. The test is
+unchanged.
+
 Free port reset
 ---------------
 
 The ``reset_traffic`` run now applies four more core resets of 40 ns, the
 specification's minimum, while freed handles stream to the west ports,
 started in four consecutive cycles of the stream. The bench checks that
-every output is low from the fifth ``clk`` edge after ``rst_n`` falls, and
+every output is low from the fifth ``clk`` edge after ``rst_n`` falls (from
+the fourth since ``runs/bench_review_cases.rst``), and
 that no freed handle appears in the first cycle after the reset or during
 the sweep.
 

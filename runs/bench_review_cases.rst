@@ -1,0 +1,132 @@
+Top testbench on the match stage and decrement credits
+======================================================
+
+The top's testbench had four failing runs after the bank gained its match
+stage and decrement credits, and its bus monitor no longer compiled,
+because it read the ``hold`` signal that the bank had lost. This record
+covers the bench brought to the counter banks chapter, the cases of the
+design review's rows B1 to B10 that the bench now carries, and the core
+reset outputs. Figures are from ``make sim`` and ``make sim-four-state`` at
+the default ``CACHE_DEPTH`` of 27 unless a depth is named.
+
+Expectations
+------------
+
+The latency run expected 7 cycles from the last transmit-done to the freed
+handle and 14 for a descriptor without copies. The bank's pipeline gives 9
+and 15, and the bench now expects these. Its bound for a descriptor without
+copies elsewhere is 15 plus 32 cycles for a wait behind a full cache of the
+deepest size.
+
+The four ``txdN_ready`` were expected to be equal, which held while one
+``hold`` stopped every link. Each link now follows its own occupancy, so
+the check was removed, and the sustained runs fail if any link's ready
+falls. Registers 8 to 11 now count cycles in which a transmit-done waited
+for a credit. In each phase that sends traffic to one bank, that bank's
+register must count at least the cycles in which some ``txdN_ready`` was
+low, and the other banks' registers must read zero. On ``hot_handle`` bank
+0 counted 628 cycles with a ready low for 619.
+
+The bus monitors follow the bus plan's table. The increment reaches its
+cache entry two cycles after the increment register. The transmit-done bus
+is watched from the port register to the skid output register, from there
+to the lane register (1 cycle) and from the lane register to the cache
+entry (2 cycles). The decrement credits are watched to their landing
+register and the stalls to the status step register, 1 cycle each. The
+transmit-done monitor first counted every cycle in which the port register
+held a transfer. The register keeps its transfer while the skid buffer is
+full, so ``replication``, ``hot_handle`` and ``free_burst`` failed on values
+out of order. It now starts at the edge that loads a new transfer.
+
+Review cases
+------------
+
+Each case runs inside one of the twelve runs, whose number is sign-off's
+limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 22 40
+
+   * - Row
+     - Case
+     - Run
+     - Result
+   * - B1
+     - ``desc_ready`` rises after the sweep at the floor depth
+     - ``reset_sweep``, copy of the top at depth 13
+     - Passes, with every rise within 140 cycles of ``rst_n`` and after 128
+   * - B2, B10
+     - Queue managers answering at 0, 16, 32 and 48 cycles in the sustained
+       workload
+     - ``answer_timing``
+     - 1,000 descriptors, 4,000 copies and 4,000 transmit-dones per 1,000
+       cycles, no ready low and registers 8 to 11 at zero
+   * - B4
+     - 75 surplus transmit-dones of a free handle on each link, merging into
+       one change of -300
+     - ``counter_errors``
+     - The underflow count of bank 1 rises by 255, as the interface chapter
+       gives
+   * - B6
+     - One handle with five copies (two from slice 0) and one with eight
+       (two from each slice), bank otherwise idle
+     - ``latency``, at 27 and in copies at 13, 14 and 16
+     - 9 cycles from the last transmit-done at every depth
+   * - B7
+     - Last decrement for idle bank 0 behind 24 transfers for busy bank 1 on
+       link 0
+     - ``hot_handle``
+     - Freed after 12 cycles. The bench checks that it waits (more than 9),
+       as the counter banks chapter states
+   * - B8
+     - Four links offering distinct handles of one file of bank 0 every cycle
+     - ``hot_handle``
+     - Longest wait with a transfer offered 3, 3, 4 and 3 cycles on links 0
+       to 3, against 8 from the chapter's count
+   * - B9
+     - Random bank order at the default depth
+     - ``random_banks``
+     - 1,000 descriptors, 4,000 copies and 4,000 decrements per 1,000 cycles
+
+The copies at other depths are ``erc_top.sv`` with another default, under
+``build/depth13``, ``build/depth14`` and ``build/depth16``, built with the
+bench's own command, since the bench does not override the parameter. At
+each of these depths ``latency`` and ``reset_sweep`` pass.
+
+Core reset outputs
+------------------
+
+``desc_ready``, ``txdN_ready``, ``copyN_valid`` and ``freeN_valid`` are each
+a register with a synchronous reset from a distribution register, which
+loads from the second stage of the core reset synchronizer. A fall of
+``rst_n`` therefore reaches every one of them at the fourth ``clk`` edge.
+The interface chapter now promises low outputs from the fourth edge, and
+the bench checks from there. ``reset_traffic`` and ``reset_sweep`` pass.
+
+Bad inputs
+----------
+
+Each new check was seen to fail once on a copy under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Copy
+     - Outcome
+   * - Bench checking the reset outputs from the third edge
+     - ``reset_traffic`` fails: ``desc_ready 1 txd_ready 1111`` during the
+       core reset
+   * - Transmit-done port whose first link never moves
+     - ``hot_handle`` fails: links 1, 2 and 3 wait 40, 80 and 120 cycles
+       against the bound of 8
+
+The checks of the stall registers, the staggered delays, the surplus of
+300 and the head-of-line wait were not run against a faulty copy.
+
+Runs
+----
+
+``make sim`` and ``make sim-four-state`` pass all twelve runs. Sign-off's
+bench passes its 16 items with the mutants as in ``signoff/pending``.
