@@ -129,4 +129,15 @@ Runs
 ----
 
 ``make sim`` and ``make sim-four-state`` pass all twelve runs. Sign-off's
-bench passes its 16 items with the mutants as in ``signoff/pending``.
+run of the bench and the mutants passes the bench's 16 items and gives the
+rates of the random bank order run as 1,000 descriptors, 4,000 copies and
+4,000 decrements per 1,000 cycles, so the three rate goals are met and
+their rows are removed from ``signoff/pending``. The goals check itself was
+not part of that run.
+
+The mutants fail. 25 of 30 are caught against 85%, and 12 of 20 control
+mutants against 70%. Of the 13 survivors, 12 lie in the cache, most of
+them in entries 15 to 23, which the bench never reaches (section Top
+entries with decrement credits of ``runs/bench_cache_top.rst``). One is
+bit 3 of bank 0's count of entries in use held at 0. The survivors stand
+in ``signoff/pending``.
