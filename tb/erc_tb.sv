@@ -11,15 +11,15 @@ module erc_tb;
   localparam int SWEEP_CYCLES = 128;
 
   // edges after a reset pin falls until the outputs must be low
-  localparam int RESET_ACT_CYCLES = 4;
+  localparam int RESET_ACT_CYCLES = 3;
   localparam int RING_RESET_ACT_CYCLES = 4;
 
   // the first ring_clk edge after ring_rst_n rises that takes a packet's first flit
   localparam int RING_RESUME_EDGES = 5;
 
-  // A handle with no copy is freed 14 cycles after acceptance on an idle bank. Elsewhere it may wait
+  // A handle with no copy is freed 15 cycles after acceptance on an idle bank. Elsewhere it may wait
   // behind every entry of a full cache, one cycle each, and 32 entries is the deepest cache.
-  localparam int ZERO_COPY_FREE_BOUND = 14 + 32;
+  localparam int ZERO_COPY_FREE_BOUND = 15 + 32;
 
   typedef struct {
     int     handle;
@@ -204,6 +204,11 @@ module erc_tb;
   longint window_txd;
   bit     forbid_hold;
   longint hold_cycles;
+  longint link_transfers [4];
+  int     link_wait [4];
+  int     link_wait_max [4];
+  int     watch_handle;
+  int     watch_latency;
   bit     collect_latency;
   int     copy_latency_max;
   int     copy_latency_mcast_max;
@@ -445,10 +450,6 @@ module erc_tb;
         fail($sformatf("copy_valid %b free_valid %b before the sweep ended", copy_valid, free_valid));
       end
     end
-    if (reset_acted && txd_ready !== {4{txd_ready[0]}}) begin
-      fail($sformatf("txd_ready %b differ", txd_ready));
-    end
-
     // maintenance slots show as single cycles of desc_ready low
     if (!awaiting_desc_ready) begin
       if (desc_ready !== 1'b1) begin
@@ -493,7 +494,14 @@ module erc_tb;
 
     // transmit-done transfers
     for (int k = 0; k < 4; k++) begin
+      if (txd_valid[k] === 1'b1 && txd_ready[k] !== 1'b1) begin
+        link_wait[k]++;
+        link_wait_max[k] = (link_wait[k] > link_wait_max[k]) ? link_wait[k] : link_wait_max[k];
+      end else begin
+        link_wait[k] = 0;
+      end
       if (txd_valid[k] === 1'b1 && txd_ready[k] === 1'b1) begin
+        link_transfers[k]++;
         model.decrement(txd_current[k], cycle);
         txd_busy[k] = 1'b0;
         txd_total++;
@@ -502,7 +510,7 @@ module erc_tb;
         end
       end
     end
-    if (!awaiting_txd_ready && reset_acted && txd_ready[0] !== 1'b1) begin
+    if (!awaiting_txd_ready && reset_acted && txd_ready !== 4'b1111) begin
       hold_cycles++;
       if (forbid_hold) begin
         fail("txd_ready fell during the sustained workload");
@@ -565,6 +573,9 @@ module erc_tb;
     end
     if (model.last_decrement[handle] >= 0 && model.last_decrement[handle] == model.zero_cycle[handle]) begin
       latency = int'(cycle - 1 - model.zero_cycle[handle]);
+      if (handle == watch_handle) begin
+        watch_latency = latency;
+      end
       if (collect_latency) begin
         free_latency_samples++;
         if (latency > free_latency_max) begin
@@ -940,6 +951,15 @@ module erc_tb;
     end
   endtask
 
+  // group 12: two copies in slice 0 and one in each other slice; group 13: two copies in every slice
+  task automatic load_doubles();
+    for (int s = 0; s < 4; s++) begin
+      write_nodes(s, 28, node_entry(random_range(0, 15), random_range(0, 65535), 29),
+                         node_entry(random_range(0, 15), random_range(0, 65535), 28));
+      write_heads(s, 12, head_entry((s == 0) ? 2 : 1, 28), head_entry(2, 28));
+    end
+  endtask
+
   // group 10: slices 0 and 1 only; group 11: slice 2 only
   task automatic load_pair();
     for (int s = 0; s < 4; s++) begin
@@ -1131,19 +1151,25 @@ module erc_tb;
     check_error_counts("random bank order");
   endtask
 
-  // the sustained workload with the four queue managers answering 2, 3, 4 and 5 cycles after their
-  // copies, so that the decrements of one handle arrive one at a time
-  task automatic run_staggered_answers();
+  // The sustained workload with queue manager k answering first + k * step cycles after its copies.
+  // At 2, 3, 4 and 5 the decrements of one handle arrive one at a time. At 0, 16, 32 and 48 the four
+  // links carry four handles of one file of one bank in a cycle, which need four decrement credits
+  // a loop, so no transmit-done may wait for a credit.
+  task automatic run_staggered_answers(int first, int step);
     int warmup;
     int window;
+    int value;
     warmup = 400;
     window = 3000;
     load_spread();
     bm_groups = '{0, 1, 2, 3};
     set_delays(0, 0, 2, 2);
     for (int k = 0; k < 4; k++) begin
-      txd_delay_min[k] = 2 + k;
-      txd_delay_max[k] = 2 + k;
+      txd_delay_min[k] = first + k * step;
+      txd_delay_max[k] = first + k * step;
+    end
+    for (int a = 8; a < 12; a++) begin
+      register_write(a);
     end
     @(negedge clk);
     forbid_hold = 1'b1;
@@ -1155,8 +1181,8 @@ module erc_tb;
     measure = 1'b1;
     wait_cycles(window);
     measure = 1'b0;
-    $display("queue managers 2 to 5 cycles apart: %0d descriptors, %0d copies, %0d transmit-dones per 1000 cycles",
-             (window_desc * 1000) / window, (window_copies * 1000) / window, (window_txd * 1000) / window);
+    $display("queue managers at %0d + %0d k cycles: %0d descriptors, %0d copies, %0d transmit-dones per 1000 cycles",
+             first, step, (window_desc * 1000) / window, (window_copies * 1000) / window, (window_txd * 1000) / window);
     if (window_desc < window || window_copies < 4 * window || window_txd < 4 * window) begin
       fail($sformatf("sustained rate: %0d descriptors, %0d copies, %0d transmit-dones in %0d cycles",
                      window_desc, window_copies, window_txd, window));
@@ -1164,6 +1190,13 @@ module erc_tb;
     stop_traffic();
     drain("staggered answers", 4000);
     forbid_hold = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      register_read(8 + b, value);
+      if (step >= 16 && value != 0) begin
+        fail($sformatf("queue managers %0d cycles apart: bank %0d counts %0d cycles of a transmit-done waiting for a credit",
+                       step, b, value));
+      end
+    end
     check_error_counts("staggered answers");
   endtask
 
@@ -1205,6 +1238,7 @@ module erc_tb;
     load_spread();
     load_zero();
     load_mixed();
+    load_doubles();
     set_delays(0, 0, 0, 0);
     hold_txd(1'b1);
     collect_latency = 1'b1;
@@ -1238,6 +1272,18 @@ module erc_tb;
       drain("latency", 400);
       hold_txd(1'b1);
     end
+
+    // five copies, two from slice 0, and eight copies, two from each slice, of one handle
+    for (int i = 0; i < 8; i++) begin
+      handle = take_handle(i % 4, -1);
+      latency_mcast = 1'b1;
+      send(make_descriptor(handle, 1'b1, 12 + (i / 4), 0));
+      wait_copies(200);
+      wait_cycles(6);
+      release_scheduled(2);
+      drain("latency, doubled copies", 400);
+      hold_txd(1'b1);
+    end
     hold_txd(1'b0);
     for (int i = 0; i < 4; i++) begin
       send(make_descriptor(take_handle(i, -1), 1'b1, 4 + (i % 2), 0));
@@ -1245,8 +1291,8 @@ module erc_tb;
     end
     collect_latency = 1'b0;
     $display("descriptor with no copy to free: %0d to %0d cycles", zero_latency_min, zero_latency_max);
-    if (zero_latency_min != 14 || zero_latency_max != 14) begin
-      fail($sformatf("descriptor with no copy to free on an idle bank %0d to %0d cycles, specified 14",
+    if (zero_latency_min != 15 || zero_latency_max != 15) begin
+      fail($sformatf("descriptor with no copy to free on an idle bank %0d to %0d cycles, specified 15",
                      zero_latency_min, zero_latency_max));
     end
     $display("descriptor to first copy: multicast %0d to %0d cycles, all %0d at most",
@@ -1266,12 +1312,12 @@ module erc_tb;
     if (free_latency_max > 10) begin
       fail($sformatf("transmit-done to free latency %0d, bound 10", free_latency_max));
     end
-    if (free_latency_idle_min != 7 || free_latency_idle_max != 7) begin
-      fail($sformatf("transmit-done to free latency of an idle bank %0d to %0d, specified 7",
+    if (free_latency_idle_min != 9 || free_latency_idle_max != 9) begin
+      fail($sformatf("transmit-done to free latency of an idle bank %0d to %0d, specified 9",
                      free_latency_idle_min, free_latency_idle_max));
     end
-    if (free_latency_b2b_min != 7 || free_latency_b2b_max != 7) begin
-      fail($sformatf("transmit-done to free latency after a decrement one cycle ahead %0d to %0d, specified 7",
+    if (free_latency_b2b_min != 9 || free_latency_b2b_max != 9) begin
+      fail($sformatf("transmit-done to free latency after a decrement one cycle ahead %0d to %0d, specified 9",
                      free_latency_b2b_min, free_latency_b2b_max));
     end
   endtask
@@ -1317,33 +1363,58 @@ module erc_tb;
     check_error_counts("next-cycle answers");
   endtask
 
-  // hold counters, cleared before a phase and compared with txd_ready after it
+  // Stall counters, cleared before a phase with traffic for one bank. In every cycle in which a link's
+  // ready is low its head waits for a credit, so the bank counts at least those cycles and the other
+  // banks none.
   longint hold_mark;
+  longint phase_start;
 
-  task automatic clear_hold_counts();
+  task automatic clear_stall_counts();
     for (int a = 8; a < 12; a++) begin
       register_write(a);
     end
     @(negedge clk);
     hold_mark = hold_cycles;
+    phase_start = cycle;
   endtask
 
-  task automatic check_hold_counts(int bank, string what);
+  task automatic check_stall_counts(int bank, string what);
     int value;
     if (hold_cycles == hold_mark) begin
-      fail($sformatf("%s: txd_ready never fell, so the run did not reach the hold", what));
+      fail($sformatf("%s: txd_ready never fell, so no transmit-done waited for a credit", what));
     end
     for (int b = 0; b < 4; b++) begin
       register_read(8 + b, value);
-      if (b == bank && value != ((hold_cycles - hold_mark > 65535) ? 65535 : hold_cycles - hold_mark)) begin
-        fail($sformatf("%s: hold count of bank %0d reads %0d, txd_ready was low %0d cycles", what, b, value,
-                       hold_cycles - hold_mark));
+      if (b == bank && (value < ((hold_cycles - hold_mark > 65535) ? 65535 : hold_cycles - hold_mark) ||
+                        value > cycle - phase_start)) begin
+        fail($sformatf("%s: stall count of bank %0d reads %0d in a phase of %0d cycles, with txd_ready low %0d cycles",
+                       what, b, value, cycle - phase_start, hold_cycles - hold_mark));
       end
       if (b != bank && value != 0) begin
-        fail($sformatf("%s: hold count of bank %0d reads %0d, expected 0", what, b, value));
+        fail($sformatf("%s: stall count of bank %0d reads %0d, expected 0", what, b, value));
+      end
+      if (b == bank) begin
+        $display("%s: stall count of bank %0d %0d, some txd_ready low %0d cycles", what, b, value,
+                 hold_cycles - hold_mark);
       end
     end
-    $display("%s: txd_ready low %0d cycles", what, hold_cycles - hold_mark);
+  endtask
+
+  // Every link that offered transmit-dones made progress. The bound is the longest wait that the
+  // bank chapter's count gives for four links offering distinct handles of one file.
+  localparam int LINK_WAIT_BOUND = 8;
+
+  task automatic check_progress(string what, string figure);
+    for (int k = 0; k < 4; k++) begin
+      $display("FIGURE %s_link%0d_longest_wait %0d", figure, k, link_wait_max[k]);
+      if (link_wait_max[k] > LINK_WAIT_BOUND) begin
+        fail($sformatf("%s: link %0d waited %0d cycles with a transmit-done offered, bound %0d", what, k,
+                       link_wait_max[k], LINK_WAIT_BOUND));
+      end
+      if (link_transfers[k] == 0) begin
+        fail($sformatf("%s: link %0d transferred nothing", what, k));
+      end
+    end
   endtask
 
   task automatic rotate_and_release(int spacing);
@@ -1383,20 +1454,56 @@ module erc_tb;
     drain("one handle, 124 copies", 2000);
 
     // decrements spread over the counters of one SRAM
-    clear_hold_counts();
+    clear_stall_counts();
     hold_txd(1'b1);
     bm_groups = '{0, 1, 2, 3};
     bm_bank = 0;
     bm_sram = 0;
     traffic(100, 0, 160);
     wait_copies(20000);
+    for (int k = 0; k < 4; k++) begin
+      link_transfers[k] = 0;
+      link_wait_max[k] = 0;
+    end
     rotate_and_release(40);
     register_read(12, value);
     if (value < 1 || value > 32) begin
       fail($sformatf("bank 0 reports %0d cache entries in use while its cache is full", value));
     end
     drain("one counter SRAM", 20000);
-    check_hold_counts(0, "one counter SRAM");
+    check_stall_counts(0, "one counter SRAM");
+    check_progress("four links, distinct handles of one counter SRAM", "one_file");
+
+    // A transmit-done for idle bank 0 behind transfers for busy bank 1 on link 0. The link sends in
+    // order, so the last decrement waits for bank 1's credits, and the bound does not apply.
+    hold_txd(1'b1);
+    handle = take_handle(0, -1);
+    send(make_descriptor(handle, 1'b0, random_range(0, 1023), random_range(0, 15)));
+    wait_copies(200);
+    bm_bank = 1;
+    bm_sram = 0;
+    traffic(100, 0, 80);
+    wait_copies(20000);
+    @(negedge clk);
+    for (int i = 0; i < txd_queue[0].size(); i++) begin
+      if (txd_queue[0][i].handle == handle) begin
+        pending_txd_t entry;
+        entry = txd_queue[0][i];
+        txd_queue[0].delete(i);
+        txd_queue[0].insert(24, entry);
+        break;
+      end
+    end
+    watch_handle = handle;
+    watch_latency = -1;
+    rotate_and_release(40);
+    drain("idle bank behind a busy one", 20000);
+    $display("FIGURE head_of_line_txd_to_free_cycles %0d", watch_latency);
+    if (watch_latency <= 9) begin
+      fail($sformatf("last transmit-done of bank 0 behind 24 transfers for busy bank 1 freed after %0d cycles, so it did not wait",
+                     watch_latency));
+    end
+    watch_handle = -1;
     bm_bank = -1;
     bm_sram = -1;
     check_error_counts("hot handle");
@@ -1407,7 +1514,7 @@ module erc_tb;
     string what;
     what = $sformatf("free burst of bank %0d", bank);
     set_delays(0, 1, 0, 0);
-    clear_hold_counts();
+    clear_stall_counts();
     hold_txd(1'b1);
     bm_bank = bank;
     bm_sram = -1;
@@ -1419,7 +1526,7 @@ module erc_tb;
     set_delays(0, 1, 0, 4);
     traffic(60, 50, 300);
     drain(what, 20000);
-    check_hold_counts(bank, what);
+    check_stall_counts(bank, what);
   endtask
 
   // One counter SRAM of one bank: its file issues one RMW a cycle while four decrements arrive, so
@@ -1432,7 +1539,7 @@ module erc_tb;
     pending_txd_t entry;
     what = $sformatf("cache of bank %0d filled from counter SRAM %0d, spacing %0d", bank, sram, spacing);
     set_delays(0, 1, 0, 0);
-    clear_hold_counts();
+    clear_stall_counts();
     hold_txd(1'b1);
     bm_bank = bank;
     bm_sram = sram;
@@ -1453,7 +1560,7 @@ module erc_tb;
     bm_groups = '{0, 1, 2, 3, 4, 5};
     traffic(100, 0, 48);
     drain(what, 20000);
-    check_hold_counts(bank, what);
+    check_stall_counts(bank, what);
   endtask
 
   // a handle drawn at random from one pool, so that every key bit takes both values
@@ -1638,6 +1745,30 @@ module erc_tb;
     end
     drain("counters at zero", 2000);
     check_error_counts("single errors");
+
+    // 75 surplus transmit-dones of one free handle on every link, which merge into one change of
+    // -300; a bank adds at most 255 to its underflow count in a cycle
+    for (int a = 0; a < 4; a++) begin
+      register_write(a);
+    end
+    handle = take_handle(1, -1);
+    quarantine[handle] = 1'b1;
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < 75; n++) begin
+        txd_insert(k, handle, cycle + 2);
+      end
+    end
+    drain("surplus on four links", 2000);
+    register_read(1, value);
+    $display("FIGURE surplus_300_underflow_added %0d", value);
+    if (value != 255) begin
+      fail($sformatf("300 merged surplus transmit-dones raised the underflow count of bank 1 by %0d, specified 255", value));
+    end
+    for (int a = 0; a < 4; a++) begin
+      register_write(a);
+    end
+    check_error_counts("after the surplus");
 
     // one handle in three descriptors of 124 copies
     hold_txd(1'b1);
@@ -2409,6 +2540,7 @@ module erc_tb;
     window_txd = 0;
     forbid_hold = 1'b0;
     hold_cycles = 0;
+    watch_handle = -1;
     collect_latency = 1'b0;
     copy_latency_max = 0;
     copy_latency_mcast_max = 0;
@@ -2511,7 +2643,8 @@ module erc_tb;
       "replication":    run_replication();
       "answer_timing": begin
         run_fast_answer();
-        run_staggered_answers();
+        run_staggered_answers(2, 1);
+        run_staggered_answers(0, 16);
       end
       "hot_handle":     run_hot_handle();
       "free_burst":     run_free_burst();
