@@ -82,8 +82,7 @@ if {![llength [$block getRows]]} {
   # end margins take what the row of slices leaves, at least 8 um each. The
   # banks fill the strip from the east margin westward and leave 24 um of it
   # to the count merge and the transmit-done port, and 16 um to the west
-  # ports, so large banks make the
-  # strip taller.
+  # ports, so large banks make the strip taller.
   set strip_rows 22
   while 1 {
     set strip_height [snap [expr {$rf_height + $rf_halo + $strip_rows * $row_height}] $row_height]
