@@ -6,8 +6,7 @@ it, with the fix now in the specification and the test or run that covers
 it. Rows D1 to D12 were found in the first plan, and rows R1 to R6 in the
 plan after those fixes. Rows B1 to B10 were found when the counter bank was
 changed: B1 to B5 in the bank with its match stage, and B6 to B10 in the
-bank with decrement credits. A case marked as to be run is one that the
-testbench must carry and does not yet. Testbench runs are named as the testbench selects
+bank with decrement credits. Testbench runs are named as the testbench selects
 them (``+test=NAME``). The models are ``model/update_protocol.m`` and
 ``model/bank_pipeline.m``.
 
@@ -208,8 +207,8 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        ``CREDITS`` is 4 or more at every depth from 8 to 32, and 5 or more
        from the floor.
      - ``model/bank_rates.py`` (descriptors flow at every depth counted);
-       ``reset_sweep`` at the floor depth, checking that ``desc_ready``
-       rises after the sweep, to be run
+       ``reset_sweep`` on a copy of the top at depth 13, in which
+       ``desc_ready`` rises after the sweep
    * - B2
      - With queue-manager delays of 0, 16, 32 and 48 cycles and handles in
        turn, the four lane registers of a bank load four handles of one
@@ -220,8 +219,9 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        are counted at these delays. The floor is 13 with the credits of
        B6.
      - ``model/bank_rates.py`` (full in-turn rate from 13 at both delays);
-       unit bench case with delays 0, 16, 32 and 48 at the floor, checking
-       that no credit waits, to be run
+       the bank's unit bench with delays 0, 16, 32 and 48 from depth 13;
+       ``answer_timing`` at the default depth, at the full rate with no
+       credit wait
    * - B3
      - The credit maxima at depths 28 to 32 were not defined by one rule.
        At depth 32 in random bank order 5 credits gave 561 descriptors per
@@ -247,7 +247,10 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        margin to the bound.
      - Minor
      - The remedy is removed. The path is judged at placement.
-     - Placement of the top, to be run
+     - Placement and clock tree of the top (``runs/top_depth_floorplan.rst``):
+       the path from the register files' read data to the free queue's
+       count stayed among the worst after the tree, and the free decision
+       now compares the read byte with the negated change
    * - B6
      - At depth 14 an idle bank got five decrements of one handle, two
        from one slice. The first four took all four decrement credits, the
@@ -261,9 +264,9 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        match register. An idle bank then spends one credit a cycle at most,
        and ``DEC_CREDITS`` is 4 or more.
      - ``model/bank_pipeline.m`` at depths 3 and 5, and its alternative
-       that returns a credit for each lane, which fails; unit bench cases
-       with five copies at depth 14 and eight copies at 16, checking the
-       latency, to be run
+       that returns a credit for each lane, which fails; ``latency`` with
+       five and eight copies at depth 27 and in copies at 13, 14 and 16,
+       9 cycles each
    * - B7
      - At depth 16 a busy bank 1 held back the transfers of a link for its
        credits, and the last decrement of a handle of the idle bank 0
@@ -273,8 +276,9 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        places on every link. The bound is stated for the bank idle and no
        transfer for another bank waiting ahead on the link, which is a
        limitation of the design.
-     - The latency cases of ``latency``, which meet that condition; the
-       failing case itself, with its latency recorded, to be run
+     - The latency cases of ``latency``, which meet that condition;
+       ``hot_handle`` carries the failing case and checks that the last
+       decrement waits (12 cycles)
    * - B8
      - Four links offered distinct handles of one file of bank 0 in every
        cycle. The bank granted about one credit a cycle, link 0 always took
@@ -285,19 +289,20 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        A first link moving on by one after each refusal was counted too,
        and left one link waiting for 99,925 of 100,000 cycles.
      - ``model/bank_rates.py`` rotation run (longest wait 8 cycles or
-       fewer); top bench case with the same offer, checking that every
-       link makes progress, to be run
+       fewer); the transmit-done port's unit bench (``fair``); a top
+       bench case with the same offer in which every link makes progress
+       (longest waits 3 to 4 cycles)
    * - B9
      - At depth 16 in random bank order the bank took 884 descriptors and
        3,243 decrements per 1,000 cycles, and only depths of 27 to 32 met
        the rate. With the handles of one bank only, the rate was capped
        at (``CREDITS`` - 2) / 12 descriptors a cycle.
      - Minor
-     - ``CACHE_DEPTH`` is planned at 27 or more, pending the placed cell
-       count. The bank chapter gives the rate by depth and by handle
-       distribution.
-     - ``model/bank_rates.py``; ``workload`` in random bank order at
-       depth 27, measuring the rate, to be run
+     - ``CACHE_DEPTH`` is 27, the smallest depth at which the bench meets
+       the rate in random bank order. The bank chapter gives the rate by
+       depth and by handle distribution.
+     - ``model/bank_rates.py``; ``random_banks`` at depth 27, 1,000
+       descriptors, 4,000 copies and 4,000 decrements per 1,000 cycles
    * - B10
      - The chapter said that staggered queue-manager delays put the
        decrements of a cycle into different banks. Delays of 0, 16, 32 and
@@ -306,6 +311,6 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
      - Minor
      - The paragraph is corrected, and these delays enter the floor
        derivation and the rate count.
-     - ``model/bank_rates.py``; ``staggered_answers`` with delays of 0, 16,
-       32 and 48 in the top bench and the same case in the unit bench, to
-       be run
+     - ``model/bank_rates.py``; ``answer_timing`` with delays of 0, 16,
+       32 and 48 in the top bench, and the same case in the bank's unit
+       bench
