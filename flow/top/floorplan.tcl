@@ -126,20 +126,20 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 
 # Mid-strip, between banks 1 and 2: the count merge, the stations of the
-# freed handles and the increment credits, and the transmit-done port but its
-# port registers, so that the decrements and their credits cross at most
-# half the strip. The count report registers stay free, so that each is
-# placed near the pins of its own slice.
+# freed handles and the increment credits, and the skid output registers of
+# the transmit-done port, so that no bank lies more than half the strip
+# from them. The rest of the port stays at the east edge, since its port
+# registers hold a transfer while the skid buffer is full.
 unit_fence merge [list [list $merge_x0 $core_y0 $merge_x1 $band_y0]] \
-  {{u_count_merge[./](?!count_q)} u_free_station[./] u_credit_station[./] merge_reset_n \
-   {u_txd_port[./](?!g_link\[[0-9]\]\.port_)} txd_reset_n}
+  {u_count_merge[./] u_free_station[./] u_credit_station[./] merge_reset_n \
+   {u_txd_port\.g_link\[[0-9]\]\.out_}}
 
 # East margin, with the top's ring node at its north end: the copy ports
-# and the transmit-done port registers.
+# and the transmit-done port.
 unit_fence east [list \
   [list $bank_region_x1 $core_y0 $core_x1 $band_y0] \
   [list $east_edge $band_y0 $core_x1 $ring_y0]] \
-  {{u_txd_port\.g_link\[[0-9]\]\.port_} copy_port_ {g_copy_port\[[0-9]\][./]} copy_reset_n credits_open}
+  {{u_txd_port[./]} copy_port_ {g_copy_port\[[0-9]\][./]} txd_reset_n copy_reset_n credits_open}
 unit_fence ring [list [list $east_edge $ring_y0 $core_x1 $core_y1]] \
   {u_ring_top[./] status_reset_n status_ring_reset_n}
 
