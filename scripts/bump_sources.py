@@ -2,15 +2,16 @@ import argparse
 import re
 import sys
 
-# bump array over the die (um)
+# bump array over the die (um): every pair of the chip's 54 um array whose
+# VDD bump is centred on the die. The VSS bump of a pair lies 3 um west and
+# 3 um north of it, and only its crossings on the die count.
 BUMP_PITCH = 54.0
-BUMP_COLUMNS = 8
-BUMP_ROWS = (30.08, 84.08, 138.08)
+FIRST_BUMP = (6.78, 30.08)
 PAD_SIZE = 16.0
 
 # strap centres of the top's M8 and M9 mesh (um), as the grid script draws them
 STRAP_PITCH = 6.0
-DIE = (417.798, 167.13)
+DIE = (482.652, 193.05)
 NETS = {
     "VDD": {"bump": (6.78, 0.0), "M9": 6.78, "M8": 4.88},
     "VSS": {"bump": (3.78, 3.0), "M9": 3.78, "M8": 1.88},
@@ -26,16 +27,25 @@ def centres(first, limit):
     return values
 
 
+def bump_centres(first, limit):
+    values = []
+    value = first
+    while value < limit:
+        values.append(value)
+        value += BUMP_PITCH
+    return values
+
+
 def pad_points(net):
     plan = NETS[net]
     columns = centres(plan["M9"], DIE[0])
     rows = centres(plan["M8"], DIE[1])
     half = PAD_SIZE / 2
     points = []
-    for column in range(BUMP_COLUMNS):
-        for row in BUMP_ROWS:
-            x0 = plan["bump"][0] + column * BUMP_PITCH
-            y0 = row + plan["bump"][1]
+    for x_pair in bump_centres(FIRST_BUMP[0], DIE[0]):
+        for y_pair in bump_centres(FIRST_BUMP[1], DIE[1]):
+            x0 = x_pair + plan["bump"][0] - NETS["VDD"]["bump"][0]
+            y0 = y_pair + plan["bump"][1]
             pad = [(x, y) for x in columns if abs(x - x0) <= half
                    for y in rows if abs(y - y0) <= half]
             if not pad:
@@ -67,7 +77,8 @@ def main():
     with open(args.config, "w") as handle:
         handle.writelines(lines)
     for net in sorted(NETS):
-        print("%s: %d points under %d pads" % (net, len(pad_points(net)), BUMP_COLUMNS * len(BUMP_ROWS)))
+        bumps = len(bump_centres(FIRST_BUMP[0], DIE[0])) * len(bump_centres(FIRST_BUMP[1], DIE[1]))
+        print("%s: %d points under %d pads" % (net, len(pad_points(net)), bumps))
 
 
 if __name__ == "__main__":

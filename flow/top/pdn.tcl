@@ -19,10 +19,9 @@ set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
 # from 3.78 um and VDD from 6.78 um on the die.
 set m9_offset 2.7
 
-# The analysis draws each slice's current at the middle of its M5 supply
-# straps, 111.41 um up the die. M8 is shifted 1.2 um south of the even
-# pattern so that a VSS and a VDD strap, and their stacks, lie about 1.5 um
-# either side of that height.
+# M8 starts 1.2 um south of the even pattern. The analysis draws each
+# slice's current at the middle of its M5 supply straps, 137.33 um up the
+# die, and a VDD strap with its stacks now lies 0.45 um from that height.
 set m8_offset [expr {$mesh_spacing + $mesh_width / 2 - 1.2}]
 
 # the top's own rows, and the mesh
