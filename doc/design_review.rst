@@ -138,7 +138,9 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        3.12% on VDD and 3.05% on VSS, down from 14.8% and 16.7%, still at
        the files of bank 1, so the finding holds (open in
        ``signoff/pending``). A trial with 48 points brought the files
-       within the limit
+       within the limit. With each bump drawn as a 16 um pad over the
+       die's 36 bump sites, and half the cuts over the files, the top
+       drops 2.39% on VDD and 2.63% on VSS, at the file furthest east
    * - R1
      - A bank in hold still granted increment credits. Each descriptor then
        accepted held one more entry, and the entries left for the

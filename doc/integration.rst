@@ -109,42 +109,46 @@ which the mesh reaches through via stacks from M5 to M8. The register files'
 M4 supply bars are strapped on M5 under the mesh.
 
 The chip must feed the mesh from bumps over the block, not from its edge.
-The block is signed off with the feed of such a bump array, 24 points of
-each net on M9, 54 um apart in three rows, each at a crossing of its own
-net's M8 and M9 straps.
+This is a requirement on the chip: supply bumps of each net over the whole
+block at a pitch of 54 um in both directions, 36 of each net, each with a
+pad of at least 16 um square on M9. The block is signed off with that feed.
+A pad is drawn as a feed point on every crossing of its own net's M8 and M9
+straps under it, 286 points for ``VDD`` and 260 for ``VSS``, whose top row
+of pads lies partly beyond the die. A single point at each bump's centre would add a
+spreading drop in the mesh around the point, which a pad that covers
+several straps of its net does not have.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Net
-     - x of the points (um)
-     - y of the points (um)
-     - Points
+     - x of the bump centres (um)
+     - y of the bump centres (um)
+     - Bumps
    * - ``VDD``
-     - 6.78 + 54 k, k = 0 to 7
-     - 30.08, 84.08, 138.08
-     - 24
+     - 6.78 + 54 k, k = 0 to 8
+     - 30.08 + 54 j, j = 0 to 3
+     - 36
    * - ``VSS``
-     - 3.78 + 54 k, k = 0 to 7
-     - 33.08, 87.08, 141.08
-     - 24
+     - 3.78 + 54 k, k = 0 to 8
+     - 33.08 + 54 j, j = 0 to 3
+     - 36
 
-Feeding every M9 strap instead, as a flat supply at the block's pins, would
-leave out most of the drop in the mesh, which is where the block's drop
-lies. The bumps of the chip's array must therefore be at least as dense as
-these points, and a chip whose bumps are sparser must analyse the drop
-again with its own.
+The first M8 strap of ``VSS`` is centred 1.88 um from the south edge of the
+die and the first of ``VDD`` 3.0 um north of it. Feeding every M9 strap
+instead, as a flat supply at the block's pins, would leave out most of the
+drop in the mesh, which is where the block's drop lies. The chip's bumps
+must therefore be at least as dense and as large as these, and a chip with
+sparser or smaller bumps must analyse the drop again with its own.
 
 The static drop limit of 3% per rail is shared between the levels. A slice
 may drop 0.5% and the top 2.5%, with 4 mW for each active SRAM, an estimate
 since the memories are abstract models. The signed-off slice drops 0.22%.
-With these points the routed top drops 3.12% on ``VDD`` and 3.05% on
-``VSS`` (``runs/top_power_grid.rst``), over its 2.5%, because each bump
-over the register files carries about 40 mA into a mesh that is already as
-dense as the kit allows. Bumps about 27 um apart over the bank strip bring
-the register files within the limit. The drop figures are estimates, since
-the register files are abstract models.
+With this feed the routed top drops 2.39% on ``VDD`` and 2.63% on ``VSS``,
+at the register file furthest east (``runs/top_power_grid.rst``).
+The drop figures are estimates, since the register files are abstract
+models.
 
 Clocks
 ------

@@ -802,25 +802,29 @@ feeds the mesh from its bumps on M9.
    * - M5, slices
      - 0.216 um
      - 4.32 um
-     - The slices' own straps and supply pins. M8 by stacks of four rows
+     - The slices' own straps and supply pins. M8 by stacks of two rows
    * - M5, register files
      - 0.216 um
      - 2.16 um
-     - Four straps of each net over every file, to each M4 supply bar below
-       and by stacks of four rows to every M8 strap above
+     - Three straps of each net in the middle of every file, at least
+       1.3 um from its edges, to each M4 supply bar below and by stacks of
+       two rows to every M8 strap above
    * - M8, east to west
      - 2.0 um
      - 6.0 um
-     - M9 at every crossing, by a full array
+     - M9 at every crossing, by a full array. The first ``VSS`` strap is
+       centred 1.88 um from the die's south edge, which puts a ``VDD``
+       strap 0.45 um from the middle of the slices' M5 straps
    * - M9, north to south
      - 2.0 um
      - 6.0 um
-     - The bumps
+     - The bumps, each a pad of 16 um over several straps of its net
 
 M8 and M9 are as dense as the kit allows, since 2.0 um is the widest strap
 of either layer and straps that wide need 1.0 um between them. The stacks
-hold two or four rows of cuts so that each takes only a few M6 tracks from
-the buses that pass over the slices and the strip.
+hold two rows of cuts so that each takes only a few M6 and M7 tracks from
+the buses that pass over the slices and the strip. A single row is not
+made on the 0.12 um straps of the top's rows.
 
 The 3% static drop limit per rail is shared between the levels, whose drops
 add. A slice may drop 0.5% and the top 2.5%. The split follows the measured
@@ -862,10 +866,11 @@ sign-off run (``runs/top_power_grid.rst``).
      - 395 mA
      - 100%
 
-The 16 files put 218 mA into the 300 um of the bank region, about 40 mA on
-each 54 um of it. The bumps are 54 um apart on a row through the strip and
-two rows over the slices, 24 of each net, so a bump in the strip's row
-carries about 40 mA.
+The 16 files put 218 mA into the bank region, about 40 mA on each 54 um
+of it. The bumps are 54 um apart, nine columns in four rows over the die,
+36 of each net, so a bump of the row through the strip carries about
+40 mA. Each bump is a pad of 16 um, which the analysis feeds at every
+crossing of its net's M8 and M9 straps under it.
 
 Resistances are the kit's: 0.463 ohm per square on M5, 0.38 on M6 and 0.401
 on M7, M8 and M9, and 11.8 ohm for a V4 or V5 cut, 8.2 for V6 and V7 and 6.3
@@ -880,51 +885,44 @@ for V8. The path from the worst file to its bump takes the following shares.
      - Resistance
      - Drop
    * - M4 bars to M5
-     - 176 vias of two cuts on each net, 11.8 / 352
-     - 0.034 ohm
-     - 0.5 mV
+     - 132 vias of two cuts on each net, 11.8 / 264
+     - 0.045 ohm
+     - 0.6 mV
    * - M5 straps
-     - Four of 0.216 um, 2.14 ohm/um, each carrying 3.4 mA over 33 um and
+     - Three of 0.216 um, 2.14 ohm/um, each carrying 4.5 mA over 33 um and
        tapped every 6 um, i r L\ :sup:`2` / 8
      - 
-     - 1.0 mV
+     - 1.3 mV
    * - Stacks, M5 to M8
-     - 20 a file, each 12 cuts on V5, V6 and V7: 0.98 + 0.68 + 0.68 ohm
-     - 0.12 ohm
-     - 1.6 mV
+     - About 16 a file, each 6 cuts on V5, V6 and V7: 1.97 + 1.37 + 1.37
+       ohm
+     - 0.29 ohm
+     - 4.0 mV
    * - M8 and M9
      - Each layer a sheet of 0.401 x 6.0 / 2.0 = 1.2 ohm per square in its
-       own direction. 40 mA spread from the bump's crossing (r0 = 1 um) over
-       a share of R = 27 um: I R / 2 pi (ln(R / r0) - 1/2)
-     - 0.54 ohm
-     - 21 mV, half on each layer
+       own direction. 40 mA spread from the pad's edge (r0 = 9 um, the
+       radius of a disc of the pad's area) over a share of R = 27 um:
+       I R / 2 pi (ln(R / r0) - 1/2)
+     - 0.11 ohm
+     - 4.6 mV
    * - Total
      -
      -
-     - 24 mV, 3.5%
+     - 10.5 mV, 1.5%
 
-The stacks and straps over the files take 3 mV. The remaining 14.5 mV is
-less than the mesh needs, so the 2.5% cannot be met at this feed whatever
-the die's grid: M8 and M9 are already at their densest, and the drop
-falls with the bumps' current and spacing, not with the straps below
-them. The same working for the first grid (1.6 um straps at 10.8 um, two
-M5 straps of 0.12 um and six stacks of two cuts a level over each file)
-gives 48 mV in the mesh, 11 mV in the straps and 32 mV in the stacks, 13%
-in all, against the 14.8% that sign-off measured on it.
+The straps and stacks over the files take 6 mV, twice the 3 mV of four
+straps and four-row stacks, which buys back M6 and M7 tracks for the buses.
+The working underrates the mesh. With a single feed point at each bump
+(r0 = 1 um) it gives 21 mV where sign-off measured about 18 mV, but with
+pads it gives 4.6 mV where the last layout measured about 10 mV at the
+files, because the analysis feeds a pad only at its crossings. Taking the
+measured mesh share, the files drop about 16 mV, 2.3%, within the 17.5 mV
+of the limit.
 
-The share of the mesh fits the budget when each bump in the strip carries
-about 27 mA or less. Bumps 27 um apart along the strip's row carry 20 mA
-over a share of 13.5 um each, which drops 8 mV in the mesh, so the files
-would drop about 11 mV, 1.6%. The package would have to give these bumps.
-
-The routed top with this grid drops 3.12% on ``VDD`` and 3.05% on ``VSS``
-at the files of bank 1 with its 24 feed points, within 10% of the working
-above (``runs/top_power_grid.rst``). The slices come next at 3.09% on
-``VDD``, because the analysis draws each slice's current at the middle of
-its M5 supply straps, 3 um from the nearest stacks. A trial with 48 points
-about 27 um apart brought the files to 1.93%, and left the slices at 2.61%
-on ``VDD``. The drop therefore stays open until the chip's bump plan is
-known.
+The routed top with this grid and 36 pads drops 2.39% on ``VDD`` and 2.63%
+on ``VSS`` at the register file furthest east, 30 um beyond the last
+column of pads (``runs/top_power_grid.rst``), so ``VSS`` misses the limit
+by about the 3 mV that the thinner straps and stacks cost.
 
 Size
 ----

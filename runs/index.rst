@@ -186,3 +186,13 @@ layout, so a positive gap means that the flow read better.
      - 150 (global), cleared
      - 0
      - 64,242, 69,822 um2 die
+   * - top
+     - new RTL, three file straps and two-row stacks, bump pads
+       (``top_power_grid.rst``)
+     - GDS before the ECO round, sign-off of ir, grid and routing
+     - -180 ps (flow)
+     - -24.3 ns (flow)
+     - +2.2 ps (flow)
+     - 40 (global), cleared
+     - 0
+     - 107,908, 93,176 um2 die

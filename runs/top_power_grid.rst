@@ -153,3 +153,117 @@ is the fix to try. The others (M4.W.5, M5.W.5, GCUT.AUX.1, M2.A.1,
 V1.M2.EN.2) lie at signal wires and cells of the strip's logic, not yet
 traced. The power figure is an estimate, because the register files are
 abstract models.
+
+Bump pads and the grid's routing cost
+-------------------------------------
+
+The feed above put each bump's whole current into one point of M9, so the
+mesh around the point carried a spreading drop that a real bump does not
+have. A bump is a pad of about 16 um, which covers two or three straps of
+its net on each of M8 and M9. Sign-off's feed now draws each bump as a feed
+point on every crossing of its net's M8 and M9 straps under the pad,
+written by ``scripts/bump_sources.py``. On the layout above this alone took
+the drop from 3.12% to 2.38% on ``VDD`` and from 3.05% to 1.80% on
+``VSS`` (``--only power,ir`` on a copy of the configuration with that
+layout's files).
+
+The grid was then made cheaper to route. Each register file has three M5
+straps of each net instead of four, the outer ones 1.3 um inside the file,
+and every stack from M5 to M8 over the files and the slices has two rows of
+cuts instead of four. M8 starts 1.2 um further south. A single row on the
+0.12 um straps of the top's rows was also tried, and pdngen made no via at
+all there (1,001 PDN-0110 warnings), so those stacks keep two rows. The top
+was laid out again with ``make top`` from the synthesized netlist of the
+current RTL, and signed off with ``signoff run signoff/erc_top.toml --only
+ir,grid,routing -j 4``.
+
+The new RTL makes a larger die, 482.7 by 193.1 um against 417.8 by
+167.1 um, and the register files of bank 3 now stand east of 450 um. The 24
+bump positions of the old die end at x = 392.8 um with their pads, and with
+only those the far files drop 5.13% on ``VDD`` and 5.36% on ``VSS``, at
+``u_bank3/g_sram[3]`` 80 um from the nearest bump. The same 54 um array
+over the whole die gives 36 bumps of each net, nine columns in four rows,
+and the feed was made so. It is the same bump pitch and pad, not a denser
+package.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 14 36
+
+   * - Layout and feed
+     - ``VDD``
+     - ``VSS``
+     - Worst at
+   * - Last layout, 24 single points
+     - 3.12%, 21.8 mV
+     - 3.05%, 21.4 mV
+     - files of bank 1 on both
+   * - Last layout, 24 pads
+     - 2.38%, 16.7 mV
+     - 1.80%, 12.6 mV
+     - ``u_slice1`` (``VDD``), files of bank 1 (``VSS``)
+   * - New layout, 24 pads of the old die
+     - 5.13%, 35.9 mV
+     - 5.36%, 37.5 mV
+     - ``u_bank3/g_sram[3]``, east of the bumps
+   * - New layout, 36 pads over the die
+     - 2.39%, 16.7 mV
+     - 2.63%, 18.4 mV
+     - ``u_bank3/g_sram[3]`` on both
+
+On the last layout the pads took about 9 mV off the files and 5 mV off the
+slices. The slices' ``VDD`` drop was then the worst, because their current
+is drawn 2.7 um from the nearest ``VDD`` stack. M8 was moved so that a
+stack of each net would stand 1.5 um from that point, worked out on the
+last floorplan. The new floorplan placed the slices 26 um higher, where a
+``VDD`` stack lies 0.45 um from it and ``VSS`` 2.55 um.
+
+Routing
+~~~~~~~
+
+Global routing of the new layout ended with an overflow of 40, 25 of it
+on M6, with the tightest spot at (321.5, 74.1) um at 106% of what detailed
+routing can fill. The same netlist with the last grid (four-row stacks and
+four file straps) gave 54, 43 on M6, at 112%. Both are below the 56 of the
+layout before the mesh. Detailed routing left no violation, and
+``routing`` passed (6 of 6) as did ``grid`` (7 of 7).
+
+The ECO round that ``make top`` runs after the finished layout failed: its
+detailed routing left 28 violations, 14 of them on M4 at the west pin edge
+of ``u_bank0/g_sram[2]`` and the rest V3 and V4 cut spacing near (327, 75)
+and (403, 76) um. The layout signed off here is therefore the finished one
+before that round, with the flow's routed setup at -179.9 ps (TNS
+-24.3 ns) and hold at +2.2 ps. Sign-off's ``slack`` was not run.
+
+M4 spacing at the register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``drc`` was started with ``-j 4`` and stopped at the time box after 60 of
+its 196 windows, so it is not judged. The windows that finished hold 32
+M4.S.2 markers, none at the new straps. All lie at the pin edge of two
+files in N orientation (x = 203.28 to 203.30 um and 286.22 to 286.25 um,
+y = 12 to 33 um), between the router's wire on a pin, which ends 24 nm
+inside the file, and the end of the M4 supply bar 24 nm further in. The
+abstract itself leaves only 24 nm between pin and bar there. The strap
+vias were therefore not the cause of the earlier markers either: it is the
+pin access against the bar ends that the floorplan's file phase was
+chosen to avoid, and on this floorplan it did not hold for these two
+files. The ECO round's M4 violations at ``u_bank0/g_sram[2]`` are the same
+fault. This is open.
+
+With 36 pads the new layout drops 2.39% on ``VDD``, within the limit, and
+2.63% on ``VSS``, over it, both at ``u_bank3/g_sram[3]`` (468.8, 17.7) um,
+the file furthest east, 30 um beyond the pads of the last bump column. The
+slices drop 11.6 mV on ``VDD`` and 15.3 mV on ``VSS``. The straps and stacks
+over the files were halved in cuts against the plan's working, which
+costs about 3 mV there, and that is about the miss on ``VSS``. Three-row
+stacks over the files, or a floorplan that keeps the files under the bump
+array, are the fixes to try; neither was run. From ``build/sig_ir3``::
+
+    fail drop/VSS: 2.6286 % (at most 2.5), 18.4 mV at u_bank3/g_sram[3].u_rmw.u_counters.u_regfile (468.796, 17.664)
+    note: static, with ideal supplies: VDD at the 286 points of power.sources; VSS at the 260 points of power.sources
+
+Not run on this layout: ``power`` as a check of its own (the drop run
+computes it), ``slack``, ``drc`` beyond 60 windows, and the rest of
+sign-off. The drop figures are estimates, because the register files are
+abstract models.
