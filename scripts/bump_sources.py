@@ -11,11 +11,20 @@ PAD_SIZE = 16.0
 
 # strap centres of the top's M8 and M9 mesh (um), as the grid script draws them
 STRAP_PITCH = 6.0
-DIE = (482.652, 193.05)
 NETS = {
     "VDD": {"bump": (6.78, 0.0), "M9": 6.78, "M8": 4.88},
     "VSS": {"bump": (3.78, 3.0), "M9": 3.78, "M8": 1.88},
 }
+
+
+def die_of(path):
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not area:
+        raise SystemExit("%s has no UNITS or DIEAREA line" % path)
+    scale = float(units.group(1))
+    return (int(area.group(3)) / scale, int(area.group(4)) / scale)
 
 
 def centres(first, limit):
@@ -62,7 +71,10 @@ def source_line(net):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("config", help="sign-off configuration whose [power] sources are rewritten")
+    parser.add_argument("--def", dest="def_file", required=True, help="the layout whose die the bumps cover")
     args = parser.parse_args()
+    global DIE
+    DIE = die_of(args.def_file)
 
     with open(args.config) as handle:
         lines = handle.readlines()

@@ -100,8 +100,10 @@ $(TOP_BUILD)/final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb flow/top/final.tcl
 	$(call top_stage_views,6_final,final,1,$(TOP_ECO_RESULTS))
 	cp $(TOP_ECO_RESULTS)/6_final.gds $@
 
-# a make of its own, which sees the finished layout that top-gds left
+# a make of its own, which sees the finished layout that top-gds left; the
+# sign-off's feed points follow the bump array over the final die
 top-eco: top-gds
 	$(MAKE) $(TOP_BUILD)/final.gds
+	python3 scripts/bump_sources.py signoff/erc_top.toml --def $(TOP_BUILD)/final.def
 
 top: top-eco
