@@ -125,20 +125,20 @@ for {set bank 0} {$bank < 4} {incr bank} {
     [list "u_bank${bank}\[./\]" "bank_reset_n\\\[$bank\\\]" "u_count_merge\\.g_bank\\\[$bank\\\]\\."]
 }
 
-# Mid-strip, between banks 1 and 2: the count merge, the stations of the
-# freed handles and the increment credits, and the whole transmit-done port,
-# so that no bank lies more than half the strip from them. The port's input
-# and output budgets leave room for the wire from the east pins; its port
-# registers hold a transfer while the skid buffer is full, so they stand
-# with the skid buffers and the send decision.
+# Mid-strip, between banks 1 and 2: the count merge and the stations of the
+# freed handles and the increment credits, so that no bank lies more than
+# half the strip from them.
 unit_fence merge [list [list $merge_x0 $core_y0 $merge_x1 $band_y0]] \
-  {u_count_merge[./] u_free_station[./] u_credit_station[./] merge_reset_n {u_txd_port[./]} txd_reset_n}
+  {u_count_merge[./] u_free_station[./] u_credit_station[./] merge_reset_n}
 
-# East margin, with the top's ring node at its north end: the copy ports.
+# East margin, with the top's ring node at its north end: the copy ports
+# and the transmit-done port. Its port registers hold a transfer while the
+# skid buffer is full, so the whole port stands beside the east pins: placed
+# mid-strip, its inputs missed by 327 ps after the clock tree.
 unit_fence east [list \
   [list $bank_region_x1 $core_y0 $core_x1 $band_y0] \
   [list $east_edge $band_y0 $core_x1 $ring_y0]] \
-  {copy_port_ {g_copy_port\[[0-9]\][./]} copy_reset_n credits_open}
+  {{u_txd_port[./]} copy_port_ {g_copy_port\[[0-9]\][./]} txd_reset_n copy_reset_n credits_open}
 unit_fence ring [list [list $east_edge $ring_y0 $core_x1 $core_y1]] \
   {u_ring_top[./] status_reset_n status_ring_reset_n}
 

@@ -26,7 +26,7 @@ set slice_height [expr {[$slice_master getHeight] / $dbu}]
 # plan figures
 set channel 12.0
 set least_margin 8.0
-set least_merge 24.0
+set least_merge 15.0
 set west_ports 16.0
 set core_inset [expr {20 * $site_width}]
 set aspect 2.5
@@ -80,8 +80,8 @@ if {![llength [$block getRows]]} {
   # logic over them and the open band under the slices. The height follows
   # from the slices and the strip, the width from the aspect ratio, and the
   # end margins take what the row of slices leaves, at least 8 um each. The
-  # banks fill the strip from the east margin westward and leave 24 um of it
-  # to the count merge and the transmit-done port, and 16 um to the west
+  # banks fill the strip from the east margin westward and leave 15 um of it
+  # to the count merge and its stations, and 16 um to the west
   # ports, so large banks make the strip taller.
   set strip_rows 22
   while 1 {
