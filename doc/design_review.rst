@@ -300,11 +300,12 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        the rate. With the handles of one bank only, the rate was capped
        at (``CREDITS`` - 2) / 12 descriptors a cycle.
      - Minor
-     - ``CACHE_DEPTH`` is 27, the smallest depth at which the bench meets
+     - ``CACHE_DEPTH`` is 26, the smallest depth at which the bench meets
        the rate in random bank order. The bank chapter gives the rate by
        depth and by handle distribution.
-     - ``model/bank_rates.py``; ``random_banks`` at depth 27, 1,000
-       descriptors, 4,000 copies and 4,000 decrements per 1,000 cycles
+     - ``model/bank_rates.py``; ``random_banks`` at depths 26 and 27,
+       1,000 descriptors, 4,000 copies and 4,000 decrements per 1,000
+       cycles
    * - B10
      - The chapter said that staggered queue-manager delays put the
        decrements of a cycle into different banks. Delays of 0, 16, 32 and

@@ -983,17 +983,48 @@ its run record shows. The slice outline, the die and the choice of
      - 80,477
      - 103,000
 
-The runs above are at ``CACHE_DEPTH`` 16. The pipeline that the bank chapter
-now specifies keeps the in-turn rate from a depth of 13. The random-order
-rate needs 26 in the bank chapter's count, and the depth is planned at 27
-or more, about 11 entries more in each bank than the runs above, pending
-the placed cell count of that depth. Each bank is
-about 8,250 synthesized cells at depth 16, so the top holds more than the
-requirements' estimate of 15,000 cells. The planned synthesized size in the
-limits is 50,000 cells for the top's own logic and 7,000 for the slice, from
-these measured figures and room for a deeper cache. The die stays at about
-80,500 placed cells at depth 16, short of the 103,000 that the estimates
-gave, and no logic is added to reach it.
+The runs above are at ``CACHE_DEPTH`` 16, with the bank of the first RTL.
+The bank's match stage and decrement credits keep the in-turn rate from a
+depth of 13, but the buffer manager frees and reissues handles in any order
+of banks, and with handles in random bank order the rate needs 26 entries in
+the bank chapter's count. The testbench meets it at 26 and 27
+(``random_banks``: 1,000 descriptors, 4,000 copies and 4,000 decrements per
+1,000 cycles). That is the floor of the sustained rate, and ``CACHE_DEPTH``
+is 26. Every depth from 26 places more than 103,000 cells over both levels,
+so 26 is also the depth nearest the planned size
+(``runs/top_depth_floorplan.rst``).
+
+.. list-table:: Sizes by depth (runs/top_depth_floorplan.rst)
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Level
+     - Synthesis
+     - Placed
+     - Estimate
+   * - Top, depth 27
+     - 75,271
+     - 104,507 at placement
+     - 15,000
+   * - Top, depth 26
+     - 73,736
+     - see the run table
+     - 15,000
+   * - Top, depth 20
+     - 59,142
+     - 95,457 routed
+     - 15,000
+   * - Slice, each of four
+     - 3,286
+     - 4,182
+     - 22,000
+
+At depth 27 the top's synthesized cells exceed the size check of 1.5 times
+the planned 50,000, and at 26 they stay within it. Layout adds about 30,000
+cells at the top, most of them setup repair on the long wires of the strip
+(``runs/top_layout_cells.rst``), so the placed total of both levels comes to
+about 120,000 to 130,000 cells, above the 103,000 of the estimates. No logic
+is added or removed to reach a size.
 
 Sizes and margins
 -----------------
