@@ -581,14 +581,16 @@ the scan ports have 40% of the 10 ns shift period on each side.
 Floorplan
 ---------
 
-The die is 417.8 um wide and 167.1 um tall, 2.50:1 and 69,822 um2. The
+The die is 453.0 um wide and 181.2 um tall, 2.50:1 and 82,061 um2. The
 four slices stand in a row from west to east, each 64.6 um wide and
-109.4 um tall, with channels of 11.9 um between them. A strip 55.6 um tall
-runs beneath them along the south edge, and margins about 61 um wide at the
-west and east ends hold the port registers, ``erc_ingress`` and the ring
-node. The figures follow from the placed sizes, as the derivation under
-Sizes and margins gives. The planned figures, 400 by 160 um with 87 by
-118 um slices, rested on the estimates.
+109.4 um tall, with channels of 11.9 um between them, flush with the north
+edge. A strip 69.7 um tall runs beneath them along the south edge and holds
+the four banks with their register files. The margins at the west and east
+ends of the row hold the ports. The strip's height follows from the banks'
+synthesized cells at 42% of their regions and the width from the aspect
+ratio, as the outline script derives it. The outline of 417.8 by 167.1 um
+that the banks of depth 16 needed is too small for depth 26
+(``runs/top_depth_floorplan.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -596,14 +598,14 @@ Sizes and margins gives. The planned figures, 400 by 160 um with 87 by
 
    * - Region
      - Contents
-   * - West margin and west end of the strip
+   * - West margin and a 16 um column of the strip
      - Descriptor and free port registers, ``erc_ingress``
-   * - Strip under ``u_slice1`` and ``u_slice2``
-     - ``erc_count_merge``, the freed-handle station, the credit station
-   * - Strip under ``u_slice2`` and ``u_slice3``
-     - The four banks and their 16 register files
+   * - Strip, west to east
+     - Banks 0 and 1, the count merge with the freed-handle and credit
+       stations, banks 2 and 3, each bank 102.8 um wide with its four
+       register files
    * - East margin
-     - Copy and transmit-done port registers, ``erc_txd_port``, and
+     - Copy and transmit-done ports, ``erc_txd_port``, and
        ``erc_ring_top`` at its north end
    * - Channel 1 to 2
      - Descriptor station
@@ -615,13 +617,21 @@ Sizes and margins gives. The planned figures, 400 by 160 um with 87 by
      - Reset synchronizers and reset registers, below the top's clock and
        reset pins
 
-The banks sit at the east end, because the decrement credits go round a
-short loop from each bank to the send decision beside the skid buffers. The
-freed handles have no flow control and take the long way west through a
-station. Each bank's four register files stand in two pairs, one at the west
-side of the bank's logic, mirrored so that their pins face east, and one at
-its east side with their pins facing west. A gap behind the inner file of a
-pair leaves room for the outer file's pins.
+The positions follow the worst paths at placement and after routing. At
+depth 26 the banks need the strip's whole width, and their own paths were
+best with their synthesized cells at about 42% of their regions: at 30% the
+cache's logic spread and lost 150 ps, and at 56% it lost 60 ps and left
+repair no room. The count merge stands mid-strip between banks 1 and 2, so
+that no bank's increment register lies more than half the strip from the
+sum, after the merge at the west end missed by 229 ps to bank 3. The
+transmit-done port stands at the east edge: its port registers hold a
+transfer while the skid buffer is full, and placed mid-strip the port's
+inputs missed by 327 ps. The decrements and their credits therefore cross up
+to the whole strip to banks 0 and 1, register to register. Each bank's four
+register files stand in two pairs, one at the west side of the bank's
+logic, mirrored so that their pins face east, and one at its east side with
+their pins facing west. A gap behind the inner file of a pair leaves room
+for the outer file's pins.
 
 Inside a slice the two head-table SRAMs are stacked at the west side,
 mirrored so that their pins face east, and the two node-table SRAMs are
