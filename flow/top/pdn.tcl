@@ -43,18 +43,20 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slices
+# Slices: their M5 supply pins reach the mesh through via stacks. Each slice
+# draws about 40 mA through its straps, so the stacks get four rows, which
+# still leaves most M6 tracks over the slice to the buses.
 define_pdn_grid -macro -name slices -cells erc_slice -voltage_domains CORE -halo 0
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
-# Register files: their M4 supply bars are strapped on M5, three straps of
-# each net in the middle of every file, and each strap meets every M8 strap
-# above it with a stack of two rows. The outer straps stay well inside the
-# file, because vias near its edge reach past the ends of the M4 bars and
-# break M4 spacing to the file's pins.
+# Register files: their M4 supply bars are strapped on M5, four straps of
+# each net over every file, and each strap meets every M8 strap above it
+# with a stack of four rows. The files block M1 to M4 only, and the strip's
+# buses pass over them on M6 between the stacks. Three straps kept in the
+# middle of each file with two-row stacks left the router 38 shorts at the
+# pins of the files that face west (runs/top_depth_floorplan.rst).
 define_pdn_grid -macro -name register_files -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo $rf_halo
-add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 1.404 \
-  -number_of_straps 3
+add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid register_files -layers {M4 M5}
-add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
