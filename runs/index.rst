@@ -198,6 +198,7 @@ layout, so a positive gap means that the flow read better.
      - not read
      - not routed
      - 106,075 placed, 76,406 synthesized
+   * - top
      - new RTL, three file straps and two-row stacks, bump pads
        (``top_power_grid.rst``)
      - GDS before the ECO round, sign-off of ir, grid and routing
@@ -207,3 +208,53 @@ layout, so a positive gap means that the flow read better.
      - 40 (global), cleared
      - 0
      - 107,908, 93,176 um2 die
+   * - top
+     - depth 27, outline rule at 40%, merge at the west end
+       (``top_depth_floorplan.rst``)
+     - detailed route, failed
+     - -82.5 ps (clock tree)
+     - -21.2 ns
+     - -12.9 ps
+     - not read
+     - 248 left by the router
+     - 102,490 after the tree, 93,176 um2 die
+   * - top
+     - depth 27, banks over the west strip; banks at 55%
+       (``top_depth_floorplan.rst``)
+     - placement
+     - -205 ps; -114 ps
+     - -184.6 ns; -20.0 ns
+     - not read
+     - not read
+     - not routed
+     - 94,520; 94,092
+   * - top
+     - depth 20, banks across the strip, merge at the west end
+       (``top_depth_floorplan.rst``)
+     - ECO, GDS
+     - -154 ps (flow, final)
+     - -2.53 ns
+     - +6.4 ps
+     - none left
+     - 0
+     - 95,457, 74,410 um2 die
+   * - top
+     - depth 27, merge, port or its skid output registers mid-strip
+       (``top_depth_floorplan.rst``)
+     - clock tree, stopped
+     - -329 ps
+     - -17.8 ns
+     - not read
+     - not read
+     - not routed
+     - 111,593
+   * - top
+     - depth 26, merge mid-strip, port at the east edge, three file straps
+       (``top_depth_floorplan.rst``)
+     - detailed route, 38 violations
+     - -152 ps (routed)
+     - -5.70 ns
+     - not read
+     - not read
+     - 38 left by the router
+     - 115,701, 82,061 um2 die

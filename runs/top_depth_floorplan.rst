@@ -126,3 +126,28 @@ Positions in the strip
      - placement -502 ps, routed -283 ps
      - the send decision's own gates, drawn apart between the east edge and
        the strip
+   * - Whole port mid-strip with the merge (27)
+     - clock tree -329 ps
+     - the port's inputs from the east pins (-327 ps) and the error counts
+       of the far banks to the status registers
+   * - Count merge mid-strip, port east (26)
+     - placement -98.6 ps, clock tree -125 ps, routed -152 ps
+     - bank 3's decrement grant (``held`` to ``owed``), the send decision
+       of the transmit-done port (skid read index to the credit counters),
+       the merge into an entry's change, the register files' read data to
+       the free queue's count
+   * - The same with lower layers held back in global routing (26)
+     - routed -197 ps
+     - the same paths; not kept
+
+The last of these is the floorplan of the plan. Its first route left 38
+violations, shorts at the pins of the register files that face west, with
+the grid of three M5 straps kept in the middle of each file and two-row
+stacks. The grid of four straps and four-row stacks, which had routed clean
+at depth 20, was restored for the final run.
+
+What is left is in the logic of a cycle rather than in the floorplan: the
+decrement grant, the send decision and the merge each take about 1.1 ns at
+SS after the clock tree, and only more pipeline stages, with the latency
+and the credit loops derived again, would bring them under the clock.
+
