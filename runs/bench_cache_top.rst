@@ -244,3 +244,88 @@ bench's own bound of 40 cycles for freeing a descriptor with no copy was
 too tight for ``fill_top``, because such a descriptor can wait behind a
 full cache. The bound is now 14 cycles plus one per entry of the deepest
 cache (46).
+
+Entries above the increment credits
+-----------------------------------
+
+At depth 27 the bench was asked to take every entry of each bank. The
+bank's own count shows that entry 26 is out of reach for every sequence,
+and that the entries above 14 need a pattern of RMWs that the free queue
+rule allows only in part. No test was added, and the highest entry stays
+13 in every bank (``FIGURE cache_top_entry_bankN`` of the monitor,
+``free_burst``, seed 6).
+
+An update group takes entry e at an edge only if the entries below e are
+all in use or taken at that edge, so the entries in use V and the groups
+of the match register that take an entry (k) satisfy V + k >= e + 1. The
+count of section Credits of the counter banks chapter is V + H + O + M,
+with H the increment credits held, O the decrement credits owed and M >= k
+the groups of the match register, and it never exceeds 27. Hence
+
+   e <= 26 - H - O
+
+at the edge that takes entry e. Entry 26 needs H = 0 and O = 0, entry 18
+needs H + O <= 8.
+
+H counts a credit from its grant until its increment loads the match
+register. A credit granted in cycle t is on ``inc_credit`` in t + 1, raises
+``desc_ready`` in t + 2, and its descriptor loads the west port register at
+the end of t + 2 and the increment register eight edges later, so H at the
+edge T still holds every credit granted in cycles T - 11 to T - 1.
+
+An increment credit is granted in every cycle that has room, once H is
+below ``CREDITS``, and every RMW issued in cycle t leaves at least one
+entry of room in t + 1. While six or more entries wait, at least one is
+eligible, because the five inputs of the match register can hold back five
+entries at most. An eligible entry is stopped only by the free queue rule,
+and that needs every place of the queue taken: the queue empty in the cycle
+before, with four RMWs in flight whose results are all zero and four more
+issuing. The queue then holds at least four handles, drains one a cycle,
+and cannot be empty again for four cycles, so at most one cycle in five
+issues no RMW.
+
+Of the eleven cycles T - 12 to T - 2, at most three issue no RMW, and H at
+the edge T is at least 8 (with H at ``CREDITS`` inside the window the
+bound is 9). Entry 26 would need eleven cycles in a row without an RMW.
+One of T - 3 and T - 2 would then hold five entries or fewer, and at five
+new entries an edge the cache holds at most 15 at T, so entry 26 is never
+taken. Entries 19 to 25 are not taken while six or more entries wait
+throughout those cycles. Only a cache that held five entries or fewer a few
+cycles before T, all taking merges, and then grew by up to five entries a
+cycle could escape this bound, and no sequence of that kind was found.
+
+Entries 15 to 18 are not excluded. They need H to fall from 12, which
+happens only in a cycle with an increment arriving and no room, that is
+after a cycle stopped by the free queue rule. In a period of five cycles
+(four RMWs of non-zero result with the queue empty, a stopped cycle, four
+and then two RMWs of non-zero result while the queue drains, four RMWs of
+last decrements) H falls by one when an increment arrives in every cycle
+and the transmit-done port spends the rest of the room on decrement
+credits. The ingress keeps ``desc_ready`` high only while it holds credits
+beyond the eleven cycles of the loop, so H falls below about 11 only in the
+last cycles before T, which leaves entries 15 to 18 for the stopped cycles
+of the last window. Driving that pattern from the ports needs the order of
+the oldest entry in each file, the zero or non-zero result of each RMW and
+the ranks of the transmit-done port cycle by cycle, and it was not built
+within this task.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Entries
+     - What takes them
+   * - 0 to 13
+     - Reached by ``fill_top`` in every bank, with every key, change and
+       increment bit at both values in entry 13
+   * - 14
+     - The steady state with H = 12 and no decrement credit owed, when the
+       last entry of room goes to a decrement group. Not reached
+   * - 15 to 18
+     - Only increments arriving after cycles stopped by the free queue
+       rule, in the last eleven cycles of a descriptor burst. Not reached
+   * - 19 to 25
+     - Not reached while six or more entries wait in the last twelve
+       cycles, as above
+   * - 26
+     - Never taken: it needs eleven cycles in a row without an RMW
