@@ -122,8 +122,47 @@ Each new check was seen to fail once on a copy under ``build/``.
      - ``hot_handle`` fails: links 1, 2 and 3 wait 40, 80 and 120 cycles
        against the bound of 8
 
-The checks of the stall registers, the staggered delays, the surplus of
-300 and the head-of-line wait were not run against a faulty copy.
+The other four checks were then run against faulty copies of one RTL file
+each, built with the bench and its monitors in Verilator, in the run that
+carries the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Copy
+     - Run
+     - Outcome
+   * - Stall register of bank b counting the stalls of bank b xor 1
+     - ``hot_handle``
+     - Fails: ``stall count of bank 0 reads 0 in a phase of 1102 cycles,
+       with txd_ready low 619 cycles`` and ``stall count of bank 1 reads
+       628, expected 0``
+   * - Error amount not saturated (the low byte of the underflow)
+     - ``counter_errors``
+     - Fails: ``300 merged surplus transmit-dones raised the underflow
+       count of bank 1 by 44, specified 255``
+   * - Transmit-done port sending every head without a credit
+     - ``hot_handle``
+     - Fails with 569 errors. ``FIGURE head_of_line_txd_to_free_cycles 9``
+       meets the check's condition (9 cycles or fewer). Its message was not
+       printed, because the bench prints the first 30 errors and these came
+       from the lane monitor of bank 0, whose cache lost updates
+   * - Bank with 4 decrement credits in place of 9 at depth 27
+     - ``answer_timing``
+     - Passes: 1,000, 4,000 and 4,000 per 1,000 cycles at every spacing.
+       Four credits a loop keep up with the four links, so this copy is
+       no fault for the staggered-delay check
+   * - ``txdN_ready`` high only with one transfer or fewer held
+     - ``answer_timing``
+     - Passes at every spacing. No link held a second transfer, because
+       every head was sent in the cycle after it arrived
+
+The copies stand under ``build/bad_*`` and are not part of the repository.
+The staggered-delay check (rates, ``txdN_ready`` never low and stall
+registers at zero) has therefore still not been seen to fail. Both faults
+tried leave the credit loop fast enough for four links, and a copy that
+lengthens the loop was not run.
 
 Runs
 ----
