@@ -180,3 +180,29 @@ them in entries 15 to 23, which the bench never reaches (section Top
 entries with decrement credits of ``runs/bench_cache_top.rst``). One is
 bit 3 of bank 0's count of entries in use held at 0. The survivors stand
 in ``signoff/pending``.
+
+The run of the bench and the mutants was repeated at commit ``a9b9259``,
+with the bench unchanged. The bench passes its 16 items in 304 s of the
+run. The draw over all modules catches 25 of 30 again (3 more proved
+equivalent), and the control draw now passes with 14 of 20, because its
+draw changed with the merged RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - All modules
+     - Control logic
+   * - Before
+     - 25 of 30
+     - 12 of 20
+   * - Commit ``a9b9259``
+     - 25 of 30
+     - 14 of 20
+
+All eleven survivors lie in the bank cache. Seven sit in entries 15, 16,
+18, 20, 23 (two) and 25, which no run reaches (section Entries above the
+increment credits of ``runs/bench_cache_top.rst``). The others are the
+increment mark of a merge into entry 6 of bank 2, the age order at entry 10
+of bank 3, and two terms of the free-entry ranks of banks 1 and 3.
