@@ -218,6 +218,30 @@ global_route -end_incremental
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(ECO_REPORT).drc.rpt -verbose 1
+
+# A net that the router leaves in violation is routed again from its guides,
+# once or twice, with every other wire in place: a new hold buffer's net ran
+# along the pin edge of a register file into the ends of its M4 supply bars.
+for {set round 1} {$round <= 2 && [file size $::env(ECO_REPORT).drc.rpt] > 0} {incr round} {
+  set report [open $::env(ECO_REPORT).drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $report]]]
+  close $report
+  set again 0
+  foreach item $names {
+    set net [$block findNet [string range $item 4 end]]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr again
+  }
+  puts "eco: round $round routes $again nets with violations anew"
+  if {$again == 0} {
+    break
+  }
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(ECO_REPORT).drc.rpt -verbose 1
+}
 if {[file size $::env(ECO_REPORT).drc.rpt] > 0} {
   error "the router left violations, listed in $::env(ECO_REPORT).drc.rpt"
 }
