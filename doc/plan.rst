@@ -1046,12 +1046,14 @@ Placed outline
    the north band and the south pin band bring the core to 107.2 um, so the
    core is 62.4 um wide and the slice 64.6 by 109.4 um with its ring. The
    strip holds a register file (33.6 um) and the banks' logic over it at
-   40% density, 55.6 um in all, so the die is 109.4 + 55.6 + 2.2 =
-   167.1 um tall. At 2.5:1 it is 417.8 um wide, and the four slices with
-   three channels of 11.9 um take 294 um of it, which leaves about 61 um at
-   each end. The banks at depth 16 need 299 um of strip (74.7 um a bank),
-   so the bank region runs west from 8 um inside the east edge to under the
-   east part of ``u_slice0``, and the count merge takes 15 um west of it.
+   42% of the bank regions. At depth 26 each bank has 2,363 um2 of
+   synthesized cells, so the strip is 69.7 um tall and the die is 109.4 +
+   69.7 + 2.2 = 181.2 um tall. At 2.5:1 it is 453.0 um wide, and the four
+   slices with three channels of 11.9 um take 294 um of it, which leaves
+   about 79 um at each end. The four banks of 102.8 um run from 8 um inside
+   the east edge to the west ports' column of 16 um, with the count merge
+   (15 um) between banks 1 and 2. At depth 16 the same rule gave the die of
+   417.8 by 167.1 um (69,822 um2), the outline at RTL freeze.
 
 The rest of this section gives the estimates that the plan was made from.
 
