@@ -4,9 +4,19 @@ erc_slice,bench_cycles,11532
 erc_slice,bench_decrements_per_kcycle,4000
 erc_slice,bench_desc_per_kcycle,1000
 erc_slice,bench_desc_to_copy_cycles,9
+erc_slice,bench_head_of_line_txd_to_free_cycles,12
+erc_slice,bench_in_turn_copies_per_kcycle,4000
+erc_slice,bench_in_turn_decrements_per_kcycle,4000
+erc_slice,bench_in_turn_desc_per_kcycle,1000
+erc_slice,bench_one_file_link0_longest_wait,3
+erc_slice,bench_one_file_link1_longest_wait,3
+erc_slice,bench_one_file_link2_longest_wait,4
+erc_slice,bench_one_file_link3_longest_wait,3
+erc_slice,bench_random_banks_txd_held_per_kcycle,0
 erc_slice,bench_steady_from_ns,4607
 erc_slice,bench_steady_to_ns,7607
-erc_slice,bench_txd_to_free_cycles,7
+erc_slice,bench_surplus_300_underflow_added,255
+erc_slice,bench_txd_to_free_cycles,9
 erc_slice,cell_area_um2,814.993
 erc_slice,core_area_um2,6691.23
 erc_slice,die_area_um2,7062.26
