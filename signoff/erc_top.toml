@@ -65,6 +65,13 @@ to = ["u_core_reset_sync.stage1"]
 reason = "the core reset pin, synchronized on clk by erc_reset_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["bank_reset_n*", "copy_reset_n", "free_reset_n", "ingress_reset_n", "merge_reset_n", "slice_core_reset_n*", "station_reset_n", "status_reset_n", "txd_reset_n"]
+modes = ["func"]
+reason = "the test-mode bypass of erc_reset_sync, mapped to an OA222 whose rst_n input still reaches its output structurally while test_mode is held at 0; the output then equals the synchronizer's second stage, so the distribution registers take rst_n only through the synchronizer in the functional mode"
+
+[[crossing]]
 scheme = "reset"
 from = ["status_reset_n", "status_ring_reset_n"]
 reason = "each side of the top ring node synchronizes the other side's reset"
