@@ -258,3 +258,23 @@ layout, so a positive gap means that the flow read better.
      - not read
      - 38 left by the router
      - 115,701, 82,061 um2 die
+   * - top
+     - final: depth 26, merge mid-strip, four file straps, ECO round
+       (``top_depth_floorplan.rst``, ``signoff_excerpts/erc_top.txt``)
+     - GDS, sign-off FAIL
+     - -21.7 ps (sign-off), -35.2 ps (flow)
+     - -77 ps (sign-off)
+     - -1.45 ps
+     - none left
+     - 518 M4.W.3 (tool), router 0
+     - 116,759, 82,061 um2 die
+   * - slice
+     - sign-off again on the final testbench (``signoff_excerpts/erc_slice.txt``)
+     - SIGNOFF PASS
+     - +169 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 4,182, 7,062 um2 die
+
