@@ -75,10 +75,11 @@ Ports
      - Cache entries in use, one cycle late
 
 The bank has one parameter, ``CACHE_DEPTH``, the number of cache entries. It
-works at every depth from 8 to 32 and keeps the sustained rate with handles
-in turn from its floor of 13 (section Derived sizes). The credit maxima
-``CREDITS`` and ``DEC_CREDITS`` follow from the depth. Elaboration fails
-outside 8 to 32.
+works at every depth from 8 to 32, keeps the sustained rate with handles in
+turn from a depth of 13, and in random bank order from its floor of 19
+(section Derived sizes). The credit maxima ``CREDITS`` and ``DEC_CREDITS``
+and the number of increment credits that take room, ``COUNTED_CREDITS``,
+follow from the depth. Elaboration fails outside 8 to 32.
 
 Counters
 --------
@@ -208,18 +209,33 @@ receives carries in ``handle[1:0]``.
 A zero can come from every RMW, so the queue must have a place for the
 result of every RMW that is in flight or issuing. In each cycle the register
 files issue at most as many RMWs as the queue has places left after its
-queued handles and the RMWs in flight. When this limit stops some of them,
-the files issue in a rotating order, which moves on by one file every cycle.
-A burst of last decrements therefore fills the cache and slows the credit
-grants, and the queue never overflows.
+queued handles and the RMWs in flight, less one while the queue is empty.
+When this limit stops some of them, the files issue in a rotating order,
+which moves on by one file every cycle. A burst of last decrements
+therefore fills the cache and slows the credit grants, and the queue never
+overflows.
+
+The place kept back while the queue is empty leaves at least one place in
+every cycle. With q handles queued and f RMWs in flight at the start of a
+cycle, an empty queue takes at most f handles and at most 7 - f RMWs issue,
+and a queue that is not empty passes one handle to the strip register and
+takes at most f, while at most 8 - q - f RMWs issue. Either way q + f is 7
+or less at the next edge, so the limit is at least one. Without the place
+kept back, eight RMWs that all free in two cycles after an empty queue stop
+every file in the third cycle. The cost is one RMW in a cycle that starts
+with an empty queue and four RMWs in flight.
 
 Credits
 -------
 
 Every update that reaches the cache was covered by a credit before it left
-its port, so the cache never runs out of entries. The bank keeps a count of
-the entries that it has committed, and every term of the count is a
-register, so neither the compare nor the issue select reaches a grant.
+its port. The bank keeps a count of the entries that it has committed, and
+every term of the count is a register, so neither the compare nor the issue
+select reaches a grant. An increment credit can wait in ``erc_ingress`` for
+any number of cycles, and in random bank order most of the credits held wait
+there, so the count takes only the first ``COUNTED_CREDITS`` of the increment
+credits held. Section Entries beyond the count shows why the cache never
+runs out of entries.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +247,7 @@ register, so neither the compare nor the issue select reaches a grant.
    * - Entries in use
      - An entry is taken
      - An entry issues
-   * - Increment credits held
+   * - Increment credits held, up to ``COUNTED_CREDITS``
      - A pulse on ``inc_credit``
      - The increment loads the match register
    * - Decrement credits owed
@@ -265,10 +281,11 @@ one handle.
 After the sweep the bank grants in every cycle, from the registered count:
 
 * one increment credit, if the credits held, less an increment on
-  ``inc_valid`` in this cycle, are fewer than ``CREDITS`` and the count
-  leaves at least one entry free;
+  ``inc_valid`` in this cycle, are fewer than ``CREDITS``, and, if they are
+  also fewer than ``COUNTED_CREDITS``, the count leaves at least one entry
+  free;
 * the largest number of decrement credits, up to four, that keeps the
-  credits in flight within ``DEC_CREDITS`` and the count, with the
+  credits in flight within ``DEC_CREDITS`` and the count, with a counted
   increment credit of the same cycle, within ``CACHE_DEPTH``.
 
 The increment grant goes first because it never takes more than one entry
@@ -277,14 +294,56 @@ An increment on ``inc_valid`` returns its credit in the same cycle, so a new
 credit can be granted at the edge at which the increment loads the match
 register.
 
-The bank never commits more than its depth. From one edge to the next, a
-group of the lane registers moves from the credits owed to the match
-register, where it forms one group or joins the increment's, an increment
-moves from the credits held to the match register, a group of the match
-register takes one entry or none, and an entry issues. None of these raises the
-count. Only a grant raises it, and the grants of a cycle fit within
-``CACHE_DEPTH`` less the count of that cycle. The count therefore never
-exceeds the depth, and the entries in use, one of its terms, never do.
+From one edge to the next, a group of the lane registers moves from the
+credits owed to the match register, where it forms one group or joins the
+increment's, an increment moves from the credits held to the match
+register, a group of the match register takes one entry or none, and an
+entry issues. None of these raises the count, except an increment whose
+credit was not counted, and the grants of a cycle fit within
+``CACHE_DEPTH`` less the count of that cycle. Where every credit held is
+counted (``COUNTED_CREDITS`` equal to ``CREDITS``, below depth 19), the
+count therefore never exceeds the depth, and the entries in use, one of its
+terms, never do.
+
+Entries beyond the count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From depth 19 the count takes one increment credit held
+(``COUNTED_CREDITS`` is 1), and the bank grants increment credits up to
+``CREDITS`` whatever the room. An increment whose credit was not counted
+raises the count by one at the edge at which it loads the match register,
+without a grant, so the count can exceed the depth. The entries in use
+still never do. Let D be ``CACHE_DEPTH``, V the entries in use, O the
+decrement credits owed (at most ``DEC_CREDITS``), M the groups of the match
+register (at most five) and C the increment credits counted, so that the
+count is V + O + M + C and its excess is the count less D.
+
+Two rules make the cache drain. The free queue leaves a place in every
+cycle (section Free queue), and an entry is kept from issuing only by a
+merge hint, which each of the five inputs of the match register gives to
+one entry at most. While six or more entries wait, at least one RMW issues
+in every cycle.
+
+* The excess never exceeds one. From an excess of zero or less, the grants
+  of a cycle fit within the room, so only an uncounted increment, at most
+  one a cycle, can make the excess positive, and then one at most. With an
+  excess of one the bank grants nothing that is counted, and V is at least
+  D + 1 - ``DEC_CREDITS`` - 5 - ``COUNTED_CREDITS``, six or more when D is at
+  least ``DEC_CREDITS`` + ``COUNTED_CREDITS`` + 10. An RMW then issues, and
+  the excess at the next edge is again one at most.
+* The excess is one only after an edge that loaded an uncounted
+  increment, since in every other cycle with an excess of one an RMW
+  lowers it. That increment was uncounted because more than
+  ``COUNTED_CREDITS`` credits were held before it, so ``COUNTED_CREDITS``
+  credits are still held and counted after it, and V is at most
+  D + 1 - ``COUNTED_CREDITS``, which is D.
+
+The depth must therefore be at least ``DEC_CREDITS`` + ``COUNTED_CREDITS`` +
+10. The bound uses the most that O and M can hold together and the most
+entries that merge hints can keep from issuing, and the bench's occupancy
+probe shows how close traffic comes to it (section Derived sizes). Below
+depth 19 the bank counts every increment credit held, as the rule leaves
+too few entries there for a useful ``DEC_CREDITS``.
 
 ``erc_txd_port`` places, beside the skid buffers in the east margin, a
 landing register for each bank's ``dec_credit`` and a 4-bit credit counter
@@ -352,14 +411,22 @@ Derived sizes
      - 5
      - Three increments under way in 12 cycles, and two kept back by
        ``erc_ingress``
-   * - Floor of ``CACHE_DEPTH``
+   * - Increment credits per bank, from depth 19
+     - 14
+     - One descriptor a cycle for one bank: 12 under way in a loop of
+       12 cycles, and two kept back
+   * - Increment credits counted, from depth 19
+     - 1
+     - Section Entries beyond the count
+   * - Depth for handles in turn, every credit counted
      - 13
      - ``CREDITS`` + ``DEC_CREDITS`` + four entries of one file, handles
        in turn at staggered delays
-   * - Depth for handles in random bank order
-     - 26
-     - Losses below 1 in 1,000 with 11 increment and 9 decrement credits,
-       an estimate from the count below
+   * - Floor of ``CACHE_DEPTH``
+     - 19
+     - ``DEC_CREDITS`` + ``COUNTED_CREDITS`` + 10, the bound of section
+       Entries beyond the count, with the 8 decrement credits that keep
+       the loss in random bank order below 1 in 1,000
    * - Skid buffer of ``erc_txd_port``
      - 2 per link
      - Two transfers after the head stops, with the ready register's latency

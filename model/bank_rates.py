@@ -30,10 +30,11 @@ class Handles:
 
 
 class Bank:
-    def __init__(self, depth, credits, dec_credits):
+    def __init__(self, depth, credits, dec_credits, counted_credits):
         self.depth = depth
         self.credits = credits
         self.dec_credits = dec_credits
+        self.counted_credits = counted_credits
         self.held = 0
         self.dec_owed = 0  # granted, not yet past the lane registers, one per group
         self.dec_credit = 0  # bank output register
@@ -41,22 +42,26 @@ class Bank:
         self.match_keys = []  # one per group
         self.entries = []  # keys, oldest first
         self.peak = 0
+        self.top_entry = 0
 
     def committed(self):
-        return len(self.entries) + self.held + self.dec_owed + len(self.match_keys)
+        return len(self.entries) + min(self.held, self.counted_credits) + self.dec_owed + len(self.match_keys)
 
     def step(self, arriving_keys, increment_key):
         committed = self.committed()
         self.peak = max(self.peak, committed)
-        assert committed <= self.depth
+        assert len(self.entries) <= self.depth
 
-        # grants from registers, the increment first
+        # grants from registers, the increment first; only the first
+        # counted_credits increment credits held take room
         lane_groups = len(set(self.lane_keys))
         increment_in = int(increment_key is not None)
         room = self.depth - committed
-        grant_inc = int(self.held - increment_in < self.credits and room >= 1)
+        held_after = self.held - increment_in
+        counted = held_after < self.counted_credits
+        grant_inc = int(held_after < self.credits and (room >= 1 or not counted))
         in_flight = self.dec_owed - lane_groups
-        grant_dec = max(0, min(4, self.dec_credits - in_flight, room - grant_inc))
+        grant_dec = max(0, min(4, self.dec_credits - in_flight, room - grant_inc * counted))
 
         # oldest entry of each file issues, then the match groups merge or allocate
         issued = set()
@@ -70,6 +75,7 @@ class Bank:
             if key not in waiting:
                 waiting.append(key)
         self.entries = waiting
+        self.top_entry = max(self.top_entry, len(waiting))
 
         self.held += grant_inc - increment_in
         self.dec_owed += grant_dec - lane_groups
@@ -83,10 +89,12 @@ class Bank:
         return grant_inc, released
 
 
-def run(depth, credits, dec_credits, order, delays, cycles=100000, seed=1, rotation="refused"):
+def run(depth, credits, dec_credits, order, delays, cycles=100000, seed=1, rotation="refused", counted_credits=None):
+    if counted_credits is None:
+        counted_credits = credits
     handles = Handles(order, seed)
     descriptor_order = Handles(order, seed + 1)
-    banks = [Bank(depth, credits, dec_credits) for _ in range(BANKS)]
+    banks = [Bank(depth, credits, dec_credits, counted_credits) for _ in range(BANKS)]
     links = [[] for _ in range(LINKS)]
     transfers = [0] * LINKS
     ready = [True] * LINKS
@@ -163,7 +171,7 @@ def run(depth, credits, dec_credits, order, delays, cycles=100000, seed=1, rotat
             if grant_inc:
                 ingress[b].append(cycle + 3)
             counter[b] += landing[b] - sent_groups[b]
-            assert 0 <= counter[b] <= 12
+            assert 0 <= counter[b] <= dec_credits
             landing[b] = released
             skid_out[b] = sends[b]
         increments = [item for item in increments if item[0] > cycle]
@@ -176,19 +184,16 @@ def run(depth, credits, dec_credits, order, delays, cycles=100000, seed=1, rotat
 
 
 def split(depth):
-    if depth >= 27:
-        return 12, 9
-    if depth >= 26:
-        return 11, 9
-    if depth >= 24:
-        return 10, 8
+    """Increment credits, decrement credits and the increment credits counted as room."""
     if depth >= 20:
-        return 9, 8
+        return 14, 9, 1
+    if depth >= 19:
+        return 14, 8, 1
     if depth >= 16:
-        return 8, 7
+        return 8, 7, 8
     if depth >= 13:
-        return depth - 8, 4
-    return 4, 4
+        return depth - 8, 4, depth - 8
+    return 4, 4, 4
 
 
 def best_split(depth):
@@ -212,9 +217,9 @@ def best_split(depth):
 
 def rates_at(job):
     depth, order, delay_name, cycles = job
-    credits, dec_credits = split(depth)
+    credits, dec_credits, counted = split(depth)
     return (depth, order, delay_name, credits, dec_credits,
-            run(depth, credits, dec_credits, order, DELAYS[delay_name], cycles=cycles))
+            run(depth, credits, dec_credits, order, DELAYS[delay_name], cycles=cycles, counted_credits=counted))
 
 
 ORDERS = ("turn", "random", "one_bank")
@@ -235,14 +240,14 @@ if __name__ == "__main__":
         print("first link  depth  credits  dec_credits  decrements  slowest link  longest wait, one bank, staggered delays")
         for rotation in ("by_one", "refused"):
             # the last point is the split that an earlier form gave depth 14
-            points = [(depth, *split(depth)) for depth in (12, 13, 14, 16, 27)] + [(14, 5, 4)]
-            for depth, credits, dec_credits in points:
-                descriptors, decrements, peak, least, wait = run(depth, credits, dec_credits, "one_bank", DELAYS["staggered"], rotation=rotation)
+            points = [(depth, *split(depth)) for depth in (12, 13, 14, 16, 19, 20)] + [(14, 5, 4, 5)]
+            for depth, credits, dec_credits, counted in points:
+                descriptors, decrements, peak, least, wait = run(depth, credits, dec_credits, "one_bank", DELAYS["staggered"], rotation=rotation, counted_credits=counted)
                 print(f"{rotation:10s} {depth:6d} {credits:8d} {dec_credits:12d} {decrements:11.2f} {least:12.2f} {wait:10d}")
         sys.exit(0)
 
     cycles = int(sys.argv[1]) if sys.argv[1:] else 100000
-    depths = (8, 12, 13, 14, 16, 18, 20, 22, 24, 26, 27, 28, 32)
+    depths = (8, 12, 13, 14, 16, 18, 19, 20, 22, 24, 26, 28, 32)
     jobs = [(depth, order, delay, cycles) for order in ORDERS for delay in DELAYS for depth in depths]
     with Pool(4) as pool:
         results = pool.map(rates_at, jobs)
