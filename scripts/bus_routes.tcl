@@ -6,8 +6,8 @@ foreach flavour {R L SL} {
 read_lef $lef_dir/fakeregfile_128x64.lef
 read_lef build/slice/views/erc_slice.lef
 
-# the layout that sign-off read, unless another is named
-set def build/signoff/erc_top/layout/final.def
+# the routed top that sign-off reads, unless another is named
+set def build/top/final.def
 if {[info exists ::env(BUS_DEF)]} {
   set def $::env(BUS_DEF)
 }
@@ -313,6 +313,26 @@ foreach inst [$block getInsts] {
   }
 }
 close $outlines
+
+# die, blocks and the top's own registers, for the floorplan table
+set placement [open $out/placement.tsv w]
+puts $placement "database\t$def"
+proc place {kind name master orient box} {
+  global placement dbu
+  puts $placement [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $kind $name $master $orient \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+place die [$block getName] - - [$block getDieArea]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    place block [plain [$inst getName]] [$master getName] [$inst getOrient] [$inst getBBox]
+  } elseif {[is_register $inst]} {
+    place register [plain [$inst getName]] [$master getName] [$inst getOrient] [$inst getBBox]
+  }
+}
+close $placement
 puts $report [join [concat bus nets total $layers over_M6 over_M7 stations] \t]
 
 set empty 0

@@ -80,16 +80,19 @@ check-targets:
 	  --bench-log '$(TOP_SIGNOFF)/bench/run.*.log' \
 	  --slice-report $(SLICE_SIGNOFF)/report.json --top-report $(TOP_SIGNOFF)/report.json
 
-# top-level buses on the routed top: wire by layer, stations and a picture
+# top-level buses on the routed top: wire by layer, stations, placement and a picture
 BUS_PLAN := $(BUILD)/bus_plan
 BUS_NETS := $(BUS_PLAN)/bus_nets.tsv
+BUS_DEF ?= $(TOP_FINAL_DEF)
 
-bus-routes:
+$(BUS_PLAN)/bus_routes.tsv: $(BUS_DEF) scripts/bus_routes.tcl
 	@mkdir -p $(BUS_PLAN)
-	BUS_DEF=$(TOP_SIGNOFF)/layout/final.def BUS_OUT=$(BUS_PLAN) \
-	  openroad -no_splash -exit scripts/bus_routes.tcl > $(BUS_PLAN)/bus_routes.log 2>&1 \
-	  || { tail -n 20 $(BUS_PLAN)/bus_routes.log; exit 1; }
+	BUS_DEF=$(BUS_DEF) BUS_OUT=$(BUS_PLAN) \
+	  openroad -no_splash -threads $(CHECK_CORES) -exit scripts/bus_routes.tcl > $(BUS_PLAN)/bus_routes.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(BUS_PLAN)/bus_routes.log; exit 1; }
 	grep -E '^(PASS|FAIL) ' $(BUS_PLAN)/bus_routes.log
+
+bus-routes: $(BUS_PLAN)/bus_routes.tsv
 	python3 scripts/bus_picture.py --segments $(BUS_PLAN)/bus_segments.tsv --outlines $(BUS_PLAN)/outlines.tsv \
 	  --out runs/erc_top_buses.png
 
@@ -136,8 +139,15 @@ flat-timing:
 slice-budgets:
 	python3 scripts/slice_budgets.py --flat $(FLAT_TIMING) --out doc/slice_budgets.inc
 
-bus-plan:
-	python3 scripts/bus_table.py --routes $(BUS_PLAN)/bus_routes.tsv --flat $(FLAT_TIMING) --out doc/bus_table.inc
+# The floorplan table names the commit that built the routed top. A clean
+# build runs at HEAD, which is the default. Set BUS_COMMIT where the top
+# came from an earlier checkout.
+BUS_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
+
+bus-plan: $(BUS_PLAN)/bus_routes.tsv
+	python3 scripts/bus_table.py --routes $(BUS_PLAN)/bus_routes.tsv --flat $(FLAT_TIMING) --out doc/bus_table.inc \
+	  --placement $(BUS_PLAN)/placement.tsv --report $(TOP_SIGNOFF)/report.json --commit $(BUS_COMMIT) \
+	  --floorplan-out doc/bus_floorplan.inc
 
 # the kit's cell models in every flavour, as run-time copies
 KIT_CELL_MODELS := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_*.v empty.v))
