@@ -8,32 +8,25 @@ slice does so on M6 (east and west) and drops to the slice's pins on M7 in a
 channel. M8 and M9 carry the supply mesh and no signal. Stations and
 repeaters stand in the channels and in the strip below the slices.
 
-This chapter describes the routed top that the sign-off run of 24 December
-2026, started at 02:29 UTC, reads (``build/signoff/erc_top/layout/final.def``).
-Its floorplan is smaller than the estimate of the plan, because the placed
-slice came out at 64.6 x 109.4 um.
+The positions, wire lengths and slacks of this chapter come from
+|bus_plan_run|.
 
-.. list-table:: Floorplan as routed
-   :header-rows: 1
-   :widths: 40 60
+Floorplan
+---------
 
-   * - Region
-     - Extent
-   * - Die
-     - 417.8 x 167.1 um
-   * - ``u_slice0`` to ``u_slice3``
-     - West edges at x = 61.8, 138.2, 214.7 and 291.2 um, from y = 56.7 um
-       to the north edge
-   * - Channels
-     - 11.9 um wide, channel 1 to 2 from x = 202.8 um, channel 2 to 3 from
-       x = 279.3 um
-   * - Strip
-     - y = 0 to 56.7 um, the whole width. The 16 register files stand in
-       one row along its south edge, from x = 109.5 to 408.2 um
-   * - West margin
-     - x = 0 to 61.8 um
-   * - East margin
-     - x = 355.8 to 417.8 um
+The four slices stand in a row above the strip, with a channel between each
+pair and a margin at each end of the row. The register files of the banks
+stand in one row along the south edge of the strip. The two tables below are
+written by ``make bus-plan`` from the routed top named above, which is also
+the database of the wire and slack tables and of the picture. Coordinates
+are in um from the south-west corner of the die, and every position that
+this chapter gives is one of theirs.
+
+The second table gives the extent of the registers of each group of the
+top's own logic. A group is counted in the strip where most of its
+registers are.
+
+.. include:: bus_floorplan.inc
 
 Buses
 -----
@@ -53,32 +46,29 @@ loads to the edge at which its last register loads.
      - Cycles
    * - Descriptor broadcast
      - 52 (48 data, valid, slot flag, 2 slot slice)
-     - From the broadcast register in the strip under ``u_slice0``, over
-       ``u_slice0`` and ``u_slice1`` on M6, down to the west pins of
-       ``u_slice0`` in the west margin and of ``u_slice1`` in channel 0 to 1,
-       and to the station. From the station over ``u_slice2`` on M6 to
-       the west pins of ``u_slice2`` and ``u_slice3``
+     - From the broadcast register over ``u_slice0`` and ``u_slice1`` on
+       M6, down to the west pins of ``u_slice0`` and ``u_slice1`` and to the
+       station. From the station over ``u_slice2`` on M6 to the west pins of
+       ``u_slice2`` and ``u_slice3``
      - Broadcast register ``u_ingress`` (``in_desc_data``,
        ``in_desc_valid``, ``in_slot``, ``in_slot_slice``).
-       ``u_broadcast_station`` in channel 1 to 2 (x = 204 to 208 um), for
-       ``u_slice2`` and ``u_slice3``
+       ``u_broadcast_station``, for ``u_slice2`` and ``u_slice3``
      - 1 to ``u_slice0`` and ``u_slice1``, 2 to ``u_slice2`` and
        ``u_slice3``
    * - Copy link of ``u_sliceK``
      - 63 (62 data, valid)
      - From the east pins of ``u_sliceK`` over the slices east of it on M6,
-       with M7 drops in the channels, to the east port registers in the east
-       margin
+       with M7 drops in the channels, to the east port registers
      - ``g_copy[0].g_near.u_copy_station`` and
-       ``g_copy[1].g_near.u_copy_station`` in channel 2 to 3 (x = 280 to
-       289 um), for ``u_slice0`` and ``u_slice1``. East port registers
+       ``g_copy[1].g_near.u_copy_station``, for ``u_slice0`` and
+       ``u_slice1``. East port registers
        ``copy_port_valid``, ``copy_port_data``
      - 2 for ``u_slice0`` and ``u_slice1``, 1 for ``u_slice2`` and
        ``u_slice3``, slice copy register to east port register
    * - Copy credits
      - 4
-     - East margin to the east pins of each slice, the reverse of the copy
-       link
+     - East port registers to the east pins of each slice, the reverse of
+       the copy link
      - ``copy_port_credit``. Bit 0 of each copy station for ``u_slice0``
        and ``u_slice1``
      - 1 to the slice's port register, 2 for ``u_slice0`` and
@@ -86,7 +76,7 @@ loads to the edge at which its last register loads.
    * - Count reports
      - 4 x 5
      - From the south pins of each slice down into the strip to the count
-       merge under ``u_slice0``
+       merge
      - Report registers ``u_count_merge.count_q``, then
        ``u_count_merge.near_sum`` for ``u_slice0`` and ``u_slice1``
      - 1 to ``count_q``. The report of ``u_slice0`` or ``u_slice1``
@@ -95,8 +85,7 @@ loads to the edge at which its last register loads.
    * - Slot requests
      - 4
      - South pins along the strip to ``u_ingress``
-     - ``u_credit_station`` (bits 3:2) in the strip under ``u_slice0``, for
-       ``u_slice2`` and ``u_slice3``
+     - ``u_credit_station`` (bits 3:2), for ``u_slice2`` and ``u_slice3``
      - 1 for ``u_slice0`` and ``u_slice1``, 2 for ``u_slice2`` and
        ``u_slice3``
    * - Walk credits
@@ -106,39 +95,38 @@ loads to the edge at which its last register loads.
      - As the slot requests
    * - Descriptor handle to the count merge
      - 15 (14 handle, valid)
-     - Strip, from the broadcast register to the count merge, both under
-       ``u_slice0``
+     - From the broadcast register to the count merge
      - The six registers of ``u_count_merge.line_handle`` and
        ``u_count_merge.line_valid``
      - 7, broadcast register to increment register
    * - Increments
      - 4 x 22 (valid, 14 handle, 7 count)
-     - Strip, from the count merge east along the register files to the
-       four banks
+     - Strip, from the count merge along the register files to the four
+       banks
      - ``u_count_merge.g_bank[B].copy_valid``, ``copy_handle`` and
        ``copy_count``, one copy beside each bank
      - 2, increment register to cache entry through the match register
    * - Increment credits and sweep done
      - 4 x 2
-     - Strip, from each bank west to ``u_ingress``
+     - Strip, from each bank to ``u_ingress``
      - None. ``u_bankB.u_flow.inc_credit`` and ``u_bankB.sweep_done`` drive
        the counters of ``u_ingress`` directly
      - 1
    * - Transmit-done
-     - 4 x 18 (14 handle, one valid bit per bank) from the east margin, 16 x
-       15 into the lane registers
-     - From the skid output registers in the east margin west along the
-       strip to the lane registers beside the banks, partly over the south
-       part of the slices on M6. Each link still carries its own handle
-       when the links of one handle are sent together
+     - 4 x 18 (14 handle, one valid bit per bank) from the skid output
+       registers, 16 x 15 into the lane registers
+     - From the skid output registers along the strip to the lane registers
+       beside the banks, partly over the south part of the slices on M6.
+       Each link still carries its own handle when the links of one handle
+       are sent together
      - East port registers, skid buffers and skid output registers
-       ``u_txd_port.g_link[I]`` in the east margin. Lane registers of
+       ``u_txd_port.g_link[I]``. Lane registers of
        ``u_bankB``, one per link, beside each bank
      - 1, east port register to skid output register, 1 to the lane
        register, and 2 more to the cache entry
    * - Decrement credits
      - 4 x 3
-     - Strip, from each bank east to ``u_txd_port`` in the east margin
+     - Strip, from each bank to ``u_txd_port``
      - None. ``u_bankB.u_flow.dec_credit`` ends at its landing register
        beside the skid buffers of ``u_txd_port``, which feeds the send
        decision and the bank's credit counter. A credit covers the
@@ -150,23 +138,22 @@ loads to the edge at which its last register loads.
        4 for a credit to go round
    * - Decrement stalls
      - 4
-     - East margin, from ``u_txd_port`` north to ``u_ring_top``
+     - From ``u_txd_port`` to ``u_ring_top``
      - None. ``u_txd_port.dec_stall`` ends at the step register of
        ``u_ring_top``'s core side
      - 1, status only
    * - Freed handles
      - 60 (4 x 14 handle, 4 valid)
-     - Strip, from the free queues of the banks west to the station under
-       ``u_slice0``, then to the west free port registers
-     - ``u_bankB.u_free_queue`` output register. ``u_free_station`` in the
-       strip under ``u_slice0`` (x = 100 to 108 um). ``u_free_port`` in the
-       west margin and strip
+     - Strip, from the free queues of the banks to the station, then to the
+       west free port registers
+     - ``u_bankB.u_free_queue`` output register. ``u_free_station``. West free
+       port registers ``u_free_port``
      - 2, bank output register to west free port register
    * - Ring
      - 17 each way
      - North band. From the ``ring_in`` pins to ``u_slice0``, from each
        slice's north pins across the channel to the next, and from
-       ``u_slice3`` to ``u_ring_top`` at the north end of the east margin
+       ``u_slice3`` to ``u_ring_top``
      - None at the top. Each ``slice_ring_node`` and ``u_ring_top``
        register the ring on ``ring_clk``
      - 1 ``ring_clk`` cycle between nodes, 2 through a slice's node
@@ -380,10 +367,9 @@ Wire by layer and flat slack
 ----------------------------
 
 The two tables below are generated by ``make bus-routes flat-timing
-bus-plan`` from the routed top and the netlists and parasitics that the
-sign-off runs of both levels read (for ``erc_top`` the run started at
-02:29 UTC on 24 December 2026). The picture shows the same buses on the
-routed top.
+bus-plan`` from the routed top of section Floorplan and the netlists and
+parasitics that the sign-off runs of both levels read. The picture shows
+the same buses on that routed top.
 
 .. image:: ../runs/erc_top_buses.png
    :alt: top-level buses of erc_top by kind over the slice and register file outlines
@@ -413,22 +399,12 @@ passes from a bus register to its neighbour.
 
 .. include:: bus_table.inc
 
-No bus uses M1, M8 or M9. The buses that cross the slices (descriptor,
-copy links, ring) carry most of their wire on M6, and nearly all of it over
-the slices, as planned. The copy link of ``u_slice0`` is the longest. The
-strip buses use every layer from M2 to M7. The transmit-done bus and the
-increments are the largest of them, because each of their registers is
-copied beside all four banks, which stand along 300 um of the strip.
+No bus uses M1, M8 or M9. The buses that cross slices (descriptor, the
+copy links of ``u_slice0`` to ``u_slice2``, ring) carry more of their wire
+on M6 than on any other layer, and most of that M6 wire lies over the
+slices, as planned. The copy link of ``u_slice0`` is the longest of them.
+The strip buses use every layer from M2 to M7. The transmit-done bus and
+the increments are the largest of them, because each reaches all four
+banks, whose register files stand along most of the strip.
 
-In the functional mode five buses miss setup, all at the banks' flow
-control and the transmit-done port in the east part of the strip. The
-worst, -121.4 ps, runs from the skid buffers of the transmit-done port to
-the skid register copies beside bank 1. The paths into
-``u_bank3/u_flow.hold`` miss by 84.3 and 88.1 ps from the increment and
-transmit-done register copies, the increment credits and sweep done miss
-``u_ingress.desc_ready`` by 49.9 ps and the hold signals miss the skid
-register copies by 38.0 ps. This is the hold loop of the top's own setup
-miss (``runs/top_second_pass.rst``). Every bus meets setup in the shift
-mode. Hold is met on every bus in both modes except the increments into
-the banks, which end at the scan input of ``u_bank0/u_cache.age[0][7]`` at
--0.04 ps, the top's own hold miss.
+|bus_slack_summary|
