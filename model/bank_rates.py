@@ -59,7 +59,7 @@ class Bank:
         room = self.depth - committed
         held_after = self.held - increment_in
         counted = held_after < self.counted_credits
-        grant_inc = int(held_after < self.credits and (room >= 1 or not counted))
+        grant_inc = int(held_after < self.credits and room >= 1)
         in_flight = self.dec_owed - lane_groups
         grant_dec = max(0, min(4, self.dec_credits - in_flight, room - grant_inc * counted))
 

@@ -174,7 +174,8 @@ module erc_bank #(
   end
 
   // places left for RMWs issued now, after the queued handles and every RMW
-  // in flight
+  // in flight. An empty queue keeps one place back, so that the next cycle
+  // has a place too and the cache drains in every cycle.
   always_comb begin
     flight_count = '0;
     for (int s = 0; s < 4; s++) begin
@@ -182,7 +183,7 @@ module erc_bank #(
     end
   end
 
-  assign queue_room = 4'(QUEUE_DEPTH) - queue_count - 4'(flight_count);
+  assign queue_room = 4'(QUEUE_DEPTH) - queue_count - 4'(flight_count) - 4'(queue_count == '0);
 
   erc_bank_free_queue #(
     .DEPTH (QUEUE_DEPTH)

@@ -21,14 +21,22 @@ module erc_bank_flow #(
   // the ingress keeps two of every bank back and needs a third before it
   // takes a descriptor, and never fewer than four decrement credits, which
   // the latency bound needs.
-  localparam int CREDITS = CACHE_DEPTH >= 27 ? 12 : CACHE_DEPTH >= 26 ? 11 : CACHE_DEPTH >= 24 ? 10 :
-                           CACHE_DEPTH >= 20 ? 9 : CACHE_DEPTH >= 16 ? 8 : CACHE_DEPTH >= 13 ? CACHE_DEPTH - 8 : 4;
-  localparam int DEC_CREDITS = CACHE_DEPTH >= 26 ? 9 : CACHE_DEPTH >= 20 ? 8 : CACHE_DEPTH >= 16 ? 7 : 4;
+  localparam int CREDITS = CACHE_DEPTH >= 19 ? 14 : CACHE_DEPTH >= 16 ? 8 : CACHE_DEPTH >= 13 ? CACHE_DEPTH - 8 : 4;
+  localparam int DEC_CREDITS = CACHE_DEPTH >= 20 ? 9 : CACHE_DEPTH >= 19 ? 8 : CACHE_DEPTH >= 16 ? 7 : 4;
+
+  // From depth 19 only one increment credit held takes room. The cache then
+  // relies on draining an RMW a cycle while six or more entries wait, which
+  // needs the depth to exceed the decrement credits and the counted one by ten.
+  localparam int COUNTED_CREDITS = CACHE_DEPTH >= 19 ? 1 : CREDITS;
   localparam int HELD_BITS = $clog2(CREDITS + 1);
   localparam int OWED_BITS = $clog2(DEC_CREDITS + 1);
 
-  if (CREDITS < 3 || DEC_CREDITS < 4 || CREDITS + DEC_CREDITS > CACHE_DEPTH) begin : g_credit_check
-    $error("erc_bank_flow: %0d and %0d credits do not fit CACHE_DEPTH %0d", CREDITS, DEC_CREDITS, CACHE_DEPTH);
+  if (CREDITS < 3 || DEC_CREDITS < 4 || COUNTED_CREDITS + DEC_CREDITS > CACHE_DEPTH) begin : g_credit_check
+    $error("erc_bank_flow: %0d and %0d credits do not fit CACHE_DEPTH %0d", COUNTED_CREDITS, DEC_CREDITS, CACHE_DEPTH);
+  end
+
+  if (COUNTED_CREDITS < CREDITS && CACHE_DEPTH < DEC_CREDITS + COUNTED_CREDITS + 10) begin : g_drain_check
+    $error("erc_bank_flow: CACHE_DEPTH %0d is too small to count %0d of %0d increment credits", CACHE_DEPTH, COUNTED_CREDITS, CREDITS);
   end
 
   logic [5:0]           used;
@@ -42,8 +50,10 @@ module erc_bank_flow #(
   logic [HELD_BITS-1:0] held_after;
   logic [OWED_BITS-1:0] owed;
   logic [OWED_BITS-1:0] in_flight;
+  logic [HELD_BITS-1:0] counted;
+  logic                 counted_grant;
   logic [6:0]           committed;
-  logic [6:0]           room;
+  logic signed [7:0]    room;
   logic                 inc_grant;
   logic [2:0]           dec_grant;
 
@@ -95,8 +105,12 @@ module erc_bank_flow #(
   // entries that earlier grants may still need, all from registers: a group
   // counts once while its decrement credit is owed and once as a new entry
   // in the match register, and no issue counts as a release
-  assign committed = 7'(used_q) - 7'(released) + 7'(held) + 7'(owed) + 7'(match_groups);
-  assign room = 7'(CACHE_DEPTH) - committed;
+  assign counted = held < HELD_BITS'(COUNTED_CREDITS) ? held : HELD_BITS'(COUNTED_CREDITS);
+  assign committed = 7'(used_q) - 7'(released) + 7'(counted) + 7'(owed) + 7'(match_groups);
+
+  // An uncounted increment can take the count one past the depth, so the
+  // room is signed.
+  assign room = $signed(8'(CACHE_DEPTH)) - $signed({1'b0, committed});
 
   // a group returns its decrement credit when it reaches the lane registers,
   // and an increment its credit when it loads the match register
@@ -105,12 +119,15 @@ module erc_bank_flow #(
 
   // increment first, then as many decrement groups as the room and the
   // credit maximum allow
-  assign inc_grant = sweep_done & (held_after < HELD_BITS'(CREDITS)) & (room != '0);
+  // Every increment grant needs room, counted or not: uncounted increments
+  // granted into a full count would keep it full and starve the decrements.
+  assign counted_grant = held_after < HELD_BITS'(COUNTED_CREDITS);
+  assign inc_grant = sweep_done & (held_after < HELD_BITS'(CREDITS)) & (room > 0);
 
   always_comb begin
     dec_grant = '0;
     for (int g = 1; g <= 4; g++) begin
-      if (sweep_done && 32'(in_flight) + g <= DEC_CREDITS && 32'(inc_grant) + g <= 32'(room)) begin
+      if (sweep_done && int'(in_flight) + g <= DEC_CREDITS && int'(inc_grant & counted_grant) + g <= int'(room)) begin
         dec_grant = 3'(g);
       end
     end

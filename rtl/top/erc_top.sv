@@ -1,5 +1,5 @@
 module erc_top #(
-  parameter int CACHE_DEPTH = 26
+  parameter int CACHE_DEPTH = 19
 ) (
   input  logic        clk,
   input  logic        ring_clk,
