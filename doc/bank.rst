@@ -281,15 +281,18 @@ one handle.
 After the sweep the bank grants in every cycle, from the registered count:
 
 * one increment credit, if the credits held, less an increment on
-  ``inc_valid`` in this cycle, are fewer than ``CREDITS``, and, if they are
-  also fewer than ``COUNTED_CREDITS``, the count leaves at least one entry
-  free;
+  ``inc_valid`` in this cycle, are fewer than ``CREDITS`` and the count
+  leaves at least one entry free;
 * the largest number of decrement credits, up to four, that keeps the
   credits in flight within ``DEC_CREDITS`` and the count, with a counted
   increment credit of the same cycle, within ``CACHE_DEPTH``.
 
 The increment grant goes first because it never takes more than one entry
 a cycle, and each kind has its own maximum, so neither starves the other.
+An increment credit that will not be counted still needs room. Without that
+rule, descriptors of one file of one bank at one a cycle keep the count
+full, each uncounted increment filling the place that the file's one RMW
+frees, and the bank grants no decrement credit for as long as they come.
 An increment on ``inc_valid`` returns its credit in the same cycle, so a new
 credit can be granted at the edge at which the increment loads the match
 register.
@@ -310,7 +313,7 @@ Entries beyond the count
 
 From depth 19 the count takes one increment credit held
 (``COUNTED_CREDITS`` is 1), and the bank grants increment credits up to
-``CREDITS`` whatever the room. An increment whose credit was not counted
+``CREDITS`` while the count leaves room. An increment whose credit was not counted
 raises the count by one at the edge at which it loads the match register,
 without a grant, so the count can exceed the depth. The entries in use
 still never do. Let D be ``CACHE_DEPTH``, V the entries in use, O the
@@ -340,10 +343,13 @@ in every cycle.
 
 The depth must therefore be at least ``DEC_CREDITS`` + ``COUNTED_CREDITS`` +
 10. The bound uses the most that O and M can hold together and the most
-entries that merge hints can keep from issuing, and the bench's occupancy
-probe shows how close traffic comes to it (section Derived sizes). Below
-depth 19 the bank counts every increment credit held, as the rule leaves
-too few entries there for a useful ``DEC_CREDITS``.
+entries that merge hints can keep from issuing. Below depth 19 the bank
+counts every increment credit held, as the rule leaves too few entries
+there for a useful ``DEC_CREDITS``.
+
+The count is at most D + 1, 33 at depth 32, and the room, D less the count,
+is signed, so that at an excess of one the bank grants nothing. The
+decrement grant is the largest number from 0 to 4 that fits the room.
 
 ``erc_txd_port`` places, beside the skid buffers in the east margin, a
 landing register for each bank's ``dec_credit`` and a 4-bit credit counter
@@ -435,7 +441,8 @@ Derived sizes
      - Up to 9 credits
    * - Free queue
      - 8 keys
-     - Four RMWs in flight and four issuing
+     - Four RMWs in flight and four issuing, less the place kept back
+       while the queue is empty
    * - Transmit-done to freed handle, idle or back-to-back
      - 9 cycles
      - Pipeline above, against the bound of 10, with no transfer for
@@ -482,10 +489,10 @@ descriptor, so it has at most three increments under way in 12 cycles.
 its port register and the one that may transfer at the next edge. Five
 credits keep one descriptor a cycle flowing.
 
-Smallest depth
-~~~~~~~~~~~~~~
+Depth for handles in turn
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the sustained workload with handles in turn, the four copies of a
+With every credit counted, as below depth 19, in the sustained workload with handles in turn, the four copies of a
 descriptor leave the four slices in one cycle. With equal queue-manager
 delays a bank sees one group of four decrements of one handle and one
 increment every four cycles. The count holds the five increment credits
@@ -496,8 +503,10 @@ With the delays of 0, 16, 32 and 48 cycles the four handles of a cycle
 belong to one file, take four entries and issue at four consecutive edges,
 while the next four, four cycles later, belong to the next file. The
 count then reaches 13, the nine credits and four entries, and the rate
-holds. The floor is therefore 13. At 12 the four increment credits of the
-split below admit two descriptors in three.
+holds, so handles in turn need a depth of 13. At 12 the four increment
+credits of the split below admit two descriptors in three. The floor of 19
+comes from random bank order and the bound of section Entries beyond the
+count.
 
 Credits by depth
 ~~~~~~~~~~~~~~~~
@@ -507,34 +516,41 @@ the queue managers. Three handle distributions are counted: handles in
 turn, handles in random bank order, and the handles of one bank only. Each
 is counted with equal delays, where the four transmit-dones of one cycle
 are copies of one descriptor, and with delays of 0, 16, 32 and 48 cycles,
-where they are copies of four descriptors. With random bank order a bank
-receives a descriptor in a cycle with probability one in four, so both
-kinds of credit need more than the in-turn figures. The maxima below are
-the split of each depth that gives the least loss in random bank order,
-both delays taken, among those that keep the in-turn workload at full rate
-at both delays. ``CREDITS`` is never below 3, which ``erc_ingress`` needs
-(two kept back and one to spend), and ``DEC_CREDITS`` never below 4, which
-the latency bound needs. Their sum never exceeds the depth, so an idle bank
-holds both maxima at once.
+where they are copies of four descriptors. ``CREDITS`` is never below 3,
+which ``erc_ingress`` needs (two kept back and one to spend), and
+``DEC_CREDITS`` never below 4, which the latency bound needs.
+``COUNTED_CREDITS`` + ``DEC_CREDITS`` never exceeds the depth, so an idle
+bank has room for every credit that its count takes.
+
+Below depth 19 every increment credit held is counted, and the split of
+each depth is the one that gave the least loss in random bank order among
+those that keep handles in turn at full rate. From depth 19 one credit is
+counted, ``CREDITS`` is 14, enough for one bank to take a descriptor in
+every cycle of its loop of 12 with two kept back, and ``DEC_CREDITS`` is
+the most that the bound of section Entries beyond the count allows, 8 at
+19 and 9 from 20.
 
 The rates come from a cycle count of the four banks, the credit loops, the
 send decision with its groups and first links, the skid buffers, the count
 and the merges, with the oldest entry of each file issuing in every cycle
 (``model/bank_rates.py``, 100,000 cycles for each point, with every link
 offered a transmit-done in every cycle and one descriptor waiting at the
-ingress). They are estimates until the top's testbench measures them.
+ingress). The count leaves out the free queue rule and the merge hints, so
+the rates are estimates until the top's testbench measures them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 11 13 21 21 20
+   :widths: 12 10 12 12 18 18 18
 
    * - ``CACHE_DEPTH``
      - ``CREDITS``
      - ``DEC_CREDITS``
+     - Counted
      - Descriptors per 1,000 cycles, random order
      - Decrements per 1,000 cycles, random order, staggered delays
      - Descriptors per 1,000 cycles, one bank
    * - 8 to 12
+     - 4
      - 4
      - 4
      - 323 at 8, 367 at 12
@@ -543,60 +559,53 @@ ingress). They are estimates until the top's testbench measures them.
    * - 13 to 15
      - depth less 8
      - 4
+     - as ``CREDITS``
      - 561 at 13, 744 at 14
      - 3,648 at 13, 3,903 at 14
      - 250 at 13, 333 at 14
-   * - 16 to 19
+   * - 16 to 18
      - 8
      - 7
-     - 951 at 16, 966 at 18
+     - 8
+     - 951 at 16, 964 at 18
      - 3,948 at 16, 3,941 at 18
      - 500
-   * - 20 to 23
-     - 9
+   * - 19
+     - 14
      - 8
-     - 992.6
-     - 3,849 at 20, 3,979 at 22
-     - 583
-   * - 24 to 25
-     - 10
-     - 8
-     - 998.8
-     - 3,992
-     - 667
-   * - 26
-     - 11
-     - 9
-     - 999.85
-     - 3,998
-     - 750
-   * - 27 to 32
-     - 12
-     - 9
+     - 1
      - 999.95
-     - 3,998 at 27, 3,999.7 at 28, 3,999.9 at 32
-     - 833
+     - 3,997
+     - 1,000
+   * - 20 to 32
+     - 14
+     - 9
+     - 1
+     - 999.95
+     - 3,999.9
+     - 1,000
 
 Handles in turn run at 1,000 descriptors and 4,000 decrements per 1,000
 cycles from depth 13 at both delays, and at 667 descriptors at depth 12
 with the four increment credits of the split. In random bank order with
 equal delays the four decrements of a cycle form one group and cost one
 credit, so the decrements keep their full rate from depth 12 and only the
-descriptors lose. Random bank order keeps both losses below 1 in 1,000
-from depth 26. At 24 the descriptors lose 1.2 in 1,000.
+descriptors lose below depth 19. From 19, where uncounted increment credits
+take no room, random bank order keeps both losses below 1 in 1,000; with
+every credit counted that took a depth of 26.
 
-With the handles of one bank only, the bank takes at most one descriptor
-for each of its increment credits beyond the two kept back in a loop of 12
-cycles, (``CREDITS`` - 2) / 12 descriptors a cycle, 833 per 1,000 cycles at
-depth 27. With equal delays its decrements run at 3,333 to 3,667 per
-1,000 cycles below depth 18 and at full rate from 18. With staggered
-delays the four links offer four handles of one file in every cycle, and
-the file takes one RMW a cycle, so the bank can take no more than about
-1,000 decrements per 1,000 cycles. The count gives 877 to 926 at depths 12
-to 16, and every link makes progress (219 to 231 transfers per 1,000
-cycles on the slowest). Higher counts from depth 18 (1,111 at 18 to 2,000
-at 32) come from links that drift apart until two carry the same handle,
-and are no rate to rely on.
+With the handles of one bank only and every credit counted, the bank takes
+at most one descriptor for each of its increment credits beyond the two
+kept back in a loop of 12 cycles, (``CREDITS`` - 2) / 12 descriptors a
+cycle. From depth 19 that is one a cycle. With equal delays its decrements
+run at 3,333 to 3,667 per 1,000 cycles below depth 18 and at full rate from
+18. With staggered delays the four links offer four handles of one file in
+every cycle, and the file takes one RMW a cycle, so the bank can take no
+more than about 1,000 decrements per 1,000 cycles below depth 19. The count
+gives 877 to 926 at depths 12 to 16, and every link makes progress (219 to
+231 transfers per 1,000 cycles on the slowest). Higher counts (1,111 at 18
+and 1,867 to 2,250 from 19) come from links that drift apart until two
+carry the same handle, and are no rate to rely on.
 
 Skid buffer
 ~~~~~~~~~~~
@@ -630,15 +639,23 @@ returns when its group reaches the lane registers, and a waiting head
 needs only the credits of its own bank, which the bank grants as its count
 falls. The first link of the bank reaches a waiting head within four groups
 sent to that bank (section Credits), so no link starves while others offer
-the same bank. Since ``CREDITS`` + ``DEC_CREDITS`` never exceeds the depth, a bank
-whose entries have drained grants both maxima, whatever traffic waits.
+the same bank. Since ``COUNTED_CREDITS`` + ``DEC_CREDITS`` never exceeds
+the depth, a bank whose entries have drained has room for every credit that
+its count takes, and it grants both maxima, one increment credit a cycle,
+whatever traffic waits. While increments of one file keep the count near
+the depth, the room that each RMW frees goes to an increment credit and to
+the decrement grant of the same cycle alike, since an uncounted increment
+credit takes none of it, so both kinds go on.
 
 Free queue depth
 ~~~~~~~~~~~~~~~~
 
 With four RMWs in flight, four more may issue only if the queue has eight
-places left. A queue of eight keys lets an idle bank issue in all four files
-in every cycle, and it drains one key a cycle when every RMW frees.
+places left. A queue of eight keys lets a bank whose queue holds a handle
+issue in all four files, and one whose queue is empty issue in three files
+while four RMWs are in flight, because of the place kept back. It drains
+one key a cycle when every RMW frees. An idle bank, with no RMW in flight,
+issues in all four files.
 
 Latency
 -------
@@ -726,10 +743,11 @@ buffers. The deepest paths are the following.
        files that issue
    * - Count to ``inc_credit`` and ``dec_credit``
      - Registered entries in use and the leaders of the match register,
-       added to the credits held and owed, the distinct keys of the lane
-       registers, the room left, and the decrement grant as the least of
-       four, the credits in flight below ``DEC_CREDITS`` and the room after
-       the increment grant
+       added to the counted credits held and the credits owed, the
+       distinct keys of the lane registers, the signed room left, and the
+       decrement grant as the largest number from 0 to 4 within the
+       credits in flight below ``DEC_CREDITS`` and the room after a
+       counted increment grant
    * - Read data to free queue
      - 218 ps clock-to-output, byte select, 11-bit add, outcome, place of
        the push among the four files, slot enable of the free queue

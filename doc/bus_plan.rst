@@ -104,7 +104,7 @@ loads to the edge at which its last register loads.
      - Strip, from the count merge along the register files to the four
        banks
      - ``u_count_merge.g_bank[B].copy_valid``, ``copy_handle`` and
-       ``copy_count``, one copy beside each bank
+       ``copy_near`` and ``copy_far``, one copy beside each bank, summed there
      - 2, increment register to cache entry through the match register
    * - Increment credits and sweep done
      - 4 x 2

@@ -6,7 +6,9 @@ it, with the fix now in the specification and the test or run that covers
 it. Rows D1 to D12 were found in the first plan, and rows R1 to R6 in the
 plan after those fixes. Rows B1 to B10 were found when the counter bank was
 changed: B1 to B5 in the bank with its match stage, and B6 to B10 in the
-bank with decrement credits. Testbench runs are named as the testbench selects
+bank with decrement credits. Rows B11 to B14 were found in the bank whose
+count takes one increment credit held (section Entries beyond the count of
+the counter banks chapter). Testbench runs are named as the testbench selects
 them (``+test=NAME``). The models are ``model/update_protocol.m`` and
 ``model/bank_pipeline.m``.
 
@@ -317,3 +319,48 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
      - ``model/bank_rates.py``; ``answer_timing`` with delays of 0, 16,
        32 and 48 in the top bench, and the same case in the bank's unit
        bench
+   * - B11
+     - At depth 19 with 14 increment credits, descriptors of one file of
+       one bank at one a cycle: uncounted increment credits were granted
+       without room, each increment refilled the place that the file's one
+       RMW freed, the count stayed at 20 and no decrement credit was
+       granted while they came. Links with heads for that bank stalled,
+       and the idle banks' transfers behind them too.
+     - Serious
+     - Every increment grant needs room, counted or not. The room freed by
+       an RMW then goes to the increment grant and to the decrement grant
+       of the same cycle, since an uncounted credit takes none of it.
+     - The bank's unit bench, the one-file case at depths 19 and 20 (every
+       link makes progress); ``model/bank_pipeline.m`` with uncounted
+       credits
+   * - B12
+     - The pipeline model gave the bank one increment credit, so a count
+       above the depth could not occur in it, and the model's and the unit
+       bench's check that the count never exceeds the depth is false for
+       the changed bank.
+     - Moderate
+     - The checks are restated: entries in use never exceed the depth, the
+       count never exceeds it by more than one, and only while the counted
+       credits are held.
+     - ``model/bank_pipeline.m`` with more credits than it counts; the
+       bank's unit bench at depths 19 and 20; the top bench's monitor check
+       that no group of the match register finds no free entry
+   * - B13
+     - At an excess of one the room is -1, and a grant defined as the least
+       of the credit and room limits reads as 7 in the 3-bit
+       ``dec_credit``.
+     - Minor
+     - The room is signed, the decrement grant is the largest number from
+       0 to 4 within both limits, and the count is at most the depth plus
+       one.
+     - The bank's unit bench count checks at depths 19 and 20
+   * - B14
+     - Several statements no longer held: the free queue letting an idle
+       bank issue in four files in every cycle, the credit sum within the
+       depth, the rate table with 8 decrement credits, and two meanings of
+       the floor.
+     - Minor
+     - The free queue depth, liveness, rate table and the depth for
+       handles in turn are restated for the changed count.
+     - ``model/bank_rates.py`` at the new split; ``random_banks`` at
+       depth 19

@@ -111,9 +111,8 @@ set station_y1 [expr {$strip_top + 24.0}]
 set reset_y0 [expr {$core_y1 - 12.0}]
 set ring_y0 [expr {$core_y1 - 60.0}]
 
-# west margin and the strip under the west half of u_slice0
+# west margin beside u_slice0, down to the band over the banks
 unit_fence west [list \
-  [list $core_x0 $core_y0 $west_strip_x1 $band_y0] \
   [list $core_x0 $band_y0 $west_edge $strip_top] \
   [list $core_x0 $strip_top $west_edge $core_y1]] \
   {u_ingress[./] u_free_port[./] ingress_reset_n free_reset_n}

@@ -27,7 +27,6 @@ set slice_height [expr {[$slice_master getHeight] / $dbu}]
 set channel 12.0
 set least_margin 8.0
 set least_merge 15.0
-set west_ports 16.0
 set core_inset [expr {20 * $site_width}]
 set aspect 2.5
 set rf_width 8.36
@@ -50,11 +49,11 @@ set row_width [expr {3 * $slice_pitch + $slice_width}]
 set rf_phase 0.216
 
 if {![llength [$block getRows]]} {
-  # A bank's synthesized cells fill 42% of its region. Repair and hold
-  # buffers then bring a placed bank to about 55%. Sparser regions spread the
-  # cache's logic (30% lost 150 ps at placement) and denser ones fail to
-  # legalize or to route between the register files.
-  set bank_density 0.42
+  # A bank's synthesized cells fill 45% of its region. Repair and hold
+  # buffers then bring a placed bank to about 55 to 60%. Sparser regions
+  # spread the cache's logic (30% lost 150 ps at placement), and at 42% the
+  # die came out at 73,500 um2.
+  set bank_density 0.45
   # A netlist whose gates carry no module path shows only the banks'
   # registers here, and would make the banks far too narrow.
   set bank_logic_area 0.0
@@ -81,8 +80,9 @@ if {![llength [$block getRows]]} {
   # from the slices and the strip, the width from the aspect ratio, and the
   # end margins take what the row of slices leaves, at least 8 um each. The
   # banks fill the strip from the east margin westward and leave 15 um of it
-  # to the count merge and its stations, and 16 um to the west
-  # ports, so large banks make the strip taller.
+  # to the count merge and its stations, so large banks make the strip
+  # taller. The west ports stand in the west end beside u_slice0, which the
+  # slices leave open, and take none of the strip.
   set strip_rows 22
   while 1 {
     set strip_height [snap [expr {$rf_height + $rf_halo + $strip_rows * $row_height}] $row_height]
@@ -91,17 +91,15 @@ if {![llength [$block getRows]]} {
     set core_width [expr {max($core_width, ceil(($row_width + 2 * $least_margin) / $site_width) * $site_width)}]
     set bank_width [expr {($bank_logic_area / $bank_density + 4 * $rf_footprint) / $strip_height}]
     set bank_width [snap [expr {max($bank_width, 4 * $rf_width + 2 * $rf_pin_gap + 8.0)}] $slice_grid]
-    if {$core_width - $least_margin - 4 * $bank_width - $west_ports >= $least_merge} {
+    if {$core_width - $least_margin - 4 * $bank_width >= $least_merge} {
       break
     }
     incr strip_rows 4
   }
 
-  # The banks then take the strip's whole width but the count merge and a
-  # column for the west ports. The ports' few hundred cells need little of
-  # the strip, since the west margin beside the slices is theirs as well,
-  # and the banks' own paths are the worst of the top at placement.
-  set bank_room [expr {($core_width - $least_margin - $west_ports - $least_merge) / 4}]
+  # The banks then take the strip's whole width but the count merge, since
+  # their own paths are the worst of the top at placement.
+  set bank_room [expr {($core_width - $least_margin - $least_merge) / 4}]
   set bank_width [expr {max($bank_width, [snap_down $bank_room $slice_grid])}]
   set ::env(CORE_AREA) [list $core_inset $core_inset [expr {$core_inset + $core_width}] \
     [expr {$core_inset + $core_height}]]
@@ -139,10 +137,9 @@ set east_edge [expr {$slice_x(3) + $slice_width}]
 # bank 3 and missed by 229 ps after routing.
 set bank_region_x1 [expr {[snap_down [expr {$core_x1 - $least_margin - $rf_phase}] $slice_grid] + $rf_phase}]
 set bank_region_x0 [expr {$bank_region_x1 - 4 * $bank_width}]
-set merge_width [snap_down [expr {$bank_region_x0 - $core_x0 - $west_ports}] $slice_grid]
+set merge_width [snap_down [expr {$bank_region_x0 - $core_x0}] $slice_grid]
 for {set bank 0} {$bank < 4} {incr bank} {
   set bank_x0($bank) [expr {$bank_region_x0 + $bank * $bank_width - ($bank < 2 ? $merge_width : 0.0)}]
 }
 set merge_x0 [expr {$bank_x0(1) + $bank_width}]
 set merge_x1 $bank_x0(2)
-set west_strip_x1 $bank_x0(0)

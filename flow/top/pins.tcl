@@ -14,8 +14,10 @@ proc edge_span {edge from to} {
   format "%s:%.3f-%.3f" $edge $from $to
 }
 
-# west: descriptor and freed-handle links
-set_io_pin_constraint -pin_names [port_names {desc_* free*}] -region left:*
+# west: descriptor and freed-handle links, beside the west ports in the
+# west end of the slice row and the band over the banks
+set west_y0 [expr {$strip_top - 8 * $row_height}]
+set_io_pin_constraint -pin_names [port_names {desc_* free*}] -region [edge_span left $west_y0 $core_y1]
 
 # east: copy and transmit-done links
 set_io_pin_constraint -pin_names [port_names {copy* txd*}] -region right:*
