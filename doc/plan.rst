@@ -401,10 +401,10 @@ The bank chapter derives both credit maxima for each depth, the skid depth,
 the free queue depth and the floor of ``CACHE_DEPTH``. The sustained
 workload with handles in turn runs at full rate from a depth of 13, also
 with queue-manager delays that put four handles of one file into one bank,
-and with handles in random bank order from 26, an estimate until the
-testbench measures it. With the handles of one bank only, the rate is
-limited to (``CREDITS`` - 2) / 12 descriptors a cycle. ``CACHE_DEPTH`` is
-never set below 13, and is planned at 27 or more.
+and with handles in random bank order from 19, where the bank's count takes
+only one increment credit held, an estimate until the testbench measures
+it. From 19 the handles of one bank alone also run at one descriptor a
+cycle. ``CACHE_DEPTH`` is 19, its floor.
 
 Clocks
 ------
@@ -581,16 +581,15 @@ the scan ports have 40% of the 10 ns shift period on each side.
 Floorplan
 ---------
 
-The die is 453.0 um wide and 181.2 um tall, 2.50:1 and 82,061 um2. The
+The die is 417.8 um wide and 167.1 um tall, 2.50:1 and 69,827 um2. The
 four slices stand in a row from west to east, each 64.6 um wide and
 109.4 um tall, with channels of 11.9 um between them, flush with the north
-edge. A strip 69.7 um tall runs beneath them along the south edge and holds
-the four banks with their register files. The margins at the west and east
-ends of the row hold the ports. The strip's height follows from the banks'
-synthesized cells at 42% of their regions and the width from the aspect
-ratio, as the outline script derives it. The outline of 417.8 by 167.1 um
-that the banks of depth 16 needed is too small for depth 26
-(``runs/top_depth_floorplan.rst``).
+edge. A strip 55.6 um tall runs beneath them along the south edge and holds
+the four banks with their register files. The ends of the row, about 62 um
+wide each, hold the ports and the ring node. The strip's height follows
+from the banks' synthesized cells at 45% of their regions and the width
+from the aspect ratio, as the outline script derives it
+(``runs/top_outline_depth19.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -598,11 +597,11 @@ that the banks of depth 16 needed is too small for depth 26
 
    * - Region
      - Contents
-   * - West margin and a 16 um column of the strip
+   * - West end of the row, down to the band over the banks
      - Descriptor and free port registers, ``erc_ingress``
    * - Strip, west to east
      - Banks 0 and 1, the count merge with the freed-handle and credit
-       stations, banks 2 and 3, each bank 102.8 um wide with its four
+       stations, banks 2 and 3, each bank 98.1 um wide with its four
        register files
    * - East margin
      - Copy and transmit-done ports, ``erc_txd_port``, and
@@ -617,11 +616,12 @@ that the banks of depth 16 needed is too small for depth 26
      - Reset synchronizers and reset registers, below the top's clock and
        reset pins
 
-The positions follow the worst paths at placement and after routing. At
-depth 26 the banks need the strip's whole width, and their own paths were
-best with their synthesized cells at about 42% of their regions: at 30% the
-cache's logic spread and lost 150 ps, and at 56% it lost 60 ps and left
-repair no room. The count merge stands mid-strip between banks 1 and 2, so
+The positions follow the worst paths at placement and after routing. The
+banks take the strip's whole width, and their own paths were best with
+their synthesized cells at 42 to 45% of their regions: at 30% the cache's
+logic spread and lost 150 ps, and at 56% it lost 60 ps and left repair no
+room. At depth 19 and 45% the banks' worst path at placement was -38 ps,
+against -77 ps at 42% with the west ports in a column of the strip. The count merge stands mid-strip between banks 1 and 2, so
 that no bank's increment register lies more than half the strip from the
 sum, after the merge at the west end missed by 229 ps to bank 3. The
 transmit-done port stands at the east edge: its port registers hold a
@@ -1046,14 +1046,15 @@ Placed outline
    the north band and the south pin band bring the core to 107.2 um, so the
    core is 62.4 um wide and the slice 64.6 by 109.4 um with its ring. The
    strip holds a register file (33.6 um) and the banks' logic over it at
-   42% of the bank regions. At depth 26 each bank has 2,363 um2 of
-   synthesized cells, so the strip is 69.7 um tall and the die is 109.4 +
-   69.7 + 2.2 = 181.2 um tall. At 2.5:1 it is 453.0 um wide, and the four
+   45% of the bank regions. At depth 19 each bank has about 1,775 um2 of
+   synthesized cells, so the strip is 55.6 um tall and the die is 109.4 +
+   55.6 + 2.2 = 167.1 um tall. At 2.5:1 it is 417.8 um wide, and the four
    slices with three channels of 11.9 um take 294 um of it, which leaves
-   about 79 um at each end. The four banks of 102.8 um run from 8 um inside
-   the east edge to the west ports' column of 16 um, with the count merge
-   (15 um) between banks 1 and 2. At depth 16 the same rule gave the die of
-   417.8 by 167.1 um (69,822 um2), the outline at RTL freeze.
+   about 62 um at each end. The four banks of 98.1 um run from 8 um inside
+   the east edge to the west edge, with the count merge (15 um) between
+   banks 1 and 2. The west ports stand in the west end beside ``u_slice0``.
+   At depth 26 the same rule with a 16 um column of the strip for the west
+   ports gave 453.0 by 181.2 um (82,061 um2).
 
 The rest of this section gives the estimates that the plan was made from.
 

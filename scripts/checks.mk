@@ -32,7 +32,7 @@ TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest check-targets \
   bus-routes flat-timing slice-budgets bus-plan scan-chains scan-sim-run checks-selftest scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist ci ci-lane signoff \
   ci-signoff-slice ci-signoff-top ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top \
-  signoff-slice signoff-top
+  signoff-slice signoff-top signoff-lane
 
 # floorplan and scan targets of the placed layouts
 FLOORPLAN := $(OPENROAD_PYTHON) scripts/check_floorplan.py
@@ -291,14 +291,38 @@ ci-early-top:
 	$(MAKE) --no-print-directory $(TOP_SYNTH_TARGET)
 	signoff run $(TOP_SIGNOFF_CONFIG) --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top -j $(CHECK_CORES)
 
-# every level from its sources to GDS, signed off, then the project's own checks
-SIGNOFF_STEPS := slice top signoff-slice signoff-top bus-routes flat-timing slice-budgets bus-plan scan-sim xprop-sim check-targets
+# Every level from its sources to GDS, signed off, then the project's own
+# checks. Once the slice is laid out, its sign-off runs beside the top's
+# layout and sign-off, each lane at a pinned core count.
+SIGNOFF_FIRST := slice
+SIGNOFF_LANE_SLICE := signoff-slice
+SIGNOFF_LANE_TOP := top signoff-top
+SIGNOFF_LAST := bus-routes flat-timing slice-budgets bus-plan scan-sim xprop-sim check-targets
+SIGNOFF_SLICE_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 8
 
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS),$(CHECKS)/signoff,$(SIGNOFF_STEP_TIMEOUT))
+	@mkdir -p $(CHECKS)/signoff/lanes
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-lane LANE_STEPS="$(SIGNOFF_FIRST)" > $(CHECKS)/signoff/lanes/first.log 2>&1 || failed=1; \
+	if [ $$failed -eq 0 ]; then \
+	  $(MAKE) --no-print-directory signoff-lane LANE_STEPS="$(SIGNOFF_LANE_SLICE)" > $(CHECKS)/signoff/lanes/slice.log 2>&1 & slice=$$!; \
+	  $(MAKE) --no-print-directory signoff-lane LANE_STEPS="$(SIGNOFF_LANE_TOP)" > $(CHECKS)/signoff/lanes/top.log 2>&1 & top=$$!; \
+	  wait $$slice || failed=1; wait $$top || failed=1; \
+	  $(MAKE) --no-print-directory signoff-lane LANE_STEPS="$(SIGNOFF_LAST)" > $(CHECKS)/signoff/lanes/last.log 2>&1 || failed=1; \
+	fi; \
+	cat $(CHECKS)/signoff/lanes/first.log $(CHECKS)/signoff/lanes/slice.log $(CHECKS)/signoff/lanes/top.log $(CHECKS)/signoff/lanes/last.log 2>/dev/null \
+	  | grep -v '^make\[[0-9]*\]: \*\*\*' | grep -v ' passed, [0-9]* failed$$'; \
+	passed=$$(cat $(CHECKS)/signoff/lanes/*.log | grep -c '^PASS '); \
+	failures=$$(cat $(CHECKS)/signoff/lanes/*.log | grep -c '^FAIL '); \
+	echo "$$passed passed, $$failures failed"; \
+	test $$failed -eq 0 -a $$failures -eq 0
+
+signoff-lane:
+	$(call run_steps,$(LANE_STEPS),$(CHECKS)/signoff,$(SIGNOFF_STEP_TIMEOUT))
 
 signoff-slice:
-	signoff run $(SLICE_SIGNOFF_CONFIG) --out $(SLICE_SIGNOFF) -j $(CHECK_CORES)
+	signoff run $(SLICE_SIGNOFF_CONFIG) --out $(SLICE_SIGNOFF) -j $(SIGNOFF_SLICE_CORES)
 
 signoff-top:
-	signoff run $(TOP_SIGNOFF_CONFIG) --out $(TOP_SIGNOFF) -j $(CHECK_CORES)
+	signoff run $(TOP_SIGNOFF_CONFIG) --out $(TOP_SIGNOFF) -j $(SIGNOFF_TOP_CORES)
