@@ -408,8 +408,7 @@ module erc_bus_monitor;
     s_sweep_over = erc_tb.dut.u_ingress.sweep_over;
     s_txd_port_valid = {erc_tb.dut.u_txd_port.g_link[3].port_valid, erc_tb.dut.u_txd_port.g_link[2].port_valid,
                         erc_tb.dut.u_txd_port.g_link[1].port_valid, erc_tb.dut.u_txd_port.g_link[0].port_valid};
-    s_txd_accepted = {erc_tb.dut.u_txd_port.g_link[3].accepted, erc_tb.dut.u_txd_port.g_link[2].accepted,
-                      erc_tb.dut.u_txd_port.g_link[1].accepted, erc_tb.dut.u_txd_port.g_link[0].accepted};
+    s_txd_accepted = erc_tb.dut.txd_valid & erc_tb.dut.txd_ready;
     s_txd_port_handle[0] = erc_tb.dut.u_txd_port.g_link[0].port_handle;
     s_txd_port_handle[1] = erc_tb.dut.u_txd_port.g_link[1].port_handle;
     s_txd_port_handle[2] = erc_tb.dut.u_txd_port.g_link[2].port_handle;

@@ -123,16 +123,13 @@ module erc_ring_top_core (
   end
 
   // bank status
+  // The step registers carry no reset, so the wires from the banks end at a bare
+  // flop. Their sources are registers that the core reset clears at the same edge
+  // as this side, and the counters stay cleared until the zeros have arrived.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      underflow_step <= '0;
-      overflow_step <= '0;
-      stall_step <= '0;
-    end else begin
-      underflow_step <= underflow_add;
-      overflow_step <= overflow_add;
-      stall_step <= stall;
-    end
+    underflow_step <= underflow_add;
+    overflow_step <= overflow_add;
+    stall_step <= stall;
   end
 
   always_ff @(posedge clk) begin

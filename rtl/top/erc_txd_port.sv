@@ -154,26 +154,31 @@ module erc_txd_port #(
     logic                  skid_empty;
     logic                  skid_full;
     logic                  port_leaves;
-    logic                  accepted;
     logic                  push;
     logic                  pop;
-    logic [COUNT_BITS-1:0] held_next;
+    logic [COUNT_BITS-1:0] held_after;
+    logic                  room_for_one;
+    logic                  room_for_none;
+    logic                  ready_if_valid;
     logic [3:0]            out_valid;
     logic [13:0]           out_handle;
 
-    assign accepted = txd_valid[i] & txd_ready[i];
-
     // east port register, which keeps its transfer while the skid buffer is full
+    // It loads whenever the ready register is high, so no pin reaches its enable.
+    // Ready is high only while at most one transfer waits in the skid buffer, and a
+    // transfer in the port register then moves on at the same edge.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         port_valid <= 1'b0;
+      end else if (txd_ready[i]) begin
+        port_valid <= txd_valid[i];
       end else begin
-        port_valid <= accepted | (port_valid & ~port_leaves);
+        port_valid <= port_valid & ~port_leaves;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (accepted) begin
+      if (txd_ready[i]) begin
         port_handle <= txd_handle[i];
       end
     end
@@ -213,13 +218,18 @@ module erc_txd_port #(
     end
 
     // ready counts the transfer accepted and the head sent in this cycle
-    assign held_next = skid_count + COUNT_BITS'(port_valid) + COUNT_BITS'(accepted) - COUNT_BITS'(send[i]);
+    // Both outcomes of the accept are computed ahead, and txd_valid selects one at
+    // the flop.
+    assign held_after = skid_count + COUNT_BITS'(port_valid) - COUNT_BITS'(send[i]);
+    assign room_for_none = (&sweep_landed) & (held_after <= COUNT_BITS'(SKID_DEPTH));
+    assign room_for_one = (&sweep_landed) & (held_after < COUNT_BITS'(SKID_DEPTH));
+    assign ready_if_valid = txd_ready[i] ? room_for_one : room_for_none;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         txd_ready[i] <= 1'b0;
       end else begin
-        txd_ready[i] <= (&sweep_landed) & (held_next <= COUNT_BITS'(SKID_DEPTH));
+        txd_ready[i] <= txd_valid[i] ? ready_if_valid : room_for_none;
       end
     end
 
