@@ -543,6 +543,20 @@ register and two skid entries are full and ready is low. The skid buffer
 therefore holds two transfers, and no transfer made while ``txdN_ready`` is
 high is lost. Ready rises again at the edge at which the head leaves.
 
+The port register loads at every edge at which ``txdN_ready`` is high,
+whatever ``txdN_valid`` is, and holds its transfer at every other edge. Its
+load enable is therefore a register beside the pins, and neither the skid
+buffer nor the send decision lies between a pin and the port register. The
+load never overwrites a transfer. Ready is high only in a cycle in which
+the port register and the skid buffer hold two transfers or fewer, so a
+transfer in the port register has at most one skid entry beside it. At that
+edge it is either sent, when the skid buffer is empty and its group has a
+credit, or it enters the skid buffer, which has room. A load with
+``txdN_valid`` low clears the valid bit and leaves a handle that nothing
+reads. The ready register takes ``txdN_valid`` last, as the select between
+its two next values with and without a new transfer, which are formed
+from the registers and the send decision.
+
 The ready register counts the head sent in the current cycle, which puts
 the send decision on its path. A ready that left the send out would need
 the same two skid entries, but it would fall whenever two transfers wait.
