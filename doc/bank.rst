@@ -829,19 +829,20 @@ pipeline. ``make model`` runs them.
      - Size
    * - Update protocol
      - 291,120
-     - 200 s
+     - 201 s
      - Two handles in one file, two slices, one credit, queue of two
-   * - Bank pipeline, depth 3
-     - 108,750
-     - 41 s
-     - Two lanes, two files, three handles, one increment credit, two
-       decrement credits, one copy per descriptor, queue of two
+   * - Bank pipeline, depth 6
+     - 174,490
+     - 80 s
+     - Two lanes, two files, three handles, two increment credits of which
+       one is counted, two decrement credits, one copy per descriptor,
+       queue of four
    * - Bank pipeline, depth 5
-     - 131,442
-     - 82 s
-     - As above, with room for a group beyond the credits
+     - 194,226
+     - 96 s
+     - As above, one entry below the model's floor
 
-Times are for three threads, liveness included. The update protocol model
+Times are for four threads, liveness included. The update protocol model
 carries each descriptor through its count reports, the count merge, the
 increment, the copies, queue managers that may answer in the cycle after a
 copy, the transmit-done path, the cache, the counter, the free queue and
@@ -859,54 +860,92 @@ The pipeline model computes every edge as the bank does, with the landing
 register and the credit counter of the east margin, the skid output
 registers, the lane registers, the match register with its hits and
 forwards, the cache as an age-ordered list, the pending register of each
-file, which also serves as the issued mask, the free queue and its rule,
-and both grants from the count. Its environment sends no more groups in a
-cycle than the counter and the landing register cover, spending one credit
-for the two lanes when they carry one handle, spends increment credits, and
-may add one surplus decrement. The bank takes back one credit for each
-distinct handle of its lane registers and counts the leaders of the match
-register. At depth 3 the count can hold the credits of both kinds and
-nothing more, so every grant meets the depth.
+file, which also serves as the issued mask, the free queue and its rule
+with the place kept back while the queue is empty, and both grants from
+the count. The count takes the first ``COUNTED_CREDITS`` increment credits
+held, an increment credit that will not be counted is granted whatever the
+room, the decrement grant leaves room only for a counted increment grant,
+and the room is signed. Its environment sends no more groups in a cycle
+than the counter and the landing register cover, spending one credit for
+the two lanes when they carry one handle, spends increment credits, and may
+add one surplus decrement. Each rule of the bank that the model tests is a
+switch, so the rule that it replaced can be run as an alternative.
+
+The model's queue holds four keys for two files, as eight keys serve four
+files. A smaller queue cannot keep a place back and still let an RMW issue
+in every cycle, because with the queue empty and one RMW in flight its limit
+would be zero.
+
+The model's depth of 6 is ``DEC_CREDITS`` + ``COUNTED_CREDITS`` plus one
+entry for each of the three inputs of the match register. At an excess of
+one the entries in use are then at least one. A waiting entry either
+issues, since the free queue leaves a place, or takes a merge, and a merge
+lowers the count as much as an issue does, because the merging group was
+counted as a new entry. The chapter's condition of section Entries beyond
+the count, scaled to these sizes with two entries for each input, would be
+9. At 9 the count of three handles can never pass the depth by one, so
+neither check could fail there.
 
 Both models check that no handle is freed early or twice, that every
 counter equals the sum of its updates once nothing is pending, and that from
 every state all handles can come back once the buffer manager stops
-sending. The pipeline model also checks that the count never exceeds the
-depth, that the decrement credits owed equal those in ``dec_credit``, the
-landing register, the counter, and the distinct handles of the skid output
-registers and of the lane registers, that the places promised by the free queue rule never exceed
-the queue, that a handle has one waiting entry at most and none while its
-RMW is in flight, that a read never meets the write of its own counter,
-that every hit and forward finds its entry, and that each underflow equals
-the surplus decrements.
+sending. The pipeline model also checks the following in every state:
+
+* every group of the match register that does not merge finds an entry
+  that was free at the start of the cycle, so the entries in use never
+  exceed the depth;
+* the count exceeds the depth by one at most;
+* the free queue rule leaves at least one place for an RMW that issues;
+* the places promised by the free queue rule never exceed the queue;
+* the decrement credits owed equal those in ``dec_credit``, the landing
+  register, the counter, and the distinct handles of the skid output
+  registers and of the lane registers, and the increment credits held
+  equal those at the ingress, in the credit pulse and in the increment
+  register;
+* a handle has one waiting entry at most and none while its RMW is in
+  flight, a read never meets the write of its own counter, every hit and
+  forward finds its entry, and each underflow equals the surplus
+  decrements.
+
+With three handles and one waiting entry for each, the entries in use never
+exceed three, so at depths 5 and 6 the first check cannot fail and the
+second carries the argument. The first bites at depth 3 with four handles
+(section Counterexamples). With four handles at depth 6 the model reaches
+about 2.5 million states, and every state check passed in about 930 s on
+one thread, but the liveness check had not ended after 1,200 s. That run is not
+part of ``make model``.
 
 The models leave out the counter sweep, the skid buffer, the send decision
 among links with its first link, and ``txdN_ready`` (the pipeline model's
-environment spends the credits directly, and the protocol model stops the transmit-done path while
-the bank has no credit), counts above 255, the byte mask, the physical
-entry indices and the one-hot record of the entry that each group reached,
-and every size above the ones in the table. Their queue holds two keys, so
-that three handles can fill it. The pipeline model gives each descriptor
-one copy and the bank one increment credit, because two copies or two
-increment credits took it past five minutes in the form before the
-decrement credits, so two decrements of one handle meet only as a copy and
-its surplus decrement. Three rules are not put to the test at these sizes:
-the count of the RMWs that issue rather than of the files that have a
-candidate, the send decision's order among four links, and the
-sustained-rate figures, which rest on the derivations and counts above.
+environment spends the credits directly, and the protocol model stops the
+transmit-done path while the bank has no credit), counts above 255, the
+byte mask, the physical entry indices and the one-hot record of the entry
+that each group reached, the two credits that ``erc_ingress`` keeps back,
+and every size above the ones in the table. The pipeline model gives each
+descriptor one copy, so two decrements of one handle meet only as a copy
+and its surplus decrement. Its lane 1 carries no surplus decrement. Four
+rules are not put to the test at these sizes: the count of the RMWs that
+issue rather than of the files that have a candidate, the send decision's
+order among four links, an excess of one held by a run of uncounted
+increments in consecutive cycles while many entries wait (the model has one
+uncounted credit), and the sustained-rate figures, which rest on the
+derivations and counts above.
 
 The writer of the models had to decide the following, and the bank does the
 same.
 
 * An entry that takes a merge waits a cycle, instead of issuing with an
   update arriving for a new entry behind it.
-* Entries taken in one cycle are ordered by index.
+* Entries taken in one cycle are ordered by index, and an entry that
+  issues is free for a group only in the next cycle.
 * Every RMW counts against the free queue, whatever its change.
 * Files that the free queue rule stops take turns.
 * Every group of the match register counts as a new entry, the decrements
   of one handle in the lane registers count as one credit owed until they
   leave them, and no release is counted.
-* The increment grant takes its entry before the decrement grant.
+* An increment credit is counted when the credits held after the
+  increment of the cycle are fewer than ``COUNTED_CREDITS``, and only then
+  does its grant need room and take room from the decrement grant.
 * A forward is taken from every group of the match register, whether that
   group merges or allocates, and it wins over a hit on an entry.
 * A hit on an entry that issued at the edge between takes a new entry.
@@ -914,9 +953,13 @@ same.
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Each alternative below was checked in the models and failed, and each
-failure is a case of the unit testbench. ``make model-alternatives`` runs
-the first six and passes only when each stops on its own invariant.
+Each alternative below was checked in the models and failed. The last
+column gives the testbench case that covers each failure, and the unit
+testbench does not yet hold those of the first three rows. ``make
+model-alternatives`` runs the first seven and passes only when each stops
+on its own invariant. The
+cycles are those of the trace that the verifier printed with four threads,
+which need not be the shortest.
 
 .. list-table::
    :header-rows: 1
@@ -925,46 +968,47 @@ the first six and passes only when each stops on its own invariant.
    * - Alternative
      - Failure
      - Testbench case
+   * - No free queue place kept back while the queue is empty, four
+       handles
+     - Two RMWs issue from an empty queue, two more issue in the next
+       cycle, and the first two free, so the queue holds two handles with
+       two RMWs in flight and stops both files, in 14 cycles
+     - Burst of last decrements and descriptors with no copies, four a
+       cycle, after an empty queue
+   * - Depth 3, below the model's floor
+     - Two uncounted increments in consecutive cycles while no entry waits
+       take the count two past the depth, in 5 cycles
+     - Increments of every credit held, with the decrement credits
+       waiting at the port, at the depth of section Derived sizes
+   * - Depth 3, four handles, count check left out
+     - Three groups of the match register and one waiting entry need four
+       entries, in 8 cycles
+     - Same, with the occupancy probe checked against the depth
    * - Grants without the decrement credits owed, counting only the lane
-       registers
+       registers, depth 5
      - The credits waiting in the east margin are missing from the count,
-       so the bank grants an increment credit for which no entry is left,
-       and the count exceeds the depth in 4 cycles
+       so the decrement grant meets an uncounted increment, and the count
+       exceeds the depth by two in 9 cycles
      - Idle bank with every decrement credit waiting at the port, then
-       descriptors at the full credit rate and decrements of every credit,
-       at depth ``CREDITS`` + ``DEC_CREDITS``
-   * - Credit returned when the decrement leaves the east margin, at the
-       skid output register, instead of at the lane register
-     - A decrement in the skid output register is missing from the count,
-       so an increment credit is granted into its entry, and the count
-       exceeds the depth in 4 to 5 cycles
-     - A decrement sent in the cycle in which an increment returns its
-       credit, at depth ``CREDITS`` + ``DEC_CREDITS``
-   * - Decrement grant without the room taken by the increment grant of
-       the same cycle
-     - The count exceeds the depth by one in 7 cycles
-     - An increment returning its credit in the cycle in which four
-       decrements reach the lane registers, at depth ``CREDITS`` +
-       ``DEC_CREDITS``
+       descriptors at the full credit rate and decrements of every credit
    * - No forward from the groups of the match register
      - Decrements of one handle on consecutive cycles take two entries,
        and the second waits while the first one's RMW is in flight, in
-       9 to 10 cycles
+       13 cycles
      - Back-to-back decrements of one handle, one cycle apart, on different
        lanes, bank idle
    * - No mask of the entries issued at the edge between
      - A decrement hits an entry that waited a cycle behind an older entry
        of its file and issued at the next edge, merges into the freed entry
-       and is lost, so a counter differs from its sum in 9 to 10 cycles
+       and is lost, so a counter differs from its sum in 14 cycles
      - Decrement of a handle whose entry waits one cycle behind another of
        its file
    * - Credits spent for each group at the port but returned for each
        lane at the bank
      - Two lanes of one handle give back two credits for the one spent,
-       and the credits owed no longer add up, in 7 cycles
+       and the credits owed no longer add up, in 11 cycles
      - Decrements of one handle on two or more links in one cycle,
-       followed by decrements on every credit, at depth ``CREDITS`` +
-       ``DEC_CREDITS``
+       followed by decrements on every credit
    * - Count less one retirement a cycle
      - Promised entries exceed the cache in 7 cycles
      - Burst of last decrements with increments alongside
@@ -990,13 +1034,54 @@ the first six and passes only when each stops on its own invariant.
      - A decrement reaches the cache in the cycle of its increment
      - Transmit-done assertion of the top's testbench
 
-The first six rows were run on the pipeline of this chapter. The others
+The first seven rows were run on the pipeline of this chapter. The others
 were run on the models' earlier forms, the fourth from the end with the
 hold threshold in place of the count, and the rules they test are
-unchanged. Returning the credit at the match register instead of the lane
-register was run on the form before the groups and passed, because it only
-counts a decrement twice for one cycle. It is rejected for the longer loop
-(section Decrement credit loop).
+unchanged.
+
+The trace at depth 3 runs as follows, one line for each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - State after the edge
+   * - 1
+     - The bank grants one counted increment credit and two decrement
+       credits, so the count is 3
+   * - 2
+     - It grants the second increment credit, which is not counted, and
+       the count stays 3
+   * - 3
+     - A descriptor of handle 0 loads the increment register
+   * - 4
+     - The increment loads the match register uncounted, so the count is
+       4, and the bank grants its credit again. A descriptor of handle 1
+       loads the increment register
+   * - 5
+     - Handle 0 takes an entry, which cannot issue before the next edge,
+       and the increment of handle 1 loads the match register, again
+       uncounted. The count is 5, two past the depth
+
+At the chapter's sizes the excess of one at edge 4 finds six or more
+waiting entries, one of which issues at edge 5, so this trace needs a depth
+below the chapter's floor.
+
+Four alternatives no longer fail at these sizes, and ``make
+model-alternatives`` does not run them. Counting no increment credit
+(``COUNTED_CREDITS`` 0) passed at depth 6 (173,218 states) and depth 5. It
+can only fail in the first check, and with at most four handles that needs
+a depth of 3, where the rule with one counted credit fails already, so the
+reduced model cannot show it. A room that wraps as a 7-bit difference, the
+decrement grant without room for the increment grant, and the credit
+returned at the skid output register passed at depths 5 and 6 (at most
+194,670 states). At depth 6 the first two reached exactly the states of
+the bank's own rules, so the room never decided a grant there. Returning the
+credit at the match register instead of the lane register was run on the
+form before the groups and passed, because it only counts a decrement twice
+for one cycle. It is rejected for the longer loop (section Decrement credit
+loop).
 
 Unit testbench
 --------------

@@ -1,19 +1,20 @@
 -- one counter bank, cycle by cycle, at a reduced size: two decrement lanes
 -- instead of four, two register files instead of four, three handles (two
--- sharing a file), one copy per descriptor, one increment credit, counters
--- saturating at 3
+-- sharing a file), one copy per descriptor, two increment credits of which
+-- one is counted, counters saturating at 3
 
 const
   LANES: 2;
   SRAMS: 2;
-  HANDLES: 3;
-  DEPTH: 3;          -- credits of both kinds and nothing more
-  CREDITS: 1;
+  HANDLES: 3;        -- four run past five minutes
+  DEPTH: 6;          -- DEC_CREDITS + COUNTED_CREDITS + the three inputs of the match register
+  CREDITS: 2;
+  COUNTED_CREDITS: 1;
   DEC_CREDITS: 2;
-  QUEUE_DEPTH: 2;     -- cut from 2 * SRAMS so that three handles fill it
+  QUEUE_DEPTH: 4;     -- 2 * SRAMS, as 8 is to four files
   COUNT_MAX: 3;
   DELTA_MAX: 8;       -- 2 * COUNT_MAX + 2, as 512 is to 255
-  COPIES_MAX: 1;      -- two copies or two credits take the run past five minutes
+  COPIES_MAX: 1;      -- two copies took an earlier form past five minutes
   SURPLUS: 1;         -- surplus decrements in one run
   FORWARD: true;      -- lanes match the groups allocating in the same cycle
   ISSUED_MASK: true;  -- hits on entries that issued at the edge between are dropped
@@ -22,6 +23,11 @@ const
   RETURN_AT_LANE: true;  -- the credit cap frees a credit at the lane register, not the match register
   INC_FIRST: true;    -- the decrement grant leaves room for the increment grant of the same cycle
   GROUP_RETURN: true; -- the bank returns one credit per distinct handle of its lane registers, as the port spends them
+  COUNT_FIRST: true;  -- the count takes the first COUNTED_CREDITS credits held, not all of them
+  GRANT_UNCOUNTED: true;  -- a credit that will not be counted is granted whatever the room
+  COUNTED_FIRST: true;  -- the decrement grant leaves room only for a counted increment grant
+  SIGNED_ROOM: true;  -- the room is signed, not a 7-bit difference that wraps
+  KEEP_PLACE: true;   -- an empty free queue keeps one place back from the issue limit
 
 type
   handle_t: 0..HANDLES-1;
@@ -110,8 +116,7 @@ var
 
 function sram_of(h: handle_t): sram_t;
 begin
-  if h < 2 then return 0; end;
-  return 1;
+  return h % SRAMS;
 end;
 
 function saturate(x: -64..64): delta_t;
@@ -367,16 +372,23 @@ begin
   return n;
 end;
 
+-- places the free queue rule leaves for RMWs issuing now
+function issue_limit(keep: boolean): -QUEUE_DEPTH-SRAMS-1..QUEUE_DEPTH;
+begin
+  if keep & queue_count = 0 then return QUEUE_DEPTH - rmws_in_flight() - 1; end;
+  return QUEUE_DEPTH - queue_count - rmws_in_flight();
+end;
+
 -- free queue rule: room for every RMW in flight and every one issuing now,
 -- the files taking turns
 function issues(s: sram_t): boolean;
 var
-  room: -QUEUE_DEPTH..QUEUE_DEPTH;
+  room: -QUEUE_DEPTH-SRAMS-1..QUEUE_DEPTH;
   ahead: 0..SRAMS;
   t: sram_t;
 begin
   if candidate_of(s) = DEPTH then return false; end;
-  room := QUEUE_DEPTH - queue_count - rmws_in_flight();
+  room := issue_limit(KEEP_PLACE);
   ahead := 0;
   for j: sram_t do
     t := (first_sram + j) % SRAMS;
@@ -448,17 +460,45 @@ begin
   return lane_count();
 end;
 
--- the grant's count: entries in use, increment credits held, decrement
--- credits granted and not yet past the lane registers, and every group of
--- the match register as a new entry
+-- increment credits held that the count takes
+function held_counted(): credit_t;
+begin
+  if COUNT_FIRST & held > COUNTED_CREDITS then return COUNTED_CREDITS; end;
+  return held;
+end;
+
+-- the grant's count: entries in use, increment credits held and counted,
+-- decrement credits granted and not yet past the lane registers, and every
+-- group of the match register as a new entry
 function committed(): 0..DEPTH+2*LANES+1+CREDITS+DEC_CREDITS;
 var
   n: 0..DEPTH+2*LANES+1+CREDITS+DEC_CREDITS;
   leader: boolean;
 begin
-  n := used + held + dec_owed;
+  n := used + held_counted() + dec_owed;
   for i: input_t do
     if match[i].valid then
+      leader := true;
+      for m: input_t do
+        if m < i & match[m].valid then
+          if match[m].handle = match[i].handle then leader := false; end;
+        end;
+      end;
+      if leader then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- groups of the match register that take a new entry at the next edge
+function allocating(): 0..LANES+1;
+var
+  n: 0..LANES+1;
+  leader: boolean;
+begin
+  n := 0;
+  for i: input_t do
+    if match[i].valid & !merges(i) then
       leader := true;
       for m: input_t do
         if m < i & match[m].valid then
@@ -497,10 +537,12 @@ var
   frees: boolean;
   leader: boolean;
   lost: boolean;
+  kept: used_t;
   target: 0..DEPTH;
   group: entry_t;
-  room: -16..16;
+  room: -16..160;
   grant: boolean;
+  counted_grant: boolean;
   dec_grant: 0..LANES;
   dec_in_flight: -LANES..DEC_CREDITS;
   sent: 0..LANES;
@@ -601,6 +643,7 @@ begin
       end;
     end;
   end;
+  kept := next_used;
   for i: input_t do
     if match[i].valid then
       leader := true;
@@ -647,7 +690,7 @@ begin
           next_entries[target].has_copy := next_entries[target].has_copy | group.has_copy;
           next_entries[target].surplus := next_entries[target].surplus + group.surplus;
         else
-          assert next_used < DEPTH "no free cache entry";
+          assert used + next_used - kept < DEPTH "no free cache entry";
           next_entries[next_used] := group;
           next_used := next_used + 1;
         end;
@@ -697,9 +740,15 @@ begin
 
   -- increment and decrement credits from the registered count
   room := DEPTH - counted();
+  if !SIGNED_ROOM & room < 0 then room := room + 128; end;
   if inc.valid then inc_in := 1; else inc_in := 0; end;
-  grant := held - inc_in < CREDITS & room >= 1;
-  if grant & INC_FIRST then room := room - 1; end;
+  counted_grant := !COUNT_FIRST | held - inc_in < COUNTED_CREDITS;
+  if GRANT_UNCOUNTED then
+    grant := held - inc_in < CREDITS & (!counted_grant | room >= 1);
+  else
+    grant := held - inc_in < CREDITS & room >= 1;
+  end;
+  if grant & INC_FIRST & (counted_grant | !COUNTED_FIRST) then room := room - 1; end;
   dec_in_flight := dec_owed;
   if RETURN_AT_LANE then dec_in_flight := dec_owed - lane_return(); end;
   dec_grant := 0;
@@ -826,8 +875,16 @@ begin
   draining := true;
 end;
 
-invariant "commitments fit the cache"
-  committed() <= DEPTH;
+-- groups take entries that were free at the start of the cycle, so an
+-- entry issuing at the same edge does not count as free
+invariant "every group finds a free entry"
+  used + allocating() <= DEPTH;
+
+invariant "the count exceeds the depth by one at most"
+  committed() <= DEPTH + 1;
+
+invariant "the free queue leaves a place in every cycle"
+  issue_limit(KEEP_PLACE) >= 1;
 
 invariant "decrement credits add up"
   dec_owed = dec_credit + landing + port_credits + skid_groups() + lane_groups();

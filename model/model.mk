@@ -1,35 +1,44 @@
 # protocol models of the counter bank, run outside CI
 
 MODEL_DIR := $(BUILD)/bank/model
-MODEL_THREADS ?= 3
+MODEL_THREADS ?= 4
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection off
 
 .PHONY: model model-alternatives
-model: $(MODEL_DIR)/update_protocol.pass $(MODEL_DIR)/bank_pipeline_depth3.pass $(MODEL_DIR)/bank_pipeline_depth5.pass
+model: $(MODEL_DIR)/update_protocol.pass $(MODEL_DIR)/bank_pipeline_depth6.pass $(MODEL_DIR)/bank_pipeline_depth5.pass
 
 $(MODEL_DIR)/update_protocol.m: model/update_protocol.m
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the pipeline model runs at two depths: 3 is exactly the credits of both kinds, 5 leaves room for a group
+# the pipeline model runs at its floor, the decrement credits, the counted
+# increment credit and one entry for each input of the match register, and
+# one below it
 $(MODEL_DIR)/bank_pipeline_depth%.m: model/bank_pipeline.m
 	@mkdir -p $(@D)
-	sed 's/^  DEPTH: 3; /  DEPTH: $*; /' $< > $@
+	sed 's/^  DEPTH: 6; /  DEPTH: $*; /' $< > $@
 	grep -q '^  DEPTH: $*; ' $@
 
 # alternatives that must fail, each on its own invariant
-ALTERNATIVES := no_outstanding return_at_skid no_increment_room no_forward no_issued_mask return_per_lane
-no_outstanding_SWITCH := COUNT_OUTSTANDING
-return_at_skid_SWITCH := COUNT_SKID
-no_increment_room_SWITCH := INC_FIRST
-no_forward_SWITCH := FORWARD
-no_issued_mask_SWITCH := ISSUED_MASK
-return_per_lane_SWITCH := GROUP_RETURN
+ALTERNATIVES := no_place_kept below_floor below_floor_entries no_outstanding no_forward no_issued_mask return_per_lane
+
+# four handles, two to a file, so that four last decrements can free in two cycles
+FOUR_HANDLES := -e 's/^  HANDLES: 3;/  HANDLES: 4;/'
+BELOW_FLOOR := -e 's/^  DEPTH: 6; /  DEPTH: 3; /'
+
+no_place_kept_EDIT := -e 's/^  KEEP_PLACE: true; /  KEEP_PLACE: false;/' $(FOUR_HANDLES)
+below_floor_EDIT := $(BELOW_FLOOR)
+# the count check stops the run before the cache overflows, so it is left out here
+below_floor_entries_EDIT := $(BELOW_FLOOR) $(FOUR_HANDLES) -e '/^invariant "the count exceeds/,+1d'
+no_outstanding_EDIT := -e 's/^  COUNT_OUTSTANDING: true; /  COUNT_OUTSTANDING: false;/' -e 's/^  DEPTH: 6; /  DEPTH: 5; /'
+no_forward_EDIT := -e 's/^  FORWARD: true; /  FORWARD: false;/'
+no_issued_mask_EDIT := -e 's/^  ISSUED_MASK: true; /  ISSUED_MASK: false;/'
+return_per_lane_EDIT := -e 's/^  GROUP_RETURN: true; /  GROUP_RETURN: false;/'
 
 $(MODEL_DIR)/alternative_%.m: model/bank_pipeline.m
 	@mkdir -p $(@D)
-	sed 's/^  $($*_SWITCH): true; /  $($*_SWITCH): false;/' $< > $@
-	grep -q '^  $($*_SWITCH): false;' $@
+	sed $($*_EDIT) $< > $@
+	! cmp -s $< $@
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
@@ -46,9 +55,10 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
 # an alternative passes only when its verifier stops on the expected invariant
 model-alternatives: $(foreach alternative,$(ALTERNATIVES),$(MODEL_DIR)/alternative_$(alternative).fail)
 
-$(MODEL_DIR)/alternative_no_outstanding.fail: EXPECTED := commitments fit the cache
-$(MODEL_DIR)/alternative_return_at_skid.fail: EXPECTED := commitments fit the cache
-$(MODEL_DIR)/alternative_no_increment_room.fail: EXPECTED := commitments fit the cache
+$(MODEL_DIR)/alternative_no_place_kept.fail: EXPECTED := the free queue leaves a place in every cycle
+$(MODEL_DIR)/alternative_no_outstanding.fail: EXPECTED := the count exceeds the depth by one at most
+$(MODEL_DIR)/alternative_below_floor.fail: EXPECTED := the count exceeds the depth by one at most
+$(MODEL_DIR)/alternative_below_floor_entries.fail: EXPECTED := every group finds a free entry
 $(MODEL_DIR)/alternative_no_forward.fail: EXPECTED := one waiting entry per handle
 $(MODEL_DIR)/alternative_no_issued_mask.fail: EXPECTED := each counter equals its sum
 $(MODEL_DIR)/alternative_return_per_lane.fail: EXPECTED := decrement credits add up
