@@ -86,7 +86,7 @@ sim-four-state: $(TB_BUILD)/simulator/sources.f
 	[ $$failed -eq 0 ]
 
 # unit testbench of the counter bank, one build per cache depth
-BANK_TB_DEPTHS := 8 13 16 20 27 32
+BANK_TB_DEPTHS := 8 13 16 19 20 27 32
 BANK_TB_RTL := rtl/lib/erc_clock_gate.sv rtl/lib/erc_rf_128x64.sv rtl/top/erc_bank.sv rtl/top/erc_bank_cache.sv \
   rtl/top/erc_bank_flow.sv rtl/top/erc_bank_free_queue.sv rtl/top/erc_bank_rmw.sv
 BANK_TB_SOURCES := rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeregfile_128x64.sv $(BANK_TB_RTL) tb/unit/erc_bank_tb.sv

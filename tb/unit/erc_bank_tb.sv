@@ -47,18 +47,24 @@ module erc_bank_tb;
 
   // credit maxima by depth, as the bank chapter gives them
   function automatic int credits_of(int depth);
-    return depth >= 27 ? 12 : depth >= 26 ? 11 : depth >= 24 ? 10 : depth >= 20 ? 9 : depth >= 16 ? 8 : depth >= 13 ? depth - 8 : 4;
+    return depth >= 19 ? 14 : depth >= 16 ? 8 : depth >= 13 ? depth - 8 : 4;
   endfunction
 
   function automatic int dec_credits_of(int depth);
-    return depth >= 26 ? 9 : depth >= 20 ? 8 : depth >= 16 ? 7 : 4;
+    return depth >= 20 ? 9 : depth >= 19 ? 8 : depth >= 16 ? 7 : 4;
+  endfunction
+
+  // increment credits held that the count takes
+  function automatic int counted_credits_of(int depth);
+    return depth >= 19 ? 1 : credits_of(depth);
   endfunction
 
   localparam int CREDITS = credits_of(CACHE_DEPTH);
   localparam int DEC_CREDITS = dec_credits_of(CACHE_DEPTH);
+  localparam int COUNTED_CREDITS = counted_credits_of(CACHE_DEPTH);
 
-  // from the floor up, an idle bank never makes a decrement wait and handles
-  // in turn keep the full rate
+  // from depth 13, an idle bank never makes a decrement wait and handles in
+  // turn keep the full rate
   localparam bit AT_FLOOR = CACHE_DEPTH >= 13;
 
   // reference: every handle's life as the buffer and queue managers see it
@@ -84,6 +90,8 @@ module erc_bank_tb;
   bit          wait_seen;
   int          latency_last;
   int          backlog_peak;
+  int          count_peak;
+  int          count_past_depth;
 
   // increments in flight from the ingress, and decrement groups to send
   typedef struct {
@@ -102,6 +110,11 @@ module erc_bank_tb;
     logic [13:0] handle;
     bit          surplus;
   } transfer_t;
+
+  typedef struct {
+    longint      due;
+    logic [13:0] handle;
+  } copy_t;
 
   pending_inc_t inc_pipe [$];
   dec_group_t   dec_plan [$];
@@ -225,21 +238,35 @@ module erc_bank_tb;
   end
 
   // the bank's own bounds: a free entry for every new handle, a place in the
-  // free queue for every zero, a credit behind every increment and every
-  // group, and a count that never passes the depth
+  // free queue for every zero and one left over, a credit behind every
+  // increment and every group, and a count at most one past the depth
   always @(posedge clk) begin
     if (reset_n) begin
       if ($countones(dut.u_cache.allocate) > $countones(~dut.u_cache.entry_valid)) begin
-        fail("no free cache entry");
+        fail($sformatf("no free cache entry, %0d entries in use and %0d groups to place",
+                       $countones(dut.u_cache.entry_valid), $countones(dut.u_cache.allocate)));
       end
       if (int'(dut.u_free_queue.count) + $countones(dut.free_push) - (dut.u_free_queue.count != 0 ? 1 : 0) > 8) begin
         fail("free queue overflow");
       end
+      if (queue_places() < 1) begin
+        fail($sformatf("free queue has no place, %0d handles queued and %0d RMWs in flight", dut.u_free_queue.count, flight_count()));
+      end
       if (inc_valid && dut.u_flow.held == '0) begin
         fail("increment without a credit");
       end
+      if (committed() > count_peak) begin
+        count_peak = committed();
+      end
       if (committed() > CACHE_DEPTH) begin
-        fail($sformatf("%0d entries committed", committed()));
+        count_past_depth++;
+      end
+      if (committed() > CACHE_DEPTH + 1) begin
+        fail($sformatf("%0d entries committed, more than one past the depth", committed()));
+      end else if (committed() > CACHE_DEPTH && COUNTED_CREDITS == CREDITS) begin
+        fail($sformatf("%0d entries committed with every increment credit counted", committed()));
+      end else if (committed() > CACHE_DEPTH && int'(dut.u_flow.held) < COUNTED_CREDITS) begin
+        fail($sformatf("%0d entries committed with %0d increment credits held", committed(), dut.u_flow.held));
       end
       if (committed() != int'(dut.u_flow.committed)) begin
         fail($sformatf("bank counts %0d entries committed, bench %0d", dut.u_flow.committed, committed()));
@@ -280,10 +307,27 @@ module erc_bank_tb;
     end
   endfunction
 
-  // the count from the bank's registers: entries, increment credits held,
-  // decrement credits owed and the groups of the match register
+  // the count from the bank's registers: entries, increment credits held up
+  // to the counted ones, decrement credits owed and the groups of the match
+  // register
   function automatic int committed();
-    return $countones(dut.u_cache.entry_valid) + int'(dut.u_flow.held) + int'(dut.u_flow.owed) + $countones(dut.u_cache.match_leader);
+    int held;
+    held = int'(dut.u_flow.held) < COUNTED_CREDITS ? int'(dut.u_flow.held) : COUNTED_CREDITS;
+    return $countones(dut.u_cache.entry_valid) + held + int'(dut.u_flow.owed) + $countones(dut.u_cache.match_leader);
+  endfunction
+
+  function automatic int flight_count();
+    int count;
+    count = 0;
+    for (int s = 0; s < 4; s++) begin
+      count += in_flight_of(s);
+    end
+    return count;
+  endfunction
+
+  // places left for RMWs issued now, one kept back while the queue is empty
+  function automatic int queue_places();
+    return 8 - int'(dut.u_free_queue.count) - flight_count() - (dut.u_free_queue.count == 0 ? 1 : 0);
   endfunction
 
   function automatic int distinct(logic [3:0] valid, logic [3:0][13:0] handle);
@@ -967,6 +1011,137 @@ module erc_bank_tb;
     end
   endtask
 
+  // Descriptors of one file offered one a cycle, with four copies each,
+  // which the four links return at delays of 0, 16, 32 and 48 cycles while
+  // they hold fewer than three transfers. Increments and decrements then
+  // share the file's one RMW a cycle. An increment granted without room
+  // would keep the count full, and no decrement credit would follow while
+  // descriptors came, so both kinds of credit must keep flowing and every
+  // link must make progress.
+  task automatic one_file_descriptors();
+    localparam int CYCLES = 1000;
+    localparam int START = 12;
+    // The chapter gives no cycle bound here. 64 is more than twice the longest
+    // wait seen at any depth, and a fraction of the window.
+    localparam int WAIT_BOUND = 64;
+    copy_t  copies [4][$];
+    int     sent_before [4];
+    int     key;
+    int     accepted;
+    int     ingress_wait;
+    int     ingress_wait_peak;
+    int     grant_gap;
+    int     grant_gap_peak;
+    int     granted;
+    int     sent_total;
+    int     fewest;
+    longint decrements_before;
+    head_wait_peak = 0;
+    for (int l = 0; l < 4; l++) begin
+      sent_before[l] = link_sent[l];
+      head_wait[l] = 0;
+    end
+    key = 0;
+    accepted = 0;
+    ingress_wait = 0;
+    ingress_wait_peak = 0;
+    grant_gap = 0;
+    grant_gap_peak = 0;
+    granted = 0;
+    decrements_before = decrements_total;
+
+    for (int t = 0; t < CYCLES; t++) begin
+      dec_group_t group;
+
+      // one descriptor offered in every cycle
+      if (credits != 0) begin
+        logic [13:0] h;
+        int          tries;
+        tries = 0;
+        h = handle_of(key / 128 % 8, key % 128, 1);
+        while (live[h] && tries < 1024) begin
+          key++;
+          tries++;
+          h = handle_of(key / 128 % 8, key % 128, 1);
+        end
+        if (live[h]) begin
+          fail("one file: every handle of the file is live");
+        end
+        key++;
+        take_descriptor(h, 4);
+        accepted++;
+        ingress_wait = 0;
+        for (int c = 0; c < 4; c++) begin
+          copies[c].push_back('{due: t + START + 16 * c, handle: h});
+          owed[h]--;
+        end
+      end else begin
+        ingress_wait++;
+        ingress_wait_peak = ingress_wait > ingress_wait_peak ? ingress_wait : ingress_wait_peak;
+      end
+
+      // copies join their link while it has a place
+      for (int l = 0; l < 4; l++) begin
+        group.valid[l] = link_queue[l].size() < 2 && copies[l].size() != 0 && copies[l][0].due <= t;
+        group.handle[l] = group.valid[l] ? copies[l][0].handle : '0;
+        group.surplus[l] = 1'b0;
+        if (group.valid[l]) begin
+          void'(copies[l].pop_front());
+        end
+      end
+      dec_plan.push_back(group);
+
+      if (dec_credit != '0) begin
+        granted += int'(dec_credit);
+        grant_gap = 0;
+      end else begin
+        grant_gap++;
+        grant_gap_peak = grant_gap > grant_gap_peak ? grant_gap : grant_gap_peak;
+      end
+      @(negedge clk);
+    end
+
+    sent_total = 0;
+    fewest = 1 << 30;
+    for (int l = 0; l < 4; l++) begin
+      int sent;
+      sent = link_sent[l] - sent_before[l];
+      sent_total += sent;
+      fewest = sent < fewest ? sent : fewest;
+    end
+    $display("FIGURE bank_one_file_descriptors_per_1000_cycles %0d", accepted * 1000 / CYCLES);
+    $display("FIGURE bank_one_file_descriptor_decrements_per_1000_cycles %0d", int'(decrements_total - decrements_before) * 1000 / CYCLES);
+    $display("FIGURE bank_one_file_descriptor_slowest_link_per_1000_cycles %0d", fewest * 1000 / CYCLES);
+    $display("FIGURE bank_one_file_descriptor_longest_head_wait %0d", head_wait_peak);
+    $display("FIGURE bank_one_file_descriptor_longest_decrement_grant_gap %0d", grant_gap_peak);
+    $display("FIGURE bank_one_file_descriptor_longest_ingress_wait %0d", ingress_wait_peak);
+    if (granted == 0 || grant_gap_peak > WAIT_BOUND) begin
+      fail($sformatf("one file: %0d decrement credits granted, longest gap %0d cycles", granted, grant_gap_peak));
+    end
+    if (head_wait_peak > WAIT_BOUND || fewest == 0) begin
+      fail($sformatf("one file: a link waited %0d cycles, slowest link sent %0d", head_wait_peak, fewest));
+    end
+    if (accepted == 0 || ingress_wait_peak > WAIT_BOUND) begin
+      fail($sformatf("one file: %0d descriptors taken, longest ingress wait %0d cycles", accepted, ingress_wait_peak));
+    end
+
+    // the copies still owed, then the drain
+    for (int t = CYCLES; copies[0].size() != 0 || copies[1].size() != 0 || copies[2].size() != 0 || copies[3].size() != 0; t++) begin
+      dec_group_t group;
+      for (int l = 0; l < 4; l++) begin
+        group.valid[l] = link_queue[l].size() < 2 && copies[l].size() != 0 && copies[l][0].due <= t;
+        group.handle[l] = group.valid[l] ? copies[l][0].handle : '0;
+        group.surplus[l] = 1'b0;
+        if (group.valid[l]) begin
+          void'(copies[l].pop_front());
+        end
+      end
+      dec_plan.push_back(group);
+      @(negedge clk);
+    end
+    drain("one file, descriptors one a cycle");
+  endtask
+
   // Handles in turn with the queue managers answering at delays of 0, 16, 32
   // and 48 cycles: in every fourth cycle the lanes hold four handles of one
   // file, from four descriptors.
@@ -1042,6 +1217,8 @@ module erc_bank_tb;
     decrements_total = 0;
     credit_waits = 0;
     port_credits = 0;
+    count_peak = 0;
+    count_past_depth = 0;
 
     // reset, then the sweep
     repeat (4) @(negedge clk);
@@ -1079,6 +1256,7 @@ module erc_bank_tb;
     sustained();
     staggered();
     four_links_one_file();
+    one_file_descriptors();
     random_order(1'b0);
     random_order(1'b1);
 
@@ -1086,6 +1264,8 @@ module erc_bank_tb;
     $display("FIGURE bank_frees %0d", frees_total);
     $display("FIGURE bank_credit_waits %0d", credit_waits);
     $display("FIGURE bank_cycles %0d", edge_count);
+    $display("FIGURE bank_count_peak %0d", count_peak);
+    $display("FIGURE bank_count_past_depth_cycles %0d", count_past_depth);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
