@@ -277,4 +277,13 @@ layout, so a positive gap means that the flow read better.
      - 0
      - 0
      - 4,182, 7,062 um2 die
-
+   * - top
+     - bank unit testbench at depths 8 to 32, with 19 and 20
+       (``bank_unit_depth19.rst``)
+     - unit testbench, 7 of 7 pass in both simulators
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
