@@ -1134,11 +1134,13 @@ with handles in turn at equal delays and at delays of 0, 16, 32 and 48
 cycles, the same workload in random bank order, which records the credit
 waits against the rates of section Credits by depth, and four links
 offering distinct handles of one file of this bank in every cycle, in
-which every link must make progress. It
-checks every freed handle against its reference count, the error amounts,
-the count against the depth in every cycle, the free queue's places and
-both kinds of credit, and that the bank drains with all its credits
-granted. It runs at depths 8, 13, 16 and 27, and in the four-state
-simulator. It has not yet run on a bank with the pipeline of this chapter,
-nor on the groups and first links of the transmit-done port, which the
-top's testbench carries.
+which every link must make progress, and descriptors of one file of this
+bank at one a cycle with their transmit-dones waiting, in which decrement
+credits must keep being granted (design review B11). It checks every freed
+handle against its reference count, the error amounts, that every group
+finds a free entry, that the count never exceeds the depth by more than
+one and only while ``COUNTED_CREDITS`` credits are held (by none where
+every credit is counted), the free queue's place in every cycle, both
+kinds of credit, and that the bank drains with all its credits granted. It
+runs at depths 8, 13, 16, 19, 20, 27 and 32, in Verilator and in the
+four-state simulator (``runs/bank_unit_depth19.rst``).
