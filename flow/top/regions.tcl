@@ -1,11 +1,13 @@
 # The placer keeps every cell of no fence outside all fences, so glue from
 # synthesis and buffers from repair are given to the fence of the cells they
-# serve before each placement. A cell whose neighbours all lie in one fence
-# joins it, and a placed cell with neighbours in fences joins the nearest of
-# them if it stands within a few microns. A buffer chain that leaves a fence
-# has free neighbours, so only its buffers near the fence join: joining by
-# one fenced neighbour drew a whole chain of 60 repeaters from bank 0 to the
-# east margin into bank 0's region (-323 ps). Other cells, and those that touch a slice
+# serve before each placement. A cell whose fenced neighbours lie in one
+# fence joins it, and a placed cell between fences joins the nearest of them
+# if it stands within a few microns. A buffer joins by its neighbours only
+# when none of them is free, so that a repeater chain leaving a fence keeps
+# its buffers out of it but those near it: joining by one fenced neighbour
+# drew a chain of 60 repeaters from bank 0 to the east margin into bank 0's
+# region (-323 ps), and the same rule for every cell left the transmit-done
+# port's logic outside its fence (-312 ps). Other cells, and those that touch a slice
 # pin, stay free and are placed in the channels or the open band under the
 # slices. Nets of high fanout (clock roots, resets, scan enable) are not
 # followed, so clock buffers join the fence of the registers they drive.
@@ -90,7 +92,8 @@ proc adopt_free_cells {{max_fanout 40} {reach 5.0}} {
       foreach name $fences {
         dict incr counts $name
       }
-      if {[dict size $counts] == 1 && !$free_neighbour} {
+      set repeater [regexp {^(BUF|HB)} [$master getName]]
+      if {[dict size $counts] == 1 && !($repeater && $free_neighbour)} {
         set fences [list [dict keys $counts]]
       } elseif {[$inst isPlaced]} {
         set fences [lsort -real -index 1 [lmap name [dict keys $counts] {
