@@ -316,9 +316,91 @@ module erc_bus_monitor;
     endcase
   endfunction
 
+  // match register of each cache, read only
+  function automatic logic [31:0] valid_vector(int bank);
+    case (bank)
+      0: return 32'(erc_tb.dut.u_bank0.u_cache.entry_valid);
+      1: return 32'(erc_tb.dut.u_bank1.u_cache.entry_valid);
+      2: return 32'(erc_tb.dut.u_bank2.u_cache.entry_valid);
+      default: return 32'(erc_tb.dut.u_bank3.u_cache.entry_valid);
+    endcase
+  endfunction
+
+  function automatic logic [4:0] match_leaders(int bank);
+    case (bank)
+      0: return erc_tb.dut.u_bank0.u_cache.match_leader;
+      1: return erc_tb.dut.u_bank1.u_cache.match_leader;
+      2: return erc_tb.dut.u_bank2.u_cache.match_leader;
+      default: return erc_tb.dut.u_bank3.u_cache.match_leader;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] match_forwards(int bank, int i);
+    case (bank)
+      0: return erc_tb.dut.u_bank0.u_cache.match_forward[i];
+      1: return erc_tb.dut.u_bank1.u_cache.match_forward[i];
+      2: return erc_tb.dut.u_bank2.u_cache.match_forward[i];
+      default: return erc_tb.dut.u_bank3.u_cache.match_forward[i];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] match_hits(int bank, int i);
+    case (bank)
+      0: return 32'(erc_tb.dut.u_bank0.u_cache.match_hit[i]);
+      1: return 32'(erc_tb.dut.u_bank1.u_cache.match_hit[i]);
+      2: return 32'(erc_tb.dut.u_bank2.u_cache.match_hit[i]);
+      default: return 32'(erc_tb.dut.u_bank3.u_cache.match_hit[i]);
+    endcase
+  endfunction
+
+  // Entries that must be taken at each edge, from the match register: a leader with no forward, whose
+  // hits all fall on entries that left at the last edge. Entries are taken only among those free at
+  // the start of the cycle, so the new entries after the edge must equal that number.
+  logic [31:0] room_valid_q [4];
+  int          room_needed_q [4];
+  bit          room_primed;
+  int          taken_peak [4];
+
+  task automatic check_cache_room();
+    logic [31:0] valid;
+    logic [31:0] left;
+    logic [4:0]  leaders;
+    int          needed;
+    int          used;
+    int          taken;
+    for (int b = 0; b < 4; b++) begin
+      valid = valid_vector(b);
+      left = room_primed ? room_valid_q[b] & ~valid : '0;
+      if (room_primed) begin
+        taken = $countones(valid & ~room_valid_q[b]);
+        if (taken != room_needed_q[b]) begin
+          check($sformatf("cache of bank %0d: %0d groups of the match register needed a new entry at edge %0d, %0d were taken",
+                          b, room_needed_q[b], cycle - 1, taken));
+        end
+      end
+      leaders = match_leaders(b);
+      needed = 0;
+      for (int i = 0; i < 5; i++) begin
+        if (leaders[i] && match_forwards(b, i) == '0 && (match_hits(b, i) & ~left) == '0) begin
+          needed++;
+        end
+      end
+      used = $countones(valid);
+      if (used + needed > cache_depth) begin
+        check($sformatf("cache of bank %0d: %0d groups of the match register need a new entry at edge %0d with %0d of %0d entries in use",
+                        b, needed, cycle, used, cache_depth));
+      end
+      taken_peak[b] = (used + needed > taken_peak[b]) ? used + needed : taken_peak[b];
+      room_valid_q[b] = valid;
+      room_needed_q[b] = needed;
+    end
+    room_primed = 1'b1;
+  endtask
+
   // occupancy and the values seen in the three highest entries
   int   occupancy_peak [4];
   int   index_peak [4];
+  int   directed_peak [4] = '{-1, -1, -1, -1};
   logic [22:0] seen_one [4][3];
   logic [22:0] seen_zero [4][3];
 
@@ -340,6 +422,9 @@ module erc_bus_monitor;
       for (int e = 0; e < cache_depth; e++) begin
         if (entry_valid(b, e)) begin
           used++;
+          if (erc_tb.fill_depth_bank == b && e > directed_peak[b]) begin
+            directed_peak[b] = e;
+          end
           if (e > index_peak[b]) begin
             index_peak[b] = e;
             if (e >= cache_depth - 3) begin
@@ -504,8 +589,10 @@ module erc_bus_monitor;
             every[i].clear();
           end
         end
+        room_primed = 1'b0;
       end else begin
         probe_caches();
+        check_cache_room();
         monitor_core();
       end
     end
@@ -846,6 +933,10 @@ module erc_bus_monitor;
     for (int b = 0; b < 4; b++) begin
       $display("FIGURE cache_peak_bank%0d %0d", b, occupancy_peak[b]);
       $display("FIGURE cache_top_entry_bank%0d %0d", b, index_peak[b]);
+      $display("FIGURE cache_taken_peak_bank%0d %0d", b, taken_peak[b]);
+      if (directed_peak[b] >= 0) begin
+        $display("FIGURE fill_depth_top_entry_bank%0d %0d", b, directed_peak[b]);
+      end
       for (int t = 0; t < 3; t++) begin
         $display("cache of bank %0d, entry %0d of %0d: %0d of 23 key, file, change and increment bits seen at both values",
                  b, cache_depth - 3 + t, cache_depth, $countones(seen_one[b][t] & seen_zero[b][t]));

@@ -227,6 +227,7 @@ module erc_tb;
   longint frees_total;
   longint zero_accept_cycle [HANDLES];
   bit     latency_mcast;
+  int     fill_depth_bank = -1;
 
   // ring accesses whose outcome a reset may leave open
   bit          background_on;
@@ -1665,6 +1666,48 @@ module erc_tb;
     drain(what, 20000);
   endtask
 
+  // The cache of one bank held at the most entries that its count allows. Distinct last
+  // transmit-dones of one counter SRAM arrive four a cycle while descriptors of that SRAM reach the
+  // bank one a cycle. The file issues one RMW a cycle against one increment a cycle, so the count
+  // stays at the depth, no decrement credit is granted and the groups in flight all take entries.
+  task automatic fill_depth(int bank, int sram);
+    string what;
+    int    burst [$];
+    int    handle;
+    int    start;
+    what = $sformatf("cache of bank %0d at its depth from counter SRAM %0d", bank, sram);
+    set_delays(0, 1, 300, 400);
+    hold_txd(1'b1);
+    for (int i = 0; i < 64; i++) begin
+      burst.push_back(take_random_handle(bank, sram));
+    end
+    foreach (burst[i]) begin
+      send(make_descriptor(burst[i], 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    wait_copies(20000);
+    wait_cycles(20);
+
+    // the burst four a cycle, and descriptors of the same SRAM one a cycle ahead of it
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      txd_queue[k].delete();
+    end
+    start = int'(cycle) + 16;
+    foreach (burst[i]) begin
+      txd_insert(i % 4, burst[i], start + i / 4);
+    end
+    for (int k = 0; k < 4; k++) begin
+      qm_txd_hold[k] = 1'b0;
+    end
+    fill_depth_bank = bank;
+    for (int i = 0; i < 48; i++) begin
+      handle = take_random_handle(bank, sram);
+      bm_script.push_back(make_descriptor(handle, 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    drain(what, 20000);
+    fill_depth_bank = -1;
+  endtask
+
   task automatic run_free_burst();
     load_spread();
     load_zero();
@@ -1680,6 +1723,8 @@ module erc_tb;
       for (int trial = 0; trial < 8; trial++) begin
         fill_top(b, trial % 4, 3 * (trial / 4), trial[0]);
       end
+      fill_depth(b, b);
+      fill_depth(b, 3 - b);
     end
     bm_bank = -1;
     bm_sram = -1;
