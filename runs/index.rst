@@ -277,4 +277,13 @@ layout, so a positive gap means that the flow read better.
      - 0
      - 0
      - 4,182, 7,062 um2 die
-
+   * - top
+     - testbench at depth 19, cache overflow check and fill to the top entry
+       (``bench_cache_depth19.rst``)
+     - RTL simulation, 12 of 12 runs pass
+     - not measured
+     - not measured
+     - not measured
+     - not placed
+     - not routed
+     - not synthesized
