@@ -287,3 +287,13 @@ layout, so a positive gap means that the flow read better.
      - not run
      - not run
      - not run
+   * - top
+     - testbench at depth 19, cache overflow check and fill to the top entry
+       (``bench_cache_depth19.rst``)
+     - RTL simulation, 12 of 12 runs pass
+     - not measured
+     - not measured
+     - not measured
+     - not placed
+     - not routed
+     - not synthesized
