@@ -347,6 +347,19 @@ entries that merge hints can keep from issuing. Below depth 19 the bank
 counts every increment credit held, as the rule leaves too few entries
 there for a useful ``DEC_CREDITS``.
 
+The highest entry that a cycle can take is bounded by the count as well.
+Entries are taken in index order among those free at the start of the
+cycle, so an edge that takes entry e has V + A at least e + 1, where A is
+the groups of the match register that take an entry, and V + A is at most
+D - C - O - (M - A) while the count is within the depth. The top entry,
+D - 1, therefore needs no increment credit counted, no decrement credit
+owed and every group of the match register taking an entry at one edge.
+The testbench's directed fill reaches entry 17 at depth 19 in every bank
+and no sequence found reaches entry 18 (``runs/bench_cache_depth19.rst``).
+Entry 18 is the room that the overflow bound needs for a counted increment
+credit, and it serves only when the credits held run out while the count
+stays full.
+
 The count is at most D + 1, 33 at depth 32, and the room, D less the count,
 is signed, so that at an excess of one the bank grants nothing. The
 decrement grant is the largest number from 0 to 4 that fits the room.

@@ -2,7 +2,7 @@ Top testbench at cache depth 19
 ===============================
 
 The bank now counts one increment credit held from depth 19, grants
-increment credits up to 14 whatever the room, and keeps one free-queue place
+increment credits up to 14, and keeps one free-queue place
 back while the queue is empty. ``CACHE_DEPTH`` is 19, with 8 decrement
 credits. The bank RTL of that change lands on its own. The figures below are
 from ``make sim THREADS=4`` on that RTL with the bench of commit ``81c06da``,
@@ -75,7 +75,17 @@ each bank, on SRAMs b and 3 - b.
      - 18
      - 18
 
-Entry 18 is never taken, by any sequence. The counter banks chapter
+The derivation below was made on the first form of the change, in which an
+increment credit that would not be counted was granted whatever the room.
+The final RTL grants every increment credit only with room (design review
+B11). ``make sim THREADS=4`` at commit ``f7dc465``, on the final RTL, again
+passed 12 of 12 runs with ``FIGURE fill_depth_top_entry_bankN 17`` in every
+bank. Under the final rule the credits held can fall below
+``COUNTED_CREDITS`` while the count stays at the depth, so the first point
+below no longer holds in every cycle, and entry 18 is not excluded by this
+argument. No sequence found takes it.
+
+On the first form, entry 18 is never taken, by any sequence. The counter banks chapter
 (section Entries beyond the count) allows the count one past the depth after
 an uncounted increment, but at depth 19 that never happens. With D the
 depth, V the entries in use, O the decrement credits owed, M the groups of
