@@ -293,13 +293,16 @@ ci-early-top:
 
 # Every level from its sources to GDS, signed off, then the project's own
 # checks. Once the slice is laid out, its sign-off runs beside the top's
-# layout and sign-off, each lane at a pinned core count.
+# layout, each lane at a pinned core count. The top's sign-off reads the
+# slice's report, so it follows both. Each sign-off records its figures in
+# runs/signoff.csv, which is committed with the run's results.
 SIGNOFF_FIRST := slice
 SIGNOFF_LANE_SLICE := signoff-slice
-SIGNOFF_LANE_TOP := top signoff-top
-SIGNOFF_LAST := bus-routes flat-timing slice-budgets bus-plan scan-sim xprop-sim check-targets
+SIGNOFF_LANE_TOP := top
+SIGNOFF_LAST := signoff-top bus-routes flat-timing slice-budgets bus-plan scan-sim xprop-sim check-targets
+SIGNOFF_RECORD ?= --record
 SIGNOFF_SLICE_CORES ?= 4
-SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_TOP_CORES ?= 12
 
 signoff:
 	@mkdir -p $(CHECKS)/signoff/lanes
@@ -322,7 +325,7 @@ signoff-lane:
 	$(call run_steps,$(LANE_STEPS),$(CHECKS)/signoff,$(SIGNOFF_STEP_TIMEOUT))
 
 signoff-slice:
-	signoff run $(SLICE_SIGNOFF_CONFIG) --out $(SLICE_SIGNOFF) -j $(SIGNOFF_SLICE_CORES)
+	signoff run $(SLICE_SIGNOFF_CONFIG) --out $(SLICE_SIGNOFF) -j $(SIGNOFF_SLICE_CORES) $(SIGNOFF_RECORD)
 
 signoff-top:
-	signoff run $(TOP_SIGNOFF_CONFIG) --out $(TOP_SIGNOFF) -j $(SIGNOFF_TOP_CORES)
+	signoff run $(TOP_SIGNOFF_CONFIG) --out $(TOP_SIGNOFF) -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD)
