@@ -117,7 +117,7 @@ flat-timing:
 	    corner=$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) corner $$role); \
 	    log=$(FLAT_TIMING)/$$mode.$$corner.log; \
 	    FLAT_MODE=$$mode FLAT_ROLE=$$role FLAT_CORNER=$$corner \
-	    FLAT_SDC="$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) sdc $$mode)" \
+	    FLAT_SDC=$(TOP_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
 	    FLAT_SLICE_SDC="$$($(SETTINGS) $(SLICE_SIGNOFF_CONFIG) sdc $$mode)" \
 	    FLAT_VARS="$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) vars $$mode)" \
 	    FLAT_LIBS="$(call kit_libs,$${corner}) $$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) macro_libs $$role erc_slice)" \

@@ -57,11 +57,15 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design erc_top
 
-# constraints of the mode, with the tree built
-set ::clock_tree_built 1
+# The top's constraints of the mode as its own sign-off resolved them at
+# this corner, so that its port budgets count from the same reference pins.
+# Sourced here, the helper would pick them among both levels' registers,
+# before the parasitics, and one new slice moved that pin by 64 ps.
+set_cmd_units -time ns
 foreach sdc $::env(FLAT_SDC) {
-  source $sdc
+  read_sdc $sdc
 }
+set_cmd_units -time ps
 set_propagated_clock [all_clocks]
 
 # The timer passes no rising edge through a clock gate whose test enable is
