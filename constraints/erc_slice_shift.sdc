@@ -40,15 +40,17 @@ set_input_delay {*}$core -max 600 $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
 
 # clk: copy link, east edge
-set_output_delay {*}$core -max 600 [get_ports {copy_valid copy_data[*]}]
-set_output_delay {*}$core -min 0 [get_ports {copy_valid copy_data[*]}]
+# The outputs' minimum lets the top's capture registers be clocked up to
+# 30 ps after the slice's own.
+set_output_delay {*}$core -max 700 [get_ports {copy_valid copy_data[*]}]
+set_output_delay {*}$core -min -30 [get_ports {copy_valid copy_data[*]}]
 set_input_delay {*}$core -max 600 [get_ports copy_credit]
 set_input_delay {*}$core -min 0 [get_ports copy_credit]
 
 # clk: count report, slot request and walk credit, south edge
 set south_outputs [get_ports {count_valid count[*] slot_req walk_credit}]
-set_output_delay {*}$core -max 600 $south_outputs
-set_output_delay {*}$core -min 0 $south_outputs
+set_output_delay {*}$core -max 700 $south_outputs
+set_output_delay {*}$core -min -30 $south_outputs
 
 # clk: core reset and slice index
 set_input_delay {*}$core -max 300 [get_ports core_reset_n]
@@ -58,26 +60,37 @@ set_input_delay {*}$core -min 0 [get_ports core_reset_n]
 set_input_delay {*}$core -max 200 [get_ports {slice_id[*]}]
 set_input_delay {*}$core -min 0 [get_ports {slice_id[*]}]
 
-# clk: scan chains 0 to 2 and the test controls, 40% of the shift period
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_en test_mode}]
-set_input_delay {*}$core -max 4000 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 4000 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+# clk: test controls, 40% of the shift period
+set_input_delay {*}$core -max 4000 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+
+# clk: scan chains 0 to 2
+# The top wires these ports straight to its own scan pins, so each budget is
+# the top pin's own plus the top's leg. The minimum covers the slice's
+# registers being clocked up to 30 ps after the top's at FF.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$core -max 4500 $core_scan_inputs
+set_input_delay {*}$core -min -30 $core_scan_inputs
+set_output_delay {*}$core -max 4500 $core_scan_outputs
+set_output_delay {*}$core -min -30 $core_scan_outputs
 
 # ring_clk: ring, north edge
-set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+# The ring enters u_slice0 straight from the top's ring pins, so the inputs
+# take the top pin's 4000 ps and 500 ps for its leg, which the slice can
+# spare at 10 ns. Scan chain 3 below is wired the same way.
+set_input_delay {*}$ring -max 4500 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring -min -30 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # ring_clk: ring reset and scan chain 3
 set_input_delay {*}$ring -max 300 [get_ports ring_reset_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_reset_n]
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[3]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[3]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
+set_input_delay {*}$ring -max 4500 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring -min -30 [get_ports {scan_in[3]}]
+set_output_delay {*}$ring -max 4500 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring -min -30 [get_ports {scan_out[3]}]
 
 # crossings between clk and ring_clk
 # The clocks stay asynchronous during test, and no chain mixes them. Each

@@ -59,8 +59,9 @@ A port budget is the time outside the level, counted from the mean clock
 arrival at the level's registers. The files set it with
 ``at_mean_arrival`` from the sign-off helper, which gives ``-clock`` before
 the tree and adds a ``-reference_pin`` at the register nearest the mean
-once the tree is built. The minimum delay of every port is 0, so hold is
-checked as if the outside took no time at all.
+once the tree is built. The minimum delay of every port of the top is 0,
+so hold is checked there as if the outside took no time at all. The slice's
+minimums follow from the top and are given below.
 
 The top's budgets are the specification's.
 
@@ -100,109 +101,196 @@ The top's budgets are the specification's.
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-Every slice port is driven or captured by one register of the top, whose
-distance from the pin is set by the floorplan and the bus plan: four slices
-87 um wide with 12 um channels, the descriptor station in channel 1 to 2,
-the copy station in channel 2 to 3, and the count merge and credit station
-in the strip under ``u_slice1`` and ``u_slice2``. The slice is one
-partition placed four times, so each budget covers its longest leg over the
-four copies. The slice as first placed is 65 um wide, not 87, which only
-shortens these legs. Inside the slice every port has a buffer at its pin and
-a port register next to it.
+The slice is one partition placed four times, so each budget covers the
+longest leg over the four copies. On the final top the slices are 64.6 um
+wide, with west edges at x = 79.5, 156.0, 232.4 and 308.9 um and channels of
+11.9 um between them. Their copy pins lie on the east edge, their count,
+request and credit pins on the south edge, and their ring and scan pins on
+the north edge, under the top's own ring and scan pins. Inside the slice
+every port has a buffer at its pin and a port register next to it, or, for
+a scan port, the first or last flop of its chain.
+
+Most slice ports are driven or captured by a register of the top. The scan
+ports and the ring ports of ``u_slice0`` are wired straight to the top's own
+pins, and the ring runs straight from each slice's ring node into the next
+slice's, with no register of the top between.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 18 12 12 12
+   :widths: 22 24 14 14 14 12
 
    * - Ports
-     - Top register
+     - Top register or pin
      - Longest leg
-     - Outside
+     - Outside, max and min
      - Inside
      - Clock
    * - ``in_desc_valid``, ``in_desc_data``, ``in_slot``, ``in_slot_slice``
      - Broadcast register (``u_slice0``, ``u_slice1``), descriptor station
        (``u_slice2``, ``u_slice3``)
-     - 110 um, west margin to ``u_slice1``
-     - 600 ps
+     - 110 um
+     - 600 ps, 0
      - 400 ps
      - ``clk``
-   * - ``copy_valid``, ``copy_data`` out, ``copy_credit`` in
-     - Copy station (``u_slice0``, ``u_slice1``), east port registers
-       (``u_slice2``, ``u_slice3``)
-     - 205 um, ``u_slice0`` to channel 2 to 3
-     - 600 ps
+   * - ``copy_valid``, ``copy_data``
+     - Copy station in channel 2 to 3 (``u_slice0``, ``u_slice1``), east
+       port registers (``u_slice2``, ``u_slice3``)
+     - 160 um, ``u_slice0`` to its station
+     - 700 ps, -30 ps
+     - 300 ps
+     - ``clk``
+   * - ``copy_credit``
+     - East port registers, or the copy station
+     - 160 um
+     - 600 ps, 0
      - 400 ps
      - ``clk``
    * - ``count_valid``, ``count``
-     - Alignment registers of ``erc_count_merge``
-     - 200 um, ``u_slice0`` into the strip
-     - 600 ps
-     - 400 ps
+     - ``u_count_merge.count_q``, mid-strip
+     - 145 um, ``u_slice0``
+     - 700 ps, -30 ps
+     - 300 ps
      - ``clk``
    * - ``slot_req``, ``walk_credit``
-     - ``erc_ingress``, or the credit station (``u_slice2``, ``u_slice3``)
-     - 150 um along the strip
-     - 600 ps
-     - 400 ps
+     - ``u_ingress`` in the west margin (``u_slice0``, ``u_slice1``), the
+       credit station in the strip (``u_slice2``, ``u_slice3``)
+     - 155 um, ``u_slice1`` to ``u_ingress``
+     - 700 ps, -30 ps
+     - 300 ps
      - ``clk``
    * - ``core_reset_n``
      - Reset register at the north end of the slice's channel
      - 50 um
-     - 300 ps
+     - 300 ps, 0
      - 700 ps
      - ``clk``
    * - ``slice_id``
      - None, tied at the top
      - none
-     - 200 ps
+     - 200 ps, 0
      - 800 ps
      - ``clk``
-   * - ``scan_en``, ``test_mode``, ``scan_in[2:0]``, ``scan_out[2:0]``
-     - Top pins and the top's chains
+   * - ``scan_en``, ``test_mode``
+     - Top pins ``scan_en``, ``test_mode``
      - north edge
-     - 40%: 400 ps, 4000 ps in ``shift``
-     - 60%
+     - 400 ps, 0 (4000 ps in ``shift``)
+     - 600 ps
      - ``clk``
-   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
-       ``ring_out_data``, ``scan_in[3]``, ``scan_out[3]``
-     - Ring node of the next slice west or east, or the top's ring node
-     - 100 um, across one channel
-     - 4000 ps (40%)
+   * - ``scan_in[2:0]``
+     - Top pins ``scan_in[4k+2:4k]``, no register
+     - north edge
+     - 700 ps, -30 ps (4500 ps in ``shift``)
+     - 300 ps
+     - ``clk``
+   * - ``scan_out[2:0]``
+     - Top pins ``scan_out[4k+2:4k]``, no register
+     - north edge
+     - 750 ps, -30 ps (4500 ps in ``shift``)
+     - 250 ps
+     - ``clk``
+   * - ``ring_in_valid``, ``ring_in_data``, ``scan_in[3]``, ``scan_out[3]``
+     - Top pins ``ring_in*`` and ``scan_*[4k+3]``, or the ring node of the
+       slice to the west
+     - north edge, or one channel
+     - 4500 ps, -30 ps
+     - 5500 ps
+     - ``ring_clk``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - Ring node of the slice to the east, or ``u_ring_top``
+     - one channel, or 100 um
+     - 4000 ps (40%), 0
      - 6000 ps
      - ``ring_clk``
    * - ``ring_reset_n``
      - Ring reset register at the north end of the slice's channel
      - 50 um
-     - 300 ps
+     - 300 ps, 0
      - 9700 ps
      - ``ring_clk``
 
-The outside time of a data port holds the top register's clock-to-output
-(about 80 ps at SS, its inverting output included), the wire over the
-slices and channels on M6 with the drop on M7, and the port registers'
-spread about the mean clock arrival, which the top's tree holds within
-30 ps. A leg of 205 um on M6, at 11.9 ohm and 0.18 fF per um, has about
-2.4 kohm and 36 fF. Driven by a buffer and split by one repeater it takes
-about 100 ps. The longest leg thus needs about 210 ps of its 600 ps, and the
-rest covers coupling, the repeaters' placement in the channels and the
-top's own repair. The inside time needs less: the pin's buffer and a short
-wire to the port register, or the port register's clock-to-output and the
-output buffer, about 200 ps in the placed slice. The split gives the top
-the larger share because its legs are the long ones.
+Outputs
+^^^^^^^
+
+The outside time of an output is the leg from the slice's pin to the top's
+capture register, that register's setup time, and the difference between
+the slice's mean clock arrival and the capture register's. The legs run on
+M6 over the slices and in the strip, and the top's repair splits them with
+repeaters. The capture registers are clocked earlier than the slice's
+registers, whose clock passes the top's tree and then the slice's own
+(about 200 ps at SS). The worst copy path of the final top shows the three
+parts: the station register of ``u_slice1``'s copy link is clocked 118 ps
+before the slice's copy register, the leg from the slice's output buffer to
+the station takes 505 ps through 21 repeaters and repair buffers, and the
+setup time is 27 ps.
+
+Measured so on the final top, the copy, count, request and credit outputs
+took up to 643 ps outside (``copy_data`` of ``u_slice1``), more than the
+600 ps that they had. Their budget is 700 ps, which keeps at least 50 ps
+over every leg of the final top, and leaves the slice 270 ps inside after
+the setup uncertainty. The port register's clock-to-output, the output
+buffer and the hold buffers at the pins take up to 176 ps of it at SS
+(``copy_data``), so these outputs keep at least 94 ps of setup slack in the
+slice's sign-off. The input budgets are unchanged, since every input leg of
+the final top fits its 600 ps.
+
+The minimum of every output is -30 ps. Some of the top's capture registers
+are clocked after the slice's registers at FF, and a hold check there asks
+for more than the slice's own 0 gave: on the final top ``copy_data[8]`` of
+``u_slice3`` needed 1.8 ps more, and ``scan_out[3]`` 12.5 ps. With the
+-30 ps minimums at the outputs and at the scan and ring inputs, the
+slice's hold repair added 466 buffers after the clock tree and 119 after
+global routing, against 282 and 69 before.
+
+Scan and ring ports at the top's pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top wires ``scan_in``, ``scan_out``, ``ring_in_valid`` and
+``ring_in_data`` of the slices straight to its own pins. The outside time of
+such a port is the top pin's own budget, which was as large as the slice's,
+plus the top's leg from its pin, so on the final top these ports took up to
+271 ps more than their budgets. The minimum was no better. The top's pin has
+a minimum delay of 0 counted from the top's registers, and at FF the slices'
+mean clock arrival lies 10 to 30 ps after the top's. ``scan_out[3]`` needed
+12.5 ps more than the slice's 0 outside, and ``scan_in[8]`` reached
+``u_slice2/scan_in[0]`` early enough that the top's own sign-off read hold
+-1.45 ps at that pin and flat timing -3.0 ps at the first scan flop behind
+it.
+
+Two remedies were open: budgets that give these ports the arrivals that
+the top really gives them, or a register or a lock-up latch of the top
+between each pin and its slice. The budgets were chosen. They need no
+change of the top's RTL, chains or ring protocol, each level's own hold
+repair then covers its own share, and the hold delay that the top's
+sign-off asked for at these pins moves into the slice, whose timing view
+then asks the top for 23 to 33 ps less at ``scan_in[0]``. A
+register would have added a flop to every chain through a slice and a
+cycle to the ring, and a lock-up latch would have served the chains alone.
+
+The budgets are the top pin's own plus an allowance for the top's leg. The
+legs of the final top took up to 271 ps into ``scan_in`` and 260 ps from
+``scan_out`` in ``func``, mostly the top's port buffer, repeaters and the
+hold buffers that the old view asked for. A 300 ps allowance on the inputs
+and 350 ps on the outputs gives 700 and 750 ps in ``func``, and leaves the
+slice 270 and 220 ps inside at 1 GHz, which its first and last flops meet
+with the hold buffers that the -30 ps minimum adds. The outputs get the
+larger allowance because the inputs' inside time also holds those hold
+buffers. In ``shift`` and on the ring clock the slice needs little of the
+10 ns inside, so these ports take 4500 ps, 500 ps over the top pin's
+4000 ps. The minimum is -30 ps, as for the outputs. The top's own budgets
+at its pins stay the specification's.
+
+The ring between slices has no register of the top either. The ring node's
+output register drives the next slice's input pin across one channel, which
+takes well under a nanosecond of the 10 ns, so these ports keep the ring
+budgets above.
 
 The reset pins have a short outside leg, since each slice's reset
 registers stand at the north end of its channel, and the most time inside,
 where the reset fans out to every register of its clock. ``slice_id`` is a
 constant at the top. Its paths into the ring node are held to the bound of
-a crossing, so its budget is kept small. The ring and its chain run at
-10 ns and take 40% of the period outside, as the top's ring pins do. The
-test controls and the chains on ``clk`` take 40% of their clock's period in
-each mode.
-
-In the shift mode the functional slice ports keep their functional
-budgets. They are met by the top's registers at any period, and only the
-scan ports, the test controls and the ring change with the mode.
+a crossing, so its budget is kept small. In the shift mode the functional
+slice ports keep their functional budgets, which the top's registers meet
+at any period.
 
 Budgets against flat timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -212,7 +300,9 @@ top leaves outside the slice in the flat timing of the final layouts of
 both levels, with the extracted parasitics of each level and each slice
 under its own instance. The flat timing script reads the budgets from the
 slice's constraint file of each mode as written, so the tables hold exactly
-the budgets that the slice is closed against. For an input the flat figure
+the budgets that the slice is closed against. It reads the top's
+constraints as the top's own sign-off resolved them at each corner, so
+that the top's port budgets count from the same reference pins as there. For an input the flat figure
 is the arrival at the port buffer next to the pin. For an output it is the
 period less the setup uncertainty and the required time at the port buffer
 (for the minimum, the required time less the hold uncertainty, negated).
@@ -224,17 +314,13 @@ slices, and a negative margin fails ``make slice-budgets``.
 
 .. include:: slice_budgets.inc
 
-Every minimum budget is met. Three functional outputs take more than their
-600 ps outside on the final top: ``copy_valid`` (629.6 ps), ``count``
-(638.8 ps) and ``walk_credit`` (647.8 ps), in both modes. The scan and ring
-ports that the top wires straight from or to its own pins, with no register
-of its own between, miss by 79 to 192 ps in both modes, because their
-outside time is the top's own port budget, which is as large as the
-slice's, plus the top's wire. The whole paths still meet setup flat, since
-the slice uses less than its share inside. These misses stand in
-``signoff/pending``. ``count_valid`` is unread at the top, ``slice_id`` is
-tied there and the test controls are held by each mode, so none of them is
-timed.
+With the slice laid out against these budgets and the final top, every
+budget is met in both modes. The least margins are 4.4 ps on
+``ring_reset_n``, 12.4 ps on the minimum of ``scan_out[3]``, 15.6 ps on
+``scan_in[1]`` and ``scan_in[2]`` of ``u_slice2`` (684.4 ps outside) and
+69.7 ps on ``copy_data`` (630.3 ps). ``count_valid`` is unread at the top,
+``slice_id`` is tied there and the test controls are held by each mode, so
+none of them is timed.
 
 Crossings and asynchronous inputs
 ---------------------------------

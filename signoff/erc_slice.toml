@@ -73,22 +73,22 @@ input_ns = [0.0, 0.6]
 name = "copy_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+output_ns = [-0.03, 0.7]
 
 [[timing.port]]
 name = "count*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.03, 0.7]
 
 [[timing.port]]
 name = "slot_req"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.03, 0.7]
 
 [[timing.port]]
 name = "walk_credit"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.03, 0.7]
 
 [[timing.port]]
 name = "*_reset_n"
@@ -103,7 +103,7 @@ input_ns = [0.0, 0.2]
 [[timing.port]]
 name = "ring_in*"
 modes = ["func", "shift"]
-input_pct = [0, 40]
+input_ns = [-0.03, 4.5]
 
 [[timing.port]]
 name = "ring_out*"
