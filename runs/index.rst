@@ -277,4 +277,12 @@ layout, so a positive gap means that the flow read better.
      - 0
      - 0
      - 4,182, 7,062 um2 die
-
+   * - slice
+     - budgets from the final top (``slice_port_budgets.rst``)
+     - SIGNOFF PASS
+     - +51.5 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 4,319, 7,062 um2 die

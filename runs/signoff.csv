@@ -17,19 +17,19 @@ erc_slice,bench_steady_from_ns,4607
 erc_slice,bench_steady_to_ns,7607
 erc_slice,bench_surplus_300_underflow_added,255
 erc_slice,bench_txd_to_free_cycles,9
-erc_slice,cell_area_um2,814.993
+erc_slice,cell_area_um2,825.738
 erc_slice,core_area_um2,6691.23
 erc_slice,die_area_um2,7062.26
 erc_slice,excepted_endpoints,808
 erc_slice,exceptions,12
-erc_slice,hold_slack_ns,0.008117
+erc_slice,hold_slack_ns,0.00756
 erc_slice,max_delays_ns,1
 erc_slice,period_ns,1
-erc_slice,power_mw,28.1852
-erc_slice,setup_slack_ns,0.168608
-erc_slice,synth_cells,3286
+erc_slice,power_mw,28.1794
+erc_slice,setup_slack_ns,0.051518
+erc_slice,synth_cells,3285
 erc_slice,timed_endpoints,6912
-erc_slice,wire_length_um,43839.1
+erc_slice,wire_length_um,45272.3
 erc_top,bench_copies_per_kcycle,4000
 erc_top,bench_cycles,11532
 erc_top,bench_decrements_per_kcycle,4000
