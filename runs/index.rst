@@ -306,3 +306,51 @@ layout, so a positive gap means that the flow read better.
      - 0
      - 0
      - 4,319, 7,062 um2 die
+   * - top
+     - depth 19, outline of depth 26 (``top_outline_depth19.rst``)
+     - placement
+     - -185.8 ps
+     - -4.89 ns
+     - -0.53 ps
+     - not read
+     - not routed
+     - 78,287, 73,492 um2 die
+   * - top
+     - depth 19, west ports in the west end, banks at 45%
+       (``top_outline_depth19.rst``)
+     - placement
+     - -192.1 ps
+     - -4.84 ns
+     - -2.47 ps
+     - not read
+     - not routed
+     - 79,350, 69,827 um2 die
+   * - top
+     - run 1, repeaters drawn into bank 0's fence (``top_outline_depth19.rst``)
+     - GDS, ECO
+     - -323.0 ps (flow)
+     - -0.66 ns (flow)
+     - +4.8 ps (flow)
+     - not read
+     - not read
+     - 89,074, 69,827 um2 die
+   * - top
+     - run 2, every neighbour fenced for every cell, stopped
+       (``top_outline_depth19.rst``)
+     - clock tree
+     - -311.9 ps
+     - -41.7 ns
+     - -1.34 ps
+     - not read
+     - not routed
+     - 90,328, 69,827 um2 die
+   * - top
+     - run 3, fence rule for buffers only, sign-off on it
+       (``top_outline_depth19.rst``)
+     - GDS, ECO, sign-off FAIL on stale rows
+     - +18.5 ps (sign-off), +10.4 ps (flow)
+     - 0
+     - met (sign-off), +3.4 ps (flow)
+     - none left
+     - 966 M4.W.3 (tool)
+     - 85,609, 69,827 um2 die

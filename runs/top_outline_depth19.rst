@@ -1,5 +1,5 @@
-Top at depth 19: outline and placement
-======================================
+Top at depth 19: outline, placement and route
+=============================================
 
 Two placements of the top at ``CACHE_DEPTH`` 19, with the bank count that
 takes one increment credit held, decided the outline and one RTL change.
@@ -68,6 +68,124 @@ transmit-done port's send decision into its credit counters (-86.6 ps).
    failing u_bank0 to u_bank0       worst    -37.6 ps, 9 endpoints
 
 Setup repair at placement is still about 35% of the synthesized cells, far
-above the few percent that logic fitting the clock would need. Neither run
-was taken past placement. The ring status path is changed in the RTL
-beside these runs (status amounts registered beside each bank).
+above the few percent that logic fitting the clock would need. The ring
+status path was then changed in the RTL: the step registers of the ring
+node lost their reset, so the bank's own reset register, in the bank's
+region, is the only one on the path.
+
+Routed runs
+-----------
+
+Three runs to GDS followed, with ``make top`` at 8 threads on the slice
+views of the last routed slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Run 1
+     - Run 2, stopped
+     - Run 3
+   * - Fence rule for free cells
+     - one fenced neighbour
+     - every neighbour fenced
+     - every neighbour fenced for buffers only
+   * - Worst setup at placement
+     - -60.9 ps
+     - -248.1 ps
+     - -65.3 ps (before the tree)
+   * - Worst setup after route
+     - -326.2 ps
+     - not reached
+     - +9.4 ps
+   * - After the ECO round, flow's timing
+     - -323.0 ps setup
+     - 
+     - +10.4 ps setup, +3.4 ps hold
+   * - Cells, final
+     - 89,074
+     - 
+     - 85,609
+
+Run 1 missed by 323 ps from ``u_bank0/sweep_done`` to the landing register
+in the transmit-done port, and by 316 ps from bank 0's error amounts to the
+ring node, both at the east end:
+
+.. code-block:: text
+
+   -322.95 u_bank0/sweep_done -> u_txd_port.sweep_landed[0]
+   -316.19 u_bank0/underflow_add[4] -> u_ring_top.u_core.underflow_step[4]
+
+Both paths ran through about 60 repeaters named in bank 0's hierarchy, all
+legalized inside bank 0's region. Before each legalization the flow gives a
+free cell to the fence of its neighbours, and one fenced neighbour was
+enough, so each repeater joined bank 0's fence after the one before it. Run
+2 required every neighbour to be fenced for every cell, which left the
+transmit-done port's logic outside its fence (-248 ps at placement), and it
+was stopped at the clock tree. Run 3 applies the rule to buffers only: a
+repeater joins by its neighbours only when none of them is free, and
+otherwise only when placed within 5 um of a fence.
+
+Run 3 is the layout that the sign-off run below read. Cells by kind
+(``scripts/layout_cells.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Kind
+     - floorplan
+     - placement
+     - clock tree
+     - route
+     - ECO, final
+   * - synthesized logic
+     - 57,312
+     - 56,455
+     - 56,396
+     - 56,396
+     - 56,396
+   * - setup repair
+     - 0
+     - 20,406
+     - 20,555
+     - 20,555
+     - 20,555
+   * - design repair
+     - 0
+     - 1,465
+     - 1,711
+     - 1,711
+     - 1,711
+   * - hold repair
+     - 0
+     - 0
+     - 3,259
+     - 5,606
+     - 5,648
+   * - clock tree
+     - 0
+     - 0
+     - 1,251
+     - 1,251
+     - 1,251
+   * - cells
+     - 57,312
+     - 78,374
+     - 83,220
+     - 85,567
+     - 85,609
+
+Sign-off of run 3
+-----------------
+
+``signoff run signoff/erc_top.toml`` at 6 cores on run 3 (commit
+``b2d50ee``) passed setup (+18.5 ps at SS), hold,
+crossings, equivalence, LVS, grid, routing, gate simulation, mutants and
+the bench. It failed only where its inputs were stale or missing: the
+pending rows of setup, hold and the die area had nothing left under them,
+the recorded figures were those of depth 26, and power, drop and levels
+found no slice sign-off report in that build. DRC was open on the M4.W.3
+tool row (966 markers). The die came to 69,827 um2, within the goal of
+70,000.
