@@ -83,9 +83,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/regions.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 
 # ECO round on the routed layout, which reads the layout's own extraction.
-# Its slew came within 2% of sign-off's at the pins over the limit, so
-# design repair there aims 5% below the limit.
-export ECO_SLEW_MARGIN = 5
+# Its slew came within 2% of sign-off's at the pins over the limit, but a
+# net that it left 5% below the limit read 1.4% over at sign-off, so design
+# repair there aims 10% below the limit.
+export ECO_SLEW_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # An SLVT cell goes back to LVT only where the path through it keeps 40 ps
 # of setup slack, enough for the LVT cell's extra delay on a path of several

@@ -65,45 +65,52 @@ global_route -start_incremental
 # Design repair takes only the nets whose slew or load comes within the
 # margin of its limit. Let loose on the whole routed top, it buffered 611
 # nets, 386 of them into or over the slices, and the new cells then cost
-# 800 ps of setup.
-set margins [dict create slew $::env(ECO_SLEW_MARGIN) capacitance $::env(CAP_MARGIN)]
-report_check_types -max_slew -max_capacitance -max_count 5000 > $::env(ECO_REPORT).limits.txt
-set limits [open $::env(ECO_REPORT).limits.txt]
-set kind ""
-set rows [dict create slew 0 capacitance 0]
-set nets {}
-while {[gets $limits line] >= 0} {
-  if {[regexp {^max (slew|capacitance)} $line -> kind]} {
-    continue
-  }
-  if {$kind ne "" && [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit value]} {
-    dict incr rows $kind
-    if {$value > $limit * (1 - [dict get $margins $kind] / 100.0)} {
-      set pin_net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-      if {$pin_net eq ""} {
-        set pin_net [get_nets -quiet -of_objects [get_ports -quiet $pin]]
+# 800 ps of setup. It runs again after the Vt recovery, whose slower twins
+# raise the slews they drive: one net left at 304 ps by the first pass read
+# 324.6 ps at sign-off, over the limit of 320 ps.
+proc repair_near_limits {stage} {
+  set margins [dict create slew $::env(ECO_SLEW_MARGIN) capacitance $::env(CAP_MARGIN)]
+  set report $::env(ECO_REPORT).$stage.limits.txt
+  report_check_types -max_slew -max_capacitance -max_count 5000 > $report
+  set limits [open $report]
+  set kind ""
+  set rows [dict create slew 0 capacitance 0]
+  set nets {}
+  while {[gets $limits line] >= 0} {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      continue
+    }
+    if {$kind ne "" && [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit value]} {
+      dict incr rows $kind
+      if {$value > $limit * (1 - [dict get $margins $kind] / 100.0)} {
+        set pin_net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$pin_net eq ""} {
+          set pin_net [get_nets -quiet -of_objects [get_ports -quiet $pin]]
+        }
+        if {$pin_net eq ""} {
+          error "no net found for $pin, which is within the margin of its $kind limit"
+        }
+        lappend nets {*}$pin_net
       }
-      if {$pin_net eq ""} {
-        error "no net found for $pin, which is within the margin of its $kind limit"
-      }
-      lappend nets {*}$pin_net
     }
   }
-}
-close $limits
-dict for {kind count} $rows {
-  if {$count == 0} {
-    error "no pin read from the $kind limits in $::env(ECO_REPORT).limits.txt"
+  close $limits
+  dict for {kind count} $rows {
+    if {$count == 0} {
+      error "no pin read from the $kind limits in $report"
+    }
   }
+  set nets [lsort -unique [lmap net $nets { get_full_name $net }]]
+  puts "eco: [llength $nets] nets within the margins of their slew or load limits ($stage)"
+  set_dont_touch [get_nets *]
+  if {[llength $nets]} {
+    unset_dont_touch [get_nets $nets]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  }
+  unset_dont_touch [get_nets *]
 }
-set nets [lsort -unique [lmap net $nets { get_full_name $net }]]
-puts "eco: [llength $nets] nets within the margins of their slew or load limits"
-set_dont_touch [get_nets *]
-if {[llength $nets]} {
-  unset_dont_touch [get_nets $nets]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-}
-unset_dont_touch [get_nets *]
+
+repair_near_limits first
 
 # Every switching input meets a buffer first. The flow's repairs left
 # copy0_credit to copy2_credit and scan_in[16] wired straight into logic.
@@ -136,6 +143,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] vt_recover.tcl]
 recover_vt $::env(ECO_VT_MARGIN)
 unset_case_analysis [get_ports {scan_en test_mode}]
+repair_near_limits recovered
 
 report_eco repaired
 
