@@ -110,11 +110,11 @@ M4 supply bars are strapped on M5 under the mesh.
 
 The chip must feed the mesh from bumps over the block, not from its edge.
 This is a requirement on the chip: supply bumps of each net over the whole
-block at a pitch of 54 um in both directions, 36 of each net, each with a
+block at a pitch of 54 um in both directions, 24 of each net, each with a
 pad of at least 16 um square on M9. The block is signed off with that feed.
 A pad is drawn as a feed point on every crossing of its own net's M8 and M9
-straps under it, 286 points for ``VDD`` and 260 for ``VSS``, whose top row
-of pads lies partly beyond the die. A single point at each bump's centre would add a
+straps under it, 207 points for ``VDD`` and 207 for ``VSS`` in the release
+run (``runs/release_1_0.rst``). A single point at each bump's centre would add a
 spreading drop in the mesh around the point, which a pad that covers
 several straps of its net does not have.
 
@@ -127,13 +127,13 @@ several straps of its net does not have.
      - y of the bump centres (um)
      - Bumps
    * - ``VDD``
-     - 6.78 + 54 k, k = 0 to 8
-     - 30.08 + 54 j, j = 0 to 3
-     - 36
+     - 6.78 + 54 k, k = 0 to 7
+     - 30.08 + 54 j, j = 0 to 2
+     - 24
    * - ``VSS``
-     - 3.78 + 54 k, k = 0 to 8
-     - 33.08 + 54 j, j = 0 to 3
-     - 36
+     - 3.78 + 54 k, k = 0 to 7
+     - 33.08 + 54 j, j = 0 to 2
+     - 24
 
 The first M8 strap of ``VSS`` is centred 1.88 um from the south edge of the
 die and the first of ``VDD`` 3.0 um north of it. Feeding every M9 strap
@@ -144,9 +144,9 @@ sparser or smaller bumps must analyse the drop again with its own.
 
 The static drop limit of 3% per rail is shared between the levels. A slice
 may drop 0.5% and the top 2.5%, with 4 mW for each active SRAM, an estimate
-since the memories are abstract models. The signed-off slice drops 0.22%.
-With this feed the routed top drops 2.39% on ``VDD`` and 2.63% on ``VSS``,
-at the register file furthest east (``runs/top_power_grid.rst``).
+since the memories are abstract models. In the release run the slice drops
+0.17% and the top 2.24%, and the two levels together 2.29% on ``VDD`` and
+2.41% on ``VSS`` (``runs/release_1_0.rst``).
 The drop figures are estimates, since the register files are abstract
 models.
 
@@ -179,9 +179,10 @@ sides of each slice port lie within 30 ps of their mean.
 The table gives the mean clock arrival at each level's registers, counted
 from the level's clock pin, in the functional mode (the shift mode has the
 same tree). Sign-off's figures come from the last sign-off run of each
-level, whose GDS is the one that the views hold. The views' figures come
-from the run of the run record Hand-off views, on the layout flow's
-extraction, which puts the arrival 3 to 7% earlier than sign-off's own.
+level in the release run, whose GDS is the one that the views hold. The
+views' figures come from ``make views`` of the release run
+(``runs/release_1_0.rst``), on the layout flow's extraction, which puts the
+arrival 4 to 7% earlier than sign-off's own.
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1
@@ -195,39 +196,39 @@ extraction, which puts the arrival 3 to 7% earlier than sign-off's own.
      - TT, views
      - FF, views
    * - ``erc_top``, ``clk``
-     - 301 ps
-     - 230 ps
-     - 191 ps
-     - 285 ps
-     - 220 ps
-     - 184 ps
+     - 327 ps
+     - 245 ps
+     - 199 ps
+     - 306 ps
+     - 232 ps
+     - 189 ps
    * - ``erc_top``, ``ring_clk``
-     - 191 ps
-     - 146 ps
+     - 199 ps
+     - 150 ps
      - 122 ps
-     - 185 ps
+     - 188 ps
      - 142 ps
-     - 119 ps
+     - 116 ps
    * - ``erc_slice``, ``clk``
-     - 220 ps
-     - 163 ps
-     - 131 ps
-     - 207 ps
-     - 154 ps
-     - 124 ps
+     - 205 ps
+     - 151 ps
+     - 121 ps
+     - 193 ps
+     - 143 ps
+     - 115 ps
    * - ``erc_slice``, ``ring_clk``
-     - 112 ps
-     - 83 ps
-     - 67 ps
-     - 104 ps
-     - 78 ps
-     - 63 ps
+     - 103 ps
+     - 76 ps
+     - 61 ps
+     - 97 ps
+     - 72 ps
+     - 58 ps
 
 The port budgets of the top count from this mean arrival, so the chip's
 budget for a path into or out of the block counts from that arrival, not
 from the ``clk`` pin. The chip's clock tree must therefore be balanced
 between the neighbours' registers and the block's registers, which lie
-301 ps (SS) to 191 ps (FF) behind the ``clk`` pin. The timing models carry
+327 ps (SS) to 199 ps (FF) behind the ``clk`` pin. The timing models carry
 the arrival in their arcs, since they are written with the tree
 propagated.
 

@@ -994,47 +994,50 @@ its run record shows. The slice outline, the die and the choice of
      - 103,000
 
 The runs above are at ``CACHE_DEPTH`` 16, with the bank of the first RTL.
-The bank's match stage and decrement credits keep the in-turn rate from a
-depth of 13, but the buffer manager frees and reissues handles in any order
-of banks, and with handles in random bank order the rate needs 26 entries in
-the bank chapter's count. The testbench meets it at 26 and 27
-(``random_banks``: 1,000 descriptors, 4,000 copies and 4,000 decrements per
-1,000 cycles). That is the floor of the sustained rate, and ``CACHE_DEPTH``
-is 26. Every depth from 26 places more than 103,000 cells over both levels,
-so 26 is also the depth nearest the planned size
-(``runs/top_depth_floorplan.rst``).
+The buffer manager frees and reissues handles in any order of banks, and
+with handles in random bank order the bank chapter's count needs a depth of
+26 while every increment credit held takes room. With one increment credit
+counted, the floor is 19, set by the chapter's bound on the entries in use,
+and the testbench meets the rate there (``random_banks``: 1,000
+descriptors, 4,000 copies and 4,000 decrements per 1,000 cycles). Each
+step of depth adds about 2,400 synthesized cells at the top (73,736 at 26
+against 57,282 at 19), about 3,000 once placed, so depth 20 would place
+about 105,000 over both levels against the 102,000 of depth 19, and
+``CACHE_DEPTH`` is 19, its floor.
 
-.. list-table:: Sizes by depth (runs/top_depth_floorplan.rst)
+.. list-table:: Sizes by depth (runs/top_outline_depth19.rst, runs/release_1_0.rst)
    :header-rows: 1
    :widths: 30 23 23 24
 
    * - Level
      - Synthesis
-     - Placed
+     - Placed, final
      - Estimate
-   * - Top, depth 27
-     - 75,271
-     - 104,507 at placement
-     - 15,000
    * - Top, depth 26
      - 73,736
-     - see the run table
+     - 116,759
      - 15,000
-   * - Top, depth 20
-     - 59,142
-     - 95,457 routed
+   * - Top, depth 19
+     - 57,282
+     - 84,886
      - 15,000
    * - Slice, each of four
-     - 3,286
-     - 4,182
+     - 3,285
+     - 4,319
      - 22,000
+   * - Both levels, depth 19
+     - 70,422
+     - 102,162
+     - 103,000
 
-At depth 27 the top's synthesized cells exceed the size check of 1.5 times
-the planned 50,000, and at 26 they stay within it. Layout adds about 30,000
-cells at the top, most of them setup repair on the long wires of the strip
-(``runs/top_layout_cells.rst``), so the placed total of both levels comes to
-about 120,000 to 130,000 cells, above the 103,000 of the estimates. No logic
-is added or removed to reach a size.
+The total of both levels at depth 19 lies within 5% of the estimate of
+103,000, which the target check compares against. By kind it differs from
+the estimate a great deal: each slice places about a fifth of its 22,000
+cells, and the top about five times its 15,000, of which layout adds about
+28,000 (setup repair on the strip's long wires about 20,500, hold repair
+about 5,600, the clock tree about 1,250; ``runs/top_layout_cells.rst``,
+``runs/top_outline_depth19.rst``). No logic is added or removed to reach a
+size.
 
 Sizes and margins
 -----------------

@@ -354,3 +354,22 @@ layout, so a positive gap means that the flow read better.
      - none left
      - 966 M4.W.3 (tool)
      - 85,609, 69,827 um2 die
+   * - both
+     - first clean ``make signoff`` at ``b744d58`` (``release_1_0.rst``)
+     - GDS, sign-off: slice PASS, top FAIL on one slew pin
+     - +3.8 ps (top)
+     - 0
+     - +6.1 ps (top)
+     - none left
+     - 762 M4.W.3 (tool)
+     - 102,161, 69,827 um2 die
+   * - both
+     - release 1.0, ``make signoff`` at ``3d29bfc`` in a fresh clone, 61 min
+       (``release_1_0.rst``)
+     - GDS, sign-off: slice PASS, top OPEN (tool row)
+     - +3.8 ps (top), +51.5 ps (slice)
+     - 0
+     - +6.1 ps (top), +7.6 ps (slice)
+     - none left
+     - 762 M4.W.3 (tool), slice 0
+     - 102,162, 69,827 um2 die

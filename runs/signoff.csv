@@ -10,7 +10,7 @@ erc_slice,bench_in_turn_decrements_per_kcycle,4000
 erc_slice,bench_in_turn_desc_per_kcycle,1000
 erc_slice,bench_one_file_link0_longest_wait,3
 erc_slice,bench_one_file_link1_longest_wait,3
-erc_slice,bench_one_file_link2_longest_wait,4
+erc_slice,bench_one_file_link2_longest_wait,3
 erc_slice,bench_one_file_link3_longest_wait,3
 erc_slice,bench_random_banks_txd_held_per_kcycle,0
 erc_slice,bench_steady_from_ns,4607
@@ -41,23 +41,23 @@ erc_top,bench_in_turn_decrements_per_kcycle,4000
 erc_top,bench_in_turn_desc_per_kcycle,1000
 erc_top,bench_one_file_link0_longest_wait,3
 erc_top,bench_one_file_link1_longest_wait,3
-erc_top,bench_one_file_link2_longest_wait,4
+erc_top,bench_one_file_link2_longest_wait,3
 erc_top,bench_one_file_link3_longest_wait,3
 erc_top,bench_random_banks_txd_held_per_kcycle,0
 erc_top,bench_steady_from_ns,4607
 erc_top,bench_steady_to_ns,7607
 erc_top,bench_surplus_300_underflow_added,255
 erc_top,bench_txd_to_free_cycles,9
-erc_top,cell_area_um2,15720.9
-erc_top,core_area_um2,80696.3
-erc_top,die_area_um2,82061.3
+erc_top,cell_area_um2,11624.3
+erc_top,core_area_um2,68567.8
+erc_top,die_area_um2,69826.6
 erc_top,excepted_endpoints,290
 erc_top,exceptions,16
-erc_top,hold_slack_ns,-0.001448
+erc_top,hold_slack_ns,0.006134
 erc_top,max_delays_ns,1
 erc_top,period_ns,1
-erc_top,power_mw,288.835
-erc_top,setup_slack_ns,-0.02167
-erc_top,synth_cells,73716
-erc_top,timed_endpoints,48079
-erc_top,wire_length_um,1.10172e+06
+erc_top,power_mw,281.805
+erc_top,setup_slack_ns,0.003797
+erc_top,synth_cells,57282
+erc_top,timed_endpoints,39879
+erc_top,wire_length_um,895984

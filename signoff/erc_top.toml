@@ -29,8 +29,8 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 # into the mesh that the pad itself does not have. The lists are written by
 # scripts/bump_sources.py.
 [power]
-sources.VDD = [["M9", 6.78, 22.88], ["M9", 6.78, 28.88], ["M9", 6.78, 34.88], ["M9", 12.78, 22.88], ["M9", 12.78, 28.88], ["M9", 12.78, 34.88], ["M9", 6.78, 76.88], ["M9", 6.78, 82.88], ["M9", 6.78, 88.88], ["M9", 12.78, 76.88], ["M9", 12.78, 82.88], ["M9", 12.78, 88.88], ["M9", 6.78, 130.88], ["M9", 6.78, 136.88], ["M9", 6.78, 142.88], ["M9", 12.78, 130.88], ["M9", 12.78, 136.88], ["M9", 12.78, 142.88], ["M9", 54.78, 22.88], ["M9", 54.78, 28.88], ["M9", 54.78, 34.88], ["M9", 60.78, 22.88], ["M9", 60.78, 28.88], ["M9", 60.78, 34.88], ["M9", 66.78, 22.88], ["M9", 66.78, 28.88], ["M9", 66.78, 34.88], ["M9", 54.78, 76.88], ["M9", 54.78, 82.88], ["M9", 54.78, 88.88], ["M9", 60.78, 76.88], ["M9", 60.78, 82.88], ["M9", 60.78, 88.88], ["M9", 66.78, 76.88], ["M9", 66.78, 82.88], ["M9", 66.78, 88.88], ["M9", 54.78, 130.88], ["M9", 54.78, 136.88], ["M9", 54.78, 142.88], ["M9", 60.78, 130.88], ["M9", 60.78, 136.88], ["M9", 60.78, 142.88], ["M9", 66.78, 130.88], ["M9", 66.78, 136.88], ["M9", 66.78, 142.88], ["M9", 108.78, 22.88], ["M9", 108.78, 28.88], ["M9", 108.78, 34.88], ["M9", 114.78, 22.88], ["M9", 114.78, 28.88], ["M9", 114.78, 34.88], ["M9", 120.78, 22.88], ["M9", 120.78, 28.88], ["M9", 120.78, 34.88], ["M9", 108.78, 76.88], ["M9", 108.78, 82.88], ["M9", 108.78, 88.88], ["M9", 114.78, 76.88], ["M9", 114.78, 82.88], ["M9", 114.78, 88.88], ["M9", 120.78, 76.88], ["M9", 120.78, 82.88], ["M9", 120.78, 88.88], ["M9", 108.78, 130.88], ["M9", 108.78, 136.88], ["M9", 108.78, 142.88], ["M9", 114.78, 130.88], ["M9", 114.78, 136.88], ["M9", 114.78, 142.88], ["M9", 120.78, 130.88], ["M9", 120.78, 136.88], ["M9", 120.78, 142.88], ["M9", 162.78, 22.88], ["M9", 162.78, 28.88], ["M9", 162.78, 34.88], ["M9", 168.78, 22.88], ["M9", 168.78, 28.88], ["M9", 168.78, 34.88], ["M9", 174.78, 22.88], ["M9", 174.78, 28.88], ["M9", 174.78, 34.88], ["M9", 162.78, 76.88], ["M9", 162.78, 82.88], ["M9", 162.78, 88.88], ["M9", 168.78, 76.88], ["M9", 168.78, 82.88], ["M9", 168.78, 88.88], ["M9", 174.78, 76.88], ["M9", 174.78, 82.88], ["M9", 174.78, 88.88], ["M9", 162.78, 130.88], ["M9", 162.78, 136.88], ["M9", 162.78, 142.88], ["M9", 168.78, 130.88], ["M9", 168.78, 136.88], ["M9", 168.78, 142.88], ["M9", 174.78, 130.88], ["M9", 174.78, 136.88], ["M9", 174.78, 142.88], ["M9", 216.78, 22.88], ["M9", 216.78, 28.88], ["M9", 216.78, 34.88], ["M9", 222.78, 22.88], ["M9", 222.78, 28.88], ["M9", 222.78, 34.88], ["M9", 228.78, 22.88], ["M9", 228.78, 28.88], ["M9", 228.78, 34.88], ["M9", 216.78, 76.88], ["M9", 216.78, 82.88], ["M9", 216.78, 88.88], ["M9", 222.78, 76.88], ["M9", 222.78, 82.88], ["M9", 222.78, 88.88], ["M9", 228.78, 76.88], ["M9", 228.78, 82.88], ["M9", 228.78, 88.88], ["M9", 216.78, 130.88], ["M9", 216.78, 136.88], ["M9", 216.78, 142.88], ["M9", 222.78, 130.88], ["M9", 222.78, 136.88], ["M9", 222.78, 142.88], ["M9", 228.78, 130.88], ["M9", 228.78, 136.88], ["M9", 228.78, 142.88], ["M9", 270.78, 22.88], ["M9", 270.78, 28.88], ["M9", 270.78, 34.88], ["M9", 276.78, 22.88], ["M9", 276.78, 28.88], ["M9", 276.78, 34.88], ["M9", 282.78, 22.88], ["M9", 282.78, 28.88], ["M9", 282.78, 34.88], ["M9", 270.78, 76.88], ["M9", 270.78, 82.88], ["M9", 270.78, 88.88], ["M9", 276.78, 76.88], ["M9", 276.78, 82.88], ["M9", 276.78, 88.88], ["M9", 282.78, 76.88], ["M9", 282.78, 82.88], ["M9", 282.78, 88.88], ["M9", 270.78, 130.88], ["M9", 270.78, 136.88], ["M9", 270.78, 142.88], ["M9", 276.78, 130.88], ["M9", 276.78, 136.88], ["M9", 276.78, 142.88], ["M9", 282.78, 130.88], ["M9", 282.78, 136.88], ["M9", 282.78, 142.88], ["M9", 324.78, 22.88], ["M9", 324.78, 28.88], ["M9", 324.78, 34.88], ["M9", 330.78, 22.88], ["M9", 330.78, 28.88], ["M9", 330.78, 34.88], ["M9", 336.78, 22.88], ["M9", 336.78, 28.88], ["M9", 336.78, 34.88], ["M9", 324.78, 76.88], ["M9", 324.78, 82.88], ["M9", 324.78, 88.88], ["M9", 330.78, 76.88], ["M9", 330.78, 82.88], ["M9", 330.78, 88.88], ["M9", 336.78, 76.88], ["M9", 336.78, 82.88], ["M9", 336.78, 88.88], ["M9", 324.78, 130.88], ["M9", 324.78, 136.88], ["M9", 324.78, 142.88], ["M9", 330.78, 130.88], ["M9", 330.78, 136.88], ["M9", 330.78, 142.88], ["M9", 336.78, 130.88], ["M9", 336.78, 136.88], ["M9", 336.78, 142.88], ["M9", 378.78, 22.88], ["M9", 378.78, 28.88], ["M9", 378.78, 34.88], ["M9", 384.78, 22.88], ["M9", 384.78, 28.88], ["M9", 384.78, 34.88], ["M9", 390.78, 22.88], ["M9", 390.78, 28.88], ["M9", 390.78, 34.88], ["M9", 378.78, 76.88], ["M9", 378.78, 82.88], ["M9", 378.78, 88.88], ["M9", 384.78, 76.88], ["M9", 384.78, 82.88], ["M9", 384.78, 88.88], ["M9", 390.78, 76.88], ["M9", 390.78, 82.88], ["M9", 390.78, 88.88], ["M9", 378.78, 130.88], ["M9", 378.78, 136.88], ["M9", 378.78, 142.88], ["M9", 384.78, 130.88], ["M9", 384.78, 136.88], ["M9", 384.78, 142.88], ["M9", 390.78, 130.88], ["M9", 390.78, 136.88], ["M9", 390.78, 142.88], ["M9", 432.78, 22.88], ["M9", 432.78, 28.88], ["M9", 432.78, 34.88], ["M9", 438.78, 22.88], ["M9", 438.78, 28.88], ["M9", 438.78, 34.88], ["M9", 444.78, 22.88], ["M9", 444.78, 28.88], ["M9", 444.78, 34.88], ["M9", 432.78, 76.88], ["M9", 432.78, 82.88], ["M9", 432.78, 88.88], ["M9", 438.78, 76.88], ["M9", 438.78, 82.88], ["M9", 438.78, 88.88], ["M9", 444.78, 76.88], ["M9", 444.78, 82.88], ["M9", 444.78, 88.88], ["M9", 432.78, 130.88], ["M9", 432.78, 136.88], ["M9", 432.78, 142.88], ["M9", 438.78, 130.88], ["M9", 438.78, 136.88], ["M9", 438.78, 142.88], ["M9", 444.78, 130.88], ["M9", 444.78, 136.88], ["M9", 444.78, 142.88]]
-sources.VSS = [["M9", 3.78, 25.88], ["M9", 3.78, 31.88], ["M9", 3.78, 37.88], ["M9", 9.78, 25.88], ["M9", 9.78, 31.88], ["M9", 9.78, 37.88], ["M9", 3.78, 79.88], ["M9", 3.78, 85.88], ["M9", 3.78, 91.88], ["M9", 9.78, 79.88], ["M9", 9.78, 85.88], ["M9", 9.78, 91.88], ["M9", 3.78, 133.88], ["M9", 3.78, 139.88], ["M9", 3.78, 145.88], ["M9", 9.78, 133.88], ["M9", 9.78, 139.88], ["M9", 9.78, 145.88], ["M9", 51.78, 25.88], ["M9", 51.78, 31.88], ["M9", 51.78, 37.88], ["M9", 57.78, 25.88], ["M9", 57.78, 31.88], ["M9", 57.78, 37.88], ["M9", 63.78, 25.88], ["M9", 63.78, 31.88], ["M9", 63.78, 37.88], ["M9", 51.78, 79.88], ["M9", 51.78, 85.88], ["M9", 51.78, 91.88], ["M9", 57.78, 79.88], ["M9", 57.78, 85.88], ["M9", 57.78, 91.88], ["M9", 63.78, 79.88], ["M9", 63.78, 85.88], ["M9", 63.78, 91.88], ["M9", 51.78, 133.88], ["M9", 51.78, 139.88], ["M9", 51.78, 145.88], ["M9", 57.78, 133.88], ["M9", 57.78, 139.88], ["M9", 57.78, 145.88], ["M9", 63.78, 133.88], ["M9", 63.78, 139.88], ["M9", 63.78, 145.88], ["M9", 105.78, 25.88], ["M9", 105.78, 31.88], ["M9", 105.78, 37.88], ["M9", 111.78, 25.88], ["M9", 111.78, 31.88], ["M9", 111.78, 37.88], ["M9", 117.78, 25.88], ["M9", 117.78, 31.88], ["M9", 117.78, 37.88], ["M9", 105.78, 79.88], ["M9", 105.78, 85.88], ["M9", 105.78, 91.88], ["M9", 111.78, 79.88], ["M9", 111.78, 85.88], ["M9", 111.78, 91.88], ["M9", 117.78, 79.88], ["M9", 117.78, 85.88], ["M9", 117.78, 91.88], ["M9", 105.78, 133.88], ["M9", 105.78, 139.88], ["M9", 105.78, 145.88], ["M9", 111.78, 133.88], ["M9", 111.78, 139.88], ["M9", 111.78, 145.88], ["M9", 117.78, 133.88], ["M9", 117.78, 139.88], ["M9", 117.78, 145.88], ["M9", 159.78, 25.88], ["M9", 159.78, 31.88], ["M9", 159.78, 37.88], ["M9", 165.78, 25.88], ["M9", 165.78, 31.88], ["M9", 165.78, 37.88], ["M9", 171.78, 25.88], ["M9", 171.78, 31.88], ["M9", 171.78, 37.88], ["M9", 159.78, 79.88], ["M9", 159.78, 85.88], ["M9", 159.78, 91.88], ["M9", 165.78, 79.88], ["M9", 165.78, 85.88], ["M9", 165.78, 91.88], ["M9", 171.78, 79.88], ["M9", 171.78, 85.88], ["M9", 171.78, 91.88], ["M9", 159.78, 133.88], ["M9", 159.78, 139.88], ["M9", 159.78, 145.88], ["M9", 165.78, 133.88], ["M9", 165.78, 139.88], ["M9", 165.78, 145.88], ["M9", 171.78, 133.88], ["M9", 171.78, 139.88], ["M9", 171.78, 145.88], ["M9", 213.78, 25.88], ["M9", 213.78, 31.88], ["M9", 213.78, 37.88], ["M9", 219.78, 25.88], ["M9", 219.78, 31.88], ["M9", 219.78, 37.88], ["M9", 225.78, 25.88], ["M9", 225.78, 31.88], ["M9", 225.78, 37.88], ["M9", 213.78, 79.88], ["M9", 213.78, 85.88], ["M9", 213.78, 91.88], ["M9", 219.78, 79.88], ["M9", 219.78, 85.88], ["M9", 219.78, 91.88], ["M9", 225.78, 79.88], ["M9", 225.78, 85.88], ["M9", 225.78, 91.88], ["M9", 213.78, 133.88], ["M9", 213.78, 139.88], ["M9", 213.78, 145.88], ["M9", 219.78, 133.88], ["M9", 219.78, 139.88], ["M9", 219.78, 145.88], ["M9", 225.78, 133.88], ["M9", 225.78, 139.88], ["M9", 225.78, 145.88], ["M9", 267.78, 25.88], ["M9", 267.78, 31.88], ["M9", 267.78, 37.88], ["M9", 273.78, 25.88], ["M9", 273.78, 31.88], ["M9", 273.78, 37.88], ["M9", 279.78, 25.88], ["M9", 279.78, 31.88], ["M9", 279.78, 37.88], ["M9", 267.78, 79.88], ["M9", 267.78, 85.88], ["M9", 267.78, 91.88], ["M9", 273.78, 79.88], ["M9", 273.78, 85.88], ["M9", 273.78, 91.88], ["M9", 279.78, 79.88], ["M9", 279.78, 85.88], ["M9", 279.78, 91.88], ["M9", 267.78, 133.88], ["M9", 267.78, 139.88], ["M9", 267.78, 145.88], ["M9", 273.78, 133.88], ["M9", 273.78, 139.88], ["M9", 273.78, 145.88], ["M9", 279.78, 133.88], ["M9", 279.78, 139.88], ["M9", 279.78, 145.88], ["M9", 321.78, 25.88], ["M9", 321.78, 31.88], ["M9", 321.78, 37.88], ["M9", 327.78, 25.88], ["M9", 327.78, 31.88], ["M9", 327.78, 37.88], ["M9", 333.78, 25.88], ["M9", 333.78, 31.88], ["M9", 333.78, 37.88], ["M9", 321.78, 79.88], ["M9", 321.78, 85.88], ["M9", 321.78, 91.88], ["M9", 327.78, 79.88], ["M9", 327.78, 85.88], ["M9", 327.78, 91.88], ["M9", 333.78, 79.88], ["M9", 333.78, 85.88], ["M9", 333.78, 91.88], ["M9", 321.78, 133.88], ["M9", 321.78, 139.88], ["M9", 321.78, 145.88], ["M9", 327.78, 133.88], ["M9", 327.78, 139.88], ["M9", 327.78, 145.88], ["M9", 333.78, 133.88], ["M9", 333.78, 139.88], ["M9", 333.78, 145.88], ["M9", 375.78, 25.88], ["M9", 375.78, 31.88], ["M9", 375.78, 37.88], ["M9", 381.78, 25.88], ["M9", 381.78, 31.88], ["M9", 381.78, 37.88], ["M9", 387.78, 25.88], ["M9", 387.78, 31.88], ["M9", 387.78, 37.88], ["M9", 375.78, 79.88], ["M9", 375.78, 85.88], ["M9", 375.78, 91.88], ["M9", 381.78, 79.88], ["M9", 381.78, 85.88], ["M9", 381.78, 91.88], ["M9", 387.78, 79.88], ["M9", 387.78, 85.88], ["M9", 387.78, 91.88], ["M9", 375.78, 133.88], ["M9", 375.78, 139.88], ["M9", 375.78, 145.88], ["M9", 381.78, 133.88], ["M9", 381.78, 139.88], ["M9", 381.78, 145.88], ["M9", 387.78, 133.88], ["M9", 387.78, 139.88], ["M9", 387.78, 145.88], ["M9", 429.78, 25.88], ["M9", 429.78, 31.88], ["M9", 429.78, 37.88], ["M9", 435.78, 25.88], ["M9", 435.78, 31.88], ["M9", 435.78, 37.88], ["M9", 441.78, 25.88], ["M9", 441.78, 31.88], ["M9", 441.78, 37.88], ["M9", 429.78, 79.88], ["M9", 429.78, 85.88], ["M9", 429.78, 91.88], ["M9", 435.78, 79.88], ["M9", 435.78, 85.88], ["M9", 435.78, 91.88], ["M9", 441.78, 79.88], ["M9", 441.78, 85.88], ["M9", 441.78, 91.88], ["M9", 429.78, 133.88], ["M9", 429.78, 139.88], ["M9", 429.78, 145.88], ["M9", 435.78, 133.88], ["M9", 435.78, 139.88], ["M9", 435.78, 145.88], ["M9", 441.78, 133.88], ["M9", 441.78, 139.88], ["M9", 441.78, 145.88]]
+sources.VDD = [["M9", 6.78, 22.88], ["M9", 6.78, 28.88], ["M9", 6.78, 34.88], ["M9", 12.78, 22.88], ["M9", 12.78, 28.88], ["M9", 12.78, 34.88], ["M9", 6.78, 76.88], ["M9", 6.78, 82.88], ["M9", 6.78, 88.88], ["M9", 12.78, 76.88], ["M9", 12.78, 82.88], ["M9", 12.78, 88.88], ["M9", 6.78, 130.88], ["M9", 6.78, 136.88], ["M9", 6.78, 142.88], ["M9", 12.78, 130.88], ["M9", 12.78, 136.88], ["M9", 12.78, 142.88], ["M9", 54.78, 22.88], ["M9", 54.78, 28.88], ["M9", 54.78, 34.88], ["M9", 60.78, 22.88], ["M9", 60.78, 28.88], ["M9", 60.78, 34.88], ["M9", 66.78, 22.88], ["M9", 66.78, 28.88], ["M9", 66.78, 34.88], ["M9", 54.78, 76.88], ["M9", 54.78, 82.88], ["M9", 54.78, 88.88], ["M9", 60.78, 76.88], ["M9", 60.78, 82.88], ["M9", 60.78, 88.88], ["M9", 66.78, 76.88], ["M9", 66.78, 82.88], ["M9", 66.78, 88.88], ["M9", 54.78, 130.88], ["M9", 54.78, 136.88], ["M9", 54.78, 142.88], ["M9", 60.78, 130.88], ["M9", 60.78, 136.88], ["M9", 60.78, 142.88], ["M9", 66.78, 130.88], ["M9", 66.78, 136.88], ["M9", 66.78, 142.88], ["M9", 108.78, 22.88], ["M9", 108.78, 28.88], ["M9", 108.78, 34.88], ["M9", 114.78, 22.88], ["M9", 114.78, 28.88], ["M9", 114.78, 34.88], ["M9", 120.78, 22.88], ["M9", 120.78, 28.88], ["M9", 120.78, 34.88], ["M9", 108.78, 76.88], ["M9", 108.78, 82.88], ["M9", 108.78, 88.88], ["M9", 114.78, 76.88], ["M9", 114.78, 82.88], ["M9", 114.78, 88.88], ["M9", 120.78, 76.88], ["M9", 120.78, 82.88], ["M9", 120.78, 88.88], ["M9", 108.78, 130.88], ["M9", 108.78, 136.88], ["M9", 108.78, 142.88], ["M9", 114.78, 130.88], ["M9", 114.78, 136.88], ["M9", 114.78, 142.88], ["M9", 120.78, 130.88], ["M9", 120.78, 136.88], ["M9", 120.78, 142.88], ["M9", 162.78, 22.88], ["M9", 162.78, 28.88], ["M9", 162.78, 34.88], ["M9", 168.78, 22.88], ["M9", 168.78, 28.88], ["M9", 168.78, 34.88], ["M9", 174.78, 22.88], ["M9", 174.78, 28.88], ["M9", 174.78, 34.88], ["M9", 162.78, 76.88], ["M9", 162.78, 82.88], ["M9", 162.78, 88.88], ["M9", 168.78, 76.88], ["M9", 168.78, 82.88], ["M9", 168.78, 88.88], ["M9", 174.78, 76.88], ["M9", 174.78, 82.88], ["M9", 174.78, 88.88], ["M9", 162.78, 130.88], ["M9", 162.78, 136.88], ["M9", 162.78, 142.88], ["M9", 168.78, 130.88], ["M9", 168.78, 136.88], ["M9", 168.78, 142.88], ["M9", 174.78, 130.88], ["M9", 174.78, 136.88], ["M9", 174.78, 142.88], ["M9", 216.78, 22.88], ["M9", 216.78, 28.88], ["M9", 216.78, 34.88], ["M9", 222.78, 22.88], ["M9", 222.78, 28.88], ["M9", 222.78, 34.88], ["M9", 228.78, 22.88], ["M9", 228.78, 28.88], ["M9", 228.78, 34.88], ["M9", 216.78, 76.88], ["M9", 216.78, 82.88], ["M9", 216.78, 88.88], ["M9", 222.78, 76.88], ["M9", 222.78, 82.88], ["M9", 222.78, 88.88], ["M9", 228.78, 76.88], ["M9", 228.78, 82.88], ["M9", 228.78, 88.88], ["M9", 216.78, 130.88], ["M9", 216.78, 136.88], ["M9", 216.78, 142.88], ["M9", 222.78, 130.88], ["M9", 222.78, 136.88], ["M9", 222.78, 142.88], ["M9", 228.78, 130.88], ["M9", 228.78, 136.88], ["M9", 228.78, 142.88], ["M9", 270.78, 22.88], ["M9", 270.78, 28.88], ["M9", 270.78, 34.88], ["M9", 276.78, 22.88], ["M9", 276.78, 28.88], ["M9", 276.78, 34.88], ["M9", 282.78, 22.88], ["M9", 282.78, 28.88], ["M9", 282.78, 34.88], ["M9", 270.78, 76.88], ["M9", 270.78, 82.88], ["M9", 270.78, 88.88], ["M9", 276.78, 76.88], ["M9", 276.78, 82.88], ["M9", 276.78, 88.88], ["M9", 282.78, 76.88], ["M9", 282.78, 82.88], ["M9", 282.78, 88.88], ["M9", 270.78, 130.88], ["M9", 270.78, 136.88], ["M9", 270.78, 142.88], ["M9", 276.78, 130.88], ["M9", 276.78, 136.88], ["M9", 276.78, 142.88], ["M9", 282.78, 130.88], ["M9", 282.78, 136.88], ["M9", 282.78, 142.88], ["M9", 324.78, 22.88], ["M9", 324.78, 28.88], ["M9", 324.78, 34.88], ["M9", 330.78, 22.88], ["M9", 330.78, 28.88], ["M9", 330.78, 34.88], ["M9", 336.78, 22.88], ["M9", 336.78, 28.88], ["M9", 336.78, 34.88], ["M9", 324.78, 76.88], ["M9", 324.78, 82.88], ["M9", 324.78, 88.88], ["M9", 330.78, 76.88], ["M9", 330.78, 82.88], ["M9", 330.78, 88.88], ["M9", 336.78, 76.88], ["M9", 336.78, 82.88], ["M9", 336.78, 88.88], ["M9", 324.78, 130.88], ["M9", 324.78, 136.88], ["M9", 324.78, 142.88], ["M9", 330.78, 130.88], ["M9", 330.78, 136.88], ["M9", 330.78, 142.88], ["M9", 336.78, 130.88], ["M9", 336.78, 136.88], ["M9", 336.78, 142.88], ["M9", 378.78, 22.88], ["M9", 378.78, 28.88], ["M9", 378.78, 34.88], ["M9", 384.78, 22.88], ["M9", 384.78, 28.88], ["M9", 384.78, 34.88], ["M9", 390.78, 22.88], ["M9", 390.78, 28.88], ["M9", 390.78, 34.88], ["M9", 378.78, 76.88], ["M9", 378.78, 82.88], ["M9", 378.78, 88.88], ["M9", 384.78, 76.88], ["M9", 384.78, 82.88], ["M9", 384.78, 88.88], ["M9", 390.78, 76.88], ["M9", 390.78, 82.88], ["M9", 390.78, 88.88], ["M9", 378.78, 130.88], ["M9", 378.78, 136.88], ["M9", 378.78, 142.88], ["M9", 384.78, 130.88], ["M9", 384.78, 136.88], ["M9", 384.78, 142.88], ["M9", 390.78, 130.88], ["M9", 390.78, 136.88], ["M9", 390.78, 142.88]]
+sources.VSS = [["M9", 3.78, 25.88], ["M9", 3.78, 31.88], ["M9", 3.78, 37.88], ["M9", 9.78, 25.88], ["M9", 9.78, 31.88], ["M9", 9.78, 37.88], ["M9", 3.78, 79.88], ["M9", 3.78, 85.88], ["M9", 3.78, 91.88], ["M9", 9.78, 79.88], ["M9", 9.78, 85.88], ["M9", 9.78, 91.88], ["M9", 3.78, 133.88], ["M9", 3.78, 139.88], ["M9", 3.78, 145.88], ["M9", 9.78, 133.88], ["M9", 9.78, 139.88], ["M9", 9.78, 145.88], ["M9", 51.78, 25.88], ["M9", 51.78, 31.88], ["M9", 51.78, 37.88], ["M9", 57.78, 25.88], ["M9", 57.78, 31.88], ["M9", 57.78, 37.88], ["M9", 63.78, 25.88], ["M9", 63.78, 31.88], ["M9", 63.78, 37.88], ["M9", 51.78, 79.88], ["M9", 51.78, 85.88], ["M9", 51.78, 91.88], ["M9", 57.78, 79.88], ["M9", 57.78, 85.88], ["M9", 57.78, 91.88], ["M9", 63.78, 79.88], ["M9", 63.78, 85.88], ["M9", 63.78, 91.88], ["M9", 51.78, 133.88], ["M9", 51.78, 139.88], ["M9", 51.78, 145.88], ["M9", 57.78, 133.88], ["M9", 57.78, 139.88], ["M9", 57.78, 145.88], ["M9", 63.78, 133.88], ["M9", 63.78, 139.88], ["M9", 63.78, 145.88], ["M9", 105.78, 25.88], ["M9", 105.78, 31.88], ["M9", 105.78, 37.88], ["M9", 111.78, 25.88], ["M9", 111.78, 31.88], ["M9", 111.78, 37.88], ["M9", 117.78, 25.88], ["M9", 117.78, 31.88], ["M9", 117.78, 37.88], ["M9", 105.78, 79.88], ["M9", 105.78, 85.88], ["M9", 105.78, 91.88], ["M9", 111.78, 79.88], ["M9", 111.78, 85.88], ["M9", 111.78, 91.88], ["M9", 117.78, 79.88], ["M9", 117.78, 85.88], ["M9", 117.78, 91.88], ["M9", 105.78, 133.88], ["M9", 105.78, 139.88], ["M9", 105.78, 145.88], ["M9", 111.78, 133.88], ["M9", 111.78, 139.88], ["M9", 111.78, 145.88], ["M9", 117.78, 133.88], ["M9", 117.78, 139.88], ["M9", 117.78, 145.88], ["M9", 159.78, 25.88], ["M9", 159.78, 31.88], ["M9", 159.78, 37.88], ["M9", 165.78, 25.88], ["M9", 165.78, 31.88], ["M9", 165.78, 37.88], ["M9", 171.78, 25.88], ["M9", 171.78, 31.88], ["M9", 171.78, 37.88], ["M9", 159.78, 79.88], ["M9", 159.78, 85.88], ["M9", 159.78, 91.88], ["M9", 165.78, 79.88], ["M9", 165.78, 85.88], ["M9", 165.78, 91.88], ["M9", 171.78, 79.88], ["M9", 171.78, 85.88], ["M9", 171.78, 91.88], ["M9", 159.78, 133.88], ["M9", 159.78, 139.88], ["M9", 159.78, 145.88], ["M9", 165.78, 133.88], ["M9", 165.78, 139.88], ["M9", 165.78, 145.88], ["M9", 171.78, 133.88], ["M9", 171.78, 139.88], ["M9", 171.78, 145.88], ["M9", 213.78, 25.88], ["M9", 213.78, 31.88], ["M9", 213.78, 37.88], ["M9", 219.78, 25.88], ["M9", 219.78, 31.88], ["M9", 219.78, 37.88], ["M9", 225.78, 25.88], ["M9", 225.78, 31.88], ["M9", 225.78, 37.88], ["M9", 213.78, 79.88], ["M9", 213.78, 85.88], ["M9", 213.78, 91.88], ["M9", 219.78, 79.88], ["M9", 219.78, 85.88], ["M9", 219.78, 91.88], ["M9", 225.78, 79.88], ["M9", 225.78, 85.88], ["M9", 225.78, 91.88], ["M9", 213.78, 133.88], ["M9", 213.78, 139.88], ["M9", 213.78, 145.88], ["M9", 219.78, 133.88], ["M9", 219.78, 139.88], ["M9", 219.78, 145.88], ["M9", 225.78, 133.88], ["M9", 225.78, 139.88], ["M9", 225.78, 145.88], ["M9", 267.78, 25.88], ["M9", 267.78, 31.88], ["M9", 267.78, 37.88], ["M9", 273.78, 25.88], ["M9", 273.78, 31.88], ["M9", 273.78, 37.88], ["M9", 279.78, 25.88], ["M9", 279.78, 31.88], ["M9", 279.78, 37.88], ["M9", 267.78, 79.88], ["M9", 267.78, 85.88], ["M9", 267.78, 91.88], ["M9", 273.78, 79.88], ["M9", 273.78, 85.88], ["M9", 273.78, 91.88], ["M9", 279.78, 79.88], ["M9", 279.78, 85.88], ["M9", 279.78, 91.88], ["M9", 267.78, 133.88], ["M9", 267.78, 139.88], ["M9", 267.78, 145.88], ["M9", 273.78, 133.88], ["M9", 273.78, 139.88], ["M9", 273.78, 145.88], ["M9", 279.78, 133.88], ["M9", 279.78, 139.88], ["M9", 279.78, 145.88], ["M9", 321.78, 25.88], ["M9", 321.78, 31.88], ["M9", 321.78, 37.88], ["M9", 327.78, 25.88], ["M9", 327.78, 31.88], ["M9", 327.78, 37.88], ["M9", 333.78, 25.88], ["M9", 333.78, 31.88], ["M9", 333.78, 37.88], ["M9", 321.78, 79.88], ["M9", 321.78, 85.88], ["M9", 321.78, 91.88], ["M9", 327.78, 79.88], ["M9", 327.78, 85.88], ["M9", 327.78, 91.88], ["M9", 333.78, 79.88], ["M9", 333.78, 85.88], ["M9", 333.78, 91.88], ["M9", 321.78, 133.88], ["M9", 321.78, 139.88], ["M9", 321.78, 145.88], ["M9", 327.78, 133.88], ["M9", 327.78, 139.88], ["M9", 327.78, 145.88], ["M9", 333.78, 133.88], ["M9", 333.78, 139.88], ["M9", 333.78, 145.88], ["M9", 375.78, 25.88], ["M9", 375.78, 31.88], ["M9", 375.78, 37.88], ["M9", 381.78, 25.88], ["M9", 381.78, 31.88], ["M9", 381.78, 37.88], ["M9", 387.78, 25.88], ["M9", 387.78, 31.88], ["M9", 387.78, 37.88], ["M9", 375.78, 79.88], ["M9", 375.78, 85.88], ["M9", 375.78, 91.88], ["M9", 381.78, 79.88], ["M9", 381.78, 85.88], ["M9", 381.78, 91.88], ["M9", 387.78, 79.88], ["M9", 387.78, 85.88], ["M9", 387.78, 91.88], ["M9", 375.78, 133.88], ["M9", 375.78, 139.88], ["M9", 375.78, 145.88], ["M9", 381.78, 133.88], ["M9", 381.78, 139.88], ["M9", 381.78, 145.88], ["M9", 387.78, 133.88], ["M9", 387.78, 139.88], ["M9", 387.78, 145.88]]
 
 [[mode]]
 name = "func"
