@@ -45,8 +45,8 @@ Verdicts
    check-targets PASS, 8 s
    make signoff exit 2 after 3659 s
 
-   signoff run --release, erc_slice: @@SREL@@
-   signoff run --release, erc_top:   @@TREL@@
+   signoff run --release, erc_slice: SIGNOFF PASS erc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   signoff run --release, erc_top:   SIGNOFF FAIL erc_top (not signed off): 29 passed; failed: drc (the M4.W.3 tool row, which --release does not accept as open)
 
 Project checks
 --------------
@@ -150,6 +150,10 @@ Not run or open
 ---------------
 
 * ``erc_top`` is not signed off: DRC stays open on the M4.W.3 ``tool:`` row.
+  All 762 markers of ``drc/violations.txt`` lie inside the outlines of the
+  16 stand-in memories of the four slices, placed from the slice's DEF at
+  the four instance origins (a short script over the marker list, not
+  committed).
 * The ring reset leg to ``u_slice0`` misses the slice's budget by 3.0 ps
   (flat timing and slice budgets). A budget of 350 ps is the next step; it
   was not tried, since it needs the slice laid out and signed off again.
