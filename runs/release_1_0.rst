@@ -162,7 +162,6 @@ Not run or open
 * Setup repair adds about 20,500 cells at placement, 36% of the top's
   synthesized cells, where logic that fits the clock would need a few
   percent (``runs/top_outline_depth19.rst``).
-* CI (``.ci/run`` with an empty HOME) passed 7 of 7 steps in 949 s at commit
-  ``b744d58``, whose design files equal the release's but for the ECO
-  script and its slew margin, which CI does not run. It was not run again
-  at ``3d29bfc``.
+* CI (``.ci/run`` with an empty HOME, in a fresh clone) passed 7 of 7
+  steps in 949 s at commit ``b744d58`` and again in 953 s at ``29ce977``,
+  which holds the release and its records.
