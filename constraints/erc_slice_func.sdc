@@ -83,7 +83,9 @@ set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # ring_clk: ring reset and scan chain 3
-set_input_delay {*}$ring -max 300 [get_ports ring_reset_n]
+# The ring reset register stands at the north end of channel 1 to 2, so the
+# leg to u_slice0 crosses a slice and a half. 350 ps covers it at 10 ns.
+set_input_delay {*}$ring -max 350 [get_ports ring_reset_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_reset_n]
 set_input_delay {*}$ring -max 4500 [get_ports {scan_in[3]}]
 set_input_delay {*}$ring -min -30 [get_ports {scan_in[3]}]

@@ -202,10 +202,10 @@ slice's, with no register of the top between.
      - 6000 ps
      - ``ring_clk``
    * - ``ring_reset_n``
-     - Ring reset register at the north end of the slice's channel
-     - 50 um
-     - 300 ps, 0
-     - 9700 ps
+     - Ring reset register at the north end of channel 1 to 2
+     - 140 um, ``u_slice0``
+     - 350 ps, 0
+     - 9650 ps
      - ``ring_clk``
 
 Outputs
