@@ -314,11 +314,11 @@ slices, and a negative margin fails ``make slice-budgets``.
 
 .. include:: slice_budgets.inc
 
-With the slice laid out against these budgets and the final top, every
-budget is met in both modes. The least margins are 4.4 ps on
-``ring_reset_n``, 12.4 ps on the minimum of ``scan_out[3]``, 15.6 ps on
-``scan_in[1]`` and ``scan_in[2]`` of ``u_slice2`` (684.4 ps outside) and
-69.7 ps on ``copy_data`` (630.3 ps). ``count_valid`` is unread at the top,
+With the slice laid out against these budgets and the top of release 1.1,
+every budget is met in both modes. The least maximum margins are 43.8 ps on
+``core_reset_n`` and 47.7 ps on ``ring_reset_n`` (302.3 ps outside against
+350), and the least minimum margins 10.7 ps on ``core_reset_n``, 13.2 ps on
+``copy_data`` and 14.1 ps on ``in_desc_data``. ``count_valid`` is unread at the top,
 ``slice_id`` is tied there and the test controls are held by each mode, so
 none of them is timed.
 

@@ -373,3 +373,60 @@ layout, so a positive gap means that the flow read better.
      - none left
      - 762 M4.W.3 (tool), slice 0
      - 102,162, 69,827 um2 die
+   * - top
+     - DRC again on the release 1.0 layout, sign-off 1.6d
+       (``release_1_1.rst``)
+     - sign-off ``drc`` only: OPEN on the tool row
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 762 M4.W.3 (tool), as before
+     - 102,162, 69,827 um2 die
+   * - slice
+     - ``ring_reset_n`` budget of 350 ps (``release_1_1.rst``)
+     - GDS, sign-off: all passed but the record of the old layout's figures
+     - +49.3 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - 7,062 um2 die
+   * - top
+     - run B, the placer keeps none of its buffers (``top_placement_repair.rst``)
+     - global route, stopped on overflow after 33,510 repair buffers
+     - +7.6 ps (placement), -46.2 ps (clock tree)
+     - 0 (placement)
+     - +1.8 ps (placement)
+     - 692,612
+     - not routed
+     - 63,409 at placement, 69,827 um2 die
+   * - top
+     - run C, as B without repair at global route (``top_placement_repair.rst``)
+     - GDS, ECO, sign-off without record; flat hold fails
+     - +9.0 ps (sign-off), +4.9 ps (flow)
+     - 0
+     - +0.7 ps (sign-off), flat -10.3 ps
+     - none left
+     - 483 M4.W.3 (tool)
+     - 69,141, 69,827 um2 die
+   * - top
+     - run D, as C with hold margins at the slices' pins and on the ring
+       (``top_placement_repair.rst``)
+     - detailed route, 27 violations, stopped
+     - -1.6 ps (placement), -46.2 ps (route)
+     - -365.7 ps (route)
+     - -16.3 ps (route)
+     - 0
+     - 27 (router)
+     - 71,199 at the clock tree, 69,827 um2 die
+   * - both
+     - release 1.1, ``make signoff`` at ``4b22975`` in a fresh clone, 87 min
+       (``release_1_1.rst``)
+     - GDS, sign-off: slice PASS, top OPEN (tool row), every project check PASS
+     - +6.5 ps (top), +49.3 ps (slice)
+     - 0
+     - +4.7 ps (top), +8.5 ps (slice)
+     - none left
+     - 866 M4.W.3 (tool), slice 0
+     - 102,096, 69,827 um2 die
