@@ -128,3 +128,6 @@ Not run or open
   placer and shows a flow without them that signs off the top but fails
   flat hold, and a register stage in the transmit-done port that is not in
   the design.
+* CI (``.ci/run`` with an empty HOME, in a fresh clone) passed 7 of 7
+  steps in 972 s at commit ``546993a``, which holds the release and its
+  records.
