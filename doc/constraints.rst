@@ -298,7 +298,14 @@ Budgets against flat timing
 The tables below compare every slice port's budget with the time that the
 top leaves outside the slice in the flat timing of the final layouts of
 both levels, with the extracted parasitics of each level and each slice
-under its own instance. The flat timing script reads the budgets from the
+under its own instance. Each level's extraction ends at the slice's pins, so
+before the timer reads them, ``scripts/stitch_spef.py`` joins every net
+across a slice's edge into one network: the top's wire up to the pin and
+the slice's wire from its port to its first cells. Read as two networks,
+the timer had counted neither wire on the 607 nets across the edges, which
+made inputs arrive early and outputs late (21.2 ps of wire at FF up to
+``u_slice3/in_desc_data[28]`` alone), and the flat run fails if any driver
+remains partly annotated. The flat timing script reads the budgets from the
 slice's constraint file of each mode as written, so the tables hold exactly
 the budgets that the slice is closed against. It reads the top's
 constraints as the top's own sign-off resolved them at each corner, so

@@ -120,12 +120,28 @@ foreach entry $held {
 }
 puts "test controls held at [expr {[llength $held] - $released}] pins, $released clock gate test enables left free"
 
-# parasitics after the loads, each slice under its own instance
+# Parasitics after the loads, each slice under its own instance. Each
+# level's extraction ends at the slice's pins, and a net across the edge read
+# as two would time the top's wire up to the slice's first cell, and the
+# slice's wire from its port, as if they were none. The nets across the edge
+# are therefore joined first: the top's copy carries both sides, and each
+# slice's copy lacks the port nets that were joined.
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-foreach slice $slices {
-  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+set joined_dir $::env(FLAT_REPORT).spef
+file mkdir $joined_dir
+if {[catch {exec python3 [file join [file dirname [info script]] stitch_spef.py] \
+    --top $::env(FLAT_TOP_SPEF) --slice $::env(FLAT_SLICE_SPEF) --instances {*}$slices \
+    --out $joined_dir/top.spef --slice-out $joined_dir/{instance}.spef} joined]} {
+  verdict 0 flat_timing.$mode.$check "no result at $corner, the parasitics across the slices' edges were not joined: $joined"
+  close $report
+  close $table
+  exit 1
 }
-read_spef $::env(FLAT_TOP_SPEF)
+puts $joined
+foreach slice $slices {
+  read_spef -path $slice $joined_dir/$slice.spef
+}
+read_spef $joined_dir/top.spef
 
 proc plain {name} {
   return [string map {\\ ""} $name]
@@ -391,15 +407,19 @@ foreach budget $budgets {
   }
 }
 
-# Nets across a slice's edge read as partly annotated, since each level's
-# parasitics end at the slice's pin. A driver with no parasitics at all
-# fails unless it is a tie cell or drives nothing.
+# With the nets across the slices' edges joined, no driver is partly
+# annotated. A driver with no parasitics at all fails unless it is a tie
+# cell or drives nothing.
 report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORT).parasitics
 set bare 0
+set partial ""
 set listing [open $::env(FLAT_REPORT).parasitics]
 set section ""
 while {[gets $listing line] >= 0} {
-  if {[regexp {^Found \d+ (\w+)} $line -> section]} {
+  if {[regexp {^Found (\d+) (\w+)} $line -> count section]} {
+    if {$section eq "partially"} {
+      set partial $count
+    }
     continue
   }
   if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} {
@@ -421,6 +441,11 @@ while {[gets $listing line] >= 0} {
 }
 close $listing
 verdict [expr {$bare == 0}] flat_timing.$mode.$check.parasitics "$bare loaded drivers without parasitics at $corner"
+if {$partial eq ""} {
+  verdict 0 flat_timing.$mode.$check.joined "no count of partly annotated drivers in the annotation report at $corner"
+} else {
+  verdict [expr {$partial == 0}] flat_timing.$mode.$check.joined "$partial partly annotated drivers at $corner"
+}
 
 close $report
 close $table
