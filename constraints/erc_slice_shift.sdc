@@ -37,7 +37,10 @@ set ring [at_mean_arrival ring_clk]
 # clk: descriptor broadcast, west edge
 set west_inputs [get_ports {in_desc_valid in_desc_data[*] in_slot in_slot_slice[*]}]
 set_input_delay {*}$core -max 600 $west_inputs
-set_input_delay {*}$core -min 0 $west_inputs
+# The minimum lets the top's launching registers be clocked up to 30 ps
+# before the slice's own: the descriptor stations stand at the top's west
+# end, ahead of the slices on the clock tree.
+set_input_delay {*}$core -min -30 $west_inputs
 
 # clk: copy link, east edge
 # The outputs' minimum lets the top's capture registers be clocked up to
@@ -82,7 +85,9 @@ set_output_delay {*}$core -min -30 $core_scan_outputs
 set_input_delay {*}$ring -max 4500 [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -min -30 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+# As on the copy link, the minimum lets the next ring register be clocked up
+# to 30 ps after the slice's own.
+set_output_delay {*}$ring -min -30 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # ring_clk: ring reset and scan chain 3
 # The ring reset register stands at the north end of channel 1 to 2, so the
