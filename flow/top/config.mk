@@ -59,6 +59,11 @@ export POST_RESIZE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
+# The timing-driven placer buffers at its own overflow steps, where scan_en
+# and every path are timed on wires of a half-spread placement. Kept, those
+# buffers were 19,826 cells. The placer now only weights nets by slack, and
+# design and setup repair start from the settled placement.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree: the register files join it afterwards, and the constraints are
@@ -66,6 +71,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Global route's estimates flagged 13,955 slew violations that the routed
+# wires did not have (one), and its design repair then added 33,510 buffers
+# and overflowed. The repair at global route is left to the ECO round,
+# which times the extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
 # On the routed top, the flow's extraction read hold at most 2.6 ps above
 # sign-off at every register end within 10 ps of failing, so repair keeps
 # 5 ps.
@@ -80,6 +90,8 @@ export SETUP_SLACK_MARGIN = 3
 
 # routing: new cells from repair join their fences before each legalization
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/regions.tcl
+# nets that the router leaves in violation are routed again on their own
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 
 # ECO round on the routed layout, which reads the layout's own extraction.

@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 read_sdc $::env(TOP_FLOW_SDC)
+# the hold margin at the slices' pins that their input budgets ask for
+read_sdc [file join [file dirname [info script]] eco_hold.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 

@@ -84,7 +84,7 @@ top-gds: top-route
 # the stock ones, and its database, DEF and GDS are what sign-off reads.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/erc_top/eco
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/top/eco.tcl flow/top/vt_recover.tcl \
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/top/eco.tcl flow/top/vt_recover.tcl flow/top/eco_hold.sdc \
     flow/top/config.mk $(TOP_SDC) flow/top/flow.sdc
 	@mkdir -p $(@D) $(TOP_REPORTS)
 	ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_OUTPUT=$(@D)/eco.odb \

@@ -2,7 +2,21 @@
 # cell stays above the margin afterwards. The twins share the footprint and
 # pin shapes, so a routed database keeps its wires. Each swap is timed at
 # once and undone if the slack through the cell falls below the margin.
-# Hold only gains, since an LVT cell is slower at every corner.
+# Cells that drive a clock net keep their Vt: a slower clock buffer or clock
+# gate delays every capture behind it, and the first ECO of this kind took
+# the top's worst hold from +5.1 to +0.4 ps through the banks' clock trees.
+# On the data paths hold only gains, since an LVT cell is slower at every
+# corner.
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc cell_setup_slack {inst_name} {
   set slack 1e30
@@ -21,6 +35,7 @@ proc recover_vt {margin} {
 
   # candidates with the most slack first
   set candidates {}
+  set clock_cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -32,6 +47,10 @@ proc recover_vt {margin} {
     }
     set twin [$db findMaster ${base}_ASAP7_75t_L]
     if {$twin eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {[drives_clock $inst]} {
+      incr clock_cells
       continue
     }
     set slack [cell_setup_slack [$inst getName]]
@@ -54,6 +73,6 @@ proc recover_vt {margin} {
       incr swapped
     }
   }
-  puts "vt recovery: [llength $candidates] SLVT cells above [format %.0f $margin] ps, $swapped moved to LVT, $kept kept"
+  puts "vt recovery: [llength $candidates] SLVT cells above [format %.0f $margin] ps, $swapped moved to LVT, $kept kept, $clock_cells clock drivers left as they are"
   return $swapped
 }
