@@ -129,7 +129,7 @@ slice's, with no register of the top between.
      - Broadcast register (``u_slice0``, ``u_slice1``), descriptor station
        (``u_slice2``, ``u_slice3``)
      - 110 um
-     - 600 ps, 0
+     - 600 ps, -30 ps
      - 400 ps
      - ``clk``
    * - ``copy_valid``, ``copy_data``
@@ -198,7 +198,7 @@ slice's, with no register of the top between.
    * - ``ring_out_valid``, ``ring_out_data``
      - Ring node of the slice to the east, or ``u_ring_top``
      - one channel, or 100 um
-     - 4000 ps (40%), 0
+     - 4000 ps (40%), -30 ps
      - 6000 ps
      - ``ring_clk``
    * - ``ring_reset_n``
@@ -240,6 +240,17 @@ for more than the slice's own 0 gave: on the final top ``copy_data[8]`` of
 -30 ps minimums at the outputs and at the scan and ring inputs, the
 slice's hold repair added 466 buffers after the clock tree and 119 after
 global routing, against 282 and 69 before.
+
+The west inputs and the ring outputs kept a minimum of 0 until the top was
+laid out without the placer's kept buffers (``runs/top_placement_repair.rst``,
+run E). Its hold repair, which reads the slice's timing view, met every
+slice pin, but flat timing showed the descriptor stations' data reaching
+``u_slice2/in_desc_data[15]`` 8.5 ps before that slice's mean clock at FF, and
+``u_slice3``'s ring outputs a leg 10.8 ps shorter than the minimum of 0
+asked. The stations stand at the top's west end and are clocked ahead of
+the slices, and the ring's next register may be clocked after the slice's.
+Both minimums are now -30 ps, as on the copy link and the scan ports, so
+that the slice's own hold repair covers that share.
 
 Scan and ring ports at the top's pins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

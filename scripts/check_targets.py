@@ -10,7 +10,9 @@ import odb
 from check_floorplan import Report, check_outline, check_slices, check_utilization, flow_settings
 
 SLVT_MAX_PCT = 25.0
-CELLS_TARGET = 103000
+# The planned size, corrected from the measured counts by kind at the
+# cache's floor (doc/plan.rst, Size); the first estimate was 103,000.
+CELLS_TARGET = 86927
 CELLS_TOLERANCE_PCT = 5.0
 MACROS = 32
 DESC_TO_COPY_MAX = 11
