@@ -430,3 +430,53 @@ layout, so a positive gap means that the flow read better.
      - none left
      - 866 M4.W.3 (tool), slice 0
      - 102,096, 69,827 um2 die
+   * - both
+     - flat timing with the nets across the slices' edges joined, on run C
+       and on release 1.1 (``top_placement_repair.rst``)
+     - flat timing: run C meets setup and hold, misses two minimum budgets;
+       release 1.1 as before
+     - run C +9.0 ps, release 1.1 +6.5 ps
+     - 0
+     - run C +0.7 ps, release 1.1 +4.7 ps
+     - not read
+     - not read
+     - as the runs read
+   * - slice
+     - minimums of -30 ps on the west inputs and ring outputs
+       (``doc/constraints.rst``)
+     - GDS, sign-off PASS (no record)
+     - +52.7 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 4,428, 7,062 um2 die
+   * - top
+     - run E1, run C settings with that slice (``top_placement_repair.rst``)
+     - detailed route, 39 markers at register file pins; extraction refused
+     - +6.7 ps (placement), -10.5 ps (route)
+     - -33.5 ps (route)
+     - +3.6 ps (route)
+     - 0
+     - 39 (router)
+     - 69,047 routed, 69,827 um2 die
+   * - top
+     - run E2, nets in violation routed again (``top_placement_repair.rst``)
+     - GDS, ECO, sign-off without record, flat timing
+     - +11.5 ps (sign-off)
+     - 0
+     - +0.4 ps (sign-off); ``in_desc_data`` budget -0.4 ps (flat)
+     - 0
+     - 275 M4.W.3 (tool)
+     - 69,187, 69,827 um2 die
+   * - top
+     - run E3, clock drivers keep their Vt, 35 ps of hold at the slices'
+       pins in the ECO round (``top_placement_repair.rst``)
+     - GDS, ECO, sign-off without record, flat timing: every path and
+       budget met
+     - +11.5 ps (sign-off, flat)
+     - 0
+     - +5.0 ps (sign-off, flat)
+     - 0
+     - 0 (router)
+     - 69,215, 69,827 um2 die

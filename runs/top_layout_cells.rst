@@ -234,3 +234,80 @@ repair use SLVT cells, and the ECO round returns each of them to its LVT
 twin wherever 40 ps of setup slack remains through the cell
 (``flow/top/vt_recover.tcl``). The slice holds 2.3% SLVT cells on its routed
 layout.
+
+The fourth is the top of release 1.2 at depth 19, run E of
+``top_placement_repair.rst``, whose placer keeps none of its own buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 12 12
+
+   * - Kind
+     - floorplan
+     - placement
+     - clock tree
+     - routed
+     - final
+   * - synthesized logic
+     - 57,312
+     - 56,736
+     - 56,689
+     - 56,689
+     - 56,689
+   * - scan flops
+     - 8,453
+     - 8,453
+     - 8,453
+     - 8,453
+     - 8,453
+   * - port buffers
+     - 0
+     - 499
+     - 497
+     - 497
+     - 497
+   * - setup repair
+     - 0
+     - 955
+     - 1,075
+     - 1,075
+     - 1,075
+   * - design repair
+     - 0
+     - 5,762
+     - 5,758
+     - 5,758
+     - 5,774
+   * - hold repair
+     - 0
+     - 9
+     - 3,679
+     - 3,679
+     - 3,831
+   * - clock tree
+     - 0
+     - 0
+     - 1,349
+     - 1,349
+     - 1,349
+   * - cells
+     - 57,312
+     - 63,961
+     - 69,047
+     - 69,047
+     - 69,215
+   * - SLVT
+     - 4,009 (7.0%)
+     - 9,521 (14.9%)
+     - 10,832 (15.7%)
+     - 10,832 (15.7%)
+     - 2,773 (4.0%)
+
+Scan flops are counted among the synthesized logic as well. Taps, fill,
+decaps and macros are left out.
+
+Setup repair at placement is 955 cells, 1.7% of the 57,312 synthesized
+cells, against 20,326 (35%) in release 1.1, and the top ends at 69,215
+cells against 84,836. Hold repair is 3,831 cells, most of it after the
+clock tree. The ECO round keeps the 1,022 SLVT clock drivers, so the final
+SLVT share is 4.0%.

@@ -5,8 +5,8 @@ Release 1.0 placed 20,326 cells of setup repair at the top, 36% of the
 57,312 synthesized cells, and read -118.0 ps at placement. The three
 variants below were run on the release's netlist (commit ``3d29bfc``) and
 the slice laid out against the 350 ps ring reset budget. They change only
-the layout settings, at four threads, in the working build folder. None of
-them is in the release flow, whose settings are those of release 1.0.
+the layout settings, at four threads, in the working build folder. Runs B
+to D are not in the release flow; run E, below, is that of release 1.2.
 
 Cause
 -----
@@ -142,13 +142,109 @@ port register took at the last edge. The stage is not in the design: in
 run B the port meets at placement without it, and it would leave the
 latency bound no margin.
 
+Flat timing across the slices' edges
+------------------------------------
+
+The flat timing that failed run C read each level's parasitics as two
+networks. A net across a slice's edge kept the top's network, whose loads
+inside the slice are not among its nodes, so the timer gave the top's wire
+no delay up to the slice's first cell and the slice's wire none at all
+(report_parasitic_annotation: 607 partly annotated drivers). On run C's
+database the path to ``u_slice3/u_ingress.data[28]`` read 0.00 ps of wire
+from ``load_slew97332`` to ``u_slice3/input27``, where the top's own view
+reads 21.2 ps and a slew of 70.8 ps, and the slice's clock pin lost 3.9 ps.
+``scripts/stitch_spef.py`` now joins both sides of every such net before
+the flat run, which fails on any partly annotated driver. Read again so:
+
+* run C: hold +0.7 ps at FF and setup +9.0 ps at SS over all paths, in both
+  modes; two minimum budgets missed: ``in_desc_data`` by 8.5 ps
+  (``u_slice2/in_desc_data[15]``) and ``ring_out_data`` by 10.8 ps
+  (``u_slice3/ring_out_data[2]``);
+* release 1.1: unchanged, setup +6.5 ps and hold +4.7 ps, every budget met.
+
+The 23 ps that run D put into the layout's constraints was therefore the
+flat timing's own error, and run D's margins are not used.
+
+Run E
+-----
+
+Run E is run C with the slice laid out again against minimums of -30 ps on
+its west inputs and ring outputs (``doc/constraints.rst``), as on its copy
+link and scan ports. It took three rounds, each from the floorplan, since
+the flow starts again there when a hook changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - E1
+     - E2
+     - E3
+   * - Change
+     - run C settings, new slice
+     - nets in violation routed again after the router
+     - Vt recovery leaves clock drivers alone; ECO keeps 35 ps of hold at
+       the slices' pins
+   * - Setup at placement
+     - +6.7 ps
+     - +6.7 ps
+     - +6.7 ps
+   * - Setup repair at placement
+     - 955 cells (1.7%)
+     - 955 cells
+     - 955 cells
+   * - Detailed route
+     - 39 markers on M4 at 13 register file pins, stopped at extraction
+     - clean after one round of 8 nets (10 s)
+     - clean, as E2
+   * - ECO
+     - not run
+     - 140 cells, hold +5.1 ps after repair and +0.4 ps after Vt recovery
+     - 168 cells, hold +5.1 ps
+   * - Final cells
+     - not finished
+     - 69,187
+     - 69,215
+   * - Top sign-off, setup and hold
+     - not run
+     - +11.5 ps, +0.4 ps
+     - +11.5 ps, +5.0 ps
+   * - Flat timing
+     - not run
+     - setup +11.5 ps, hold +0.4 ps; ``in_desc_data`` minimum budget
+       missed by 0.4 ps (-30.4 ps outside)
+     - setup +11.5 ps, hold +5.0 ps, both modes; every budget met, the
+       least minimum margin 15.4 ps (``in_desc_data``)
+
+E1's markers were shorts to the supply and end-of-line spacing on M4 at
+the register files' west pins, where the router's last rounds found pins
+hemmed in by their own supply bars. Routing the eight nets again with every
+other wire in place cleared them, as the ECO round already did for its own
+nets, so the flow now does so after detailed routing
+(``flow/top/route_repair.tcl``, at most three rounds).
+
+In E2 the Vt recovery, which puts SLVT cells back to LVT where setup
+allows, also slowed 1,022 SLVT clock buffers and clock gates. A slower
+clock driver delays every capture behind it, so the banks' scan shift hold
+fell from +5.1 to +0.4 ps. Clock drivers now keep their Vt.
+
+E2 also missed the new ``in_desc_data`` minimum. The top's hold repair
+reads the slice's timing view, which meets a pin as soon as the slice's own
+registers are safe, and the slice's hold repair leaves its input paths up to
+59.4 ps of hold beyond their budgets. The view thus let the descriptor
+stations, which the tree clocks ahead of the slices, deliver 30.4 ps before
+the slice's mean clock. E3's ECO round keeps 30 ps of hold beyond the
+clock's 8 ps at the slices' clock pins (``flow/top/eco_hold.sdc``), so that
+every input keeps its budget with at least 5.6 ps to spare; it took 28
+more cells than E2.
+
 Outcome
 -------
 
-The placer's kept buffers are the cause of the setup repair at placement.
-Without them the logic of the banks and the port meets at placement with
-1.9% of setup repair, and the top signs off with 15,745 fewer cells. The
-release keeps the flow of release 1.0, because the flow without them has
-not yet passed flat hold and a clean route in one run. The next run is run
-C with the hold margins of run D applied only in the ECO round, after the
-route.
+The placer's kept buffers were the cause of the setup repair at placement.
+Without them every bank and port path meets at placement with +6.7 ps, more
+than the 2.6 ps by which the flow reads better than sign-off
+(``flow_signoff_gap.rst``), and setup repair adds 955 cells there, 1.7% of
+the 57,312 synthesized cells (``top_layout_cells.rst``). Run E's settings
+are the release flow from release 1.2 (``release_1_2.rst``).
