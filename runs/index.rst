@@ -472,8 +472,9 @@ layout, so a positive gap means that the flow read better.
    * - top
      - run E3, clock drivers keep their Vt, 35 ps of hold at the slices'
        pins in the ECO round (``top_placement_repair.rst``)
-     - GDS, ECO, sign-off without record, flat timing: every path and
-       budget met
+     - GDS, ECO, sign-off without record, stopped in DRC to free the cores
+       for the release run once timing, LVS, grid, IR and gate simulation
+       had passed; flat timing: every path and budget met
      - +11.5 ps (sign-off, flat)
      - 0
      - +5.0 ps (sign-off, flat)
