@@ -332,13 +332,14 @@ slices, and a negative margin fails ``make slice-budgets``.
 
 .. include:: slice_budgets.inc
 
-With the slice laid out against these budgets and the top of release 1.1,
-every budget is met in both modes. The least maximum margins are 43.8 ps on
-``core_reset_n`` and 47.7 ps on ``ring_reset_n`` (302.3 ps outside against
-350), and the least minimum margins 10.7 ps on ``core_reset_n``, 13.2 ps on
-``copy_data`` and 14.1 ps on ``in_desc_data``. ``count_valid`` is unread at the top,
-``slice_id`` is tied there and the test controls are held by each mode, so
-none of them is timed.
+With the slice laid out against these budgets and the top of release 1.2,
+every budget is met in both modes. The least maximum margin is 41.5 ps on
+``ring_reset_n`` (308.5 ps outside against 350), and the least minimum
+margins 15.4 ps on ``in_desc_data`` and 22.3 ps on ``ring_out_data``,
+which the ECO round's hold margin at the slices' pins and the -30 ps
+minimums keep (``flow/top/eco_hold.sdc``). ``count_valid`` is unread at the
+top, ``slice_id`` is tied there and the test controls are held by each
+mode, so none of them is timed.
 
 Crossings and asynchronous inputs
 ---------------------------------
