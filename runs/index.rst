@@ -481,3 +481,13 @@ layout, so a positive gap means that the flow read better.
      - 0
      - 0 (router)
      - 69,215, 69,827 um2 die
+   * - both
+     - release 1.2, ``make signoff`` at ``6691041`` in a fresh clone, 71 min
+       (``release_1_2.rst``)
+     - GDS, sign-off: slice PASS, top OPEN (tool row), every project check PASS
+     - +11.5 ps (top), +52.7 ps (slice)
+     - 0
+     - +5.0 ps (top), +9.8 ps (slice)
+     - none left
+     - 275 M4.W.3 (tool), slice 0
+     - 86,927, 69,827 um2 die
