@@ -149,6 +149,11 @@ Bad inputs
        100 ps, 167.3 ps outside at u_slice0/in_desc_valid, margin -67.3 ps``
        and ``FAIL flat_timing.func.setup.bus.descriptor_near: 1 of 1 nets not
        in the netlist``
+   * - ``checks_flat_timing_unjoined``
+     - The slice's parasitics without the port net of ``in_desc_data[28]``
+     - ``FAIL flat_timing.func.setup: no result at SS, the parasitics across
+       the slices' edges were not joined: ... no port net for
+       u_slice1/in_desc_data[28], which the top's net net12581 reaches``
    * - ``checks_bus_routes_empty``
      - A DEF with the die alone
      - ``FAIL bus_routes: 20 buses matched no net``
@@ -175,7 +180,10 @@ Bad inputs
      - ``XPROP FAIL: 400 unknown control outputs in 400 core and 40 ring
        cycles``
 
-All nine failed as expected.
+All nine failed as expected. The tenth case, ``checks_flat_timing_unjoined``,
+came with the joining of the parasitics across the slices' edges
+(``top_placement_repair.rst``); on the layout of run E3 all ten failed as
+expected.
 
 Not checked
 -----------
