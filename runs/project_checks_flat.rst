@@ -153,7 +153,7 @@ Bad inputs
      - The slice's parasitics without the port net of ``in_desc_data[28]``
      - ``FAIL flat_timing.func.setup: no result at SS, the parasitics across
        the slices' edges were not joined: ... no port net for
-       u_slice1/in_desc_data[28], which the top's net net12581 reaches``
+       u_slice0/in_desc_data[28], which the top's net _02281_ reaches``
    * - ``checks_bus_routes_empty``
      - A DEF with the die alone
      - ``FAIL bus_routes: 20 buses matched no net``
