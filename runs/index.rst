@@ -502,14 +502,3 @@ layout, so a positive gap means that the flow read better.
      - not placed
      - not routed
      - not synthesized
-   * - both
-     - release layouts with the ``cache_corners`` run, at ``0c0d191``
-       (``release_1_2.rst``)
-     - slice sign-off in full: PASS, 28 passed; top ``--only`` bench,
-       coverage, gatesim, power, mutants: 5 passed (control mutants 85%)
-     - not timed again
-     - not timed again
-     - not timed again
-     - not read
-     - slice 0, top not run
-     - 86,927, as the release
