@@ -491,14 +491,3 @@ layout, so a positive gap means that the flow read better.
      - none left
      - 275 M4.W.3 (tool), slice 0
      - 86,927, 69,827 um2 die
-   * - top
-     - surviving mutants of the bank cache, run ``cache_corners``
-       (``bench_cache_survivors.rst``)
-     - RTL simulation, 13 of 13 runs pass; mutants 95 and 102 caught, 103
-       and 107 equivalent, 104 uncaught
-     - not measured
-     - not measured
-     - not measured
-     - not placed
-     - not routed
-     - not synthesized
