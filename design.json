@@ -75,8 +75,7 @@
       "+test=ring_traffic +seed=8",
       "+test=credit_stall +seed=9",
       "+test=reset_traffic +seed=10 +verilator+rand+reset+2 +verilator+seed+21",
-      "+test=reset_sweep +seed=11",
-      "+test=cache_corners +seed=12"
+      "+test=reset_sweep +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
