@@ -491,3 +491,15 @@ layout, so a positive gap means that the flow read better.
      - none left
      - 275 M4.W.3 (tool), slice 0
      - 86,927, 69,827 um2 die
+   * - both
+     - testbench run ``cache_corners`` for the top's surviving mutants, at
+       ``0c0d191`` (``release_1_2.rst``); taken out again
+     - top ``--only`` function checks PASS (control mutants 85%), slice
+       sign-off PASS; CI FAIL on sign-off's design check (13 bench runs, at
+       most 12)
+     - not timed again
+     - not timed again
+     - not timed again
+     - not read
+     - not run
+     - 86,927, as the release

@@ -149,7 +149,25 @@ Not run or open
   marks, ``released_file[0]`` of rank 17 in bank 0 stuck at 0, and the
   value taken into ``new_has_inc`` of entry 15 of bank 2 stuck at 0. The
   RTL and the bench are those of release 1.1, whose records do not give
-  the control figure. No better test has been written for them yet.
+  the control figure. After the release a testbench run ``cache_corners``
+  was written that catches 95 and 102 on hand-mutated copies of the RTL,
+  and an analysis from the bank chapter's count bound found 103 and 107
+  equivalent at depth 19 (entry 18 is never taken, and the rank term of
+  entry 17 matters only past the count); 104 stayed uncaught. With it, the
+  top's function checks passed again on the release layouts (``--only``,
+  control mutants 85%) and the slice signed off again in full (28 passed),
+  but as a 13th run it failed sign-off's design check in CI (``bench/runs:
+  13 runs (at most 12)``, commit ``0c0d191``), which the ``--only`` run had
+  left out. The run was therefore taken out of main again (commits
+  ``e2ed551`` to ``a83068b``); it has to be folded into one of the 12 runs.
+  The survivors above stand.
+* Seven mutants of the slice survive its bench (86.7% over all modules,
+  85% in control logic), none with a better test yet: 3 (the clock of
+  ``u_table_access.u_access_gate`` inverted), 8
+  (``u_ring_node.u_core_reset_sync.stage2`` stuck at 1), 15 (bit 7 of the
+  walker's idle pointer stuck at 0), 19, 90 and 106 (terms of the slot wait
+  of ``u_table_access``) and 91 (``slot_slice == slice_id`` stuck at 1 in
+  ``u_ingress``).
 * CI (``.ci/run`` with an empty HOME, in a fresh clone) passed 7 of 7
   steps in 1,204 s at commit ``bb0ac75``, which holds the release and its
   records, while the two ``--release`` runs shared the cores.
