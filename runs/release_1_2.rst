@@ -170,4 +170,6 @@ Not run or open
   ``u_ingress``).
 * CI (``.ci/run`` with an empty HOME, in a fresh clone) passed 7 of 7
   steps in 1,204 s at commit ``bb0ac75``, which holds the release and its
-  records, while the two ``--release`` runs shared the cores.
+  records, while the two ``--release`` runs shared the cores. After the
+  testbench run was taken out again, CI passed 7 of 7 steps in 1,028 s at
+  ``a83068b``, whose code is that of the release.
