@@ -32,7 +32,7 @@ TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest check-targets \
   bus-routes flat-timing slice-budgets bus-plan scan-chains scan-sim-run checks-selftest scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist ci ci-lane signoff \
   ci-signoff-slice ci-signoff-top ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top \
-  signoff-slice signoff-top signoff-lane
+  signoff-slice signoff-top
 
 # floorplan and scan targets of the placed layouts
 FLOORPLAN := $(OPENROAD_PYTHON) scripts/check_floorplan.py
@@ -140,8 +140,9 @@ slice-budgets:
 	python3 scripts/slice_budgets.py --flat $(FLAT_TIMING) --out doc/slice_budgets.inc
 
 # The floorplan table names the commit that built the routed top. A clean
-# build runs at HEAD, which is the default. Set BUS_COMMIT where the top
-# came from an earlier checkout.
+# build runs at HEAD, which is the default; make signoff reads it before
+# sign-off renews runs/signoff.csv. Set BUS_COMMIT where the top came from
+# an earlier checkout.
 BUS_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
 
 bus-plan: $(BUS_PLAN)/bus_routes.tsv
@@ -226,26 +227,8 @@ checks-selftest:
 	done; \
 	test $$failed -eq 0
 
-# Steps run in order and each is counted, so one failure still lets the
-# later steps show their own state. A step prints its verdict lines, or the
-# end of its log when it fails without any.
-define run_steps
-@mkdir -p $(2); \
-passed=0; failed=0; \
-for step in $(1); do \
-  start=$$(date +%s); \
-  if timeout -k 60 $(3) $(MAKE) --no-print-directory $$step < /dev/null > $(2)/$$step.log 2>&1; then \
-    passed=$$((passed + 1)); echo "PASS $$step, $$(( $$(date +%s) - start )) s"; \
-    grep -E '^(SIGNOFF [A-Z]+|(PASS|FAIL|OPEN|ERROR) )|^ +(error|fail) ' $(2)/$$step.log | sed 's/^/  /'; \
-  else \
-    failed=$$((failed + 1)); echo "FAIL $$step, $$(( $$(date +%s) - start )) s, log $(2)/$$step.log"; \
-    grep -E '^(SIGNOFF [A-Z]+|(PASS|FAIL|OPEN|ERROR) )|^ +(error|fail) ' $(2)/$$step.log | sed 's/^/  /' \
-      || tail -n 20 $(2)/$$step.log | sed 's/^/  /'; \
-  fi; \
-done; \
-echo "$$passed passed, $$failed failed"; \
-test $$failed -eq 0
-endef
+# a lane of steps, run in order: see run_steps.sh
+run_steps = @scripts/run_steps.sh $(2) $(3) $(1)
 
 # continuous integration
 # Three lanes run side by side, each at a pinned core count: the top's bench
@@ -292,37 +275,15 @@ ci-early-top:
 	signoff run $(TOP_SIGNOFF_CONFIG) --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top -j $(CHECK_CORES)
 
 # Every level from its sources to GDS, signed off, then the project's own
-# checks. Once the slice is laid out, its sign-off runs beside the top's
-# layout, each lane at a pinned core count. The top's sign-off reads the
-# slice's report, so it follows both. Each sign-off records its figures in
-# runs/signoff.csv, which is committed with the run's results.
-SIGNOFF_FIRST := slice
-SIGNOFF_LANE_SLICE := signoff-slice
-SIGNOFF_LANE_TOP := top
-SIGNOFF_LAST := signoff-top bus-routes flat-timing slice-budgets bus-plan scan-sim xprop-sim check-targets
+# checks: the phases and their lanes are in signoff_run.sh. Each sign-off
+# records its figures in runs/signoff.csv, which is committed with the run's
+# results.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SLICE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 12
 
 signoff:
-	@mkdir -p $(CHECKS)/signoff/lanes
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-lane LANE_STEPS="$(SIGNOFF_FIRST)" > $(CHECKS)/signoff/lanes/first.log 2>&1 || failed=1; \
-	if [ $$failed -eq 0 ]; then \
-	  $(MAKE) --no-print-directory signoff-lane LANE_STEPS="$(SIGNOFF_LANE_SLICE)" > $(CHECKS)/signoff/lanes/slice.log 2>&1 & slice=$$!; \
-	  $(MAKE) --no-print-directory signoff-lane LANE_STEPS="$(SIGNOFF_LANE_TOP)" > $(CHECKS)/signoff/lanes/top.log 2>&1 & top=$$!; \
-	  wait $$slice || failed=1; wait $$top || failed=1; \
-	  $(MAKE) --no-print-directory signoff-lane LANE_STEPS="$(SIGNOFF_LAST)" > $(CHECKS)/signoff/lanes/last.log 2>&1 || failed=1; \
-	fi; \
-	cat $(CHECKS)/signoff/lanes/first.log $(CHECKS)/signoff/lanes/slice.log $(CHECKS)/signoff/lanes/top.log $(CHECKS)/signoff/lanes/last.log 2>/dev/null \
-	  | grep -v '^make\[[0-9]*\]: \*\*\*' | grep -v ' passed, [0-9]* failed$$'; \
-	passed=$$(cat $(CHECKS)/signoff/lanes/*.log | grep -c '^PASS '); \
-	failures=$$(cat $(CHECKS)/signoff/lanes/*.log | grep -c '^FAIL '); \
-	echo "$$passed passed, $$failures failed"; \
-	test $$failed -eq 0 -a $$failures -eq 0
-
-signoff-lane:
-	$(call run_steps,$(LANE_STEPS),$(CHECKS)/signoff,$(SIGNOFF_STEP_TIMEOUT))
+	@CHECKS=$(CHECKS) SIGNOFF_STEP_TIMEOUT=$(SIGNOFF_STEP_TIMEOUT) scripts/signoff_run.sh
 
 signoff-slice:
 	signoff run $(SLICE_SIGNOFF_CONFIG) --out $(SLICE_SIGNOFF) -j $(SIGNOFF_SLICE_CORES) $(SIGNOFF_RECORD)
