@@ -1708,6 +1708,104 @@ module erc_tb;
     fill_depth_bank = -1;
   endtask
 
+  // A descriptor of one copy whose handle gets two surplus transmit-dones: one among a burst of last
+  // transmit-dones of the same counter SRAM on links 1 to 3, so that it takes an entry of its own,
+  // and one on link 0, due offset cycles after the acceptance, which meets the increment in the
+  // match stage and merges into that entry with it. Whatever the merges, the outcome table frees the
+  // handle once and adds both surpluses to the underflow count.
+  task automatic surplus_with_increment(int bank, int offset, int surplus_place);
+    string what;
+    int    burst [$];
+    int    handle;
+    int    start;
+    int    place;
+    int    waited;
+    what = $sformatf("surplus merged with the increment in bank %0d, link 0 due %0d cycles after acceptance, burst place %0d",
+                     bank, offset, surplus_place);
+    set_delays(0, 1, 60, 80);
+    hold_txd(1'b1);
+    for (int i = 0; i < 12; i++) begin
+      burst.push_back(take_random_handle(bank, 0));
+    end
+    foreach (burst[i]) begin
+      send(make_descriptor(burst[i], 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    wait_copies(20000);
+    wait_cycles(20);
+    handle = take_random_handle(bank, 0);
+    quarantine[handle] = 1'b1;
+
+    // the burst, with the first surplus at its place
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      txd_queue[k].delete();
+      qm_txd_hold[k] = 1'b0;
+    end
+    start = int'(cycle) + 2;
+    place = 0;
+    foreach (burst[i]) begin
+      if (place == surplus_place) begin
+        txd_insert(1 + place % 3, handle, start + place / 3);
+        place++;
+      end
+      txd_insert(1 + place % 3, burst[i], start + place / 3);
+      place++;
+    end
+
+    // the descriptor, and the second surplus timed from its acceptance
+    bm_script.push_back(make_descriptor(handle, 1'b0, random_range(0, 1023), random_range(0, 63)));
+    waited = 0;
+    while (zero_accept_cycle[handle] != cycle && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (zero_accept_cycle[handle] != cycle) begin
+      fail($sformatf("%s: descriptor not accepted after %0d cycles", what, waited));
+    end
+    txd_insert(0, handle, cycle + offset);
+    drain(what, 4000);
+  endtask
+
+  // As fill_depth, with every handle of the burst in a descriptor of two copies whose second
+  // transmit-done follows the first on the same link, gap rows later, so that it merges into an
+  // entry near the top of the cache
+  task automatic fill_merges(int bank, int sram, int gap);
+    string what;
+    int    burst [$];
+    int    handle;
+    int    start;
+    what = $sformatf("merges in the cache of bank %0d at its depth from counter SRAM %0d, second transmit-done %0d rows later",
+                     bank, sram, gap);
+    set_delays(0, 1, 300, 400);
+    hold_txd(1'b1);
+    for (int i = 0; i < 64; i++) begin
+      burst.push_back(take_random_handle(bank, sram));
+    end
+    foreach (burst[i]) begin
+      send(make_descriptor(burst[i], 1'b1, 10, 0));
+    end
+    wait_copies(20000);
+    wait_cycles(20);
+
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      txd_queue[k].delete();
+    end
+    start = int'(cycle) + 16;
+    foreach (burst[i]) begin
+      txd_insert(i % 4, burst[i], start + i / 4);
+      txd_insert(i % 4, burst[i], start + i / 4 + gap);
+    end
+    for (int k = 0; k < 4; k++) begin
+      qm_txd_hold[k] = 1'b0;
+    end
+    for (int i = 0; i < 48; i++) begin
+      handle = take_random_handle(bank, sram);
+      bm_script.push_back(make_descriptor(handle, 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    drain(what, 20000);
+  endtask
+
   task automatic run_free_burst();
     load_spread();
     load_zero();
@@ -1729,6 +1827,18 @@ module erc_tb;
     bm_bank = -1;
     bm_sram = -1;
     check_error_counts("free burst");
+
+    // an increment joins a waiting entry that holds only a surplus (entry 6 of bank 2)
+    for (int place = 7; place <= 8; place++) begin
+      for (int offset = 3; offset <= 6; offset++) begin
+        surplus_with_increment(2, offset, place);
+      end
+    end
+
+    // merges into entries near the top (entry 16 of bank 3)
+    fill_merges(3, 1, 1);
+    fill_merges(3, 2, 2);
+    check_error_counts("cache corners");
   endtask
 
   // counter errors from a faulty queue manager and a faulty buffer manager
