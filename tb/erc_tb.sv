@@ -1806,6 +1806,75 @@ module erc_tb;
     drain(what, 20000);
   endtask
 
+  // The cache of one bank filled from one counter SRAM by last transmit-dones on links 1 to 3, then
+  // kept full below entry 15 by the increments of descriptors of that SRAM, one a cycle, while three
+  // decrement credits wait unused at the port. When the increment of the descriptor at index reaches
+  // the match stage, a surplus of its own handle arrives on link 1 and a surplus of an idle counter
+  // on link 0. The link 0 group takes the free entry below, and the group of link 1 and the
+  // increment takes entry 15 with a counter of zero and a change of zero, so only its increment
+  // mark frees the handle.
+  task automatic surplus_pair_at_top(int bank, int sram, int index);
+    string what;
+    int    burst [$];
+    int    stream [$];
+    int    handle;
+    int    idle_handle;
+    int    start;
+    int    waited;
+    what = $sformatf("surplus pair with increment %0d of counter SRAM %0d in bank %0d, cache held below entry 15",
+                     index, sram, bank);
+    set_delays(0, 1, 300, 400);
+    hold_txd(1'b1);
+    for (int i = 0; i < 30; i++) begin
+      burst.push_back(take_random_handle(bank, sram));
+    end
+    foreach (burst[i]) begin
+      send(make_descriptor(burst[i], 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    wait_copies(20000);
+    wait_cycles(20);
+
+    // the burst three a cycle
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      txd_queue[k].delete();
+    end
+    start = int'(cycle) + 16;
+    foreach (burst[i]) begin
+      txd_insert(1 + i % 3, burst[i], start + i / 3);
+    end
+    for (int k = 0; k < 4; k++) begin
+      qm_txd_hold[k] = 1'b0;
+    end
+
+    // descriptors of the same SRAM from ten cycles into the burst
+    while (cycle < start + 10) begin
+      @(negedge clk);
+    end
+    for (int i = 0; i < 48; i++) begin
+      stream.push_back(take_random_handle(bank, sram));
+      bm_script.push_back(make_descriptor(stream[i], 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    handle = stream[index];
+    quarantine[handle] = 1'b1;
+    idle_handle = take_random_handle(bank, (sram + 1) % 4);
+    quarantine[idle_handle] = 1'b1;
+
+    // both surpluses five cycles after the acceptance, which brings them to the lane registers with
+    // the increment in the bank's increment register
+    waited = 0;
+    while (zero_accept_cycle[handle] != cycle && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (zero_accept_cycle[handle] != cycle) begin
+      fail($sformatf("%s: descriptor not accepted after %0d cycles", what, waited));
+    end
+    txd_insert(1, handle, cycle + 5);
+    txd_insert(0, idle_handle, cycle + 5);
+    drain(what, 20000);
+  endtask
+
   task automatic run_free_burst();
     load_spread();
     load_zero();
@@ -1838,6 +1907,10 @@ module erc_tb;
     // merges into entries near the top (entry 16 of bank 3)
     fill_merges(3, 1, 1);
     fill_merges(3, 2, 2);
+
+    // an increment in a group led by link 1 takes entry 15 (bank 2)
+    surplus_pair_at_top(2, 1, 4);
+    surplus_pair_at_top(2, 1, 10);
     check_error_counts("cache corners");
   endtask
 
