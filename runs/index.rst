@@ -503,3 +503,14 @@ layout, so a positive gap means that the flow read better.
      - not read
      - not run
      - 86,927, as the release
+   * - top
+     - bank cache survivors folded into ``free_burst``
+       (``bench_cache_survivors.rst``)
+     - RTL simulation, 12 of 12 runs pass; mutants 95, 102 and 104
+       caught on sign-off's mutant build, 103 and 107 equivalent
+     - not measured
+     - not measured
+     - not measured
+     - not placed
+     - not routed
+     - not synthesized
