@@ -1708,6 +1708,173 @@ module erc_tb;
     fill_depth_bank = -1;
   endtask
 
+  // A descriptor of one copy whose handle gets two surplus transmit-dones: one among a burst of last
+  // transmit-dones of the same counter SRAM on links 1 to 3, so that it takes an entry of its own,
+  // and one on link 0, due offset cycles after the acceptance, which meets the increment in the
+  // match stage and merges into that entry with it. Whatever the merges, the outcome table frees the
+  // handle once and adds both surpluses to the underflow count.
+  task automatic surplus_with_increment(int bank, int offset, int surplus_place);
+    string what;
+    int    burst [$];
+    int    handle;
+    int    start;
+    int    place;
+    int    waited;
+    what = $sformatf("surplus merged with the increment in bank %0d, link 0 due %0d cycles after acceptance, burst place %0d",
+                     bank, offset, surplus_place);
+    set_delays(0, 1, 60, 80);
+    hold_txd(1'b1);
+    for (int i = 0; i < 12; i++) begin
+      burst.push_back(take_random_handle(bank, 0));
+    end
+    foreach (burst[i]) begin
+      send(make_descriptor(burst[i], 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    wait_copies(20000);
+    wait_cycles(20);
+    handle = take_random_handle(bank, 0);
+    quarantine[handle] = 1'b1;
+
+    // the burst, with the first surplus at its place
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      txd_queue[k].delete();
+      qm_txd_hold[k] = 1'b0;
+    end
+    start = int'(cycle) + 2;
+    place = 0;
+    foreach (burst[i]) begin
+      if (place == surplus_place) begin
+        txd_insert(1 + place % 3, handle, start + place / 3);
+        place++;
+      end
+      txd_insert(1 + place % 3, burst[i], start + place / 3);
+      place++;
+    end
+
+    // the descriptor, and the second surplus timed from its acceptance
+    bm_script.push_back(make_descriptor(handle, 1'b0, random_range(0, 1023), random_range(0, 63)));
+    waited = 0;
+    while (zero_accept_cycle[handle] != cycle && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (zero_accept_cycle[handle] != cycle) begin
+      fail($sformatf("%s: descriptor not accepted after %0d cycles", what, waited));
+    end
+    txd_insert(0, handle, cycle + offset);
+    drain(what, 4000);
+  endtask
+
+  // As fill_depth, with every handle of the burst in a descriptor of two copies whose second
+  // transmit-done follows the first on the same link, gap rows later, so that it merges into an
+  // entry near the top of the cache
+  task automatic fill_merges(int bank, int sram, int gap);
+    string what;
+    int    burst [$];
+    int    handle;
+    int    start;
+    what = $sformatf("merges in the cache of bank %0d at its depth from counter SRAM %0d, second transmit-done %0d rows later",
+                     bank, sram, gap);
+    set_delays(0, 1, 300, 400);
+    hold_txd(1'b1);
+    for (int i = 0; i < 64; i++) begin
+      burst.push_back(take_random_handle(bank, sram));
+    end
+    foreach (burst[i]) begin
+      send(make_descriptor(burst[i], 1'b1, 10, 0));
+    end
+    wait_copies(20000);
+    wait_cycles(20);
+
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      txd_queue[k].delete();
+    end
+    start = int'(cycle) + 16;
+    foreach (burst[i]) begin
+      txd_insert(i % 4, burst[i], start + i / 4);
+      txd_insert(i % 4, burst[i], start + i / 4 + gap);
+    end
+    for (int k = 0; k < 4; k++) begin
+      qm_txd_hold[k] = 1'b0;
+    end
+    for (int i = 0; i < 48; i++) begin
+      handle = take_random_handle(bank, sram);
+      bm_script.push_back(make_descriptor(handle, 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    drain(what, 20000);
+  endtask
+
+  // The cache of one bank filled from one counter SRAM by last transmit-dones on links 1 to 3, then
+  // kept full below entry 15 by the increments of descriptors of that SRAM, one a cycle, while three
+  // decrement credits wait unused at the port. When the increment of the descriptor at index reaches
+  // the match stage, a surplus of its own handle arrives on link 1 and a surplus of an idle counter
+  // on link 0. The link 0 group takes the free entry below, and the group of link 1 and the
+  // increment takes entry 15 with a counter of zero and a change of zero, so only its increment
+  // mark frees the handle.
+  task automatic surplus_pair_at_top(int bank, int sram, int index);
+    string what;
+    int    burst [$];
+    int    stream [$];
+    int    handle;
+    int    idle_handle;
+    int    start;
+    int    waited;
+    what = $sformatf("surplus pair with increment %0d of counter SRAM %0d in bank %0d, cache held below entry 15",
+                     index, sram, bank);
+    set_delays(0, 1, 300, 400);
+    hold_txd(1'b1);
+    for (int i = 0; i < 30; i++) begin
+      burst.push_back(take_random_handle(bank, sram));
+    end
+    foreach (burst[i]) begin
+      send(make_descriptor(burst[i], 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    wait_copies(20000);
+    wait_cycles(20);
+
+    // the burst three a cycle
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      txd_queue[k].delete();
+    end
+    start = int'(cycle) + 16;
+    foreach (burst[i]) begin
+      txd_insert(1 + i % 3, burst[i], start + i / 3);
+    end
+    for (int k = 0; k < 4; k++) begin
+      qm_txd_hold[k] = 1'b0;
+    end
+
+    // descriptors of the same SRAM from ten cycles into the burst
+    while (cycle < start + 10) begin
+      @(negedge clk);
+    end
+    for (int i = 0; i < 48; i++) begin
+      stream.push_back(take_random_handle(bank, sram));
+      bm_script.push_back(make_descriptor(stream[i], 1'b0, random_range(0, 1023), random_range(0, 63)));
+    end
+    handle = stream[index];
+    quarantine[handle] = 1'b1;
+    idle_handle = take_random_handle(bank, (sram + 1) % 4);
+    quarantine[idle_handle] = 1'b1;
+
+    // both surpluses five cycles after the acceptance, which brings them to the lane registers with
+    // the increment in the bank's increment register
+    waited = 0;
+    while (zero_accept_cycle[handle] != cycle && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (zero_accept_cycle[handle] != cycle) begin
+      fail($sformatf("%s: descriptor not accepted after %0d cycles", what, waited));
+    end
+    txd_insert(1, handle, cycle + 5);
+    txd_insert(0, idle_handle, cycle + 5);
+    drain(what, 20000);
+  endtask
+
   task automatic run_free_burst();
     load_spread();
     load_zero();
@@ -1729,6 +1896,22 @@ module erc_tb;
     bm_bank = -1;
     bm_sram = -1;
     check_error_counts("free burst");
+
+    // an increment joins a waiting entry that holds only a surplus (entry 6 of bank 2)
+    for (int place = 7; place <= 8; place++) begin
+      for (int offset = 3; offset <= 6; offset++) begin
+        surplus_with_increment(2, offset, place);
+      end
+    end
+
+    // merges into entries near the top (entry 16 of bank 3)
+    fill_merges(3, 1, 1);
+    fill_merges(3, 2, 2);
+
+    // an increment in a group led by link 1 takes entry 15 (bank 2)
+    surplus_pair_at_top(2, 1, 4);
+    surplus_pair_at_top(2, 1, 10);
+    check_error_counts("cache corners");
   endtask
 
   // counter errors from a faulty queue manager and a faulty buffer manager
