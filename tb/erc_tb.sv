@@ -1349,6 +1349,148 @@ module erc_tb;
     end
   endtask
 
+  // Lists over the whole of both tables. In each slice, pair p holds two lists in node words w and
+  // w | 64, so their first nodes differ only in index bit 7, with w[8] = p and w[7] drawn. A list
+  // goes on to the other entry of its word and then to one of the two entries of word w | 32. Each
+  // pair's two groups share a head word, drawn from the lower half of the head table for pair 0 and
+  // the upper half for pair 1.
+  int wide_groups [$];
+  int wide_words [4][$];
+
+  task automatic load_wide();
+    int          group;
+    int          word;
+    int          alias_word;
+    int          third_word;
+    int          side;
+    int          count [2];
+    int          first [2];
+    logic [15:0] tag;
+    logic [31:0] entries [2][2];
+    logic [31:0] last_entries [2];
+    wide_groups.delete();
+    for (int pair = 0; pair < 2; pair++) begin
+      group = 2 * random_range(8 + 256 * pair, 255 + 256 * pair);
+      wide_groups.push_back(group);
+      wide_groups.push_back(group + 1);
+    end
+    for (int s = 0; s < 4; s++) begin
+      wide_words[s].delete();
+      for (int pair = 0; pair < 2; pair++) begin
+        word = 256 * pair + 128 * random_range(0, 1) + random_range(16, 31);
+        alias_word = word | 64;
+        third_word = word | 32;
+        side = random_range(0, 1);
+        tag = 16'($urandom);
+
+        // list 0 starts in word, list 1 in its alias; their first tags always differ
+        for (int list = 0; list < 2; list++) begin
+          first[list] = 2 * ((list == 0) ? word : alias_word) + side;
+          entries[list][side] = node_entry(random_range(0, 15), (list == 0) ? tag : ~tag, first[list] ^ 1);
+          entries[list][side ^ 1] = node_entry(random_range(0, 15), random_range(0, 65535), 2 * third_word + list);
+          last_entries[list] = node_entry(random_range(0, 15), random_range(0, 65535), first[list]);
+          count[list] = random_range(1, 3);
+        end
+
+        // the alias word goes last, so that a write landing in the wrong word overwrites list 0
+        write_nodes(s, 2 * third_word, last_entries[0], last_entries[1]);
+        write_nodes(s, 2 * word, entries[0][0], entries[0][1]);
+        write_nodes(s, 2 * alias_word, entries[1][0], entries[1][1]);
+        write_heads(s, wide_groups[2 * pair], head_entry(count[0], first[0]) | {15'(s + 1), 17'h0},
+                    head_entry(count[1], first[1]) | {15'(s + 5), 17'h0});
+        wide_words[s].push_back(word);
+        wide_words[s].push_back(alias_word);
+      end
+    end
+  endtask
+
+  // descriptors of the wide lists, then every word of each pair read back
+  task automatic run_wide_lists();
+    load_wide();
+    set_delays(0, 3, 0, 12);
+    bm_groups = wide_groups;
+    traffic(70, 10, 200);
+    drain("lists over the whole table", 6000);
+    for (int s = 0; s < 4; s++) begin
+      foreach (wide_words[s][i]) begin
+        table_check(s, 1, wide_words[s][i]);
+      end
+    end
+  endtask
+
+  // Descriptors accepted with copy link k withheld, each making one copy in every slice. The link's
+  // 16 credits and slice k's walk credits bound the count, and the walker holds one more walk
+  // whose copy waits for a credit.
+  localparam int WALK_CREDITS = 15;
+
+  task automatic walk_room(int link, output int taken);
+    longint accepted_before;
+    @(negedge clk);
+    qm_credit_hold[link] = 1'b1;
+    accepted_before = accepted_total;
+    for (int i = 0; i < 48; i++) begin
+      bm_script.push_back(make_descriptor(take_handle(-1, -1), 1'b1, link, 0));
+    end
+    wait_cycles(300);
+    taken = int'(accepted_total - accepted_before);
+    @(negedge clk);
+    qm_credit_hold[link] = 1'b0;
+    drain("walk credits", 3000);
+  endtask
+
+  // A slot granted to one slice leaves the other slices' tables, copies and walk credits alone. In
+  // the sustained workload each slice in turn takes a node write and a head write, and the other
+  // three slices' words at the same addresses are read back.
+  task automatic run_slot_separation();
+    int          probe_word;
+    int          head_word;
+    int          room_before [4];
+    int          room_after [4];
+    logic [63:0] data;
+    probe_word = 128 * random_range(0, 3) + 64 + 32 * random_range(0, 1) + random_range(0, 15);
+    head_word = wide_groups[0] >> 1;
+    set_delays(0, 0, 1, 3);
+    for (int s = 0; s < 4; s++) begin
+      table_write(s, 1, probe_word, {16'(s), 16'($urandom), 16'(s), 16'($urandom)});
+    end
+    for (int k = 0; k < 4; k++) begin
+      walk_room(k, room_before[k]);
+    end
+
+    bm_groups = '{0, 1, 2, 3};
+    traffic(100, 0, -1);
+    wait_cycles(200);
+    for (int s = 0; s < 4; s++) begin
+      data = {16'(s + 8), 16'($urandom), 16'(s + 8), 16'($urandom)};
+      slot_write(s, 1, probe_word, data);
+      data = model.read_word(s, 0, head_word);
+      slot_write(s, 0, head_word, {data[31:0] ^ 32'h0001_0000, data[63:32] ^ 32'h0001_0000});
+      for (int k = 0; k < 4; k++) begin
+        if (k != s) begin
+          table_check(k, 1, probe_word);
+          table_check(k, 0, head_word);
+        end
+      end
+    end
+    stop_traffic();
+    drain("slots of every slice", 3000);
+
+    for (int k = 0; k < 4; k++) begin
+      walk_room(k, room_after[k]);
+      $display("link %0d withheld: %0d descriptors accepted before the slots, %0d after", k, room_before[k],
+               room_after[k]);
+      if (room_before[k] != CREDITS + WALK_CREDITS + 1) begin
+        fail($sformatf("link %0d withheld: %0d descriptors accepted, expected %0d credits, %0d queued walks and the one walk waiting for a credit",
+                       k, room_before[k], CREDITS, WALK_CREDITS));
+      end
+      if (room_after[k] != room_before[k]) begin
+        fail($sformatf("link %0d withheld: %0d descriptors accepted after slots of every slice, %0d before", k,
+                       room_after[k], room_before[k]));
+      end
+    end
+    check_error_counts("slots of every slice");
+  endtask
+
   // queue managers that answer in the next cycle
   task automatic run_fast_answer();
     load_spread();
@@ -2690,6 +2832,8 @@ module erc_tb;
         run_fast_answer();
         run_staggered_answers(2, 1);
         run_staggered_answers(0, 16);
+        run_wide_lists();
+        run_slot_separation();
       end
       "hot_handle":     run_hot_handle();
       "free_burst":     run_free_burst();
