@@ -2435,6 +2435,57 @@ module erc_tb;
     drain("after the free port resets", 4000);
   endtask
 
+  // A core reset of the shortest length, with the last flit of a request taken by its slice at one of
+  // the four ring_clk edges inside the reset. The core never saw the access, so it must be answered as
+  // aborted and leave the word as it was, also where the answer leaves after the reset has ended.
+  task automatic request_in_core_reset(int slice, int space, bit write, int edge_index);
+    logic [63:0] data;
+    logic [63:0] read_data;
+    int status;
+    int latency;
+    int word;
+    string operation;
+    real taken_ns;
+    real lead_ns;
+    word = 310 + slice;
+    data = {$urandom, $urandom};
+    operation = write ? "write" : "read";
+
+    // the last flit is driven four periods after the first and taken half a period later, and each
+    // slice's node adds two ring_clk edges on the way
+    taken_ns = (4.5 + 2 * slice) * ring_period_ns;
+    lead_ns = 4.7 + edge_index * ring_period_ns;
+    @(posedge ring_clk);
+    fork
+      ring_access(slice, write, space, word, data, ring_bound, read_data, status, latency);
+      begin
+        @(posedge host_valid_q);
+        #(taken_ns - lead_ns);
+        core_reset_pulse(40.0);
+      end
+    join
+    if (status != RING_ABORTED) begin
+      fail($sformatf("ring: %s of slice %0d space %0d word %0d taken at edge %0d of a 40 ns core reset ended with status %0d, not aborted",
+                     operation, slice, space, word, edge_index + 1, status));
+    end
+    wait_desc_ready();
+    table_check(slice, space, word);
+  endtask
+
+  task automatic requests_in_core_reset();
+    for (int s = 0; s < 4; s++) begin
+      for (int space = 0; space < 2; space++) begin
+        table_write(s, space, 310 + s, {$urandom, $urandom});
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int edge_index = 0; edge_index < 4; edge_index++) begin
+        request_in_core_reset(s, (s + edge_index) % 2, 1'b1, edge_index);
+      end
+      request_in_core_reset(s, s % 2, 1'b0, 3);
+    end
+  endtask
+
   // a reset started in each cycle of a ring access
   task automatic run_reset_sweep();
     int     kinds;
@@ -2489,6 +2540,8 @@ module erc_tb;
         end
       end
     end
+    $display("requests whose last flit meets a core reset of 40 ns");
+    requests_in_core_reset();
     stop_traffic();
     drain("reset sweep", 4000);
     verify_scratch();
