@@ -225,7 +225,9 @@ Run times of ``make sim`` (Verilator, wall clock on a shared machine):
      - 15,088
 
 The new phase adds about 0.26 s to ``reset_sweep``. The other runs' changes
-are noise, and by chance the totals match.
+are noise, and by chance the totals match. ``signoff run
+signoff/erc_top.toml --only bench`` passed 16 of 16 items with this
+testbench (279 s, with the build).
 
 Not run or open
 ---------------
