@@ -232,6 +232,45 @@ between the neighbours' registers and the block's registers, which lie
 the arrival in their arcs, since they are written with the tree
 propagated.
 
+Copy links
+----------
+
+Each egress queue manager takes one copy link and returns its credits on
+``copyN_credit``, one credit in each cycle that the pin is high. Release 1.4
+is an ECO of release 1.3 for queue managers whose copy input buffers hold 12
+copies per link instead of 16. In release 1.4 each copy link starts with 12
+credits after a core reset, so no more than 12 copies of one link are ever
+outstanding. The ECO changes the reset value of the copy credit counter in
+each slice and nothing else at the copy links: the pins, their budgets, the
+copy format and the order of copies are those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Credits per link
+     - Longest ``copyN_valid`` to ``copyN_credit`` at full rate, links 0 and 1
+     - The same, links 2 and 3
+   * - Release 1.3
+     - 16
+     - 9 cycles
+     - 11 cycles
+   * - Release 1.4
+     - 12
+     - 5 cycles
+     - 7 cycles
+
+The credit loop is 8 cycles for links 0 and 1, whose buses pass a station
+each way, and 6 cycles for links 2 and 3, with a queue manager that raises
+``copyN_credit`` in the cycle after ``copyN_valid``. The interface chapter
+(section Copy link credits) counts it register by register. A queue manager
+that is slower than the table allows still receives every copy, at less
+than one copy a cycle on its link.
+
+A queue manager with 12-copy buffers must be paired with release 1.4 only,
+because release 1.3 sends up to 16 copies ahead of their credits. A queue
+manager that holds 16 copies works with either release.
+
 Resets
 ------
 
@@ -246,7 +285,8 @@ transmit-done from before the reset survives it. After ``rst_n`` rises the
 block clears its counters by a sweep of 128 cycles, and ``desc_ready``
 rises at most 140 cycles after ``rst_n`` rises. Until then ``desc_ready``
 and every ``txdN_ready`` stay low, and ``copyN_credit`` pulses are ignored.
-Each copy link starts again with 16 credits.
+Each copy link starts again with its full credits, 16 in release 1.3 and 12
+in release 1.4.
 
 ``ring_rst_n`` clears the ring alone and leaves the core running. The ring
 takes a packet whose first flit arrives at the fifth ``ring_clk`` edge after

@@ -228,10 +228,80 @@ Copies on one link leave in the order of their descriptors, and the copies
 of one descriptor in the order of its list. Links are independent, so no
 order holds between links.
 
-Each copy link starts with 16 credits after a core reset. A copy is sent only
-with a credit, and each cycle in which ``copyN_credit`` is high returns one.
-A queue manager must therefore hold 16 copies per link. Credits returned
-while ``rst_n`` is low or during the counter sweep are ignored.
+Copy link credits
+-----------------
+
+Each copy link starts with a fixed number of credits after a core reset. A
+copy is sent only with a credit, and each cycle in which ``copyN_credit`` is
+high returns one. Credits returned while ``rst_n`` is low or during the
+counter sweep are ignored. The number of credits is that of the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Credits per copy link after a core reset
+     - Copies a queue manager must hold per link
+   * - Release 1.3
+     - 16
+     - 16
+   * - Release 1.4 (ECO)
+     - 12
+     - 12
+
+A copy is held by the queue manager from the cycle in which ``copyN_valid``
+is high until the cycle in which ``copyN_credit`` returns its credit. A
+copy that arrives while the queue manager already holds the revision's
+number of copies of its link is a fault of the block. Release 1.4 changes
+nothing else at the ports, the copy format or the order of copies.
+
+The credit loop is counted from the edge at which a slice's credit counter
+takes a credit for a copy to the first edge at which the same credit can be
+taken again. The queue manager's turnaround is one cycle: it raises
+``copyN_credit`` in the cycle after ``copyN_valid`` (one register from
+``copyN_valid`` to ``copyN_credit``). The registers of the loop, as edges
+after the one that takes the credit, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - ``u_slice0``, ``u_slice1``
+     - ``u_slice2``, ``u_slice3``
+   * - Copy register of the slice (``copy_valid``)
+     - 1
+     - 1
+   * - Copy station ``g_copy[K].g_near.u_copy_station``
+     - 2
+     - none
+   * - East port register (``copy_port_valid``), ``copyN_valid`` high after it
+     - 3
+     - 2
+   * - Queue manager's credit register, ``copyN_credit`` high after it
+     - 4
+     - 3
+   * - East port credit register (``copy_port_credit``)
+     - 5
+     - 4
+   * - Credit bit of the copy station
+     - 6
+     - none
+   * - Credit register of the slice (``credit_in``)
+     - 7
+     - 5
+   * - Credit taken again by a copy
+     - 8
+     - 6
+
+The slice spends a credit in its credit register in the same cycle, so the
+loop is 8 cycles for ``u_slice0`` and ``u_slice1`` and 6 cycles for
+``u_slice2`` and ``u_slice3``. A link sends one copy a cycle for as long as
+its credits cover the loop, so 12 credits sustain one copy a cycle on every
+link. Each cycle that a queue manager adds to its turnaround lengthens the
+loop by one. With 12 credits a link therefore keeps its full rate while the
+queue manager raises ``copyN_credit`` at most 5 cycles after ``copyN_valid``
+on links 0 and 1, and at most 7 cycles after it on links 2 and 3. With the
+16 credits of release 1.3 these limits are 9 and 11 cycles.
 
 Reference counts
 ----------------

@@ -347,7 +347,7 @@ Flow control
        it on ``walk_credit`` when the walk leaves its queue, or after the
        lookup for a descriptor without copies there
    * - Copy credits
-     - ``slice_copy_port``, 16 for each link
+     - ``slice_copy_port``, 12 for each link (16 in release 1.3)
      - A copy is sent only with a credit. ``copyN_credit`` returns one
    * - Increment credits
      - ``erc_ingress``, for each bank
@@ -369,7 +369,11 @@ station each way. With the walker keeping up, it is counted again in
 that took it. Fifteen credits thus sustain one descriptor a cycle.
 
 The copy credits of ``u_slice0`` and ``u_slice1`` pass the copy station in
-channel 2 to 3 on their way west.
+channel 2 to 3 on their way west. The credit loop is then 8 cycles for
+``u_slice0`` and ``u_slice1`` and 6 cycles for ``u_slice2`` and
+``u_slice3`` with a queue manager that answers in the next cycle, so the 12
+credits of each link sustain one copy a cycle (interface chapter, section
+Copy link credits).
 
 Because the increment path cannot stall, cache entries for increments are
 reserved at the ingress. ``erc_ingress`` starts each bank at zero increment
