@@ -8,7 +8,8 @@ plan after those fixes. Rows B1 to B10 were found when the counter bank was
 changed: B1 to B5 in the bank with its match stage, and B6 to B10 in the
 bank with decrement credits. Rows B11 to B14 were found in the bank whose
 count takes one increment credit held (section Entries beyond the count of
-the counter banks chapter). Testbench runs are named as the testbench selects
+the counter banks chapter). Rows E1 to E3 were found in the interface of
+release 1.4, whose copy links start with 12 credits. Testbench runs are named as the testbench selects
 them (``+test=NAME``). The models are ``model/update_protocol.m`` and
 ``model/bank_pipeline.m``.
 
@@ -364,3 +365,51 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        handles in turn are restated for the changed count.
      - ``model/bank_rates.py`` at the new split; ``random_banks`` at
        depth 19
+   * - E1
+     - A queue manager that holds 16 copies and answers 9 cycles after
+       ``copy0_valid`` has a credit loop of 16 cycles on link 0. Release 1.3
+       sends one copy a cycle there, and release 1.4 sends 12 copies in 16
+       cycles, while the integration notes said that such a queue manager
+       works with either release.
+     - Moderate
+     - The integration notes say that a queue manager with 16 copies runs
+       at full rate on release 1.4 only within the turnaround limits of
+       release 1.4, and give the case.
+     - ``workload`` of the patched testbench: links at the limits and one
+       cycle over them (figures ``credit_loop_limit_linkK`` and
+       ``credit_loop_over_linkK``)
+   * - E2
+     - The full rate of release 1.4 rested on a queue manager that answers
+       in one cycle, which the requirements do not give. With a further
+       register on the credit return (a turnaround of 6 cycles) link 0 has
+       a loop of 13 cycles and sends 12 copies in 13 cycles. The ECO takes
+       4 cycles off the turnaround that the queue managers may have.
+     - Moderate
+     - The interface defines the turnaround and gives its limits for each
+       revision as a rule for the queue manager: 5 cycles on links 0 and 1
+       and 7 on links 2 and 3 in release 1.4, 9 and 11 in release 1.3. The
+       integration notes ask for each queue manager's turnaround to be
+       confirmed before the ECO is integrated. That confirmation is outside
+       the block and still open.
+     - ``workload`` of the patched testbench: one copy a cycle on every
+       link at turnarounds of 5 and 7 cycles, 12 copies in 13 cycles at 6
+       and 8. The released RTL under the patched testbench sends one copy a
+       cycle at 6 and 8 and fails the second phase
+   * - E3
+     - The cycles in which ``copyN_credit`` is ignored after a core reset
+       were given three ways. The copy ports count the pin from the edge
+       after the sweep's end is registered, which is one cycle before the
+       earliest rise of ``desc_ready``, so a pulse in that cycle is counted
+       although the integration notes said that every pulse before
+       ``desc_ready`` rises is ignored. A faulty queue manager could then
+       give a link 13 credits.
+     - Minor
+     - One rule, in the interface: the pin is ignored while ``rst_n`` is
+       low and until the sweep has ended, and counted from the cycle before
+       the earliest cycle in which ``desc_ready`` can be high. A queue
+       manager returns no credit before its first copy after a reset. The
+       integration notes refer to that rule. The RTL is frozen and is not
+       changed, because a correct queue manager returns no credit there.
+     - ``reset_traffic`` returns random credits while ``rst_n`` is low and
+       in the 100 cycles after it rises, all of which must be ignored. A
+       pulse in the first counted cycle is not tested

@@ -263,13 +263,20 @@ copy format and the order of copies are those of release 1.3.
 The credit loop is 8 cycles for links 0 and 1, whose buses pass a station
 each way, and 6 cycles for links 2 and 3, with a queue manager that raises
 ``copyN_credit`` in the cycle after ``copyN_valid``. The interface chapter
-(section Copy link credits) counts it register by register. A queue manager
-that is slower than the table allows still receives every copy, at less
-than one copy a cycle on its link.
+(section Copy link credits) counts it register by register. The table gives
+the longest turnaround at which a link still sends one copy a cycle. A
+slower queue manager still receives every copy, at less than one copy a
+cycle on its link. Release 1.4 shortens these limits by 4 cycles, so the
+turnaround of each queue manager must be confirmed against the release 1.4
+column before the ECO is integrated. The requirements give no turnaround
+for the queue managers.
 
 A queue manager with 12-copy buffers must be paired with release 1.4 only,
 because release 1.3 sends up to 16 copies ahead of their credits. A queue
-manager that holds 16 copies works with either release.
+manager that holds 16 copies receives every copy from either release, but
+at full rate from release 1.4 only within the release 1.4 limits. At a
+turnaround of 9 cycles on link 0, for example, release 1.3 sends one copy
+a cycle and release 1.4 sends 12 copies in 16 cycles.
 
 Resets
 ------
@@ -284,7 +291,9 @@ manager and the queue managers, so that no handle, copy, credit or
 transmit-done from before the reset survives it. After ``rst_n`` rises the
 block clears its counters by a sweep of 128 cycles, and ``desc_ready``
 rises at most 140 cycles after ``rst_n`` rises. Until then ``desc_ready``
-and every ``txdN_ready`` stay low, and ``copyN_credit`` pulses are ignored.
+and every ``txdN_ready`` stay low. ``copyN_credit`` is ignored until the
+sweep has ended, and a queue manager returns no credit before its first copy
+after the reset (interface chapter, section Copy link credits).
 Each copy link starts again with its full credits, 16 in release 1.3 and 12
 in release 1.4.
 

@@ -233,8 +233,7 @@ Copy link credits
 
 Each copy link starts with a fixed number of credits after a core reset. A
 copy is sent only with a credit, and each cycle in which ``copyN_credit`` is
-high returns one. Credits returned while ``rst_n`` is low or during the
-counter sweep are ignored. The number of credits is that of the revision:
+high returns one. The number of credits is that of the revision:
 
 .. list-table::
    :header-rows: 1
@@ -250,17 +249,25 @@ counter sweep are ignored. The number of credits is that of the revision:
      - 12
 
 A copy is held by the queue manager from the cycle in which ``copyN_valid``
-is high until the cycle in which ``copyN_credit`` returns its credit. A
+is high until the cycle in which ``copyN_credit`` returns a credit for it. A
 copy that arrives while the queue manager already holds the revision's
 number of copies of its link is a fault of the block. Release 1.4 changes
 nothing else at the ports, the copy format or the order of copies.
 
+After a core reset a queue manager returns no credit before it has received
+a copy. The block ignores ``copyN_credit`` while ``rst_n`` is low and until
+its counter sweep has ended. It counts the pin from the cycle before the
+earliest cycle in which ``desc_ready`` can be high, so a pulse in the cycle
+before ``desc_ready`` first rises may be counted, and any later one is.
+
+The turnaround of a queue manager is the number of cycles from a cycle in
+which ``copyN_valid`` is high to the cycle in which ``copyN_credit`` returns
+a credit for that copy. A queue manager that registers ``copyN_valid`` and
+drives ``copyN_credit`` from that register has a turnaround of one cycle.
 The credit loop is counted from the edge at which a slice's credit counter
 takes a credit for a copy to the first edge at which the same credit can be
-taken again. The queue manager's turnaround is one cycle: it raises
-``copyN_credit`` in the cycle after ``copyN_valid`` (one register from
-``copyN_valid`` to ``copyN_credit``). The registers of the loop, as edges
-after the one that takes the credit, are:
+taken again. With a turnaround of one cycle the registers of the loop, as
+edges after the one that takes the credit, are:
 
 .. list-table::
    :header-rows: 1
@@ -295,13 +302,30 @@ after the one that takes the credit, are:
 
 The slice spends a credit in its credit register in the same cycle, so the
 loop is 8 cycles for ``u_slice0`` and ``u_slice1`` and 6 cycles for
-``u_slice2`` and ``u_slice3``. A link sends one copy a cycle for as long as
-its credits cover the loop, so 12 credits sustain one copy a cycle on every
-link. Each cycle that a queue manager adds to its turnaround lengthens the
-loop by one. With 12 credits a link therefore keeps its full rate while the
-queue manager raises ``copyN_credit`` at most 5 cycles after ``copyN_valid``
-on links 0 and 1, and at most 7 cycles after it on links 2 and 3. With the
-16 credits of release 1.3 these limits are 9 and 11 cycles.
+``u_slice2`` and ``u_slice3``. Each further cycle of turnaround lengthens
+the loop by one. A link sends one copy a cycle while its credits cover the
+loop, and otherwise as many copies in each loop as it has credits. For its
+link to carry one copy a cycle, a queue manager must keep its turnaround
+within the limit of the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Credits
+     - Longest turnaround at one copy a cycle, links 0 and 1
+     - The same, links 2 and 3
+   * - Release 1.3
+     - 16
+     - 9 cycles
+     - 11 cycles
+   * - Release 1.4
+     - 12
+     - 5 cycles
+     - 7 cycles
+
+One cycle over the limit the loop is 13 cycles with 12 credits, and the link
+sends 12 copies in 13 cycles.
 
 Reference counts
 ----------------
