@@ -503,3 +503,15 @@ layout, so a positive gap means that the flow read better.
      - not read
      - not run
      - 86,927, as the release
+   * - slice
+     - release 1.4 testbench, 12 copy credits, on the patched RTL and on the
+       released RTL (``eco_twelve_credits_bench.rst``)
+     - RTL simulation, 12 of 12 runs pass on the patched RTL, 4 of 12 fail
+       on the released RTL as they must; ECO slice ``--only
+       design,bench,mutants`` PASS in 648 s
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized
