@@ -31,7 +31,7 @@ TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest check-targets \
   bus-routes flat-timing slice-budgets bus-plan scan-chains scan-sim-run checks-selftest scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist ci ci-lane signoff \
-  ci-signoff-slice ci-signoff-top ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top \
+  ci-signoff-slice ci-signoff-top ci-signoff-slice-eco ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top \
   signoff-slice signoff-top signoff-lane
 
 # floorplan and scan targets of the placed layouts
@@ -248,22 +248,28 @@ test $$failed -eq 0
 endef
 
 # continuous integration
-# Three lanes run side by side, each at a pinned core count: the top's bench
-# and mutants, the slice's bench and mutants, and the two layout flows with
-# their checks. The lanes share no files, and each keeps its steps in order.
+# Four lanes run side by side, each at a pinned core count: the top's bench
+# and mutants, the slice's bench and mutants, the two layout flows with
+# their checks, and the bench and mutants of release 1.4's slice on the
+# patched RTL. The lanes share no files, and each keeps its steps in order.
 CI_TOP_CORES ?= 6
+CI_ECO_CORES ?= 3
 CI_LANE_TOP := ci-signoff-top
 CI_LANE_SLICE := ci-signoff-slice
 CI_LANE_FLOW := sim-txd-port ci-slice-flow ci-slice-equiv ci-early-slice check-floorplan-slice ci-early-top
+CI_LANE_ECO := ci-signoff-slice-eco
+ECO_SLICE_SIGNOFF_CONFIG := signoff/erc_slice_eco.toml
 
 ci:
 	@mkdir -p $(BUILD)/ci/lanes
 	@$(MAKE) --no-print-directory ci-lane LANE_STEPS="$(CI_LANE_TOP)" > $(BUILD)/ci/lanes/top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory ci-lane LANE_STEPS="$(CI_LANE_SLICE)" > $(BUILD)/ci/lanes/slice.log 2>&1 & slice=$$!; \
 	$(MAKE) --no-print-directory ci-lane LANE_STEPS="$(CI_LANE_FLOW)" > $(BUILD)/ci/lanes/flow.log 2>&1 & flow=$$!; \
+	$(MAKE) --no-print-directory ci-lane LANE_STEPS="$(CI_LANE_ECO)" > $(BUILD)/ci/lanes/eco.log 2>&1 & eco=$$!; \
 	failed=0; \
-	wait $$top || failed=1; wait $$slice || failed=1; wait $$flow || failed=1; \
-	cat $(BUILD)/ci/lanes/top.log $(BUILD)/ci/lanes/slice.log $(BUILD)/ci/lanes/flow.log | grep -v '^make\[[0-9]*\]: \*\*\*'; \
+	wait $$top || failed=1; wait $$slice || failed=1; wait $$flow || failed=1; wait $$eco || failed=1; \
+	cat $(BUILD)/ci/lanes/top.log $(BUILD)/ci/lanes/slice.log $(BUILD)/ci/lanes/flow.log $(BUILD)/ci/lanes/eco.log \
+	  | grep -v '^make\[[0-9]*\]: \*\*\*'; \
 	passed=$$(cat $(BUILD)/ci/lanes/*.log | grep -c '^PASS ci\|^PASS check'); \
 	failures=$$(cat $(BUILD)/ci/lanes/*.log | grep -c '^FAIL ci\|^FAIL check'); \
 	echo "$$passed passed, $$failures failed"; \
@@ -277,6 +283,11 @@ ci-signoff-slice:
 
 ci-signoff-top:
 	signoff run $(TOP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top -j $(CI_TOP_CORES)
+
+# The changed register is in the slice, so release 1.4's slice configuration
+# covers the change, and its layout is not needed for these groups.
+ci-signoff-slice-eco: eco-patch
+	signoff run $(ECO_SLICE_SIGNOFF_CONFIG) --only design,bench,mutants --out $(BUILD)/ci/slice_eco -j $(CI_ECO_CORES)
 
 ci-slice-flow:
 	$(MAKE) --no-print-directory $(SLICE_CI_TARGET)
