@@ -371,9 +371,10 @@ that took it. Fifteen credits thus sustain one descriptor a cycle.
 The copy credits of ``u_slice0`` and ``u_slice1`` pass the copy station in
 channel 2 to 3 on their way west. The credit loop is then 8 cycles for
 ``u_slice0`` and ``u_slice1`` and 6 cycles for ``u_slice2`` and
-``u_slice3`` with a queue manager that answers in the next cycle, so the 12
-credits of each link sustain one copy a cycle (interface chapter, section
-Copy link credits).
+``u_slice3`` with a queue manager that answers in the next cycle. The 12
+credits of each link sustain one copy a cycle while the queue managers keep
+to the turnaround limits of the interface chapter (section Copy link
+credits).
 
 Because the increment path cannot stall, cache entries for increments are
 reserved at the ingress. ``erc_ingress`` starts each bank at zero increment
