@@ -65,7 +65,7 @@
    endtask
  
    // The sustained workload with handles in seeded random bank order, as the buffer manager reissues
-@@ -2253,7 +2293,7 @@
+@@ -2578,7 +2618,7 @@
      @(negedge clk);
      bm_script.push_back(make_descriptor(take_handle(-1, -1), 1'b0, random_range(0, 1023), random_range(0, 63)));
      wait_desc_ready();
