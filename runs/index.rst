@@ -515,6 +515,29 @@ layout, so a positive gap means that the flow read better.
      - not routed
      - not synthesized
    * - slice
+     - slice survivors 8 and 15 caught in ``reset_sweep`` and
+       ``answer_timing``, 3, 19, 90, 91 and 106 argued unreachable
+       (``bench_ring_survivors.rst``, ``bench_slice_survivors.rst``)
+     - RTL simulation, 12 of 12 runs pass; mutants run on sign-off's
+       mutant build
+     - not measured
+     - not measured
+     - not measured
+     - not placed
+     - not routed
+     - not synthesized
+   * - both
+     - release 1.3, ``make signoff`` at ``cfab25f`` in a fresh clone, 86 min
+       (``release_1_3.rst``)
+     - GDS, sign-off: slice PASS, top OPEN (tool row), every project check
+       PASS; mutants slice 93.3% (control 85%), top 100% (control 90%)
+     - +11.5 ps (top), +52.7 ps (slice)
+     - 0
+     - +5.0 ps (top), +9.8 ps (slice)
+     - none left
+     - 275 M4.W.3 (tool), slice 0
+     - 86,927, 69,827 um2 die
+   * - slice
      - release 1.4 testbench, 12 copy credits, on the patched RTL and on the
        released RTL (``eco_twelve_credits_bench.rst``)
      - RTL simulation, 12 of 12 runs pass on the patched RTL, 4 of 12 fail
