@@ -21,8 +21,8 @@ ran every step in one piece and exited 0 (5,138 s, 86 minutes, on 15 cores
 that it shared with two sign-off runs of the ECO revision and a function
 check of both levels). It was followed by ``make views`` and ``signoff run
 --release`` on each level, each with its own output folder. The slice's
-``--release`` run started once the slice's layout was built, while the
-top's sign-off of ``make signoff`` was running.
+``--release`` run started while the slice's own sign-off of ``make
+signoff`` was still running, on the same layout.
 
 Verdicts
 --------
