@@ -1,6 +1,9 @@
-lassign $argv level out threads
+lassign $argv level out threads rtl_dir
 if {$threads eq ""} {
   set threads 4
+}
+if {$rtl_dir eq ""} {
+  set rtl_dir rtl
 }
 if {$level ni {erc_slice erc_top}} {
   error "level must be erc_slice or erc_top, not '$level'"
@@ -36,9 +39,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # sources
-set sources [concat [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/slice/*.sv]]]
+set sources [concat [lsort [glob $rtl_dir/lib/*.sv]] [lsort [glob $rtl_dir/slice/*.sv]]]
 if {$level eq "erc_top"} {
-  set sources [concat $sources [lsort [glob rtl/top/*.sv]]]
+  set sources [concat $sources [lsort [glob $rtl_dir/top/*.sv]]]
   read_rtl -blackbox erc_slice
   # the banks keep their module, so the layout finds every cell of a bank
   # by its instance path and fences it into the bank's region
