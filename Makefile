@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/slice/flow.mk
 -include flow/top/flow.mk
 -include flow/views.mk
+-include eco/layout.mk
 -include scripts/checks.mk
 
 .PHONY: all help

@@ -294,12 +294,14 @@ ci-early-top:
 # Every level from its sources to GDS, signed off, then the project's own
 # checks. Once the slice is laid out, its sign-off runs beside the top's
 # layout, each lane at a pinned core count. The top's sign-off reads the
-# slice's report, so it follows both. Each sign-off records its figures in
+# slice's report, so it follows both. The ECO of both levels comes last, on
+# the release's databases. Each sign-off records its figures in
 # runs/signoff.csv, which is committed with the run's results.
 SIGNOFF_FIRST := slice
 SIGNOFF_LANE_SLICE := signoff-slice
 SIGNOFF_LANE_TOP := top
-SIGNOFF_LAST := signoff-top bus-routes flat-timing slice-budgets bus-plan scan-sim xprop-sim check-targets
+SIGNOFF_LAST := signoff-top bus-routes flat-timing slice-budgets bus-plan scan-sim xprop-sim check-targets \
+  signoff-eco-slice signoff-eco-top
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SLICE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 12
