@@ -30,6 +30,37 @@ erc_slice,setup_slack_ns,0.052693
 erc_slice,synth_cells,3323
 erc_slice,timed_endpoints,6912
 erc_slice,wire_length_um,44130.7
+erc_slice_eco,bench_copies_per_kcycle,4000
+erc_slice_eco,bench_cycles,11532
+erc_slice_eco,bench_decrements_per_kcycle,4000
+erc_slice_eco,bench_desc_per_kcycle,1000
+erc_slice_eco,bench_desc_to_copy_cycles,9
+erc_slice_eco,bench_head_of_line_txd_to_free_cycles,12
+erc_slice_eco,bench_in_turn_copies_per_kcycle,4000
+erc_slice_eco,bench_in_turn_decrements_per_kcycle,4000
+erc_slice_eco,bench_in_turn_desc_per_kcycle,1000
+erc_slice_eco,bench_one_file_link0_longest_wait,3
+erc_slice_eco,bench_one_file_link1_longest_wait,3
+erc_slice_eco,bench_one_file_link2_longest_wait,3
+erc_slice_eco,bench_one_file_link3_longest_wait,3
+erc_slice_eco,bench_random_banks_txd_held_per_kcycle,0
+erc_slice_eco,bench_steady_from_ns,4607
+erc_slice_eco,bench_steady_to_ns,7607
+erc_slice_eco,bench_surplus_300_underflow_added,255
+erc_slice_eco,bench_txd_to_free_cycles,9
+erc_slice_eco,cell_area_um2,837.913
+erc_slice_eco,core_area_um2,6691.23
+erc_slice_eco,die_area_um2,7062.26
+erc_slice_eco,excepted_endpoints,808
+erc_slice_eco,exceptions,12
+erc_slice_eco,hold_slack_ns,0.009828
+erc_slice_eco,max_delays_ns,1
+erc_slice_eco,period_ns,1
+erc_slice_eco,power_mw,28.1915
+erc_slice_eco,setup_slack_ns,0.052611
+erc_slice_eco,synth_cells,3304
+erc_slice_eco,timed_endpoints,6912
+erc_slice_eco,wire_length_um,44168.4
 erc_top,bench_copies_per_kcycle,4000
 erc_top,bench_cycles,11532
 erc_top,bench_decrements_per_kcycle,4000
