@@ -301,7 +301,7 @@ SIGNOFF_FIRST := slice
 SIGNOFF_LANE_SLICE := signoff-slice
 SIGNOFF_LANE_TOP := top
 SIGNOFF_LAST := signoff-top bus-routes flat-timing slice-budgets bus-plan scan-sim xprop-sim check-targets \
-  signoff-eco-slice signoff-eco-top
+  signoff-eco-slice signoff-eco-top eco-flat-timing
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SLICE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 12
