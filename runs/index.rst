@@ -503,3 +503,24 @@ layout, so a positive gap means that the flow read better.
      - not read
      - not run
      - 86,927, as the release
+   * - slice
+     - ECO of twelve copy credits on the release's routed slice
+       (``eco_twelve_credits.rst``)
+     - ECO round, GDS, views, sign-off PASS
+     - +52.6 ps (sign-off)
+     - 0
+     - +9.8 ps (sign-off)
+     - not read (incremental global route)
+     - 0
+     - 4,428 (3 added, 3 removed, none moved), 7,062 um2 die
+   * - top
+     - ECO of twelve copy credits: the release's top with the ECO'd slice
+       (``eco_twelve_credits.rst``)
+     - final report and GDS merge again, sign-off FAIL on the M4.W.3 tool
+       row alone (row added during the run), flat timing PASS
+     - +11.5 ps (sign-off, flat)
+     - 0
+     - +5.0 ps (sign-off, flat)
+     - as the release
+     - 275 M4.W.3 (tool)
+     - 69,215, as the release, 69,827 um2 die

@@ -92,3 +92,34 @@ erc_top,setup_slack_ns,0.011507
 erc_top,synth_cells,57282
 erc_top,timed_endpoints,39879
 erc_top,wire_length_um,725470
+erc_top_eco,bench_copies_per_kcycle,4000
+erc_top_eco,bench_cycles,11532
+erc_top_eco,bench_decrements_per_kcycle,4000
+erc_top_eco,bench_desc_per_kcycle,1000
+erc_top_eco,bench_desc_to_copy_cycles,9
+erc_top_eco,bench_head_of_line_txd_to_free_cycles,12
+erc_top_eco,bench_in_turn_copies_per_kcycle,4000
+erc_top_eco,bench_in_turn_decrements_per_kcycle,4000
+erc_top_eco,bench_in_turn_desc_per_kcycle,1000
+erc_top_eco,bench_one_file_link0_longest_wait,3
+erc_top_eco,bench_one_file_link1_longest_wait,3
+erc_top_eco,bench_one_file_link2_longest_wait,3
+erc_top_eco,bench_one_file_link3_longest_wait,3
+erc_top_eco,bench_random_banks_txd_held_per_kcycle,0
+erc_top_eco,bench_steady_from_ns,4607
+erc_top_eco,bench_steady_to_ns,7607
+erc_top_eco,bench_surplus_300_underflow_added,255
+erc_top_eco,bench_txd_to_free_cycles,9
+erc_top_eco,cell_area_um2,10669.8
+erc_top_eco,core_area_um2,68567.8
+erc_top_eco,die_area_um2,69826.6
+erc_top_eco,excepted_endpoints,290
+erc_top_eco,exceptions,16
+erc_top_eco,hold_slack_ns,0.005018
+erc_top_eco,max_delays_ns,1
+erc_top_eco,period_ns,1
+erc_top_eco,power_mw,282.624
+erc_top_eco,setup_slack_ns,0.011507
+erc_top_eco,synth_cells,57282
+erc_top_eco,timed_endpoints,39879
+erc_top_eco,wire_length_um,725470
