@@ -11,6 +11,7 @@ include tools/tools.mk
 -include flow/top/flow.mk
 -include flow/views.mk
 -include eco/layout.mk
+-include eco/views.mk
 -include scripts/checks.mk
 -include eco/patch.mk
 

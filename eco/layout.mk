@@ -86,7 +86,7 @@ ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/erc_top/base
 ECO_TOP_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(ECO_TOP_WORK) NUM_CORES=$(THREADS) \
   SLICE_VIEWS=$(ROOT)/$(ECO_SLICE)/views SLICE_GDS=$(ROOT)/$(ECO_SLICE)/final.gds
 
-.PHONY: eco-top eco-top-timing eco signoff-eco-slice signoff-eco-top eco-flat-timing
+.PHONY: eco-top eco-top-timing eco
 
 # the feed points follow the bump array over the final die, as the release's
 eco-top: $(ECO_TOP)/final.gds
@@ -113,16 +113,3 @@ eco-top-timing: $(ECO_TOP)/final.gds
 	grep -E '^(worst|tns|cells|failing)' $(ECO_TOP)/reports/final.log
 
 eco: eco-slice eco-top
-
-# sign-off of both ECO levels; the top's reads the slice's report
-signoff-eco-slice: eco-slice
-	signoff run signoff/erc_slice_eco.toml --out $(BUILD)/signoff/erc_slice_eco -j $(SIGNOFF_SLICE_CORES) $(SIGNOFF_RECORD)
-
-signoff-eco-top: eco-top
-	signoff run signoff/erc_top_eco.toml --out $(BUILD)/signoff/erc_top_eco -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD)
-
-# flat timing across both ECO levels, from their sign-off runs
-eco-flat-timing:
-	$(MAKE) --no-print-directory flat-timing CHECKS=$(BUILD)/eco/checks \
-	  SLICE_SIGNOFF=$(BUILD)/signoff/erc_slice_eco TOP_SIGNOFF=$(BUILD)/signoff/erc_top_eco \
-	  SLICE_SIGNOFF_CONFIG=signoff/erc_slice_eco.toml TOP_SIGNOFF_CONFIG=signoff/erc_top_eco.toml

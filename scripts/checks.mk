@@ -8,24 +8,40 @@ CI_STEP_TIMEOUT ?= 3600
 SIGNOFF_STEP_TIMEOUT ?= 14400
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 SETTINGS := python3 scripts/signoff_settings.py
-SLICE_SIGNOFF_CONFIG := signoff/erc_slice.toml
-TOP_SIGNOFF_CONFIG := signoff/erc_top.toml
+RELEASE_SLICE_CONFIG := signoff/erc_slice.toml
+RELEASE_TOP_CONFIG := signoff/erc_top.toml
+
+# The revision that make signoff and the checks on final layouts judge:
+# release, the layouts that the flows build, or eco, the ECO of those
+# layouts in eco/layout.mk. CI judges the release's flow either way.
+REVISION ?= eco
+ifeq ($(REVISION),eco)
+REVISION_SUFFIX := _eco
+SLICE_FINAL_DEF ?= $(BUILD)/eco/slice/final.def
+TOP_FINAL_DEF ?= $(BUILD)/eco/top/final.def
+else ifeq ($(REVISION),release)
+REVISION_SUFFIX :=
+SLICE_FINAL_DEF ?= $(BUILD)/slice/final.def
+TOP_FINAL_DEF ?= $(BUILD)/top/final.def
+else
+$(error REVISION is release or eco, not $(REVISION))
+endif
+SLICE_SIGNOFF_CONFIG := signoff/erc_slice$(REVISION_SUFFIX).toml
+TOP_SIGNOFF_CONFIG := signoff/erc_top$(REVISION_SUFFIX).toml
 
 # layouts, as the flows leave them
 SLICE_CONFIG ?= flow/slice/config.mk
 TOP_CONFIG ?= flow/top/config.mk
 SLICE_PLACED_DEF ?= $(BUILD)/slice/placed.def
 TOP_PLACED_DEF ?= $(BUILD)/top/placed.def
-SLICE_FINAL_DEF ?= $(BUILD)/slice/final.def
-TOP_FINAL_DEF ?= $(BUILD)/top/final.def
 TOP_SYNTH_NETLIST ?= $(BUILD)/top/synth.v
 SLICE_CI_TARGET ?= slice-ci
 SLICE_EQUIV_TARGET ?= slice-ci-equiv
 TOP_SYNTH_TARGET ?= top-synth
 
 # what sign-off writes for each level
-SLICE_SIGNOFF := $(BUILD)/signoff/erc_slice
-TOP_SIGNOFF := $(BUILD)/signoff/erc_top
+SLICE_SIGNOFF := $(BUILD)/signoff/erc_slice$(REVISION_SUFFIX)
+TOP_SIGNOFF := $(BUILD)/signoff/erc_top$(REVISION_SUFFIX)
 SLICE_NETLIST := $(SLICE_SIGNOFF)/layout/final.v
 TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
 
@@ -262,10 +278,10 @@ ci-lane:
 	$(call run_steps,$(LANE_STEPS),$(BUILD)/ci/logs,$(CI_STEP_TIMEOUT))
 
 ci-signoff-slice:
-	signoff run $(SLICE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/slice -j $(CHECK_CORES)
+	signoff run $(RELEASE_SLICE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/slice -j $(CHECK_CORES)
 
 ci-signoff-top:
-	signoff run $(TOP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top -j $(CI_TOP_CORES)
+	signoff run $(RELEASE_TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top -j $(CI_TOP_CORES)
 
 # The changed register is in the slice, so release 1.4's slice configuration
 # covers the change, and its layout is not needed for these groups.
@@ -279,11 +295,11 @@ ci-slice-equiv:
 	$(MAKE) --no-print-directory $(SLICE_EQUIV_TARGET)
 
 ci-early-slice:
-	signoff run $(SLICE_SIGNOFF_CONFIG) --early $(SLICE_PLACED_DEF) --out $(BUILD)/ci/early_slice -j $(CHECK_CORES)
+	signoff run $(RELEASE_SLICE_CONFIG) --early $(SLICE_PLACED_DEF) --out $(BUILD)/ci/early_slice -j $(CHECK_CORES)
 
 ci-early-top:
 	$(MAKE) --no-print-directory $(TOP_SYNTH_TARGET)
-	signoff run $(TOP_SIGNOFF_CONFIG) --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top -j $(CHECK_CORES)
+	signoff run $(RELEASE_TOP_CONFIG) --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top -j $(CHECK_CORES)
 
 # Every level from its sources to GDS, signed off, then the project's own
 # checks: the phases and their lanes are in signoff_run.sh. Each sign-off
@@ -294,7 +310,7 @@ SIGNOFF_SLICE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 12
 
 signoff:
-	@CHECKS=$(CHECKS) SIGNOFF_STEP_TIMEOUT=$(SIGNOFF_STEP_TIMEOUT) scripts/signoff_run.sh
+	@CHECKS=$(CHECKS) SIGNOFF_STEP_TIMEOUT=$(SIGNOFF_STEP_TIMEOUT) REVISION=$(REVISION) scripts/signoff_run.sh
 
 signoff-slice:
 	signoff run $(SLICE_SIGNOFF_CONFIG) --out $(SLICE_SIGNOFF) -j $(SIGNOFF_SLICE_CORES) $(SIGNOFF_RECORD)
