@@ -10,6 +10,8 @@ include tools/tools.mk
 -include flow/slice/flow.mk
 -include flow/top/flow.mk
 -include flow/views.mk
+-include eco/layout.mk
+-include eco/views.mk
 -include scripts/checks.mk
 -include eco/patch.mk
 
