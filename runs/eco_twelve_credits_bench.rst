@@ -36,8 +36,9 @@ Released RTL under the patched testbench
 ----------------------------------------
 
 ``make eco-sim-released`` builds the released RTL with the patched
-testbench. Four of the twelve runs fail, each on the checks that the patch
-made:
+testbench. On the testbench of release 1.3 five of the twelve runs fail,
+each on the checks that the patch made (four on the testbench of release
+1.2, before ``answer_timing`` gained its phase with withheld links):
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +50,10 @@ made:
      - ``credit loop over: link 0 sent 1300 copies in 1300 cycles, expected
        1200`` (and links 1 to 3). With 16 credits a 13-cycle loop keeps one
        copy a cycle
+   * - ``answer_timing``
+     - ``link 0: copy 13 outstanding, beyond the 12 credits of the link
+       (port 12 handle 9014 ... group 0 last 1)`` at 51,538.5 ns, in the
+       phase that withholds each link's credits in turn
    * - ``ring_traffic``
      - ``link 1: copy 13 outstanding, beyond the 12 credits of the link
        (port 10 handle 826 ... group 6 last 0)`` at 26,557.5 ns, then
@@ -62,11 +67,12 @@ made:
      - ``link 1: copy 13 outstanding, beyond the 12 credits of the link
        (port 13 handle 13 ... group 6 last 0)`` at 18,122.5 ns
 
-The other eight runs pass, since their queue managers return credits
+The other seven runs pass, since their queue managers return credits
 within the loop and never hold more than 12 copies. The make target lists
 the first 13th-copy error of each log and exits with the failure::
 
-  8 passed, 4 failed
+  7 passed, 5 failed
+    build/eco/sim_released/logs/test=answer_timing,seed=4.log:ERROR at 51538.5 ns: link 0: copy 13 outstanding, beyond the 12 credits of the link (port 12 handle 9014 length 4023 class 6 tag e63e group 0 last 1)
     build/eco/sim_released/logs/test=credit_stall,seed=9.log:ERROR at 13511.5 ns: link 2: copy 13 outstanding, beyond the 12 credits of the link (port 5 handle 131 length 8148 class 6 tag de7b group 8 last 0)
     build/eco/sim_released/logs/test=reset_traffic,seed=10,...:ERROR at 18122.5 ns: link 1: copy 13 outstanding, beyond the 12 credits of the link (port 13 handle 13 length 667 class 4 tag 7e92 group 6 last 0)
     build/eco/sim_released/logs/test=ring_traffic,seed=8.log:ERROR at 26557.5 ns: link 1: copy 13 outstanding, beyond the 12 credits of the link (port 10 handle 826 length 9819 class 3 tag 5f67 group 6 last 0)
@@ -74,7 +80,9 @@ the first 13th-copy error of each log and exits with the failure::
 Patched RTL under the patched testbench
 ---------------------------------------
 
-``make eco-sim`` passes all twelve runs in Verilator. The figures of the
+``make eco-sim`` passes all twelve runs in Verilator, on the testbench of
+release 1.2 as below, and again on that of release 1.3 once the patch was
+written against it (commit ``ff68738``). The figures of the
 released bench on the released RTL (``make sim`` on this branch) are given
 beside them:
 
