@@ -28,7 +28,7 @@ lane() {
 revision=${REVISION:-eco}
 case $revision in
   eco)
-    slice_steps="eco-slice signoff-slice"
+    slice_steps="eco-patch eco-slice signoff-slice"
     last_steps="eco-top signoff-top" ;;
   release)
     slice_steps="signoff-slice"
