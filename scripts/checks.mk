@@ -252,6 +252,7 @@ run_steps = @scripts/run_steps.sh $(2) $(3) $(1)
 # their checks, and the bench and mutants of release 1.4's slice on the
 # patched RTL. The lanes share no files, and each keeps its steps in order.
 CI_TOP_CORES ?= 6
+CI_SLICE_CORES ?= 3
 CI_ECO_CORES ?= 3
 CI_LANE_TOP := ci-signoff-top
 CI_LANE_SLICE := ci-signoff-slice
@@ -278,7 +279,7 @@ ci-lane:
 	$(call run_steps,$(LANE_STEPS),$(BUILD)/ci/logs,$(CI_STEP_TIMEOUT))
 
 ci-signoff-slice:
-	signoff run $(RELEASE_SLICE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/slice -j $(CHECK_CORES)
+	signoff run $(RELEASE_SLICE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/slice -j $(CI_SLICE_CORES)
 
 ci-signoff-top:
 	signoff run $(RELEASE_TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top -j $(CI_TOP_CORES)
