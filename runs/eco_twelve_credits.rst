@@ -225,17 +225,16 @@ stand-in memories, which is the tool row that the release's top carries in
 ``signoff/pending``. The row for the ECO's configuration
 (``erc_top_eco:drc:rule/M4.W.3``) was written while this run was under
 way, and the run did not take it up, so its verdict is FAIL and not
-OPEN. A short run of the goals check with a row of the same form showed
-the key taking effect. The whole top run was not repeated with the row in
-place.
+OPEN. The clean run of release 1.4 (``release_1_4.rst``) read the row and
+gave ``SIGNOFF OPEN erc_top_eco: 29 passed; open: drc``.
 
 On the patched RTL, the patched testbench's workload run measured 4,000
 copies per 1,000 cycles at the top, and its latency runs 9 cycles from
 descriptor to first copy and 9 from last decrement to freed handle (at
 most 11 and 10).
 
-Flat timing across both ECO levels (``make eco-flat-timing``, from the two
-sign-off runs) passed every item in both modes at both corners, with no
+Flat timing across both ECO levels (``make flat-timing``, which judges the
+ECO revision by default, from the two sign-off runs) passed every item in both modes at both corners, with no
 slice budget missed:
 
 .. code-block:: text
@@ -258,19 +257,13 @@ above uses the ECO's design file, whose testbench expects 12 credits.
 What failed or stayed unchecked
 -------------------------------
 
-* The top's own hand-off views (LEF, timing views and resolved SDC of
-  ``make views``) were not written again for the ECO. The top's layout and
-  its LEF are the release's, and its sign-off above times it with the
-  ECO'd slice's views.
-* The project's checks of ``make signoff`` other than flat timing (slice
-  budgets, bus plan tables, scan shift and four-state simulations, targets)
-  were not run on the ECO's layouts. Flat timing was run, and passed.
+* The figures of this section come from the ECO's development runs. The
+  clean run of release 1.4 gave the same ECO figures and verdicts, and ran
+  every project check on the ECO's layouts, all of which passed; ``make
+  eco-views`` wrote and checked the hand-off views of both ECO levels
+  (``release_1_4.rst``).
 * The signatures of ``eco/cones.py`` only select the nets to reuse. That
   the patched slice equals the patched RTL rests on sign-off's ``equiv``
   and ``rtl`` checks, which passed. The script reads netlists with named
   connections only, and stops on an ``assign``.
 * The slice's DRC ran on 36 of the die's 77 windows, as sign-off draws them.
-* The top's sign-off verdict is FAIL on the M4.W.3 tool row alone, since
-  the row for the ECO's configuration was added after its run had started
-  (see above). A whole run of the top with the row in place, which takes
-  about 70 minutes on 4 threads, was not made.

@@ -570,3 +570,14 @@ layout, so a positive gap means that the flow read better.
      - as the release
      - 275 M4.W.3 (tool)
      - 69,215, as the release, 69,827 um2 die
+   * - both
+     - release 1.4, the twelve-credit ECO, ``make signoff`` at ``0cec6bd``
+       in a fresh clone, 93 min (``release_1_4.rst``)
+     - ECO of both levels, GDS, sign-off: slice ECO PASS, top ECO OPEN
+       (tool row), every project check PASS on the ECO revision
+     - +11.5 ps (top), +52.6 ps (slice)
+     - 0
+     - +5.0 ps (top), +9.8 ps (slice)
+     - not read (incremental global route)
+     - 275 M4.W.3 (tool), slice 0
+     - 86,927 (3 cells added and 3 removed in each slice), 69,827 um2 die

@@ -31,7 +31,15 @@ erc_slice,synth_cells,3323
 erc_slice,timed_endpoints,6912
 erc_slice,wire_length_um,44130.7
 erc_slice_eco,bench_copies_per_kcycle,4000
-erc_slice_eco,bench_cycles,11532
+erc_slice_eco,bench_credit_loop_limit_link0_copies_per_kcycle,1000
+erc_slice_eco,bench_credit_loop_limit_link1_copies_per_kcycle,1000
+erc_slice_eco,bench_credit_loop_limit_link2_copies_per_kcycle,1000
+erc_slice_eco,bench_credit_loop_limit_link3_copies_per_kcycle,1000
+erc_slice_eco,bench_credit_loop_over_link0_copies_per_kcycle,923
+erc_slice_eco,bench_credit_loop_over_link1_copies_per_kcycle,923
+erc_slice_eco,bench_credit_loop_over_link2_copies_per_kcycle,923
+erc_slice_eco,bench_credit_loop_over_link3_copies_per_kcycle,923
+erc_slice_eco,bench_cycles,15080
 erc_slice_eco,bench_decrements_per_kcycle,4000
 erc_slice_eco,bench_desc_per_kcycle,1000
 erc_slice_eco,bench_desc_to_copy_cycles,9
@@ -56,7 +64,7 @@ erc_slice_eco,exceptions,12
 erc_slice_eco,hold_slack_ns,0.009828
 erc_slice_eco,max_delays_ns,1
 erc_slice_eco,period_ns,1
-erc_slice_eco,power_mw,28.1915
+erc_slice_eco,power_mw,28.3563
 erc_slice_eco,setup_slack_ns,0.052611
 erc_slice_eco,synth_cells,3304
 erc_slice_eco,timed_endpoints,6912
@@ -93,7 +101,15 @@ erc_top,synth_cells,57282
 erc_top,timed_endpoints,39879
 erc_top,wire_length_um,725470
 erc_top_eco,bench_copies_per_kcycle,4000
-erc_top_eco,bench_cycles,11532
+erc_top_eco,bench_credit_loop_limit_link0_copies_per_kcycle,1000
+erc_top_eco,bench_credit_loop_limit_link1_copies_per_kcycle,1000
+erc_top_eco,bench_credit_loop_limit_link2_copies_per_kcycle,1000
+erc_top_eco,bench_credit_loop_limit_link3_copies_per_kcycle,1000
+erc_top_eco,bench_credit_loop_over_link0_copies_per_kcycle,923
+erc_top_eco,bench_credit_loop_over_link1_copies_per_kcycle,923
+erc_top_eco,bench_credit_loop_over_link2_copies_per_kcycle,923
+erc_top_eco,bench_credit_loop_over_link3_copies_per_kcycle,923
+erc_top_eco,bench_cycles,15080
 erc_top_eco,bench_decrements_per_kcycle,4000
 erc_top_eco,bench_desc_per_kcycle,1000
 erc_top_eco,bench_desc_to_copy_cycles,9
@@ -118,7 +134,7 @@ erc_top_eco,exceptions,16
 erc_top_eco,hold_slack_ns,0.005018
 erc_top_eco,max_delays_ns,1
 erc_top_eco,period_ns,1
-erc_top_eco,power_mw,282.624
+erc_top_eco,power_mw,285.004
 erc_top_eco,setup_slack_ns,0.011507
 erc_top_eco,synth_cells,57282
 erc_top_eco,timed_endpoints,39879
