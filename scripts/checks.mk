@@ -251,8 +251,8 @@ run_steps = @scripts/run_steps.sh $(2) $(3) $(1)
 # and mutants, the slice's bench and mutants, the two layout flows with
 # their checks, and the bench and mutants of release 1.4's slice on the
 # patched RTL. The lanes share no files, and each keeps its steps in order.
-CI_TOP_CORES ?= 6
-CI_SLICE_CORES ?= 3
+CI_TOP_CORES ?= 7
+CI_SLICE_CORES ?= 5
 CI_ECO_CORES ?= 3
 CI_LANE_TOP := ci-signoff-top
 CI_LANE_SLICE := ci-signoff-slice
