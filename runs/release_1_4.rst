@@ -151,6 +151,48 @@ plan and slice budgets were written again from the ECO revision
 README is release 1.3's, since the ECO moves no cell of the top and changes
 three cells in each slice.
 
+Continuous integration
+----------------------
+
+CI now has a fourth lane, the patched testbench and the slice's mutants on
+the patched RTL (``signoff/erc_slice_eco.toml --only design,bench,mutants``).
+``.ci/run`` with an empty HOME in a fresh clone passed 8 of 8 steps at each
+commit it ran on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Cores: top, slice, ECO slice
+     - Time
+     - Machine
+   * - ``e64587e``
+     - 6, 2, 3
+     - 1,754 s
+     - shared with ``make signoff`` of release 1.4
+   * - ``0cec6bd``
+     - 6, 2, 3
+     - 1,560 s
+     - shared with ``make signoff`` of release 1.4
+   * - ``dfc20a4``
+     - 6, 3, 3
+     - 1,430 s
+     - shared with the top's ``--release`` run for 20 minutes
+   * - ``346bbcd``
+     - 6, 3, 3
+     - 1,461 s
+     - quiet; lanes 1,185 s, 1,460 s and 1,037 s
+   * - ``dadb2af``
+     - 7, 5, 3
+     - 1,365 s
+     - quiet; lanes 1,364 s, 1,036 s and 1,258 s
+
+The new test phases made the slice's bench and mutants the longest lane,
+so ``dadb2af`` gives the lanes cores in proportion to their measured work.
+That took the slice's lane from 1,460 s to 1,036 s, but the top's and the
+ECO's lanes slowed as the cores filled, and the whole run still took 1,365
+s, 2.75 minutes over the aim of 20 minutes.
+
 Not run or open
 ---------------
 
@@ -171,3 +213,5 @@ Not run or open
   this run signs off only the ECO configurations. A run with
   ``REVISION=release`` would show that row's 275 markers again, as
   ``release_1_3.rst`` records them.
+* CI misses its aim of 20 minutes: 1,365 s on a quiet machine at
+  ``dadb2af``, with the ECO's lane added.
