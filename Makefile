@@ -10,10 +10,7 @@ include tools/tools.mk
 -include flow/slice/flow.mk
 -include flow/top/flow.mk
 -include flow/views.mk
--include eco/layout.mk
--include eco/views.mk
 -include scripts/checks.mk
--include eco/patch.mk
 
 .PHONY: all help
 all: signoff
@@ -27,6 +24,3 @@ help:
 	@echo "make top         lay out erc_top to GDS"
 	@echo "make views       hand-off views of both levels"
 	@echo "make signoff     rebuild every level and sign it off"
-	@echo "make eco-patch   patched copies of the RTL and testbench for release 1.4"
-	@echo "make eco-sim     the patched testbench on the patched RTL"
-	@echo "make eco-sim-released  the patched testbench on the released RTL, which must fail"

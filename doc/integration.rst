@@ -242,7 +242,8 @@ copies per link instead of 16. In release 1.4 each copy link starts with 12
 credits after a core reset, so no more than 12 copies of one link are ever
 outstanding. The ECO changes the reset value of the copy credit counter in
 each slice and nothing else at the copy links: the pins, their budgets, the
-copy format and the order of copies are those of release 1.3.
+copy format and the order of copies are those of release 1.3. Release 2.0
+holds the 12 credits in its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +256,7 @@ copy format and the order of copies are those of release 1.3.
      - 16
      - 9 cycles
      - 11 cycles
-   * - Release 1.4
+   * - Releases 1.4 and 2.0
      - 12
      - 5 cycles
      - 7 cycles

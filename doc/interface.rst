@@ -247,12 +247,15 @@ high returns one. The number of credits is that of the revision:
    * - Release 1.4 (ECO)
      - 12
      - 12
+   * - Release 2.0
+     - 12
+     - 12
 
 A copy is held by the queue manager from the cycle in which ``copyN_valid``
 is high until the cycle in which ``copyN_credit`` returns a credit for it. A
 copy that arrives while the queue manager already holds the revision's
-number of copies of its link is a fault of the block. Release 1.4 changes
-nothing else at the ports, the copy format or the order of copies.
+number of copies of its link is a fault of the block. Releases 1.4 and 2.0
+change nothing else at the ports, the copy format or the order of copies.
 
 After a core reset a queue manager returns no credit before it has received
 a copy. The block ignores ``copyN_credit`` while ``rst_n`` is low and until
@@ -319,7 +322,7 @@ within the limit of the revision:
      - 16
      - 9 cycles
      - 11 cycles
-   * - Release 1.4
+   * - Releases 1.4 and 2.0
      - 12
      - 5 cycles
      - 7 cycles

@@ -11,23 +11,10 @@ SETTINGS := python3 scripts/signoff_settings.py
 RELEASE_SLICE_CONFIG := signoff/erc_slice.toml
 RELEASE_TOP_CONFIG := signoff/erc_top.toml
 
-# The revision that make signoff and the checks on final layouts judge:
-# release, the layouts that the flows build, or eco, the ECO of those
-# layouts in eco/layout.mk. CI judges the release's flow either way.
-REVISION ?= eco
-ifeq ($(REVISION),eco)
-REVISION_SUFFIX := _eco
-SLICE_FINAL_DEF ?= $(BUILD)/eco/slice/final.def
-TOP_FINAL_DEF ?= $(BUILD)/eco/top/final.def
-else ifeq ($(REVISION),release)
-REVISION_SUFFIX :=
+SLICE_SIGNOFF_CONFIG := $(RELEASE_SLICE_CONFIG)
+TOP_SIGNOFF_CONFIG := $(RELEASE_TOP_CONFIG)
 SLICE_FINAL_DEF ?= $(BUILD)/slice/final.def
 TOP_FINAL_DEF ?= $(BUILD)/top/final.def
-else
-$(error REVISION is release or eco, not $(REVISION))
-endif
-SLICE_SIGNOFF_CONFIG := signoff/erc_slice$(REVISION_SUFFIX).toml
-TOP_SIGNOFF_CONFIG := signoff/erc_top$(REVISION_SUFFIX).toml
 
 # layouts, as the flows leave them
 SLICE_CONFIG ?= flow/slice/config.mk
@@ -40,14 +27,14 @@ SLICE_EQUIV_TARGET ?= slice-ci-equiv
 TOP_SYNTH_TARGET ?= top-synth
 
 # what sign-off writes for each level
-SLICE_SIGNOFF := $(BUILD)/signoff/erc_slice$(REVISION_SUFFIX)
-TOP_SIGNOFF := $(BUILD)/signoff/erc_top$(REVISION_SUFFIX)
+SLICE_SIGNOFF := $(BUILD)/signoff/erc_slice
+TOP_SIGNOFF := $(BUILD)/signoff/erc_top
 SLICE_NETLIST := $(SLICE_SIGNOFF)/layout/final.v
 TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest check-targets \
   bus-routes flat-timing slice-budgets bus-plan scan-chains scan-sim-run checks-selftest scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist ci ci-lane signoff \
-  ci-signoff-slice ci-signoff-top ci-signoff-slice-eco ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top \
+  ci-signoff-slice ci-signoff-top ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top \
   signoff-slice signoff-top
 
 # floorplan and scan targets of the placed layouts
@@ -247,28 +234,23 @@ checks-selftest:
 run_steps = @scripts/run_steps.sh $(2) $(3) $(1)
 
 # continuous integration
-# Four lanes run side by side, each at a pinned core count: the top's bench
-# and mutants, the slice's bench and mutants, the two layout flows with
-# their checks, and the bench and mutants of release 1.4's slice on the
-# patched RTL. The lanes share no files, and each keeps its steps in order.
-CI_TOP_CORES ?= 7
+# Three lanes run side by side, each at a pinned core count: the top's bench
+# and mutants, the slice's bench and mutants, and the two layout flows with
+# their checks. The lanes share no files, and each keeps its steps in order.
+CI_TOP_CORES ?= 9
 CI_SLICE_CORES ?= 5
-CI_ECO_CORES ?= 3
 CI_LANE_TOP := ci-signoff-top
 CI_LANE_SLICE := ci-signoff-slice
 CI_LANE_FLOW := sim-txd-port ci-slice-flow ci-slice-equiv ci-early-slice check-floorplan-slice ci-early-top
-CI_LANE_ECO := ci-signoff-slice-eco
-ECO_SLICE_SIGNOFF_CONFIG := signoff/erc_slice_eco.toml
 
 ci:
 	@mkdir -p $(BUILD)/ci/lanes
 	@$(MAKE) --no-print-directory ci-lane LANE_STEPS="$(CI_LANE_TOP)" > $(BUILD)/ci/lanes/top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory ci-lane LANE_STEPS="$(CI_LANE_SLICE)" > $(BUILD)/ci/lanes/slice.log 2>&1 & slice=$$!; \
 	$(MAKE) --no-print-directory ci-lane LANE_STEPS="$(CI_LANE_FLOW)" > $(BUILD)/ci/lanes/flow.log 2>&1 & flow=$$!; \
-	$(MAKE) --no-print-directory ci-lane LANE_STEPS="$(CI_LANE_ECO)" > $(BUILD)/ci/lanes/eco.log 2>&1 & eco=$$!; \
 	failed=0; \
-	wait $$top || failed=1; wait $$slice || failed=1; wait $$flow || failed=1; wait $$eco || failed=1; \
-	cat $(BUILD)/ci/lanes/top.log $(BUILD)/ci/lanes/slice.log $(BUILD)/ci/lanes/flow.log $(BUILD)/ci/lanes/eco.log \
+	wait $$top || failed=1; wait $$slice || failed=1; wait $$flow || failed=1; \
+	cat $(BUILD)/ci/lanes/top.log $(BUILD)/ci/lanes/slice.log $(BUILD)/ci/lanes/flow.log \
 	  | grep -v '^make\[[0-9]*\]: \*\*\*'; \
 	passed=$$(cat $(BUILD)/ci/lanes/*.log | grep -c '^PASS ci\|^PASS check'); \
 	failures=$$(cat $(BUILD)/ci/lanes/*.log | grep -c '^FAIL ci\|^FAIL check'); \
@@ -283,11 +265,6 @@ ci-signoff-slice:
 
 ci-signoff-top:
 	signoff run $(RELEASE_TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top -j $(CI_TOP_CORES)
-
-# The changed register is in the slice, so release 1.4's slice configuration
-# covers the change, and its layout is not needed for these groups.
-ci-signoff-slice-eco: eco-patch
-	signoff run $(ECO_SLICE_SIGNOFF_CONFIG) --only design,bench,mutants --out $(BUILD)/ci/slice_eco -j $(CI_ECO_CORES)
 
 ci-slice-flow:
 	$(MAKE) --no-print-directory $(SLICE_CI_TARGET)
@@ -311,7 +288,7 @@ SIGNOFF_SLICE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 12
 
 signoff:
-	@CHECKS=$(CHECKS) SIGNOFF_STEP_TIMEOUT=$(SIGNOFF_STEP_TIMEOUT) REVISION=$(REVISION) scripts/signoff_run.sh
+	@CHECKS=$(CHECKS) SIGNOFF_STEP_TIMEOUT=$(SIGNOFF_STEP_TIMEOUT) scripts/signoff_run.sh
 
 signoff-slice:
 	signoff run $(SLICE_SIGNOFF_CONFIG) --out $(SLICE_SIGNOFF) -j $(SIGNOFF_SLICE_CORES) $(SIGNOFF_RECORD)

@@ -1,95 +1,0 @@
-{
-  "top": "erc_top",
-  "files": [
-    "build/eco/rtl/lib/erc_clock_gate.sv",
-    "build/eco/rtl/lib/erc_reset_sync.sv",
-    "build/eco/rtl/lib/erc_rf_128x64.sv",
-    "build/eco/rtl/lib/erc_sram_256x64.sv",
-    "build/eco/rtl/lib/erc_sync.sv",
-    "build/eco/rtl/slice/erc_slice.sv",
-    "build/eco/rtl/slice/slice_copy_port.sv",
-    "build/eco/rtl/slice/slice_head_lookup.sv",
-    "build/eco/rtl/slice/slice_ingress.sv",
-    "build/eco/rtl/slice/slice_ring_node.sv",
-    "build/eco/rtl/slice/slice_table_access.sv",
-    "build/eco/rtl/slice/slice_walk_queue.sv",
-    "build/eco/rtl/slice/slice_walker.sv",
-    "build/eco/rtl/top/erc_bank.sv",
-    "build/eco/rtl/top/erc_bank_cache.sv",
-    "build/eco/rtl/top/erc_bank_flow.sv",
-    "build/eco/rtl/top/erc_bank_free_queue.sv",
-    "build/eco/rtl/top/erc_bank_rmw.sv",
-    "build/eco/rtl/top/erc_count_merge.sv",
-    "build/eco/rtl/top/erc_free_port.sv",
-    "build/eco/rtl/top/erc_ingress.sv",
-    "build/eco/rtl/top/erc_ring_top.sv",
-    "build/eco/rtl/top/erc_ring_top_core.sv",
-    "build/eco/rtl/top/erc_station.sv",
-    "build/eco/rtl/top/erc_top.sv",
-    "build/eco/rtl/top/erc_txd_port.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "erc_tb",
-    "files": [
-      "build/eco/tb/erc_ref_model.sv",
-      "build/eco/tb/erc_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=random_banks +seed=14",
-      "+test=latency +seed=2",
-      "+test=replication +seed=3",
-      "+test=answer_timing +seed=4",
-      "+test=hot_handle +seed=5",
-      "+test=free_burst +seed=6",
-      "+test=counter_errors +seed=7",
-      "+test=ring_traffic +seed=8",
-      "+test=credit_stall +seed=9",
-      "+test=reset_traffic +seed=10 +verilator+rand+reset+2 +verilator+seed+21",
-      "+test=reset_sweep +seed=11"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/tb/erc_ref_model.sv",
-  "macros": [
-    "erc_slice",
-    "fakeram_256x64",
-    "fakeregfile_128x64"
-  ],
-  "platform": "asap7",
-  "flow": null,
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
