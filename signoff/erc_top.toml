@@ -93,3 +93,8 @@ scheme = "qualified"
 from = ["u_ring_top.u_core.read_data"]
 to = ["u_ring_top.answer_data"]
 reason = "read data, held while the acknowledge stands and taken when the synchronized acknowledge rises"
+
+# power recovery of release 2.0: release 1.4 drew 285.0 mW on the workload
+[[goal]]
+figure = "power_mw"
+max = 270

@@ -100,6 +100,10 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 # repair there aims 10% below the limit.
 export ECO_SLEW_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# Setup repair in the round aims 20 ps above zero: with the register file
+# gates of release 2.0, legalizing and routing the repaired nets took a
+# port path from +7.5 ps to -11.1 ps.
+export ECO_SETUP_MARGIN = 20
 # An SLVT cell goes back to LVT only where the path through it keeps 40 ps
 # of setup slack, enough for the LVT cell's extra delay on a path of several
 # swapped cells and the extraction of the rerouted nets.

@@ -1,24 +1,5 @@
 set block [ord::get_db_block]
 
-# The tree builder would put the register files on the slices' macro tree,
-# which clocks them well before the banks' flops and costs hold buffers at
-# every input. Their clock pins leave the clock net here and join the
-# register tree of their bank once it is built.
-set ::register_file_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-    continue
-  }
-  foreach term {rclk wclk} {
-    set iterm [$inst findITerm $term]
-    if {[$iterm getNet] ne "NULL"} {
-      lappend ::register_file_clocks [list [$inst getName] $term]
-      $iterm disconnect
-    }
-  }
-}
-puts "clock tree: [llength $::register_file_clocks] register file clock pins held off the tree"
-
 # Trunk: one tap buffer for each fence, at the middle of the registers and
 # gates it clocks, which then hang on the tap. The tree is built under each
 # tap inside its region, and the trunk from the clock pin reaches the taps
@@ -60,13 +41,56 @@ foreach group [$block getGroups] {
 }
 global_connect
 
-# gated clocks get trees of their own
+# Gated clocks get trees of their own, but for the gates of the register
+# files' ports, which each drive one clock pin from beside it (below).
 set ::gated_nets {}
+set file_gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend ::gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set masters {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend masters [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[llength $masters] && [lsort -unique $masters] eq "fakeregfile_128x64"} {
+    lappend file_gates $inst
+    continue
+  }
+  lappend ::gated_nets [$gated_net getName]
 }
+puts "clock tree: [llength $::gated_nets] gated nets get trees, [llength $file_gates] register file gates drive their pins"
+
+# The placer leaves a register file's gates near the logic of their enables,
+# away from the file. An ICGx1 there drove the pin's 25 fF with a
+# 310 ps slew and 158 ps of delay, and the tree then clocked the gate from
+# the bank's tap to make up for it, 80 ps before the bank's registers. Each
+# gate is moved beside its file's clock pin, outside the edge that holds the
+# pins, and sized for the pin.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gap [expr {2 * [$block getDbUnitsPerMicron]}]
+foreach gate $file_gates {
+  set pin ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      set pin $iterm
+    }
+  }
+  lassign [$pin getAvgXY] found x y
+  set file_box [[$pin getInst] getBBox]
+  $gate swapMaster $gate_master
+  if {$x - [$file_box xMin] < [$file_box xMax] - $x} {
+    set x [expr {[$file_box xMin] - [[$gate getMaster] getWidth] - $gap}]
+  } else {
+    set x [expr {[$file_box xMax] + $gap}]
+  }
+  $gate setLocation $x [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
 
 # Clock wires are estimated on M5, where the tree is routed, rather than at
 # the platform's average of the lower layers.

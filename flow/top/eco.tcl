@@ -138,7 +138,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 # Setup is repaired in the functional mode alone: with the test controls
 # free, the worst path would start at test_mode, which no mode has.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # SLVT cells back to LVT where setup allows, for the SLVT share of the
 # specification; the twins share footprints, so nothing moves

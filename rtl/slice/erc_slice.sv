@@ -294,6 +294,7 @@ module erc_slice (
   // group head table, west stack
   erc_sram_256x64 u_head_ram0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (head_ram0_enable),
     .write      (head_ram_write),
     .address    (head_ram_address),
@@ -303,6 +304,7 @@ module erc_slice (
 
   erc_sram_256x64 u_head_ram1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (head_ram1_enable),
     .write      (head_ram_write),
     .address    (head_ram_address),
@@ -313,6 +315,7 @@ module erc_slice (
   // node table, east stack
   erc_sram_256x64 u_node_ram0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (node_ram0_enable),
     .write      (node_ram_write),
     .address    (node_ram_address),
@@ -322,6 +325,7 @@ module erc_slice (
 
   erc_sram_256x64 u_node_ram1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (node_ram1_enable),
     .write      (node_ram_write),
     .address    (node_ram_address),

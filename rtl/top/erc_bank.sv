@@ -157,6 +157,7 @@ module erc_bank #(
     ) u_rmw (
       .clk           (clk),
       .reset_n       (reset_n),
+      .scan_en       (scan_en),
       .read_request  (read_request[s]),
       .read_word     (read_word[s]),
       .issue         (issue[s]),

@@ -3,6 +3,7 @@ module erc_bank_rmw #(
 ) (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
 
   input  logic               read_request,
   input  logic [6:0]         read_word,
@@ -21,6 +22,8 @@ module erc_bank_rmw #(
   output logic signed [10:0] result_sum
 );
 
+  logic               pending_clk;
+  logic               result_clk;
   logic               pending_valid;
   logic [9:0]         pending_key;
   logic [9:0]         pending_delta;
@@ -47,7 +50,16 @@ module erc_bank_rmw #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The operands are read only behind pending_valid, so they load only in
+  // cycles with a read request, which every issue has.
+  erc_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (read_request),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     pending_key <= issue_key;
     pending_delta <= issue_delta;
     pending_has_inc <= issue_has_inc;
@@ -88,6 +100,7 @@ module erc_bank_rmw #(
 
   erc_rf_128x64 u_counters (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_request),
     .read_address  (read_word),
     .read_data     (read_data),
@@ -106,7 +119,15 @@ module erc_bank_rmw #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // read by the error counts only behind result_valid
+  erc_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (pending_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result_sum <= sum;
   end
 
