@@ -9,7 +9,11 @@ changed: B1 to B5 in the bank with its match stage, and B6 to B10 in the
 bank with decrement credits. Rows B11 to B14 were found in the bank whose
 count takes one increment credit held (section Entries beyond the count of
 the counter banks chapter). Rows E1 to E3 were found in the interface of
-release 1.4, whose copy links start with 12 credits. Testbench runs are named as the testbench selects
+release 1.4, whose copy links start with 12 credits. Rows P1 and P2 were
+found in the RTL of release 2.0, whose memories take their clocks through
+clock gates enabled by their own enables, by a review that hunted
+registers and memories that miss a load or take a wrong one under a new
+enable. It found no such fault. Testbench runs are named as the testbench selects
 them (``+test=NAME``). The models are ``model/update_protocol.m`` and
 ``model/bank_pipeline.m``.
 
@@ -413,3 +417,33 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
      - ``reset_traffic`` returns random credits while ``rst_n`` is low and
        in the 100 cycles after it rises, all of which must be ignored. A
        pulse in the first counted cycle is not tested
+   * - P1
+     - The memory models drive their read data unknown after an idle
+       cycle, so that data used in the wrong cycle shows in simulation. The
+       gates take the idle edges away, so the data now holds. With
+       ``scan_en`` high in the functional mode the copy register's gate of
+       a slice opens and ``copy_data`` loads node bits from an idle node
+       SRAM while ``copy_valid`` is low: release 1.4 gives unknown bits
+       there, release 2.0 the held word. No port's cycle behaviour changes,
+       but a later fault that reads memory data a cycle late would no
+       longer show.
+     - Minor
+     - None in the RTL. The testbench is locked for release 2.0, so the
+       check that would restore it waits: bound assertions that a slice's
+       head lookup takes a head word only one cycle after its SRAM read,
+       the walker a node word only one cycle after its read, and a
+       read-modify-write an operand only one cycle after its file's read.
+     - Not covered in release 2.0. The review traced every use of read
+       data to one cycle after its read edge, and a lockstep simulation of
+       both revisions' RTL with resets, ring traffic and mode changes
+       (29 runs outside the repository) compared every port in every cycle
+   * - P2
+     - The slice's unit testbench (``tb/unit/erc_slice_tb.sv``), part of
+       the locked testbench, still counts 16 copy credits and stops with
+       12 copies outstanding on a stalled link, on the RTL with 12 credits
+       with and without the clock gates.
+     - Minor
+     - None in release 2.0, whose testbench is locked. No make target or
+       CI step runs that testbench. The top-level testbench covers the 12
+       credits.
+     - ``workload`` and ``credit_stall`` of the top-level testbench

@@ -22,8 +22,6 @@ module erc_bank_rmw #(
   output logic signed [10:0] result_sum
 );
 
-  logic               pending_clk;
-  logic               result_clk;
   logic               pending_valid;
   logic [9:0]         pending_key;
   logic [9:0]         pending_delta;
@@ -50,16 +48,7 @@ module erc_bank_rmw #(
     end
   end
 
-  // The operands are read only behind pending_valid, so they load only in
-  // cycles with a read request, which every issue has.
-  erc_clock_gate u_pending_gate (
-    .clk         (clk),
-    .enable      (read_request),
-    .test_enable (scan_en),
-    .gated_clk   (pending_clk)
-  );
-
-  always_ff @(posedge pending_clk) begin
+  always_ff @(posedge clk) begin
     pending_key <= issue_key;
     pending_delta <= issue_delta;
     pending_has_inc <= issue_has_inc;
@@ -119,15 +108,7 @@ module erc_bank_rmw #(
     end
   end
 
-  // read by the error counts only behind result_valid
-  erc_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (pending_valid),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge clk) begin
     result_sum <= sum;
   end
 
