@@ -418,9 +418,16 @@ Clocks
 asynchronous to each other. In the ``shift`` mode both run at 10 ns.
 
 The top's ``clk`` tree drives the four slices' clock pins, the top's
-registers, and the read and write clock pins of the 16 register files, which
-hang on the same branch as the registers. Each slice has a tree behind its
-clock pin. The top's tree delays its registers by the slices' insertion
+registers, and the clock gates of the 16 register files' read and write
+ports, which sit in their banks' trees. Each slice has a tree behind its
+clock pin. Every memory takes its clock through a clock gate of its own,
+enabled by the memory's own enable (a slice SRAM's ``enable``, a register
+file port's ``read_enable`` or ``write_enable``), so a memory sees a clock
+edge only in a cycle with an access. The memories' timing views charge
+their clock-pin energy on every edge, enabled or not, and in release 1.4
+that energy was 129 mW of the 285 mW drawn on the workload
+(``runs/power_breakdown.rst``). A register file's two gates stand beside
+its clock pins and drive them directly. The top's tree delays its registers by the slices' insertion
 delay, so the registers on the two sides of every slice port lie within
 30 ps of their mean at every corner. ``ring_clk`` has a separate small tree to
 the ring node in each slice's north band and to ``erc_ring_top``.
