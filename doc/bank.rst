@@ -789,6 +789,10 @@ queue relative to its write index come from registers, and they are ready
 when the late signals arrive. The file's read enable follows the candidate
 of each file rather than the free queue rule, which keeps the rule off the
 path to the file's pins. A read that the rule then stops is discarded.
+Each port of a file takes its clock through a clock gate enabled by the
+port's own enable: the read port by the candidate, the write port by a
+valid operand or the counter sweep. The read enable therefore also meets
+the gate's setup, ahead of the file's clock pin.
 
 Each entry's key, file, change and flag sit behind their own clock gate. The
 gate opens for a merge, or for a free entry that a group of the match

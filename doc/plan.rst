@@ -861,7 +861,11 @@ with the power of the sustained workload. Each active SRAM is given 4 mW,
 an estimate, because the kit's memories are abstract models. The analysis
 adds it to the 5.4 mW that the register file's Liberty model gives at the
 workload, so each file counts 9.5 mW. The table gives the figures of the
-sign-off run (``runs/top_power_grid.rst``).
+sign-off run of release 1.2 (``runs/top_power_grid.rst``). They bound
+release 2.0, whose memory clock gates take a register file's Liberty power
+from 5.4 mW to about 0.5 mW and a slice's run from 28.2 mW to 19.9 mW. Its
+drops through both levels are 1.63% on ``VDD`` and 1.68% on ``VSS``
+(``runs/release_2_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1089,6 +1093,15 @@ size is corrected to the measured 86,927 placed cells: 4,428 for each slice
 690 hold buffers and 136 clock buffers) and 69,215 for the top. The target check compares the placed
 total with this figure, within 5%. The first estimate of 103,000 stands
 beside it in the README.
+
+Release 2.0 places 85,600 cells, 1.5% fewer: 4,487 in each slice and
+67,652 in the top (``runs/release_2_0.rst``). Its clock gates add 4 cells
+to each slice and 32 to the top. In the slice the layout adds 40 more setup
+repair and 48 more hold buffers and 21 fewer clock buffers. At the top the
+layout adds 641 more hold buffers and 95 more clock buffers, and leaves
+2,454 fewer logic cells after timing repair than release 1.4's layout did.
+Synthesis gives 57 cells more than in release 1.4, so that difference comes
+from the layout's repair, whose cause was not traced.
 
 Sizes and margins
 -----------------

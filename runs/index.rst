@@ -581,3 +581,61 @@ layout, so a positive gap means that the flow read better.
      - not read (incremental global route)
      - 275 M4.W.3 (tool), slice 0
      - 86,927 (3 cells added and 3 removed in each slice), 69,827 um2 die
+   * - both
+     - power breakdown of release 1.4: its layouts rebuilt at ``0cec6bd``,
+       ``signoff run --only power`` on both ECO configurations
+       (``power_breakdown.rst``)
+     - power check PASS on both levels: top 285.0 mW (171.6 mW its own),
+       slice 28.36 mW
+     - not read
+     - not read
+     - not read
+     - as release 1.4
+     - not read
+     - as release 1.4
+   * - top
+     - run A of the power recovery: memory clock gates and gated
+       read-modify-write registers (``power_recovery.rst``)
+     - GDS; sign-off slack and electrical PASS, clocks FAIL (port skew, 110
+       of 436 port registers over 50 ps); power 169.1 mW
+     - +9.6 ps (sign-off)
+     - 0
+     - +5.1 ps (sign-off)
+     - not read
+     - not read
+     - 67,344 placed (flow), 69,827 um2 die
+   * - top
+     - run B of the power recovery: memory clock gates alone, register file
+       gates beside their pins, the ECO round aiming 20 ps above zero
+       (``power_recovery.rst``)
+     - GDS; sign-off slack, clocks and electrical PASS; power 171.5 mW,
+       slice 19.93 mW
+     - +26.4 ps (sign-off)
+     - 0
+     - +2.3 ps (sign-off)
+     - not read
+     - not read
+     - 67,652 placed (flow), 69,827 um2 die
+   * - top
+     - run C of the power recovery: run B with ``repair_timing
+       -recover_power`` after the ECO round's repairs
+       (``power_recovery.rst``)
+     - GDS; the repair took its own change back, since every downsizing
+       cost the round's 20 ps margin
+     - +15.2 ps (flow)
+     - 0
+     - +5.1 ps (flow)
+     - not read
+     - not read
+     - as run B
+   * - both
+     - release 2.0, the power recovery, ``make signoff`` at ``aee7c7d`` in
+       a fresh clone, 75 min (``release_2_0.rst``)
+     - GDS, sign-off: slice PASS, top OPEN (tool row), every project check
+       PASS; power 171.5 mW against 285.0 mW
+     - +26.4 ps (top), +36.2 ps (slice), flat +26.4 ps
+     - 0
+     - +2.3 ps (top, TT; +4.3 ps at FF), +11.8 ps (slice), flat +4.3 ps
+     - not read
+     - 327 M4.W.3 (tool), slice 0
+     - 85,600 (four slices of 4,487 and a top of 67,652), 69,827 um2 die

@@ -1,6 +1,14 @@
 name,figure,value
 erc_slice,bench_copies_per_kcycle,4000
-erc_slice,bench_cycles,11532
+erc_slice,bench_credit_loop_limit_link0_copies_per_kcycle,1000
+erc_slice,bench_credit_loop_limit_link1_copies_per_kcycle,1000
+erc_slice,bench_credit_loop_limit_link2_copies_per_kcycle,1000
+erc_slice,bench_credit_loop_limit_link3_copies_per_kcycle,1000
+erc_slice,bench_credit_loop_over_link0_copies_per_kcycle,923
+erc_slice,bench_credit_loop_over_link1_copies_per_kcycle,923
+erc_slice,bench_credit_loop_over_link2_copies_per_kcycle,923
+erc_slice,bench_credit_loop_over_link3_copies_per_kcycle,923
+erc_slice,bench_cycles,15080
 erc_slice,bench_decrements_per_kcycle,4000
 erc_slice,bench_desc_per_kcycle,1000
 erc_slice,bench_desc_to_copy_cycles,9
@@ -17,19 +25,19 @@ erc_slice,bench_steady_from_ns,4607
 erc_slice,bench_steady_to_ns,7607
 erc_slice,bench_surplus_300_underflow_added,255
 erc_slice,bench_txd_to_free_cycles,9
-erc_slice,cell_area_um2,837.913
+erc_slice,cell_area_um2,841.383
 erc_slice,core_area_um2,6691.23
 erc_slice,die_area_um2,7062.26
 erc_slice,excepted_endpoints,808
 erc_slice,exceptions,12
-erc_slice,hold_slack_ns,0.009839
+erc_slice,hold_slack_ns,0.011776
 erc_slice,max_delays_ns,1
 erc_slice,period_ns,1
-erc_slice,power_mw,28.1913
-erc_slice,setup_slack_ns,0.052693
-erc_slice,synth_cells,3323
-erc_slice,timed_endpoints,6912
-erc_slice,wire_length_um,44130.7
+erc_slice,power_mw,19.9326
+erc_slice,setup_slack_ns,0.03625
+erc_slice,synth_cells,3311
+erc_slice,timed_endpoints,6920
+erc_slice,wire_length_um,45053.7
 erc_slice_eco,bench_copies_per_kcycle,4000
 erc_slice_eco,bench_credit_loop_limit_link0_copies_per_kcycle,1000
 erc_slice_eco,bench_credit_loop_limit_link1_copies_per_kcycle,1000
@@ -70,7 +78,15 @@ erc_slice_eco,synth_cells,3304
 erc_slice_eco,timed_endpoints,6912
 erc_slice_eco,wire_length_um,44168.4
 erc_top,bench_copies_per_kcycle,4000
-erc_top,bench_cycles,11532
+erc_top,bench_credit_loop_limit_link0_copies_per_kcycle,1000
+erc_top,bench_credit_loop_limit_link1_copies_per_kcycle,1000
+erc_top,bench_credit_loop_limit_link2_copies_per_kcycle,1000
+erc_top,bench_credit_loop_limit_link3_copies_per_kcycle,1000
+erc_top,bench_credit_loop_over_link0_copies_per_kcycle,923
+erc_top,bench_credit_loop_over_link1_copies_per_kcycle,923
+erc_top,bench_credit_loop_over_link2_copies_per_kcycle,923
+erc_top,bench_credit_loop_over_link3_copies_per_kcycle,923
+erc_top,bench_cycles,15080
 erc_top,bench_decrements_per_kcycle,4000
 erc_top,bench_desc_per_kcycle,1000
 erc_top,bench_desc_to_copy_cycles,9
@@ -87,19 +103,19 @@ erc_top,bench_steady_from_ns,4607
 erc_top,bench_steady_to_ns,7607
 erc_top,bench_surplus_300_underflow_added,255
 erc_top,bench_txd_to_free_cycles,9
-erc_top,cell_area_um2,10669.8
+erc_top,cell_area_um2,10628.2
 erc_top,core_area_um2,68567.8
 erc_top,die_area_um2,69826.6
 erc_top,excepted_endpoints,290
 erc_top,exceptions,16
-erc_top,hold_slack_ns,0.005018
+erc_top,hold_slack_ns,0.002336
 erc_top,max_delays_ns,1
 erc_top,period_ns,1
-erc_top,power_mw,282.624
-erc_top,setup_slack_ns,0.011507
-erc_top,synth_cells,57282
-erc_top,timed_endpoints,39879
-erc_top,wire_length_um,725470
+erc_top,power_mw,171.466
+erc_top,setup_slack_ns,0.026389
+erc_top,synth_cells,57339
+erc_top,timed_endpoints,39943
+erc_top,wire_length_um,722731
 erc_top_eco,bench_copies_per_kcycle,4000
 erc_top_eco,bench_credit_loop_limit_link0_copies_per_kcycle,1000
 erc_top_eco,bench_credit_loop_limit_link1_copies_per_kcycle,1000
