@@ -105,7 +105,12 @@ rose from +9.8 ps to +11.8 ps. The least slice port budget margin fell
 from 15.4 ps to 12.6 ps. The mutants caught and their survivors are those
 of release 1.3; no mutant of the new clock gates is in sign-off's sample.
 
-CI: ``.ci/run`` with an empty ``HOME`` in a fresh clone passed __CI__.
+CI: ``.ci/run`` with an empty ``HOME`` in a fresh clone passed 8 of 8
+steps at commit ``95495bd`` (this record's first commit) in 821 s on a
+quiet machine, within the 20-minute aim: the slice's bench, coverage and
+mutants took 820 s at 5 cores, the top's 691 s at 9 cores, and the layout
+lane with its checks and early sign-off about 200 s. At ``20a8c97``, with
+sign-off runs sharing the cores, it passed in 853 s.
 
 Open
 ----
