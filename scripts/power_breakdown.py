@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Sums sign-off's per-instance power of one level by unit and by kind of cell.
-
-usage: power_breakdown.py SIGNOFF_DIR [--label TEXT] [--depth N]
-
-SIGNOFF_DIR is a sign-off run's folder, which holds report.json,
-power/instances.tsv, power/power.tcl (the Liberty files read) and
-layout/final.v. Prints reStructuredText tables: the run's group figures,
-the power of each unit and the power of each kind of cell.
-"""
 import argparse
 import collections
 import gzip
