@@ -103,10 +103,10 @@ set_output_delay {*}$ring -min -30 [get_ports {scan_out[3]}]
 # The clocks stay asynchronous during test, and no chain mixes them. Each
 # crossing, the bypassed synchronizers included, is bounded by one core
 # period of the functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the same bound from clk into ring_clk
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -35,30 +35,30 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # clk: descriptor and freed handles, west edge
-set_input_delay {*}$core -max 400 [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$core -max 364 [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$core -max 400 [get_ports {desc_ready free*}]
+set_output_delay {*}$core -max 364 [get_ports {desc_ready free*}]
 set_output_delay {*}$core -min 0 [get_ports {desc_ready free*}]
 
 # clk: copy links, east edge
-set_output_delay {*}$core -max 550 [get_ports {copy*_valid copy*_data[*]}]
+set_output_delay {*}$core -max 500 [get_ports {copy*_valid copy*_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {copy*_valid copy*_data[*]}]
-set_input_delay {*}$core -max 550 [get_ports copy*_credit]
+set_input_delay {*}$core -max 500 [get_ports copy*_credit]
 set_input_delay {*}$core -min 0 [get_ports copy*_credit]
 
 # clk: transmit-done links, east edge
-set_input_delay {*}$core -max 500 [get_ports {txd*_valid txd*_handle[*]}]
+set_input_delay {*}$core -max 455 [get_ports {txd*_valid txd*_handle[*]}]
 set_input_delay {*}$core -min 0 [get_ports {txd*_valid txd*_handle[*]}]
-set_output_delay {*}$core -max 500 [get_ports txd*_ready]
+set_output_delay {*}$core -max 455 [get_ports txd*_ready]
 set_output_delay {*}$core -min 0 [get_ports txd*_ready]
 
 # clk: scan chains of the slices' cores and the top's core, and the test controls
 set core_scan_bits {0 1 2 4 5 6 8 9 10 12 13 14 16 17 18}
 set core_scan_inputs [concat [get_ports {scan_en test_mode}] [get_ports [lmap bit $core_scan_bits { format "scan_in\[%d\]" $bit }]]]
 set core_scan_outputs [get_ports [lmap bit $core_scan_bits { format "scan_out\[%d\]" $bit }]]
-set_input_delay {*}$core -max 400 $core_scan_inputs
+set_input_delay {*}$core -max 364 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 400 $core_scan_outputs
+set_output_delay {*}$core -max 364 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 
 # ring_clk: ring, north edge
@@ -77,7 +77,7 @@ set_output_delay {*}$ring -min 0 [get_ports [lmap bit $ring_scan_bits { format "
 # resets
 # rst_n and ring_rst_n are asynchronous and enter only their synchronizers,
 # so each is bounded from its pin by one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # no hold check on an asynchronous pin
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -85,10 +85,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The clocks are asynchronous. Each crossing enters a synchronizer, or is
 # data held stable while a synchronized request or acknowledge stands, so
 # one core period bounds it.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the same bound from clk into ring_clk
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

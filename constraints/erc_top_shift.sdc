@@ -79,7 +79,7 @@ set_output_delay {*}$ring -min 0 [get_ports [lmap bit $ring_scan_bits { format "
 # rst_n and ring_rst_n are asynchronous. During test they pass the bypassed
 # synchronizers to the reset registers, so each is bounded from its pin by
 # one core period of the functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # no hold check on an asynchronous pin
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -87,10 +87,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The clocks stay asynchronous during test, and no chain mixes them. Each
 # crossing, the bypassed synchronizers included, is bounded by one core
 # period of the functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the same bound from clk into ring_clk
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

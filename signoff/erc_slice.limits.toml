@@ -18,7 +18,7 @@ macro_mw.fakeram_256x64 = 4.0  # 4 mW for each active SRAM, an estimate
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909              # the 1.1 GHz speed grade; the specification's 1.0 GHz is met with it
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

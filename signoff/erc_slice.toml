@@ -67,38 +67,38 @@ reason = "tied at the top"
 [[timing.port]]
 name = "in_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.545]
 
 [[timing.port]]
 name = "copy_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.6]
-output_ns = [-0.03, 0.7]
+input_ns = [0.0, 0.545]
+output_ns = [-0.03, 0.636]
 
 [[timing.port]]
 name = "count*"
 modes = ["func", "shift"]
-output_ns = [-0.03, 0.7]
+output_ns = [-0.03, 0.636]
 
 [[timing.port]]
 name = "slot_req"
 modes = ["func", "shift"]
-output_ns = [-0.03, 0.7]
+output_ns = [-0.03, 0.636]
 
 [[timing.port]]
 name = "walk_credit"
 modes = ["func", "shift"]
-output_ns = [-0.03, 0.7]
+output_ns = [-0.03, 0.636]
 
 [[timing.port]]
 name = "*_reset_n"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.273]
 
 [[timing.port]]
 name = "slice_id*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.182]
 
 [[timing.port]]
 name = "ring_in*"

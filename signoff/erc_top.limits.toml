@@ -18,7 +18,7 @@ macro_mw.fakeregfile_128x64 = 4.0   # 4 mW for each active SRAM, an estimate
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909              # the 1.1 GHz speed grade; the specification's 1.0 GHz is met with it
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -33,29 +33,30 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# port budgets, functional mode
+# port budgets, functional mode: the specification's share of the cycle (west 40%, copy 55%,
+# transmit-done 50%) at 0.909 ns, rounded up, so the block's own share is smaller than at 1.0 GHz
 [[timing.port]]
 name = "desc_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
 
 [[timing.port]]
 name = "free*"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.364]
 
 [[timing.port]]
 name = "copy*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "txd*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
 
 [[timing.port]]
 name = "ring_in*"
