@@ -81,3 +81,13 @@ slice-ci-equiv:
 # pictures of the placed design: layout and estimated congestion
 slice-pictures:
 	PICTURE_DEF=$(SLICE_BUILD)/3_place.def PICTURE_OUT=$(SLICE_BUILD)/3_place $(PICTURE) flow/slice/picture.tcl
+
+# failing paths of a stage's database, one line an endpoint (SLICE_PATHS_STAGE=3_place or 4_cts; PATHS_SLACK
+# in ps also lists endpoints below it that pass)
+SLICE_PATHS_STAGE ?= 4_cts
+PATHS_SLACK ?= 0
+slice-paths:
+	mkdir -p $(SLICE_BUILD)/paths
+	PATHS_ODB=$(SLICE_RESULTS)/$(SLICE_PATHS_STAGE).odb PATHS_TREE=$(if $(filter 3_%,$(SLICE_PATHS_STAGE)),0,1) \
+	  PATHS_OUT=$(SLICE_BUILD)/paths/$(SLICE_PATHS_STAGE).tsv PATHS_SLACK=$(PATHS_SLACK) \
+	  $(SLICE_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=paths_$(SLICE_PATHS_STAGE)

@@ -107,3 +107,13 @@ top-eco: top-gds
 	python3 scripts/bump_sources.py signoff/erc_top.toml --def $(TOP_BUILD)/final.def
 
 top: top-eco
+
+# failing paths of a stage's database, one line an endpoint (TOP_PATHS_STAGE=placed or cts; PATHS_SLACK
+# in ps also lists endpoints below it that pass)
+TOP_PATHS_STAGE ?= cts
+PATHS_SLACK ?= 0
+top-paths:
+	mkdir -p $(TOP_BUILD)/paths
+	PATHS_ODB=$(ROOT)/$(TOP_BUILD)/$(TOP_PATHS_STAGE).odb PATHS_TREE=$(if $(filter placed floorplan,$(TOP_PATHS_STAGE)),0,1) \
+	  PATHS_OUT=$(ROOT)/$(TOP_BUILD)/paths/$(TOP_PATHS_STAGE).tsv PATHS_SLACK=$(PATHS_SLACK) \
+	  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=paths_$(TOP_PATHS_STAGE)
