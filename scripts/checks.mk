@@ -33,7 +33,7 @@ SLICE_NETLIST := $(SLICE_SIGNOFF)/layout/final.v
 TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest check-targets \
-  bus-routes flat-timing slice-budgets bus-plan scan-chains scan-sim-run checks-selftest scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist ci ci-lane signoff \
+  bus-routes flat-timing flat-timing-1ghz slice-budgets bus-plan scan-chains scan-sim-run checks-selftest scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist ci ci-lane signoff \
   ci-signoff-slice ci-signoff-top ci-slice-flow ci-slice-equiv ci-early-slice ci-early-top \
   signoff-slice signoff-top
 
@@ -134,6 +134,35 @@ flat-timing:
 	    grep -E '^(PASS|FAIL) ' $$log | grep -v '\.budget\.' || { echo "FAIL flat_timing.$$mode.$$corner: no result (see $$log)"; failed=1; }; \
 	    grep -c '^FAIL .*\.budget\.' $$log | sed "s/^/budget misses in $$mode at $$corner: /"; \
 	  done; \
+	done; \
+	test $$failed -eq 0
+
+# Flat timing of the functional mode at the specification's own clock of
+# 1.0 GHz, with its absolute port delays and the slice budgets at the same
+# shares of the cycle, on the layouts closed at the speed grade's 0.909 ns.
+FLAT_TIMING_SPEC := $(CHECKS)/flat_timing_1ghz
+
+flat-timing-1ghz:
+	@mkdir -p $(FLAT_TIMING_SPEC)
+	@rm -f $(FLAT_TIMING_SPEC)/*.txt $(FLAT_TIMING_SPEC)/*.tsv $(FLAT_TIMING_SPEC)/*.sdc
+	@python3 scripts/spec_clock_sdc.py --unit ps "$$($(SETTINGS) $(SLICE_SIGNOFF_CONFIG) sdc func)" $(FLAT_TIMING_SPEC)/erc_slice_func.sdc
+	@failed=0; \
+	for role in slow fast; do \
+	  corner=$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) corner $$role); \
+	  log=$(FLAT_TIMING_SPEC)/func.$$corner.log; \
+	  python3 scripts/spec_clock_sdc.py --unit ns $(TOP_SIGNOFF)/timing/func/$$corner/effective.sdc \
+	    $(FLAT_TIMING_SPEC)/erc_top_func.$$corner.sdc || { failed=1; continue; }; \
+	  FLAT_MODE=func FLAT_ROLE=$$role FLAT_CORNER=$$corner \
+	  FLAT_SDC=$(FLAT_TIMING_SPEC)/erc_top_func.$$corner.sdc FLAT_SLICE_SDC=$(FLAT_TIMING_SPEC)/erc_slice_func.sdc \
+	  FLAT_VARS="$$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) vars func)" \
+	  FLAT_LIBS="$(call kit_libs,$${corner}) $$($(SETTINGS) $(TOP_SIGNOFF_CONFIG) macro_libs $$role erc_slice)" \
+	  FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+	  FLAT_SLICE_SPEF=$(SLICE_SIGNOFF)/parasitics/$$corner.spef FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
+	  FLAT_BUS_NETS=$(BUS_NETS) FLAT_REPORT=$(FLAT_TIMING_SPEC)/func.$$corner.txt \
+	  $(FLAT_TIMING_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep -qE '^(PASS|FAIL) flat_timing\.' $$log || { echo "FAIL flat_timing_1ghz.func.$$corner: no result (see $$log)"; failed=1; }; \
+	  grep -E '^(PASS|FAIL) ' $$log | grep -v '\.budget\.' | sed 's/ flat_timing\./ flat_timing_1ghz./'; \
+	  grep -c '^FAIL .*\.budget\.' $$log | sed "s/^/budget misses at 1.0 GHz at $$corner: /"; \
 	done; \
 	test $$failed -eq 0
 

@@ -34,7 +34,7 @@ if [ $status -eq 0 ]; then
   wait $top_lane || status=1
 
 # 3. the top's sign-off, which reads the slice's report, then the checks
-  lane last signoff-top bus-routes flat-timing slice-budgets bus-plan scan-sim xprop-sim check-targets || status=1
+  lane last signoff-top bus-routes flat-timing flat-timing-1ghz slice-budgets bus-plan scan-sim xprop-sim check-targets || status=1
 fi
 
 cat "$lanes"/{first,slice,top,last}.log 2>/dev/null | grep -v ' passed, [0-9]* failed$'
