@@ -14,3 +14,9 @@ CHECK_SIM_NO_ASSERT := --no-assert
 
 # $(call check_sim_parameter,NAME,VALUE): a parameter of the top module
 check_sim_parameter = -G $(1)=$(2)
+
+# the retimed modules of the speed grade against release 2.0
+.PHONY: retime-equiv
+RETIME_BASE ?= aee7c7d
+retime-equiv:
+	FLOW_HOME=$(FLOW_HOME) tools/retime_equiv.sh $(RETIME_BASE) rtl/top/erc_txd_port.sv erc_txd_port reset_n $(BUILD)/retime_equiv/erc_txd_port
