@@ -55,6 +55,7 @@ export IO_PLACER_V = M7
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/port_places.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.55
