@@ -34,7 +34,7 @@ module erc_txd_port #(
   logic [3:0][3:0]  ahead_of;
   logic [3:0][3:0]  equal;
   logic [3:0]       refused;
-  logic [3:0][2:0]  groups_sent;
+  logic [3:0][2:0]  leaders;
 
   // landing registers
   // These carry no reset, so the strip bus ends at a bare flop. The core reset lasts far
@@ -110,18 +110,22 @@ module erc_txd_port #(
     assign first_refused[i] = leader[i] & ~send[i] & (5'(rank) == credits[head_bank[i]]);
   end
 
-  // groups sent and refused per bank
-  always_comb begin
-    groups_sent = '0;
-    refused = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (send[i] && leader[i]) begin
-        groups_sent[head_bank[i]] = groups_sent[head_bank[i]] + 3'd1;
-      end
-      if (head_valid[i] && !send[i]) begin
-        refused[head_bank[i]] = 1'b1;
-      end
+  // groups refused and leaders per bank
+  // The leaders of one bank hold the ranks 0 up to their count less one, so
+  // the groups sent are the fewer of the leaders and the credits, and the
+  // credit counters fall by the leaders down to zero. That form leaves the
+  // ranks off the counters' paths.
+  for (genvar b = 0; b < 4; b++) begin : g_bank_sent
+    logic [3:0] leads;
+    logic [3:0] waits;
+
+    for (genvar i = 0; i < 4; i++) begin : g_link
+      assign leads[i] = leader[i] & (head_bank[i] == 2'(b));
+      assign waits[i] = head_valid[i] & ~send[i] & (head_bank[i] == 2'(b));
     end
+
+    assign leaders[b] = 3'(leads[0]) + 3'(leads[1]) + 3'(leads[2]) + 3'(leads[3]);
+    assign refused[b] = |waits;
   end
 
   // credit counters, rotation and stall
@@ -132,7 +136,7 @@ module erc_txd_port #(
       dec_stall <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        credit_count[b] <= 4'(credits[b] - 5'(groups_sent[b]));
+        credit_count[b] <= 5'(leaders[b]) < credits[b] ? 4'(credits[b] - 5'(leaders[b])) : '0;
         for (int i = 0; i < 4; i++) begin
           if (first_refused[i] && head_bank[i] == 2'(b)) begin
             first_link[b] <= 2'(i);
@@ -162,19 +166,23 @@ module erc_txd_port #(
     logic                  ready_if_valid;
     logic [3:0]            out_valid;
     logic [13:0]           out_handle;
+    logic                  port_valid_next;
+    logic [13:0]           port_handle_next;
+    logic [COUNT_BITS-1:0] skid_count_next;
+    logic [INDEX_BITS-1:0] read_index_next;
+    logic [INDEX_BITS-1:0] write_index_next;
+    logic                  head_valid_q;
+    logic [13:0]           head_handle_q;
 
     // east port register, which keeps its transfer while the skid buffer is full
     // It loads whenever the ready register is high, so no pin reaches its enable.
     // Ready is high only while at most one transfer waits in the skid buffer, and a
     // transfer in the port register then moves on at the same edge.
+    assign port_valid_next = !reset_n ? 1'b0 : txd_ready[i] ? txd_valid[i] : port_valid & ~port_leaves;
+    assign port_handle_next = txd_ready[i] ? txd_handle[i] : port_handle;
+
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        port_valid <= 1'b0;
-      end else if (txd_ready[i]) begin
-        port_valid <= txd_valid[i];
-      end else begin
-        port_valid <= port_valid & ~port_leaves;
-      end
+      port_valid <= port_valid_next;
     end
 
     always_ff @(posedge clk) begin
@@ -184,11 +192,24 @@ module erc_txd_port #(
     end
 
     // head, the skid buffer's oldest or the port register when it is empty
+    // The head is kept in registers of its own, loaded with the next cycle's
+    // head, so that the comparisons of the heads start at a register.
     assign skid_empty = skid_count == '0;
     assign skid_full = skid_count == COUNT_BITS'(SKID_DEPTH);
-    assign head_valid[i] = port_valid | ~skid_empty;
-    assign head_handle[i] = skid_empty ? port_handle : skid_entry[read_index];
+    assign head_valid[i] = head_valid_q;
+    assign head_handle[i] = head_handle_q;
     assign head_bank[i] = head_handle[i][1:0];
+
+    always_ff @(posedge clk) begin
+      head_valid_q <= port_valid_next | (skid_count_next != '0);
+      if (skid_count_next == '0) begin
+        head_handle_q <= port_handle_next;
+      end else if (push && write_index == read_index_next) begin
+        head_handle_q <= port_handle;
+      end else begin
+        head_handle_q <= skid_entry[read_index_next];
+      end
+    end
 
     // skid buffer
     assign pop = send[i] & ~skid_empty;
@@ -201,20 +222,20 @@ module erc_txd_port #(
       end
     end
 
+    assign skid_count_next = !reset_n ? '0 : skid_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    assign read_index_next = !reset_n ? '0
+                           : !pop ? read_index
+                           : read_index == INDEX_BITS'(SKID_DEPTH - 1) ? '0
+                           : read_index + 1'b1;
+    assign write_index_next = !reset_n ? '0
+                            : !push ? write_index
+                            : write_index == INDEX_BITS'(SKID_DEPTH - 1) ? '0
+                            : write_index + 1'b1;
+
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        read_index <= '0;
-        write_index <= '0;
-        skid_count <= '0;
-      end else begin
-        skid_count <= skid_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-        if (pop) begin
-          read_index <= (read_index == INDEX_BITS'(SKID_DEPTH - 1)) ? '0 : read_index + 1'b1;
-        end
-        if (push) begin
-          write_index <= (write_index == INDEX_BITS'(SKID_DEPTH - 1)) ? '0 : write_index + 1'b1;
-        end
-      end
+      skid_count <= skid_count_next;
+      read_index <= read_index_next;
+      write_index <= write_index_next;
     end
 
     // ready counts the transfer accepted and the head sent in this cycle
