@@ -162,7 +162,7 @@ Clocks
      - ``shift``
      - Reaches
    * - ``clk``
-     - 1.0 ns
+     - 0.909 ns
      - 10 ns
      - The top's registers and register files, and the four slices' clock
        pins
@@ -170,6 +170,11 @@ Clocks
      - 10 ns
      - 10 ns
      - The ring node in each slice's north band and ``u_ring_top``
+
+The functional ``clk`` is that of the 1.1 GHz speed grade. The
+specification's 1.0 ns, with the budgets of that clock below, is checked on
+the same layouts by flat timing (constraints chapter, section Specification
+clock).
 
 The two clocks are asynchronous to each other. Every crossing is inside the
 block, so the chip need not relate them. The top's tree delays its own
@@ -366,31 +371,36 @@ Budgets of the neighbours
 -------------------------
 
 The block is timed with the budgets below outside its pins, counted from
-the mean clock arrival at its registers. The minimum delay of every port is
-0. Every input is driven by ``BUFx4_ASAP7_75t_L``.
+the mean clock arrival at its registers. Each functional budget on ``clk``
+is the same share of the cycle at both periods. The minimum delay of every
+port is 0. Every input is driven by ``BUFx4_ASAP7_75t_L``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 14 14 14
+   :widths: 36 14 14 14 11 11
 
    * - Ports
      - Neighbour
-     - ``func``
+     - ``func``, 0.909 ns
+     - ``func``, 1.0 ns
      - ``shift``
      - Output load
    * - ``desc_valid``, ``desc_data`` in, ``desc_ready`` out,
        ``freeN_valid``, ``freeN_handle`` out
      - Buffer manager
+     - 364 ps
      - 400 ps
      - 4000 ps
      - 5 fF
    * - ``copyN_valid``, ``copyN_data`` out, ``copyN_credit`` in
      - Queue manager N
+     - 500 ps
      - 550 ps
      - 4000 ps
      - 15 fF
    * - ``txdN_valid``, ``txdN_handle`` in, ``txdN_ready`` out
      - Queue manager N
+     - 455 ps
      - 500 ps
      - 4000 ps
      - 15 fF
@@ -399,9 +409,11 @@ the mean clock arrival at its registers. The minimum delay of every port is
      - Ring host
      - 4000 ps
      - 4000 ps
+     - 4000 ps
      - 10 fF
    * - ``scan_in``, ``scan_out`` on ``clk``, ``scan_en``, ``test_mode``
      - Test controller
+     - 364 ps
      - 400 ps
      - 4000 ps
      - 10 fF
@@ -409,10 +421,11 @@ the mean clock arrival at its registers. The minimum delay of every port is
      - Test controller
      - 4000 ps
      - 4000 ps
+     - 4000 ps
      - 10 fF
 
 ``rst_n`` and ``ring_rst_n`` have no budget. Each is bounded from its pin to
-its synchronizer by 1 ns.
+its synchronizer by one ``clk`` period, 909 ps.
 
 Estimates
 ---------
@@ -440,5 +453,5 @@ worst setup was -77.3 ps on the same loop, and was run in the functional
 mode only.
 
 The views hold the layouts of those sign-off runs, with the same GDS. The
-top's slow model gives ``clk`` a minimum period of 1,119 ps, above its
-1,000 ps period, which reflects that setup miss.
+top's slow model gives ``clk`` a minimum period of 1,119 ps, above the
+1,000 ps period of that layout, which reflects that setup miss.

@@ -15,8 +15,11 @@ slice serves a group of 16 ports. It holds a group head table and a
 replication node table and walks the port list of each descriptor's group.
 The top ``erc_top`` holds the descriptor ingress, the count merge, four
 counter banks with their update caches, the transmit-done ports, the bus
-stations and the last ring node. The kit is ASAP7, and the core clock
-``clk`` runs at 1.0 GHz at the SS corner (0.63 V, 100 C).
+stations and the last ring node. The kit is ASAP7. The specification's
+core clock ``clk`` is 1.0 GHz at the SS corner (0.63 V, 100 C). Release 3.0
+is closed with ``clk`` at 0.909 ns (1.1 GHz), a speed grade that contains
+the specification's clock, and its function is the same cycle for cycle at
+every port.
 
 Units
 -----
@@ -268,8 +271,31 @@ both cases the handle reaches the west free port register at edge 9, as in
 the idle case. The bound holds with the bank idle, which leaves it at
 least ``DEC_CREDITS`` credits and spends one a cycle on the decrements of
 one handle, and with no transfer for another bank ahead of the last
-decrement on its link. With the bound at 10 cycles, one stage at most can
-be added to this path.
+decrement on its link.
+
+.. list-table:: Latency bounds, in cycles of ``clk``
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Path
+     - Specification
+     - Pipeline
+     - Margin
+   * - Descriptor at the west port register to first copy at the east port
+       register
+     - 11
+     - 9
+     - 2
+   * - Last decrement at the east port register to freed handle at the west
+       port register, bank idle
+     - 10
+     - 9
+     - 1
+
+The counts are the same at the speed grade as at 1.0 GHz. The testbench
+checks exactly 9 cycles on each path, so the grade adds no stage to either
+of them, and timing at the shorter period is closed within the stages
+above.
 
 The stations divide the two long buses where the wire alone would set the
 cycle, as superpipelining divides the longest stages of a pipeline
@@ -414,8 +440,13 @@ cycle. ``CACHE_DEPTH`` is 19, its floor.
 Clocks
 ------
 
-``clk`` (1.0 ns) and ``ring_clk`` (10 ns) enter at the north edge and are
-asynchronous to each other. In the ``shift`` mode both run at 10 ns.
+``clk`` (0.909 ns, the 1.1 GHz speed grade) and ``ring_clk`` (10 ns) enter
+at the north edge and are asynchronous to each other. In the ``shift`` mode
+both run at 10 ns. The specification's ``clk`` is 1.0 ns. The grade
+contains it, since every latency in cycles is the same and the block's
+share of every port path is smaller at the grade. The constraints chapter
+(section Specification clock) gives the flat timing that checks the
+layouts at 1.0 ns.
 
 The top's ``clk`` tree drives the four slices' clock pins, the top's
 registers, and the clock gates of the 16 register files' read and write
@@ -539,13 +570,14 @@ synchronizer stage to resolve either way, so three edges at least take the
 reset cleanly. This holds for ``ring_rst_n`` at its synchronizer, and for
 the core reset at each ring node, whose synchronizer sees the level after
 the ``clk`` synchronizer and the reset register have delayed each of its
-ends by 3 to 4 ns. The synchronized ring reset then lasts three ``ring_clk``
-cycles at least, which is thirty ``clk`` cycles at the core side's
-synchronizer, where two edges suffice. One clean edge clears a pipeline of
-any depth, since the reset register only delays the level and all stages
-reset together. Each side of a handshake thus sees the other side's reset at
-one clean edge of its clock at least. Two ``ring_clk`` periods would already
-give one clean edge, and the other two periods are margin.
+ends by 3 to 4 ``clk`` cycles (2.7 to 3.6 ns). The synchronized ring reset
+then lasts three ``ring_clk`` cycles at least, which is 33 ``clk`` cycles
+at the core side's synchronizer, where two edges suffice. One clean edge
+clears a pipeline of any depth, since the reset register only delays the
+level and all stages reset together. Each side of a handshake thus sees the
+other side's reset at one clean edge of its clock at least. Two
+``ring_clk`` periods would already give one clean edge, and the other two
+periods are margin.
 
 ``rst_n`` is asserted only together with the resets of the buffer manager
 and the queue managers, as the interface chapter states.
@@ -628,22 +660,23 @@ from the aspect ratio, as the outline script derives it
      - Reset synchronizers and reset registers, below the top's clock and
        reset pins
 
-The positions follow the worst paths at placement and after routing. The
-banks take the strip's whole width, and their own paths were best with
-their synthesized cells at 42 to 45% of their regions: at 30% the cache's
-logic spread and lost 150 ps, and at 56% it lost 60 ps and left repair no
-room. At depth 19 and 45% the banks' worst path at placement was -38 ps,
-against -77 ps at 42% with the west ports in a column of the strip. The count merge stands mid-strip between banks 1 and 2, so
-that no bank's increment register lies more than half the strip from the
-sum, after the merge at the west end missed by 229 ps to bank 3. The
-transmit-done port stands at the east edge: its port registers hold a
-transfer while the skid buffer is full, and placed mid-strip the port's
-inputs missed by 327 ps. The decrements and their credits therefore cross up
-to the whole strip to banks 0 and 1, register to register. Each bank's four
-register files stand in two pairs, one at the west side of the bank's
-logic, mirrored so that their pins face east, and one at its east side with
-their pins facing west. A gap behind the inner file of a pair leaves room
-for the outer file's pins.
+The positions follow the worst paths at placement and after routing,
+measured at the 1.0 ns period of the earlier releases. The banks take the
+strip's whole width, and their own paths were best with their synthesized
+cells at 42 to 45% of their regions: at 30% the cache's logic spread and
+lost 150 ps, and at 56% it lost 60 ps and left repair no room. At depth 19
+and 45% the banks' worst path at placement was -38 ps, against -77 ps at
+42% with the west ports in a column of the strip. The count merge stands
+mid-strip between banks 1 and 2, so that no bank's increment register lies
+more than half the strip from the sum, after the merge at the west end
+missed by 229 ps to bank 3. The transmit-done port stands at the east edge:
+its port registers hold a transfer while the skid buffer is full, and
+placed mid-strip the port's inputs missed by 327 ps. The decrements and
+their credits therefore cross up to the whole strip to banks 0 and 1,
+register to register. Each bank's four register files stand in two pairs,
+one at the west side of the bank's logic, mirrored so that their pins face
+east, and one at its east side with their pins facing west. A gap behind
+the inner file of a pair leaves room for the outer file's pins.
 
 Inside a slice the two head-table SRAMs are stacked at the west side,
 mirrored so that their pins face east, and the two node-table SRAMs are
@@ -865,7 +898,8 @@ sign-off run of release 1.2 (``runs/top_power_grid.rst``). They bound
 release 2.0, whose memory clock gates take a register file's Liberty power
 from 5.4 mW to about 0.5 mW and a slice's run from 28.2 mW to 19.9 mW. Its
 drops through both levels are 1.63% on ``VDD`` and 1.68% on ``VSS``
-(``runs/release_2_0.rst``).
+(``runs/release_2_0.rst``). All these figures were measured with ``clk``
+at 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -1169,14 +1203,21 @@ Wire legs
    needs a station, which would lengthen the credit loop by one cycle.
 
 Port budgets
-   The top's outside budgets of 400, 550 and 500 ps leave 600 ps inside for
-   the west ports, 450 ps for the copy ports and 500 ps for the
-   transmit-done ports, before the 30 ps setup uncertainty. Each top port
-   register sits in a margin within 8 um of its pin, so its inside path is
-   a short wire and one buffer. At a slice data port the top's register and
-   its leg of up to about 200 um get 600 ps and the slice keeps 400 ps. The
-   constraints chapter gives every budget of both levels and the legs that
-   set them.
+   The specification's budgets of 400, 550 and 500 ps for the neighbours
+   at the west edge, the copy links and the transmit-done links are 40%,
+   55% and 50% of its 1.0 ns cycle. The grade takes the same shares of
+   0.909 ns, 364, 500 and 455 ps, which leave 545 ps inside for the west
+   ports, 409 ps for the copy ports and 454 ps for the transmit-done ports,
+   before the 30 ps setup uncertainty. At 1.0 ns the specification's
+   budgets leave 600, 450 and 500 ps, so every inside share is larger
+   there. Each top port register
+   sits in a margin within 8 um of its pin, so its inside path is a short
+   wire and one buffer. At a slice data port the top's register and its
+   leg of up to about 200 um get 60% of the cycle on an input and 70% on an
+   output (545 and 636 ps), and the slice keeps the rest. Every slice
+   budget is a share of the cycle, so a change of period moves the top's
+   legs and the slice's paths together. The constraints chapter gives every
+   budget of both levels and the legs that set them.
 
 RTL freeze
 ----------
