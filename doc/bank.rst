@@ -720,8 +720,9 @@ bank ahead of the last decrement (section Decrement credit loop).
 Timing
 ------
 
-The bank is pipelined for 1.0 GHz at the SS corner. No path from the east
-margin reaches a bank's state in one cycle, and no path from a bank's state
+The bank is pipelined for 1.0 GHz at the SS corner, and closed at the
+1.1 GHz speed grade with the same stages. No path from the east margin
+reaches a bank's state in one cycle, and no path from a bank's state
 reaches the east margin in one cycle: the decrement crossing starts at the
 skid output register and ends at a lane register, and the credit crossing
 starts at ``dec_credit`` and ends at its landing register beside the skid
@@ -739,11 +740,17 @@ buffers. The deepest paths are the following.
      - Wire across the strip only
    * - Credit counter and landing register to skid output register
      - 4-bit add, bank select of the head, 14-bit compares of the heads'
-       handles in pairs, rank of the head's group from the first link, its
-       compare, skid pop and bypass select, all in the east margin
+       handles in pairs from the head registers, rank of the head's group
+       from the first link, its compare, skid pop and bypass select, all in
+       the east margin
    * - Credit counter update
-     - The same send bits, the groups sent for each bank, and a 4-bit add
-       and subtract
+     - The heads' compares, the group leaders counted for each bank, and a
+       4-bit add and a subtract that stops at zero, since the groups sent
+       are the fewer of the leaders and the credits
+   * - Send decision to the head registers
+     - The link's send bit, the skid occupancy after the edge, and the
+       select of the next head among the port register, the skid entries
+       and the incoming handle
    * - First link of each bank
      - The refusals in the order from the first link and a 2-bit select
    * - Send decision to ``txdN_ready``

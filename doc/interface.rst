@@ -30,7 +30,8 @@ Top ports
      - in
      - 1
      - north
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz, and 1.1 GHz (0.909 ns) in the speed grade of
+       release 3.0
    * - ``ring_clk``
      - in
      - 1
