@@ -9,108 +9,23 @@ read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
 # Port registers near the mean arrival
-# Port skew is judged against the mean clock arrival at the registers of
-# every port. The trunk balances the taps only at their inputs, so a small
+# Port skew is judged against the mean clock arrival at every register of
+# the clock. The trunk balances the taps only at their inputs, so a small
 # fence whose tap drives its registers directly (the slice resets under the
 # north pins) clocks them about 130 ps before the deep trees of the west and
 # east margins. Buffers are added ahead of such a tap, one at a time, until
-# its port registers arrive within 20 ps of their clock's mean.
-proc tree_source {net} {
-  set gated 0
-  set tap ""
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [list [$bterm getName] $gated $tap]
-    }
-    set source ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source $iterm
-      }
-    }
-    if {$source eq ""} {
-      return ""
-    }
-    set inst [$source getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match clock_tap_* [$inst getName]]} {
-      set tap $inst
-    }
-    if {[string match ICG* $master]} {
-      set gated 1
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-proc clock_arrival {inst} {
-  set pin [get_pins -quiet "[string map {\\ ""} [$inst getName]]/CLK"]
-  if {$pin eq ""} {
-    return ""
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  expr {[string is double -strict $arrival] ? $arrival : ""}
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-# registers that take data from a port or send data to one, as port
-# budgets count them, leaving out the clocks and the test controls that case
-# analysis holds
+# its port registers arrive within 20 ps of their clock's mean. With the
+# mean of the port registers alone as the reference, the banks' deeper trees
+# left the east port registers 55 ps before the mean at sign-off's slow
+# corner, where 45 ps are allowed.
+source [file join [file dirname [info script]] port_registers.tcl]
 set clock_ports {clk ring_clk}
-set port_cells {}
-foreach port [all_inputs] {
-  if {[get_name $port] ni [concat $clock_ports scan_en test_mode]} {
-    lappend port_cells {*}[get_fanout -from $port -endpoints_only -only_cells]
-  }
-}
-foreach port [all_outputs] {
-  lappend port_cells {*}[get_fanin -to $port -startpoints_only -only_cells]
-}
-set ::port_registers [dict create]
-foreach cell $port_cells {
-  if {[get_name $cell] eq ""} {
-    continue
-  }
-  set inst [sta::sta_to_db_inst $cell]
-  set clock_term [$inst findITerm CLK]
-  if {$clock_term eq "NULL" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  lassign [tree_source [$clock_term getNet]] root gated tap
-  if {$root in $clock_ports} {
-    dict set ::port_registers [$inst getName] [list $inst $root $tap]
-  }
-}
-
-proc port_arrivals {root} {
-  set all {}
-  set by_tap [dict create]
-  dict for {name entry} $::port_registers {
-    lassign $entry inst register_root tap
-    set arrival [clock_arrival $inst]
-    if {$register_root ne $root || $arrival eq ""} {
-      continue
-    }
-    lappend all $arrival
-    if {$tap ne ""} {
-      dict lappend by_tap [$tap getName] $arrival
-    }
-  }
-  list [mean $all] $by_tap [llength $all]
-}
+find_port_registers $clock_ports
 
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 foreach root $clock_ports {
   lassign [port_arrivals $root] port_mean by_tap count
-  puts [format "clock tree: %s has %d port registers, mean arrival %.1f ps" $root $count $port_mean]
+  puts [format "clock tree: %s has %d port registers, registers' mean arrival %.1f ps" $root $count $port_mean]
   dict for {tap_name arrivals} $by_tap {
     set tap [$block findInst $tap_name]
     set early [expr {$port_mean - [mean $arrivals]}]

@@ -132,6 +132,41 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers input ports given a buffer"
 
+# Port registers near the mean, on the routed tree
+# The tree's step pads early taps by the placement's estimate of the clock
+# wires. With the routed wires extracted, a tap whose earliest port
+# register stands more than 30 ps before the mean clock arrival at the
+# clock's registers at the slow corner gets a buffer after it, one at a
+# time, ahead of the hold repair. Sign-off allows 45 ps at 0.909 ns.
+# The ring clock's port registers may stand 500 ps apart and are left.
+source [file join [file dirname [info script]] port_registers.tcl]
+find_port_registers $clock_ports
+set skew_master BUFx12f_ASAP7_75t_L
+foreach root {clk} {
+  lassign [port_arrivals $root] port_mean by_tap count
+  puts [format "eco: %s has %d port registers, registers' mean arrival %.1f ps" $root $count $port_mean]
+  dict for {tap_name arrivals} $by_tap {
+    set early [expr {$port_mean - [tcl::mathfunc::min {*}$arrivals]}]
+    set stages 0
+    while {$early > 30.0} {
+      if {$stages == 6} {
+        error "eco: the port registers of $tap_name still stand [format %.1f $early] ps early after $stages buffers"
+      }
+      set tap [$block findInst $tap_name]
+      set tap_net [[$tap findITerm Y] getNet]
+      insert_buffer -net [get_nets [$tap_net getName]] -buffer_cell $skew_master \
+        -buffer_name port_skew_${tap_name} -net_name port_skew_${tap_name}
+      incr stages
+      lassign [port_arrivals $root] port_mean by_tap
+      set early [expr {$port_mean - [tcl::mathfunc::min {*}[dict get $by_tap $tap_name]]}]
+    }
+    if {$stages} {
+      puts [format "eco: %d buffers after %s, its earliest port register %.1f ps before the mean" \
+        $stages $tap_name $early]
+    }
+  }
+}
+
 # hold, with the flow's margins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
