@@ -428,22 +428,34 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
        but a later fault that reads memory data a cycle late would no
        longer show.
      - Minor
-     - None in the RTL. The testbench is locked for release 2.0, so the
-       check that would restore it waits: bound assertions that a slice's
-       head lookup takes a head word only one cycle after its SRAM read,
-       the walker a node word only one cycle after its read, and a
-       read-modify-write an operand only one cycle after its file's read.
-     - Not covered in release 2.0. The review traced every use of read
-       data to one cycle after its read edge, and a lockstep simulation of
-       both revisions' RTL with resets, ring traffic and mode changes
-       (29 runs outside the repository) compared every port in every cycle
+     - Assertions in the RTL, which the simulators read and synthesis
+       leaves out, check every unit that takes memory read data. A head
+       word, node word or counter word is taken only in the cycle after
+       the read edge of its SRAM or register file, at the word read there,
+       and the value taken is the memory's output in that cycle. They stand
+       in the head lookup (head entry and ring word), the walker (next node
+       index, the copy's node bits and ring word), the table access (ring
+       answer), the copy port (copy register) and each read-modify-write
+       (counter byte). The free queue and the error counts take no memory
+       word.
+     - ``make check-late-reads``: in a copy of the RTL for each of those
+       five units, in which the unit takes its word a cycle late, that
+       unit's assertion stops the run. The unchanged RTL passes every run
+       of the testbench in Verilator and in the four-state simulator
+       (``make sim``, ``make sim-four-state``), sign-off's bench at both
+       levels and ``make sim-units``
    * - P2
      - The slice's unit testbench (``tb/unit/erc_slice_tb.sv``), part of
        the locked testbench, still counts 16 copy credits and stops with
        12 copies outstanding on a stalled link, on the RTL with 12 credits
        with and without the clock gates.
      - Minor
-     - None in release 2.0, whose testbench is locked. No make target or
-       CI step runs that testbench. The top-level testbench covers the 12
-       credits.
-     - ``workload`` and ``credit_stall`` of the top-level testbench
+     - The unit testbench counts the 12 credits of releases 1.4 and 2.0.
+       ``make sim-slice`` runs it for every slice number at three seeds,
+       and ``make sim-slice-four-state`` does the same in four states. The
+       top's smoke testbench counted 16 credits too (31 or 32 descriptors
+       held behind a stopped link) and now expects 27 or 28.
+       ``make sim-units`` runs every unit testbench.
+     - ``make sim-slice``, ``make sim-slice-four-state`` and
+       ``make sim-top-smoke``, and ``workload`` and ``credit_stall`` of
+       the top-level testbench

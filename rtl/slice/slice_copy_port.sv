@@ -50,4 +50,23 @@ module slice_copy_port (
     copy_data <= copy_word;
   end
 
+`ifndef SYNTHESIS
+  // read timing checks
+  logic reset_seen;
+
+  // The checks start at the first edge with the reset asserted. Before it,
+  // a run from a random start holds values that no reset has cleared.
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    copy_load |=> copy_data === $past(copy_word))
+    else $error("copy register did not take the walker's word in its copy_load cycle");
+`endif
+
 endmodule

@@ -170,4 +170,40 @@ module slice_head_lookup (
 
   assign no_copy = stage2_valid & ~has_copy;
 
+`ifndef SYNTHESIS
+  // read timing checks
+  logic        reset_seen;
+  logic [63:0] memory_word;
+
+  // The checks start at the first edge with the reset asserted. Before it,
+  // a run from a random start holds values that no reset has cleared.
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign memory_word = stage1_select ? ram1_read_data : ram0_read_data;
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    stage1_multicast || ring_read
+      |-> (stage1_select ? $past(ram1_enable) : $past(ram0_enable)) && !$past(ram_write))
+    else $error("head word taken without a read of its SRAM at the last edge");
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    stage1_multicast |-> $past(ram_address) == stage1_group[8:1])
+    else $error("head entry of group %0d taken after a read of another word", stage1_group);
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    stage1_multicast
+      |=> {stage2_first, stage2_count} === $past(stage1_group[0] ? memory_word[46:32] : memory_word[14:0]))
+    else $error("head entry loaded is not the SRAM's output of the cycle after its read");
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    ring_read |-> ring_word === memory_word)
+    else $error("ring word is not the head SRAM's output of the cycle after its read");
+`endif
+
 endmodule

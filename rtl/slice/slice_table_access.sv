@@ -138,4 +138,27 @@ module slice_table_access (
     end
   end
 
+`ifndef SYNTHESIS
+  // read timing checks
+  logic reset_seen;
+
+  // The checks start at the first edge with the reset asserted. Before it,
+  // a run from a random start holds values that no reset has cleared.
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    data_load && !clear |-> head_read || node_read)
+    else $error("ring answer loaded outside the cycle after a table read");
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    data_load && !clear |=> acknowledge_data === $past(head_read ? head_word : node_word))
+    else $error("ring answer is not the table word of the cycle after its read");
+`endif
+
 endmodule

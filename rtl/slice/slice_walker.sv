@@ -139,4 +139,44 @@ module slice_walker (
   assign ring_write = marker_access & access_write;
   assign ring_word = word;
 
+`ifndef SYNTHESIS
+  // read timing checks
+  logic        reset_seen;
+  logic        node_taken;
+  logic [63:0] memory_word;
+  logic [31:0] memory_node;
+
+  // The checks start at the first edge with the reset asserted. Before it,
+  // a run from a random start holds values that no reset has cleared.
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign node_taken = follow | (copy_load & ~walk_unicast) | ring_read;
+  assign memory_word = pointer[9] ? ram1_read_data : ram0_read_data;
+  assign memory_node = pointer[0] ? memory_word[63:32] : memory_word[31:0];
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    node_taken |-> (pointer[9] ? $past(ram1_enable) : $past(ram0_enable)) && !$past(ram_write)
+      && $past(ram_address) == pointer[8:1])
+    else $error("node %0d taken without its read at the last edge", pointer);
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    follow |=> pointer === $past(memory_node[29:20]))
+    else $error("next node index is not the SRAM's output of the cycle after its read");
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    copy_load && !walk_unicast
+      |-> {copy_word[50:35], copy_word[3:0]} === {memory_node[19:4], memory_node[3:0]})
+    else $error("copy of node %0d is not the SRAM's output of the cycle after its read", pointer);
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    ring_read |-> ring_word === memory_word)
+    else $error("ring word is not the node SRAM's output of the cycle after its read");
+`endif
+
 endmodule

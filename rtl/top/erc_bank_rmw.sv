@@ -112,4 +112,30 @@ module erc_bank_rmw #(
     result_sum <= sum;
   end
 
+`ifndef SYNTHESIS
+  // read timing checks
+  logic       reset_seen;
+  logic [7:0] memory_count;
+
+  // The checks start at the first edge with the reset asserted. Before it,
+  // a run from a random start holds values that no reset has cleared.
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign memory_count = u_counters.read_data[8*pending_key[9:7] +: 8];
+
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    pending_valid |-> $past(read_request) && $past(read_word) == pending_key[6:0])
+    else $error("counter word %0d taken without its read at the last edge", pending_key[6:0]);
+
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    pending_valid |-> old_count === memory_count)
+    else $error("counter operand is not the file's output of the cycle after its read");
+`endif
+
 endmodule

@@ -12,6 +12,9 @@ module erc_slice_tb;
     logic [4:0]  value;
   } count_t;
 
+  // copy link credits after a core reset
+  localparam int COPY_CREDITS = 12;
+
   // dut ports
   logic        clk;
   logic        ring_clk;
@@ -164,7 +167,7 @@ module erc_slice_tb;
     report.due = cycle + 4;
     report.value = copies;
     expected_counts.push_back(report);
-    timed = expected_copies.size() == 0 && (copies_received - credits_returned) < 16 && !node_access_active;
+    timed = expected_copies.size() == 0 && (copies_received - credits_returned) < COPY_CREDITS && !node_access_active;
     for (int i = 0; i < copies; i++) begin
       expected.word[17:4] = desc[13:0];
       expected.word[31:18] = desc[43:30];
@@ -257,7 +260,7 @@ module erc_slice_tb;
             end
           end
           copies_received++;
-          if (copies_received - credits_returned > 16) begin
+          if (copies_received - credits_returned > COPY_CREDITS) begin
             fail("copy sent without a credit");
           end
           credit_due.push_back(cycle + random_below(credit_delay_max + 1));
@@ -724,7 +727,7 @@ module erc_slice_tb;
       desc_queue.push_back(random_desc());
     end
     wait_cycles(300);
-    if (copies_received - credits_returned != 16) begin
+    if (copies_received - credits_returned != COPY_CREDITS) begin
       fail($sformatf("%0d copies outstanding on a stalled link", copies_received - credits_returned));
     end
     fork

@@ -517,8 +517,8 @@ module erc_top_smoke_tb;
     end
     repeat (150) @(negedge clk);
     $display("%0d descriptors accepted with link 3 stopped", 60 - desc_queue.size());
-    if (60 - desc_queue.size() < 31 || 60 - desc_queue.size() > 32) begin
-      $error("16 copy credits and 15 walk credits should take 31 or 32 descriptors");
+    if (60 - desc_queue.size() < 27 || 60 - desc_queue.size() > 28) begin
+      $error("12 copy credits and 15 walk credits should take 27 or 28 descriptors");
       errors++;
     end
     credit_paused[3] = 1'b0;
@@ -613,9 +613,9 @@ module erc_top_smoke_tb;
     end
     $display("copies %0d, frees %0d", copies_seen, frees_seen);
     if (errors == 0) begin
-      $display("SMOKE PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("SMOKE FAIL: %0d errors", errors);
+      $display("BENCH FAIL with %0d errors", errors);
     end
     $finish;
   end
