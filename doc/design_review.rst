@@ -13,9 +13,19 @@ release 1.4, whose copy links start with 12 credits. Rows P1 and P2 were
 found in the RTL of release 2.0, whose memories take their clocks through
 clock gates enabled by their own enables, by a review that hunted
 registers and memories that miss a load or take a wrong one under a new
-enable. It found no such fault. Testbench runs are named as the testbench selects
-them (``+test=NAME``). The models are ``model/update_protocol.m`` and
-``model/bank_pipeline.m``.
+enable. It found no such fault. Rows S1 to S3 were found in the plan's
+speed grade of release 3.0 (``clk`` at 0.909 ns) by working its budgets
+through at the new period. The retimed transmit-done port of release 3.0
+was reviewed for one kind of fault, a port's cycle behaviour changed by the
+retiming, under stalls, credit waits, resets and back-to-back decrements of
+one handle, by working the cases through both versions and by a lockstep
+simulation of both (five seeds of a million cycles in four states, and six
+in two states from random and zero starts). It found no such fault. Before
+the first reset, while ``reset_n`` is still unknown, the retimed port's
+internal ``dec_stall`` reads unknown where release 2.0's read 0, which the
+specification leaves undefined before the reset. Testbench runs are named
+as the testbench selects them (``+test=NAME``). The models are
+``model/update_protocol.m`` and ``model/bank_pipeline.m``.
 
 .. list-table::
    :header-rows: 1
@@ -459,3 +469,33 @@ them (``+test=NAME``). The models are ``model/update_protocol.m`` and
      - ``make sim-slice``, ``make sim-slice-four-state`` and
        ``make sim-top-smoke``, and ``workload`` and ``credit_stall`` of
        the top-level testbench
+   * - S1
+     - The slice's port budgets were fixed picosecond values. ``scan_in[0]``
+       has a 700 ps budget and spends about 234 ps inside the slice
+       (+36.2 ps at 1.0 GHz), so at 0.909 ns it fails by 55 ps with the
+       budget held, and by 19 ps with the top's pin budget of 364 ps and
+       the 300 ps wire allowance, since every picosecond of the shorter
+       cycle lands on the slice's side.
+     - Serious
+     - Each slice budget is a share of the cycle: inputs 545 ps (60%),
+       outputs and scan inputs 636 ps (70%), scan outputs 682 ps (75%),
+       core reset 273 ps, slice index 182 ps and test controls 364 ps
+       (constraints chapter, section Slice port budgets).
+     - The budget table at 0.909 ns (``make slice-budgets``), the slice's
+       sign-off and the budget check of ``make flat-timing``
+   * - S2
+     - The plan's latency table gave 8 of 11 and 7 of 10 cycles, where the
+       specification and the locked testbench give 9 and 9, the same-handle
+       case included. The margins are 2 and 1 cycles, so no stage can be
+       added.
+     - Minor
+     - The plan gives 9 of 11 and 9 of 10 cycles, and the grade adds no
+       stage.
+     - The testbench's ``latency`` run
+   * - S3
+     - The plan's fixed names gave ``clk`` as 1.0 ns against the grade's
+       0.909 ns.
+     - Minor
+     - The plan gives ``clk`` at 0.909 ns and the specification's 1.0 ns
+       beside it.
+     - Sign-off's constraint check against the limits (``sdc``)
