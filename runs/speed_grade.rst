@@ -8,7 +8,8 @@ and after the clock tree are in ``runs/speed_grade_paths.rst``. The changes
 below answer those classes, each judged at placement or after the clock tree
 before the next, and the chosen layout was then finished and timed by
 sign-off (``signoff run --only slack,clocks,electrical``). Every run used
-four threads; the slice was laid out once (run A) and is unchanged.
+four threads. The slice was laid out once at the grade (run A), with the
+RTL and scripts of release 2.0.
 
 Attempts
 --------
@@ -167,9 +168,19 @@ output. It was taken back.
 What remains
 ------------
 
-The bank classes are closed by the layout's repair alone, at placement
-(-43.4 ps) and after the tree (-27.1 ps), with 20 ps of margin aimed at by
-the ECO round. The top's hold at sign-off is +4.3 ps at FF. The slice is
-release 2.0's layout: setup +15.9 ps and hold +8.4 ps at the grade, against
-+36.2 and +11.8 ps at 1.0 GHz, with its scan inputs (+6.6 ps after the
-tree) its nearest class.
+Run B8's failing endpoints at placement and after the tree (``make
+top-paths``, every endpoint below 0 ps) are all in the banks, with one
+transmit-done path at -0.2 ps after the tree:
+
+.. include:: speed_grade_paths_3_0.inc
+
+They are closed by the layout's repair alone, with the 20 ps of margin that
+the ECO round aims at. The register file's read (239.8 ps with its derate)
+and 17 cells to the free queue's count, the flow control's 23 cells, and
+the cache's allocation broadcast are each one stage of the bank's pipeline,
+whose cycle counts the specification fixes. At sign-off the top keeps
++4.3 ps of hold at FF and its port registers stand up to 40.6 ps from the
+mean at SS, of 45.45 ps allowed. The slice keeps release 2.0's RTL and
+layout scripts and was laid out again at the grade's constraints: setup
++15.9 ps and hold +8.4 ps, against +36.2 and +11.8 ps at 1.0 GHz, with its
+scan inputs (+6.6 ps after the tree) its nearest class.
