@@ -639,3 +639,66 @@ layout, so a positive gap means that the flow read better.
      - not read
      - 327 M4.W.3 (tool), slice 0
      - 85,600 (four slices of 4,487 and a top of 67,652), 69,827 um2 die
+   * - both
+     - run A of the speed grade: release 2.0 at 0.909 ns
+       (``speed_grade_paths.rst``, ``speed_grade.rst``)
+     - GDS; sign-off slack, clocks and electrical PASS at both levels
+     - +14.1 ps (top), +15.9 ps (slice), sign-off; -142.8 ps after the
+       top's tree
+     - -2,312 ps after the top's tree, 0 at sign-off
+     - +3.0 ps (top), +8.4 ps (slice)
+     - not read
+     - not read
+     - top 67,641 (flow)
+   * - top
+     - runs B1 to B4 of the speed grade: port buffers at their pins, the
+       transmit-done port's send and credit logic in three forms
+       (``speed_grade.rst``)
+     - placement or clock tree
+     - -13.2 ps (B4, placement) to -89.9 ps (B3)
+     - -13 to -12,428 ps
+     - not read
+     - not read
+     - not read
+     - not read
+   * - top
+     - run B5 of the speed grade: port buffers moved before design repair
+       (``speed_grade.rst``)
+     - GDS; sign-off slack and electrical PASS, clocks FAIL (port skew
+       60.4 ps at SS, 45.45 allowed)
+     - +24.3 ps (sign-off)
+     - 0
+     - +5.0 ps (sign-off)
+     - not read
+     - not read
+     - 66,187 (flow)
+   * - top
+     - run B8 of the speed grade: port registers held near sign-off's mean
+       clock arrival (``speed_grade.rst``)
+     - GDS; sign-off slack, clocks and electrical PASS
+     - +27.2 ps (sign-off)
+     - 0
+     - +4.3 ps (sign-off)
+     - not read
+     - not read
+     - 66,633 (flow)
+   * - top
+     - run B9 of the speed grade: B8 with the top's logic mapped for 50 ps
+       more (``speed_grade.rst``), withdrawn
+     - GDS; sign-off slack and clocks PASS, electrical FAIL (two clock
+       root buffers over the slew limit)
+     - +36.1 ps (sign-off), -2.1 ps (flow)
+     - 0
+     - +1.3 ps (sign-off)
+     - not read
+     - not read
+     - 70,372 (flow)
+   * - both
+     - memory read timing assertions (``memory_read_assertions.rst``)
+     - simulation: every late-read copy stopped by its assertion
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
