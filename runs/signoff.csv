@@ -8,7 +8,7 @@ erc_slice,bench_credit_loop_over_link0_copies_per_kcycle,923
 erc_slice,bench_credit_loop_over_link1_copies_per_kcycle,923
 erc_slice,bench_credit_loop_over_link2_copies_per_kcycle,923
 erc_slice,bench_credit_loop_over_link3_copies_per_kcycle,923
-erc_slice,bench_cycles,15080
+erc_slice,bench_cycles,15823
 erc_slice,bench_decrements_per_kcycle,4000
 erc_slice,bench_desc_per_kcycle,1000
 erc_slice,bench_desc_to_copy_cycles,9
@@ -21,23 +21,23 @@ erc_slice,bench_one_file_link1_longest_wait,3
 erc_slice,bench_one_file_link2_longest_wait,3
 erc_slice,bench_one_file_link3_longest_wait,3
 erc_slice,bench_random_banks_txd_held_per_kcycle,0
-erc_slice,bench_steady_from_ns,4607
-erc_slice,bench_steady_to_ns,7607
+erc_slice,bench_steady_from_ns,4521
+erc_slice,bench_steady_to_ns,7251
 erc_slice,bench_surplus_300_underflow_added,255
 erc_slice,bench_txd_to_free_cycles,9
-erc_slice,cell_area_um2,841.383
+erc_slice,cell_area_um2,847.812
 erc_slice,core_area_um2,6691.23
 erc_slice,die_area_um2,7062.26
 erc_slice,excepted_endpoints,808
 erc_slice,exceptions,12
-erc_slice,hold_slack_ns,0.011776
-erc_slice,max_delays_ns,1
-erc_slice,period_ns,1
-erc_slice,power_mw,19.9326
-erc_slice,setup_slack_ns,0.03625
-erc_slice,synth_cells,3311
+erc_slice,hold_slack_ns,0.008408
+erc_slice,max_delays_ns,0.909
+erc_slice,period_ns,0.909
+erc_slice,power_mw,20.1262
+erc_slice,setup_slack_ns,0.01587
+erc_slice,synth_cells,3299
 erc_slice,timed_endpoints,6920
-erc_slice,wire_length_um,45053.7
+erc_slice,wire_length_um,44934.9
 erc_slice_eco,bench_copies_per_kcycle,4000
 erc_slice_eco,bench_credit_loop_limit_link0_copies_per_kcycle,1000
 erc_slice_eco,bench_credit_loop_limit_link1_copies_per_kcycle,1000
@@ -86,7 +86,7 @@ erc_top,bench_credit_loop_over_link0_copies_per_kcycle,923
 erc_top,bench_credit_loop_over_link1_copies_per_kcycle,923
 erc_top,bench_credit_loop_over_link2_copies_per_kcycle,923
 erc_top,bench_credit_loop_over_link3_copies_per_kcycle,923
-erc_top,bench_cycles,15080
+erc_top,bench_cycles,15823
 erc_top,bench_decrements_per_kcycle,4000
 erc_top,bench_desc_per_kcycle,1000
 erc_top,bench_desc_to_copy_cycles,9
@@ -99,23 +99,23 @@ erc_top,bench_one_file_link1_longest_wait,3
 erc_top,bench_one_file_link2_longest_wait,3
 erc_top,bench_one_file_link3_longest_wait,3
 erc_top,bench_random_banks_txd_held_per_kcycle,0
-erc_top,bench_steady_from_ns,4607
-erc_top,bench_steady_to_ns,7607
+erc_top,bench_steady_from_ns,4521
+erc_top,bench_steady_to_ns,7251
 erc_top,bench_surplus_300_underflow_added,255
 erc_top,bench_txd_to_free_cycles,9
-erc_top,cell_area_um2,10628.2
+erc_top,cell_area_um2,10708.5
 erc_top,core_area_um2,68567.8
 erc_top,die_area_um2,69826.6
 erc_top,excepted_endpoints,290
 erc_top,exceptions,16
-erc_top,hold_slack_ns,0.002336
-erc_top,max_delays_ns,1
-erc_top,period_ns,1
-erc_top,power_mw,171.466
-erc_top,setup_slack_ns,0.026389
-erc_top,synth_cells,57339
-erc_top,timed_endpoints,39943
-erc_top,wire_length_um,722731
+erc_top,hold_slack_ns,0.004318
+erc_top,max_delays_ns,0.909
+erc_top,period_ns,0.909
+erc_top,power_mw,172.458
+erc_top,setup_slack_ns,0.027185
+erc_top,synth_cells,57675
+erc_top,timed_endpoints,40183
+erc_top,wire_length_um,696113
 erc_top_eco,bench_copies_per_kcycle,4000
 erc_top_eco,bench_credit_loop_limit_link0_copies_per_kcycle,1000
 erc_top_eco,bench_credit_loop_limit_link1_copies_per_kcycle,1000
