@@ -170,7 +170,8 @@ slice met the 700 ps budget of ``scan_in[0]`` at 1.0 GHz by 36.2 ps, with
 about 234 ps inside the slice besides the setup uncertainty. At 909 ps the
 same path misses by 55 ps with the budget held, and by 19 ps with the top
 pin's 364 ps plus a fixed 300 ps for the top's leg. Its share of 70% is
-636 ps, which leaves about 9 ps on release 2.0's inside path. The shares
+636 ps, which leaves about 9 ps on release 2.0's inside path, and the slice
+laid out again at the grade meets it (release 3.0's table below). The shares
 are those of the budgets at 1.0 ns, which were set from the legs of an
 earlier top, as the two sections after the table describe.
 
@@ -397,11 +398,12 @@ slices, and a negative margin fails ``make slice-budgets``.
 ``count_valid`` is unread at the top, ``slice_id`` is tied there and the
 test controls are held by each mode, so none of them is timed.
 
-The tables below are those of release 2.0, timed at 1.0 GHz against the
-budgets of the 1.0 ns period (600, 700, 300, 200, 400, 700 and 750 ps in
-``func``). Their margins hold for that release and that clock only, and
-``make slice-budgets`` writes them again from the flat timing of the
-grade's layouts.
+The tables below are those of release 3.0, timed at the grade's 909 ps
+against the budgets above. The least margin is 4.0 ps, on the ring
+output's minimum budget, and the least on a maximum budget is 73.4 ps, on
+``core_reset_n``. The flat timing at 1.0 GHz (section Specification clock)
+checks the same ports against the budgets of the 1.0 ns period, with no
+miss.
 
 .. include:: slice_budgets.inc
 
