@@ -702,3 +702,15 @@ layout, so a positive gap means that the flow read better.
      - not applicable
      - not applicable
      - not applicable
+   * - both
+     - release 3.0, the 1.1 GHz speed grade, ``make signoff`` at
+       ``7c7b1d4`` in a fresh clone, 84.5 min (``release_3_0.rst``)
+     - GDS, sign-off: slice PASS, top OPEN (tool row), every project check
+       PASS with the flat timing at 1.0 GHz; power 172.5 mW
+     - +27.2 ps (top), +15.9 ps (slice), flat +27.2 ps; at 1.0 GHz flat
+       +118.2 ps
+     - 0
+     - +4.3 ps (top, FF; +9.9 ps at TT), +8.4 ps (slice), flat +4.3 ps
+     - not read
+     - 427 M4.W.3 (tool), slice 0
+     - 84,769 (four slices of 4,534 and a top of 66,633), 69,827 um2 die
