@@ -135,7 +135,7 @@ The retimed port is proved equal to release 2.0's from a reset and, with
 its registers free, four cycles after power-up (``make retime-equiv``,
 which fails on a copy whose credit counter stops at one). The testbench
 (12 runs), the port's unit testbench (14 runs) and a lockstep simulation of
-both versions by a reviewer (``doc/design_review.rst``) pass.
+both versions in the review of the change (``doc/design_review.rst``) pass.
 
 Port skew
 ---------
