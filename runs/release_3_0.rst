@@ -123,7 +123,8 @@ repair at the grade, and the share over both levels stays at 6.0% of the
 25% allowed.
 
 CI: ``.ci/run`` with an empty ``HOME`` in a fresh clone passed 8 of 8
-steps at commit ``9ac85fa`` in 882 s, within the 20-minute aim.
+steps at commit ``9ac85fa`` in 882 s, and at ``aa56cd4``, this record's
+commit with the README of release 3.0, in 905 s, within the 20-minute aim.
 
 Open
 ----
