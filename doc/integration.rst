@@ -295,11 +295,11 @@ output reaches every unit and slice after the same number of registers.
 ``rst_n`` must be asserted only together with the resets of the buffer
 manager and the queue managers, so that no handle, copy, credit or
 transmit-done from before the reset survives it. After ``rst_n`` rises the
-block clears its counters by a sweep of 128 cycles, and ``desc_ready``
-rises at most 140 cycles after ``rst_n`` rises. Until then ``desc_ready``
-and every ``txdN_ready`` stay low. ``copyN_credit`` is ignored until the
-sweep has ended, and a queue manager returns no credit before its first copy
-after the reset (interface chapter, section Copy link credits).
+block clears its counters by a sweep of 128 cycles. ``desc_ready`` and
+every ``txdN_ready`` stay low until then, and rise at most 140 cycles after
+``rst_n`` rises. ``copyN_credit`` is ignored until the sweep has ended, and
+a queue manager returns no credit before its first copy after the reset
+(interface chapter, section Copy link credits).
 Each copy link starts again with its full credits, 16 in release 1.3 and 12
 in release 1.4.
 
@@ -314,11 +314,9 @@ The ring host drives ``ring_in`` and reads ``ring_out`` on ``ring_clk``. It
 sends a request of five flits only when no earlier request is outstanding,
 that is after the response of the previous one has left ``ring_out``. A
 request to node 5, 6 or 7 is taken off the ring without a response, so the
-host addresses nodes 0 to 4 only. With the core out of reset and the
-addressed slice's copy link holding credits, a response begins at
-``ring_out`` within 60 ``ring_clk`` cycles of the last flit of its request.
-A node-table access waits behind the walks queued ahead of it, so a copy
-link left without credits delays it without bound.
+host addresses nodes 0 to 4 only. The interface chapter (section Ring)
+bounds the time to the response and gives the cases that the bound leaves
+out.
 
 After a ring reset the host waits until the fifth ``ring_clk`` edge after
 ``ring_rst_n`` rises before it sends the first flit. A packet begun earlier

@@ -187,7 +187,7 @@ address ``w[7:0]``.
      - Meaning
    * - ``count``
      - 4:0
-     - Copies this slice makes of the group, 0 to 31 (16 or fewer in use)
+     - Copies this slice makes of the group, 0 to 31
    * - ``first``
      - 14:5
      - Index of the first node
@@ -253,9 +253,9 @@ high returns one. The number of credits is that of the revision:
      - 12
 
 A copy is held by the queue manager from the cycle in which ``copyN_valid``
-is high until the cycle in which ``copyN_credit`` returns a credit for it. A
-copy that arrives while the queue manager already holds the revision's
-number of copies of its link is a fault of the block. Releases 1.4 and 2.0
+is high up to and including the cycle in which ``copyN_credit`` returns a
+credit for it. A copy that arrives while the queue manager already holds
+the revision's number of copies of its link is a fault of the block. Releases 1.4 and 2.0
 change nothing else at the ports, the copy format or the order of copies.
 
 After a core reset a queue manager returns no credit before it has received
@@ -444,7 +444,10 @@ Requests that meet
        it the new
    * - A ring access during a core reset
      - Completes if it was acknowledged, else is answered as aborted. An
-       aborted access carries zero data and has not changed the table
+       access is acknowledged once its table read or write, or its register
+       access, has been made, so a node-table access whose marker the reset
+       clears from the walk queue is answered as aborted. An aborted access
+       carries zero data and has not changed the table
 
 Ring
 ----
@@ -482,23 +485,28 @@ idle cycle.
 Flits 1 to 4 carry data bits 15:0, 31:16, 47:32 and 63:48. A read request
 carries zero data. A node takes each request addressed to it off the ring,
 performs it, and then sends a response with the request's header fields,
-``response`` set, and the word read (for a read) or the word written (for a
+``response`` set, and the word read (for a read) or the request's word (for a
 write). Every other packet is passed on unchanged. The top's node, the last on
 the ring, takes off every request that it does not serve, so a request for
 a node that does not exist, or for a node that is still serving an earlier
 one, produces nothing at ``ring_out``. The host sends a request only
-when no earlier request is outstanding.
+when no earlier request is outstanding. ``ring_clk`` may stop while no ring
+access is outstanding.
 
-With the core out of reset, and the addressed slice's copy link holding
-credits, the response to a table or register access begins at ``ring_out``
-within 60 ``ring_clk`` cycles of the last flit of its request at
-``ring_in``. A node-table access waits for its marker, which waits for the
-walks queued ahead of it, so a stalled copy link delays it without bound.
+With the core out of reset, the response to a table or register access
+begins at ``ring_out`` within 60 ``ring_clk`` cycles of the last flit of its
+request at ``ring_in``. For a node-table access the bound holds when the
+walks queued ahead of it in the slice hold 16 copies or fewer each and the
+slice's copy link sends one copy a cycle, because the access waits for its
+marker, which waits for those walks. A stalled copy link delays it without
+bound. After a ring reset, a table access of a slice that is still
+completing one taken before the reset is served once that access has
+completed, outside the 60-cycle bound.
 
 A table access reads or writes one whole 64-bit word, that is two adjacent
 entries, in one maintenance slot. A slice has no registers. Space 2 and 3 of
 a slice, and space 0, 1 and 3 of the top, answer with zero data and write
-nothing.
+nothing. These accesses, and register accesses, take no maintenance slot.
 
 .. list-table:: Top registers (node 4, space 2)
    :header-rows: 1
@@ -534,9 +542,9 @@ A core reset (``rst_n``) clears every register on ``clk`` in both levels and
 then clears every counter by a sweep of 128 cycles. ``desc_ready`` and every
 ``txdN_ready`` stay low, and ``copyN_valid`` and ``freeN_valid`` low, from
 the fourth ``clk`` edge after ``rst_n`` falls until the sweep ends.
-``desc_ready`` rises at most 140 cycles after ``rst_n`` rises. The tables
-keep their contents. The ring keeps running, and a ring access that the core
-had not acknowledged is answered as aborted.
+``desc_ready`` and every ``txdN_ready`` rise at most 140 cycles after
+``rst_n`` rises. The tables keep their contents. The ring keeps running, and
+a ring access that the core had not acknowledged is answered as aborted.
 
 A ring reset (``ring_rst_n``) clears every register on ``ring_clk``.
 ``ring_out_valid`` is low from the fifth ``ring_clk`` edge after
@@ -568,9 +576,9 @@ slice's walk queue is empty and the link has a credit, against a bound of
 
 The transmit-done-to-free latency is counted from the edge at which the east
 port register takes the last transmit-done of a handle to the edge at which
-the west free port register takes the handle. It is 9 cycles with the bank
-idle, also when the previous decrement of the same handle transferred one
-or two cycles earlier, against a bound of 10.
+the west free port register takes the handle. The bank is idle when it
+holds no update of another handle. The latency is then 9 cycles at every
+spacing of the handle's own decrements, against a bound of 10.
 
 Slice ports
 -----------
@@ -666,11 +674,13 @@ zero when the slice makes no copy), so the count report has a fixed
 latency. A cycle with ``in_slot`` high has ``in_desc_valid`` low.
 
 Every descriptor takes one walk credit of every slice. The slice returns it
-on ``walk_credit`` when its walk leaves the walk queue, or, for a descriptor
-with no copy in the slice, after its lookup. The walk queue has 16 entries,
-of which 15 are the ingress's credits and one is kept for a slot marker.
+on ``walk_credit`` after the lookup for a descriptor with no copy in the
+slice, and otherwise when its walk leaves the walk queue, that is, when the
+walker starts it, whether or not its link has a copy credit. The walk queue
+has 16 entries, of which 15 are the ingress's credits and one is kept for a
+slot marker.
 
-A slice with a ring access raises ``slot_req`` once. In the slot granted to
+A slice with a table access raises ``slot_req`` once. In the slot granted to
 it, a head-table access is made at once in the lookup stage. A node-table
 access enters the walk queue as a marker in the requesting slice only, in
 the entry kept for it, and the walker spends one cycle there on the access.
