@@ -113,10 +113,10 @@ This is a requirement on the chip: supply bumps of each net over the whole
 block at a pitch of 54 um in both directions, 24 of each net, each with a
 pad of at least 16 um square on M9. The block is signed off with that feed.
 A pad is drawn as a feed point on every crossing of its own net's M8 and M9
-straps under it, 207 points for ``VDD`` and 207 for ``VSS`` in the release
-run (``runs/release_1_0.rst``). A single point at each bump's centre would add a
-spreading drop in the mesh around the point, which a pad that covers
-several straps of its net does not have.
+straps under it, which gives 207 points for ``VDD`` and 207 for ``VSS``, a
+design value set by the outline, the bumps and the strap pitch. A single
+point at each bump's centre would add a spreading drop in the mesh around
+the point, which a pad that covers several straps of its net does not have.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +144,8 @@ sparser or smaller bumps must analyse the drop again with its own.
 
 The static drop limit of 3% per rail is shared between the levels. A slice
 may drop 0.5% and the top 2.5%, with 4 mW for each active SRAM, an estimate
-since the memories are abstract models. In the release run the slice drops
-0.17% and the top 2.24%, and the two levels together 2.29% on ``VDD`` and
-2.41% on ``VSS`` (``runs/release_1_0.rst``).
-The drop figures are estimates, since the register files are abstract
-models.
+since the memories are abstract models. The README gives the drop of each
+level and of both together for the release that the views hold.
 
 Clocks
 ------
@@ -181,61 +178,17 @@ block, so the chip need not relate them. The top's tree delays its own
 registers by the slices' insertion delay, so that the registers on both
 sides of each slice port lie within 30 ps of their mean.
 
-The table gives the mean clock arrival at each level's registers, counted
-from the level's clock pin, in the functional mode (the shift mode has the
-same tree). Sign-off's figures come from the last sign-off run of each
-level in the release run, whose GDS is the one that the views hold. The
-views' figures come from ``make views`` of the release run
-(``runs/release_1_0.rst``), on the layout flow's extraction, which puts the
-arrival 4 to 7% earlier than sign-off's own.
-
-.. list-table:: Mean clock arrival at the registers
-   :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
-
-   * - Level and clock
-     - SS, sign-off
-     - TT, sign-off
-     - FF, sign-off
-     - SS, views
-     - TT, views
-     - FF, views
-   * - ``erc_top``, ``clk``
-     - 327 ps
-     - 245 ps
-     - 199 ps
-     - 306 ps
-     - 232 ps
-     - 189 ps
-   * - ``erc_top``, ``ring_clk``
-     - 199 ps
-     - 150 ps
-     - 122 ps
-     - 188 ps
-     - 142 ps
-     - 116 ps
-   * - ``erc_slice``, ``clk``
-     - 205 ps
-     - 151 ps
-     - 121 ps
-     - 193 ps
-     - 143 ps
-     - 115 ps
-   * - ``erc_slice``, ``ring_clk``
-     - 103 ps
-     - 76 ps
-     - 61 ps
-     - 97 ps
-     - 72 ps
-     - 58 ps
+The README gives sign-off's mean clock arrival at each level's registers,
+counted from the level's clock pin, for the release that the views hold.
+The shift mode has the same tree as the functional one.
 
 The port budgets of the top count from this mean arrival, so the chip's
 budget for a path into or out of the block counts from that arrival, not
 from the ``clk`` pin. The chip's clock tree must therefore be balanced
 between the neighbours' registers and the block's registers, which lie
-327 ps (SS) to 199 ps (FF) behind the ``clk`` pin. The timing models carry
-the arrival in their arcs, since they are written with the tree
-propagated.
+behind the ``clk`` pin by that arrival. The timing models carry the arrival
+in their arcs, since they are written with the tree propagated, a few
+percent earlier than sign-off's figure because of their extraction.
 
 Copy links
 ----------
@@ -438,18 +391,7 @@ them.
 Sign-off state
 --------------
 
-``erc_slice`` is signed off (SIGNOFF PASS). ``erc_top`` is routed with no
-router violation and is not signed off. Its last sign-off run passes
-equivalence, the RTL match, crossings, structure, gate simulation, LVS,
-routing and the grid, and misses the items that ``signoff/pending`` lists
-with their figures: setup at ``SS`` by 121 ps in the transmit-done hold
-loop, two slew pins, the skew of the slice reset registers at the ports,
-the static drop of the bank strip (14.8% on VDD against 2.5%), M4 width
-markers at the west edge of ``u_slice2``, and the mutant score. The flat
-bus timing of the bus plan chapter comes from the run before it, whose
-worst setup was -77.3 ps on the same loop, and was run in the functional
-mode only.
-
-The views hold the layouts of those sign-off runs, with the same GDS. The
-top's slow model gives ``clk`` a minimum period of 1,119 ps, above the
-1,000 ps period of that layout, which reflects that setup miss.
+The README gives the sign-off state of each level for the release that the
+views hold, with every item that it misses and its figure. The views of a
+release are written from the layouts that its sign-off runs judged, with
+the same GDS.
