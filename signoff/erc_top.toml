@@ -22,7 +22,7 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# The supply bumps are the chip's: 36 of each net, 54 um apart in both
+# The supply bumps are the chip's: 24 of each net, 54 um apart in both
 # directions over the die, each a pad of 16 um on M9. A pad is drawn as a
 # feed point on every crossing of its net's M8 and M9 straps under it,
 # because a single point at the pad's centre would put a spreading drop
