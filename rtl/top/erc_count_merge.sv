@@ -80,4 +80,28 @@ module erc_count_merge (
     assign inc_count[b] = {1'b0, copy_near} + 7'(copy_far[0]) + 7'(copy_far[1]);
   end
 
+`ifndef SYNTHESIS
+  // invariant checks
+  logic reset_seen;
+
+  // The checks start at the first edge with the reset asserted. Before it,
+  // a run from a random start holds values that no reset has cleared.
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // every descriptor gets a report from every slice
+  report_near : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    count_valid[0] == line_valid[3] && count_valid[1] == line_valid[3])
+    else $error("report of slice 0 or 1 not beside stage 3 of the handle line");
+
+  report_far : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    count_valid[2] == line_valid[4] && count_valid[3] == line_valid[4])
+    else $error("report of slice 2 or 3 not beside stage 4 of the handle line");
+`endif
+
 endmodule

@@ -188,4 +188,36 @@ module erc_ingress #(
     in_desc_data <= port_data;
   end
 
+`ifndef SYNTHESIS
+  // invariant checks
+  logic reset_seen;
+
+  // The checks start at the first edge with the reset asserted. Before it,
+  // a run from a random start holds values that no reset has cleared.
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // a descriptor never takes a credit that is not there, and never meets a slot
+  for (genvar k = 0; k < 4; k++) begin : g_walk_check
+    walk_credit_kept : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+      !(port_valid && walk_credits[k] == '0 && !walk_credit[k]))
+      else $error("descriptor accepted without a walk credit of slice %0d", k);
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_check
+    bank_credit_kept : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+      !(bank_take[b] && bank_credits[b] == '0 && !inc_credit[b]))
+      else $error("descriptor accepted without an increment credit of bank %0d", b);
+  end
+
+  slot_alone : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    !(in_slot && in_desc_valid))
+    else $error("maintenance slot and descriptor in one cycle");
+`endif
+
 endmodule

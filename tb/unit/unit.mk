@@ -143,3 +143,55 @@ late-read-%: $(SLICE_UNIT_BUILD)/erc_slice_tb $(TB_BUILD)/bank/depth$(LATE_READ_
 	  echo "MISSED $*: no assertion of $(call late_read_unit,$*) failed, $$log"; \
 	  exit 1; \
 	fi
+
+# Each patch breaks one invariant of the design. The target builds a
+# testbench on a patched copy of rtl/ and fails unless the assertion of that
+# name stops the run; the same testbench on the unchanged RTL must pass first.
+INVARIANT_BUILD := $(UNIT_BUILD)/invariant
+INVARIANT_FAULTS := report_near report_far walk_credit_kept bank_credit_kept slot_alone skid_room
+invariant_bench = $(if $(filter skid_room,$(1)),erc_txd_port_tb,$(if $(filter bank_credit_kept,$(1)),erc_tb,erc_top_smoke_tb))
+invariant_clean = $(if $(filter skid_room,$(1)),$(TXD_UNIT_BUILD)/erc_txd_port_tb,$(if $(filter bank_credit_kept,$(1)),$(TB_BUILD)/verilator/erc_tb,$(TOP_SMOKE_BUILD)/erc_top_smoke_tb))
+invariant_arguments = $(if $(filter skid_room,$(1)),+test=withheld +dec_credits=4,$(if $(filter bank_credit_kept,$(1)),+test=free_burst +seed=6 +period_ns=$(TB_PERIOD_NS),))
+invariant_sources = $(if $(filter skid_room,$(1)),$(2)/rtl/top/erc_txd_port.sv tb/unit/erc_txd_port_tb.sv,\
+  $(addprefix $(2)/,$(TB_MODELS) $(TB_RTL)) $(if $(filter bank_credit_kept,$(1)),$(TB_BENCH) $(TB_MONITORS),tb/unit/erc_top_smoke_tb.sv))
+
+.PHONY: check-invariants
+
+check-invariants:
+	@fired=""; missed=""; \
+	for fault in $(INVARIANT_FAULTS); do \
+	  if $(MAKE) --no-print-directory invariant-$$fault; then \
+	    fired="$$fired $$fault"; \
+	  else \
+	    missed="$$missed $$fault"; \
+	  fi; \
+	done; \
+	echo "fired:$${fired:- none}"; \
+	echo "missed:$${missed:- none}"; \
+	[ -z "$$missed" ]
+
+invariant-%: $(TOP_SMOKE_BUILD)/erc_top_smoke_tb $(TXD_UNIT_BUILD)/erc_txd_port_tb $(TB_BUILD)/verilator/erc_tb
+	@copy=$(INVARIANT_BUILD)/$*; \
+	clean_log=$$copy/clean.log; \
+	log=$$copy/run.log; \
+	rm -rf $$copy; \
+	mkdir -p $$copy; \
+	cp -r rtl $$copy/rtl; \
+	if ! patch -s -p1 -d $$copy < tests/cases/invariant_$*.patch; then \
+	  echo "MISSED $*: tests/cases/invariant_$*.patch does not apply"; \
+	  exit 1; \
+	fi; \
+	$(call invariant_clean,$*) $(call invariant_arguments,$*) > $$clean_log 2>&1; \
+	if [ $$? -ne 0 ] || [ "$$(grep -v '^- ' $$clean_log | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "MISSED $*: the unchanged RTL fails the same run, $$clean_log"; \
+	  exit 1; \
+	fi; \
+	$(call unit_verilate,$(call invariant_bench,$*),$$copy/bench,$(call invariant_sources,$*,$$copy)); \
+	$$copy/bench/$(call invariant_bench,$*) $(call invariant_arguments,$*) > $$log 2>&1; \
+	line=$$(grep -m 1 -E 'Assertion failed in [^ ]*\.$*:' $$log); \
+	if [ -n "$$line" ]; then \
+	  echo "FIRED $*: $${line#*Assertion failed in }"; \
+	else \
+	  echo "MISSED $*: assertion $* did not fail, $$log"; \
+	  exit 1; \
+	fi
