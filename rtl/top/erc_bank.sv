@@ -9,6 +9,8 @@ module erc_bank #(
   input  logic [13:0]      inc_handle,
   input  logic [6:0]       inc_count,
   output logic             inc_credit,
+  input  logic [2:0]       stage_valid,
+  input  logic [2:0][11:0] stage_key,
 
   input  logic [3:0]       dec_valid,
   input  logic [3:0][13:0] dec_handle,
@@ -46,6 +48,10 @@ module erc_bank #(
   logic [3:0]             lane_valid;
   logic [3:0][13:0]       lane_handle;
   logic [3:0][11:0]       lane_key;
+  logic                   match_inc_valid;
+  logic [11:0]            match_inc_key;
+  logic [4:0]             coming_valid;
+  logic [4:0][11:0]       coming_key;
 
   logic [3:0]             in_flight;
   logic [2:0]             flight_count;
@@ -131,7 +137,9 @@ module erc_bank #(
     .entry_valid       (entry_valid),
     .allocations       (allocations),
     .lane_leader       (lane_leader),
-    .match_leader      (match_leader)
+    .match_leader      (match_leader),
+    .match_inc_valid   (match_inc_valid),
+    .match_inc_key     (match_inc_key)
   );
 
   erc_bank_flow #(
@@ -151,6 +159,14 @@ module erc_bank #(
     .occupancy         (occupancy)
   );
 
+  // Increments still on their way to the cache: stages 3 to 5 of the count
+  // merge's handle line, the increment register and the match register. With
+  // the bank idle, in an RMW's pending cycle they hold the descriptors
+  // accepted at the transfer edge of its last transmit-done or up to four
+  // edges before.
+  assign coming_valid = {match_inc_valid, inc_valid, stage_valid};
+  assign coming_key = {match_inc_key, inc_handle[13:2], stage_key};
+
   for (genvar s = 0; s < 4; s++) begin : g_sram
     erc_bank_rmw #(
       .FILE (s)
@@ -164,6 +180,8 @@ module erc_bank #(
       .issue_key     (issue_key[s]),
       .issue_delta   (issue_delta[s]),
       .issue_has_inc (issue_has_inc[s]),
+      .coming_valid  (coming_valid),
+      .coming_key    (coming_key),
       .sweep_active  (sweep_active),
       .sweep_address (sweep_address),
       .in_flight     (in_flight[s]),

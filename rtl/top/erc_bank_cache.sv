@@ -23,7 +23,9 @@ module erc_bank_cache #(
   output logic [CACHE_DEPTH-1:0] entry_valid,
   output logic [2:0]             allocations,
   output logic [3:0]             lane_leader,
-  output logic [4:0]             match_leader
+  output logic [4:0]             match_leader,
+  output logic                   match_inc_valid,
+  output logic [11:0]            match_inc_key
 );
 
   // inputs 0 to 3 are the lane registers, input 4 the increment
@@ -154,6 +156,9 @@ module erc_bank_cache #(
     match_hit <= hit;
     match_forward <= forward;
   end
+
+  assign match_inc_valid = match_valid[INC];
+  assign match_inc_key = match_key[INC];
 
   // summaries for the issue select
   always_ff @(posedge clk) begin

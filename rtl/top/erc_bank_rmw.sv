@@ -11,6 +11,8 @@ module erc_bank_rmw #(
   input  logic [9:0]         issue_key,
   input  logic [9:0]         issue_delta,
   input  logic               issue_has_inc,
+  input  logic [4:0]         coming_valid,
+  input  logic [4:0][11:0]   coming_key,
 
   input  logic               sweep_active,
   input  logic [6:0]         sweep_address,
@@ -34,6 +36,7 @@ module erc_bank_rmw #(
   logic               positive;
   logic               above;
   logic [7:0]         new_count;
+  logic [4:0]         coming_hit;
   logic               write_enable;
   logic [6:0]         write_address;
   logic [63:0]        write_data;
@@ -68,9 +71,16 @@ module erc_bank_rmw #(
   assign above = sum > 11'sd255;
   assign new_count = above ? 8'hff : positive ? sum[7:0] : 8'h00;
 
-  // a zero frees the handle once: only a live counter or an entry holding an
-  // increment can free, so a surplus decrement of a free handle frees nothing
-  assign free_push = pending_valid & ~positive & ((old_count != 8'd0) | pending_has_inc);
+  // A zero frees the handle once: only a live counter or an entry holding an
+  // increment can free, so a surplus decrement of a free handle frees nothing.
+  // Nor does a zero free while an increment of the handle is on its way to
+  // the cache, because the increment counts first. Its own RMW frees the
+  // handle when it nets to zero.
+  for (genvar k = 0; k < 5; k++) begin : g_coming
+    assign coming_hit[k] = coming_valid[k] & (coming_key[k] == {pending_key, 2'(FILE)});
+  end
+
+  assign free_push = pending_valid & ~positive & ((old_count != 8'd0) | pending_has_inc) & ~|coming_hit;
   assign free_key = {pending_key, 2'(FILE)};
 
   // write stage, or the counter sweep after reset

@@ -10,7 +10,10 @@ module erc_count_merge (
 
   output logic [3:0]       inc_valid,
   output logic [3:0][13:0] inc_handle,
-  output logic [3:0][6:0]  inc_count
+  output logic [3:0][6:0]  inc_count,
+
+  output logic [3:0][2:0]  stage_valid,
+  output logic [2:0][11:0] stage_key
 );
 
   // Slices 0 and 1 report beside stage 3 of the handle line, slices 2 and 3
@@ -43,6 +46,15 @@ module erc_count_merge (
     for (int s = 1; s < HANDLE_STAGES; s++) begin
       line_handle[s] <= line_handle[s-1];
     end
+  end
+
+  // stages 3 to 5 for the banks' free decisions
+  for (genvar k = 0; k < 3; k++) begin : g_stage
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign stage_valid[b][k] = line_valid[3+k] & (line_handle[3+k][1:0] == 2'(b));
+    end
+
+    assign stage_key[k] = line_handle[3+k][13:2];
   end
 
   // report registers, then slices 0 and 1 one cycle more

@@ -110,6 +110,8 @@ module erc_top #(
   logic [3:0][13:0]  inc_handle;
   logic [3:0][6:0]   inc_count;
   logic [3:0]        inc_credit;
+  logic [3:0][2:0]   stage_valid;
+  logic [2:0][11:0]  stage_key;
 
   logic [3:0]        txd_valid;
   logic [3:0][13:0]  txd_handle;
@@ -418,7 +420,9 @@ module erc_top #(
     .count       (slice_count),
     .inc_valid   (inc_valid),
     .inc_handle  (inc_handle),
-    .inc_count   (inc_count)
+    .inc_count   (inc_count),
+    .stage_valid (stage_valid),
+    .stage_key   (stage_key)
   );
 
   // transmit-done links
@@ -455,6 +459,8 @@ module erc_top #(
     .inc_handle    (inc_handle[0]),
     .inc_count     (inc_count[0]),
     .inc_credit    (inc_credit[0]),
+    .stage_valid   (stage_valid[0]),
+    .stage_key     (stage_key),
     .dec_valid     (dec_valid[0]),
     .dec_handle    (dec_handle),
     .dec_credit    (dec_credit[0]),
@@ -476,6 +482,8 @@ module erc_top #(
     .inc_handle    (inc_handle[1]),
     .inc_count     (inc_count[1]),
     .inc_credit    (inc_credit[1]),
+    .stage_valid   (stage_valid[1]),
+    .stage_key     (stage_key),
     .dec_valid     (dec_valid[1]),
     .dec_handle    (dec_handle),
     .dec_credit    (dec_credit[1]),
@@ -497,6 +505,8 @@ module erc_top #(
     .inc_handle    (inc_handle[2]),
     .inc_count     (inc_count[2]),
     .inc_credit    (inc_credit[2]),
+    .stage_valid   (stage_valid[2]),
+    .stage_key     (stage_key),
     .dec_valid     (dec_valid[2]),
     .dec_handle    (dec_handle),
     .dec_credit    (dec_credit[2]),
@@ -518,6 +528,8 @@ module erc_top #(
     .inc_handle    (inc_handle[3]),
     .inc_count     (inc_count[3]),
     .inc_credit    (inc_credit[3]),
+    .stage_valid   (stage_valid[3]),
+    .stage_key     (stage_key),
     .dec_valid     (dec_valid[3]),
     .dec_handle    (dec_handle),
     .dec_credit    (dec_credit[3]),

@@ -32,6 +32,8 @@ module erc_bank_tb;
     .inc_handle    (inc_handle),
     .inc_count     (inc_count),
     .inc_credit    (inc_credit),
+    .stage_valid   (3'b000),
+    .stage_key     ('0),
     .dec_valid     (dec_valid),
     .dec_handle    (dec_handle),
     .dec_credit    (dec_credit),
