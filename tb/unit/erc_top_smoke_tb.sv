@@ -376,6 +376,185 @@ module erc_top_smoke_tb;
     errors++;
   endtask
 
+  // One case of a handle sent again: descriptors of the handle at given edges
+  // (group 7 makes one copy on every link, group 8 none), transmit-dones of it
+  // at given edges on the links of a mask, and the edges of its frees expected.
+  // The case drives the links itself.
+  task automatic reused_handle_case(input int handle, input int desc_at [int], input logic [3:0] txd_at [int],
+                                    input int want [$], input string name, output bit ok);
+    int start;
+    int last;
+    int got [$];
+    int copies;
+    int copies_want;
+
+    copies = 0;
+    copies_want = 0;
+    foreach (desc_at[e]) begin
+      copies_want += (desc_at[e] == 7) ? 4 : 0;
+    end
+    last = want[want.size() - 1] + 30;
+    ok = 1'b1;
+
+    // one pass a cycle, after the edge, so the bench's drivers take the
+    // requests at the falling edge and transfer them at the next edge
+    @(posedge clk);
+    #0.25;
+    start = cycle;
+    for (int e = start; e < start + last; e++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (copy_valid[k]) begin
+          copy_t c;
+          c = copy_data[k];
+          if (c.handle != 14'(handle)) begin
+            $error("%s: copy of handle %0d on link %0d", name, c.handle, k);
+            ok = 1'b0;
+          end
+          copies++;
+          credits_owed[k]++;
+        end
+        if (free_valid[k]) begin
+          if (free_handle[k] != 14'(handle)) begin
+            $error("%s: handle %0d freed", name, free_handle[k]);
+            ok = 1'b0;
+          end
+          got.push_back(e - start);
+        end
+      end
+
+      if (desc_at.exists(e + 1 - start)) begin
+        desc_queue.push_back(descriptor(1'b1, handle, desc_at[e + 1 - start], 0));
+      end
+      if (txd_at.exists(e + 1 - start)) begin
+        for (int k = 0; k < 4; k++) begin
+          if (txd_at[e + 1 - start][k]) begin
+            txd_queue[k].push_back(handle);
+          end
+        end
+      end
+
+      @(posedge clk);
+      #0.25;
+      if (desc_at.exists(e + 1 - start) && (desc_queue.size() != 0 || accepted_at[handle] != e + 1)) begin
+        $error("%s: descriptor not accepted at edge %0d", name, e + 1 - start);
+        ok = 1'b0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (txd_queue[k].size() != 0) begin
+          $error("%s: transmit-done on link %0d not taken at edge %0d", name, k, e + 1 - start);
+          ok = 1'b0;
+        end
+      end
+    end
+
+    if (copies != copies_want) begin
+      $error("%s: %0d copies, expected %0d", name, copies, copies_want);
+      ok = 1'b0;
+    end
+    if (got != want) begin
+      string text;
+      text = "";
+      foreach (got[n]) begin
+        text = $sformatf("%s %0d", text, got[n]);
+      end
+      text = {text, ", expected"};
+      foreach (want[n]) begin
+        text = $sformatf("%s %0d", text, want[n]);
+      end
+      $error("%s: frees at edges%s", name, text);
+      ok = 1'b0;
+    end
+  endtask
+
+  // A descriptor of a handle whose copies are still out. Descriptor A of the
+  // handle at edge 2 makes four copies, three of whose transmit-dones come
+  // back at edges 34 to 36. Descriptor B of the handle follows at edge t = 62,
+  // and A's last transmit-done (or all four) transfers at t + offset. B counts
+  // from t, so a transmit-done at t or later leaves one free, nine cycles after
+  // B's last transmit-done (at t + 35 to t + 38), or 15 cycles after B when B
+  // makes no copy. One before t frees A nine cycles after it, then B on its
+  // own. Last, a descriptor without copies at t and one with copies k edges
+  // later, which takes over its free for k up to 6. The bench's monitors are
+  // off meanwhile, since they take every handle to be freed once.
+  task automatic reused_handle_frees();
+    localparam int T = 62;
+    int trials;
+    int passed;
+    int handle;
+    bit ok;
+
+    trials = 0;
+    passed = 0;
+    handle = 7000;
+    wait_quiet(1000);
+    judging = 1'b0;
+    for (int b_copies = 1; b_copies >= 0; b_copies--) begin
+      for (int all_four = 0; all_four <= 1; all_four++) begin
+        for (int offset = -3; offset <= 6; offset++) begin
+          int          desc_at [int];
+          logic [3:0]  txd_at [int];
+          int          want [$];
+
+          desc_at.delete();
+          txd_at.delete();
+          want.delete();
+          desc_at[2] = 7;
+          desc_at[T] = b_copies ? 7 : 8;
+          if (all_four) begin
+            txd_at[T + offset] = 4'b1111;
+          end else begin
+            txd_at[T - 28] = 4'b0001;
+            txd_at[T - 27] = 4'b0010;
+            txd_at[T - 26] = 4'b0100;
+            txd_at[T + offset] = 4'b1000;
+          end
+          if (b_copies) begin
+            for (int k = 0; k < 4; k++) begin
+              txd_at[T + 35 + k] = 4'(1 << k);
+            end
+          end
+          if (offset < 0) begin
+            want.push_back(T + offset + 9);
+          end
+          want.push_back(b_copies ? T + 38 + 9 : T + 15);
+          reused_handle_case(handle, desc_at, txd_at, want,
+                             $sformatf("handle %0d, B %0s copies, %0s at t%0s%0d", handle,
+                                       b_copies ? "with" : "without", all_four ? "all four transmit-dones" : "last transmit-done",
+                                       offset < 0 ? "-" : "+", offset < 0 ? -offset : offset), ok);
+          trials++;
+          passed += ok;
+          handle += 5;
+        end
+      end
+    end
+    for (int later = 1; later <= 8; later++) begin
+      int          desc_at [int];
+      logic [3:0]  txd_at [int];
+      int          want [$];
+
+      desc_at.delete();
+      txd_at.delete();
+      want.delete();
+      desc_at[T] = 8;
+      desc_at[T + later] = 7;
+      for (int k = 0; k < 4; k++) begin
+        txd_at[T + later + 35 + k] = 4'(1 << k);
+      end
+      if (later > 6) begin
+        want.push_back(T + 15);
+      end
+      want.push_back(T + later + 38 + 9);
+      reused_handle_case(handle, desc_at, txd_at, want,
+                         $sformatf("handle %0d, no copies at t, four copies at t+%0d", handle, later), ok);
+      trials++;
+      passed += ok;
+      handle += 5;
+    end
+    judging = 1'b1;
+    $display("reused handle: %0d of %0d cases freed as specified", passed, trials);
+    errors += trials - passed;
+  endtask
+
   // watchdog
   initial begin
     #400us;
@@ -523,6 +702,8 @@ module erc_top_smoke_tb;
     end
     credit_paused[3] = 1'b0;
     wait_quiet(1000);
+
+    reused_handle_frees();
 
     // a request for a node that does not exist leaves the ring without an answer
     answer_seen = 1'b0;
