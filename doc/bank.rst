@@ -190,6 +190,19 @@ written byte is replicated into all eight byte positions and the mask
 selects one. The register file's read data are used only in the cycle after
 a read.
 
+A zero frees nothing while an increment of the same handle is still on its
+way to the cache. Each file compares its pending key with five registers
+that an increment passes in its last five cycles before the cache: stages 3
+to 5 of the handle line of ``erc_count_merge``, which reach the bank on
+``stage_valid`` (one bit per stage, already decoded for the bank) and
+``stage_key`` (``handle[13:2]`` of each stage), the increment register and
+the increment input of the match register. On a match the RMW writes the
+zero and withholds the free, and the increment's own RMW frees the handle
+if it nets to zero there (plan chapter, Ordering rule). The compares start
+at registers and are ready long before the read data, so they add at most
+one input of the last gate to the path from the read data to the free
+queue.
+
 When the previous decrement of the handle is one edge ahead, the later one
 forwards to the entry that the earlier one takes at edge 3 and merges into
 it at edge 4. The merge keeps the entry from issuing at edge 4, so it issues
@@ -711,6 +724,12 @@ bank ahead of the last decrement (section Decrement credit loop).
      - 10
    * - Descriptor with no copies, from the west port register
      - Edge 15
+     - none
+   * - Last decrement of an earlier descriptor's copies, transferred at the
+       acceptance of a descriptor of the handle with no copies or up to six
+       cycles after it
+     - Edge 15 from that descriptor's west port register, 9 to 15 cycles
+       after the decrement
      - none
    * - Decrement that waits for a credit, or behind a transfer for a busy
        bank on its link

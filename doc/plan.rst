@@ -309,20 +309,56 @@ skew at the slice ports.
 Ordering rule
 -------------
 
-The increment of a descriptor must reach its bank's cache before any
-decrement of its copies. The increment path has a fixed length and never
-stalls, because a descriptor is accepted only with an increment credit for
-the bank of its handle. The increment loads the match register at edge 9
-and enters the cache at edge 10.
+A descriptor counts from the edge at which it is accepted, ahead of every
+transmit-done of its handle transferred at that edge or later. The rule
+covers the transmit-dones of its own copies and those of an earlier
+descriptor of the handle whose copies are still out. The increment path has
+a fixed length and never stalls, because a descriptor is accepted only with
+an increment credit for the bank of its handle. The increment loads the
+match register at edge 9 and enters the cache at edge 10.
 
 The earliest copy leaves the east port register at edge 9. A queue manager
 that registers it at edge 10 and returns its transmit-done in the next cycle
 gives a transmit-done at the east port register at edge 11, which enters the
-cache at edge 15. The rule asks for one cycle between the two and the
-pipeline gives five, a margin of four cycles. A stall on the copy or
-decrement side only adds to it. An increment and decrements of one handle
-that reach a bank in the same cycle are combined into one change before the
-cache, and the entry records that it holds an increment.
+cache at edge 15. For its own copies the rule asks for one cycle between the
+two and the pipeline gives five, a margin of four cycles. A stall on the
+copy or decrement side only adds to it.
+
+A transmit-done of an earlier descriptor's copy can transfer at any edge. One
+transferred at edge 5 or later is compared in the match stage at most one
+cycle before the increment, so the two join one group, the increment
+forwards to it, or it hits the increment's entry. One transferred at edges 0
+to 4 reaches the cache ahead of the increment, and with the bank idle its
+RMW is pending at its own edge 5, which is edge 5 to 9 of the increment. The bank keeps such a zero from freeing the
+handle. Each RMW compares its key with the five places that an increment
+passes in those cycles, stages 3 to 5 of the handle line, the increment
+register and the match register, and a zero whose key matches one of them is
+written but not freed. The increment then reaches an entry that issues
+after that write, and its RMW frees the handle if the counter nets to zero
+there. Otherwise the last transmit-done of the new copies frees it.
+
+In the pending cycle of an RMW of an idle bank the five places hold exactly
+the descriptors accepted at the transfer edge of its last transmit-done or
+in the four edges before it. A transmit-done transferred before the
+acceptance therefore frees the handle, and the descriptor then counts and
+frees on its own. An increment past edge 9 is already in the RMW's entry
+or in an entry that issued before it, because one waiting entry at
+most is kept per handle and a hit on an entry that has just issued takes a
+new one.
+
+Two orders are free, and the interface states both. A transmit-done that
+waited for a credit, or in a busy bank, may be counted after a descriptor
+of its handle accepted after its transfer, and the handle is then freed
+once, after that descriptor's copies. A descriptor without copies has its
+RMW pending at edge 11, when the five places hold the descriptors accepted
+two to six edges after it, and one accepted at the next edge has joined its
+entry by a forward. A later descriptor of the handle accepted one to six
+edges after it therefore takes over its free, in an idle or a busy bank, and
+the handle is freed once, after the later descriptor's copies.
+
+An increment and decrements of one handle that reach a bank in the same
+cycle are combined into one change before the cache, and the entry records
+that it holds an increment.
 
 Maintenance slots
 -----------------

@@ -714,3 +714,14 @@ layout, so a positive gap means that the flow read better.
      - not read
      - 427 M4.W.3 (tool), slice 0
      - 84,769 (four slices of 4,534 and a top of 66,633), 69,827 um2 die
+   * - top
+     - frees of a handle sent again while its copies are out
+       (``reused_handle_frees.rst``)
+     - simulation: smoke testbench 23 of 48 cases on release 3.0, 48 of 48
+       with the bank's free decision mended
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
