@@ -39,7 +39,14 @@ Ports
      - in
      - 1, 14, 7
      - Increment from the increment register of ``erc_count_merge`` beside
-       the bank. A count of 0 frees the handle at once
+       the bank. A count of 0 frees the handle, unless copies of it are
+       outstanding
+   * - ``stage_valid``, ``stage_key``
+     - in
+     - 3, 3 x 12
+     - Stages 3 to 5 of the handle line of ``erc_count_merge``: a valid bit
+       for each stage that holds a descriptor of this bank, and its
+       ``handle[13:2]``. Only the free decision reads them
    * - ``inc_credit``
      - out
      - 1

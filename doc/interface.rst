@@ -370,11 +370,17 @@ read-modify-write with stored value ``old`` and merged change ``d`` is:
      - no
      - underflow raised by ``-d``
 
-A descriptor whose four counts are all zero therefore frees its handle at
-once, 15 cycles after it was accepted when the bank is idle. A handle is freed only after the transmit-done of its last copy has
-transferred. With a correct queue manager the freed handles, and the
-underflow count, do not depend on how updates were merged. The overflow
-count does, because it saturates.
+A descriptor may be sent for a handle whose copies are still outstanding.
+Its copies count from the edge at which it is accepted, before any
+transmit-done transferred at that edge or later, whichever descriptor the
+transmit-done's copy belongs to. A handle is freed only after the
+transmit-done of its last outstanding copy has transferred. A descriptor
+whose four counts are all zero frees its handle only when no copies of it
+are outstanding: 15 cycles after it was accepted when the bank is idle, and
+otherwise with the transmit-done of the last outstanding copy. Apart from
+the orders that section Requests that meet leaves free, and with a correct
+queue manager, the freed handles and the underflow count do not depend on
+how updates were merged. The overflow count does, because it saturates.
 
 The error counts are statistics with limits of their own. A merged change
 saturates at -512 and 511, and each bank adds at most 255 to each error
@@ -424,8 +430,24 @@ Requests that meet
    * - Requests
      - Outcome
    * - An increment and up to four decrements of one handle in one cycle
-     - Combined into one change before the cache. The increment is never
-       later than any decrement of its own copies
+     - Combined into one change before the cache
+   * - A descriptor, and a transmit-done of its handle transferred at its
+       acceptance edge or later
+     - The descriptor counts first, whichever descriptor's copy the
+       transmit-done belongs to, so the handle is not freed while the
+       descriptor's copies are outstanding
+   * - A transmit-done transferred before the acceptance of a descriptor of
+       its handle
+     - With the bank idle the transmit-done counts first. If it waited for a
+       decrement credit or in a busy bank the order is free. When it counts
+       after the descriptor its zero frees nothing, and the handle is freed
+       once, after the transmit-done of the descriptor's last copy
+   * - A descriptor without copies, and a later descriptor of its handle
+     - A later descriptor accepted 1 to 6 cycles after it takes over its
+       free, so the handle is freed once, after the transmit-done of the
+       later descriptor's last copy. One accepted later finds the handle
+       freed, 15 cycles after the first when the bank is idle, and counts
+       afresh. With the bank busy the order is free
    * - A decrement for a handle whose entry waits in the cache
      - Merged into that entry, whose read-modify-write then waits one cycle.
        Back-to-back decrements of one handle are taken every cycle
@@ -578,7 +600,11 @@ The transmit-done-to-free latency is counted from the edge at which the east
 port register takes the last transmit-done of a handle to the edge at which
 the west free port register takes the handle. The bank is idle when it
 holds no update of another handle. The latency is then 9 cycles at every
-spacing of the handle's own decrements, against a bound of 10.
+spacing of the handle's own decrements, against a bound of 10. A descriptor
+of the handle without copies, accepted at the last transmit-done's edge or
+up to six cycles before it, holds the free until its own count is known:
+the handle is then freed 15 cycles after that acceptance, 9 to 15 cycles
+after the transmit-done.
 
 Slice ports
 -----------
