@@ -33,6 +33,8 @@ module slice_ring_node (
   logic        acknowledge_seen;
   logic        in_valid;
   logic [15:0] in_data;
+  logic        idle_seen;
+  logic        flit_valid;
   logic [2:0]  flit;
   logic        header;
   logic        mine;
@@ -71,22 +73,28 @@ module slice_ring_node (
 
   // input register
   always_ff @(posedge ring_clk) begin
+    in_valid <= ring_in_valid;
+    in_data <= ring_in_data;
+  end
+
+  // flits count only after the input register, which also samples during the reset,
+  // has held an idle cycle, so a packet cut by the end of the reset is dropped whole
+  // instead of its tail being taken for a header
+  always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= ring_in_valid;
+      idle_seen <= 1'b0;
+    end else if (!in_valid) begin
+      idle_seen <= 1'b1;
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    in_data <= ring_in_data;
-  end
+  assign flit_valid = in_valid & idle_seen;
 
   // flit position within a packet
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       flit <= 3'd0;
-    end else if (!in_valid || flit == 3'd4) begin
+    end else if (!flit_valid || flit == 3'd4) begin
       flit <= 3'd0;
     end else begin
       flit <= flit + 3'd1;
@@ -94,12 +102,12 @@ module slice_ring_node (
   end
 
   // a request that finds the node busy passes on unanswered
-  assign header = in_valid & (flit == 3'd0);
+  assign header = flit_valid & (flit == 3'd0);
   assign mine = header & ~in_data[15] & (in_data[14:12] == {1'b0, slice_id}) & (state == Idle);
-  assign take = mine | (in_valid & (state == Receive));
+  assign take = mine | (flit_valid & (state == Receive));
 
   // request state
-  assign reply_local = (state == Receive) & in_valid & (flit == 3'd4) & space[1];
+  assign reply_local = (state == Receive) & flit_valid & (flit == 3'd4) & space[1];
   assign reply_abort = ((state == Arm) & ~core_up) | ((state == Wait) & acknowledge_seen & acknowledge_abort);
   assign reply_read = (state == Wait) & acknowledge_seen & ~acknowledge_abort & ~write;
 
@@ -116,7 +124,7 @@ module slice_ring_node (
           end
         end
         Receive: begin
-          if (in_valid && flit == 3'd4) begin
+          if (flit_valid && flit == 3'd4) begin
             state <= space[1] ? Send : Arm;
           end
         end
@@ -164,7 +172,7 @@ module slice_ring_node (
   for (genvar i = 0; i < 4; i++) begin : g_chunk
     erc_clock_gate u_gate (
       .clk         (ring_clk),
-      .enable      (reply_load | ((state == Receive) & in_valid & (flit == i + 1))),
+      .enable      (reply_load | ((state == Receive) & flit_valid & (flit == i + 1))),
       .test_enable (scan_en),
       .gated_clk   (chunk_clock[i])
     );
@@ -202,7 +210,7 @@ module slice_ring_node (
     if (!ring_reset_n) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= (state == Send) | (in_valid & ~take);
+      ring_out_valid <= (state == Send) | (flit_valid & ~take);
     end
   end
 

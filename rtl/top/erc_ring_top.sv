@@ -30,6 +30,8 @@ module erc_ring_top (
 
   ring_state_t state;
 
+  logic        idle_seen;
+  logic        flit_valid;
   logic [2:0]  flit_index;
   logic [2:0]  answer_index;
   logic        request_here;
@@ -55,20 +57,32 @@ module erc_ring_top (
   logic        core_running_late;
   logic        abort;
 
+  // flits count only after an idle cycle at the last reset edge or later, so a packet
+  // cut by the end of the reset is dropped whole
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      idle_seen <= ~ring_in_valid;
+    end else if (!ring_in_valid) begin
+      idle_seen <= 1'b1;
+    end
+  end
+
+  assign flit_valid = ring_in_valid & idle_seen;
+
   // position of the incoming flit in its packet
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       flit_index <= '0;
-    end else if (!ring_in_valid || flit_index == 3'd4) begin
+    end else if (!flit_valid || flit_index == 3'd4) begin
       flit_index <= '0;
     end else begin
       flit_index <= flit_index + 1'b1;
     end
   end
 
-  assign request_here = ring_in_valid & (flit_index == 3'd0) & ~ring_in_data[15];
+  assign request_here = flit_valid & (flit_index == 3'd0) & ~ring_in_data[15];
   assign header_here = request_here & (ring_in_data[14:12] == NODE);
-  assign last_flit = ring_in_valid & (flit_index == 3'd4);
+  assign last_flit = flit_valid & (flit_index == 3'd4);
 
   // this is the last node, so a request that it does not serve leaves the ring here
   always_ff @(posedge ring_clk) begin
@@ -76,7 +90,7 @@ module erc_ring_top (
       in_request <= 1'b0;
     end else if (request_here) begin
       in_request <= 1'b1;
-    end else if (!ring_in_valid || last_flit) begin
+    end else if (!flit_valid || last_flit) begin
       in_request <= 1'b0;
     end
   end
@@ -123,7 +137,7 @@ module erc_ring_top (
           end
         end
         RING_TAKE: begin
-          if (!ring_in_valid) begin
+          if (!flit_valid) begin
             state <= RING_PASS;
           end else if (last_flit) begin
             state <= (head_space == SPACE_REGISTERS) ? RING_REQUEST : RING_ANSWER;
@@ -170,7 +184,7 @@ module erc_ring_top (
     answer_data_next = {16'b0, answer_data[63:16]};
     case (state)
       RING_TAKE: begin
-        answer_data_load = ring_in_valid;
+        answer_data_load = flit_valid;
         if (last_flit && head_space != SPACE_REGISTERS) begin
           answer_data_next = '0;
         end else begin
@@ -208,7 +222,7 @@ module erc_ring_top (
     end else if (state == RING_ANSWER) begin
       ring_out_valid <= 1'b1;
     end else begin
-      ring_out_valid <= ring_in_valid & ~request_here & ~in_request;
+      ring_out_valid <= flit_valid & ~request_here & ~in_request;
     end
   end
 
