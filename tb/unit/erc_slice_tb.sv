@@ -600,6 +600,125 @@ module erc_slice_tb;
     end
   endtask
 
+  // packets around the end of a ring reset, at ring edges 1 to 5 after ring_rst_n rises
+  // The top's synchronizer and reset register bring the rise to this pin after edge 3, or after
+  // edge 4 when the synchronizer resolves late.
+  task automatic ring_reset_early_packets();
+    int          check_words [3] = '{0, 5, 7};
+    logic [15:0] write_flit;
+    logic [79:0] packet;
+    logic [15:0] seen [$];
+    logic [63:0] seen_word;
+    logic [63:0] read_data;
+    int          first_out;
+    int          errors_before;
+    int          requests_before;
+    int          cases_failed;
+    int          cases_taken;
+    string       kind_name;
+    string       resolution;
+    string       name;
+
+    // head words at risk; word 5 holds flits that read as a write of word 7
+    write_flit = {1'b0, 1'b0, slice_id, 1'b1, 2'd0, 9'd7};
+    head_entries[0] = random_next();
+    head_entries[1] = random_next();
+    write_head_word(0);
+    head_entries[10] = {2{write_flit}};
+    head_entries[11] = {2{write_flit}};
+    write_head_word(5);
+    head_entries[14] = random_next();
+    head_entries[15] = random_next();
+    write_head_word(7);
+    cases_failed = 0;
+    cases_taken = 0;
+
+    for (int late = 0; late < 2; late++) begin
+      for (int first = 1; first <= 5; first++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          errors_before = errors;
+          kind_name = kind ? "write" : "read";
+          resolution = late ? "late" : "early";
+          name = $sformatf("%s synchronizer, first flit at edge %0d, early %s", resolution, first, kind_name);
+
+          // a read of head word 5, or a write of the value it holds, and its slot should it be taken
+          packet = {kind ? {4{write_flit}} : 64'd0, 1'b0, 1'b0, slice_id, 1'(kind), 2'd0, 9'd5};
+          ring_op_write = kind;
+          ring_op_head = 1'b1;
+          ring_op_word = 9'd5;
+          ring_op_data = {4{write_flit}};
+          ring_op_granted = 1'b0;
+          ring_op_pending = 1'b1;
+          requests_before = slot_requests;
+
+          // reset, rise, the packet, and whatever leaves the node
+          @(negedge ring_clk);
+          ring_reset_n = 1'b0;
+          repeat (5) @(negedge ring_clk);
+          seen.delete();
+          first_out = 0;
+          for (int e = 1; e <= first + 84; e++) begin
+            if (e == 4 + late) begin
+              ring_reset_n = 1'b1;
+            end
+            if (e >= first && e < first + 5) begin
+              ring_in_valid = 1'b1;
+              ring_in_data = packet[16*(e-first) +: 16];
+            end else begin
+              ring_in_valid = 1'b0;
+              ring_in_data = 16'd0;
+            end
+            @(negedge ring_clk);
+            if (ring_out_valid === 1'b1) begin
+              if (seen.size() == 0) begin
+                first_out = e;
+              end
+              seen.push_back(ring_out_data);
+            end else if (ring_out_valid !== 1'b0) begin
+              fail($sformatf("%s: ring_out_valid unknown", name));
+            end
+          end
+
+          // lost whole, or taken whole and answered in time
+          seen_word = (seen.size() == 5) ? {seen[4], seen[3], seen[2], seen[1]} : 64'd0;
+          if (seen.size() == 0) begin
+            if (first == 5) begin
+              fail($sformatf("%s: the packet was lost", name));
+            end
+            if (slot_requests != requests_before || ring_op_granted) begin
+              fail($sformatf("%s: a lost packet took a slot", name));
+            end
+          end else if (seen.size() != 5 || seen[0] !== (packet[15:0] | 16'h8000) || seen_word !== {4{write_flit}} ||
+                       !ring_op_granted) begin
+            fail($sformatf("%s: %0d flits left the node, beginning %h", name, seen.size(), seen[0]));
+          end else begin
+            cases_taken++;
+            if (first_out - first - 4 > 60) begin
+              fail($sformatf("%s: answered %0d ring cycles after its last flit", name, first_out - first - 4));
+            end
+          end
+          ring_op_pending = 1'b0;
+
+          // the next request, then the words at risk
+          read_word(2'd0, 3);
+          for (int c = 0; c < 3; c++) begin
+            int errors_read;
+            errors_read = errors;
+            read_word(2'd0, check_words[c]);
+            if (errors != errors_read) begin
+              write_head_word(check_words[c]);
+            end
+          end
+          if (errors != errors_before) begin
+            cases_failed++;
+            $display("case failed: %s", name);
+          end
+        end
+      end
+    end
+    $display("ring reset early packets: %0d of 20 cases failed, %0d packets taken whole", cases_failed, cases_taken);
+  endtask
+
   initial begin
     int          slice_choice;
     int          seed;
@@ -839,6 +958,8 @@ module erc_slice_tb;
       join
       drain("ring reset");
     end
+
+    ring_reset_early_packets();
 
     // last checks
     drain("end");

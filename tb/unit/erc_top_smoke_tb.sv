@@ -376,6 +376,150 @@ module erc_top_smoke_tb;
     errors++;
   endtask
 
+  // packets around the end of a ring reset, at ring edges 1 to 5 after ring_rst_n rises
+  // a rise 0.2 ns after an edge stands for one just before it that the synchronizer takes an edge late,
+  // and edges count from that edge
+  task automatic ring_reset_early_packets();
+    real         rise_before [5] = '{0.2, 2.0, 5.0, 8.0, -0.2};
+    int          check_slice [4] = '{0, 1, 2, 3};
+    int          check_address [4] = '{0, 5, 5, 7};
+    logic [15:0] write_flit;
+    logic [15:0] flits [5];
+    logic [15:0] seen [$];
+    logic [63:0] seen_word;
+    logic [15:0] header;
+    logic [63:0] word;
+    int          first_out;
+    int          errors_before;
+    int          cases_failed;
+    int          cases_taken;
+    string       name;
+    string       kind_name;
+
+    // head words at risk; slice 2 word 5 holds flits that read as a write of slice 3 word 7
+    write_flit = {1'b0, 3'd3, 1'b1, 2'd0, 9'd7};
+    table_write(0, 0, 0, 64'h0123_4567_89ab_cdef);
+    table_write(1, 0, 5, 64'h1111_2222_3333_4444);
+    table_write(2, 0, 5, {4{write_flit}});
+    table_write(3, 0, 7, 64'h7777_6666_5555_4444);
+    cases_failed = 0;
+    cases_taken = 0;
+
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int first = 1; first <= 5; first++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          errors_before = errors;
+          kind_name = kind ? "write" : "read";
+          if (rise_before[phase] > 0.0) begin
+            name = $sformatf("rise %.1f ns before edge 1", rise_before[phase]);
+          end else begin
+            name = $sformatf("rise %.1f ns after edge 1", -rise_before[phase]);
+          end
+          name = $sformatf("%s, first flit at edge %0d, early %s", name, first, kind_name);
+
+          // a read of slice 2 head word 5, or a write of the value it holds
+          flits[0] = {1'b0, 3'd2, 1'(kind), 2'd0, 9'd5};
+          for (int f = 1; f < 5; f++) begin
+            flits[f] = kind ? write_flit : 16'h0;
+          end
+
+          // a reset of the shortest length, the packet and whatever leaves the ring, edge 1 fifty ns on
+          seen.delete();
+          first_out = 0;
+          @(posedge ring_clk);
+          fork
+            begin
+              #(10.0 - rise_before[phase]);
+              ring_rst_n = 1'b0;
+              #40.0;
+              ring_rst_n = 1'b1;
+            end
+            begin
+              #(40.0 + 10.0 * first - 5.0);
+              for (int f = 0; f < 5; f++) begin
+                ring_in_valid = 1'b1;
+                ring_in_data = flits[f];
+                #10.0;
+              end
+              ring_in_valid = 1'b0;
+              ring_in_data = '0;
+            end
+            begin
+              #45.0;
+              for (int e = 1; e <= first + 84; e++) begin
+                #10.0;
+                if (ring_out_valid === 1'b1) begin
+                  if (seen.size() == 0) begin
+                    first_out = e;
+                  end
+                  seen.push_back(ring_out_data);
+                end else if (ring_out_valid !== 1'b0) begin
+                  $error("%s: ring_out_valid unknown", name);
+                  errors++;
+                end
+              end
+            end
+          join
+
+          // lost whole, or taken whole and answered in time
+          seen_word = (seen.size() == 5) ? {seen[4], seen[3], seen[2], seen[1]} : '0;
+          if (seen.size() == 0) begin
+            if (first == 5) begin
+              $error("%s: the packet was lost", name);
+              errors++;
+            end
+          end else if (seen.size() != 5 || seen[0] != (flits[0] | 16'h8000) || seen_word != head_word[2][5]) begin
+            $error("%s: %0d flits left the ring, beginning %h", name, seen.size(), seen[0]);
+            errors++;
+          end else begin
+            cases_taken++;
+            if (first_out - first - 4 > 60) begin
+              $error("%s: answered %0d ring cycles after its last flit", name, first_out - first - 4);
+              errors++;
+            end
+          end
+
+          // the next request, then the words at risk
+          ring_access(1, 1'b0, 0, 5, 64'h0, header, word);
+          if (word != head_word[1][5]) begin
+            $error("%s: the next read returned %h", name, word);
+            errors++;
+          end
+          for (int c = 0; c < 4; c++) begin
+            ring_access(check_slice[c], 1'b0, 0, check_address[c], 64'h0, header, word);
+            if (word != head_word[check_slice[c]][check_address[c]]) begin
+              $error("%s: slice %0d head word %0d changed to %h", name, check_slice[c], check_address[c], word);
+              errors++;
+              table_write(check_slice[c], 0, check_address[c], head_word[check_slice[c]][check_address[c]]);
+            end
+          end
+          if (errors != errors_before) begin
+            cases_failed++;
+          end
+        end
+      end
+    end
+
+    // every word the bench wrote
+    for (int k = 0; k < 4; k++) begin
+      foreach (head_word[k][address]) begin
+        ring_access(k, 1'b0, 0, address, 64'h0, header, word);
+        if (word != head_word[k][address]) begin
+          $error("slice %0d head word %0d read back %h", k, address, word);
+          errors++;
+        end
+      end
+      foreach (node_word[k][address]) begin
+        ring_access(k, 1'b0, 1, address, 64'h0, header, word);
+        if (word != node_word[k][address]) begin
+          $error("slice %0d node word %0d read back %h", k, address, word);
+          errors++;
+        end
+      end
+    end
+    $display("ring reset early packets: %0d of 50 cases failed, %0d packets taken whole", cases_failed, cases_taken);
+  endtask
+
   // watchdog
   initial begin
     #400us;
@@ -605,6 +749,8 @@ module erc_top_smoke_tb;
       $error("node word read back after the ring reset %h, expected %h", word, node_word[1][10]);
       errors++;
     end
+
+    ring_reset_early_packets();
 
     $display("ring answers began at most %0d ring cycles after the request", ring_wait_max);
     if (ring_wait_max > 60) begin
