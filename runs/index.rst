@@ -714,3 +714,14 @@ layout, so a positive gap means that the flow read better.
      - not read
      - 427 M4.W.3 (tool), slice 0
      - 84,769 (four slices of 4,534 and a top of 66,633), 69,827 um2 die
+   * - both
+     - ring packets cut by the end of a ring reset, RTL mend of the ring
+       nodes (``ring_reset_cut_packets.rst``)
+     - RTL simulation: the new cases fail on release 3.0 and pass after;
+       every unit testbench and ``make sim`` pass
+     - not synthesized
+     - not synthesized
+     - not synthesized
+     - not placed
+     - not routed
+     - not synthesized
