@@ -725,3 +725,14 @@ layout, so a positive gap means that the flow read better.
      - not applicable
      - not applicable
      - not applicable
+   * - both
+     - ring packets cut by the end of a ring reset, RTL mend of the ring
+       nodes (``ring_reset_cut_packets.rst``)
+     - RTL simulation: the new cases fail on release 3.0 and pass after;
+       every unit testbench and ``make sim`` pass
+     - not synthesized
+     - not synthesized
+     - not synthesized
+     - not placed
+     - not routed
+     - not synthesized
