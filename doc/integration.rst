@@ -273,7 +273,7 @@ out.
 
 After a ring reset the host waits until the fifth ``ring_clk`` edge after
 ``ring_rst_n`` rises before it sends the first flit. A packet begun earlier
-may be lost whole. A core reset answers an access that the core had not
+is taken whole or lost whole. A core reset answers an access that the core had not
 acknowledged as aborted (space 3 in the response). An aborted access has not
 changed the table, so the host can send it again.
 

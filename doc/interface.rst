@@ -568,12 +568,14 @@ the fourth ``clk`` edge after ``rst_n`` falls until the sweep ends.
 ``rst_n`` rises. The tables keep their contents. The ring keeps running, and
 a ring access that the core had not acknowledged is answered as aborted.
 
-A ring reset (``ring_rst_n``) clears every register on ``ring_clk``.
-``ring_out_valid`` is low from the fifth ``ring_clk`` edge after
+A ring reset (``ring_rst_n``) clears every register on ``ring_clk`` that
+holds state. ``ring_out_valid`` is low from the fifth ``ring_clk`` edge after
 ``ring_rst_n`` falls, and after the reset until a packet arrives. After
 ``ring_rst_n`` rises, the ring takes a packet whose first flit arrives at
-the fifth ``ring_clk`` edge or later. One that begins earlier may be lost,
-but only whole. The core keeps running and no descriptor, copy or count is
+the fifth ``ring_clk`` edge or later, also when the synchronizer resolves
+the rise one edge late. One that begins earlier is either taken whole or
+lost whole. A lost packet produces nothing at ``ring_out`` and changes no
+table. The core keeps running and no descriptor, copy or count is
 affected. A table write that the core had already taken is completed, and
 no response is sent for it.
 

@@ -572,6 +572,14 @@ low after the fifth edge. A ring reset acts in the same way on
 ``ring_clk``, and ``ring_out_valid`` is low after the fifth edge of
 ``ring_clk``.
 
+The input register of each slice's ring node has no reset and samples the
+ring during a ring reset. Each ring node counts flits only after an idle
+cycle at its last reset edge or later, so a packet that the end of the
+reset cuts is dropped whole by ``u_slice0``, and the later nodes never see
+it. Packets are separated by an idle cycle, so one whose first flit arrives
+at the fifth edge after ``ring_rst_n`` rises is taken with either
+synchronizer resolution.
+
 After a core reset each bank writes zero to one word of each of its four
 register files per cycle, 128 cycles in all. ``desc_ready`` and the four
 ``txdN_ready`` stay low, and the banks grant no increment credit and the
