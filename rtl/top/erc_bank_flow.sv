@@ -20,14 +20,16 @@ module erc_bank_flow #(
   // Credit maxima by depth. Never fewer than three increment credits, because
   // the ingress keeps two of every bank back and needs a third before it
   // takes a descriptor, and never fewer than four decrement credits, which
-  // the latency bound needs.
-  localparam int CREDITS = CACHE_DEPTH >= 19 ? 14 : CACHE_DEPTH >= 16 ? 8 : CACHE_DEPTH >= 13 ? CACHE_DEPTH - 8 : 4;
-  localparam int DEC_CREDITS = CACHE_DEPTH >= 20 ? 9 : CACHE_DEPTH >= 19 ? 8 : CACHE_DEPTH >= 16 ? 7 : 4;
+  // one decrement a cycle and the latency bound need.
+  localparam int CREDITS = CACHE_DEPTH >= 19 ? 14 : CACHE_DEPTH >= 16 ? 8 : CACHE_DEPTH >= 13 ? CACHE_DEPTH - 8 : CACHE_DEPTH >= 9 ? 4 : 3;
+  localparam int DEC_CREDITS = CACHE_DEPTH >= 19 ? 12 : CACHE_DEPTH >= 16 ? 7 : 4;
 
-  // From depth 19 only one increment credit held takes room. The cache then
-  // relies on draining an RMW a cycle while six or more entries wait, which
-  // needs the depth to exceed the decrement credits and the counted one by ten.
-  localparam int COUNTED_CREDITS = CACHE_DEPTH >= 19 ? 1 : CREDITS;
+  // Below depth 13 and from depth 19 only COUNTED_CREDITS of the increment
+  // credits held take room. A stream of one handle then still finds room for
+  // its entry, its group and four decrement credits, and the cache drains
+  // because each waiting entry issues or takes a merge.
+  localparam int COUNTED_CREDITS = CACHE_DEPTH >= 19 ? 1 : CACHE_DEPTH >= 13 ? CREDITS : CACHE_DEPTH >= 10 ? 1 : CACHE_DEPTH - 7;
+  localparam int UNCOUNTED_CREDITS = CREDITS - COUNTED_CREDITS;
   localparam int HELD_BITS = $clog2(CREDITS + 1);
   localparam int OWED_BITS = $clog2(DEC_CREDITS + 1);
 
@@ -35,7 +37,9 @@ module erc_bank_flow #(
     $error("erc_bank_flow: %0d and %0d credits do not fit CACHE_DEPTH %0d", COUNTED_CREDITS, DEC_CREDITS, CACHE_DEPTH);
   end
 
-  if (COUNTED_CREDITS < CREDITS && CACHE_DEPTH < DEC_CREDITS + COUNTED_CREDITS + 10) begin : g_drain_check
+  // drain bound, or the smaller margin that a search of the count's states
+  // allows with two credits at most left out
+  if (UNCOUNTED_CREDITS > 0 && (COUNTED_CREDITS < 1 || CACHE_DEPTH < DEC_CREDITS + COUNTED_CREDITS + (UNCOUNTED_CREDITS > 2 ? 5 : 1))) begin : g_drain_check
     $error("erc_bank_flow: CACHE_DEPTH %0d is too small to count %0d of %0d increment credits", CACHE_DEPTH, COUNTED_CREDITS, CREDITS);
   end
 
@@ -108,8 +112,8 @@ module erc_bank_flow #(
   assign counted = held < HELD_BITS'(COUNTED_CREDITS) ? held : HELD_BITS'(COUNTED_CREDITS);
   assign committed = 7'(used_q) - 7'(released) + 7'(counted) + 7'(owed) + 7'(match_groups);
 
-  // An uncounted increment can take the count one past the depth, so the
-  // room is signed.
+  // Uncounted increments can take the count past the depth, so the room is
+  // signed.
   assign room = $signed(8'(CACHE_DEPTH)) - $signed({1'b0, committed});
 
   // a group returns its decrement credit when it reaches the lane registers,

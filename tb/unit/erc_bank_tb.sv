@@ -47,21 +47,25 @@ module erc_bank_tb;
 
   // credit maxima by depth, as the bank chapter gives them
   function automatic int credits_of(int depth);
-    return depth >= 19 ? 14 : depth >= 16 ? 8 : depth >= 13 ? depth - 8 : 4;
+    return depth >= 19 ? 14 : depth >= 16 ? 8 : depth >= 13 ? depth - 8 : depth >= 9 ? 4 : 3;
   endfunction
 
   function automatic int dec_credits_of(int depth);
-    return depth >= 20 ? 9 : depth >= 19 ? 8 : depth >= 16 ? 7 : 4;
+    return depth >= 19 ? 12 : depth >= 16 ? 7 : 4;
   endfunction
 
   // increment credits held that the count takes
   function automatic int counted_credits_of(int depth);
-    return depth >= 19 ? 1 : credits_of(depth);
+    return depth >= 19 ? 1 : depth >= 13 ? credits_of(depth) : depth >= 10 ? 1 : depth - 7;
   endfunction
 
   localparam int CREDITS = credits_of(CACHE_DEPTH);
   localparam int DEC_CREDITS = dec_credits_of(CACHE_DEPTH);
   localparam int COUNTED_CREDITS = counted_credits_of(CACHE_DEPTH);
+
+  // how far the count may pass the depth: one, or two where at most two
+  // increment credits held are left out of it
+  localparam int EXCESS = CREDITS - COUNTED_CREDITS > 2 ? 1 : 2;
 
   // from depth 13, an idle bank never makes a decrement wait and handles in
   // turn keep the full rate
@@ -239,7 +243,7 @@ module erc_bank_tb;
 
   // the bank's own bounds: a free entry for every new handle, a place in the
   // free queue for every zero and one left over, a credit behind every
-  // increment and every group, and a count at most one past the depth
+  // increment and every group, and a count no further past the depth than EXCESS
   always @(posedge clk) begin
     if (reset_n) begin
       if ($countones(dut.u_cache.allocate) > $countones(~dut.u_cache.entry_valid)) begin
@@ -261,11 +265,11 @@ module erc_bank_tb;
       if (committed() > CACHE_DEPTH) begin
         count_past_depth++;
       end
-      if (committed() > CACHE_DEPTH + 1) begin
-        fail($sformatf("%0d entries committed, more than one past the depth", committed()));
+      if (committed() > CACHE_DEPTH + EXCESS) begin
+        fail($sformatf("%0d entries committed, more than %0d past the depth", committed(), EXCESS));
       end else if (committed() > CACHE_DEPTH && COUNTED_CREDITS == CREDITS) begin
         fail($sformatf("%0d entries committed with every increment credit counted", committed()));
-      end else if (committed() > CACHE_DEPTH && int'(dut.u_flow.held) < COUNTED_CREDITS) begin
+      end else if (committed() > CACHE_DEPTH && EXCESS == 1 && int'(dut.u_flow.held) < COUNTED_CREDITS) begin
         fail($sformatf("%0d entries committed with %0d increment credits held", committed(), dut.u_flow.held));
       end
       if (committed() != int'(dut.u_flow.committed)) begin
@@ -637,6 +641,42 @@ module erc_bank_tb;
       end
       if (latency_last > 10) begin
         fail($sformatf("latency %0d with the previous decrement %0d cycles ahead, bound 10", latency_last, gap));
+      end
+    end
+  endtask
+
+  // 16 cycles of decrements of one handle, on one lane and then on all
+  // four: with the bank idle each cycle's group must be sent in the cycle
+  // after the one before, at every depth, and the handle freed 9 cycles
+  // after the last
+  task automatic one_handle_stream();
+    logic [13:0] h;
+    h = handle_of(6, 90, 1);
+    for (int lanes = 1; lanes <= 4; lanes += 3) begin
+      logic [13:0] handles [4];
+      bit          flags [4];
+      longint      first;
+      int          waits_before;
+      int          span;
+      take_descriptor(h, 16 * lanes);
+      wait_edges(INC_DELAY + 3);
+      handles = '{h, h, h, h};
+      flags = '{1'b0, 1'b0, 1'b0, 1'b0};
+      waits_before = credit_waits;
+      first = edge_count + 1;
+      repeat (16) begin
+        plan_group(handles, lanes, flags);
+      end
+      drain($sformatf("one handle a cycle on %0d lanes", lanes));
+      span = int'(last_dec_edge[h] - first) + 1;
+      $display("FIGURE bank_stream_%0d_lanes_cycles %0d", lanes, span);
+      $display("FIGURE bank_stream_%0d_lanes_txd_to_free_cycles %0d", lanes, latency_last);
+      if (span != 16 || credit_waits != waits_before) begin
+        fail($sformatf("16 cycles of decrements of one handle on %0d lanes took %0d cycles, %0d credit waits",
+                       lanes, span, credit_waits - waits_before));
+      end
+      if (latency_last != 9) begin
+        fail($sformatf("latency %0d after 16 cycles of decrements on %0d lanes, expected 9", latency_last, lanes));
       end
     end
   endtask
@@ -1238,6 +1278,7 @@ module erc_bank_tb;
     latency_runs();
     past_zero();
     back_to_back();
+    one_handle_stream();
     spaced_decrements();
     issue_between();
     one_handle_many();
