@@ -376,6 +376,116 @@ module erc_top_smoke_tb;
     errors++;
   endtask
 
+  // One multicast descriptor a cycle with one copy on every link, handles in
+  // random bank order, and queue managers that return each credit 1 to 5
+  // cycles (links 0 and 1) or 1 to 7 cycles (links 2 and 3) after its copy
+  // and offer its transmit-done 20, 36, 52 or 68 cycles after it. A delay of
+  // one is the cycle after the copy, as the queue managers above answer.
+  // Those still take every copy first, and this task moves its credit and
+  // transmit-done to a queue of its own until they are due.
+  task automatic random_banks_staggered(input int warmup, input int window);
+    int          credit_at [4][$];
+    int          txd_at [4][$];
+    int          txd_held [4][$];
+    int          last_credit_at [4];
+    int          txd_delay [4];
+    int          credit_delay_max [4];
+    int          ready_low [4];
+    bit          running;
+    bit          counting;
+    int          issued;
+    int          start;
+    int          decrements;
+    int          descriptors;
+    int          copies;
+    int          handle;
+    int          bank;
+
+    txd_delay = '{20, 36, 52, 68};
+    credit_delay_max = '{5, 5, 7, 7};
+    last_credit_at = '{0, 0, 0, 0};
+    ready_low = '{0, 0, 0, 0};
+    running = 1'b1;
+    counting = 1'b0;
+    decrements = 0;
+    descriptors = 0;
+    copies = 0;
+
+    fork
+      while (running || credit_at[0].size() + credit_at[1].size() + credit_at[2].size() + credit_at[3].size()
+             + txd_at[0].size() + txd_at[1].size() + txd_at[2].size() + txd_at[3].size() != 0) begin
+        @(negedge clk);
+        #0.1;
+        if (counting) begin
+          descriptors += int'(desc_valid && desc_ready);
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (copy_valid[k]) begin
+            int due;
+            txd_held[k].push_back(txd_queue[k].pop_back());
+            txd_at[k].push_back(cycle + txd_delay[k] - 1);
+            credits_owed[k]--;
+            due = cycle + $urandom_range(credit_delay_max[k] - 1, 0);
+            if (due < last_credit_at[k]) begin
+              due = last_credit_at[k];
+            end
+            credit_at[k].push_back(due);
+            last_credit_at[k] = due;
+          end
+          while (credit_at[k].size() != 0 && credit_at[k][0] <= cycle) begin
+            void'(credit_at[k].pop_front());
+            credits_owed[k]++;
+          end
+          while (txd_at[k].size() != 0 && txd_at[k][0] <= cycle) begin
+            void'(txd_at[k].pop_front());
+            txd_queue[k].push_back(txd_held[k].pop_front());
+          end
+          if (counting) begin
+            decrements += int'(txd_valid[k] && txd_ready[k]);
+            copies += int'(copy_valid[k]);
+            ready_low[k] += int'(!txd_ready[k]);
+          end
+        end
+      end
+    join_none
+
+    // descriptors ahead of the port, each handle reissued only once freed
+    issued = 0;
+    start = cycle;
+    while (cycle < start + warmup + window) begin
+      while (desc_queue.size() < 4) begin
+        bank = $urandom_range(3);
+        handle = 8192 + 4 * (issued % 2048) + bank;
+        if (copies_left.exists(handle)) begin
+          if (!freed.exists(handle)) begin
+            $error("handle %0d not freed 2048 descriptors later", handle);
+            errors++;
+          end
+          freed.delete(handle);
+          txds_left.delete(handle);
+        end
+        desc_queue.push_back(descriptor(1'b1, handle, 7, 0));
+        expect_copies(desc_queue[$]);
+        issued++;
+      end
+      @(negedge clk);
+      counting = cycle >= start + warmup && cycle < start + warmup + window;
+    end
+    counting = 1'b0;
+    running = 1'b0;
+    wait_quiet(window);
+
+    $display("random banks, staggered answers: %0d descriptors, %0d copies, %0d decrements in %0d cycles",
+             descriptors, copies, decrements, window);
+    $display("random banks, staggered answers: txd_ready low %0d %0d %0d %0d cycles", ready_low[0], ready_low[1],
+             ready_low[2], ready_low[3]);
+    $display("random banks, staggered answers: %0.1f decrements per 1000 cycles", 1000.0 * decrements / window);
+    if (decrements * 1000 < 3996 * window) begin
+      $error("random banks, staggered answers: %0d decrements in %0d cycles, below 3,996 per 1,000", decrements, window);
+      errors++;
+    end
+  endtask
+
   // watchdog
   initial begin
     #400us;
@@ -496,6 +606,9 @@ module erc_top_smoke_tb;
     while (!slot_write_done) begin
       @(negedge clk);
     end
+
+    // the decrement rate in random bank order with staggered answers
+    random_banks_staggered(3000, 20000);
 
     // every handle in bank 0, paced by its increment credits
     for (int n = 0; n < 40; n++) begin
