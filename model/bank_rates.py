@@ -185,15 +185,62 @@ def run(depth, credits, dec_credits, order, delays, cycles=100000, seed=1, rotat
 
 def split(depth):
     """Increment credits, decrement credits and the increment credits counted as room."""
-    if depth >= 20:
-        return 14, 9, 1
     if depth >= 19:
-        return 14, 8, 1
+        return 14, 12, 1
     if depth >= 16:
         return 8, 7, 8
     if depth >= 13:
         return depth - 8, 4, depth - 8
-    return 4, 4, 4
+    if depth >= 10:
+        return 4, 4, 1
+    return (4, 4, 2) if depth == 9 else (3, 4, 1)
+
+
+def count_states(depth, credits, dec_credits, counted_credits):
+    """Every state of one bank's count from reset: whether the entries in use
+    and the groups of the match register always fit the depth, the largest
+    excess of the count and the number of states.
+
+    A state is the entries in use, the decrement credits granted at the last
+    edge, the edge before and earlier, the groups of the lane and match
+    registers and the increment credits held. Decrement credits reach the
+    lanes at any edge from the third after their grant, increment credits are
+    spent at any edge, and the cache stage merges or issues any number of
+    entries, but one at least while an entry waits.
+    """
+    start = (0, 0, 0, 0, 0, 0, 0)
+    seen = {start}
+    queue = [start]
+    excess = 0
+    while queue:
+        used, newest, middle, oldest, lanes, groups, held = queue.pop()
+        owed = newest + middle + oldest + lanes
+        count = used + owed + groups + min(held, counted_credits)
+        excess = max(excess, count - depth)
+        if used + groups > depth:
+            return False, excess, len(seen)
+        room = depth - count
+        for increment in range(min(held, 1) + 1):
+            held_after = held - increment
+            grant_inc = int(held_after < credits and room >= 1)
+            counted = int(held_after < counted_credits)
+            in_flight = owed - lanes
+            grant_dec = max(0, min(4, dec_credits - in_flight, room - grant_inc * counted))
+            releases = [0] if used == 0 else range(1, min(used, 4 + groups) + 1)
+            for released in releases:
+                for arriving in range(min(oldest, 4) + 1):
+                    # an increment of a handle in the lanes joins its group
+                    for joined in range(min(increment, lanes) + 1):
+                        state = (used + groups - released, grant_dec, newest, oldest - arriving + middle,
+                                 arriving, lanes + increment - joined, held_after + grant_inc)
+                        if state not in seen:
+                            seen.add(state)
+                            queue.append(state)
+    return True, excess, len(seen)
+
+
+def excess_at(point):
+    return point, count_states(*point)
 
 
 def best_split(depth):
@@ -236,6 +283,21 @@ if __name__ == "__main__":
             print(f"{depth:5d} {credits:8d} {dec_credits:12d} {str(full):>13s} {random_order:10.4f}")
         sys.exit(0)
 
+    if sys.argv[1:2] == ["excess"]:
+        # the split of every depth, then splits that must fail
+        points = [(depth, *split(depth)) for depth in range(8, 33)]
+        points += [(8, 4, 4, 1), (8, 3, 4, 0), (9, 4, 4, 1), (19, 14, 14, 1)]
+        with Pool(4) as pool:
+            results = pool.map(excess_at, points)
+        print("depth  credits  dec_credits  counted  every group finds an entry  largest excess  states")
+        failed = False
+        for point, (safe, excess, states) in results:
+            depth, credits, dec_credits, counted = point
+            print(f"{depth:5d} {credits:8d} {dec_credits:12d} {counted:8d} {str(safe):>27s} {excess:15d} {states:7d}")
+            if safe != (point == (depth, *split(depth))):
+                failed = True
+        sys.exit(1 if failed else 0)
+
     if sys.argv[1:2] == ["rotation"]:
         print("first link  depth  credits  dec_credits  decrements  slowest link  longest wait, one bank, staggered delays")
         for rotation in ("by_one", "refused"):
@@ -247,7 +309,7 @@ if __name__ == "__main__":
         sys.exit(0)
 
     cycles = int(sys.argv[1]) if sys.argv[1:] else 100000
-    depths = (8, 12, 13, 14, 16, 18, 19, 20, 22, 24, 26, 28, 32)
+    depths = (8, 9, 10, 12, 13, 14, 16, 18, 19, 20, 22, 24, 26, 28, 32)
     jobs = [(depth, order, delay, cycles) for order in ORDERS for delay in DELAYS for depth in depths]
     with Pool(4) as pool:
         results = pool.map(rates_at, jobs)
