@@ -304,48 +304,65 @@ register, a group of the match register takes one entry or none, and an
 entry issues. None of these raises the count, except an increment whose
 credit was not counted, and the grants of a cycle fit within
 ``CACHE_DEPTH`` less the count of that cycle. Where every credit held is
-counted (``COUNTED_CREDITS`` equal to ``CREDITS``, below depth 19), the
-count therefore never exceeds the depth, and the entries in use, one of its
+counted (``COUNTED_CREDITS`` equal to ``CREDITS``, at depths 13 to 18),
+the count therefore never exceeds the depth, and the entries in use, one of its
 terms, never do.
 
 Entries beyond the count
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-From depth 19 the count takes one increment credit held
-(``COUNTED_CREDITS`` is 1), and the bank grants increment credits up to
-``CREDITS`` while the count leaves room. An increment whose credit was not counted
-raises the count by one at the edge at which it loads the match register,
-without a grant, so the count can exceed the depth. The entries in use
-still never do. Let D be ``CACHE_DEPTH``, V the entries in use, O the
-decrement credits owed (at most ``DEC_CREDITS``), M the groups of the match
-register (at most five) and C the increment credits counted, so that the
-count is V + O + M + C and its excess is the count less D.
+Below depth 13 and from depth 19 the count takes ``COUNTED_CREDITS`` of
+the increment credits held (one, or two at depth 9), and the bank grants
+increment credits up to ``CREDITS`` while the count leaves room. An
+increment whose credit was not counted raises the count by one at the edge
+at which it loads the match register, without a grant, so the count can
+exceed the depth. The entries in use still never do. Let D be
+``CACHE_DEPTH``, V the entries in use, O the decrement credits owed (at
+most ``DEC_CREDITS``), M the groups of the match register (at most five)
+and C the increment credits counted, so that the count is V + O + M + C and
+its excess is the count less D.
 
-Two rules make the cache drain. The free queue leaves a place in every
-cycle (section Free queue), and an entry is kept from issuing only by a
-merge hint, which each of the five inputs of the match register gives to
-one entry at most. While six or more entries wait, at least one RMW issues
-in every cycle.
+In every cycle that starts with a waiting entry the count falls by one at
+least. An entry is kept from issuing only by a merge hint, and the group of
+the match register that gives the hint merges, into that entry or by its
+forward. A merge lowers the count as much as an issue does, because the
+merging group was counted as a new entry. Where no waiting entry is hinted,
+the oldest entry of some file issues, because the free queue leaves a place
+in every cycle (section Free queue).
 
 * The excess never exceeds one. From an excess of zero or less, the grants
   of a cycle fit within the room, so only an uncounted increment, at most
   one a cycle, can make the excess positive, and then one at most. With an
-  excess of one the bank grants nothing that is counted, and V is at least
-  D + 1 - ``DEC_CREDITS`` - 5 - ``COUNTED_CREDITS``, six or more when D is at
-  least ``DEC_CREDITS`` + ``COUNTED_CREDITS`` + 10. An RMW then issues, and
-  the excess at the next edge is again one at most.
+  excess of one the bank grants nothing, and V is at least
+  D + 1 - ``DEC_CREDITS`` - 5 - ``COUNTED_CREDITS``, one or more when D is
+  at least ``DEC_CREDITS`` + ``COUNTED_CREDITS`` + 5. The count then falls,
+  and the excess at the next edge is again one at most.
 * The excess is one only after an edge that loaded an uncounted
-  increment, since in every other cycle with an excess of one an RMW
-  lowers it. That increment was uncounted because more than
+  increment, since in every other cycle with an excess of one the count
+  falls. That increment was uncounted because more than
   ``COUNTED_CREDITS`` credits were held before it, so ``COUNTED_CREDITS``
-  credits are still held and counted after it, and V is at most
-  D + 1 - ``COUNTED_CREDITS``, which is D.
+  credits are still held and counted after it. V + M, the most entries
+  that can be in use once the match register's groups have taken theirs,
+  is then at most D + 1 - ``COUNTED_CREDITS``, which is D. With an excess
+  of zero or less it is at most D - O - C.
 
 The depth must therefore be at least ``DEC_CREDITS`` + ``COUNTED_CREDITS`` +
-10. The bound uses the most that O and M can hold together and the most
-entries that merge hints can keep from issuing. Below depth 19 the bank
-counts every increment credit held, as the rule leaves too few entries
-there for a useful ``DEC_CREDITS``.
+5, with ``COUNTED_CREDITS`` at least 1. The bound uses the most that O and
+M can hold together. At depths 13 to 18 the bank counts every increment
+credit held.
+
+At depths 8 and 9 the depth is below that bound, and at most two increment
+credits held are left out of the count. There the excess can reach two, and
+the groups of the match register still find free entries. This rests on a
+search of every state of one bank's count from reset
+(``model/bank_rates.py excess``), under the bank's grants, with decrement
+credits spent at any edge from the third after their grant, increment
+credits spent at any edge, and any number of merges and issues but at least
+one while an entry waits. At every depth from 8 to 32 it finds no state in
+which V + M exceeds the depth. The largest excess is two at depths 8 and 9,
+one at 10 and at 19 to 22, and zero at the others. The search fails, as it
+must, with four increment credits and one counted at depth 8 or 9, with no
+credit counted at depth 8, and with 14 decrement credits at depth 19.
 
 The highest entry that a cycle can take is bounded by the count as well.
 Entries are taken in index order among those free at the start of the
@@ -360,8 +377,8 @@ Entry 18 is the room that the overflow bound needs for a counted increment
 credit, and it serves only when the credits held run out while the count
 stays full.
 
-The count is at most D + 1, 33 at depth 32, and the room, D less the count,
-is signed, so that at an excess of one the bank grants nothing. The
+The count is at most D + 1, or D + 2 at depths 8 and 9, and the room, D
+less the count, is signed, so that with any excess the bank grants nothing. The
 decrement grant is the largest number from 0 to 4 that fits the room.
 
 ``erc_txd_port`` places, beside the skid buffers in the east margin, a
@@ -434,24 +451,30 @@ Derived sizes
      - 14
      - One descriptor a cycle for one bank: 12 under way in a loop of
        12 cycles, and two kept back
-   * - Increment credits counted, from depth 19
-     - 1
-     - Section Entries beyond the count
+   * - Decrement credits per bank, from depth 19
+     - 12
+     - The fewest that gave 4,000.0 decrements per 1,000 cycles in random
+       bank order with staggered delays at depth 19 in the top's smoke
+       testbench (section Credits by depth)
+   * - Increment credits counted, below depth 13 and from depth 19
+     - 1, or 2 at depth 9
+     - Section Entries beyond the count, and at most the depth less 7 for
+       one decrement a cycle (section Decrement credit loop)
    * - Depth for handles in turn, every credit counted
      - 13
      - ``CREDITS`` + ``DEC_CREDITS`` + four entries of one file, handles
        in turn at staggered delays
    * - Floor of ``CACHE_DEPTH``
      - 19
-     - ``DEC_CREDITS`` + ``COUNTED_CREDITS`` + 10, the bound of section
-       Entries beyond the count, with the 8 decrement credits that keep
-       the loss in random bank order below 1 in 1,000
+     - The least depth of the split with 14 increment credits, one of them
+       counted, and 12 decrement credits, which keeps random bank order at
+       full rate. Its bound in section Entries beyond the count is 18
    * - Skid buffer of ``erc_txd_port``
      - 2 per link
      - Two transfers after the head stops, with the ready register's latency
    * - Decrement credit counter
      - 4 bits per bank
-     - Up to 9 credits
+     - Up to 12 credits
    * - Free queue
      - 8 keys
      - Four RMWs in flight and four issuing, less the place kept back
@@ -480,9 +503,15 @@ instead would lengthen the loop to five cycles and need five credits.
 
 Because a handle costs one credit a cycle whatever the number of links that
 carry it, an idle bank has at most one group under way for each cycle of
-the loop, and its ``DEC_CREDITS`` of four or more cover the last decrement
-of a handle at every depth from the floor. The latency bound therefore
-holds with the bank idle, as the requirements state it, provided the
+the loop. Such a stream of one handle holds in the count its waiting entry,
+which merges in every cycle and does not issue while the stream lasts, its
+group in the match register and four decrement credits owed. With the
+increment credits counted that is 6 + ``COUNTED_CREDITS`` entries, and the
+next grant needs one more, so ``COUNTED_CREDITS`` is at most the depth less
+7. Every split of section Credits by depth meets this, so its
+``DEC_CREDITS`` of four or more carry one decrement of a handle a cycle and
+cover the last decrement at every depth. The latency bound therefore holds
+with the bank idle, as the requirements state it, provided the
 link's transfers ahead of the last decrement are for this bank or none. A
 transfer for a busy bank at the head of the link waits for that bank's
 credits, and the last decrement behind it waits too, because the link
@@ -505,21 +534,20 @@ credits keep one descriptor a cycle flowing.
 Depth for handles in turn
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With every credit counted, as below depth 19, in the sustained workload with handles in turn, the four copies of a
-descriptor leave the four slices in one cycle. With equal queue-manager
-delays a bank sees one group of four decrements of one handle and one
-increment every four cycles. The count holds the five increment credits
-and the four decrement credits, the group as one group of the match
-register and the increment in the match register or the entry array, and
-the group's entry until it issues, 11 at the most in the count below.
-With the delays of 0, 16, 32 and 48 cycles the four handles of a cycle
-belong to one file, take four entries and issue at four consecutive edges,
-while the next four, four cycles later, belong to the next file. The
-count then reaches 13, the nine credits and four entries, and the rate
-holds, so handles in turn need a depth of 13. At 12 the four increment
-credits of the split below admit two descriptors in three. The floor of 19
-comes from random bank order and the bound of section Entries beyond the
-count.
+With every credit counted, as at depths 13 to 18, in the sustained workload
+with handles in turn, the four copies of a descriptor leave the four slices
+in one cycle. With equal queue-manager delays a bank sees one group of four
+decrements of one handle and one increment every four cycles. The count
+holds the five increment credits and the four decrement credits, the group
+as one group of the match register and the increment in the match register
+or the entry array, and the group's entry until it issues, 11 at the most in
+the count below. With the delays of 0, 16, 32 and 48 cycles the four handles
+of a cycle belong to one file, take four entries and issue at four
+consecutive edges, while the next four, four cycles later, belong to the
+next file. The count then reaches 13, the nine credits and four entries, and
+the rate holds, so handles in turn need a depth of 13. At 12 the four
+increment credits of the split below admit two descriptors in three. The
+floor of 19 comes from random bank order (section Derived sizes).
 
 Credits by depth
 ~~~~~~~~~~~~~~~~
@@ -535,13 +563,15 @@ which ``erc_ingress`` needs (two kept back and one to spend), and
 ``COUNTED_CREDITS`` + ``DEC_CREDITS`` never exceeds the depth, so an idle
 bank has room for every credit that its count takes.
 
-Below depth 19 every increment credit held is counted, and the split of
+At depths 13 to 18 every increment credit held is counted, and the split of
 each depth is the one that gave the least loss in random bank order among
-those that keep handles in turn at full rate. From depth 19 one credit is
-counted, ``CREDITS`` is 14, enough for one bank to take a descriptor in
-every cycle of its loop of 12 with two kept back, and ``DEC_CREDITS`` is
-the most that the bound of section Entries beyond the count allows, 8 at
-19 and 9 from 20.
+those that keep handles in turn at full rate. Below 13 the bank takes the
+least decrement credits, four, and counts one increment credit held (two at
+depth 9, the most that one decrement a cycle leaves room for). It takes
+four increment credits, but three at depth 8, where four fail the search of
+section Entries beyond the count. From depth 19 one credit is counted,
+``CREDITS`` is 14, enough for one bank to take a descriptor in every cycle
+of its loop of 12 with two kept back, and ``DEC_CREDITS`` is 12.
 
 The rates come from a cycle count of the four banks, the credit loops, the
 send decision with its groups and first links, the skid buffers, the count
@@ -549,7 +579,7 @@ and the merges, with the oldest entry of each file issuing in every cycle
 (``model/bank_rates.py``, 100,000 cycles for each point, with every link
 offered a transmit-done in every cycle and one descriptor waiting at the
 ingress). The count leaves out the free queue rule and the merge hints, so
-the rates are estimates until the top's testbench measures them.
+its rates are estimates. The measured rate is given below the table.
 
 .. list-table::
    :header-rows: 1
@@ -562,13 +592,27 @@ the rates are estimates until the top's testbench measures them.
      - Descriptors per 1,000 cycles, random order
      - Decrements per 1,000 cycles, random order, staggered delays
      - Descriptors per 1,000 cycles, one bank
-   * - 8 to 12
+   * - 8
+     - 3
+     - 4
+     - 1
+     - 175
+     - 3,472
+     - 83
+   * - 9
      - 4
      - 4
+     - 2
+     - 367
+     - 3,918
+     - 167
+   * - 10 to 12
      - 4
-     - 323 at 8, 367 at 12
-     - 3,493 at 8, 3,916 at 12
-     - 162 at 8, 167 at 12
+     - 4
+     - 1
+     - 367
+     - 3,781 at 10, 3,926 at 12
+     - 167
    * - 13 to 15
      - depth less 8
      - 4
@@ -583,42 +627,45 @@ the rates are estimates until the top's testbench measures them.
      - 951 at 16, 964 at 18
      - 3,948 at 16, 3,941 at 18
      - 500
-   * - 19
+   * - 19 to 32
      - 14
-     - 8
+     - 12
      - 1
      - 999.95
-     - 3,997
-     - 1,000
-   * - 20 to 32
-     - 14
-     - 9
-     - 1
-     - 999.95
-     - 3,999.9
+     - 4,000
      - 1,000
 
 Handles in turn run at 1,000 descriptors and 4,000 decrements per 1,000
-cycles from depth 13 at both delays, and at 667 descriptors at depth 12
-with the four increment credits of the split. In random bank order with
-equal delays the four decrements of a cycle form one group and cost one
-credit, so the decrements keep their full rate from depth 12 and only the
-descriptors lose below depth 19. From 19, where uncounted increment credits
-take no room, random bank order keeps both losses below 1 in 1,000; with
-every credit counted that took a depth of 26.
+cycles from depth 13 at both delays, at 667 descriptors at depths 9 to 12
+with the four increment credits of the split, and at 333 at depth 8 with
+three. In random bank order with equal delays the four decrements of a
+cycle form one group and cost one credit, so the decrements keep their full
+rate at every depth and only the descriptors lose below depth 19. From 19,
+where uncounted increment credits take no room, random bank order keeps
+both rates in the count.
+
+The top's smoke testbench measures the decrement rate at depth 19 with one
+multicast descriptor a cycle and one copy on every link, handles in random
+bank order, queue managers that return each credit 1 to 5 cycles (links 0
+and 1) or 1 to 7 cycles (links 2 and 3) after its copy and offer its
+transmit-done 20, 36, 52 and 68 cycles after it, one a cycle in copy
+order. Over 20,000 cycles after 3,000 it takes 1,000 descriptors, 4,000
+copies and 4,000.0 decrements per 1,000 cycles, and 3,999.6 to 4,000.0 over
+four seeds. The run fails below 3,996. With 10 and 11 decrement credits
+the same run gave 3,998.4 and 3,999.9.
 
 With the handles of one bank only and every credit counted, the bank takes
-at most one descriptor for each of its increment credits beyond the two
-kept back in a loop of 12 cycles, (``CREDITS`` - 2) / 12 descriptors a
-cycle. From depth 19 that is one a cycle. With equal delays its decrements
-run at 3,333 to 3,667 per 1,000 cycles below depth 18 and at full rate from
-18. With staggered delays the four links offer four handles of one file in
-every cycle, and the file takes one RMW a cycle, so the bank can take no
-more than about 1,000 decrements per 1,000 cycles below depth 19. The count
-gives 877 to 926 at depths 12 to 16, and every link makes progress (219 to
-231 transfers per 1,000 cycles on the slowest). Higher counts (1,111 at 18
-and 1,867 to 2,250 from 19) come from links that drift apart until two
-carry the same handle, and are no rate to rely on.
+at most one descriptor for each of its increment credits beyond the two kept
+back in a loop of 12 cycles, (``CREDITS`` - 2) / 12 descriptors a cycle.
+From depth 19 that is one a cycle. With equal delays its decrements run at
+3,333 to 3,667 per 1,000 cycles at depths 8, 9 and 13 to 16, and at full
+rate at 10 to 12 and from 18. With staggered delays the four links offer
+four handles of one file in every cycle, and the file takes one RMW a cycle,
+so the bank can take no more than about 1,000 decrements per 1,000 cycles
+below depth 19. The count gives 877 to 1,000 at depths 8 to 16, and every
+link makes progress (219 to 250 transfers per 1,000 cycles on the slowest).
+Higher counts (1,111 at 18 and 1,936 to 3,000 from 19) come from links that
+drift apart until two carry the same handle, and are no rate to rely on.
 
 Skid buffer
 ~~~~~~~~~~~
@@ -689,7 +736,8 @@ Latency
 
 Edges are counted from the east port register as in the pipeline above. An
 idle bank holds its decrement credits in its counter in the east margin,
-and a handle spends one of them a cycle at most, so its decrements never
+and a handle spends one of them a cycle at most, which the bank grants back
+four cycles later (section Decrement credit loop), so its decrements never
 wait. The cases below assume that the link holds no transfer for another
 bank ahead of the last decrement (section Decrement credit loop).
 
@@ -932,15 +980,11 @@ files. A smaller queue cannot keep a place back and still let an RMW issue
 in every cycle, because with the queue empty and one RMW in flight its limit
 would be zero.
 
-The model's depth of 6 is ``DEC_CREDITS`` + ``COUNTED_CREDITS`` plus one
-entry for each of the three inputs of the match register. At an excess of
-one the entries in use are then at least one. A waiting entry either
-issues, since the free queue leaves a place, or takes a merge, and a merge
-lowers the count as much as an issue does, because the merging group was
-counted as a new entry. The chapter's condition of section Entries beyond
-the count, scaled to these sizes with two entries for each input, would be
-9. At 9 the count of three handles can never pass the depth by one, so
-neither check could fail there.
+The model's depth of 6 is the bound of section Entries beyond the count at
+these sizes, ``DEC_CREDITS`` + ``COUNTED_CREDITS`` plus one entry for each
+of the three inputs of the match register. At an excess of one the entries
+in use are then at least one, and a waiting entry either issues or takes a
+merge.
 
 Both models check that no handle is freed early or twice, that every
 counter equals the sum of its updates once nothing is pending, and that from
@@ -1120,9 +1164,9 @@ The trace at depth 3 runs as follows, one line for each edge.
        and the increment of handle 1 loads the match register, again
        uncounted. The count is 5, two past the depth
 
-At the chapter's sizes the excess of one at edge 4 finds six or more
-waiting entries, one of which issues at edge 5, so this trace needs a depth
-below the chapter's floor.
+At the bound of section Entries beyond the count the excess of one at
+edge 4 finds a waiting entry, which issues or takes a merge at edge 5, so
+this trace needs a depth below the bound.
 
 Four alternatives no longer fail at these sizes, and ``make
 model-alternatives`` does not run them. Counting no increment credit
@@ -1147,24 +1191,26 @@ The unit testbench drives the bank's ports alone, as ``erc_txd_port`` and
 counters modelled at the bank's ports. It runs the latency cases, the cases
 of the counterexamples above, a decrement past zero merged and alone, a
 count of zero, counts above 255, back-to-back decrements of one handle on
-one lane and on four, one and two cycles apart, more decrements of one
-handle within one credit loop than ``DEC_CREDITS`` (five copies, two from
-one slice, at depth 14, and eight copies, two from each slice, at depth
-16), with the latency checked against the bound, a decrement whose entry
-waits behind another of its file, random increments and decrements over 36
-handles that share words and files, a burst of 128 last decrements four a
-cycle with increments alongside, the bank's share of the sustained workload
-with handles in turn at equal delays and at delays of 0, 16, 32 and 48
-cycles, the same workload in random bank order, which records the credit
-waits against the rates of section Credits by depth, and four links
-offering distinct handles of one file of this bank in every cycle, in
+one lane and on four, one and two cycles apart, 16 cycles of decrements of
+one handle on one lane and on four, each sent in the cycle after the one
+before with the handle freed 9 cycles after the last, at every depth, more
+decrements of one handle within one credit loop than ``DEC_CREDITS`` (five
+copies, two from one slice, at depth 14, and eight copies, two from each
+slice, at depth 16), with the latency checked against the bound, a decrement
+whose entry waits behind another of its file, random increments and
+decrements over 36 handles that share words and files, a burst of 128 last
+decrements four a cycle with increments alongside, the bank's share of the
+sustained workload with handles in turn at equal delays and at delays of 0,
+16, 32 and 48 cycles, the same workload in random bank order, which records
+the credit waits against the rates of section Credits by depth, and four
+links offering distinct handles of one file of this bank in every cycle, in
 which every link must make progress, and descriptors of one file of this
 bank at one a cycle with their transmit-dones waiting, in which decrement
 credits must keep being granted (design review B11). It checks every freed
 handle against its reference count, the error amounts, that every group
-finds a free entry, that the count never exceeds the depth by more than
-one and only while ``COUNTED_CREDITS`` credits are held (by none where
-every credit is counted), the free queue's place in every cycle, both
-kinds of credit, and that the bank drains with all its credits granted. It
-runs at depths 8, 13, 16, 19, 20, 27 and 32, in Verilator and in the
-four-state simulator (``runs/bank_unit_depth19.rst``).
+finds a free entry, that the count never exceeds the depth by more than one
+(two at depths 8 and 9), from depth 10 only while ``COUNTED_CREDITS``
+credits are held, and never where every credit is counted, the free queue's
+place in every cycle, both kinds of credit, and that the bank drains with
+all its credits granted. It runs at depths 8, 13, 16, 19, 20, 27 and 32, in
+Verilator and in the four-state simulator (``runs/bank_unit_depth19.rst``).
