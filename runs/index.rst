@@ -714,3 +714,14 @@ layout, so a positive gap means that the flow read better.
      - not read
      - 427 M4.W.3 (tool), slice 0
      - 84,769 (four slices of 4,534 and a top of 66,633), 69,827 um2 die
+   * - top
+     - bank credits: one handle a cycle at every depth, 12 decrement
+       credits from depth 19 (``bank_credit_bound.rst``)
+     - RTL simulation: bank unit testbench 7 of 7 in both simulators, top
+       smoke 4,000.0 decrements per 1,000 cycles in random bank order
+     - not synthesized
+     - not synthesized
+     - not synthesized
+     - not placed
+     - not routed
+     - not synthesized
