@@ -736,3 +736,14 @@ layout, so a positive gap means that the flow read better.
      - not placed
      - not routed
      - not synthesized
+   * - top
+     - bank credits: one handle a cycle at every depth, 12 decrement
+       credits from depth 19 (``bank_credit_bound.rst``)
+     - RTL simulation: bank unit testbench 7 of 7 in both simulators, top
+       smoke 4,000.0 decrements per 1,000 cycles in random bank order
+     - not synthesized
+     - not synthesized
+     - not synthesized
+     - not placed
+     - not routed
+     - not synthesized
