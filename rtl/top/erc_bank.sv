@@ -58,6 +58,7 @@ module erc_bank #(
   logic [3:0]             queue_count;
   logic [3:0]             queue_room;
   logic [3:0]             free_push;
+  logic [3:0]             free_live;
   logic [3:0][11:0]       free_key;
   logic [11:0]            queue_key;
 
@@ -186,6 +187,7 @@ module erc_bank #(
       .sweep_address (sweep_address),
       .in_flight     (in_flight[s]),
       .free_push     (free_push[s]),
+      .free_live     (free_live[s]),
       .free_key      (free_key[s]),
       .result_valid  (result_valid[s]),
       .result_sum    (result_sum[s])
@@ -210,6 +212,7 @@ module erc_bank #(
     .clk        (clk),
     .reset_n    (reset_n),
     .push       (free_push),
+    .push_live  (free_live),
     .push_key   (free_key),
     .count      (queue_count),
     .free_valid (free_valid),

@@ -56,6 +56,7 @@ module erc_bank_flow #(
   logic [OWED_BITS-1:0] in_flight;
   logic [HELD_BITS-1:0] counted;
   logic                 counted_grant;
+  logic                 counted_inc;
   logic [6:0]           committed;
   logic signed [7:0]    room;
   logic                 inc_grant;
@@ -126,12 +127,13 @@ module erc_bank_flow #(
   // Every increment grant needs room, counted or not: uncounted increments
   // granted into a full count would keep it full and starve the decrements.
   assign counted_grant = held_after < HELD_BITS'(COUNTED_CREDITS);
+  assign counted_inc = inc_grant & counted_grant;
   assign inc_grant = sweep_done & (held_after < HELD_BITS'(CREDITS)) & (room > 0);
 
   always_comb begin
     dec_grant = '0;
     for (int g = 1; g <= 4; g++) begin
-      if (sweep_done && int'(in_flight) + g <= DEC_CREDITS && int'(inc_grant & counted_grant) + g <= int'(room)) begin
+      if (sweep_done && int'(in_flight) + g <= DEC_CREDITS && int'(counted_inc) + g <= int'(room)) begin
         dec_grant = 3'(g);
       end
     end

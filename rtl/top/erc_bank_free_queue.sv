@@ -5,6 +5,7 @@ module erc_bank_free_queue #(
   input  logic              reset_n,
 
   input  logic [3:0]        push,
+  input  logic [3:0]        push_live,
   input  logic [3:0][11:0]  push_key,
 
   output logic [3:0]        count,
@@ -15,6 +16,7 @@ module erc_bank_free_queue #(
   localparam int INDEX_BITS = $clog2(DEPTH);
 
   logic [11:0]           slot [DEPTH];
+  logic                  slot_live [DEPTH];
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [3:0][2:0]       push_rank;
@@ -46,6 +48,7 @@ module erc_bank_free_queue #(
       for (int s = 0; s < 4; s++) begin
         if (push[s] && place[k][push_rank[s][1:0]]) begin
           slot[k] <= push_key[s];
+          slot_live[k] <= push_live[s];
         end
       end
     end
@@ -65,12 +68,12 @@ module erc_bank_free_queue #(
     end
   end
 
-  // strip register
+  // strip register; a dead key leaves the queue without a free
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       free_valid <= 1'b0;
     end else begin
-      free_valid <= pop;
+      free_valid <= pop & slot_live[read_index];
     end
   end
 

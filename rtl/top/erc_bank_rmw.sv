@@ -19,6 +19,7 @@ module erc_bank_rmw #(
 
   output logic               in_flight,
   output logic               free_push,
+  output logic               free_live,
   output logic [11:0]        free_key,
   output logic               result_valid,
   output logic signed [10:0] result_sum
@@ -71,16 +72,19 @@ module erc_bank_rmw #(
   assign above = sum > 11'sd255;
   assign new_count = above ? 8'hff : positive ? sum[7:0] : 8'h00;
 
-  // A zero frees the handle once: only a live counter or an entry holding an
-  // increment can free, so a surplus decrement of a free handle frees nothing.
-  // Nor does a zero free while an increment of the handle is on its way to
-  // the cache, because the increment counts first. Its own RMW frees the
-  // handle when it nets to zero.
+  // a zero frees the handle once: only a live counter or an entry holding an
+  // increment can free, so a surplus decrement of a free handle frees nothing
+  assign free_push = pending_valid & ~positive & ((old_count != 8'd0) | pending_has_inc);
+
+  // A zero of a handle whose increment is still on its way to the cache frees
+  // nothing, because the increment counts first; its own RMW frees the handle
+  // when it nets to zero. The zero still takes its place in the free queue,
+  // marked dead, so that the compare stays off the queue's count.
   for (genvar k = 0; k < 5; k++) begin : g_coming
     assign coming_hit[k] = coming_valid[k] & (coming_key[k] == {pending_key, 2'(FILE)});
   end
 
-  assign free_push = pending_valid & ~positive & ((old_count != 8'd0) | pending_has_inc) & ~|coming_hit;
+  assign free_live = ~|coming_hit;
   assign free_key = {pending_key, 2'(FILE)};
 
   // write stage, or the counter sweep after reset
