@@ -706,6 +706,9 @@ module erc_top_smoke_tb;
   // one is the cycle after the copy, as the queue managers above answer.
   // Those still take every copy first, and this task moves its credit and
   // transmit-done to a queue of its own until they are due.
+  // ends the answering process of random_banks_staggered
+  bit staggered_done = 1'b0;
+
   task automatic random_banks_staggered(input int warmup, input int window);
     int          credit_at [4][$];
     int          txd_at [4][$];
@@ -714,7 +717,6 @@ module erc_top_smoke_tb;
     int          txd_delay [4];
     int          credit_delay_max [4];
     int          ready_low [4];
-    bit          running;
     bit          counting;
     int          issued;
     int          start;
@@ -728,15 +730,14 @@ module erc_top_smoke_tb;
     credit_delay_max = '{5, 5, 7, 7};
     last_credit_at = '{0, 0, 0, 0};
     ready_low = '{0, 0, 0, 0};
-    running = 1'b1;
     counting = 1'b0;
     decrements = 0;
     descriptors = 0;
     copies = 0;
 
+    staggered_done = 1'b0;
     fork
-      while (running || credit_at[0].size() + credit_at[1].size() + credit_at[2].size() + credit_at[3].size()
-             + txd_at[0].size() + txd_at[1].size() + txd_at[2].size() + txd_at[3].size() != 0) begin
+      while (!staggered_done) begin
         @(negedge clk);
         #0.1;
         if (counting) begin
@@ -795,7 +796,14 @@ module erc_top_smoke_tb;
       counting = cycle >= start + warmup && cycle < start + warmup + window;
     end
     counting = 1'b0;
-    running = 1'b0;
+
+    // the held credits and transmit-dones first, since the queues look quiet while they wait
+    while (credit_at[0].size() + credit_at[1].size() + credit_at[2].size() + credit_at[3].size()
+           + txd_at[0].size() + txd_at[1].size() + txd_at[2].size() + txd_at[3].size() != 0) begin
+      @(negedge clk);
+    end
+    staggered_done = 1'b1;
+    @(negedge clk);
     wait_quiet(window);
 
     $display("random banks, staggered answers: %0d descriptors, %0d copies, %0d decrements in %0d cycles",
