@@ -106,6 +106,14 @@ loads to the edge at which its last register loads.
      - ``u_count_merge.g_bank[B].copy_valid``, ``copy_handle`` and
        ``copy_near`` and ``copy_far``, one copy beside each bank, summed there
      - 2, increment register to cache entry through the match register
+   * - Handle line stages to the free decisions
+     - 3 x 13 (valid, 12 of the handle)
+     - Strip, from the count merge along the register files to the four
+       banks
+     - None. Stages 3 to 5 of ``u_count_merge.line_handle`` and
+       ``line_valid`` drive the compares of every register file's free
+       decision
+     - 1, line register to the dead bit of the bank's free queue
    * - Increment credits and sweep done
      - 4 x 2
      - Strip, from each bank to ``u_ingress``
@@ -289,6 +297,12 @@ figures.
      - ``u_ingress.bank_credits``
      - 1
      - 1
+   * - Handle line stages to the free decisions (no figure)
+     - Stages 3 to 5 of ``u_count_merge.line_handle``
+     - Dead bit of the free queue's slot in ``u_bankB``
+     - 1
+     - not measured. The monitor file does not follow this bus; the top
+       smoke testbench's reused-handle cases check the frees that it holds
    * - Sweep done (``sweep_done``)
      - ``sweep_done`` of the last bank to finish
      - ``u_ingress.sweep_over``

@@ -66,6 +66,9 @@ set buses {
   increment_to_banks {
     {from {^u_count_merge\.g_bank\[[0-3]\]\.copy_} {.}}
   }
+  stages_to_banks {
+    {from {^u_count_merge\.(line_handle|line_valid)\[[3-5]\]} {^u_bank[0-3]/}}
+  }
   increment_credits {
     {from {^u_bank[0-3]/(u_flow\.inc_credit|sweep_done)} {.}}
   }

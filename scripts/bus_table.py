@@ -21,6 +21,7 @@ BUSES = [
     ("handle_to_merge", "Descriptor handle to the count merge"),
     ("increment_to_copies", "Increments, count merge to the register copies"),
     ("increment_to_banks", "Increments, register copies into the banks"),
+    ("stages_to_banks", "Handle line stages 3 to 5 to the banks' free decisions"),
     ("increment_credits", "Increment credits and sweep done"),
     ("txd_to_copies", "Transmit-done, east port registers to the skid output registers"),
     ("txd_to_banks", "Transmit-done, skid output registers into the banks' lane registers"),
