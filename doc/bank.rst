@@ -200,15 +200,16 @@ a read.
 A zero frees nothing while an increment of the same handle is still on its
 way to the cache. Each file compares its pending key with five registers
 that an increment passes in its last five cycles before the cache: stages 3
-to 5 of the handle line of ``erc_count_merge``, which reach the bank on
+to 5 of the handle line of ``erc_count_merge`` (loaded at edges 5, 6 and 7
+of the plan chapter's increment table), which reach the bank on
 ``stage_valid`` (one bit per stage, already decoded for the bank) and
 ``stage_key`` (``handle[13:2]`` of each stage), the increment register and
 the increment input of the match register. On a match the RMW writes the
-zero and withholds the free, and the increment's own RMW frees the handle
-if it nets to zero there (plan chapter, Ordering rule). The compares start
-at registers and are ready long before the read data, so they add at most
-one input of the last gate to the path from the read data to the free
-queue.
+zero and its key enters the free queue marked dead, so that it leaves the
+queue without a free, and the increment's own RMW frees the handle if it
+nets to zero there (plan chapter, Ordering rule). The compares start at
+registers and end at the dead bit of the queue's slot, so the path from
+the read data to the queue's count does not pass them.
 
 When the previous decrement of the handle is one edge ahead, the later one
 forwards to the entry that the earlier one takes at edge 3 and merges into
@@ -223,6 +224,9 @@ Free queue
 
 The free queue holds eight keys. At each edge up to four freed handles enter
 it in register-file order, and the strip register takes its oldest handle.
+A key marked dead (a zero whose handle has an increment on its way) leaves
+in its turn with ``free_valid`` low, so it delays the keys behind it by one
+cycle.
 ``free_handle[1:0]`` is the bank's own number, which every update it
 receives carries in ``handle[1:0]``.
 
@@ -388,14 +392,16 @@ The highest entry that a cycle can take is bounded by the count as well.
 Entries are taken in index order among those free at the start of the
 cycle, so an edge that takes entry e has V + A at least e + 1, where A is
 the groups of the match register that take an entry, and V + A is at most
-D - C - O - (M - A) while the count is within the depth. The top entry,
-D - 1, therefore needs no increment credit counted, no decrement credit
-owed and every group of the match register taking an entry at one edge.
-The testbench's directed fill reaches entry 17 at depth 19 in every bank
-and no sequence found reaches entry 18 (``runs/bench_cache_depth19.rst``).
-Entry 18 is the room that the overflow bound needs for a counted increment
-credit, and it serves only when the credits held run out while the count
-stays full.
+D - C - O - (M - A) while the count is within the depth. With an excess
+of one, V + A can reach D, so the top entry, D - 1, is taken when an
+uncounted increment has raised the count past the depth and the match
+register's groups all take entries. At depth 19 that follows, for example,
+from a bank at rest whose four links then offer distinct handles of one
+file in every cycle while an uncounted increment arrives in every cycle.
+The entries in use still never exceed the depth. The testbench's directed
+fill reaches entry 17 at depth 19 in every bank
+(``runs/bench_cache_depth19.rst``), and ``top_entry`` of the bank's unit
+testbench reaches entry 18.
 
 The count is at most D + 1, or D + 2 at depths 8 and 9, and the room, D
 less the count, is signed, so that with any excess the bank grants nothing. The
@@ -484,11 +490,15 @@ Derived sizes
      - 13
      - ``CREDITS`` + ``DEC_CREDITS`` + four entries of one file, handles
        in turn at staggered delays
-   * - Floor of ``CACHE_DEPTH``
+   * - ``CACHE_DEPTH`` of the design
      - 19
-     - The least depth of the split with 14 increment credits, one of them
-       counted, and 12 decrement credits, which keeps random bank order at
-       full rate. Its bound in section Entries beyond the count is 18
+     - The split with 14 increment credits, one of them counted, and 12
+       decrement credits keeps random bank order at full rate. Its bound in
+       section Entries beyond the count is 18, which is not built: the
+       rates and layouts are measured at 19. ``DEC_CREDITS`` is 12, the
+       most that the transmit-done port's unit testbench runs; 10 and 11
+       also pass the testbench's mark of 3,996 decrements per 1,000 cycles
+       in random bank order with staggered delays
    * - Skid buffer of ``erc_txd_port``
      - 2 per link
      - Two transfers after the head stops, with the ready register's latency
@@ -657,8 +667,9 @@ its rates are estimates. The measured rate is given below the table.
 
 Handles in turn run at 1,000 descriptors and 4,000 decrements per 1,000
 cycles from depth 13 at both delays, at 667 descriptors at depths 9 to 12
-with the four increment credits of the split, and at 333 at depth 8 with
-three. In random bank order with equal delays the four decrements of a
+with the four increment credits of the split, and at depth 8 with three
+at 333 with equal delays and about 308 with staggered ones (3,692
+decrements). In random bank order with equal delays the four decrements of a
 cycle form one group and cost one credit, so the decrements keep their full
 rate at every depth and only the descriptors lose below depth 19. From 19,
 where uncounted increment credits take no room, random bank order keeps
@@ -746,8 +757,9 @@ Free queue depth
 
 With four RMWs in flight, four more may issue only if the queue has eight
 places left. A queue of eight keys lets a bank whose queue holds a handle
-issue in all four files, and one whose queue is empty issue in three files
-while four RMWs are in flight, because of the place kept back. It drains
+issue in all four files while three RMWs or fewer are in flight, and one
+whose queue is empty issue in three files while four RMWs are in flight,
+because of the place kept back. It drains
 one key a cycle when every RMW frees. An idle bank, with no RMW in flight,
 issues in all four files.
 

@@ -23,7 +23,10 @@ simulation of both (five seeds of a million cycles in four states, and six
 in two states from random and zero starts). It found no such fault. Before
 the first reset, while ``reset_n`` is still unknown, the retimed port's
 internal ``dec_stall`` reads unknown where release 2.0's read 0, which the
-specification leaves undefined before the reset. Testbench runs are named
+specification leaves undefined before the reset. Rows H1 to H7 were found
+in the plan of release 3.1, whose banks withhold the free of a handle while
+an increment of it is on its way to the cache and whose ring nodes count
+flits only from an idle cycle after a ring reset. Testbench runs are named
 as the testbench selects them (``+test=NAME``). The models are
 ``model/update_protocol.m`` and ``model/bank_pipeline.m``.
 
@@ -499,3 +502,86 @@ as the testbench selects them (``+test=NAME``). The models are
      - The plan gives ``clk`` at 0.909 ns and the specification's 1.0 ns
        beside it.
      - Sign-off's constraint check against the limits (``sdc``)
+   * - H1
+     - A descriptor without copies of a handle with one copy out, accepted
+       at edge a, and the last transmit-done of that copy at edge a with the
+       bank idle: the decrement's zero is withheld at a+5, the increment's
+       RMW frees the handle at a+11, and the handle reaches the west free
+       port register at a+15, 15 cycles after the decrement against the
+       bound of 10 (11 to 15 cycles for a transmit-done at a+1 to a+4).
+     - Serious
+     - None within the pipeline: the descriptor's count is known only at
+       edge 8 of its path, after the decrement's free decision at a+5, and
+       a free taken there would be wrong for a descriptor with copies. The
+       interface (Latency), the plan (Latency bounds) and the bank chapter
+       (Latency) give the case as the one outside the bound, at 9 to 15
+       cycles.
+     - ``reused_handle_frees`` of the top smoke testbench (descriptor
+       without copies, last transmit-done at every offset from -3 to +6,
+       free edge checked)
+   * - H2
+     - A transmit-done at edge 20 brings a handle to zero, and a descriptor
+       of the handle with copies is accepted at edge 21. The free leaves at
+       edge 29, after the new descriptor's acceptance, and does not cover
+       its copies; the interface said only that a handle is freed after
+       the transmit-done of its last outstanding copy.
+     - Minor
+     - The interface (Reference counts) states that a free can follow the
+       acceptance of a later descriptor of the handle by up to 8 cycles,
+       covers only the copies counted before it, and that the buffer
+       manager must not take it as covering that descriptor.
+     - ``reused_handle_frees`` (last transmit-done at offsets -3 to -1:
+       two frees at the edges checked)
+   * - H3
+     - A zero withheld for an increment on its way falls under the outcome
+       table's row that frees once, so a checker written from the table
+       flags a correct bank, and the table left the underflow count of a
+       withheld zero open.
+     - Minor
+     - The outcome table has a row for the withheld zero: 0 written, no
+       free, underflow raised by ``-(old + d)``.
+     - ``reused_handle_frees``, and ``counter_errors`` of the testbench for
+       the underflow count
+   * - H4
+     - "Stages 3 to 5" of the handle line can be counted from 1 and then
+       leave out the register loaded at edge 7, through which a
+       transmit-done at edge a+2 would free the handle. The bus plan gave
+       the handle line five delay registers against six, and left out the
+       bus from the line's stages to the free decisions of all four banks.
+     - Minor
+     - The plan and the bank chapter give the stages as the registers that
+       load at edges 5, 6 and 7. The plan's table gives six delay
+       registers, and both bus tables give the line stages to the free
+       decisions as a bus (``stages_to_banks``).
+     - ``reused_handle_frees`` (a compare left out fails 5 of its 48
+       cases), ``make bus-routes``, ``make flat-timing`` and ``make
+       bus-plan``
+   * - H5
+     - Both resets together while a node-table write waits behind queued
+       walks: the ring reset's rule completes the write without a response,
+       the core reset's rule clears it and answers it as aborted, and the
+       ring reset clears the node that would answer.
+     - Minor
+     - The interface (Resets) gives the outcome with both resets: no
+       response for an access under way, and a table write made only if
+       the core had made it before the core reset acted.
+     - ``reset_sweep`` of the testbench (both resets in each cycle of a
+       table read and write, the word read back as the old or the new
+       value)
+   * - H6
+     - A ring reset that starts while a response leaves ``ring_out`` cuts
+       it after three flits, and the interface did not say what the host
+       does with a short packet.
+     - Minor
+     - The interface (Resets) tells the host to discard a packet of fewer
+       than five flits, and that no request is outstanding after a ring
+       reset.
+     - ``reset_sweep`` (a ring reset in each cycle of an access)
+   * - H7
+     - The interface held the port registers low from the fourth ``clk``
+       edge after ``rst_n`` falls, where the plan's count (three edges of
+       the synchronizer with a late resolution and one of the reset
+       register) clears them at the fifth.
+     - Minor
+     - The interface gives the fifth edge.
+     - The top smoke testbench's core reset check at the fifth edge

@@ -365,6 +365,12 @@ read-modify-write with stored value ``old`` and merged change ``d`` is:
      - 0
      - once
      - underflow raised by ``-(old + d)``
+   * - As the row above, while the increment of a later descriptor of the
+       handle is still on its way to the cache (section Requests that meet)
+     - 0
+     - no, the increment's own read-modify-write or a later transmit-done
+       frees it
+     - underflow raised by ``-(old + d)``
    * - ``old + d`` below zero, ``old`` zero and no increment in the entry
      - 0
      - no
@@ -381,6 +387,15 @@ otherwise with the transmit-done of the last outstanding copy. Apart from
 the orders that section Requests that meet leaves free, and with a correct
 queue manager, the freed handles and the underflow count do not depend on
 how updates were merged. The overflow count does, because it saturates.
+
+A free leaves the west port 9 cycles after the transmit-done that brought
+its counter to zero with the bank idle, or 15 cycles after the acceptance
+of a descriptor without copies. It can therefore follow the acceptance of
+a later descriptor of the handle by up to 8 cycles. Such a free covers only
+the copies counted before that descriptor, whose own copies are counted
+afresh and free the handle again. The buffer manager must not take a free
+of a handle as covering a descriptor of it accepted in the 8 cycles before
+the free.
 
 The error counts are statistics with limits of their own. A merged change
 saturates at -512 and 511, and each bank adds at most 255 to each error
@@ -563,7 +578,7 @@ low for at least 40 ns (four ``ring_clk`` periods).
 A core reset (``rst_n``) clears every register on ``clk`` in both levels and
 then clears every counter by a sweep of 128 cycles. ``desc_ready`` and every
 ``txdN_ready`` stay low, and ``copyN_valid`` and ``freeN_valid`` low, from
-the fourth ``clk`` edge after ``rst_n`` falls until the sweep ends.
+the fifth ``clk`` edge after ``rst_n`` falls until the sweep ends.
 ``desc_ready`` and every ``txdN_ready`` rise at most 140 cycles after
 ``rst_n`` rises. The tables keep their contents. The ring keeps running, and
 a ring access that the core had not acknowledged is answered as aborted.
@@ -577,9 +592,13 @@ the rise one edge late. One that begins earlier is either taken whole or
 lost whole. A lost packet produces nothing at ``ring_out`` and changes no
 table. The core keeps running and no descriptor, copy or count is
 affected. A table write that the core had already taken is completed, and
-no response is sent for it.
+no response is sent for it. A ring reset can also cut a response that is
+leaving ``ring_out``, so the host discards a packet of fewer than five
+flits, and no request is outstanding after a ring reset.
 
-With both resets together, both of the above apply.
+With both resets together no response is sent for an access that was under
+way, and a table write is made only if the core had made it before the core
+reset acted.
 
 The neighbours' resets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -601,7 +620,8 @@ slice's walk queue is empty and the link has a credit, against a bound of
 The transmit-done-to-free latency is counted from the edge at which the east
 port register takes the last transmit-done of a handle to the edge at which
 the west free port register takes the handle. The bank is idle when it
-holds no update of another handle. The latency is then 9 cycles at every
+holds no update of another handle in its cache, its read-modify-writes or
+its free queue. The latency is then 9 cycles at every
 spacing of the handle's own decrements, against a bound of 10. A descriptor
 of the handle without copies, accepted at the last transmit-done's edge or
 up to six cycles before it, holds the free until its own count is known:

@@ -271,7 +271,11 @@ both cases the handle reaches the west free port register at edge 9, as in
 the idle case. The bound holds with the bank idle, which leaves it at
 least ``DEC_CREDITS`` credits and spends one a cycle on the decrements of
 one handle, and with no transfer for another bank ahead of the last
-decrement on its link.
+decrement on its link. A descriptor of the handle without copies, accepted
+at the last decrement's edge or up to six edges before it, is the one case
+outside the bound: its count is known only at edge 8 of its own path, so
+the handle reaches the west free port register at edge 15 of that path, 9
+to 15 cycles after the decrement (section Ordering rule).
 
 .. list-table:: Latency bounds, in cycles of ``clk``
    :header-rows: 1
@@ -331,9 +335,10 @@ forwards to it, or it hits the increment's entry. One transferred at edges 0
 to 4 reaches the cache ahead of the increment, and with the bank idle its
 RMW is pending at its own edge 5, which is edge 5 to 9 of the increment. The bank keeps such a zero from freeing the
 handle. Each RMW compares its key with the five places that an increment
-passes in those cycles, stages 3 to 5 of the handle line, the increment
-register and the match register, and a zero whose key matches one of them is
-written but not freed. The increment then reaches an entry that issues
+passes in those cycles, stages 3 to 5 of the handle line (the registers
+that load at edges 5, 6 and 7 of the table above), the increment register
+and the match register. A zero whose key matches one of them is written,
+and its key passes through the free queue marked dead, without a free. The increment then reaches an entry that issues
 after that write, and its RMW frees the handle if the counter nets to zero
 there. Otherwise the last transmit-done of the new copies frees it.
 
@@ -453,7 +458,8 @@ oldest transfer only when the credits of that transfer's bank cover it, so
 a link waits only for its own head's bank and the other links go on. ``txdN_ready`` of each link follows that link's own port register
 and skid buffer, two entries deep, and no transfer is lost. A bank grants a
 credit of either kind only while its registered count of committed entries
-(entries in use, increment credits held, decrement credits granted and not
+(entries in use, increment credits held up to ``COUNTED_CREDITS``,
+decrement credits granted and not
 yet past its lane registers, and the groups of its match register) stays
 within ``CACHE_DEPTH``, so a bank never commits more entries than it has
 and stops nothing but its own decrements. ``dec_credit`` crosses the strip
@@ -819,12 +825,19 @@ from the testbench.
      - 15
      - Strip, ``erc_ingress`` to ``erc_count_merge``
      - up to M7
-     - The five delay registers
+     - The six delay registers
      - not yet measured
      - not yet measured
    * - Increments
      - 25
      - Strip, ``erc_count_merge`` to the banks
+     - up to M7
+     - None
+     - not yet measured
+     - not yet measured
+   * - Handle line stages 3 to 5 to the free decisions
+     - 39
+     - Strip, ``erc_count_merge`` to every register file of the banks
      - up to M7
      - None
      - not yet measured
