@@ -26,7 +26,10 @@ internal ``dec_stall`` reads unknown where release 2.0's read 0, which the
 specification leaves undefined before the reset. Rows H1 to H7 were found
 in the plan of release 3.1, whose banks withhold the free of a handle while
 an increment of it is on its way to the cache and whose ring nodes count
-flits only from an idle cycle after a ring reset. Testbench runs are named
+flits only from an idle cycle after a ring reset. Rows C1 to C5 were found
+in the credit sizing of release 3.1, whose drain bound counts a merge as an
+issue; the review found no overflow, stop or starved credit kind at depths
+8, 9, 10 and 19. Testbench runs are named
 as the testbench selects them (``+test=NAME``). The models are
 ``model/update_protocol.m`` and ``model/bank_pipeline.m``.
 
@@ -585,3 +588,47 @@ as the testbench selects them (``+test=NAME``). The models are
      - Minor
      - The interface gives the fifth edge.
      - The top smoke testbench's core reset check at the fifth edge
+   * - C1
+     - At depth 19 a bank at rest whose four links then offer distinct
+       handles of one file in every cycle, with an uncounted increment in
+       every cycle from the third, takes entry 18 at the ninth edge (count
+       excess one, V + M = 19). The chapter said that the top entry needs
+       no increment credit counted and that no sequence reaches entry 18.
+     - Minor
+     - The bank chapter states that the top entry is taken at an excess of
+       one, and that the entries in use still never exceed the depth.
+     - ``top_entry`` of the bank's unit testbench
+   * - C2
+     - The plan let the register files issue only while the free queue's
+       places cover all four RMWs that may issue, where the bank chapter
+       issues as many as there are places; with one handle queued and four
+       RMWs in flight no file would issue, and the drain step would fail.
+     - Minor
+     - The plan gives the bank chapter's rule.
+     - ``make sim-bank`` (free queue assertions of every depth)
+   * - C3
+     - The plan put every increment credit held into the count and said
+       that a bank never commits more entries than it has, where the count
+       takes ``COUNTED_CREDITS`` of them and exceeds the depth by one (two
+       at depths 8 and 9).
+     - Minor
+     - The plan gives the counted credits and the excess, and refers to the
+       bank chapter for the entries in use.
+     - ``make sim-bank`` (count and entry checks of every depth)
+   * - C4
+     - The depth of 19 and the 12 decrement credits were not derived: the
+       split's bound is 18, and 10 or 11 decrement credits also pass the
+       sustained rate's mark.
+     - Minor
+     - The bank chapter gives 19 as the design's depth, at which the rates
+       and layouts are measured, 18 as not built, and 12 as the most that
+       the transmit-done port's unit testbench runs.
+     - ``random_banks_staggered`` of the top smoke testbench
+   * - C5
+     - The chapter gave 333 descriptors per 1,000 cycles at depth 8 with
+       handles in turn, true with equal delays only, and let a bank whose
+       queue holds a handle issue in all four files, true only with three
+       RMWs or fewer in flight.
+     - Minor
+     - Both statements carry their conditions.
+     - ``model/bank_rates.py`` (rates by depth)

@@ -461,14 +461,17 @@ credit of either kind only while its registered count of committed entries
 (entries in use, increment credits held up to ``COUNTED_CREDITS``,
 decrement credits granted and not
 yet past its lane registers, and the groups of its match register) stays
-within ``CACHE_DEPTH``, so a bank never commits more entries than it has
-and stops nothing but its own decrements. ``dec_credit`` crosses the strip
+within ``CACHE_DEPTH``. An increment whose credit was not counted can take
+the count one past the depth (two at depths 8 and 9), and the bank chapter
+shows that the entries in use never exceed it. A bank stops nothing but its
+own decrements. ``dec_credit`` crosses the strip
 from the bank to a landing register beside the skid buffers, and the
 decrements cross it from the skid output registers to the lane registers
 beside the banks, so no single-cycle path runs between the east margin and
-a bank's state. The free queue lets the register files issue only while its
-free places cover the zeros of the read-modify-writes in flight and of all
-four that may issue in the same cycle.
+a bank's state. The register files issue in each cycle at most as many
+read-modify-writes as the free queue has places left after its queued
+handles and the read-modify-writes in flight, less one while the queue is
+empty, so the queue never overflows.
 
 The bank chapter derives both credit maxima for each depth, the skid depth,
 the free queue depth and the floor of ``CACHE_DEPTH``. The sustained
