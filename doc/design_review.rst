@@ -605,7 +605,7 @@ as the testbench selects them (``+test=NAME``). The models are
        RMWs in flight no file would issue, and the drain step would fail.
      - Minor
      - The plan gives the bank chapter's rule.
-     - ``make sim-bank`` (free queue assertions of every depth)
+     - ``make sim-bank`` (its free queue checks at every depth)
    * - C3
      - The plan put every increment credit held into the count and said
        that a bank never commits more entries than it has, where the count
@@ -614,7 +614,7 @@ as the testbench selects them (``+test=NAME``). The models are
      - Minor
      - The plan gives the counted credits and the excess, and refers to the
        bank chapter for the entries in use.
-     - ``make sim-bank`` (count and entry checks of every depth)
+     - ``make sim-bank`` (its count and entry checks at every depth)
    * - C4
      - The depth of 19 and the 12 decrement credits were not derived: the
        split's bound is 18, and 10 or 11 decrement credits also pass the
