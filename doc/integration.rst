@@ -176,7 +176,9 @@ clock).
 The two clocks are asynchronous to each other. Every crossing is inside the
 block, so the chip need not relate them. The top's tree delays its own
 registers by the slices' insertion delay, so that the registers on both
-sides of each slice port lie within 30 ps of their mean.
+sides of each slice port lie within 5% of the period (45.45 ps) of the mean
+clock arrival at all the clock's registers, as sign-off checks at every
+corner.
 
 The README gives sign-off's mean clock arrival at each level's registers,
 counted from the level's clock pin, for the release that the views hold.

@@ -505,7 +505,8 @@ that energy was 129 mW of the 285 mW drawn on the workload
 (``runs/power_breakdown.rst``). A register file's two gates stand beside
 its clock pins and drive them directly. The top's tree delays its registers by the slices' insertion
 delay, so the registers on the two sides of every slice port lie within
-30 ps of their mean at every corner. ``ring_clk`` has a separate small tree to
+5% of the period (45.45 ps) of the mean clock arrival at all the clock's
+registers at every corner, as sign-off checks. ``ring_clk`` has a separate small tree to
 the ring node in each slice's north band and to ``erc_ring_top``.
 
 Each ring node meets the core in a four-phase handshake. The table lists
