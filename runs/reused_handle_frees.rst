@@ -101,4 +101,6 @@ RTL that printed every withheld free showed none in its 12 runs, so a
 mutant of the new compares survives that testbench and is killed only by
 the smoke testbench. The protocol models of the bank do not send such a
 descriptor either. Timing and the cell count of the change rest on the
-estimate above until the next layout.
+estimate above until the next layout. The layout then showed the compare
+on the read-to-count path, and the withheld zero became a dead key in the
+free queue (``release_3_1_layout.rst``).
