@@ -251,6 +251,9 @@ high returns one. The number of credits is that of the revision:
    * - Release 2.0
      - 12
      - 12
+   * - Releases 3.0 and 3.1
+     - 12
+     - 12
 
 A copy is held by the queue manager from the cycle in which ``copyN_valid``
 is high up to and including the cycle in which ``copyN_credit`` returns a
