@@ -1250,5 +1250,8 @@ finds a free entry, that the count never exceeds the depth by more than one
 (two at depths 8 and 9), from depth 10 only while ``COUNTED_CREDITS``
 credits are held, and never where every credit is counted, the free queue's
 place in every cycle, both kinds of credit, and that the bank drains with
-all its credits granted. It runs at depths 8, 13, 16, 19, 20, 27 and 32, in
-Verilator and in the four-state simulator (``runs/bank_unit_depth19.rst``).
+all its credits granted. Its task ``top_entry`` sends distinct handles of
+one file from rest with an uncounted increment in every cycle from 3 to 14,
+and fails unless the top entry, D - 1, is taken at depths 19 and 20 (entry
+18 at edge 9 at depth 19). It runs at depths 8, 13, 16, 19, 20, 27 and 32,
+in Verilator and in the four-state simulator (``runs/bank_unit_depth19.rst``).

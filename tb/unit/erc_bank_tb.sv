@@ -1245,6 +1245,123 @@ module erc_bank_tb;
     end
   endtask
 
+  // The top entry, D - 1, is taken only while an uncounted increment holds
+  // the count one past the depth and every group of the match register takes
+  // an entry. From rest the links send distinct handles of file 0, two in
+  // cycle 0 at depth 19, and offer four a cycle from then on, while an
+  // increment of another handle of file 0 arrives in every cycle from 3 to
+  // 14. The file takes one RMW a cycle, so nothing merges and the cache
+  // fills. Each decrement meets a counter at one and frees its handle, and
+  // the increments' counters are read back before their own decrements.
+  task automatic top_entry();
+    localparam int FIRST_INC = 3;
+    localparam int INCREMENTS = 12;
+    localparam int DECREMENTS = 94;
+    // The count can pass the depth only in a cycle without a waiting entry,
+    // here cycle 3, when it holds the decrement credits, the counted credit and
+    // the groups of cycle 0, and a grant of up to four fills the room. Cycle 0
+    // therefore sends the depth less DEC_CREDITS, COUNTED_CREDITS and four.
+    localparam int FIRST_LINKS = CACHE_DEPTH - DEC_CREDITS - COUNTED_CREDITS - 4 < 2 ? 2
+                               : CACHE_DEPTH - DEC_CREDITS - COUNTED_CREDITS - 4 > 4 ? 4
+                               : CACHE_DEPTH - DEC_CREDITS - COUNTED_CREDITS - 4;
+    localparam bit TARGET = CREDITS - COUNTED_CREDITS >= INCREMENTS && CACHE_DEPTH <= DEC_CREDITS + COUNTED_CREDITS + 8;
+    logic [13:0] decremented [$];
+    logic [13:0] incremented [$];
+    int          offered;
+    int          top;
+    int          top_edge;
+
+    // the handles to decrement hold a count of one, and the bank comes to rest
+    for (int k = 0; k < DECREMENTS; k++) begin
+      logic [13:0] h;
+      h = handle_of(k / 64, k % 64, 0);
+      take_descriptor(h, 1);
+      decremented.push_back(h);
+      @(negedge clk);
+    end
+    while (inc_pipe.size() != 0 || occupancy != 0 || credits != CREDITS || port_credits != DEC_CREDITS) begin
+      @(negedge clk);
+    end
+    wait_edges(12);
+    if ($countones(dut.u_cache.entry_valid) != 0 || int'(dut.u_flow.held) != CREDITS || int'(dut.u_flow.owed) != DEC_CREDITS) begin
+      fail("top entry: bank not at rest");
+    end
+
+    // the port sends in cycle t of the loop and the skid output registers
+    // load at edge t + 1, and an increment taken in cycle t reaches inc_valid
+    // in cycle t + INC_DELAY
+    top = -1;
+    top_edge = -1;
+    offered = 0;
+    for (int t = FIRST_INC - INC_DELAY; offered < DECREMENTS || links_busy() || inc_pipe.size() != 0 || t < 40; t++) begin
+      dec_group_t group;
+      int         inc_cycle;
+
+      inc_cycle = t + INC_DELAY;
+      if (inc_cycle >= FIRST_INC && inc_cycle < FIRST_INC + INCREMENTS) begin
+        logic [13:0] h;
+        h = handle_of(inc_cycle % 8, 64 + inc_cycle / 8, 0);
+        if (credits != 0) begin
+          take_descriptor(h, 1 + inc_cycle % 3);
+          incremented.push_back(h);
+        end else if (TARGET) begin
+          fail($sformatf("top entry: no increment credit for cycle %0d", inc_cycle));
+        end
+      end
+
+      for (int l = 0; l < 4; l++) begin
+        group.valid[l] = t >= 0 && (t > 0 || l < FIRST_LINKS) && offered < DECREMENTS && link_queue[l].size() < 2;
+        group.handle[l] = group.valid[l] ? decremented[offered] : '0;
+        group.surplus[l] = 1'b0;
+        if (group.valid[l]) begin
+          owed[decremented[offered]]--;
+          offered++;
+        end
+      end
+      dec_plan.push_back(group);
+      @(negedge clk);
+
+      // an entry first seen here was taken at edge t + 1
+      for (int e = 0; e < CACHE_DEPTH; e++) begin
+        if (dut.u_cache.entry_valid[e] && e > top) begin
+          top = e;
+          top_edge = t + 1;
+        end
+      end
+      if ($countones(dut.u_cache.entry_valid) + $countones(dut.u_cache.allocate) > CACHE_DEPTH) begin
+        fail($sformatf("top entry: %0d entries in use and %0d groups to place", $countones(dut.u_cache.entry_valid), $countones(dut.u_cache.allocate)));
+      end
+    end
+
+    // every decremented handle freed once, and every increment on its counter
+    for (int t = 0; (occupancy != 0 || live_count != incremented.size()) && t < 1000; t++) begin
+      @(negedge clk);
+    end
+    if (live_count != incremented.size()) begin
+      fail($sformatf("top entry: %0d handles live, expected the %0d incremented", live_count, incremented.size()));
+    end
+    wait_edges(4);
+    foreach (incremented[k]) begin
+      logic [13:0] h;
+      logic [7:0]  counter;
+      h = incremented[k];
+      counter = dut.g_sram[0].u_rmw.u_counters.u_regfile.memory[h[10:4]][8 * h[13:11] +: 8];
+      if (!live[h] || int'(counter) != owed[h]) begin
+        fail($sformatf("top entry: counter of %0d holds %0d, expected %0d", h, counter, owed[h]));
+      end
+      while (owed[h] > 0) begin
+        plan_one(h, 1'b0);
+      end
+    end
+    drain("top entry");
+
+    $display("FIGURE bank_top_entry %0d", top);
+    $display("FIGURE bank_top_entry_edge %0d", top_edge);
+    if (TARGET && top != CACHE_DEPTH - 1) begin
+      fail($sformatf("top entry: highest entry %0d, expected %0d", top, CACHE_DEPTH - 1));
+    end
+  endtask
+
   initial begin
     int unsigned seed;
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -1284,6 +1401,7 @@ module erc_bank_tb;
     spaced_decrements();
     issue_between();
     one_handle_many();
+    top_entry();
     for (int lane = 0; lane < 8; lane += 3) begin
       for (int word = 0; word < 128; word += 63) begin
         for (int sram = 0; sram < 4; sram++) begin
