@@ -401,7 +401,11 @@ file in every cycle while an uncounted increment arrives in every cycle.
 The entries in use still never exceed the depth. The testbench's directed
 fill reaches entry 17 at depth 19 in every bank
 (``runs/bench_cache_depth19.rst``), and ``top_entry`` of the bank's unit
-testbench reaches entry 18.
+testbench reaches entry 18. The count passes the depth only in a cycle
+without a waiting entry, where it is at most ``DEC_CREDITS`` +
+``COUNTED_CREDITS`` + 5 and the grant at most four, so with one credit
+counted the top entry is taken this way only up to depth 22, and deeper
+banks reach D - 2 unless every increment credit has been spent.
 
 The count is at most D + 1, or D + 2 at depths 8 and 9, and the room, D
 less the count, is signed, so that with any excess the bank grants nothing. The
