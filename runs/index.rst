@@ -747,3 +747,23 @@ layout, so a positive gap means that the flow read better.
      - not placed
      - not routed
      - not synthesized
+   * - top
+     - F1, release 3.1 RTL with the free compare ANDed into the push
+       (``release_3_1_layout.rst``)
+     - routed
+     - -84.4 ps (flow)
+     - -7,005 ps
+     - -21.7 ps (flow)
+     - not read
+     - 57 after routing
+     - 69,573
+   * - top
+     - F2, the withheld zero as a dead key in the free queue, and the wider
+       route repair (``release_3_1_layout.rst``)
+     - GDS
+     - +28.2 ps (flow, after the ECO round)
+     - 0
+     - +4.4 ps (flow)
+     - not read
+     - 0 after the route repair (9 nets left by the earlier repair)
+     - 68,638
