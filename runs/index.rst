@@ -760,10 +760,10 @@ layout, so a positive gap means that the flow read better.
    * - top
      - F2, the withheld zero as a dead key in the free queue, and the wider
        route repair (``release_3_1_layout.rst``)
-     - GDS
-     - +28.2 ps (flow, after the ECO round)
-     - 0
-     - +4.4 ps (flow)
+     - GDS (finishing stage started by hand)
+     - -26.9 ps routed (flow); after the ECO round not used
+     - -559 ps routed
+     - -6.9 ps routed (flow)
      - not read
      - 0 after the route repair (9 nets left by the earlier repair)
-     - 68,638
+     - 68,143 after the tree

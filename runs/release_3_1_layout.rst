@@ -73,17 +73,21 @@ the flow ran on to the ECO round and the GDS.
    * - After the ECO round
      - +21.7 ps, hold +5.1 ps
      - not run
-     - +28.2 ps, hold +4.4 ps
+     - +18.5 ps, hold +4.3 ps (release run)
    * - Top cells
      - 66,633
      - 69,573 after the tree
-     - 68,638
+     - 68,290 (release run)
 
 After the tree F2's failing endpoints (``make top-paths``) are in four
 classes: the read-modify-write and free queue (-40.9 ps, 31 endpoints), the
 transmit-done skid and credit registers (-31.6 ps, 39), the cache's match,
 merge and allocation (-22.5 ps, 33) and the flow control (-5.1 ps, 1). The
 transmit-done port is unchanged, so its class moved with the netlist that
-synthesis made of the whole top. The ECO round reads the finished layout's
-own extraction, on which the routed top had +30.2 ps of setup and -24.3 ps
-of hold before the round, and closes both.
+synthesis made of the whole top. In F2 the finishing stage after the new
+route repair was started by hand, outside the project's make rules, and
+its ECO round read parasitics that do not match the release run's; its
+figures after the round (+28.2 ps, hold +4.4 ps) are not used. The release
+run built the same routed database with the same repair rounds, and its
+ECO round took setup from -26.9 to +18.5 ps and hold from -6.9 to +4.3 ps
+on the flow's own extraction.
