@@ -147,21 +147,6 @@ module erc_txd_port #(
     end
   end
 
-`ifndef SYNTHESIS
-  // invariant checks, in each link below
-  logic reset_seen;
-
-  // The checks start at the first edge with the reset asserted. Before it,
-  // a run from a random start holds values that no reset has cleared.
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // links
   for (genvar i = 0; i < 4; i++) begin : g_link
     logic                  port_valid;
@@ -291,6 +276,19 @@ module erc_txd_port #(
     assign dec_handle[i] = out_handle;
 
 `ifndef SYNTHESIS
+    // invariant check
+    logic reset_seen;
+
+    // The check starts at the first edge with the reset asserted. Before it,
+    // a run from a random start holds values that no reset has cleared.
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (!reset_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // A transfer that neither leaves nor finds skid room must never meet a
     // high ready, which would load the port register over it.
     skid_room : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
