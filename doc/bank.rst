@@ -483,9 +483,10 @@ Derived sizes
        12 cycles, and two kept back
    * - Decrement credits per bank, from depth 19
      - 12
-     - The fewest that gave 4,000.0 decrements per 1,000 cycles in random
-       bank order with staggered delays at depth 19 in the top's smoke
-       testbench (section Credits by depth)
+     - The most that the transmit-done port's unit testbench runs. The
+       top's smoke testbench takes 3,999.6 to 4,000.0 decrements per 1,000
+       cycles with it in random bank order with staggered delays at depth
+       19 (section Credits by depth)
    * - Increment credits counted, below depth 13 and from depth 19
      - 1, or 2 at depth 9
      - Section Entries beyond the count, and at most the depth less 7 for
@@ -499,10 +500,7 @@ Derived sizes
      - The split with 14 increment credits, one of them counted, and 12
        decrement credits keeps random bank order at full rate. Its bound in
        section Entries beyond the count is 18, which is not built: the
-       rates and layouts are measured at 19. ``DEC_CREDITS`` is 12, the
-       most that the transmit-done port's unit testbench runs; 10 and 11
-       also pass the testbench's mark of 3,996 decrements per 1,000 cycles
-       in random bank order with staggered delays
+       rates and layouts are measured at 19
    * - Skid buffer of ``erc_txd_port``
      - 2 per link
      - Two transfers after the head stops, with the ready register's latency
