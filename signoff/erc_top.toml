@@ -72,6 +72,13 @@ modes = ["func"]
 reason = "the test-mode bypass of erc_reset_sync, mapped to an OA222 whose rst_n input still reaches its output structurally while test_mode is held at 0; the output then equals the synchronizer's second stage, so the distribution registers take rst_n only through the synchronizer in the functional mode"
 
 [[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["slice_ring_reset_n*", "status_ring_reset_n"]
+modes = ["func"]
+reason = "the test-mode bypass of the ring clock's erc_reset_sync, mapped to a gate whose ring_rst_n input still reaches its output structurally while test_mode is held at 0; the output then equals the synchronizer's second stage, so the distribution registers take ring_rst_n only through the synchronizer in the functional mode"
+
+[[crossing]]
 scheme = "reset"
 from = ["status_reset_n", "status_ring_reset_n"]
 reason = "each side of the top ring node synchronizes the other side's reset"
