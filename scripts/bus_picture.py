@@ -9,7 +9,7 @@ KINDS = [
     ("descriptor", 0xE6194B, "descriptor"),
     ("copy", 0x3CB44B, "copy links and credits"),
     ("slot walk count handle", 0xF58231, "slice reports and credits"),
-    ("increment", 0x911EB4, "increments"),
+    ("increment stages", 0x911EB4, "increments and handle line stages"),
     ("txd decrement", 0x4363D8, "transmit-done and decrement credits"),
     ("free", 0xF032E6, "freed handles"),
     ("ring", 0x9A6324, "ring"),
