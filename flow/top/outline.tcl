@@ -49,11 +49,13 @@ set row_width [expr {3 * $slice_pitch + $slice_width}]
 set rf_phase 0.216
 
 if {![llength [$block getRows]]} {
-  # A bank's synthesized cells fill 45% of its region. Repair and hold
+  # A bank's synthesized cells fill 46% of its region. Repair and hold
   # buffers then bring a placed bank to about 55 to 60%. Sparser regions
   # spread the cache's logic (30% lost 150 ps at placement), and at 42% the
-  # die came out at 73,500 um2.
-  set bank_density 0.45
+  # die came out at 73,500 um2. At 45% the banks with the free decision's
+  # compares took four more rows of strip, and the die 70,741 um2, over the
+  # outline's goal of 70,000.
+  set bank_density 0.46
   # A netlist whose gates carry no module path shows only the banks'
   # registers here, and would make the banks far too narrow.
   set bank_logic_area 0.0
