@@ -167,6 +167,58 @@ foreach root {clk} {
   }
 }
 
+# Slice outputs. The slices' minimum output budgets let the top's path from
+# a slice pin reach its register as much as 30 ps ahead of the hold check
+# against the slice's mean clock, but the view holds the slice's own
+# clock-to-output in front of it. The registers that take a slice output
+# get 15 ps more hold uncertainty, so that the repair keeps those paths
+# inside the budget for a clock-to-output up to 40 ps at the fast corner.
+set slice_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "erc_slice"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend slice_nets [$iterm getNet]
+      }
+    }
+  }
+}
+set slice_capture_names [dict create]
+for {set level 0} {$level < 8 && [llength $slice_nets]} {incr level} {
+  set next {}
+  foreach net $slice_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set slice_capture_names [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set slice_nets $next
+}
+set slice_capture_pins {}
+foreach name [dict keys $slice_capture_names] {
+  set clock_pin [get_pins -quiet "$name/CLK"]
+  if {[llength $clock_pin]} {
+    lappend slice_capture_pins $clock_pin
+  }
+}
+set_clock_uncertainty -hold 23 $slice_capture_pins
+puts "eco: [llength $slice_capture_pins] registers that take a slice output hold 15 ps more"
+
 # hold, with the flow's margins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
