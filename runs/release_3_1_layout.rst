@@ -91,3 +91,48 @@ figures after the round (+28.2 ps, hold +4.4 ps) are not used. The release
 run built the same routed database with the same repair rounds, and its
 ECO round took setup from -26.9 to +18.5 ps and hold from -6.9 to +4.3 ps
 on the flow's own extraction.
+
+Run F3: the first release run
+-----------------------------
+
+``make signoff`` of commit ``47c85d7`` in a fresh clone built the layout of
+F2 again, byte for byte, and the flow's final top stood at +18.1 ps of
+setup and +4.4 ps of hold. The slice signed off (``SIGNOFF PASS
+erc_slice: 27 passed``, setup +18.7 ps, hold +8.1 ps), and the top's
+sign-off failed on three checks besides the ``tool:`` row of DRC::
+
+  FAIL  design       fail rtl/tool_switches: 1 places where one tool reads other code than another,
+                     assertions aside: rtl/top/erc_txd_port.sv:150 `ifndef SYNTHESIS
+  FAIL  crossings    fail unlisted/func: 5 crossings with no [[crossing]] entry: ring_rst_n
+                     (asynchronous) to status_ring_reset_n (ring_clk)
+  FAIL  goals        fail die_area_um2: 70741 (at most 70000)
+
+Its slack, clocks, electrical, power, drop, mutants and gate-level runs
+passed. The flat timing that followed on the same layout passed every
+whole-design and bus check (setup +23.4 ps, hold +4.6 ps at FF) but missed
+one slice budget in both modes::
+
+  FAIL flat_timing.func.hold.budget.copy_data[*]: output min budget -30 ps, -36.1 ps outside
+       at u_slice3/copy_data[1], margin -6.1 ps (248 pins)
+
+The causes and fixes:
+
+* The transmit-done port's reset-seen register stood in a block outside
+  synthesis of its own, apart from the assertion that reads it. Each
+  link's assertion now keeps its own register in the same block.
+* Synthesis mapped the ring reset synchronizer's test-mode bypass to a
+  gate through which ``ring_rst_n`` reaches the ring reset distribution
+  registers structurally, as it had done for the core reset before. The
+  crossing is listed as the core reset's is, for the functional mode.
+* The banks' 1,822 um2 of synthesized cells at the outline script's
+  density of 45% no longer fitted the strip of release 3.0, and the script
+  took four more rows of strip, which grew the die to 420.6 by 168.2 um. At
+  46% the banks fit the strip of release 3.0 again, and the die is 417.8
+  by 167.1 um.
+* The ECO round's hold repair reads the slice's timing view, which meets a
+  slice output's path as soon as the top's register is safe, with the
+  slice's own clock-to-output in front. The slice's minimum output budget
+  asks that the top's part of the path reach its register no more than
+  30 ps ahead of the hold check against the slice's mean clock. The round
+  now gives the 390 registers that take a slice output 15 ps more hold
+  uncertainty. On the F3 layout the round then added 371 cells.

@@ -167,17 +167,19 @@ foreach root {clk} {
   }
 }
 
-# Slice outputs. The slices' minimum output budgets let the top's path from
-# a slice pin reach its register as much as 30 ps ahead of the hold check
+# Copy links. The slices' minimum output budgets let the top's path from a
+# slice pin reach its register as much as 30 ps ahead of the hold check
 # against the slice's mean clock, but the view holds the slice's own
-# clock-to-output in front of it. The registers that take a slice output
-# get 15 ps more hold uncertainty, so that the repair keeps those paths
-# inside the budget for a clock-to-output up to 40 ps at the fast corner.
+# clock-to-output in front of it, about 75 ps from that mean for the copy
+# link at the fast corner. The registers that take a copy link get 45 ps
+# more hold uncertainty, so that the repair keeps those paths 13 ps inside
+# the budget; the other outputs keep 29 ps or more without it.
 set slice_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "erc_slice"} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin_name [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [regexp {^copy_(data|valid)} $pin_name]} {
         lappend slice_nets [$iterm getNet]
       }
     }
@@ -216,8 +218,8 @@ foreach name [dict keys $slice_capture_names] {
     lappend slice_capture_pins $clock_pin
   }
 }
-set_clock_uncertainty -hold 23 $slice_capture_pins
-puts "eco: [llength $slice_capture_pins] registers that take a slice output hold 15 ps more"
+set_clock_uncertainty -hold 53 $slice_capture_pins
+puts "eco: [llength $slice_capture_pins] registers that take a copy link hold 45 ps more"
 
 # hold, with the flow's margins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
