@@ -313,6 +313,14 @@ the slices, and the ring's next register may be clocked after the slice's.
 Both minimums are now -30 ps, as on the copy link and the scan ports, so
 that the slice's own hold repair covers that share.
 
+The top's own hold repair reads the slice's timing view, in which the copy
+link's clock-to-output stands about 75 ps after the slice's mean register
+clock at FF, so it takes a top path that reaches its register well ahead
+of the -30 ps minimum as safe. The top's ECO round therefore gives the 254
+registers that take a copy link 45 ps more hold uncertainty
+(``flow/top/eco.tcl``). The other slice outputs keep 29 ps or more of
+their minimum budgets without it.
+
 Scan and ring ports at the top's pins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

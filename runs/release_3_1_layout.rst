@@ -133,6 +133,11 @@ The causes and fixes:
   slice output's path as soon as the top's register is safe, with the
   slice's own clock-to-output in front. The slice's minimum output budget
   asks that the top's part of the path reach its register no more than
-  30 ps ahead of the hold check against the slice's mean clock. The round
-  now gives the 390 registers that take a slice output 15 ps more hold
-  uncertainty. On the F3 layout the round then added 371 cells.
+  30 ps ahead of the hold check against the slice's mean clock. A first
+  margin of 15 ps more hold uncertainty at the 390 registers that take any
+  slice output changed nothing on the F3 layout (copy_data still at
+  -36.1 ps): the view's clock-to-output of the copy link is about 195 ps
+  from the slice's clock pin at FF, some 75 ps after the slice's mean
+  register clock, so the repair still saw 16 ps of slack there. The round
+  now gives the 254 registers that take a copy link 45 ps more, and the
+  other outputs, which kept 29 ps or more of budget margin, nothing.
