@@ -135,9 +135,11 @@ puts "eco: $port_buffers input ports given a buffer"
 # Port registers near the mean, on the routed tree
 # The tree's step pads early taps by the placement's estimate of the clock
 # wires. With the routed wires extracted, a tap whose earliest port
-# register stands more than 30 ps before the mean clock arrival at the
+# register stands more than 20 ps before the mean clock arrival at the
 # clock's registers at the slow corner gets a buffer after it, one at a
-# time, ahead of the hold repair. Sign-off allows 45 ps at 0.909 ns.
+# time, ahead of the hold repair. Sign-off allows 45 ps at 0.909 ns, and
+# its own extraction has read a west port register 18 ps earlier than this
+# round's, with the mean the same within 4 ps.
 # The ring clock's port registers may stand 500 ps apart and are left.
 source [file join [file dirname [info script]] port_registers.tcl]
 find_port_registers $clock_ports
@@ -148,7 +150,7 @@ foreach root {clk} {
   dict for {tap_name arrivals} $by_tap {
     set early [expr {$port_mean - [tcl::mathfunc::min {*}$arrivals]}]
     set stages 0
-    while {$early > 30.0} {
+    while {$early > 20.0} {
       if {$stages == 6} {
         error "eco: the port registers of $tap_name still stand [format %.1f $early] ps early after $stages buffers"
       }
