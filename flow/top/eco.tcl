@@ -176,52 +176,74 @@ foreach root {clk} {
 # link at the fast corner. The registers that take a copy link get 45 ps
 # more hold uncertainty, so that the repair keeps those paths 13 ps inside
 # the budget; the other outputs keep 29 ps or more without it.
-set slice_nets {}
+# clock pins of the registers that a list of nets reaches through
+# combinational cells, up to eight cells deep
+proc capture_clock_pins {nets} {
+  set names [dict create]
+  for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          dict set names [$inst getName] 1
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set pins {}
+  foreach name [dict keys $names] {
+    set clock_pin [get_pins -quiet "$name/CLK"]
+    if {[llength $clock_pin]} {
+      lappend pins $clock_pin
+    }
+  }
+  return $pins
+}
+
+set copy_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "erc_slice"} {
     foreach iterm [$inst getITerms] {
       set pin_name [[$iterm getMTerm] getName]
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [regexp {^copy_(data|valid)} $pin_name]} {
-        lappend slice_nets [$iterm getNet]
+        lappend copy_nets [$iterm getNet]
       }
     }
   }
 }
-set slice_capture_names [dict create]
-for {set level 0} {$level < 8 && [llength $slice_nets]} {incr level} {
-  set next {}
-  foreach net $slice_nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        dict set slice_capture_names [$inst getName] 1
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-  }
-  set slice_nets $next
-}
-set slice_capture_pins {}
-foreach name [dict keys $slice_capture_names] {
-  set clock_pin [get_pins -quiet "$name/CLK"]
-  if {[llength $clock_pin]} {
-    lappend slice_capture_pins $clock_pin
+set copy_capture_pins [capture_clock_pins $copy_nets]
+set_clock_uncertainty -hold 53 $copy_capture_pins
+puts "eco: [llength $copy_capture_pins] registers that take a copy link hold 45 ps more"
+
+# Input ports. The taps padded above delay their port registers, and the
+# repair, which reads the slow and fast corners, left desc_data[29] 0.03 ps
+# short of hold at TT after the west tap's buffer. The registers that take
+# a data or handshake input get 10 ps more hold uncertainty.
+set input_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" &&
+      [$bterm getName] ni {clk ring_clk rst_n ring_rst_n scan_en test_mode}} {
+    lappend input_nets [$bterm getNet]
   }
 }
-set_clock_uncertainty -hold 53 $slice_capture_pins
-puts "eco: [llength $slice_capture_pins] registers that take a copy link hold 45 ps more"
+set input_capture_pins [capture_clock_pins $input_nets]
+set_clock_uncertainty -hold 18 $input_capture_pins
+puts "eco: [llength $input_capture_pins] registers that take an input port hold 10 ps more"
 
 # hold, with the flow's margins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
