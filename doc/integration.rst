@@ -180,9 +180,9 @@ sides of each slice port lie within 5% of the period (45.45 ps) of the mean
 clock arrival at all the clock's registers, as sign-off checks at every
 corner.
 
-The README gives sign-off's mean clock arrival at each level's registers,
-counted from the level's clock pin, for the release that the views hold.
-The shift mode has the same tree as the functional one.
+The README gives the mean clock arrival at the top's ``clk`` registers at
+SS, counted from the ``clk`` pin, for the release that the views hold. The
+shift mode has the same tree as the functional one.
 
 The port budgets of the top count from this mean arrival, so the chip's
 budget for a path into or out of the block counts from that arrival, not

@@ -767,3 +767,16 @@ layout, so a positive gap means that the flow read better.
      - not read
      - 0 after the route repair (9 nets left by the earlier repair)
      - 68,143 after the tree
+   * - both
+     - release 3.1 run, ``make signoff`` at ``a2ffb8c`` with the ECO round
+       of ``5b0e074`` (``release_3_1.rst``)
+     - GDS, sign-off: slice PASS, top FAIL on port skew (50.7 ps of
+       45.45) and OPEN on the tool row; every project check PASS; power
+       173.8 mW
+     - +25.1 ps (top), +18.7 ps (slice), flat +25.1 ps; at 1.0 GHz flat
+       +116.1 ps
+     - 0
+     - +4.9 ps (top, FF; +10.2 ps at TT), +8.1 ps (slice), flat +4.9 ps
+     - not read
+     - 466 M4.W.3 (tool), slice 0
+     - 87,655 (four slices of 4,507 and a top of 69,627), 69,827 um2 die

@@ -17,7 +17,7 @@ erc_slice,bench_in_turn_copies_per_kcycle,4000
 erc_slice,bench_in_turn_decrements_per_kcycle,4000
 erc_slice,bench_in_turn_desc_per_kcycle,1000
 erc_slice,bench_one_file_link0_longest_wait,3
-erc_slice,bench_one_file_link1_longest_wait,3
+erc_slice,bench_one_file_link1_longest_wait,4
 erc_slice,bench_one_file_link2_longest_wait,3
 erc_slice,bench_one_file_link3_longest_wait,3
 erc_slice,bench_random_banks_txd_held_per_kcycle,0
@@ -25,19 +25,19 @@ erc_slice,bench_steady_from_ns,4521
 erc_slice,bench_steady_to_ns,7251
 erc_slice,bench_surplus_300_underflow_added,255
 erc_slice,bench_txd_to_free_cycles,9
-erc_slice,cell_area_um2,847.812
+erc_slice,cell_area_um2,844.109
 erc_slice,core_area_um2,6691.23
 erc_slice,die_area_um2,7062.26
 erc_slice,excepted_endpoints,808
 erc_slice,exceptions,12
-erc_slice,hold_slack_ns,0.008408
+erc_slice,hold_slack_ns,0.008124
 erc_slice,max_delays_ns,0.909
 erc_slice,period_ns,0.909
-erc_slice,power_mw,20.1262
-erc_slice,setup_slack_ns,0.01587
+erc_slice,power_mw,20.1114
+erc_slice,setup_slack_ns,0.018705
 erc_slice,synth_cells,3299
-erc_slice,timed_endpoints,6920
-erc_slice,wire_length_um,44934.9
+erc_slice,timed_endpoints,6924
+erc_slice,wire_length_um,44809
 erc_slice_eco,bench_copies_per_kcycle,4000
 erc_slice_eco,bench_credit_loop_limit_link0_copies_per_kcycle,1000
 erc_slice_eco,bench_credit_loop_limit_link1_copies_per_kcycle,1000
@@ -95,7 +95,7 @@ erc_top,bench_in_turn_copies_per_kcycle,4000
 erc_top,bench_in_turn_decrements_per_kcycle,4000
 erc_top,bench_in_turn_desc_per_kcycle,1000
 erc_top,bench_one_file_link0_longest_wait,3
-erc_top,bench_one_file_link1_longest_wait,3
+erc_top,bench_one_file_link1_longest_wait,4
 erc_top,bench_one_file_link2_longest_wait,3
 erc_top,bench_one_file_link3_longest_wait,3
 erc_top,bench_random_banks_txd_held_per_kcycle,0
@@ -103,19 +103,19 @@ erc_top,bench_steady_from_ns,4521
 erc_top,bench_steady_to_ns,7251
 erc_top,bench_surplus_300_underflow_added,255
 erc_top,bench_txd_to_free_cycles,9
-erc_top,cell_area_um2,10708.5
+erc_top,cell_area_um2,11089
 erc_top,core_area_um2,68567.8
 erc_top,die_area_um2,69826.6
-erc_top,excepted_endpoints,290
+erc_top,excepted_endpoints,298
 erc_top,exceptions,16
-erc_top,hold_slack_ns,0.004318
+erc_top,hold_slack_ns,0.004858
 erc_top,max_delays_ns,0.909
 erc_top,period_ns,0.909
-erc_top,power_mw,172.458
-erc_top,setup_slack_ns,0.027185
-erc_top,synth_cells,57675
-erc_top,timed_endpoints,40183
-erc_top,wire_length_um,696113
+erc_top,power_mw,173.782
+erc_top,setup_slack_ns,0.025051
+erc_top,synth_cells,59238
+erc_top,timed_endpoints,40314
+erc_top,wire_length_um,706925
 erc_top_eco,bench_copies_per_kcycle,4000
 erc_top_eco,bench_credit_loop_limit_link0_copies_per_kcycle,1000
 erc_top_eco,bench_credit_loop_limit_link1_copies_per_kcycle,1000
