@@ -771,8 +771,8 @@ layout, so a positive gap means that the flow read better.
      - release 3.1 run, ``make signoff`` at ``a2ffb8c`` with the ECO round
        of ``5b0e074`` (``release_3_1.rst``)
      - GDS, sign-off: slice PASS, top FAIL on port skew (50.7 ps of
-       45.45) and OPEN on the tool row; every project check PASS; power
-       173.8 mW
+       45.45, early west port registers) and OPEN on the tool row; every
+       project check PASS; power 173.8 mW
      - +25.1 ps (top), +18.7 ps (slice), flat +25.1 ps; at 1.0 GHz flat
        +116.1 ps
      - 0
@@ -780,3 +780,28 @@ layout, so a positive gap means that the flow read better.
      - not read
      - 466 M4.W.3 (tool), slice 0
      - 87,655 (four slices of 4,507 and a top of 69,627), 69,827 um2 die
+   * - top
+     - ECO round with the 20 ps tap threshold (``2306fc0``,
+       ``release_3_1.rst``)
+     - GDS, sign-off: FAIL on port skew (47.1 ps, a late bank register) and
+       hold at TT (-0.03 ps at ``u_ingress.port_data[29]``), OPEN on the
+       tool row
+     - +26.3 ps
+     - 0
+     - -0.03 ps at TT, +5.0 ps at FF
+     - not read
+     - M4.W.3 (tool) only
+     - 69,731
+   * - both
+     - release 3.1, the ECO round with the input ports' hold margin
+       (``76f1b5a``, ``release_3_1.rst``)
+     - GDS, sign-off: slice PASS, top FAIL on port skew (47.1 ps of 45.45,
+       2 of 496 port registers) and OPEN on the tool row; every project
+       check PASS; power 173.8 mW
+     - +26.3 ps (top), +18.7 ps (slice), flat +26.3 ps; at 1.0 GHz flat
+       +117.3 ps
+     - 0
+     - +5.0 ps (top, FF; +10.9 ps at TT), +8.1 ps (slice), flat +5.0 ps
+     - not read
+     - 358 M4.W.3 (tool) on the windows drawn, slice 0
+     - 87,950 (four slices of 4,507 and a top of 69,922), 69,827 um2 die

@@ -103,19 +103,19 @@ erc_top,bench_steady_from_ns,4521
 erc_top,bench_steady_to_ns,7251
 erc_top,bench_surplus_300_underflow_added,255
 erc_top,bench_txd_to_free_cycles,9
-erc_top,cell_area_um2,11089
+erc_top,cell_area_um2,11110.7
 erc_top,core_area_um2,68567.8
 erc_top,die_area_um2,69826.6
 erc_top,excepted_endpoints,298
 erc_top,exceptions,16
-erc_top,hold_slack_ns,0.004858
+erc_top,hold_slack_ns,0.004983
 erc_top,max_delays_ns,0.909
 erc_top,period_ns,0.909
-erc_top,power_mw,173.782
-erc_top,setup_slack_ns,0.025051
+erc_top,power_mw,173.831
+erc_top,setup_slack_ns,0.026263
 erc_top,synth_cells,59238
 erc_top,timed_endpoints,40314
-erc_top,wire_length_um,706925
+erc_top,wire_length_um,707490
 erc_top_eco,bench_copies_per_kcycle,4000
 erc_top_eco,bench_credit_loop_limit_link0_copies_per_kcycle,1000
 erc_top_eco,bench_credit_loop_limit_link1_copies_per_kcycle,1000
