@@ -1,4 +1,6 @@
-module erc_top_smoke_tb;
+module erc_top_smoke_tb #(
+  parameter int CACHE_DEPTH = 19
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -31,7 +33,9 @@ module erc_top_smoke_tb;
   int errors = 0;
   bit judging = 1'b0;
 
-  erc_top dut (
+  erc_top #(
+    .CACHE_DEPTH (CACHE_DEPTH)
+  ) dut (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
@@ -699,24 +703,28 @@ module erc_top_smoke_tb;
     $display("ring reset early packets: %0d of 50 cases failed, %0d packets taken whole", cases_failed, cases_taken);
   endtask
 
-  // One multicast descriptor a cycle with one copy on every link, handles in
-  // random bank order, and queue managers that return each credit 1 to 5
-  // cycles (links 0 and 1) or 1 to 7 cycles (links 2 and 3) after its copy
-  // and offer its transmit-done 20, 36, 52 or 68 cycles after it. A delay of
-  // one is the cycle after the copy, as the queue managers above answer.
-  // Those still take every copy first, and this task moves its credit and
-  // transmit-done to a queue of its own until they are due.
-  // ends the answering process of random_banks_staggered
-  bit staggered_done = 1'b0;
+  // Sustained rates with queue managers that answer late. One multicast
+  // descriptor a cycle with one copy on every link, and queue managers that
+  // return each credit 1 to credit_delay_max cycles after its copy and offer
+  // its transmit-done txd_delay cycles after it. A delay of one is the cycle
+  // after the copy, as the queue managers above answer. Those still take
+  // every copy first, and this task moves its credit and transmit-done to a
+  // queue of its own until they are due. Handles come in random bank order,
+  // each sent again 2,048 descriptors later once it has been freed, or from
+  // bank 0 alone, a random one of its upper 2,048 handles that is not under
+  // way.
+  // ends the answering process of answered_rates
+  bit answered_done = 1'b0;
 
-  task automatic random_banks_staggered(input int warmup, input int window);
+  task automatic answered_rates(input string name, input bit one_bank, input int txd_delay [4],
+                                input int credit_delay_max [4], input int warmup, input int window,
+                                input int least_descriptors, input int least_decrements);
     int          credit_at [4][$];
     int          txd_at [4][$];
     int          txd_held [4][$];
     int          last_credit_at [4];
-    int          txd_delay [4];
-    int          credit_delay_max [4];
     int          ready_low [4];
+    int          desc_ready_low;
     bit          counting;
     int          issued;
     int          start;
@@ -726,22 +734,22 @@ module erc_top_smoke_tb;
     int          handle;
     int          bank;
 
-    txd_delay = '{20, 36, 52, 68};
-    credit_delay_max = '{5, 5, 7, 7};
     last_credit_at = '{0, 0, 0, 0};
     ready_low = '{0, 0, 0, 0};
+    desc_ready_low = 0;
     counting = 1'b0;
     decrements = 0;
     descriptors = 0;
     copies = 0;
 
-    staggered_done = 1'b0;
+    answered_done = 1'b0;
     fork
-      while (!staggered_done) begin
+      while (!answered_done) begin
         @(negedge clk);
         #0.1;
         if (counting) begin
           descriptors += int'(desc_valid && desc_ready);
+          desc_ready_low += int'(!desc_ready);
         end
         for (int k = 0; k < 4; k++) begin
           if (copy_valid[k]) begin
@@ -778,8 +786,14 @@ module erc_top_smoke_tb;
     start = cycle;
     while (cycle < start + warmup + window) begin
       while (desc_queue.size() < 4) begin
-        bank = $urandom_range(3);
-        handle = 8192 + 4 * (issued % 2048) + bank;
+        if (one_bank) begin
+          do begin
+            handle = 8192 + 4 * $urandom_range(2047);
+          end while (copies_left.exists(handle) && !freed.exists(handle));
+        end else begin
+          bank = $urandom_range(3);
+          handle = 8192 + 4 * (issued % 2048) + bank;
+        end
         if (copies_left.exists(handle)) begin
           if (!freed.exists(handle)) begin
             $error("handle %0d not freed 2048 descriptors later", handle);
@@ -802,17 +816,22 @@ module erc_top_smoke_tb;
            + txd_at[0].size() + txd_at[1].size() + txd_at[2].size() + txd_at[3].size() != 0) begin
       @(negedge clk);
     end
-    staggered_done = 1'b1;
+    answered_done = 1'b1;
     @(negedge clk);
     wait_quiet(window);
 
-    $display("random banks, staggered answers: %0d descriptors, %0d copies, %0d decrements in %0d cycles",
-             descriptors, copies, decrements, window);
-    $display("random banks, staggered answers: txd_ready low %0d %0d %0d %0d cycles", ready_low[0], ready_low[1],
-             ready_low[2], ready_low[3]);
-    $display("random banks, staggered answers: %0.1f decrements per 1000 cycles", 1000.0 * decrements / window);
-    if (decrements * 1000 < 3996 * window) begin
-      $error("random banks, staggered answers: %0d decrements in %0d cycles, below 3,996 per 1,000", decrements, window);
+    $display("%s: %0d descriptors, %0d copies, %0d decrements in %0d cycles", name, descriptors, copies,
+             decrements, window);
+    $display("%s: desc_ready low %0d cycles, txd_ready low %0d %0d %0d %0d cycles", name, desc_ready_low,
+             ready_low[0], ready_low[1], ready_low[2], ready_low[3]);
+    $display("%s: %0.1f descriptors and %0.1f decrements per 1000 cycles", name, 1000.0 * descriptors / window,
+             1000.0 * decrements / window);
+    if (descriptors * 1000 < least_descriptors * window) begin
+      $error("%s: %0d descriptors in %0d cycles, below %0d per 1,000", name, descriptors, window, least_descriptors);
+      errors++;
+    end
+    if (decrements * 1000 < least_decrements * window) begin
+      $error("%s: %0d decrements in %0d cycles, below %0d per 1,000", name, decrements, window, least_decrements);
       errors++;
     end
   endtask
@@ -939,7 +958,10 @@ module erc_top_smoke_tb;
     end
 
     // the decrement rate in random bank order with staggered answers
-    random_banks_staggered(3000, 20000);
+    answered_rates("random banks, staggered answers", 1'b0, '{20, 36, 52, 68}, '{5, 5, 7, 7}, 3000, 20000, 996, 3996);
+
+    // one bank's handles alone, every transmit-done 20 cycles after its copy
+    answered_rates("one bank", 1'b1, '{20, 20, 20, 20}, '{1, 1, 1, 1}, 3000, 20000, 999, 3996);
 
     // every handle in bank 0, paced by its increment credits
     for (int n = 0; n < 40; n++) begin

@@ -67,12 +67,20 @@ TOP_SMOKE_SOURCES := $(TB_MODELS) $(TB_RTL) tb/unit/erc_top_smoke_tb.sv
 $(TOP_SMOKE_BUILD)/erc_top_smoke_tb: $(TOP_SMOKE_SOURCES)
 	@$(call unit_verilate,erc_top_smoke_tb,$(@D),$(TOP_SMOKE_SOURCES))
 
-sim-top-smoke: $(TOP_SMOKE_BUILD)/erc_top_smoke_tb
+# the design's depth, and the next one, whose rates have their own margins
+$(TOP_SMOKE_BUILD)/depth20/erc_top_smoke_tb: $(TOP_SMOKE_SOURCES)
+	@$(call unit_verilate,erc_top_smoke_tb,$(@D),$(TOP_SMOKE_SOURCES),-GCACHE_DEPTH=20)
+
+sim-top-smoke: $(TOP_SMOKE_BUILD)/erc_top_smoke_tb $(TOP_SMOKE_BUILD)/depth20/erc_top_smoke_tb
 	@passed=0; failed=0; \
 	log=$(TOP_SMOKE_BUILD)/run.log; \
 	$< > $$log 2>&1; \
 	status=$$?; \
 	$(call unit_judge,$$log,top smoke,$$status); \
+	log=$(TOP_SMOKE_BUILD)/depth20/run.log; \
+	$(TOP_SMOKE_BUILD)/depth20/erc_top_smoke_tb > $$log 2>&1; \
+	status=$$?; \
+	$(call unit_judge,$$log,top smoke at depth 20,$$status); \
 	[ $$failed -eq 0 ]
 
 # every unit testbench; one that fails doesn't stop the others
