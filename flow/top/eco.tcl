@@ -137,9 +137,10 @@ puts "eco: $port_buffers input ports given a buffer"
 # wires. With the routed wires extracted, a tap whose earliest port
 # register stands more than 20 ps before the mean clock arrival at the
 # clock's registers at the slow corner gets a buffer after it, one at a
-# time, ahead of the hold repair. Sign-off allows 45 ps at 0.909 ns, and
-# its own extraction has read a west port register 18 ps earlier than this
-# round's, with the mean the same within 4 ps.
+# time, ahead of the hold repair. Sign-off allows 45 ps at 0.909 ns. Read
+# midway between early and late arrival, as sign-off reads them, this
+# round's extraction put the latest bank port register within 0.1 ps of
+# sign-off's figure.
 # The ring clock's port registers may stand 500 ps apart and are left.
 source [file join [file dirname [info script]] port_registers.tcl]
 find_port_registers $clock_ports

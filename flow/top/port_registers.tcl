@@ -31,13 +31,24 @@ proc tree_source {net} {
   return ""
 }
 
+# Sign-off takes a clock pin's arrival midway between its early and late
+# arrival at each corner, and so does the mean below. The late arrival alone
+# read every port register about 25 ps later than sign-off at the slow
+# corner, so the west tap stood 38 ps early where the round read 14 ps.
+proc pin_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
 proc clock_arrival {inst} {
   set pin [get_pins -quiet "[string map {\\ ""} [$inst getName]]/CLK"]
   if {$pin eq ""} {
     return ""
   }
-  set arrival [get_property $pin arrival_max_rise]
-  expr {[string is double -strict $arrival] ? $arrival : ""}
+  pin_arrival $pin
 }
 
 proc mean {values} {
@@ -93,3 +104,4 @@ proc port_arrivals {root} {
   }
   list [mean_clock_arrival $root slow] $by_tap [llength $all]
 }
+
