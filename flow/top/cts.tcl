@@ -57,13 +57,20 @@ foreach root $clock_ports {
     puts [format "clock tree: %d buffers ahead of %s, its port registers %.1f ps before the mean" \
       $stages $tap_name $early]
   }
-  dict for {tap_name arrivals} $by_tap {
-    set late [expr {[mean $arrivals] - $port_mean}]
-    if {$late > 25.0} {
-      puts [format "clock tree: port registers of %s %.1f ps after the mean" $tap_name $late]
-    }
-  }
 }
+
+# Late port registers
+# A fence whose tree runs deeper than the others leaves its registers after
+# the mean, and no buffer ahead of its tap can bring them earlier. The
+# second bank's tap hung on a weak trunk leaf and under it six levels of
+# buffers, so the two scan chain ends that fell in it stood 47 ps after the
+# mean at sign-off's slow corner. A port register of the core clock more
+# than 20 ps late takes its clock from a net higher in its own tree. The
+# ring clock's port registers may stand 500 ps apart and are left.
+while {[advance_late_registers clk 20.0 "clock tree"]} {
+  estimate_parasitics -placement
+}
+puts [format "clock tree: clk port registers from %+.1f to %+.1f ps of the mean" {*}[port_register_spread clk]]
 global_connect
 
 # the port budgets follow the new mean

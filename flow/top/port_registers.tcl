@@ -105,3 +105,91 @@ proc port_arrivals {root} {
   list [mean_clock_arrival $root slow] $by_tap [llength $all]
 }
 
+# the instance that drives a net, or "" for a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# mean clock arrival at the loads of a net
+proc net_arrival {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      lappend arrivals {*}[pin_arrival $pin]
+    }
+  }
+  expr {[llength $arrivals] ? [mean $arrivals] : ""}
+}
+
+# A port register more than threshold ps after its clock's mean arrival
+# takes its clock from the lowest net above its leaf whose loads arrive
+# within threshold of the mean. The walk passes buffers alone and ends at
+# the fence's tap, so the register keeps its clock gate, its polarity and
+# its fence's tree. A register that no such net serves is an error.
+proc advance_late_registers {root threshold label} {
+  set clock_mean [mean_clock_arrival $root slow]
+  set moved 0
+  dict for {name entry} $::port_registers {
+    lassign $entry inst register_root
+    if {$register_root ne $root} {
+      continue
+    }
+    set arrival [clock_arrival $inst]
+    if {$arrival eq "" || $arrival - $clock_mean <= $threshold} {
+      continue
+    }
+    set clock_term [$inst findITerm CLK]
+    set net [$clock_term getNet]
+    set net_late [expr {$arrival - $clock_mean}]
+    while {$net_late > $threshold} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+          [string match clock_tap_* [$driver getName]]} {
+        error [format "%s: %s stands %.1f ps after the mean of %s, and no net above it in its tree comes within %.0f ps" \
+          $label $name [expr {$arrival - $clock_mean}] $root $threshold]
+      }
+      set net [[$driver findITerm A] getNet]
+      set net_arrival [net_arrival $net]
+      if {$net_arrival eq ""} {
+        error "$label: no clock arrival read at the loads of [$net getName], above $name"
+      }
+      set net_late [expr {$net_arrival - $clock_mean}]
+    }
+    if {$net_late < -$threshold} {
+      error [format "%s: %s stands %.1f ps after the mean of %s, and %s above it %.1f ps before" \
+        $label $name [expr {$arrival - $clock_mean}] $root [$net getName] [expr {-$net_late}]]
+    }
+    $clock_term disconnect
+    $clock_term connect $net
+    puts [format "%s: %s moved from %.1f ps after the mean of %s to %s, whose loads stand at %+.1f ps" \
+      $label $name [expr {$arrival - $clock_mean}] $root [$net getName] $net_late]
+    incr moved
+  }
+  return $moved
+}
+
+# earliest and latest port register of a clock, from its mean arrival
+proc port_register_spread {root} {
+  set clock_mean [mean_clock_arrival $root slow]
+  set offsets {}
+  dict for {name entry} $::port_registers {
+    lassign $entry inst register_root
+    set arrival [clock_arrival $inst]
+    if {$register_root eq $root && $arrival ne ""} {
+      lappend offsets [expr {$arrival - $clock_mean}]
+    }
+  }
+  if {![llength $offsets]} {
+    error "no clock arrival read at the port registers of $root"
+  }
+  list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
+}
