@@ -168,6 +168,13 @@ foreach root {clk} {
         $stages $tap_name $early]
     }
   }
+
+  # A port register more than 20 ps late moves up its own tree, as in the
+  # tree's step. The net that it joins keeps its extracted wires until the
+  # round routes the new pin, so the choice rests on the arrival at that
+  # net's other loads.
+  advance_late_registers $root 20.0 eco
+  puts [format "eco: %s port registers from %+.1f to %+.1f ps of the mean" $root {*}[port_register_spread $root]]
 }
 
 # Copy links. The slices' minimum output budgets let the top's path from a
