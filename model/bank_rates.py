@@ -5,6 +5,7 @@ import sys
 LINKS = 4
 BANKS = 4
 FILES = 4
+BURST_CYCLES = 8
 LINK_CAPACITY = 3  # port register and two skid entries
 INC_TO_MATCH = 9  # descriptor transfer to the increment's match register
 KEPT_BACK = 2
@@ -35,6 +36,8 @@ class Bank:
         self.credits = credits
         self.dec_credits = dec_credits
         self.counted_credits = counted_credits
+        self.base_credits = base_credits(depth, dec_credits)
+        self.burst_left = 0
         self.held = 0
         self.dec_owed = 0  # granted, not yet past the lane registers, one per group
         self.dec_credit = 0  # bank output register
@@ -61,7 +64,10 @@ class Bank:
         counted = held_after < self.counted_credits
         grant_inc = int(held_after < self.credits and room >= 1)
         in_flight = self.dec_owed - lane_groups
-        grant_dec = max(0, min(4, self.dec_credits - in_flight, room - grant_inc * counted))
+        burst = lane_groups >= 2 or self.burst_left > 0
+        limit = self.dec_credits if burst else self.base_credits
+        grant_dec = max(0, min(4, limit - in_flight, room - grant_inc * counted))
+        self.burst_left = BURST_CYCLES if lane_groups >= 2 else max(0, self.burst_left - 1)
 
         # oldest entry of each file issues, then the match groups merge or allocate
         issued = set()
@@ -196,6 +202,11 @@ def split(depth):
     return (4, 4, 2) if depth == 9 else (3, 4, 1)
 
 
+def base_credits(depth, dec_credits):
+    """Decrement credits kept under way outside a burst of decrement groups."""
+    return min(8, dec_credits) if depth >= 19 else dec_credits
+
+
 def count_states(depth, credits, dec_credits, counted_credits):
     """Every state of one bank's count from reset: whether the entries in use
     and the groups of the match register always fit the depth, the largest
@@ -225,9 +236,11 @@ def count_states(depth, credits, dec_credits, counted_credits):
             grant_inc = int(held_after < credits and room >= 1)
             counted = int(held_after < counted_credits)
             in_flight = owed - lanes
-            grant_dec = max(0, min(4, dec_credits - in_flight, room - grant_inc * counted))
+            # either limit, in or out of a burst
+            grants = {max(0, min(4, limit - in_flight, room - grant_inc * counted))
+                      for limit in (dec_credits, base_credits(depth, dec_credits))}
             releases = [0] if used == 0 else range(1, min(used, 4 + groups) + 1)
-            for released in releases:
+            for grant_dec, released in ((grant, released) for grant in grants for released in releases):
                 for arriving in range(min(oldest, 4) + 1):
                     # an increment of a handle in the lanes joins its group
                     for joined in range(min(increment, lanes) + 1):

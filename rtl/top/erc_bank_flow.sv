@@ -24,6 +24,16 @@ module erc_bank_flow #(
   localparam int CREDITS = CACHE_DEPTH >= 19 ? 14 : CACHE_DEPTH >= 16 ? 8 : CACHE_DEPTH >= 13 ? CACHE_DEPTH - 8 : CACHE_DEPTH >= 9 ? 4 : 3;
   localparam int DEC_CREDITS = CACHE_DEPTH >= 19 ? 12 : CACHE_DEPTH >= 16 ? 7 : 4;
 
+  // From depth 19 only BASE_CREDITS decrement credits are kept under way
+  // while the transmit-dones come one group a cycle, and the rest up to
+  // DEC_CREDITS while they come in bursts: in a cycle in which two or more
+  // groups reach the lane registers and for BURST_CYCLES cycles after. The
+  // credits wait at the transmit-done port until a transfer spends them and
+  // count as entries all the while, so 12 of them at one group a cycle left
+  // one bank's increments without room in about 2% of cycles.
+  localparam int BASE_CREDITS = CACHE_DEPTH >= 19 ? 8 : DEC_CREDITS;
+  localparam int BURST_CYCLES = 8;
+
   // Below depth 13 and from depth 19 only COUNTED_CREDITS of the increment
   // credits held take room. A stream of one handle then still finds room for
   // its entry, its group and four decrement credits, and the cache drains
@@ -61,6 +71,9 @@ module erc_bank_flow #(
   logic signed [7:0]    room;
   logic                 inc_grant;
   logic [2:0]           dec_grant;
+  logic [3:0]           burst_left;
+  logic                 burst;
+  logic [OWED_BITS-1:0] dec_limit;
 
   always_comb begin
     used = '0;
@@ -130,10 +143,24 @@ module erc_bank_flow #(
   assign counted_inc = inc_grant & counted_grant;
   assign inc_grant = sweep_done & (held_after < HELD_BITS'(CREDITS)) & (room > 0);
 
+  // credits past the base only in a burst of decrement groups
+  assign burst = lane_groups >= 3'd2 || burst_left != '0;
+  assign dec_limit = burst ? OWED_BITS'(DEC_CREDITS) : OWED_BITS'(BASE_CREDITS);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      burst_left <= '0;
+    end else if (lane_groups >= 3'd2) begin
+      burst_left <= 4'(BURST_CYCLES);
+    end else if (burst_left != '0) begin
+      burst_left <= burst_left - 1'b1;
+    end
+  end
+
   always_comb begin
     dec_grant = '0;
     for (int g = 1; g <= 4; g++) begin
-      if (sweep_done && int'(in_flight) + g <= DEC_CREDITS && int'(counted_inc) + g <= int'(room)) begin
+      if (sweep_done && int'(in_flight) + g <= int'(dec_limit) && int'(counted_inc) + g <= int'(room)) begin
         dec_grant = 3'(g);
       end
     end

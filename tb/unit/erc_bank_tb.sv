@@ -56,6 +56,11 @@ module erc_bank_tb;
     return depth >= 19 ? 12 : depth >= 16 ? 7 : 4;
   endfunction
 
+  // decrement credits kept under way outside a burst of decrement groups
+  function automatic int base_credits_of(int depth);
+    return depth >= 19 ? 8 : dec_credits_of(depth);
+  endfunction
+
   // increment credits held that the count takes
   function automatic int counted_credits_of(int depth);
     return depth >= 19 ? 1 : depth >= 13 ? credits_of(depth) : depth >= 10 ? 1 : depth - 7;
@@ -64,6 +69,11 @@ module erc_bank_tb;
   localparam int CREDITS = credits_of(CACHE_DEPTH);
   localparam int DEC_CREDITS = dec_credits_of(CACHE_DEPTH);
   localparam int COUNTED_CREDITS = counted_credits_of(CACHE_DEPTH);
+  localparam int BASE_CREDITS = base_credits_of(CACHE_DEPTH);
+
+  // a burst lasts from a cycle with two or more groups in the lane registers
+  // to eight cycles after the last such cycle
+  localparam int BURST_CYCLES = 8;
 
   // how far the count may pass the depth: one, or two where at most two
   // increment credits held are left out of it
@@ -243,6 +253,8 @@ module erc_bank_tb;
     end
   end
 
+  int burst_left = 0;
+
   // the bank's own bounds: a free entry for every new handle, a place in the
   // free queue for every zero and one left over, a credit behind every
   // increment and every group, and a count no further past the depth than EXCESS
@@ -284,6 +296,11 @@ module erc_bank_tb;
       if (int'(dut.u_flow.owed) - lane_groups() > DEC_CREDITS) begin
         fail($sformatf("%0d decrement credits in flight", int'(dut.u_flow.owed) - lane_groups()));
       end
+      if (dut.u_flow.dec_grant != '0 && lane_groups() < 2 && burst_left == 0
+          && int'(dut.u_flow.owed) - lane_groups() + int'(dut.u_flow.dec_grant) > BASE_CREDITS) begin
+        fail($sformatf("%0d decrement credits granted past %0d outside a burst", dut.u_flow.dec_grant, BASE_CREDITS));
+      end
+      burst_left = lane_groups() >= 2 ? BURST_CYCLES : burst_left > 0 ? burst_left - 1 : 0;
       check_entries();
       check_allocation();
     end
@@ -542,9 +559,9 @@ module erc_bank_tb;
       end
     end
     wait_edges(12);
-    if (credits != CREDITS || port_credits != DEC_CREDITS) begin
-      fail($sformatf("%s: drained bank leaves %0d increment and %0d decrement credits granted, expected %0d and %0d",
-                     phase, credits, port_credits, CREDITS, DEC_CREDITS));
+    if (credits != CREDITS || port_credits < BASE_CREDITS || port_credits > DEC_CREDITS) begin
+      fail($sformatf("%s: drained bank leaves %0d increment and %0d decrement credits granted, expected %0d and %0d to %0d",
+                     phase, credits, port_credits, CREDITS, BASE_CREDITS, DEC_CREDITS));
     end
     if (underflow_total != underflow_expected) begin
       fail($sformatf("%s: underflow count %0d, expected %0d", phase, underflow_total, underflow_expected));
@@ -1270,6 +1287,21 @@ module erc_bank_tb;
     int          offered;
     int          top;
     int          top_edge;
+    logic [13:0] primer [4];
+    bit          primer_surplus [4];
+
+    // Two groups in one cycle start a burst, in which the bank grants every
+    // decrement credit, and the port keeps them after it.
+    for (int l = 0; l < 4; l++) begin
+      primer[l] = handle_of(l, 120, 1);
+      primer_surplus[l] = 1'b0;
+    end
+    take_descriptor(primer[0], 1);
+    take_descriptor(primer[1], 1);
+    while (inc_pipe.size() != 0 || occupancy != 0) begin
+      @(negedge clk);
+    end
+    plan_group(primer, 2, primer_surplus);
 
     // the handles to decrement hold a count of one, and the bank comes to rest
     for (int k = 0; k < DECREMENTS; k++) begin
