@@ -84,9 +84,10 @@ Ports
 The bank has one parameter, ``CACHE_DEPTH``, the number of cache entries. It
 works at every depth from 8 to 32, keeps the sustained rate with handles in
 turn from a depth of 13, and in random bank order from its floor of 19
-(section Derived sizes). The credit maxima ``CREDITS`` and ``DEC_CREDITS``
-and the number of increment credits that take room, ``COUNTED_CREDITS``,
-follow from the depth. Elaboration fails outside 8 to 32.
+(section Derived sizes). The credit maxima ``CREDITS`` and ``DEC_CREDITS``,
+the decrement credits kept under way outside a burst, ``BASE_CREDITS``, and
+the number of increment credits that take room, ``COUNTED_CREDITS``, follow
+from the depth. Elaboration fails outside 8 to 32.
 
 Counters
 --------
@@ -308,8 +309,22 @@ After the sweep the bank grants in every cycle, from the registered count:
   ``inc_valid`` in this cycle, are fewer than ``CREDITS`` and the count
   leaves at least one entry free;
 * the largest number of decrement credits, up to four, that keeps the
-  credits in flight within ``DEC_CREDITS`` and the count, with a counted
-  increment credit of the same cycle, within ``CACHE_DEPTH``.
+  credits in flight within the limit of the cycle and the count, with a
+  counted increment credit of the same cycle, within ``CACHE_DEPTH``. The
+  limit is ``DEC_CREDITS`` in a burst and ``BASE_CREDITS`` outside one.
+
+A burst starts in a cycle in which the lane registers hold two or more
+groups and lasts until eight cycles have passed without one. One group a
+cycle, the most that one handle or a stream of transmit-dones of one
+descriptor brings, needs only the four credits of the loop (section
+Decrement credit loop), while several groups in one cycle mean that the
+links carry handles of this bank in different queue-manager order, which
+the larger limit serves. Credits that the bank grants wait in the
+transmit-done port's counter until a head spends them and count as entries
+all the while. From depth 19 ``BASE_CREDITS`` is 8, against 12 for
+``DEC_CREDITS``. With 12 kept under way at one group a cycle, the handles of
+one bank alone left the increment grant without room in about 2% of
+cycles. Below depth 19 both limits are ``DEC_CREDITS``.
 
 The increment grant goes first because it never takes more than one entry
 a cycle, and each kind has its own maximum, so neither starves the other.
@@ -379,7 +394,8 @@ At depths 8 and 9 the depth is below that bound, and at most two increment
 credits held are left out of the count. There the excess can reach two, and
 the groups of the match register still find free entries. This rests on a
 search of every state of one bank's count from reset
-(``model/bank_rates.py excess``), under the bank's grants, with decrement
+(``model/bank_rates.py excess``), under the bank's grants with either
+decrement credit limit in any cycle, with decrement
 credits spent at any edge from the third after their grant, increment
 credits spent at any edge, and any number of merges and issues but at least
 one while an entry waits. At every depth from 8 to 32 it finds no state in
@@ -483,10 +499,13 @@ Derived sizes
        12 cycles, and two kept back
    * - Decrement credits per bank, from depth 19
      - 12
-     - The most that the transmit-done port's unit testbench runs. The
-       top's smoke testbench takes 3,999.6 to 4,000.0 decrements per 1,000
-       cycles with it in random bank order with staggered delays at depth
-       19 (section Credits by depth)
+     - The most that the transmit-done port's unit testbench runs, kept
+       under way in a burst (section Credits)
+   * - Decrement credits per bank outside a burst, from depth 19
+     - 8
+     - Twice the loop's four. With 12 at one group a cycle, one bank's
+       handles lost 2.3% of their descriptors at depth 19 (section Credits
+       by depth)
    * - Increment credits counted, below depth 13 and from depth 19
      - 1, or 2 at depth 9
      - Section Entries beyond the count, and at most the depth less 7 for
@@ -603,7 +622,8 @@ depth 9, the most that one decrement a cycle leaves room for). It takes
 four increment credits, but three at depth 8, where four fail the search of
 section Entries beyond the count. From depth 19 one credit is counted,
 ``CREDITS`` is 14, enough for one bank to take a descriptor in every cycle
-of its loop of 12 with two kept back, and ``DEC_CREDITS`` is 12.
+of its loop of 12 with two kept back, and ``DEC_CREDITS`` is 12, of which
+the bank keeps ``BASE_CREDITS``, 8, under way outside a burst.
 
 The rates come from a cycle count of the four banks, the credit loops, the
 send decision with its groups and first links, the skid buffers, the count
@@ -683,9 +703,19 @@ bank order, queue managers that return each credit 1 to 5 cycles (links 0
 and 1) or 1 to 7 cycles (links 2 and 3) after its copy and offer its
 transmit-done 20, 36, 52 and 68 cycles after it, one a cycle in copy
 order. Over 20,000 cycles after 3,000 it takes 1,000 descriptors, 4,000
-copies and 4,000.0 decrements per 1,000 cycles, and 3,999.6 to 4,000.0 over
-four seeds. The run fails below 3,996. With 10 and 11 decrement credits
-the same run gave 3,998.4 and 3,999.9.
+copies and 3,999.7 decrements per 1,000 cycles at depths 19 and 20
+(``make sim-top-smoke``), and 3,999.3 to 3,999.9 over four seeds at every
+depth from 19 to 32 that ``runs/one_bank_rate.rst`` lists. The run fails
+below 3,996.
+
+A second run sends the handles of bank 0 alone, each cycle a random one of
+2,048 that is not under way, with every queue manager returning the credit
+1 cycle after the copy and offering the transmit-done 20 cycles after it,
+so that the four transmit-dones of a cycle form one group. It takes 1,000.0
+descriptors and 4,000.0 decrements per 1,000 cycles at depths 19 and 20,
+and at every depth and seed of the same record, and fails below 999
+descriptors. Random handles put several entries into one file at times,
+which the count above, with handles in turn over the files, does not do.
 
 With the handles of one bank only and every credit counted, the bank takes
 at most one descriptor for each of its increment credits beyond the two kept
@@ -748,8 +778,8 @@ falls. The first link of the bank reaches a waiting head within four groups
 sent to that bank (section Credits), so no link starves while others offer
 the same bank. Since ``COUNTED_CREDITS`` + ``DEC_CREDITS`` never exceeds
 the depth, a bank whose entries have drained has room for every credit that
-its count takes, and it grants both maxima, one increment credit a cycle,
-whatever traffic waits. While increments of one file keep the count near
+its count takes, and it grants ``CREDITS`` and at least ``BASE_CREDITS``,
+one increment credit a cycle, whatever traffic waits. While increments of one file keep the count near
 the depth, the room that each RMW frees goes to an increment credit and to
 the decrement grant of the same cycle alike, since an uncounted increment
 credit takes none of it, so both kinds go on.

@@ -462,6 +462,19 @@ paths get hold repair. It reads the functional constraints again once the
 clock tree is built, so that the port budgets count from the tree's mean
 arrival before timing repair. Sign-off reads each mode's file as it stands.
 
+Sign-off holds every port register of ``clk`` within 5% of the period
+(45.45 ps) of the mean clock arrival at all the clock's registers, each
+arrival taken midway between its early and late value. The layout reads
+arrivals the same way at the slow corner. Once the tree is built, a fence
+whose port registers stand more than 20 ps before the mean gets buffers
+ahead of its tap, and a port register more than 20 ps after the mean takes
+its clock from a higher net of its own fence's tree, through buffers alone.
+The ECO round repeats both on the extracted routed tree, and either step
+stops with an error where a register cannot be brought within 20 ps. The
+trunk balances the taps only at their inputs, so a fence with a deeper tree
+under a weaker trunk leaf, as bank 1's, clocks its registers after the
+mean. The port registers of ``ring_clk`` are left, since 500 ps are allowed.
+
 Specification clock
 -------------------
 

@@ -29,7 +29,10 @@ an increment of it is on its way to the cache and whose ring nodes count
 flits only from an idle cycle after a ring reset. Rows C1 to C5 were found
 in the credit sizing of release 3.1, whose drain bound counts a merge as an
 issue; the review found no overflow, stop or starved credit kind at depths
-8, 9, 10 and 19. Testbench runs are named
+8, 9, 10 and 19. Row G1 is the case measured on release 3.1 that changed the
+decrement grant, and rows G2 to G4 were found in the plan of release 3.2,
+whose banks keep 8 decrement credits under way outside a burst of decrement
+groups, by working its cases through at depths 19 and 20. Testbench runs are named
 as the testbench selects them (``+test=NAME``). The models are
 ``model/update_protocol.m`` and ``model/bank_pipeline.m``.
 
@@ -623,7 +626,8 @@ as the testbench selects them (``+test=NAME``). The models are
      - The bank chapter gives 19 as the design's depth, at which the rates
        and layouts are measured, 18 as not built, and 12 as the most that
        the transmit-done port's unit testbench runs.
-     - ``random_banks_staggered`` of the top smoke testbench
+     - The top smoke testbench's run in random bank order with staggered
+       answers
    * - C5
      - The chapter gave 333 descriptors per 1,000 cycles at depth 8 with
        handles in turn, true with equal delays only, and let a bank whose
@@ -632,3 +636,41 @@ as the testbench selects them (``+test=NAME``). The models are
      - Minor
      - Both statements carry their conditions.
      - ``model/bank_rates.py`` (rates by depth)
+   * - G1
+     - At depth 19 the handles of one bank alone, a random free handle each
+       cycle with every transmit-done 20 cycles after its copy, keep all 12
+       decrement credits under way, most of them waiting at the
+       transmit-done port, and the increment grant finds no room in about
+       2% of cycles: 977 descriptors per 1,000 cycles, 997 at depth 20.
+     - Major
+     - From depth 19 the bank keeps 8 credits under way outside a burst of
+       decrement groups and 12 in one (bank chapter, Credits).
+     - The top smoke testbench's one-bank run at depths 19 and 20
+   * - G2
+     - With 8 credits in every cycle, random bank order with staggered
+       answers takes 3,970 decrements per 1,000 cycles, below the 3,996
+       that the run asks.
+     - Major
+     - Two or more groups in the lane registers in one cycle start a burst,
+       which lasts 8 cycles past the last such cycle, and the limit is 12
+       within it.
+     - The top smoke testbench's run in random bank order with staggered
+       answers at depths 19 and 20
+   * - G3
+     - The bank testbench's top-entry case starts from a bank at rest with
+       all 12 credits at the port. Under the new rule a bank at rest keeps
+       8, the count stays short of the depth and entry 18 is not reached.
+     - Minor
+     - The case first sends two groups in one cycle, so that the port holds
+       all 12 credits when it starts.
+     - ``top_entry`` of the bank's unit testbench at depths 19 and 20
+   * - G4
+     - A limit that changes between cycles could let the count's excess
+       grow, since the drain bound was shown for one limit.
+     - Minor
+     - The search of the count's states allows either limit in every cycle
+       and finds no state in which the entries in use and the match
+       register's groups exceed the depth, with the largest excess one at
+       depths 19 to 22.
+     - ``model/bank_rates.py excess``; ``make sim-bank``, which also checks
+       every cycle that no credit past 8 is granted outside a burst

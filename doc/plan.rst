@@ -450,7 +450,10 @@ sweep has ended, up to its maximum.
 
 Decrements are covered by credits in the same way. Each bank grants
 decrement credits on ``dec_credit``, up to four a cycle, and
-``erc_txd_port`` counts them for each bank beside its skid buffers. The
+``erc_txd_port`` counts them for each bank beside its skid buffers. A bank
+keeps its full number of decrement credits under way only in a burst, while
+its lane registers see two or more groups in a cycle, and fewer otherwise,
+since credits that wait at the port count as entries. The
 oldest transfers of the links that carry one handle are sent together for
 one credit, and a registered first link of each bank, which moves to the
 first link refused, keeps the links of one bank in turn. A link sends its
