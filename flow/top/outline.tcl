@@ -49,13 +49,14 @@ set row_width [expr {3 * $slice_pitch + $slice_width}]
 set rf_phase 0.216
 
 if {![llength [$block getRows]]} {
-  # A bank's synthesized cells fill 46% of its region. Repair and hold
+  # A bank's synthesized cells fill 47% of its region. Repair and hold
   # buffers then bring a placed bank to about 55 to 60%. Sparser regions
   # spread the cache's logic (30% lost 150 ps at placement), and at 42% the
-  # die came out at 73,500 um2. At 45% the banks with the free decision's
-  # compares took four more rows of strip, and the die 70,741 um2, over the
-  # outline's goal of 70,000.
-  set bank_density 0.46
+  # die came out at 73,500 um2. The strip grows in steps of four rows, and
+  # at 46% the banks with the decrement burst took one step more, a die of
+  # 70,741 um2 over the outline's goal of 70,000. The banks then take the
+  # strip's whole width anyway, as below.
+  set bank_density 0.47
   # A netlist whose gates carry no module path shows only the banks'
   # registers here, and would make the banks far too narrow.
   set bank_logic_area 0.0
