@@ -95,7 +95,7 @@ erc_top,bench_in_turn_copies_per_kcycle,4000
 erc_top,bench_in_turn_decrements_per_kcycle,4000
 erc_top,bench_in_turn_desc_per_kcycle,1000
 erc_top,bench_one_file_link0_longest_wait,3
-erc_top,bench_one_file_link1_longest_wait,4
+erc_top,bench_one_file_link1_longest_wait,3
 erc_top,bench_one_file_link2_longest_wait,3
 erc_top,bench_one_file_link3_longest_wait,3
 erc_top,bench_random_banks_txd_held_per_kcycle,0
@@ -103,19 +103,19 @@ erc_top,bench_steady_from_ns,4521
 erc_top,bench_steady_to_ns,7251
 erc_top,bench_surplus_300_underflow_added,255
 erc_top,bench_txd_to_free_cycles,9
-erc_top,cell_area_um2,11110.7
+erc_top,cell_area_um2,11058.6
 erc_top,core_area_um2,68567.8
 erc_top,die_area_um2,69826.6
 erc_top,excepted_endpoints,298
 erc_top,exceptions,16
-erc_top,hold_slack_ns,0.004983
+erc_top,hold_slack_ns,0.00117
 erc_top,max_delays_ns,0.909
 erc_top,period_ns,0.909
-erc_top,power_mw,173.831
-erc_top,setup_slack_ns,0.026263
-erc_top,synth_cells,59238
-erc_top,timed_endpoints,40314
-erc_top,wire_length_um,707490
+erc_top,power_mw,172.931
+erc_top,setup_slack_ns,0.024567
+erc_top,synth_cells,60178
+erc_top,timed_endpoints,40378
+erc_top,wire_length_um,743585
 erc_top_eco,bench_copies_per_kcycle,4000
 erc_top_eco,bench_credit_loop_limit_link0_copies_per_kcycle,1000
 erc_top_eco,bench_credit_loop_limit_link1_copies_per_kcycle,1000
