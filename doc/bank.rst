@@ -517,7 +517,8 @@ Derived sizes
    * - ``CACHE_DEPTH`` of the design
      - 19
      - The split with 14 increment credits, one of them counted, and 12
-       decrement credits keeps random bank order at full rate. Its bound in
+       decrement credits keeps random bank order and one bank's handles at
+       full rate. Its bound in
        section Entries beyond the count is 18, which is not built: the
        rates and layouts are measured at 19
    * - Skid buffer of ``erc_txd_port``

@@ -251,7 +251,7 @@ high returns one. The number of credits is that of the revision:
    * - Release 2.0
      - 12
      - 12
-   * - Releases 3.0 and 3.1
+   * - Releases 3.0 to 3.2
      - 12
      - 12
 

@@ -805,3 +805,49 @@ layout, so a positive gap means that the flow read better.
      - not read
      - 358 M4.W.3 (tool) on the windows drawn, slice 0
      - 87,950 (four slices of 4,507 and a top of 69,922), 69,827 um2 die
+   * - top
+     - one bank's descriptor rate, decrement credits past 8 only in a burst
+       (``one_bank_rate.rst``)
+     - RTL simulation: top smoke one bank 1,000.0 descriptors per 1,000
+       cycles at depths 19 and 20 (977.1 and 996.7 before), random bank
+       order 3,999.7 decrements; bank unit testbench 7 of 7 in both
+       simulators
+     - not synthesized
+     - not synthesized
+     - not synthesized
+     - not placed
+     - not routed
+     - not synthesized
+   * - top
+     - late port registers moved up their fence's tree, release 3.1
+       netlist (``4b43561``, ``release_3_2_layout.rst``)
+     - GDS, sign-off clocks and timing only: port skew 20.3 ps at SS
+     - +29.5 ps
+     - 0
+     - +3.5 ps
+     - not read
+     - not run
+     - 69,978
+   * - both
+     - release 3.2 run, ``make signoff`` at ``221a768`` (``release_3_2.rst``)
+     - GDS, sign-off: slice PASS, top FAIL on the die goal (70,741 um2 of
+       70,000) and OPEN on the tool row; port skew 15.9 ps at SS
+     - +25.9 ps (top), +18.7 ps (slice)
+     - 0
+     - +4.2 ps (top, FF), +8.1 ps (slice)
+     - not read
+     - M4.W.3 (tool), slice 0
+     - 70,741 um2 die
+   * - both
+     - release 3.2, the banks' region density 47% (``9993a80``,
+       ``release_3_2.rst``)
+     - GDS, sign-off: slice PASS, top OPEN on the tool row alone; every
+       project check PASS; power 172.9 mW
+     - +24.6 ps (top), +18.7 ps (slice), flat +24.6 ps; at 1.0 GHz flat
+       +115.6 ps
+     - 0
+     - +4.2 ps (top, FF; +5.4 ps at TT, +1.2 ps at SS), +8.1 ps (slice),
+       flat +4.2 ps
+     - not read
+     - 375 M4.W.3 (tool) on the windows drawn, slice 0
+     - 88,659 (four slices of 4,507 and a top of 70,631), 69,827 um2 die
