@@ -412,8 +412,11 @@ D - C - O - (M - A) while the count is within the depth. With an excess
 of one, V + A can reach D, so the top entry, D - 1, is taken when an
 uncounted increment has raised the count past the depth and the match
 register's groups all take entries. At depth 19 that follows, for example,
-from a bank at rest whose four links then offer distinct handles of one
-file in every cycle while an uncounted increment arrives in every cycle.
+from a bank at rest after a burst, with all ``DEC_CREDITS`` credits waiting
+at its port, whose links then offer distinct handles of one file, two in
+the first cycle and four in every cycle after, while an uncounted increment
+arrives in every cycle from the fourth, as in ``top_entry`` of the bank's
+unit testbench.
 The entries in use still never exceed the depth. The testbench's directed
 fill reaches entry 17 at depth 19 in every bank
 (``runs/bench_cache_depth19.rst``), and ``top_entry`` of the bank's unit
@@ -442,8 +445,9 @@ register less the groups sent for its bank. Each link's skid output
 register loads the handle and a one-hot valid for the bank of the handle,
 so the lane registers of a bank hold one handle on several lanes when a
 group was sent. A link therefore stalls only while the bank of its own head
-is short of credits, and the other links go on. At rest every bank has
-``DEC_CREDITS`` credits waiting in its counter.
+is short of credits, and the other links go on. At rest a bank has
+``BASE_CREDITS`` credits waiting in its counter, or up to ``DEC_CREDITS``
+after a burst.
 
 In a cycle in which a group for bank b is refused, the first link of b
 loads the link of the first group refused, in the order of that cycle.

@@ -269,7 +269,7 @@ one merges into the entry of the earlier one, which then issues at edge 5.
 When it is two cycles ahead, the later one takes a new entry at edge 4. In
 both cases the handle reaches the west free port register at edge 9, as in
 the idle case. The bound holds with the bank idle, which leaves it at
-least ``DEC_CREDITS`` credits and spends one a cycle on the decrements of
+least ``BASE_CREDITS`` credits and spends one a cycle on the decrements of
 one handle, and with no transfer for another bank ahead of the last
 decrement on its link. A descriptor of the handle without copies, accepted
 at the last decrement's edge or up to six edges before it, is the one case
