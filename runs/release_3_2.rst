@@ -114,8 +114,42 @@ Figures
 The top's hold at SS fell from +16.6 to +1.2 ps, on the input port
 ``desc_valid`` into ``u_ingress.port_valid``, while the mean ``clk``
 arrival, from which the port's budget counts, rose by 34 ps with the
-midway reading and the padded taps. That path was not analysed further in
-this release. It passes, and FF and TT keep +4.2 and +5.4 ps.
+midway reading and the padded taps. It passes, and FF and TT keep +4.2 and
++5.4 ps. The path, as the release sign-off's hold report at SS gives it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Launch: early ``clk`` arrival at the input delays' reference pin
+       (``u_bank1/u_cache.g_entry[17].delta_q[7]``), input delay 0
+     - 354.1
+   * - Data: port pin 1.9, input buffer 23.2, ``AND3x1`` 32.0
+     - 57.1
+   * - Capture: late ``clk`` arrival at ``u_ingress.port_valid``
+     - 396.9
+   * - Clock uncertainty, library hold time
+     - 8.0, 5.1
+   * - Slack, 354.1 + 57.1 - 396.9 - 8.0 - 5.1
+     - +1.2
+
+Launch and capture are 42.8 ps apart. The launch takes the early arrival
+(5% derate down) and the capture the late one (5% up), and the two clock
+paths share the root up to ``clkbuf_2_0__f_clk`` with no reconvergence
+credit, since the launch is an input delay's reference pin (the shared part
+alone reads 158.4 ps early and 176.8 ps late). Divided back by 0.95 and
+1.05 the two arrivals are 372.7 and 378.0 ps, so about 37 ps of the gap is
+the derates on some 375 ps of insertion and about 5 ps the port register's
+own place in the tree. At FF the worst input hold path (``desc_data[31]``
+into ``u_ingress.port_data[31]``, +4.2 ps) has a gap of 19.7 ps with 35.1 ps
+of data delay, and the arrivals divided back put the port register 4.2 ps
+before its reference pin. Every input path of the top thus needs data delay
+of about a tenth of the clock insertion at its corner, and the slow
+corner, with the longest insertion, leaves the least margin. These figures are read from the
+release sign-off's reports and divided by hand; no timing run was made for
+them.
 
 Every project check of the run passed on the final layouts: flat timing in
 both modes at SS and FF with every bus of the bus plan and every slice port
