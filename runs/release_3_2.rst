@@ -53,6 +53,9 @@ windows that sign-off drew all lie inside the outlines of the stand-in
 memories of the four slices, 7 of the 16 carrying markers, placed from the
 slice's DEF at the four instance origins (a short script over sign-off's
 marker list, not committed). The slice's own DRC passes and stands in.
+After the release, ``signoff run signoff/erc_top.toml --only drc`` on the
+same top layout, with sign-off 1.6d, gave the same 375 markers of M4.W.3
+and nothing else open (``SIGNOFF PARTIAL``, ``open: drc``).
 
 The excerpts of the runs are ``runs/signoff_excerpts/erc_slice_3_2.txt``,
 ``erc_slice_3_2_release.txt``, ``erc_top_3_2.txt`` and
